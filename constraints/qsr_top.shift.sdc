@@ -1,0 +1,91 @@
+# CLOCKS
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# MODE
+# Shift mode holds the scan controls high
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM views are typical only, so their delays carry twice the margin
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set apb [at_mean_arrival apb_clk]
+
+# HOST BUS
+# Functional budgets as in func, so every port stays constrained while shifting
+set axi_inputs [get_ports -filter "direction == input" m_axi_*]
+set axi_outputs [get_ports -filter "direction == output" m_axi_*]
+set_input_delay {*}$core -max 400 $axi_inputs
+set_input_delay {*}$core -min 0 $axi_inputs
+set_output_delay {*}$core -max 400 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
+
+# DOORBELLS AND COMPLETIONS
+set record_inputs [get_ports -filter "direction == input" {doorbell_* completion_*}]
+set record_outputs [get_ports -filter "direction == output" {doorbell_* completion_*}]
+set_input_delay {*}$core -max 550 $record_inputs
+set_input_delay {*}$core -min 0 $record_inputs
+set_output_delay {*}$core -max 550 $record_outputs
+set_output_delay {*}$core -min 0 $record_outputs
+
+# CONTEXT PORTS
+set context_inputs [get_ports -filter "direction == input" ctx*]
+set context_outputs [get_ports -filter "direction == output" ctx*]
+set_input_delay {*}$core -max 450 $context_inputs
+set_input_delay {*}$core -min 0 $context_inputs
+set_output_delay {*}$core -max 450 $context_outputs
+set_output_delay {*}$core -min 0 $context_outputs
+
+# APB
+set apb_inputs [get_ports -filter "direction == input" {apb_p*}]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$apb -max 1800 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 1800 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# SCAN
+# The flow puts the APB chain on bit 20 and the core chains on the others.
+# scan_en has the budget too, for a timer that frees it to pass the clock gates.
+set scan_core_inputs [concat [get_ports -regexp {scan_in\[1?[0-9]\]}] [get_ports scan_en]]
+set scan_core_outputs [get_ports -regexp {scan_out\[1?[0-9]\]}]
+set scan_apb_inputs [get_ports {scan_in[20]}]
+set scan_apb_outputs [get_ports {scan_out[20]}]
+set_input_delay {*}$core -max 3000 $scan_core_inputs
+set_input_delay {*}$core -min 0 $scan_core_inputs
+set_output_delay {*}$core -max 3000 $scan_core_outputs
+set_output_delay {*}$core -min 0 $scan_core_outputs
+set_input_delay {*}$apb -max 3000 $scan_apb_inputs
+set_input_delay {*}$apb -min 0 $scan_apb_inputs
+set_output_delay {*}$apb -max 3000 $scan_apb_outputs
+set_output_delay {*}$apb -min 0 $scan_apb_outputs
+
+# RESETS
+# Both reset pins are asynchronous and reach only two-flop synchronisers, so
+# only their delay to the first stage is bounded
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+# No hold relation exists with an asynchronous pin
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# CLOCK CROSSINGS
+# APB and core clocks are asynchronous. Requests and acknowledgements cross
+# through two-flop synchronisers and their data is held stable meanwhile, so
+# each crossing path is bounded to one core cycle instead of timed
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# Asynchronous clocks have no hold relation
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again
+after the first pass of the specification. Each row gives the failing case, its
+severity, what the plan now does, and the test or run that covers it. Bench
+runs are named by their plusargs (``test=...``). A row whose cover is still
+open says so.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - A doorbell is delivered to a RUN queue with no DMA open, STOP arrives,
+       the queue goes STOPPED at once and the engine's retiring write is
+       dropped, so the doorbell is in neither the image nor a replay.
+     - high
+     - The count holds records delivered and not yet retired, and every
+       delivered record is retired by one WRITE_RETIRE.
+     - ``test=records`` (STOP between delivery and retire);
+       Murphi ``model/protocol.m``
+   * - DR-02
+     - A queue engine reads one deep bank every cycle during a save; with port
+       priority the save never ends.
+     - high
+     - The stream has priority and reserves its slots three cycles ahead;
+       ``ctx_req_ready`` is low in reserved cycles, so accepted requests keep
+       5 cycles.
+     - ``test=contention``; Murphi ``model/pipeline.m``
+   * - DR-03
+     - Restored records overflow a shadow, or a CRC error part way through a
+       restore leaves records applied and a retry duplicates them.
+     - high
+     - Record counts in the header are reserved in every slice before
+       anything is written; a function image is CRC-checked in the staging
+       buffer before broadcast; a failed device restore removes the records
+       written from the image.
+     - ``test=restore_errors``
+   * - DR-04
+     - A full shadow holds a completion that quiesce needs behind doorbells,
+       and the shared record port stalls the whole device.
+     - high
+     - Separate doorbell and completion paths with a buffer per slice and
+       kind; a STOPPING record is delivered when the shadow is full; only the
+       full slice's doorbell path waits; almost-full at ``SHADOW_DEPTH - 8``.
+     - ``test=shadow_full``; Murphi ``model/protocol.m`` (deadlock)
+   * - DR-05
+     - A doorbell lands in the shadow after SAVE and DISCARD drops it.
+     - medium
+     - Saved records are marked; DISCARD is refused with RECORD_AFTER_SAVE if
+       an unsaved record of the function exists.
+     - ``test=records``
+   * - DR-06
+     - A slice with its root gate closed never sees a synchronous reset, and
+       its gate enable is unknown at power-up.
+     - high
+     - Every gate enable includes the synchronised reset, and a reset lasts at
+       least 16 cycles.
+     - ``test=core_reset``; four-state Icarus run (``make xcheck``, open until
+       it lands)
+   * - DR-07
+     - Sixteen issues wrap a 4-bit count to zero and STOP marks a busy queue
+       STOPPED.
+     - medium
+     - A 6-bit count; WRITE_ISSUE at a count of 48 is refused with BUSY.
+     - ``test=count_limits``
+   * - DR-08
+     - The top cannot reach 52% of its free area with four abutted 1 : 1.5
+       slices in a 2 : 1 outline.
+     - high
+     - No fix keeps every requirement. The slices are placed as close as
+       routing allows and the free-area utilisation is measured and listed.
+     - top floorplan report (runs/), README targets table
+   * - DR-09
+     - The north strip above the slices needs about 1,320 horizontal wires
+       against about 1,150 tracks.
+     - medium
+     - ``seq_quiesced`` replaces a 64-bit vector, MSI-X sits at the far west,
+       the staging macros are split in two groups, and the channel is set at
+       global route.
+     - top global-route congestion report (runs/)
+   * - DR-10
+     - Slice flops lag the top's by their insertion delay, so about 2,260
+       top-to-slice paths need hold buffers.
+     - high
+     - Slice insertion at most 250 ps; the top's tree clocks each slice pin
+       early by the latency of its timing view; flat timing checks both levels.
+     - flat timing script (open until the first routed pass)
+   * - DR-11
+     - A context request cannot open the slice's root clock gate within its
+       own cycle.
+     - medium
+     - The port registers, the activity detector and the gate enables sit on
+       an ungated branch, and the root gate opens for S1 from the registered
+       valid.
+     - slice placed timing of the gate-enable paths (runs/)
+   * - DR-12
+     - Macro power alone uses much of the top's IR-drop share.
+     - medium
+     - Bumps on a 40 um grid as sources, staging macros in two groups, the
+       split confirmed from the slice's measured drop.
+     - ``signoff run --only power,ir`` at each level (open until routing)
+
+Second review of the specification
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A RUN queue with 48 DMAs open takes 16 doorbells, and the 6-bit count
+       wraps to zero; or 48 delivered doorbells make every issue BUSY.
+     - high
+     - Doorbells and replayed records are delivered only while the count is
+       below 32; issues keep their limit of 48, so the count stays at or
+       below 48.
+     - ``test=count_limits``; Murphi ``model/protocol.m`` (no wrap)
+   * - R2-2
+     - The beat CRC travels only on the AXI user bits, which host memory does
+       not keep, so a stored image loses its CRCs.
+     - high
+     - Not fixed. Carrying the CRCs in the image costs 29 to 30 beats, which
+       the 499-cycle device save leaves no room for with this layout. Listed
+       as open in the README.
+     - open
+   * - R2-3
+     - With a full shadow, a second doorbell of a STOPPING queue passes
+       through while its first waits in the shadow, so replay moves the tail
+       backwards.
+     - medium
+     - When the shadow is full and holds a record of the same queue, the
+       oldest such record is delivered and the new one takes its entry.
+     - ``test=shadow_full``; Murphi ``model/protocol.m`` (order)
+   * - R2-4
+     - Doorbells that arrive during a restore take the entries that the
+       image's records need, or are erased when the restore fails.
+     - medium
+     - RESERVE takes the image's record count in the cycle of the check;
+       arrivals use only unreserved entries; a failure removes only records
+       written from the image.
+     - ``test=restore_errors``
+   * - R2-5
+     - A stopped queue fills its slice's doorbell buffer, and the single
+       ``doorbell_ready`` then blocks doorbells of every slice.
+     - medium
+     - ``doorbell_ready`` and ``completion_ready`` have one bit per slice,
+       driven only by that slice's buffer; the sender may offer another
+       slice's record while one waits.
+     - ``test=shadow_full``

@@ -1,0 +1,323 @@
+Zoukel-QSR design plan
+======================
+
+Zoukel-QSR saves and restores the queue state of a migration-capable SR-IOV
+NIC. It holds the contexts and in-flight DMA handles of 1024 queues, tracks
+which queues have quiesced, keeps the doorbells and completions that arrive
+while a queue is stopped, and streams the state of one function or of the
+whole device to host memory over a 512-bit AXI4 master, and back. It is built
+on ASAP7 at 1.0 GHz as four hardened copies of one slice under a shared top.
+
+The ports, registers, commands and image layout are specified in
+``interface.rst``. This note gives the structure, the pipeline, the clocking,
+the floorplan and the budgets, with the sizes derived.
+
+Organisation
+------------
+
+Queue ``n`` lives in slice ``n mod 4`` at local index ``n div 4``, and function
+``f`` owns queues ``16f`` to ``16f+15``. Every slice therefore holds four local
+queues of every function, so a function's save draws on all four slices
+equally and the top merges four streams at a quarter rate each.
+
+.. list-table:: Slice units (``qsr_slice``, about 26,000 cells)
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``qsr_ctx_bank``
+     - 256 x 128-bit contexts in four ``fakeram7_128x64`` (two deep on local
+       index bit 7, two wide), request pipeline and stream slots
+   * - ``qsr_desc_store``
+     - 256 in-flight 64-bit handles in one ``fakeram_256x64``
+   * - ``qsr_quiesce``
+     - run state and 6-bit open-work count of each queue, in flops
+   * - ``qsr_shadow``
+     - ``SHADOW_DEPTH`` records in arrival order, with the record arbiter
+       toward the queue engines
+   * - ``qsr_pack``
+     - save and restore beats of the slice, in the image's slice order
+
+.. list-table:: Top units (``qsr_top``, about 17,000 cells)
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``qsr_seq``
+     - command sequencer, 64 function states, slice commands and clock enables
+   * - ``qsr_merge``
+     - four-to-one save merge and restore broadcast, one stage above each slice
+   * - ``qsr_staging``
+     - 64 x 512-bit staging buffer in eight ``fakeregfile_64x64``
+   * - ``qsr_crc``
+     - CRC-32C of a beat, two pipeline stages, shared by save and restore
+   * - ``qsr_msix``
+     - 256 MSI-X vectors of 128 bits in two ``fakeram_256x64``
+   * - ``qsr_axi_master``
+     - AXI4 512-bit master, bursts of up to 64 beats on 4 KB boundaries
+   * - ``qsr_apb_regs``
+     - APB slave in ``apb_clk`` and the request/acknowledge crossing
+   * - ``qsr_record_route``
+     - doorbells and completions to their slice, a buffer for each slice and kind
+
+Memories sit behind the wrappers ``qsr_ram_128x64``, ``qsr_ram_256x64`` and
+``qsr_regfile_64x64``. Clock gates sit behind ``qsr_clock_gate`` (an ICGx1
+whose test enable is ``scan_en``) and synchronisers behind ``qsr_sync``. Every
+macro has a simulation model of our own, because the kit ships an empty stub
+for ``fakeram7_128x64``, a model with other ports for ``fakeregfile_64x64``,
+and a model that ORs writes into the old word for ``fakeram_256x64``.
+
+The current memory release withdrew the 256 x 128 single-port macro. The
+context bank is therefore four 128 x 64 macros, two deep by two wide, at the
+same read latency. The build makes its macro list from the installed kit and
+drops the withdrawn view, and a check in CI fails if any file names it.
+
+.. list-table:: Macros (areas from the LEF views)
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - per slice
+     - in top
+     - area (um2)
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 4
+     - 0
+     - 361.2 each
+   * - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 1
+     - 2
+     - 702.2 each
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - 0
+     - 8
+     - 234.1 each
+
+That gives 2,147 um2 of macros in each slice and 3,277 um2 in the top, 30
+macros in all. Their timing views are typical only (218 ps clock to output,
+50 ps setup and hold), so every figure that rests on them is an estimate and
+they carry a 10% derate.
+
+Context pipeline
+----------------
+
+A request accepted in cycle ``t`` has its response at the port in cycle
+``t+5``, for every operation and with no stall after acceptance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - E0
+     - port register captures the request, on the slice's ungated clock branch
+   * - S1
+     - deep-bank decode, run-state and count lookup, status decision; macro
+       controls registered next to the macros
+   * - S2
+     - controls reach the macro pins; reads and writes act at this edge
+   * - S3
+     - macro read, deep-bank select, read register
+   * - S4
+     - status and response register at the port
+
+The S3 budget is the one that the memory change moved. At the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - macro clock to output, 218 ps with the 10% derate
+     - 240
+   * - deep-bank 2:1 select and its wire from four macros in one column
+     - about 150
+   * - read register setup and clock uncertainty
+     - 30 + 30
+   * - left for clock skew and wire
+     - about 550
+
+Every write commits at the edge where a later read samples, so a read in the
+next cycle sees it and the bank needs no write-forward select. The save and
+restore stream has priority over the port. It reserves its bank slot three
+cycles ahead, and ``ctx_req_ready`` is low in every reserved cycle, so an
+accepted request never meets the stream.
+
+Quiesce, shadow and replay
+--------------------------
+
+A queue's count is its open work: DMAs issued and not completed, plus records
+delivered to its engine and not yet retired. STOP sets a function's queues to
+STOPPING, and a queue becomes STOPPED when its count is zero and none of its
+writes is in the pipeline. The rules for records in each run state, the count
+limits, the shadow's order, reservation and eject rules, and the commands are
+in ``interface.rst``. They were model-checked in Murphi before the RTL was
+written (``model/``).
+
+The count limits keep the 6-bit count from wrapping. Issues are refused at 48,
+and doorbells and replayed records are delivered only below 32, so the count
+never exceeds 48 and delivered doorbells can never fill it against issues.
+
+Image and streaming
+-------------------
+
+A device image at ``SHADOW_DEPTH`` 32 with full shadows has 477 beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - beats
+   * - header
+     - 1
+   * - records, 12 a beat, at most 3 per slice
+     - 12
+   * - per slice: 64 context, 32 handle and 4 state beats
+     - 400
+   * - MSI-X, four vectors a beat
+     - 64
+   * - total
+     - 477
+
+At 48 entries the records take 16 beats and the total is 481. A slice reads a
+context (128 bits) and a handle (64 bits) each cycle, in groups of eight
+queues, so it can supply three beats in eight cycles (0.375 a cycle) against
+the 0.25 that its share of the stream needs. MSI-X supplies a beat every four
+cycles and takes one slot in five while its 64 beats last. The device image
+must end within 499 cycles of the command, which leaves 22 cycles at depth 32
+(18 at depth 48) for the pipeline fill and drain. A function image has at
+most 26 beats, so it fits the 64-beat staging buffer whole and is CRC-checked
+there before any of it is broadcast.
+
+Clocks, reset and test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reaches
+   * - ``core_clk``
+     - 1.0 ns (``func``), 10 ns (``shift``)
+     - top flops and macros, the four slice clock pins
+   * - ``apb_clk``
+     - 4.0 ns (``func``), 10 ns (``shift``)
+     - APB registers and the APB side of the crossing
+
+The two clocks are asynchronous. The only crossing is the APB request and
+acknowledge pair, each through a two-flop ``qsr_sync``, with the data held
+stable while the request is up. The bound on the crossing paths is 1.0 ns.
+
+Each slice has a root clock gate at its clock pin, opened by
+``seq_clock_enable`` from the sequencer, by a registered request or record
+valid, by pending work, and in reset. The port registers, the activity
+detector and the gate enables sit on a small ungated branch, so the request
+that opens the gate is itself registered on a free clock and the gate opens
+for S1 (DR-11). Finer gates below the root cover the banks of state flops.
+Every gate enable includes the synchronised reset, and a reset lasts at least
+16 cycles, so a slice whose gate was closed still sees the reset (DR-06).
+
+The slice's insertion delay is budgeted at 250 ps at the slow corner. The
+top's tree clocks each slice pin early by the latency that the slice's timing
+view gives, so that top and slice port registers are balanced (DR-10).
+
+Scan is full, with chains per clock domain: four in each slice, four core and
+one APB chain in the top, 21 in all at top ports. ``scan_en`` and
+``test_mode`` select shift mode, in which both clocks run at 10 ns.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a 1 : 1.5 portrait rectangle at 54% utilisation of its core
+(cells and macros). With about 26,000 cells of about 0.15 um2 and 2,147 um2 of
+macros, the core is about 11,200 um2, or about 87 x 131 um. The final size is
+derived from the synthesised area by the floorplan script and recorded in
+runs/.
+
+The five macros form one column on the west edge, 128.4 um tall in all,
+mirrored so that their pins face the logic. The context bank is at the south
+end beside the context port and the descriptor store at the north end beside
+the stream pins. The context port is on the south edge and every other pin on
+the north edge (about 1,100 pins, on M3 and M5). Signals route up to M6. M5
+and M6 straps carry power, and the M6 straps are the block's supply pins.
+
+Top
+~~~
+
+The top is a 2 : 1 rectangle with the four slices in a row along the south,
+west to east in slice order, all R0, and three rows of port buffers under
+them. The north strip holds, from west to east, MSI-X at the far west edge,
+the APB registers and sequencer, then each slice's merge stage above it, with
+the CRC and the AXI master at the centre under the ``m_axi_`` pins between two
+groups of four staging macros. AXI, doorbell, completion and ``core_clk``
+pins are on the north edge, the context ports on the south in slice order, and
+APB and scan on the west. Signals route up to M7; M8 and M9 carry the power
+mesh, fed from bumps on a 40 um grid.
+
+A row of four abutted slices gives the smallest 2 : 1 outline, 348 x 174 um,
+whose free area (core less the slice footprints) is about 15,000 um2. Each
+micron of channel between slices adds about 1,040 um2 of free area. At 52% the
+top's cells and macros would have to reach about 7,800 um2, against an
+estimate of 6,000 to 7,500 um2, so the top's free-area utilisation is expected
+to fall short of 52% (DR-08). The channels are set as narrow as routing allows
+(at most 12 um), and the figure is measured and listed.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - setup and hold uncertainty
+     - 30 ps and 10 ps
+   * - derate
+     - 5% early and late on cells and nets, 10% on the typical-only macros
+   * - host AXI ports
+     - 400 ps input and output delay
+   * - doorbell and completion ports
+     - 550 ps
+   * - context ports
+     - 450 ps
+   * - APB ports
+     - 1.8 ns
+   * - scan ports (``shift``)
+     - 3.0 ns
+   * - slice clock insertion
+     - at most 250 ps at the slow corner
+   * - SLVT cells
+     - at most 35% of cells
+   * - flops behind clock gates
+     - at least 85%
+   * - idle standard-cell power
+     - at most 15% of full-rate save power
+   * - static IR drop
+     - 0.5% in the slice and 2.0% in the top, 2.5% in total
+
+The slice's port budgets follow from the top's. The context ports reach the
+slice pins through the top's buffer rows, so the slice sees the top's 450 ps
+plus the buffer delay. The slice's north ports face registers in the top's
+merge and route stages, and the cycle between them is split evenly between the
+two levels. The derived figures are in the slice's SDC.
+
+Verification
+------------
+
+* The self-checking testbench ``tb/qsr_tb.sv`` drives ``qsr_top`` through its
+  ports only and checks it against a reference model of its own. Its runs are
+  listed in the README and in ``designs/qsr_top.json``. The slice is tested
+  where it stands, as ``dut.u_slice0``.
+* ``model/qsr_model.py`` is a Python reference model of the context port,
+  quiesce tracker, shadow, image layout and CRC, with its own tests.
+* ``model/protocol.m`` and ``model/pipeline.m`` are Murphi models of the
+  record protocol and of the context pipeline (``make model``).
+* Sign-off is the installed ``signoff`` command with ``signoff/qsr_slice.toml``
+  and ``signoff/qsr_top.toml``.

@@ -1,0 +1,104 @@
+FLOW_BUILD := build/flow
+FLOW_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+FLOW_THREADS ?= $(if $(THREADS),$(THREADS),4)
+FLOW_PY ?= python3
+FLOW_STAGE := $(FLOW_PY) flow/stage.py
+OPENROAD_RUN := openroad -exit -no_init -threads $(FLOW_THREADS)
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: kit slice-synth slice-floorplan slice-pdn slice-place slice-abstract floorplan-check
+.PHONY: top-synth top-floorplan top-pdn top-place
+.PHONY: do-slice-synth do-slice-floorplan do-slice-pdn do-slice-place do-slice-abstract
+
+# KIT
+KIT_MK := $(FLOW_BUILD)/kit/macros.mk
+-include $(KIT_MK)
+
+kit: $(KIT_MK)
+
+$(KIT_MK): flow/kit.py
+	$(FLOW_PY) flow/kit.py --out $(@D)
+
+# LIBRARIES
+# Slow and fast views of the three threshold flavours, as the platform lists them
+FLOW_VTS := R L SL
+FLOW_LIB_GROUPS := AO_%VT_@_nldm_211120.lib.gz INVBUF_%VT_@_nldm_220122.lib.gz OA_%VT_@_nldm_211120.lib.gz SEQ_%VT_@_nldm_220123.lib SIMPLE_%VT_@_nldm_211120.lib.gz
+flow_libs = $(foreach vt,$(FLOW_VTS),$(foreach group,$(FLOW_LIB_GROUPS),$(ASAP7)/lib/NLDM/asap7sc7p5t_$(subst @,$(1),$(subst %,$(vt),$(group)))))
+FLOW_SLOW_CELLS := $(call flow_libs,SS)
+FLOW_FAST_CELLS := $(call flow_libs,FF)
+FLOW_TYPICAL_CELLS := $(call flow_libs,TT)
+
+# The platform's list is replaced on make's command line, so it is repeated here.
+# DFFHQx4 has no scan twin; scan flops come in by the scan swap only.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFHQN*
+
+flow_upper = $(if $(filter slow,$(1)),SLOW,$(if $(filter fast,$(1)),FAST,TYPICAL))
+
+# $(1) output, $(2) inputs, $(3) target that builds it
+flow_staged = $(FLOW_STAGE) check $(1) $(2) || { $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(3) && $(FLOW_STAGE) record $(1) $(2); }
+
+# $(1) level
+define flow_orfs_synth
+	rm -rf $(FLOW_BUILD)/$(1)/orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
+	mkdir -p $(FLOW_BUILD)/$(1)/results $(FLOW_BUILD)/$(1)/reports
+	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_synth.odb $(FLOW_BUILD)/$(1)/results/1_synth.odb
+	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(FLOW_BUILD)/$(1)/results/1_synth.v
+	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/reports/synth_stat.txt
+endef
+
+# $(1) level, $(2) script, $(3) input, $(4) output, $(5) SDC, $(6) macro libraries
+define flow_openroad
+	mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
+	FLOW_LEVEL=$(1) FLOW_IN=$(3) FLOW_OUT=$(4) FLOW_SDC=$(5) FLOW_REPORTS=$(FLOW_BUILD)/$(1)/reports \
+	  FLOW_SLOW_LIBS='$(FLOW_SLOW_CELLS) $(6)' FLOW_FAST_LIBS='$(FLOW_FAST_CELLS) $(6)' \
+	  FLOW_DONT_USE='$(PLACE_DONT_USE)' FLOW_SCRIPTS=flow/scripts FLOW_CONFIG=flow/$(1) PLATFORM_DIR=$(ASAP7) \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/$(1)/logs/$(basename $(notdir $(4))).log flow/scripts/$(2)
+endef
+
+# QSR_SLICE
+SLICE := $(FLOW_BUILD)/qsr_slice
+SLICE_SDC := constraints/qsr_slice.func.sdc
+SLICE_MACRO_LIBS = $(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram_256x64)
+SLICE_RTL = $(shell $(FLOW_PY) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/qsr_slice.json)
+SLICE_SCRIPTS := flow/scripts/load.tcl flow/scripts/scan.tcl flow/qsr_slice/pins.tcl
+
+slice-synth: kit
+	@$(call flow_staged,$(SLICE)/results/1_synth.odb,$(SLICE_RTL) $(SLICE_SDC) flow/qsr_slice/config.mk $(KIT_MK),do-slice-synth)
+
+do-slice-synth:
+	$(call flow_orfs_synth,qsr_slice)
+
+slice-floorplan: slice-synth
+	@$(call flow_staged,$(SLICE)/2_1_floorplan.odb,$(SLICE)/results/1_synth.odb $(SLICE_SDC) $(SLICE_SCRIPTS) flow/scripts/floorplan.tcl,do-slice-floorplan)
+
+do-slice-floorplan:
+	$(call flow_openroad,qsr_slice,floorplan.tcl,$(SLICE)/results/1_synth.odb,$(SLICE)/2_1_floorplan.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
+
+slice-pdn: slice-floorplan
+	@$(call flow_staged,$(SLICE)/2_2_pdn.odb,$(SLICE)/2_1_floorplan.odb $(SLICE_SCRIPTS) flow/scripts/pdn.tcl,do-slice-pdn)
+
+do-slice-pdn:
+	$(call flow_openroad,qsr_slice,pdn.tcl,$(SLICE)/2_1_floorplan.odb,$(SLICE)/2_2_pdn.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
+
+slice-place: slice-pdn
+	@$(call flow_staged,$(SLICE)/3_place.odb,$(SLICE)/2_2_pdn.odb $(SLICE_SCRIPTS) flow/scripts/place.tcl constraints/qsr_slice.shift.sdc,do-slice-place)
+
+do-slice-place:
+	$(call flow_openroad,qsr_slice,place.tcl,$(SLICE)/2_2_pdn.odb,$(SLICE)/3_place.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
+	$(call flow_openroad,qsr_slice,check_mode.tcl,$(SLICE)/3_place.odb,$(SLICE)/3_check_shift,constraints/qsr_slice.shift.sdc,$(SLICE_MACRO_LIBS))
+
+floorplan-check: slice-place
+	openroad -exit -no_init -python scripts/check_floorplan.py --level qsr_slice $(SLICE)/3_place.odb
+
+# Timing views of the placed slice, one corner a session, and its abstract
+slice-abstract: slice-place
+	@$(call flow_staged,$(SLICE)/views/qsr_slice_slow.lib,$(SLICE)/3_place.odb flow/scripts/abstract.tcl $(SLICE_SDC),do-slice-abstract)
+
+do-slice-abstract:
+	mkdir -p $(SLICE)/views $(SLICE)/logs
+	$(foreach view,fast typical slow,FLOW_VIEW=$(view) FLOW_IN=$(SLICE)/3_place.odb FLOW_OUT=$(SLICE)/views/qsr_slice_$(view).lib \
+	  FLOW_SDC=$(SLICE_SDC) FLOW_VIEW_LIBS='$(FLOW_$(call flow_upper,$(view))_CELLS) $(SLICE_MACRO_LIBS)' PLATFORM_DIR=$(ASAP7) \
+	  $(OPENROAD_RUN) -log $(SLICE)/logs/4_abstract_$(view).log flow/scripts/abstract.tcl &&) true

@@ -1,0 +1,39 @@
+# MACRO COLUMN
+# One column on the west edge, mirrored (MY) so that the pins, which the kit
+# puts on the left edge on M4, face the logic. The context bank sits at the
+# south end beside the context port, the descriptor store at the north end
+# beside the stream pins. Origins lie on multiples of 2.16 um so that the
+# pins meet M4 tracks and the macros' edges meet row boundaries.
+set grid [expr {round(2.16 * $dbu)}]
+set column_x [$core xMin]
+
+set bank {}
+set store {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram7_128x64 { lappend bank $inst }
+    fakeram_256x64 { lappend store $inst }
+  }
+}
+if {[llength $bank] != 4 || [llength $store] != 1} {
+  error "floorplan: expected four fakeram7_128x64 and one fakeram_256x64, found [llength $bank] and [llength $store]"
+}
+
+# Names sort the two halves of each deep bank next to each other
+set y [$core yMin]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $bank] {
+  $inst setOrient MY
+  $inst setLocation $column_x $y
+  $inst setPlacementStatus FIRM
+  set y [expr {$y + [[$inst getMaster] getHeight]}]
+}
+set bank_top $y
+
+set inst [lindex $store 0]
+set y [expr {(([$core yMax] - [[$inst getMaster] getHeight]) / $grid) * $grid}]
+if {$y < $bank_top} {
+  error "floorplan: the core is too low for the macro column"
+}
+$inst setOrient MY
+$inst setLocation $column_x $y
+$inst setPlacementStatus FIRM

@@ -1,0 +1,71 @@
+# SLICES
+# Four slices in a row along the south, west to east in slice order, all R0,
+# over the rows of port buffers. Origins are on multiples of 1.728 um in x and
+# 4.32 um in y, where the slice's tracks meet the top's.
+set track_x [expr {round(1.728 * $dbu)}]
+set track_y [expr {round(4.32 * $dbu)}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+
+set slices [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "qsr_slice" ? $inst : [continue]}}]
+if {[llength $slices] != 4} {
+  error "floorplan: expected four slices, found [llength $slices]"
+}
+set x [$core xMin]
+set y [expr {(([$core yMin] + $buffer_rows * $row_height + $track_y - 1) / $track_y) * $track_y}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices] {
+  set x [expr {(($x + $track_x - 1) / $track_x) * $track_x}]
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [[$inst getMaster] getWidth] + round($channel * $dbu)}]
+}
+set strip_bottom [expr {$y + [[[lindex $slices 0] getMaster] getHeight]}]
+
+# STAGING BUFFER
+# Two groups of four register files under the middle of the north edge, with
+# the CRC and the AXI master between them. The kit puts their pins on the left
+# edge, so the west group is mirrored and both groups face the centre.
+set grid [expr {round(2.16 * $dbu)}]
+set staging [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fakeregfile_64x64" ? $inst : [continue]}}]]
+if {[llength $staging] != 8} {
+  error "floorplan: expected eight fakeregfile_64x64, found [llength $staging]"
+}
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set gap [expr {round($staging_gap * $dbu)}]
+set width [[[lindex $staging 0] getMaster] getWidth]
+set height [[[lindex $staging 0] getMaster] getHeight]
+set y [expr {(([$core yMax] - $height) / $grid) * $grid}]
+foreach inst $staging index {0 1 2 3 4 5 6 7} {
+  if {$index < 4} {
+    set x [expr {$centre - $gap / 2 - (4 - $index) * $width}]
+    $inst setOrient MY
+  } else {
+    set x [expr {$centre + $gap / 2 + ($index - 4) * $width}]
+    $inst setOrient R0
+  }
+  $inst setLocation [expr {($x / $track_x) * $track_x}] $y
+  $inst setPlacementStatus FIRM
+}
+
+# MSI-X TABLE
+# Both halves at the far west of the north strip, pins toward the east, with a
+# channel between them for the first one's pins
+set msix [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? $inst : [continue]}}]]
+if {[llength $msix] != 2} {
+  error "floorplan: expected two fakeram_256x64, found [llength $msix]"
+}
+set x [$core xMin]
+foreach inst $msix {
+  set height [[$inst getMaster] getHeight]
+  set y [expr {(([$core yMax] - $height) / $grid) * $grid}]
+  if {$y < $strip_bottom} {
+    error "floorplan: the north strip is too low for [$inst getName]"
+  }
+  $inst setOrient MY
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set x [expr {((($x + [[$inst getMaster] getWidth] + round($msix_gap * $dbu)) + $track_x - 1) / $track_x) * $track_x}]
+}

@@ -1,0 +1,125 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_CONFIG)/settings.tcl
+set level $::env(FLOW_LEVEL)
+set report [open $::env(FLOW_REPORTS)/floorplan.txt w]
+
+# SCAN FLOPS
+set scan_step swap
+source $::env(FLOW_SCRIPTS)/scan.tcl
+
+# SYNTHESIS BUFFERS
+# ABC buffers for a load it guessed; placement repairs what needs driving
+remove_buffers
+
+# CORE SIZE
+# The core holds the cells (scan flops included) and the macros at the planned
+# utilisation, with height over width at the planned aspect. Both edges are
+# rounded to 2.16 um, a multiple of the site, the row and the M4 pitch.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set step 2.16
+if {$level eq "qsr_top"} {
+  # The row of slices sets the width, and the height follows the aspect
+  set slice [[lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "qsr_slice" ? $inst : [continue]}}] 0] getMaster]
+  set slice_width [expr {[$slice getWidth] / double($dbu)}]
+  set slice_height [expr {[$slice getHeight] / double($dbu)}]
+  set core_width [expr {ceil((4 * ($slice_width + 1.728) + 3 * $channel) / $step) * $step}]
+  set core_height [expr {round($core_width * $aspect / $step) * $step}]
+  set slice_area [expr {4 * $slice_width * $slice_height}]
+  set macro_area [expr {$macro_area - $slice_area}]
+  set free_area [expr {$core_width * $core_height - $slice_area}]
+  puts $report [format "free area %.0f um2, top cells and macros %.0f um2, %.1f%% of it (planned %.0f%%)" \
+    $free_area [expr {$cell_area + $macro_area}] [expr {100 * ($cell_area + $macro_area) / $free_area}] [expr {100 * $utilisation}]]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $utilisation}]
+  set core_width [expr {round(sqrt($core_area / $aspect) / $step) * $step}]
+  set core_height [expr {round($core_width * $aspect / $step) * $step}]
+  if {$core_height < $min_core_height} {
+    set core_height [expr {ceil($min_core_height / $step) * $step}]
+    set core_width [expr {round($core_height / $aspect / $step) * $step}]
+  }
+}
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts $report [format "cells %d, cell area %.1f um2, macro area %.1f um2" [llength [$block getInsts]] $cell_area $macro_area]
+puts $report [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set core [$block getCoreArea]
+
+# MACROS
+source $::env(FLOW_CONFIG)/macros.tcl
+
+# Macros must sit inside the core, on the manufacturing grid, apart from each other
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set grid_step [$tech getManufacturingGrid]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "floorplan: [$inst getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid_step || [$box yMin] % $grid_step} {
+    error "floorplan: [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "floorplan: [$inst getName] overlaps [$other getName]"
+    }
+  }
+  puts $report [format "macro %s %s at %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient]]
+}
+
+# TAPS
+# Rows are cut around the macros with the halo, and taps every 25 um keep
+# every cell within the kit's 30 um
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# PINS
+source $::env(FLOW_CONFIG)/pins.tcl
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+
+# Track capacity along the edges that carry pins
+foreach edge {north south} count [list [llength $north] [llength $south]] {
+  set capacity 0
+  foreach layer {M3 M5} {
+    set grid [$block findTrackGrid [$tech findLayer $layer]]
+    set tracks [llength [$grid getGridX]]
+    puts $report "$edge edge: $layer has $tracks tracks"
+    set capacity [expr {$capacity + $tracks / 2}]
+  }
+  puts $report "$edge edge: $count pins, room for $capacity at every second track"
+  if {$count > $capacity} {
+    error "floorplan: $count pins do not fit the $edge edge"
+  }
+}
+
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+}
+if {$level ne "qsr_top"} {
+  puts $report [format "utilisation %.1f%% of the core (cells and macros), rows %.1f um2" \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $row_area]
+}
+close $report
+write_db $::env(FLOW_OUT)

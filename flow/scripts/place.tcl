@@ -1,0 +1,79 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_CONFIG)/settings.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+
+# GLOBAL PLACEMENT
+# A first pass without the pins gives the logic a place, the pins then move
+# next to their cells within their edges, and the second pass places again.
+global_placement -skip_io -density $place_density
+source $::env(FLOW_CONFIG)/pins.tcl
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+set scan_step stitch
+source $::env(FLOW_SCRIPTS)/scan.tcl
+
+# TIES AND PORT BUFFERS
+estimate_parasitics -placement
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
+buffer_ports
+
+# REPAIR
+# The scan controls are held by case analysis, and the resizer leaves a
+# constant net alone, so they are freed while the nets are repaired; scan_en
+# alone reaches every flop's SE pin
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# CHECKS
+# Every endpoint must be constrained and every register clocked
+tee -variable setup_log {check_setup -verbose}
+if {[string trim $setup_log] ne ""} {
+  error "place: check_setup is not clean"
+}
+
+# REPORTS
+set report $::env(FLOW_REPORTS)/place.txt
+set kinds {}
+set flavours {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  switch -glob $master {
+    fake* - qsr_* { set kind macro }
+    SDF* { set kind flop }
+    ICG* { set kind clock_gate }
+    TAPCELL* { set kind tap }
+    TIE* { set kind tie }
+    BUF* - HB* { set kind buffer }
+    INV* { set kind inverter }
+    default { set kind logic }
+  }
+  dict incr kinds $kind
+  if {$kind ni {macro tap} && [regexp {_(R|L|SL)$} $master -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+set stream [open $report w]
+puts $stream "cells by kind: $kinds"
+set logic_cells [tcl::mathop::+ {*}[dict values $flavours]]
+dict for {flavour count} $flavours {
+  puts $stream [format "%sVT %d (%.1f%%)" $flavour $count [expr {100.0 * $count / $logic_cells}]]
+}
+close $stream
+estimate_parasitics -placement
+tee -file $report -append -quiet {report_design_area}
+tee -file $report -append -quiet {report_worst_slack -max -digits 1}
+tee -file $report -append -quiet {report_tns -digits 1}
+tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append -quiet {report_checks -path_delay max -corner slow -group_path_count 10 -format end}
+tee -file $report -append -quiet {report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1}
+write_db $::env(FLOW_OUT)

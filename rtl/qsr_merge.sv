@@ -1,0 +1,270 @@
+// Save merge and restore broadcast between the slices and the staging buffer, in image slot order.
+module qsr_merge
+  import qsr_pkg::*;
+(
+  input  logic          clk,
+  input  logic          reset,
+
+  // CONTROL
+  input  logic          start,
+  input  logic          restore,
+  input  logic          device,
+  input  logic [11:0]   record_beats,     // three bits for each slice
+  input  logic          broadcast_run,
+  input  logic          zero_fill,
+  input  logic          discard,
+  output logic          done,
+
+  // SAVE SOURCES
+  input  logic [511:0]  header_data,
+  input  logic [3:0]    save_valid,
+  output logic [3:0]    save_ready,
+  input  logic [2047:0] save_data,
+  input  logic          msix_save_valid,
+  input  logic [511:0]  msix_save_data,
+  output logic          msix_save_take,
+
+  // READ CHANNEL BEATS
+  input  logic          read_beat_valid,
+  input  logic [511:0]  read_beat_data,
+
+  // STAGING
+  output logic          staging_write_valid,
+  output logic [511:0]  staging_write_data,
+  input  logic          staging_write_room,
+  input  logic          staging_read_valid,
+  input  logic [511:0]  staging_read_data,
+  output logic          staging_read_accept,
+
+  // RESTORE DESTINATIONS
+  output logic [3:0]    restore_valid,
+  input  logic [3:0]    restore_ready,
+  output logic [2047:0] restore_data,
+  output logic          msix_restore_valid,
+  input  logic          msix_restore_ready,
+  output logic [511:0]  msix_restore_data
+);
+
+  // A device body is one group of slots for each beat of a slice, the first groups with an MSI-X slot
+  localparam logic [6:0] MSIX_GROUPS = 7'(MSIX_BEATS);
+  localparam logic [6:0] LAST_GROUP = 7'(SLICE_BODY_BEATS - 1);
+
+  typedef enum logic [1:0] {
+    PHASE_HEADER,
+    PHASE_RECORDS,
+    PHASE_BODY,
+    PHASE_DONE
+  } phase_t;
+
+  phase_t       phase;
+  logic         active;
+  logic         restore_mode;
+  logic         device_mode;
+  logic [11:0]  beats_of_slice;
+  logic [1:0]   record_slice;
+  logic [2:0]   record_left;
+  logic [2:0]   body_position;
+  logic [6:0]   body_group;
+
+  logic         slot_header;
+  logic [3:0]   slot_slice;
+  logic         slot_msix;
+  logic [2:0]   search_start;
+  logic         search_found;
+  logic [1:0]   search_slice;
+  logic         advance;
+
+  logic [3:0]   held_valid;
+  logic [2047:0] held_data;
+  logic         source_valid;
+  logic         take;
+  logic [3:0]   held_take;
+
+  logic         broadcast_valid;
+  logic         destination_free;
+  logic         accept;
+  logic [3:0]   restore_load;
+  logic [3:0]   restore_full;
+
+  logic         merged_valid;
+  logic [511:0] merged_data;
+  logic [511:0] merged_next;
+
+  // SLOT DECODE
+  always_comb begin
+    slot_header = active & (phase == PHASE_HEADER) & !restore_mode;
+    slot_slice = '0;
+    slot_msix = 1'b0;
+    if (active & (phase == PHASE_RECORDS)) begin
+      slot_slice[record_slice] = 1'b1;
+    end
+    if (active & (phase == PHASE_BODY) & (body_position == 3'd4)) begin
+      slot_msix = 1'b1;
+    end
+    if (active & (phase == PHASE_BODY) & (body_position != 3'd4)) begin
+      slot_slice[body_position[1:0]] = 1'b1;
+    end
+  end
+
+  // NEXT SLICE WITH RECORD BEATS
+  always_comb begin
+    search_start = (phase == PHASE_RECORDS) ? {1'b0, record_slice} + 3'd1 : 3'd0;
+    search_found = 1'b0;
+    search_slice = 2'd0;
+    for (int slice = 3; slice >= 0; slice--) begin
+      if ((3'(slice) >= search_start) && (beats_of_slice[3*slice +: 3] != 3'd0)) begin
+        search_found = 1'b1;
+        search_slice = 2'(slice);
+      end
+    end
+  end
+
+  // SLOT SEQUENCE
+  // A restore has no header slot, so its header phase passes in one idle cycle
+  assign advance = restore_mode ? (active & (phase == PHASE_HEADER)) | accept : take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      active <= 1'b0;
+      phase <= PHASE_DONE;
+      restore_mode <= 1'b0;
+      device_mode <= 1'b0;
+    end else if (start) begin
+      active <= 1'b1;
+      phase <= PHASE_HEADER;
+      restore_mode <= restore;
+      device_mode <= device;
+      beats_of_slice <= record_beats;
+    end else if (advance) begin
+      case (phase)
+        PHASE_HEADER,
+        PHASE_RECORDS: begin
+          if ((phase == PHASE_RECORDS) && (record_left != 3'd1)) begin
+            record_left <= record_left - 3'd1;
+          end else if (search_found) begin
+            phase <= PHASE_RECORDS;
+            record_slice <= search_slice;
+            record_left <= beats_of_slice[3*search_slice +: 3];
+          end else begin
+            phase <= PHASE_BODY;
+            body_position <= '0;
+            body_group <= '0;
+          end
+        end
+        PHASE_BODY: begin
+          if (body_position == 3'd4) begin
+            body_position <= '0;
+            body_group <= body_group + 7'd1;
+            if (!device_mode) begin
+              phase <= PHASE_DONE;
+            end
+          end else if (body_position != 3'd3) begin
+            body_position <= body_position + 3'd1;
+          end else if (device_mode & (body_group < MSIX_GROUPS)) begin
+            body_position <= 3'd4;
+          end else if (!device_mode & (body_group == 7'd1)) begin
+            body_position <= 3'd4;
+          end else if (device_mode & (body_group == LAST_GROUP)) begin
+            phase <= PHASE_DONE;
+          end else begin
+            body_position <= '0;
+            body_group <= body_group + 7'd1;
+          end
+        end
+        default: begin
+          phase <= PHASE_DONE;
+        end
+      endcase
+    end
+  end
+
+  assign done = active & (phase == PHASE_DONE);
+
+  // SAVE REGISTERS ABOVE THE SLICES
+  assign source_valid = slot_header | (|(slot_slice & held_valid)) | (slot_msix & msix_save_valid);
+  assign take = !restore_mode & source_valid & (staging_write_room | discard);
+  assign held_take = slot_slice & {4{take}};
+  assign msix_save_take = slot_msix & take;
+  assign save_ready = ~held_valid | held_take;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_save
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        held_valid[slice] <= 1'b0;
+      end else if (save_valid[slice] & save_ready[slice]) begin
+        held_valid[slice] <= 1'b1;
+      end else if (held_take[slice]) begin
+        held_valid[slice] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (save_valid[slice] & save_ready[slice]) begin
+        held_data[512*slice +: 512] <= save_data[512*slice +: 512];
+      end
+    end
+  end
+
+  // MERGE INTO THE STAGING WRITE REGISTER
+  always_comb begin
+    merged_next = read_beat_data & {512{read_beat_valid}};
+    if (slot_header) begin
+      merged_next = merged_next | header_data;
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slot_slice[slice] & !restore_mode) begin
+        merged_next = merged_next | held_data[512*slice +: 512];
+      end
+    end
+    if (slot_msix & !restore_mode) begin
+      merged_next = merged_next | msix_save_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      merged_valid <= 1'b0;
+    end else begin
+      merged_valid <= (take & !discard) | read_beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take | read_beat_valid) begin
+      merged_data <= merged_next;
+    end
+  end
+
+  assign staging_write_valid = merged_valid;
+  assign staging_write_data = merged_data;
+
+  // RESTORE BROADCAST
+  assign broadcast_valid = zero_fill | staging_read_valid;
+  assign destination_free = (|(slot_slice & (~restore_full | restore_ready))) | (slot_msix & (msix_restore_ready | zero_fill));
+  assign accept = restore_mode & broadcast_run & broadcast_valid & destination_free & ((phase == PHASE_RECORDS) | (phase == PHASE_BODY));
+  assign staging_read_accept = accept & !zero_fill;
+  assign restore_load = slot_slice & {4{accept}};
+  assign msix_restore_valid = restore_mode & broadcast_run & !zero_fill & staging_read_valid & slot_msix;
+  assign msix_restore_data = staging_read_data;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_restore
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        restore_full[slice] <= 1'b0;
+      end else if (restore_load[slice]) begin
+        restore_full[slice] <= 1'b1;
+      end else if (restore_ready[slice]) begin
+        restore_full[slice] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (restore_load[slice]) begin
+        restore_data[512*slice +: 512] <= staging_read_data & {512{!zero_fill}};
+      end
+    end
+  end
+
+  assign restore_valid = restore_full;
+
+endmodule

@@ -1,0 +1,261 @@
+#!/usr/bin/env python3
+# Run as: openroad -python -exit scripts/check_floorplan.py --level LEVEL DATABASE
+import argparse
+import fnmatch
+import sys
+
+import odb
+
+# TARGETS
+# utilisation: cells, taps and macros over the core (the top: over the core
+# less the slices), as planned at the floorplan, with room for the port
+# buffers, ties and repair that placement adds.
+# pins: first pattern that matches a port gives its edge.
+# macros: master pattern and the rule its placement must follow.
+TARGETS = {
+    "qsr_slice": {
+        "utilisation": 0.54,
+        "below": 0.02,
+        "above": 0.06,
+        "aspect": 1.5,
+        "keep_out_um": 2.16,
+        "pins": [("ctx_*", "south"), ("*", "north")],
+        "macros": [("fake*", "pins_face_centre")],
+        "chains": {"core_clk": 4},
+        "max_layer": "M6",
+        "max_supply_layer": "M6",
+    },
+    "qsr_top": {
+        "utilisation": 0.52,
+        "below": 0.02,
+        "above": 0.06,
+        "aspect": 0.5,
+        "keep_out_um": 2.16,
+        "pins": [("ctx*", "south"), ("m_axi_*", "north"), ("doorbell_*", "north"), ("completion_*", "north"),
+                 ("core_*", "north"), ("apb_*", "west"), ("scan_*", "west"), ("test_mode", "west")],
+        "macros": [("fake*", "pins_face_centre"), ("qsr_slice", "R0")],
+        "chains": {"core_clk": 4, "apb_clk": 1},
+        "max_layer": "M7",
+        "max_supply_layer": "M9",
+    },
+}
+
+BUFFERS = ("BUF", "INV", "HB")
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, ok, text):
+        print(("pass  " if ok else "FAIL  ") + text)
+        if not ok:
+            self.failures += 1
+
+
+def rect(box):
+    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def inside(box, outer):
+    return outer.xMin() <= box.xMin() and outer.yMin() <= box.yMin() and box.xMax() <= outer.xMax() and box.yMax() <= outer.yMax()
+
+
+def overlaps(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+def edge_of(box, die):
+    sides = []
+    if box.yMax() >= die.yMax():
+        sides.append("north")
+    if box.yMin() <= die.yMin():
+        sides.append("south")
+    if box.xMin() <= die.xMin():
+        sides.append("west")
+    if box.xMax() >= die.xMax():
+        sides.append("east")
+    return sides
+
+
+def layer_number(tech, name):
+    return tech.findLayer(name).getRoutingLevel()
+
+
+def next_in_chain(net, visited_buffers):
+    # Scan data may pass port buffers and hold buffers on its way to the next SI
+    found = []
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        for bterm in current.getBTerms():
+            if bterm.getIoType() == "OUTPUT":
+                found.append(("port", bterm))
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if iterm.getMTerm().getName() == "SI":
+                found.append(("flop", inst))
+            elif master.startswith(BUFFERS) and inst.getName() not in visited_buffers:
+                visited_buffers.add(inst.getName())
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        pending.append(output.getNet())
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("database")
+    args = parser.parse_args()
+    target = TARGETS[args.level]
+
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, args.database) is None:
+        sys.exit(f"check_floorplan: cannot read {args.database}")
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    report = Report()
+    insts = list(block.getInsts())
+    macros = [inst for inst in insts if inst.getMaster().isBlock()]
+    cells = [inst for inst in insts if inst.getMaster().isCore()]
+
+    # UTILISATION
+    def area(inst):
+        master = inst.getMaster()
+        return master.getWidth() * master.getHeight() / dbu / dbu
+
+    core_area = core.dx() * core.dy() / dbu / dbu
+    slices = [inst for inst in macros if inst.getMaster().getName() == "qsr_slice"]
+    free_area = core_area - sum(area(inst) for inst in slices)
+    used = sum(area(inst) for inst in cells) + sum(area(inst) for inst in macros if inst not in slices)
+    utilisation = used / free_area
+    low = target["utilisation"] - target["below"]
+    high = target["utilisation"] + target["above"]
+    report.item(low <= utilisation <= high,
+                f"utilisation {100 * utilisation:.1f}% of {free_area:.0f} um2, target {100 * target['utilisation']:.0f}% "
+                f"({100 * low:.0f} to {100 * high:.0f}% once placed)")
+    aspect = core.dy() / core.dx()
+    report.item(abs(aspect - target["aspect"]) <= 0.02 * target["aspect"],
+                f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, height over width {aspect:.3f}, target {target['aspect']}")
+
+    # PLACEMENT
+    unplaced = [inst.getName() for inst in insts if not inst.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "COVER")]
+    report.item(not unplaced, f"{len(insts)} instances placed" + (f", not {unplaced[:5]}" if unplaced else ""))
+
+    # MACROS
+    keep_out = int(round(target["keep_out_um"] * dbu))
+    centre_x = (die.xMin() + die.xMax()) / 2
+    for inst in macros:
+        name = inst.getName()
+        master = inst.getMaster().getName()
+        box = rect(inst.getBBox())
+        report.item(inside(box, core), f"{name} lies inside the core")
+        rule = next((rule for pattern, rule in target["macros"] if fnmatch.fnmatch(master, pattern)), None)
+        if rule == "pins_face_centre":
+            pins = [iterm.getBBox() for iterm in inst.getITerms()
+                    if iterm.getMTerm().getSigType() not in ("POWER", "GROUND") and iterm.getMTerm().getMPins()]
+            pin_x = sum((pin.xMin() + pin.xMax()) / 2 for pin in pins) / len(pins)
+            macro_x = (box.xMin() + box.xMax()) / 2
+            toward = (pin_x - macro_x) * (centre_x - macro_x) > 0
+            report.item(toward, f"{name} ({master}, {inst.getOrient()}) has its pins toward the logic")
+        elif rule is not None:
+            report.item(inst.getOrient() == rule, f"{name} ({master}) is {inst.getOrient()}, planned {rule}")
+        zone = odb.Rect(box.xMin() - keep_out, box.yMin() - keep_out, box.xMax() + keep_out, box.yMax() + keep_out)
+        intruders = [cell.getName() for cell in cells if overlaps(rect(cell.getBBox()), zone)]
+        report.item(not intruders, f"{name} keeps {target['keep_out_um']} um free of cells"
+                    + (f", not {len(intruders)} such as {intruders[:3]}" if intruders else ""))
+
+    # PINS
+    wrong = []
+    counts = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        side = next(side for pattern, side in target["pins"] if fnmatch.fnmatch(name, pattern))
+        boxes = [rect(box) for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if not boxes or not all(side in edge_of(box, die) for box in boxes):
+            wrong.append(name)
+        counts[side] = counts.get(side, 0) + 1
+    report.item(not wrong, "pins on their edges (" + ", ".join(f"{n} {s}" for s, n in sorted(counts.items())) + ")"
+                + (f", not {len(wrong)} such as {wrong[:5]}" if wrong else ""))
+
+    # ROUTING LAYERS
+    top = layer_number(tech, target["max_layer"])
+    top_supply = layer_number(tech, target["max_supply_layer"])
+    setting = block.getMaxRoutingLayer()
+    report.item(0 < setting <= top, f"routing layers end at level {setting}, planned {target['max_layer']} ({top})")
+    high_pins = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")
+                 for pin in bterm.getBPins() for box in pin.getBoxes()
+                 if box.getTechLayer().getRoutingLevel() > top]
+    report.item(not high_pins, f"signal pins at or below {target['max_layer']}" + (f", not {high_pins[:5]}" if high_pins else ""))
+    high_supply = {box.getTechLayer().getName() for net in block.getNets() if net.isSpecial()
+                   for wire in net.getSWires() for box in wire.getWires()
+                   if box.getTechLayer() is not None and box.getTechLayer().getRoutingLevel() > top_supply}
+    report.item(not high_supply, f"supply wires at or below {target['max_supply_layer']}"
+                + (f", not on {sorted(high_supply)}" if high_supply else ""))
+
+    # SCAN
+    flops = {inst.getName() for inst in cells if inst.getMaster().isSequential() and not inst.getMaster().getName().startswith("ICG")}
+    plain = [name for name in flops if not block.findInst(name).getMaster().getName().startswith("SDF")]
+    report.item(not plain, f"{len(flops)} flops are scan flops" + (f", not {plain[:5]}" if plain else ""))
+    chained = set()
+    chain_count = 0
+    for bterm in block.getBTerms():
+        if not fnmatch.fnmatch(bterm.getName(), "scan_in*") or bterm.getNet() is None:
+            continue
+        visited = set()
+        net = bterm.getNet()
+        length = 0
+        while True:
+            found = next_in_chain(net, visited)
+            flops_found = [inst for kind, inst in found if kind == "flop"]
+            ports = [port for kind, port in found if kind == "port" and fnmatch.fnmatch(port.getName(), "scan_out*")]
+            if len(flops_found) == 1:
+                inst = flops_found[0]
+                if inst.getName() in chained:
+                    report.item(False, f"{inst.getName()} appears twice in the chains")
+                    break
+                chained.add(inst.getName())
+                length += 1
+                net = inst.findITerm("QN").getNet()
+                continue
+            if not flops_found and len(ports) == 1 and length:
+                chain_count += 1
+                print(f"      chain {bterm.getName()} to {ports[0].getName()}: {length} flops")
+            elif length or flops_found:
+                report.item(False, f"chain from {bterm.getName()} breaks after {length} flops")
+            break
+    planned = sum(target["chains"].values())
+    report.item(chain_count == planned, f"{chain_count} scan chains, planned {planned}")
+    report.item(chained == flops, f"{len(chained)} of {len(flops)} flops on a chain")
+
+    scan_en = block.findBTerm("scan_en")
+    reached = set()
+    if scan_en is not None and scan_en.getNet() is not None:
+        pending = [scan_en.getNet()]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                if iterm.getMTerm().getName() == "SE" and inst.getName() in flops:
+                    reached.add(inst.getName())
+                elif iterm.isInputSignal() and inst.getMaster().getName().startswith(BUFFERS) and inst.getName() not in seen:
+                    seen.add(inst.getName())
+                    pending += [out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet() is not None]
+    report.item(reached == flops, f"scan_en reaches SE of {len(reached)} of {len(flops)} flops")
+
+    print(f"check_floorplan {args.level}: {report.failures} failed")
+    sys.exit(1 if report.failures else 0)
+
+
+if __name__ == "__main__":
+    main()

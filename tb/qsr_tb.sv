@@ -1,0 +1,3632 @@
+// Self-checking top-level testbench of the queue-context save and restore engine.
+`timescale 1ns/1ps
+
+module qsr_tb;
+  import qsr_tb_pkg::*;
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int seed = 1;
+  real core_period_ns = 1.0;
+  longint watchdog_cycles = 150000;
+
+  // CLOCKS
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  longint core_cycle = 0;
+  longint apb_cycle = 0;
+
+  initial begin
+    string period_text;
+    if ($value$plusargs("period_ns=%s", period_text)) begin
+      core_period_ns = period_text.atoreal();
+    end
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // The APB edges sit 0.1 ns after a core rising edge, so APB inputs change between a core rising and falling edge.
+  initial begin
+    #0.6;
+    forever begin
+      apb_clk = 1'b1;
+      #2.0;
+      apb_clk = 1'b0;
+      #2.0;
+    end
+  end
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+  always @(posedge apb_clk) apb_cycle <= apb_cycle + 1;
+
+  // DESIGN PORTS
+  logic [3:0]        ctx_req_valid = '0;
+  wire  [3:0]        ctx_req_ready;
+  logic [3:0][2:0]   ctx_req_op = '0;
+  logic [3:0][7:0]   ctx_req_queue = '0;
+  logic [3:0][127:0] ctx_req_data = '0;
+  wire  [3:0]        ctx_rsp_valid;
+  wire  [3:0][1:0]   ctx_rsp_status;
+  wire  [3:0][127:0] ctx_rsp_data;
+  wire  [3:0]        ctx_record_valid;
+  logic [3:0]        ctx_record_ready = '0;
+  wire  [3:0]        ctx_record_kind;
+  wire  [3:0][7:0]   ctx_record_queue;
+  wire  [3:0][31:0]  ctx_record_data;
+
+  logic        doorbell_valid = 1'b0;
+  wire  [3:0]  doorbell_ready;
+  logic [9:0]  doorbell_queue = '0;
+  logic [31:0] doorbell_data = '0;
+  logic        completion_valid = 1'b0;
+  wire  [3:0]  completion_ready;
+  logic [9:0]  completion_queue = '0;
+  logic [31:0] completion_data = '0;
+
+  wire          m_axi_awvalid;
+  logic         m_axi_awready = 1'b0;
+  wire  [3:0]   m_axi_awid;
+  wire  [63:0]  m_axi_awaddr;
+  wire  [7:0]   m_axi_awlen;
+  wire          m_axi_wvalid;
+  logic         m_axi_wready = 1'b0;
+  wire  [511:0] m_axi_wdata;
+  wire          m_axi_wlast;
+  wire  [31:0]  m_axi_wuser;
+  logic         m_axi_bvalid = 1'b0;
+  wire          m_axi_bready;
+  logic [3:0]   m_axi_bid = '0;
+  logic [1:0]   m_axi_bresp = '0;
+  wire          m_axi_arvalid;
+  logic         m_axi_arready = 1'b0;
+  wire  [3:0]   m_axi_arid;
+  wire  [63:0]  m_axi_araddr;
+  wire  [7:0]   m_axi_arlen;
+  logic         m_axi_rvalid = 1'b0;
+  wire          m_axi_rready;
+  logic [3:0]   m_axi_rid = '0;
+  logic [511:0] m_axi_rdata = '0;
+  logic [1:0]   m_axi_rresp = '0;
+  logic         m_axi_rlast = 1'b0;
+  logic [31:0]  m_axi_ruser = '0;
+
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [15:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  wire         apb_irq;
+
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [20:0] scan_in = '0;
+  wire  [20:0] scan_out;
+
+  // DESIGN
+  qsr_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ctx0_req_valid(ctx_req_valid[0]),
+    .ctx0_req_ready(ctx_req_ready[0]),
+    .ctx0_req_op(ctx_req_op[0]),
+    .ctx0_req_queue(ctx_req_queue[0]),
+    .ctx0_req_data(ctx_req_data[0]),
+    .ctx0_rsp_valid(ctx_rsp_valid[0]),
+    .ctx0_rsp_status(ctx_rsp_status[0]),
+    .ctx0_rsp_data(ctx_rsp_data[0]),
+    .ctx0_record_valid(ctx_record_valid[0]),
+    .ctx0_record_ready(ctx_record_ready[0]),
+    .ctx0_record_kind(ctx_record_kind[0]),
+    .ctx0_record_queue(ctx_record_queue[0]),
+    .ctx0_record_data(ctx_record_data[0]),
+    .ctx1_req_valid(ctx_req_valid[1]),
+    .ctx1_req_ready(ctx_req_ready[1]),
+    .ctx1_req_op(ctx_req_op[1]),
+    .ctx1_req_queue(ctx_req_queue[1]),
+    .ctx1_req_data(ctx_req_data[1]),
+    .ctx1_rsp_valid(ctx_rsp_valid[1]),
+    .ctx1_rsp_status(ctx_rsp_status[1]),
+    .ctx1_rsp_data(ctx_rsp_data[1]),
+    .ctx1_record_valid(ctx_record_valid[1]),
+    .ctx1_record_ready(ctx_record_ready[1]),
+    .ctx1_record_kind(ctx_record_kind[1]),
+    .ctx1_record_queue(ctx_record_queue[1]),
+    .ctx1_record_data(ctx_record_data[1]),
+    .ctx2_req_valid(ctx_req_valid[2]),
+    .ctx2_req_ready(ctx_req_ready[2]),
+    .ctx2_req_op(ctx_req_op[2]),
+    .ctx2_req_queue(ctx_req_queue[2]),
+    .ctx2_req_data(ctx_req_data[2]),
+    .ctx2_rsp_valid(ctx_rsp_valid[2]),
+    .ctx2_rsp_status(ctx_rsp_status[2]),
+    .ctx2_rsp_data(ctx_rsp_data[2]),
+    .ctx2_record_valid(ctx_record_valid[2]),
+    .ctx2_record_ready(ctx_record_ready[2]),
+    .ctx2_record_kind(ctx_record_kind[2]),
+    .ctx2_record_queue(ctx_record_queue[2]),
+    .ctx2_record_data(ctx_record_data[2]),
+    .ctx3_req_valid(ctx_req_valid[3]),
+    .ctx3_req_ready(ctx_req_ready[3]),
+    .ctx3_req_op(ctx_req_op[3]),
+    .ctx3_req_queue(ctx_req_queue[3]),
+    .ctx3_req_data(ctx_req_data[3]),
+    .ctx3_rsp_valid(ctx_rsp_valid[3]),
+    .ctx3_rsp_status(ctx_rsp_status[3]),
+    .ctx3_rsp_data(ctx_rsp_data[3]),
+    .ctx3_record_valid(ctx_record_valid[3]),
+    .ctx3_record_ready(ctx_record_ready[3]),
+    .ctx3_record_kind(ctx_record_kind[3]),
+    .ctx3_record_queue(ctx_record_queue[3]),
+    .ctx3_record_data(ctx_record_data[3]),
+    .doorbell_valid(doorbell_valid),
+    .doorbell_ready(doorbell_ready),
+    .doorbell_queue(doorbell_queue),
+    .doorbell_data(doorbell_data),
+    .completion_valid(completion_valid),
+    .completion_ready(completion_ready),
+    .completion_queue(completion_queue),
+    .completion_data(completion_data),
+    .m_axi_awvalid(m_axi_awvalid),
+    .m_axi_awready(m_axi_awready),
+    .m_axi_awid(m_axi_awid),
+    .m_axi_awaddr(m_axi_awaddr),
+    .m_axi_awlen(m_axi_awlen),
+    .m_axi_wvalid(m_axi_wvalid),
+    .m_axi_wready(m_axi_wready),
+    .m_axi_wdata(m_axi_wdata),
+    .m_axi_wlast(m_axi_wlast),
+    .m_axi_wuser(m_axi_wuser),
+    .m_axi_bvalid(m_axi_bvalid),
+    .m_axi_bready(m_axi_bready),
+    .m_axi_bid(m_axi_bid),
+    .m_axi_bresp(m_axi_bresp),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .m_axi_ruser(m_axi_ruser),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq)
+  );
+
+  // CORE INPUT DRIVE
+  // Every core-domain input is decided at a falling edge and applied just after the next rising edge,
+  // so what the bench samples at a falling edge is exactly what the design samples at the next rising edge.
+  logic [3:0]        drive_req_valid = '0;
+  logic [3:0][2:0]   drive_req_op = '0;
+  logic [3:0][7:0]   drive_req_queue = '0;
+  logic [3:0][127:0] drive_req_data = '0;
+  logic [3:0]        drive_record_ready = '0;
+  logic              drive_doorbell_valid = 1'b0;
+  logic [9:0]        drive_doorbell_queue = '0;
+  logic [31:0]       drive_doorbell_data = '0;
+  logic              drive_completion_valid = 1'b0;
+  logic [9:0]        drive_completion_queue = '0;
+  logic [31:0]       drive_completion_data = '0;
+  logic              drive_awready = 1'b0;
+  logic              drive_wready = 1'b0;
+  logic              drive_bvalid = 1'b0;
+  logic [1:0]        drive_bresp = '0;
+  logic              drive_arready = 1'b0;
+  logic              drive_rvalid = 1'b0;
+  logic [511:0]      drive_rdata = '0;
+  logic [1:0]        drive_rresp = '0;
+  logic              drive_rlast = 1'b0;
+  logic [31:0]       drive_ruser = '0;
+
+  always @(posedge core_clk) begin
+    #(core_period_ns * 0.1);
+    ctx_req_valid = drive_req_valid;
+    ctx_req_op = drive_req_op;
+    ctx_req_queue = drive_req_queue;
+    ctx_req_data = drive_req_data;
+    ctx_record_ready = drive_record_ready;
+    doorbell_valid = drive_doorbell_valid;
+    doorbell_queue = drive_doorbell_queue;
+    doorbell_data = drive_doorbell_data;
+    completion_valid = drive_completion_valid;
+    completion_queue = drive_completion_queue;
+    completion_data = drive_completion_data;
+    m_axi_awready = drive_awready;
+    m_axi_wready = drive_wready;
+    m_axi_bvalid = drive_bvalid;
+    m_axi_bresp = drive_bresp;
+    m_axi_arready = drive_arready;
+    m_axi_rvalid = drive_rvalid;
+    m_axi_rdata = drive_rdata;
+    m_axi_rresp = drive_rresp;
+    m_axi_rlast = drive_rlast;
+    m_axi_ruser = drive_ruser;
+  end
+
+  // REPORTING
+  int error_count = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL cycle %0d: %s", core_cycle, message);
+    if (error_count >= 20) begin
+      $display("BENCH FAIL stopping after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("bench cycle %0d: %s", core_cycle, message);
+  endfunction
+
+  function automatic string queue_name(int queue);
+    return $sformatf("queue %0d (slice %0d local %0d function %0d)", queue, queue % 4, queue / 4, queue / 16);
+  endfunction
+
+  // RESET TRACKING
+  // A reset driven low at falling edge n acts at rising edge n+4 and, released at falling edge r, ends at rising edge r+4.
+  longint core_reset_fall = 0;
+  longint core_reset_rise = 0;
+  bit core_reset_held = 1'b1;
+  bit core_reset_modelled = 1'b0;
+  longint apb_reset_fall = 0;
+  longint apb_reset_rise = 0;
+  bit apb_reset_held = 1'b1;
+
+  function automatic bit core_quiet(longint cycle);
+    return cycle >= core_reset_fall + 4 && (core_reset_held || cycle <= core_reset_rise + 3);
+  endfunction
+
+  function automatic bit core_unsettled(longint cycle);
+    return cycle >= core_reset_fall + 1 && (core_reset_held || cycle <= core_reset_rise + 5);
+  endfunction
+
+  function automatic bit apb_quiet(longint cycle);
+    return cycle >= apb_reset_fall + 4 && (apb_reset_held || cycle <= apb_reset_rise + 3);
+  endfunction
+
+  // QUEUE MODEL
+  logic [127:0] model_context [1024];
+  bit           context_known [1024];
+  bit           context_loose [1024];
+  logic [63:0]  model_handle [1024];
+  bit           handle_known [1024];
+  bit           handle_loose [1024];
+  int           queue_state [1024];
+  bit           queue_uncertain [1024];
+  int           queue_count [1024];
+  int           dma_open [1024];
+  int           dma_unscheduled [1024];
+  int           barrier_count [1024];
+  int           retire_inflight [1024];
+  int           requests_inflight [1024];
+  longint       last_completion_cycle [1024];
+  bit           hold_retire [1024];
+  bit           hold_complete [1024];
+
+  // FUNCTION AND MSI-X MODEL
+  int           function_state [64];
+  bit           function_uncertain [64];
+  bit           function_traffic [64];
+  logic [127:0] model_msix [256];
+  bit           msix_known [256];
+  int           shadow_depth = 32;
+
+  // REGISTER MODEL
+  longint unsigned image_address = 64'h0;
+  logic [31:0] scratch_model = '0;
+  logic [31:0] irq_enable_model = '0;
+  int expected_protocol_errors = 0;
+
+  // RECORD MODEL
+  // Every record the bench sends has unique data, so the record engine output is matched by data.
+  int           record_queue [int];
+  bit           record_kind [int];
+  logic [31:0]  record_data [int];
+  longint       record_accept [int];
+  longint       record_order [int];
+  bit           record_saved [int];
+  bit           record_barrier [int];
+  int           record_total = 0;
+  longint       order_counter = 0;
+  int           pending_ids [2048][$];
+  int           to_retire [4][$];
+  int           delivered_total = 0;
+  int           record_serial = 0;
+  int           expected_records [4][$];
+
+  // record senders
+  typedef struct {
+    int queue;
+    logic [31:0] data;
+    bit expect_drop;
+  } offer_t;
+
+  typedef struct {
+    int queue;
+    longint due;
+  } scheduled_t;
+
+  offer_t     doorbell_fifo [4][$];
+  offer_t     completion_fifo [4][$];
+  scheduled_t completion_schedule [$];
+  int         doorbell_percent = 0;
+  int         accepted_doorbells [4];
+  int         accepted_completions [4];
+  longint     last_record_accept = 0;
+
+  function automatic int new_record(int queue, bit kind, logic [31:0] data, longint accept);
+    int id;
+    id = record_total;
+    record_total++;
+    record_queue[id] = queue;
+    record_kind[id] = kind;
+    record_data[id] = data;
+    record_accept[id] = accept;
+    record_order[id] = order_counter;
+    order_counter++;
+    record_saved[id] = 1'b0;
+    record_barrier[id] = 1'b0;
+    pending_ids[queue * 2 + kind].push_back(id);
+    return id;
+  endfunction
+
+  function automatic logic [31:0] new_record_data();
+    logic [31:0] value;
+    record_serial++;
+    value = {8'($urandom), 24'(record_serial)};
+    return value;
+  endfunction
+
+  function automatic int pending_of_queue(int queue);
+    return pending_ids[queue * 2].size() + pending_ids[queue * 2 + 1].size();
+  endfunction
+
+  function automatic int pending_of_function(int function_index);
+    int total;
+    total = 0;
+    for (int index = 0; index < 16; index++) begin
+      total += pending_of_queue(function_index * 16 + index);
+    end
+    return total;
+  endfunction
+
+  // Gather the waiting records of one slice in arrival order, for one function or for the whole slice.
+  function automatic void snapshot_slice(int slice, int function_index);
+    int low;
+    int high;
+    int ids [$];
+    int held;
+    expected_records[slice].delete();
+    low = function_index < 0 ? 0 : 4 * function_index;
+    high = function_index < 0 ? 255 : 4 * function_index + 3;
+    for (int local_index = low; local_index <= high; local_index++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        foreach (pending_ids[(local_index * 4 + slice) * 2 + kind][position]) begin
+          ids.push_back(pending_ids[(local_index * 4 + slice) * 2 + kind][position]);
+        end
+      end
+    end
+    for (int outer = 1; outer < ids.size(); outer++) begin
+      held = ids[outer];
+      for (int inner = outer - 1; inner >= 0; inner--) begin
+        if (record_order[ids[inner]] <= record_order[held]) break;
+        ids[inner + 1] = ids[inner];
+        ids[inner] = held;
+      end
+    end
+    foreach (ids[position]) expected_records[slice].push_back(ids[position]);
+  endfunction
+
+  function automatic void snapshot_records(int function_index);
+    for (int slice = 0; slice < 4; slice++) snapshot_slice(slice, function_index);
+  endfunction
+
+  function automatic void remove_pending(int id);
+    int key;
+    key = record_queue[id] * 2 + record_kind[id];
+    foreach (pending_ids[key][position]) begin
+      if (pending_ids[key][position] == id) begin
+        pending_ids[key].delete(position);
+        return;
+      end
+    end
+    fail($sformatf("bench: record %0d not pending", id));
+  endfunction
+
+  // MODEL COMPARISON
+  function automatic void compare_context(int queue, logic [127:0] value, string where);
+    if (context_loose[queue]) return;
+    if (!context_known[queue]) begin
+      model_context[queue] = value;
+      context_known[queue] = 1'b1;
+      return;
+    end
+    if (model_context[queue] != value) begin
+      fail($sformatf("%s: context of %s is %h, expected %h", where, queue_name(queue), value, model_context[queue]));
+    end
+  endfunction
+
+  function automatic void compare_handle(int queue, logic [63:0] value, string where);
+    if (handle_loose[queue]) return;
+    if (!handle_known[queue]) begin
+      model_handle[queue] = value;
+      handle_known[queue] = 1'b1;
+      return;
+    end
+    if (model_handle[queue] != value) begin
+      fail($sformatf("%s: handle of %s is %h, expected %h", where, queue_name(queue), value, model_handle[queue]));
+    end
+  endfunction
+
+  function automatic void compare_msix(int vector, logic [127:0] value, string where);
+    if (!msix_known[vector]) begin
+      model_msix[vector] = value;
+      msix_known[vector] = 1'b1;
+      return;
+    end
+    if (model_msix[vector] != value) begin
+      fail($sformatf("%s: MSI-X vector %0d is %h, expected %h", where, vector, value, model_msix[vector]));
+    end
+  endfunction
+
+  function automatic logic [7:0] state_byte(int queue);
+    return {2'(queue_state[queue]), 6'(queue_count[queue])};
+  endfunction
+
+  function automatic void model_power_on();
+    for (int queue = 0; queue < 1024; queue++) begin
+      context_known[queue] = 1'b0;
+      context_loose[queue] = 1'b0;
+      handle_known[queue] = 1'b0;
+      handle_loose[queue] = 1'b0;
+      queue_state[queue] = RUN;
+      queue_uncertain[queue] = 1'b0;
+      queue_count[queue] = 0;
+      dma_open[queue] = 0;
+      dma_unscheduled[queue] = 0;
+      barrier_count[queue] = 0;
+      retire_inflight[queue] = 0;
+      requests_inflight[queue] = 0;
+      last_completion_cycle[queue] = -1000;
+      hold_retire[queue] = 1'b0;
+      hold_complete[queue] = 1'b0;
+    end
+    for (int function_index = 0; function_index < 64; function_index++) begin
+      function_state[function_index] = FUNCTION_IDLE;
+      function_uncertain[function_index] = 1'b0;
+      function_traffic[function_index] = 1'b1;
+    end
+    for (int vector = 0; vector < 256; vector++) msix_known[vector] = 1'b0;
+  endfunction
+
+  // CONTEXT PORTS
+  typedef struct {
+    int op;
+    int queue;
+    logic [127:0] data;
+    longint accept;
+    int tag;
+    int expect_status;
+  } request_t;
+
+  request_t pending_requests [4][$];
+  request_t directed_requests [4][$];
+  request_t current_request [4];
+  bit       current_held [4];
+  int       last_written_local [4];
+  int       max_latency = 0;
+  longint   accepted_requests [4];
+  int       tag_counter = 1;
+  int       tag_status [int];
+  logic [127:0] tag_data [int];
+  longint   tag_accept [int];
+
+  // traffic settings
+  bit traffic_on = 1'b0;
+  int request_percent = 100;
+  int queue_low = 0;
+  int queue_high = 255;
+  bit issue_enable = 1'b1;
+  bit retire_enable = 1'b1;
+  int retire_percent = 70;
+  int issue_cap = 6;
+  bit auto_complete = 1'b1;
+  bit error_ops_enable = 1'b1;
+  int record_ready_percent [4] = '{100, 100, 100, 100};
+
+  function automatic string op_name(int op);
+    case (op)
+      OP_READ_CONTEXT: return "READ_CONTEXT";
+      OP_WRITE_CONTEXT: return "WRITE_CONTEXT";
+      OP_WRITE_RETIRE: return "WRITE_RETIRE";
+      OP_WRITE_ISSUE: return "WRITE_ISSUE";
+      OP_READ_HANDLE: return "READ_HANDLE";
+      default: return $sformatf("op %0d", op);
+    endcase
+  endfunction
+
+  function automatic logic [127:0] random_128();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic bit queue_runs(int queue);
+    return queue_state[queue] == RUN && !queue_uncertain[queue] && function_state[queue / 16] == FUNCTION_IDLE
+      && !function_uncertain[queue / 16];
+  endfunction
+
+  function automatic request_t make_request(int op, int queue, logic [127:0] data);
+    request_t request;
+    request.op = op;
+    request.queue = queue;
+    request.data = data;
+    request.accept = 0;
+    request.tag = 0;
+    request.expect_status = -1;
+    return request;
+  endfunction
+
+  function automatic bit error_retire_allowed(int queue);
+    return queue_runs(queue) && queue_count[queue] == 0 && pending_of_queue(queue) == 0 && requests_inflight[queue] == 0
+      && core_cycle - last_completion_cycle[queue] > 40 && dma_open[queue] == 0;
+  endfunction
+
+  function automatic int pick_local(int slice);
+    if (last_written_local[slice] >= 0 && $urandom % 100 < 10) return last_written_local[slice];
+    return queue_low + int'($urandom % (queue_high - queue_low + 1));
+  endfunction
+
+  function automatic bit random_request(int slice, output request_t request);
+    int local_index;
+    int queue;
+    int choice;
+    local_index = pick_local(slice);
+    queue = local_index * 4 + slice;
+    choice = $urandom % 100;
+    request = make_request(OP_READ_CONTEXT, queue, '0);
+    if (choice < 30) begin
+      request.op = OP_READ_CONTEXT;
+    end else if (choice < 55) begin
+      request.op = OP_WRITE_CONTEXT;
+      request.data = random_128();
+    end else if (choice < 70) begin
+      request.op = OP_READ_HANDLE;
+    end else if (choice < 88) begin
+      if (issue_enable && function_traffic[queue / 16] && queue_runs(queue) && !hold_complete[queue]
+          && queue_count[queue] + requests_inflight[queue] < issue_cap) begin
+        request.op = OP_WRITE_ISSUE;
+        request.data = {64'($urandom), $urandom, $urandom};
+      end else begin
+        request.op = OP_READ_CONTEXT;
+      end
+    end else if (choice < 90) begin
+      if (error_ops_enable) begin
+        request.op = 5 + int'($urandom % 3);
+        request.data = random_128();
+      end
+    end else if (choice < 92) begin
+      if (error_ops_enable && error_retire_allowed(queue)) begin
+        request.op = OP_WRITE_RETIRE;
+        request.data = random_128();
+      end else begin
+        request.op = OP_READ_HANDLE;
+      end
+    end
+    if (request.op != OP_READ_CONTEXT && request.op != OP_READ_HANDLE) last_written_local[slice] = local_index;
+    return 1'b1;
+  endfunction
+
+  function automatic bit choose_request(int slice, output request_t request);
+    int queue;
+    if (directed_requests[slice].size() > 0) begin
+      request = directed_requests[slice].pop_front();
+      return 1'b1;
+    end
+    if (retire_enable && (!traffic_on || $urandom % 100 < retire_percent)) begin
+      foreach (to_retire[slice][position]) begin
+        queue = to_retire[slice][position];
+        if (!hold_retire[queue]) begin
+          to_retire[slice].delete(position);
+          request = make_request(OP_WRITE_RETIRE, queue, random_128());
+          last_written_local[slice] = queue / 4;
+          return 1'b1;
+        end
+      end
+    end
+    if (traffic_on && $urandom % 100 < request_percent) return random_request(slice, request);
+    return 1'b0;
+  endfunction
+
+  function automatic int expected_status(request_t request);
+    int queue;
+    bit certain_stopped;
+    bit maybe_stopped;
+    bit zero;
+    queue = request.queue;
+    certain_stopped = !queue_uncertain[queue] && queue_state[queue] == STOPPED;
+    maybe_stopped = queue_uncertain[queue] || queue_state[queue] == STOPPING;
+    zero = queue_count[queue] == 0;
+    case (request.op)
+      OP_READ_CONTEXT, OP_READ_HANDLE: return STATUS_OK;
+      OP_WRITE_CONTEXT: begin
+        if (certain_stopped) return STATUS_STOPPED;
+        if (maybe_stopped && zero) return STATUS_OK_OR_STOPPED;
+        return STATUS_OK;
+      end
+      OP_WRITE_RETIRE: begin
+        if (certain_stopped) return STATUS_STOPPED;
+        if (zero) return maybe_stopped ? STATUS_STOPPED_OR_ERROR : STATUS_ERROR;
+        return STATUS_OK;
+      end
+      OP_WRITE_ISSUE: begin
+        if (certain_stopped) return STATUS_STOPPED;
+        if (queue_count[queue] >= COUNT_LIMIT) return STATUS_BUSY;
+        if (maybe_stopped && zero) return STATUS_OK_OR_STOPPED;
+        return STATUS_OK;
+      end
+      default: return STATUS_ERROR;
+    endcase
+  endfunction
+
+  function automatic bit status_allowed(int expected, int status);
+    if (expected == STATUS_OK_OR_STOPPED) return status == STATUS_OK || status == STATUS_STOPPED;
+    if (expected == STATUS_STOPPED_OR_ERROR) return status == STATUS_STOPPED || status == STATUS_ERROR;
+    return status == expected;
+  endfunction
+
+  function automatic void schedule_completion(int queue, longint due);
+    completion_schedule.push_back('{queue: queue, due: due});
+    dma_unscheduled[queue]--;
+  endfunction
+
+  function automatic void check_response(int slice, request_t request, int status, logic [127:0] data);
+    int queue;
+    int expected;
+    int effective;
+    string what;
+    queue = request.queue;
+    requests_inflight[queue]--;
+    if (request.op == OP_WRITE_RETIRE) retire_inflight[queue]--;
+    what = $sformatf("port %0d %s of %s accepted at cycle %0d", slice, op_name(request.op), queue_name(queue), request.accept);
+    expected = expected_status(request);
+    if (request.expect_status >= 0) expected = request.expect_status;
+    effective = status;
+    if (!status_allowed(expected, status)) begin
+      fail($sformatf("%s: status %0d, expected %0d", what, status, expected));
+      effective = (expected == STATUS_OK_OR_STOPPED) ? STATUS_OK : (expected == STATUS_STOPPED_OR_ERROR) ? STATUS_ERROR : expected;
+    end
+    case (request.op)
+      OP_READ_CONTEXT: begin
+        if (effective == STATUS_OK) compare_context(queue, data, what);
+      end
+      OP_READ_HANDLE: begin
+        if (data[127:64] != '0) fail($sformatf("%s: bits 127:64 are %h, expected zero", what, data[127:64]));
+        if (effective == STATUS_OK) compare_handle(queue, data[63:0], what);
+      end
+      default: begin
+        if (data != '0) fail($sformatf("%s: response data %h, expected zero", what, data));
+      end
+    endcase
+    if (effective == STATUS_OK) begin
+      case (request.op)
+        OP_WRITE_CONTEXT: begin
+          model_context[queue] = request.data;
+          context_known[queue] = 1'b1;
+        end
+        OP_WRITE_RETIRE: begin
+          model_context[queue] = request.data;
+          context_known[queue] = 1'b1;
+          queue_count[queue]--;
+        end
+        OP_WRITE_ISSUE: begin
+          model_handle[queue] = request.data[63:0];
+          handle_known[queue] = 1'b1;
+          queue_count[queue]++;
+          dma_open[queue]++;
+          dma_unscheduled[queue]++;
+          if (auto_complete && !hold_complete[queue]) begin
+            schedule_completion(queue, core_cycle + 3 + longint'($urandom % 40));
+          end
+        end
+        default: ;
+      endcase
+    end
+    if (effective == STATUS_STOPPED && !queue_uncertain[queue] && queue_state[queue] == STOPPING) begin
+      queue_state[queue] = STOPPED;
+    end
+    if (request.tag > 0) begin
+      tag_status[request.tag] = status;
+      tag_data[request.tag] = data;
+      tag_accept[request.tag] = request.accept;
+    end
+  endfunction
+
+  // A write whose response a reset swallowed may or may not have taken effect.
+  function automatic void forget_request(request_t request);
+    requests_inflight[request.queue]--;
+    if (request.op == OP_WRITE_RETIRE) retire_inflight[request.queue]--;
+    if (request.op == OP_WRITE_CONTEXT || request.op == OP_WRITE_RETIRE) context_known[request.queue] = 1'b0;
+    if (request.op == OP_WRITE_ISSUE) handle_known[request.queue] = 1'b0;
+    if (request.tag > 0) begin
+      tag_status[request.tag] = -1;
+      tag_data[request.tag] = '0;
+      tag_accept[request.tag] = request.accept;
+    end
+  endfunction
+
+  function automatic void context_step(int slice, longint cycle);
+    request_t request;
+    bit tolerant;
+    tolerant = cycle >= core_reset_fall + 1 && cycle <= core_reset_fall + 4;
+
+    // responses
+    while (pending_requests[slice].size() > 0 && pending_requests[slice][0].accept + LATENCY < cycle) begin
+      request = pending_requests[slice].pop_front();
+      if (!tolerant) begin
+        fail($sformatf("port %0d: no response to %s of %s accepted at cycle %0d", slice, op_name(request.op),
+          queue_name(request.queue), request.accept));
+        if (max_latency < LATENCY + 1) max_latency = LATENCY + 1;
+      end
+      forget_request(request);
+    end
+    if (ctx_rsp_valid[slice]) begin
+      if (pending_requests[slice].size() == 0) begin
+        if (!tolerant) fail($sformatf("port %0d: response with no request outstanding", slice));
+      end else if (pending_requests[slice][0].accept + LATENCY != cycle) begin
+        request = pending_requests[slice].pop_front();
+        fail($sformatf("port %0d: response %0d cycles after %s of %s was accepted", slice, cycle - request.accept,
+          op_name(request.op), queue_name(request.queue)));
+        forget_request(request);
+      end else begin
+        request = pending_requests[slice].pop_front();
+        if (max_latency < LATENCY) max_latency = LATENCY;
+        check_response(slice, request, int'(ctx_rsp_status[slice]), ctx_rsp_data[slice]);
+      end
+    end else if (pending_requests[slice].size() > 0 && pending_requests[slice][0].accept + LATENCY == cycle) begin
+      request = pending_requests[slice].pop_front();
+      if (!tolerant) begin
+        fail($sformatf("port %0d: no response %0d cycles after %s of %s was accepted", slice, LATENCY,
+          op_name(request.op), queue_name(request.queue)));
+        if (max_latency < LATENCY + 1) max_latency = LATENCY + 1;
+      end
+      forget_request(request);
+    end
+
+    // acceptance
+    if (ctx_req_valid[slice] && ctx_req_ready[slice]) begin
+      request = current_request[slice];
+      request.accept = cycle + 1;
+      pending_requests[slice].push_back(request);
+      requests_inflight[request.queue]++;
+      if (request.op == OP_WRITE_RETIRE) retire_inflight[request.queue]++;
+      accepted_requests[slice]++;
+      current_held[slice] = 1'b0;
+    end
+
+    // next request
+    if (!current_held[slice]) begin
+      current_held[slice] = choose_request(slice, current_request[slice]);
+    end
+    drive_req_valid[slice] = current_held[slice];
+    drive_req_op[slice] = 3'(current_request[slice].op);
+    drive_req_queue[slice] = 8'(current_request[slice].queue / 4);
+    drive_req_data[slice] = current_request[slice].data;
+  endfunction
+
+  // RECORDS
+  bit           previous_record_valid [4];
+  bit           previous_record_handshake [4];
+  logic         previous_record_kind [4];
+  logic [7:0]   previous_record_queue [4];
+  logic [31:0]  previous_record_data [4];
+
+  function automatic void deliver_record(int slice, bit kind, int local_index, logic [31:0] data);
+    int queue;
+    int key;
+    int id;
+    int found;
+    queue = local_index * 4 + slice;
+    key = queue * 2 + kind;
+    if (pending_ids[key].size() == 0) begin
+      fail($sformatf("port %0d: record %h kind %0d for %s was not expected", slice, data, kind, queue_name(queue)));
+      return;
+    end
+    id = pending_ids[key][0];
+    if (record_data[id] != data) begin
+      found = -1;
+      foreach (pending_ids[key][position]) begin
+        if (found < 0 && record_data[pending_ids[key][position]] == data) found = position;
+      end
+      if (found < 0) begin
+        fail($sformatf("port %0d: record %h kind %0d for %s is unknown (next expected %h)", slice, data, kind,
+          queue_name(queue), record_data[id]));
+        return;
+      end
+      fail($sformatf("port %0d: record %h kind %0d for %s overtook %0d older records (next expected %h)", slice, data,
+        kind, queue_name(queue), found, record_data[id]));
+      id = pending_ids[key][found];
+      pending_ids[key].delete(found);
+    end else begin
+      void'(pending_ids[key].pop_front());
+    end
+    if (!queue_uncertain[queue] && queue_state[queue] == STOPPED) begin
+      fail($sformatf("port %0d: record %h delivered to %s, which is STOPPED", slice, data, queue_name(queue)));
+    end
+    if (record_barrier[id]) begin
+      barrier_count[queue]--;
+    end else if (barrier_count[queue] > 0) begin
+      fail($sformatf("port %0d: new record %h for %s delivered before %0d replayed records of its queue", slice, data,
+        queue_name(queue), barrier_count[queue]));
+    end
+    if ((kind == 1'b0 || record_barrier[id]) && queue_count[queue] - retire_inflight[queue] >= DELIVER_LIMIT) begin
+      fail($sformatf("port %0d: record %h delivered to %s at count %0d", slice, data, queue_name(queue),
+        queue_count[queue] - retire_inflight[queue]));
+    end
+    queue_count[queue]++;
+    to_retire[slice].push_back(queue);
+    delivered_total++;
+  endfunction
+
+  function automatic void record_step(int slice, longint cycle);
+    bit handshake;
+    if (!core_unsettled(cycle) && previous_record_valid[slice] && !previous_record_handshake[slice]) begin
+      if (!ctx_record_valid[slice]) begin
+        fail($sformatf("port %0d: record valid dropped before it was taken", slice));
+      end else if (ctx_record_kind[slice] != previous_record_kind[slice] || ctx_record_queue[slice] != previous_record_queue[slice]
+          || ctx_record_data[slice] != previous_record_data[slice]) begin
+        fail($sformatf("port %0d: record changed before it was taken", slice));
+      end
+    end
+    handshake = ctx_record_valid[slice] && ctx_record_ready[slice];
+    if (handshake) begin
+      deliver_record(slice, ctx_record_kind[slice], int'(ctx_record_queue[slice]), ctx_record_data[slice]);
+    end
+    previous_record_valid[slice] = ctx_record_valid[slice];
+    previous_record_handshake[slice] = handshake;
+    previous_record_kind[slice] = ctx_record_kind[slice];
+    previous_record_queue[slice] = ctx_record_queue[slice];
+    previous_record_data[slice] = ctx_record_data[slice];
+    drive_record_ready[slice] = $urandom % 100 < record_ready_percent[slice];
+  endfunction
+
+  function automatic void send_doorbell_to(int queue);
+    doorbell_fifo[queue % 4].push_back('{queue: queue, data: new_record_data(), expect_drop: 1'b0});
+  endfunction
+
+  function automatic void send_completion_to(int queue);
+    dma_unscheduled[queue]--;
+    completion_fifo[queue % 4].push_back('{queue: queue, data: new_record_data(), expect_drop: 1'b0});
+  endfunction
+
+  function automatic void send_bad_completion_to(int queue);
+    completion_fifo[queue % 4].push_back('{queue: queue, data: new_record_data(), expect_drop: 1'b1});
+  endfunction
+
+  function automatic void release_completions(int queue);
+    hold_complete[queue] = 1'b0;
+    while (dma_unscheduled[queue] > 0) schedule_completion(queue, core_cycle + 2 + longint'($urandom % 20));
+  endfunction
+
+  function automatic int fifo_of_queue(int queue);
+    int total;
+    total = 0;
+    foreach (doorbell_fifo[queue % 4][position]) total += doorbell_fifo[queue % 4][position].queue == queue;
+    return total;
+  endfunction
+
+  function automatic void random_doorbell();
+    int function_index;
+    int queue;
+    function_index = $urandom % 64;
+    queue = function_index * 16 + int'($urandom % 16);
+    if (!function_traffic[function_index] || !queue_runs(queue)) return;
+    if (queue < queue_low * 4 || queue > queue_high * 4 + 3) return;
+    if (queue_count[queue] + pending_of_queue(queue) + fifo_of_queue(queue) >= 12) return;
+    send_doorbell_to(queue);
+  endfunction
+
+  function automatic int choose_offer(bit completion);
+    int preferred [$];
+    int candidates [$];
+    for (int slice = 0; slice < 4; slice++) begin
+      if ((completion ? completion_fifo[slice].size() : doorbell_fifo[slice].size()) > 0) begin
+        candidates.push_back(slice);
+        if (completion ? completion_ready[slice] : doorbell_ready[slice]) preferred.push_back(slice);
+      end
+    end
+    if (preferred.size() > 0) return preferred[$urandom % preferred.size()];
+    if (candidates.size() > 0) return candidates[$urandom % candidates.size()];
+    return -1;
+  endfunction
+
+  function automatic void sender_step(longint cycle);
+    offer_t offer;
+    int slice;
+
+    // transfers
+    if (doorbell_valid && doorbell_ready[doorbell_queue[1:0]]) begin
+      slice = int'(doorbell_queue[1:0]);
+      offer = doorbell_fifo[slice].pop_front();
+      if (offer.queue != int'(doorbell_queue) || offer.data != doorbell_data) fail("bench: doorbell offer out of step");
+      void'(new_record(offer.queue, 1'b0, offer.data, cycle + 1));
+      accepted_doorbells[slice]++;
+      last_record_accept = cycle + 1;
+    end
+    if (completion_valid && completion_ready[completion_queue[1:0]]) begin
+      slice = int'(completion_queue[1:0]);
+      offer = completion_fifo[slice].pop_front();
+      if (offer.queue != int'(completion_queue) || offer.data != completion_data) fail("bench: completion offer out of step");
+      if (offer.expect_drop) begin
+        expected_protocol_errors++;
+      end else begin
+        queue_count[offer.queue]--;
+        dma_open[offer.queue]--;
+        if (queue_count[offer.queue] < 0) fail($sformatf("bench: count of %s below zero", queue_name(offer.queue)));
+        void'(new_record(offer.queue, 1'b1, offer.data, cycle + 1));
+      end
+      last_completion_cycle[offer.queue] = cycle + 1;
+      accepted_completions[slice]++;
+      last_record_accept = cycle + 1;
+    end
+
+    // new records
+    if (doorbell_percent > 0 && $urandom % 100 < doorbell_percent) random_doorbell();
+    for (int position = completion_schedule.size() - 1; position >= 0; position--) begin
+      if (completion_schedule[position].due <= cycle) begin
+        offer.queue = completion_schedule[position].queue;
+        offer.data = new_record_data();
+        offer.expect_drop = 1'b0;
+        completion_fifo[offer.queue % 4].push_back(offer);
+        completion_schedule.delete(position);
+      end
+    end
+
+    // next offers
+    slice = choose_offer(1'b0);
+    drive_doorbell_valid = slice >= 0;
+    if (slice >= 0) begin
+      drive_doorbell_queue = 10'(doorbell_fifo[slice][0].queue);
+      drive_doorbell_data = doorbell_fifo[slice][0].data;
+    end
+    slice = choose_offer(1'b1);
+    drive_completion_valid = slice >= 0;
+    if (slice >= 0) begin
+      drive_completion_queue = 10'(completion_fifo[slice][0].queue);
+      drive_completion_data = completion_fifo[slice][0].data;
+    end
+  endfunction
+
+  // HOST MEMORY AND AXI
+  typedef struct {
+    longint unsigned address;
+    int length;
+    int beat;
+    bit aborted;
+  } burst_t;
+
+  typedef struct {
+    int response;
+    longint due;
+  } write_response_t;
+
+  logic [511:0] host_data [longint unsigned];
+  logic [31:0]  host_user [longint unsigned];
+  int           host_written [longint unsigned];
+  burst_t          write_bursts [$];
+  burst_t          read_bursts [$];
+  write_response_t write_responses [$];
+
+  int aw_ready_percent = 100;
+  int w_ready_percent = 100;
+  int ar_ready_percent = 100;
+  int r_valid_percent = 100;
+  int b_delay_max = 0;
+  int inject_b_error_burst = -1;
+  int inject_r_error_beat = -1;
+  int inject_ruser_beat = -1;
+  int command_write_bursts = 0;
+  int command_write_beats = 0;
+  int command_read_beats = 0;
+  int command_read_bursts = 0;
+  bit axi_write_allowed = 1'b0;
+  bit axi_read_allowed = 1'b0;
+  bit axi_requests_blocked = 1'b0;
+  longint unsigned axi_window_low = 0;
+  longint unsigned axi_window_high = 0;
+  bit r_presented = 1'b0;
+  bit b_presented = 1'b0;
+  longint last_w_edge = 0;
+  int w_gap_cycles = 0;
+  int w_stream_beats = 0;
+
+  bit           previous_awvalid = 1'b0;
+  bit           previous_aw_handshake = 1'b0;
+  logic [63:0]  previous_awaddr;
+  logic [7:0]   previous_awlen;
+  logic [3:0]   previous_awid;
+  bit           previous_wvalid = 1'b0;
+  bit           previous_w_handshake = 1'b0;
+  logic [511:0] previous_wdata;
+  logic         previous_wlast;
+  logic [31:0]  previous_wuser;
+  bit           previous_arvalid = 1'b0;
+  bit           previous_ar_handshake = 1'b0;
+  logic [63:0]  previous_araddr;
+  logic [7:0]   previous_arlen;
+  logic [3:0]   previous_arid;
+
+  function automatic logic [511:0] filler_beat(longint unsigned key);
+    logic [511:0] value;
+    for (int word = 0; word < 16; word++) value[32 * word +: 32] = 32'(key * 32'h9E37_79B9) ^ 32'(word * 32'h0101_0101);
+    return value;
+  endfunction
+
+  function automatic logic [511:0] host_beat(longint unsigned address);
+    longint unsigned key;
+    key = address >> 6;
+    return host_data.exists(key) ? host_data[key] : filler_beat(key);
+  endfunction
+
+  function automatic void host_store(longint unsigned address, logic [511:0] value);
+    host_data[address >> 6] = value;
+    host_user[address >> 6] = crc32c_beat(value);
+  endfunction
+
+  function automatic void check_burst(string channel, logic [3:0] id, longint unsigned address, int length);
+    if (id != 4'd0) fail($sformatf("%s id %0d, expected 0", channel, id));
+    if (address[5:0] != 6'd0) fail($sformatf("%s address %h not 64-byte aligned", channel, address));
+    if (length > 63) fail($sformatf("%s length %0d beats", channel, length + 1));
+    if ((address & 64'hFFF) + 64 * (length + 1) > 4096) begin
+      fail($sformatf("%s burst at %h of %0d beats crosses a 4 KB boundary", channel, address, length + 1));
+    end
+    if (address < axi_window_low || address + 64 * (length + 1) > axi_window_high) begin
+      fail($sformatf("%s burst at %h of %0d beats outside the image at %h to %h", channel, address, length + 1,
+        axi_window_low, axi_window_high));
+    end
+  endfunction
+
+  function automatic void accept_aw(longint cycle);
+    burst_t burst;
+    if (axi_requests_blocked) fail($sformatf("AW at %h issued after a reset aborted the command", m_axi_awaddr));
+    else if (!axi_write_allowed) fail($sformatf("AW at %h with no save in flight", m_axi_awaddr));
+    check_burst("AW", m_axi_awid, m_axi_awaddr, int'(m_axi_awlen));
+    burst.address = m_axi_awaddr;
+    burst.length = int'(m_axi_awlen);
+    burst.beat = 0;
+    burst.aborted = 1'b0;
+    write_bursts.push_back(burst);
+  endfunction
+
+  function automatic void accept_w(longint cycle);
+    burst_t burst;
+    longint unsigned address;
+    write_response_t response;
+    if (write_bursts.size() == 0) begin
+      fail("W transfer before the write address of its burst");
+      return;
+    end
+    burst = write_bursts.pop_front();
+    address = burst.address + 64 * burst.beat;
+    if (m_axi_wlast != (burst.beat == burst.length)) begin
+      fail($sformatf("W beat %0d of %0d at %h: wlast %0d", burst.beat + 1, burst.length + 1, address, m_axi_wlast));
+    end
+    if (burst.aborted) begin
+      if (cycle + 1 > core_reset_fall + 4 && m_axi_wdata != '0) fail($sformatf("W beat at %h after the reset is not zero", address));
+    end else begin
+      if (m_axi_wuser != crc32c_beat(m_axi_wdata)) begin
+        fail($sformatf("W beat at %h: wuser %h, CRC-32C of the beat is %h", address, m_axi_wuser, crc32c_beat(m_axi_wdata)));
+      end
+      host_data[address >> 6] = m_axi_wdata;
+      host_user[address >> 6] = m_axi_wuser;
+      if (host_written.exists(address >> 6)) host_written[address >> 6]++;
+      else host_written[address >> 6] = 1;
+    end
+    command_write_beats++;
+    last_w_edge = cycle + 1;
+    burst.beat++;
+    if (burst.beat > burst.length) begin
+      response.response = (command_write_bursts == inject_b_error_burst) ? 2 : 0;
+      response.due = cycle + 1 + longint'($urandom % (b_delay_max + 1));
+      write_responses.push_back(response);
+      command_write_bursts++;
+    end else begin
+      write_bursts.push_front(burst);
+    end
+  endfunction
+
+  function automatic void accept_ar(longint cycle);
+    burst_t burst;
+    if (axi_requests_blocked) fail($sformatf("AR at %h issued after a reset aborted the command", m_axi_araddr));
+    else if (!axi_read_allowed) fail($sformatf("AR at %h with no restore in flight", m_axi_araddr));
+    check_burst("AR", m_axi_arid, m_axi_araddr, int'(m_axi_arlen));
+    burst.address = m_axi_araddr;
+    burst.length = int'(m_axi_arlen);
+    burst.beat = 0;
+    burst.aborted = 1'b0;
+    read_bursts.push_back(burst);
+    command_read_bursts++;
+  endfunction
+
+  function automatic void present_read(longint cycle);
+    burst_t burst;
+    longint unsigned address;
+    burst = read_bursts[0];
+    address = burst.address + 64 * burst.beat;
+    drive_rdata = host_beat(address);
+    drive_ruser = host_user.exists(address >> 6) ? host_user[address >> 6] : crc32c_beat(drive_rdata);
+    if (command_read_beats == inject_ruser_beat) drive_ruser = drive_ruser ^ 32'h0000_0100;
+    drive_rresp = (command_read_beats == inject_r_error_beat) ? 2'd2 : 2'd0;
+    drive_rlast = burst.beat == burst.length;
+    drive_rvalid = 1'b1;
+    command_read_beats++;
+    r_presented = 1'b1;
+  endfunction
+
+  function automatic void axi_step(longint cycle);
+    bit aw_handshake;
+    bit w_handshake;
+    bit ar_handshake;
+    burst_t burst;
+
+    // output stability
+    if (!core_unsettled(cycle)) begin
+      if (previous_awvalid && !previous_aw_handshake) begin
+        if (!m_axi_awvalid) fail("awvalid dropped before awready");
+        else if (m_axi_awaddr != previous_awaddr || m_axi_awlen != previous_awlen || m_axi_awid != previous_awid) begin
+          fail("write address changed before awready");
+        end
+      end
+      if (previous_wvalid && !previous_w_handshake) begin
+        if (!m_axi_wvalid) fail("wvalid dropped before wready");
+        else if (m_axi_wdata != previous_wdata || m_axi_wlast != previous_wlast || m_axi_wuser != previous_wuser) begin
+          fail("write data changed before wready");
+        end
+      end
+      if (previous_arvalid && !previous_ar_handshake) begin
+        if (!m_axi_arvalid) fail("arvalid dropped before arready");
+        else if (m_axi_araddr != previous_araddr || m_axi_arlen != previous_arlen || m_axi_arid != previous_arid) begin
+          fail("read address changed before arready");
+        end
+      end
+    end
+
+    // transfers
+    aw_handshake = m_axi_awvalid && m_axi_awready;
+    w_handshake = m_axi_wvalid && m_axi_wready;
+    ar_handshake = m_axi_arvalid && m_axi_arready;
+    if (aw_handshake) accept_aw(cycle);
+    if (w_handshake) accept_w(cycle);
+    if (w_stream_beats > 0 && command_write_beats > 0 && command_write_beats < w_stream_beats && !w_handshake) w_gap_cycles++;
+    if (m_axi_bvalid && m_axi_bready) begin
+      void'(write_responses.pop_front());
+      b_presented = 1'b0;
+    end
+    if (ar_handshake) accept_ar(cycle);
+    if (m_axi_rvalid && m_axi_rready) begin
+      burst = read_bursts.pop_front();
+      burst.beat++;
+      if (burst.beat <= burst.length) read_bursts.push_front(burst);
+      r_presented = 1'b0;
+    end
+
+    previous_awvalid = m_axi_awvalid;
+    previous_aw_handshake = aw_handshake;
+    previous_awaddr = m_axi_awaddr;
+    previous_awlen = m_axi_awlen;
+    previous_awid = m_axi_awid;
+    previous_wvalid = m_axi_wvalid;
+    previous_w_handshake = w_handshake;
+    previous_wdata = m_axi_wdata;
+    previous_wlast = m_axi_wlast;
+    previous_wuser = m_axi_wuser;
+    previous_arvalid = m_axi_arvalid;
+    previous_ar_handshake = ar_handshake;
+    previous_araddr = m_axi_araddr;
+    previous_arlen = m_axi_arlen;
+    previous_arid = m_axi_arid;
+
+    // next slave outputs
+    drive_awready = $urandom % 100 < aw_ready_percent;
+    drive_wready = $urandom % 100 < w_ready_percent;
+    drive_arready = $urandom % 100 < ar_ready_percent;
+    if (!b_presented) begin
+      drive_bvalid = 1'b0;
+      if (write_responses.size() > 0 && write_responses[0].due <= cycle) begin
+        drive_bvalid = 1'b1;
+        drive_bresp = 2'(write_responses[0].response);
+        b_presented = 1'b1;
+      end
+    end
+    if (!r_presented) begin
+      drive_rvalid = 1'b0;
+      if (read_bursts.size() > 0 && $urandom % 100 < r_valid_percent) present_read(cycle);
+    end
+  endfunction
+
+  function automatic bit axi_idle();
+    return write_bursts.size() == 0 && write_responses.size() == 0 && read_bursts.size() == 0 && !b_presented
+      && !r_presented && !m_axi_awvalid && !m_axi_wvalid && !m_axi_arvalid;
+  endfunction
+
+  // CORE RESET MODEL
+  function automatic void model_core_reset();
+    request_t request;
+    burst_t burst;
+    for (int slice = 0; slice < 4; slice++) begin
+      while (pending_requests[slice].size() > 0) begin
+        request = pending_requests[slice].pop_front();
+        forget_request(request);
+      end
+      to_retire[slice].delete();
+      completion_fifo[slice].delete();
+    end
+    completion_schedule.delete();
+    for (int queue = 0; queue < 1024; queue++) begin
+      queue_state[queue] = RUN;
+      queue_uncertain[queue] = 1'b0;
+      queue_count[queue] = 0;
+      dma_open[queue] = 0;
+      dma_unscheduled[queue] = 0;
+      barrier_count[queue] = 0;
+      pending_ids[queue * 2].delete();
+      pending_ids[queue * 2 + 1].delete();
+    end
+    for (int function_index = 0; function_index < 64; function_index++) begin
+      function_state[function_index] = FUNCTION_IDLE;
+      function_uncertain[function_index] = 1'b0;
+    end
+    image_address = 0;
+    irq_enable_model = '0;
+    expected_protocol_errors = 0;
+    foreach (write_bursts[position]) begin
+      burst = write_bursts[position];
+      burst.aborted = 1'b1;
+      write_bursts[position] = burst;
+    end
+    axi_requests_blocked = 1'b1;
+    axi_write_allowed = 1'b0;
+    axi_read_allowed = 1'b0;
+    note("core reset acts");
+  endfunction
+
+  // QUIET OUTPUTS IN RESET
+  function automatic void quiet_check(longint cycle);
+    if (ctx_req_ready != '0) fail($sformatf("ctx_req_ready %b during core reset", ctx_req_ready));
+    if (ctx_rsp_valid != '0) fail($sformatf("ctx_rsp_valid %b during core reset", ctx_rsp_valid));
+    if (ctx_record_valid != '0) fail($sformatf("ctx_record_valid %b during core reset", ctx_record_valid));
+    if (doorbell_ready != '0) fail($sformatf("doorbell_ready %b during core reset", doorbell_ready));
+    if (completion_ready != '0) fail($sformatf("completion_ready %b during core reset", completion_ready));
+    if (m_axi_awvalid || m_axi_wvalid || m_axi_arvalid) fail("AXI valid during core reset");
+    if (m_axi_bready || m_axi_rready) fail("AXI ready during core reset");
+  endfunction
+
+  // FIGURES
+  bit measure_armed = 1'b0;
+  longint measure_start = -1;
+  longint first_accept_after_reset [4];
+
+  function automatic void figure_step(longint cycle);
+    if (measure_armed && measure_start < 0 && apb_psel && apb_penable && apb_pwrite && apb_paddr == ADDRESS_CMD) begin
+      measure_start = cycle + 1;
+    end
+  endfunction
+
+  // CORE STEP
+  always @(negedge core_clk) begin
+    longint cycle;
+    cycle = core_cycle;
+    if (!core_reset_modelled && cycle == core_reset_fall + 4 && cycle > 4) begin
+      model_core_reset();
+      core_reset_modelled = 1'b1;
+    end
+    if (cycle >= 4) begin
+      if (core_quiet(cycle)) quiet_check(cycle);
+      for (int slice = 0; slice < 4; slice++) begin
+        if (!core_reset_held && cycle > core_reset_rise && first_accept_after_reset[slice] < 0
+            && ctx_req_valid[slice] && ctx_req_ready[slice]) begin
+          first_accept_after_reset[slice] = cycle + 1;
+        end
+        context_step(slice, cycle);
+        record_step(slice, cycle);
+      end
+      sender_step(cycle);
+      axi_step(cycle);
+      figure_step(cycle);
+    end
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+  end
+
+  // APB RESET MONITOR
+  always @(negedge apb_clk) begin
+    if (apb_cycle >= 4 && apb_quiet(apb_cycle) && apb_pready) fail("apb_pready high during APB reset");
+  end
+
+  // APB
+  task automatic apb_transfer(bit write, logic [15:0] address, logic [31:0] write_data, output logic [31:0] read_data,
+      output bit error);
+    int waits;
+    @(posedge apb_clk);
+    #0.1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(posedge apb_clk);
+    #0.1;
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(negedge apb_clk);
+      if (apb_pready) break;
+      waits++;
+      if (waits > 5000) begin
+        fail($sformatf("APB %s of %h never completed", write ? "write" : "read", address));
+        break;
+      end
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    @(posedge apb_clk);
+    #0.1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [15:0] address, logic [31:0] value, bit expect_error = 1'b0);
+    logic [31:0] unused;
+    bit error;
+    apb_transfer(1'b1, address, value, unused, error);
+    if (error != expect_error) fail($sformatf("APB write of %h to %h: pslverr %0d, expected %0d", value, address, error, expect_error));
+  endtask
+
+  task automatic apb_read(logic [15:0] address, output logic [31:0] value, input bit expect_error = 1'b0);
+    bit error;
+    apb_transfer(1'b0, address, '0, value, error);
+    if (error != expect_error) fail($sformatf("APB read of %h: pslverr %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  task automatic apb_check(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] value;
+    apb_read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+    end
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic bit requests_idle();
+    for (int slice = 0; slice < 4; slice++) begin
+      if (directed_requests[slice].size() > 0 || pending_requests[slice].size() > 0) return 1'b0;
+      if (current_held[slice] && current_request[slice].tag > 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_requests_done(int timeout = 3000);
+    longint start;
+    start = core_cycle;
+    forever begin
+      @(negedge core_clk);
+      if (requests_idle()) break;
+      if (core_cycle - start > timeout) begin
+        fail("directed context requests did not finish");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_axi_idle(int timeout = 20000);
+    longint start;
+    start = core_cycle;
+    forever begin
+      @(negedge core_clk);
+      if (axi_idle()) break;
+      if (core_cycle - start > timeout) begin
+        fail($sformatf("AXI did not go idle: %0d write bursts, %0d responses, %0d read bursts", write_bursts.size(),
+          write_responses.size(), read_bursts.size()));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_senders_empty(int timeout = 5000);
+    longint start;
+    start = core_cycle;
+    forever begin
+      @(negedge core_clk);
+      if (doorbell_fifo[0].size() + doorbell_fifo[1].size() + doorbell_fifo[2].size() + doorbell_fifo[3].size()
+          + completion_fifo[0].size() + completion_fifo[1].size() + completion_fifo[2].size()
+          + completion_fifo[3].size() == 0) break;
+      if (core_cycle - start > timeout) begin
+        fail("records waiting to be sent were never taken");
+        break;
+      end
+    end
+  endtask
+
+  // Let every record reach its slice: no record in the senders and none accepted for a while.
+  task automatic settle_records(int quiet = 40);
+    wait_senders_empty();
+    while (core_cycle - last_record_accept < quiet) @(negedge core_clk);
+  endtask
+
+  // DIRECTED CONTEXT REQUESTS
+  function automatic int push_request(int slice, int op, int local_index, logic [127:0] data, int expect_status = -1);
+    request_t request;
+    request = make_request(op, local_index * 4 + slice, data);
+    request.tag = tag_counter;
+    request.expect_status = expect_status;
+    tag_counter++;
+    directed_requests[slice].push_back(request);
+    return request.tag;
+  endfunction
+
+  task automatic context_request(int slice, int op, int local_index, logic [127:0] data, int expect_status,
+      output int status, output logic [127:0] read_data);
+    int tag;
+    longint start;
+    tag = push_request(slice, op, local_index, data, expect_status);
+    start = core_cycle;
+    while (!tag_status.exists(tag)) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 5000) begin
+        fail($sformatf("port %0d: %s never answered", slice, op_name(op)));
+        break;
+      end
+    end
+    status = tag_status.exists(tag) ? tag_status[tag] : -1;
+    read_data = tag_data.exists(tag) ? tag_data[tag] : '0;
+  endtask
+
+  task automatic write_all_contexts();
+    for (int local_index = 0; local_index < 256; local_index++) begin
+      for (int slice = 0; slice < 4; slice++) void'(push_request(slice, OP_WRITE_CONTEXT, local_index, random_128()));
+    end
+    wait_requests_done();
+  endtask
+
+  task automatic read_all(int op, int low = 0, int high = 255);
+    for (int local_index = low; local_index <= high; local_index++) begin
+      for (int slice = 0; slice < 4; slice++) void'(push_request(slice, op, local_index, '0));
+    end
+    wait_requests_done();
+  endtask
+
+  task automatic read_function(int function_index);
+    for (int local_index = 4 * function_index; local_index < 4 * function_index + 4; local_index++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        void'(push_request(slice, OP_READ_CONTEXT, local_index, '0));
+        void'(push_request(slice, OP_READ_HANDLE, local_index, '0));
+      end
+    end
+    wait_requests_done();
+  endtask
+
+  // MSI-X
+  task automatic msix_write(int vector, logic [127:0] value);
+    apb_write(ADDRESS_MSIX_INDEX, 32'(vector));
+    for (int word = 0; word < 4; word++) apb_write(ADDRESS_MSIX_DATA + 16'(4 * word), value[32 * word +: 32]);
+    model_msix[vector] = value;
+    msix_known[vector] = 1'b1;
+  endtask
+
+  task automatic msix_check(int vector);
+    logic [127:0] value;
+    logic [31:0] word_value;
+    apb_write(ADDRESS_MSIX_INDEX, 32'(vector));
+    for (int word = 0; word < 4; word++) begin
+      apb_read(ADDRESS_MSIX_DATA + 16'(4 * word), word_value);
+      value[32 * word +: 32] = word_value;
+    end
+    compare_msix(vector, value, "MSIX_DATA read");
+  endtask
+
+  // REGISTERS
+  task automatic set_image_address(longint unsigned address);
+    apb_write(ADDRESS_IMAGE_ADDR_LO, address[31:0]);
+    apb_write(ADDRESS_IMAGE_ADDR_HI, address[63:32]);
+    image_address = address;
+    apb_check(ADDRESS_IMAGE_ADDR_LO, {address[31:6], 6'd0});
+    apb_check(ADDRESS_IMAGE_ADDR_HI, address[63:32]);
+  endtask
+
+  task automatic check_function_states();
+    logic [31:0] value;
+    for (int word = 0; word < 8; word++) begin
+      apb_read(ADDRESS_FUNCTION_STATE + 16'(4 * word), value);
+      for (int index = 0; index < 8; index++) begin
+        if (!function_uncertain[8 * word + index] && int'(value[4 * index +: 4]) != function_state[8 * word + index]) begin
+          fail($sformatf("FUNCTION_STATE of function %0d is %0d, expected %0d", 8 * word + index, value[4 * index +: 4],
+            function_state[8 * word + index]));
+        end
+      end
+    end
+  endtask
+
+  task automatic read_function_state(int function_index, output int state);
+    logic [31:0] value;
+    apb_read(ADDRESS_FUNCTION_STATE + 16'(4 * (function_index / 8)), value);
+    state = int'(value[4 * (function_index % 8) +: 4]);
+  endtask
+
+  task automatic expect_function_state(int function_index, int expected);
+    int state;
+    read_function_state(function_index, state);
+    if (state != expected) fail($sformatf("FUNCTION_STATE of function %0d is %0d, expected %0d", function_index, state, expected));
+  endtask
+
+  task automatic check_protocol_errors();
+    apb_check(ADDRESS_PROTOCOL_ERRORS, 32'(expected_protocol_errors), 32'hFFFF);
+  endtask
+
+  // IMAGE CHECKS
+  function automatic void prepare_axi(bit write, longint unsigned base, int beats);
+    host_written.delete();
+    command_write_bursts = 0;
+    command_write_beats = 0;
+    command_read_beats = 0;
+    command_read_bursts = 0;
+    axi_window_low = base;
+    axi_window_high = base + 64 * beats;
+    axi_write_allowed = write;
+    axi_read_allowed = !write;
+    axi_requests_blocked = 1'b0;
+    w_gap_cycles = 0;
+    w_stream_beats = 0;
+  endfunction
+
+  function automatic void clear_injections();
+    inject_b_error_burst = -1;
+    inject_r_error_beat = -1;
+    inject_ruser_beat = -1;
+  endfunction
+
+  function automatic void check_written(longint unsigned base, int beats, string where);
+    for (int index = 0; index < beats; index++) begin
+      longint unsigned key;
+      key = (base >> 6) + index;
+      if (!host_written.exists(key)) fail($sformatf("%s: beat %0d was never written", where, index));
+      else if (host_written[key] != 1) fail($sformatf("%s: beat %0d written %0d times", where, index, host_written[key]));
+      if (host_user.exists(key) && host_user[key] != crc32c_beat(host_beat(base + 64 * index))) begin
+        fail($sformatf("%s: beat %0d carries CRC %h", where, index, host_user[key]));
+      end
+    end
+    if (host_written.size() != beats) fail($sformatf("%s: %0d beats written, image has %0d", where, host_written.size(), beats));
+  endfunction
+
+  function automatic void check_header(logic [511:0] header, int kind, int function_index, int counts [4], int beats,
+      string where);
+    logic [511:0] expected;
+    expected = '0;
+    expected[31:0] = IMAGE_MAGIC;
+    expected[35:32] = 4'(kind);
+    expected[47:40] = 8'(function_index);
+    expected[55:48] = 8'(shadow_depth);
+    for (int slice = 0; slice < 4; slice++) expected[64 + 8 * slice +: 8] = 8'(counts[slice]);
+    expected[111:96] = 16'(beats);
+    if (header[31:0] != expected[31:0]) fail($sformatf("%s header: magic %h", where, header[31:0]));
+    if (header[35:32] != expected[35:32]) fail($sformatf("%s header: kind %0d, expected %0d", where, header[35:32], kind));
+    if (header[47:40] != expected[47:40]) fail($sformatf("%s header: function %0d, expected %0d", where, header[47:40], function_index));
+    if (header[55:48] != expected[55:48]) fail($sformatf("%s header: depth %0d, expected %0d", where, header[55:48], shadow_depth));
+    for (int slice = 0; slice < 4; slice++) begin
+      if (header[64 + 8 * slice +: 8] != expected[64 + 8 * slice +: 8]) begin
+        fail($sformatf("%s header: slice %0d record count %0d, expected %0d", where, slice, header[64 + 8 * slice +: 8],
+          counts[slice]));
+      end
+    end
+    if (header[111:96] != expected[111:96]) fail($sformatf("%s header: %0d beats, expected %0d", where, header[111:96], beats));
+    if (header != expected) fail($sformatf("%s header: reserved bits set (%h)", where, header ^ expected));
+  endfunction
+
+  // The image must hold each kind in arrival order; a doorbell and a completion may swap only if they arrived close together.
+  function automatic void check_record_beats(int slice, longint unsigned base, int first_beat, string where);
+    int count;
+    int image_ids [$];
+    int found;
+    int beats;
+    logic [511:0] beat;
+    logic [40:0] field;
+    int expected_kind [$];
+    int image_kind [$];
+    count = expected_records[slice].size();
+    beats = record_beats(count);
+    for (int position = 0; position < beats * RECORDS_PER_BEAT; position++) begin
+      beat = host_beat(base + 64 * (first_beat + position / RECORDS_PER_BEAT));
+      if (position % RECORDS_PER_BEAT == 0 && beat[511:492] != '0) fail($sformatf("%s: unused bits of a record beat set", where));
+      field = beat[41 * (position % RECORDS_PER_BEAT) +: 41];
+      if (position >= count) begin
+        if (field != '0) fail($sformatf("%s: unused record %0d of slice %0d is %h", where, position, slice, field));
+        continue;
+      end
+      found = -1;
+      foreach (expected_records[slice][index]) begin
+        int id;
+        id = expected_records[slice][index];
+        if (record_queue[id] == int'(field[39:32]) * 4 + slice && record_kind[id] == field[40] && record_data[id] == field[31:0]) begin
+          found = id;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("%s: slice %0d record %0d (kind %0d local %0d data %h) is not a waiting record", where, slice,
+          position, field[40], field[39:32], field[31:0]));
+      end else begin
+        foreach (image_ids[index]) if (image_ids[index] == found) fail($sformatf("%s: record %h twice", where, field[31:0]));
+        image_ids.push_back(found);
+      end
+    end
+    if (image_ids.size() != count) return;
+    for (int kind = 0; kind < 2; kind++) begin
+      expected_kind.delete();
+      image_kind.delete();
+      foreach (expected_records[slice][index]) if (record_kind[expected_records[slice][index]] == kind) expected_kind.push_back(expected_records[slice][index]);
+      foreach (image_ids[index]) if (record_kind[image_ids[index]] == kind) image_kind.push_back(image_ids[index]);
+      foreach (image_kind[index]) begin
+        if (image_kind[index] != expected_kind[index]) begin
+          fail($sformatf("%s: slice %0d kind %0d record %0d is %h, expected %h (arrival order)", where, slice, kind, index,
+            record_data[image_kind[index]], record_data[expected_kind[index]]));
+          break;
+        end
+      end
+    end
+    for (int first = 0; first < image_ids.size(); first++) begin
+      for (int second = first + 1; second < image_ids.size(); second++) begin
+        if (record_kind[image_ids[first]] != record_kind[image_ids[second]]
+            && record_accept[image_ids[second]] + 4 < record_accept[image_ids[first]]) begin
+          fail($sformatf("%s: slice %0d record %h (arrived cycle %0d) placed before %h (arrived cycle %0d)", where, slice,
+            record_data[image_ids[first]], record_accept[image_ids[first]], record_data[image_ids[second]],
+            record_accept[image_ids[second]]));
+        end
+      end
+    end
+  endfunction
+
+  function automatic int function_image_beats();
+    int beats;
+    beats = FUNCTION_FIXED_BEATS;
+    for (int slice = 0; slice < 4; slice++) beats += record_beats(expected_records[slice].size());
+    return beats;
+  endfunction
+
+  function automatic int device_image_beats();
+    int beats;
+    beats = DEVICE_FIXED_BEATS;
+    for (int slice = 0; slice < 4; slice++) beats += record_beats(expected_records[slice].size());
+    return beats;
+  endfunction
+
+  function automatic void check_function_image(int function_index, longint unsigned base);
+    int counts [4];
+    int beats;
+    int index;
+    int queue;
+    logic [511:0] beat;
+    string where;
+    where = $sformatf("function %0d image at %h", function_index, base);
+    for (int slice = 0; slice < 4; slice++) counts[slice] = expected_records[slice].size();
+    beats = function_image_beats();
+    check_written(base, beats, where);
+    check_header(host_beat(base), IMAGE_KIND_FUNCTION, function_index, counts, beats, where);
+    index = 1;
+    for (int slice = 0; slice < 4; slice++) begin
+      check_record_beats(slice, base, index, where);
+      index += record_beats(counts[slice]);
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      beat = host_beat(base + 64 * index);
+      for (int position = 0; position < 4; position++) begin
+        queue = (4 * function_index + position) * 4 + slice;
+        compare_context(queue, beat[128 * position +: 128], $sformatf("%s beat %0d", where, index));
+      end
+      index++;
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      beat = host_beat(base + 64 * index);
+      for (int position = 0; position < 4; position++) begin
+        queue = (4 * function_index + position) * 4 + slice;
+        compare_handle(queue, beat[64 * position +: 64], $sformatf("%s beat %0d", where, index));
+        if (beat[256 + 8 * position +: 8] != state_byte(queue)) begin
+          fail($sformatf("%s beat %0d: state byte of %s is %h, expected %h", where, index, queue_name(queue),
+            beat[256 + 8 * position +: 8], state_byte(queue)));
+        end
+      end
+      if (beat[511:288] != '0) fail($sformatf("%s beat %0d: bits 511:288 not zero", where, index));
+      index++;
+    end
+    beat = host_beat(base + 64 * index);
+    for (int position = 0; position < 4; position++) begin
+      compare_msix(4 * function_index + position, beat[128 * position +: 128], $sformatf("%s beat %0d", where, index));
+    end
+  endfunction
+
+  function automatic void check_slice_body_beat(int slice, int number, logic [511:0] beat, string where);
+    int group;
+    int queue;
+    if (number < 96) begin
+      group = number / 3;
+      case (number % 3)
+        0, 1: begin
+          for (int position = 0; position < 4; position++) begin
+            queue = (8 * group + 4 * (number % 3) + position) * 4 + slice;
+            compare_context(queue, beat[128 * position +: 128], where);
+          end
+        end
+        default: begin
+          for (int position = 0; position < 8; position++) begin
+            queue = (8 * group + position) * 4 + slice;
+            compare_handle(queue, beat[64 * position +: 64], where);
+          end
+        end
+      endcase
+    end else begin
+      for (int position = 0; position < 64; position++) begin
+        queue = (64 * (number - 96) + position) * 4 + slice;
+        if (beat[8 * position +: 8] != state_byte(queue)) begin
+          fail($sformatf("%s: state byte of %s is %h, expected %h", where, queue_name(queue), beat[8 * position +: 8],
+            state_byte(queue)));
+        end
+      end
+    end
+  endfunction
+
+  // Body slot i of a device image: the source (slice 0 to 3, or 4 for MSI-X) and that source's beat number.
+  function automatic void body_slot(int slot, output int source, output int number);
+    if (slot < 5 * MSIX_BEATS) begin
+      source = slot % 5;
+      number = slot / 5;
+    end else begin
+      source = (slot - 5 * MSIX_BEATS) % 4;
+      number = MSIX_BEATS + (slot - 5 * MSIX_BEATS) / 4;
+    end
+  endfunction
+
+  function automatic void check_device_image(longint unsigned base);
+    int counts [4];
+    int beats;
+    int index;
+    int source;
+    int number;
+    logic [511:0] beat;
+    string where;
+    where = $sformatf("device image at %h", base);
+    for (int slice = 0; slice < 4; slice++) counts[slice] = expected_records[slice].size();
+    beats = device_image_beats();
+    check_written(base, beats, where);
+    check_header(host_beat(base), IMAGE_KIND_DEVICE, 0, counts, beats, where);
+    index = 1;
+    for (int slice = 0; slice < 4; slice++) begin
+      check_record_beats(slice, base, index, where);
+      index += record_beats(counts[slice]);
+    end
+    for (int slot = 0; slot < 4 * SLICE_BODY_BEATS + MSIX_BEATS; slot++) begin
+      body_slot(slot, source, number);
+      beat = host_beat(base + 64 * (index + slot));
+      if (source == 4) begin
+        for (int position = 0; position < 4; position++) begin
+          compare_msix(4 * number + position, beat[128 * position +: 128], $sformatf("%s beat %0d", where, index + slot));
+        end
+      end else begin
+        check_slice_body_beat(source, number, beat, $sformatf("%s beat %0d (slice %0d beat %0d)", where, index + slot,
+          source, number));
+      end
+    end
+  endfunction
+
+  // Take over what a successful restore wrote.
+  function automatic void apply_function_image(int function_index, longint unsigned base);
+    logic [511:0] header;
+    logic [511:0] beat;
+    logic [40:0] field;
+    int index;
+    int count;
+    int queue;
+    header = host_beat(base);
+    index = 1;
+    for (int slice = 0; slice < 4; slice++) begin
+      count = int'(header[64 + 8 * slice +: 8]);
+      for (int position = 0; position < count; position++) begin
+        beat = host_beat(base + 64 * (index + position / RECORDS_PER_BEAT));
+        field = beat[41 * (position % RECORDS_PER_BEAT) +: 41];
+        void'(new_record(int'(field[39:32]) * 4 + slice, field[40], field[31:0], core_cycle));
+      end
+      index += record_beats(count);
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      beat = host_beat(base + 64 * index);
+      for (int position = 0; position < 4; position++) begin
+        queue = (4 * function_index + position) * 4 + slice;
+        model_context[queue] = beat[128 * position +: 128];
+        context_known[queue] = 1'b1;
+      end
+      index++;
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      beat = host_beat(base + 64 * index);
+      for (int position = 0; position < 4; position++) begin
+        queue = (4 * function_index + position) * 4 + slice;
+        model_handle[queue] = beat[64 * position +: 64];
+        handle_known[queue] = 1'b1;
+      end
+      index++;
+    end
+    beat = host_beat(base + 64 * index);
+    for (int position = 0; position < 4; position++) begin
+      model_msix[4 * function_index + position] = beat[128 * position +: 128];
+      msix_known[4 * function_index + position] = 1'b1;
+    end
+  endfunction
+
+  function automatic void apply_device_image(longint unsigned base);
+    logic [511:0] header;
+    logic [511:0] beat;
+    logic [40:0] field;
+    int index;
+    int count;
+    int queue;
+    int source;
+    int number;
+    int group;
+    header = host_beat(base);
+    index = 1;
+    for (int slice = 0; slice < 4; slice++) begin
+      count = int'(header[64 + 8 * slice +: 8]);
+      for (int position = 0; position < count; position++) begin
+        beat = host_beat(base + 64 * (index + position / RECORDS_PER_BEAT));
+        field = beat[41 * (position % RECORDS_PER_BEAT) +: 41];
+        void'(new_record(int'(field[39:32]) * 4 + slice, field[40], field[31:0], core_cycle));
+      end
+      index += record_beats(count);
+    end
+    for (int slot = 0; slot < 4 * SLICE_BODY_BEATS + MSIX_BEATS; slot++) begin
+      body_slot(slot, source, number);
+      beat = host_beat(base + 64 * (index + slot));
+      if (source == 4) begin
+        for (int position = 0; position < 4; position++) begin
+          model_msix[4 * number + position] = beat[128 * position +: 128];
+          msix_known[4 * number + position] = 1'b1;
+        end
+      end else if (number < 96) begin
+        group = number / 3;
+        if (number % 3 < 2) begin
+          for (int position = 0; position < 4; position++) begin
+            queue = (8 * group + 4 * (number % 3) + position) * 4 + source;
+            model_context[queue] = beat[128 * position +: 128];
+            context_known[queue] = 1'b1;
+          end
+        end else begin
+          for (int position = 0; position < 8; position++) begin
+            queue = (8 * group + position) * 4 + source;
+            model_handle[queue] = beat[64 * position +: 64];
+            handle_known[queue] = 1'b1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Rewrite the contexts, handles and vectors of an image in host memory, with a correct CRC, so that a restore shows.
+  function automatic void modify_function_image(int function_index, longint unsigned base);
+    logic [511:0] header;
+    logic [511:0] beat;
+    int index;
+    header = host_beat(base);
+    index = 1;
+    for (int slice = 0; slice < 4; slice++) index += record_beats(int'(header[64 + 8 * slice +: 8]));
+    for (int slice = 0; slice < 4; slice++) begin
+      host_store(base + 64 * index, {random_128(), random_128(), random_128(), random_128()});
+      index++;
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      beat = host_beat(base + 64 * index);
+      beat[255:0] = {random_128(), random_128()};
+      host_store(base + 64 * index, beat);
+      index++;
+    end
+    host_store(base + 64 * index, {random_128(), random_128(), random_128(), random_128()});
+  endfunction
+
+  function automatic void modify_device_image(longint unsigned base, int changes);
+    logic [511:0] header;
+    logic [511:0] beat;
+    int index;
+    int slot;
+    int source;
+    int number;
+    header = host_beat(base);
+    index = 1;
+    for (int slice = 0; slice < 4; slice++) index += record_beats(int'(header[64 + 8 * slice +: 8]));
+    for (int change = 0; change < changes; change++) begin
+      slot = $urandom % (4 * SLICE_BODY_BEATS + MSIX_BEATS);
+      body_slot(slot, source, number);
+      if (source < 4 && number >= 96) continue;
+      beat = host_beat(base + 64 * (index + slot));
+      if (source < 4 && number % 3 == 2) beat = {random_128(), random_128(), random_128(), random_128()};
+      else beat[128 * ($urandom % 4) +: 128] = random_128();
+      host_store(base + 64 * (index + slot), beat);
+    end
+  endfunction
+
+  // COMMANDS
+  logic [31:0] last_status = '0;
+  int device_image_cycles = -1;
+  longint save_start_ns = 0;
+  longint save_end_ns = 0;
+
+  function automatic string command_name(int code);
+    case (code)
+      CMD_STOP: return "STOP";
+      CMD_SAVE: return "SAVE";
+      CMD_DISCARD: return "DISCARD";
+      CMD_RESUME: return "RESUME";
+      CMD_RESTORE: return "RESTORE";
+      CMD_DEVICE_SAVE: return "DEVICE_SAVE";
+      CMD_DEVICE_RESTORE: return "DEVICE_RESTORE";
+      default: return $sformatf("command %0d", code);
+    endcase
+  endfunction
+
+  task automatic command_issue(int code, int function_index, bit expect_refused = 1'b0);
+    logic [31:0] unused;
+    bit error;
+    apb_transfer(1'b1, ADDRESS_CMD, 32'((function_index << 8) | code), unused, error);
+    if (error != expect_refused) begin
+      fail($sformatf("CMD write of %s for function %0d: pslverr %0d, expected %0d", command_name(code), function_index,
+        error, expect_refused));
+    end
+  endtask
+
+  task automatic command_wait(int code, int function_index, int expected_error, int timeout = 30000);
+    logic [31:0] status;
+    bit error;
+    longint start;
+    string what;
+    what = $sformatf("%s of function %0d", command_name(code), function_index);
+    start = core_cycle;
+    forever begin
+      apb_transfer(1'b0, ADDRESS_STATUS, '0, status, error);
+      if (error) begin
+        fail($sformatf("%s: STATUS read failed", what));
+        break;
+      end
+      if (int'(status[15:8]) != code) begin
+        fail($sformatf("%s: STATUS shows command code %0d", what, status[15:8]));
+        break;
+      end
+      if (status[1]) begin
+        if (status[0]) fail($sformatf("%s: STATUS has BUSY and DONE together", what));
+        break;
+      end
+      if (!status[0]) fail($sformatf("%s: STATUS shows neither BUSY nor DONE", what));
+      if (core_cycle - start > timeout) begin
+        fail($sformatf("%s: not done after %0d cycles", what, timeout));
+        break;
+      end
+    end
+    last_status = status;
+    if (expected_error == ERROR_NONE) begin
+      if (status[2] || status[7:4] != 4'd0) fail($sformatf("%s failed with error %0d", what, status[7:4]));
+    end else if (expected_error != ERROR_ANY) begin
+      if (!status[2] || int'(status[7:4]) != expected_error) begin
+        fail($sformatf("%s: ERROR %0d code %0d, expected code %0d", what, status[2], status[7:4], expected_error));
+      end
+    end
+  endtask
+
+  function automatic bit command_failed();
+    return last_status[2];
+  endfunction
+
+  task automatic command_run(int code, int function_index, int expected_error, int timeout = 30000);
+    command_issue(code, function_index);
+    command_wait(code, function_index, expected_error, timeout);
+  endtask
+
+  function automatic void mark_function_uncertain(int function_index);
+    function_uncertain[function_index] = 1'b1;
+    for (int index = 0; index < 16; index++) queue_uncertain[function_index * 16 + index] = 1'b1;
+  endfunction
+
+  function automatic void finish_stop(int function_index);
+    int queue;
+    for (int index = 0; index < 16; index++) begin
+      queue = function_index * 16 + index;
+      if (queue_count[queue] != 0) begin
+        fail($sformatf("STOP of function %0d ended while %s has open work (count %0d, %0d DMAs)", function_index,
+          queue_name(queue), queue_count[queue], dma_open[queue]));
+      end
+      queue_state[queue] = STOPPED;
+      queue_uncertain[queue] = 1'b0;
+    end
+    function_state[function_index] = FUNCTION_STOPPED;
+    function_uncertain[function_index] = 1'b0;
+  endfunction
+
+  function automatic void finish_resume(int function_index);
+    for (int index = 0; index < 16; index++) begin
+      queue_state[function_index * 16 + index] = RUN;
+      queue_uncertain[function_index * 16 + index] = 1'b0;
+    end
+    function_state[function_index] = FUNCTION_IDLE;
+    function_uncertain[function_index] = 1'b0;
+  endfunction
+
+  task automatic stop_function(int function_index, bit wait_done = 1'b1);
+    if (function_state[function_index] != FUNCTION_IDLE) begin
+      command_run(CMD_STOP, function_index, ERROR_BAD_STATE);
+      return;
+    end
+    mark_function_uncertain(function_index);
+    function_state[function_index] = FUNCTION_STOPPING;
+    for (int index = 0; index < 16; index++) queue_state[function_index * 16 + index] = STOPPING;
+    command_issue(CMD_STOP, function_index);
+    if (wait_done) begin
+      command_wait(CMD_STOP, function_index, ERROR_NONE);
+      finish_stop(function_index);
+    end
+  endtask
+
+  task automatic save_function(int function_index, int expected_error = ERROR_NONE);
+    int beats;
+    int state;
+    if (function_state[function_index] != FUNCTION_STOPPED && function_state[function_index] != FUNCTION_SAVED) begin
+      expected_error = ERROR_BAD_STATE;
+    end
+    wait_axi_idle();
+    snapshot_records(function_index);
+    beats = function_image_beats();
+    prepare_axi(1'b1, image_address, FUNCTION_FIXED_BEATS + 4 * record_beats(shadow_depth));
+    command_run(CMD_SAVE, function_index, expected_error);
+    wait_axi_idle();
+    axi_write_allowed = 1'b0;
+    clear_injections();
+    if (command_failed()) begin
+      if (int'(last_status[7:4]) == ERROR_AXI) begin
+        read_function_state(function_index, state);
+        if (state != FUNCTION_STOPPED && state != FUNCTION_SAVED) fail($sformatf("function %0d in state %0d after a failed SAVE", function_index, state));
+        if (state == FUNCTION_SAVED) begin
+          for (int slice = 0; slice < 4; slice++) foreach (expected_records[slice][index]) record_saved[expected_records[slice][index]] = 1'b1;
+        end
+        function_state[function_index] = state;
+      end
+      return;
+    end
+    check_function_image(function_index, image_address);
+    for (int slice = 0; slice < 4; slice++) foreach (expected_records[slice][index]) record_saved[expected_records[slice][index]] = 1'b1;
+    function_state[function_index] = FUNCTION_SAVED;
+    apb_check(ADDRESS_IMAGE_BEATS, 32'(beats));
+  endtask
+
+  task automatic discard_function(int function_index);
+    int expected_error;
+    int unsaved;
+    snapshot_records(function_index);
+    unsaved = 0;
+    for (int slice = 0; slice < 4; slice++) foreach (expected_records[slice][index]) unsaved += !record_saved[expected_records[slice][index]];
+    if (function_state[function_index] != FUNCTION_SAVED) expected_error = ERROR_BAD_STATE;
+    else if (unsaved > 0) expected_error = ERROR_RECORD_AFTER_SAVE;
+    else expected_error = ERROR_NONE;
+    command_run(CMD_DISCARD, function_index, expected_error);
+    if (expected_error == ERROR_NONE && !command_failed()) begin
+      for (int slice = 0; slice < 4; slice++) foreach (expected_records[slice][index]) remove_pending(expected_records[slice][index]);
+      function_state[function_index] = FUNCTION_STOPPED;
+    end
+  endtask
+
+  function automatic void mark_replay(int function_index);
+    for (int slice = 0; slice < 4; slice++) begin
+      snapshot_slice(slice, function_index);
+      foreach (expected_records[slice][index]) begin
+        int id;
+        id = expected_records[slice][index];
+        if (!record_barrier[id]) begin
+          record_barrier[id] = 1'b1;
+          barrier_count[record_queue[id]]++;
+        end
+        record_saved[id] = 1'b0;
+      end
+    end
+  endfunction
+
+  task automatic resume_function(int function_index, bit wait_done = 1'b1);
+    if (function_state[function_index] != FUNCTION_STOPPED && function_state[function_index] != FUNCTION_SAVED) begin
+      command_run(CMD_RESUME, function_index, ERROR_BAD_STATE);
+      return;
+    end
+    mark_replay(function_index);
+    mark_function_uncertain(function_index);
+    command_issue(CMD_RESUME, function_index);
+    if (wait_done) begin
+      command_wait(CMD_RESUME, function_index, ERROR_NONE);
+      finish_resume(function_index);
+    end
+  endtask
+
+  function automatic int slice_records(int slice);
+    int total;
+    total = 0;
+    for (int local_index = 0; local_index < 256; local_index++) total += pending_of_queue(local_index * 4 + slice);
+    return total;
+  endfunction
+
+  task automatic restore_function(int function_index, int expected_error = ERROR_NONE);
+    logic [511:0] header;
+    header = host_beat(image_address);
+    if (expected_error == ERROR_NONE) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        if (int'(header[64 + 8 * slice +: 8]) > shadow_depth - slice_records(slice)) expected_error = ERROR_NO_ROOM;
+      end
+    end
+    if (function_state[function_index] != FUNCTION_STOPPED) expected_error = ERROR_BAD_STATE;
+    wait_axi_idle();
+    for (int index = 0; index < 16; index++) begin
+      context_loose[function_index * 16 + index] = 1'b1;
+      handle_loose[function_index * 16 + index] = 1'b1;
+    end
+    prepare_axi(1'b0, image_address, FUNCTION_FIXED_BEATS + 4 * record_beats(shadow_depth));
+    command_run(CMD_RESTORE, function_index, expected_error);
+    wait_axi_idle();
+    axi_read_allowed = 1'b0;
+    clear_injections();
+    for (int index = 0; index < 16; index++) begin
+      context_loose[function_index * 16 + index] = 1'b0;
+      handle_loose[function_index * 16 + index] = 1'b0;
+    end
+    if (!command_failed()) begin
+      apply_function_image(function_index, image_address);
+      apb_check(ADDRESS_IMAGE_BEATS, 32'(host_beat(image_address) >> 96) & 32'hFFFF);
+    end
+  endtask
+
+  task automatic device_save(int expected_error = ERROR_NONE, bit back_to_back = 1'b0);
+    int beats;
+    for (int function_index = 0; function_index < 64; function_index++) begin
+      if (function_state[function_index] != FUNCTION_STOPPED && function_state[function_index] != FUNCTION_SAVED) begin
+        expected_error = ERROR_BAD_STATE;
+      end
+    end
+    wait_axi_idle();
+    snapshot_records(-1);
+    beats = device_image_beats();
+    prepare_axi(1'b1, image_address, DEVICE_FIXED_BEATS + 4 * record_beats(shadow_depth));
+    if (back_to_back) w_stream_beats = beats;
+    measure_start = -1;
+    measure_armed = 1'b1;
+    command_run(CMD_DEVICE_SAVE, 0, expected_error);
+    measure_armed = 1'b0;
+    wait_axi_idle();
+    axi_write_allowed = 1'b0;
+    clear_injections();
+    if (command_failed()) return;
+    check_device_image(image_address);
+    apb_check(ADDRESS_IMAGE_BEATS, 32'(beats));
+    device_image_cycles = int'(last_w_edge - measure_start + 1);
+    save_start_ns = longint'(real'(measure_start) * core_period_ns);
+    save_end_ns = longint'(real'(last_w_edge) * core_period_ns);
+    note($sformatf("device save of %0d beats: %0d cycles from the CMD access to the last W beat", beats, device_image_cycles));
+    if (back_to_back && w_gap_cycles > 0) begin
+      fail($sformatf("device save left %0d cycles without a W beat while wready was high", w_gap_cycles));
+    end
+    w_stream_beats = 0;
+  endtask
+
+  task automatic device_restore(int expected_error = ERROR_NONE);
+    int waiting;
+    for (int function_index = 0; function_index < 64; function_index++) begin
+      if (function_state[function_index] != FUNCTION_STOPPED) expected_error = ERROR_BAD_STATE;
+    end
+    waiting = 0;
+    for (int queue = 0; queue < 1024; queue++) waiting += pending_of_queue(queue);
+    if (waiting > 0) expected_error = ERROR_BAD_STATE;
+    wait_axi_idle();
+    for (int queue = 0; queue < 1024; queue++) begin
+      context_loose[queue] = 1'b1;
+      handle_loose[queue] = 1'b1;
+    end
+    prepare_axi(1'b0, image_address, DEVICE_FIXED_BEATS + 4 * record_beats(shadow_depth));
+    command_run(CMD_DEVICE_RESTORE, 0, expected_error);
+    wait_axi_idle();
+    axi_read_allowed = 1'b0;
+    clear_injections();
+    for (int queue = 0; queue < 1024; queue++) begin
+      context_loose[queue] = 1'b0;
+      handle_loose[queue] = 1'b0;
+    end
+    if (!command_failed()) begin
+      apply_device_image(image_address);
+      apb_check(ADDRESS_IMAGE_BEATS, 32'(host_beat(image_address) >> 96) & 32'hFFFF);
+    end else if (int'(last_status[7:4]) != ERROR_BAD_STATE) begin
+      for (int queue = 0; queue < 1024; queue++) begin
+        context_known[queue] = 1'b0;
+        handle_known[queue] = 1'b0;
+      end
+      for (int vector = 0; vector < 256; vector++) msix_known[vector] = 1'b0;
+    end
+  endtask
+
+  // Stop or resume many functions back to back; a CMD write refused while the previous command runs is repeated.
+  task automatic command_many(int code, bit functions [64]);
+    logic [31:0] unused;
+    bit error;
+    int tries;
+    int last_function;
+    last_function = -1;
+    for (int function_index = 0; function_index < 64; function_index++) begin
+      if (!functions[function_index]) continue;
+      if (code == CMD_STOP) begin
+        mark_function_uncertain(function_index);
+        function_state[function_index] = FUNCTION_STOPPING;
+        for (int index = 0; index < 16; index++) queue_state[function_index * 16 + index] = STOPPING;
+      end else begin
+        mark_replay(function_index);
+        mark_function_uncertain(function_index);
+      end
+      tries = 0;
+      forever begin
+        apb_transfer(1'b1, ADDRESS_CMD, 32'((function_index << 8) | code), unused, error);
+        if (!error) break;
+        tries++;
+        if (tries > 200) begin
+          fail($sformatf("%s of function %0d refused %0d times", command_name(code), function_index, tries));
+          break;
+        end
+      end
+      last_function = function_index;
+    end
+    if (last_function >= 0) command_wait(code, last_function, ERROR_NONE);
+    for (int function_index = 0; function_index < 64; function_index++) begin
+      if (!functions[function_index]) continue;
+      if (code == CMD_STOP) finish_stop(function_index);
+      else finish_resume(function_index);
+    end
+    check_function_states();
+  endtask
+
+  task automatic stop_all();
+    bit functions [64];
+    for (int function_index = 0; function_index < 64; function_index++) functions[function_index] = function_state[function_index] == FUNCTION_IDLE;
+    command_many(CMD_STOP, functions);
+  endtask
+
+  task automatic resume_all();
+    bit functions [64];
+    for (int function_index = 0; function_index < 64; function_index++) begin
+      functions[function_index] = function_state[function_index] == FUNCTION_STOPPED || function_state[function_index] == FUNCTION_SAVED;
+    end
+    command_many(CMD_RESUME, functions);
+  endtask
+
+  // RESETS
+  task automatic core_reset_assert();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_reset_fall = core_cycle;
+    core_reset_held = 1'b1;
+    core_reset_modelled = 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_reset_rise = core_cycle;
+    core_reset_held = 1'b0;
+    for (int slice = 0; slice < 4; slice++) first_accept_after_reset[slice] = -1;
+  endtask
+
+  task automatic apb_reset_assert();
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    apb_reset_fall = apb_cycle;
+    apb_reset_held = 1'b1;
+  endtask
+
+  task automatic apb_reset_release();
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    apb_reset_rise = apb_cycle;
+    apb_reset_held = 1'b0;
+    scratch_model = '0;
+  endtask
+
+  task automatic check_core_registers_reset();
+    apb_check(ADDRESS_STATUS, 32'h0);
+    apb_check(ADDRESS_IRQ_STATUS, 32'h0);
+    apb_check(ADDRESS_IRQ_ENABLE, 32'h0);
+    apb_check(ADDRESS_IMAGE_ADDR_LO, 32'h0);
+    apb_check(ADDRESS_IMAGE_ADDR_HI, 32'h0);
+    apb_check(ADDRESS_PROTOCOL_ERRORS, 32'h0);
+    apb_check(ADDRESS_IMAGE_BEATS, 32'h0);
+    apb_check(ADDRESS_MSIX_INDEX, 32'h0);
+    check_function_states();
+  endtask
+
+  task automatic bring_up();
+    logic [31:0] value;
+    repeat (20) @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    apb_reset_rise = apb_cycle;
+    apb_reset_held = 1'b0;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_reset_rise = core_cycle;
+    core_reset_held = 1'b0;
+    wait_cycles(8);
+    apb_check(ADDRESS_ID, ID_VALUE);
+    apb_read(ADDRESS_CONFIG, value);
+    shadow_depth = int'(value[7:0]);
+    if (shadow_depth < 16 || shadow_depth > 48) fail($sformatf("CONFIG gives a shadow depth of %0d", shadow_depth));
+    if (value[11:8] != 4'd4 || value[23:16] != 8'd64 || value[15:12] != 4'd0 || value[31:24] != 8'd0) begin
+      fail($sformatf("CONFIG reads %h", value));
+    end
+    apb_check(ADDRESS_SCRATCH, 32'h0);
+    check_core_registers_reset();
+    apb_read(16'h00C, value, 1'b1);
+    if (value != 32'h0) fail($sformatf("unmapped read returned %h", value));
+    apb_write(16'h030, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDRESS_SCRATCH, 32'h5A5A_0F0F);
+    apb_check(ADDRESS_SCRATCH, 32'h5A5A_0F0F);
+    scratch_model = 32'h5A5A_0F0F;
+  endtask
+
+  // QUIESCE
+  function automatic bit records_quiet(output string reason);
+    reason = "";
+    for (int slice = 0; slice < 4; slice++) begin
+      if (doorbell_fifo[slice].size() + completion_fifo[slice].size() > 0) begin
+        reason = $sformatf("slice %0d still has records to send", slice);
+        return 1'b0;
+      end
+      if (to_retire[slice].size() > 0) begin
+        reason = $sformatf("port %0d has %0d records to retire", slice, to_retire[slice].size());
+        return 1'b0;
+      end
+    end
+    if (completion_schedule.size() > 0) begin
+      reason = "completions still scheduled";
+      return 1'b0;
+    end
+    for (int queue = 0; queue < 1024; queue++) begin
+      if (function_state[queue / 16] != FUNCTION_IDLE || function_uncertain[queue / 16]) continue;
+      if (pending_of_queue(queue) > 0) begin
+        reason = $sformatf("%s has %0d records never delivered (next %h)", queue_name(queue), pending_of_queue(queue),
+          record_data[pending_ids[queue * 2].size() > 0 ? pending_ids[queue * 2][0] : pending_ids[queue * 2 + 1][0]]);
+        return 1'b0;
+      end
+      if (queue_count[queue] != 0) begin
+        reason = $sformatf("%s keeps count %0d", queue_name(queue), queue_count[queue]);
+        return 1'b0;
+      end
+    end
+    if (!requests_idle()) begin
+      reason = "directed requests outstanding";
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // New DMAs and doorbells stay off afterwards, so that a following STOP leaves the shadows empty.
+  task automatic quiesce(int timeout = 10000);
+    longint start;
+    string reason;
+    issue_enable = 1'b0;
+    doorbell_percent = 0;
+    for (int queue = 0; queue < 1024; queue++) begin
+      if (function_state[queue / 16] == FUNCTION_IDLE && !hold_complete[queue] && dma_unscheduled[queue] > 0) begin
+        release_completions(queue);
+      end
+    end
+    start = core_cycle;
+    forever begin
+      @(negedge core_clk);
+      if (records_quiet(reason)) break;
+      if (core_cycle - start > timeout) begin
+        fail($sformatf("traffic did not drain: %s", reason));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_delivered(int queue, int timeout = 2000);
+    longint start;
+    start = core_cycle;
+    while (pending_of_queue(queue) > 0) begin
+      @(negedge core_clk);
+      if (core_cycle - start > timeout) begin
+        fail($sformatf("records for %s never delivered", queue_name(queue)));
+        break;
+      end
+    end
+  endtask
+
+  task automatic issue_many(int queue, int count);
+    for (int index = 0; index < count; index++) begin
+      void'(push_request(queue % 4, OP_WRITE_ISSUE, queue / 4, {64'($urandom), $urandom, $urandom}));
+    end
+    wait_requests_done();
+  endtask
+
+  task automatic spaced_doorbells(int queue, int count, int gap);
+    for (int index = 0; index < count; index++) begin
+      send_doorbell_to(queue);
+      wait_cycles(gap);
+    end
+  endtask
+
+  function automatic void background_traffic(int percent, int doorbells, bit issues = 1'b1);
+    traffic_on = 1'b1;
+    request_percent = percent;
+    doorbell_percent = doorbells;
+    issue_enable = issues;
+  endfunction
+
+  // RUN: SUSTAINED WORKLOAD
+  longint idle_start_ns = 0;
+  longint idle_end_ns = 0;
+
+  task automatic run_workload();
+    longint unsigned device_base;
+    bit functions [64];
+    write_all_contexts();
+    read_all(OP_READ_HANDLE);
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_00F3);
+    irq_enable_model = 32'h0000_00F3;
+    for (int vector = 0; vector < 8; vector++) msix_write((vector * 37) % 256, random_128());
+    device_base = 64'h0000_0008_0000_0000;
+    set_image_address(device_base);
+
+    // full-rate context traffic with records
+    for (int slice = 0; slice < 4; slice++) record_ready_percent[slice] = 90;
+    background_traffic(100, 45);
+    wait_cycles(2500);
+
+    // stop every function under context traffic
+    quiesce();
+    stop_all();
+    spaced_doorbells(3 * 16 + 5, 3, 3);
+    spaced_doorbells(17 * 16 + 2, 4, 3);
+    spaced_doorbells(17 * 16 + 11, 2, 3);
+    settle_records();
+
+    // idle stretch
+    traffic_on = 1'b0;
+    wait_requests_done();
+    wait_cycles(20);
+    idle_start_ns = longint'(real'(core_cycle) * core_period_ns);
+    wait_cycles(600);
+    idle_end_ns = longint'(real'(core_cycle) * core_period_ns);
+
+    // full-rate device save
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    device_save(ERROR_NONE, 1'b1);
+
+    // device restore of a changed image
+    modify_device_image(device_base, 48);
+    set_image_address(64'h0000_0008_0100_0000);
+    save_function(3);
+    discard_function(3);
+    save_function(17);
+    discard_function(17);
+    set_image_address(device_base);
+    device_restore();
+    read_all(OP_READ_CONTEXT);
+    read_all(OP_READ_HANDLE);
+    for (int vector = 0; vector < 6; vector++) msix_check((vector * 41) % 256);
+
+    // traffic again
+    resume_all();
+    background_traffic(100, 45);
+    wait_cycles(2000);
+  endtask
+
+  // RUN: CONTEXT OPERATIONS
+  task automatic run_context();
+    int status;
+    logic [127:0] data;
+    int queue;
+    logic [31:0] value;
+    write_all_contexts();
+    read_all(OP_READ_HANDLE);
+    for (int slice = 0; slice < 4; slice++) record_ready_percent[slice] = 70;
+    background_traffic(100, 50);
+    issue_cap = 10;
+    wait_cycles(3000);
+
+    // few queues, so that requests to one queue follow each other
+    queue_low = 0;
+    queue_high = 3;
+    wait_cycles(1500);
+    queue_low = 128;
+    queue_high = 131;
+    wait_cycles(1000);
+    queue_low = 0;
+    queue_high = 255;
+
+    // back-to-back write and read of one queue
+    for (int slice = 0; slice < 4; slice++) begin
+      int local_index;
+      local_index = 200 + slice;
+      void'(push_request(slice, OP_WRITE_CONTEXT, local_index, random_128()));
+      void'(push_request(slice, OP_READ_CONTEXT, local_index, '0));
+      void'(push_request(slice, OP_WRITE_CONTEXT, local_index, random_128()));
+      void'(push_request(slice, OP_WRITE_CONTEXT, local_index, random_128()));
+      void'(push_request(slice, OP_READ_CONTEXT, local_index, '0));
+      void'(push_request(slice, OP_READ_HANDLE, local_index, '0));
+      void'(push_request(slice, OP_READ_CONTEXT, local_index + 4, '0));
+      void'(push_request(slice, OP_WRITE_CONTEXT, local_index + 4, random_128()));
+      void'(push_request(slice, OP_READ_CONTEXT, local_index + 4, '0));
+    end
+    wait_requests_done();
+
+    // errors: reserved operations, a retire with nothing delivered, completions with no DMA
+    function_traffic[60] = 1'b0;
+    wait_cycles(200);
+    queue = 60 * 16 + 6;
+    for (int op = 5; op < 8; op++) begin
+      context_request(queue % 4, op, queue / 4, random_128(), STATUS_ERROR, status, data);
+    end
+    context_request(queue % 4, OP_READ_CONTEXT, queue / 4, '0, STATUS_OK, status, data);
+    context_request(queue % 4, OP_WRITE_RETIRE, queue / 4, random_128(), STATUS_ERROR, status, data);
+    context_request(queue % 4, OP_READ_CONTEXT, queue / 4, '0, STATUS_OK, status, data);
+    apb_write(ADDRESS_IRQ_STATUS, 32'h0000_00FF);
+    send_bad_completion_to(queue);
+    send_bad_completion_to(queue + 1);
+    settle_records();
+    wait_cycles(20);
+    check_protocol_errors();
+    apb_read(ADDRESS_IRQ_STATUS, value);
+    if (!value[1]) fail($sformatf("IRQ_STATUS %h lacks PROTOCOL_ERROR after dropped completions", value));
+    apb_write(ADDRESS_IRQ_STATUS, 32'h0000_0002);
+    apb_check(ADDRESS_IRQ_STATUS, 32'h0, 32'h0000_0002);
+    function_traffic[60] = 1'b1;
+    wait_cycles(1500);
+  endtask
+
+  // RUN: FUNCTION ROUND TRIPS
+  task automatic run_function();
+    int first;
+    int second;
+    int queue_a;
+    int queue_b;
+    int queue_c;
+    int queue_d;
+    logic [31:0] value;
+    first = 9;
+    second = 50;
+    write_all_contexts();
+    read_all(OP_READ_HANDLE);
+    function_traffic[first] = 1'b0;
+    function_traffic[second] = 1'b0;
+    background_traffic(60, 20);
+    for (int vector = 0; vector < 4; vector++) begin
+      msix_write(4 * first + vector, random_128());
+      msix_write(4 * second + vector, random_128());
+    end
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0001);
+    irq_enable_model = 32'h0000_0001;
+
+    // open work on the first function
+    queue_a = first * 16;
+    queue_b = first * 16 + 5;
+    queue_c = first * 16 + 10;
+    queue_d = first * 16 + 15;
+    hold_complete[queue_a] = 1'b1;
+    hold_complete[queue_b] = 1'b1;
+    issue_many(queue_a, 3);
+    issue_many(queue_b, 3);
+    hold_retire[queue_c] = 1'b1;
+    send_doorbell_to(queue_c);
+    send_doorbell_to(queue_c);
+    wait_delivered(queue_c);
+
+    // stop while work is open: records go to the shadow
+    stop_function(first, 1'b0);
+    wait_cycles(60);
+    expect_function_state(first, FUNCTION_STOPPING);
+    send_doorbell_to(queue_a);
+    wait_cycles(8);
+    send_completion_to(queue_a);
+    wait_cycles(8);
+    send_doorbell_to(queue_d);
+    wait_cycles(8);
+    send_completion_to(queue_a);
+    settle_records();
+    hold_retire[queue_c] = 1'b0;
+    release_completions(queue_a);
+    release_completions(queue_b);
+    command_wait(CMD_STOP, first, ERROR_NONE);
+    finish_stop(first);
+    spaced_doorbells(queue_b, 2, 6);
+    spaced_doorbells(queue_c, 1, 6);
+    settle_records();
+
+    // save, discard and restore a changed image
+    set_image_address(64'h0000_0001_0000_0000);
+    save_function(first);
+    expect_function_state(first, FUNCTION_SAVED);
+    apb_read(ADDRESS_IRQ_STATUS, value);
+    if (!value[0]) fail("IRQ_STATUS lacks CMD_DONE after SAVE");
+    wait_cycles(8);
+    if (!apb_irq) fail("apb_irq low with CMD_DONE set and enabled");
+    apb_write(ADDRESS_IRQ_STATUS, 32'h0000_0001);
+    apb_check(ADDRESS_IRQ_STATUS, 32'h0, 32'h0000_0003);
+    wait_cycles(8);
+    if (apb_irq) fail("apb_irq high after CMD_DONE was cleared");
+    discard_function(first);
+    expect_function_state(first, FUNCTION_STOPPED);
+    modify_function_image(first, image_address);
+    restore_function(first);
+    expect_function_state(first, FUNCTION_STOPPED);
+    read_function(first);
+    for (int vector = 0; vector < 4; vector++) msix_check(4 * first + vector);
+
+    // the restored records are in a new image, then replay once
+    set_image_address(64'h0000_0001_0000_1000);
+    save_function(first);
+    resume_function(first);
+    expect_function_state(first, FUNCTION_IDLE);
+    quiesce();
+    background_traffic(60, 20);
+
+    // stop, save and resume: the saved records replay
+    stop_function(second);
+    spaced_doorbells(second * 16 + 3, 3, 5);
+    spaced_doorbells(second * 16 + 12, 2, 5);
+    settle_records();
+    set_image_address(64'h0000_0001_0000_2000);
+    save_function(second);
+    save_function(second);
+    resume_function(second);
+
+    // commands refused in the wrong state
+    restore_function(second, ERROR_BAD_STATE);
+    command_run(CMD_DISCARD, second, ERROR_BAD_STATE);
+    command_run(CMD_RESUME, second, ERROR_BAD_STATE);
+    command_run(CMD_SAVE, second, ERROR_BAD_STATE);
+    device_save(ERROR_BAD_STATE);
+    device_restore(ERROR_BAD_STATE);
+    stop_function(second);
+    command_run(CMD_DISCARD, second, ERROR_BAD_STATE);
+    save_function(second);
+    restore_function(second, ERROR_BAD_STATE);
+    check_function_states();
+    resume_function(second);
+    function_traffic[first] = 1'b1;
+    function_traffic[second] = 1'b1;
+    wait_cycles(600);
+  endtask
+
+  // RUN: RECORDS AND REPLAY ORDER
+  task automatic run_records();
+    int target;
+    int other;
+    int queue_0;
+    int queue_1;
+    int queue_2;
+    int queue_a;
+    int status;
+    logic [127:0] data;
+    logic [127:0] retire_data;
+    logic [31:0] value;
+    target = 12;
+    other = 13;
+    write_all_contexts();
+    read_all(OP_READ_HANDLE);
+    function_traffic[target] = 1'b0;
+    function_traffic[other] = 1'b0;
+    background_traffic(50, 25);
+    queue_0 = target * 16;
+    queue_1 = target * 16 + 1;
+    queue_2 = target * 16 + 2;
+    queue_a = target * 16 + 4;
+
+    // open DMAs, and a delivered doorbell that the engine keeps
+    hold_complete[queue_0] = 1'b1;
+    issue_many(queue_0, 4);
+    hold_retire[queue_a] = 1'b1;
+    send_doorbell_to(queue_a);
+    wait_delivered(queue_a);
+    context_request(queue_a % 4, OP_READ_CONTEXT, queue_a / 4, '0, STATUS_OK, status, data);
+
+    // the queue stays STOPPING until its record is retired
+    stop_function(target, 1'b0);
+    wait_cycles(150);
+    expect_function_state(target, FUNCTION_STOPPING);
+    apb_check(ADDRESS_STATUS, {16'h0, 8'(CMD_STOP), 8'h01}, 32'h0000_FF07);
+    command_issue(CMD_RESUME, 20, 1'b1);
+
+    // records of STOPPING queues wait in the shadow, in arrival order
+    send_doorbell_to(queue_0);
+    wait_cycles(10);
+    send_completion_to(queue_0);
+    wait_cycles(10);
+    send_doorbell_to(queue_1);
+    wait_cycles(10);
+    send_doorbell_to(queue_0);
+    wait_cycles(10);
+    send_completion_to(queue_0);
+    wait_cycles(10);
+    send_doorbell_to(queue_2);
+    settle_records();
+    if (pending_of_queue(queue_0) != 4 || pending_of_queue(queue_1) != 1) fail("records of a STOPPING queue were delivered");
+    expect_function_state(target, FUNCTION_STOPPING);
+    retire_data = random_128();
+    context_request(queue_a % 4, OP_WRITE_RETIRE, queue_a / 4, retire_data, STATUS_OK, status, data);
+    hold_retire[queue_a] = 1'b0;
+    wait_cycles(10);
+    send_completion_to(queue_0);
+    wait_cycles(10);
+    send_completion_to(queue_0);
+    command_wait(CMD_STOP, target, ERROR_NONE);
+    finish_stop(target);
+    hold_complete[queue_0] = 1'b0;
+    context_request(queue_a % 4, OP_READ_CONTEXT, queue_a / 4, '0, STATUS_OK, status, data);
+    if (data != retire_data) fail("the retiring write before STOPPED was lost");
+
+    // a completion for a STOPPED queue is a protocol error
+    apb_write(ADDRESS_IRQ_STATUS, 32'h0000_0003);
+    send_bad_completion_to(queue_1);
+    settle_records();
+    check_protocol_errors();
+    apb_read(ADDRESS_IRQ_STATUS, value);
+    if (!value[1]) fail("IRQ_STATUS lacks PROTOCOL_ERROR");
+
+    // doorbells to STOPPED queues, then SAVE
+    send_doorbell_to(queue_2);
+    wait_cycles(10);
+    send_doorbell_to(queue_1);
+    wait_cycles(10);
+    send_doorbell_to(queue_0);
+    settle_records();
+    set_image_address(64'h0000_0002_0000_0000);
+    save_function(target);
+
+    // a record after SAVE makes DISCARD fail, and the next SAVE carries it
+    send_doorbell_to(queue_2);
+    settle_records();
+    discard_function(target);
+    expect_function_state(target, FUNCTION_SAVED);
+    set_image_address(64'h0000_0002_0000_1000);
+    save_function(target);
+    discard_function(target);
+    expect_function_state(target, FUNCTION_STOPPED);
+
+    // replay in arrival order before new records, with a slow engine
+    for (int index = 0; index < 12; index++) begin
+      send_doorbell_to(target * 16 + (index * 5) % 16);
+      wait_cycles(3);
+      if (index % 4 == 1) send_doorbell_to(queue_0);
+    end
+    settle_records();
+    for (int slice = 0; slice < 4; slice++) record_ready_percent[slice] = 30;
+    resume_function(target, 1'b0);
+    for (int index = 0; index < 8; index++) begin
+      send_doorbell_to(queue_0 + (index % 4));
+      wait_cycles(2);
+    end
+    command_wait(CMD_RESUME, target, ERROR_NONE);
+    finish_resume(target);
+    spaced_doorbells(queue_1, 4, 1);
+    quiesce();
+    for (int slice = 0; slice < 4; slice++) record_ready_percent[slice] = 100;
+
+    // records saved and replayed
+    background_traffic(50, 25);
+    stop_function(other);
+    for (int index = 0; index < 14; index++) begin
+      send_doorbell_to(other * 16 + (index * 7) % 16);
+      wait_cycles(2);
+    end
+    settle_records();
+    set_image_address(64'h0000_0002_0000_2000);
+    save_function(other);
+    resume_function(other);
+    function_traffic[target] = 1'b1;
+    function_traffic[other] = 1'b1;
+    wait_cycles(500);
+  endtask
+
+  // RUN: FULL SHADOW
+  task automatic run_shadow();
+    int stopped_function;
+    int stopping_function;
+    int queue_first;
+    int used;
+    int waiting;
+    int doorbells_before [4];
+    logic [31:0] value;
+    stopped_function = 20;
+    stopping_function = 21;
+    queue_first = stopping_function * 16;
+    write_all_contexts();
+    function_traffic[stopped_function] = 1'b0;
+    function_traffic[stopping_function] = 1'b0;
+    background_traffic(50, 0);
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0010);
+    irq_enable_model = 32'h0000_0010;
+    stop_function(stopped_function);
+
+    // DMAs open on the slice 0 queues of the stopping function, and one on slice 1
+    for (int index = 0; index < 4; index++) begin
+      hold_complete[queue_first + 4 * index] = 1'b1;
+      issue_many(queue_first + 4 * index, 4);
+    end
+    hold_complete[queue_first + 1] = 1'b1;
+    issue_many(queue_first + 1, 2);
+    stop_function(stopping_function, 1'b0);
+    wait_cycles(30);
+
+    // one completion of the first queue, then doorbells of the stopped function, up to the almost-full level
+    send_completion_to(queue_first);
+    settle_records();
+    used = 1;
+    while (used < shadow_depth - 9) begin
+      send_doorbell_to(stopped_function * 16 + 4 * (used % 4));
+      used++;
+    end
+    settle_records();
+    apb_check(ADDRESS_IRQ_STATUS, 32'h0, 32'h0000_00F0);
+    if (apb_irq) fail($sformatf("apb_irq high with %0d shadow entries in use", used));
+    send_doorbell_to(stopped_function * 16 + 4 * (used % 4));
+    used++;
+    settle_records();
+    apb_check(ADDRESS_IRQ_STATUS, 32'h0000_0010, 32'h0000_00F0);
+    wait_cycles(8);
+    if (!apb_irq) fail($sformatf("apb_irq low with %0d shadow entries in use", used));
+    while (used < shadow_depth) begin
+      send_doorbell_to(stopped_function * 16 + 4 * (used % 4));
+      used++;
+    end
+    settle_records();
+
+    // a full shadow holds only the doorbells of its own slice
+    for (int slice = 0; slice < 4; slice++) doorbells_before[slice] = accepted_doorbells[slice];
+    for (int index = 0; index < 6; index++) send_doorbell_to(stopped_function * 16 + 4 * (index % 4));
+    for (int index = 0; index < 24; index++) send_doorbell_to(40 * 16 + 1 + 5 * (index % 3) + 4 * (index % 2));
+    wait_cycles(300);
+    if (doorbell_ready[0]) fail("doorbell_ready[0] high with the slice 0 shadow and buffer full");
+    if (doorbell_fifo[0].size() == 0) fail("every doorbell for a full slice 0 shadow was taken");
+    if (accepted_doorbells[1] + accepted_doorbells[2] + accepted_doorbells[3] - doorbells_before[1] - doorbells_before[2] - doorbells_before[3] != 24) begin
+      fail("doorbells of other slices stalled behind a full slice 0 shadow");
+    end
+    for (int index = 0; index < 24; index++) begin
+      if (pending_of_queue(40 * 16 + 1 + 5 * (index % 3) + 4 * (index % 2)) > 0) fail("records of other slices not delivered");
+    end
+    waiting = pending_of_function(stopped_function);
+
+    // a second record of a queue that has one in the full shadow: the older one is delivered
+    send_completion_to(queue_first);
+    settle_records();
+    if (pending_ids[queue_first * 2 + 1].size() != 1) fail("the older completion was not delivered from the full shadow");
+
+    // completions keep passing, so the function still quiesces
+    for (int index = 1; index < 4; index++) release_completions(queue_first + 4 * index);
+    release_completions(queue_first);
+    release_completions(queue_first + 1);
+    command_wait(CMD_STOP, stopping_function, ERROR_NONE);
+    finish_stop(stopping_function);
+    apb_check(ADDRESS_IRQ_STATUS, 32'h0000_0010, 32'h0000_00F0);
+    if (pending_of_function(stopped_function) != waiting) fail("records of the STOPPED function were delivered");
+
+    // resume drains the shadow and the almost-full level clears
+    resume_function(stopped_function);
+    settle_records();
+    wait_delivered(stopped_function * 16, 4000);
+    quiesce();
+    apb_read(ADDRESS_IRQ_STATUS, value);
+    if (value[4]) fail("SHADOW_ALMOST_FULL of slice 0 still set after the shadow drained");
+    wait_cycles(8);
+    if (apb_irq) fail("apb_irq high after the shadow drained");
+    resume_function(stopping_function);
+    function_traffic[stopped_function] = 1'b1;
+    function_traffic[stopping_function] = 1'b1;
+    background_traffic(50, 30);
+    wait_cycles(500);
+  endtask
+
+  // RUN: RESTORE ERRORS
+  task automatic run_restore_errors();
+    int target;
+    int filler;
+    longint unsigned image_a;
+    longint unsigned image_b;
+    longint unsigned image_c;
+    longint unsigned image_device;
+    logic [511:0] header;
+    target = 7;
+    filler = 8;
+    image_a = 64'h0000_0002_0000_0000;
+    image_b = 64'h0000_0002_0001_0000;
+    image_c = 64'h0000_0002_0002_0000;
+    image_device = 64'h0000_0002_0010_0000;
+    write_all_contexts();
+    read_all(OP_READ_HANDLE);
+    function_traffic[target] = 1'b0;
+    function_traffic[filler] = 1'b0;
+    background_traffic(50, 20);
+    for (int vector = 0; vector < 4; vector++) msix_write(4 * target + vector, random_128());
+
+    // an image with five records in slice 0
+    stop_function(target);
+    for (int index = 0; index < 5; index++) send_doorbell_to(target * 16 + 4 * (index % 4));
+    send_doorbell_to(target * 16 + 1);
+    send_doorbell_to(target * 16 + 5);
+    settle_records();
+    set_image_address(image_a);
+    save_function(target);
+    discard_function(target);
+    modify_function_image(target, image_a);
+
+    // no room: refused with no side effect
+    stop_function(filler);
+    for (int index = 0; index < shadow_depth - 3; index++) send_doorbell_to(filler * 16 + 4 * (index % 4));
+    settle_records();
+    restore_function(target, ERROR_NO_ROOM);
+    set_image_address(image_b);
+    save_function(target);
+    discard_function(target);
+    set_image_address(image_c);
+    save_function(filler);
+    discard_function(filler);
+
+    // a corrupted beat: nothing changes
+    set_image_address(image_a);
+    inject_ruser_beat = 2;
+    restore_function(target, ERROR_CRC);
+    set_image_address(image_b);
+    save_function(target);
+    discard_function(target);
+
+    // a bad header
+    header = host_beat(image_a);
+    host_store(image_a, header ^ 512'h1);
+    set_image_address(image_a);
+    restore_function(target, ERROR_HEADER);
+    host_store(image_a, header);
+
+    // an error response on R
+    inject_r_error_beat = 4;
+    restore_function(target, ERROR_AXI);
+    set_image_address(image_b);
+    save_function(target);
+    discard_function(target);
+
+    // the retry restores and replays every record once
+    set_image_address(image_a);
+    restore_function(target);
+    read_function(target);
+    for (int vector = 0; vector < 4; vector++) msix_check(4 * target + vector);
+    resume_function(target);
+    quiesce();
+
+    // an error response on B
+    background_traffic(50, 20);
+    stop_function(target);
+    send_doorbell_to(target * 16 + 2);
+    send_doorbell_to(target * 16 + 3);
+    settle_records();
+    set_image_address(image_b);
+    inject_b_error_burst = 0;
+    save_function(target, ERROR_AXI);
+    resume_function(target);
+    quiesce();
+
+    // a device image with records
+    background_traffic(50, 0, 1'b0);
+    stop_all();
+    spaced_doorbells(30 * 16 + 1, 3, 2);
+    spaced_doorbells(31 * 16 + 6, 2, 2);
+    spaced_doorbells(31 * 16 + 8, 2, 2);
+    settle_records();
+    set_image_address(image_device);
+    device_save();
+    modify_device_image(image_device, 30);
+    set_image_address(image_c);
+    save_function(30);
+    discard_function(30);
+    save_function(31);
+    discard_function(31);
+
+    // a corrupted beat late in the body removes the restored records but keeps a doorbell that arrives meanwhile
+    set_image_address(image_device);
+    inject_ruser_beat = 300;
+    fork
+      begin
+        wait_cycles(60);
+        send_doorbell_to(40 * 16 + 3);
+      end
+    join_none
+    device_restore(ERROR_CRC);
+    check_function_states();
+    settle_records();
+    set_image_address(image_c);
+    save_function(40);
+    save_function(30);
+    save_function(31);
+    discard_function(40);
+    discard_function(30);
+    discard_function(31);
+
+    // an error response on R in a device restore
+    set_image_address(image_device);
+    inject_r_error_beat = 150;
+    device_restore(ERROR_AXI);
+    check_function_states();
+
+    // the retry
+    device_restore();
+    read_all(OP_READ_CONTEXT);
+    read_all(OP_READ_HANDLE);
+    resume_all();
+    function_traffic[target] = 1'b1;
+    function_traffic[filler] = 1'b1;
+    background_traffic(50, 20);
+    wait_cycles(400);
+  endtask
+
+  // RUN: AXI BACK-PRESSURE
+  task automatic run_axi();
+    int first;
+    int second;
+    longint unsigned base;
+    logic [127:0] old_vector;
+    logic [127:0] new_vector;
+    first = 33;
+    second = 34;
+    base = 64'h0000_0003_0000_0FC0;
+    write_all_contexts();
+    read_all(OP_READ_HANDLE);
+    function_traffic[first] = 1'b0;
+    function_traffic[second] = 1'b0;
+    background_traffic(60, 20);
+    aw_ready_percent = 50;
+    w_ready_percent = 60;
+    ar_ready_percent = 40;
+    r_valid_percent = 60;
+    b_delay_max = 20;
+
+    // a function image across a 4 KB boundary
+    stop_function(first);
+    for (int index = 0; index < 14; index++) send_doorbell_to(first * 16 + 4 * (index % 4));
+    for (int index = 0; index < 5; index++) send_doorbell_to(first * 16 + 1);
+    settle_records();
+    set_image_address(base);
+    save_function(first);
+    discard_function(first);
+    modify_function_image(first, base);
+    restore_function(first);
+    read_function(first);
+    set_image_address(64'h0000_0003_0001_1F40);
+    save_function(first);
+    resume_function(first);
+
+    // a command refused while another runs, and an MSI-X write that waits for the command
+    stop_function(second);
+    spaced_doorbells(second * 16 + 7, 3, 2);
+    settle_records();
+    set_image_address(base);
+    wait_axi_idle();
+    w_ready_percent = 0;
+    snapshot_records(second);
+    prepare_axi(1'b1, base, FUNCTION_FIXED_BEATS + 4 * record_beats(shadow_depth));
+    command_issue(CMD_SAVE, second);
+    command_issue(CMD_RESUME, first, 1'b1);
+    apb_check(ADDRESS_STATUS, {16'h0, 8'(CMD_SAVE), 8'h01}, 32'h0000_FF03);
+    fork
+      begin
+        wait_cycles(300);
+        w_ready_percent = 60;
+      end
+    join_none
+    old_vector = model_msix[4 * second];
+    new_vector = random_128();
+    apb_write(ADDRESS_MSIX_INDEX, 32'(4 * second));
+    for (int word = 0; word < 4; word++) apb_write(ADDRESS_MSIX_DATA + 16'(4 * word), new_vector[32 * word +: 32]);
+    command_wait(CMD_SAVE, second, ERROR_NONE);
+    wait_axi_idle();
+    axi_write_allowed = 1'b0;
+    check_function_image(second, base);
+    for (int slice = 0; slice < 4; slice++) foreach (expected_records[slice][index]) record_saved[expected_records[slice][index]] = 1'b1;
+    function_state[second] = FUNCTION_SAVED;
+    model_msix[4 * second] = new_vector;
+    msix_check(4 * second);
+    resume_function(second);
+
+    // device image under back-pressure
+    quiesce();
+    background_traffic(60, 0, 1'b0);
+    stop_all();
+    spaced_doorbells(first * 16 + 2, 4, 1);
+    spaced_doorbells(second * 16 + 9, 3, 1);
+    settle_records();
+    set_image_address(64'h0000_0003_0010_0FC0);
+    device_save();
+    modify_device_image(image_address, 30);
+    base = image_address;
+    set_image_address(64'h0000_0003_0002_0000);
+    save_function(first);
+    discard_function(first);
+    save_function(second);
+    discard_function(second);
+    set_image_address(base);
+    device_restore();
+    read_all(OP_READ_CONTEXT);
+    resume_all();
+    function_traffic[first] = 1'b1;
+    function_traffic[second] = 1'b1;
+    background_traffic(60, 20);
+    wait_cycles(400);
+  endtask
+
+  // RUN: CORE RESET ALONE
+  // Hold the core in reset, check the quiet ports and the APB answers, then use the first cycle after it.
+  task automatic core_reset_pulse(int vector);
+    logic [31:0] value;
+    core_reset_assert();
+    wait_cycles(6);
+    apb_read(ADDRESS_STATUS, value, 1'b1);
+    apb_read(ADDRESS_IRQ_ENABLE, value, 1'b1);
+    apb_write(ADDRESS_IMAGE_ADDR_LO, 32'h0000_1000, 1'b1);
+    apb_write(ADDRESS_MSIX_INDEX, 32'(vector), 1'b1);
+    apb_check(ADDRESS_ID, ID_VALUE);
+    apb_check(ADDRESS_SCRATCH, scratch_model);
+    while (core_cycle < core_reset_fall + 20) @(negedge core_clk);
+    for (int slice = 0; slice < 4; slice++) void'(push_request(slice, OP_READ_CONTEXT, 17 * slice + 3, '0));
+    core_reset_release();
+    while (core_cycle < core_reset_rise + 4) @(negedge core_clk);
+    apb_check(ADDRESS_IMAGE_ADDR_LO, 32'h0);
+    wait_requests_done();
+    for (int slice = 0; slice < 4; slice++) begin
+      if (first_accept_after_reset[slice] < 0 || first_accept_after_reset[slice] > core_reset_rise + 6) begin
+        fail($sformatf("port %0d: the first request after the core reset was accepted %0d cycles after core_rst_n rose",
+          slice, first_accept_after_reset[slice] - core_reset_rise));
+      end
+    end
+    check_core_registers_reset();
+    apb_check(ADDRESS_SCRATCH, scratch_model);
+    msix_check(vector);
+  endtask
+
+  task automatic run_core_reset();
+    int target;
+    int status;
+    logic [127:0] data;
+    target = 5;
+    write_all_contexts();
+    read_all(OP_READ_HANDLE);
+    apb_write(ADDRESS_SCRATCH, 32'h1234_5678);
+    scratch_model = 32'h1234_5678;
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_00F3);
+    set_image_address(64'h0000_0004_0000_0000);
+    msix_write(11, random_128());
+    function_traffic[target] = 1'b0;
+    background_traffic(80, 30);
+    wait_cycles(300);
+    stop_function(target);
+    spaced_doorbells(target * 16 + 2, 3, 2);
+    settle_records();
+
+    // every slice idle
+    traffic_on = 1'b0;
+    quiesce();
+    wait_cycles(300);
+    core_reset_pulse(11);
+    context_request((target * 16 + 2) % 4, OP_WRITE_CONTEXT, (target * 16 + 2) / 4, random_128(), STATUS_OK, status, data);
+    context_request((target * 16 + 2) % 4, OP_WRITE_RETIRE, (target * 16 + 2) / 4, random_128(), STATUS_ERROR, status, data);
+    function_traffic[target] = 1'b1;
+
+    // mid-traffic
+    for (int slice = 0; slice < 4; slice++) record_ready_percent[slice] = 80;
+    background_traffic(100, 40);
+    wait_cycles(700 + int'($urandom % 64));
+    core_reset_pulse(11);
+    background_traffic(100, 40);
+    wait_cycles(800);
+    quiesce();
+
+    // during a save
+    set_image_address(64'h0000_0004_0000_0000);
+    background_traffic(60, 0, 1'b0);
+    stop_function(9);
+    spaced_doorbells(9 * 16 + 4, 4, 2);
+    settle_records();
+    w_ready_percent = 25;
+    aw_ready_percent = 50;
+    wait_axi_idle();
+    snapshot_records(9);
+    prepare_axi(1'b1, image_address, FUNCTION_FIXED_BEATS + 4 * record_beats(shadow_depth));
+    command_issue(CMD_SAVE, 9);
+    for (int waited = 0; waited < 5000 && command_write_beats < 3; waited++) @(negedge core_clk);
+    if (command_write_beats < 3) fail("the save wrote no beats");
+    core_reset_pulse(11);
+    wait_axi_idle();
+    w_ready_percent = 100;
+    aw_ready_percent = 100;
+    set_image_address(64'h0000_0004_0000_4000);
+    stop_function(9);
+    save_function(9);
+    resume_function(9);
+    background_traffic(100, 40);
+    wait_cycles(500);
+  endtask
+
+  // RUN: APB RESET ALONE
+  // Start an access to a core register, reset the APB side in its access phase, then access in the first cycle after.
+  task automatic apb_reset_during(bit write, logic [15:0] address, logic [31:0] value);
+    longint accepted_before;
+    @(posedge apb_clk);
+    #0.1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = value;
+    @(posedge apb_clk);
+    #0.1;
+    apb_penable = 1'b1;
+    accepted_before = accepted_requests[0] + accepted_requests[1] + accepted_requests[2] + accepted_requests[3];
+    apb_reset_assert();
+    @(posedge apb_clk);
+    #0.1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    repeat (20) @(negedge apb_clk);
+    apb_reset_release();
+    if (accepted_requests[0] + accepted_requests[1] + accepted_requests[2] + accepted_requests[3] - accepted_before < 100) begin
+      fail("context traffic stalled during the APB reset");
+    end
+    while (apb_cycle < apb_reset_rise + 2) @(negedge apb_clk);
+    apb_check(ADDRESS_ID, ID_VALUE);
+    apb_check(ADDRESS_SCRATCH, 32'h0);
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] value;
+    int target;
+    target = 44;
+    write_all_contexts();
+    function_traffic[target] = 1'b0;
+    for (int slice = 0; slice < 4; slice++) record_ready_percent[slice] = 80;
+    background_traffic(100, 40);
+    apb_write(ADDRESS_SCRATCH, 32'hA5A5_0001);
+    set_image_address(64'h0000_0005_0000_0000);
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0003);
+
+    // during a core-register write
+    apb_reset_during(1'b1, ADDRESS_IMAGE_ADDR_LO, 32'h0000_2000);
+    apb_read(ADDRESS_IMAGE_ADDR_LO, value);
+    if (value != 32'h0 && value != 32'h0000_2000) fail($sformatf("IMAGE_ADDR_LO reads %h after the APB reset", value));
+    apb_check(ADDRESS_IRQ_ENABLE, 32'h0000_0003);
+    set_image_address(64'h0000_0005_0000_0000);
+
+    // during a core-register read
+    apb_reset_during(1'b0, ADDRESS_STATUS, 32'h0);
+    apb_check(ADDRESS_IMAGE_ADDR_HI, 32'h0000_0005);
+    apb_check(ADDRESS_CONFIG, {8'h0, 8'd64, 4'h0, 4'd4, 8'(shadow_depth)});
+
+    // during a command, which goes on in the core
+    stop_function(target);
+    spaced_doorbells(target * 16 + 9, 3, 2);
+    settle_records();
+    w_ready_percent = 20;
+    wait_axi_idle();
+    snapshot_records(target);
+    prepare_axi(1'b1, image_address, FUNCTION_FIXED_BEATS + 4 * record_beats(shadow_depth));
+    command_issue(CMD_SAVE, target);
+    apb_reset_during(1'b0, ADDRESS_STATUS, 32'h0);
+    w_ready_percent = 100;
+    command_wait(CMD_SAVE, target, ERROR_NONE);
+    wait_axi_idle();
+    axi_write_allowed = 1'b0;
+    check_function_image(target, image_address);
+    for (int slice = 0; slice < 4; slice++) foreach (expected_records[slice][index]) record_saved[expected_records[slice][index]] = 1'b1;
+    function_state[target] = FUNCTION_SAVED;
+    resume_function(target);
+    function_traffic[target] = 1'b1;
+    wait_cycles(600);
+  endtask
+
+  // RUN: COUNT LIMITS
+  task automatic run_limits();
+    int target;
+    int queue_issue;
+    int queue_doorbell;
+    int queue_other;
+    int status;
+    logic [127:0] data;
+    int other_slices [6] = '{0, 1, 3, 4, 5, 7};
+    target = 5;
+    queue_issue = target * 16 + 1;
+    queue_doorbell = target * 16 + 2;
+    queue_other = target * 16 + 6;
+    write_all_contexts();
+    read_all(OP_READ_HANDLE, 16, 31);
+    function_traffic[target] = 1'b0;
+    background_traffic(50, 20);
+
+    // issue up to 48, then BUSY with no effect
+    hold_complete[queue_issue] = 1'b1;
+    issue_many(queue_issue, COUNT_LIMIT);
+    context_request(queue_issue % 4, OP_WRITE_ISSUE, queue_issue / 4, random_128(), STATUS_BUSY, status, data);
+    context_request(queue_issue % 4, OP_READ_HANDLE, queue_issue / 4, '0, STATUS_OK, status, data);
+    context_request(queue_issue % 4, OP_WRITE_ISSUE, queue_issue / 4, random_128(), STATUS_BUSY, status, data);
+    context_request(queue_issue % 4, OP_WRITE_CONTEXT, queue_issue / 4, random_128(), STATUS_OK, status, data);
+
+    // a doorbell waits while its queue has a count of 32
+    hold_complete[queue_doorbell] = 1'b1;
+    issue_many(queue_doorbell, DELIVER_LIMIT - 1);
+    hold_retire[queue_doorbell] = 1'b1;
+    send_doorbell_to(queue_doorbell);
+    wait_delivered(queue_doorbell);
+    send_doorbell_to(queue_doorbell);
+    wait_cycles(150);
+    if (pending_of_queue(queue_doorbell) != 1) fail("a doorbell was delivered to a queue with count 32");
+
+    // the waiting doorbell holds up no other slice and no completion of its own slice
+    hold_complete[queue_other] = 1'b1;
+    issue_many(queue_other, 1);
+    send_completion_to(queue_other);
+    for (int index = 0; index < 6; index++) send_doorbell_to(41 * 16 + other_slices[index]);
+    wait_cycles(150);
+    if (pending_of_queue(queue_other) != 0) fail("a completion waited behind a doorbell of another queue");
+    for (int index = 0; index < 6; index++) begin
+      if (pending_of_queue(41 * 16 + other_slices[index]) != 0) fail("a doorbell of another slice waited");
+    end
+    if (pending_of_queue(queue_doorbell) != 1) fail("a doorbell was delivered to a queue with count 32");
+    hold_retire[queue_doorbell] = 1'b0;
+    wait_delivered(queue_doorbell);
+
+    // STOP waits for all 48 DMAs
+    wait_cycles(60);
+    stop_function(target, 1'b0);
+    for (int index = 0; index < COUNT_LIMIT - 1; index++) begin
+      send_completion_to(queue_issue);
+      if (index < DELIVER_LIMIT - 1) send_completion_to(queue_doorbell);
+      wait_cycles(3);
+    end
+    settle_records();
+    wait_cycles(100);
+    expect_function_state(target, FUNCTION_STOPPING);
+    send_completion_to(queue_issue);
+    settle_records();
+    hold_complete[queue_issue] = 1'b0;
+    hold_complete[queue_doorbell] = 1'b0;
+    hold_complete[queue_other] = 1'b0;
+    command_wait(CMD_STOP, target, ERROR_NONE);
+    finish_stop(target);
+
+    // two more doorbells: the shadow of slice 2 fills and one waits
+    send_doorbell_to(queue_doorbell);
+    send_doorbell_to(queue_doorbell);
+    settle_records();
+    set_image_address(64'h0000_0006_0000_0000);
+    save_function(target);
+
+    // replay stops at a count of 32 until the engine retires
+    hold_retire[queue_doorbell] = 1'b1;
+    resume_function(target);
+    wait_cycles(300);
+    if (pending_of_queue(queue_doorbell) != 1) begin
+      fail($sformatf("replay of %s left %0d records, expected one waiting at count 32", queue_name(queue_doorbell),
+        pending_of_queue(queue_doorbell)));
+    end
+    hold_retire[queue_doorbell] = 1'b0;
+    quiesce();
+    function_traffic[target] = 1'b1;
+    background_traffic(50, 20);
+    wait_cycles(300);
+  endtask
+
+  // RUN: STREAM AGAINST PORT LOAD
+  task automatic run_contention();
+    int target;
+    longint quiet_cycles;
+    longint loaded_cycles;
+    longint accepted_before;
+    target = 40;
+    write_all_contexts();
+    read_all(OP_READ_HANDLE, 128, 255);
+    function_traffic[target] = 1'b0;
+    error_ops_enable = 1'b0;
+    stop_function(target);
+    spaced_doorbells(target * 16 + 1, 3, 2);
+    spaced_doorbells(target * 16 + 14, 2, 2);
+    settle_records();
+
+    // save with idle ports, then under full-rate load on the same deep bank
+    set_image_address(64'h0000_0007_0000_0000);
+    measure_start = -1;
+    measure_armed = 1'b1;
+    save_function(target);
+    measure_armed = 1'b0;
+    quiet_cycles = last_w_edge - measure_start;
+    queue_low = 128;
+    queue_high = 255;
+    background_traffic(100, 30);
+    wait_cycles(100);
+    set_image_address(64'h0000_0007_0000_1000);
+    accepted_before = accepted_requests[0] + accepted_requests[1] + accepted_requests[2] + accepted_requests[3];
+    measure_start = -1;
+    measure_armed = 1'b1;
+    save_function(target);
+    measure_armed = 1'b0;
+    loaded_cycles = last_w_edge - measure_start;
+    note($sformatf("function save took %0d cycles with idle ports and %0d under load", quiet_cycles, loaded_cycles));
+    if (loaded_cycles > quiet_cycles + 4) fail($sformatf("port load slowed the save stream from %0d to %0d cycles", quiet_cycles, loaded_cycles));
+    if (accepted_requests[0] + accepted_requests[1] + accepted_requests[2] + accepted_requests[3] == accepted_before) begin
+      fail("no context request accepted during the save");
+    end
+
+    // restore under load
+    discard_function(target);
+    modify_function_image(target, image_address);
+    restore_function(target);
+    read_function(target);
+    set_image_address(64'h0000_0007_0000_2000);
+    save_function(target);
+    resume_function(target);
+
+    // device save under load
+    quiesce();
+    background_traffic(100, 0, 1'b0);
+    stop_all();
+    set_image_address(64'h0000_0007_0010_0000);
+    accepted_before = accepted_requests[0] + accepted_requests[1] + accepted_requests[2] + accepted_requests[3];
+    device_save();
+    if (accepted_requests[0] + accepted_requests[1] + accepted_requests[2] + accepted_requests[3] - accepted_before < 200) begin
+      fail("context port starved during the device save");
+    end
+    resume_all();
+    function_traffic[target] = 1'b1;
+    background_traffic(100, 30);
+    wait_cycles(300);
+  endtask
+
+  // RUN: RANDOM MIX
+  task automatic run_random();
+    int chosen [6];
+    bit has_image [64];
+    int function_index;
+    int choice;
+    int queue;
+    write_all_contexts();
+    read_all(OP_READ_HANDLE);
+    for (int index = 0; index < 6; index++) begin
+      chosen[index] = 8 * index + int'($urandom % 8);
+      function_traffic[chosen[index]] = 1'b0;
+      has_image[chosen[index]] = 1'b0;
+    end
+    background_traffic(40 + int'($urandom % 60), int'($urandom % 40));
+    aw_ready_percent = 30 + int'($urandom % 71);
+    w_ready_percent = 30 + int'($urandom % 71);
+    ar_ready_percent = 30 + int'($urandom % 71);
+    r_valid_percent = 30 + int'($urandom % 71);
+    b_delay_max = int'($urandom % 16);
+    for (int step = 0; step < 40; step++) begin
+      function_index = chosen[$urandom % 6];
+      set_image_address(64'h0000_0009_0000_0000 + 64'(function_index) * 64'h800);
+      choice = $urandom % 4;
+      case (function_state[function_index])
+        FUNCTION_IDLE: begin
+          if (choice == 0) command_run(CMD_SAVE, function_index, ERROR_BAD_STATE);
+          else stop_function(function_index);
+        end
+        FUNCTION_STOPPED: begin
+          if (choice == 0) begin
+            queue = function_index * 16 + int'($urandom % 16);
+            send_doorbell_to(queue);
+            settle_records();
+          end else if (choice == 1 && has_image[function_index]) begin
+            restore_function(function_index);
+          end else if (choice == 2) begin
+            resume_function(function_index);
+          end else begin
+            settle_records();
+            save_function(function_index);
+            has_image[function_index] = 1'b1;
+          end
+        end
+        default: begin
+          if (choice == 0) begin
+            send_doorbell_to(function_index * 16 + int'($urandom % 16));
+            settle_records();
+          end else if (choice == 1) begin
+            discard_function(function_index);
+          end else if (choice == 2) begin
+            resume_function(function_index);
+          end else begin
+            settle_records();
+            save_function(function_index);
+          end
+        end
+      endcase
+      wait_cycles(int'($urandom % 100));
+    end
+    for (int index = 0; index < 6; index++) begin
+      if (function_state[chosen[index]] != FUNCTION_IDLE) resume_function(chosen[index]);
+      function_traffic[chosen[index]] = 1'b1;
+    end
+    wait_cycles(300);
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    note($sformatf("test %s, seed %0d", test_name, seed));
+    if (crc32c_text("123456789") != 32'hE306_9283) fail($sformatf("CRC-32C of the check string is %h", crc32c_text("123456789")));
+    model_power_on();
+    for (int slice = 0; slice < 4; slice++) begin
+      last_written_local[slice] = -1;
+      first_accept_after_reset[slice] = -1;
+      accepted_requests[slice] = 0;
+    end
+    bring_up();
+    case (test_name)
+      "workload": run_workload();
+      "context": run_context();
+      "function": run_function();
+      "records": run_records();
+      "shadow": run_shadow();
+      "restore_errors": run_restore_errors();
+      "axi": run_axi();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "limits": run_limits();
+      "contention": run_contention();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    traffic_on = 1'b0;
+    quiesce();
+    wait_axi_idle();
+    check_protocol_errors();
+    if (test_name == "workload") begin
+      $display("FIGURE idle_start_ns %0d", idle_start_ns);
+      $display("FIGURE idle_end_ns %0d", idle_end_ns);
+      $display("FIGURE save_start_ns %0d", save_start_ns);
+      $display("FIGURE save_end_ns %0d", save_end_ns);
+      $display("FIGURE device_image_cycles %0d", device_image_cycles);
+    end
+    $display("FIGURE context_latency_cycles %0d", max_latency);
+    note($sformatf("%0d requests accepted, %0d records delivered", accepted_requests[0] + accepted_requests[1]
+      + accepted_requests[2] + accepted_requests[3], delivered_total));
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
