@@ -6,9 +6,10 @@ FLOW_STAGE := $(FLOW_PY) flow/stage.py
 OPENROAD_RUN := openroad -exit -no_init -threads $(FLOW_THREADS)
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: kit slice-synth slice-floorplan slice-pdn slice-place slice-abstract floorplan-check
-.PHONY: top-synth top-floorplan top-pdn top-place
-.PHONY: do-slice-synth do-slice-floorplan do-slice-pdn do-slice-place do-slice-abstract
+.PHONY: kit slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-abstract floorplan-check
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-place
+.PHONY: do-slice-synth do-slice-floorplan do-slice-pdn do-slice-global-place do-slice-place do-slice-abstract
+.PHONY: do-top-synth do-top-floorplan do-top-pdn do-top-global-place do-top-place
 
 # KIT
 KIT_MK := $(FLOW_BUILD)/kit/macros.mk
@@ -49,11 +50,12 @@ define flow_orfs_synth
 	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/reports/synth_stat.txt
 endef
 
-# $(1) level, $(2) script, $(3) input, $(4) output, $(5) SDC, $(6) macro libraries
+# $(1) level, $(2) script, $(3) input, $(4) output, $(5) SDC, $(6) macro libraries, $(7) folder of slice views
 define flow_openroad
 	mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
 	FLOW_LEVEL=$(1) FLOW_IN=$(3) FLOW_OUT=$(4) FLOW_SDC=$(5) FLOW_REPORTS=$(FLOW_BUILD)/$(1)/reports \
-	  FLOW_SLOW_LIBS='$(FLOW_SLOW_CELLS) $(6)' FLOW_FAST_LIBS='$(FLOW_FAST_CELLS) $(6)' \
+	  FLOW_SLOW_LIBS='$(FLOW_SLOW_CELLS) $(6) $(if $(7),$(7)/qsr_slice_slow.lib)' \
+	  FLOW_FAST_LIBS='$(FLOW_FAST_CELLS) $(6) $(if $(7),$(7)/qsr_slice_fast.lib)' \
 	  FLOW_DONT_USE='$(PLACE_DONT_USE)' FLOW_SCRIPTS=flow/scripts FLOW_CONFIG=flow/$(1) PLATFORM_DIR=$(ASAP7) \
 	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/$(1)/logs/$(basename $(notdir $(4))).log flow/scripts/$(2)
 endef
@@ -83,11 +85,17 @@ slice-pdn: slice-floorplan
 do-slice-pdn:
 	$(call flow_openroad,qsr_slice,pdn.tcl,$(SLICE)/2_1_floorplan.odb,$(SLICE)/2_2_pdn.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
 
-slice-place: slice-pdn
-	@$(call flow_staged,$(SLICE)/3_place.odb,$(SLICE)/2_2_pdn.odb $(SLICE_SCRIPTS) flow/scripts/place.tcl constraints/qsr_slice.shift.sdc,do-slice-place)
+slice-global-place: slice-pdn
+	@$(call flow_staged,$(SLICE)/3_1_global_place.odb,$(SLICE)/2_2_pdn.odb $(SLICE_SCRIPTS) flow/scripts/global_place.tcl,do-slice-global-place)
+
+do-slice-global-place:
+	$(call flow_openroad,qsr_slice,global_place.tcl,$(SLICE)/2_2_pdn.odb,$(SLICE)/3_1_global_place.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
+
+slice-place: slice-global-place
+	@$(call flow_staged,$(SLICE)/3_place.odb,$(SLICE)/3_1_global_place.odb $(SLICE_SCRIPTS) flow/scripts/place.tcl constraints/qsr_slice.shift.sdc,do-slice-place)
 
 do-slice-place:
-	$(call flow_openroad,qsr_slice,place.tcl,$(SLICE)/2_2_pdn.odb,$(SLICE)/3_place.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
+	$(call flow_openroad,qsr_slice,place.tcl,$(SLICE)/3_1_global_place.odb,$(SLICE)/3_place.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
 	$(call flow_openroad,qsr_slice,check_mode.tcl,$(SLICE)/3_place.odb,$(SLICE)/3_check_shift,constraints/qsr_slice.shift.sdc,$(SLICE_MACRO_LIBS))
 
 floorplan-check: slice-place
@@ -102,3 +110,42 @@ do-slice-abstract:
 	$(foreach view,fast typical slow,FLOW_VIEW=$(view) FLOW_IN=$(SLICE)/3_place.odb FLOW_OUT=$(SLICE)/views/qsr_slice_$(view).lib \
 	  FLOW_SDC=$(SLICE_SDC) FLOW_VIEW_LIBS='$(FLOW_$(call flow_upper,$(view))_CELLS) $(SLICE_MACRO_LIBS)' PLATFORM_DIR=$(ASAP7) \
 	  $(OPENROAD_RUN) -log $(SLICE)/logs/4_abstract_$(view).log flow/scripts/abstract.tcl &&) true
+
+# QSR_TOP
+TOP := $(FLOW_BUILD)/qsr_top
+TOP_SDC := constraints/qsr_top.func.sdc
+TOP_MACRO_LIBS = $(KIT_LIB_fakeregfile_64x64) $(KIT_LIB_fakeram_256x64)
+TOP_RTL = $(shell $(FLOW_PY) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/qsr_top.json)
+TOP_SCRIPTS := flow/scripts/load.tcl flow/scripts/scan.tcl flow/qsr_top/settings.tcl flow/qsr_top/pins.tcl flow/qsr_top/macros.tcl
+TOP_VIEWS := $(SLICE)/views/qsr_slice.lef $(SLICE)/views/qsr_slice_slow.lib
+
+top-synth: kit slice-abstract
+	@$(call flow_staged,$(TOP)/results/1_synth.odb,$(TOP_RTL) $(TOP_SDC) flow/qsr_top/config.mk $(KIT_MK) $(TOP_VIEWS),do-top-synth)
+
+do-top-synth:
+	$(call flow_orfs_synth,qsr_top)
+
+top-floorplan: top-synth
+	@$(call flow_staged,$(TOP)/2_1_floorplan.odb,$(TOP)/results/1_synth.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_VIEWS) flow/scripts/floorplan.tcl,do-top-floorplan)
+
+do-top-floorplan:
+	$(call flow_openroad,qsr_top,floorplan.tcl,$(TOP)/results/1_synth.odb,$(TOP)/2_1_floorplan.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+
+top-pdn: top-floorplan
+	@$(call flow_staged,$(TOP)/2_2_pdn.odb,$(TOP)/2_1_floorplan.odb $(TOP_SCRIPTS) flow/qsr_top/grid.tcl flow/scripts/pdn.tcl,do-top-pdn)
+
+do-top-pdn:
+	$(call flow_openroad,qsr_top,pdn.tcl,$(TOP)/2_1_floorplan.odb,$(TOP)/2_2_pdn.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+
+top-global-place: top-pdn
+	@$(call flow_staged,$(TOP)/3_1_global_place.odb,$(TOP)/2_2_pdn.odb $(TOP_SCRIPTS) flow/scripts/global_place.tcl,do-top-global-place)
+
+do-top-global-place:
+	$(call flow_openroad,qsr_top,global_place.tcl,$(TOP)/2_2_pdn.odb,$(TOP)/3_1_global_place.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+
+top-place: top-global-place
+	@$(call flow_staged,$(TOP)/3_place.odb,$(TOP)/3_1_global_place.odb $(TOP_SCRIPTS) flow/scripts/place.tcl constraints/qsr_top.shift.sdc,do-top-place)
+
+do-top-place:
+	$(call flow_openroad,qsr_top,place.tcl,$(TOP)/3_1_global_place.odb,$(TOP)/3_place.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+	$(call flow_openroad,qsr_top,check_mode.tcl,$(TOP)/3_place.odb,$(TOP)/3_check_shift,constraints/qsr_top.shift.sdc,$(TOP_MACRO_LIBS),$(SLICE)/views)

@@ -52,6 +52,7 @@ module qsr_pack
 );
 
   localparam int ENTRIES = SHADOW_DEPTH + 1;
+  localparam int BEAT_ENTRIES = 4;          // paired context and handle reads keep three beats open
   localparam int RECORD_BEATS_MAX = (SHADOW_DEPTH + RECORDS_PER_BEAT - 1) / RECORDS_PER_BEAT;
   localparam logic [6:0] STATE_BEAT_FIRST = 7'(SLICE_BODY_BEATS - 4);
 
@@ -92,10 +93,10 @@ module qsr_pack
   assign start_restore = command_valid & (command_op == SEQ_RESTORE);
 
   // ENTRY POOL
-  logic [511:0] entry_data [0:3];
-  logic [3:0]   entry_busy;
-  logic [3:0]   entry_complete;
-  logic [2:0]   entry_tag [0:3];
+  logic [511:0]            entry_data [0:BEAT_ENTRIES-1];
+  logic [BEAT_ENTRIES-1:0] entry_busy;
+  logic [BEAT_ENTRIES-1:0] entry_complete;
+  logic [2:0]              entry_tag [0:BEAT_ENTRIES-1];
   logic [1:0]   first_free;
   logic [1:0]   second_free;
   logic [2:0]   free_count;
@@ -108,7 +109,7 @@ module qsr_pack
     first_free = 2'd0;
     second_free = 2'd0;
     free_count = 3'd0;
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < BEAT_ENTRIES; index++) begin
       if (!entry_busy[index]) begin
         free_count = free_count + 3'd1;
         if (found_first & !found_second) begin
@@ -513,26 +514,56 @@ module qsr_pack
   end
 
   // OUTPUT ORDER
-  logic [6:0]   out_index;
-  logic         out_in_records;
-  logic         out_in_state;
-  logic [3:0]   entry_hit;
-  logic         take;
-  logic [511:0] record_beat [0:RECORD_BEATS_MAX-1];
-  logic [511:0] record_beat_data;
-  logic [511:0] output_data;
-  logic [511:0] state_beat;
-  logic [3:0]   state_beat_select;
-  logic [6:0]   out_body_index;
+  // The source of the next beat is selected one cycle ahead from the next state, so that
+  // the save port is one AND-OR of registers and a beat can follow a take at once.
+  logic [6:0]              out_index;
+  logic [6:0]              out_index_next;
+  logic                    take;
+  logic                    saving_next;
+  logic [2:0]              record_beats_next;
+  logic [6:0]              total_beats_next;
+  logic                    records_next;
+  logic                    state_next;
+  logic [6:0]              body_index_next;
+  logic [BEAT_ENTRIES-1:0] entry_busy_next;
+  logic [BEAT_ENTRIES-1:0] entry_complete_next;
+  logic [2:0]              entry_tag_next [0:BEAT_ENTRIES-1];
+  logic [BEAT_ENTRIES-1:0] select_entry;
+  logic                    select_records;
+  logic                    select_state;
+  logic [1:0]              select_beat;
+  logic [511:0]            record_beat [0:RECORD_BEATS_MAX-1];
+  logic [511:0]            record_beat_data;
+  logic [511:0]            state_beat;
+  logic [3:0]              state_beat_select;
 
-  assign out_in_records = device & (out_index < {4'd0, record_beats});
-  assign out_body_index = out_index - {4'd0, record_beats};
-  assign out_in_state = device & !out_in_records & (out_body_index >= STATE_BEAT_FIRST);
+  assign take = save_valid & save_ready;
+  assign out_index_next = start_save ? 7'd0 : out_index + {6'd0, take};
+  assign saving_next = !reset & !command_valid
+                     & ((mode == MODE_SAVE_START) | ((mode == MODE_SAVE) & (out_index_next != total_beats)));
+  assign record_beats_next = (mode == MODE_SAVE_START) ? record_beats_of(record_count) : record_beats;
+  assign total_beats_next = {4'd0, record_beats_next} + (device ? 7'(SLICE_BODY_BEATS) : 7'd2);
+  assign records_next = device & (out_index_next < {4'd0, record_beats_next});
+  assign body_index_next = out_index_next - {4'd0, record_beats_next};
+  assign state_next = device & !records_next & (body_index_next >= STATE_BEAT_FIRST);
 
-  always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      entry_hit[index] = entry_busy[index] & entry_complete[index] & (entry_tag[index] == out_index[2:0])
-                       & !out_in_records & !out_in_state;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_index <= 7'd0;
+      select_entry <= '0;
+      select_records <= 1'b0;
+      select_state <= 1'b0;
+      select_beat <= 2'd0;
+    end else begin
+      out_index <= out_index_next;
+      for (int index = 0; index < BEAT_ENTRIES; index++) begin
+        select_entry[index] <= saving_next & entry_busy_next[index] & entry_complete_next[index]
+                             & (entry_tag_next[index] == out_index_next[2:0]) & !records_next & !state_next
+                             & (out_index_next != total_beats_next);
+      end
+      select_records <= saving_next & records_next;
+      select_state <= saving_next & state_next & (out_index_next != total_beats_next);
+      select_beat <= records_next ? out_index_next[1:0] : body_index_next[1:0];
     end
   end
 
@@ -550,10 +581,10 @@ module qsr_pack
     end
   end
 
-  assign record_beat_data = record_beat[out_index[1:0]];
+  assign record_beat_data = record_beat[select_beat];
 
   // A function save needs the state word of its queues from the same select.
-  assign state_beat_select = 4'd1 << (device ? out_body_index[1:0] : function_index[5:4]);
+  assign state_beat_select = 4'd1 << (device ? select_beat : function_index[5:4]);
 
   always_comb begin
     state_beat = '0;
@@ -562,32 +593,21 @@ module qsr_pack
     end
   end
 
-  // Every source of a beat is selected by its own one-hot term, so the output is one AND-OR.
+  // SAVE PORT
   always_comb begin
-    output_data = ({512{out_in_records}} & record_beat_data) | ({512{out_in_state}} & state_beat);
-    for (int index = 0; index < 4; index++) begin
-      output_data = output_data | ({512{entry_hit[index]}} & entry_data[index]);
+    save_data = ({512{select_records}} & record_beat_data) | ({512{select_state}} & state_beat);
+    for (int index = 0; index < BEAT_ENTRIES; index++) begin
+      save_data = save_data | ({512{select_entry[index]}} & entry_data[index]);
     end
   end
 
-  assign save_valid = (mode == MODE_SAVE) & (out_index != total_beats)
-                    & (out_in_records ? compacted : out_in_state | (|entry_hit));
-  assign save_data = output_data;
-  assign take = save_valid & save_ready;
-
-  always_ff @(posedge clk) begin
-    if (reset | start_save) begin
-      out_index <= 7'd0;
-    end else if (take) begin
-      out_index <= out_index + 7'd1;
-    end
-  end
+  assign save_valid = (|select_entry) | (select_records & compacted) | select_state;
 
   // ENTRY WRITES
-  logic [3:0]  context_write;
-  logic [3:0]  handle_write;
-  logic [3:0]  allocate;
-  logic [2:0]  allocate_tag [0:3];
+  logic [BEAT_ENTRIES-1:0] context_write;
+  logic [BEAT_ENTRIES-1:0] handle_write;
+  logic [BEAT_ENTRIES-1:0] allocate;
+  logic [2:0]              allocate_tag [0:BEAT_ENTRIES-1];
   logic        handle_clear;
   logic [31:0] state_word;
 
@@ -595,8 +615,8 @@ module qsr_pack
   assign handle_clear = body_allocate_first & !device;
 
   always_comb begin
-    allocate = 4'd0;
-    for (int index = 0; index < 4; index++) begin
+    allocate = '0;
+    for (int index = 0; index < BEAT_ENTRIES; index++) begin
       allocate_tag[index] = 3'd0;
       context_write[index] = t3_read & (t3_context_entry == 2'(index));
       handle_write[index] = t3_read & (t3_handle_entry == 2'(index));
@@ -629,7 +649,7 @@ module qsr_pack
 
   assign record_shifted = {20'd0, (records_left != 6'd0) ? gather_record : 41'd0, entry_data[0][491:41]};
 
-  for (genvar index = 0; index < 4; index++) begin : g_entry
+  for (genvar index = 0; index < BEAT_ENTRIES; index++) begin : g_entry
     logic         record_lanes;
     logic         clear_lanes;
     logic [511:0] stored;
@@ -677,23 +697,32 @@ module qsr_pack
 
     assign entry_data[index] = stored;
 
-    always_ff @(posedge clk) begin
+    always_comb begin
+      entry_busy_next[index] = entry_busy[index];
+      entry_complete_next[index] = entry_complete[index];
+      entry_tag_next[index] = entry_tag[index];
       if (reset | abort) begin
-        entry_busy[index] <= 1'b0;
-        entry_complete[index] <= 1'b0;
-        entry_tag[index] <= 3'd0;
+        entry_busy_next[index] = 1'b0;
+        entry_complete_next[index] = 1'b0;
+        entry_tag_next[index] = 3'd0;
       end else if (allocate[index]) begin
-        entry_busy[index] <= 1'b1;
-        entry_complete[index] <= 1'b0;
-        entry_tag[index] <= allocate_tag[index];
-      end else if (take & entry_hit[index]) begin
-        entry_busy[index] <= 1'b0;
-        entry_complete[index] <= 1'b0;
+        entry_busy_next[index] = 1'b1;
+        entry_complete_next[index] = 1'b0;
+        entry_tag_next[index] = allocate_tag[index];
+      end else if (take & select_entry[index]) begin
+        entry_busy_next[index] = 1'b0;
+        entry_complete_next[index] = 1'b0;
       end else if ((context_write[index] & t3_context_last)
                  | (handle_write[index] & t3_handle_last)
                  | (record_lanes & record_last)) begin
-        entry_complete[index] <= 1'b1;
+        entry_complete_next[index] = 1'b1;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      entry_busy[index] <= entry_busy_next[index];
+      entry_complete[index] <= entry_complete_next[index];
+      entry_tag[index] <= entry_tag_next[index];
     end
   end
 

@@ -1,4 +1,4 @@
-// Run state and open-work count of every local queue, with the record decisions that depend on them.
+// Run state and open-work count of every local queue.
 module qsr_quiesce
   import qsr_pkg::*;
 (
@@ -14,19 +14,20 @@ module qsr_quiesce
   input  logic          pipeline_write_valid,
   input  logic [7:0]    pipeline_write_queue,
 
-  // RECORD PROCESSOR
-  input  logic          record_valid,
-  input  logic [7:0]    record_queue,
-  input  logic          record_kind,
-  input  logic          record_replay,
-  input  logic          shadow_has_free,
-  input  logic          shadow_same_queue,
-  input  logic          output_room,
-  output logic          record_deliver,
-  output logic          record_to_shadow,
-  output logic          record_eject,
-  output logic          record_drop,
-  output logic          record_append_replay,
+  // RECORD LOOKUP
+  input  logic          lookup_valid,
+  input  logic [7:0]    lookup_queue,
+  output logic          lookup_conflict,
+  output logic [1:0]    lookup_state,
+  output logic          lookup_zero,
+  output logic          lookup_below,
+  output logic          lookup_replaying,
+  output logic [5:0]    lookup_count,
+
+  // RECORD COUNT WRITE
+  input  logic          record_write,
+  input  logic [7:0]    record_write_queue,
+  input  logic [5:0]    record_write_count,
 
   // COMMANDS
   input  logic          command_valid,
@@ -43,42 +44,6 @@ module qsr_quiesce
   output logic [2047:0] state_bytes
 );
 
-  localparam logic [2:0] ACTION_WAIT = 3'd0;
-  localparam logic [2:0] ACTION_DELIVER = 3'd1;
-  localparam logic [2:0] ACTION_SHADOW = 3'd2;
-  localparam logic [2:0] ACTION_EJECT = 3'd3;
-  localparam logic [2:0] ACTION_DROP = 3'd4;
-
-  function automatic logic [2:0] record_decision(
-    input logic       replay,
-    input logic       kind,
-    input logic [1:0] run_state,
-    input logic       zero,
-    input logic       below_limit,
-    input logic       replaying,
-    input logic       has_free,
-    input logic       same_queue,
-    input logic       room
-  );
-    logic may_deliver;
-    may_deliver = (kind == KIND_COMPLETION) ? room : room & below_limit;
-    if (replay) begin
-      record_decision = (room & below_limit) ? ACTION_DELIVER : ACTION_WAIT;
-    end else if ((kind == KIND_COMPLETION) & zero) begin
-      record_decision = ACTION_DROP;
-    end else if ((run_state == RUN_STATE_RUN) & !replaying) begin
-      record_decision = may_deliver ? ACTION_DELIVER : ACTION_WAIT;
-    end else if (run_state == RUN_STATE_STOPPED) begin
-      record_decision = has_free ? ACTION_SHADOW : ACTION_WAIT;
-    end else if (has_free) begin
-      record_decision = ACTION_SHADOW;
-    end else if (!may_deliver) begin
-      record_decision = ACTION_WAIT;
-    end else begin
-      record_decision = same_queue ? ACTION_EJECT : ACTION_DELIVER;
-    end
-  endfunction
-
   // Decodes through two 16-way halves, shared by every queue.
   function automatic logic [255:0] decode(input logic [7:0] queue);
     logic [15:0] upper;
@@ -92,76 +57,150 @@ module qsr_quiesce
 
   logic [255:0] stopped_flags;
   logic [255:0] stopping_flags;
-  logic [255:0] count_bits [0:5];
   logic [255:0] zero_flags;
+  logic [255:0] high_flags;
   logic [255:0] below_flags;
   logic [255:0] state_high_flags;
   logic [255:0] state_low_flags;
   logic [255:0] replaying_flags;
+  logic [255:0] count_bits [0:5];
   logic [63:0]  all_stopped;
   logic [255:0] request_select;
-  logic [255:0] record_select;
+  logic [255:0] lookup_select;
   logic [255:0] pending_select;
+  logic [255:0] write_select;
+  logic [255:0] record_select;
+  logic [255:0] record_write_select;
   logic [63:0]  command_select;
   logic [63:0]  replay_done_select;
   logic [63:0]  status_select;
-  logic         request_changes_count;
-  logic         request_is_write;
-  logic         request_issue;
-  logic         request_retire;
+  logic         request_counts;
   logic         stop_command;
   logic         resume_command;
-  logic         replay_room;
-  logic         doorbell_room;
-  logic         completion_to_shadow;
 
-  assign request_issue = request_valid & (request_op == OP_WRITE_ISSUE);
-  assign request_retire = request_valid & (request_op == OP_WRITE_RETIRE);
-  assign request_changes_count = request_issue | request_retire;
-  assign request_is_write = request_changes_count | (request_valid & (request_op == OP_WRITE_CONTEXT));
+  assign request_counts = request_valid & ((request_op == OP_WRITE_ISSUE) | (request_op == OP_WRITE_RETIRE));
   assign stop_command = command_valid & (command_op == SEQ_STOP);
   assign resume_command = command_valid & (command_op == SEQ_RESUME);
 
+  // COUNT WRITES
+  // The count of an accepted issue or retire is written one cycle after its S1, and a record
+  // count one cycle after the record processor acted. A request of the same queue in that
+  // cycle takes the new count from these registers, and a record lookup of it waits.
+  logic       record_pending_valid;
+  logic [7:0] record_pending_queue;
+  logic [5:0] record_pending_count;
+  logic       record_pending_zero;
+  logic       record_pending_high;
+  logic       record_forward;
+  logic       pending_valid;
+  logic [7:0] pending_queue;
+  logic [5:0] pending_count;
+  logic       pending_zero;
+  logic       pending_high;
+  logic       forward;
+  logic [5:0] request_count;
+  logic       request_stopped;
+  logic       request_zero;
+  logic       request_high;
+
   assign request_select = decode(request_queue);
-  assign record_select = decode(record_queue) & {256{record_valid}};
-  assign pending_select = (request_is_write ? request_select : '0)
-                        | (pipeline_write_valid ? decode(pipeline_write_queue) : '0);
+  assign forward = pending_valid & (pending_queue == request_queue);
+  assign record_forward = record_pending_valid & (record_pending_queue == request_queue);
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      request_count[bit_index] = forward ? pending_count[bit_index]
+                               : record_forward ? record_pending_count[bit_index]
+                               : |(request_select & count_bits[bit_index]);
+    end
+  end
+
+  assign request_stopped = |(request_select & stopped_flags);
+  assign request_zero = forward ? pending_zero : record_forward ? record_pending_zero : |(request_select & zero_flags);
+  assign request_high = forward ? pending_high : record_forward ? record_pending_high : |(request_select & high_flags);
+
+  always_comb begin
+    case (request_op)
+      OP_READ_CONTEXT,
+      OP_READ_HANDLE: request_status = STATUS_OK;
+      OP_WRITE_CONTEXT: request_status = request_stopped ? STATUS_STOPPED : STATUS_OK;
+      OP_WRITE_RETIRE: request_status = request_stopped ? STATUS_STOPPED : request_zero ? STATUS_ERROR : STATUS_OK;
+      OP_WRITE_ISSUE: request_status = request_stopped ? STATUS_STOPPED : request_high ? STATUS_BUSY : STATUS_OK;
+      default: request_status = STATUS_ERROR;
+    endcase
+  end
+
+  logic [5:0] pending_next;
+
+  assign pending_next = request_count + ((request_op == OP_WRITE_RETIRE) ? 6'h3F : 6'h01);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= request_counts & (request_status == STATUS_OK);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_queue <= request_queue;
+    pending_count <= pending_next;
+    pending_zero <= (pending_next == 6'd0);
+    pending_high <= (pending_next >= 6'(COUNT_LIMIT));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_pending_valid <= 1'b0;
+    end else begin
+      record_pending_valid <= record_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_pending_queue <= record_write_queue;
+    record_pending_count <= record_write_count;
+    record_pending_zero <= (record_write_count == 6'd0);
+    record_pending_high <= (record_write_count >= 6'(COUNT_LIMIT));
+  end
+
+  assign pending_select = pending_valid ? decode(pending_queue) : '0;
+  assign record_select = record_pending_valid ? decode(record_pending_queue) : '0;
+  assign record_write_select = record_write ? decode(record_write_queue) : '0;
+
+  // RECORD LOOKUP
+  // A record is not looked up while a count change of its queue is decided or pending.
+  assign lookup_select = lookup_valid ? decode(lookup_queue) : '0;
+  assign lookup_conflict = (pending_valid & (pending_queue == lookup_queue))
+                         | (record_pending_valid & (record_pending_queue == lookup_queue))
+                         | (request_counts & (request_queue == lookup_queue));
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      lookup_count[bit_index] = |(lookup_select & count_bits[bit_index]);
+    end
+  end
+
+  assign lookup_state = {|(lookup_select & state_high_flags), |(lookup_select & state_low_flags)};
+  assign lookup_zero = |(lookup_select & zero_flags);
+  assign lookup_below = |(lookup_select & below_flags);
+  assign lookup_replaying = |(lookup_select & replaying_flags);
+
+  // Writes of the port, which may still be dropped, and the counts in flight hold a queue in STOPPING.
+  assign write_select = (request_valid & ((request_op == OP_WRITE_CONTEXT) | request_counts) ? request_select : '0)
+                      | (pipeline_write_valid ? decode(pipeline_write_queue) : '0);
+
   assign command_select = 64'd1 << command_function;
   assign replay_done_select = replay_done ? 64'd1 << replay_done_function : '0;
   assign status_select = 64'd1 << status_function;
 
-  // The count rule of the record decision, for the record of this cycle: a delivered
-  // doorbell or replay adds one, a completion that goes to the shadow removes one, and
-  // a completion that passes through, or ejects an older record, leaves the count.
-  assign replay_room = record_replay & output_room;
-  assign doorbell_room = !record_replay & (record_kind == KIND_DOORBELL) & output_room;
-  assign completion_to_shadow = !record_replay & (record_kind == KIND_COMPLETION) & shadow_has_free;
-
-  // NEW COUNTS
-  // Only the request queue and the record queue can change in a cycle, and the conflict
-  // rule of the record processor keeps them apart, so each gets one central adder.
-  logic [5:0] request_count;
-  logic [5:0] record_count;
-  logic [5:0] request_count_next;
-  logic [5:0] record_count_next;
-
-  always_comb begin
-    for (int bit_index = 0; bit_index < 6; bit_index++) begin
-      request_count[bit_index] = |(request_select & count_bits[bit_index]);
-      record_count[bit_index] = |(record_select & count_bits[bit_index]);
-    end
-  end
-
-  assign request_count_next = request_count + ((request_op == OP_WRITE_RETIRE) ? 6'h3F : 6'h01);
-  assign record_count_next = record_count + ((record_replay | (record_kind == KIND_DOORBELL)) ? 6'h01 : 6'h3F);
-
   // QUEUE STATE
   for (genvar group = 0; group < FUNCTIONS; group++) begin : g_function
-    logic       group_clk;
-    logic       group_enable;
-    logic       group_stop;
-    logic       group_resume;
-    logic       replaying;
+    logic group_clk;
+    logic group_enable;
+    logic group_stop;
+    logic group_resume;
+    logic replaying;
 
     assign group_stop = stop_command & command_select[group];
     assign group_resume = resume_command & command_select[group];
@@ -198,39 +237,23 @@ module qsr_quiesce
       logic [1:0] run_state;
       logic [5:0] count;
       logic       count_clk;
-      logic       request_change;
       logic       zero;
-      logic       stopped;
-      logic       high;
-      logic       below;
-      logic       run_free;
-      logic       record_increment;
-      logic       record_decrement;
 
       assign zero = (count == 6'd0);
-      assign stopped = (run_state == RUN_STATE_STOPPED);
-      assign high = (count >= 6'(COUNT_LIMIT));
-      assign below = (count < 6'(DELIVER_LIMIT));
-      assign run_free = (run_state == RUN_STATE_RUN) & !replaying;
-
-      assign request_change = request_select[QUEUE]
-                            & ((request_issue & !stopped & !high) | (request_retire & !stopped & !zero));
-      assign record_increment = record_select[QUEUE] & below
-                              & (replay_room | (doorbell_room & (run_free | (!shadow_has_free & !stopped))));
-      assign record_decrement = record_select[QUEUE] & completion_to_shadow & !zero & !run_free;
 
       qsr_clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (reset | request_change | record_increment | record_decrement),
+        .enable      (reset | pending_select[QUEUE] | record_select[QUEUE]),
         .test_enable (scan_en),
         .gated_clk   (count_clk)
       );
 
-      // In reset neither select is active, so the count clears.
+      // The two writes never meet on one queue, and in reset neither is active, so the count clears.
       always_ff @(posedge count_clk) begin
-        count <= request_change ? request_count_next : record_select[QUEUE] ? record_count_next : 6'd0;
+        count <= ({6{pending_select[QUEUE]}} & pending_count) | ({6{record_select[QUEUE]}} & record_pending_count);
       end
 
+      // A queue being looked up keeps its state until the record processor has acted on it.
       always_ff @(posedge group_clk) begin
         if (reset) begin
           run_state <= RUN_STATE_RUN;
@@ -238,63 +261,26 @@ module qsr_quiesce
           run_state <= RUN_STATE_STOPPING;
         end else if (group_resume) begin
           run_state <= RUN_STATE_RUN;
-        end else if ((run_state == RUN_STATE_STOPPING) & zero & !pending_select[QUEUE] & !record_increment) begin
+        end else if ((run_state == RUN_STATE_STOPPING) & zero & !write_select[QUEUE] & !pending_select[QUEUE]
+                     & !record_select[QUEUE] & !record_write_select[QUEUE] & !lookup_select[QUEUE]) begin
           run_state <= RUN_STATE_STOPPED;
         end
       end
 
-      assign stopped_flags[QUEUE] = stopped;
+      assign stopped_flags[QUEUE] = (run_state == RUN_STATE_STOPPED);
       assign stopping_flags[QUEUE] = (run_state == RUN_STATE_STOPPING);
       assign zero_flags[QUEUE] = zero;
-      assign below_flags[QUEUE] = below;
-      for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_count_bit
-        assign count_bits[bit_index][QUEUE] = count[bit_index];
-      end
+      assign high_flags[QUEUE] = (count >= 6'(COUNT_LIMIT));
+      assign below_flags[QUEUE] = (count < 6'(DELIVER_LIMIT));
       assign state_high_flags[QUEUE] = run_state[1];
       assign state_low_flags[QUEUE] = run_state[0];
       assign replaying_flags[QUEUE] = replaying;
+      for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_count_bit
+        assign count_bits[bit_index][QUEUE] = count[bit_index];
+      end
       assign state_bytes[8*QUEUE +: 8] = {run_state, count};
     end
   end
-
-  // REQUEST STATUS
-  logic request_stopped;
-  logic request_zero;
-  logic request_high;
-
-  assign request_stopped = |(request_select & stopped_flags);
-  assign request_zero = (request_count == 6'd0);
-  assign request_high = (request_count >= 6'(COUNT_LIMIT));
-
-  always_comb begin
-    case (request_op)
-      OP_READ_CONTEXT,
-      OP_READ_HANDLE: request_status = STATUS_OK;
-      OP_WRITE_CONTEXT: request_status = request_stopped ? STATUS_STOPPED : STATUS_OK;
-      OP_WRITE_RETIRE: request_status = request_stopped ? STATUS_STOPPED : request_zero ? STATUS_ERROR : STATUS_OK;
-      OP_WRITE_ISSUE: request_status = request_stopped ? STATUS_STOPPED : request_high ? STATUS_BUSY : STATUS_OK;
-      default: request_status = STATUS_ERROR;
-    endcase
-  end
-
-  // RECORD DECISION
-  // The flags are looked up directly rather than compared from the looked-up count,
-  // which keeps the decision and the shadow update within one cycle.
-  logic [1:0] record_state;
-  logic       record_replaying;
-  logic [2:0] action;
-
-  assign record_state = {|(record_select & state_high_flags), |(record_select & state_low_flags)};
-  assign record_replaying = |(record_select & replaying_flags);
-  assign action = record_decision(record_replay, record_kind, record_state, |(record_select & zero_flags),
-                                  |(record_select & below_flags), record_replaying, shadow_has_free,
-                                  shadow_same_queue, output_room);
-
-  assign record_deliver = (action == ACTION_DELIVER);
-  assign record_to_shadow = (action == ACTION_SHADOW);
-  assign record_eject = (action == ACTION_EJECT);
-  assign record_drop = (action == ACTION_DROP);
-  assign record_append_replay = (record_state == RUN_STATE_RUN) & record_replaying;
 
   // STATUS
   assign function_quiesced = |(status_select & all_stopped);

@@ -25,18 +25,17 @@ module qsr_shadow
   output logic [31:0]                 ctx_record_data,
 
   // QUIESCE
-  output logic                        record_valid,
-  output logic [7:0]                  record_queue,
-  output logic                        record_kind,
-  output logic                        record_replay,
-  output logic                        shadow_has_free,
-  output logic                        shadow_same_queue,
-  output logic                        output_room,
-  input  logic                        record_deliver,
-  input  logic                        record_to_shadow,
-  input  logic                        record_eject,
-  input  logic                        record_drop,
-  input  logic                        record_append_replay,
+  output logic                        lookup_valid,
+  output logic [7:0]                  lookup_queue,
+  input  logic                        lookup_conflict,
+  input  logic [1:0]                  lookup_state,
+  input  logic                        lookup_zero,
+  input  logic                        lookup_below,
+  input  logic                        lookup_replaying,
+  input  logic [5:0]                  lookup_count,
+  output logic                        record_write,
+  output logic [7:0]                  record_write_queue,
+  output logic [5:0]                  record_write_count,
   input  logic                        request_valid,
   input  logic [2:0]                  request_op,
   input  logic [7:0]                  request_queue,
@@ -45,6 +44,10 @@ module qsr_shadow
   output logic [5:0]                  replay_done_function,
 
   // COMMANDS
+  input  logic                        command_next_valid,
+  input  logic [2:0]                  command_next_op,
+  input  logic                        command_next_device,
+  input  logic [5:0]                  command_next_function,
   input  logic                        command_valid,
   input  logic [2:0]                  command_op,
   input  logic                        command_device,
@@ -136,17 +139,75 @@ module qsr_shadow
   logic [ENTRIES-1:0] pending;
   logic [40:0]        entry [0:ENTRIES-1];   // kind, local queue, record
 
-  // RECORD SOURCE
+  // COMMAND DECODE
+  logic save_command;
+  logic stop_command;
+  logic resume_command;
+  logic reserve_command;
+
+  assign save_command = command_valid & (command_op == SEQ_SAVE);
+  assign stop_command = command_valid & (command_op == SEQ_STOP);
+  assign resume_command = command_valid & (command_op == SEQ_RESUME);
+  assign reserve_command = command_valid & (command_op == SEQ_RESERVE);
+
+  // RECORD DECISION
+  localparam logic [2:0] ACTION_WAIT = 3'd0;
+  localparam logic [2:0] ACTION_DELIVER = 3'd1;
+  localparam logic [2:0] ACTION_SHADOW = 3'd2;
+  localparam logic [2:0] ACTION_EJECT = 3'd3;
+  localparam logic [2:0] ACTION_DROP = 3'd4;
+
+  function automatic logic [2:0] record_decision(
+    input logic       from_replay,
+    input logic       kind,
+    input logic [1:0] run_state,
+    input logic       zero,
+    input logic       below_limit,
+    input logic       replaying,
+    input logic       has_free,
+    input logic       same_queue,
+    input logic       room
+  );
+    logic may_deliver;
+    may_deliver = (kind == KIND_COMPLETION) ? room : room & below_limit;
+    if (from_replay) begin
+      record_decision = (room & below_limit) ? ACTION_DELIVER : ACTION_WAIT;
+    end else if ((kind == KIND_COMPLETION) & zero) begin
+      record_decision = ACTION_DROP;
+    end else if ((run_state == RUN_STATE_RUN) & !replaying) begin
+      record_decision = may_deliver ? ACTION_DELIVER : ACTION_WAIT;
+    end else if (run_state == RUN_STATE_STOPPED) begin
+      record_decision = has_free ? ACTION_SHADOW : ACTION_WAIT;
+    end else if (has_free) begin
+      record_decision = ACTION_SHADOW;
+    end else if (!may_deliver) begin
+      record_decision = ACTION_WAIT;
+    end else begin
+      record_decision = same_queue ? ACTION_EJECT : ACTION_DELIVER;
+    end
+  endfunction
+
+  // LOOKUP STAGE
+  // A record is looked up in one cycle and acted on in the next. The lookup skips the
+  // source and the function of the record being acted on, whose state that action may change.
   logic [1:0]  source;
   logic [1:0]  source_next;
   logic [3:0]  source_ready;
   logic        source_valid;
   logic        candidate_valid;
   logic [40:0] candidate_record;
-  logic [31:0] record_data;
-  logic        stall;
-  logic        conflict;
+  logic [40:0] source_record;
   logic        command_busy;
+  logic        command_active;
+  logic        lookup_go;
+  logic        act_pending;
+  logic [1:0]  act_source;
+  logic [40:0] act_record;
+  logic [1:0]  act_state;
+  logic        act_zero;
+  logic        act_below;
+  logic        act_replaying;
+  logic [5:0]  act_count;
 
   assign source_ready = {1'b0, candidate_valid, head_valid};
   assign source_valid = source_ready[source];
@@ -173,44 +234,88 @@ module qsr_shadow
     end
   end
 
-  assign record_replay = (source == SOURCE_REPLAY);
-  assign record_kind = record_replay ? candidate_record[40] : source[0];
-  assign record_queue = record_replay ? candidate_record[39:32] : head_record[source[0]][39:32];
-  assign record_data = record_replay ? candidate_record[31:0] : head_record[source[0]][31:0];
+  assign source_record = (source == SOURCE_REPLAY) ? candidate_record : {source[0], head_record[source[0]]};
+  assign command_active = command_next_valid | command_valid | command_busy;
+  assign lookup_queue = source_record[39:32];
+  assign lookup_valid = source_valid & !command_active
+                      & !(act_pending & ((act_source == source) | (act_record[39:34] == source_record[39:34])));
+  assign lookup_go = lookup_valid & !lookup_conflict;
 
-  // A record waits one cycle behind a count change of its queue at the port, so that
-  // every count sees at most one change a cycle.
-  assign conflict = request_valid
-                  & ((request_op == OP_WRITE_RETIRE) | (request_op == OP_WRITE_ISSUE))
-                  & (request_queue == record_queue);
-  assign stall = command_valid | command_busy | restore_append;
-  assign record_valid = source_valid & !stall & !conflict;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      act_pending <= 1'b0;
+    end else begin
+      act_pending <= lookup_go;
+    end
+  end
 
-  // ACTIONS
-  logic deliver;
-  logic to_shadow;
-  logic eject;
-  logic replay_deliver;
-  logic push;
-  logic append;
-  logic append_attempt;
-  logic restore_accept;
-  logic [6:0] occupied;
-  logic [6:0] reserved;
+  always_ff @(posedge clk) begin
+    if (lookup_go) begin
+      act_source <= source;
+      act_record <= source_record;
+      act_state <= lookup_state;
+      act_zero <= lookup_zero;
+      act_below <= lookup_below;
+      act_replaying <= lookup_replaying;
+      act_count <= lookup_count;
+    end
+  end
 
-  assign deliver = record_valid & record_deliver;
-  assign to_shadow = record_valid & record_to_shadow;
-  assign eject = record_valid & record_eject;
-  assign replay_deliver = deliver & record_replay;
+  // ACT STAGE
+  // The record gives way to a port count change of its queue in the same cycle.
+  logic        act_valid;
+  logic        act_replay;
+  logic        act_kind;
+  logic [7:0]  act_queue;
+  logic [2:0]  action;
+  logic        deliver;
+  logic        to_shadow;
+  logic        eject;
+  logic        consumed;
+  logic        replay_deliver;
+  logic        push;
+  logic        append;
+  logic        append_attempt;
+  logic        append_replay;
+  logic        restore_accept;
+  logic        shadow_has_free;
+  logic        shadow_same_queue;
+  logic        output_room;
+  logic [6:0]  occupied;
+  logic [6:0]  reserved;
+
+  assign act_replay = (act_source == SOURCE_REPLAY);
+  assign act_kind = act_record[40];
+  assign act_queue = act_record[39:32];
+  assign act_valid = act_pending & !command_active & !restore_append
+                   & !(request_valid & ((request_op == OP_WRITE_RETIRE) | (request_op == OP_WRITE_ISSUE))
+                       & (request_queue == act_queue));
+  assign action = record_decision(act_replay, act_kind, act_state, act_zero, act_below, act_replaying,
+                                  shadow_has_free, shadow_same_queue, output_room);
+
+  assign deliver = act_valid & (action == ACTION_DELIVER);
+  assign to_shadow = act_valid & (action == ACTION_SHADOW);
+  assign eject = act_valid & (action == ACTION_EJECT);
+  assign protocol_error = act_valid & (action == ACTION_DROP);
+  assign consumed = act_valid & (action != ACTION_WAIT);
+  assign replay_deliver = deliver & act_replay;
   assign push = deliver | eject;
-  assign protocol_error = record_valid & record_drop;
-  assign input_pop[0] = record_valid & (source == SOURCE_DOORBELL) & (record_deliver | record_to_shadow | record_eject | record_drop);
-  assign input_pop[1] = record_valid & (source == SOURCE_COMPLETION) & (record_deliver | record_to_shadow | record_eject | record_drop);
+  assign input_pop[0] = consumed & (act_source == SOURCE_DOORBELL);
+  assign input_pop[1] = consumed & (act_source == SOURCE_COMPLETION);
+  assign append_replay = (act_state == RUN_STATE_RUN) & act_replaying;
+
+  // A delivered doorbell or replay adds one to the count, a completion that goes to the
+  // shadow removes one, and a completion that passes through or ejects leaves it.
+  assign record_write = (deliver & (act_replay | (act_kind == KIND_DOORBELL)))
+                      | (eject & (act_kind == KIND_DOORBELL))
+                      | (to_shadow & (act_kind == KIND_COMPLETION));
+  assign record_write_queue = act_queue;
+  assign record_write_count = act_count + (to_shadow ? 6'h3F : 6'h01);
 
   assign shadow_has_free = (occupied < DEPTH);
   assign restore_accept = restore_append & ((reserved != 7'd0) | shadow_has_free);
   assign append = to_shadow | eject | restore_accept;
-  assign append_attempt = restore_append | (source_valid & !record_replay);
+  assign append_attempt = restore_append | (act_pending & !act_replay);
 
   // SEARCHES
   logic [ENTRIES-1:0] queue_match;
@@ -227,7 +332,7 @@ module qsr_shadow
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      queue_match[index] = valid[index] & (entry[index][39:32] == record_queue);
+      queue_match[index] = valid[index] & (entry[index][39:32] == act_queue);
       function_match[index] = valid[index] & (entry[index][39:34] == command_function);
       candidate_function_match[index] = valid[index] & (entry[index][39:34] == candidate_record[39:34]);
     end
@@ -259,7 +364,7 @@ module qsr_shadow
   // in that order, because only a function save can wait.
   logic candidate_wanted;
 
-  assign eject_mode = source_valid & !record_replay & !shadow_has_free;
+  assign eject_mode = act_pending & !act_replay & !shadow_has_free;
   assign candidate_wanted = !candidate_valid & (|replay_match) & !command_valid & !command_busy;
   assign output_pick = eject_mode ? eject_pick : candidate_wanted ? replay_pick : gather_pick;
 
@@ -291,7 +396,7 @@ module qsr_shadow
       candidate_valid <= 1'b0;
     end else if (eject & (|(eject_pick & candidate))) begin
       candidate_valid <= 1'b0;
-    end else if (command_valid & (command_op == SEQ_STOP) & (candidate_record[39:34] == command_function)) begin
+    end else if (stop_command & (candidate_record[39:34] == command_function)) begin
       candidate_valid <= 1'b0;
     end
   end
@@ -303,10 +408,6 @@ module qsr_shadow
   end
 
   // COMMANDS
-  logic               save_command;
-  logic               stop_command;
-  logic               resume_command;
-  logic               reserve_command;
   logic               reserve_ok;
   logic               held_release;
   logic               held_device;
@@ -316,14 +417,11 @@ module qsr_shadow
   logic [ENTRIES-1:0] release_mask;
   logic [ENTRIES-1:0] discard_mask;
   logic [ENTRIES-1:0] count_mask;
+  logic               held_refuse_next;
   logic [ENTRIES-1:0] removal_mask;
   logic [6:0]         mask_count;
   logic [6:0]         free_entries;
 
-  assign save_command = command_valid & (command_op == SEQ_SAVE);
-  assign stop_command = command_valid & (command_op == SEQ_STOP);
-  assign resume_command = command_valid & (command_op == SEQ_RESUME);
-  assign reserve_command = command_valid & (command_op == SEQ_RESERVE);
   assign free_entries = DEPTH - occupied;
   assign reserve_ok = reserve_command & (free_entries >= {1'b0, command_count});
 
@@ -332,19 +430,41 @@ module qsr_shadow
   assign release_mask = valid & from_image & ((command_busy ? held_device : command_device) ? valid : function_match);
   assign resume_has_records = |function_match;
 
+  // The records a command counts are marked from the sequencer inputs in the cycle of
+  // seq_valid, while the record processor stands still, so that the count is ready in
+  // the second cycle after it. This register sits on the ungated branch.
+  logic [ENTRIES-1:0] next_function_match;
+  logic [ENTRIES-1:0] next_mask;
+  logic               next_refuse;
+
   always_comb begin
-    case (command_op)
-      SEQ_SAVE: count_mask = save_mask;
-      SEQ_DISCARD: count_mask = discard_mask;
-      default: count_mask = release_mask;
+    for (int index = 0; index < ENTRIES; index++) begin
+      next_function_match[index] = valid[index] & (entry[index][39:34] == command_next_function);
+    end
+    case (command_next_op)
+      SEQ_SAVE: next_mask = command_next_device ? valid : next_function_match;
+      SEQ_DISCARD: next_mask = next_function_match & saved;
+      default: next_mask = valid & from_image & (command_next_device ? valid : next_function_match);
     endcase
+  end
+
+  assign next_refuse = |(next_function_match & ~saved);
+
+  always_ff @(posedge port_clk) begin
+    if (command_next_valid) begin
+      count_mask <= next_mask;
+      held_refuse_next <= next_refuse;
+    end
+  end
+
+  always_comb begin
     mask_count = '0;
     for (int index = 0; index < ENTRIES; index++) begin
       mask_count = mask_count + {6'd0, count_mask[index]};
     end
   end
 
-  // DISCARD and RELEASE count their records in the command cycle and remove them in the next.
+  // DISCARD and RELEASE remove their records in the cycle after the command.
   always_ff @(posedge clk) begin
     if (reset) begin
       command_busy <= 1'b0;
@@ -356,7 +476,7 @@ module qsr_shadow
       command_busy <= 1'b1;
       held_release <= 1'b0;
       held_device <= 1'b0;
-      held_refuse <= |(function_match & ~saved);
+      held_refuse <= held_refuse_next;
       record_count <= mask_count[5:0];
     end else if (command_valid & (command_op == SEQ_RELEASE)) begin
       command_busy <= 1'b1;
@@ -437,10 +557,12 @@ module qsr_shadow
         place[index] = highest[index - 1];
       end
     end
+    // The gates open at both places an append can take, ahead of the compaction result.
     for (int index = 0; index < ENTRIES - 1; index++) begin
-      data_enable[index] = (shift[index] & valid[index + 1]) | (place[index] & append_attempt);
+      data_enable[index] = (shift[index] & valid[index + 1])
+                         | (append_attempt & (highest[index] | ((index == 0) ? !(|valid) : highest[(index + ENTRIES - 1) % ENTRIES])));
     end
-    data_enable[ENTRIES - 1] = place[ENTRIES - 1] & append_attempt;
+    data_enable[ENTRIES - 1] = append_attempt & (highest[ENTRIES - 1] | highest[ENTRIES - 2]);
   end
 
   assign compacted = !compacting;
@@ -466,7 +588,7 @@ module qsr_shadow
   assign kept_replay = (replay | (resume_command ? function_match : '0)) & ~stop_mark;
   assign kept_candidate = (candidate | (candidate_load ? replay_pick : '0)) & ~stop_mark;
   assign kept_pending = save_command ? save_mask : pending & ~(gather_take ? gather_pick : '0);
-  assign new_record = restore_append ? restore_record : {record_kind, record_queue, record_data};
+  assign new_record = restore_append ? restore_record : act_record;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -482,7 +604,7 @@ module qsr_shadow
           valid[index] <= 1'b1;
           saved[index] <= 1'b0;
           from_image[index] <= restore_append;
-          replay[index] <= !restore_append & record_append_replay;
+          replay[index] <= !restore_append & append_replay;
           candidate[index] <= 1'b0;
           pending[index] <= 1'b0;
         end else if (shift[index] & (index < ENTRIES - 1)) begin
@@ -549,9 +671,7 @@ module qsr_shadow
   logic [40:0] push_record;
   logic        pop;
 
-  assign push_record = replay_deliver ? candidate_record
-                     : eject ? output_record
-                     : {record_kind, record_queue, record_data};
+  assign push_record = eject ? output_record : act_record;
   assign pop = out_valid[0] & ctx_record_ready;
   assign output_room = !out_valid[1];
 

@@ -193,18 +193,17 @@ module qsr_slice
   );
 
   // QUIESCE TRACKER
-  logic          record_valid;
-  logic [7:0]    record_queue;
-  logic          record_kind;
-  logic          record_replay;
-  logic          shadow_has_free;
-  logic          shadow_same_queue;
-  logic          output_room;
-  logic          record_deliver;
-  logic          record_to_shadow;
-  logic          record_eject;
-  logic          record_drop;
-  logic          record_append_replay;
+  logic          lookup_valid;
+  logic [7:0]    lookup_queue;
+  logic          lookup_conflict;
+  logic [1:0]    lookup_state;
+  logic          lookup_zero;
+  logic          lookup_below;
+  logic          lookup_replaying;
+  logic [5:0]    lookup_count;
+  logic          record_write;
+  logic [7:0]    record_write_queue;
+  logic [5:0]    record_write_count;
   logic          resume_has_records;
   logic          replay_done;
   logic [5:0]    replay_done_function;
@@ -221,18 +220,17 @@ module qsr_slice
     .request_status       (request_status),
     .pipeline_write_valid (pipeline_write_valid),
     .pipeline_write_queue (pipeline_write_queue),
-    .record_valid         (record_valid),
-    .record_queue         (record_queue),
-    .record_kind          (record_kind),
-    .record_replay        (record_replay),
-    .shadow_has_free      (shadow_has_free),
-    .shadow_same_queue    (shadow_same_queue),
-    .output_room          (output_room),
-    .record_deliver       (record_deliver),
-    .record_to_shadow     (record_to_shadow),
-    .record_eject         (record_eject),
-    .record_drop          (record_drop),
-    .record_append_replay (record_append_replay),
+    .lookup_valid         (lookup_valid),
+    .lookup_queue         (lookup_queue),
+    .lookup_conflict      (lookup_conflict),
+    .lookup_state         (lookup_state),
+    .lookup_zero          (lookup_zero),
+    .lookup_below         (lookup_below),
+    .lookup_replaying     (lookup_replaying),
+    .lookup_count         (lookup_count),
+    .record_write         (record_write),
+    .record_write_queue   (record_write_queue),
+    .record_write_count   (record_write_count),
     .command_valid        (command_valid),
     .command_op           (command_op),
     .command_function     (command_function),
@@ -261,61 +259,64 @@ module qsr_slice
   logic [40:0]                 restore_record;
 
   qsr_shadow u_shadow (
-    .port_clk             (core_clk),
-    .clk                  (slice_clk),
-    .reset                (reset),
-    .scan_en              (scan_en),
-    .doorbell_valid       (doorbell_valid),
-    .doorbell_ready       (doorbell_ready),
-    .doorbell_queue       (doorbell_queue),
-    .doorbell_data        (doorbell_data),
-    .completion_valid     (completion_valid),
-    .completion_ready     (completion_ready),
-    .completion_queue     (completion_queue),
-    .completion_data      (completion_data),
-    .ctx_record_valid     (ctx_record_valid),
-    .ctx_record_ready     (ctx_record_ready),
-    .ctx_record_kind      (ctx_record_kind),
-    .ctx_record_queue     (ctx_record_queue),
-    .ctx_record_data      (ctx_record_data),
-    .record_valid         (record_valid),
-    .record_queue         (record_queue),
-    .record_kind          (record_kind),
-    .record_replay        (record_replay),
-    .shadow_has_free      (shadow_has_free),
-    .shadow_same_queue    (shadow_same_queue),
-    .output_room          (output_room),
-    .record_deliver       (record_deliver),
-    .record_to_shadow     (record_to_shadow),
-    .record_eject         (record_eject),
-    .record_drop          (record_drop),
-    .record_append_replay (record_append_replay),
-    .request_valid        (request_valid),
-    .request_op           (request_op),
-    .request_queue        (request_queue),
-    .resume_has_records   (resume_has_records),
-    .replay_done          (replay_done),
-    .replay_done_function (replay_done_function),
-    .command_valid        (command_valid),
-    .command_op           (command_op),
-    .command_device       (command_device),
-    .command_function     (command_function),
-    .command_count        (command_count),
-    .command_done         (shadow_done),
-    .command_error        (shadow_error),
-    .record_count         (seq_record_count),
-    .protocol_error       (protocol_error),
-    .shadow_empty         (shadow_empty),
-    .almost_full          (almost_full),
-    .gather_take          (gather_take),
-    .gather_valid         (gather_valid),
-    .gather_record        (gather_record),
-    .entry_records        (entry_records),
-    .entry_pending        (entry_pending),
-    .compacted            (compacted),
-    .restore_append       (restore_append),
-    .restore_record       (restore_record),
-    .busy                 (shadow_busy)
+    .port_clk              (core_clk),
+    .clk                   (slice_clk),
+    .reset                 (reset),
+    .scan_en               (scan_en),
+    .doorbell_valid        (doorbell_valid),
+    .doorbell_ready        (doorbell_ready),
+    .doorbell_queue        (doorbell_queue),
+    .doorbell_data         (doorbell_data),
+    .completion_valid      (completion_valid),
+    .completion_ready      (completion_ready),
+    .completion_queue      (completion_queue),
+    .completion_data       (completion_data),
+    .ctx_record_valid      (ctx_record_valid),
+    .ctx_record_ready      (ctx_record_ready),
+    .ctx_record_kind       (ctx_record_kind),
+    .ctx_record_queue      (ctx_record_queue),
+    .ctx_record_data       (ctx_record_data),
+    .lookup_valid          (lookup_valid),
+    .lookup_queue          (lookup_queue),
+    .lookup_conflict       (lookup_conflict),
+    .lookup_state          (lookup_state),
+    .lookup_zero           (lookup_zero),
+    .lookup_below          (lookup_below),
+    .lookup_replaying      (lookup_replaying),
+    .lookup_count          (lookup_count),
+    .record_write          (record_write),
+    .record_write_queue    (record_write_queue),
+    .record_write_count    (record_write_count),
+    .request_valid         (request_valid),
+    .request_op            (request_op),
+    .request_queue         (request_queue),
+    .resume_has_records    (resume_has_records),
+    .replay_done           (replay_done),
+    .replay_done_function  (replay_done_function),
+    .command_next_valid    (seq_valid),
+    .command_next_op       (seq_op),
+    .command_next_device   (seq_device),
+    .command_next_function (seq_function),
+    .command_valid         (command_valid),
+    .command_op            (command_op),
+    .command_device        (command_device),
+    .command_function      (command_function),
+    .command_count         (command_count),
+    .command_done          (shadow_done),
+    .command_error         (shadow_error),
+    .record_count          (seq_record_count),
+    .protocol_error        (protocol_error),
+    .shadow_empty          (shadow_empty),
+    .almost_full           (almost_full),
+    .gather_take           (gather_take),
+    .gather_valid          (gather_valid),
+    .gather_record         (gather_record),
+    .entry_records         (entry_records),
+    .entry_pending         (entry_pending),
+    .compacted             (compacted),
+    .restore_append        (restore_append),
+    .restore_record        (restore_record),
+    .busy                  (shadow_busy)
   );
 
   // PACK AND UNPACK

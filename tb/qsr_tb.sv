@@ -283,6 +283,7 @@ module qsr_tb;
   endfunction
 
   function automatic string queue_name(int queue);
+    /*verilator no_inline_task*/
     return $sformatf("queue %0d (slice %0d local %0d function %0d)", queue, queue % 4, queue / 4, queue / 16);
   endfunction
 
@@ -559,6 +560,7 @@ module qsr_tb;
   int record_ready_percent [4] = '{100, 100, 100, 100};
 
   function automatic string op_name(int op);
+    /*verilator no_inline_task*/
     case (op)
       OP_READ_CONTEXT: return "READ_CONTEXT";
       OP_WRITE_CONTEXT: return "WRITE_CONTEXT";
@@ -1079,6 +1081,7 @@ module qsr_tb;
   logic [3:0]   previous_arid;
 
   function automatic logic [511:0] filler_beat(longint unsigned key);
+    /*verilator no_inline_task*/
     logic [511:0] value;
     for (int word = 0; word < 16; word++) value[32 * word +: 32] = 32'(key * 32'h9E37_79B9) ^ 32'(word * 32'h0101_0101);
     return value;
@@ -1369,36 +1372,69 @@ module qsr_tb;
   end
 
   // APB
+  typedef struct {
+    bit write;
+    logic [15:0] address;
+    logic [31:0] data;
+    int id;
+  } apb_request_t;
+
+  apb_request_t apb_requests [$];
+  int           apb_next_id = 1;
+  logic [31:0]  apb_result_data [int];
+  bit           apb_result_error [int];
+
+  // One process drives the APB pins, so that every access is compiled once.
+  initial begin : apb_server
+    apb_request_t request;
+    int waits;
+    forever begin
+      @(posedge apb_clk);
+      if (apb_requests.size() == 0) continue;
+      request = apb_requests.pop_front();
+      #0.1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = request.write;
+      apb_paddr = request.address;
+      apb_pwdata = request.data;
+      @(posedge apb_clk);
+      #0.1;
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(negedge apb_clk);
+        if (apb_pready) break;
+        waits++;
+        if (waits > 5000) begin
+          fail($sformatf("APB %s of %h never completed", request.write ? "write" : "read", request.address));
+          break;
+        end
+      end
+      apb_result_data[request.id] = apb_prdata;
+      apb_result_error[request.id] = apb_pslverr;
+      @(posedge apb_clk);
+      #0.1;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+    end
+  end
+
   task automatic apb_transfer(bit write, logic [15:0] address, logic [31:0] write_data, output logic [31:0] read_data,
       output bit error);
-    int waits;
-    @(posedge apb_clk);
-    #0.1;
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = write_data;
-    @(posedge apb_clk);
-    #0.1;
-    apb_penable = 1'b1;
-    waits = 0;
-    forever begin
-      @(negedge apb_clk);
-      if (apb_pready) break;
-      waits++;
-      if (waits > 5000) begin
-        fail($sformatf("APB %s of %h never completed", write ? "write" : "read", address));
-        break;
-      end
-    end
-    read_data = apb_prdata;
-    error = apb_pslverr;
-    @(posedge apb_clk);
-    #0.1;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
+    apb_request_t request;
+    request.write = write;
+    request.address = address;
+    request.data = write_data;
+    request.id = apb_next_id;
+    apb_next_id++;
+    apb_requests.push_back(request);
+    while (!apb_result_error.exists(request.id)) @(negedge apb_clk);
+    read_data = apb_result_data[request.id];
+    error = apb_result_error[request.id];
+    apb_result_data.delete(request.id);
+    apb_result_error.delete(request.id);
   endtask
 
   task automatic apb_write(logic [15:0] address, logic [31:0] value, bit expect_error = 1'b0);
@@ -1536,14 +1572,14 @@ module qsr_tb;
   endtask
 
   // MSI-X
-  task automatic msix_write(int vector, logic [127:0] value);
+  task automatic msix_write_work(int vector, logic [127:0] value);
     apb_write(ADDRESS_MSIX_INDEX, 32'(vector));
     for (int word = 0; word < 4; word++) apb_write(ADDRESS_MSIX_DATA + 16'(4 * word), value[32 * word +: 32]);
     model_msix[vector] = value;
     msix_known[vector] = 1'b1;
   endtask
 
-  task automatic msix_check(int vector);
+  task automatic msix_check_work(int vector);
     logic [127:0] value;
     logic [31:0] word_value;
     apb_write(ADDRESS_MSIX_INDEX, 32'(vector));
@@ -1555,7 +1591,7 @@ module qsr_tb;
   endtask
 
   // REGISTERS
-  task automatic set_image_address(longint unsigned address);
+  task automatic set_image_address_work(longint unsigned address);
     apb_write(ADDRESS_IMAGE_ADDR_LO, address[31:0]);
     apb_write(ADDRESS_IMAGE_ADDR_HI, address[63:32]);
     image_address = address;
@@ -1563,7 +1599,7 @@ module qsr_tb;
     apb_check(ADDRESS_IMAGE_ADDR_HI, address[63:32]);
   endtask
 
-  task automatic check_function_states();
+  task automatic check_function_states_work();
     logic [31:0] value;
     for (int word = 0; word < 8; word++) begin
       apb_read(ADDRESS_FUNCTION_STATE + 16'(4 * word), value);
@@ -1985,6 +2021,7 @@ module qsr_tb;
   longint save_end_ns = 0;
 
   function automatic string command_name(int code);
+    /*verilator no_inline_task*/
     case (code)
       CMD_STOP: return "STOP";
       CMD_SAVE: return "SAVE";
@@ -2007,7 +2044,7 @@ module qsr_tb;
     end
   endtask
 
-  task automatic command_wait(int code, int function_index, int expected_error, int timeout = 30000);
+  task automatic command_wait_work(int code, int function_index, int expected_error, int timeout = 30000);
     logic [31:0] status;
     bit error;
     longint start;
@@ -2048,9 +2085,9 @@ module qsr_tb;
     return last_status[2];
   endfunction
 
-  task automatic command_run(int code, int function_index, int expected_error, int timeout = 30000);
+  task automatic command_run_work(int code, int function_index, int expected_error, int timeout = 30000);
     command_issue(code, function_index);
-    command_wait(code, function_index, expected_error, timeout);
+    command_wait_work(code, function_index, expected_error, timeout);
   endtask
 
   function automatic void mark_function_uncertain(int function_index);
@@ -2082,9 +2119,9 @@ module qsr_tb;
     function_uncertain[function_index] = 1'b0;
   endfunction
 
-  task automatic stop_function(int function_index, bit wait_done = 1'b1);
+  task automatic stop_function_work(int function_index, bit wait_done = 1'b1);
     if (function_state[function_index] != FUNCTION_IDLE) begin
-      command_run(CMD_STOP, function_index, ERROR_BAD_STATE);
+      command_run_work(CMD_STOP, function_index, ERROR_BAD_STATE);
       return;
     end
     mark_function_uncertain(function_index);
@@ -2092,12 +2129,12 @@ module qsr_tb;
     for (int index = 0; index < 16; index++) queue_state[function_index * 16 + index] = STOPPING;
     command_issue(CMD_STOP, function_index);
     if (wait_done) begin
-      command_wait(CMD_STOP, function_index, ERROR_NONE);
+      command_wait_work(CMD_STOP, function_index, ERROR_NONE);
       finish_stop(function_index);
     end
   endtask
 
-  task automatic save_function(int function_index, int expected_error = ERROR_NONE);
+  task automatic save_function_work(int function_index, int expected_error = ERROR_NONE);
     int beats;
     int state;
     if (function_state[function_index] != FUNCTION_STOPPED && function_state[function_index] != FUNCTION_SAVED) begin
@@ -2107,7 +2144,7 @@ module qsr_tb;
     snapshot_records(function_index);
     beats = function_image_beats();
     prepare_axi(1'b1, image_address, FUNCTION_FIXED_BEATS + 4 * record_beats(shadow_depth));
-    command_run(CMD_SAVE, function_index, expected_error);
+    command_run_work(CMD_SAVE, function_index, expected_error);
     wait_axi_idle();
     axi_write_allowed = 1'b0;
     clear_injections();
@@ -2128,7 +2165,7 @@ module qsr_tb;
     apb_check(ADDRESS_IMAGE_BEATS, 32'(beats));
   endtask
 
-  task automatic discard_function(int function_index);
+  task automatic discard_function_work(int function_index);
     int expected_error;
     int unsaved;
     snapshot_records(function_index);
@@ -2137,7 +2174,7 @@ module qsr_tb;
     if (function_state[function_index] != FUNCTION_SAVED) expected_error = ERROR_BAD_STATE;
     else if (unsaved > 0) expected_error = ERROR_RECORD_AFTER_SAVE;
     else expected_error = ERROR_NONE;
-    command_run(CMD_DISCARD, function_index, expected_error);
+    command_run_work(CMD_DISCARD, function_index, expected_error);
     if (expected_error == ERROR_NONE && !command_failed()) begin
       for (int slice = 0; slice < 4; slice++) foreach (expected_records[slice][index]) remove_pending(expected_records[slice][index]);
       function_state[function_index] = FUNCTION_STOPPED;
@@ -2159,16 +2196,16 @@ module qsr_tb;
     end
   endfunction
 
-  task automatic resume_function(int function_index, bit wait_done = 1'b1);
+  task automatic resume_function_work(int function_index, bit wait_done = 1'b1);
     if (function_state[function_index] != FUNCTION_STOPPED && function_state[function_index] != FUNCTION_SAVED) begin
-      command_run(CMD_RESUME, function_index, ERROR_BAD_STATE);
+      command_run_work(CMD_RESUME, function_index, ERROR_BAD_STATE);
       return;
     end
     mark_replay(function_index);
     mark_function_uncertain(function_index);
     command_issue(CMD_RESUME, function_index);
     if (wait_done) begin
-      command_wait(CMD_RESUME, function_index, ERROR_NONE);
+      command_wait_work(CMD_RESUME, function_index, ERROR_NONE);
       finish_resume(function_index);
     end
   endtask
@@ -2180,7 +2217,7 @@ module qsr_tb;
     return total;
   endfunction
 
-  task automatic restore_function(int function_index, int expected_error = ERROR_NONE);
+  task automatic restore_function_work(int function_index, int expected_error = ERROR_NONE);
     logic [511:0] header;
     header = host_beat(image_address);
     if (expected_error == ERROR_NONE) begin
@@ -2195,7 +2232,7 @@ module qsr_tb;
       handle_loose[function_index * 16 + index] = 1'b1;
     end
     prepare_axi(1'b0, image_address, FUNCTION_FIXED_BEATS + 4 * record_beats(shadow_depth));
-    command_run(CMD_RESTORE, function_index, expected_error);
+    command_run_work(CMD_RESTORE, function_index, expected_error);
     wait_axi_idle();
     axi_read_allowed = 1'b0;
     clear_injections();
@@ -2209,7 +2246,7 @@ module qsr_tb;
     end
   endtask
 
-  task automatic device_save(int expected_error = ERROR_NONE, bit back_to_back = 1'b0);
+  task automatic device_save_work(int expected_error = ERROR_NONE, bit back_to_back = 1'b0);
     int beats;
     for (int function_index = 0; function_index < 64; function_index++) begin
       if (function_state[function_index] != FUNCTION_STOPPED && function_state[function_index] != FUNCTION_SAVED) begin
@@ -2223,7 +2260,7 @@ module qsr_tb;
     if (back_to_back) w_stream_beats = beats;
     measure_start = -1;
     measure_armed = 1'b1;
-    command_run(CMD_DEVICE_SAVE, 0, expected_error);
+    command_run_work(CMD_DEVICE_SAVE, 0, expected_error);
     measure_armed = 1'b0;
     wait_axi_idle();
     axi_write_allowed = 1'b0;
@@ -2241,7 +2278,7 @@ module qsr_tb;
     w_stream_beats = 0;
   endtask
 
-  task automatic device_restore(int expected_error = ERROR_NONE);
+  task automatic device_restore_work(int expected_error = ERROR_NONE);
     int waiting;
     for (int function_index = 0; function_index < 64; function_index++) begin
       if (function_state[function_index] != FUNCTION_STOPPED) expected_error = ERROR_BAD_STATE;
@@ -2255,7 +2292,7 @@ module qsr_tb;
       handle_loose[queue] = 1'b1;
     end
     prepare_axi(1'b0, image_address, DEVICE_FIXED_BEATS + 4 * record_beats(shadow_depth));
-    command_run(CMD_DEVICE_RESTORE, 0, expected_error);
+    command_run_work(CMD_DEVICE_RESTORE, 0, expected_error);
     wait_axi_idle();
     axi_read_allowed = 1'b0;
     clear_injections();
@@ -2304,27 +2341,164 @@ module qsr_tb;
       end
       last_function = function_index;
     end
-    if (last_function >= 0) command_wait(code, last_function, ERROR_NONE);
+    if (last_function >= 0) command_wait_work(code, last_function, ERROR_NONE);
     for (int function_index = 0; function_index < 64; function_index++) begin
       if (!functions[function_index]) continue;
       if (code == CMD_STOP) finish_stop(function_index);
       else finish_resume(function_index);
     end
-    check_function_states();
+    check_function_states_work();
   endtask
 
-  task automatic stop_all();
+  task automatic stop_all_work();
     bit functions [64];
     for (int function_index = 0; function_index < 64; function_index++) functions[function_index] = function_state[function_index] == FUNCTION_IDLE;
     command_many(CMD_STOP, functions);
   endtask
 
-  task automatic resume_all();
+  task automatic resume_all_work();
     bit functions [64];
     for (int function_index = 0; function_index < 64; function_index++) begin
       functions[function_index] = function_state[function_index] == FUNCTION_STOPPED || function_state[function_index] == FUNCTION_SAVED;
     end
     command_many(CMD_RESUME, functions);
+  endtask
+
+  // OPERATION SERVER
+  // Commands and image checks run in one process, so that each is compiled once however often a run calls it.
+  localparam int DO_STOP = 0;
+  localparam int DO_SAVE = 1;
+  localparam int DO_DISCARD = 2;
+  localparam int DO_RESUME = 3;
+  localparam int DO_RESTORE = 4;
+  localparam int DO_DEVICE_SAVE = 5;
+  localparam int DO_DEVICE_RESTORE = 6;
+  localparam int DO_STOP_ALL = 7;
+  localparam int DO_RESUME_ALL = 8;
+  localparam int DO_COMMAND_RUN = 9;
+  localparam int DO_COMMAND_WAIT = 10;
+  localparam int DO_FUNCTION_STATES = 11;
+  localparam int DO_MSIX_WRITE = 12;
+  localparam int DO_MSIX_CHECK = 13;
+  localparam int DO_IMAGE_ADDRESS = 14;
+
+  typedef struct {
+    int operation;
+    int function_index;
+    int argument;
+    bit flag;
+    logic [127:0] data;
+    longint unsigned address;
+    int id;
+  } operation_t;
+
+  operation_t operations [$];
+  int         operation_next_id = 1;
+  bit         operation_done [int];
+
+  task automatic run_operation(int operation, int function_index, int argument, bit flag, logic [127:0] data = '0,
+      longint unsigned address = 0);
+    operation_t item;
+    item.operation = operation;
+    item.function_index = function_index;
+    item.argument = argument;
+    item.flag = flag;
+    item.data = data;
+    item.address = address;
+    item.id = operation_next_id;
+    operation_next_id++;
+    operations.push_back(item);
+    while (!operation_done.exists(item.id)) @(negedge core_clk);
+    operation_done.delete(item.id);
+  endtask
+
+  initial begin : operation_server
+    operation_t item;
+    forever begin
+      @(negedge core_clk);
+      while (operations.size() > 0) begin
+        item = operations.pop_front();
+        case (item.operation)
+          DO_STOP: stop_function_work(item.function_index, item.flag);
+          DO_SAVE: save_function_work(item.function_index, item.argument);
+          DO_DISCARD: discard_function_work(item.function_index);
+          DO_RESUME: resume_function_work(item.function_index, item.flag);
+          DO_RESTORE: restore_function_work(item.function_index, item.argument);
+          DO_DEVICE_SAVE: device_save_work(item.argument, item.flag);
+          DO_DEVICE_RESTORE: device_restore_work(item.argument);
+          DO_STOP_ALL: stop_all_work();
+          DO_RESUME_ALL: resume_all_work();
+          DO_COMMAND_RUN: command_run_work(int'(item.data), item.function_index, item.argument);
+          DO_COMMAND_WAIT: command_wait_work(int'(item.data), item.function_index, item.argument);
+          DO_FUNCTION_STATES: check_function_states_work();
+          DO_MSIX_WRITE: msix_write_work(item.function_index, item.data);
+          DO_MSIX_CHECK: msix_check_work(item.function_index);
+          DO_IMAGE_ADDRESS: set_image_address_work(item.address);
+          default: fail($sformatf("bench: operation %0d", item.operation));
+        endcase
+        operation_done[item.id] = 1'b1;
+      end
+    end
+  end
+
+  task automatic stop_function(int function_index, bit wait_done = 1'b1);
+    run_operation(DO_STOP, function_index, 0, wait_done);
+  endtask
+
+  task automatic save_function(int function_index, int expected_error = ERROR_NONE);
+    run_operation(DO_SAVE, function_index, expected_error, 1'b0);
+  endtask
+
+  task automatic discard_function(int function_index);
+    run_operation(DO_DISCARD, function_index, 0, 1'b0);
+  endtask
+
+  task automatic resume_function(int function_index, bit wait_done = 1'b1);
+    run_operation(DO_RESUME, function_index, 0, wait_done);
+  endtask
+
+  task automatic restore_function(int function_index, int expected_error = ERROR_NONE);
+    run_operation(DO_RESTORE, function_index, expected_error, 1'b0);
+  endtask
+
+  task automatic device_save(int expected_error = ERROR_NONE, bit back_to_back = 1'b0);
+    run_operation(DO_DEVICE_SAVE, 0, expected_error, back_to_back);
+  endtask
+
+  task automatic device_restore(int expected_error = ERROR_NONE);
+    run_operation(DO_DEVICE_RESTORE, 0, expected_error, 1'b0);
+  endtask
+
+  task automatic stop_all();
+    run_operation(DO_STOP_ALL, 0, 0, 1'b0);
+  endtask
+
+  task automatic resume_all();
+    run_operation(DO_RESUME_ALL, 0, 0, 1'b0);
+  endtask
+
+  task automatic command_run(int code, int function_index, int expected_error);
+    run_operation(DO_COMMAND_RUN, function_index, expected_error, 1'b0, 128'(code));
+  endtask
+
+  task automatic command_wait(int code, int function_index, int expected_error);
+    run_operation(DO_COMMAND_WAIT, function_index, expected_error, 1'b0, 128'(code));
+  endtask
+
+  task automatic check_function_states();
+    run_operation(DO_FUNCTION_STATES, 0, 0, 1'b0);
+  endtask
+
+  task automatic msix_write(int vector, logic [127:0] value);
+    run_operation(DO_MSIX_WRITE, vector, 0, 1'b0, value);
+  endtask
+
+  task automatic msix_check(int vector);
+    run_operation(DO_MSIX_CHECK, vector, 0, 1'b0);
+  endtask
+
+  task automatic set_image_address(longint unsigned address);
+    run_operation(DO_IMAGE_ADDRESS, 0, 0, 1'b0, '0, address);
   endtask
 
   // RESETS
@@ -3581,6 +3755,85 @@ module qsr_tb;
     wait_cycles(300);
   endtask
 
+  // RUN PROCESSES
+  // Each run is its own process, so that no single compiled routine holds every run.
+  localparam int RUN_NAMES = 12;
+  string run_names [RUN_NAMES] = '{"workload", "context", "function", "records", "shadow", "restore_errors", "axi", "core_reset", "apb_reset", "limits", "contention", "random"};
+  int selected_run = -1;
+  bit run_finished = 1'b0;
+
+  initial begin
+    wait (selected_run == 0);
+    run_workload();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected_run == 1);
+    run_context();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected_run == 2);
+    run_function();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected_run == 3);
+    run_records();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected_run == 4);
+    run_shadow();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected_run == 5);
+    run_restore_errors();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected_run == 6);
+    run_axi();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected_run == 7);
+    run_core_reset();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected_run == 8);
+    run_apb_reset();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected_run == 9);
+    run_limits();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected_run == 10);
+    run_contention();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected_run == 11);
+    run_random();
+    run_finished = 1'b1;
+  end
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3595,21 +3848,14 @@ module qsr_tb;
       accepted_requests[slice] = 0;
     end
     bring_up();
-    case (test_name)
-      "workload": run_workload();
-      "context": run_context();
-      "function": run_function();
-      "records": run_records();
-      "shadow": run_shadow();
-      "restore_errors": run_restore_errors();
-      "axi": run_axi();
-      "core_reset": run_core_reset();
-      "apb_reset": run_apb_reset();
-      "limits": run_limits();
-      "contention": run_contention();
-      "random": run_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    for (int index = 0; index < RUN_NAMES; index++) begin
+      if (run_names[index] == test_name) selected_run = index;
+    end
+    if (selected_run < 0) begin
+      fail($sformatf("unknown test %s", test_name));
+    end else begin
+      wait (run_finished);
+    end
     traffic_on = 1'b0;
     quiesce();
     wait_axi_idle();

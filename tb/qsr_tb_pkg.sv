@@ -83,6 +83,7 @@ package qsr_tb_pkg;
 
   // CRC-32C
   function automatic logic [31:0] crc32c_byte(logic [31:0] crc, logic [7:0] value);
+    /*verilator no_inline_task*/
     logic [31:0] next;
     next = crc ^ {24'd0, value};
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
@@ -92,6 +93,8 @@ package qsr_tb_pkg;
   endfunction
 
   function automatic logic [31:0] crc32c_beat(logic [511:0] beat);
+
+    /*verilator no_inline_task*/
     logic [31:0] crc;
     crc = 32'hFFFF_FFFF;
     for (int byte_index = 0; byte_index < 64; byte_index++) begin
@@ -101,6 +104,8 @@ package qsr_tb_pkg;
   endfunction
 
   function automatic logic [31:0] crc32c_text(string text);
+
+    /*verilator no_inline_task*/
     logic [31:0] crc;
     crc = 32'hFFFF_FFFF;
     for (int index = 0; index < text.len(); index++) begin
@@ -110,6 +115,8 @@ package qsr_tb_pkg;
   endfunction
 
   function automatic int record_beats(int records);
+
+    /*verilator no_inline_task*/
     return (records + RECORDS_PER_BEAT - 1) / RECORDS_PER_BEAT;
   endfunction
 

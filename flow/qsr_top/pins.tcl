@@ -2,6 +2,7 @@
 # The host bus under the middle of the north edge with the core clock at the
 # centre, records east of it, the context ports on the south edge under their
 # slices, APB and scan on the west edge
+set core [$block getCoreArea]
 set centre [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 place_pin -pin_name core_clk -layer M5 -location [list $centre $die_height] -pin_size {0.048 0.48}

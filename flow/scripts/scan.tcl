@@ -50,12 +50,11 @@ if {$scan_step eq "swap"} {
 # alternating directions.
 if {$scan_step eq "stitch"} {
   set band [expr {round(2.16 * $dbu)}]
-  set scan_enable [[$block findBTerm scan_en] getNet]
   set port $scan_first_port
   dict for {clock count} $scan_chains {
     set flops {}
     foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $clock] -filter "lib_pin_name == SI"] {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       lassign [$inst getLocation] x y
       lappend flops [list $inst $x $y]
     }
@@ -79,8 +78,11 @@ if {$scan_step eq "stitch"} {
       foreach data [get_pins -of_objects [all_registers -edge_triggered -clock $clock] -filter "lib_pin_name == D"] {
         foreach start [get_fanin -to $data -startpoints_only] {
           set name [get_full_name $start]
-          if {[dict exists $foreign $name] || [dict exists $foreign [file dirname $name]]} {
-            lappend first_stages [get_full_name [get_cells -of_objects $data]]
+          if {![llength [get_ports -quiet $name]]} {
+            set name [get_full_name [$start instance]]
+          }
+          if {[dict exists $foreign $name]} {
+            lappend first_stages [[sta::sta_to_db_inst [get_cells -of_objects $data]] getName]
           }
         }
       }
