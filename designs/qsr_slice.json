@@ -39,6 +39,7 @@
       "rtl/qsr_axi_master.sv",
       "rtl/qsr_apb_regs.sv",
       "rtl/qsr_top.sv",
+      "tb/qsr_tb_pkg.sv",
       "tb/qsr_tb.sv"
     ],
     "inc": [],
@@ -46,7 +47,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=context",
+      "+test=function",
+      "+test=records",
+      "+test=shadow",
+      "+test=restore_errors",
+      "+test=axi",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=limits",
+      "+test=contention",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",

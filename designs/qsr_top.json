@@ -51,13 +51,25 @@
   "bench": {
     "top": "qsr_tb",
     "files": [
+      "tb/qsr_tb_pkg.sv",
       "tb/qsr_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=context",
+      "+test=function",
+      "+test=records",
+      "+test=shadow",
+      "+test=restore_errors",
+      "+test=axi",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=limits",
+      "+test=contention",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",

@@ -246,7 +246,7 @@ completion of one queue in one cycle leave the count unchanged.
 Shadow
 ------
 
-Each slice has a shadow of ``SHADOW_DEPTH`` entries (32 in this build). An
+Each slice has a shadow of ``SHADOW_DEPTH`` entries (16 in this build). An
 entry holds the local queue, the kind and the 32-bit record, and is marked
 saved or unsaved and from the image or not. The shadow raises its almost-full
 status when ``SHADOW_DEPTH - 8`` or more entries are in use, which sets
@@ -378,7 +378,7 @@ group ``g`` of eight queues (0 to 31), the context beat of queues ``8g`` to
 ``8g`` to ``8g+7``, then four state beats (state byte of queue ``64b+i`` in
 bits ``8i+7`` to ``8i`` of state beat ``b``). MSI-X gives 64 beats, beat ``m``
 holding vectors ``4m`` to ``4m+3``. The device image has 465 beats plus the
-record beats, 477 at most at depth 32.
+record beats, 473 at most at depth 16 (477 at 32, 481 at 48).
 
 A restore ignores the state bytes and leaves every restored queue STOPPED
 with a zero count. Restored records are unsaved and keep their image order.

@@ -164,7 +164,8 @@ never exceeds 48 and delivered doorbells can never fill it against issues.
 Image and streaming
 -------------------
 
-A device image at ``SHADOW_DEPTH`` 32 with full shadows has 477 beats:
+A device image at ``SHADOW_DEPTH`` 16 (this build) with full shadows has 473
+beats:
 
 .. list-table::
    :header-rows: 1
@@ -173,22 +174,23 @@ A device image at ``SHADOW_DEPTH`` 32 with full shadows has 477 beats:
      - beats
    * - header
      - 1
-   * - records, 12 a beat, at most 3 per slice
-     - 12
+   * - records, 12 a beat, at most 2 per slice
+     - 8
    * - per slice: 64 context, 32 handle and 4 state beats
      - 400
    * - MSI-X, four vectors a beat
      - 64
    * - total
-     - 477
+     - 473
 
-At 48 entries the records take 16 beats and the total is 481. A slice reads a
+At 32 entries the records take 12 beats and the total is 477, at 48 entries
+16 beats and 481. A slice reads a
 context (128 bits) and a handle (64 bits) each cycle, in groups of eight
 queues, so it can supply three beats in eight cycles (0.375 a cycle) against
 the 0.25 that its share of the stream needs. MSI-X supplies a beat every four
 cycles and takes one slot in five while its 64 beats last. The device image
-must end within 499 cycles of the command, which leaves 22 cycles at depth 32
-(18 at depth 48) for the pipeline fill and drain. A function image has at
+must end within 499 cycles of the command, which leaves 26 cycles at depth 16,
+22 at 32 and 18 at 48, for the pipeline fill and drain. A function image has at
 most 26 beats, so it fits the 64-beat staging buffer whole and is CRC-checked
 there before any of it is broadcast.
 

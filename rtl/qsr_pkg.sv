@@ -2,7 +2,7 @@
 package qsr_pkg;
 
   // SIZES
-  parameter int SHADOW_DEPTH = 32;          // doorbell shadow entries in each slice, 16 to 48
+  parameter int SHADOW_DEPTH = 16;          // doorbell shadow entries in each slice, 16 to 48
   parameter int SLICES = 4;
   parameter int FUNCTIONS = 64;
   parameter int LOCAL_QUEUES = 256;

@@ -283,7 +283,6 @@ module qsr_tb;
   endfunction
 
   function automatic string queue_name(int queue);
-    /*verilator no_inline_task*/
     return $sformatf("queue %0d (slice %0d local %0d function %0d)", queue, queue % 4, queue / 4, queue / 16);
   endfunction
 
@@ -560,7 +559,6 @@ module qsr_tb;
   int record_ready_percent [4] = '{100, 100, 100, 100};
 
   function automatic string op_name(int op);
-    /*verilator no_inline_task*/
     case (op)
       OP_READ_CONTEXT: return "READ_CONTEXT";
       OP_WRITE_CONTEXT: return "WRITE_CONTEXT";
@@ -801,10 +799,11 @@ module qsr_tb;
         request = pending_requests[slice].pop_front();
         fail($sformatf("port %0d: response %0d cycles after %s of %s was accepted", slice, cycle - request.accept,
           op_name(request.op), queue_name(request.queue)));
+        if (max_latency < int'(cycle - request.accept)) max_latency = int'(cycle - request.accept);
         forget_request(request);
       end else begin
         request = pending_requests[slice].pop_front();
-        if (max_latency < LATENCY) max_latency = LATENCY;
+        if (request.op == OP_READ_CONTEXT && max_latency < int'(cycle - request.accept)) max_latency = int'(cycle - request.accept);
         check_response(slice, request, int'(ctx_rsp_status[slice]), ctx_rsp_data[slice]);
       end
     end else if (pending_requests[slice].size() > 0 && pending_requests[slice][0].accept + LATENCY == cycle) begin
@@ -818,9 +817,10 @@ module qsr_tb;
     end
 
     // acceptance
+    // The transfer cycle is the one in which valid and ready are both high, and the response is due 5 cycles later.
     if (ctx_req_valid[slice] && ctx_req_ready[slice]) begin
       request = current_request[slice];
-      request.accept = cycle + 1;
+      request.accept = cycle;
       pending_requests[slice].push_back(request);
       requests_inflight[request.queue]++;
       if (request.op == OP_WRITE_RETIRE) retire_inflight[request.queue]++;
@@ -1081,7 +1081,6 @@ module qsr_tb;
   logic [3:0]   previous_arid;
 
   function automatic logic [511:0] filler_beat(longint unsigned key);
-    /*verilator no_inline_task*/
     logic [511:0] value;
     for (int word = 0; word < 16; word++) value[32 * word +: 32] = 32'(key * 32'h9E37_79B9) ^ 32'(word * 32'h0101_0101);
     return value;
@@ -1350,7 +1349,7 @@ module qsr_tb;
       for (int slice = 0; slice < 4; slice++) begin
         if (!core_reset_held && cycle > core_reset_rise && first_accept_after_reset[slice] < 0
             && ctx_req_valid[slice] && ctx_req_ready[slice]) begin
-          first_accept_after_reset[slice] = cycle + 1;
+          first_accept_after_reset[slice] = cycle;
         end
         context_step(slice, cycle);
         record_step(slice, cycle);
@@ -1478,6 +1477,10 @@ module qsr_tb;
       @(negedge core_clk);
       if (requests_idle()) break;
       if (core_cycle - start > timeout) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          note($sformatf("port %0d: %0d directed requests waiting, %0d in flight, %0d accepted, ready %b", slice,
+            directed_requests[slice].size(), pending_requests[slice].size(), accepted_requests[slice], ctx_req_ready[slice]));
+        end
         fail("directed context requests did not finish");
         break;
       end
@@ -2021,7 +2024,6 @@ module qsr_tb;
   longint save_end_ns = 0;
 
   function automatic string command_name(int code);
-    /*verilator no_inline_task*/
     case (code)
       CMD_STOP: return "STOP";
       CMD_SAVE: return "SAVE";
@@ -3382,8 +3384,9 @@ module qsr_tb;
     apb_check(ADDRESS_IMAGE_ADDR_LO, 32'h0);
     wait_requests_done();
     for (int slice = 0; slice < 4; slice++) begin
-      if (first_accept_after_reset[slice] < 0 || first_accept_after_reset[slice] > core_reset_rise + 6) begin
-        fail($sformatf("port %0d: the first request after the core reset was accepted %0d cycles after core_rst_n rose",
+      // core_rst_n rises at falling edge r, the synchronised reset ends at rising edge r+3, and cycle r+4 is the first ordinary one.
+      if (first_accept_after_reset[slice] != core_reset_rise + 4) begin
+        fail($sformatf("port %0d: the request waiting over the core reset was accepted in cycle %0d after core_rst_n rose, expected 4",
           slice, first_accept_after_reset[slice] - core_reset_rise));
       end
     end

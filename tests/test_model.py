@@ -113,16 +113,16 @@ def test_header_fields():
 
 # IMAGE LAYOUT
 
-def test_device_image_477_beats_at_depth_32():
+def test_device_image_473_beats_at_build_depth():
     device = stopped_device()
-    fill_shadows(device, 32)
+    fill_shadows(device, 16)
     error, image = device.command(qsr.CMD_DEVICE_SAVE)
     assert error == qsr.ERROR_NONE
-    assert len(image) == 477
+    assert len(image) == 473
     header = qsr.parse_header(image[0])
-    assert header["beats"] == 477
-    assert header["record_counts"] == [32, 32, 32, 32]
-    assert header["shadow_depth"] == 32
+    assert header["beats"] == 473
+    assert header["record_counts"] == [16, 16, 16, 16]
+    assert header["shadow_depth"] == 16
 
 
 def test_device_image_lengths():
@@ -378,7 +378,7 @@ def test_stopped_doorbell_waits_for_free_entry():
 
 
 def test_almost_full_at_depth_less_8():
-    slice_ = qsr.Slice()
+    slice_ = qsr.Slice(shadow_depth=32)
     slice_.stop(1)
     for index in range(23):
         slice_.offer(Record(4, qsr.DOORBELL, index))
@@ -445,7 +445,7 @@ def test_function_migration_round_trip():
 
 
 def test_restore_refused_without_room_has_no_effect():
-    source = stopped_device()
+    source = stopped_device(shadow_depth=32)
     for index in range(20):
         source.doorbell(16 * 4, index)
     image = source.command(qsr.CMD_SAVE, 4)[1]
@@ -479,12 +479,12 @@ def test_restore_checks_header():
 
 
 def test_device_restore_failure_removes_image_records():
-    source = stopped_device()
+    source = stopped_device(shadow_depth=32)
     fill_shadows(source, 20)
     image = source.command(qsr.CMD_DEVICE_SAVE)[1]
     crcs = [qsr.beat_crc(beat) for beat in image]
     crcs[100] ^= 0x10
-    target = stopped_device()
+    target = stopped_device(shadow_depth=32)
     assert target.command(qsr.CMD_DEVICE_RESTORE, 0, image, crcs)[0] == qsr.ERROR_CRC
     assert all(not slice_.shadow and slice_.reserved == 0 for slice_ in target.slices)
     assert all(state == qsr.FUNCTION_STOPPED for state in target.function_state)
