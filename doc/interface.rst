@@ -115,8 +115,9 @@ order.
      - out
      - the record as received on ``doorbell_data`` or ``completion_data``
 
-A request accepted at the rising edge of cycle ``t`` has ``ctxN_rsp_valid``
-high in cycle ``t+5``, for every operation, with no stall after acceptance.
+A request transferred in cycle ``t`` (``ctxN_req_valid`` and
+``ctxN_req_ready`` both high) has ``ctxN_rsp_valid`` high in cycle ``t+5``, for
+every operation, with no stall after acceptance.
 ``ctxN_rsp_valid`` is high in no other cycle. The port accepts one request a
 cycle, so a full-rate stream of requests gives a full-rate stream of responses.
 
