@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, and again
 after the first pass of the specification. Each row gives the failing case, its
 severity, what the plan now does, and the test or run that covers it. Bench
-runs are named by their plusargs (``test=...``). A row whose cover is still
-open says so.
+runs are named by their plusargs (``test=...``), and each prints a ``note:``
+line that names the finding it checks (for example ``DR-03: CRC error on
+RESTORE``). A row whose cover is still open says so.
 
 Findings on the plan
 --------------------
@@ -52,7 +53,7 @@ Findings on the plan
      - Separate doorbell and completion paths with a buffer per slice and
        kind; a STOPPING record is delivered when the shadow is full; only the
        full slice's doorbell path waits; almost-full at ``SHADOW_DEPTH - 8``.
-     - ``test=shadow_full``; Murphi ``model/protocol.m`` (deadlock)
+     - ``test=shadow``; Murphi ``model/protocol.m`` (deadlock)
    * - DR-05
      - A doorbell lands in the shadow after SAVE and DISCARD drops it.
      - medium
@@ -65,14 +66,15 @@ Findings on the plan
      - high
      - Every gate enable includes the synchronised reset, and a reset lasts at
        least 16 cycles.
-     - ``test=core_reset``; four-state Icarus run (``make xcheck``, open until
-       it lands)
+     - ``test=core_reset`` (first request taken exactly four cycles after
+       ``core_rst_n`` rises); the four-state Icarus run is not written yet
+       and stays open
    * - DR-07
      - Sixteen issues wrap a 4-bit count to zero and STOP marks a busy queue
        STOPPED.
      - medium
      - A 6-bit count; WRITE_ISSUE at a count of 48 is refused with BUSY.
-     - ``test=count_limits``
+     - ``test=limits``
    * - DR-08
      - The top cannot reach 52% of its free area with four abutted 1 : 1.5
        slices in a 2 : 1 outline.
@@ -129,7 +131,7 @@ Second review of the specification
      - Doorbells and replayed records are delivered only while the count is
        below 32; issues keep their limit of 48, so the count stays at or
        below 48.
-     - ``test=count_limits``; Murphi ``model/protocol.m`` (no wrap)
+     - ``test=limits``; Murphi ``model/protocol.m`` (no wrap)
    * - R2-2
      - The beat CRC travels only on the AXI user bits, which host memory does
        not keep, so a stored image loses its CRCs.
@@ -145,7 +147,7 @@ Second review of the specification
      - medium
      - When the shadow is full and holds a record of the same queue, the
        oldest such record is delivered and the new one takes its entry.
-     - ``test=shadow_full``; Murphi ``model/protocol.m`` (order)
+     - ``test=shadow``; Murphi ``model/protocol.m`` (order)
    * - R2-4
      - Doorbells that arrive during a restore take the entries that the
        image's records need, or are erased when the restore fails.
@@ -153,7 +155,8 @@ Second review of the specification
      - RESERVE takes the image's record count in the cycle of the check;
        arrivals use only unreserved entries; a failure removes only records
        written from the image.
-     - ``test=restore_errors``
+     - ``test=restore_errors`` (a failed restore keeps the doorbell, arrivals
+       skip reserved entries, device restore)
    * - R2-5
      - A stopped queue fills its slice's doorbell buffer, and the single
        ``doorbell_ready`` then blocks doorbells of every slice.
@@ -161,4 +164,4 @@ Second review of the specification
      - ``doorbell_ready`` and ``completion_ready`` have one bit per slice,
        driven only by that slice's buffer; the sender may offer another
        slice's record while one waits.
-     - ``test=shadow_full``
+     - ``test=shadow`` and ``test=limits``

@@ -39,9 +39,10 @@ distribution register) and is released three cycles after ``core_rst_n`` rises.
 
 A reset of the core alone returns every queue to RUN with a zero count, empties
 every shadow and every record buffer, returns every function to IDLE, aborts a
-command in flight (no further AXI request is issued), clears the core registers and the MSI-X valid
-state. The contents of the context banks, descriptor stores, MSI-X table and
-staging buffer are not cleared. While the core is in reset every ready output
+command in flight (no further AXI request is issued), and clears the core
+registers and the state of an MSI-X transfer in flight. The contents of the
+context banks, descriptor stores, MSI-X table and staging buffer are not
+cleared. While the core is in reset every ready output
 of the core domain (``ctx*_req_ready``, ``ctx*_record_valid``,
 ``doorbell_ready``, ``completion_ready``, ``m_axi_*valid`` and ``m_axi_*ready``)
 is low, and an APB access to a core register completes with ``apb_pslverr``.
@@ -209,6 +210,13 @@ open work. Arrival of a completion at its slice removes one DMA from the
 count. Delivery of any record to the queue engine adds one. A WRITE_RETIRE
 removes one and a WRITE_ISSUE adds one. The queue engine must retire every
 delivered record with exactly one WRITE_RETIRE.
+
+A record counts as delivered in the cycle the slice commits it to the
+two-entry output queue in front of ``ctxN_record_*``, not at the transfer to
+the engine. The count includes it from then on, so a queue with a record in
+that output queue is never STOPPED. The limit of 32 below is checked at the
+commit, and a record can therefore reach the engine after later issues have
+raised the count further.
 
 A record that reaches its slice is handled by the run state of its queue:
 

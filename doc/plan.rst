@@ -238,17 +238,49 @@ Slice
 ~~~~~
 
 The slice is a 1 : 1.5 portrait rectangle at 54% utilisation of its core
-(cells and macros). With about 26,000 cells of about 0.15 um2 and 2,147 um2 of
-macros, the core is about 11,200 um2, or about 87 x 131 um. The final size is
-derived from the synthesised area by the floorplan script and recorded in
-runs/.
+(cells and macros). The floorplan script derives the size from the
+synthesised netlist after the scan swap, and rounds both edges to 2.16 um,
+a multiple of the row and of the M4 pitch. The planned 26,000 cells would
+have given a core of about 87 x 131 um. The netlist at ``SHADOW_DEPTH`` 16
+has 44,093 cells, and with scan flops they take 6,299 um2 beside 2,147 um2 of
+macros.
+
+.. list-table:: Slice floorplan as built
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 101.52 x 153.36 um, 15,569 um2
+   * - die (2.16 um margin)
+     - 105.84 x 157.68 um
+   * - utilisation at the floorplan
+     - 54.2%
+   * - utilisation once placed and repaired
+     - 58.3%
+   * - pins
+     - 1,154 on the north edge, 315 on the south edge
 
 The five macros form one column on the west edge, 128.4 um tall in all,
-mirrored so that their pins face the logic. The context bank is at the south
-end beside the context port and the descriptor store at the north end beside
-the stream pins. The context port is on the south edge and every other pin on
-the north edge (about 1,100 pins, on M3 and M5). Signals route up to M6. M5
-and M6 straps carry power, and the M6 straps are the block's supply pins.
+mirrored so that their pins face the logic. The four context bank macros are
+stacked from the south corner beside the context port, the two halves of each
+deep bank next to each other, and the descriptor store ends at the north
+corner beside the stream pins. Origins lie on the 2.16 um grid, so the pins
+meet the M4 tracks. A 2.16 um halo keeps rows and cells off the pin side.
+
+The context port is on the south edge and every other pin on the north edge.
+The context pins are spread in name order over the south edge east of the
+macro column, one every 0.26 um on M3 and M5 alternately, and the top puts its
+port pins straight under them. The north pins are placed next to their cells
+after a first placement. Signals route up to M6. M5 and M6 straps carry power,
+and the M6 straps are the block's supply pins. Taps stand every 25 um, within
+the kit's 30 um.
+
+The scan swap makes every flop a mux-scan flop before placement. After global
+placement the flops are stitched into four chains of equal length, each
+running down and back up a vertical strip so that both ends sit near the
+north edge, and ``scan_en`` gets one leaf buffer per 8.64 um tile before
+the nets are repaired.
 
 Top
 ~~~
@@ -263,13 +295,22 @@ pins are on the north edge, the context ports on the south in slice order, and
 APB and scan on the west. Signals route up to M7; M8 and M9 carry the power
 mesh, fed from bumps on a 40 um grid.
 
-A row of four abutted slices gives the smallest 2 : 1 outline, 348 x 174 um,
-whose free area (core less the slice footprints) is about 15,000 um2. Each
-micron of channel between slices adds about 1,040 um2 of free area. At 52% the
-top's cells and macros would have to reach about 7,800 um2, against an
-estimate of 6,000 to 7,500 um2, so the top's free-area utilisation is expected
-to fall short of 52% (DR-08). The channels are set as narrow as routing allows
-(at most 12 um), and the figure is measured and listed.
+A row of four slices sets the width of the 2 : 1 outline, and the height
+follows. With the slices as built (105.84 x 157.68 um) and 4.32 um channels,
+the core is 444.96 x 222.48 um and the strip above the slices is 62 um high.
+The free area (core less the slice footprints) is 32,239 um2, and each micron
+of channel adds about 1,330 um2 of it. The top's netlist has 47,470 cells,
+which with scan flops take 7,084 um2 beside 3,277 um2 of macros, so the top
+fills 32% of its free area. The outline grew with the slices, and the top
+cannot reach 52% without breaking the 2 : 1 outline or the row of slices
+(DR-08). The channels are set as narrow as routing allows (at most 12 um), and
+the figure is measured and listed in runs/.
+
+The staging macros stand in two groups of four under the centre of the north
+edge, each group facing the centre, with a 4.32 um routing channel on the pin
+side of each macro. The MSI-X halves stand at the west end of the strip,
+mirrored so that their pins face east. The M9 straps are the top's supply
+pins, where the bumps land.
 
 Budgets
 -------
@@ -304,11 +345,76 @@ Budgets
    * - static IR drop
      - 0.5% in the slice and 2.0% in the top, 2.5% in total
 
-The slice's port budgets follow from the top's. The context ports reach the
-slice pins through the top's buffer rows, so the slice sees the top's 450 ps
-plus the buffer delay. The slice's north ports face registers in the top's
-merge and route stages, and the cycle between them is split evenly between the
-two levels. The derived figures are in the slice's SDC.
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice is closed on its own, so each of its ports gets a delay outside the
+pin that stands for the top's part of the path. Every delay counts from the
+mean clock arrival at the registers, as at the top, and the top's tree clocks
+each slice pin early by the slice's insertion delay, so the two levels' port
+registers share one reference.
+
+* The context ports pass through the top unregistered. A top pin reaches its
+  slice pin through one port buffer in the rows under the slices and a few
+  microns of wire, which we allow 50 ps at the slow corner. An input that
+  arrives 450 ps after the edge at the top pin therefore arrives 500 ps after
+  it at the slice pin. An output must leave the top pin 450 ps before the
+  edge, so it must leave the slice pin 500 ps before it.
+* The north ports face registers in the top: the record route buffers, the
+  merge stage above each slice and the sequencer. A top register's clock to
+  output and its wire along the strip take about 250 ps, and a slice input
+  needs a few buffers more than that to reach its own port register. We split
+  the cycle evenly, 500 ps outside the pin and 500 ps inside it, in both
+  directions. The reset pin carries the top's synchronised reset and is
+  treated the same.
+* The scan pins get the top's 3.0 ns in ``shift``, plus 500 ps for the wire
+  from the top's west edge to the slice's north edge. In ``func`` they idle
+  and take the north ports' budget, so that no endpoint is left open.
+* Hold uses no delay outside the pin (``-min 0``) on every port, which is
+  safe while the top's registers are balanced with the slice's.
+
+.. list-table:: Slice port budgets (outside the pin, ps)
+   :header-rows: 1
+
+   * - ports
+     - top budget
+     - top's part
+     - slice input delay
+     - slice output delay
+   * - ``ctx_*``
+     - 450
+     - 50
+     - 500
+     - 500
+   * - ``doorbell_*``, ``completion_*``, ``save_*``, ``restore_*``, ``seq_*``, ``core_rst_n``
+     - register in the top
+     - 500
+     - 500
+     - 500
+   * - ``scan_in``, ``scan_out``, ``scan_en`` (``shift``)
+     - 3000
+     - 500
+     - 3500
+     - 3500
+
+Constraints
+~~~~~~~~~~~
+
+Each level has one SDC for each mode (``constraints/LEVEL.MODE.sdc``),
+arranged by clock and then by interface. The clocks, uncertainties and port
+delays are the specification's, in ps. ``func`` holds ``scan_en`` and
+``test_mode`` at 0 and ``shift`` holds them at 1. Every cell and net has a 5%
+derate early and late, and the macros, whose views are typical only, 10% on
+their cell delays. The top's exceptions are few and each has its reason beside
+it in the SDC:
+
+* the reset pins reach only the first stage of a ``qsr_sync``, so their paths
+  are bounded to 1.0 ns and have no hold check;
+* paths between ``apb_clk`` and ``core_clk`` cross through the four-phase
+  handshake with the data held stable, so they are bounded to one core cycle
+  with clock latency ignored and have no hold check.
+
+The slice has no exception.
 
 Verification
 ------------
@@ -320,6 +426,30 @@ Verification
 * ``model/qsr_model.py`` is a Python reference model of the context port,
   quiesce tracker, shadow, image layout and CRC, with its own tests.
 * ``model/protocol.m`` and ``model/pipeline.m`` are Murphi models of the
-  record protocol and of the context pipeline (``make model``).
+  record protocol and of the context pipeline (``make model``). Each
+  counterexample that they gave while the rules were settled is a directed
+  step of the testbench, named after the model's rule switch:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - counterexample
+       - switch
+       - bench run
+     * - a full shadow ejects records without limit and wraps the count
+       - ``GATE_EJECT``
+       - ``test=limits``
+     * - DISCARD misses a doorbell that waits in a record buffer
+       - ``DISCARD_SEES_BUFFER``
+       - ``test=limits``
+     * - a record arrives during RESTORE and overtakes the restored ones
+       - ``GUEST_WAITS_FOR_RESUME``
+       - ``test=restore_errors``
+     * - a delivery in the cycle of a STOP transition is lost
+       - ``STOP_SEES_SAME_CYCLE_COUNT``
+       - ``test=limits`` (a sweep of six offsets)
+     * - an issue and a completion of one queue in one cycle
+       - ``COUNT_ADDS_ALL_CHANGES``
+       - ``test=records`` (a sweep of twelve offsets)
 * Sign-off is the installed ``signoff`` command with ``signoff/qsr_slice.toml``
   and ``signoff/qsr_top.toml``.

@@ -14,6 +14,40 @@ sdc = ["constraints/qsr_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/qsr_slice.shift.sdc"]
 
+# PORT BUDGETS
+# Derived from the top's in the plan: the context port gets the top's 450 ps
+# plus 50 ps for its port buffer, the north ports half the cycle, and the scan
+# pins the top's 3.0 ns plus 500 ps of wire in shift.
+[[timing.port]]
+name = "ctx_*"
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.500]
+output_ns = [0.0, 3.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
@@ -21,6 +55,10 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -4,11 +4,16 @@
 module qsr_tb;
   import qsr_tb_pkg::*;
 
+  // Loops carry unroll_disable, because Verilator would otherwise copy each of them, with every check it calls, into
+  // each caller, and the build would take ten minutes instead of one.
+
   // RUN SETTINGS
   string test_name = "workload";
   int seed = 1;
   real core_period_ns = 1.0;
-  longint watchdog_cycles = 150000;
+  longint watchdog_cycles = 40000;
+  int trace_queue = -1;                 // +trace_queue=N prints every event of queue N
+  int reserve_delay = 38;               // after the last image beat, so that doorbells arrive just after the RESTORE check
 
   // CLOCKS
   logic core_clk = 1'b0;
@@ -278,8 +283,19 @@ module qsr_tb;
     end
   endfunction
 
+  string phase = "bring-up";
+
+  function automatic void step(string text);
+    phase = text;
+    $display("note: %s (cycle %0d)", text, core_cycle);
+  endfunction
+
   function automatic void note(string message);
     $display("bench cycle %0d: %s", core_cycle, message);
+  endfunction
+
+  function automatic void trace(int queue, string message);
+    if (queue == trace_queue) $display("trace cycle %0d: queue %0d: %s", core_cycle, queue, message);
   endfunction
 
   function automatic string queue_name(int queue);
@@ -324,6 +340,8 @@ module qsr_tb;
   int           retire_inflight [1024];
   int           requests_inflight [1024];
   longint       last_completion_cycle [1024];
+  longint       last_delivery_cycle [1024];
+  longint       first_retire_accept [1024];   // -1 arms the capture of the next retire
   bit           hold_retire [1024];
   bit           hold_complete [1024];
 
@@ -350,6 +368,7 @@ module qsr_tb;
   longint       record_order [int];
   bit           record_saved [int];
   bit           record_barrier [int];
+  bit           record_outside [int];       // waits in a slice buffer, so no image holds it
   int           record_total = 0;
   longint       order_counter = 0;
   int           pending_ids [2048][$];
@@ -390,6 +409,7 @@ module qsr_tb;
     order_counter++;
     record_saved[id] = 1'b0;
     record_barrier[id] = 1'b0;
+    record_outside[id] = 1'b0;
     pending_ids[queue * 2 + kind].push_back(id);
     return id;
   endfunction
@@ -408,8 +428,28 @@ module qsr_tb;
   function automatic int pending_of_function(int function_index);
     int total;
     total = 0;
+    /*verilator unroll_disable*/
     for (int index = 0; index < 16; index++) begin
       total += pending_of_queue(function_index * 16 + index);
+    end
+    return total;
+  endfunction
+
+  // The newest doorbells of a queue that the test knows to be held in a slice buffer.
+  function automatic void mark_outside(int queue, int count, bit outside = 1'b1);
+    int marked;
+    marked = 0;
+    for (int position = pending_ids[queue * 2].size() - 1; position >= 0 && marked < count; position--) begin
+      record_outside[pending_ids[queue * 2][position]] = outside;
+      marked++;
+    end
+  endfunction
+
+  function automatic int outside_of_function(int function_index);
+    int total;
+    total = 0;
+    for (int queue = 16 * function_index; queue < 16 * function_index + 16; queue++) begin
+      foreach (pending_ids[queue * 2][position]) total += record_outside[pending_ids[queue * 2][position]];
     end
     return total;
   endfunction
@@ -424,14 +464,19 @@ module qsr_tb;
     low = function_index < 0 ? 0 : 4 * function_index;
     high = function_index < 0 ? 255 : 4 * function_index + 3;
     for (int local_index = low; local_index <= high; local_index++) begin
+      /*verilator unroll_disable*/
       for (int kind = 0; kind < 2; kind++) begin
         foreach (pending_ids[(local_index * 4 + slice) * 2 + kind][position]) begin
-          ids.push_back(pending_ids[(local_index * 4 + slice) * 2 + kind][position]);
+          if (!record_outside[pending_ids[(local_index * 4 + slice) * 2 + kind][position]]) begin
+            ids.push_back(pending_ids[(local_index * 4 + slice) * 2 + kind][position]);
+          end
         end
       end
     end
+    /*verilator unroll_disable*/
     for (int outer = 1; outer < ids.size(); outer++) begin
       held = ids[outer];
+      /*verilator unroll_disable*/
       for (int inner = outer - 1; inner >= 0; inner--) begin
         if (record_order[ids[inner]] <= record_order[held]) break;
         ids[inner + 1] = ids[inner];
@@ -515,6 +560,7 @@ module qsr_tb;
       hold_retire[queue] = 1'b0;
       hold_complete[queue] = 1'b0;
     end
+    /*verilator unroll_disable*/
     for (int function_index = 0; function_index < 64; function_index++) begin
       function_state[function_index] = FUNCTION_IDLE;
       function_uncertain[function_index] = 1'b0;
@@ -589,9 +635,11 @@ module qsr_tb;
     return request;
   endfunction
 
+  // A retire meant to fail needs a queue that no record can reach before its status is looked up.
   function automatic bit error_retire_allowed(int queue);
     return queue_runs(queue) && queue_count[queue] == 0 && pending_of_queue(queue) == 0 && requests_inflight[queue] == 0
-      && core_cycle - last_completion_cycle[queue] > 40 && dma_open[queue] == 0;
+      && core_cycle - last_completion_cycle[queue] > 40 && dma_open[queue] == 0 && fifo_of_queue(queue) == 0
+      && function_traffic[queue / 16];
   endfunction
 
   function automatic int pick_local(int slice);
@@ -713,6 +761,8 @@ module qsr_tb;
     what = $sformatf("port %0d %s of %s accepted at cycle %0d", slice, op_name(request.op), queue_name(queue), request.accept);
     expected = expected_status(request);
     if (request.expect_status >= 0) expected = request.expect_status;
+    trace(queue, $sformatf("%s accepted in cycle %0d answers status %0d (model count %0d, state %0d)", op_name(request.op),
+      request.accept, status, queue_count[queue], queue_state[queue]));
     effective = status;
     if (!status_allowed(expected, status)) begin
       fail($sformatf("%s: status %0d, expected %0d", what, status, expected));
@@ -824,6 +874,7 @@ module qsr_tb;
       pending_requests[slice].push_back(request);
       requests_inflight[request.queue]++;
       if (request.op == OP_WRITE_RETIRE) retire_inflight[request.queue]++;
+      if (request.op == OP_WRITE_RETIRE && first_retire_accept[request.queue] == -1) first_retire_accept[request.queue] = cycle;
       accepted_requests[slice]++;
       current_held[slice] = 1'b0;
     end
@@ -890,6 +941,8 @@ module qsr_tb;
     queue_count[queue]++;
     to_retire[slice].push_back(queue);
     delivered_total++;
+    last_delivery_cycle[queue] = core_cycle;
+    trace(queue, $sformatf("record %h kind %0d delivered, model count %0d", data, kind, queue_count[queue]));
   endfunction
 
   function automatic void record_step(int slice, longint cycle);
@@ -947,6 +1000,8 @@ module qsr_tb;
     if (!function_traffic[function_index] || !queue_runs(queue)) return;
     if (queue < queue_low * 4 || queue > queue_high * 4 + 3) return;
     if (queue_count[queue] + pending_of_queue(queue) + fifo_of_queue(queue) >= 12) return;
+    if (retire_inflight[queue] > 0) return;
+    if (current_held[queue % 4] && current_request[queue % 4].queue == queue) return;
     send_doorbell_to(queue);
   endfunction
 
@@ -974,6 +1029,7 @@ module qsr_tb;
       offer = doorbell_fifo[slice].pop_front();
       if (offer.queue != int'(doorbell_queue) || offer.data != doorbell_data) fail("bench: doorbell offer out of step");
       void'(new_record(offer.queue, 1'b0, offer.data, cycle + 1));
+      trace(offer.queue, $sformatf("doorbell %h taken", offer.data));
       accepted_doorbells[slice]++;
       last_record_accept = cycle + 1;
     end
@@ -989,6 +1045,7 @@ module qsr_tb;
         if (queue_count[offer.queue] < 0) fail($sformatf("bench: count of %s below zero", queue_name(offer.queue)));
         void'(new_record(offer.queue, 1'b1, offer.data, cycle + 1));
       end
+      trace(offer.queue, $sformatf("completion %h taken, model count %0d", offer.data, queue_count[offer.queue]));
       last_completion_cycle[offer.queue] = cycle + 1;
       accepted_completions[slice]++;
       last_record_accept = cycle + 1;
@@ -996,6 +1053,7 @@ module qsr_tb;
 
     // new records
     if (doorbell_percent > 0 && $urandom % 100 < doorbell_percent) random_doorbell();
+    /*verilator unroll_disable*/
     for (int position = completion_schedule.size() - 1; position >= 0; position--) begin
       if (completion_schedule[position].due <= cycle) begin
         offer.queue = completion_schedule[position].queue;
@@ -1082,6 +1140,7 @@ module qsr_tb;
 
   function automatic logic [511:0] filler_beat(longint unsigned key);
     logic [511:0] value;
+    /*verilator unroll_disable*/
     for (int word = 0; word < 16; word++) value[32 * word +: 32] = 32'(key * 32'h9E37_79B9) ^ 32'(word * 32'h0101_0101);
     return value;
   endfunction
@@ -1296,6 +1355,7 @@ module qsr_tb;
       pending_ids[queue * 2].delete();
       pending_ids[queue * 2 + 1].delete();
     end
+    /*verilator unroll_disable*/
     for (int function_index = 0; function_index < 64; function_index++) begin
       function_state[function_index] = FUNCTION_IDLE;
       function_uncertain[function_index] = 1'b0;
@@ -1359,7 +1419,7 @@ module qsr_tb;
       figure_step(cycle);
     end
     if (cycle > watchdog_cycles) begin
-      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      fail($sformatf("watchdog: run still going after %0d cycles, in step: %s", watchdog_cycles, phase));
       $display("BENCH FAIL watchdog");
       $finish;
     end
@@ -1379,6 +1439,7 @@ module qsr_tb;
   } apb_request_t;
 
   apb_request_t apb_requests [$];
+  longint       apb_last_setup = 0;
   int           apb_next_id = 1;
   logic [31:0]  apb_result_data [int];
   bit           apb_result_error [int];
@@ -1397,6 +1458,7 @@ module qsr_tb;
       apb_pwrite = request.write;
       apb_paddr = request.address;
       apb_pwdata = request.data;
+      apb_last_setup = apb_cycle;
       @(posedge apb_clk);
       #0.1;
       apb_penable = 1'b1;
@@ -1464,8 +1526,9 @@ module qsr_tb;
 
   function automatic bit requests_idle();
     for (int slice = 0; slice < 4; slice++) begin
-      if (directed_requests[slice].size() > 0 || pending_requests[slice].size() > 0) return 1'b0;
+      if (directed_requests[slice].size() > 0) return 1'b0;
       if (current_held[slice] && current_request[slice].tag > 0) return 1'b0;
+      foreach (pending_requests[slice][position]) if (pending_requests[slice][position].tag > 0) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -1516,10 +1579,28 @@ module qsr_tb;
     end
   endtask
 
-  // Let every record reach its slice: no record in the senders and none accepted for a while.
-  task automatic settle_records(int quiet = 40);
-    wait_senders_empty();
-    while (core_cycle - last_record_accept < quiet) @(negedge core_clk);
+  // Let every record sent so far reach its slice. Background doorbells may keep arriving, so only older records are waited for.
+  function automatic bit records_sent(int serial);
+    for (int slice = 0; slice < 4; slice++) begin
+      foreach (doorbell_fifo[slice][position]) if (int'(doorbell_fifo[slice][position].data[23:0]) <= serial) return 1'b0;
+      foreach (completion_fifo[slice][position]) if (int'(completion_fifo[slice][position].data[23:0]) <= serial) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic settle_records(int quiet = 20);
+    int serial;
+    longint start;
+    serial = record_serial;
+    start = core_cycle;
+    while (!records_sent(serial)) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 5000) begin
+        fail("records waiting to be sent were never taken");
+        break;
+      end
+    end
+    wait_cycles(quiet);
   endtask
 
   // DIRECTED CONTEXT REQUESTS
@@ -1565,6 +1646,7 @@ module qsr_tb;
   endtask
 
   task automatic read_function(int function_index);
+    /*verilator unroll_disable*/
     for (int local_index = 4 * function_index; local_index < 4 * function_index + 4; local_index++) begin
       for (int slice = 0; slice < 4; slice++) begin
         void'(push_request(slice, OP_READ_CONTEXT, local_index, '0));
@@ -1604,8 +1686,10 @@ module qsr_tb;
 
   task automatic check_function_states_work();
     logic [31:0] value;
+    /*verilator unroll_disable*/
     for (int word = 0; word < 8; word++) begin
       apb_read(ADDRESS_FUNCTION_STATE + 16'(4 * word), value);
+      /*verilator unroll_disable*/
       for (int index = 0; index < 8; index++) begin
         if (!function_uncertain[8 * word + index] && int'(value[4 * index +: 4]) != function_state[8 * word + index]) begin
           fail($sformatf("FUNCTION_STATE of function %0d is %0d, expected %0d", 8 * word + index, value[4 * index +: 4],
@@ -1654,6 +1738,7 @@ module qsr_tb;
   endfunction
 
   function automatic void check_written(longint unsigned base, int beats, string where);
+    /*verilator unroll_disable*/
     for (int index = 0; index < beats; index++) begin
       longint unsigned key;
       key = (base >> 6) + index;
@@ -1702,6 +1787,7 @@ module qsr_tb;
     int image_kind [$];
     count = expected_records[slice].size();
     beats = record_beats(count);
+    /*verilator unroll_disable*/
     for (int position = 0; position < beats * RECORDS_PER_BEAT; position++) begin
       beat = host_beat(base + 64 * (first_beat + position / RECORDS_PER_BEAT));
       if (position % RECORDS_PER_BEAT == 0 && beat[511:492] != '0) fail($sformatf("%s: unused bits of a record beat set", where));
@@ -1727,6 +1813,7 @@ module qsr_tb;
       end
     end
     if (image_ids.size() != count) return;
+    /*verilator unroll_disable*/
     for (int kind = 0; kind < 2; kind++) begin
       expected_kind.delete();
       image_kind.delete();
@@ -1740,7 +1827,9 @@ module qsr_tb;
         end
       end
     end
+    /*verilator unroll_disable*/
     for (int first = 0; first < image_ids.size(); first++) begin
+      /*verilator unroll_disable*/
       for (int second = first + 1; second < image_ids.size(); second++) begin
         if (record_kind[image_ids[first]] != record_kind[image_ids[second]]
             && record_accept[image_ids[second]] + 4 < record_accept[image_ids[first]]) begin
@@ -1823,6 +1912,7 @@ module qsr_tb;
           end
         end
         default: begin
+          /*verilator unroll_disable*/
           for (int position = 0; position < 8; position++) begin
             queue = (8 * group + position) * 4 + slice;
             compare_handle(queue, beat[64 * position +: 64], where);
@@ -1830,6 +1920,7 @@ module qsr_tb;
         end
       endcase
     end else begin
+      /*verilator unroll_disable*/
       for (int position = 0; position < 64; position++) begin
         queue = (64 * (number - 96) + position) * 4 + slice;
         if (beat[8 * position +: 8] != state_byte(queue)) begin
@@ -1869,6 +1960,7 @@ module qsr_tb;
       check_record_beats(slice, base, index, where);
       index += record_beats(counts[slice]);
     end
+    /*verilator unroll_disable*/
     for (int slot = 0; slot < 4 * SLICE_BODY_BEATS + MSIX_BEATS; slot++) begin
       body_slot(slot, source, number);
       beat = host_beat(base + 64 * (index + slot));
@@ -1895,6 +1987,7 @@ module qsr_tb;
     index = 1;
     for (int slice = 0; slice < 4; slice++) begin
       count = int'(header[64 + 8 * slice +: 8]);
+      /*verilator unroll_disable*/
       for (int position = 0; position < count; position++) begin
         beat = host_beat(base + 64 * (index + position / RECORDS_PER_BEAT));
         field = beat[41 * (position % RECORDS_PER_BEAT) +: 41];
@@ -1941,6 +2034,7 @@ module qsr_tb;
     index = 1;
     for (int slice = 0; slice < 4; slice++) begin
       count = int'(header[64 + 8 * slice +: 8]);
+      /*verilator unroll_disable*/
       for (int position = 0; position < count; position++) begin
         beat = host_beat(base + 64 * (index + position / RECORDS_PER_BEAT));
         field = beat[41 * (position % RECORDS_PER_BEAT) +: 41];
@@ -1948,6 +2042,7 @@ module qsr_tb;
       end
       index += record_beats(count);
     end
+    /*verilator unroll_disable*/
     for (int slot = 0; slot < 4 * SLICE_BODY_BEATS + MSIX_BEATS; slot++) begin
       body_slot(slot, source, number);
       beat = host_beat(base + 64 * (index + slot));
@@ -1965,6 +2060,7 @@ module qsr_tb;
             context_known[queue] = 1'b1;
           end
         end else begin
+          /*verilator unroll_disable*/
           for (int position = 0; position < 8; position++) begin
             queue = (8 * group + position) * 4 + source;
             model_handle[queue] = beat[64 * position +: 64];
@@ -2006,6 +2102,7 @@ module qsr_tb;
     header = host_beat(base);
     index = 1;
     for (int slice = 0; slice < 4; slice++) index += record_beats(int'(header[64 + 8 * slice +: 8]));
+    /*verilator unroll_disable*/
     for (int change = 0; change < changes; change++) begin
       slot = $urandom % (4 * SLICE_BODY_BEATS + MSIX_BEATS);
       body_slot(slot, source, number);
@@ -2046,7 +2143,7 @@ module qsr_tb;
     end
   endtask
 
-  task automatic command_wait_work(int code, int function_index, int expected_error, int timeout = 30000);
+  task automatic command_wait_work(int code, int function_index, int expected_error, int timeout = 8000);
     logic [31:0] status;
     bit error;
     longint start;
@@ -2087,18 +2184,20 @@ module qsr_tb;
     return last_status[2];
   endfunction
 
-  task automatic command_run_work(int code, int function_index, int expected_error, int timeout = 30000);
+  task automatic command_run_work(int code, int function_index, int expected_error, int timeout = 8000);
     command_issue(code, function_index);
     command_wait_work(code, function_index, expected_error, timeout);
   endtask
 
   function automatic void mark_function_uncertain(int function_index);
     function_uncertain[function_index] = 1'b1;
+    /*verilator unroll_disable*/
     for (int index = 0; index < 16; index++) queue_uncertain[function_index * 16 + index] = 1'b1;
   endfunction
 
   function automatic void finish_stop(int function_index);
     int queue;
+    /*verilator unroll_disable*/
     for (int index = 0; index < 16; index++) begin
       queue = function_index * 16 + index;
       if (queue_count[queue] != 0) begin
@@ -2113,6 +2212,7 @@ module qsr_tb;
   endfunction
 
   function automatic void finish_resume(int function_index);
+    /*verilator unroll_disable*/
     for (int index = 0; index < 16; index++) begin
       queue_state[function_index * 16 + index] = RUN;
       queue_uncertain[function_index * 16 + index] = 1'b0;
@@ -2128,6 +2228,7 @@ module qsr_tb;
     end
     mark_function_uncertain(function_index);
     function_state[function_index] = FUNCTION_STOPPING;
+    /*verilator unroll_disable*/
     for (int index = 0; index < 16; index++) queue_state[function_index * 16 + index] = STOPPING;
     command_issue(CMD_STOP, function_index);
     if (wait_done) begin
@@ -2173,6 +2274,7 @@ module qsr_tb;
     snapshot_records(function_index);
     unsaved = 0;
     for (int slice = 0; slice < 4; slice++) foreach (expected_records[slice][index]) unsaved += !record_saved[expected_records[slice][index]];
+    unsaved += outside_of_function(function_index);
     if (function_state[function_index] != FUNCTION_SAVED) expected_error = ERROR_BAD_STATE;
     else if (unsaved > 0) expected_error = ERROR_RECORD_AFTER_SAVE;
     else expected_error = ERROR_NONE;
@@ -2229,6 +2331,7 @@ module qsr_tb;
     end
     if (function_state[function_index] != FUNCTION_STOPPED) expected_error = ERROR_BAD_STATE;
     wait_axi_idle();
+    /*verilator unroll_disable*/
     for (int index = 0; index < 16; index++) begin
       context_loose[function_index * 16 + index] = 1'b1;
       handle_loose[function_index * 16 + index] = 1'b1;
@@ -2238,6 +2341,7 @@ module qsr_tb;
     wait_axi_idle();
     axi_read_allowed = 1'b0;
     clear_injections();
+    /*verilator unroll_disable*/
     for (int index = 0; index < 16; index++) begin
       context_loose[function_index * 16 + index] = 1'b0;
       handle_loose[function_index * 16 + index] = 1'b0;
@@ -2250,6 +2354,7 @@ module qsr_tb;
 
   task automatic device_save_work(int expected_error = ERROR_NONE, bit back_to_back = 1'b0);
     int beats;
+    /*verilator unroll_disable*/
     for (int function_index = 0; function_index < 64; function_index++) begin
       if (function_state[function_index] != FUNCTION_STOPPED && function_state[function_index] != FUNCTION_SAVED) begin
         expected_error = ERROR_BAD_STATE;
@@ -2282,6 +2387,7 @@ module qsr_tb;
 
   task automatic device_restore_work(int expected_error = ERROR_NONE);
     int waiting;
+    /*verilator unroll_disable*/
     for (int function_index = 0; function_index < 64; function_index++) begin
       if (function_state[function_index] != FUNCTION_STOPPED) expected_error = ERROR_BAD_STATE;
     end
@@ -2321,11 +2427,13 @@ module qsr_tb;
     int tries;
     int last_function;
     last_function = -1;
+    /*verilator unroll_disable*/
     for (int function_index = 0; function_index < 64; function_index++) begin
       if (!functions[function_index]) continue;
       if (code == CMD_STOP) begin
         mark_function_uncertain(function_index);
         function_state[function_index] = FUNCTION_STOPPING;
+        /*verilator unroll_disable*/
         for (int index = 0; index < 16; index++) queue_state[function_index * 16 + index] = STOPPING;
       end else begin
         mark_replay(function_index);
@@ -2344,6 +2452,7 @@ module qsr_tb;
       last_function = function_index;
     end
     if (last_function >= 0) command_wait_work(code, last_function, ERROR_NONE);
+    /*verilator unroll_disable*/
     for (int function_index = 0; function_index < 64; function_index++) begin
       if (!functions[function_index]) continue;
       if (code == CMD_STOP) finish_stop(function_index);
@@ -2354,12 +2463,14 @@ module qsr_tb;
 
   task automatic stop_all_work();
     bit functions [64];
+    /*verilator unroll_disable*/
     for (int function_index = 0; function_index < 64; function_index++) functions[function_index] = function_state[function_index] == FUNCTION_IDLE;
     command_many(CMD_STOP, functions);
   endtask
 
   task automatic resume_all_work();
     bit functions [64];
+    /*verilator unroll_disable*/
     for (int function_index = 0; function_index < 64; function_index++) begin
       functions[function_index] = function_state[function_index] == FUNCTION_STOPPED || function_state[function_index] == FUNCTION_SAVED;
     end
@@ -2646,6 +2757,7 @@ module qsr_tb;
   endtask
 
   task automatic issue_many(int queue, int count);
+    /*verilator unroll_disable*/
     for (int index = 0; index < count; index++) begin
       void'(push_request(queue % 4, OP_WRITE_ISSUE, queue / 4, {64'($urandom), $urandom, $urandom}));
     end
@@ -2653,6 +2765,7 @@ module qsr_tb;
   endtask
 
   task automatic spaced_doorbells(int queue, int count, int gap);
+    /*verilator unroll_disable*/
     for (int index = 0; index < count; index++) begin
       send_doorbell_to(queue);
       wait_cycles(gap);
@@ -2677,16 +2790,17 @@ module qsr_tb;
     read_all(OP_READ_HANDLE);
     apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_00F3);
     irq_enable_model = 32'h0000_00F3;
+    /*verilator unroll_disable*/
     for (int vector = 0; vector < 8; vector++) msix_write((vector * 37) % 256, random_128());
     device_base = 64'h0000_0008_0000_0000;
     set_image_address(device_base);
 
-    // full-rate context traffic with records
+    step("sustained workload: full-rate context traffic on all four ports with doorbells, completions and DMA issues");
     for (int slice = 0; slice < 4; slice++) record_ready_percent[slice] = 90;
     background_traffic(100, 45);
-    wait_cycles(2500);
+    wait_cycles(1500);
 
-    // stop every function under context traffic
+    step("sustained workload: STOP of every function under context traffic");
     quiesce();
     stop_all();
     spaced_doorbells(3 * 16 + 5, 3, 3);
@@ -2694,7 +2808,7 @@ module qsr_tb;
     spaced_doorbells(17 * 16 + 11, 2, 3);
     settle_records();
 
-    // idle stretch
+    step("power: idle window, no context traffic and no save or restore (FIGURE idle_start_ns to idle_end_ns)");
     traffic_on = 1'b0;
     wait_requests_done();
     wait_cycles(20);
@@ -2702,12 +2816,12 @@ module qsr_tb;
     wait_cycles(600);
     idle_end_ns = longint'(real'(core_cycle) * core_period_ns);
 
-    // full-rate device save
+    step("power: full-rate device save with awready and wready held high (FIGURE save_start_ns to save_end_ns)");
     aw_ready_percent = 100;
     w_ready_percent = 100;
     device_save(ERROR_NONE, 1'b1);
 
-    // device restore of a changed image
+    step("sustained workload: device restore of a changed image, then every context, handle and vector compared");
     modify_device_image(device_base, 48);
     set_image_address(64'h0000_0008_0100_0000);
     save_function(3);
@@ -2718,12 +2832,13 @@ module qsr_tb;
     device_restore();
     read_all(OP_READ_CONTEXT);
     read_all(OP_READ_HANDLE);
+    /*verilator unroll_disable*/
     for (int vector = 0; vector < 6; vector++) msix_check((vector * 41) % 256);
 
-    // traffic again
+    step("sustained workload: RESUME of every function and traffic again");
     resume_all();
     background_traffic(100, 45);
-    wait_cycles(2000);
+    wait_cycles(800);
   endtask
 
   // RUN: CONTEXT OPERATIONS
@@ -2732,24 +2847,34 @@ module qsr_tb;
     logic [127:0] data;
     int queue;
     logic [31:0] value;
+    longint accepted_before [4];
+    step("context: full-rate WRITE_CONTEXT to every queue on all four ports, then READ_HANDLE of every queue");
     write_all_contexts();
     read_all(OP_READ_HANDLE);
+
+    step("context: full-rate random operations on all four ports, a request taken in every cycle and every response exactly 5 cycles later");
     for (int slice = 0; slice < 4; slice++) record_ready_percent[slice] = 70;
     background_traffic(100, 50);
     issue_cap = 10;
-    wait_cycles(3000);
+    wait_cycles(10);
+    for (int slice = 0; slice < 4; slice++) accepted_before[slice] = accepted_requests[slice];
+    wait_cycles(2000);
+    for (int slice = 0; slice < 4; slice++) begin
+      note($sformatf("port %0d took %0d requests in 2000 cycles", slice, accepted_requests[slice] - accepted_before[slice]));
+      if (accepted_requests[slice] - accepted_before[slice] != 2000) fail($sformatf("port %0d did not take a request in every cycle", slice));
+    end
 
-    // few queues, so that requests to one queue follow each other
+    step("context: full-rate requests on few queues, so that requests to one queue follow each other");
     queue_low = 0;
     queue_high = 3;
-    wait_cycles(1500);
+    wait_cycles(800);
     queue_low = 128;
     queue_high = 131;
-    wait_cycles(1000);
+    wait_cycles(600);
     queue_low = 0;
     queue_high = 255;
 
-    // back-to-back write and read of one queue
+    step("context: back-to-back write and read of one queue on every port");
     for (int slice = 0; slice < 4; slice++) begin
       int local_index;
       local_index = 200 + slice;
@@ -2765,10 +2890,11 @@ module qsr_tb;
     end
     wait_requests_done();
 
-    // errors: reserved operations, a retire with nothing delivered, completions with no DMA
+    step("errors: reserved operations, a retire with nothing delivered, completions with no DMA");
     function_traffic[60] = 1'b0;
     wait_cycles(200);
     queue = 60 * 16 + 6;
+    /*verilator unroll_disable*/
     for (int op = 5; op < 8; op++) begin
       context_request(queue % 4, op, queue / 4, random_128(), STATUS_ERROR, status, data);
     end
@@ -2786,7 +2912,7 @@ module qsr_tb;
     apb_write(ADDRESS_IRQ_STATUS, 32'h0000_0002);
     apb_check(ADDRESS_IRQ_STATUS, 32'h0, 32'h0000_0002);
     function_traffic[60] = 1'b1;
-    wait_cycles(1500);
+    wait_cycles(300);
   endtask
 
   // RUN: FUNCTION ROUND TRIPS
@@ -2812,7 +2938,7 @@ module qsr_tb;
     apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0001);
     irq_enable_model = 32'h0000_0001;
 
-    // open work on the first function
+    step("function round trip: open DMAs and a held record on the first function");
     queue_a = first * 16;
     queue_b = first * 16 + 5;
     queue_c = first * 16 + 10;
@@ -2826,7 +2952,7 @@ module qsr_tb;
     send_doorbell_to(queue_c);
     wait_delivered(queue_c);
 
-    // stop while work is open: records go to the shadow
+    step("function round trip: STOP while work is open, records go to the shadow");
     stop_function(first, 1'b0);
     wait_cycles(60);
     expect_function_state(first, FUNCTION_STOPPING);
@@ -2847,7 +2973,7 @@ module qsr_tb;
     spaced_doorbells(queue_c, 1, 6);
     settle_records();
 
-    // save, discard and restore a changed image
+    step("function round trip: SAVE, DISCARD and RESTORE of a changed image, with contexts, handles, vectors and records compared");
     set_image_address(64'h0000_0001_0000_0000);
     save_function(first);
     expect_function_state(first, FUNCTION_SAVED);
@@ -2867,7 +2993,7 @@ module qsr_tb;
     read_function(first);
     for (int vector = 0; vector < 4; vector++) msix_check(4 * first + vector);
 
-    // the restored records are in a new image, then replay once
+    step("function round trip: the restored records are in a new image, then RESUME replays them once");
     set_image_address(64'h0000_0001_0000_1000);
     save_function(first);
     resume_function(first);
@@ -2875,7 +3001,7 @@ module qsr_tb;
     quiesce();
     background_traffic(60, 20);
 
-    // stop, save and resume: the saved records replay
+    step("function round trip: STOP, SAVE twice and RESUME, the saved records replay");
     stop_function(second);
     spaced_doorbells(second * 16 + 3, 3, 5);
     spaced_doorbells(second * 16 + 12, 2, 5);
@@ -2885,7 +3011,7 @@ module qsr_tb;
     save_function(second);
     resume_function(second);
 
-    // commands refused in the wrong state
+    step("commands refused in the wrong state");
     restore_function(second, ERROR_BAD_STATE);
     command_run(CMD_DISCARD, second, ERROR_BAD_STATE);
     command_run(CMD_RESUME, second, ERROR_BAD_STATE);
@@ -2900,13 +3026,16 @@ module qsr_tb;
     resume_function(second);
     function_traffic[first] = 1'b1;
     function_traffic[second] = 1'b1;
-    wait_cycles(600);
+    wait_cycles(200);
   endtask
 
   // RUN: RECORDS AND REPLAY ORDER
   task automatic run_records();
     int target;
     int other;
+    int sweep_function;
+    int sweep_queue;
+    int tags [12];
     int queue_0;
     int queue_1;
     int queue_2;
@@ -2917,17 +3046,19 @@ module qsr_tb;
     logic [31:0] value;
     target = 12;
     other = 13;
+    sweep_function = 14;
     write_all_contexts();
     read_all(OP_READ_HANDLE);
     function_traffic[target] = 1'b0;
     function_traffic[other] = 1'b0;
+    function_traffic[sweep_function] = 1'b0;
     background_traffic(50, 25);
     queue_0 = target * 16;
     queue_1 = target * 16 + 1;
     queue_2 = target * 16 + 2;
     queue_a = target * 16 + 4;
 
-    // open DMAs, and a delivered doorbell that the engine keeps
+    step("open DMAs, and a delivered doorbell that the engine keeps");
     hold_complete[queue_0] = 1'b1;
     issue_many(queue_0, 4);
     hold_retire[queue_a] = 1'b1;
@@ -2935,14 +3066,14 @@ module qsr_tb;
     wait_delivered(queue_a);
     context_request(queue_a % 4, OP_READ_CONTEXT, queue_a / 4, '0, STATUS_OK, status, data);
 
-    // the queue stays STOPPING until its record is retired
+    step("DR-01: STOP between the delivery of a doorbell and its retiring write, the queue stays STOPPING until the retire");
     stop_function(target, 1'b0);
     wait_cycles(150);
     expect_function_state(target, FUNCTION_STOPPING);
     apb_check(ADDRESS_STATUS, {16'h0, 8'(CMD_STOP), 8'h01}, 32'h0000_FF07);
     command_issue(CMD_RESUME, 20, 1'b1);
 
-    // records of STOPPING queues wait in the shadow, in arrival order
+    step("records: records of STOPPING queues wait in the shadow, in arrival order");
     send_doorbell_to(queue_0);
     wait_cycles(10);
     send_completion_to(queue_0);
@@ -2970,7 +3101,7 @@ module qsr_tb;
     context_request(queue_a % 4, OP_READ_CONTEXT, queue_a / 4, '0, STATUS_OK, status, data);
     if (data != retire_data) fail("the retiring write before STOPPED was lost");
 
-    // a completion for a STOPPED queue is a protocol error
+    step("a completion for a STOPPED queue is a protocol error");
     apb_write(ADDRESS_IRQ_STATUS, 32'h0000_0003);
     send_bad_completion_to(queue_1);
     settle_records();
@@ -2978,7 +3109,7 @@ module qsr_tb;
     apb_read(ADDRESS_IRQ_STATUS, value);
     if (!value[1]) fail("IRQ_STATUS lacks PROTOCOL_ERROR");
 
-    // doorbells to STOPPED queues, then SAVE
+    step("doorbells to STOPPED queues, then SAVE");
     send_doorbell_to(queue_2);
     wait_cycles(10);
     send_doorbell_to(queue_1);
@@ -2988,7 +3119,7 @@ module qsr_tb;
     set_image_address(64'h0000_0002_0000_0000);
     save_function(target);
 
-    // a record after SAVE makes DISCARD fail, and the next SAVE carries it
+    step("DR-05: a doorbell after SAVE makes DISCARD fail with RECORD_AFTER_SAVE, and the next SAVE carries it");
     send_doorbell_to(queue_2);
     settle_records();
     discard_function(target);
@@ -2998,7 +3129,8 @@ module qsr_tb;
     discard_function(target);
     expect_function_state(target, FUNCTION_STOPPED);
 
-    // replay in arrival order before new records, with a slow engine
+    step("records: replay in arrival order before new records of the same queue, with a slow engine");
+    /*verilator unroll_disable*/
     for (int index = 0; index < 12; index++) begin
       send_doorbell_to(target * 16 + (index * 5) % 16);
       wait_cycles(3);
@@ -3007,6 +3139,7 @@ module qsr_tb;
     settle_records();
     for (int slice = 0; slice < 4; slice++) record_ready_percent[slice] = 30;
     resume_function(target, 1'b0);
+    /*verilator unroll_disable*/
     for (int index = 0; index < 8; index++) begin
       send_doorbell_to(queue_0 + (index % 4));
       wait_cycles(2);
@@ -3017,9 +3150,10 @@ module qsr_tb;
     quiesce();
     for (int slice = 0; slice < 4; slice++) record_ready_percent[slice] = 100;
 
-    // records saved and replayed
+    step("records saved and replayed");
     background_traffic(50, 25);
     stop_function(other);
+    /*verilator unroll_disable*/
     for (int index = 0; index < 14; index++) begin
       send_doorbell_to(other * 16 + (index * 7) % 16);
       wait_cycles(2);
@@ -3028,9 +3162,36 @@ module qsr_tb;
     set_image_address(64'h0000_0002_0000_2000);
     save_function(other);
     resume_function(other);
+
+    step("Murphi COUNT_ADDS_ALL_CHANGES: a WRITE_ISSUE and the completion of the last DMA of a STOPPING queue meet, swept over 12 offsets");
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 12; index++) begin
+      sweep_queue = sweep_function * 16 + index;
+      hold_complete[sweep_queue] = 1'b1;
+      issue_many(sweep_queue, 1);
+    end
+    stop_function(sweep_function, 1'b0);
+    wait_cycles(40);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 12; index++) begin
+      sweep_queue = sweep_function * 16 + index;
+      send_completion_to(sweep_queue);
+      wait_cycles(2 + index / 2);
+      tags[index] = push_request(sweep_queue % 4, OP_WRITE_ISSUE, sweep_queue / 4, {64'($urandom), $urandom, $urandom});
+      wait_cycles(20);
+      note($sformatf("offset %0d: WRITE_ISSUE of %s taken %0d cycles after its completion, status %0d", index, queue_name(sweep_queue),
+        tag_accept[tags[index]] - last_completion_cycle[sweep_queue], tag_status[tags[index]]));
+    end
+    wait_requests_done();
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 12; index++) release_completions(sweep_function * 16 + index);
+    command_wait(CMD_STOP, sweep_function, ERROR_NONE);
+    finish_stop(sweep_function);
+    resume_function(sweep_function);
     function_traffic[target] = 1'b1;
     function_traffic[other] = 1'b1;
-    wait_cycles(500);
+    function_traffic[sweep_function] = 1'b1;
+    wait_cycles(200);
   endtask
 
   // RUN: FULL SHADOW
@@ -3053,7 +3214,7 @@ module qsr_tb;
     irq_enable_model = 32'h0000_0010;
     stop_function(stopped_function);
 
-    // DMAs open on the slice 0 queues of the stopping function, and one on slice 1
+    step("DMAs open on the slice 0 queues of the stopping function, and one on slice 1");
     for (int index = 0; index < 4; index++) begin
       hold_complete[queue_first + 4 * index] = 1'b1;
       issue_many(queue_first + 4 * index, 4);
@@ -3063,7 +3224,7 @@ module qsr_tb;
     stop_function(stopping_function, 1'b0);
     wait_cycles(30);
 
-    // one completion of the first queue, then doorbells of the stopped function, up to the almost-full level
+    step("almost-full: IRQ_STATUS.SHADOW_ALMOST_FULL and apb_irq rise exactly at SHADOW_DEPTH - 8 entries");
     send_completion_to(queue_first);
     settle_records();
     used = 1;
@@ -3086,9 +3247,11 @@ module qsr_tb;
     end
     settle_records();
 
-    // a full shadow holds only the doorbells of its own slice
+    step("DR-04 and R2-5: the shadow of slice 0 is full at SHADOW_DEPTH, its doorbell_ready bit is low and the other slices keep taking doorbells");
     for (int slice = 0; slice < 4; slice++) doorbells_before[slice] = accepted_doorbells[slice];
+    /*verilator unroll_disable*/
     for (int index = 0; index < 6; index++) send_doorbell_to(stopped_function * 16 + 4 * (index % 4));
+    /*verilator unroll_disable*/
     for (int index = 0; index < 24; index++) send_doorbell_to(40 * 16 + 1 + 5 * (index % 3) + 4 * (index % 2));
     wait_cycles(300);
     if (doorbell_ready[0]) fail("doorbell_ready[0] high with the slice 0 shadow and buffer full");
@@ -3096,17 +3259,24 @@ module qsr_tb;
     if (accepted_doorbells[1] + accepted_doorbells[2] + accepted_doorbells[3] - doorbells_before[1] - doorbells_before[2] - doorbells_before[3] != 24) begin
       fail("doorbells of other slices stalled behind a full slice 0 shadow");
     end
+    /*verilator unroll_disable*/
     for (int index = 0; index < 24; index++) begin
       if (pending_of_queue(40 * 16 + 1 + 5 * (index % 3) + 4 * (index % 2)) > 0) fail("records of other slices not delivered");
     end
     waiting = pending_of_function(stopped_function);
 
-    // a second record of a queue that has one in the full shadow: the older one is delivered
+    step("R2-3: a completion of a STOPPING queue with a record in the full shadow ejects the oldest one, arrival order kept");
     send_completion_to(queue_first);
-    settle_records();
+    /*verilator unroll_disable*/
+    for (int waited = 0; waited < 300 && completion_fifo[0].size() > 0; waited++) begin
+      @(negedge core_clk);
+      if (!completion_ready[0]) fail("completion_ready[0] low while the slice 0 shadow is full of doorbells");
+    end
+    if (completion_fifo[0].size() > 0) fail("a completion for a STOPPING queue waited behind a full shadow");
+    wait_cycles(40);
     if (pending_ids[queue_first * 2 + 1].size() != 1) fail("the older completion was not delivered from the full shadow");
 
-    // completions keep passing, so the function still quiesces
+    step("DR-04: completions keep passing the full shadow, so the STOPPING function still quiesces");
     for (int index = 1; index < 4; index++) release_completions(queue_first + 4 * index);
     release_completions(queue_first);
     release_completions(queue_first + 1);
@@ -3115,7 +3285,7 @@ module qsr_tb;
     apb_check(ADDRESS_IRQ_STATUS, 32'h0000_0010, 32'h0000_00F0);
     if (pending_of_function(stopped_function) != waiting) fail("records of the STOPPED function were delivered");
 
-    // resume drains the shadow and the almost-full level clears
+    step("resume drains the shadow and the almost-full level clears");
     resume_function(stopped_function);
     settle_records();
     wait_delivered(stopped_function * 16, 4000);
@@ -3128,7 +3298,7 @@ module qsr_tb;
     function_traffic[stopped_function] = 1'b1;
     function_traffic[stopping_function] = 1'b1;
     background_traffic(50, 30);
-    wait_cycles(500);
+    wait_cycles(200);
   endtask
 
   // RUN: RESTORE ERRORS
@@ -3153,8 +3323,9 @@ module qsr_tb;
     background_traffic(50, 20);
     for (int vector = 0; vector < 4; vector++) msix_write(4 * target + vector, random_128());
 
-    // an image with five records in slice 0
+    step("an image with five records in slice 0");
     stop_function(target);
+    /*verilator unroll_disable*/
     for (int index = 0; index < 5; index++) send_doorbell_to(target * 16 + 4 * (index % 4));
     send_doorbell_to(target * 16 + 1);
     send_doorbell_to(target * 16 + 5);
@@ -3164,8 +3335,9 @@ module qsr_tb;
     discard_function(target);
     modify_function_image(target, image_a);
 
-    // no room: refused with no side effect
+    step("DR-03: RESTORE refused with NO_ROOM and no side effect");
     stop_function(filler);
+    /*verilator unroll_disable*/
     for (int index = 0; index < shadow_depth - 3; index++) send_doorbell_to(filler * 16 + 4 * (index % 4));
     settle_records();
     restore_function(target, ERROR_NO_ROOM);
@@ -3176,37 +3348,80 @@ module qsr_tb;
     save_function(filler);
     discard_function(filler);
 
-    // a corrupted beat: nothing changes
+    step("DR-03: CRC error on RESTORE (ruser of beat 2), nothing changes");
     set_image_address(image_a);
     inject_ruser_beat = 2;
+    fork
+      doorbells_after_read(filler * 16 + 1, 1, 1);
+    join_none
     restore_function(target, ERROR_CRC);
     set_image_address(image_b);
     save_function(target);
     discard_function(target);
+    step("R2-4: a doorbell of another function that arrived during the failed restore is kept");
+    settle_records();
+    set_image_address(image_c);
+    save_function(filler);
+    discard_function(filler);
 
-    // a bad header
+    step("RESTORE of an image with a bad header is refused with HEADER");
     header = host_beat(image_a);
     host_store(image_a, header ^ 512'h1);
     set_image_address(image_a);
     restore_function(target, ERROR_HEADER);
     host_store(image_a, header);
 
-    // an error response on R
+    step("AXI error on RESTORE (rresp SLVERR on beat 4), nothing changes");
     inject_r_error_beat = 4;
     restore_function(target, ERROR_AXI);
     set_image_address(image_b);
     save_function(target);
     discard_function(target);
 
-    // the retry restores and replays every record once
+    step("Murphi GUEST_WAITS_FOR_RESUME: a doorbell of the function that arrives during its RESTORE replays before the restored records of its queue");
     set_image_address(image_a);
+    fork
+      doorbells_after_read(target * 16 + 1, 1, 1);
+    join_none
     restore_function(target);
     read_function(target);
     for (int vector = 0; vector < 4; vector++) msix_check(4 * target + vector);
     resume_function(target);
     quiesce();
 
-    // an error response on B
+    step("R2-4: doorbells that arrive after the check of a RESTORE never take its reserved entries and wait in their slice buffer");
+    background_traffic(50, 0);
+    stop_function(target);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < shadow_depth - 5; index++) send_doorbell_to(filler * 16 + 4 * (index % 4));
+    settle_records();
+    set_image_address(image_a);
+    fork
+      doorbells_after_read(filler * 16 + 4, 2, FUNCTION_FIXED_BEATS + 2, reserve_delay);
+    join_none
+    restore_function(target, ERROR_ANY);
+    settle_records();
+    wait_cycles(20);
+    set_image_address(image_c);
+    if (command_failed()) begin
+      note($sformatf("the doorbells reached the slice before the check, and RESTORE ended with error %0d", last_status[7:4]));
+      if (int'(last_status[7:4]) != ERROR_NO_ROOM) fail($sformatf("RESTORE with room taken by doorbells ended with error %0d", last_status[7:4]));
+    end else begin
+      note("the doorbells reached the slice after the check and wait behind the reserved entries");
+      mark_outside(filler * 16 + 4, 2);
+      save_function(filler);
+      discard_function(filler);
+      resume_function(target);
+      settle_records();
+      wait_cycles(40);
+      mark_outside(filler * 16 + 4, 2, 1'b0);
+    end
+    save_function(filler);
+    resume_function(filler);
+    if (function_state[target] != FUNCTION_IDLE) resume_function(target);
+    quiesce();
+
+    step("AXI error on SAVE (bresp SLVERR), the command ends with AXI");
     background_traffic(50, 20);
     stop_function(target);
     send_doorbell_to(target * 16 + 2);
@@ -3218,7 +3433,7 @@ module qsr_tb;
     resume_function(target);
     quiesce();
 
-    // a device image with records
+    step("DR-03: a device image with records");
     background_traffic(50, 0, 1'b0);
     stop_all();
     spaced_doorbells(30 * 16 + 1, 3, 2);
@@ -3234,7 +3449,7 @@ module qsr_tb;
     save_function(31);
     discard_function(31);
 
-    // a corrupted beat late in the body removes the restored records but keeps a doorbell that arrives meanwhile
+    step("DR-03 and R2-4: a CRC error late in a DEVICE_RESTORE removes the restored records and keeps a doorbell that arrived meanwhile");
     set_image_address(image_device);
     inject_ruser_beat = 300;
     fork
@@ -3254,13 +3469,13 @@ module qsr_tb;
     discard_function(30);
     discard_function(31);
 
-    // an error response on R in a device restore
+    step("AXI error on DEVICE_RESTORE (rresp SLVERR on beat 150)");
     set_image_address(image_device);
     inject_r_error_beat = 150;
     device_restore(ERROR_AXI);
     check_function_states();
 
-    // the retry
+    step("DR-03: the DEVICE_RESTORE retry replays every record once");
     device_restore();
     read_all(OP_READ_CONTEXT);
     read_all(OP_READ_HANDLE);
@@ -3268,7 +3483,18 @@ module qsr_tb;
     function_traffic[target] = 1'b1;
     function_traffic[filler] = 1'b1;
     background_traffic(50, 20);
-    wait_cycles(400);
+    wait_cycles(200);
+  endtask
+
+  // Send doorbells once a restore has read some of its image.
+  task automatic doorbells_after_read(int queue, int count, int beats, int delay = 0);
+    longint start;
+    start = core_cycle;
+    while (command_read_beats < beats && core_cycle - start < 3000) @(negedge core_clk);
+    wait_cycles(delay);
+    note($sformatf("%0d doorbells for %s sent %0d cycles after beat %0d of the image", count, queue_name(queue), delay, beats));
+    /*verilator unroll_disable*/
+    for (int index = 0; index < count; index++) send_doorbell_to(queue);
   endtask
 
   // RUN: AXI BACK-PRESSURE
@@ -3292,9 +3518,11 @@ module qsr_tb;
     r_valid_percent = 60;
     b_delay_max = 20;
 
-    // a function image across a 4 KB boundary
+    step("AXI back-pressure on AW, W, B, AR and R: a function image across a 4 KB boundary");
     stop_function(first);
+    /*verilator unroll_disable*/
     for (int index = 0; index < 14; index++) send_doorbell_to(first * 16 + 4 * (index % 4));
+    /*verilator unroll_disable*/
     for (int index = 0; index < 5; index++) send_doorbell_to(first * 16 + 1);
     settle_records();
     set_image_address(base);
@@ -3307,7 +3535,7 @@ module qsr_tb;
     save_function(first);
     resume_function(first);
 
-    // a command refused while another runs, and an MSI-X write that waits for the command
+    step("a command refused while another runs, and an MSI-X write that waits for the command");
     stop_function(second);
     spaced_doorbells(second * 16 + 7, 3, 2);
     settle_records();
@@ -3339,7 +3567,7 @@ module qsr_tb;
     msix_check(4 * second);
     resume_function(second);
 
-    // device image under back-pressure
+    step("AXI back-pressure on every channel: DEVICE_SAVE and DEVICE_RESTORE");
     quiesce();
     background_traffic(60, 0, 1'b0);
     stop_all();
@@ -3362,7 +3590,7 @@ module qsr_tb;
     function_traffic[first] = 1'b1;
     function_traffic[second] = 1'b1;
     background_traffic(60, 20);
-    wait_cycles(400);
+    wait_cycles(200);
   endtask
 
   // RUN: CORE RESET ALONE
@@ -3390,6 +3618,7 @@ module qsr_tb;
           slice, first_accept_after_reset[slice] - core_reset_rise));
       end
     end
+    note($sformatf("core_rst_n: every port took its waiting request in cycle %0d after core_rst_n rose", first_accept_after_reset[0] - core_reset_rise));
     check_core_registers_reset();
     apb_check(ADDRESS_SCRATCH, scratch_model);
     msix_check(vector);
@@ -3414,7 +3643,7 @@ module qsr_tb;
     spaced_doorbells(target * 16 + 2, 3, 2);
     settle_records();
 
-    // every slice idle
+    step("DR-06: core_rst_n alone while every slice is idle and gated, then a request in the first cycle after the reset");
     traffic_on = 1'b0;
     quiesce();
     wait_cycles(300);
@@ -3423,16 +3652,16 @@ module qsr_tb;
     context_request((target * 16 + 2) % 4, OP_WRITE_RETIRE, (target * 16 + 2) / 4, random_128(), STATUS_ERROR, status, data);
     function_traffic[target] = 1'b1;
 
-    // mid-traffic
+    step("core_rst_n alone in mid-traffic, then a request on every port in the first cycle after the reset");
     for (int slice = 0; slice < 4; slice++) record_ready_percent[slice] = 80;
     background_traffic(100, 40);
     wait_cycles(700 + int'($urandom % 64));
     core_reset_pulse(11);
     background_traffic(100, 40);
-    wait_cycles(800);
+    wait_cycles(400);
     quiesce();
 
-    // during a save
+    step("core_rst_n alone during a SAVE, the AXI master completes the granted bursts");
     set_image_address(64'h0000_0004_0000_0000);
     background_traffic(60, 0, 1'b0);
     stop_function(9);
@@ -3444,6 +3673,7 @@ module qsr_tb;
     snapshot_records(9);
     prepare_axi(1'b1, image_address, FUNCTION_FIXED_BEATS + 4 * record_beats(shadow_depth));
     command_issue(CMD_SAVE, 9);
+    /*verilator unroll_disable*/
     for (int waited = 0; waited < 5000 && command_write_beats < 3; waited++) @(negedge core_clk);
     if (command_write_beats < 3) fail("the save wrote no beats");
     core_reset_pulse(11);
@@ -3455,7 +3685,7 @@ module qsr_tb;
     save_function(9);
     resume_function(9);
     background_traffic(100, 40);
-    wait_cycles(500);
+    wait_cycles(200);
   endtask
 
   // RUN: APB RESET ALONE
@@ -3486,6 +3716,11 @@ module qsr_tb;
     end
     while (apb_cycle < apb_reset_rise + 2) @(negedge apb_clk);
     apb_check(ADDRESS_ID, ID_VALUE);
+    // apb_rst_n rises at falling edge r and the synchronised reset ends at rising edge r+3, so cycle r+3 is the first one after it.
+    if (apb_last_setup != apb_reset_rise + 3) begin
+      fail($sformatf("the first APB access after the reset started %0d cycles after apb_rst_n rose, expected 3", apb_last_setup - apb_reset_rise));
+    end
+    note($sformatf("apb_rst_n: an access with its setup phase in cycle %0d after apb_rst_n rose completed", apb_last_setup - apb_reset_rise));
     apb_check(ADDRESS_SCRATCH, 32'h0);
   endtask
 
@@ -3501,19 +3736,19 @@ module qsr_tb;
     set_image_address(64'h0000_0005_0000_0000);
     apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0003);
 
-    // during a core-register write
+    step("apb_rst_n alone during a core-register write, with full-rate context traffic");
     apb_reset_during(1'b1, ADDRESS_IMAGE_ADDR_LO, 32'h0000_2000);
     apb_read(ADDRESS_IMAGE_ADDR_LO, value);
     if (value != 32'h0 && value != 32'h0000_2000) fail($sformatf("IMAGE_ADDR_LO reads %h after the APB reset", value));
     apb_check(ADDRESS_IRQ_ENABLE, 32'h0000_0003);
     set_image_address(64'h0000_0005_0000_0000);
 
-    // during a core-register read
+    step("apb_rst_n alone during a core-register read");
     apb_reset_during(1'b0, ADDRESS_STATUS, 32'h0);
     apb_check(ADDRESS_IMAGE_ADDR_HI, 32'h0000_0005);
     apb_check(ADDRESS_CONFIG, {8'h0, 8'd64, 4'h0, 4'd4, 8'(shadow_depth)});
 
-    // during a command, which goes on in the core
+    step("apb_rst_n alone during a command, which goes on in the core");
     stop_function(target);
     spaced_doorbells(target * 16 + 9, 3, 2);
     settle_records();
@@ -3532,7 +3767,7 @@ module qsr_tb;
     function_state[target] = FUNCTION_SAVED;
     resume_function(target);
     function_traffic[target] = 1'b1;
-    wait_cycles(600);
+    wait_cycles(200);
   endtask
 
   // RUN: COUNT LIMITS
@@ -3541,19 +3776,25 @@ module qsr_tb;
     int queue_issue;
     int queue_doorbell;
     int queue_other;
+    int queue_full;
+    int sweep_function;
+    int sweep_queue;
     int status;
     logic [127:0] data;
     int other_slices [6] = '{0, 1, 3, 4, 5, 7};
     target = 5;
+    queue_full = target * 16 + 3;
+    sweep_function = 6;
     queue_issue = target * 16 + 1;
     queue_doorbell = target * 16 + 2;
     queue_other = target * 16 + 6;
     write_all_contexts();
     read_all(OP_READ_HANDLE, 16, 31);
     function_traffic[target] = 1'b0;
+    function_traffic[sweep_function] = 1'b0;
     background_traffic(50, 20);
 
-    // issue up to 48, then BUSY with no effect
+    step("DR-07: WRITE_ISSUE up to a count of 48, then BUSY with no effect");
     hold_complete[queue_issue] = 1'b1;
     issue_many(queue_issue, COUNT_LIMIT);
     context_request(queue_issue % 4, OP_WRITE_ISSUE, queue_issue / 4, random_128(), STATUS_BUSY, status, data);
@@ -3561,7 +3802,7 @@ module qsr_tb;
     context_request(queue_issue % 4, OP_WRITE_ISSUE, queue_issue / 4, random_128(), STATUS_BUSY, status, data);
     context_request(queue_issue % 4, OP_WRITE_CONTEXT, queue_issue / 4, random_128(), STATUS_OK, status, data);
 
-    // a doorbell waits while its queue has a count of 32
+    step("R2-1: a doorbell waits while its queue has a count of 32");
     hold_complete[queue_doorbell] = 1'b1;
     issue_many(queue_doorbell, DELIVER_LIMIT - 1);
     hold_retire[queue_doorbell] = 1'b1;
@@ -3571,13 +3812,15 @@ module qsr_tb;
     wait_cycles(150);
     if (pending_of_queue(queue_doorbell) != 1) fail("a doorbell was delivered to a queue with count 32");
 
-    // the waiting doorbell holds up no other slice and no completion of its own slice
+    step("R2-5: the waiting doorbell holds up no other slice and no completion of its own slice");
     hold_complete[queue_other] = 1'b1;
     issue_many(queue_other, 1);
     send_completion_to(queue_other);
+    /*verilator unroll_disable*/
     for (int index = 0; index < 6; index++) send_doorbell_to(41 * 16 + other_slices[index]);
     wait_cycles(150);
     if (pending_of_queue(queue_other) != 0) fail("a completion waited behind a doorbell of another queue");
+    /*verilator unroll_disable*/
     for (int index = 0; index < 6; index++) begin
       if (pending_of_queue(41 * 16 + other_slices[index]) != 0) fail("a doorbell of another slice waited");
     end
@@ -3585,14 +3828,48 @@ module qsr_tb;
     hold_retire[queue_doorbell] = 1'b0;
     wait_delivered(queue_doorbell);
 
-    // STOP waits for all 48 DMAs
-    wait_cycles(60);
-    stop_function(target, 1'b0);
-    for (int index = 0; index < COUNT_LIMIT - 1; index++) begin
-      send_completion_to(queue_issue);
-      if (index < DELIVER_LIMIT - 1) send_completion_to(queue_doorbell);
+    step("R2-1: a queue with 48 open DMAs takes no doorbell until its count is below 32, so the count never wraps");
+    hold_complete[queue_full] = 1'b1;
+    issue_many(queue_full, COUNT_LIMIT);
+    send_doorbell_to(queue_full);
+    wait_cycles(100);
+    if (pending_of_queue(queue_full) != 1) fail("a doorbell was delivered to a queue with 48 open DMAs");
+    /*verilator unroll_disable*/
+    for (int index = 0; index < COUNT_LIMIT - DELIVER_LIMIT; index++) begin
+      send_completion_to(queue_full);
       wait_cycles(3);
     end
+    wait_cycles(60);
+    if (pending_ids[queue_full * 2].size() != 1) fail("a doorbell was delivered to a queue with count 32");
+    release_completions(queue_full);
+    wait_delivered(queue_full);
+
+    step("DR-07: STOP waits for all 48 DMAs of one queue, whose completions fill the shadow of slice 1");
+    wait_cycles(60);
+    stop_function(target, 1'b0);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < shadow_depth; index++) begin
+      send_completion_to(queue_issue);
+      wait_cycles(3);
+    end
+    settle_records();
+    if (COUNT_LIMIT - shadow_depth >= DELIVER_LIMIT) begin
+      step("Murphi GATE_EJECT: a doorbell of a STOPPING queue at count 32 finds the shadow full of its own records and waits instead of ejecting");
+      send_doorbell_to(queue_issue);
+      settle_records();
+      wait_cycles(60);
+      if (pending_ids[queue_issue * 2].size() != 1 || pending_ids[queue_issue * 2 + 1].size() != shadow_depth) begin
+        fail($sformatf("a doorbell of %s ejected a record at count 32", queue_name(queue_issue)));
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int index = shadow_depth; index < COUNT_LIMIT - 1; index++) begin
+      send_completion_to(queue_issue);
+      if (index - shadow_depth < DELIVER_LIMIT - 1) send_completion_to(queue_doorbell);
+      wait_cycles(3);
+    end
+    /*verilator unroll_disable*/
+    for (int index = COUNT_LIMIT - 1 - shadow_depth; index < DELIVER_LIMIT - 1; index++) send_completion_to(queue_doorbell);
     settle_records();
     wait_cycles(100);
     expect_function_state(target, FUNCTION_STOPPING);
@@ -3601,29 +3878,75 @@ module qsr_tb;
     hold_complete[queue_issue] = 1'b0;
     hold_complete[queue_doorbell] = 1'b0;
     hold_complete[queue_other] = 1'b0;
+    hold_complete[queue_full] = 1'b0;
     command_wait(CMD_STOP, target, ERROR_NONE);
     finish_stop(target);
 
-    // two more doorbells: the shadow of slice 2 fills and one waits
-    send_doorbell_to(queue_doorbell);
+    step("Murphi STOP_SEES_SAME_CYCLE_COUNT: a queue at count 1 retires while a new doorbell is delivered past the full shadow, swept over 6 offsets");
+    doorbell_percent = 0;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 6; index++) begin
+      sweep_queue = sweep_function * 16 + 1 + (index % 2) + 4 * (index / 2);
+      hold_retire[sweep_queue] = 1'b1;
+      send_doorbell_to(sweep_queue);
+      wait_delivered(sweep_queue);
+    end
+    stop_function(sweep_function, 1'b0);
+    wait_cycles(40);
+    // The held retire is let go from 2 cycles before to 3 cycles after the doorbell is sent. A retire that lands first
+    // leaves the queue STOPPED, and its doorbell then waits for a free entry and holds back the later ones of its slice,
+    // so the sweep runs from the late offsets to the early ones, and at most three wait in each slice.
+    /*verilator unroll_disable*/
+    for (int index = 5; index >= 0; index--) begin
+      sweep_queue = sweep_function * 16 + 1 + (index % 2) + 4 * (index / 2);
+      first_retire_accept[sweep_queue] = -1;
+      if (index < 2) begin
+        hold_retire[sweep_queue] = 1'b0;
+        wait_cycles(2 - index);
+        send_doorbell_to(sweep_queue);
+      end else begin
+        send_doorbell_to(sweep_queue);
+        wait_cycles(index - 2);
+        hold_retire[sweep_queue] = 1'b0;
+      end
+      wait_cycles(30);
+      if (pending_of_queue(sweep_queue) + fifo_of_queue(sweep_queue) == 0) begin
+        note($sformatf("offset %0d: retire of %s taken %0d cycles before its new doorbell was delivered", index,
+          queue_name(sweep_queue), last_delivery_cycle[sweep_queue] - first_retire_accept[sweep_queue]));
+      end else begin
+        note($sformatf("offset %0d: retire of %s taken first, the queue is STOPPED and its doorbell waits", index,
+          queue_name(sweep_queue)));
+      end
+    end
+    command_wait(CMD_STOP, sweep_function, ERROR_NONE);
+    finish_stop(sweep_function);
+
+    step("Murphi DISCARD_SEES_BUFFER: a doorbell of a STOPPED queue waits in its slice buffer behind the full shadow, and DISCARD after SAVE is refused");
     send_doorbell_to(queue_doorbell);
     settle_records();
+    wait_cycles(40);
+    mark_outside(queue_doorbell, 1);
     set_image_address(64'h0000_0006_0000_0000);
     save_function(target);
+    discard_function(target);
+    expect_function_state(target, FUNCTION_SAVED);
 
-    // replay stops at a count of 32 until the engine retires
+    step("R2-1: replayed records and new doorbells of one queue stop at a count of 32 until the engine retires");
     hold_retire[queue_doorbell] = 1'b1;
     resume_function(target);
+    spaced_doorbells(queue_doorbell, 20, 2);
     wait_cycles(300);
-    if (pending_of_queue(queue_doorbell) != 1) begin
-      fail($sformatf("replay of %s left %0d records, expected one waiting at count 32", queue_name(queue_doorbell),
-        pending_of_queue(queue_doorbell)));
+    if (pending_of_queue(queue_doorbell) + fifo_of_queue(queue_doorbell) != shadow_depth + 21 - DELIVER_LIMIT) begin
+      fail($sformatf("%s has %0d records waiting, expected %0d with a count of 32", queue_name(queue_doorbell),
+        pending_of_queue(queue_doorbell) + fifo_of_queue(queue_doorbell), shadow_depth + 21 - DELIVER_LIMIT));
     end
     hold_retire[queue_doorbell] = 1'b0;
+    resume_function(sweep_function);
     quiesce();
     function_traffic[target] = 1'b1;
+    function_traffic[sweep_function] = 1'b1;
     background_traffic(50, 20);
-    wait_cycles(300);
+    wait_cycles(200);
   endtask
 
   // RUN: STREAM AGAINST PORT LOAD
@@ -3642,7 +3965,7 @@ module qsr_tb;
     spaced_doorbells(target * 16 + 14, 2, 2);
     settle_records();
 
-    // save with idle ports, then under full-rate load on the same deep bank
+    step("DR-02: function SAVE with idle ports, then under full-rate port load on the same deep bank");
     set_image_address(64'h0000_0007_0000_0000);
     measure_start = -1;
     measure_armed = 1'b1;
@@ -3666,7 +3989,7 @@ module qsr_tb;
       fail("no context request accepted during the save");
     end
 
-    // restore under load
+    step("DR-02: RESTORE under full-rate port load");
     discard_function(target);
     modify_function_image(target, image_address);
     restore_function(target);
@@ -3675,7 +3998,7 @@ module qsr_tb;
     save_function(target);
     resume_function(target);
 
-    // device save under load
+    step("DR-02: DEVICE_SAVE under full-rate port load");
     quiesce();
     background_traffic(100, 0, 1'b0);
     stop_all();
@@ -3700,6 +4023,8 @@ module qsr_tb;
     int queue;
     write_all_contexts();
     read_all(OP_READ_HANDLE);
+    step("random: STOP, SAVE, DISCARD, RESUME, RESTORE and doorbells on six functions under port traffic and AXI back-pressure");
+    /*verilator unroll_disable*/
     for (int index = 0; index < 6; index++) begin
       chosen[index] = 8 * index + int'($urandom % 8);
       function_traffic[chosen[index]] = 1'b0;
@@ -3711,7 +4036,8 @@ module qsr_tb;
     ar_ready_percent = 30 + int'($urandom % 71);
     r_valid_percent = 30 + int'($urandom % 71);
     b_delay_max = int'($urandom % 16);
-    for (int step = 0; step < 40; step++) begin
+    /*verilator unroll_disable*/
+    for (int step = 0; step < 30; step++) begin
       function_index = chosen[$urandom % 6];
       set_image_address(64'h0000_0009_0000_0000 + 64'(function_index) * 64'h800);
       choice = $urandom % 4;
@@ -3751,6 +4077,7 @@ module qsr_tb;
       endcase
       wait_cycles(int'($urandom % 100));
     end
+    /*verilator unroll_disable*/
     for (int index = 0; index < 6; index++) begin
       if (function_state[chosen[index]] != FUNCTION_IDLE) resume_function(chosen[index]);
       function_traffic[chosen[index]] = 1'b1;
@@ -3841,6 +4168,8 @@ module qsr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_queue=%d", trace_queue));
+    void'($value$plusargs("reserve_delay=%d", reserve_delay));
     void'($urandom(seed));
     note($sformatf("test %s, seed %0d", test_name, seed));
     if (crc32c_text("123456789") != 32'hE306_9283) fail($sformatf("CRC-32C of the check string is %h", crc32c_text("123456789")));
@@ -3851,6 +4180,7 @@ module qsr_tb;
       accepted_requests[slice] = 0;
     end
     bring_up();
+    /*verilator unroll_disable*/
     for (int index = 0; index < RUN_NAMES; index++) begin
       if (run_names[index] == test_name) selected_run = index;
     end
