@@ -291,10 +291,18 @@ module qsr_axi_master (
     if (move) begin
       m_axi_wdata <= stage_data;
       m_axi_wuser <= crc_value;
-      m_axi_wlast <= (load_position == 6'd63) | (load_left == 10'd1);
     end else if (drain_load) begin
       m_axi_wdata <= '0;
       m_axi_wuser <= ZERO_BEAT_CRC;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      m_axi_wlast <= 1'b0;
+    end else if (move) begin
+      m_axi_wlast <= (load_position == 6'd63) | (load_left == 10'd1);
+    end else if (drain_load) begin
       m_axi_wlast <= (transfer_position == 6'd63) | (transfer_left == 10'd1);
     end
   end

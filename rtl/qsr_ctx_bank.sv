@@ -21,6 +21,7 @@ module qsr_ctx_bank
   output logic         request_valid,
   output logic [2:0]   request_op,
   output logic [7:0]   request_queue,
+  output logic [255:0] request_select,
   input  logic [1:0]   request_status,
   output logic         pipeline_write_valid,
   output logic [7:0]   pipeline_write_queue,
@@ -52,6 +53,7 @@ module qsr_ctx_bank
   logic [2:0]   e0_op;
   logic [7:0]   e0_queue;
   logic [127:0] e0_data;
+  logic [255:0] e0_select;                      // one-hot queue, so that S1 looks up without a decoder
 
   always_ff @(posedge port_clk) begin
     if (reset) begin
@@ -65,6 +67,7 @@ module qsr_ctx_bank
     e0_op <= ctx_req_op;
     e0_queue <= ctx_req_queue;
     e0_data <= ctx_req_data;
+    e0_select <= 256'd1 << ctx_req_queue;
   end
 
   // The stream decides a slot one cycle before this register, three cycles before the macro edge.
@@ -79,6 +82,7 @@ module qsr_ctx_bank
   assign request_valid = e0_valid;
   assign request_op = e0_op;
   assign request_queue = e0_queue;
+  assign request_select = e0_select;
 
   // S1 DECISION
   logic port_context_read;

@@ -14,6 +14,7 @@ module qsr_merge
   input  logic          zero_fill,
   input  logic          discard,
   output logic          done,
+  output logic          write_release,    // the write channel may start on the staged beats
 
   // SAVE SOURCES
   input  logic [511:0]  header_data,
@@ -49,6 +50,10 @@ module qsr_merge
   localparam logic [6:0] MSIX_GROUPS = 7'(MSIX_BEATS);
   localparam logic [6:0] LAST_GROUP = 7'(SLICE_BODY_BEATS - 1);
 
+  // Record beats that cover the slices' latency to their first body beat (14 cycles from
+  // seq_valid), with one cycle to spare
+  localparam logic [4:0] COVER_BEATS = 5'd10;
+
   typedef enum logic [1:0] {
     PHASE_HEADER,
     PHASE_RECORDS,
@@ -65,6 +70,8 @@ module qsr_merge
   logic [2:0]   record_left;
   logic [2:0]   body_position;
   logic [6:0]   body_group;
+  logic [4:0]   record_beat_total;
+  logic [1:0]   beats_taken;      // saturates at two
 
   logic         slot_header;
   logic [3:0]   slot_slice;
@@ -95,14 +102,16 @@ module qsr_merge
     slot_header = active & (phase == PHASE_HEADER) & !restore_mode;
     slot_slice = '0;
     slot_msix = 1'b0;
-    if (active & (phase == PHASE_RECORDS)) begin
-      slot_slice[record_slice] = 1'b1;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (active & (phase == PHASE_RECORDS) & (record_slice == 2'(slice))) begin
+        slot_slice[slice] = 1'b1;
+      end
+      if (active & (phase == PHASE_BODY) & (body_position == 3'(slice))) begin
+        slot_slice[slice] = 1'b1;
+      end
     end
     if (active & (phase == PHASE_BODY) & (body_position == 3'd4)) begin
       slot_msix = 1'b1;
-    end
-    if (active & (phase == PHASE_BODY) & (body_position != 3'd4)) begin
-      slot_slice[body_position[1:0]] = 1'b1;
     end
   end
 
@@ -179,6 +188,35 @@ module qsr_merge
   end
 
   assign done = active & (phase == PHASE_DONE);
+
+  // WRITE START
+  // A save with few record beats holds the write channel until its first body beat is merged,
+  // so that W streams back to back while the slices fetch their body.
+  always_comb begin
+    record_beat_total = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      record_beat_total = record_beat_total + {2'd0, record_beats[3*slice +: 3]};
+    end
+  end
+
+  // A save with no record beats waits for its second body beat, because a lone header
+  // would leave a gap behind it while the staging buffer turns the first body beat around.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_release <= 1'b0;
+      beats_taken <= '0;
+    end else if (start) begin
+      write_release <= restore | (record_beat_total >= COVER_BEATS);
+      beats_taken <= '0;
+    end else if (take) begin
+      if ((phase == PHASE_BODY) & (beats_taken == 2'd2)) begin
+        write_release <= 1'b1;
+      end
+      if (beats_taken != 2'd2) begin
+        beats_taken <= beats_taken + 2'd1;
+      end
+    end
+  end
 
   // SAVE REGISTERS ABOVE THE SLICES
   assign source_valid = slot_header | (|(slot_slice & held_valid)) | (slot_msix & msix_save_valid);

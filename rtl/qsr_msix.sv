@@ -130,8 +130,10 @@ module qsr_msix (
     if (beat_load) begin
       beat <= restore_data;
     end
-    if (capture_valid) begin
-      beat[128*capture_slot +: 128] <= ram_read_data;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (capture_valid & (capture_slot == 2'(slot))) begin
+        beat[128*slot +: 128] <= ram_read_data;
+      end
     end
     if (access_capture) begin
       access_read_data <= ram_read_data;

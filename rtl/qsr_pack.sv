@@ -515,10 +515,13 @@ module qsr_pack
 
   // OUTPUT ORDER
   // The source of the next beat is selected one cycle ahead from the next state, so that
-  // the save port is one AND-OR of registers and a beat can follow a take at once.
+  // the beat is one AND-OR of registers and a beat can follow a take at once.
   logic [6:0]              out_index;
   logic [6:0]              out_index_next;
   logic                    take;
+  logic                    beat_valid;
+  logic                    beat_ready;
+  logic [511:0]            beat_data;
   logic                    saving_next;
   logic [2:0]              record_beats_next;
   logic [6:0]              total_beats_next;
@@ -537,7 +540,8 @@ module qsr_pack
   logic [511:0]            state_beat;
   logic [3:0]              state_beat_select;
 
-  assign take = save_valid & save_ready;
+  assign beat_ready = !save_valid | save_ready;
+  assign take = beat_valid & beat_ready;
   assign out_index_next = start_save ? 7'd0 : out_index + {6'd0, take};
   assign saving_next = !reset & !command_valid
                      & ((mode == MODE_SAVE_START) | ((mode == MODE_SAVE) & (out_index_next != total_beats)));
@@ -581,7 +585,14 @@ module qsr_pack
     end
   end
 
-  assign record_beat_data = record_beat[select_beat];
+  always_comb begin
+    record_beat_data = '0;
+    for (int beat = 0; beat < RECORD_BEATS_MAX; beat++) begin
+      if (select_beat == 2'(beat)) begin
+        record_beat_data = record_beat[beat];
+      end
+    end
+  end
 
   // A function save needs the state word of its queues from the same select.
   assign state_beat_select = 4'd1 << (device ? select_beat : function_index[5:4]);
@@ -593,15 +604,37 @@ module qsr_pack
     end
   end
 
-  // SAVE PORT
+  // NEXT BEAT
   always_comb begin
-    save_data = ({512{select_records}} & record_beat_data) | ({512{select_state}} & state_beat);
+    beat_data = ({512{select_records}} & record_beat_data) | ({512{select_state}} & state_beat);
     for (int index = 0; index < BEAT_ENTRIES; index++) begin
-      save_data = save_data | ({512{select_entry[index]}} & entry_data[index]);
+      beat_data = beat_data | ({512{select_entry[index]}} & entry_data[index]);
     end
   end
 
-  assign save_valid = (|select_entry) | (select_records & compacted) | select_state;
+  assign beat_valid = (|select_entry) | (select_records & compacted) | select_state;
+
+  // SAVE PORT REGISTER
+  logic save_clk;
+
+  qsr_clock_gate u_save_gate (
+    .clk         (clk),
+    .enable      (reset | take),
+    .test_enable (scan_en),
+    .gated_clk   (save_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset | abort) begin
+      save_valid <= 1'b0;
+    end else if (beat_ready) begin
+      save_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge save_clk) begin
+    save_data <= beat_data;
+  end
 
   // ENTRY WRITES
   logic [BEAT_ENTRIES-1:0] context_write;
@@ -625,15 +658,19 @@ module qsr_pack
       allocate[0] = 1'b1;
       allocate_tag[0] = record_beat_index[2:0];
     end
-    if (body_allocate_first & device) begin
-      allocate[save_context_entry] = 1'b1;
-      allocate_tag[save_context_entry] = body_base[2:0];
-      allocate[save_handle_entry] = 1'b1;
-      allocate_tag[save_handle_entry] = body_base[2:0] + 3'd2;
-    end
-    if (body_allocate_second) begin
-      allocate[save_context_entry] = 1'b1;
-      allocate_tag[save_context_entry] = body_base[2:0] + 3'd1;
+    for (int index = 0; index < BEAT_ENTRIES; index++) begin
+      if (body_allocate_first & device & (save_context_entry == 2'(index))) begin
+        allocate[index] = 1'b1;
+        allocate_tag[index] = body_base[2:0];
+      end
+      if (body_allocate_first & device & (save_handle_entry == 2'(index))) begin
+        allocate[index] = 1'b1;
+        allocate_tag[index] = body_base[2:0] + 3'd2;
+      end
+      if (body_allocate_second & (save_context_entry == 2'(index))) begin
+        allocate[index] = 1'b1;
+        allocate_tag[index] = body_base[2:0] + 3'd1;
+      end
     end
     if (handle_clear) begin
       allocate[0] = 1'b1;
@@ -730,7 +767,7 @@ module qsr_pack
   logic save_finished;
   logic restore_finished;
 
-  assign save_finished = (mode == MODE_SAVE) & (out_index == total_beats);
+  assign save_finished = (mode == MODE_SAVE) & (out_index == total_beats) & !save_valid;
   assign restore_finished = (mode == MODE_RESTORE) & (input_index == total_beats) & !r1_valid & !r2_valid & !t1_valid;
   assign done = !command_valid & (save_finished | restore_finished);
 
@@ -766,6 +803,6 @@ module qsr_pack
   end
 
   assign r2_release = r2_valid & r2_write & r2_last_piece;
-  assign busy = (mode != MODE_IDLE) | r1_valid | r2_valid | t1_valid | t2_valid | t3_read | input_valid;
+  assign busy = (mode != MODE_IDLE) | r1_valid | r2_valid | t1_valid | t2_valid | t3_read | input_valid | save_valid;
 
 endmodule

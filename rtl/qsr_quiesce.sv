@@ -10,6 +10,7 @@ module qsr_quiesce
   input  logic          request_valid,
   input  logic [2:0]    request_op,
   input  logic [7:0]    request_queue,
+  input  logic [255:0]  request_select,
   output logic [1:0]    request_status,
   input  logic          pipeline_write_valid,
   input  logic [7:0]    pipeline_write_queue,
@@ -65,7 +66,7 @@ module qsr_quiesce
   logic [255:0] replaying_flags;
   logic [255:0] count_bits [0:5];
   logic [63:0]  all_stopped;
-  logic [255:0] request_select;
+  logic [255:0] lookup_decode;
   logic [255:0] lookup_select;
   logic [255:0] pending_select;
   logic [255:0] write_select;
@@ -103,7 +104,6 @@ module qsr_quiesce
   logic       request_zero;
   logic       request_high;
 
-  assign request_select = decode(request_queue);
   assign forward = pending_valid & (pending_queue == request_queue);
   assign record_forward = record_pending_valid & (record_pending_queue == request_queue);
 
@@ -170,21 +170,23 @@ module qsr_quiesce
 
   // RECORD LOOKUP
   // A record is not looked up while a count change of its queue is decided or pending.
-  assign lookup_select = lookup_valid ? decode(lookup_queue) : '0;
+  // The flags are read through the plain decode, so that lookup_valid only holds the run state.
+  assign lookup_decode = decode(lookup_queue);
+  assign lookup_select = lookup_valid ? lookup_decode : '0;
   assign lookup_conflict = (pending_valid & (pending_queue == lookup_queue))
                          | (record_pending_valid & (record_pending_queue == lookup_queue))
                          | (request_counts & (request_queue == lookup_queue));
 
   always_comb begin
     for (int bit_index = 0; bit_index < 6; bit_index++) begin
-      lookup_count[bit_index] = |(lookup_select & count_bits[bit_index]);
+      lookup_count[bit_index] = |(lookup_decode & count_bits[bit_index]);
     end
   end
 
-  assign lookup_state = {|(lookup_select & state_high_flags), |(lookup_select & state_low_flags)};
-  assign lookup_zero = |(lookup_select & zero_flags);
-  assign lookup_below = |(lookup_select & below_flags);
-  assign lookup_replaying = |(lookup_select & replaying_flags);
+  assign lookup_state = {|(lookup_decode & state_high_flags), |(lookup_decode & state_low_flags)};
+  assign lookup_zero = |(lookup_decode & zero_flags);
+  assign lookup_below = |(lookup_decode & below_flags);
+  assign lookup_replaying = |(lookup_decode & replaying_flags);
 
   // Writes of the port, which may still be dropped, and the counts in flight hold a queue in STOPPING.
   assign write_select = (request_valid & ((request_op == OP_WRITE_CONTEXT) | request_counts) ? request_select : '0)

@@ -94,6 +94,8 @@ module qsr_seq
   logic [1:0]   settle;
   logic [3:0]   slice_pending;
   logic [3:0]   slice_refused;
+  logic         check_sample;
+  logic         check_waiting;  // a doorbell of the function in a record buffer at CHECK
   logic [127:0] states;         // two bits for each function
 
   logic         done_flag;
@@ -204,6 +206,7 @@ module qsr_seq
       states <= '0;
       seq_valid <= '0;
       slice_pending <= '0;
+      check_sample <= 1'b0;
       command_done <= 1'b0;
       clear_error <= 1'b0;
       write_start <= 1'b0;
@@ -237,6 +240,13 @@ module qsr_seq
       slice_pending <= slice_pending & ~seq_done;
       slice_refused <= slice_refused | (seq_done & seq_error);
 
+      // Sample the record buffers in the cycle the slices take their CHECK snapshot, one cycle
+      // after seq_valid, so that a doorbell moving into a slice is seen on exactly one side
+      check_sample <= (seq_valid != 4'd0) & (seq_op == SEQ_CHECK);
+      if (check_sample) begin
+        check_waiting <= doorbell_waiting;
+      end
+
       // Accept a command
       if ((state == STATE_IDLE) & command_valid) begin
         code <= command_code;
@@ -261,7 +271,11 @@ module qsr_seq
         if (allowed) begin
           case (command_code)
             CMD_STOP: begin
-              states[2*command_function +: 2] <= FUNCTION_STOPPING;
+              for (int index = 0; index < FUNCTIONS; index++) begin
+                if (6'(index) == command_function) begin
+                  states[2*index +: 2] <= FUNCTION_STOPPING;
+                end
+              end
               seq_valid <= 4'hF;
               slice_pending <= 4'hF;
               seq_op <= SEQ_STOP;
@@ -314,7 +328,7 @@ module qsr_seq
             if (code == CMD_STOP) begin
               settle <= 2'd2;
               state <= STATE_STOP_QUIESCE;
-            end else if ((code == CMD_DISCARD) & (seq_op == SEQ_CHECK) & ((slice_refused != 4'd0) | doorbell_waiting)) begin
+            end else if ((code == CMD_DISCARD) & (seq_op == SEQ_CHECK) & ((slice_refused != 4'd0) | check_waiting)) begin
               busy <= 1'b0;
               done_flag <= 1'b1;
               error_flag <= 1'b1;
@@ -326,7 +340,11 @@ module qsr_seq
               slice_pending <= 4'hF;
               seq_op <= SEQ_DISCARD;
             end else begin
-              states[2*function_index +: 2] <= (code == CMD_RESUME) ? FUNCTION_IDLE : FUNCTION_STOPPED;
+              for (int index = 0; index < FUNCTIONS; index++) begin
+                if (6'(index) == function_index) begin
+                  states[2*index +: 2] <= (code == CMD_RESUME) ? FUNCTION_IDLE : FUNCTION_STOPPED;
+                end
+              end
               busy <= 1'b0;
               done_flag <= 1'b1;
               command_done <= 1'b1;
@@ -337,7 +355,11 @@ module qsr_seq
 
         STATE_STOP_QUIESCE: begin
           if ((settle == 2'd0) & (&seq_quiesced)) begin
-            states[2*function_index +: 2] <= FUNCTION_STOPPED;
+            for (int index = 0; index < FUNCTIONS; index++) begin
+              if (6'(index) == function_index) begin
+                states[2*index +: 2] <= FUNCTION_STOPPED;
+              end
+            end
             busy <= 1'b0;
             done_flag <= 1'b1;
             command_done <= 1'b1;
@@ -373,7 +395,11 @@ module qsr_seq
           end
           if ((settle == 2'd0) & (slice_pending == 4'd0) & merge_done & !write_busy & !msix_busy) begin
             if (!device & !save_discard & !axi_error) begin
-              states[2*function_index +: 2] <= FUNCTION_SAVED;
+              for (int index = 0; index < FUNCTIONS; index++) begin
+                if (6'(index) == function_index) begin
+                  states[2*index +: 2] <= FUNCTION_SAVED;
+                end
+              end
             end
             if (!save_discard & !axi_error) begin
               image_beats <= {6'd0, beats};

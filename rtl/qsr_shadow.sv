@@ -44,10 +44,6 @@ module qsr_shadow
   output logic [5:0]                  replay_done_function,
 
   // COMMANDS
-  input  logic                        command_next_valid,
-  input  logic [2:0]                  command_next_op,
-  input  logic                        command_next_device,
-  input  logic [5:0]                  command_next_function,
   input  logic                        command_valid,
   input  logic [2:0]                  command_op,
   input  logic                        command_device,
@@ -88,6 +84,7 @@ module qsr_shadow
   logic [1:0]  input_pop;
   logic [1:0]  head_valid;
   logic [39:0] head_record [0:1];
+  logic [1:0]  doorbell_waiting;
 
   assign input_valid = {completion_valid, doorbell_valid};
   assign input_record[0] = {doorbell_queue, doorbell_data};
@@ -121,13 +118,23 @@ module qsr_shadow
     end
 
     always_ff @(posedge port_clk) begin
-      if (push) begin
-        slot[write_pointer] <= input_record[kind];
+      for (int place = 0; place < 2; place++) begin
+        if (push & (write_pointer == 1'(place))) begin
+          slot[place] <= input_record[kind];
+        end
       end
     end
 
     assign head_valid[kind] = (fill != 2'd0);
     assign head_record[kind] = slot[read_pointer];
+
+    // Doorbells of the checked function that wait here are not in the saved image.
+    if (kind == 0) begin : g_waiting
+      for (genvar position = 0; position < 2; position++) begin : g_slot
+        assign doorbell_waiting[position] = ((fill == 2'd2) | ((fill == 2'd1) & (read_pointer == 1'(position))))
+                                          & (slot[position][39:34] == command_function);
+      end
+    end
   end
 
   // SHADOW ENTRIES
@@ -144,11 +151,13 @@ module qsr_shadow
   logic stop_command;
   logic resume_command;
   logic reserve_command;
+  logic check_command;
 
   assign save_command = command_valid & (command_op == SEQ_SAVE);
   assign stop_command = command_valid & (command_op == SEQ_STOP);
   assign resume_command = command_valid & (command_op == SEQ_RESUME);
   assign reserve_command = command_valid & (command_op == SEQ_RESERVE);
+  assign check_command = command_valid & (command_op == SEQ_CHECK);
 
   // RECORD DECISION
   localparam logic [2:0] ACTION_WAIT = 3'd0;
@@ -226,19 +235,23 @@ module qsr_shadow
     end
   end
 
+  // A source skipped for the record in the act stage keeps its turn. Otherwise a waiting
+  // doorbell and a completion of the same function would skip each other for ever.
+  logic act_skip;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       source <= SOURCE_DOORBELL;
-    end else begin
+    end else if (!(source_valid & act_skip)) begin
       source <= source_next;
     end
   end
 
   assign source_record = (source == SOURCE_REPLAY) ? candidate_record : {source[0], head_record[source[0]]};
-  assign command_active = command_next_valid | command_valid | command_busy;
+  assign command_active = command_valid | command_busy;
+  assign act_skip = act_pending & ((act_source == source) | (act_record[39:34] == source_record[39:34]));
   assign lookup_queue = source_record[39:32];
-  assign lookup_valid = source_valid & !command_active
-                      & !(act_pending & ((act_source == source) | (act_record[39:34] == source_record[39:34])));
+  assign lookup_valid = source_valid & !command_active & !act_skip;
   assign lookup_go = lookup_valid & !lookup_conflict;
 
   always_ff @(posedge clk) begin
@@ -411,13 +424,12 @@ module qsr_shadow
   logic               reserve_ok;
   logic               held_release;
   logic               held_device;
-  logic               held_refuse;
   logic               apply_remove;
   logic [ENTRIES-1:0] save_mask;
   logic [ENTRIES-1:0] release_mask;
   logic [ENTRIES-1:0] discard_mask;
   logic [ENTRIES-1:0] count_mask;
-  logic               held_refuse_next;
+  logic               check_refuse;
   logic [ENTRIES-1:0] removal_mask;
   logic [6:0]         mask_count;
   logic [6:0]         free_entries;
@@ -430,32 +442,17 @@ module qsr_shadow
   assign release_mask = valid & from_image & ((command_busy ? held_device : command_device) ? valid : function_match);
   assign resume_has_records = |function_match;
 
-  // The records a command counts are marked from the sequencer inputs in the cycle of
-  // seq_valid, while the record processor stands still, so that the count is ready in
-  // the second cycle after it. This register sits on the ungated branch.
-  logic [ENTRIES-1:0] next_function_match;
-  logic [ENTRIES-1:0] next_mask;
-  logic               next_refuse;
-
+  // A command counts its records in the cycle of command_valid, in which the record processor
+  // stands still, so that the count is registered for the second cycle after seq_valid.
   always_comb begin
-    for (int index = 0; index < ENTRIES; index++) begin
-      next_function_match[index] = valid[index] & (entry[index][39:34] == command_next_function);
-    end
-    case (command_next_op)
-      SEQ_SAVE: next_mask = command_next_device ? valid : next_function_match;
-      SEQ_DISCARD: next_mask = next_function_match & saved;
-      default: next_mask = valid & from_image & (command_next_device ? valid : next_function_match);
+    case (command_op)
+      SEQ_SAVE: count_mask = save_mask;
+      SEQ_DISCARD: count_mask = discard_mask;
+      default: count_mask = release_mask;
     endcase
   end
 
-  assign next_refuse = |(next_function_match & ~saved);
-
-  always_ff @(posedge port_clk) begin
-    if (command_next_valid) begin
-      count_mask <= next_mask;
-      held_refuse_next <= next_refuse;
-    end
-  end
+  assign check_refuse = (|(function_match & ~saved)) | (|doorbell_waiting);
 
   always_comb begin
     mask_count = '0;
@@ -470,19 +467,16 @@ module qsr_shadow
       command_busy <= 1'b0;
       held_release <= 1'b0;
       held_device <= 1'b0;
-      held_refuse <= 1'b0;
       record_count <= 6'd0;
     end else if (command_valid & (command_op == SEQ_DISCARD)) begin
       command_busy <= 1'b1;
       held_release <= 1'b0;
       held_device <= 1'b0;
-      held_refuse <= held_refuse_next;
       record_count <= mask_count[5:0];
     end else if (command_valid & (command_op == SEQ_RELEASE)) begin
       command_busy <= 1'b1;
       held_release <= 1'b1;
       held_device <= command_device;
-      held_refuse <= 1'b0;
       record_count <= mask_count[5:0];
     end else if (save_command) begin
       record_count <= mask_count[5:0];
@@ -491,11 +485,15 @@ module qsr_shadow
     end
   end
 
-  assign apply_remove = command_busy & !held_refuse;
+  // CHECK answers from the snapshot taken with seq_valid and changes nothing.
+  assign apply_remove = command_busy;
   assign removal_mask = held_release ? release_mask : discard_mask;
-  assign command_done = (command_valid & ((command_op == SEQ_STOP) | (command_op == SEQ_RESUME) | (command_op == SEQ_RESERVE)))
+  assign command_done = stop_command
+                      | resume_command
+                      | reserve_command
+                      | check_command
                       | command_busy;
-  assign command_error = (reserve_command & !reserve_ok) | (command_busy & held_refuse);
+  assign command_error = (reserve_command & !reserve_ok) | (check_command & check_refuse);
 
   // OCCUPANCY
   always_ff @(posedge clk) begin
@@ -557,12 +555,12 @@ module qsr_shadow
         place[index] = highest[index - 1];
       end
     end
-    // The gates open at both places an append can take, ahead of the compaction result.
+    // A gate opens for a moving entry and for the append place only. Opening it for the newest
+    // entry as well would reload that entry from the empty one above it.
     for (int index = 0; index < ENTRIES - 1; index++) begin
-      data_enable[index] = (shift[index] & valid[index + 1])
-                         | (append_attempt & (highest[index] | ((index == 0) ? !(|valid) : highest[(index + ENTRIES - 1) % ENTRIES])));
+      data_enable[index] = (shift[index] & valid[index + 1]) | (append_attempt & place[index]);
     end
-    data_enable[ENTRIES - 1] = append_attempt & (highest[ENTRIES - 1] | highest[ENTRIES - 2]);
+    data_enable[ENTRIES - 1] = append_attempt & place[ENTRIES - 1];
   end
 
   assign compacted = !compacting;
@@ -694,8 +692,9 @@ module qsr_shadow
     end
   end
 
+  // The second place takes every pushed record, so that ctx_record_ready steers only the first.
   always_ff @(posedge clk) begin
-    if (push & out_valid[0] & !pop) begin
+    if (push) begin
       out_second <= push_record;
     end
   end

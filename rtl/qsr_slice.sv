@@ -124,6 +124,7 @@ module qsr_slice
   logic         request_valid;
   logic [2:0]   request_op;
   logic [7:0]   request_queue;
+  logic [255:0] request_select;
   logic [1:0]   request_status;
   logic         pipeline_write_valid;
   logic [7:0]   pipeline_write_queue;
@@ -159,6 +160,7 @@ module qsr_slice
     .request_valid         (request_valid),
     .request_op            (request_op),
     .request_queue         (request_queue),
+    .request_select        (request_select),
     .request_status        (request_status),
     .pipeline_write_valid  (pipeline_write_valid),
     .pipeline_write_queue  (pipeline_write_queue),
@@ -217,6 +219,7 @@ module qsr_slice
     .request_valid        (request_valid),
     .request_op           (request_op),
     .request_queue        (request_queue),
+    .request_select       (request_select),
     .request_status       (request_status),
     .pipeline_write_valid (pipeline_write_valid),
     .pipeline_write_queue (pipeline_write_queue),
@@ -293,10 +296,6 @@ module qsr_slice
     .resume_has_records    (resume_has_records),
     .replay_done           (replay_done),
     .replay_done_function  (replay_done_function),
-    .command_next_valid    (seq_valid),
-    .command_next_op       (seq_op),
-    .command_next_device   (seq_device),
-    .command_next_function (seq_function),
     .command_valid         (command_valid),
     .command_op            (command_op),
     .command_device        (command_device),

@@ -221,6 +221,7 @@ module qsr_top
   logic          save_discard;
   logic          save_run;
   logic          merge_done;
+  logic          write_release;
   logic          staging_flush;
   logic          staging_write_valid;
   logic [511:0]  staging_write_data;
@@ -251,7 +252,8 @@ module qsr_top
   logic          msix_active;
 
   // RESET SYNCHRONISERS
-  // Each reset is used synchronously, three edges after its pin
+  // Each reset acts three edges after its pin. The slices take the synchroniser output,
+  // because each slice holds its own distribution register.
   qsr_sync u_core_reset_sync (
     .clk      (core_clk),
     .data_in  (core_rst_n),
@@ -445,6 +447,7 @@ module qsr_top
     .zero_fill           (zero_fill),
     .discard             (save_discard),
     .done                (merge_done),
+    .write_release       (write_release),
     .header_data         (header_data),
     .save_valid          (save_valid),
     .save_ready          (save_ready),
@@ -539,7 +542,7 @@ module qsr_top
     .read_busy     (read_busy),
     .axi_error     (axi_error),
     .pending       (axi_pending),
-    .source_valid  (staging_read_valid & save_run),
+    .source_valid  (staging_read_valid & save_run & write_release),
     .source_data   (staging_read_data),
     .source_accept (source_accept),
     .crc_load      (crc_load),
@@ -576,7 +579,7 @@ module qsr_top
   // SLICES
   qsr_slice u_slice0 (
     .core_clk           (core_clk),
-    .core_rst_n         (core_reset_n),
+    .core_rst_n         (core_reset_sync_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[3:0]),
@@ -625,7 +628,7 @@ module qsr_top
 
   qsr_slice u_slice1 (
     .core_clk           (core_clk),
-    .core_rst_n         (core_reset_n),
+    .core_rst_n         (core_reset_sync_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[7:4]),
@@ -674,7 +677,7 @@ module qsr_top
 
   qsr_slice u_slice2 (
     .core_clk           (core_clk),
-    .core_rst_n         (core_reset_n),
+    .core_rst_n         (core_reset_sync_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[11:8]),
@@ -723,7 +726,7 @@ module qsr_top
 
   qsr_slice u_slice3 (
     .core_clk           (core_clk),
-    .core_rst_n         (core_reset_n),
+    .core_rst_n         (core_reset_sync_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[15:12]),
