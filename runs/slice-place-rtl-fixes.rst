@@ -46,9 +46,9 @@ flags through the plain decode. The context read still has its five stages.
    * - worst hold, ideal clocks (ps)
      - -7.6
      - -7.8
-   * - utilisation after placement
-     - 57% (9,080 um2)
-     - 56% (8,965 um2)
+   * - design area after placement
+     - 9,080 um2
+     - 8,965 um2 (56% in the report)
 
 From ``build/lead/flow/qsr_slice/logs/3_place.log``::
 
