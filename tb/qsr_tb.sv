@@ -1104,6 +1104,7 @@ module qsr_tb;
   int ar_ready_percent = 100;
   int r_valid_percent = 100;
   int b_delay_max = 0;
+  longint w_ready_hold_until = 0;       // wready stays low before this cycle
   int inject_b_error_burst = -1;
   int inject_r_error_beat = -1;
   int inject_ruser_beat = -1;
@@ -1311,7 +1312,7 @@ module qsr_tb;
 
     // next slave outputs
     drive_awready = $urandom % 100 < aw_ready_percent;
-    drive_wready = $urandom % 100 < w_ready_percent;
+    drive_wready = cycle >= w_ready_hold_until && $urandom % 100 < w_ready_percent;
     drive_arready = $urandom % 100 < ar_ready_percent;
     if (!b_presented) begin
       drive_bvalid = 1'b0;
@@ -2237,13 +2238,15 @@ module qsr_tb;
     end
   endtask
 
+  bit bus_owed_at_save = 1'b0;
+
   task automatic save_function_work(int function_index, int expected_error = ERROR_NONE);
     int beats;
     int state;
     if (function_state[function_index] != FUNCTION_STOPPED && function_state[function_index] != FUNCTION_SAVED) begin
       expected_error = ERROR_BAD_STATE;
     end
-    wait_axi_idle();
+    if (!bus_owed_at_save) wait_axi_idle();
     snapshot_records(function_index);
     beats = function_image_beats();
     prepare_axi(1'b1, image_address, FUNCTION_FIXED_BEATS + 4 * record_beats(shadow_depth));
@@ -2421,14 +2424,21 @@ module qsr_tb;
   endtask
 
   // Stop or resume many functions back to back; a CMD write refused while the previous command runs is repeated.
-  task automatic command_many(int code, bit functions [64]);
+  // With release_at_stop, the held completions of a function are sent once its STOP has been taken, so the
+  // queues that wait for them are STOPPING while the rest of their function is already STOPPED.
+  bit release_at_stop = 1'b0;
+
+  task automatic command_many(int code, bit functions [64], int first = 0);
     logic [31:0] unused;
     bit error;
     int tries;
     int last_function;
+    int function_index;
+    int queue;
     last_function = -1;
     /*verilator unroll_disable*/
-    for (int function_index = 0; function_index < 64; function_index++) begin
+    for (int position = 0; position < 64; position++) begin
+      function_index = (first + position) % 64;
       if (!functions[function_index]) continue;
       if (code == CMD_STOP) begin
         mark_function_uncertain(function_index);
@@ -2449,6 +2459,15 @@ module qsr_tb;
           break;
         end
       end
+      if (code == CMD_STOP && release_at_stop) begin
+        /*verilator unroll_disable*/
+        for (int index = 0; index < 16; index++) begin
+          queue = function_index * 16 + index;
+          if (!hold_complete[queue]) continue;
+          hold_complete[queue] = 1'b0;
+          while (dma_unscheduled[queue] > 0) schedule_completion(queue, core_cycle + 10 + longint'($urandom % 10));
+        end
+      end
       last_function = function_index;
     end
     if (last_function >= 0) command_wait_work(code, last_function, ERROR_NONE);
@@ -2461,11 +2480,11 @@ module qsr_tb;
     check_function_states_work();
   endtask
 
-  task automatic stop_all_work();
+  task automatic stop_all_work(int first = 0);
     bit functions [64];
     /*verilator unroll_disable*/
     for (int function_index = 0; function_index < 64; function_index++) functions[function_index] = function_state[function_index] == FUNCTION_IDLE;
-    command_many(CMD_STOP, functions);
+    command_many(CMD_STOP, functions, first);
   endtask
 
   task automatic resume_all_work();
@@ -2539,7 +2558,7 @@ module qsr_tb;
           DO_RESTORE: restore_function_work(item.function_index, item.argument);
           DO_DEVICE_SAVE: device_save_work(item.argument, item.flag);
           DO_DEVICE_RESTORE: device_restore_work(item.argument);
-          DO_STOP_ALL: stop_all_work();
+          DO_STOP_ALL: stop_all_work(item.argument);
           DO_RESUME_ALL: resume_all_work();
           DO_COMMAND_RUN: command_run_work(int'(item.data), item.function_index, item.argument);
           DO_COMMAND_WAIT: command_wait_work(int'(item.data), item.function_index, item.argument);
@@ -2582,8 +2601,8 @@ module qsr_tb;
     run_operation(DO_DEVICE_RESTORE, 0, expected_error, 1'b0);
   endtask
 
-  task automatic stop_all();
-    run_operation(DO_STOP_ALL, 0, 0, 1'b0);
+  task automatic stop_all(int first = 0);
+    run_operation(DO_STOP_ALL, 0, first, 1'b0);
   endtask
 
   task automatic resume_all();
@@ -3027,6 +3046,37 @@ module qsr_tb;
     function_traffic[first] = 1'b1;
     function_traffic[second] = 1'b1;
     wait_cycles(200);
+
+    quiesce_sweep();
+  endtask
+
+  // Each round gives one local queue of every function in every slice the last open DMA of its slice, and sends
+  // the completions only after the STOP is taken. The rounds start their STOPs at a different function, so that
+  // every function has its completions in the shadow, and a replay at RESUME, in one of them.
+  task automatic quiesce_sweep();
+    int queue;
+    traffic_on = 1'b0;
+    quiesce();
+    /*verilator unroll_disable*/
+    for (int member = 0; member < 4; member++) begin
+      step($sformatf("quiesce sweep: local queue %0d of every function is the last of its slice to quiesce", member));
+      /*verilator unroll_disable*/
+      for (int function_index = 0; function_index < 64; function_index++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          queue = function_index * 16 + member * 4 + slice;
+          hold_complete[queue] = 1'b1;
+          void'(push_request(slice, OP_WRITE_ISSUE, queue / 4, {64'($urandom), $urandom, $urandom}));
+        end
+      end
+      wait_requests_done();
+      release_at_stop = 1'b1;
+      stop_all(16 * member);
+      release_at_stop = 1'b0;
+      check_protocol_errors();
+      resume_all();
+      quiesce();
+      write_all_contexts();
+    end
   endtask
 
   // RUN: RECORDS AND REPLAY ORDER
@@ -3198,6 +3248,7 @@ module qsr_tb;
   task automatic run_shadow();
     int stopped_function;
     int stopping_function;
+    int replayed_function;
     int queue_first;
     int used;
     int waiting;
@@ -3205,6 +3256,7 @@ module qsr_tb;
     logic [31:0] value;
     stopped_function = 20;
     stopping_function = 21;
+    replayed_function = 22;
     queue_first = stopping_function * 16;
     write_all_contexts();
     function_traffic[stopped_function] = 1'b0;
@@ -3297,6 +3349,28 @@ module qsr_tb;
     resume_function(stopping_function);
     function_traffic[stopped_function] = 1'b1;
     function_traffic[stopping_function] = 1'b1;
+
+    step("doorbells that arrive while their function replays wait behind the replay in every slice and are delivered after it");
+    traffic_on = 1'b0;
+    quiesce();
+    function_traffic[replayed_function] = 1'b0;
+    stop_function(replayed_function);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 48; index++) send_doorbell_to(replayed_function * 16 + index % 16);
+    settle_records();
+    for (int slice = 0; slice < 4; slice++) record_ready_percent[slice] = 40;
+    resume_function(replayed_function, 1'b0);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 16; index++) begin
+      send_doorbell_to(replayed_function * 16 + (index * 5) % 16);
+      wait_cycles(3);
+    end
+    command_wait(CMD_RESUME, replayed_function, ERROR_NONE);
+    finish_resume(replayed_function);
+    settle_records();
+    for (int slice = 0; slice < 4; slice++) record_ready_percent[slice] = 100;
+    quiesce();
+    function_traffic[replayed_function] = 1'b1;
     background_traffic(50, 30);
     wait_cycles(200);
   endtask
@@ -3676,13 +3750,19 @@ module qsr_tb;
     /*verilator unroll_disable*/
     for (int waited = 0; waited < 5000 && command_write_beats < 3; waited++) @(negedge core_clk);
     if (command_write_beats < 3) fail("the save wrote no beats");
+    w_ready_hold_until = core_cycle + 1000000;
     core_reset_pulse(11);
-    wait_axi_idle();
     w_ready_percent = 100;
     aw_ready_percent = 100;
+
+    step("a SAVE taken while the bursts granted before the core reset are still owed");
     set_image_address(64'h0000_0004_0000_4000);
     stop_function(9);
+    if (write_bursts.size() == 0) fail("bench: no burst was left owed for the SAVE to wait on");
+    w_ready_hold_until = core_cycle + 300;
+    bus_owed_at_save = 1'b1;
     save_function(9);
+    bus_owed_at_save = 1'b0;
     resume_function(9);
     background_traffic(100, 40);
     wait_cycles(200);
@@ -3790,6 +3870,19 @@ module qsr_tb;
     queue_other = target * 16 + 6;
     write_all_contexts();
     read_all(OP_READ_HANDLE, 16, 31);
+
+    step("every queue of slice 0 holds eight open DMAs at once, then every completion is delivered and retired");
+    /*verilator unroll_disable*/
+    for (int local_index = 0; local_index < 256; local_index++) begin
+      hold_complete[local_index * 4] = 1'b1;
+      for (int index = 0; index < 8; index++) void'(push_request(0, OP_WRITE_ISSUE, local_index, {64'($urandom), $urandom, $urandom}));
+    end
+    wait_requests_done();
+    /*verilator unroll_disable*/
+    for (int local_index = 0; local_index < 256; local_index++) release_completions(local_index * 4);
+    quiesce();
+    check_protocol_errors();
+
     function_traffic[target] = 1'b0;
     function_traffic[sweep_function] = 1'b0;
     background_traffic(50, 20);
