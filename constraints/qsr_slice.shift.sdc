@@ -23,12 +23,14 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # SCAN
-# scan_en has the budget too, for a timer that frees it to pass the clock gates
+# The top's 3.0 ns at its west pins plus 500 ps of wire to the slice's north
+# edge. scan_en has the budget too, for a timer that frees it to pass the
+# clock gates.
 set scan_inputs [get_ports {scan_in* scan_en}]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core -max 3000 $scan_inputs
+set_input_delay {*}$core -max 3500 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 3000 $scan_outputs
+set_output_delay {*}$core -max 3500 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 
 # CONTEXT PORT

@@ -57,25 +57,29 @@ set_output_delay {*}$apb -max 1800 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # SCAN
-# The chains idle in this mode, and their pins get the budgets of the north
-# ports and of APB so that no endpoint is left open. The flow puts the APB
-# chain on bit 20 and the core chains on the others.
-set scan_core_inputs [get_ports -regexp {scan_in\[1?[0-9]\]}]
-set scan_core_outputs [get_ports -regexp {scan_out\[1?[0-9]\]}]
+# The chains idle in this mode, and their pins get 500 ps in their own clock
+# so that no endpoint is left open. The flow puts the APB chain on bit 20 and
+# the core chains on the others.
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19}
+set scan_core_inputs [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set scan_core_outputs [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set scan_apb_inputs [get_ports {scan_in[20]}]
 set scan_apb_outputs [get_ports {scan_out[20]}]
 set_input_delay {*}$core -max 500 $scan_core_inputs
 set_input_delay {*}$core -min 0 $scan_core_inputs
 set_output_delay {*}$core -max 500 $scan_core_outputs
 set_output_delay {*}$core -min 0 $scan_core_outputs
-set_input_delay {*}$apb -max 1800 $scan_apb_inputs
+set_input_delay {*}$apb -max 500 $scan_apb_inputs
 set_input_delay {*}$apb -min 0 $scan_apb_inputs
-set_output_delay {*}$apb -max 1800 $scan_apb_outputs
+set_output_delay {*}$apb -max 500 $scan_apb_outputs
 set_output_delay {*}$apb -min 0 $scan_apb_outputs
 
 # RESETS
 # Both reset pins are asynchronous and reach only two-flop synchronisers, so
-# only their delay to the first stage is bounded
+# only their delay to the first stage is bounded. The zero input delays give
+# the timer an arrival, so that the first stages count as constrained.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock apb_clk [get_ports apb_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 # No hold relation exists with an asynchronous pin
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]

@@ -60,8 +60,9 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # SCAN
 # The flow puts the APB chain on bit 20 and the core chains on the others.
 # scan_en has the budget too, for a timer that frees it to pass the clock gates.
-set scan_core_inputs [concat [get_ports -regexp {scan_in\[1?[0-9]\]}] [get_ports scan_en]]
-set scan_core_outputs [get_ports -regexp {scan_out\[1?[0-9]\]}]
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19}
+set scan_core_inputs [get_ports [concat [lmap chain $core_chains {format {scan_in[%d]} $chain}] scan_en]]
+set scan_core_outputs [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set scan_apb_inputs [get_ports {scan_in[20]}]
 set scan_apb_outputs [get_ports {scan_out[20]}]
 set_input_delay {*}$core -max 3000 $scan_core_inputs
@@ -75,7 +76,10 @@ set_output_delay {*}$apb -min 0 $scan_apb_outputs
 
 # RESETS
 # Both reset pins are asynchronous and reach only two-flop synchronisers, so
-# only their delay to the first stage is bounded
+# only their delay to the first stage is bounded. The zero input delays give
+# the timer an arrival, so that the first stages count as constrained.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock apb_clk [get_ports apb_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 # No hold relation exists with an asynchronous pin
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]

@@ -257,7 +257,7 @@ macros.
    * - utilisation at the floorplan
      - 54.2%
    * - utilisation once placed and repaired
-     - 58.3%
+     - 58.7%
    * - pins
      - 1,154 on the north edge, 315 on the south edge
 
@@ -286,18 +286,19 @@ Top
 ~~~
 
 The top is a 2 : 1 rectangle with the four slices in a row along the south,
-west to east in slice order, all R0, and three rows of port buffers under
-them. The north strip holds, from west to east, MSI-X at the far west edge,
-the APB registers and sequencer, then each slice's merge stage above it, with
-the CRC and the AXI master at the centre under the ``m_axi_`` pins between two
-groups of four staging macros. AXI, doorbell, completion and ``core_clk``
+west to east in slice order, all R0, and 16 rows of port buffers under them,
+below the 2.16 um halo that the tap step keeps around every macro. The north
+strip holds, from west to east, MSI-X at the far west edge, the APB registers
+and sequencer, then each slice's merge stage above it, with the CRC and the
+AXI master at the centre under the ``m_axi_`` pins between two groups of four
+staging macros. AXI, doorbell, completion and ``core_clk``
 pins are on the north edge, the context ports on the south in slice order, and
 APB and scan on the west. Signals route up to M7; M8 and M9 carry the power
 mesh, fed from bumps on a 40 um grid.
 
 A row of four slices sets the width of the 2 : 1 outline, and the height
 follows. With the slices as built (105.84 x 157.68 um) and 4.32 um channels,
-the core is 444.96 x 222.48 um and the strip above the slices is 62 um high.
+the core is 444.96 x 222.48 um and the strip above the slices is 58 um high.
 The free area (core less the slice footprints) is 32,239 um2, and each micron
 of channel adds about 1,330 um2 of it. The top's netlist has 47,470 cells,
 which with scan flops take 7,084 um2 beside 3,277 um2 of macros, so the top
@@ -306,11 +307,15 @@ cannot reach 52% without breaking the 2 : 1 outline or the row of slices
 (DR-08). The channels are set as narrow as routing allows (at most 12 um), and
 the figure is measured and listed in runs/.
 
-The staging macros stand in two groups of four under the centre of the north
-edge, each group facing the centre, with a 4.32 um routing channel on the pin
-side of each macro. The MSI-X halves stand at the west end of the strip,
-mirrored so that their pins face east. The M9 straps are the top's supply
-pins, where the bumps land.
+The staging macros stand in two groups of four at the north edge, each group
+facing the centre, with a 3.7 um routing channel on the pin side of each
+macro. The gap between the groups holds the CRC and the AXI master, and the
+1,270 host pins sit on the north edge over that gap only. At every second M5
+and M7 track they need about 70 um, so the groups stand 80 um apart plus
+their channels. Each group, channels included, is a placement blockage,
+because the channels have no rows and the placer would otherwise fill them.
+The MSI-X halves stand at the west end of the strip, mirrored so that their
+pins face east. The M9 straps are the top's supply pins, where the bumps land.
 
 Budgets
 -------
@@ -408,13 +413,13 @@ derate early and late, and the macros, whose views are typical only, 10% on
 their cell delays. The top's exceptions are few and each has its reason beside
 it in the SDC:
 
-* the reset pins reach only the first stage of a ``qsr_sync``, so their paths
-  are bounded to 1.0 ns and have no hold check;
-* paths between ``apb_clk`` and ``core_clk`` cross through the four-phase
-  handshake with the data held stable, so they are bounded to one core cycle
-  with clock latency ignored and have no hold check.
+* The reset pins reach only the first stage of a ``qsr_sync``. Their paths
+  are bounded to 1.0 ns and have no hold check.
+* Paths between ``apb_clk`` and ``core_clk`` cross through the four-phase
+  handshake with the data held stable. They are bounded to one core cycle
+  with clock latency ignored, and have no hold check.
 
-The slice has no exception.
+The slice has no exception beyond the case analysis of its scan controls.
 
 Verification
 ------------

@@ -1,4 +1,4 @@
-FLOW_BUILD := build/flow
+FLOW_BUILD ?= build/flow
 FLOW_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 FLOW_THREADS ?= $(if $(THREADS),$(THREADS),4)
 FLOW_PY ?= python3
@@ -6,10 +6,10 @@ FLOW_STAGE := $(FLOW_PY) flow/stage.py
 OPENROAD_RUN := openroad -exit -no_init -threads $(FLOW_THREADS)
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: kit slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-abstract floorplan-check
-.PHONY: top-synth top-floorplan top-pdn top-global-place top-place
+.PHONY: kit slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-abstract floorplan-check slice-floorplan-check top-floorplan-check
+.PHONY: top-netlist top-synth top-floorplan top-pdn top-global-place top-place top-global-route
 .PHONY: do-slice-synth do-slice-floorplan do-slice-pdn do-slice-global-place do-slice-place do-slice-abstract
-.PHONY: do-top-synth do-top-floorplan do-top-pdn do-top-global-place do-top-place
+.PHONY: do-top-netlist do-top-synth do-top-floorplan do-top-pdn do-top-global-place do-top-place do-top-global-route
 
 # KIT
 KIT_MK := $(FLOW_BUILD)/kit/macros.mk
@@ -98,7 +98,12 @@ do-slice-place:
 	$(call flow_openroad,qsr_slice,place.tcl,$(SLICE)/3_1_global_place.odb,$(SLICE)/3_place.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
 	$(call flow_openroad,qsr_slice,check_mode.tcl,$(SLICE)/3_place.odb,$(SLICE)/3_check_shift,constraints/qsr_slice.shift.sdc,$(SLICE_MACRO_LIBS))
 
-floorplan-check: slice-place
+# CI holds the globally placed slice to the floorplan and scan targets, and
+# the placed levels are held to them once legalised
+floorplan-check: slice-global-place
+	openroad -exit -no_init -python scripts/check_floorplan.py --level qsr_slice --stage global $(SLICE)/3_1_global_place.odb
+
+slice-floorplan-check: slice-place
 	openroad -exit -no_init -python scripts/check_floorplan.py --level qsr_slice $(SLICE)/3_place.odb
 
 # Timing views of the placed slice, one corner a session, and its abstract
@@ -119,11 +124,29 @@ TOP_RTL = $(shell $(FLOW_PY) -c 'import json,sys; print(" ".join(json.load(open(
 TOP_SCRIPTS := flow/scripts/load.tcl flow/scripts/scan.tcl flow/qsr_top/settings.tcl flow/qsr_top/pins.tcl flow/qsr_top/macros.tcl
 TOP_VIEWS := $(SLICE)/views/qsr_slice.lef $(SLICE)/views/qsr_slice_slow.lib
 
-top-synth: kit slice-abstract
-	@$(call flow_staged,$(TOP)/results/1_synth.odb,$(TOP_RTL) $(TOP_SDC) flow/qsr_top/config.mk $(KIT_MK) $(TOP_VIEWS),do-top-synth)
+# The top's netlist needs no slice views: the slice is a black box in
+# synthesis, so CI can judge the top's constraints on it at every landing.
+# The views join when the netlist is linked into a database.
+top-netlist: kit
+	@$(call flow_staged,$(TOP)/results/1_synth.v,$(TOP_RTL) $(TOP_SDC) flow/qsr_top/config.mk $(KIT_MK),do-top-netlist)
+
+do-top-netlist:
+	rm -rf $(TOP)/orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/qsr_top/config.mk \
+	  WORK_HOME=$(CURDIR)/$(TOP)/orfs NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
+	  $(CURDIR)/$(TOP)/orfs/results/asap7/qsr_top/base/1_2_yosys.v
+	mkdir -p $(TOP)/results $(TOP)/reports
+	cp $(TOP)/orfs/results/asap7/qsr_top/base/1_2_yosys.v $(TOP)/results/1_synth.v
+	cp $(TOP)/orfs/reports/asap7/qsr_top/base/synth_stat.txt $(TOP)/reports/synth_stat.txt
+
+top-synth: top-netlist slice-abstract
+	@$(call flow_staged,$(TOP)/results/1_synth.odb,$(TOP)/results/1_synth.v $(TOP_VIEWS) flow/scripts/link.tcl,do-top-synth)
 
 do-top-synth:
-	$(call flow_orfs_synth,qsr_top)
+	mkdir -p $(TOP)/logs
+	FLOW_IN=$(TOP)/results/1_synth.v FLOW_OUT=$(TOP)/results/1_synth.odb FLOW_LEVEL=qsr_top PLATFORM_DIR=$(ASAP7) \
+	  FLOW_LEFS='$(KIT_LEF_fakeregfile_64x64) $(KIT_LEF_fakeram_256x64) $(SLICE)/views/qsr_slice.lef' \
+	  $(OPENROAD_RUN) -log $(TOP)/logs/1_link.log flow/scripts/link.tcl
 
 top-floorplan: top-synth
 	@$(call flow_staged,$(TOP)/2_1_floorplan.odb,$(TOP)/results/1_synth.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_VIEWS) flow/scripts/floorplan.tcl,do-top-floorplan)
@@ -149,3 +172,13 @@ top-place: top-global-place
 do-top-place:
 	$(call flow_openroad,qsr_top,place.tcl,$(TOP)/3_1_global_place.odb,$(TOP)/3_place.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
 	$(call flow_openroad,qsr_top,check_mode.tcl,$(TOP)/3_place.odb,$(TOP)/3_check_shift,constraints/qsr_top.shift.sdc,$(TOP_MACRO_LIBS),$(SLICE)/views)
+
+# One global route of the top measures the north strip's congestion
+top-global-route: top-place
+	@$(call flow_staged,$(TOP)/4_global_route.odb,$(TOP)/3_place.odb $(TOP_SCRIPTS) flow/scripts/global_route.tcl,do-top-global-route)
+
+do-top-global-route:
+	$(call flow_openroad,qsr_top,global_route.tcl,$(TOP)/3_place.odb,$(TOP)/4_global_route.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+
+top-floorplan-check: top-place
+	openroad -exit -no_init -python scripts/check_floorplan.py --level qsr_top $(TOP)/3_place.odb

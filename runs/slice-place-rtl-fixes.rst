@@ -6,7 +6,7 @@ commit bc4c0f0, with the flow scripts as they stood at 20:10 (timing-driven
 global placement, synthesis buffers kept). It took 28 min 51 s from
 synthesis to the placed database.
 
-The placement before it (run 5 of the table, RTL of 18:31) ended repair at
+The placement before it (run 7 of the table, RTL of 18:31) ended repair at
 -172 ps with 1,075 failing endpoints. Its worst paths were reported to the
 RTL owners:
 
@@ -26,7 +26,7 @@ flags through the plain decode. The context read still has its five stages.
    :header-rows: 1
 
    * - figure
-     - before (run 5)
+     - before (run 7)
      - after
    * - synthesis cells
      - 44,093
@@ -41,7 +41,7 @@ flags through the plain decode. The context read still has its five stages.
      - -172.0
      - +5.9
    * - TNS after repair (ns)
-     - -4.34
+     - -83.1
      - 0.0
    * - worst hold, ideal clocks (ps)
      - -7.6

@@ -2,6 +2,7 @@
 # Run as: openroad -python -exit scripts/check_floorplan.py --level LEVEL DATABASE
 import argparse
 import fnmatch
+import re
 import sys
 
 import odb
@@ -20,6 +21,7 @@ TARGETS = {
         "aspect": 1.5,
         "keep_out_um": 2.16,
         "pins": [("ctx_*", "south"), ("*", "north")],
+        "ordered": ["ctx_*"],
         "macros": [("fake*", "pins_face_centre")],
         "chains": {"core_clk": 4},
         "max_layer": "M6",
@@ -78,6 +80,10 @@ def edge_of(box, die):
     return sides
 
 
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def layer_number(tech, name):
     return tech.findLayer(name).getRoutingLevel()
 
@@ -109,6 +115,8 @@ def next_in_chain(net, visited_buffers):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--stage", choices=("global", "placed"), default="placed",
+                        help="global: cells are not legalised yet, so keep-outs are held by the rows alone")
     parser.add_argument("database")
     args = parser.parse_args()
     target = TARGETS[args.level]
@@ -167,10 +175,14 @@ def main():
             report.item(toward, f"{name} ({master}, {inst.getOrient()}) has its pins toward the logic")
         elif rule is not None:
             report.item(inst.getOrient() == rule, f"{name} ({master}) is {inst.getOrient()}, planned {rule}")
-        zone = odb.Rect(box.xMin() - keep_out, box.yMin() - keep_out, box.xMax() + keep_out, box.yMax() + keep_out)
-        intruders = [cell.getName() for cell in cells if overlaps(rect(cell.getBBox()), zone)]
-        report.item(not intruders, f"{name} keeps {target['keep_out_um']} um free of cells"
-                    + (f", not {len(intruders)} such as {intruders[:3]}" if intruders else ""))
+        zone = odb.Rect(box.xMin() - keep_out + 1, box.yMin() - keep_out + 1, box.xMax() + keep_out - 1, box.yMax() + keep_out - 1)
+        rows = [row.getName() for row in block.getRows() if overlaps(rect(row.getBBox()), zone)]
+        report.item(not rows, f"{name} keeps {target['keep_out_um']} um free of rows"
+                    + (f", not {len(rows)} such as {rows[:3]}" if rows else ""))
+        if args.stage == "placed":
+            intruders = [cell.getName() for cell in cells if overlaps(rect(cell.getBBox()), zone)]
+            report.item(not intruders, f"{name} keeps {target['keep_out_um']} um free of cells"
+                        + (f", not {len(intruders)} such as {intruders[:3]}" if intruders else ""))
 
     # PINS
     wrong = []
@@ -186,6 +198,18 @@ def main():
         counts[side] = counts.get(side, 0) + 1
     report.item(not wrong, "pins on their edges (" + ", ".join(f"{n} {s}" for s, n in sorted(counts.items())) + ")"
                 + (f", not {len(wrong)} such as {wrong[:5]}" if wrong else ""))
+
+    # Ordered pins run west to east in name order, with bus bits by index
+    for pattern in target.get("ordered", []):
+        placed = []
+        for bterm in block.getBTerms():
+            boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+            if fnmatch.fnmatch(bterm.getName(), pattern) and boxes:
+                placed.append((natural_key(bterm.getName()), boxes[0].xMin(), bterm.getName()))
+        placed.sort()
+        swapped = [placed[i][2] for i in range(1, len(placed)) if placed[i][1] <= placed[i - 1][1]]
+        report.item(placed and not swapped, f"{len(placed)} {pattern} pins in order along their edge"
+                    + (f", not {len(swapped)} such as {swapped[:3]}" if swapped else ""))
 
     # ROUTING LAYERS
     top = layer_number(tech, target["max_layer"])

@@ -1,9 +1,12 @@
-# PINS
+# PIN SIDES
 # The context port on the south edge, every other pin on the north edge
 set south {}
 set north {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus PLACED
+  }
   if {[string match ctx_* [$bterm getName]]} {
     lappend south [$bterm getName]
   } else {
@@ -12,3 +15,29 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -region bottom:* -pin_names $south
 set_io_pin_constraint -region top:* -pin_names $north
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+
+# CONTEXT PORT ORDER
+# The context pins are then spread in name order over the south edge of the
+# logic, east of the macro column, alternating M3 and M5. The top's port
+# buffers and pins follow the same order. place_pins fails (PPL-0107) while
+# any pin is fixed, so every pin is released above and the context pins are
+# fixed after it.
+set column_east [$core xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
+  }
+}
+set south_first [expr {($column_east + round($macro_halo * $dbu)) / double($dbu)}]
+set south_last [expr {[$core xMax] / double($dbu) - 1.0}]
+set south [lsort -dictionary $south]
+set pitch [expr {($south_last - $south_first) / ([llength $south] - 1)}]
+set x $south_first
+set layer M3
+foreach name $south {
+  set size [expr {$layer eq "M3" ? {0.018 0.2} : {0.024 0.2}}]
+  place_pin -pin_name $name -layer $layer -location [list $x 0] -pin_size $size -force_to_die_boundary
+  set x [expr {$x + $pitch}]
+  set layer [expr {$layer eq "M3" ? "M5" : "M3"}]
+}

@@ -10,10 +10,14 @@ set max_layer M6
 
 # PLACEMENT
 set place_density 0.60
+set place_timing_driven 1
+set place_repair 1
+set place_displacement {27 27}  ;# um, the legaliser's own default of 500 sites and 100 rows
 
 # SCAN
 set scan_first_port 0
 set scan_chains {core_clk 4}
+set scan_enable_tile 8.64       ;# um, a square that holds about 30 SE pins
 # The slice's reset comes from the top's synchronised register
 set asynchronous_inputs {}
 

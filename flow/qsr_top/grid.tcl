@@ -1,9 +1,10 @@
 # CORE GRID
 # M1 and M2 follow the rails and M5 and M6 straps carry them as in the slice.
-# M7 straps cross the slices and take their M6 supply pins; M8 and M9 form
-# the mesh that the bumps feed. The cut pitches keep the vias on M6 to M7 and
-# M8 to M9 apart as the deck requires.
-define_pdn_grid -name core -voltage_domains CORE
+# M7 straps cross the slices and take their M6 supply pins. M8 and M9 form
+# the mesh that the bumps feed, and the M9 straps are the top's supply pins.
+# The cut pitches keep the vias on M6 to M7 and M8 to M9 apart as the deck
+# requires.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.1

@@ -1,7 +1,9 @@
 # SLICES
 # Four slices in a row along the south, west to east in slice order, all R0,
-# over the rows of port buffers. Origins are on multiples of 1.728 um in x and
-# 4.32 um in y, where the slice's tracks meet the top's.
+# over the rows of port buffers. The tap step cuts the rows within a halo of
+# every macro, so the buffer rows lie below that halo. Origins are on
+# multiples of 1.728 um in x and 4.32 um in y, where the slice's tracks meet
+# the top's.
 set track_x [expr {round(1.728 * $dbu)}]
 set track_y [expr {round(4.32 * $dbu)}]
 set row_height [[lindex [$block getRows] 0] getSite]
@@ -12,7 +14,8 @@ if {[llength $slices] != 4} {
   error "floorplan: expected four slices, found [llength $slices]"
 }
 set x [$core xMin]
-set y [expr {(([$core yMin] + $buffer_rows * $row_height + $track_y - 1) / $track_y) * $track_y}]
+set y [expr {[$core yMin] + $buffer_rows * $row_height + round($macro_halo * $dbu)}]
+set y [expr {(($y + $track_y - 1) / $track_y) * $track_y}]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices] {
   set x [expr {(($x + $track_x - 1) / $track_x) * $track_x}]
   $inst setOrient R0
@@ -25,7 +28,8 @@ set strip_bottom [expr {$y + [[[lindex $slices 0] getMaster] getHeight]}]
 # STAGING BUFFER
 # Two groups of four register files under the middle of the north edge, with
 # the CRC and the AXI master between them. The kit puts their pins on the left
-# edge, so the west group is mirrored and both groups face the centre.
+# edge, so the west group is mirrored and both groups face the centre. Each
+# file keeps a routing channel on its pin side.
 set grid [expr {round(2.16 * $dbu)}]
 set staging [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fakeregfile_64x64" ? $inst : [continue]}}]]
@@ -33,20 +37,32 @@ if {[llength $staging] != 8} {
   error "floorplan: expected eight fakeregfile_64x64, found [llength $staging]"
 }
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-set gap [expr {round($staging_gap * $dbu)}]
 set width [[[lindex $staging 0] getMaster] getWidth]
 set height [[[lindex $staging 0] getMaster] getHeight]
+set step [expr {(($width + round($staging_channel * $dbu) + $track_x - 1) / $track_x) * $track_x}]
 set y [expr {(([$core yMax] - $height) / $grid) * $grid}]
+set west [expr {(($centre - round($staging_gap * $dbu / 2) - 4 * $step) / $track_x) * $track_x}]
+set east [expr {(($centre + round($staging_gap * $dbu / 2) + $track_x - 1) / $track_x) * $track_x + $step - $width}]
 foreach inst $staging index {0 1 2 3 4 5 6 7} {
   if {$index < 4} {
-    set x [expr {$centre - $gap / 2 - (4 - $index) * $width}]
+    set x [expr {$west + $index * $step}]
     $inst setOrient MY
   } else {
-    set x [expr {$centre + $gap / 2 + ($index - 4) * $width}]
+    set x [expr {$east + ($index - 4) * $step}]
     $inst setOrient R0
   }
-  $inst setLocation [expr {($x / $track_x) * $track_x}] $y
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
+}
+
+# The channels between the register files have no rows, so each group is a
+# placement blockage. Otherwise the global placer fills the channels and the
+# legaliser has to carry those cells out past the macros. The blockages end
+# exactly at the halos, where the tap step cuts the rows, so that no end cap
+# stands inside one.
+set halo [expr {round($macro_halo * $dbu)}]
+foreach start [list $west $east] {
+  odb::dbBlockage_create $block [expr {$start - $halo}] [expr {$y - $halo}] [expr {$start + 3 * $step + $width + $halo}] [$core yMax]
 }
 
 # MSI-X TABLE

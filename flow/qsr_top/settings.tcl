@@ -3,7 +3,7 @@ set utilisation 0.52            ;# over the core less the slices
 set aspect 0.5                  ;# core height over width
 set core_margin 2.16            ;# um
 set macro_halo 2.16             ;# um of free rows beside the macros
-set channel 4.32                ;# um between slices, a multiple of the 1.728 um track period
+set channel 4.32                ;# um between slices, before the origins round up to the 1.728 um track period
 set buffer_rows 3               ;# rows of port buffers under the slices
 
 # ROUTING
@@ -12,13 +12,27 @@ set max_layer M7
 
 # PLACEMENT
 set place_density 0.60
+# The resizer made no progress on the top in six minutes, against one minute
+# for the whole slice, so the top is placed without timing and legalised
+# without repair until that is understood. Its timing is reported as placed.
+set place_timing_driven 0
+set place_repair 0
+# The AXI master's registers crowd the strip between the staging groups, and
+# 1,077 of them found no site within 27 um
+set place_displacement {60 60}  ;# um
 
 # SCAN
 # Bits 0 to 15 belong to the slices; the top's core chains follow, then APB
 set scan_first_port 16
 set scan_chains {core_clk 4 apb_clk 1}
+set scan_enable_tile 8.64       ;# um, a square that holds about 30 SE pins
 set asynchronous_inputs {core_rst_n apb_rst_n}
 
 # MACROS
-set staging_gap 30.0            ;# um between the staging groups, for the CRC and the AXI master
+# The gap between the staging groups holds the CRC and the AXI master, and the
+# 1,270 host pins above it at every second M5 and M7 track need 70 um
+set staging_gap 80.0            ;# um
+# Narrower than two halos, so that no row segment is left between the files
+# for a tap whose rails no strap reaches
+set staging_channel 3.456       ;# um of routing on the pin side of each register file
 set msix_gap 6.48               ;# um between the MSI-X halves, for the first one's pins

@@ -8,8 +8,9 @@ set scan_step swap
 source $::env(FLOW_SCRIPTS)/scan.tcl
 
 # SYNTHESIS BUFFERS
-# ABC buffers for a load it guessed; placement repairs what needs driving
-remove_buffers
+# The buffers that synthesis put on its high-fanout nets stay. Without them
+# 165 nets of fanout 64 to 1,200 made timing-driven placement and
+# repair_design run for many minutes each.
 
 # CORE SIZE
 # The core holds the cells (scan flops included) and the macros at the planned
@@ -95,21 +96,27 @@ tapcell -distance 25 \
 
 # PINS
 source $::env(FLOW_CONFIG)/pins.tcl
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
 
-# Track capacity along the edges that carry pins
-foreach edge {north south} count [list [llength $north] [llength $south]] {
-  set capacity 0
-  foreach layer {M3 M5} {
-    set grid [$block findTrackGrid [$tech findLayer $layer]]
-    set tracks [llength [$grid getGridX]]
-    puts $report "$edge edge: $layer has $tracks tracks"
-    set capacity [expr {$capacity + $tracks / 2}]
+# Pins on each edge, and how densely they sit
+set die [$block getDieArea]
+set edges {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    if {[$box yMax] >= [$die yMax]} {
+      dict incr edges north
+    } elseif {[$box yMin] <= [$die yMin]} {
+      dict incr edges south
+    } elseif {[$box xMin] <= [$die xMin]} {
+      dict incr edges west
+    } else {
+      dict incr edges east
+    }
   }
-  puts $report "$edge edge: $count pins, room for $capacity at every second track"
-  if {$count > $capacity} {
-    error "floorplan: $count pins do not fit the $edge edge"
-  }
+}
+dict for {edge count} $edges {
+  set length [expr {$edge in {north south} ? [$die dx] : [$die dy]}]
+  puts $report [format "%s edge: %d pins, %.1f per um" $edge $count [expr {$count * $dbu / double($length)}]]
 }
 
 set row_area 0.0

@@ -22,3 +22,18 @@ tee -variable sdc_log [list read_sdc $::env(FLOW_SDC)]
 if {[regexp {WARNING STA-[0-9]+[^\n]*} $sdc_log warning]} {
   error "constraints: $::env(FLOW_SDC): $warning"
 }
+
+# SUPPLY PINS
+proc check_supply_pins {} {
+  set floating {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $floating]} {
+    error "supply: [llength $floating] supply pins are unconnected, such as [lrange $floating 0 4]"
+  }
+}

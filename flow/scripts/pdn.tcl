@@ -11,7 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source $::env(FLOW_CONFIG)/grid.tcl
 pdngen
 
-# Every supply pin must reach the grid
+# Every supply pin must be on its net and every net must reach the grid
+check_supply_pins
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -2,24 +2,43 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_CONFIG)/settings.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
+# SCAN ENABLE LEAVES
+set scan_step enable
+source $::env(FLOW_SCRIPTS)/scan.tcl
+
 # TIES AND PORT BUFFERS
-estimate_parasitics -placement
+# A resizer command after ties were inserted stops with EST-0104 unless the
+# parasitics are estimated again in between
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
+estimate_parasitics -placement
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
+estimate_parasitics -placement
 buffer_ports
+estimate_parasitics -placement
 
 # REPAIR
 # The scan controls are held by case analysis, and the resizer leaves a
-# constant net alone, so they are freed while the nets are repaired; scan_en
-# alone reaches every flop's SE pin
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
-detailed_placement
+# constant net alone, so they are freed while the nets are repaired. Timing
+# repair leaves some slews over the limit, so the nets are repaired again
+# after it.
+if {$place_repair} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  detailed_placement -max_displacement $place_displacement
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+detailed_placement -max_displacement $place_displacement
 check_placement -verbose
+
+# Buffers and ties added above join the supplies
+global_connect
+check_supply_pins
 
 # CHECKS
 # Every endpoint must be constrained and every register clocked

@@ -151,3 +151,43 @@ if {$scan_step eq "stitch"} {
     }
   }
 }
+
+# ENABLE LEAVES
+# scan_en reaches every scan flop and clock gate, some 7,200 pins, and the
+# resizer takes many minutes over a net of that size. So its leaves are built
+# here, one buffer at the centre of the SE pins in each square tile, and
+# repair_design drives the leaf buffers.
+if {$scan_step eq "enable"} {
+  set db [ord::get_db]
+  set tile [expr {round($scan_enable_tile * $dbu)}]
+  set trunk [[$block findBTerm scan_en] getNet]
+  set leaf_master [$db findMaster BUFx6f_ASAP7_75t_R]
+  set tiles {}
+  foreach iterm [$trunk getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend tiles [list [expr {$x / $tile}] [expr {$y / $tile}]] $iterm
+  }
+  set leaf 0
+  dict for {key sinks} $tiles {
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set buffer [odb::dbInst_create $block $leaf_master scan_enable_leaf_$leaf]
+    set net [odb::dbNet_create $block scan_enable_leaf_$leaf]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    incr leaf
+  }
+  puts "scan: scan_en drives $leaf leaf buffers"
+}

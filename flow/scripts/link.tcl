@@ -1,0 +1,13 @@
+# LIBRARIES
+read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach lef $::env(FLOW_LEFS) {
+  read_lef $lef
+}
+
+# NETLIST
+read_verilog $::env(FLOW_IN)
+link_design $::env(FLOW_LEVEL)
+write_db $::env(FLOW_OUT)

@@ -1,0 +1,188 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. Timing is at the slow
+corner in ``func``, with 5% OCV, 30 ps setup uncertainty and ideal clocks
+(no tree is built yet), on placement parasitics. Hold is the worst hold slack
+at either corner with ideal clocks. Overflow is the global placer's final
+density overflow, or the global router's overflow where a route was run. Area
+is ``report_design_area`` (cells and macros). A dash means the run did not get
+that far, and DRC is not run before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1
+     - ``qsr_slice``, depth 32, 49,031 cells
+     - global placement, stopped in the timing-driven pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 8,542 (synthesis)
+     - slice-global-place-timing-driven
+   * - 2
+     - ``qsr_slice``, depth 16, 44,077 cells
+     - global placement, stopped in the timing-driven pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,839 (synthesis)
+     - slice-global-place-timing-driven
+   * - 3
+     - ``qsr_slice``, depth 16
+     - global placement, routability driven
+     - \-
+     - \-
+     - \-
+     - 0.099
+     - \-
+     - 8,767
+     - slice-global-place-timing-driven
+   * - 4
+     - ``qsr_slice``, depth 16
+     - placement, stopped in ``repair_design``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - slice-place-fanout
+   * - 5
+     - ``qsr_slice``, depth 16, 44,093 cells
+     - placement
+     - -235.7
+     - -128.0
+     - -7.6
+     - 0.099
+     - \-
+     - 9,080
+     - slice-place-timing
+   * - 6
+     - ``qsr_slice``, depth 16
+     - placement, nets repaired after timing repair
+     - -195.1
+     - -108.1
+     - -7.6
+     - 0.099
+     - \-
+     - 9,085
+     - slice-global-place-timing-driven
+   * - 7
+     - ``qsr_slice``, depth 16
+     - placement after a timing-driven global placement
+     - -172.0
+     - -83.1
+     - -9.2
+     - 0.099
+     - \-
+     - 9,143
+     - slice-global-place-timing-driven
+   * - 8
+     - ``qsr_top``, 47,470 cells
+     - synthesis, early check failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,625 (synthesis)
+     - top-early-constraints
+   * - 9
+     - ``qsr_top``
+     - synthesis, early check partial
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,625 (synthesis)
+     - top-early-constraints
+   * - 10
+     - ``qsr_top``
+     - global placement, then legalisation failed on 1,077 cells
+     - \-
+     - \-
+     - \-
+     - 0.099
+     - \-
+     - \-
+     - top-floorplan-place
+   * - 11
+     - ``qsr_top``, blockages on the staging groups
+     - legalisation stopped by hand after 27 min
+     - \-
+     - \-
+     - \-
+     - 0.099
+     - \-
+     - \-
+     - top-floorplan-place
+   * - 12
+     - ``qsr_top``, groups 80 um apart
+     - power grid check failed (``PSM-0069``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-floorplan-place
+   * - 13
+     - ``qsr_top``, buffer rows under the slices
+     - placement check failed (``DPL-0033``, 224 end caps)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-floorplan-place
+   * - 14
+     - ``qsr_top``, blockages ending at the halos
+     - placement without repair, global route
+     - -842.0
+     - -1,063.9
+     - -1.5
+     - 138,801 (route)
+     - \-
+     - 77,603 (slices included)
+     - top-floorplan-place
+   * - 15
+     - ``qsr_slice``, RTL of 20:14, 44,273 cells
+     - global placement, the CI path (``make slice-global-place``, 4 threads, 24 min)
+     - \-
+     - \-
+     - \-
+     - 0.100
+     - \-
+     - 9,505 (placement area)
+     - \-
+   * - 16
+     - ``qsr_slice``, RTL of commit bc4c0f0, 44,273 cells
+     - placement (``make slice-place`` in a build folder of its own)
+     - +5.9
+     - 0.0
+     - -7.8
+     - \-
+     - \-
+     - 8,965
+     - slice-place-rtl-fixes
+
+Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
+is the first slice to meet the target, after the RTL changes that the paths of
+run 7 asked for.
