@@ -81,7 +81,8 @@ Findings on the plan
      - high
      - No fix keeps every requirement. The slices are placed as close as
        routing allows and the free-area utilisation is measured and listed.
-     - top floorplan report (runs/), README targets table
+     - ``runs/top-floorplan-place.rst``: 32.1% at floorplan, 33.6% placed.
+       Missed and listed in ``signoff/pending``
    * - DR-09
      - The north strip above the slices needs about 1,320 horizontal wires
        against about 1,150 tracks.
@@ -89,7 +90,8 @@ Findings on the plan
      - ``seq_quiesced`` replaces a 64-bit vector, MSI-X sits at the far west,
        the staging macros are split in two groups, and the channel is set at
        global route.
-     - top global-route congestion report (runs/)
+     - ``runs/top-floorplan-place.rst``: the first global route overflows,
+       half of it in the strip. Open and listed in ``signoff/pending``
    * - DR-10
      - Slice flops lag the top's by their insertion delay, so about 2,260
        top-to-slice paths need hold buffers.
@@ -104,7 +106,9 @@ Findings on the plan
      - The port registers, the activity detector and the gate enables sit on
        an ungated branch, and the root gate opens for S1 from the registered
        valid.
-     - slice placed timing of the gate-enable paths (runs/)
+     - ``runs/slice-place-rtl-fixes.rst``: every setup path of the placed
+       slice meets, the gate enables included, with ideal clocks. The check
+       with the built tree is open until the clock tree stage
    * - DR-12
      - Macro power alone uses much of the top's IR-drop share.
      - medium

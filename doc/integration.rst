@@ -7,8 +7,9 @@ four hardened copies of ``qsr_slice``. The chip sees only ``qsr_top``.
 Hand-off views
 --------------
 
-``make views`` builds the following from a clean checkout. None of them is
-committed, and each names the run that made it in its header.
+The routing, GDS and view stages are not in the flow yet, so none of the
+views below exists at this stage. When they are, make builds them from a clean
+checkout into the files listed, and none of them is committed.
 
 .. list-table::
    :header-rows: 1

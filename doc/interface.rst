@@ -402,10 +402,11 @@ of the beat's 64 bytes, and on restore ``m_axi_ruser[31:0]`` must carry the
 CRC-32C of the returned beat. CRC-32C is the Castagnoli CRC (reflected
 polynomial 0x82F63B78, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF) of the
 64 bytes in address order. A write response or read response other than OKAY
-ends the command with error AXI. After an error response on a save, the
-master issues no further write address, and it completes the bursts already
-granted with zero beats (``m_axi_wuser`` 0x03C8EB67, the CRC-32C of 64 zero
-bytes).
+ends the command with error AXI. From the fifth cycle after an error
+response on a save, the master offers no new write address, and every write
+beat it sends is zero (``m_axi_wuser`` 0x03C8EB67, the CRC-32C of 64 zero
+bytes) until the bursts already granted are complete. An address offered
+before then stays offered until it is taken, as AXI requires.
 
 .. list-table::
    :header-rows: 1

@@ -14,19 +14,24 @@ recorded in ``frontend_index_writes.rst``. After the fix it drew its mutants.
 
    * - level and draw
      - first run
-     - after the bench changes
+     - after the sweep
+     - after the error and replay checks
    * - top, all
      - 23 of 30
-     - 24 of 30 (fails)
+     - 24 of 30
+     - 25 of 30 (fails, bar 26)
    * - top, control
      - 14 of 20
      - 18 of 20
+     - 19 of 20
    * - slice, all
      - 25 of 30
      - 27 of 30
+     - not rerun (CI run of commit d732490: pass)
    * - slice, control
      - 17 of 20
      - 17 of 20
+     - not rerun (CI run of commit d732490: pass)
 
 The bench changes that caught survivors:
 
@@ -40,6 +45,14 @@ The bench changes that caught survivors:
   reset are still owed.
 * ``test=shadow`` sends doorbells while their function replays, and
   ``test=limits`` holds eight open DMAs on every queue of slice 0.
+* ``test=restore_errors`` answers the first burst of a device save with
+  SLVERR and checks the rule that the interface now gives for what follows
+  (no new write address from the fifth cycle, zero beats after that). This
+  caught mutant 21.
+* ``test=function`` checks, after each replay round, that every function
+  that has just replayed takes its new records straight through: with the
+  record ports stalled, ``SHADOW_DEPTH - 6`` doorbells per slice must not
+  raise the almost-full interrupt. This caught mutant 103.
 
 Top survivors
 -------------
@@ -69,15 +82,6 @@ Top survivors
      - slice 3 reports ``seq_done`` early on RESUME
      - the sequencer also waits for the merge and the bus, so only latency
        changes, and the interface gives no latency for commands
-   * - 21
-     - ``write_abort`` never raised after an error response on a save
-     - the interface did not say what follows an error response; it now does
-       (no further write address, granted bursts completed with zero beats),
-       and a check for it is being added
-   * - 103
-     - slice 3 function 13 leaves its replay state early
-     - later records pass through the shadow instead of waiting in the slice
-       buffer, which changes only buffer capacity under a stalled record port
 
 The proofs of the first four did not finish within the check's time, so they
 count as survivors. The top's all draw therefore stays below its bar and is

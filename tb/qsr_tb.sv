@@ -11,7 +11,7 @@ module qsr_tb;
   string test_name = "workload";
   int seed = 1;
   real core_period_ns = 1.0;
-  longint watchdog_cycles = 40000;
+  longint watchdog_cycles = 50000;
   int trace_queue = -1;                 // +trace_queue=N prints every event of queue N
   int reserve_delay = 38;               // after the last image beat, so that doorbells arrive just after the RESTORE check
 
@@ -1123,6 +1123,16 @@ module qsr_tb;
   int w_gap_cycles = 0;
   int w_stream_beats = 0;
 
+  // The master sees an error response through its own registers, so an address or beat that it offers up to
+  // ABORT_CYCLES after the response may still belong to the image.
+  localparam int ABORT_CYCLES = 4;
+  longint write_error_cycle = -1;
+  longint aw_offer_cycle = 0;
+  longint w_offer_cycle = 0;
+  int aw_after_error = 0;
+  int aw_error_delay = 0;
+  int zero_beats_after_error = 0;
+
   bit           previous_awvalid = 1'b0;
   bit           previous_aw_handshake = 1'b0;
   logic [63:0]  previous_awaddr;
@@ -1175,6 +1185,14 @@ module qsr_tb;
     if (axi_requests_blocked) fail($sformatf("AW at %h issued after a reset aborted the command", m_axi_awaddr));
     else if (!axi_write_allowed) fail($sformatf("AW at %h with no save in flight", m_axi_awaddr));
     check_burst("AW", m_axi_awid, m_axi_awaddr, int'(m_axi_awlen));
+    if (write_error_cycle >= 0 && aw_offer_cycle > write_error_cycle) begin
+      aw_after_error++;
+      aw_error_delay = int'(aw_offer_cycle - write_error_cycle);
+    end
+    if (write_error_cycle >= 0 && aw_offer_cycle > write_error_cycle + ABORT_CYCLES) begin
+      fail($sformatf("AW at %h offered %0d cycles after an error response of the save", m_axi_awaddr,
+        aw_offer_cycle - write_error_cycle));
+    end
     burst.address = m_axi_awaddr;
     burst.length = int'(m_axi_awlen);
     burst.beat = 0;
@@ -1197,6 +1215,12 @@ module qsr_tb;
     end
     if (burst.aborted) begin
       if (cycle + 1 > core_reset_fall + 4 && m_axi_wdata != '0) fail($sformatf("W beat at %h after the reset is not zero", address));
+    end else if (write_error_cycle >= 0 && w_offer_cycle > write_error_cycle + ABORT_CYCLES) begin
+      if (m_axi_wdata != '0 || m_axi_wuser != ZERO_BEAT_CRC) begin
+        fail($sformatf("W beat at %h offered %0d cycles after an error response: data %0s zero, wuser %h, expected %h",
+          address, w_offer_cycle - write_error_cycle, m_axi_wdata == '0 ? "is" : "not", m_axi_wuser, ZERO_BEAT_CRC));
+      end
+      zero_beats_after_error++;
     end else begin
       if (m_axi_wuser != crc32c_beat(m_axi_wdata)) begin
         fail($sformatf("W beat at %h: wuser %h, CRC-32C of the beat is %h", address, m_axi_wuser, crc32c_beat(m_axi_wdata)));
@@ -1275,6 +1299,10 @@ module qsr_tb;
       end
     end
 
+    // offers of a new address or beat
+    if (m_axi_awvalid && (!previous_awvalid || previous_aw_handshake)) aw_offer_cycle = cycle;
+    if (m_axi_wvalid && (!previous_wvalid || previous_w_handshake)) w_offer_cycle = cycle;
+
     // transfers
     aw_handshake = m_axi_awvalid && m_axi_awready;
     w_handshake = m_axi_wvalid && m_axi_wready;
@@ -1283,6 +1311,7 @@ module qsr_tb;
     if (w_handshake) accept_w(cycle);
     if (w_stream_beats > 0 && command_write_beats > 0 && command_write_beats < w_stream_beats && !w_handshake) w_gap_cycles++;
     if (m_axi_bvalid && m_axi_bready) begin
+      if (m_axi_bresp != 2'd0 && axi_write_allowed && write_error_cycle < 0) write_error_cycle = cycle;
       void'(write_responses.pop_front());
       b_presented = 1'b0;
     end
@@ -1730,6 +1759,10 @@ module qsr_tb;
     axi_requests_blocked = 1'b0;
     w_gap_cycles = 0;
     w_stream_beats = 0;
+    write_error_cycle = -1;
+    aw_after_error = 0;
+    aw_error_delay = 0;
+    zero_beats_after_error = 0;
   endfunction
 
   function automatic void clear_injections();
@@ -3055,6 +3088,7 @@ module qsr_tb;
   // every function has its completions in the shadow, and a replay at RESUME, in one of them.
   task automatic quiesce_sweep();
     int queue;
+    bit replayed [64];
     traffic_on = 1'b0;
     quiesce();
     /*verilator unroll_disable*/
@@ -3073,10 +3107,60 @@ module qsr_tb;
       stop_all(16 * member);
       release_at_stop = 1'b0;
       check_protocol_errors();
+      for (int function_index = 0; function_index < 64; function_index++) replayed[function_index] = pending_of_function(function_index) > 0;
       resume_all();
       quiesce();
+      direct_after_replay(replayed);
       write_all_contexts();
     end
+  endtask
+
+  // Once its replay has ended, a function's records pass straight through again. With the engines taking no
+  // records, doorbells of the function back up into the record buffers, and no shadow reaches its almost-full level.
+  task automatic direct_after_replay(bit functions [64]);
+    logic [31:0] enable_before;
+    int checked;
+    int stalled;
+    int deadline;
+    bit blocked;
+    enable_before = irq_enable_model;
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_00F0);
+    irq_enable_model = 32'h0000_00F0;
+    checked = 0;
+    /*verilator unroll_disable*/
+    for (int function_index = 0; function_index < 64; function_index++) begin
+      if (!functions[function_index]) continue;
+      checked++;
+      for (int slice = 0; slice < 4; slice++) record_ready_percent[slice] = 0;
+      /*verilator unroll_disable*/
+      for (int index = 0; index < shadow_depth - 6; index++) begin
+        for (int slice = 0; slice < 4; slice++) send_doorbell_to(function_index * 16 + slice);
+      end
+
+      // Watch until every slice has stopped taking doorbells, and then for as long as apb_irq takes to follow
+      stalled = 0;
+      deadline = 200;
+      /*verilator unroll_disable*/
+      for (int waited = 0; waited < deadline; waited++) begin
+        @(negedge core_clk);
+        if (apb_irq) begin
+          fail($sformatf("shadow almost full %0d cycles after doorbells of function %0d were held back from the engines, after its replay",
+            waited, function_index));
+          break;
+        end
+        blocked = 1'b1;
+        for (int slice = 0; slice < 4; slice++) if (doorbell_fifo[slice].size() > 0 && doorbell_ready[slice]) blocked = 1'b0;
+        stalled = blocked ? stalled + 1 : 0;
+        if (stalled == 4 && deadline == 200) deadline = waited + 32;
+      end
+
+      for (int slice = 0; slice < 4; slice++) record_ready_percent[slice] = 100;
+      wait_senders_empty();
+      for (int slice = 0; slice < 4; slice++) wait_delivered(function_index * 16 + slice);
+    end
+    note($sformatf("%0d functions checked after their replay", checked));
+    apb_write(ADDRESS_IRQ_ENABLE, enable_before);
+    irq_enable_model = enable_before;
   endtask
 
   // RUN: RECORDS AND REPLAY ORDER
@@ -3383,6 +3467,7 @@ module qsr_tb;
     longint unsigned image_b;
     longint unsigned image_c;
     longint unsigned image_device;
+    longint unsigned image_spare;
     logic [511:0] header;
     target = 7;
     filler = 8;
@@ -3390,6 +3475,7 @@ module qsr_tb;
     image_b = 64'h0000_0002_0001_0000;
     image_c = 64'h0000_0002_0002_0000;
     image_device = 64'h0000_0002_0010_0000;
+    image_spare = 64'h0000_0002_0020_0000;
     write_all_contexts();
     read_all(OP_READ_HANDLE);
     function_traffic[target] = 1'b0;
@@ -3517,6 +3603,13 @@ module qsr_tb;
     set_image_address(image_device);
     device_save();
     modify_device_image(image_device, 30);
+
+    step("AXI error on DEVICE_SAVE (bresp SLVERR on the first burst): no write address after it, granted bursts end with zero beats");
+    set_image_address(image_spare);
+    inject_b_error_burst = 0;
+    device_save(ERROR_AXI);
+    note($sformatf("%0d write addresses offered after the error response (the last %0d cycles after it), %0d zero beats",
+      aw_after_error, aw_error_delay, zero_beats_after_error));
     set_image_address(image_c);
     save_function(30);
     discard_function(30);

@@ -75,6 +75,7 @@ package qsr_tb_pkg;
   localparam int DEVICE_FIXED_BEATS = 465;
   localparam int SLICE_BODY_BEATS = 100;
   localparam int MSIX_BEATS = 64;
+  localparam logic [31:0] ZERO_BEAT_CRC = 32'h03C8_EB67;
 
   // LIMITS
   localparam int LATENCY = 5;
