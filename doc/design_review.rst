@@ -140,10 +140,12 @@ Second review of the specification
      - The beat CRC travels only on the AXI user bits, which host memory does
        not keep, so a stored image loses its CRCs.
      - high
-     - Not fixed. Carrying the CRCs in the image costs 29 to 30 beats, which
-       the 499-cycle device save leaves no room for with this layout. Listed
-       as open in the README.
-     - open
+     - Not fixed. At depth 16, dropping the state beats and carrying 16
+       CRCs a beat gives 457 data beats and 29 CRC beats, 486 in all. The
+       measured fill and drain of a device save is 24 cycles (497 cycles for
+       473 beats), so the image would end near 510 cycles against 499. The
+       fix needs the fill and drain cut to 13 cycles first.
+     - open, listed in ``signoff/pending`` (``image_crc_in_memory``)
    * - R2-3
      - With a full shadow, a second doorbell of a STOPPING queue passes
        through while its first waits in the shadow, so replay moves the tail

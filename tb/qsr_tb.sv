@@ -2834,6 +2834,44 @@ module qsr_tb;
   // RUN: SUSTAINED WORKLOAD
   longint idle_start_ns = 0;
   longint idle_end_ns = 0;
+  int shadow_functions [4] = '{3, 17, 40, 63};   // hold the records of the timed device image
+
+  // Each slice takes SHADOW_DEPTH doorbells for the STOPPED queues of four functions, so the timed device image is
+  // the longest one that the build can write.
+  task automatic fill_shadows();
+    int queue;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < shadow_depth; index++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        queue = shadow_functions[index % 4] * 16 + 4 * ((index / 4) % 4) + slice;
+        send_doorbell_to(queue);
+      end
+      wait_cycles(3);
+    end
+    settle_records();
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slice_records(slice) != shadow_depth) begin
+        fail($sformatf("slice %0d holds %0d records, not a full shadow of %0d", slice, slice_records(slice), shadow_depth));
+      end
+    end
+  endtask
+
+  task automatic check_full_image(longint unsigned base);
+    logic [511:0] header;
+    header = host_beat(base);
+    note($sformatf("device image header: records %0d %0d %0d %0d, %0d beats", header[71:64], header[79:72], header[87:80],
+      header[95:88], header[111:96]));
+    for (int slice = 0; slice < 4; slice++) begin
+      if (int'(header[64 + 8 * slice +: 8]) != shadow_depth) begin
+        fail($sformatf("timed device image: slice %0d has %0d records, expected a full shadow of %0d", slice,
+          header[64 + 8 * slice +: 8], shadow_depth));
+      end
+    end
+    if (int'(header[111:96]) != DEVICE_FIXED_BEATS + 4 * record_beats(shadow_depth)) begin
+      fail($sformatf("timed device image has %0d beats, expected %0d", header[111:96],
+        DEVICE_FIXED_BEATS + 4 * record_beats(shadow_depth)));
+    end
+  endtask
 
   task automatic run_workload();
     longint unsigned device_base;
@@ -2855,10 +2893,9 @@ module qsr_tb;
     step("sustained workload: STOP of every function under context traffic");
     quiesce();
     stop_all();
-    spaced_doorbells(3 * 16 + 5, 3, 3);
-    spaced_doorbells(17 * 16 + 2, 4, 3);
-    spaced_doorbells(17 * 16 + 11, 2, 3);
-    settle_records();
+
+    step("sustained workload: every shadow filled with doorbells of STOPPED queues");
+    fill_shadows();
 
     step("power: idle window, no context traffic and no save or restore (FIGURE idle_start_ns to idle_end_ns)");
     traffic_on = 1'b0;
@@ -2872,14 +2909,16 @@ module qsr_tb;
     aw_ready_percent = 100;
     w_ready_percent = 100;
     device_save(ERROR_NONE, 1'b1);
+    check_full_image(device_base);
 
     step("sustained workload: device restore of a changed image, then every context, handle and vector compared");
     modify_device_image(device_base, 48);
     set_image_address(64'h0000_0008_0100_0000);
-    save_function(3);
-    discard_function(3);
-    save_function(17);
-    discard_function(17);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 4; index++) begin
+      save_function(shadow_functions[index]);
+      discard_function(shadow_functions[index]);
+    end
     set_image_address(device_base);
     device_restore();
     read_all(OP_READ_CONTEXT);
