@@ -5,7 +5,7 @@ export THREADS
 
 LEVELS := qsr_slice qsr_top
 
-.PHONY: all ci ci-flow test lock bench early checks model signoff clean
+.PHONY: all ci ci-flow test lock bench early checks model xcheck pictures signoff clean
 
 all: ci
 
@@ -16,7 +16,7 @@ include model/model.mk
 # The bench and mutant runs go beside the flow; each flow job takes four threads
 ci: lock checks test
 	$(MAKE) -j2 bench ci-flow
-	$(MAKE) early floorplan-check
+	$(MAKE) early floorplan-check xcheck
 
 ci-flow:
 	$(MAKE) -j2 slice-global-place top-netlist THREADS=4
@@ -40,6 +40,17 @@ bench:
 early: slice-global-place top-netlist
 	signoff run signoff/qsr_slice.toml --early build/flow/qsr_slice/3_1_global_place.odb --out build/signoff/qsr_slice.early
 	signoff run signoff/qsr_top.toml --early build/flow/qsr_top/results/1_synth.v --out build/signoff/qsr_top.early
+
+# FOUR-STATE CHECK
+# No control output of the synthesised top, slices included, is unknown after reset
+xcheck: slice-synth top-netlist
+	scripts/xcheck.sh build/xcheck build/flow/qsr_top/results/1_synth.v build/flow/qsr_slice/results/1_synth.v
+
+# PICTURES
+# The committed pictures in doc/pictures are made by this target
+pictures:
+	openroad -exit -no_init -python flow/scripts/picture.py build/flow/qsr_slice/3_place.odb doc/pictures/qsr_slice_place.png 4
+	openroad -exit -no_init -python flow/scripts/picture.py build/flow/qsr_top/3_place.odb doc/pictures/qsr_top_place.png 2
 
 # SIGN-OFF
 signoff:

@@ -67,8 +67,8 @@ Findings on the plan
      - Every gate enable includes the synchronised reset, and a reset lasts at
        least 16 cycles.
      - ``test=core_reset`` (first request taken exactly four cycles after
-       ``core_rst_n`` rises); the four-state Icarus run is not written yet
-       and stays open
+       ``core_rst_n`` rises); ``make xcheck``, the four-state Icarus run of
+       the synthesised top (``runs/xcheck.rst``)
    * - DR-07
      - Sixteen issues wrap a 4-bit count to zero and STOP marks a busy queue
        STOPPED.
