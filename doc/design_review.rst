@@ -81,7 +81,8 @@ Findings on the plan
      - high
      - No fix keeps every requirement. The slices are placed as close as
        routing allows and the free-area utilisation is measured and listed.
-     - ``runs/top-floorplan-place.rst``: 32.1% at floorplan, 33.6% placed.
+     - ``runs/top-floorplan-place.rst`` (32.1% at 4.32 um channels) and
+       ``runs/top-global-route-strip.rst`` (28.2% placed at 11.232 um).
        Missed and listed in ``signoff/pending``
    * - DR-09
      - The north strip above the slices needs about 1,320 horizontal wires
@@ -90,8 +91,10 @@ Findings on the plan
      - ``seq_quiesced`` replaces a 64-bit vector, MSI-X sits at the far west,
        the staging macros are split in two groups, and the channel is set at
        global route.
-     - ``runs/top-floorplan-place.rst``: the first global route overflows,
-       half of it in the strip. Open and listed in ``signoff/pending``
+     - ``runs/top-global-route-strip.rst``: at 4.32 um channels up to 3,339
+       nets cross the strip against about 2,350 tracks; at 11.232 um the strip
+       routes and 10,845 of overflow is left, nearly all at the staging
+       register files. Open and listed in ``signoff/pending``
    * - DR-10
      - Slice flops lag the top's by their insertion delay, so about 2,260
        top-to-slice paths need hold buffers.

@@ -297,15 +297,21 @@ APB and scan on the west. Signals route up to M7; M8 and M9 carry the power
 mesh, fed from bumps on a 40 um grid.
 
 A row of four slices sets the width of the 2 : 1 outline, and the height
-follows. With the slices as built (105.84 x 157.68 um) and 4.32 um channels,
-the core is 444.96 x 222.48 um and the strip above the slices is 58 um high.
-The free area (core less the slice footprints) is 32,239 um2, and each micron
-of channel adds about 1,330 um2 of it. The top's netlist has 47,470 cells,
-which with scan flops take 7,084 um2 beside 3,277 um2 of macros, so the top
-fills 32% of its free area. The outline grew with the slices, and the top
-cannot reach 52% without breaking the 2 : 1 outline or the row of slices
-(DR-08). The channels are set as narrow as routing allows (at most 12 um), and
-the figure is measured and listed in runs/.
+follows. With the slices as built (108.00 x 159.84 um) and 11.232 um
+channels, the core is 473.04 x 237.60 um and the strip above the slices is
+71.3 um high. The free area (core less the slice footprints) is about
+43,300 um2, and each micron of channel adds about 1,330 um2 of it. The top's
+netlist has 47,470 cells, which with scan flops, port buffers and repair take
+12,220 um2 with the macros once placed, so the top fills 28.2% of its free
+area. The outline grew with the slices, and the top cannot reach 52% without
+breaking the 2 : 1 outline or the row of slices (DR-08).
+
+The channel width is set at global route. At 4.32 um up to 3,339 nets cross
+one vertical line of the strip against about 2,350 horizontal tracks, and the
+route overflows by 96,491. At 11.232 um, the widest channel under 12 um that
+keeps the slice origins on the 1.728 um grid, the strip routes and the
+overflow left (10,845) sits at the channels of the staging register files,
+so the stream buses stay 512 bits wide.
 
 The staging macros stand in two groups of four at the north edge, each group
 facing the centre, with a 3.7 um routing channel on the pin side of each

@@ -182,6 +182,66 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 8,965
      - slice-place-rtl-fixes
+   * - 17
+     - ``qsr_top``, slice views of run 16, 4.32 um channels
+     - placement without repair, global route
+     - -784.5
+     - -852.4
+     - -1.9
+     - 96,491 (route)
+     - \-
+     - 79,798
+     - top-global-route-strip
+   * - 18
+     - ``qsr_top``, flops held in net repair
+     - placement
+     - -127.6
+     - -0.5
+     - -1.4
+     - \-
+     - \-
+     - 80,984
+     - top-place-repair
+   * - 19
+     - ``qsr_top``, wires of at most 100 um
+     - placement, global route
+     - -47.5
+     - -1.4
+     - -1.6
+     - 97,802 (route)
+     - \-
+     - 81,277
+     - top-place-repair
+   * - 20
+     - ``qsr_top``, 11.232 um channels
+     - placement without repair, global route
+     - -648.9
+     - -542.4
+     - +2.7
+     - 9,222 (route)
+     - \-
+     - 79,924
+     - top-global-route-strip
+   * - 21
+     - ``qsr_top``, 11.232 um channels
+     - placement, global route
+     - -27.0
+     - -0.2
+     - -0.6
+     - 10,845 (route)
+     - \-
+     - 81,271
+     - top-place-repair
+   * - 22
+     - ``qsr_top``, 11.232 um channels, 8.64 um between the staging files
+     - legalisation failed (``DPL-0033``, 1,344 end caps in the group blockages)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-global-route-strip
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

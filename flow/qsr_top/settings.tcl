@@ -3,7 +3,10 @@ set utilisation 0.52            ;# over the core less the slices
 set aspect 0.5                  ;# core height over width
 set core_margin 2.16            ;# um
 set macro_halo 2.16             ;# um of free rows beside the macros
-set channel 4.32                ;# um between slices, before the origins round up to the 1.728 um track period
+# The widest channel under 12 um on the 1.728 um origin grid. Global route
+# overflowed by 96,491 at 4.32 um and by 9,222 here, nearly all of it at the
+# staging groups.
+set channel 11.232              ;# um between slices, before the origins round up to the 1.728 um track period
 set buffer_rows 3               ;# rows of port buffers under the slices
 
 # ROUTING
@@ -12,11 +15,18 @@ set max_layer M7
 
 # PLACEMENT
 set place_density 0.60
-# The resizer made no progress on the top in six minutes, against one minute
-# for the whole slice, so the top is placed without timing and legalised
-# without repair until that is understood. Its timing is reported as placed.
 set place_timing_driven 0
-set place_repair 0
+set place_repair 1
+# Flops keep their size in net repair. With ideal clocks one clock gate drives
+# the 4,979 stream flops across the strip, and every flop that repair_design
+# resized made the estimator and the timer redo that whole clock net, about
+# 1.3 s for each stream net. Net repair takes under a minute with the flops
+# held, and timing repair may still size them.
+set place_fixed_masters {SDF*}
+# The slice pins carry no slew limit, so a net into a slice is not buffered
+# for its length. The chain from scan_in on the west edge to the fourth slice
+# ran 450 um unbuffered (1.29 ns slew, 427 ps of wire).
+set place_max_wire_length 100   ;# um
 # The AXI master's registers crowd the strip between the staging groups, and
 # 1,077 of them found no site within 27 um
 set place_displacement {60 60}  ;# um

@@ -20,18 +20,33 @@ estimate_parasitics -placement
 # The scan controls are held by case analysis, and the resizer leaves a
 # constant net alone, so they are freed while the nets are repaired. Timing
 # repair leaves some slews over the limit, so the nets are repaired again
-# after it.
-if {$place_repair} {
+# after it. A level may keep some masters out of net repair and give a
+# longest unbuffered wire (place_fixed_masters, place_max_wire_length).
+proc repair_nets {} {
+  global place_fixed_masters place_max_wire_length
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design
+  if {[info exists place_fixed_masters]} {
+    set_dont_use $place_fixed_masters
+  }
+  if {[info exists place_max_wire_length]} {
+    repair_design -max_wire_length $place_max_wire_length
+  } else {
+    repair_design
+  }
+  if {[info exists place_fixed_masters]} {
+    unset_dont_use $place_fixed_masters
+    set_dont_use $::env(FLOW_DONT_USE)
+  }
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+if {$place_repair} {
+  repair_nets
   detailed_placement -max_displacement $place_displacement
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 100
   estimate_parasitics -placement
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_nets
 }
 detailed_placement -max_displacement $place_displacement
 check_placement -verbose
