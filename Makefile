@@ -5,7 +5,7 @@ export THREADS
 
 LEVELS := qsr_slice qsr_top
 
-.PHONY: all ci ci-flow test lock bench early checks model xcheck pictures signoff clean
+.PHONY: all ci ci-flow test lock bench early checks model xcheck pictures signoff scan-shift idle-power check-targets flat-timing clean
 
 all: ci
 
@@ -32,7 +32,7 @@ test:
 
 bench:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/$$level.bench || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/$$level.bench || exit 1; \
 	done
 
 # The slice is judged on its globally placed database, with taps and chains,
@@ -53,10 +53,61 @@ pictures:
 	openroad -exit -no_init -python flow/scripts/picture.py build/flow/qsr_top/3_place.odb doc/pictures/qsr_top_place.png 2
 
 # SIGN-OFF
-signoff:
+# Every level is rebuilt to GDS, the slice first, and judged by the sign-off
+# command. Both runs go ahead whatever the first one says, so that every miss
+# is known; the target fails if either fails.
+signoff: slice-final slice-abstract top-final
+	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || exit 1; \
-	done
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) idle-power || status=1; \
+	$(MAKE) check-targets || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status
+
+# TARGETS
+# SLVT share, gated flops, clock insertion and skew at each level, and the IR
+# drop of both levels together, on the final databases and sign-off's SPEF
+CHECKS := build/checks
+SIGNOFF_SPEF_slow := SS
+SIGNOFF_SPEF_fast := FF
+
+check-targets: kit
+	openroad -exit -no_init -python scripts/check_targets.py --log-dir $(CHECKS) --threads 2 \
+	  --odb qsr_slice $(SLICE)/final/6_final.odb --odb qsr_top $(TOP)/final/6_final.odb \
+	  --sdc qsr_slice $(SLICE_SDC) --sdc qsr_top $(TOP_SDC) \
+	  --libs slow '$(FLOW_SLOW_CELLS)' --libs fast '$(FLOW_FAST_CELLS)' \
+	  $(foreach corner,slow fast,--libs qsr_slice:$(corner) '$(SLICE_MACRO_LIBS)' \
+	    --libs qsr_top:$(corner) '$(TOP_MACRO_LIBS) $(SLICE)/views/qsr_slice_$(corner).lib' \
+	    $(foreach level,$(LEVELS),--spef $(level):$(corner) build/signoff/$(level)/parasitics/$(SIGNOFF_SPEF_$(corner)).spef)) \
+	  $(foreach level,$(LEVELS),--report $(level) build/signoff/$(level)/report.json)
+
+# FLAT TIMING
+# The top with the four slices as their routed netlists and parasitics, one
+# corner a session
+flat-timing: kit
+	status=0; \
+	$(foreach corner,slow fast,scripts/flat_timing.sh --corner $(corner) --threads 2 \
+	  --libs '$(FLOW_$(call flow_upper,$(corner))_CELLS) $(sort $(SLICE_MACRO_LIBS) $(TOP_MACRO_LIBS))' \
+	  --top build/signoff/qsr_top/layout/final.v --top-spef build/signoff/qsr_top/parasitics/$(SIGNOFF_SPEF_$(corner)).spef \
+	  --block build/signoff/qsr_slice/layout/final.v --block-spef build/signoff/qsr_slice/parasitics/$(SIGNOFF_SPEF_$(corner)).spef \
+	  --instances 'u_slice0 u_slice1 u_slice2 u_slice3' --sdc $(TOP_SDC) --log $(CHECKS)/flat_$(corner).log || status=1;) \
+	exit $$status
+
+# IDLE POWER
+# Standard-cell power of the workload's idle window against its full-rate save
+POWER_LIBS = $(FLOW_TYPICAL_CELLS) $(sort $(SLICE_MACRO_LIBS) $(TOP_MACRO_LIBS))
+
+idle-power: top-final
+	POWER_LIBS='$(POWER_LIBS)' POWER_THREADS=3 scripts/idle_power.sh build/idle_power $(TOP)/final/6_final.v $(SLICE)/final/6_final.v
+
+# SCAN SHIFT
+# Every chain of the final netlists is traced and shifted through at the top's ports
+scan-shift: top-final
+	scripts/scan_shift.sh --top-log $(TOP)/logs/3_1_global_place.log --slice-log $(SLICE)/logs/3_1_global_place.log \
+	  build/scan_shift $(TOP)/final/6_final.v $(SLICE)/final/6_final.v
 
 clean:
 	rm -rf build/flow build/signoff

@@ -7,6 +7,21 @@ OPENROAD_RUN := openroad -exit -no_init -threads $(FLOW_THREADS)
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: kit slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-abstract floorplan-check slice-floorplan-check top-floorplan-check
+# $(1) level, $(2) extra LEF files, $(3) extra GDS files
+define flow_gds
+	mkdir -p $(FLOW_BUILD)/$(1)/gds
+	cp $(ASAP7)/lef/asap7_tech_1x_201209.lef $(FLOW_BUILD)/$(1)/gds/klayout_tech.lef
+	$(FLOW_PY) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/$(1)/gds/klayout.lyt --reference-dir $(FLOW_BUILD)/$(1)/final \
+	  --lef-files $(CURDIR)/$(FLOW_BUILD)/$(1)/gds/klayout_tech.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(2)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(FLOW_BUILD)/$(1)/final/6_final.def \
+	  -rd in_files="$(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(3)" -rd seal_file= \
+	  -rd out_file=$(FLOW_BUILD)/$(1)/final/6_final.gds -rd tech_file=$(FLOW_BUILD)/$(1)/gds/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/$(1)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/6_gds.log; exit 1; }
+endef
+
+.PHONY: slice-cts slice-global-route slice-route slice-eco slice-final top-cts top-route top-eco top-final
+.PHONY: do-slice-cts do-slice-global-route do-slice-route do-slice-eco do-slice-final do-top-cts do-top-route do-top-eco do-top-final
 .PHONY: top-netlist top-synth top-floorplan top-pdn top-global-place top-place top-global-route
 .PHONY: do-slice-synth do-slice-floorplan do-slice-pdn do-slice-global-place do-slice-place do-slice-abstract
 .PHONY: do-top-netlist do-top-synth do-top-floorplan do-top-pdn do-top-global-place do-top-place do-top-global-route
@@ -106,15 +121,53 @@ floorplan-check: slice-global-place
 slice-floorplan-check: slice-place
 	openroad -exit -no_init -python scripts/check_floorplan.py --level qsr_slice $(SLICE)/3_place.odb
 
-# Timing views of the placed slice, one corner a session, and its abstract
-slice-abstract: slice-place
-	@$(call flow_staged,$(SLICE)/views/qsr_slice_slow.lib,$(SLICE)/3_place.odb flow/scripts/abstract.tcl $(SLICE_SDC),do-slice-abstract)
+slice-cts: slice-place
+	@$(call flow_staged,$(SLICE)/4_cts.odb,$(SLICE)/3_place.odb $(SLICE_SCRIPTS) flow/qsr_slice/settings.tcl flow/scripts/cts.tcl,do-slice-cts)
+
+do-slice-cts:
+	$(call flow_openroad,qsr_slice,cts.tcl,$(SLICE)/3_place.odb,$(SLICE)/4_cts.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
+
+slice-global-route: slice-cts
+	@$(call flow_staged,$(SLICE)/5_1_global_route.odb,$(SLICE)/4_cts.odb $(SLICE_SCRIPTS) flow/qsr_slice/settings.tcl flow/scripts/route_global.tcl,do-slice-global-route)
+
+do-slice-global-route:
+	$(call flow_openroad,qsr_slice,route_global.tcl,$(SLICE)/4_cts.odb,$(SLICE)/5_1_global_route.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
+
+slice-route: slice-global-route
+	@$(call flow_staged,$(SLICE)/5_2_route.odb,$(SLICE)/5_1_global_route.odb $(SLICE_SCRIPTS) flow/qsr_slice/settings.tcl flow/scripts/route_detail.tcl,do-slice-route)
+
+do-slice-route:
+	$(call flow_openroad,qsr_slice,route_detail.tcl,$(SLICE)/5_1_global_route.odb,$(SLICE)/5_2_route.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
+
+# The ECO stage repairs timing on extracted parasitics and routes the
+# changed nets again
+slice-eco: slice-route
+	@$(call flow_staged,$(SLICE)/5_3_eco.odb,$(SLICE)/5_2_route.odb $(SLICE_SCRIPTS) flow/qsr_slice/settings.tcl flow/scripts/eco.tcl,do-slice-eco)
+
+do-slice-eco:
+	$(call flow_openroad,qsr_slice,eco.tcl,$(SLICE)/5_2_route.odb,$(SLICE)/5_3_eco.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
+
+# The final stage fills, writes the hand-off netlist, DEF and SPEF, and
+# streams the GDS with the kit's cells merged in. The fakerams ship no GDS.
+slice-final: slice-eco
+	@$(call flow_staged,$(SLICE)/final/6_final.gds,$(SLICE)/5_3_eco.odb $(SLICE_SCRIPTS) flow/qsr_slice/settings.tcl flow/scripts/final.tcl,do-slice-final)
+
+do-slice-final:
+	mkdir -p $(SLICE)/final
+	$(call flow_openroad,qsr_slice,final.tcl,$(SLICE)/5_3_eco.odb,$(SLICE)/final/6_final.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
+	$(call flow_gds,qsr_slice,$(KIT_LEF_fakeram7_128x64) $(KIT_LEF_fakeram_256x64))
+
+# Timing views of the routed slice, one corner a session with its extracted
+# parasitics, and its abstract
+slice-abstract: slice-final
+	@$(call flow_staged,$(SLICE)/views/qsr_slice_slow.lib,$(SLICE)/final/6_final.odb flow/scripts/abstract.tcl $(SLICE_SDC),do-slice-abstract)
 
 do-slice-abstract:
 	mkdir -p $(SLICE)/views $(SLICE)/logs
-	$(foreach view,fast typical slow,FLOW_VIEW=$(view) FLOW_IN=$(SLICE)/3_place.odb FLOW_OUT=$(SLICE)/views/qsr_slice_$(view).lib \
+	$(foreach view,fast typical slow,FLOW_VIEW=$(view) FLOW_IN=$(SLICE)/final/6_final.odb FLOW_SPEF=$(SLICE)/final/6_final.spef \
+	  FLOW_OUT=$(SLICE)/views/qsr_slice_$(view).lib \
 	  FLOW_SDC=$(SLICE_SDC) FLOW_VIEW_LIBS='$(FLOW_$(call flow_upper,$(view))_CELLS) $(SLICE_MACRO_LIBS)' PLATFORM_DIR=$(ASAP7) \
-	  $(OPENROAD_RUN) -log $(SLICE)/logs/4_abstract_$(view).log flow/scripts/abstract.tcl &&) true
+	  $(OPENROAD_RUN) -log $(SLICE)/logs/7_abstract_$(view).log flow/scripts/abstract.tcl &&) true
 
 # QSR_TOP
 TOP := $(FLOW_BUILD)/qsr_top
@@ -182,3 +235,35 @@ do-top-global-route:
 
 top-floorplan-check: top-place
 	openroad -exit -no_init -python scripts/check_floorplan.py --level qsr_top $(TOP)/3_place.odb
+
+top-cts: top-place
+	@$(call flow_staged,$(TOP)/4_cts.odb,$(TOP)/3_place.odb $(TOP_SCRIPTS) flow/scripts/cts.tcl,do-top-cts)
+
+do-top-cts:
+	$(call flow_openroad,qsr_top,cts.tcl,$(TOP)/3_place.odb,$(TOP)/4_cts.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+
+top-global-route-final: top-cts
+	@$(call flow_staged,$(TOP)/5_1_global_route.odb,$(TOP)/4_cts.odb $(TOP_SCRIPTS) flow/scripts/route_global.tcl,do-top-global-route-final)
+
+do-top-global-route-final:
+	$(call flow_openroad,qsr_top,route_global.tcl,$(TOP)/4_cts.odb,$(TOP)/5_1_global_route.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+
+top-route: top-global-route-final
+	@$(call flow_staged,$(TOP)/5_2_route.odb,$(TOP)/5_1_global_route.odb $(TOP_SCRIPTS) flow/scripts/route_detail.tcl,do-top-route)
+
+do-top-route:
+	$(call flow_openroad,qsr_top,route_detail.tcl,$(TOP)/5_1_global_route.odb,$(TOP)/5_2_route.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+
+top-eco: top-route
+	@$(call flow_staged,$(TOP)/5_3_eco.odb,$(TOP)/5_2_route.odb $(TOP_SCRIPTS) flow/scripts/eco.tcl,do-top-eco)
+
+do-top-eco:
+	$(call flow_openroad,qsr_top,eco.tcl,$(TOP)/5_2_route.odb,$(TOP)/5_3_eco.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+
+top-final: top-eco slice-final
+	@$(call flow_staged,$(TOP)/final/6_final.gds,$(TOP)/5_3_eco.odb $(SLICE)/final/6_final.gds $(TOP_SCRIPTS) flow/scripts/final.tcl,do-top-final)
+
+do-top-final:
+	mkdir -p $(TOP)/final
+	$(call flow_openroad,qsr_top,final.tcl,$(TOP)/5_3_eco.odb,$(TOP)/final/6_final.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+	$(call flow_gds,qsr_top,$(KIT_LEF_fakeregfile_64x64) $(KIT_LEF_fakeram_256x64) $(CURDIR)/$(SLICE)/views/qsr_slice.lef,$(SLICE)/final/6_final.gds)

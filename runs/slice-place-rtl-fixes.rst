@@ -1,7 +1,7 @@
 Slice placement after the RTL timing fixes
 ==========================================
 
-Run: ``make slice-place FLOW_BUILD=build/lead/flow THREADS=4`` on the RTL of
+Run: ``make slice-place FLOW_BUILD=build/flow THREADS=4`` on the RTL of
 commit bc4c0f0, with the flow scripts as they stood at 20:10 (timing-driven
 global placement, synthesis buffers kept). It took 28 min 51 s from
 synthesis to the placed database.
@@ -50,7 +50,7 @@ flags through the plain decode. The context read still has its five stages.
      - 9,080 um2
      - 8,965 um2 (56% in the report)
 
-From ``build/lead/flow/qsr_slice/logs/3_place.log``::
+From ``build/flow/qsr_slice/logs/3_place.log``::
 
     [INFO RSZ-0094] Found 2 endpoints with setup violations.
         0* | ... |  -24.666 |      -75.8 |      -38.0 |      2 | u_shadow.act_state\[0\]$_DFFE_PP_/D

@@ -1,4 +1,5 @@
 include = "signoff/qsr_slice.limits.toml"
+patience = 4
 design = "designs/qsr_slice.json"
 
 [files]

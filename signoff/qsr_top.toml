@@ -1,4 +1,5 @@
 include = "signoff/qsr_top.limits.toml"
+patience = 4
 design = "designs/qsr_top.json"
 
 [files]

@@ -23,3 +23,19 @@ set asynchronous_inputs {}
 
 # The macro column is 4 x 21.6 um of context bank and 42 um of descriptor store
 set min_core_height 128.4
+
+# CLOCK TREE
+# SLVT buffers keep the insertion under the plan's 250 ps at the slow corner
+set cts_root_gates {u_root_gate.u_cell core_clk}
+set cts_root_gate_master ICGx5_ASAP7_75t_SL
+set cts_gate_flavour SL
+set cts_macro_clock_pins {clk}
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_hold_margin 15          ;# ps, for the flat top's extra hold
+
+# ROUTING STAGES
+# Thirty extra global-route iterations took 32 minutes and left 1,185 overflow
+set route_congestion_iterations 15
+set route_repair 0
+set route_end_iteration 40

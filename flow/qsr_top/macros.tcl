@@ -25,24 +25,49 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 set strip_bottom [expr {$y + [[[lindex $slices 0] getMaster] getHeight]}]
 
+# MSI-X TABLE
+# Both halves at the far west of the north strip, pins toward the east, with a
+# channel between them for the first one's pins
+set grid [expr {round(2.16 * $dbu)}]
+set msix [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? $inst : [continue]}}]]
+if {[llength $msix] != 2} {
+  error "floorplan: expected two fakeram_256x64, found [llength $msix]"
+}
+set x [$core xMin]
+foreach inst $msix {
+  set height [[$inst getMaster] getHeight]
+  set y [expr {(([$core yMax] - $height) / $grid) * $grid}]
+  if {$y < $strip_bottom} {
+    error "floorplan: the north strip is too low for [$inst getName]"
+  }
+  $inst setOrient MY
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set msix_east [expr {$x + [[$inst getMaster] getWidth]}]
+  set x [expr {((($x + [[$inst getMaster] getWidth] + round($msix_gap * $dbu)) + $track_x - 1) / $track_x) * $track_x}]
+}
+
 # STAGING BUFFER
-# Two groups of four register files under the middle of the north edge, with
-# the CRC and the AXI master between them. The kit puts their pins on the left
+# Two groups of four register files toward the ends of the north strip, the
+# west one just east of the MSI-X table's logic and the east one its mirror
+# image about the centre. A group blocks M2 and M4 over the top 30 um of the
+# strip, and in the middle, where most of the strip's nets cross, that left
+# the router too few horizontal tracks. The kit puts the pins on the left
 # edge, so the west group is mirrored and both groups face the centre. Each
 # file keeps a routing channel on its pin side.
-set grid [expr {round(2.16 * $dbu)}]
 set staging [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fakeregfile_64x64" ? $inst : [continue]}}]]
 if {[llength $staging] != 8} {
   error "floorplan: expected eight fakeregfile_64x64, found [llength $staging]"
 }
-set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set width [[[lindex $staging 0] getMaster] getWidth]
 set height [[[lindex $staging 0] getMaster] getHeight]
 set step [expr {(($width + round($staging_channel * $dbu) + $track_x - 1) / $track_x) * $track_x}]
 set y [expr {(([$core yMax] - $height) / $grid) * $grid}]
-set west [expr {(($centre - round($staging_gap * $dbu / 2) - 4 * $step) / $track_x) * $track_x}]
-set east [expr {(($centre + round($staging_gap * $dbu / 2) + $track_x - 1) / $track_x) * $track_x + $step - $width}]
+set west [expr {(($msix_east + round($staging_msix_gap * $dbu) + $track_x - 1) / $track_x) * $track_x}]
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set east [expr {((2 * $centre - $west - 3 * $step - $width) / $track_x) * $track_x}]
 foreach inst $staging index {0 1 2 3 4 5 6 7} {
   if {$index < 4} {
     set x [expr {$west + $index * $step}]
@@ -62,26 +87,6 @@ foreach inst $staging index {0 1 2 3 4 5 6 7} {
 # stands inside one.
 set halo [expr {round($macro_halo * $dbu)}]
 foreach start [list $west $east] {
-  odb::dbBlockage_create $block [expr {$start - $halo}] [expr {$y - $halo}] [expr {$start + 3 * $step + $width + $halo}] [$core yMax]
-}
-
-# MSI-X TABLE
-# Both halves at the far west of the north strip, pins toward the east, with a
-# channel between them for the first one's pins
-set msix [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-  [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? $inst : [continue]}}]]
-if {[llength $msix] != 2} {
-  error "floorplan: expected two fakeram_256x64, found [llength $msix]"
-}
-set x [$core xMin]
-foreach inst $msix {
-  set height [[$inst getMaster] getHeight]
-  set y [expr {(([$core yMax] - $height) / $grid) * $grid}]
-  if {$y < $strip_bottom} {
-    error "floorplan: the north strip is too low for [$inst getName]"
-  }
-  $inst setOrient MY
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-  set x [expr {((($x + [[$inst getMaster] getWidth] + round($msix_gap * $dbu)) + $track_x - 1) / $track_x) * $track_x}]
+  odb::dbBlockage_create $block [expr {$start - $halo}] [expr {$y - $halo}] \
+    [expr {$start + 3 * $step + $width + $halo}] [$core yMax]
 }

@@ -1,7 +1,7 @@
 # PIN GROUPS
-# The host bus over the gap between the staging groups with the core clock at
-# the centre, records east of it, the context ports on the south edge under
-# their slices, APB and scan on the west edge
+# The host bus at the middle of the north edge with the core clock at the
+# centre, records east of it, the context ports on the south edge under their
+# slices, APB and scan on the west edge
 set core [$block getCoreArea]
 set centre [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
@@ -23,7 +23,7 @@ foreach bterm [$block getBTerms] {
 }
 
 set_io_pin_constraint -region bottom:* -pin_names [dict get $pins context]
-set host_half [expr {$staging_gap / 2}]
+set host_half [expr {$host_span / 2}]
 set_io_pin_constraint -region top:[expr {$centre - $host_half}]-[expr {$centre + $host_half}] -pin_names [dict get $pins host]
 set_io_pin_constraint -region top:[expr {$centre + 100}]-[expr {$centre + 160}] -pin_names [dict get $pins records]
 set_io_pin_constraint -region left:* -pin_names [dict get $pins west]

@@ -39,10 +39,30 @@ set scan_enable_tile 8.64       ;# um, a square that holds about 30 SE pins
 set asynchronous_inputs {core_rst_n apb_rst_n}
 
 # MACROS
-# The gap between the staging groups holds the CRC and the AXI master, and the
-# 1,270 host pins above it at every second M5 and M7 track need 70 um
-set staging_gap 80.0            ;# um
 # Narrower than two halos, so that no row segment is left between the files
 # for a tap whose rails no strap reaches
 set staging_channel 3.456       ;# um of routing on the pin side of each register file
+# Room east of the MSI-X table for its own logic, ahead of the west staging group
+set staging_msix_gap 21.6       ;# um
 set msix_gap 6.48               ;# um between the MSI-X halves, for the first one's pins
+
+# PINS
+# The 1,270 host pins over the AXI master, at every second M5 and M7 track,
+# need 70 um of the north edge
+set host_span 80.0              ;# um, centred on the core
+
+# CLOCK TREE
+# No root gate at the top. The slice pins take the insertion that the slice's
+# view states, so the tree builder clocks them early by that much (DR-10).
+set cts_root_gates {}
+set cts_gate_flavour SL
+set cts_macro_clock_pins {clk wclk rclk}
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_hold_margin 15          ;# ps
+
+# ROUTING STAGES
+# Timing is repaired on the routed database by the ECO stage
+set route_congestion_iterations 15
+set route_repair 0
+set route_end_iteration 40

@@ -8,6 +8,11 @@ foreach lib $::env(FLOW_VIEW_LIBS) {
 read_db $::env(FLOW_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The routed slice is timed on its extracted parasitics
+if {[info exists ::env(FLOW_SPEF)]} {
+  read_spef $::env(FLOW_SPEF)
+}
+
 # CONSTRAINTS
 # write_timing_model counts a clock pin's driving cell into every arc, so the
 # views are written with the clock pins undriven
@@ -18,10 +23,14 @@ proc set_driving_cell {args} {
   set driven [lmap port $ports {expr {[get_full_name $port] in $clock_pins ? [continue] : $port}}]
   set_driving_cell_of_sdc {*}[lrange $args 0 end-1] $driven
 }
+set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # VIEWS
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+if {![info exists ::env(FLOW_SPEF)]} {
+  estimate_parasitics -placement
+}
 set name [[ord::get_db_block] getName]
 write_timing_model -library_name ${name}_$::env(FLOW_VIEW) -cell_name $name $::env(FLOW_OUT)
 if {$::env(FLOW_VIEW) eq "slow"} {

@@ -4,6 +4,12 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 # the gated registers unclocked here; scan_en is freed so they stay timed.
 unset_case_analysis [get_ports scan_en]
 
+# scan_en itself changes only between shift and capture, while the tester
+# holds the clocks, so its own paths get one shift period here in place of
+# the crossing bound that the SDC gives the APB domain. Sign-off holds it
+# constant in both modes and times none of them.
+set_max_delay 10000 -from [get_ports scan_en]
+
 # Every endpoint must be constrained and every register clocked
 tee -variable setup_log {check_setup -verbose}
 if {[string trim $setup_log] ne ""} {

@@ -1,0 +1,134 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_CONFIG)/settings.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+
+# CLOCK GATES
+# The gates sit on the clock path, so they take the fast flavour, and each
+# root gate is upsized and moves next to its clock pin. The root gates are
+# held there while the tree is built, since the tree builder moves clock
+# gates towards their sinks.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(ICG\w+_ASAP7_75t_)[RL]$} $master -> stem]} {
+    $inst swapMaster [$db findMaster ${stem}$cts_gate_flavour]
+  }
+}
+set root_insts {}
+foreach {gate pin} $cts_root_gates {
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL"} {
+    error "cts: no root gate $gate"
+  }
+  $inst swapMaster [$db findMaster $cts_root_gate_master]
+  set pin_box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], [$pin_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], [$pin_box yMin]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend root_insts $inst
+}
+detailed_placement -max_displacement $place_displacement
+foreach inst $root_insts {
+  $inst setPlacementStatus FIRM
+}
+
+# MACRO CLOCK PINS
+# Macros are taken off the clock before the tree is built, so that the tree
+# builder does not balance them on a tree of their own, and are hung on the
+# nearest leaf of their branch afterwards
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $cts_macro_clock_pins || [$iterm getNet] eq "NULL"} continue
+    lappend macro_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+# The platform estimates clock wires at 51 ohm/um, while M5 has 19
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf $cts_root_buffer -buf_list $cts_buffers
+
+proc clock_leaves {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[clock_leaves [$output getNet]]
+        }
+      }
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      incr registers
+    }
+  }
+  if {$registers} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+foreach pair $macro_clock_pins {
+  lassign $pair iterm net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest $net
+  set best {}
+  foreach leaf [clock_leaves $net] {
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $leaf
+      }
+    }
+  }
+  $iterm connect $nearest
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName]"
+}
+foreach inst $root_insts {
+  $inst setPlacementStatus PLACED
+}
+set_propagated_clock [all_clocks]
+detailed_placement -max_displacement $place_displacement
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the registers' mean arrival once the tree is built
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# REPAIR
+# Hold is repaired with the scan controls free, so that the shift paths from
+# each flop to the next one's scan input are repaired too
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $cts_hold_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement -max_displacement $place_displacement
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# REPORTS
+set report $::env(FLOW_REPORTS)/cts.txt
+estimate_parasitics -placement
+tee -file $report -quiet {report_clock_skew -digits 1}
+tee -file $report -append -quiet {report_clock_latency -digits 1}
+tee -file $report -append -quiet {report_worst_slack -max -digits 1}
+tee -file $report -append -quiet {report_tns -digits 1}
+tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append -quiet {report_checks -path_delay max -corner slow -group_path_count 10 -format end}
+tee -file $report -append -quiet {report_checks -path_delay min -corner fast -group_path_count 10 -format end}
+tee -file $report -append -quiet {report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1}
+write_db $::env(FLOW_OUT)

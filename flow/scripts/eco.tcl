@@ -1,0 +1,76 @@
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_CONFIG)/settings.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# REPAIR
+# Each cell's master and place are kept, so that the changed cells and their
+# nets can be found afterwards
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $cts_hold_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# LEGALISATION
+# Unchanged cells are locked, so only new and resized cells move
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement $place_displacement
+dict for {name record} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" && [lindex $record 2] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# ROUTING
+# The nets of new, resized or moved cells lose their wires and are routed again
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] && ![dict exists $changed $name]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $changed] cells changed, [dict size $nets] nets rerouted"
+global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/congestion_eco.rpt
+global_connect
+check_supply_pins
+detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
+  -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1
+
+# REPORTS
+set report $::env(FLOW_REPORTS)/eco.txt
+set stream [open $report w]
+puts $stream "cells changed: [dict size $changed]"
+puts $stream "nets rerouted: [dict size $nets]"
+puts $stream "router violations: [detailed_route_num_drvs]"
+close $stream
+write_db $::env(FLOW_OUT)

@@ -1,0 +1,47 @@
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_CONFIG)/settings.tcl
+set_propagated_clock [all_clocks]
+
+# FILL
+# Filler cells only: decap cells placed after routing can break spacing to
+# the wires above them
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# NAMES
+# Verilog keeps instances and nets in one namespace, and the scan enable
+# leaves name a buffer after its net, so such instances are renamed
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_buffer
+    incr renamed
+  }
+}
+puts "final: $renamed instances renamed"
+
+# RESULTS
+# The database and DEF are written before extraction, which drops the
+# router's patches
+set out [file dirname $::env(FLOW_OUT)]
+set name [$block getName]
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $out/6_final.v
+write_sdc -no_timestamp $out/6_final.sdc
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/6_final.spef
+
+# REPORTS
+set report $::env(FLOW_REPORTS)/final.txt
+tee -file $report -quiet {report_design_area}
+tee -file $report -append -quiet {report_clock_skew -digits 1}
+tee -file $report -append -quiet {report_worst_slack -max -digits 1}
+tee -file $report -append -quiet {report_tns -digits 1}
+tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append -quiet {report_checks -path_delay max -corner slow -group_path_count 10 -format end}
+tee -file $report -append -quiet {report_checks -path_delay min -corner fast -group_path_count 10 -format end}

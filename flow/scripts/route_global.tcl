@@ -1,0 +1,46 @@
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_CONFIG)/settings.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+pin_access
+global_route -allow_congestion -verbose -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt
+
+# REPAIR ON ROUTED PARASITICS
+# As after the tree, hold is repaired with the scan controls free. On a
+# congested level the incremental route after repair did not finish within
+# 35 minutes, so such a level leaves repair to the ECO stage (route_repair).
+if {$route_repair} {
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -repair_tns 100
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin $cts_hold_margin
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  global_route -start_incremental
+  detailed_placement -max_displacement $place_displacement
+  global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/congestion_repair.rpt
+  check_placement -verbose
+}
+global_connect
+check_supply_pins
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so this finds nothing unless
+# the rules change
+check_antennas -report_file $::env(FLOW_REPORTS)/antenna_global_route.txt
+
+# REPORTS
+set report $::env(FLOW_REPORTS)/global_route.txt
+estimate_parasitics -global_routing
+tee -file $report -quiet {report_worst_slack -max -digits 1}
+tee -file $report -append -quiet {report_tns -digits 1}
+tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append -quiet {report_checks -path_delay max -corner slow -group_path_count 10 -format end}
+tee -file $report -append -quiet {report_checks -path_delay min -corner fast -group_path_count 10 -format end}
+write_guides [file rootname $::env(FLOW_OUT)].guide
+write_db $::env(FLOW_OUT)
