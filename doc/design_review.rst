@@ -94,14 +94,20 @@ Findings on the plan
      - ``runs/top-global-route-strip.rst``: at 4.32 um channels up to 3,339
        nets cross the strip against about 2,350 tracks; at 11.232 um the strip
        routes and 10,845 of overflow is left, nearly all at the staging
-       register files. Open and listed in ``signoff/pending``
+       register files. ``runs/top-global-route-congestion.rst``: with the
+       groups moved outward, 568 is left, none of it at the files. Open and
+       listed in ``signoff/pending``
    * - DR-10
      - Slice flops lag the top's by their insertion delay, so about 2,260
        top-to-slice paths need hold buffers.
      - high
      - Slice insertion at most 250 ps; the top's tree clocks each slice pin
        early by the latency of its timing view; flat timing checks both levels.
-     - flat timing script (open until the first routed pass)
+     - ``scripts/flat_timing.sh`` (``runs/flat-timing.rst``), seen to fail on
+       bad inputs and run only on placed netlists so far. In the top's first
+       tree a slice pin sees the clock at 170.5 ps and the top's flops from
+       350.6 ps (``runs/top-first-pass.rst``). The slice's insertion is about 300 to 395 ps, over the 250 ps
+       (``runs/slice-clock-tree.rst``). Open until the first routed pass
    * - DR-11
      - A context request cannot open the slice's root clock gate within its
        own cycle.
@@ -110,8 +116,10 @@ Findings on the plan
        an ungated branch, and the root gate opens for S1 from the registered
        valid.
      - ``runs/slice-place-rtl-fixes.rst``: every setup path of the placed
-       slice meets, the gate enables included, with ideal clocks. The check
-       with the built tree is open until the clock tree stage
+       slice meets, the gate enables included, with ideal clocks.
+       ``runs/slice-clock-tree.rst``: with the built tree and the root gate
+       at the clock pin, the root gate's enable meets by 0.4 ps at the slow
+       corner on placement parasitics. Open until routing
    * - DR-12
      - Macro power alone uses much of the top's IR-drop share.
      - medium

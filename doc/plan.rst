@@ -225,7 +225,18 @@ Every gate enable includes the synchronised reset, and a reset lasts at least
 
 The slice's insertion delay is budgeted at 250 ps at the slow corner. The
 top's tree clocks each slice pin early by the latency that the slice's timing
-view gives, so that top and slice port registers are balanced (DR-10).
+view gives, so that top and slice port registers are balanced (DR-10). The
+view states it as the clock pin's ``max_clock_tree_path``, which the tree
+builder takes as the pin's insertion delay.
+
+The trees are built by ``flow/scripts/cts.tcl`` with SLVT buffers, and every
+clock gate takes its SLVT twin. The slice's root gate is upsized to
+``ICGx5`` and held at the clock pin while the tree is built. The SRAM clock
+pins are left out of the tree and hung on the nearest register leaf of their
+branch afterwards, so that they are balanced with the flops and not on a
+tree of their own. As built, the slice's gated flops see the clock at about
+300 to 395 ps at the slow corner, so the 250 ps budget is missed
+(``runs/slice-clock-tree.rst``).
 
 Scan is full, with chains per clock domain: four in each slice, four core and
 one APB chain in the top, 21 in all at top ports. ``scan_en`` and
@@ -309,19 +320,24 @@ breaking the 2 : 1 outline or the row of slices (DR-08).
 The channel width is set at global route. At 4.32 um up to 3,339 nets cross
 one vertical line of the strip against about 2,350 horizontal tracks, and the
 route overflows by 96,491. At 11.232 um, the widest channel under 12 um that
-keeps the slice origins on the 1.728 um grid, the strip routes and the
-overflow left (10,845) sits at the channels of the staging register files,
-so the stream buses stay 512 bits wide.
+keeps the slice origins on the 1.728 um grid, the strip routes, so the
+stream buses stay 512 bits wide.
 
 The staging macros stand in two groups of four at the north edge, each group
 facing the centre, with a 3.7 um routing channel on the pin side of each
-macro. The gap between the groups holds the CRC and the AXI master, and the
-1,270 host pins sit on the north edge over that gap only. At every second M5
-and M7 track they need about 70 um, so the groups stand 80 um apart plus
-their channels. Each group, channels included, is a placement blockage,
-because the channels have no rows and the placer would otherwise fill them.
-The MSI-X halves stand at the west end of the strip, mirrored so that their
-pins face east. The M9 straps are the top's supply pins, where the bumps land.
+macro. A file blocks M1 to M4, so over a group only M6 is left for
+horizontal wires, and where about 2,700 to 3,170 nets cross the strip that
+was too little: with the groups at the centre, 7,692 of the 10,845 overflow
+lay over the files. The west group now starts 21.6 um east of the MSI-X
+logic and the east group is its mirror image about the centre, so the
+groups stand where about 1,350 to 1,650 nets cross, and the overflow fell to
+568, none of it at the files (``runs/top-global-route-congestion.rst``).
+The CRC and the AXI master sit between the groups, and the 1,270 host pins
+take the middle 80 um of the north edge. Each group, channels included, is a
+placement blockage, because the channels have no rows and the placer would
+otherwise fill them. The MSI-X halves stand at the west end of the strip,
+mirrored so that their pins face east. The M9 straps are the top's supply
+pins, where the bumps land.
 
 Budgets
 -------
@@ -427,6 +443,52 @@ it in the SDC:
 
 The slice has no exception beyond the case analysis of its scan controls.
 
+Flow
+----
+
+Synthesis runs in OpenROAD-flow-scripts at the slow corner. Every later stage
+is a script of our own in ``flow/scripts``, run by ``flow/flow.mk`` with the
+level's settings in ``flow/LEVEL/settings.tcl``. A stage runs again when the
+content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - database
+     - what it does
+   * - floorplan
+     - ``2_1_floorplan.odb``
+     - outline from the netlist's area, macros, taps, scan swap to SDFH
+   * - pdn
+     - ``2_2_pdn.odb``
+     - power grid
+   * - global placement
+     - ``3_1_global_place.odb``
+     - two passes around pin placement, then the scan chains by location
+   * - placement
+     - ``3_place.odb``
+     - scan enable leaves, ties, port buffers, net and timing repair
+   * - clock tree
+     - ``4_cts.odb``
+     - gates and tree, constraints again on the built tree, setup and hold repair
+   * - global route
+     - ``5_1_global_route.odb``
+     - route guides, repair where the level asks for it (``route_repair``)
+   * - detailed route
+     - ``5_2_route.odb``
+     - routing to the level's top layer
+   * - ECO
+     - ``5_3_eco.odb``
+     - repair on extracted parasitics, changed nets routed again
+   * - final
+     - ``final/6_final.*``
+     - fill, netlist, DEF, SDC, SPEF, GDS with the kit's cells merged in
+
+The slice's hand-off views (``views/``) are written from ``6_final.odb`` and
+its SPEF, one corner a session, so that the fast view does not take the slow
+corner's clock-to-output. The top links them with its netlist.
+
 Verification
 ------------
 
@@ -464,3 +526,12 @@ Verification
        - ``test=records`` (a sweep of twelve offsets)
 * Sign-off is the installed ``signoff`` command with ``signoff/qsr_slice.toml``
   and ``signoff/qsr_top.toml``.
+* Our own checks cover what the command does not measure, and ``make
+  signoff`` runs them after it. ``scripts/scan_shift.sh`` traces every chain
+  of the final netlists and shifts a pattern through it at the top's ports.
+  ``scripts/idle_power.sh`` compares the standard cells' power in the
+  workload's idle window with a full-rate save. ``scripts/check_targets.py``
+  counts the SLVT share and the gated flops, measures clock insertion and skew
+  at each level, and adds up the IR drop of both levels.
+  ``scripts/flat_timing.sh`` times the top with the slices as their routed
+  netlists at the slow and fast corners.

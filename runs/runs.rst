@@ -2,9 +2,11 @@ Runs
 ====
 
 Every run of the flow that decided something, in order. Timing is at the slow
-corner in ``func``, with 5% OCV, 30 ps setup uncertainty and ideal clocks
-(no tree is built yet), on placement parasitics. Hold is the worst hold slack
-at either corner with ideal clocks. Overflow is the global placer's final
+corner in ``func``, with 5% OCV and 30 ps setup uncertainty. Up to run 22 the
+clocks are ideal (no tree is built yet) and the parasitics come from
+placement. From run 23 the clocks are propagated, and the parasitics come from
+placement, global route or extraction, as the stage reached says. Hold is the
+worst hold slack at either corner. Overflow is the global placer's final
 density overflow, or the global router's overflow where a route was run. Area
 is ``report_design_area`` (cells and macros). A dash means the run did not get
 that far, and DRC is not run before detailed routing.
@@ -242,6 +244,116 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - top-global-route-strip
+   * - 23
+     - ``qsr_slice``, first clock tree
+     - clock tree
+     - -14.6
+     - -0.04
+     - +14.3
+     - \-
+     - \-
+     - \-
+     - slice-clock-tree
+   * - 24
+     - ``qsr_slice``, SLVT gates, root gate at the pin
+     - clock tree
+     - +0.4
+     - 0
+     - +14.2
+     - \-
+     - \-
+     - \-
+     - slice-clock-tree
+   * - 25
+     - ``qsr_slice``, run 23's tree
+     - global route, 30 extra iterations; stopped in repair
+     - \-
+     - \-
+     - \-
+     - 1,334 (route)
+     - \-
+     - \-
+     - slice-route
+   * - 26
+     - ``qsr_slice``, run 24's tree
+     - global route and repair (-332.8 ps to +0.02 ps, hold +7.5 ps); the incremental route after repair did not end in 35 minutes
+     - +0.02
+     - 0
+     - +7.5
+     - 1,185 (route)
+     - \-
+     - \-
+     - slice-route
+   * - 27
+     - ``qsr_top``, staging groups at the centre, quick route
+     - global route of the globally placed database
+     - \-
+     - \-
+     - \-
+     - 13,542 (route)
+     - \-
+     - \-
+     - top-global-route-congestion
+   * - 28
+     - ``qsr_top``, east group against the core's east edge
+     - placement, global route
+     - -69.8
+     - -0.95
+     - +3.5
+     - 571 (route)
+     - \-
+     - 81,486
+     - top-global-route-congestion
+   * - 29
+     - ``qsr_top``, staging groups mirrored about the centre
+     - placement, global route
+     - -46.1
+     - -0.26
+     - -0.7
+     - 568 (route)
+     - \-
+     - 81,452
+     - top-global-route-congestion
+   * - 30
+     - ``qsr_slice``, run 24's tree
+     - global route, 15 extra iterations, no repair
+     - -463.2
+     - -19.3
+     - -9.1
+     - 889 (route)
+     - \-
+     - \-
+     - slice-route
+   * - 31
+     - ``qsr_top``, run 29's floorplan, fresh netlist, interim slice views
+     - placement
+     - -83.2
+     - -0.39
+     - -5.7
+     - \-
+     - \-
+     - 81,435
+     - top-first-pass
+   * - 32
+     - ``qsr_top``, run 31
+     - clock tree
+     - -147.1
+     - -52.7
+     - +14.9
+     - \-
+     - \-
+     - \-
+     - top-first-pass
+   * - 33
+     - ``qsr_slice``, north pins over the logic
+     - placement and clock tree (global route running)
+     - +0.1
+     - 0
+     - +12.8
+     - \-
+     - \-
+     - \-
+     - slice-route
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

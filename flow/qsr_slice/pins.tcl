@@ -1,5 +1,17 @@
 # PIN SIDES
-# The context port on the south edge, every other pin on the north edge
+# The context port on the south edge, every other pin on the north edge over
+# the logic. North pins over the macro column drew their nets across the
+# descriptor store, where only M6 is left for horizontal wires, and that was
+# where the global route overflowed.
+set column_east [$core xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
+  }
+}
+set logic_west [expr {($column_east + round($macro_halo * $dbu)) / double($dbu)}]
+set logic_east [expr {[$core xMax] / double($dbu)}]
+
 set south {}
 set north {}
 foreach bterm [$block getBTerms] {
@@ -14,7 +26,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set_io_pin_constraint -region bottom:* -pin_names $south
-set_io_pin_constraint -region top:* -pin_names $north
+set_io_pin_constraint -region top:$logic_west-$logic_east -pin_names $north
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
 
 # CONTEXT PORT ORDER
@@ -23,13 +35,7 @@ place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_t
 # buffers and pins follow the same order. place_pins fails (PPL-0107) while
 # any pin is fixed, so every pin is released above and the context pins are
 # fixed after it.
-set column_east [$core xMin]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
-  }
-}
-set south_first [expr {($column_east + round($macro_halo * $dbu)) / double($dbu)}]
+set south_first $logic_west
 set south_last [expr {[$core xMax] / double($dbu) - 1.0}]
 set south [lsort -dictionary $south]
 set pitch [expr {($south_last - $south_first) / ([llength $south] - 1)}]

@@ -1,0 +1,64 @@
+Top first pass
+==============
+
+Runs 31 and 32 take the top from synthesis through the clock tree and global
+route with the committed scripts and settings, on the floorplan of run 29
+(staging groups mirrored about the centre). The netlist is a fresh synthesis
+of the RTL of bc4c0f0 (48,117 cells; the earlier 47,470 came from an older
+netlist). The slice views are the interim ones written from the slice's
+clock-tree database (run 24, placement parasitics), because the routed slice
+was not ready. Their outline and pins are those of the final slice
+(108.00 x 159.84 um), and the slow view states the clock pin's insertion as
+300 to 408 ps (``min_clock_tree_path`` and ``max_clock_tree_path``). The runs
+were made at four threads in a work folder, outside the stage hashes.
+
+Placement
+---------
+
+Placement with repair took 7 minutes. Setup at the slow corner is -83.2 ps
+(TNS -0.39 ns) with ideal clocks, and hold -5.7 ps. The cells take 81,435 um2
+with the macros, 28.6% of the free area. SLVT is 7.0% of the cells. The
+``shift`` check of the placed database reads +113.5 ps: it now gives
+``scan_en`` one shift period to its flops, in place of the APB crossing's
+1.0 ns bound, which had read -2,437 ps in run 21.
+
+Clock tree
+----------
+
+``core_clk`` reaches 25 gate and slice sinks on its own tree and 73 flops,
+and the stream clock gate drives 4,965 flops across the strip. The tree
+clocks slice 1's pin at 170.5 ps and the top's flops from 350.6 ps, so the
+slices are clocked early as DR-10 asks. The other slice pins were not read
+out.
+
+::
+
+   Clock core_clk
+     350.6         network latency u_merge.restore_data[892]$_DFFE_PP_/CLK
+             856.7 network latency u_msix.u_ram_high.u_macro/clk
+   ---------------
+     350.6   856.7 latency
+             506.0 skew
+
+Hold repair added 9,853 buffers (0.9% of the area) for 2,589 endpoints and
+ends at +14.9 ps. Setup ends at -147.1 ps, TNS -52.7 ns:
+
+::
+
+   u_slice3/scan_in[2] (qsr_slice)      1304.79 1451.88 -147.10 (VIOLATED)
+   u_staging.g_lane[6].u_regfile.u_macro/raddr_in[4] (fakeregfile_64x64) 1527.25 1639.48 -112.23 (VIOLATED)
+   u_record_route.g_kind[1].g_slice[0].room$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_R) 1518.05 1614.68  -96.64 (VIOLATED)
+
+The worst four are the scan inputs of slice 3, which run from the west edge
+across the die. The slice view keeps a setup arc on ``scan_in`` in ``func``,
+although ``scan_en`` is held low there, so these paths are timed at 1 ns.
+The staging read addresses and the record routing registers follow, where the
+tree reaches the top's flops late (up to 857 ps at the MSI-X macros).
+
+What failed or was not run
+--------------------------
+
+* Detailed routing of the top did not start in this pass.
+* The top's tree is deep: the stream gate's 4,965 flops sit under one gate
+  with a 506 ps spread. A trunk of its own for the strip, or the stream
+  registers split over several gates, is the next change.
