@@ -346,11 +346,11 @@ that far, and DRC is not run before detailed routing.
      - top-first-pass
    * - 33
      - ``qsr_slice``, north pins over the logic
-     - placement and clock tree (global route running)
-     - +0.1
-     - 0
-     - +12.8
-     - \-
+     - placement (+10.4 ps), clock tree (+0.1 ps, hold +12.8 ps), global route with 15 extra iterations, no repair
+     - -177.3
+     - -3.6
+     - -8.2
+     - 444 (route)
      - \-
      - \-
      - slice-route

@@ -73,5 +73,34 @@ Fix
 ``flow/qsr_slice/pins.tcl`` now keeps the north pins over the logic, from
 the macro column's east edge plus its halo to the core's east edge, as the
 context pins already were. That is 13.6 pins per um of edge, against about
-24 per um that M3 and M5 give at two tracks apart. The slice is placed and
-routed again from the floorplan with this change (run 33).
+24 per um that M3 and M5 give at two tracks apart. Run 33 placed and routed
+the slice again from the floorplan with this change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placed WNS (ps)
+     - after the tree (ps)
+     - overflow
+     - global-route WNS, TNS
+     - hold (ps)
+   * - 30
+     - +5.9
+     - +0.4
+     - 889
+     - -463.2 ps, -19.3 ns
+     - -9.1
+   * - 33
+     - +10.4
+     - +0.1
+     - 444
+     - -177.3 ps, -3.6 ns
+     - -8.2
+
+The horizontal overflow is nearly gone (M2 19, M4 13, M6 20). What is left
+is vertical (M3 183, M5 209) in a smaller band at the north-west corner of
+the logic, beside the descriptor store's pin edge, where the stream pins and
+the store's pins meet. A wider channel on that pin edge, or the store moved
+down the column, is the next change. The detailed route of run 33 has not
+run.

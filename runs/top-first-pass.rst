@@ -1,8 +1,8 @@
 Top first pass
 ==============
 
-Runs 31 and 32 take the top from synthesis through the clock tree and global
-route with the committed scripts and settings, on the floorplan of run 29
+Runs 31 and 32 take the top from synthesis through the clock tree, with the
+committed scripts and settings, on the floorplan of run 29
 (staging groups mirrored about the centre). The netlist is a fresh synthesis
 of the RTL of bc4c0f0 (48,117 cells; the earlier 47,470 came from an older
 netlist). The slice views are the interim ones written from the slice's
@@ -58,7 +58,9 @@ tree reaches the top's flops late (up to 857 ps at the MSI-X macros).
 What failed or was not run
 --------------------------
 
-* Detailed routing of the top did not start in this pass.
+* The top's global route of the clock-tree database (run 32, 15 extra
+  iterations, four threads) had not ended after two hours, and detailed
+  routing did not start in this pass.
 * The top's tree is deep: the stream gate's 4,965 flops sit under one gate
   with a 506 ps spread. A trunk of its own for the strip, or the stream
   registers split over several gates, is the next change.

@@ -14,11 +14,12 @@ The design is **not signed off**, and no level has a routed GDS yet. This
 commit holds the whole flow to GDS as scripts (clock tree, global and
 detailed route, ECO, fill, netlist, SPEF and GDS, the slice's hand-off views)
 and the project's own checks for `make signoff`. Both levels have a built
-clock tree and a global route. The slice's first detailed route was stopped
-after the congestion at its descriptor store was traced to north pins over
-the macro column, and the slice is being placed and routed again with its
-pins over the logic. The open items are listed below and in
-`signoff/pending`, and the RTL is not frozen.
+clock tree, and the slice a global route. The slice's first detailed route
+was stopped after the congestion at its descriptor store was traced to north
+pins over the macro column. With its pins over the logic the slice's global
+route overflows by 444 instead of 889, and its detailed route has not run.
+The open items are listed below and in `signoff/pending`, and the RTL is not
+frozen.
 
 ## Targets
 
@@ -39,7 +40,7 @@ views, so every timing figure is an estimate.
 | top free-area utilisation | 52% | 28.6% placed | run 29, `runs/top-global-route-congestion.rst` |
 | channels between slices | at most 12 um | 11.232 um | `runs/top-global-route-strip.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
-| slice setup slack, slow corner, `func` | 0 | +0.4 ps after the clock tree; -463.2 ps on global-route parasitics before repair | runs 24 and 30 |
+| slice setup slack, slow corner, `func` | 0 | +0.1 ps after the clock tree; -177.3 ps on global-route parasitics before repair | run 33 |
 | top setup slack, slow corner, `func` | 0 | -147.1 ps after the clock tree | run 32, `runs/top-first-pass.rst` |
 | slice clock insertion, slow corner | 250 ps | about 300 to 395 ps at the gated flops | run 24, `runs/slice-clock-tree.rst` |
 | SLVT share of cells | at most 35% | slice 12.5%, top 8.7%, after the clock tree (taps excluded) | runs 24 and 32 |
@@ -47,7 +48,7 @@ views, so every timing figure is an estimate.
 | standard-cell idle power | at most 15% of full-rate save | 16.02% on the synthesised netlists | `runs/idle-power.rst` |
 | scan chains | every chain shifts | 21 of 21 through the top's ports | `runs/scan-shift.rst`, placed netlists |
 | top global route | no overflow | 568 with the staging groups moved outward | run 29 |
-| slice global route | no overflow | 889 | run 30, `runs/slice-route.rst` |
+| slice global route | no overflow | 444 with the north pins over the logic (889 before) | run 33, `runs/slice-route.rst` |
 | static IR drop per rail | 2.5% | not measured yet | |
 
 ## Open items
@@ -75,8 +76,9 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   all in a band across the descriptor store, because 239 of the 1,154 north
   pins stood over the macro column, and its first detailed-route iteration
   had reached 40% after 31.5 minutes when it was stopped
-  (`runs/slice-route.rst`). The pins now stay over the logic (run 33). The
-  top's global route after the clock tree had not ended after 90 minutes.
+  (`runs/slice-route.rst`). With the pins over the logic the overflow is 444,
+  vertical, beside the descriptor store's pin edge (run 33). The top's global
+  route after the clock tree had not ended after two hours.
   The full sign-off run, the ECO stage and the flat timing, target and power
   checks of the final databases have not run.
 - The slice's clock insertion is about 300 to 395 ps against 250 ps
