@@ -54,6 +54,7 @@ module qsr_ctx_bank
   logic [7:0]   e0_queue;
   logic [127:0] e0_data;
   logic [255:0] e0_select;                      // one-hot queue, so that S1 looks up without a decoder
+  logic         request_clk;
 
   always_ff @(posedge port_clk) begin
     if (reset) begin
@@ -63,7 +64,17 @@ module qsr_ctx_bank
     end
   end
 
-  always_ff @(posedge port_clk) begin
+  // Every use of these registers, here and in the quiesce tracker and the shadow, is qualified by
+  // e0_valid or by a valid or enable that follows from it. e0_valid is set only at an edge where
+  // ctx_req_valid has opened this gate, so the registers hold the request whenever they are used.
+  qsr_clock_gate u_request_gate (
+    .clk         (port_clk),
+    .enable      (reset | ctx_req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     e0_op <= ctx_req_op;
     e0_queue <= ctx_req_queue;
     e0_data <= ctx_req_data;

@@ -97,6 +97,7 @@ module qsr_pack
   logic [BEAT_ENTRIES-1:0] entry_busy;
   logic [BEAT_ENTRIES-1:0] entry_complete;
   logic [2:0]              entry_tag [0:BEAT_ENTRIES-1];
+  logic [BEAT_ENTRIES-1:0] allocate;
   logic [1:0]   first_free;
   logic [1:0]   second_free;
   logic [2:0]   free_count;
@@ -517,20 +518,22 @@ module qsr_pack
   // The source of the next beat is selected one cycle ahead from the next state, so that
   // the beat is one AND-OR of registers and a beat can follow a take at once.
   logic [6:0]              out_index;
-  logic [6:0]              out_index_next;
   logic                    take;
   logic                    beat_valid;
   logic                    beat_ready;
   logic [511:0]            beat_data;
-  logic                    saving_next;
   logic [2:0]              record_beats_next;
   logic [6:0]              total_beats_next;
-  logic                    records_next;
-  logic                    state_next;
-  logic [6:0]              body_index_next;
-  logic [BEAT_ENTRIES-1:0] entry_busy_next;
-  logic [BEAT_ENTRIES-1:0] entry_complete_next;
+  logic [BEAT_ENTRIES-1:0] entry_busy_base;               // next value if no beat is taken
+  logic [BEAT_ENTRIES-1:0] entry_complete_base;
+  logic [BEAT_ENTRIES-1:0] entry_busy_next [0:1];         // indexed by take
+  logic [BEAT_ENTRIES-1:0] entry_complete_next [0:1];
   logic [2:0]              entry_tag_next [0:BEAT_ENTRIES-1];
+  logic [6:0]              out_index_next [0:1];
+  logic [BEAT_ENTRIES-1:0] select_entry_next [0:1];
+  logic [1:0]              select_records_next;
+  logic [1:0]              select_state_next;
+  logic [1:0]              select_beat_next [0:1];
   logic [BEAT_ENTRIES-1:0] select_entry;
   logic                    select_records;
   logic                    select_state;
@@ -542,14 +545,40 @@ module qsr_pack
 
   assign beat_ready = !save_valid | save_ready;
   assign take = beat_valid & beat_ready;
-  assign out_index_next = start_save ? 7'd0 : out_index + {6'd0, take};
-  assign saving_next = !reset & !command_valid
-                     & ((mode == MODE_SAVE_START) | ((mode == MODE_SAVE) & (out_index_next != total_beats)));
   assign record_beats_next = (mode == MODE_SAVE_START) ? record_beats_of(record_count) : record_beats;
   assign total_beats_next = {4'd0, record_beats_next} + (device ? 7'(SLICE_BODY_BEATS) : 7'd2);
-  assign records_next = device & (out_index_next < {4'd0, record_beats_next});
-  assign body_index_next = out_index_next - {4'd0, record_beats_next};
-  assign state_next = device & !records_next & (body_index_next >= STATE_BEAT_FIRST);
+
+  // save_ready arrives late from the top, so every next value is formed from registers for
+  // both outcomes of take, and take only selects between the two at the registers.
+  for (genvar taken = 0; taken < 2; taken++) begin : g_take
+    logic                    saving_next;
+    logic                    records_next;
+    logic                    state_next;
+    logic                    before_end;
+    logic [6:0]              body_index_next;
+
+    // A taken beat frees its entry, below reset, abort and allocation in priority.
+    assign entry_busy_next[taken] = entry_busy_base & ~({BEAT_ENTRIES{1'(taken)}} & select_entry & ~allocate);
+    assign entry_complete_next[taken] = entry_complete_base & ~({BEAT_ENTRIES{1'(taken)}} & select_entry);
+
+    assign out_index_next[taken] = start_save ? 7'd0 : out_index + 7'(taken);
+    assign saving_next = !reset & !command_valid
+                       & ((mode == MODE_SAVE_START) | ((mode == MODE_SAVE) & (out_index_next[taken] != total_beats)));
+    assign records_next = device & (out_index_next[taken] < {4'd0, record_beats_next});
+    assign body_index_next = out_index_next[taken] - {4'd0, record_beats_next};
+    assign state_next = device & !records_next & (body_index_next >= STATE_BEAT_FIRST);
+    assign before_end = (out_index_next[taken] != total_beats_next);
+
+    for (genvar index = 0; index < BEAT_ENTRIES; index++) begin : g_select
+      assign select_entry_next[taken][index] = saving_next & !records_next & !state_next & before_end
+                                             & entry_busy_next[taken][index] & entry_complete_next[taken][index]
+                                             & (entry_tag_next[index] == out_index_next[taken][2:0]);
+    end
+
+    assign select_records_next[taken] = saving_next & records_next;
+    assign select_state_next[taken] = saving_next & state_next & before_end;
+    assign select_beat_next[taken] = records_next ? out_index_next[taken][1:0] : body_index_next[1:0];
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -559,15 +588,11 @@ module qsr_pack
       select_state <= 1'b0;
       select_beat <= 2'd0;
     end else begin
-      out_index <= out_index_next;
-      for (int index = 0; index < BEAT_ENTRIES; index++) begin
-        select_entry[index] <= saving_next & entry_busy_next[index] & entry_complete_next[index]
-                             & (entry_tag_next[index] == out_index_next[2:0]) & !records_next & !state_next
-                             & (out_index_next != total_beats_next);
-      end
-      select_records <= saving_next & records_next;
-      select_state <= saving_next & state_next & (out_index_next != total_beats_next);
-      select_beat <= records_next ? out_index_next[1:0] : body_index_next[1:0];
+      out_index <= out_index_next[take];
+      select_entry <= select_entry_next[take];
+      select_records <= select_records_next[take];
+      select_state <= select_state_next[take];
+      select_beat <= select_beat_next[take];
     end
   end
 
@@ -639,7 +664,6 @@ module qsr_pack
   // ENTRY WRITES
   logic [BEAT_ENTRIES-1:0] context_write;
   logic [BEAT_ENTRIES-1:0] handle_write;
-  logic [BEAT_ENTRIES-1:0] allocate;
   logic [2:0]              allocate_tag [0:BEAT_ENTRIES-1];
   logic        handle_clear;
   logic [31:0] state_word;
@@ -735,30 +759,27 @@ module qsr_pack
     assign entry_data[index] = stored;
 
     always_comb begin
-      entry_busy_next[index] = entry_busy[index];
-      entry_complete_next[index] = entry_complete[index];
+      entry_busy_base[index] = entry_busy[index];
+      entry_complete_base[index] = entry_complete[index];
       entry_tag_next[index] = entry_tag[index];
       if (reset | abort) begin
-        entry_busy_next[index] = 1'b0;
-        entry_complete_next[index] = 1'b0;
+        entry_busy_base[index] = 1'b0;
+        entry_complete_base[index] = 1'b0;
         entry_tag_next[index] = 3'd0;
       end else if (allocate[index]) begin
-        entry_busy_next[index] = 1'b1;
-        entry_complete_next[index] = 1'b0;
+        entry_busy_base[index] = 1'b1;
+        entry_complete_base[index] = 1'b0;
         entry_tag_next[index] = allocate_tag[index];
-      end else if (take & select_entry[index]) begin
-        entry_busy_next[index] = 1'b0;
-        entry_complete_next[index] = 1'b0;
       end else if ((context_write[index] & t3_context_last)
                  | (handle_write[index] & t3_handle_last)
                  | (record_lanes & record_last)) begin
-        entry_complete_next[index] = 1'b1;
+        entry_complete_base[index] = 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
-      entry_busy[index] <= entry_busy_next[index];
-      entry_complete[index] <= entry_complete_next[index];
+      entry_busy[index] <= entry_busy_next[take][index];
+      entry_complete[index] <= entry_complete_next[take][index];
       entry_tag[index] <= entry_tag_next[index];
     end
   end

@@ -117,12 +117,24 @@ module qsr_shadow
       end
     end
 
-    always_ff @(posedge port_clk) begin
-      for (int place = 0; place < 2; place++) begin
-        if (push & (write_pointer == 1'(place))) begin
-          slot[place] <= input_record[kind];
-        end
+    // The gate opens on exactly the slot's write, so the slot holds in every cycle the value that a
+    // load enable would give it. The slot has no reset, so the enable needs no reset term.
+    for (genvar place = 0; place < 2; place++) begin : g_place
+      logic        slot_clk;
+      logic [39:0] stored;
+
+      qsr_clock_gate u_slot_gate (
+        .clk         (port_clk),
+        .enable      (push & (write_pointer == 1'(place))),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        stored <= input_record[kind];
       end
+
+      assign slot[place] = stored;
     end
 
     assign head_valid[kind] = (fill != 2'd0);
