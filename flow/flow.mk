@@ -6,7 +6,7 @@ FLOW_STAGE := $(FLOW_PY) flow/stage.py
 OPENROAD_RUN := openroad -exit -no_init -threads $(FLOW_THREADS)
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: kit slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-abstract floorplan-check slice-floorplan-check top-floorplan-check
+.PHONY: kit slice-pins slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-abstract floorplan-check slice-floorplan-check top-floorplan-check
 # $(1) level, $(2) extra LEF files, $(3) extra GDS files
 define flow_gds
 	mkdir -p $(FLOW_BUILD)/$(1)/gds
@@ -80,7 +80,8 @@ SLICE := $(FLOW_BUILD)/qsr_slice
 SLICE_SDC := constraints/qsr_slice.func.sdc
 SLICE_MACRO_LIBS = $(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram_256x64)
 SLICE_RTL = $(shell $(FLOW_PY) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/qsr_slice.json)
-SLICE_SCRIPTS := flow/scripts/load.tcl flow/scripts/scan.tcl flow/qsr_slice/pins.tcl
+# Every stage reads the level's settings, so each of its files is an input of every stage
+SLICE_SCRIPTS := flow/scripts/load.tcl flow/scripts/scan.tcl $(wildcard flow/qsr_slice/*.tcl)
 
 slice-synth: kit
 	@$(call flow_staged,$(SLICE)/results/1_synth.odb,$(SLICE_RTL) $(SLICE_SDC) flow/qsr_slice/config.mk $(KIT_MK),do-slice-synth)
@@ -105,6 +106,13 @@ slice-global-place: slice-pdn
 
 do-slice-global-place:
 	$(call flow_openroad,qsr_slice,global_place.tcl,$(SLICE)/2_2_pdn.odb,$(SLICE)/3_1_global_place.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
+
+# PIN FREEZE
+# The top is placed against the slice's pins, so once written here they stay
+# where the slice's global placement put them. Delete the file to let the
+# slice place its pins afresh, and then rebuild the top.
+slice-pins: slice-global-place
+	FLOW_IN=$(SLICE)/3_1_global_place.odb FLOW_OUT=flow/qsr_slice/pin_positions.tcl $(OPENROAD_RUN) flow/scripts/write_pins.tcl
 
 slice-place: slice-global-place
 	@$(call flow_staged,$(SLICE)/3_place.odb,$(SLICE)/3_1_global_place.odb $(SLICE_SCRIPTS) flow/scripts/place.tcl constraints/qsr_slice.shift.sdc,do-slice-place)
@@ -174,7 +182,7 @@ TOP := $(FLOW_BUILD)/qsr_top
 TOP_SDC := constraints/qsr_top.func.sdc
 TOP_MACRO_LIBS = $(KIT_LIB_fakeregfile_64x64) $(KIT_LIB_fakeram_256x64)
 TOP_RTL = $(shell $(FLOW_PY) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/qsr_top.json)
-TOP_SCRIPTS := flow/scripts/load.tcl flow/scripts/scan.tcl flow/qsr_top/settings.tcl flow/qsr_top/pins.tcl flow/qsr_top/macros.tcl
+TOP_SCRIPTS := flow/scripts/load.tcl flow/scripts/scan.tcl $(wildcard flow/qsr_top/*.tcl)
 TOP_VIEWS := $(SLICE)/views/qsr_slice.lef $(SLICE)/views/qsr_slice_slow.lib
 
 # The top's netlist needs no slice views: the slice is a black box in

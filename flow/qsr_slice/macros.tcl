@@ -1,9 +1,9 @@
 # MACRO COLUMN
 # One column on the west edge, mirrored (MY) so that the pins, which the kit
 # puts on the left edge on M4, face the logic. The context bank sits at the
-# south end beside the context port, the descriptor store at the north end
-# beside the stream pins. Origins lie on multiples of 2.16 um so that the
-# pins meet M4 tracks and the macros' edges meet row boundaries.
+# south end beside the context port, the descriptor store on top of it.
+# Origins lie on multiples of 2.16 um so that the pins meet M4 tracks and the
+# macros' edges meet row boundaries.
 set grid [expr {round(2.16 * $dbu)}]
 set column_x [$core xMin]
 
@@ -29,9 +29,12 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 set bank_top $y
 
+# The store stands on the bank, not at the north edge: at the north edge its
+# pin edge met the descent of the stream pins into the logic, and the global
+# route overflowed vertically there (run 33). The corner above it is logic.
 set inst [lindex $store 0]
-set y [expr {(([$core yMax] - [[$inst getMaster] getHeight]) / $grid) * $grid}]
-if {$y < $bank_top} {
+set y $bank_top
+if {$y + [[$inst getMaster] getHeight] > [$core yMax]} {
   error "floorplan: the core is too low for the macro column"
 }
 $inst setOrient MY

@@ -1,3 +1,10 @@
+# FROZEN PINS
+# Once the top is placed against the slice's view, the pins keep their places
+if {[file exists $::env(FLOW_CONFIG)/pin_positions.tcl]} {
+  source $::env(FLOW_CONFIG)/pin_positions.tcl
+  return
+}
+
 # PIN SIDES
 # The context port on the south edge, every other pin on the north edge over
 # the logic. North pins over the macro column drew their nets across the
@@ -27,7 +34,11 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -region bottom:* -pin_names $south
 set_io_pin_constraint -region top:$logic_west-$logic_east -pin_names $north
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+# Three tracks apart, the 1,154 north pins fill about nine in ten of the
+# slots over the logic, so they spread over its whole width. At two tracks
+# apart they gathered over its west half, and their nets' descent overflowed
+# the vertical layers there (run 33).
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 3 -min_distance_in_tracks
 
 # CONTEXT PORT ORDER
 # The context pins are then spread in name order over the south edge of the

@@ -35,7 +35,11 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_hold_margin 15          ;# ps, for the flat top's extra hold
 
 # ROUTING STAGES
-# Thirty extra global-route iterations took 32 minutes and left 1,185 overflow
+# Thirty extra global-route iterations took 32 minutes and left 1,185 overflow.
+# The first detailed-route iteration took over an hour and left the route far
+# from clean (runs 34 and 38), so this pass stops after the second (the
+# router counts from 0) and the ECO stage passes the database on.
 set route_congestion_iterations 15
 set route_repair 0
-set route_end_iteration 40
+set route_end_iteration 1
+set eco_repair 0

@@ -62,7 +62,12 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_hold_margin 15          ;# ps
 
 # ROUTING STAGES
-# Timing is repaired on the routed database by the ECO stage
-set route_congestion_iterations 15
+# Timing is repaired on the routed database by the ECO stage. Each extra
+# global-route iteration costs minutes here, and the router runs them twice,
+# the second time without the clock's wide wires. This pass stops the
+# detailed route after its first iteration and skips the ECO stage, as the
+# slice does.
+set route_congestion_iterations 8
 set route_repair 0
-set route_end_iteration 40
+set route_end_iteration 1
+set eco_repair 0

@@ -4,6 +4,14 @@ source $::env(FLOW_CONFIG)/settings.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 set_propagated_clock [all_clocks]
 
+# A level whose detailed route has not converged passes its routed database
+# on unchanged (eco_repair 0), since the router would spend the ECO's time on
+# the old violations
+if {!$eco_repair} {
+  write_db $::env(FLOW_OUT)
+  exit
+}
+
 # PARASITICS
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 

@@ -6,7 +6,7 @@ set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc.rpt \
-  -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1
+  -droute_end_iter $route_end_iteration -drc_report_iter_step 1 -or_seed 42 -verbose 1
 check_antennas -report_file $::env(FLOW_REPORTS)/antenna_route.txt
 
 # REPORTS

@@ -4,6 +4,16 @@ source $::env(FLOW_CONFIG)/settings.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 set_propagated_clock [all_clocks]
 
+# CLOCK WIRES
+# Clock nets route at the default width and spacing. With the tree's wide
+# rule on every clock net, the router dropped the rule one net at a time and
+# ran all its extra iterations again after each, 92 times at the top.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # GLOBAL ROUTE
 pin_access
 global_route -allow_congestion -verbose -congestion_iterations $route_congestion_iterations \
