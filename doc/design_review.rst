@@ -64,8 +64,10 @@ Findings on the plan
      - A slice with its root gate closed never sees a synchronous reset, and
        its gate enable is unknown at power-up.
      - high
-     - Every gate enable includes the synchronised reset, and a reset lasts at
-       least 16 cycles.
+     - Every gate in front of registers with a reset includes the
+       synchronised reset in its enable, and a reset lasts at least 16
+       cycles. The record-input slots have no reset, and their gates open on
+       the slot's write alone.
      - ``test=core_reset`` (first request taken exactly four cycles after
        ``core_rst_n`` rises); ``make xcheck``, the four-state Icarus run of
        the synthesised top (``runs/xcheck.rst``)
@@ -95,8 +97,9 @@ Findings on the plan
        nets cross the strip against about 2,350 tracks; at 11.232 um the strip
        routes and 10,845 of overflow is left, nearly all at the staging
        register files. ``runs/top-global-route-congestion.rst``: with the
-       groups moved outward, 568 is left, none of it at the files. Open and
-       listed in ``signoff/pending``
+       groups moved outward, 568 is left, none of it at the files. After the
+       clock tree, with the slices' pins spread (run 37), 3,355 is left in the
+       strip's centre. Open and listed in ``signoff/pending``
    * - DR-10
      - Slice flops lag the top's by their insertion delay, so about 2,260
        top-to-slice paths need hold buffers.
@@ -119,7 +122,10 @@ Findings on the plan
        slice meets, the gate enables included, with ideal clocks.
        ``runs/slice-clock-tree.rst``: with the built tree and the root gate
        at the clock pin, the root gate's enable meets by 0.4 ps at the slow
-       corner on placement parasitics. Open until routing
+       corner on placement parasitics. The E0 registers now sit behind a gate
+       of their own on the ungated branch, opened by ``ctx_req_valid``
+       (``runs/slice-rtl-gates.rst``), whose enable path is not yet timed in
+       a layout. Open until routing
    * - DR-12
      - Macro power alone uses much of the top's IR-drop share.
      - medium

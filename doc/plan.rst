@@ -220,8 +220,9 @@ valid, by pending work, and in reset. The port registers, the activity
 detector and the gate enables sit on a small ungated branch, so the request
 that opens the gate is itself registered on a free clock and the gate opens
 for S1 (DR-11). Finer gates below the root cover the banks of state flops.
-Every gate enable includes the synchronised reset, and a reset lasts at least
-16 cycles, so a slice whose gate was closed still sees the reset (DR-06).
+Every gate in front of registers with a reset has the synchronised reset in
+its enable, and a reset lasts at least 16 cycles, so a slice whose gate was
+closed still sees the reset (DR-06).
 
 The slice's insertion delay is budgeted at 250 ps at the slow corner. The
 top's tree clocks each slice pin early by the latency that the slice's timing
@@ -275,15 +276,20 @@ macros.
 The five macros form one column on the west edge, 128.4 um tall in all,
 mirrored so that their pins face the logic. The four context bank macros are
 stacked from the south corner beside the context port, the two halves of each
-deep bank next to each other, and the descriptor store ends at the north
-corner beside the stream pins. Origins lie on the 2.16 um grid, so the pins
-meet the M4 tracks. A 2.16 um halo keeps rows and cells off the pin side.
+deep bank next to each other, and the descriptor store stands on top of them.
+The plan had the store at the north corner beside the stream pins, but there
+its pin edge met the descent of the stream pins into the logic and the global
+route overflowed (run 33). Origins lie on the 2.16 um grid, so the pins meet
+the M4 tracks. A 2.16 um halo keeps rows and cells off the pin side.
 
 The context port is on the south edge and every other pin on the north edge.
 The context pins are spread in name order over the south edge east of the
 macro column, one every 0.26 um on M3 and M5 alternately, and the top puts its
-port pins straight under them. The north pins are placed next to their cells
-after a first placement. Signals route up to M6. M5 and M6 straps carry power,
+port pins straight under them. The north pins were placed next to their cells
+after a first placement, at least three tracks apart, so that they spread
+over the whole width of the logic. Their places from run 35 are kept in
+``flow/qsr_slice/pin_positions.tcl``, written by ``make slice-pins``, because
+the top is placed against them. Signals route up to M6. M5 and M6 straps carry power,
 and the M6 straps are the block's supply pins. Taps stand every 25 um, within
 the kit's 30 um.
 
@@ -480,10 +486,16 @@ content of its inputs changes.
      - routing to the level's top layer
    * - ECO
      - ``5_3_eco.odb``
-     - repair on extracted parasitics, changed nets routed again
+     - repair on extracted parasitics, changed nets routed again, or the
+       routed database passed on where the level sets ``eco_repair 0``
    * - final
      - ``final/6_final.*``
      - fill, netlist, DEF, SDC, SPEF, GDS with the kit's cells merged in
+
+The first pass (runs 35 to 38) stops the detailed route early
+(``route_end_iteration 1``, which runs the router's iterations 0 and 1) and
+passes the database on unrepaired, at both levels, because neither route came near to clean within a session. Its
+GDS and sign-off report show every miss of that state.
 
 The slice's hand-off views (``views/``) are written from ``6_final.odb`` and
 its SPEF, one corner a session, so that the fast view does not take the slow

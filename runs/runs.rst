@@ -354,6 +354,76 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - slice-route
+   * - 34
+     - ``qsr_slice``, run 33
+     - detailed route on 8 threads, stopped at 60% of the first iteration after 65 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - 98,853 (router, unfinished)
+     - \-
+     - slice-route
+   * - 35
+     - ``qsr_slice``, descriptor store on the bank, north pins over the whole edge
+     - placement (-10.6 ps), clock tree (-52.4 ps, hold -8.1 ps), global route with 15 extra iterations
+     - -269.1
+     - -22.9
+     - -78.6
+     - 0 (route)
+     - \-
+     - \-
+     - slice-route
+   * - 36
+     - ``qsr_slice``, run 35 with a quarter of the tracks taken off in placement and route, M5 straps 5.4 um apart
+     - clock tree, stopped by DPL-0036 after 6,315 hold buffers
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - slice-route
+   * - 37
+     - ``qsr_top``, fresh netlist, interim slice views from run 35's tree
+     - placement (-95.7 ps), clock tree (-192.0 ps, hold -95.8 ps), global route with 8 extra iterations, detailed route stopped between 10% and 20% of the first iteration
+     - -452.7
+     - -535.7
+     - -229.0
+     - 3,355 (route)
+     - \-
+     - \-
+     - top-first-pass
+   * - 38
+     - ``qsr_slice``, run 35
+     - detailed route, one iteration, 8 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - 237,013 after the first iteration (router)
+     - \-
+     - slice-route
+   * - 39
+     - ``qsr_slice``, run 35's pins with M5 straps 5.4 um apart, a quarter of the tracks taken off in global route, clock nets at the default rule
+     - placement (-14.3 ps), clock tree (-52.2 ps, hold +13.8 ps), global route with 15 extra iterations
+     - -275.3
+     - -24.9
+     - -70.9
+     - 58,696 (route, derated)
+     - \-
+     - \-
+     - slice-route
+   * - 40
+     - ``qsr_slice``, probe at 40% utilisation with run 39's settings, pins placed afresh
+     - placement (+3.8 ps, ideal clocks), global route of the placed database not finished
+     - +3.8
+     - 0.0
+     - -7.1
+     - \-
+     - \-
+     - \-
+     - slice-route
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

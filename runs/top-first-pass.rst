@@ -64,3 +64,53 @@ What failed or was not run
 * The top's tree is deep: the stream gate's 4,965 flops sit under one gate
   with a 506 ps spread. A trunk of its own for the strip, or the stream
   registers split over several gates, is the next change.
+
+Second pass against the slice of run 35 (run 37)
+------------------------------------------------
+
+Run 37 linked the same top netlist with slice views written from run 35's
+clock-tree database, whose north pins spread over the whole edge, and placed
+it in ``build/lead_top2`` with the committed top settings (eight extra
+global-route iterations, one detailed-route iteration). The views were
+written one corner a session, as ``flow/scripts/abstract.tcl`` does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - note
+   * - placement
+     - -95.7
+     - -2.3
+     - -14.9
+     -
+   * - clock tree
+     - -192.0
+     - -60.8
+     - -95.8
+     - 2,272 setup endpoints; hold repair added only 32 buffers
+   * - global route
+     - -452.7
+     - -535.7
+     - -229.0
+     - overflow 3,355 (M2 1,572, M4 1,302, M6 447)
+
+After the tree the worst paths start at ``m_axi_rvalid`` and end on the
+enables of ``u_axi_master.beat_data``, whose 512 flops load from the read
+channel in the cycle that the input arrives. The hold misses are scan inputs
+of the record routing registers and the MSI-X table's write data, which the
+hold repair left, since those paths also miss setup.
+
+The first global route of this database (same settings as run 32) reran its
+eight extra iterations each time it dropped the tree's wide rule from one
+more clock net. Of the 92 clock nets, four had been dropped after 38 minutes,
+when it was stopped. ``flow/scripts/route_global.tcl`` now takes the rule off
+every clock net first, and the second attempt ended after one round of
+iterations (37 minutes in all, 13 of them in pin access).
+
+Its detailed route (one iteration, four threads, 10.1 GB) reached 10% of the
+first iteration after 8 minutes, had not reached 20% after 36, and was
+stopped to give the slice's run 39 the cores. No routed top database exists.
