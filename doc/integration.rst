@@ -50,7 +50,9 @@ Connections
   while one waits.
 * ``scan_en`` and ``test_mode`` are low in functional operation. In shift mode
   both clocks run at 10 ns and the 21 chains run from ``scan_in`` to
-  ``scan_out``.
+  ``scan_out``. With ``test_mode`` high, ``core_rst_n`` and ``apb_rst_n``
+  reach the reset registers without their synchronisers, so the tester holds
+  them high through capture unless it means to reset the block.
 
 Power
 -----

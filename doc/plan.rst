@@ -241,7 +241,13 @@ tree of their own. As built, the slice's gated flops see the clock at about
 
 Scan is full, with chains per clock domain: four in each slice, four core and
 one APB chain in the top, 21 in all at top ports. ``scan_en`` and
-``test_mode`` select shift mode, in which both clocks run at 10 ns.
+``test_mode`` select shift mode, in which both clocks run at 10 ns. With
+``test_mode`` high the reset pins bypass the top's synchronisers and drive
+the reset registers of each domain directly, so a capture cycle resets the
+logic only when the tester holds a reset pin low, never from values shifted
+into the synchronisers. The clock gates take ``scan_en`` as their test
+enable. The slice's ``test_mode`` pin reaches no logic, since the slice takes
+its reset from the top.
 
 Floorplan
 ---------

@@ -231,6 +231,10 @@ module qsr_axi_master (
     end
     if (m_axi_rvalid & m_axi_rready) begin
       read_code <= m_axi_rresp;
+    end
+    // The beat registers load whenever a beat could be passed on, so that
+    // m_axi_rvalid drives no enable of 544 flops
+    if (m_axi_rready & (!read_drop | read_start)) begin
       beat_data <= m_axi_rdata;
       beat_user <= m_axi_ruser;
     end

@@ -134,6 +134,9 @@ module qsr_top
   logic          apb_reset_n;
   logic          apb_reset;
   logic          apb_reset_core_n;
+  logic          core_reset_source_n;
+  logic          apb_reset_source_n;
+  logic          apb_reset_core_source_n;
   logic          bus_reset;
 
   // GATED CLOCKS
@@ -273,13 +276,19 @@ module qsr_top
     .data_out (apb_reset_core_n)
   );
 
+  // In test mode the reset pins bypass the synchronisers, so that a capture
+  // cycle cannot reset the logic from the chains' shifted values
+  assign core_reset_source_n = test_mode ? core_rst_n : core_reset_sync_n;
+  assign apb_reset_source_n = test_mode ? apb_rst_n : apb_reset_sync_n;
+  assign apb_reset_core_source_n = test_mode ? core_rst_n : apb_reset_core_n;
+
   always_ff @(posedge core_clk) begin
-    core_reset_n <= core_reset_sync_n;
-    bus_reset <= !core_reset_sync_n & !apb_reset_core_n;
+    core_reset_n <= core_reset_source_n;
+    bus_reset <= !core_reset_source_n & !apb_reset_core_source_n;
   end
 
   always_ff @(posedge apb_clk) begin
-    apb_reset_n <= apb_reset_sync_n;
+    apb_reset_n <= apb_reset_source_n;
   end
 
   assign core_reset = !core_reset_n;
@@ -579,7 +588,7 @@ module qsr_top
   // SLICES
   qsr_slice u_slice0 (
     .core_clk           (core_clk),
-    .core_rst_n         (core_reset_sync_n),
+    .core_rst_n         (core_reset_source_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[3:0]),
@@ -628,7 +637,7 @@ module qsr_top
 
   qsr_slice u_slice1 (
     .core_clk           (core_clk),
-    .core_rst_n         (core_reset_sync_n),
+    .core_rst_n         (core_reset_source_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[7:4]),
@@ -677,7 +686,7 @@ module qsr_top
 
   qsr_slice u_slice2 (
     .core_clk           (core_clk),
-    .core_rst_n         (core_reset_sync_n),
+    .core_rst_n         (core_reset_source_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[11:8]),
@@ -726,7 +735,7 @@ module qsr_top
 
   qsr_slice u_slice3 (
     .core_clk           (core_clk),
-    .core_rst_n         (core_reset_sync_n),
+    .core_rst_n         (core_reset_source_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[15:12]),

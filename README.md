@@ -110,9 +110,8 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   port value, or only power or latency that the interface leaves free.
 - The beat CRC travels only on the AXI user signals, so an image stored in
   memory that drops them cannot be checked on restore (review case R2-2).
-- `test_mode` reaches no logic at either level. The clock gates take `scan_en`
-  as their test enable and the reset synchronisers are on the chains without
-  a bypass, so a capture cycle can reset the logic from shifted data.
+- The slice's `test_mode` pin reaches no logic, since the slice takes its
+  reset from the top, where `test_mode` now bypasses the reset synchronisers.
 - The idle-power figure of 4.42% rests on synthesised netlists with ideal
   clocks. The slice's tree raised the old figure by about three points, and
   the routed figure is not measured.
