@@ -36,10 +36,10 @@ set cts_hold_margin 15          ;# ps, for the flat top's extra hold
 
 # ROUTING STAGES
 # Thirty extra global-route iterations took 32 minutes and left 1,185 overflow.
-# The first detailed-route iteration took over an hour and left the route far
-# from clean (runs 34 and 38), so this pass stops after the second (the
-# router counts from 0) and the ECO stage passes the database on.
+# The first detailed-route iteration took 2 h 36 min on eight threads and
+# left 237,013 violations (run 38), so this pass stops after it (the router
+# counts from 0) and the ECO stage passes the database on.
 set route_congestion_iterations 15
 set route_repair 0
-set route_end_iteration 1
+set route_end_iteration 0
 set eco_repair 0

@@ -63,11 +63,10 @@ set cts_hold_margin 15          ;# ps
 
 # ROUTING STAGES
 # Timing is repaired on the routed database by the ECO stage. Each extra
-# global-route iteration costs minutes here, and the router runs them twice,
-# the second time without the clock's wide wires. This pass stops the
-# detailed route after its first iteration and skips the ECO stage, as the
-# slice does.
+# global-route iteration costs minutes here. This pass stops the
+# detailed route after its first iteration (the router counts from 0) and
+# skips the ECO stage, as the slice does.
 set route_congestion_iterations 8
 set route_repair 0
-set route_end_iteration 1
+set route_end_iteration 0
 set eco_repair 0
