@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again
-after the first pass of the specification. Each row gives the failing case, its
+The plan was reviewed against the requirements before design work, again
+after the first pass of the specification, and once more when the stream
+buses became 256-bit lanes. Each row gives the failing case, its
 severity, what the plan now does, and the test or run that covers it. Bench
 runs are named by their plusargs (``test=...``), and each prints a ``note:``
 line that names the finding it checks (for example ``DR-03: CRC error on
@@ -188,3 +189,32 @@ Second review of the specification
        driven only by that slice's buffer; the sender may offer another
        slice's record while one waits.
      - ``test=shadow`` and ``test=limits``
+
+Review of the 256-bit stream lanes
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - With one 512-bit register above each slice, a device save at depth 16
+       with every shadow full takes each slice's two record beats back to
+       back, but the second cannot be whole until two cycles after the first
+       is taken. Four gaps in the records phase delay the body, and the
+       image ends at 501 cycles against 499.
+     - high
+     - The stage above each slice holds two beats, in its save register and
+       in its restore register, which a save leaves unused, and halves are
+       written straight into them. A half flag places every half, and a
+       high half without a low half before it is dropped. The image ends at
+       498 cycles.
+     - ``test=workload`` (``FIGURE device_image_cycles``, W beats back to
+       back with ``m_axi_wready`` high); the run prints no note for this row.
+       No bench run leaves a half behind, since a core reset clears both
+       sides in the same cycle, so the dropped high half is not exercised

@@ -545,12 +545,12 @@ synchronised core reset), ``scan_en``, ``test_mode``, ``scan_in[3:0]``,
    * - ``completion_valid``, ``completion_ready``, ``completion_queue[7:0]``, ``completion_data[31:0]``
      - in, out, in, in
      - completions of this slice, as above
-   * - ``save_valid``, ``save_ready``, ``save_data[511:0]``
-     - out, in, out
-     - the slice's beats of the image being saved, in the slice's own order
-   * - ``restore_valid``, ``restore_ready``, ``restore_data[511:0]``
-     - in, out, in
-     - the slice's beats of the image being restored, in the slice's own order
+   * - ``save_valid``, ``save_ready``, ``save_half``, ``save_data[255:0]``
+     - out, in, out, out
+     - halves of the slice's beats of the image being saved, in the slice's own order; ready registered in the top
+   * - ``restore_valid``, ``restore_ready``, ``restore_half``, ``restore_data[255:0]``
+     - in, out, in, in
+     - halves of the slice's beats of the image being restored, in the slice's own order; ready registered in the slice
    * - ``seq_valid``
      - in
      - one-cycle command pulse
@@ -606,3 +606,25 @@ the records written from the image since the last RESERVE (for a device
 RELEASE, all such records) and frees what is left of the reservation. STOP,
 RESUME and DISCARD end within a few cycles. SAVE ends after the last beat is
 taken. RESTORE ends after the last beat is taken and written.
+
+Each 512-bit beat crosses the slice boundary as two 256-bit halves, and each
+half is its own transfer, made in a cycle in which valid and ready are both
+high. The low half (beat bits 255:0) goes first with the half flag
+(``save_half`` or ``restore_half``) at 0, and the high half (bits 511:256)
+follows with the flag at 1. No half of another beat comes between them. The
+sender holds valid, flag and data unchanged until the transfer, unless it is
+reset or its command is aborted, and the receiver may keep ready low in any
+cycle. The receiver places a half by its
+flag alone:
+
+* a beat is complete when a high half is taken after a low half, with no
+  other half between them;
+* a low half taken after another low half replaces it;
+* a high half taken without a low half before it (since reset or since the
+  last high half) is dropped.
+
+A sender starts with a low half after reset and after its command is
+aborted, so a half left over from an interrupted beat is never joined to the
+half of another beat. The top offers the high half of a restore beat in the
+cycle after its low half is taken, and the slice's ``restore_ready`` stays
+high in that cycle. Ready is low while the receiver is in reset.

@@ -194,6 +194,52 @@ must end within 499 cycles of the command, which leaves 26 cycles at depth 16,
 most 26 beats, so it fits the 64-beat staging buffer whole and is CRC-checked
 there before any of it is broadcast.
 
+Stream lanes
+~~~~~~~~~~~~
+
+The save and restore streams cross each slice edge as 256-bit lanes, and a
+beat crosses in two transfers, low half first, each marked by a half flag.
+We chose the lanes because the slice did not route with its 1,154 north pins
+(``runs/slice-route.rst``) and the top's strip overflowed where the slices'
+buses come up into it (``runs/top-first-pass.rst``). The lanes take the slice
+to 644 north pins and halve the wires between each slice and its stage in the
+strip. The 512-bit buses along the strip, from the four stages to the staging
+write register and from the staging read side back to them, keep their width.
+
+A lane carries a beat every two cycles, against the 0.375 beats a cycle that
+a slice can supply and the 0.25 that its share of a device body needs. The
+records phase is different, because the merge takes the record beats of one
+slice back to back. The stage above each slice therefore holds two beats: its
+save register and its restore register, which a save leaves unused. Halves
+are written straight into these two registers, so the lanes add no 512-bit
+register anywhere, and each slice's port register shrinks to 256 bits.
+
+Before its slots come up a slice fills both entries and holds the low half of
+its next beat in its port register, so slices 1 to 3 deliver their record
+beats without a gap. Slice 0's slots follow the header at once, before its
+lane has carried two beats, and its two record beats are taken two cycles
+apart. The first body beat is taken one cycle later than with 512-bit buses,
+and the device image takes 498 cycles at depth 16 with every shadow full,
+against 497 before. With one beat register above each slice the second
+record beat of every slice would be whole only two cycles after the first was
+taken, and the image would end at 501 cycles.
+
+Deeper shadows are not yet covered. At depth 32 slice 0 has three record
+beats and they reach the stage two cycles apart. An image with 10 or more
+record beats releases the write channel at once (``COVER_BEATS`` in
+``qsr_merge``), so these gaps reach W. A bench run of this RTL built at depth
+32 left W idle for 6 cycles and ended at 499 cycles (493 with 512-bit buses),
+which the bench fails. Before a deeper shadow is built, the early release
+must allow for these gaps.
+
+A restore beat is loaded whole into the restore register and leaves it as two
+halves. The high half moves down to the lane's flops when the low half is
+taken, so the lane is driven from flops on both sides. A restoring slice
+takes the next beat only once its input register is empty, so the second half
+adds a cycle to every beat. The broadcast of a device restore takes 943
+cycles instead of 841, and that of a function restore 16 instead of 15. No
+limit applies to either.
+
 Clocks, reset and test
 ----------------------
 
@@ -277,7 +323,8 @@ macros.
    * - utilisation once placed and repaired
      - 58.7%
    * - pins
-     - 1,154 on the north edge, 315 on the south edge
+     - 1,154 on the north edge, 315 on the south edge (644 and 315 with the
+       256-bit stream lanes, not yet placed)
 
 The five macros form one column on the west edge, 128.4 um tall in all,
 mirrored so that their pins face the logic. The four context bank macros are
@@ -293,9 +340,12 @@ The context pins are spread in name order over the south edge east of the
 macro column, one every 0.26 um on M3 and M5 alternately, and the top puts its
 port pins straight under them. The north pins were placed next to their cells
 after a first placement, at least three tracks apart, so that they spread
-over the whole width of the logic. Their places from run 35 are kept in
+over the whole width of the logic. Their places from run 35 were kept in
 ``flow/qsr_slice/pin_positions.tcl``, written by ``make slice-pins``, because
-the top is placed against them. Signals route up to M6. M5 and M6 straps carry power,
+the top is placed against them. The 256-bit lanes changed the stream ports,
+so that file was removed. The next slice placement places the pins afresh,
+and ``make slice-pins`` freezes them again before the top is placed against
+them. Signals route up to M6. M5 and M6 straps carry power,
 and the M6 straps are the block's supply pins. Taps stand every 25 um, within
 the kit's 30 um.
 
@@ -332,8 +382,10 @@ breaking the 2 : 1 outline or the row of slices (DR-08).
 The channel width is set at global route. At 4.32 um up to 3,339 nets cross
 one vertical line of the strip against about 2,350 horizontal tracks, and the
 route overflows by 96,491. At 11.232 um, the widest channel under 12 um that
-keeps the slice origins on the 1.728 um grid, the strip routes, so the
-stream buses stay 512 bits wide.
+keeps the slice origins on the 1.728 um grid, the strip routes at
+placement. After the clock tree 3,355 of overflow was left in the strip's
+centre (run 37), and the slice itself did not route, so the stream buses now
+cross the slice edges as 256-bit lanes (see Stream lanes).
 
 The staging macros stand in two groups of four at the north edge, each group
 facing the centre, with a 3.7 um routing channel on the pin side of each

@@ -20,7 +20,8 @@ module qsr_merge
   input  logic [511:0]  header_data,
   input  logic [3:0]    save_valid,
   output logic [3:0]    save_ready,
-  input  logic [2047:0] save_data,
+  input  logic [3:0]    save_half,
+  input  logic [1023:0] save_data,
   input  logic          msix_save_valid,
   input  logic [511:0]  msix_save_data,
   output logic          msix_save_take,
@@ -40,7 +41,8 @@ module qsr_merge
   // RESTORE DESTINATIONS
   output logic [3:0]    restore_valid,
   input  logic [3:0]    restore_ready,
-  output logic [2047:0] restore_data,
+  output logic [3:0]    restore_half,
+  output logic [1023:0] restore_data,
   output logic          msix_restore_valid,
   input  logic          msix_restore_ready,
   output logic [511:0]  msix_restore_data
@@ -81,8 +83,11 @@ module qsr_merge
   logic [1:0]   search_slice;
   logic         advance;
 
-  logic [3:0]   held_valid;
-  logic [2047:0] held_data;
+  logic [3:0]   held_valid;      // the read entry of the slice holds a whole beat
+  logic [2047:0] held_data;      // entry 0 of each slice
+  logic [2047:0] broadcast_data; // entry 1 of each slice, and its restore register
+  logic [3:0]   read_entry;
+  logic [3:0]   write_entry;
   logic         source_valid;
   logic         take;
   logic [3:0]   held_take;
@@ -218,27 +223,71 @@ module qsr_merge
     end
   end
 
-  // SAVE REGISTERS ABOVE THE SLICES
+  // SAVE ENTRIES ABOVE THE SLICES
+  // Each slice has two beat entries, so that its record beats can be taken back to back
+  // although a beat crosses its lane in two cycles. Entry 1 is the restore register, which
+  // a save leaves free. A half is placed by save_half, and a beat is whole only when its
+  // high half follows its low half, so a half left over from an aborted beat is never
+  // taken as part of another.
   assign source_valid = slot_header | (|(slot_slice & held_valid)) | (slot_msix & msix_save_valid);
   assign take = !restore_mode & source_valid & (staging_write_room | discard);
   assign held_take = slot_slice & {4{take}};
   assign msix_save_take = slot_msix & take;
-  assign save_ready = ~held_valid | held_take;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_save
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        held_valid[slice] <= 1'b0;
-      end else if (save_valid[slice] & save_ready[slice]) begin
-        held_valid[slice] <= 1'b1;
-      end else if (held_take[slice]) begin
-        held_valid[slice] <= 1'b0;
+    logic       low_write;
+    logic       high_write;
+    logic       low_written;
+    logic [1:0] entry_valid;
+    logic [1:0] entry_valid_next;
+    logic       write_entry_next;
+
+    assign low_write = save_valid[slice] & save_ready[slice] & !save_half[slice];
+    assign high_write = save_valid[slice] & save_ready[slice] & save_half[slice];
+
+    always_comb begin
+      entry_valid_next = entry_valid;
+      write_entry_next = write_entry[slice];
+      if (high_write & low_written) begin
+        entry_valid_next[write_entry[slice]] = 1'b1;
+        write_entry_next = !write_entry[slice];
+      end
+      if (held_take[slice]) begin
+        entry_valid_next[read_entry[slice]] = 1'b0;
       end
     end
 
+    // The ready is registered: the lane may send a half whenever its write entry is free.
     always_ff @(posedge clk) begin
-      if (save_valid[slice] & save_ready[slice]) begin
-        held_data[512*slice +: 512] <= save_data[512*slice +: 512];
+      if (reset) begin
+        entry_valid <= '0;
+        write_entry[slice] <= 1'b0;
+        read_entry[slice] <= 1'b0;
+        low_written <= 1'b0;
+        save_ready[slice] <= 1'b0;
+      end else begin
+        entry_valid <= entry_valid_next;
+        write_entry[slice] <= write_entry_next;
+        save_ready[slice] <= !entry_valid_next[write_entry_next];
+        if (held_take[slice]) begin
+          read_entry[slice] <= !read_entry[slice];
+        end
+        if (low_write) begin
+          low_written <= 1'b1;
+        end else if (high_write) begin
+          low_written <= 1'b0;
+        end
+      end
+    end
+
+    assign held_valid[slice] = entry_valid[read_entry[slice]];
+
+    always_ff @(posedge clk) begin
+      if (low_write & !write_entry[slice]) begin
+        held_data[512*slice +: 256] <= save_data[256*slice +: 256];
+      end
+      if (high_write & !write_entry[slice]) begin
+        held_data[512*slice+256 +: 256] <= save_data[256*slice +: 256];
       end
     end
   end
@@ -250,8 +299,11 @@ module qsr_merge
       merged_next = merged_next | header_data;
     end
     for (int slice = 0; slice < 4; slice++) begin
-      if (slot_slice[slice] & !restore_mode) begin
+      if (slot_slice[slice] & !restore_mode & !read_entry[slice]) begin
         merged_next = merged_next | held_data[512*slice +: 512];
+      end
+      if (slot_slice[slice] & !restore_mode & read_entry[slice]) begin
+        merged_next = merged_next | broadcast_data[512*slice +: 512];
       end
     end
     if (slot_msix & !restore_mode) begin
@@ -277,8 +329,16 @@ module qsr_merge
   assign staging_write_data = merged_data;
 
   // RESTORE BROADCAST
+  // A restore beat leaves its register as two halves, low first. The high half moves down
+  // when the low half is taken, so that the lane is driven from flops, and the register
+  // takes the next beat in the cycle its high half is taken.
+  logic [3:0] restore_shift;
+  logic [3:0] restore_drain;
+
+  assign restore_shift = restore_full & restore_ready & ~restore_half;
+  assign restore_drain = restore_full & restore_ready & restore_half;
   assign broadcast_valid = zero_fill | staging_read_valid;
-  assign destination_free = (|(slot_slice & (~restore_full | restore_ready))) | (slot_msix & (msix_restore_ready | zero_fill));
+  assign destination_free = (|(slot_slice & (~restore_full | restore_drain))) | (slot_msix & (msix_restore_ready | zero_fill));
   assign accept = restore_mode & broadcast_run & broadcast_valid & destination_free & ((phase == PHASE_RECORDS) | (phase == PHASE_BODY));
   assign staging_read_accept = accept & !zero_fill;
   assign restore_load = slot_slice & {4{accept}};
@@ -286,21 +346,43 @@ module qsr_merge
   assign msix_restore_data = staging_read_data;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_restore
+    logic save_low_write;
+    logic save_high_write;
+
+    assign save_low_write = save_valid[slice] & save_ready[slice] & !save_half[slice] & write_entry[slice];
+    assign save_high_write = save_valid[slice] & save_ready[slice] & save_half[slice] & write_entry[slice];
+
     always_ff @(posedge clk) begin
       if (reset) begin
         restore_full[slice] <= 1'b0;
+        restore_half[slice] <= 1'b0;
       end else if (restore_load[slice]) begin
         restore_full[slice] <= 1'b1;
-      end else if (restore_ready[slice]) begin
+        restore_half[slice] <= 1'b0;
+      end else if (restore_shift[slice]) begin
+        restore_half[slice] <= 1'b1;
+      end else if (restore_drain[slice]) begin
         restore_full[slice] <= 1'b0;
+        restore_half[slice] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
       if (restore_load[slice]) begin
-        restore_data[512*slice +: 512] <= staging_read_data & {512{!zero_fill}};
+        broadcast_data[512*slice +: 256] <= staging_read_data[255:0] & {256{!zero_fill}};
+      end else if (restore_shift[slice]) begin
+        broadcast_data[512*slice +: 256] <= broadcast_data[512*slice+256 +: 256];
+      end else if (save_low_write) begin
+        broadcast_data[512*slice +: 256] <= save_data[256*slice +: 256];
+      end
+      if (restore_load[slice]) begin
+        broadcast_data[512*slice+256 +: 256] <= staging_read_data[511:256] & {256{!zero_fill}};
+      end else if (save_high_write) begin
+        broadcast_data[512*slice+256 +: 256] <= save_data[256*slice +: 256];
       end
     end
+
+    assign restore_data[256*slice +: 256] = broadcast_data[512*slice +: 256];
   end
 
   assign restore_valid = restore_full;

@@ -18,10 +18,12 @@ module qsr_pack
   // SAVE AND RESTORE STREAMS
   output logic                        save_valid,
   input  logic                        save_ready,
-  output logic [511:0]                save_data,
+  output logic                        save_half,
+  output logic [255:0]                save_data,
   input  logic                        restore_valid,
   output logic                        restore_ready,
-  input  logic [511:0]                restore_data,
+  input  logic                        restore_half,
+  input  logic [255:0]                restore_data,
 
   // BANK SLOTS
   output logic                        stream_reserve,
@@ -243,6 +245,11 @@ module qsr_pack
   logic         input_valid;
   logic [511:0] input_data;
   logic         input_load;
+  logic         low_load;
+  logic         high_load;
+  logic         input_low;
+  logic [255:0] input_low_data;
+  logic [255:0] input_high_data;
   logic         input_release;
   logic [6:0]   input_index;
   logic [6:0]   loaded_beats;
@@ -257,10 +264,15 @@ module qsr_pack
   logic         restore_in_records;
   logic         restore_in_state;
   logic [6:0]   body_index;
-  logic         input_clk;
+  logic         input_low_clk;
+  logic         input_high_clk;
   logic         r2_release;
 
-  assign input_load = restore_valid & restore_ready;
+  // A beat is complete when its high half follows its low half. A high half with no
+  // low half before it, left over from an aborted transfer, is taken and dropped.
+  assign low_load = restore_valid & restore_ready & !restore_half;
+  assign high_load = restore_valid & restore_ready & restore_half;
+  assign input_load = high_load & input_low;
   assign restore_in_records = (input_index < {4'd0, record_beats});
   assign body_index = input_index - {4'd0, record_beats};
   assign restore_in_state = device & (body_index >= STATE_BEAT_FIRST);
@@ -302,23 +314,44 @@ module qsr_pack
   always_ff @(posedge clk) begin
     if (reset | abort) begin
       input_valid <= 1'b0;
-    end else if (input_load) begin
-      input_valid <= 1'b1;
-    end else if (input_release) begin
-      input_valid <= 1'b0;
+      input_low <= 1'b0;
+    end else begin
+      if (input_load) begin
+        input_valid <= 1'b1;
+      end else if (input_release) begin
+        input_valid <= 1'b0;
+      end
+      if (low_load) begin
+        input_low <= 1'b1;
+      end else if (high_load) begin
+        input_low <= 1'b0;
+      end
     end
   end
 
-  qsr_clock_gate u_input_gate (
+  qsr_clock_gate u_input_low_gate (
     .clk         (clk),
-    .enable      (reset | input_load),
+    .enable      (reset | low_load),
     .test_enable (scan_en),
-    .gated_clk   (input_clk)
+    .gated_clk   (input_low_clk)
   );
 
-  always_ff @(posedge input_clk) begin
-    input_data <= restore_data;
+  qsr_clock_gate u_input_high_gate (
+    .clk         (clk),
+    .enable      (reset | high_load),
+    .test_enable (scan_en),
+    .gated_clk   (input_high_clk)
+  );
+
+  always_ff @(posedge input_low_clk) begin
+    input_low_data <= restore_data;
   end
+
+  always_ff @(posedge input_high_clk) begin
+    input_high_data <= restore_data;
+  end
+
+  assign input_data = {input_high_data, input_low_data};
 
   always_ff @(posedge clk) begin
     if (reset | abort | start_restore) begin
@@ -358,6 +391,7 @@ module qsr_pack
   end
 
   // The ready is registered, so it is raised only when the input register is sure to be empty.
+  // After a low half it stays high for the high half, which the top sends next.
   always_ff @(posedge clk) begin
     if (reset | abort) begin
       restore_ready <= 1'b0;
@@ -522,6 +556,8 @@ module qsr_pack
   logic                    beat_valid;
   logic                    beat_ready;
   logic [511:0]            beat_data;
+  logic                    half_load;
+  logic                    second_half;                   // the next half to load is bits 511:256
   logic [2:0]              record_beats_next;
   logic [6:0]              total_beats_next;
   logic [BEAT_ENTRIES-1:0] entry_busy_base;               // next value if no beat is taken
@@ -543,13 +579,15 @@ module qsr_pack
   logic [511:0]            state_beat;
   logic [3:0]              state_beat_select;
 
+  // A beat leaves as two halves, low first, and is taken with its high half.
   assign beat_ready = !save_valid | save_ready;
-  assign take = beat_valid & beat_ready;
+  assign half_load = beat_valid & beat_ready;
+  assign take = half_load & second_half;
   assign record_beats_next = (mode == MODE_SAVE_START) ? record_beats_of(record_count) : record_beats;
   assign total_beats_next = {4'd0, record_beats_next} + (device ? 7'(SLICE_BODY_BEATS) : 7'd2);
 
-  // save_ready arrives late from the top, so every next value is formed from registers for
-  // both outcomes of take, and take only selects between the two at the registers.
+  // take follows save_ready at the slice pin, so every next value is formed from registers
+  // for both outcomes of take, and take only selects between the two at the registers.
   for (genvar taken = 0; taken < 2; taken++) begin : g_take
     logic                    saving_next;
     logic                    records_next;
@@ -644,7 +682,7 @@ module qsr_pack
 
   qsr_clock_gate u_save_gate (
     .clk         (clk),
-    .enable      (reset | take),
+    .enable      (reset | half_load),
     .test_enable (scan_en),
     .gated_clk   (save_clk)
   );
@@ -652,13 +690,19 @@ module qsr_pack
   always_ff @(posedge clk) begin
     if (reset | abort) begin
       save_valid <= 1'b0;
+      save_half <= 1'b0;
+      second_half <= 1'b0;
     end else if (beat_ready) begin
       save_valid <= beat_valid;
+      if (beat_valid) begin
+        save_half <= second_half;
+        second_half <= !second_half;
+      end
     end
   end
 
   always_ff @(posedge save_clk) begin
-    save_data <= beat_data;
+    save_data <= second_half ? beat_data[511:256] : beat_data[255:0];
   end
 
   // ENTRY WRITES

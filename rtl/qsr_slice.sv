@@ -40,10 +40,12 @@ module qsr_slice
   // STREAMS
   output logic         save_valid,
   input  logic         save_ready,
-  output logic [511:0] save_data,
+  output logic         save_half,
+  output logic [255:0] save_data,
   input  logic         restore_valid,
   output logic         restore_ready,
-  input  logic [511:0] restore_data,
+  input  logic         restore_half,
+  input  logic [255:0] restore_data,
 
   // SEQUENCER
   input  logic         seq_valid,
@@ -334,9 +336,11 @@ module qsr_slice
     .done                  (pack_done),
     .save_valid            (save_valid),
     .save_ready            (save_ready),
+    .save_half             (save_half),
     .save_data             (save_data),
     .restore_valid         (restore_valid),
     .restore_ready         (restore_ready),
+    .restore_half          (restore_half),
     .restore_data          (restore_data),
     .stream_reserve        (stream_reserve),
     .stream_slot_valid     (stream_slot_valid),

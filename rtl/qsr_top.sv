@@ -185,10 +185,12 @@ module qsr_top
   // STREAMS
   logic [3:0]    save_valid;
   logic [3:0]    save_ready;
-  logic [2047:0] save_data;
+  logic [3:0]    save_half;
+  logic [1023:0] save_data;
   logic [3:0]    restore_valid;
   logic [3:0]    restore_ready;
-  logic [2047:0] restore_data;
+  logic [3:0]    restore_half;
+  logic [1023:0] restore_data;
 
   // HOST BUS CONTROL
   logic          clear_error;
@@ -460,6 +462,7 @@ module qsr_top
     .header_data         (header_data),
     .save_valid          (save_valid),
     .save_ready          (save_ready),
+    .save_half           (save_half),
     .save_data           (save_data),
     .msix_save_valid     (msix_save_valid),
     .msix_save_data      (msix_save_data),
@@ -474,6 +477,7 @@ module qsr_top
     .staging_read_accept (broadcast_accept),
     .restore_valid       (restore_valid),
     .restore_ready       (restore_ready),
+    .restore_half        (restore_half),
     .restore_data        (restore_data),
     .msix_restore_valid  (msix_restore_valid),
     .msix_restore_ready  (msix_restore_ready),
@@ -616,10 +620,12 @@ module qsr_top
     .completion_data    (slice_completion_data[31:0]),
     .save_valid         (save_valid[0]),
     .save_ready         (save_ready[0]),
-    .save_data          (save_data[511:0]),
+    .save_half          (save_half[0]),
+    .save_data          (save_data[255:0]),
     .restore_valid      (restore_valid[0]),
     .restore_ready      (restore_ready[0]),
-    .restore_data       (restore_data[511:0]),
+    .restore_half       (restore_half[0]),
+    .restore_data       (restore_data[255:0]),
     .seq_valid          (seq_valid[0]),
     .seq_op             (seq_op),
     .seq_device         (seq_device),
@@ -665,10 +671,12 @@ module qsr_top
     .completion_data    (slice_completion_data[63:32]),
     .save_valid         (save_valid[1]),
     .save_ready         (save_ready[1]),
-    .save_data          (save_data[1023:512]),
+    .save_half          (save_half[1]),
+    .save_data          (save_data[511:256]),
     .restore_valid      (restore_valid[1]),
     .restore_ready      (restore_ready[1]),
-    .restore_data       (restore_data[1023:512]),
+    .restore_half       (restore_half[1]),
+    .restore_data       (restore_data[511:256]),
     .seq_valid          (seq_valid[1]),
     .seq_op             (seq_op),
     .seq_device         (seq_device),
@@ -714,10 +722,12 @@ module qsr_top
     .completion_data    (slice_completion_data[95:64]),
     .save_valid         (save_valid[2]),
     .save_ready         (save_ready[2]),
-    .save_data          (save_data[1535:1024]),
+    .save_half          (save_half[2]),
+    .save_data          (save_data[767:512]),
     .restore_valid      (restore_valid[2]),
     .restore_ready      (restore_ready[2]),
-    .restore_data       (restore_data[1535:1024]),
+    .restore_half       (restore_half[2]),
+    .restore_data       (restore_data[767:512]),
     .seq_valid          (seq_valid[2]),
     .seq_op             (seq_op),
     .seq_device         (seq_device),
@@ -763,10 +773,12 @@ module qsr_top
     .completion_data    (slice_completion_data[127:96]),
     .save_valid         (save_valid[3]),
     .save_ready         (save_ready[3]),
-    .save_data          (save_data[2047:1536]),
+    .save_half          (save_half[3]),
+    .save_data          (save_data[1023:768]),
     .restore_valid      (restore_valid[3]),
     .restore_ready      (restore_ready[3]),
-    .restore_data       (restore_data[2047:1536]),
+    .restore_half       (restore_half[3]),
+    .restore_data       (restore_data[1023:768]),
     .seq_valid          (seq_valid[3]),
     .seq_op             (seq_op),
     .seq_device         (seq_device),

@@ -34,10 +34,11 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -region bottom:* -pin_names $south
 set_io_pin_constraint -region top:$logic_west-$logic_east -pin_names $north
-# Three tracks apart, the 1,154 north pins fill about nine in ten of the
-# slots over the logic, so they spread over its whole width. At two tracks
-# apart they gathered over its west half, and their nets' descent overflowed
-# the vertical layers there (run 33).
+# Three tracks apart, the 1,154 north pins of the 512-bit streams filled
+# about nine in ten of the slots over the logic, so they spread over its
+# whole width. At two tracks apart they gathered over its west half, and
+# their nets' descent overflowed the vertical layers there (run 33). The
+# 256-bit lanes leave 644 north pins, about half the slots.
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 3 -min_distance_in_tracks
 
 # CONTEXT PORT ORDER
