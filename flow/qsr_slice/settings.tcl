@@ -40,6 +40,10 @@ set cts_hold_margin 15          ;# ps, for the flat top's extra hold
 # left 237,013 violations (run 38), so this pass stops after it (the router
 # counts from 0) and the ECO stage passes the database on.
 set route_congestion_iterations 15
+# The global router leaves a quarter of each layer's tracks free, the
+# platform's own figure. At full capacity run 35's route ended without
+# overflow and its detailed route still left 237,013 violations (run 38).
+set route_layer_adjustment 0.25
 set route_repair 0
 set route_end_iteration 0
 set eco_repair 0

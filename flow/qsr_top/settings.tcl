@@ -67,6 +67,8 @@ set cts_hold_margin 15          ;# ps
 # detailed route after its first iteration (the router counts from 0) and
 # skips the ECO stage, as the slice does.
 set route_congestion_iterations 8
+# The strip's route has so far been judged at full capacity (runs 29 to 37)
+set route_layer_adjustment 0.0
 set route_repair 0
 set route_end_iteration 0
 set eco_repair 0

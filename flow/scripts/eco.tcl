@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_CONFIG)/settings.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_layer_adjustment
 set_propagated_clock [all_clocks]
 
 # A level whose detailed route has not converged passes its routed database
