@@ -424,6 +424,66 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - slice-route
+   * - 41
+     - ``qsr_slice``, RTL of commit 208c5fa (512-bit streams), committed flow at full routing capacity
+     - placement (+0.1 ps, hold -5.4 ps), clock tree (-18.0 ps, hold +14.6 ps), global route with 15 extra iterations in 15 min on 8 threads
+     - -247.5
+     - -25.4
+     - -43.8
+     - 486 (route)
+     - \-
+     - 9,011
+     - slice-route-capacity
+   * - 42
+     - ``qsr_slice``, as run 41 at 45% with a quarter of the tracks kept free in global route
+     - placement (+4.1 ps), clock tree (+1.0 ps, hold +13.5 ps), global route with 15 extra iterations
+     - -223.0
+     - -67.4
+     - -168.7
+     - 5,530 (route, derated)
+     - \-
+     - 8,856
+     - slice-route-capacity
+   * - 43
+     - ``qsr_slice``, 256-bit lanes (commit 8951dae), 54%, derated global route
+     - placement (+9.9 ps), clock tree (-7.1 ps, hold +14.4 ps), global route with 15 extra iterations
+     - -338.7
+     - -70.1
+     - -91.7
+     - 25,450 (route, derated)
+     - \-
+     - 8,822
+     - slice-route-capacity
+   * - 44
+     - ``qsr_slice``, as run 43 at 45%
+     - placement (+22.3 ps), clock tree (-12.4 ps, hold +14.6 ps), global route with 15 extra iterations
+     - -244.5
+     - -81.3
+     - -146.3
+     - 1,032 (route, derated)
+     - \-
+     - 8,776
+     - slice-route-capacity
+   * - 45
+     - ``qsr_slice``, as run 43 at 40%
+     - placement (+5.7 ps), clock tree (-42.3 ps, hold +14.8 ps), global route with 15 extra iterations
+     - -331.6
+     - -105.0
+     - -73.5
+     - 14,599 (route, derated)
+     - \-
+     - 8,865
+     - slice-route-capacity
+   * - 46
+     - ``qsr_top``, RTL of commit 208c5fa, interim slice views from run 41's tree
+     - placement (-184.8 ps), clock tree (hold -1.9 ps); global route stopped after 21 minutes
+     - -146.7
+     - -127.6
+     - -1.9
+     - \-
+     - \-
+     - 81,498 (slices included)
+     - top-first-pass
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

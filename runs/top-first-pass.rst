@@ -114,3 +114,46 @@ iterations (37 minutes in all, 13 of them in pin access).
 Its detailed route (one iteration, four threads, 10.1 GB) reached 10% of the
 first iteration after 8 minutes, had not reached 20% after 36, and was
 stopped to give the slice's run 39 the cores. No routed top database exists.
+
+Run 46: the new read-channel enables
+------------------------------------
+
+Run 46 built the top of commit 208c5fa, with the read-channel beat registers
+enabled from registers and the test-mode reset bypass, on interim slice
+views written from run 41's clock tree (a slice of the same 512-bit RTL,
+``runs/slice-route-capacity.rst``). It used the same scripts and settings as
+run 37.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - note
+   * - placement
+     - -184.8
+     - -17.6
+     - -8.3
+     - free-area utilisation 24.1% of 43,343 um2
+   * - clock tree
+     - -146.7
+     - -127.6
+     - -1.9
+     - core clock latency 386.6 to 979.9 ps at the slow corner
+
+No path from ``m_axi_rvalid`` is among the worst any more. After placement
+the worst endpoints are the top's own ``scan_out`` ports in ``func``, whose
+last chain flops stand in the strip far from the west edge, and after the
+tree they are the slices' ``scan_in`` pins from the top's chains and the
+staging buffer's read address and room flag. The core tree now reaches the
+top's flops at 387 to 780 ps and the MSI-X macros at up to 980 ps, while the
+slices' clock pins are reached at about 198 ps, early by their views'
+latency. TNS grew from -60.8 to -127.6 ns because most strip paths now start
+late on a tree that is about 400 ps deeper than the slices' pins. The tree's
+depth across the 477 um die is the top's main timing item.
+
+Its global route was stopped after 21 minutes to give the machine's cores to
+the slice runs, and the stream lanes of commit 8951dae change the top's
+netlist, so this run stops at the clock tree.

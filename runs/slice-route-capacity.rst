@@ -1,0 +1,126 @@
+Slice routing capacity and the 256-bit lanes
+============================================
+
+Run 38 showed that a global route without overflow does not make the slice
+routable: the detailed route of run 35's database left 237,013 violations
+after its first iteration. The global router had judged the slice at the
+full track count of every layer. The platform's own flow keeps a quarter of
+each layer free (``set_global_routing_layer_adjustment ... 0.25``), and the
+runs below judge the slice with that figure, which the slice's flow now uses
+(``route_layer_adjustment``). Runs 41 to 45 use the same scripts, 15
+extra global-route iterations and pins placed afresh by ``place_pins``. Run
+41 is the flow of commit 208c5fa at full capacity, and the others keep a
+quarter of the tracks free. Run 39 is the previous session's run of the
+512-bit RTL with the same adjustment and the M5 straps at twice their pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - utilisation
+     - north pins
+     - clock tree WNS (ps)
+     - global route overflow
+     - M3 / M5 use
+   * - 41
+     - 512-bit streams
+     - 54%, full capacity
+     - 1,154
+     - -18.0
+     - 486
+     - 82.6% / 62.7%
+   * - 39
+     - 512-bit streams, M5 straps 5.4 um apart
+     - 54%
+     - 1,154
+     - -52.2
+     - 58,696
+     - 98% / 87%
+   * - 42
+     - 512-bit streams
+     - 45%
+     - 1,154
+     - +1.0
+     - 5,530
+     - 76.2% / 61.7%
+   * - 43
+     - 256-bit lanes
+     - 54%
+     - 644
+     - -7.1
+     - 25,450
+     - 92.0% / 81.3%
+   * - 44
+     - 256-bit lanes
+     - 45%
+     - 644
+     - -12.4
+     - 1,032
+     - 74.1% / 60.3%
+   * - 45
+     - 256-bit lanes
+     - 40%
+     - 644
+     - -42.3
+     - 14,599
+     - 71.3% / 59.4%
+
+Run 43's route, in the tool's own lines:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              354814        249051           70.19%             0 /  1 / 29
+   M3              477761        439705           92.03%             0 /  4 / 14359
+   M4              372582        247119           66.33%             0 /  1 / 60
+   M5              366070        297737           81.33%             0 /  4 / 10973
+   M6              269376         93149           34.58%             0 /  1 / 29
+   Total          1840603       1326761           72.08%             0 / 11 / 25450
+
+Cause
+-----
+
+The overflow is on the two vertical signal layers, M3 and M5, while M4 and
+M6 keep a third to two thirds of their tracks. The slice is a 1 : 1.5
+portrait whose pins are all on its north and south edges, and its flops, the
+quiesce tracker's 2,048 among them, are spread over the whole height, so most
+long nets run north and south. With M6 as the top signal layer, only M3 and
+M5 carry them.
+
+The 256-bit lanes (the plan's fallback) took 510 pins off the north edge and
+halved the overflow at 54%, from 58,696 in run 39 to 25,450, although run 39
+had the M5 straps at twice the pitch. It is still far from routable. At 45%
+the 512-bit RTL overflows by 5,530 (run 42) and the lanes by 1,032 (run 44),
+nearly all of it on M3 and M5 between 100 and 140 um up the slice.
+
+Run 45, at 40%, overflowed by 14,599, more than at 45%. Its overflow lies in
+a band from 80 to 120 um up the slice across its whole width, at the height
+of the descriptor store and the top of the macro column, which is 128.4 um
+tall in a core of 179.3 um. We have not yet found why the larger core routes
+worse there. Global routes of these size took 28 to 33 minutes on four
+threads each, and the figures of one run at one utilisation are not a trend.
+
+Three different attempts have now missed the 54% utilisation with routing to
+M6: the macro column and pin spreading of runs 33 to 35, the real capacity
+and strap pitch of run 39, and the 256-bit lanes of run 43. The slice's
+utilisation therefore stands in ``signoff/pending`` as a miss with these
+figures.
+
+Timing
+------
+
+Placement met setup in every run (+0.1 to +22.3 ps). After the tree the
+worst paths are within 42 ps, and hold is met by 13.5 to 14.8 ps. Timing
+on global-route parasitics follows the overflow: run 41 read -247.5 ps (TNS
+-25.4 ns), run 42 -223.0 ps and run 43 -338.7 ps, with slew misses on nets
+that the router took round the congestion.
+
+Not run
+-------
+
+None of these global routes ended without overflow, so no detailed route
+ran within the series. The detailed route of run 44's database, the nearest
+to routable, was started afterwards as run 47, with up to 31 iterations on
+eight threads and outside the committed flow's settings; its outcome is not
+in this record. The IR drop of the slice grid has still not been measured.

@@ -8,49 +8,51 @@ of 64 functions, or of the whole device, to host memory over a 512-bit AXI4
 master at one beat per cycle. It is implemented on ASAP7 at 1.0 GHz as four
 hardened copies of `qsr_slice` under the top `qsr_top`, with 30 SRAM macros.
 
-![qsr_top placed (run 37 of runs/runs.rst): the four slices along the south, the MSI-X halves at the west end of the north strip and the two staging groups mirrored about its centre, cells coloured by unit](doc/pictures/qsr_top_place.png)
+![qsr_top placed (run 46 of runs/runs.rst, slices before the 256-bit lanes): the four slices along the south, the MSI-X halves at the west end of the north strip and the two staging groups mirrored about its centre, cells coloured by unit](doc/pictures/qsr_top_place.png)
 
-![qsr_slice placed (run 35): the context bank and the descriptor store in one column on the west edge, pins black, cells coloured by unit](doc/pictures/qsr_slice_place.png)
+![qsr_slice placed with the 256-bit lanes at 54% (run 43): the context bank and the descriptor store in one column on the west edge, pins black, cells coloured by unit](doc/pictures/qsr_slice_place.png)
 
-The design is **not signed off**. This commit holds the whole flow to GDS as
-scripts and the project's own checks for `make signoff`. The first pass
-routes both levels with one detailed-route iteration and no ECO, so that the
-GDS and the sign-off report show every miss of that state. Neither level's
-detailed route comes near to clean: the slice's first iteration left 237,013
-violations (run 38), although its global route ends without overflow, and
-the top's was stopped in its first iteration. The RTL changed in this commit (clock gates on the slice's
-E0 and record-input registers, a late `save_ready` in the pack), and no layout
-has been built from it yet, so the RTL is not frozen. The open items are
-listed below and in `signoff/pending`.
+The design is **not signed off**, and neither level has been routed. The
+slice does not route at its specified 54% utilisation with signals up to M6.
+Three attempts missed it: the macro column and pin spreading of runs 33 to 35,
+the real track capacity and strap pitch of run 39, and the plan's fallback,
+256-bit stream lanes between each slice and the top, which this commit
+carries (run 43). The lanes more than halved the slice's global-route
+overflow, and at 45% it is down to 1,032 (run 44), so the slice's
+utilisation is the next decision. The flow to GDS stands as scripts, but its
+detailed route, ECO, final and sign-off stages have not yet run to the end
+on either level. The RTL is not frozen. The open items are listed below and
+in `signoff/pending`.
 
 ## Targets
 
-Figures come from the runs named in `runs/runs.rst`. The layouts of runs 34
-to 38 are of the RTL of commit b5fed33, before the slice's new clock gates. Memory timing rests on the kit's typical-only macro
-views, so every timing figure is an estimate.
+Figures come from the runs named in `runs/runs.rst`. Runs 41, 42 and 46 are
+of the RTL before the 256-bit lanes, and runs 43 to 45 of the lanes. Memory
+timing rests on the kit's typical-only macro views, so every timing figure is
+an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | context read latency at full request rate | 5 cycles | 5 | bench, all runs (`signoff run --only bench`) |
-| device image, command to last beat | 499 cycles | 497 for the longest image at depth 16 (473 beats, every shadow full) | bench `test=workload` |
+| device image, command to last beat | 499 cycles | 498 for the longest image at depth 16 (473 beats, every shadow full) | bench `test=workload` |
 | bench run time, twelve runs | 40 s | 25.9 s | `signoff run signoff/qsr_top.toml --only bench` |
 | line and branch coverage | 90% | top 98.0% and 98.3%, slice 100% and 100% | `signoff run --only coverage` |
-| mutants, all / control | 26 of 30, 14 of 20 | top 25, 19; slice 27, 17 | `runs/mutants.rst` |
-| slice cells at synthesis | about 26,000 (estimate) | 43,885 at `SHADOW_DEPTH` 16 | `runs/slice-rtl-gates.rst` |
-| top cells at synthesis | about 17,000 (estimate) | 48,117 | `make top-netlist` |
-| slice utilisation | 54% | 53.3% of the core at floorplan | `make slice-floorplan` |
-| top free-area utilisation | 52% | 28.6% placed | run 29, `runs/top-global-route-congestion.rst` |
+| mutants, all / control | 26 of 30, 14 of 20 | top 26, 17; slice 27, 17 | `signoff run --only mutants` on commit 8951dae |
+| slice cells at synthesis | about 26,000 (estimate) | 43,417 at `SHADOW_DEPTH` 16 | `make slice-synth`, commit 8951dae |
+| top cells at synthesis | about 17,000 (estimate) | 52,632 | `make top-netlist`, commit 8951dae |
+| slice utilisation | 54% | 54.5% of the core at floorplan, but global route overflows by 25,450 there; 1,032 at 45% | runs 43 and 44, `runs/slice-route-capacity.rst` |
+| top free-area utilisation | 52% | 24.1% placed | run 46, `runs/top-first-pass.rst` |
 | channels between slices | at most 12 um | 11.232 um | `runs/top-global-route-strip.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
-| slice setup slack, slow corner, `func` | 0 | -52.4 ps after the clock tree; -269.1 ps on global-route parasitics before repair | run 35 |
-| top setup slack, slow corner, `func` | 0 | -192.0 ps after the clock tree, -452.7 ps at global route | run 37, `runs/top-first-pass.rst` |
-| slice clock insertion, slow corner | 250 ps | about 300 to 395 ps at the gated flops | run 24, `runs/slice-clock-tree.rst` |
+| slice setup slack, slow corner, `func` | 0 | -7.1 ps after the clock tree; -338.7 ps on global-route parasitics before repair | run 43 |
+| top setup slack, slow corner, `func` | 0 | -146.7 ps after the clock tree | run 46, `runs/top-first-pass.rst` |
+| slice clock insertion, slow corner | 250 ps | 211.5 to 462.7 ps | run 41, `build/flow/qsr_slice/reports/cts.txt` |
 | SLVT share of cells | at most 35% | slice 12.5%, top 8.7%, after the clock tree (taps excluded) | runs 24 and 32 |
 | flops behind clock gates | at least 85% | slice 99.6% (synthesised), top 97.4% (placed) | `runs/slice-rtl-gates.rst`, `scripts/check_targets.py` |
 | standard-cell idle power | at most 15% of full-rate save | 4.42% on the synthesised netlists (16.02% before the new gates) | `runs/slice-rtl-gates.rst` |
 | scan chains | every chain shifts | 21 of 21 through the top's ports | `runs/scan-shift.rst`, placed netlists |
 | top global route | no overflow | 3,355 after the clock tree, eight extra iterations | run 37 |
-| slice global route | no overflow | 0 with the store on the bank and the pins spread (444 before) | run 35, `runs/slice-route.rst` |
+| slice global route | no overflow | 25,450 at 54% with a quarter of the tracks kept free (0 at full capacity in run 35, whose detailed route failed) | run 43, `runs/slice-route-capacity.rst` |
 | static IR drop per rail | 2.5% | not measured yet | |
 
 ## Open items
@@ -75,39 +77,45 @@ Closed at this stage:
   synthesised netlists, against 15%, now that the slice's E0 and
   record-input registers have clock gates of their own
   (`runs/slice-rtl-gates.rst`).
-- The slice's global route ends without overflow, with the descriptor store
-  on the context bank and the north pins spread over the whole edge (run 35).
+- The save and restore streams cross each slice edge as 256-bit lanes, which
+  take the slice's north pins from 1,154 to 644 and pass every bench run
+  (`doc/design_review.rst`, R3-1).
+- The top's read channel no longer drives the enables of its 544 beat
+  flops, and the reset pins bypass the synchronisers in test mode
+  (`runs/top-read-enable-test-reset.rst`).
 
 Open, each with its figure in `signoff/pending` where it misses a target:
 
-- Neither level's detailed route converges. The slice's global route ends
-  without overflow (run 35), but its vertical layers stay full (M3 79%, M5
-  68% of their tracks, against M4 43% and M6 16%), and the first
-  detailed-route iteration ends with 237,013 violations after 2 h 36 min on
-  eight threads (run 38). About 5,000 of the slice's nets run 40 um or
-  more north and south, between the context port on the south edge and the
-  stream pins on the north. With the platform's quarter of the tracks taken
-  off, the M5 straps at the platform's pitch and the clock nets at the
-  default rule (run 39), the slice's global route needs 98% of the usable M3
-  tracks and 87% of M5, and overflows by 58,696. The netlist does not fit the
-  planned 54% with routing to M6. The plan's own fallback, 256-bit stream
-  lanes over two cycles, would narrow the widest paths at both levels, and a
-  lower utilisation would miss the 54% target.
-- The first pass therefore stops each detailed route after one iteration and
-  skips the ECO stage (`route_end_iteration 1`, `eco_repair 0`). The ECO
-  stage has still not run on a routed database.
-- The slice's clock insertion is about 300 to 395 ps against 250 ps
-  (`runs/slice-clock-tree.rst`). The clock pin sits at a corner, and every
-  flop is behind two gate levels.
-- The top reaches 28.6% of its free area against 52% (DR-08). The slices are
-  larger than planned (44,000 cells against 26,000), and a 2 : 1 outline
+- The slice does not route at 54% with signals up to M6
+  (`runs/slice-route-capacity.rst`). Its overflow lies on the vertical layers,
+  M3 and M5, since its pins are on the north and south edges and its flops
+  fill the whole height. The detailed route of run 44 (45%) was started at
+  the end of this session as run 47, outside the committed flow, and its
+  result is not recorded here.
+- At 40% the global route overflowed by 14,599 in a band across the slice at
+  the height of the top of the macro column (run 45), more than at 45%. The
+  cause is not known.
+- The committed flow stops each detailed route after its first iteration and
+  skips the ECO stage (`route_end_iteration 0`, `eco_repair 0`). The ECO,
+  final and abstract stages have still not run on a routed database.
+- With the lanes a device image takes 498 cycles at depth 16, one under the
+  limit. Built at depth 32 the same RTL leaves W idle for 6 cycles and the
+  bench fails, because the early release of the write channel does not allow
+  for the gaps between slice 0's record beats. Only depth 16 is built.
+- No bench run leaves half of a beat behind, so the receiver's rule for a
+  lone half is not exercised, and the pack's assumption that a beat's source
+  holds still between its two halves is argued, not tested.
+- The slice's clock insertion is 211.5 to 462.7 ps against 250 ps (run 41).
+  The clock pin sits at a corner, and every flop is behind two gate levels.
+- The top reaches 24.1% of its free area against 52% (DR-08). The slices are
+  larger than planned (43,000 cells against 26,000), and a 2 : 1 outline
   around a row of four of them leaves about 43,300 um2 free.
-- After the clock tree the top misses setup by 192.0 ps (run 37), from the
-  read channel's `m_axi_rvalid` into the enables of the AXI master's 512
-  beat registers, and on the top's own strip paths. Its tree reaches the top
-  flops at up to 857 ps (run 32), and its global route overflows by 3,355.
-- The top's mutant check catches 25 of 30 against 26. The survivors change no
-  port value, or only power or latency that the interface leaves free.
+- After the clock tree the top misses setup by 146.7 ps and TNS by 127.6 ns
+  (run 46). Its tree reaches the top's flops at 387 to 780 ps and the MSI-X
+  macros at up to 980 ps, about 400 ps after the slices' clock pins, and its
+  global route overflowed by 3,355 in run 37. The top's `scan_out` ports miss
+  their 500 ps in `func` after placement, since the chains end in the strip.
+- The top's synthesised netlist has 52,632 cells against a ceiling of 34,000.
 - The beat CRC travels only on the AXI user signals, so an image stored in
   memory that drops them cannot be checked on restore (review case R2-2).
 - The slice's `test_mode` pin reaches no logic, since the slice takes its
@@ -130,8 +138,8 @@ lock,design,bench,coverage,mutants` on both levels, takes the slice through
 global placement and the top through synthesis, runs `signoff run --early` on
 both, holds the slice's database and the flow settings to the floorplan and
 scan targets, and runs the four-state check of the synthesised top. `.ci/run`
-installs what it needs and calls it. On 15 cores it took 33 to 42 minutes
-(42 with two layout runs beside it), against an aim of 20, mostly the two mutant checks and the slice's
+installs what it needs and calls it. On 15 cores it took 33 to 49 minutes
+(39 and 49 in this session's two runs, with layout runs beside them), against an aim of 20, mostly the two mutant checks and the slice's
 timing-driven global placement.
 
 `make signoff` rebuilds both levels to GDS and runs the sign-off command on
