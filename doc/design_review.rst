@@ -207,14 +207,28 @@ Review of the 256-bit stream lanes
        with every shadow full takes each slice's two record beats back to
        back, but the second cannot be whole until two cycles after the first
        is taken. Four gaps in the records phase delay the body, and the
-       image ends at 501 cycles against 499.
+       image ends at 501 cycles against 499. At depths 32 and 48 slice 0's
+       three or four record beats reach the stage two cycles apart, and
+       slices 1 to 3 refill a freed entry too late for their third record
+       beat, so W stops for 6 and 10 cycles and the image ends at 499 and
+       507 cycles.
      - high
      - The stage above each slice holds two beats, in its save register and
        in its restore register, which a save leaves unused, and halves are
        written straight into them. A half flag places every half, and a
-       high half without a low half before it is dropped. The image ends at
-       498 cycles.
+       high half without a low half before it is dropped. Above depth 24
+       the stage has a third save entry. A device save sends its first
+       record half in the cycle after ``seq_valid``, and the header waits
+       until slice 0 holds as many halves as it has record beats, so every
+       record beat is taken back to back. W starts at once for an image of
+       11 or more record beats. The image ends at 498, 494 and 499 cycles at
+       depths 16, 32 and 48.
      - ``test=workload`` (``FIGURE device_image_cycles``, W beats back to
        back with ``m_axi_wready`` high); the run prints no note for this row.
        No bench run leaves a half behind, since a core reset clears both
-       sides in the same cycle, so the dropped high half is not exercised
+       sides in the same cycle, so the dropped high half is not exercised.
+       CI runs the bench at depth 16 only. The depth-32 and depth-48 figures
+       come from local builds with ``SHADOW_DEPTH`` changed, which CI does
+       not run. In those builds ``test=function`` stops at the bench's
+       50,000-cycle watchdog and ``test=limits`` fails its record count, as
+       they did before this fix and, at depth 32, with 512-bit buses.

@@ -211,26 +211,74 @@ a slice can supply and the 0.25 that its share of a device body needs. The
 records phase is different, because the merge takes the record beats of one
 slice back to back. The stage above each slice therefore holds two beats: its
 save register and its restore register, which a save leaves unused. Halves
-are written straight into these two registers, so the lanes add no 512-bit
-register anywhere, and each slice's port register shrinks to 256 bits.
+are written straight into these registers, and each slice's port register
+shrinks to 256 bits. Above depth 24 a slice can have three or four record
+beats, and its stage gets a third save entry (512 flops per slice, none at
+depth 16).
 
-Before its slots come up a slice fills both entries and holds the low half of
-its next beat in its port register, so slices 1 to 3 deliver their record
-beats without a gap. Slice 0's slots follow the header at once, before its
-lane has carried two beats, and its two record beats are taken two cycles
-apart. The first body beat is taken one cycle later than with 512-bit buses,
-and the device image takes 498 cycles at depth 16 with every shadow full,
-against 497 before. With one beat register above each slice the second
-record beat of every slice would be whole only two cycles after the first was
-taken, and the image would end at 501 cycles.
+The records phase is sized from slice 0, whose record slots follow the header.
+With the SAVE command on the slices' ``seq_valid`` in cycle S, the merge can
+take the header from S+4. A slice with r record beats has 2r halves to send, one a cycle:
 
-Deeper shadows are not yet covered. At depth 32 slice 0 has three record
-beats and they reach the stage two cycles apart. An image with 10 or more
-record beats releases the write channel at once (``COVER_BEATS`` in
-``qsr_merge``), so these gaps reach W. A bench run of this RTL built at depth
-32 left W idle for 6 cycles and ended at 499 cycles (493 with 512-bit buses),
-which the bench fails. Before a deeper shadow is built, the early release
-must allow for these gaps.
+* A device save loads the low half of the first record beat into the slice's
+  port register in the cycle after S, from the shadow's valid entries, so the
+  first half crosses in S+2 and beat k is whole in the stage at S+2+2k.
+* The header waits until slice 0 holds r halves, which is S+2+r, and is taken
+  no earlier than S+4. Beat k of slice 0 is then taken at S+2+r+k, after it is
+  whole, so the merge takes every record beat back to back.
+* Slices 1 to 3 fill their entries before their slots come up and hold the
+  low half of the next beat in the port register. A freed entry holds a whole
+  beat again three cycles after its take. With two entries the third record
+  beat would miss its slot by a cycle, and with three the fourth is whole in
+  time.
+
+The header therefore waits r - 2 cycles when slice 0 has three or four record
+beats, and each of these cycles adds one to the image. The slices' first body
+beat is whole 15 cycles after S. An image with at least 11 record beats
+(``COVER_BEATS`` in ``qsr_merge``) reaches its first body slot at S+16 or
+later, so it releases the write channel at once. A save with fewer record
+beats holds W until its first body beat is merged, and one with none until
+its second.
+
+The bench measures a device save with every shadow full, from the CMD access
+to the last W beat, with ``m_axi_wready`` held high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SHADOW_DEPTH``
+     - image beats
+     - header wait
+     - cycles
+     - W idle before the fix
+     - cycles before the fix
+   * - 16
+     - 473
+     - 0
+     - 498
+     - 0
+     - 498
+   * - 32
+     - 477
+     - 1
+     - 494
+     - 6
+     - 499
+   * - 48
+     - 481
+     - 2
+     - 499
+     - 10
+     - 507
+
+Before the fix the header was taken at S+4 whatever the record count, the
+first half crossed in S+4, and every stage had two entries, so slice 0's
+record beats were taken two cycles apart and slices 1 to 3 each missed a slot
+after their second beat. The same depth-32 build with 512-bit buses gave 493
+cycles. At depth 16 the image takes one cycle more than with 512-bit buses,
+because the first body beat is whole a cycle later. At depth 48 the image
+ends at the limit of 499 cycles, so that depth has no cycle to spare in the
+command path or the staging buffer.
 
 A restore beat is loaded whole into the restore register and leaves it as two
 halves. The high half moves down to the lane's flops when the low half is

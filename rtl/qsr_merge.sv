@@ -52,9 +52,16 @@ module qsr_merge
   localparam logic [6:0] MSIX_GROUPS = 7'(MSIX_BEATS);
   localparam logic [6:0] LAST_GROUP = 7'(SLICE_BODY_BEATS - 1);
 
-  // Record beats that cover the slices' latency to their first body beat (14 cycles from
-  // seq_valid), with one cycle to spare
-  localparam logic [4:0] COVER_BEATS = 5'd10;
+  // Record beats that cover the slices' latency to their first body beat, with one cycle
+  // to spare. That beat is whole 15 cycles after seq_valid, and the header slot opens 4
+  // cycles after seq_valid.
+  localparam logic [4:0] COVER_BEATS = 5'd11;
+
+  // Save entries above each slice, three when a slice can have more than two record beats
+  localparam int RECORD_BEATS_MAX = (SHADOW_DEPTH + RECORDS_PER_BEAT - 1) / RECORDS_PER_BEAT;
+  localparam int SAVE_ENTRIES = (RECORD_BEATS_MAX > 2) ? 3 : 2;
+  localparam int ENTRY_BITS = $clog2(SAVE_ENTRIES);
+  localparam logic [ENTRY_BITS-1:0] LAST_ENTRY = ENTRY_BITS'(SAVE_ENTRIES - 1);
 
   typedef enum logic [1:0] {
     PHASE_HEADER,
@@ -86,8 +93,11 @@ module qsr_merge
   logic [3:0]   held_valid;      // the read entry of the slice holds a whole beat
   logic [2047:0] held_data;      // entry 0 of each slice
   logic [2047:0] broadcast_data; // entry 1 of each slice, and its restore register
-  logic [3:0]   read_entry;
-  logic [3:0]   write_entry;
+  logic [2047:0] read_data;      // the read entry of each slice in its slot, else zero
+  logic [3:0]   broadcast_low_write;
+  logic [3:0]   broadcast_high_write;
+  logic [2:0]   first_halves;    // halves held for slice 0, before any is taken
+  logic         first_ready;
   logic         source_valid;
   logic         take;
   logic [3:0]   held_take;
@@ -228,32 +238,42 @@ module qsr_merge
   // although a beat crosses its lane in two cycles. Entry 1 is the restore register, which
   // a save leaves free. A half is placed by save_half, and a beat is whole only when its
   // high half follows its low half, so a half left over from an aborted beat is never
-  // taken as part of another.
-  assign source_valid = slot_header | (|(slot_slice & held_valid)) | (slot_msix & msix_save_valid);
+  // taken as part of another. With three or four record beats a slice has a third entry,
+  // because a freed entry holds a whole beat again only three cycles after its take, and
+  // two entries would leave a gap before the third record beat.
+  assign source_valid = (slot_header & first_ready) | (|(slot_slice & held_valid)) | (slot_msix & msix_save_valid);
   assign take = !restore_mode & source_valid & (staging_write_room | discard);
   assign held_take = slot_slice & {4{take}};
   assign msix_save_take = slot_msix & take;
 
+  // The header waits until slice 0 holds as many halves as it has record beats. Its lane
+  // then stays ahead of the record slots that follow, so that the merge takes every record
+  // beat back to back and W can start at once.
+  assign first_ready = (first_halves >= {1'b0, beats_of_slice[2:0]});
+
   for (genvar slice = 0; slice < 4; slice++) begin : g_save
-    logic       low_write;
-    logic       high_write;
-    logic       low_written;
-    logic [1:0] entry_valid;
-    logic [1:0] entry_valid_next;
-    logic       write_entry_next;
+    logic                    low_write;
+    logic                    high_write;
+    logic                    low_written;
+    logic [ENTRY_BITS-1:0]   write_entry;
+    logic [ENTRY_BITS-1:0]   read_entry;
+    logic [ENTRY_BITS-1:0]   write_entry_next;
+    logic [SAVE_ENTRIES-1:0] entry_valid;
+    logic [SAVE_ENTRIES-1:0] entry_valid_next;
+    logic [SAVE_ENTRIES-1:0] read_select;
 
     assign low_write = save_valid[slice] & save_ready[slice] & !save_half[slice];
     assign high_write = save_valid[slice] & save_ready[slice] & save_half[slice];
 
     always_comb begin
       entry_valid_next = entry_valid;
-      write_entry_next = write_entry[slice];
+      write_entry_next = write_entry;
       if (high_write & low_written) begin
-        entry_valid_next[write_entry[slice]] = 1'b1;
-        write_entry_next = !write_entry[slice];
+        entry_valid_next[write_entry] = 1'b1;
+        write_entry_next = (write_entry == LAST_ENTRY) ? '0 : write_entry + 1'b1;
       end
       if (held_take[slice]) begin
-        entry_valid_next[read_entry[slice]] = 1'b0;
+        entry_valid_next[read_entry] = 1'b0;
       end
     end
 
@@ -261,16 +281,16 @@ module qsr_merge
     always_ff @(posedge clk) begin
       if (reset) begin
         entry_valid <= '0;
-        write_entry[slice] <= 1'b0;
-        read_entry[slice] <= 1'b0;
+        write_entry <= '0;
+        read_entry <= '0;
         low_written <= 1'b0;
         save_ready[slice] <= 1'b0;
       end else begin
         entry_valid <= entry_valid_next;
-        write_entry[slice] <= write_entry_next;
+        write_entry <= write_entry_next;
         save_ready[slice] <= !entry_valid_next[write_entry_next];
         if (held_take[slice]) begin
-          read_entry[slice] <= !read_entry[slice];
+          read_entry <= (read_entry == LAST_ENTRY) ? '0 : read_entry + 1'b1;
         end
         if (low_write) begin
           low_written <= 1'b1;
@@ -280,14 +300,51 @@ module qsr_merge
       end
     end
 
-    assign held_valid[slice] = entry_valid[read_entry[slice]];
+    assign held_valid[slice] = entry_valid[read_entry];
+
+    for (genvar entry = 0; entry < SAVE_ENTRIES; entry++) begin : g_read
+      assign read_select[entry] = slot_slice[slice] & !restore_mode & (read_entry == ENTRY_BITS'(entry));
+    end
+
+    assign broadcast_low_write[slice] = low_write & (write_entry == ENTRY_BITS'(1));
+    assign broadcast_high_write[slice] = high_write & (write_entry == ENTRY_BITS'(1));
 
     always_ff @(posedge clk) begin
-      if (low_write & !write_entry[slice]) begin
+      if (low_write & (write_entry == '0)) begin
         held_data[512*slice +: 256] <= save_data[256*slice +: 256];
       end
-      if (high_write & !write_entry[slice]) begin
+      if (high_write & (write_entry == '0)) begin
         held_data[512*slice+256 +: 256] <= save_data[256*slice +: 256];
+      end
+    end
+
+    if (SAVE_ENTRIES > 2) begin : g_third
+      logic [511:0] third_data;
+
+      always_ff @(posedge clk) begin
+        if (low_write & (write_entry == LAST_ENTRY)) begin
+          third_data[255:0] <= save_data[256*slice +: 256];
+        end
+        if (high_write & (write_entry == LAST_ENTRY)) begin
+          third_data[511:256] <= save_data[256*slice +: 256];
+        end
+      end
+
+      assign read_data[512*slice +: 512] = ({512{read_select[0]}} & held_data[512*slice +: 512])
+                                         | ({512{read_select[1]}} & broadcast_data[512*slice +: 512])
+                                         | ({512{read_select[2]}} & third_data);
+    end else begin : g_pair
+      assign read_data[512*slice +: 512] = ({512{read_select[0]}} & held_data[512*slice +: 512])
+                                         | ({512{read_select[1]}} & broadcast_data[512*slice +: 512]);
+    end
+
+    // Until the header is taken no beat of slice 0 has left its entries
+    if (slice == 0) begin : g_first
+      always_comb begin
+        first_halves = {2'd0, low_written};
+        for (int entry = 0; entry < SAVE_ENTRIES; entry++) begin
+          first_halves = first_halves + {1'b0, entry_valid[entry], 1'b0};
+        end
       end
     end
   end
@@ -299,12 +356,7 @@ module qsr_merge
       merged_next = merged_next | header_data;
     end
     for (int slice = 0; slice < 4; slice++) begin
-      if (slot_slice[slice] & !restore_mode & !read_entry[slice]) begin
-        merged_next = merged_next | held_data[512*slice +: 512];
-      end
-      if (slot_slice[slice] & !restore_mode & read_entry[slice]) begin
-        merged_next = merged_next | broadcast_data[512*slice +: 512];
-      end
+      merged_next = merged_next | read_data[512*slice +: 512];
     end
     if (slot_msix & !restore_mode) begin
       merged_next = merged_next | msix_save_data;
@@ -346,12 +398,6 @@ module qsr_merge
   assign msix_restore_data = staging_read_data;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_restore
-    logic save_low_write;
-    logic save_high_write;
-
-    assign save_low_write = save_valid[slice] & save_ready[slice] & !save_half[slice] & write_entry[slice];
-    assign save_high_write = save_valid[slice] & save_ready[slice] & save_half[slice] & write_entry[slice];
-
     always_ff @(posedge clk) begin
       if (reset) begin
         restore_full[slice] <= 1'b0;
@@ -372,12 +418,12 @@ module qsr_merge
         broadcast_data[512*slice +: 256] <= staging_read_data[255:0] & {256{!zero_fill}};
       end else if (restore_shift[slice]) begin
         broadcast_data[512*slice +: 256] <= broadcast_data[512*slice+256 +: 256];
-      end else if (save_low_write) begin
+      end else if (broadcast_low_write[slice]) begin
         broadcast_data[512*slice +: 256] <= save_data[256*slice +: 256];
       end
       if (restore_load[slice]) begin
         broadcast_data[512*slice+256 +: 256] <= staging_read_data[511:256] & {256{!zero_fill}};
-      end else if (save_high_write) begin
+      end else if (broadcast_high_write[slice]) begin
         broadcast_data[512*slice+256 +: 256] <= save_data[256*slice +: 256];
       end
     end

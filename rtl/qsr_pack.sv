@@ -42,6 +42,7 @@ module qsr_pack
   input  logic                        gather_valid,
   input  logic [40:0]                 gather_record,
   input  logic [41*SHADOW_DEPTH+40:0] entry_records,
+  input  logic [SHADOW_DEPTH:0]       entry_valid,
   input  logic [SHADOW_DEPTH:0]       entry_pending,
   input  logic                        compacted,
   output logic                        restore_append,
@@ -578,6 +579,8 @@ module qsr_pack
   logic [511:0]            record_beat_data;
   logic [511:0]            state_beat;
   logic [3:0]              state_beat_select;
+  logic                    first_half;
+  logic [ENTRIES-1:0]      record_mask;
 
   // A beat leaves as two halves, low first, and is taken with its high half.
   assign beat_ready = !save_valid | save_ready;
@@ -628,19 +631,22 @@ module qsr_pack
     end else begin
       out_index <= out_index_next[take];
       select_entry <= select_entry_next[take];
-      select_records <= select_records_next[take];
+      select_records <= select_records_next[take] | first_half;
       select_state <= select_state_next[take];
-      select_beat <= select_beat_next[take];
+      select_beat <= first_half ? 2'd0 : select_beat_next[take];
     end
   end
 
   // A device save takes every record of the slice, which sit compacted at the bottom of the shadow.
+  // In the command cycle the valid entries stand for the ones that the shadow marks pending.
+  assign record_mask = entry_pending | (entry_valid & {ENTRIES{first_half}});
+
   always_comb begin
     for (int beat = 0; beat < RECORD_BEATS_MAX; beat++) begin
       record_beat[beat] = '0;
       for (int position = 0; position < RECORDS_PER_BEAT; position++) begin
         if (RECORDS_PER_BEAT * beat + position < ENTRIES) begin
-          if (entry_pending[RECORDS_PER_BEAT * beat + position]) begin
+          if (record_mask[RECORDS_PER_BEAT * beat + position]) begin
             record_beat[beat][41*position +: 41] = entry_records[41*(RECORDS_PER_BEAT * beat + position) +: 41];
           end
         end
@@ -667,15 +673,22 @@ module qsr_pack
     end
   end
 
+  // FIRST RECORD HALF
+  // A device save loads the low half of its first record beat in the command cycle. The
+  // record halves then reach the top two cycles earlier, which slice 0 needs to keep up
+  // with its record slots.
+  assign first_half = start_save & command_device & (mode == MODE_IDLE) & (|entry_valid) & compacted;
+
   // NEXT BEAT
   always_comb begin
     beat_data = ({512{select_records}} & record_beat_data) | ({512{select_state}} & state_beat);
     for (int index = 0; index < BEAT_ENTRIES; index++) begin
       beat_data = beat_data | ({512{select_entry[index]}} & entry_data[index]);
     end
+    beat_data[255:0] = beat_data[255:0] | ({256{first_half}} & record_beat[0][255:0]);
   end
 
-  assign beat_valid = (|select_entry) | (select_records & compacted) | select_state;
+  assign beat_valid = (|select_entry) | (select_records & compacted) | select_state | first_half;
 
   // SAVE PORT REGISTER
   logic save_clk;

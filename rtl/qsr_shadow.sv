@@ -61,6 +61,7 @@ module qsr_shadow
   output logic                        gather_valid,
   output logic [40:0]                 gather_record,
   output logic [41*SHADOW_DEPTH+40:0] entry_records,
+  output logic [SHADOW_DEPTH:0]       entry_valid,
   output logic [SHADOW_DEPTH:0]       entry_pending,
   output logic                        compacted,
   input  logic                        restore_append,
@@ -672,6 +673,7 @@ module qsr_shadow
     assign entry_records[41*index +: 41] = stored;
   end
 
+  assign entry_valid = valid;
   assign entry_pending = pending;
 
   // RECORD OUTPUT

@@ -258,6 +258,7 @@ module qsr_slice
   logic                        gather_valid;
   logic [40:0]                 gather_record;
   logic [41*SHADOW_DEPTH+40:0] entry_records;
+  logic [SHADOW_DEPTH:0]       entry_valid;
   logic [SHADOW_DEPTH:0]       entry_pending;
   logic                        compacted;
   logic                        restore_append;
@@ -313,6 +314,7 @@ module qsr_slice
     .gather_valid          (gather_valid),
     .gather_record         (gather_record),
     .entry_records         (entry_records),
+    .entry_valid           (entry_valid),
     .entry_pending         (entry_pending),
     .compacted             (compacted),
     .restore_append        (restore_append),
@@ -356,6 +358,7 @@ module qsr_slice
     .gather_valid          (gather_valid),
     .gather_record         (gather_record),
     .entry_records         (entry_records),
+    .entry_valid           (entry_valid),
     .entry_pending         (entry_pending),
     .compacted             (compacted),
     .restore_append        (restore_append),

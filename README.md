@@ -38,8 +38,8 @@ an estimate.
 | bench run time, twelve runs | 40 s | 25.9 s | `signoff run signoff/qsr_top.toml --only bench` |
 | line and branch coverage | 90% | top 98.0% and 98.3%, slice 100% and 100% | `signoff run --only coverage` |
 | mutants, all / control | 26 of 30, 14 of 20 | top 26, 17; slice 27, 17 | `signoff run --only mutants` on commit 8951dae |
-| slice cells at synthesis | about 26,000 (estimate) | 43,417 at `SHADOW_DEPTH` 16 | `make slice-synth`, commit 8951dae |
-| top cells at synthesis | about 17,000 (estimate) | 52,632 | `make top-netlist`, commit 8951dae |
+| slice cells at synthesis | about 26,000 (estimate) | 43,306 at `SHADOW_DEPTH` 16 | `make slice-synth` |
+| top cells at synthesis | about 17,000 (estimate) | 52,815 | `make top-netlist` |
 | slice utilisation | 54% | 54.5% of the core at floorplan, but global route overflows by 25,450 there; 1,032 at 45% | runs 43 and 44, `runs/slice-route-capacity.rst` |
 | top free-area utilisation | 52% | 24.1% placed | run 46, `runs/top-first-pass.rst` |
 | channels between slices | at most 12 um | 11.232 um | `runs/top-global-route-strip.rst` |
@@ -99,9 +99,11 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   skips the ECO stage (`route_end_iteration 0`, `eco_repair 0`). The ECO,
   final and abstract stages have still not run on a routed database.
 - With the lanes a device image takes 498 cycles at depth 16, one under the
-  limit. Built at depth 32 the same RTL leaves W idle for 6 cycles and the
-  bench fails, because the early release of the write channel does not allow
-  for the gaps between slice 0's record beats. Only depth 16 is built.
+  limit. Built locally at depths 32 and 48 it takes 494 and 499 cycles with W
+  back to back, so depth 48 has no cycle to spare. In those local builds
+  `test=function` stops at the bench's watchdog and `test=limits` fails its
+  record count, as they did before the lanes. Only depth 16 is built and run
+  in CI.
 - No bench run leaves half of a beat behind, so the receiver's rule for a
   lone half is not exercised, and the pack's assumption that a beat's source
   holds still between its two halves is argued, not tested.
@@ -115,7 +117,7 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   macros at up to 980 ps, about 400 ps after the slices' clock pins, and its
   global route overflowed by 3,355 in run 37. The top's `scan_out` ports miss
   their 500 ps in `func` after placement, since the chains end in the strip.
-- The top's synthesised netlist has 52,632 cells against a ceiling of 34,000.
+- The top's synthesised netlist has 52,815 cells against a ceiling of 34,000.
 - The beat CRC travels only on the AXI user signals, so an image stored in
   memory that drops them cannot be checked on restore (review case R2-2).
 - The slice's `test_mode` pin reaches no logic, since the slice takes its
