@@ -484,6 +484,26 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 81,498 (slices included)
      - top-first-pass
+   * - 47
+     - ``qsr_slice``, run 44's database (lanes, 45%), outside the committed settings (up to 31 iterations)
+     - detailed route, 8 threads, about 48 minutes an iteration; iteration 2 running at the end of the session
+     - \-
+     - \-
+     - \-
+     - \-
+     - 53,776 after iteration 0, 17,433 after iteration 1 (router)
+     - \-
+     - slice-route-capacity
+   * - 48
+     - ``qsr_top``, lanes RTL of commit 852cb82, interim slice views from run 44's tree (slices 116.64 x 172.80 um)
+     - placement; clock tree running at the end of the session
+     - -125.7
+     - -0.7
+     - -1.5
+     - \-
+     - \-
+     - 93,717 (slices included)
+     - top-first-pass
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

@@ -122,5 +122,15 @@ Not run
 None of these global routes ended without overflow, so no detailed route
 ran within the series. The detailed route of run 44's database, the nearest
 to routable, was started afterwards as run 47, with up to 31 iterations on
-eight threads and outside the committed flow's settings; its outcome is not
-in this record. The IR drop of the slice grid has still not been measured.
+eight threads and outside the committed flow's settings. It falls by about
+three times an iteration, where run 38 (512-bit streams at 54%) ended its
+first iteration at 237,013:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 53776.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 17433.     (iteration 1)
+
+Each iteration took about 48 minutes, and the route was still running when
+this record was written, so whether it ends clean is not known. The IR drop
+of the slice grid has still not been measured.

@@ -157,3 +157,15 @@ depth across the 477 um die is the top's main timing item.
 Its global route was stopped after 21 minutes to give the machine's cores to
 the slice runs, and the stream lanes of commit 8951dae change the top's
 netlist, so this run stops at the clock tree.
+
+Run 48: the top with the 256-bit lanes
+--------------------------------------
+
+Run 48 built the top of commit 852cb82, with the lanes, on interim views
+from run 44's clock tree, a slice at 45% (116.64 x 172.80 um). The top grows
+to 511.92 x 259.20 um, and its cells take 22.6% of 48,756 um2 of free area.
+After placement it misses setup by 125.7 ps with a TNS of 0.7 ns, against
+-184.8 ps and 17.6 ns in run 46, and the worst endpoint is a slice's
+``scan_in`` pin fed from a top chain. Its clock tree was still running when
+this record was written, so no tree or route figure of the lanes top exists
+yet.

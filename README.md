@@ -89,9 +89,10 @@ Open, each with its figure in `signoff/pending` where it misses a target:
 - The slice does not route at 54% with signals up to M6
   (`runs/slice-route-capacity.rst`). Its overflow lies on the vertical layers,
   M3 and M5, since its pins are on the north and south edges and its flops
-  fill the whole height. The detailed route of run 44 (45%) was started at
-  the end of this session as run 47, outside the committed flow, and its
-  result is not recorded here.
+  fill the whole height. The detailed route of run 44 (45%), run 47, ran
+  outside the committed flow and left 53,776 violations after its first
+  iteration and 17,433 after its second (237,013 at 54% before the lanes);
+  whether it ends clean is not yet known.
 - At 40% the global route overflowed by 14,599 in a band across the slice at
   the height of the top of the macro column (run 45), more than at 45%. The
   cause is not known.
