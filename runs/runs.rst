@@ -496,10 +496,10 @@ that far, and DRC is not run before detailed routing.
      - slice-route-capacity
    * - 48
      - ``qsr_top``, lanes RTL of commit 852cb82, interim slice views from run 44's tree (slices 116.64 x 172.80 um)
-     - placement; clock tree running at the end of the session
-     - -125.7
-     - -0.7
-     - -1.5
+     - placement (-125.7 ps, TNS -0.7 ns, hold -1.5 ps), clock tree; global route running at the end of the session
+     - -290.5
+     - -20.6
+     - -124.1
      - \-
      - \-
      - 93,717 (slices included)

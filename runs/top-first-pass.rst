@@ -166,6 +166,30 @@ from run 44's clock tree, a slice at 45% (116.64 x 172.80 um). The top grows
 to 511.92 x 259.20 um, and its cells take 22.6% of 48,756 um2 of free area.
 After placement it misses setup by 125.7 ps with a TNS of 0.7 ns, against
 -184.8 ps and 17.6 ns in run 46, and the worst endpoint is a slice's
-``scan_in`` pin fed from a top chain. Its clock tree was still running when
-this record was written, so no tree or route figure of the lanes top exists
-yet.
+``scan_in`` pin fed from a top chain. After the clock tree it misses setup
+by 290.5 ps (TNS 20.6 ns) and hold by 124.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst endpoints
+     - cause
+   * - setup
+     - ``u_slice3/scan_in[1:3]``, ``u_slice2/scan_in[1:2]`` (-290.5 to -197.1 ps)
+     - the top's core chains run along the strip to the eastern slices, and
+       the ports' budget in ``func`` holds these pins too
+   * - setup
+     - ``u_record_route`` room flags (-127.3 ps)
+     - strip paths launched late on the deep tree
+   * - hold
+     - ``u_staging.g_lane[3]`` write data and read address (-124.1 ps)
+     - the register file's clock arrives at 920 to 1,050 ps, 600 ps after the
+       earliest top flop
+
+The core tree reaches the top's registers at 435 to 1,050 ps (615 ps of
+skew), and the slices' clock pins at about 262 ps. The staging register
+files, hung on the nearest register leaf after the tree is built, sit at the
+far end of it. The top's tree, built as one tree over a 512 um die, is its
+main closure item. Its global route was still running when this record was
+written.

@@ -45,7 +45,7 @@ an estimate.
 | channels between slices | at most 12 um | 11.232 um | `runs/top-global-route-strip.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
 | slice setup slack, slow corner, `func` | 0 | -7.1 ps after the clock tree; -338.7 ps on global-route parasitics before repair | run 43 |
-| top setup slack, slow corner, `func` | 0 | -146.7 ps after the clock tree | run 46, `runs/top-first-pass.rst` |
+| top setup slack, slow corner, `func` | 0 | -290.5 ps after the clock tree with the lanes (-146.7 ps before) | runs 48 and 46, `runs/top-first-pass.rst` |
 | slice clock insertion, slow corner | 250 ps | 211.5 to 462.7 ps | run 41, `build/flow/qsr_slice/reports/cts.txt` |
 | SLVT share of cells | at most 35% | slice 12.5%, top 8.7%, after the clock tree (taps excluded) | runs 24 and 32 |
 | flops behind clock gates | at least 85% | slice 99.6% (synthesised), top 97.4% (placed) | `runs/slice-rtl-gates.rst`, `scripts/check_targets.py` |
@@ -114,9 +114,10 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   larger than planned (43,000 cells against 26,000), and a 2 : 1 outline
   around a row of four of them leaves about 43,300 um2 free.
 - After the clock tree the top misses setup by 146.7 ps and TNS by 127.6 ns
-  (run 46). Its tree reaches the top's flops at 387 to 780 ps and the MSI-X
-  macros at up to 980 ps, about 400 ps after the slices' clock pins, and its
-  global route overflowed by 3,355 in run 37. The top's `scan_out` ports miss
+  (run 46), and with the lanes by 290.5 ps and 20.6 ns, with hold missed by
+  124.1 ps at the staging register files (run 48). Its tree reaches the
+  top's registers at 435 to 1,050 ps, far behind the slices' clock pins at
+  about 262 ps, and its global route overflowed by 3,355 in run 37. The top's `scan_out` ports miss
   their 500 ps in `func` after placement, since the chains end in the strip.
 - The top's synthesised netlist has 52,815 cells against a ceiling of 34,000.
 - The beat CRC travels only on the AXI user signals, so an image stored in
