@@ -496,11 +496,11 @@ that far, and DRC is not run before detailed routing.
      - slice-route-capacity
    * - 48
      - ``qsr_top``, lanes RTL of commit 852cb82, interim slice views from run 44's tree (slices 116.64 x 172.80 um)
-     - placement (-125.7 ps, TNS -0.7 ns, hold -1.5 ps), clock tree; global route running at the end of the session
+     - placement (-125.7 ps, TNS -0.7 ns, hold -1.5 ps), clock tree, global route with 8 extra iterations in 11 min on 4 threads (timing after the tree)
      - -290.5
      - -20.6
      - -124.1
-     - \-
+     - 1,034 (route; M2 766, M4 201, M6 67)
      - \-
      - 93,717 (slices included)
      - top-first-pass

@@ -191,5 +191,6 @@ The core tree reaches the top's registers at 435 to 1,050 ps (615 ps of
 skew), and the slices' clock pins at about 262 ps. The staging register
 files, hung on the nearest register leaf after the tree is built, sit at the
 far end of it. The top's tree, built as one tree over a 512 um die, is its
-main closure item. Its global route was still running when this record was
-written.
+main closure item. Its global route, at full capacity as before, ended with
+1,034 of overflow (M2 766, M4 201, M6 67) after 11 minutes, against 3,355 in
+run 37 with 512-bit buses from the slices.

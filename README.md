@@ -51,7 +51,7 @@ an estimate.
 | flops behind clock gates | at least 85% | slice 99.6% (synthesised), top 97.4% (placed) | `runs/slice-rtl-gates.rst`, `scripts/check_targets.py` |
 | standard-cell idle power | at most 15% of full-rate save | 4.42% on the synthesised netlists (16.02% before the new gates) | `runs/slice-rtl-gates.rst` |
 | scan chains | every chain shifts | 21 of 21 through the top's ports | `runs/scan-shift.rst`, placed netlists |
-| top global route | no overflow | 3,355 after the clock tree, eight extra iterations | run 37 |
+| top global route | no overflow | 1,034 after the clock tree with the lanes (3,355 before, run 37) | run 48 |
 | slice global route | no overflow | 25,450 at 54% with a quarter of the tracks kept free (0 at full capacity in run 35, whose detailed route failed) | run 43, `runs/slice-route-capacity.rst` |
 | static IR drop per rail | 2.5% | not measured yet | |
 
@@ -117,7 +117,8 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   (run 46), and with the lanes by 290.5 ps and 20.6 ns, with hold missed by
   124.1 ps at the staging register files (run 48). Its tree reaches the
   top's registers at 435 to 1,050 ps, far behind the slices' clock pins at
-  about 262 ps, and its global route overflowed by 3,355 in run 37. The top's `scan_out` ports miss
+  about 262 ps. Its global route overflows by 1,034 with the lanes (run 48),
+  against 3,355 before (run 37). The top's `scan_out` ports miss
   their 500 ps in `func` after placement, since the chains end in the strip.
 - The top's synthesised netlist has 52,815 cells against a ceiling of 34,000.
 - The beat CRC travels only on the AXI user signals, so an image stored in
