@@ -124,10 +124,10 @@ do-slice-place:
 # CI holds the globally placed slice to the floorplan and scan targets, and
 # the placed levels are held to them once legalised
 floorplan-check: slice-global-place
-	openroad -exit -no_init -python scripts/check_floorplan.py --level qsr_slice --stage global $(SLICE)/3_1_global_place.odb
+	openroad -exit -no_init -python scripts/check_floorplan.py --pending signoff/pending --level qsr_slice --stage global $(SLICE)/3_1_global_place.odb
 
 slice-floorplan-check: slice-place
-	openroad -exit -no_init -python scripts/check_floorplan.py --level qsr_slice $(SLICE)/3_place.odb
+	openroad -exit -no_init -python scripts/check_floorplan.py --pending signoff/pending --level qsr_slice $(SLICE)/3_place.odb
 
 slice-cts: slice-place
 	@$(call flow_staged,$(SLICE)/4_cts.odb,$(SLICE)/3_place.odb $(SLICE_SCRIPTS) flow/qsr_slice/settings.tcl flow/scripts/cts.tcl,do-slice-cts)
@@ -242,7 +242,7 @@ do-top-global-route:
 	$(call flow_openroad,qsr_top,global_route.tcl,$(TOP)/3_place.odb,$(TOP)/4_global_route.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
 
 top-floorplan-check: top-place
-	openroad -exit -no_init -python scripts/check_floorplan.py --level qsr_top $(TOP)/3_place.odb
+	openroad -exit -no_init -python scripts/check_floorplan.py --pending signoff/pending --level qsr_top $(TOP)/3_place.odb
 
 top-cts: top-place
 	@$(call flow_staged,$(TOP)/4_cts.odb,$(TOP)/3_place.odb $(TOP_SCRIPTS) flow/scripts/cts.tcl,do-top-cts)

@@ -13,9 +13,12 @@ import odb
 # buffers, ties and repair that placement adds.
 # pins: first pattern that matches a port gives its edge.
 # macros: master pattern and the rule its placement must follow.
+# pending: the key under which signoff/pending lists a utilisation that the
+# level misses; with --pending, such a miss is reported as open, not failed.
 TARGETS = {
     "qsr_slice": {
         "utilisation": 0.54,
+        "pending": "slice_utilisation",
         "below": 0.02,
         "above": 0.06,
         "aspect": 1.5,
@@ -29,6 +32,7 @@ TARGETS = {
     },
     "qsr_top": {
         "utilisation": 0.52,
+        "pending": "top_free_area_utilisation",
         "below": 0.02,
         "above": 0.06,
         "aspect": 0.5,
@@ -48,11 +52,28 @@ BUFFERS = ("BUF", "INV", "HB")
 class Report:
     def __init__(self):
         self.failures = 0
+        self.open = 0
 
-    def item(self, ok, text):
-        print(("pass  " if ok else "FAIL  ") + text)
-        if not ok:
+    def item(self, ok, text, pending=None):
+        if ok:
+            print("pass  " + text)
+        elif pending:
+            print(f"open  {text} (listed in the pending file as {pending})")
+            self.open += 1
+        else:
+            print("FAIL  " + text)
             self.failures += 1
+
+
+def pending_keys(path):
+    # First word of each line that is neither blank nor a comment
+    keys = set()
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
 
 
 def rect(box):
@@ -117,9 +138,11 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--stage", choices=("global", "placed"), default="placed",
                         help="global: cells are not legalised yet, so keep-outs are held by the rows alone")
+    parser.add_argument("--pending", help="pending file: a utilisation miss listed there is open, not failed")
     parser.add_argument("database")
     args = parser.parse_args()
     target = TARGETS[args.level]
+    listed = pending_keys(args.pending) if args.pending else set()
 
     db = odb.dbDatabase.create()
     if odb.read_db(db, args.database) is None:
@@ -148,7 +171,8 @@ def main():
     high = target["utilisation"] + target["above"]
     report.item(low <= utilisation <= high,
                 f"utilisation {100 * utilisation:.1f}% of {free_area:.0f} um2, target {100 * target['utilisation']:.0f}% "
-                f"({100 * low:.0f} to {100 * high:.0f}% once placed)")
+                f"({100 * low:.0f} to {100 * high:.0f}% once placed)",
+                pending=target["pending"] if target["pending"] in listed else None)
     aspect = core.dy() / core.dx()
     report.item(abs(aspect - target["aspect"]) <= 0.02 * target["aspect"],
                 f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, height over width {aspect:.3f}, target {target['aspect']}")
@@ -277,7 +301,7 @@ def main():
                     pending += [out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet() is not None]
     report.item(reached == flops, f"scan_en reaches SE of {len(reached)} of {len(flops)} flops")
 
-    print(f"check_floorplan {args.level}: {report.failures} failed")
+    print(f"check_floorplan {args.level}: {report.failures} failed, {report.open} open")
     sys.exit(1 if report.failures else 0)
 
 

@@ -1,5 +1,8 @@
 # FLOORPLAN
-set utilisation 0.54
+# The plan's 54% does not route with signals to M6 (runs 33 to 35, 39, 43);
+# 45% with the density below routed to 4 violations (run 47) and left 63
+# global-route overflow (run 49). The miss is listed as slice_utilisation.
+set utilisation 0.45
 set aspect 1.5                  ;# core height over width
 set core_margin 2.16            ;# um, a multiple of the row (0.27) and M4 (0.048) pitches
 set macro_halo 2.16             ;# um of free rows beside the macros' pin edge
@@ -9,7 +12,10 @@ set min_layer M2
 set max_layer M6
 
 # PLACEMENT
-set place_density 0.60
+# The global placer packs cells to this density whatever the utilisation: at
+# 0.60 and 45% it left the slice's south empty (runs 44, 45), at 0.50 it fills
+# the core (run 49)
+set place_density 0.50
 set place_timing_driven 1
 set place_repair 1
 set place_displacement {27 27}  ;# um, the legaliser's own default of 500 sites and 100 rows
@@ -35,15 +41,15 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_hold_margin 15          ;# ps, for the flat top's extra hold
 
 # ROUTING STAGES
-# Thirty extra global-route iterations took 32 minutes and left 1,185 overflow.
-# The first detailed-route iteration took 2 h 36 min on eight threads and
-# left 237,013 violations (run 38), so this pass stops after it (the router
-# counts from 0) and the ECO stage passes the database on.
+# Run 49's global route without repair read -336.1 ps and slews up to 654 ps
+# on the routed parasitics, so this level repairs after global route; its 63
+# overflow leaves the incremental route little to do. Run 47 routed a 45%
+# slice to 4 violations in 30 iterations, most of them short.
 set route_congestion_iterations 15
 # The global router leaves a quarter of each layer's tracks free, the
 # platform's own figure. At full capacity run 35's route ended without
 # overflow and its detailed route still left 237,013 violations (run 38).
 set route_layer_adjustment 0.25
-set route_repair 0
-set route_end_iteration 0
-set eco_repair 0
+set route_repair 1
+set route_end_iteration 30
+set eco_repair 1
