@@ -76,12 +76,31 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+# Each macro gets a buffer of its own beside its clock pins, driven from the
+# net that feeds the nearest leaf buffer, so that it sees the clock with that
+# leaf's registers. Hung on the leaf net itself, a macro at the end of a long
+# branch saw a 507 ps slew and the clock 224 ps after the leaf's registers
+# (run 48).
+set macro_nets {}
 foreach pair $macro_clock_pins {
   lassign $pair iterm net
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  dict lappend macro_nets [[$iterm getInst] getName] $pair
+}
+set buffer_master [$db findMaster [lindex $cts_buffers 1]]
+dict for {macro pairs} $macro_nets {
+  lassign [lindex $pairs 0] iterm net
+  set pin_x 0
+  set pin_y 0
+  foreach pair $pairs {
+    lassign [[lindex $pair 0] getAvgXY] found x y
+    set pin_x [expr {$pin_x + $x / [llength $pairs]}]
+    set pin_y [expr {$pin_y + $y / [llength $pairs]}]
+  }
   set nearest $net
   set best {}
   foreach leaf [clock_leaves $net] {
+    # Another macro's own branch is no leaf of the tree
+    if {[string match clkbuf_macro_* [$leaf getName]]} continue
     foreach driver [$leaf getITerms] {
       if {![$driver isOutputSignal]} continue
       lassign [[$driver getInst] getLocation] x y
@@ -89,11 +108,38 @@ foreach pair $macro_clock_pins {
       if {$best eq "" || $distance < $best} {
         set best $distance
         set nearest $leaf
+        set feed NULL
+        foreach input [[$driver getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set feed [$input getNet]
+          }
+        }
       }
     }
   }
-  $iterm connect $nearest
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName]"
+  if {$best eq "" || $feed eq "NULL"} {
+    # No leaf buffer on this branch: the pins join the branch's own net
+    foreach pair $pairs {
+      [lindex $pair 0] connect $nearest
+    }
+    puts "cts: $macro on [$nearest getName]"
+    continue
+  }
+  set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $macro _]"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set branch [odb::dbNet_create $block ${name}_clk]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $branch
+  foreach pair $pairs {
+    [lindex $pair 0] connect $branch
+  }
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], int($pin_x)))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], int($pin_y)))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: $macro on $name, fed from [$feed getName] beside [$nearest getName]"
 }
 foreach inst $root_insts {
   $inst setPlacementStatus PLACED
