@@ -74,6 +74,21 @@ set_input_delay {*}$apb -min 0 $scan_apb_inputs
 set_output_delay {*}$apb -max 500 $scan_apb_outputs
 set_output_delay {*}$apb -min 0 $scan_apb_outputs
 
+# SLICE CHAINS
+# With scan_en held low, as in this mode, the slices' chains carry no
+# function. Bits 0 to 15 of scan_in reach only the slices' scan_in pins, and
+# inside a slice those reach only the scan inputs (SI) of its chains' flops,
+# whose multiplexers the held scan_en sets to D; bits 0 to 15 of scan_out come
+# only from the slices' scan_out pins, which come only from the chains' last
+# flops. scripts/check_floorplan.py checks these connections in each level's
+# placed database. The paths are therefore false here, and the shift mode
+# times them. The slice's view keeps its scan_in setup arcs whatever scan_en
+# holds, so without this the top's 500 ps budget and 500 um of wire to the
+# eastern slice failed by 290 ps (run 48).
+set slice_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+set_false_path -from [get_ports [lmap chain $slice_chains {format {scan_in[%d]} $chain}]] -to [get_pins u_slice*/scan_in*]
+set_false_path -through [get_pins u_slice*/scan_out*] -to [get_ports [lmap chain $slice_chains {format {scan_out[%d]} $chain}]]
+
 # RESETS
 # Both reset pins are asynchronous and reach only two-flop synchronisers, so
 # only their delay to the first stage is bounded. The zero input delays give

@@ -37,3 +37,38 @@ database that cannot be read stops the script with a non-zero exit as well.
    * - broken copy
      - 5
      - 1
+
+Pending utilisation and scan ports
+----------------------------------
+
+Two items were added after run 49. With ``--pending signoff/pending``, a
+utilisation outside its band is reported as ``open`` when the pending file
+lists the level's key (``slice_utilisation`` or
+``top_free_area_utilisation``), and does not count as a failure; every other
+item still fails. The scan-port item checks that each ``scan_in`` port
+reaches, through buffers, only flops' ``SI`` pins and slices' ``scan_in``
+pins, and that each ``scan_out`` port comes only from a flop's or lockup
+latch's output or a slice's ``scan_out`` pin. The top's functional
+constraints rest on it (``constraints/qsr_top.func.sdc``, SLICE CHAINS).
+
+On run 49's placed slice (45%, placement density 0.50), with and without the
+pending file, and on a copy in which ``scan_in[0]`` also drives the ``A`` pin
+of one ``NAND2x1`` cell (rewired by a scratch odb script):
+
+::
+
+   --pending signoff/pending, run 49:
+   open  utilisation 46.8% of 18924 um2, target 54% (52 to 60% once placed) (listed in the pending file as slice_utilisation)
+   pass  8 scan ports join only scan pins
+   check_floorplan qsr_slice: 0 failed, 1 open
+
+   no pending file, run 49:
+   FAIL  utilisation 46.8% of 18924 um2, target 54% (52 to 60% once placed)
+   check_floorplan qsr_slice: 1 failed, 0 open
+
+   --pending signoff/pending, rewired copy:
+   FAIL  8 scan ports join only scan pins, not 1 such as ['scan_in[0] to NAND2x1_ASAP7_75t_R/A']
+   check_floorplan qsr_slice: 1 failed, 1 open
+
+Run 48's placed top passed the scan-port item with its 42 scan ports (0
+failed, 1 open: free-area utilisation 26.9% of 48,756 um2).

@@ -486,12 +486,12 @@ that far, and DRC is not run before detailed routing.
      - top-first-pass
    * - 47
      - ``qsr_slice``, run 44's database (lanes, 45%), outside the committed settings (up to 31 iterations)
-     - detailed route, 8 threads, about 48 minutes an iteration; iteration 2 running at the end of the session
+     - detailed route, 8 threads, ended after all its iterations in 3 h 19 min (iterations 0 to 3 took 39, 45, 40 and 21 min); every net routed, check_antennas clean; no ECO, fill or GDS
      - \-
      - \-
      - \-
      - \-
-     - 53,776 after iteration 0, 17,433 after iteration 1 (router)
+     - 53,776, 17,433, 16,235, 1,173, 99, 39, 31, 31, 5 and 4 after iterations 0 to 9; 4 at the end (router)
      - \-
      - slice-route-capacity
    * - 48
@@ -504,6 +504,16 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 93,717 (slices included)
      - top-first-pass
+   * - 49
+     - ``qsr_slice``, run 44's RTL and settings at 45% with placement density 0.50, outside the committed settings
+     - placement, clock tree (-15.1 ps, hold +14.5 ps), global route with 15 extra iterations; timing on global-route parasitics without repair
+     - -336.1
+     - -159.1
+     - -126.1
+     - 63 (route, derated; M3 39, M5 24)
+     - \-
+     - \-
+     - slice-route-capacity
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

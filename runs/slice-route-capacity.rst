@@ -97,8 +97,7 @@ nearly all of it on M3 and M5 between 100 and 140 um up the slice.
 Run 45, at 40%, overflowed by 14,599, more than at 45%. Its overflow lies in
 a band from 80 to 120 um up the slice across its whole width, at the height
 of the descriptor store and the top of the macro column, which is 128.4 um
-tall in a core of 179.3 um. We have not yet found why the larger core routes
-worse there. Global routes of these size took 28 to 33 minutes on four
+tall in a core of 179.3 um. Run 49 below found the cause. Global routes of these size took 28 to 33 minutes on four
 threads each, and the figures of one run at one utilisation are not a trend.
 
 Three different attempts have now missed the 54% utilisation with routing to
@@ -131,6 +130,41 @@ first iteration at 237,013:
    [INFO DRT-0199]   Number of violations = 53776.     (iteration 0)
    [INFO DRT-0199]   Number of violations = 17433.     (iteration 1)
 
-Each iteration took about 48 minutes, and the route was still running when
-this record was written, so whether it ends clean is not known. The IR drop
-of the slice grid has still not been measured.
+Run 47 ended after all its iterations in 3 h 19 min, with 4 router
+violations, every net routed and ``check_antennas`` clean (0 nets, 0 pins).
+Iterations 0 to 3 took 39, 45, 40 and 21 minutes; the later ones took
+minutes each:
+
+::
+
+   iteration   0       1       2       3      4   5   6   7   8  9
+   violations  53,776  17,433  16,235  1,173  99  39  31  31  5  4
+
+No ECO, fill, GDS or sign-off ran on it, and its RTL (commit 8951dae) is
+older than the one committed. So a slice with the lanes at 45% routes to
+within 4 violations. The IR drop of the slice grid has still not been
+measured.
+
+The empty south: run 49
+-----------------------
+
+The pictures of runs 44 and 45 show why run 45 routed worse than run 44: the
+global placer packs the cells to the placement density (0.60) whatever the
+utilisation, and at 45% and 40% it left the south of the slice empty and the
+north as crowded as at 54%. Run 45's band of overflow is the edge of that
+packed region. Run 49 placed run 44's RTL at 45% with a placement density of
+0.50, outside the committed settings. Its cells fill the whole core, and its
+global route with a quarter of each layer kept free ended at 63 overflow (M3
+39, M5 24), against 1,032 in run 44.
+
+Its timing on global-route parasitics, without repair, read -336.1 ps (TNS
+-159.1 ns) and hold -126.1 ps, with slews up to 654 ps on nets that placement
+buffered for its own estimates. The clock tree alone had left -15.1 ps and
++14.5 ps of hold. Repair after global route was off in the committed settings
+because the incremental route after it had not finished in 35 minutes on a
+congested slice; with 63 overflow it has little to do.
+
+The committed settings (``flow/qsr_slice/settings.tcl``) therefore place the
+slice at 45% with a density of 0.50, repair timing after global route, run up
+to 30 detailed-route iterations and then the ECO stage. The 54% stays a miss
+(``slice_utilisation`` and ``slice_route`` in ``signoff/pending``).

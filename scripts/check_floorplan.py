@@ -285,6 +285,56 @@ def main():
     report.item(chain_count == planned, f"{chain_count} scan chains, planned {planned}")
     report.item(chained == flops, f"{len(chained)} of {len(flops)} flops on a chain")
 
+    # Scan ports join only scan pins: each scan_in reaches, through buffers,
+    # only flops' SI pins and slices' scan_in pins, and each scan_out comes
+    # only from a flop's or lockup latch's output or a slice's scan_out pin.
+    # The top's functional constraints rest on this to make the slice chains'
+    # paths false while scan_en is held low.
+    def through_buffers(net, forward):
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current.getName() in seen:
+                continue
+            seen.add(current.getName())
+            for bterm in current.getBTerms():
+                if (bterm.getIoType() == "OUTPUT") == forward:
+                    found.append(("port", bterm.getName()))
+            for iterm in current.getITerms():
+                inst = iterm.getInst()
+                wanted = iterm.isInputSignal() if forward else iterm.isOutputSignal()
+                if not wanted:
+                    continue
+                if inst.getMaster().getName().startswith(BUFFERS):
+                    for other in inst.getITerms():
+                        turn = other.isOutputSignal() if forward else other.isInputSignal()
+                        if turn and other.getNet() is not None:
+                            pending.append(other.getNet())
+                else:
+                    found.append((inst.getMaster().getName(), iterm.getMTerm().getName()))
+        return found
+
+    strays = []
+    scan_ports = 0
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getNet() is None or not fnmatch.fnmatch(name, "scan_in*") and not fnmatch.fnmatch(name, "scan_out*"):
+            continue
+        scan_ports += 1
+        forward = name.startswith("scan_in")
+        for master, pin in through_buffers(bterm.getNet(), forward):
+            if forward:
+                ok = (master.startswith("SDF") and pin == "SI") or (master == "qsr_slice" and pin.startswith("scan_in"))
+            else:
+                ok = ((master.startswith("SDF") and pin in ("QN", "Q")) or (master.startswith("DLL") and pin == "Q")
+                      or (master == "qsr_slice" and pin.startswith("scan_out")))
+            if not ok:
+                strays.append(f"{name} {'to' if forward else 'from'} {master}/{pin}")
+    report.item(scan_ports and not strays, f"{scan_ports} scan ports join only scan pins"
+                + (f", not {len(strays)} such as {strays[:3]}" if strays else ""))
+
     scan_en = block.findBTerm("scan_en")
     reached = set()
     if scan_en is not None and scan_en.getNet() is not None:

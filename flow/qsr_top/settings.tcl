@@ -14,7 +14,11 @@ set min_layer M2
 set max_layer M7
 
 # PLACEMENT
-set place_density 0.60
+# The global placer packs cells to this density whatever the utilisation: at
+# 0.60 the strip's centre was full and its ends empty (run 46), and global
+# route overflowed on M2 (run 48); the slice's overflow fell from 1,032 to 63
+# when its density fell to 0.50 (runs 44, 49)
+set place_density 0.50
 set place_timing_driven 0
 set place_repair 1
 # Flops keep their size in net repair. With ideal clocks one clock gate drives
@@ -62,13 +66,11 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_hold_margin 15          ;# ps
 
 # ROUTING STAGES
-# Timing is repaired on the routed database by the ECO stage. Each extra
-# global-route iteration costs minutes here. This pass stops the
-# detailed route after its first iteration (the router counts from 0) and
-# skips the ECO stage, as the slice does.
+# Timing is repaired after global route and again by the ECO stage on the
+# routed database. Each extra global-route iteration costs minutes here.
 set route_congestion_iterations 8
 # The strip's route has so far been judged at full capacity (runs 29 to 37)
 set route_layer_adjustment 0.0
-set route_repair 0
-set route_end_iteration 0
-set eco_repair 0
+set route_repair 1
+set route_end_iteration 30
+set eco_repair 1
