@@ -26,7 +26,17 @@ set_io_pin_constraint -region bottom:* -pin_names [dict get $pins context]
 set host_half [expr {$host_span / 2}]
 set_io_pin_constraint -region top:[expr {$centre - $host_half}]-[expr {$centre + $host_half}] -pin_names [dict get $pins host]
 set_io_pin_constraint -region top:[expr {$centre + 100}]-[expr {$centre + 160}] -pin_names [dict get $pins records]
-set_io_pin_constraint -region left:* -pin_names [dict get $pins west]
+# West pins stay beside the strip above the slices. Along the whole edge,
+# nets from them to the slices' north pins were buffered for length straight
+# across the slices, and global route found no horizontal track there (614
+# of run 48's 1,034 overflow, at one height over three slices).
+set strip_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "qsr_slice"} {
+    set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax] / double($dbu))}]
+  }
+}
+set_io_pin_constraint -region left:[expr {$strip_bottom + $macro_halo}]-* -pin_names [dict get $pins west]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks \
   -exclude top:[expr {$centre - 1}]-[expr {$centre + 1}]
 
