@@ -69,7 +69,9 @@ dict for {name net} $nets {
   }
 }
 puts "eco: [dict size $changed] cells changed, [dict size $nets] nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/congestion_eco.rpt
+# The first route's overflow stays, and without -allow_congestion the
+# incremental route stops on it (GRT-0116)
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_REPORTS)/congestion_eco.rpt
 global_connect
 check_supply_pins
 detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \

@@ -33,7 +33,9 @@ if {$route_repair} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   global_route -start_incremental
   detailed_placement -max_displacement $place_displacement
-  global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/congestion_repair.rpt
+  # The first route's overflow stays, and without -allow_congestion the
+  # incremental route stops on it (GRT-0116)
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_REPORTS)/congestion_repair.rpt
   check_placement -verbose
 }
 global_connect
