@@ -5,7 +5,7 @@ export THREADS
 
 LEVELS := qsr_slice qsr_top
 
-.PHONY: all ci ci-flow test lock bench early checks model xcheck pictures signoff scan-shift idle-power check-targets flat-timing clean
+.PHONY: all ci ci-flow test lock bench lanes early checks model xcheck pictures signoff scan-shift idle-power check-targets flat-timing clean
 
 all: ci
 
@@ -34,6 +34,12 @@ bench:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/$$level.bench || exit 1; \
 	done
+
+# LANE BENCHES
+# Stray halves on the 256-bit lanes between the top and slice 0, outside the sign-off bench
+# because the top's side can only be reached from inside the design
+lanes:
+	scripts/lane_benches.sh build/lanes
 
 # The slice is judged on its globally placed database, with taps and chains,
 # and the top on its netlist, in which the slice is a black box

@@ -225,8 +225,11 @@ Review of the 256-bit stream lanes
        depths 16, 32 and 48.
      - ``test=workload`` (``FIGURE device_image_cycles``, W beats back to
        back with ``m_axi_wready`` high); the run prints no note for this row.
-       No bench run leaves a half behind, since a core reset clears both
-       sides in the same cycle, so the dropped high half is not exercised.
+       The sign-off bench leaves no half behind, since a core reset clears
+       both sides in the same cycle. ``make lanes`` sends lone high halves
+       and replaced low halves to slice 0's restore port (a bench of the
+       slice alone) and to the top's save receiver of slice 0 (halves forced
+       during ``test=function``).
        CI runs the bench at depth 16 only. The depth-32 and depth-48 figures
        come from local builds with ``SHADOW_DEPTH`` changed, which CI does
        not run. In those builds ``test=function`` stops at the bench's

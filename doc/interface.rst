@@ -36,6 +36,10 @@ Each reset passes through a two-flop synchroniser into its own domain and acts
 synchronously there. The synchronised core reset reaches the logic three
 ``core_clk`` cycles after ``core_rst_n`` falls (two synchroniser stages and one
 distribution register) and is released three cycles after ``core_rst_n`` rises.
+With ``test_mode`` high the two synchroniser stages are bypassed in both
+domains, so each reset reaches its logic one cycle after its pin and is
+released one cycle after it rises. In test mode ``core_rst_n`` alone also
+clears the AXI master's counts of owed transfers (below).
 
 A reset of the core alone returns every queue to RUN with a zero count, empties
 every shadow and every record buffer, returns every function to IDLE, aborts a

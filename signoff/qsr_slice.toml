@@ -66,3 +66,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# The restore lane's half rules need halves that the top never sends, so a bench of
+# the slice alone drives them at the slice's ports
+[[extra_bench]]
+top = "qsr_lane_tb"
+files = ["tb/qsr_tb_pkg.sv", "tb/qsr_lane_tb.sv"]
+plusargs = ["+seed=7"]

@@ -304,24 +304,31 @@ module qsr_tb;
 
   // RESET TRACKING
   // A reset driven low at falling edge n acts at rising edge n+4 and, released at falling edge r, ends at rising edge r+4.
+  // With test_mode high the pins skip the two synchroniser stages, so both happen at edge n+2 and r+2 instead.
   longint core_reset_fall = 0;
   longint core_reset_rise = 0;
   bit core_reset_held = 1'b1;
   bit core_reset_modelled = 1'b0;
+  int core_reset_lag = 4;
   longint apb_reset_fall = 0;
   longint apb_reset_rise = 0;
   bit apb_reset_held = 1'b1;
+  int apb_reset_lag = 4;
+
+  function automatic int reset_lag();
+    return test_mode ? 2 : 4;
+  endfunction
 
   function automatic bit core_quiet(longint cycle);
-    return cycle >= core_reset_fall + 4 && (core_reset_held || cycle <= core_reset_rise + 3);
+    return cycle >= core_reset_fall + core_reset_lag && (core_reset_held || cycle <= core_reset_rise + core_reset_lag - 1);
   endfunction
 
   function automatic bit core_unsettled(longint cycle);
-    return cycle >= core_reset_fall + 1 && (core_reset_held || cycle <= core_reset_rise + 5);
+    return cycle >= core_reset_fall + 1 && (core_reset_held || cycle <= core_reset_rise + core_reset_lag + 1);
   endfunction
 
   function automatic bit apb_quiet(longint cycle);
-    return cycle >= apb_reset_fall + 4 && (apb_reset_held || cycle <= apb_reset_rise + 3);
+    return cycle >= apb_reset_fall + apb_reset_lag && (apb_reset_held || cycle <= apb_reset_rise + apb_reset_lag - 1);
   endfunction
 
   // QUEUE MODEL
@@ -830,7 +837,7 @@ module qsr_tb;
   function automatic void context_step(int slice, longint cycle);
     request_t request;
     bit tolerant;
-    tolerant = cycle >= core_reset_fall + 1 && cycle <= core_reset_fall + 4;
+    tolerant = cycle >= core_reset_fall + 1 && cycle <= core_reset_fall + core_reset_lag;
 
     // responses
     while (pending_requests[slice].size() > 0 && pending_requests[slice][0].accept + LATENCY < cycle) begin
@@ -1214,7 +1221,7 @@ module qsr_tb;
       fail($sformatf("W beat %0d of %0d at %h: wlast %0d", burst.beat + 1, burst.length + 1, address, m_axi_wlast));
     end
     if (burst.aborted) begin
-      if (cycle + 1 > core_reset_fall + 4 && m_axi_wdata != '0) fail($sformatf("W beat at %h after the reset is not zero", address));
+      if (cycle + 1 > core_reset_fall + core_reset_lag && m_axi_wdata != '0) fail($sformatf("W beat at %h after the reset is not zero", address));
     end else if (write_error_cycle >= 0 && w_offer_cycle > write_error_cycle + ABORT_CYCLES) begin
       if (m_axi_wdata != '0 || m_axi_wuser != ZERO_BEAT_CRC) begin
         fail($sformatf("W beat at %h offered %0d cycles after an error response: data %0s zero, wuser %h, expected %h",
@@ -1419,6 +1426,8 @@ module qsr_tb;
   bit measure_armed = 1'b0;
   longint measure_start = -1;
   longint first_accept_after_reset [4];
+  longint first_ready_low = -1;          // first cycle after core_rst_n falls with every ctx_req_ready low
+  logic [3:0] ready_before_low = '0;
 
   function automatic void figure_step(longint cycle);
     if (measure_armed && measure_start < 0 && apb_psel && apb_penable && apb_pwrite && apb_paddr == ADDRESS_CMD) begin
@@ -1430,12 +1439,16 @@ module qsr_tb;
   always @(negedge core_clk) begin
     longint cycle;
     cycle = core_cycle;
-    if (!core_reset_modelled && cycle == core_reset_fall + 4 && cycle > 4) begin
+    if (!core_reset_modelled && cycle == core_reset_fall + core_reset_lag && cycle > 4) begin
       model_core_reset();
       core_reset_modelled = 1'b1;
     end
     if (cycle >= 4) begin
       if (core_quiet(cycle)) quiet_check(cycle);
+      if (core_reset_held && first_ready_low < 0 && cycle > core_reset_fall) begin
+        if (ctx_req_ready == '0) first_ready_low = cycle;
+        else ready_before_low = ctx_req_ready;
+      end
       for (int slice = 0; slice < 4; slice++) begin
         if (!core_reset_held && cycle > core_reset_rise && first_accept_after_reset[slice] < 0
             && ctx_req_valid[slice] && ctx_req_ready[slice]) begin
@@ -2673,6 +2686,9 @@ module qsr_tb;
     core_reset_fall = core_cycle;
     core_reset_held = 1'b1;
     core_reset_modelled = 1'b0;
+    core_reset_lag = reset_lag();
+    first_ready_low = -1;
+    ready_before_low = '0;
   endtask
 
   task automatic core_reset_release();
@@ -2680,6 +2696,7 @@ module qsr_tb;
     core_rst_n = 1'b1;
     core_reset_rise = core_cycle;
     core_reset_held = 1'b0;
+    core_reset_lag = reset_lag();
     for (int slice = 0; slice < 4; slice++) first_accept_after_reset[slice] = -1;
   endtask
 
@@ -2688,6 +2705,7 @@ module qsr_tb;
     apb_rst_n = 1'b0;
     apb_reset_fall = apb_cycle;
     apb_reset_held = 1'b1;
+    apb_reset_lag = reset_lag();
   endtask
 
   task automatic apb_reset_release();
@@ -2695,6 +2713,7 @@ module qsr_tb;
     apb_rst_n = 1'b1;
     apb_reset_rise = apb_cycle;
     apb_reset_held = 1'b0;
+    apb_reset_lag = reset_lag();
     scratch_model = '0;
   endtask
 
@@ -3801,7 +3820,7 @@ module qsr_tb;
 
   // RUN: CORE RESET ALONE
   // Hold the core in reset, check the quiet ports and the APB answers, then use the first cycle after it.
-  task automatic core_reset_pulse(int vector);
+  task automatic core_reset_pulse(int vector, bit timed = 1'b1);
     logic [31:0] value;
     core_reset_assert();
     wait_cycles(6);
@@ -3813,18 +3832,30 @@ module qsr_tb;
     apb_check(ADDRESS_SCRATCH, scratch_model);
     while (core_cycle < core_reset_fall + 20) @(negedge core_clk);
     for (int slice = 0; slice < 4; slice++) void'(push_request(slice, OP_READ_CONTEXT, 17 * slice + 3, '0));
+    // Every ctx_req_ready is a register that the reset clears, so with no stream running all four fall together in cycle n+4
+    // (n+2 in test mode) and not a cycle before.
+    if (timed) begin
+      if (first_ready_low != core_reset_fall + core_reset_lag || ready_before_low != '1) begin
+        fail($sformatf("ctx_req_ready fell in cycle %0d after core_rst_n fell (%b the cycle before), expected %0d with test_mode %0d",
+          first_ready_low - core_reset_fall, ready_before_low, core_reset_lag, test_mode));
+      end
+      note($sformatf("core_rst_n with test_mode %0d: ctx_req_ready fell in cycle %0d after the pin", test_mode,
+        first_ready_low - core_reset_fall));
+    end
     core_reset_release();
-    while (core_cycle < core_reset_rise + 4) @(negedge core_clk);
+    while (core_cycle < core_reset_rise + core_reset_lag) @(negedge core_clk);
     apb_check(ADDRESS_IMAGE_ADDR_LO, 32'h0);
     wait_requests_done();
     for (int slice = 0; slice < 4; slice++) begin
-      // core_rst_n rises at falling edge r, the synchronised reset ends at rising edge r+3, and cycle r+4 is the first ordinary one.
-      if (first_accept_after_reset[slice] != core_reset_rise + 4) begin
-        fail($sformatf("port %0d: the request waiting over the core reset was accepted in cycle %0d after core_rst_n rose, expected 4",
-          slice, first_accept_after_reset[slice] - core_reset_rise));
+      // core_rst_n rises at falling edge r, the synchronised reset ends at rising edge r+3, and cycle r+4 is the first ordinary one
+      // (r+1 and r+2 in test mode).
+      if (first_accept_after_reset[slice] != core_reset_rise + core_reset_lag) begin
+        fail($sformatf("port %0d: the request waiting over the core reset was accepted in cycle %0d after core_rst_n rose, expected %0d",
+          slice, first_accept_after_reset[slice] - core_reset_rise, core_reset_lag));
       end
     end
-    note($sformatf("core_rst_n: every port took its waiting request in cycle %0d after core_rst_n rose", first_accept_after_reset[0] - core_reset_rise));
+    note($sformatf("core_rst_n with test_mode %0d: every port took its waiting request in cycle %0d after core_rst_n rose", test_mode,
+      first_accept_after_reset[0] - core_reset_rise));
     check_core_registers_reset();
     apb_check(ADDRESS_SCRATCH, scratch_model);
     msix_check(vector);
@@ -3883,7 +3914,7 @@ module qsr_tb;
     for (int waited = 0; waited < 5000 && command_write_beats < 3; waited++) @(negedge core_clk);
     if (command_write_beats < 3) fail("the save wrote no beats");
     w_ready_hold_until = core_cycle + 1000000;
-    core_reset_pulse(11);
+    core_reset_pulse(11, 1'b0);
     w_ready_percent = 100;
     aw_ready_percent = 100;
 
@@ -3895,6 +3926,30 @@ module qsr_tb;
     bus_owed_at_save = 1'b1;
     save_function(9);
     bus_owed_at_save = 1'b0;
+    resume_function(9);
+    background_traffic(100, 40);
+    wait_cycles(200);
+
+    // The bus is left idle first, because in test mode core_rst_n alone also clears the master's owed counts.
+    step("test mode: core_rst_n with test_mode high in mid-traffic acts one cycle after the pin, without the synchroniser");
+    wait_axi_idle();
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    wait_cycles(100);
+    core_reset_pulse(11);
+    background_traffic(100, 40);
+    wait_cycles(200);
+
+    step("test mode: back in functional mode, traffic and a STOP, SAVE and RESUME");
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    wait_cycles(300);
+    quiesce();
+    set_image_address(64'h0000_0004_0000_8000);
+    stop_function(9);
+    spaced_doorbells(9 * 16 + 7, 3, 2);
+    settle_records();
+    save_function(9);
     resume_function(9);
     background_traffic(100, 40);
     wait_cycles(200);
@@ -3933,6 +3988,73 @@ module qsr_tb;
       fail($sformatf("the first APB access after the reset started %0d cycles after apb_rst_n rose, expected 3", apb_last_setup - apb_reset_rise));
     end
     note($sformatf("apb_rst_n: an access with its setup phase in cycle %0d after apb_rst_n rose completed", apb_last_setup - apb_reset_rise));
+    apb_check(ADDRESS_SCRATCH, 32'h0);
+  endtask
+
+  // One ID read driven on the pins, with its setup phase in the next APB cycle. It waits at most limit cycles for
+  // pready and ends the access then; waits is -1 if it did not complete.
+  task automatic apb_probe(int limit, output int waits, output bit error, output logic [31:0] data);
+    @(posedge apb_clk);
+    #0.1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDRESS_ID;
+    apb_last_setup = apb_cycle;
+    @(posedge apb_clk);
+    #0.1;
+    apb_penable = 1'b1;
+    waits = -1;
+    error = 1'b0;
+    data = '0;
+    for (int cycle = 0; cycle <= limit; cycle++) begin
+      @(negedge apb_clk);
+      if (apb_pready) begin
+        waits = cycle;
+        error = apb_pslverr;
+        data = apb_prdata;
+        break;
+      end
+    end
+    @(posedge apb_clk);
+    #0.1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // An ID read set up in the cycle after apb_rst_n falls ends at its usual time only if the reset has not yet acted,
+  // and one set up in the cycle after apb_rst_n rises only if the reset has already ended.
+  task automatic apb_reset_timed();
+    int usual;
+    int waits;
+    bit error;
+    logic [31:0] data;
+    bit bypass;
+    bit expected;
+    bypass = test_mode;
+    apb_probe(8, usual, error, data);
+    if (usual < 0 || error || data != ID_VALUE) fail($sformatf("ID read before the reset: %0d wait states, pslverr %0d, data %h", usual, error, data));
+    apb_reset_assert();
+    apb_probe(usual, waits, error, data);
+    expected = 2 + usual < apb_reset_lag;
+    if ((waits == usual) != expected || (waits >= 0 && (error || data != ID_VALUE))) begin
+      fail($sformatf("test_mode %0d: an ID read set up %0d cycle after apb_rst_n fell gave %0d wait states (pslverr %0d, data %h), expected %0s",
+        bypass, apb_last_setup - apb_reset_fall, waits, error, data, expected ? $sformatf("%0d", usual) : "none before the reset"));
+    end
+    note($sformatf("apb_rst_n with test_mode %0d: an ID read set up %0d cycle after the pin fell %0s", bypass,
+      apb_last_setup - apb_reset_fall, waits >= 0 ? "completed before the reset" : "met the reset"));
+    repeat (20) @(negedge apb_clk);
+    apb_reset_release();
+    apb_probe(usual, waits, error, data);
+    expected = apb_last_setup >= apb_reset_rise + apb_reset_lag - 1;
+    if ((waits == usual) != expected || (waits >= 0 && (error || data != ID_VALUE))) begin
+      fail($sformatf("test_mode %0d: an ID read set up %0d cycle after apb_rst_n rose gave %0d wait states (pslverr %0d, data %h), expected %0s",
+        bypass, apb_last_setup - apb_reset_rise, waits, error, data, expected ? $sformatf("%0d", usual) : "none inside the reset"));
+    end
+    note($sformatf("apb_rst_n with test_mode %0d: an ID read set up %0d cycle after the pin rose %0s", bypass,
+      apb_last_setup - apb_reset_rise, waits == usual ? "completed in its usual time" : "met the reset"));
+    repeat (4) @(negedge apb_clk);
+    apb_check(ADDRESS_ID, ID_VALUE);
     apb_check(ADDRESS_SCRATCH, 32'h0);
   endtask
 
@@ -3977,6 +4099,34 @@ module qsr_tb;
     check_function_image(target, image_address);
     for (int slice = 0; slice < 4; slice++) foreach (expected_records[slice][index]) record_saved[expected_records[slice][index]] = 1'b1;
     function_state[target] = FUNCTION_SAVED;
+    resume_function(target);
+    function_traffic[target] = 1'b1;
+    wait_cycles(200);
+
+    step("test mode: apb_rst_n with test_mode high acts one cycle after the pin, in both directions, and the core keeps its registers");
+    apb_write(ADDRESS_SCRATCH, 32'hA5A5_0002);
+    while (apb_requests.size() > 0 || apb_psel) @(negedge apb_clk);
+    apb_reset_timed();
+    @(negedge apb_clk);
+    test_mode = 1'b1;
+    apb_write(ADDRESS_SCRATCH, 32'hA5A5_0003);
+    while (apb_requests.size() > 0 || apb_psel) @(negedge apb_clk);
+    apb_reset_timed();
+    @(negedge apb_clk);
+    test_mode = 1'b0;
+
+    step("test mode: back in functional mode, registers and a STOP, SAVE and RESUME");
+    apb_check(ADDRESS_IMAGE_ADDR_HI, 32'h0000_0005);
+    apb_check(ADDRESS_IRQ_ENABLE, 32'h0000_0003);
+    apb_write(ADDRESS_SCRATCH, 32'hA5A5_0004);
+    apb_check(ADDRESS_SCRATCH, 32'hA5A5_0004);
+    scratch_model = 32'hA5A5_0004;
+    set_image_address(64'h0000_0005_0000_4000);
+    function_traffic[target] = 1'b0;
+    stop_function(target);
+    spaced_doorbells(target * 16 + 3, 3, 2);
+    settle_records();
+    save_function(target);
     resume_function(target);
     function_traffic[target] = 1'b1;
     wait_cycles(200);

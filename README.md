@@ -82,7 +82,9 @@ Closed at this stage:
   (`doc/design_review.rst`, R3-1).
 - The top's read channel no longer drives the enables of its 544 beat
   flops, and the reset pins bypass the synchronisers in test mode
-  (`runs/top-read-enable-test-reset.rst`).
+  (`runs/top-read-enable-test-reset.rst`). `test=core_reset` and
+  `test=apb_reset` now raise `test_mode` and check that each reset acts and
+  ends two cycles sooner than in functional mode.
 
 Open, each with its figure in `signoff/pending` where it misses a target:
 
@@ -105,9 +107,13 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   `test=function` stops at the bench's watchdog and `test=limits` fails its
   record count, as they did before the lanes. Only depth 16 is built and run
   in CI.
-- No bench run leaves half of a beat behind, so the receiver's rule for a
-  lone half is not exercised, and the pack's assumption that a beat's source
-  holds still between its two halves is argued, not tested.
+- The sign-off bench leaves no half of a beat behind. The receivers' rules
+  for a lone high half and a replaced low half are exercised only by
+  `make lanes`: at the slice's restore port by a bench of the slice alone
+  (also run by the slice's coverage and mutant checks), and on slice 0's save
+  and restore lanes inside the top by halves forced during `test=function`.
+  Slices 1 to 3 are not covered, and the pack's assumption that a beat's
+  source holds still between its two halves is argued, not tested.
 - The slice's clock insertion is 211.5 to 462.7 ps against 250 ps (run 41).
   The clock pin sits at a corner, and every flop is behind two gate levels.
 - The top reaches 24.1% of its free area against 52% (DR-08). The slices are
@@ -149,7 +155,8 @@ timing-driven global placement.
 
 `make signoff` rebuilds both levels to GDS and runs the sign-off command on
 each, then the scan shift simulation, the idle-power check, the target checks
-and flat timing. `make model` runs the Murphi models (outside CI), and
+and flat timing. `make model` runs the Murphi models and `make lanes` the
+two benches of stray halves on the lanes, both outside CI, and
 `make pictures` redraws the layout pictures in `doc/pictures`.
 
 ## Tools
