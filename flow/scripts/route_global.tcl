@@ -21,16 +21,16 @@ global_route -allow_congestion -verbose -congestion_iterations $route_congestion
   -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt
 
 # REPAIR ON ROUTED PARASITICS
-# As after the tree, hold is repaired with the scan controls free. On a
-# congested level the incremental route after repair did not finish within
-# 35 minutes, so such a level leaves repair to the ECO stage (route_repair).
+# On a congested level the incremental route after repair did not finish
+# within 35 minutes, so such a level leaves repair to the ECO stage
+# (route_repair). Hold waits for the ECO stage too: on global-route
+# parasitics the slice's hold repair printed nothing past its first line in
+# 32 minutes (run 50), where on extracted ones it mended 1,369 endpoints in
+# minutes (run 47's database).
 if {$route_repair} {
   estimate_parasitics -global_routing
   repair_design
   repair_timing -setup -repair_tns 100
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_timing -hold -hold_margin $cts_hold_margin
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
   global_route -start_incremental
   detailed_placement -max_displacement $place_displacement
   # The first route's overflow stays, and without -allow_congestion the
