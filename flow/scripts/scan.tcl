@@ -163,9 +163,21 @@ if {$scan_step eq "enable"} {
   set trunk [[$block findBTerm scan_en] getNet]
   set leaf_master [$db findMaster BUFx6f_ASAP7_75t_R]
   set tiles {}
+  # A macro's enable pin counts where the pin is, not at the macro's corner:
+  # a slice's pin on its north edge, tiled at the slice's south-west corner,
+  # got a leaf under the slice, and the net from there ran across it (run 51)
+  proc sink_location {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        return [list $x $y]
+      }
+    }
+    return [[$iterm getInst] getLocation]
+  }
   foreach iterm [$trunk getITerms] {
     if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [sink_location $iterm] x y
     dict lappend tiles [list [expr {$x / $tile}] [expr {$y / $tile}]] $iterm
   }
   set leaf 0
@@ -173,7 +185,7 @@ if {$scan_step eq "enable"} {
     set x_sum 0
     set y_sum 0
     foreach iterm $sinks {
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [sink_location $iterm] x y
       incr x_sum $x
       incr y_sum $y
     }
