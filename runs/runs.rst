@@ -514,6 +514,26 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - slice-route-capacity
+   * - 50
+     - ``qsr_slice``, committed flow of commit 89a8e4d (45%, placement density 0.50, 10 threads from global route)
+     - placement (+13.3 ps, hold -7.1 ps), clock tree (0.0 ps, hold +14.7 ps), global route with 15 extra iterations and setup repair (+0.1 ps on global-route parasitics)
+     - +0.1
+     - 0.0
+     - \-
+     - 37 (route, derated; M3 and M5)
+     - \-
+     - 8,783 (placed)
+     - clock-macro-buffers
+   * - 51
+     - ``qsr_top``, commit 9964c05 with the west pins of 96ac203, interim slice views from run 50's global placement (placement) and tree (clock tree)
+     - placement (-752.9 ps on the placement views), clock tree, global route with 8 extra iterations in 9 min; stopped in repair
+     - -195.3
+     - -21.9
+     - +2.6
+     - 618 (route; M2 617, M4 1)
+     - \-
+     - 93,885 (slices included)
+     - top-first-pass
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

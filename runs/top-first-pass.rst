@@ -194,3 +194,69 @@ far end of it. The top's tree, built as one tree over a 512 um die, is its
 main closure item. Its global route, at full capacity as before, ended with
 1,034 of overflow (M2 766, M4 201, M6 67) after 11 minutes, against 3,355 in
 run 37 with 512-bit buses from the slices.
+
+Run 51: pins, slice chains and macro clocks
+-------------------------------------------
+
+Run 51 built the top of commit 9964c05 with four changes against run 48:
+
+* the APB, scan and test pins sit on the west edge beside the strip, above
+  the slices, rather than along the whole edge;
+* in ``func`` the paths between the slice chains' top pins (``scan_in`` and
+  ``scan_out`` bits 0 to 15) and the slices are false, since ``scan_en`` is
+  held low there and those pins join only scan pins, which
+  ``scripts/check_floorplan.py`` checks in each level's placed database;
+* each macro's clock pins hang on a buffer of their own
+  (``runs/clock-macro-buffers.rst``);
+* the placement density is 0.50, as in the slice.
+
+Its interim slice views came from run 50's globally placed slice for
+floorplan and placement, and from run 50's tree for the clock tree. The
+placement views carry no clock tree, so the slice's clock-to-output arcs read
+1,231 ps there and placement's -752.9 ps (``ctx*_rsp_data``) means nothing.
+After the clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 48
+     - run 51
+   * - setup, slow corner
+     - -290.5 ps
+     - -195.3 ps
+   * - TNS
+     - -20.6 ns
+     - -21.9 ns
+   * - hold, fast corner
+     - -124.1 ps
+     - +2.6 ps
+   * - core clock latency
+     - 434.6 to 1,049.8 ps
+     - 419.8 to 841.3 ps
+   * - tree step
+     - about 60 min
+     - 22 min
+   * - global-route overflow
+     - 1,034
+     - 618
+
+The worst setup endpoints are now the record routers' room flags of slice 0
+(-195.3 ps) and the slices' ``ctx_record_ready`` and ``ctx_req_queue`` pins
+(-140 ps). The slices' clock pins are reached at about 181 ps, early by the
+views' tree latency (324 to 494 ps), while the top's record-routing flops sit
+at up to 814 ps, so paths from them into a slice lose the difference.
+
+617 of the 618 overflow are on M2 in one row 107.7 um up the die, across
+slices 1 to 3, from three nets of the scan-enable tree. The tree's tiling
+took each slice's ``scan_en`` pin at the slice's south-west corner, so the
+leaf stood in the buffer rows under the slices, and the wire buffers that
+repair put on its net were legalised into the channels at mid-height, with
+nothing but the slice between them. Commit a64b3c8 tiles a macro's pin where
+the pin is. Run 48's row at the same height came from the same tree (its net
+``net9355`` runs from a channel buffer to ``u_slice2/scan_en``), although
+commit 96ac203, which moved the west pins, blamed their nets for it; the move
+stands on its own grounds, but it did not touch that row. The rest of run
+48's overflow, on M4 and M6 in the strip, is gone, which we put down to the
+lower placement density. Run 51 was stopped during repair after global
+route, and run 52 starts again from global placement.

@@ -26,10 +26,9 @@ set_io_pin_constraint -region bottom:* -pin_names [dict get $pins context]
 set host_half [expr {$host_span / 2}]
 set_io_pin_constraint -region top:[expr {$centre - $host_half}]-[expr {$centre + $host_half}] -pin_names [dict get $pins host]
 set_io_pin_constraint -region top:[expr {$centre + 100}]-[expr {$centre + 160}] -pin_names [dict get $pins records]
-# West pins stay beside the strip above the slices. Along the whole edge,
-# nets from them to the slices' north pins were buffered for length straight
-# across the slices, and global route found no horizontal track there (614
-# of run 48's 1,034 overflow, at one height over three slices).
+# West pins stay beside the strip above the slices, where their logic and
+# the slices' north pins are; beside a slice, a net from them has no
+# horizontal track over it
 set strip_bottom 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "qsr_slice"} {

@@ -1,0 +1,70 @@
+Macro clock pins on buffers of their own
+========================================
+
+The clock tree step takes the macros off the clock before the tree is built
+and hangs them on the tree afterwards, so that the tree builder does not
+balance them on a tree of their own. Until commit f6752e9 each macro's clock
+pins joined the nearest leaf net. At the top that left the staging register
+files at the far end of a leaf that already drove 14 flops:
+
+::
+
+   14  121.9   18.9   39.0  580.7 ^ clkbuf_leaf_468_stream_clock/Y (BUFx8_ASAP7_75t_SL)
+              507.4  223.9  804.6 ^ u_staging.g_lane[3].u_regfile.u_macro/rclk (fakeregfile_64x64)
+
+The register file saw the clock 224 ps after the leaf's flops, with a 507 ps
+slew, and its address and data inputs missed hold by up to 174 ps at the fast
+corner (run 48, placement parasitics).
+
+Now each macro gets a buffer (the second of the level's clock buffers,
+``BUFx8_ASAP7_75t_SL``) placed at its clock pins and fed from the net that
+feeds the nearest leaf buffer, so it sits beside that leaf rather than behind
+it. Both clock pins of a register file share the buffer.
+
+Results
+-------
+
+Latency at the slow corner, from ``report_clock_latency`` in each tree
+report and, for run 49, from the arrival at each clock pin on placement
+parasitics with the clock wires on M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - macros on
+     - registers
+     - macros
+     - hold after the tree
+   * - 49, slice
+     - leaf nets
+     - 350 to 425 ps
+     - 404 to 494 ps
+     - +14.5 ps
+   * - 49, slice, tree again
+     - own buffers
+     - 350 to 425 ps
+     - 396 to 455 ps
+     - \-
+   * - 50, slice
+     - own buffers
+     - from 197.0 ps
+     - up to 463.2 ps
+     - +14.7 ps
+   * - 48, top
+     - leaf nets
+     - from 434.6 ps
+     - up to 1,049.8 ps
+     - -124.1 ps
+   * - 51, top
+     - own buffers
+     - from 419.8 ps
+     - up to 841.3 ps
+     - +2.6 ps
+
+The top's skew fell from 615.2 to 421.4 ps and its hold misses went away.
+Runs 48 and 51 differ in more than the macro buffers (slice views, pins,
+placement density), so the table shows the combined change at the top. The
+slice's context-bank macros still see the clock up to about 60 ps after most
+of its registers, since the net that feeds a leaf buffer can be far from the
+macro column. The slice's insertion target of 250 ps is still missed.
