@@ -2744,6 +2744,9 @@ module qsr_tb;
     apb_read(ADDRESS_CONFIG, value);
     shadow_depth = int'(value[7:0]);
     if (shadow_depth < 16 || shadow_depth > 48) fail($sformatf("CONFIG gives a shadow depth of %0d", shadow_depth));
+
+    // The quiesce sweep replays about one function for each shadow entry, so the watchdog grows with the depth
+    if (shadow_depth > 16) watchdog_cycles = watchdog_cycles * shadow_depth / 16;
     if (value[11:8] != 4'd4 || value[23:16] != 8'd64 || value[15:12] != 4'd0 || value[31:24] != 8'd0) begin
       fail($sformatf("CONFIG reads %h", value));
     end
@@ -4142,6 +4145,9 @@ module qsr_tb;
     int sweep_function;
     int sweep_queue;
     int status;
+    int filled;
+    int held;
+    int waiting;
     logic [127:0] data;
     int other_slices [6] = '{0, 1, 3, 4, 5, 7};
     target = 5;
@@ -4222,8 +4228,11 @@ module qsr_tb;
     step("DR-07: STOP waits for all 48 DMAs of one queue, whose completions fill the shadow of slice 1");
     wait_cycles(60);
     stop_function(target, 1'b0);
+
+    // One DMA stays open for the STOPPING check below, so a shadow of 48 is left one entry short
+    filled = shadow_depth < COUNT_LIMIT ? shadow_depth : COUNT_LIMIT - 1;
     /*verilator unroll_disable*/
-    for (int index = 0; index < shadow_depth; index++) begin
+    for (int index = 0; index < filled; index++) begin
       send_completion_to(queue_issue);
       wait_cycles(3);
     end
@@ -4238,13 +4247,13 @@ module qsr_tb;
       end
     end
     /*verilator unroll_disable*/
-    for (int index = shadow_depth; index < COUNT_LIMIT - 1; index++) begin
+    for (int index = filled; index < COUNT_LIMIT - 1; index++) begin
       send_completion_to(queue_issue);
-      if (index - shadow_depth < DELIVER_LIMIT - 1) send_completion_to(queue_doorbell);
+      if (index - filled < DELIVER_LIMIT - 1) send_completion_to(queue_doorbell);
       wait_cycles(3);
     end
     /*verilator unroll_disable*/
-    for (int index = COUNT_LIMIT - 1 - shadow_depth; index < DELIVER_LIMIT - 1; index++) send_completion_to(queue_doorbell);
+    for (int index = COUNT_LIMIT - 1 - filled; index < DELIVER_LIMIT - 1; index++) send_completion_to(queue_doorbell);
     settle_records();
     wait_cycles(100);
     expect_function_state(target, FUNCTION_STOPPING);
@@ -4297,6 +4306,20 @@ module qsr_tb;
     finish_stop(sweep_function);
 
     step("Murphi DISCARD_SEES_BUFFER: a doorbell of a STOPPED queue waits in its slice buffer behind the full shadow, and DISCARD after SAVE is refused");
+
+    // A deeper shadow still has free entries here, so it is first filled with doorbells of a STOPPED queue of the
+    // sweep function, which stay out of this function's image. Records of running functions pass the shadow and
+    // are not counted.
+    held = 0;
+    /*verilator unroll_disable*/
+    for (int local_index = 0; local_index < 256; local_index++) begin
+      if (function_state[local_index / 4] != FUNCTION_IDLE) held += pending_of_queue(local_index * 4 + queue_doorbell % 4);
+    end
+    if (held < shadow_depth) begin
+      /*verilator unroll_disable*/
+      for (int index = held; index < shadow_depth; index++) send_doorbell_to(sweep_function * 16 + 14);
+      settle_records();
+    end
     send_doorbell_to(queue_doorbell);
     settle_records();
     wait_cycles(40);
@@ -4307,13 +4330,16 @@ module qsr_tb;
     expect_function_state(target, FUNCTION_SAVED);
 
     step("R2-1: replayed records and new doorbells of one queue stop at a count of 32 until the engine retires");
+
+    // The queue is STOPPED with a zero count, and its shadow holds at most its 31 completions however deep it is
+    waiting = pending_of_queue(queue_doorbell) + fifo_of_queue(queue_doorbell) + 20 - DELIVER_LIMIT;
     hold_retire[queue_doorbell] = 1'b1;
     resume_function(target);
     spaced_doorbells(queue_doorbell, 20, 2);
     wait_cycles(300);
-    if (pending_of_queue(queue_doorbell) + fifo_of_queue(queue_doorbell) != shadow_depth + 21 - DELIVER_LIMIT) begin
+    if (pending_of_queue(queue_doorbell) + fifo_of_queue(queue_doorbell) != waiting) begin
       fail($sformatf("%s has %0d records waiting, expected %0d with a count of 32", queue_name(queue_doorbell),
-        pending_of_queue(queue_doorbell) + fifo_of_queue(queue_doorbell), shadow_depth + 21 - DELIVER_LIMIT));
+        pending_of_queue(queue_doorbell) + fifo_of_queue(queue_doorbell), waiting));
     end
     hold_retire[queue_doorbell] = 1'b0;
     resume_function(sweep_function);
