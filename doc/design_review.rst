@@ -231,7 +231,11 @@ Review of the 256-bit stream lanes
        slice alone) and to the top's save receiver of slice 0 (halves forced
        during ``test=function``).
        CI runs the bench at depth 16 only. The depth-32 and depth-48 figures
-       come from local builds with ``SHADOW_DEPTH`` changed, which CI does
-       not run. In those builds ``test=function`` stops at the bench's
-       50,000-cycle watchdog and ``test=limits`` fails its record count, as
-       they did before this fix and, at depth 32, with 512-bit buses.
+       come from local Verilator builds with ``SHADOW_DEPTH`` changed, which
+       CI does not run. In those builds all twelve runs pass, now that the
+       bench's watchdog grows with the depth and its DR-07,
+       DISCARD_SEES_BUFFER and R2-1 steps no longer assume a shadow of 16.
+       Before that, ``test=function`` stopped at the 50,000-cycle watchdog
+       and ``test=limits`` failed its record count, from those assumptions
+       alone. The 499 cycles at depth 48 count from the APB access, and 493
+       from the cycle in which the command starts in the core.
