@@ -66,11 +66,13 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_hold_margin 15          ;# ps
 
 # ROUTING STAGES
-# Timing is repaired after global route and again by the ECO stage on the
-# routed database. Each extra global-route iteration costs minutes here.
+# Timing is repaired by the ECO stage on the routed database. After global
+# route the top's setup repair on its 3,340 failing endpoints printed no
+# progress in 45 minutes (run 52), so it is left out here. Each extra
+# global-route iteration costs minutes.
 set route_congestion_iterations 8
 # The strip's route has so far been judged at full capacity (runs 29 to 37)
 set route_layer_adjustment 0.0
-set route_repair 1
+set route_repair 0
 set route_end_iteration 30
 set eco_repair 1
