@@ -516,12 +516,12 @@ that far, and DRC is not run before detailed routing.
      - slice-route-capacity
    * - 50
      - ``qsr_slice``, committed flow of commit 89a8e4d (45%, placement density 0.50, 10 threads from global route)
-     - placement (+13.3 ps, hold -7.1 ps), clock tree (0.0 ps, hold +14.7 ps), global route with 15 extra iterations and setup repair (+0.1 ps on global-route parasitics)
-     - +0.1
+     - placement (+13.3 ps, hold -7.1 ps), clock tree (0.0 ps, hold +14.7 ps), global route with 15 extra iterations and setup repair (-94.3 ps after the incremental route), detailed route in 1 h 51 min on 10 threads; on extracted parasitics before the ECO stage setup met and hold -129.4 ps
+     - met (extracted)
      - 0.0
-     - \-
+     - -129.4
      - 37 (route, derated; M3 and M5)
-     - \-
+     - 4 (router, M4 spacing at the macros)
      - 8,783 (placed)
      - clock-macro-buffers
    * - 51
@@ -533,6 +533,16 @@ that far, and DRC is not run before detailed routing.
      - 618 (route; M2 617, M4 1)
      - \-
      - 93,885 (slices included)
+     - top-first-pass
+   * - 52
+     - ``qsr_top``, scan-enable tiling of commit a64b3c8, interim slice views from run 50's tree from placement on
+     - placement (-133.9 ps, TNS -1.1 ns), clock tree, global route with 8 extra iterations in 10 min; setup repair after it stopped after 45 min without progress, and the global route run again without repair (commit 4b81f01)
+     - -194.9
+     - -16.3
+     - +0.1
+     - 5 (route)
+     - \-
+     - 93,777 (slices included)
      - top-first-pass
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16

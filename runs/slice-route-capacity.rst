@@ -168,3 +168,26 @@ The committed settings (``flow/qsr_slice/settings.tcl``) therefore place the
 slice at 45% with a density of 0.50, repair timing after global route, run up
 to 30 detailed-route iterations and then the ECO stage. The 54% stays a miss
 (``slice_utilisation`` and ``slice_route`` in ``signoff/pending``).
+
+Run 50: the committed flow
+--------------------------
+
+Run 50 took the committed RTL through the committed flow at 45% with a
+placement density of 0.50 (commit 89a8e4d). Global route left 37 overflow
+with a quarter of each layer kept free, and setup repair on global-route
+parasitics took the worst slack from -248.3 to +0.1 ps, which read -94.3 ps
+(TNS -7.1 ns) after the incremental route. Hold waits for the ECO stage,
+since the first try at hold repair on global-route parasitics printed nothing
+past its first line in 32 minutes. The detailed route took 1 h 51 min on ten
+threads:
+
+::
+
+   iteration   0       1       2      3    4   5   6  7  8 to 25
+   violations  43,624  10,888  8,636  428  30  11  7  7  4 (8 once)
+
+The 4 left are M4 spacing markers, one at the east edge of each of the four
+context-bank macros, 21.6 um apart (x = 18.86 um, y = 23.76, 45.36, 66.96
+and 88.56 um). Every net is routed and ``check_antennas`` is clean. On
+extracted parasitics the ECO stage found no setup violation, and 1,691
+endpoints missing hold by up to 129.4 ps (TNS 7.3 ns).

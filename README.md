@@ -8,52 +8,51 @@ of 64 functions, or of the whole device, to host memory over a 512-bit AXI4
 master at one beat per cycle. It is implemented on ASAP7 at 1.0 GHz as four
 hardened copies of `qsr_slice` under the top `qsr_top`, with 30 SRAM macros.
 
-![qsr_top placed (run 46 of runs/runs.rst, slices before the 256-bit lanes): the four slices along the south, the MSI-X halves at the west end of the north strip and the two staging groups mirrored about its centre, cells coloured by unit](doc/pictures/qsr_top_place.png)
+![qsr_top placed (run 52 of runs/runs.rst, interim slice views): the four slices along the south, the MSI-X halves at the west end of the north strip and the two staging groups mirrored about its centre, cells coloured by unit](doc/pictures/qsr_top_place.png)
 
-![qsr_slice placed with the 256-bit lanes at 54% (run 43): the context bank and the descriptor store in one column on the west edge, pins black, cells coloured by unit](doc/pictures/qsr_slice_place.png)
+![qsr_slice placed at 45% with the 256-bit lanes (run 50, the committed flow): the context bank and the descriptor store in one column on the west edge, pins black, cells coloured by unit](doc/pictures/qsr_slice_place.png)
 
-The design is **not signed off**, and neither level has been routed. The
-slice does not route at its specified 54% utilisation with signals up to M6.
-Three attempts missed it: the macro column and pin spreading of runs 33 to 35,
-the real track capacity and strap pitch of run 39, and the plan's fallback,
-256-bit stream lanes between each slice and the top, which this commit
-carries (run 43). The lanes more than halved the slice's global-route
-overflow, and at 45% it is down to 1,032 (run 44), so the slice's
-utilisation is the next decision. The flow to GDS stands as scripts, but its
-detailed route, ECO, final and sign-off stages have not yet run to the end
-on either level. The RTL is not frozen. The open items are listed below and
-in `signoff/pending`.
+The design is **not signed off**. The slice is placed at 45% of its core,
+not the specified 54%, because it does not route at 54% with signals up to
+M6 (three attempts, `runs/slice-route-capacity.rst`). At 45% the committed
+flow routes it to 4 router violations, all at the east edge of the
+context-bank macros, with setup met on extracted parasitics before the ECO
+stage (run 50). The top, on interim slice views, reaches global route with 5
+overflow after the clock tree (run 52). Neither level had a GDS and a full
+sign-off run when this commit landed. The RTL is not frozen. The open items
+are listed below and in `signoff/pending`.
 
 ## Targets
 
-Figures come from the runs named in `runs/runs.rst`. Runs 41, 42 and 46 are
-of the RTL before the 256-bit lanes, and runs 43 to 45 of the lanes. Memory
-timing rests on the kit's typical-only macro views, so every timing figure is
-an estimate.
+Figures come from the runs named in `runs/runs.rst`. Run 50 is the slice in
+the committed flow, and runs 51 and 52 are tops on interim slice views from
+run 50's placement and tree. Memory timing rests on the kit's typical-only
+macro views, so every timing figure is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | context read latency at full request rate | 5 cycles | 5 | bench, all runs (`signoff run --only bench`) |
-| device image, command to last beat | 499 cycles | 498 for the longest image at depth 16 (473 beats, every shadow full) | bench `test=workload` |
-| bench run time, twelve runs | 40 s | 25.9 s | `signoff run signoff/qsr_top.toml --only bench` |
-| line and branch coverage | 90% | top 98.0% and 98.3%, slice 100% and 100% | `signoff run --only coverage` |
-| mutants, all / control | 26 of 30, 14 of 20 | top 26, 17; slice 27, 17 | `signoff run --only mutants` on commit 8951dae |
+| device image, command to last beat | 499 cycles | 498 for the longest image at depth 16 (473 beats, every shadow full); 494 and 499 at depths 32 and 48 in local builds, 493 at depth 48 counted from the command's start in the core | bench `test=workload` |
+| bench run time, twelve runs | 40 s | 25 to 36 s | `signoff run signoff/qsr_top.toml --only bench` |
+| line and branch coverage | 90% | top 98.05% and 98.4%, slice 100% and 100% | `signoff run --only coverage`, CI dry run of commit 7574ea9 |
+| mutants, all / control | 26 of 30, 14 of 20 | top 26, 17; slice 27, 17 | `signoff run --only mutants`, CI dry run of commit 7574ea9 |
 | slice cells at synthesis | about 26,000 (estimate) | 43,306 at `SHADOW_DEPTH` 16 | `make slice-synth` |
 | top cells at synthesis | about 17,000 (estimate) | 52,815 | `make top-netlist` |
-| slice utilisation | 54% | 54.5% of the core at floorplan, but global route overflows by 25,450 there; 1,032 at 45% | runs 43 and 44, `runs/slice-route-capacity.rst` |
-| top free-area utilisation | 52% | 24.1% placed | run 46, `runs/top-first-pass.rst` |
+| slice utilisation | 54% | 45% committed, 46.4% placed; at 54% global route overflows by 25,450 | runs 50 and 43, `runs/slice-route-capacity.rst` |
+| top free-area utilisation | 52% | 27.0% placed | run 52, `runs/top-first-pass.rst` |
 | channels between slices | at most 12 um | 11.232 um | `runs/top-global-route-strip.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
-| slice setup slack, slow corner, `func` | 0 | -7.1 ps after the clock tree; -338.7 ps on global-route parasitics before repair | run 43 |
-| top setup slack, slow corner, `func` | 0 | -290.5 ps after the clock tree with the lanes (-146.7 ps before) | runs 48 and 46, `runs/top-first-pass.rst` |
-| slice clock insertion, slow corner | 250 ps | 211.5 to 462.7 ps | run 41, `build/flow/qsr_slice/reports/cts.txt` |
-| SLVT share of cells | at most 35% | slice 12.5%, top 8.7%, after the clock tree (taps excluded) | runs 24 and 32 |
+| slice setup slack, slow corner, `func` | 0 | met on extracted parasitics of the routed slice (the ECO stage found no setup violation); hold -129.4 ps there before the ECO's repair | run 50 |
+| top setup slack, slow corner, `func` | 0 | -194.9 ps after the clock tree, hold +0.1 ps | run 52, `runs/top-first-pass.rst` |
+| slice clock insertion, slow corner | 250 ps | 197.0 to 463.2 ps | run 50, tree report |
+| SLVT share of cells | at most 35% | slice 11.1%, top 8.1%, placed | runs 50 and 52 |
 | flops behind clock gates | at least 85% | slice 99.6% (synthesised), top 97.4% (placed) | `runs/slice-rtl-gates.rst`, `scripts/check_targets.py` |
 | standard-cell idle power | at most 15% of full-rate save | 4.42% on the synthesised netlists (16.02% before the new gates) | `runs/slice-rtl-gates.rst` |
 | scan chains | every chain shifts | 21 of 21 through the top's ports | `runs/scan-shift.rst`, placed netlists |
-| top global route | no overflow | 1,034 after the clock tree with the lanes (3,355 before, run 37) | run 48 |
-| slice global route | no overflow | 25,450 at 54% with a quarter of the tracks kept free (0 at full capacity in run 35, whose detailed route failed) | run 43, `runs/slice-route-capacity.rst` |
-| static IR drop per rail | 2.5% | not measured yet | |
+| top global route | no overflow | 5 after the clock tree | run 52 |
+| slice global route | no overflow | 37 with a quarter of the tracks kept free, at 45% | run 50 |
+| slice detailed route | no violation | 4 (M4 spacing at the context-bank macros' east edge), every net routed, antennas clean | run 50 |
+| static IR drop per rail | 2.5% | not measured yet; the top's sign-off now feeds the mesh at 72 bumps on a 40 um grid (DR-12) | |
 
 ## Open items
 
@@ -85,28 +84,36 @@ Closed at this stage:
   (`runs/top-read-enable-test-reset.rst`). `test=core_reset` and
   `test=apb_reset` now raise `test_mode` and check that each reset acts and
   ends two cycles sooner than in functional mode.
+- The committed flow runs up to 30 detailed-route iterations and then the
+  ECO stage at both levels, and the slice's detailed route converges to 4
+  violations at 45% (run 50).
+- The top's global route is down to 5 overflow (run 52), now that a slice's
+  `scan_en` pin is tiled where the pin is: its leaf stood under the slice, and
+  its net ran across the slice, which made a row of 614 overflow on M2 in
+  runs 48 and 51.
+- Each macro's clock pins hang on a buffer of their own, which took the
+  top's hold after the tree from -124.1 to +0.1 ps
+  (`runs/clock-macro-buffers.rst`).
+- The bench passes at depths 32 and 48 in local builds, now that its
+  watchdog and three steps no longer assume a shadow of 16.
 
 Open, each with its figure in `signoff/pending` where it misses a target:
 
 - The slice does not route at 54% with signals up to M6
-  (`runs/slice-route-capacity.rst`). Its overflow lies on the vertical layers,
-  M3 and M5, since its pins are on the north and south edges and its flops
-  fill the whole height. The detailed route of run 44 (45%), run 47, ran
-  outside the committed flow and left 53,776 violations after its first
-  iteration and 17,433 after its second (237,013 at 54% before the lanes);
-  whether it ends clean is not yet known.
-- At 40% the global route overflowed by 14,599 in a band across the slice at
-  the height of the top of the macro column (run 45), more than at 45%. The
-  cause is not known.
-- The committed flow stops each detailed route after its first iteration and
-  skips the ECO stage (`route_end_iteration 0`, `eco_repair 0`). The ECO,
-  final and abstract stages have still not run on a routed database.
-- With the lanes a device image takes 498 cycles at depth 16, one under the
-  limit. Built locally at depths 32 and 48 it takes 494 and 499 cycles with W
-  back to back, so depth 48 has no cycle to spare. In those local builds
-  `test=function` stops at the bench's watchdog and `test=limits` fails its
-  record count, as they did before the lanes. Only depth 16 is built and run
-  in CI.
+  (`runs/slice-route-capacity.rst`), so it is placed at 45% with a placement
+  density of 0.50. The global placer packs cells to that density whatever the
+  utilisation, which is why 45% at a density of 0.60 left the slice's south
+  empty and 40% routed worse (runs 44, 45 and 49).
+- Run 50, the slice in the committed flow, ended its detailed route with 4
+  router violations, M4 spacing at the east edge of each of the four
+  context-bank macros, after 26 iterations. Its ECO, final, GDS, abstract
+  and sign-off stages were running when this commit landed.
+- Hold is repaired after the tree and in the ECO stage only. On
+  global-route parasitics hold repair at the slice, and setup repair at the
+  top, printed no progress in 32 and 45 minutes (runs 50 and 52).
+- In local builds at depths 32 and 48 all twelve bench runs pass, and the
+  depth-48 image takes 499 cycles from the APB access (493 from the
+  command's start in the core). Only depth 16 is built and run in CI.
 - The sign-off bench leaves no half of a beat behind. The receivers' rules
   for a lone high half and a replaced low half are exercised only by
   `make lanes`: at the slice's restore port by a bench of the slice alone
@@ -114,18 +121,24 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   and restore lanes inside the top by halves forced during `test=function`.
   Slices 1 to 3 are not covered, and the pack's assumption that a beat's
   source holds still between its two halves is argued, not tested.
-- The slice's clock insertion is 211.5 to 462.7 ps against 250 ps (run 41).
-  The clock pin sits at a corner, and every flop is behind two gate levels.
-- The top reaches 24.1% of its free area against 52% (DR-08). The slices are
+- The slice's clock insertion is 197.0 to 463.2 ps against 250 ps (run 50).
+  The clock pin sits at a corner, every flop is behind two gate levels, and
+  the tree builder balances the registers on the ungated branch against the
+  clock gates' subtrees. Each macro now has a clock buffer of its own
+  (`runs/clock-macro-buffers.rst`).
+- The top reaches 27.0% of its free area against 52% (DR-08). The slices are
   larger than planned (43,000 cells against 26,000), and a 2 : 1 outline
   around a row of four of them leaves about 43,300 um2 free.
-- After the clock tree the top misses setup by 146.7 ps and TNS by 127.6 ns
-  (run 46), and with the lanes by 290.5 ps and 20.6 ns, with hold missed by
-  124.1 ps at the staging register files (run 48). Its tree reaches the
-  top's registers at 435 to 1,050 ps, far behind the slices' clock pins at
-  about 262 ps. Its global route overflows by 1,034 with the lanes (run 48),
-  against 3,355 before (run 37). The top's `scan_out` ports miss
-  their 500 ps in `func` after placement, since the chains end in the strip.
+- After the clock tree the top misses setup by 194.9 ps (TNS 16.3 ns) and
+  meets hold by 0.1 ps (run 52). Its tree reaches the top's registers at
+  about 420 to 840 ps and the slices' pins at about 181 ps, early by the
+  views' latency, so paths from the late record-routing flops into the
+  slices miss. Its global route leaves 5 overflow. The top's detailed route
+  was running, on interim slice views, when this commit landed.
+- In `func` the paths between the slice chains' top pins and the slices are
+  false, since `scan_en` is held low and those pins join only scan pins
+  (`constraints/qsr_top.func.sdc`, checked by `scripts/check_floorplan.py`);
+  the top's own chains' ports keep their 500 ps.
 - The top's synthesised netlist has 52,815 cells against a ceiling of 34,000.
 - The beat CRC travels only on the AXI user signals, so an image stored in
   memory that drops them cannot be checked on restore (review case R2-2).
@@ -149,9 +162,9 @@ lock,design,bench,coverage,mutants` on both levels, takes the slice through
 global placement and the top through synthesis, runs `signoff run --early` on
 both, holds the slice's database and the flow settings to the floorplan and
 scan targets, and runs the four-state check of the synthesised top. `.ci/run`
-installs what it needs and calls it. On 15 cores it took 33 to 49 minutes
-(39 and 49 in this session's two runs, with layout runs beside them), against an aim of 20, mostly the two mutant checks and the slice's
-timing-driven global placement.
+installs what it needs and calls it. On 15 cores, with layout runs beside
+it, it took 33 to 49 minutes (37.6 on commit 7574ea9), against an aim of 20,
+mostly the two mutant checks and the slice's timing-driven global placement.
 
 `make signoff` rebuilds both levels to GDS and runs the sign-off command on
 each, then the scan shift simulation, the idle-power check, the target checks
