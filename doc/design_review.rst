@@ -111,7 +111,11 @@ Findings on the plan
        bad inputs and run only on placed netlists so far. In the top's first
        tree a slice pin sees the clock at 170.5 ps and the top's flops from
        350.6 ps (``runs/top-first-pass.rst``). The slice's insertion is about 300 to 395 ps, over the 250 ps
-       (``runs/slice-clock-tree.rst``). Open until the first routed pass
+       (``runs/slice-clock-tree.rst``). In run 52 the slice pins see the clock
+       at about 181 ps, the views' tree latency is 324 to 494 ps, and the
+       top's registers sit at about 420 to 840 ps; hold is met by 0.1 ps
+       after the top's tree, and the slice's own insertion is 197.0 to
+       463.2 ps (run 50). Open until the first routed pass
    * - DR-11
      - A context request cannot open the slice's root clock gate within its
        own cycle.
@@ -132,7 +136,10 @@ Findings on the plan
      - medium
      - Bumps on a 40 um grid as sources, staging macros in two groups, the
        split confirmed from the slice's measured drop.
-     - ``signoff run --only power,ir`` at each level (open until routing)
+     - ``signoff run --only power,ir`` at each level. The top's
+       configuration feeds the mesh at 72 bumps on a 40 um grid with the
+       rails alternating, from ``scripts/bump_sources.py``. Not yet run on a
+       routed database. Open
 
 Second review of the specification
 ----------------------------------
