@@ -5,8 +5,10 @@ set_propagated_clock [all_clocks]
 
 # FILL
 # Filler cells only: decap cells placed after routing can break spacing to
-# the wires above them
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# the wires above them. Each threshold flavour has its own implant, and the
+# placer wants a filler of each flavour in use (DPL-0050).
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 check_supply_pins
