@@ -516,8 +516,8 @@ that far, and DRC is not run before detailed routing.
      - slice-route-capacity
    * - 50
      - ``qsr_slice``, committed flow of commit 89a8e4d (45%, placement density 0.50, 10 threads from global route)
-     - placement (+13.3 ps, hold -7.1 ps), clock tree (0.0 ps, hold +14.7 ps), global route with 15 extra iterations and setup repair (-94.3 ps after the incremental route), detailed route in 1 h 51 min on 10 threads; on extracted parasitics before the ECO stage setup met and hold -129.4 ps
-     - met (extracted)
+     - placement (+13.3 ps, hold -7.1 ps), clock tree (0.0 ps, hold +14.7 ps), global route with 15 extra iterations and setup repair (-94.3 ps after the incremental route), detailed route in 1 h 51 min on 10 threads; ECO stage crashed in its detailed route after hold repair (-19.2 ps); final stage and GDS from the routed database by hand: setup +82.5 ps, hold -129.4 ps on extracted parasitics
+     - +82.5
      - 0.0
      - -129.4
      - 37 (route, derated; M3 and M5)

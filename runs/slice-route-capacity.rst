@@ -191,3 +191,23 @@ context-bank macros, 21.6 um apart (x = 18.86 um, y = 23.76, 45.36, 66.96
 and 88.56 um). Every net is routed and ``check_antennas`` is clean. On
 extracted parasitics the ECO stage found no setup violation, and 1,691
 endpoints missing hold by up to 129.4 ps (TNS 7.3 ns).
+
+The ECO stage then repaired hold to -19.2 ps (TNS 46.5 ps) with 849 changed
+cells and 1,696 nets to route again, and its detailed route stopped with a
+segmentation fault after reporting degenerate wire segments
+(``Error2: bp.y() >= ep.y()``) and ``checkConnectivity break, net
+ctx_req_data[18]``. The final stage first stopped on the fillers
+(``DPL-0050 No fillers found for LVTN``), since it offered only the regular
+flavour's, and commit 9c36c84 gives it all three. Run 50's final stage,
+GDS and views were then made from the routed database, without the ECO's
+repair:
+
+::
+
+   Design area 9820 um^2 52% utilization.
+   worst slack max 82.5
+   tns max 0.0
+   worst slack min -129.4
+
+Its full sign-off run was started on that database, on the committed
+configuration of commit 89a8e4d.

@@ -16,10 +16,12 @@ The design is **not signed off**. The slice is placed at 45% of its core,
 not the specified 54%, because it does not route at 54% with signals up to
 M6 (three attempts, `runs/slice-route-capacity.rst`). At 45% the committed
 flow routes it to 4 router violations, all at the east edge of the
-context-bank macros, with setup met on extracted parasitics before the ECO
-stage (run 50). The top, on interim slice views, reaches global route with 5
-overflow after the clock tree (run 52). Neither level had a GDS and a full
-sign-off run when this commit landed. The RTL is not frozen. The open items
+context-bank macros (run 50). Its ECO stage crashed in the detailed route, so
+its final stage and GDS were made from the routed database itself: setup
+meets by 82.5 ps on extracted parasitics and hold misses by 129.4 ps. The
+top, on interim slice views, reaches global route with 5 overflow after the
+clock tree (run 52). The slice's full sign-off run and the top's detailed
+route were running when this commit landed. The RTL is not frozen. The open items
 are listed below and in `signoff/pending`.
 
 ## Targets
@@ -42,7 +44,7 @@ macro views, so every timing figure is an estimate.
 | top free-area utilisation | 52% | 27.0% placed | run 52, `runs/top-first-pass.rst` |
 | channels between slices | at most 12 um | 11.232 um | `runs/top-global-route-strip.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
-| slice setup slack, slow corner, `func` | 0 | met on extracted parasitics of the routed slice (the ECO stage found no setup violation); hold -129.4 ps there before the ECO's repair | run 50 |
+| slice setup slack, slow corner, `func` | 0 | +82.5 ps on extracted parasitics of the routed slice; hold -129.4 ps (the ECO stage, which took it to -19.2 ps, crashed in its detailed route) | run 50, final report |
 | top setup slack, slow corner, `func` | 0 | -194.9 ps after the clock tree, hold +0.1 ps | run 52, `runs/top-first-pass.rst` |
 | slice clock insertion, slow corner | 250 ps | 197.0 to 463.2 ps | run 50, tree report |
 | SLVT share of cells | at most 35% | slice 11.1%, top 8.1%, placed | runs 50 and 52 |
@@ -106,8 +108,13 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   empty and 40% routed worse (runs 44, 45 and 49).
 - Run 50, the slice in the committed flow, ended its detailed route with 4
   router violations, M4 spacing at the east edge of each of the four
-  context-bank macros, after 26 iterations. Its ECO, final, GDS, abstract
-  and sign-off stages were running when this commit landed.
+  context-bank macros, after 26 iterations.
+- The ECO stage repaired run 50's hold from -129.4 to -19.2 ps (849 cells)
+  and then crashed in the detailed route (a segmentation fault after
+  `checkConnectivity break, net ctx_req_data[18]`, with degenerate wire
+  segments reported before it). Run 50's final stage, GDS and views were
+  therefore made from the routed database by hand, so they carry the hold
+  miss of 129.4 ps; `make` as committed stops at the ECO stage.
 - Hold is repaired after the tree and in the ECO stage only. On
   global-route parasitics hold repair at the slice, and setup repair at the
   top, printed no progress in 32 and 45 minutes (runs 50 and 52).
