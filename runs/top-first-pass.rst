@@ -260,3 +260,24 @@ stands on its own grounds, but it did not touch that row. The rest of run
 48's overflow, on M4 and M6 in the strip, is gone, which we put down to the
 lower placement density. Run 51 was stopped during repair after global
 route, and run 52 starts again from global placement.
+
+Run 52: scan-enable tiling
+--------------------------
+
+Run 52 placed the top again from global placement with commit a64b3c8's
+tiling, now on run 50's tree views from the start. Placement read -133.9 ps
+(TNS 1.1 ns), and after the tree -194.9 ps (TNS 16.3 ns) with hold met by
+0.1 ps. Global route ended with 5 overflow (M2 3, M4 2) in 10 minutes:
+
+::
+
+   Total          9885254       2291559           23.18%             3 /  0 /  5
+
+Setup repair on global-route parasitics found 3,340 failing endpoints and
+printed no progress in 45 minutes, so it was stopped, and commit 4b81f01
+leaves repair at the top to the ECO stage. The global route was run again
+without it, and the detailed route started at 00:29 on five threads. At 30%
+of its first iteration, after about 40 minutes, it counted 81,565
+violations, against 43,624 at the end of the slice's first iteration, so the
+top's route will take hours more; how it ends was not known when this record
+was written.
