@@ -73,3 +73,14 @@ reason = "scan chains are stitched by the flow after global placement"
 top = "qsr_lane_tb"
 files = ["tb/qsr_tb_pkg.sv", "tb/qsr_lane_tb.sv"]
 plusargs = ["+seed=7"]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["seq_record_count[5]"]
+reason = "the count is sized for a shadow of 48 entries; at SHADOW_DEPTH 16 a SAVE takes at most 16 records, so its top bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice takes its reset from the top, where test_mode bypasses the synchronisers, so the pin reaches no logic here; it stays in the slice's port list with the other test pins"
