@@ -20,8 +20,13 @@ context-bank macros (run 50). Its ECO stage crashed in the detailed route, so
 its final stage and GDS were made from the routed database itself: setup
 meets by 82.5 ps on extracted parasitics and hold misses by 129.4 ps. The
 top, on interim slice views, reaches global route with 5 overflow after the
-clock tree (run 52). The slice's full sign-off run and the top's detailed
-route were running when this commit landed. The RTL is not frozen. The open items
+clock tree (run 52). The slice's first full sign-off run, on run 50's GDS,
+had by then passed size, design, grid, placement, LVS, equivalence,
+crossings, parasitics, corners and the bench, and failed slack (setup
+-72.3 ps at the slow corner, hold -49.6 ps at the fast one) and electrical
+(slew over 320 ps at 332 pins); its structure items pass with the two
+entries now listed in `signoff/qsr_slice.toml`. Its remaining checks and the
+top's detailed route were still running when this commit landed. The RTL is not frozen. The open items
 are listed below and in `signoff/pending`.
 
 ## Targets
@@ -44,7 +49,7 @@ macro views, so every timing figure is an estimate.
 | top free-area utilisation | 52% | 27.0% placed | run 52, `runs/top-first-pass.rst` |
 | channels between slices | at most 12 um | 11.232 um | `runs/top-global-route-strip.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
-| slice setup slack, slow corner, `func` | 0 | +82.5 ps on extracted parasitics of the routed slice; hold -129.4 ps (the ECO stage, which took it to -19.2 ps, crashed in its detailed route) | run 50, final report |
+| slice setup slack, slow corner, `func` | 0 | -72.3 ps by the sign-off command (295 endpoints), +82.5 ps by the flow's final report; hold -49.6 ps at the fast corner (the ECO stage, which repaired it, crashed in its detailed route) | run 50, `signoff run` and final report |
 | top setup slack, slow corner, `func` | 0 | -194.9 ps after the clock tree, hold +0.1 ps | run 52, `runs/top-first-pass.rst` |
 | slice clock insertion, slow corner | 250 ps | 197.0 to 463.2 ps | run 50, tree report |
 | SLVT share of cells | at most 35% | slice 11.1%, top 8.1%, placed | runs 50 and 52 |
