@@ -19,13 +19,18 @@ if {[llength $bank] != 4 || [llength $store] != 1} {
   error "floorplan: expected four fakeram7_128x64 and one fakeram_256x64, found [llength $bank] and [llength $store]"
 }
 
-# Names sort the two halves of each deep bank next to each other
+# Names sort the two halves of each deep bank next to each other. Stacked
+# macros keep a gap of one grid step: where they abutted, the wire into the
+# upper macro's lowest pin (read_data[0], at its south-west corner) came
+# within M4 spacing of the obstruction of the macro under it, four markers in
+# run 50's route. The rows in the gap fall inside the halos and are cut.
+set stack_gap [expr {round($macro_stack_gap * $dbu)}]
 set y [$core yMin]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $bank] {
   $inst setOrient MY
   $inst setLocation $column_x $y
   $inst setPlacementStatus FIRM
-  set y [expr {$y + [[$inst getMaster] getHeight]}]
+  set y [expr {$y + [[$inst getMaster] getHeight] + $stack_gap}]
 }
 set bank_top $y
 

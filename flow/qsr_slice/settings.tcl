@@ -27,8 +27,10 @@ set scan_enable_tile 8.64       ;# um, a square that holds about 30 SE pins
 # The slice's reset comes from the top's synchronised register
 set asynchronous_inputs {}
 
-# The macro column is 4 x 21.6 um of context bank and 42 um of descriptor store
-set min_core_height 128.4
+# The macro column is 4 x 21.6 um of context bank and 42 um of descriptor
+# store, with a gap under each of the four upper macros
+set macro_stack_gap 2.16        ;# um, one step of the macros' origin grid
+set min_core_height 137.04
 
 # CLOCK TREE
 # SLVT buffers keep the insertion under the plan's 250 ps at the slow corner

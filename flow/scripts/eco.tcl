@@ -51,7 +51,13 @@ dict for {name record} $before {
 check_placement -verbose
 
 # ROUTING
-# The nets of new, resized or moved cells lose their wires and are routed again
+# Every signal net loses its wires and is routed again from the new guides.
+# With only the nets of new, resized or moved cells unrouted (1,696 of 55,459
+# after 849 hold buffers), the router's first iteration on run 50's database
+# passed 1.4 million violations at 30% of the die and 3.8 million at the end,
+# with 11,345 connectivity breaks on nets it had been given routed, and then
+# crashed; no net's pins had changed besides those. With every wire gone the
+# first iteration runs as on a fresh route (runs/slice-eco.rst).
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -63,12 +69,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
+set touched [dict size $nets]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $changed] cells changed, [dict size $nets] nets rerouted"
+puts "eco: [dict size $changed] cells changed, $touched nets touched, every signal net rerouted"
 # The first route's overflow stays, and without -allow_congestion the
 # incremental route stops on it (GRT-0116)
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_REPORTS)/congestion_eco.rpt
@@ -81,7 +88,7 @@ detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
 set report $::env(FLOW_REPORTS)/eco.txt
 set stream [open $report w]
 puts $stream "cells changed: [dict size $changed]"
-puts $stream "nets rerouted: [dict size $nets]"
+puts $stream "nets touched: $touched (every signal net rerouted)"
 puts $stream "router violations: [detailed_route_num_drvs]"
 close $stream
 write_db $::env(FLOW_OUT)
