@@ -1,6 +1,14 @@
 # FLOORPLAN
 set utilisation 0.52            ;# over the core less the slices
-set aspect 0.5                  ;# core height over width
+# The strip above the slices carries the buses between the slices, the merge,
+# the staging buffer, the CRC and the AXI master along its length: 3,914 nets
+# crossed its middle on horizontal layers (run 55), more than the roughly
+# 3,700 tracks that M2, M4 and M6 offer across a strip of 80 um with a quarter
+# of them kept free. At a height of half the width the route overflowed by
+# 93,721 (run 54) and 90,138 (run 55); at 0.6 the strip is about 130 um high
+# and the placed top's route overflowed by 41 (run 57). The free-area
+# utilisation falls from 27% to about 18%, further from the plan's 52%.
+set aspect 0.6                  ;# core height over width
 set core_margin 2.16            ;# um
 set macro_halo 2.16             ;# um of free rows beside the macros
 # The widest channel under 12 um on the 1.728 um origin grid. Global route
@@ -17,7 +25,9 @@ set max_layer M7
 # The global placer packs cells to this density whatever the utilisation: at
 # 0.60 the strip's centre was full and its ends empty (run 46), and global
 # route overflowed on M2 (run 48); the slice's overflow fell from 1,032 to 63
-# when its density fell to 0.50 (runs 44, 49)
+# when its density fell to 0.50 (runs 44, 49). At 0.32 the cells spread over
+# the strip, but its global route overflowed as much as at 0.50 (run 55), since
+# its overflow comes from the buses that run along the strip (aspect above).
 set place_density 0.50
 set place_timing_driven 0
 set place_repair 1
@@ -71,8 +81,16 @@ set cts_hold_margin 15          ;# ps
 # progress in 45 minutes (run 52), so it is left out here. Each extra
 # global-route iteration costs minutes.
 set route_congestion_iterations 8
-# The strip's route has so far been judged at full capacity (runs 29 to 37)
-set route_layer_adjustment 0.0
+# The global router leaves a quarter of each layer's tracks free, as in the
+# slice. At full capacity run 52's route ended with 5 overflow, and the
+# detailed route's first iteration then left 277,499 violations on M2 to M7
+# (shorts and end-of-line spacing, the slice's pattern at full capacity in
+# run 38) and was not converging.
+set route_layer_adjustment 0.25
 set route_repair 0
 set route_end_iteration 30
-set eco_repair 1
+# No repair on the routed top either: setup repair on the top's global-route
+# parasitics made no progress in 45 minutes (run 52), and the ECO stage now
+# routes every net again. The top's setup miss is its clock tree's depth,
+# not something a repair pass mends.
+set eco_repair 0

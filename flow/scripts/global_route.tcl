@@ -1,6 +1,9 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_CONFIG)/settings.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+# The same share of tracks is kept free as in the route stage, so that this
+# measure of the placement reads as the final route will
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_layer_adjustment
 
 # GLOBAL ROUTE
 # The router is allowed overflow so that a congested strip still gives its
