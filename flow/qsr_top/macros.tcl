@@ -1,6 +1,6 @@
 # SLICES
-# Four slices in a row along the south, west to east in slice order, all R0,
-# over the rows of port buffers. The tap step cuts the rows within a halo of
+# Four slices in a row in the middle of the south edge, west to east in slice
+# order, all R0, over the rows of port buffers. The tap step cuts the rows within a halo of
 # every macro, so the buffer rows lie below that halo. Origins are on
 # multiples of 1.728 um in x and 4.32 um in y, where the slice's tracks meet
 # the top's.
@@ -13,7 +13,8 @@ set slices [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "q
 if {[llength $slices] != 4} {
   error "floorplan: expected four slices, found [llength $slices]"
 }
-set x [$core xMin]
+set row_width [expr {4 * [[[lindex $slices 0] getMaster] getWidth] + 3 * round($channel * $dbu)}]
+set x [expr {[$core xMin] + ([$core dx] - $row_width) / 2}]
 set y [expr {[$core yMin] + $buffer_rows * $row_height + round($macro_halo * $dbu)}]
 set y [expr {(($y + $track_y - 1) / $track_y) * $track_y}]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices] {

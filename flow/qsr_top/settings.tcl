@@ -1,14 +1,15 @@
 # FLOORPLAN
 set utilisation 0.52            ;# over the core less the slices
+set aspect 0.5                  ;# core height over width
 # The strip above the slices carries the buses between the slices, the merge,
 # the staging buffer, the CRC and the AXI master along its length: 3,914 nets
 # crossed its middle on horizontal layers (run 55), more than the roughly
 # 3,700 tracks that M2, M4 and M6 offer across a strip of 80 um with a quarter
-# of them kept free. At a height of half the width the route overflowed by
-# 93,721 (run 54) and 90,138 (run 55); at 0.6 the strip is about 130 um high
-# and the placed top's route overflowed by 41 (run 57). The free-area
-# utilisation falls from 27% to about 18%, further from the plan's 52%.
-set aspect 0.6                  ;# core height over width
+# of them kept free. With a strip of 80 um the route overflowed by 93,721
+# (run 54) and 90,138 (run 55), with one of 125 um by 41 (run 57). The core
+# keeps its 2 : 1 outline around the taller strip, so it is wider than the
+# row of slices, and the row stands in the middle of the south edge.
+set strip_height 125.28         ;# um, at least, from the slices' top edge to the core's
 set core_margin 2.16            ;# um
 set macro_halo 2.16             ;# um of free rows beside the macros
 # The widest channel under 12 um on the 1.728 um origin grid. Global route

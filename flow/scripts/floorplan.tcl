@@ -34,6 +34,11 @@ if {$level eq "qsr_top"} {
   set slice_width [expr {[$slice getWidth] / double($dbu)}]
   set slice_height [expr {[$slice getHeight] / double($dbu)}]
   set core_width [expr {ceil((4 * ($slice_width + 1.728) + 3 * $channel) / $step) * $step}]
+  # The row of slices stands on the port buffer rows and the halo, at most
+  # one 4.32 um origin step higher
+  set row_lift [expr {$buffer_rows * 0.27 + $macro_halo + 4.32}]
+  set strip_core_height [expr {ceil(($slice_height + $row_lift + $strip_height) / $step) * $step}]
+  set core_width [expr {max($core_width, ceil($strip_core_height / $aspect / $step) * $step)}]
   set core_height [expr {round($core_width * $aspect / $step) * $step}]
   set slice_area [expr {4 * $slice_width * $slice_height}]
   set macro_area [expr {$macro_area - $slice_area}]
