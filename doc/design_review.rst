@@ -86,9 +86,9 @@ Findings on the plan
        routing allows and the free-area utilisation is measured and listed.
      - ``runs/top-floorplan-place.rst`` (32.1% at 4.32 um channels) and
        ``runs/top-global-route-strip.rst`` (28.2% placed at 11.232 um).
-       The strip grew to 0.6 of the width for its buses (DR-09, run 57),
-       which takes the figure to about 18%. Missed and listed in
-       ``signoff/pending``
+       The strip grew to 125 um for its buses, and the 2 : 1 core to 613 um
+       around it (DR-09, run 58), which takes the figure to 12.7% of
+       107,533 um2. Missed and listed in ``signoff/pending``
    * - DR-09
      - The north strip above the slices needs about 1,320 horizontal wires
        against about 1,150 tracks.
@@ -107,8 +107,9 @@ Findings on the plan
        full capacity left 277,499 violations in its first iteration), the
        strip overflows by 93,721 at a height of half the width (run 54) and
        by 90,138 with its cells spread (run 55); 3,914 nets cross its middle.
-       At 0.6 of the width (a strip of about 130 um) the placed top's route
-       overflows by 41 (run 57). Open until the top routes
+       With a strip of 125 um the placed top's route overflows by 41 at 0.6
+       of the width (run 57) and by 2 in a 2 : 1 core of 613 um, wider than
+       the row of slices (run 58). Open until the top routes
    * - DR-10
      - Slice flops lag the top's by their insertion delay, so about 2,260
        top-to-slice paths need hold buffers.

@@ -544,6 +544,66 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 93,777 (slices included)
      - top-first-pass
+   * - 53
+     - ``qsr_slice``, commit 3573379: the stacked macros 2.16 um apart, otherwise run 50's flow (four threads)
+     - placement (+8.1 ps, hold -7.7 ps), clock tree (+0.3 ps, hold +14.9 ps), global route with 15 extra iterations and setup repair, 57 min from synthesis; stopped before detailed routing, which waits for memory and cores
+     - -34.7
+     - -0.03
+     - -59.9
+     - 34 (route, derated; M3 19, M5 15)
+     - \-
+     - 8,754 (placed)
+     - slice-eco
+   * - 54
+     - ``qsr_top``, run 52's placement with run 50's final slice views, a quarter of the tracks kept free in global route
+     - clock tree, global route with 8 extra iterations; stopped
+     - -182.8
+     - -16.0
+     - -1.8
+     - 93,721 (route, derated; M2 43,282, M4 35,125, M6 11,091)
+     - \-
+     - \-
+     - top-first-pass
+   * - 55
+     - ``qsr_top``, as run 54 with placement density 0.32
+     - placement (-165.0 ps, TNS -43.0 ns), clock tree, global route with 8 extra iterations; stopped
+     - -197.1
+     - -65.8
+     - +8.0
+     - 90,138 (route, derated; M2 40,946, M4 35,024, M6 10,996)
+     - \-
+     - \-
+     - top-first-pass
+   * - 56
+     - ``qsr_slice``, run 50's routed database through the ECO stage of commit 3573379 (every signal net routed again), five threads
+     - hold repair on extracted parasitics (-129.4 ps to -19.2 ps, 849 cells), then the detailed route of every signal net: 47,808, 13,377, 11,261, 1,946, 1,347, 1,292, 1,240 and 1,227 violations in its first eight iterations (about 7 minutes each after the first), against run 50's 428 and 30 at its fourth and fifth; ended by a machine restart in the ninth, no database written
+     - \-
+     - \-
+     - -19.2 (before routing)
+     - \-
+     - 1,227 (eighth iteration, not final)
+     - \-
+     - slice-eco
+   * - 57
+     - ``qsr_top``, as run 54 with an outline of 0.6 of the width (strip of 125 um), placement density 0.50
+     - placement (hold -6.0 ps), the placement's global route with 5 extra iterations; the outline breaks the required 2 : 1, so not taken further
+     - -95.7
+     - -0.3
+     - -6.0
+     - 41 (placed, derated; M2 10, M4 27, M6 4)
+     - \-
+     - \-
+     - top-first-pass
+   * - 58
+     - ``qsr_top``, commit 1503308: a 2 : 1 core of 613.44 x 306.72 um around a strip of 125 um, slices in the middle of the south edge
+     - placement (hold -5.5 ps), the placement's global route with 5 extra iterations; its clock tree and global route were started and lost with the machine, which was replaced with an empty ``/var/cache``
+     - -65.8
+     - -1.4
+     - -5.5
+     - 2 (placed, derated; M4 1, M6 1)
+     - \-
+     - 94,286 (slices included)
+     - top-first-pass
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

@@ -281,3 +281,80 @@ of its first iteration, after about 40 minutes, it counted 81,565
 violations, against 43,624 at the end of the slice's first iteration, so the
 top's route will take hours more; how it ends was not known when this record
 was written.
+
+Run 52 was stopped at the end of its first detailed-routing iteration, with
+277,499 violations (99,834 shorts, 107,336 end-of-line keep-out, 32,808
+metal spacing, 24,983 end-of-line spacing, 12,533 cut spacing; 111,079 of
+them on M2). Its global route had been made at full capacity, so the five
+overflows hid a strip that the router could not use. Commit 06c43cc keeps a
+quarter of every layer's tracks free in the top's global route and in the
+placement's route measure.
+
+Runs 54 and 55: the strip at a quarter of the tracks free
+---------------------------------------------------------
+
+Run 54 took run 52's placement, with run 50's routed slice views, through
+the clock tree and a global route that kept a quarter of the tracks free.
+After the tree, setup read -182.8 ps (TNS -16.0 ns) and hold -1.8 ps. The
+global route ended with 93,721 overflow (M2 43,282, M4 35,125, M6 11,091),
+nearly all of it in the strip between x = 160 and 330 um, over its whole
+height. Run 55 placed at a density of 0.32 to spread the strip's cells:
+placement -165.0 ps (TNS -43.0 ns), tree -197.1 ps (TNS -65.8 ns, hold
++8.0 ps, clock latency 416 to 826 ps), and 90,138 overflow, while the
+route's demand grew from 2.54 to 2.99 million. Spreading does not help: the
+wires, not the cells, fill the strip.
+
+A count of the nets that cross the vertical line x = 300 um of run 54's
+placement found 3,914 that run horizontally across it: about 1,020 between
+the slices and ``u_merge``, 286 from ``m_axi_rdata`` to the AXI master, and
+the rest among the staging lanes, the record routers and the MSI-X tables.
+The strip of about 80 um then offered about 3,700 derated horizontal
+tracks over M2 to M6, fewer than the nets that cross it, before any vertical
+wire or via takes its share. The strip had to grow.
+
+Runs 57 and 58: a taller strip
+------------------------------
+
+Run 57 set the outline's height to 0.6 of its width, which gave a strip of
+about 125 um over the slices. The placed top's global route overflowed by 41
+(M2 10, M4 27, M6 4) and placement read -95.7 ps (TNS -0.3 ns, hold
+-6.0 ps), but the floorplan check fails the aspect of 0.600, since the top is
+a 2 : 1 rectangle. Commit 1503308 keeps 2 : 1: the new setting
+``strip_height`` (125.28 um) and the slice row's height fix the core's
+height, and its width follows from the aspect. The core is 613.44 x
+306.72 um (die 617.76 x 311.04 um), with the row of slices in the middle of
+its south edge. The bump sources were written again for the wider die
+(15 x 7 bumps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 54 (strip about 80 um)
+     - run 57 (0.6 of the width)
+     - run 58 (2 : 1, 613 um)
+   * - placement setup, slow corner
+     - -133.9 ps (run 52)
+     - -95.7 ps
+     - -65.8 ps
+   * - placement TNS
+     - -1.1 ns (run 52)
+     - -0.3 ns
+     - -1.45 ns
+   * - placement hold, fast corner
+     - \-
+     - -6.0 ps
+     - -5.5 ps
+   * - global-route overflow, a quarter of the tracks free
+     - 93,721 (after the tree)
+     - 41 (placed)
+     - 2 (placed; M4 1, M6 1)
+   * - floorplan check
+     - \-
+     - fails the aspect
+     - passes but the free-area utilisation, 12.7% of 107,533 um2
+
+Run 58's design area is 94,286 um2 with the slices. Its clock tree and
+final global route were started and were lost, with every database of these
+runs, when the machine was replaced with an empty ``/var/cache``; the top is
+built again from committed files in the next run.

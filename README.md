@@ -15,19 +15,23 @@ hardened copies of `qsr_slice` under the top `qsr_top`, with 30 SRAM macros.
 The design is **not signed off**. The slice is placed at 45% of its core,
 not the specified 54%, because it does not route at 54% with signals up to
 M6 (three attempts, `runs/slice-route-capacity.rst`). At 45% the committed
-flow routes it to 4 router violations, all at the east edge of the
-context-bank macros (run 50). Its ECO stage crashed in the detailed route, so
-its final stage and GDS were made from the routed database itself: setup
-meets by 82.5 ps on extracted parasitics and hold misses by 129.4 ps. The
-top, on interim slice views, reaches global route with 5 overflow after the
-clock tree (run 52). The slice's first full sign-off run, on run 50's GDS,
-had by then passed size, design, grid, placement, LVS, equivalence,
-crossings, parasitics, corners and the bench, and failed slack (setup
--72.3 ps at the slow corner, hold -49.6 ps at the fast one) and electrical
-(slew over 320 ps at 332 pins); its structure items pass with the two
-entries now listed in `signoff/qsr_slice.toml`. Its remaining checks and the
-top's detailed route were still running when this commit landed. The RTL is not frozen. The open items
-are listed below and in `signoff/pending`.
+flow routed it to 4 router violations, all where the stacked context-bank
+macros abutted (run 50); the macros now stand 2.16 um apart, which has been
+taken to global route (run 53) but not yet routed. Run 50's ECO stage
+crashed in its detailed route, so its final stage and GDS were made from the
+routed database itself; the ECO stage now routes every signal net again,
+and on run 50's database it had reached 1,227 violations after eight
+iterations when the machine was replaced (run 56). The slice's first full
+sign-off run, on run 50's GDS, passed size, design, grid, placement, LVS,
+equivalence, crossings, parasitics, corners and the bench, and failed
+slack (setup -72.3 ps at the slow corner, hold -49.6 ps at the fast one),
+electrical (slew over 320 ps at 332 pins), clocks and routing. The top did
+not route with a strip of about 80 um above the slices (run 52: 277,499
+violations in the first detailed-route iteration; run 54: 93,721 global-route
+overflow); its 2 : 1 core is now 613 um wide around a strip of 125 um, and
+its placed global route overflows by 2 (run 58). Neither level has a
+committed signed-off GDS, and the RTL is not frozen. The open items are
+listed below and in `signoff/pending`.
 
 ## Targets
 
@@ -46,7 +50,7 @@ macro views, so every timing figure is an estimate.
 | slice cells at synthesis | about 26,000 (estimate) | 43,306 at `SHADOW_DEPTH` 16 | `make slice-synth` |
 | top cells at synthesis | about 17,000 (estimate) | 52,815 | `make top-netlist` |
 | slice utilisation | 54% | 45% committed, 46.4% placed; at 54% global route overflows by 25,450 | runs 50 and 43, `runs/slice-route-capacity.rst` |
-| top free-area utilisation | 52% | 27.0% placed | run 52, `runs/top-first-pass.rst` |
+| top free-area utilisation | 52% | 12.7% placed, in a 2 : 1 core of 613.44 x 306.72 um set by the strip the buses need | run 58, `runs/top-first-pass.rst` |
 | channels between slices | at most 12 um | 11.232 um | `runs/top-global-route-strip.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
 | slice setup slack, slow corner, `func` | 0 | -72.3 ps by the sign-off command (295 endpoints), +82.5 ps by the flow's final report; hold -49.6 ps at the fast corner (the ECO stage, which repaired it, crashed in its detailed route) | run 50, `signoff run` and final report |
@@ -56,9 +60,9 @@ macro views, so every timing figure is an estimate.
 | flops behind clock gates | at least 85% | slice 99.6% (synthesised), top 97.4% (placed) | `runs/slice-rtl-gates.rst`, `scripts/check_targets.py` |
 | standard-cell idle power | at most 15% of full-rate save | 4.42% on the synthesised netlists (16.02% before the new gates) | `runs/slice-rtl-gates.rst` |
 | scan chains | every chain shifts | 21 of 21 through the top's ports | `runs/scan-shift.rst`, placed netlists |
-| top global route | no overflow | 5 after the clock tree | run 52 |
+| top global route | no overflow | 2 on the placed top, a quarter of the tracks free; not yet run after the tree on this floorplan | run 58 |
 | slice global route | no overflow | 37 with a quarter of the tracks kept free, at 45% | run 50 |
-| slice detailed route | no violation | 4 (M4 spacing at the context-bank macros' east edge), every net routed, antennas clean | run 50 |
+| slice detailed route | no violation | 4 (M4 spacing where the stacked context-bank macros abutted), every net routed, antennas clean; the 2.16 um gap of commit 3573379 not yet routed | run 50 |
 | static IR drop per rail | 2.5% | not measured yet; the top's sign-off now feeds the mesh at 72 bumps on a 40 um grid (DR-12) | |
 
 ## Open items
@@ -115,11 +119,12 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   router violations, M4 spacing at the east edge of each of the four
   context-bank macros, after 26 iterations.
 - The ECO stage repaired run 50's hold from -129.4 to -19.2 ps (849 cells)
-  and then crashed in the detailed route (a segmentation fault after
-  `checkConnectivity break, net ctx_req_data[18]`, with degenerate wire
-  segments reported before it). Run 50's final stage, GDS and views were
-  therefore made from the routed database by hand, so they carry the hold
-  miss of 129.4 ps; `make` as committed stops at the ECO stage.
+  and then crashed in the detailed route with only the changed nets
+  unrouted. It now routes every signal net again (commit 3573379); on run
+  50's database that route stood at 1,227 violations after eight iterations,
+  against run 50's own 30 after five, when the machine was replaced (run 56,
+  `runs/slice-eco.rst`). Run 50's final stage, GDS and views were made from
+  the routed database by hand, so they carry the hold miss of 129.4 ps.
 - Hold is repaired after the tree and in the ECO stage only. On
   global-route parasitics hold repair at the slice, and setup repair at the
   top, printed no progress in 32 and 45 minutes (runs 50 and 52).
@@ -138,15 +143,16 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   the tree builder balances the registers on the ungated branch against the
   clock gates' subtrees. Each macro now has a clock buffer of its own
   (`runs/clock-macro-buffers.rst`).
-- The top reaches 27.0% of its free area against 52% (DR-08). The slices are
-  larger than planned (43,000 cells against 26,000), and a 2 : 1 outline
-  around a row of four of them leaves about 43,300 um2 free.
-- After the clock tree the top misses setup by 194.9 ps (TNS 16.3 ns) and
-  meets hold by 0.1 ps (run 52). Its tree reaches the top's registers at
-  about 420 to 840 ps and the slices' pins at about 181 ps, early by the
-  views' latency, so paths from the late record-routing flops into the
-  slices miss. Its global route leaves 5 overflow. The top's detailed route
-  was running, on interim slice views, when this commit landed.
+- The top reaches 12.7% of its free area against 52% (DR-08). The slices
+  are larger than planned (43,000 cells against 26,000), and the strip above
+  them had to grow to 125 um for the 3,914 nets that cross its middle
+  (runs 54 and 55 overflowed by about 90,000 with a strip of about 80 um), so
+  the 2 : 1 core is 613 um wide (run 58, `runs/top-first-pass.rst`).
+- The top has not been routed. On run 58's floorplan its placement misses
+  setup by 65.8 ps (TNS 1.45 ns) on interim slice views and its placed global
+  route overflows by 2; its clock tree and detailed route are still to run.
+  With the strip of about 80 um, the tree missed setup by 194.9 ps and the
+  late record-routing flops fed slice pins clocked early (run 52).
 - In `func` the paths between the slice chains' top pins and the slices are
   false, since `scan_en` is held low and those pins join only scan pins
   (`constraints/qsr_top.func.sdc`, checked by `scripts/check_floorplan.py`);
