@@ -23,6 +23,7 @@ endef
 .PHONY: slice-cts slice-global-route slice-route slice-eco slice-final top-cts top-route top-eco top-final
 .PHONY: do-slice-cts do-slice-global-route do-slice-route do-slice-eco do-slice-final do-top-cts do-top-route do-top-eco do-top-final
 .PHONY: top-netlist top-synth top-floorplan top-pdn top-global-place top-place top-global-route
+.PHONY: slice-early-abstract do-slice-early-abstract
 .PHONY: do-slice-synth do-slice-floorplan do-slice-pdn do-slice-global-place do-slice-place do-slice-abstract
 .PHONY: do-top-netlist do-top-synth do-top-floorplan do-top-pdn do-top-global-place do-top-place do-top-global-route
 
@@ -177,13 +178,35 @@ do-slice-abstract:
 	  FLOW_SDC=$(SLICE_SDC) FLOW_VIEW_LIBS='$(FLOW_$(call flow_upper,$(view))_CELLS) $(SLICE_MACRO_LIBS)' PLATFORM_DIR=$(ASAP7) \
 	  $(OPENROAD_RUN) -log $(SLICE)/logs/7_abstract_$(view).log flow/scripts/abstract.tcl &&) true
 
+# Early views of the slice, from its global route with placement
+# parasitics, let the top run to routing while the slice routes:
+# make top-route EARLY_VIEWS=1. The top's stages hash the views' content, so
+# they run again once the routed slice's views exist. The top's GDS needs the
+# slice's own GDS and the routed views in any case.
+slice-early-abstract: slice-global-route
+	@$(call flow_staged,$(SLICE)/views.early/qsr_slice_slow.lib,$(SLICE)/5_1_global_route.odb flow/scripts/abstract.tcl $(SLICE_SDC),do-slice-early-abstract)
+
+do-slice-early-abstract:
+	mkdir -p $(SLICE)/views.early $(SLICE)/logs
+	$(foreach view,fast typical slow,FLOW_VIEW=$(view) FLOW_IN=$(SLICE)/5_1_global_route.odb \
+	  FLOW_OUT=$(SLICE)/views.early/qsr_slice_$(view).lib \
+	  FLOW_SDC=$(SLICE_SDC) FLOW_VIEW_LIBS='$(FLOW_$(call flow_upper,$(view))_CELLS) $(SLICE_MACRO_LIBS)' PLATFORM_DIR=$(ASAP7) \
+	  $(OPENROAD_RUN) -log $(SLICE)/logs/7_early_abstract_$(view).log flow/scripts/abstract.tcl &&) true
+
 # QSR_TOP
 TOP := $(FLOW_BUILD)/qsr_top
 TOP_SDC := constraints/qsr_top.func.sdc
 TOP_MACRO_LIBS = $(KIT_LIB_fakeregfile_64x64) $(KIT_LIB_fakeram_256x64)
 TOP_RTL = $(shell $(FLOW_PY) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/qsr_top.json)
 TOP_SCRIPTS := flow/scripts/load.tcl flow/scripts/scan.tcl $(wildcard flow/qsr_top/*.tcl)
-TOP_VIEWS := $(SLICE)/views/qsr_slice.lef $(SLICE)/views/qsr_slice_slow.lib
+ifeq ($(EARLY_VIEWS),1)
+SLICE_VIEWS := $(SLICE)/views.early
+SLICE_VIEWS_STAGE := slice-early-abstract
+else
+SLICE_VIEWS := $(SLICE)/views
+SLICE_VIEWS_STAGE := slice-abstract
+endif
+TOP_VIEWS := $(SLICE_VIEWS)/qsr_slice.lef $(SLICE_VIEWS)/qsr_slice_slow.lib
 
 # The top's netlist needs no slice views: the slice is a black box in
 # synthesis, so CI can judge the top's constraints on it at every landing.
@@ -200,46 +223,46 @@ do-top-netlist:
 	cp $(TOP)/orfs/results/asap7/qsr_top/base/1_2_yosys.v $(TOP)/results/1_synth.v
 	cp $(TOP)/orfs/reports/asap7/qsr_top/base/synth_stat.txt $(TOP)/reports/synth_stat.txt
 
-top-synth: top-netlist slice-abstract
+top-synth: top-netlist $(SLICE_VIEWS_STAGE)
 	@$(call flow_staged,$(TOP)/results/1_synth.odb,$(TOP)/results/1_synth.v $(TOP_VIEWS) flow/scripts/link.tcl,do-top-synth)
 
 do-top-synth:
 	mkdir -p $(TOP)/logs
 	FLOW_IN=$(TOP)/results/1_synth.v FLOW_OUT=$(TOP)/results/1_synth.odb FLOW_LEVEL=qsr_top PLATFORM_DIR=$(ASAP7) \
-	  FLOW_LEFS='$(KIT_LEF_fakeregfile_64x64) $(KIT_LEF_fakeram_256x64) $(SLICE)/views/qsr_slice.lef' \
+	  FLOW_LEFS='$(KIT_LEF_fakeregfile_64x64) $(KIT_LEF_fakeram_256x64) $(SLICE_VIEWS)/qsr_slice.lef' \
 	  $(OPENROAD_RUN) -log $(TOP)/logs/1_link.log flow/scripts/link.tcl
 
 top-floorplan: top-synth
 	@$(call flow_staged,$(TOP)/2_1_floorplan.odb,$(TOP)/results/1_synth.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_VIEWS) flow/scripts/floorplan.tcl,do-top-floorplan)
 
 do-top-floorplan:
-	$(call flow_openroad,qsr_top,floorplan.tcl,$(TOP)/results/1_synth.odb,$(TOP)/2_1_floorplan.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+	$(call flow_openroad,qsr_top,floorplan.tcl,$(TOP)/results/1_synth.odb,$(TOP)/2_1_floorplan.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
 
 top-pdn: top-floorplan
 	@$(call flow_staged,$(TOP)/2_2_pdn.odb,$(TOP)/2_1_floorplan.odb $(TOP_SCRIPTS) flow/qsr_top/grid.tcl flow/scripts/pdn.tcl,do-top-pdn)
 
 do-top-pdn:
-	$(call flow_openroad,qsr_top,pdn.tcl,$(TOP)/2_1_floorplan.odb,$(TOP)/2_2_pdn.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+	$(call flow_openroad,qsr_top,pdn.tcl,$(TOP)/2_1_floorplan.odb,$(TOP)/2_2_pdn.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
 
 top-global-place: top-pdn
 	@$(call flow_staged,$(TOP)/3_1_global_place.odb,$(TOP)/2_2_pdn.odb $(TOP_SCRIPTS) flow/scripts/global_place.tcl,do-top-global-place)
 
 do-top-global-place:
-	$(call flow_openroad,qsr_top,global_place.tcl,$(TOP)/2_2_pdn.odb,$(TOP)/3_1_global_place.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+	$(call flow_openroad,qsr_top,global_place.tcl,$(TOP)/2_2_pdn.odb,$(TOP)/3_1_global_place.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
 
 top-place: top-global-place
 	@$(call flow_staged,$(TOP)/3_place.odb,$(TOP)/3_1_global_place.odb $(TOP_SCRIPTS) flow/scripts/place.tcl constraints/qsr_top.shift.sdc,do-top-place)
 
 do-top-place:
-	$(call flow_openroad,qsr_top,place.tcl,$(TOP)/3_1_global_place.odb,$(TOP)/3_place.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
-	$(call flow_openroad,qsr_top,check_mode.tcl,$(TOP)/3_place.odb,$(TOP)/3_check_shift,constraints/qsr_top.shift.sdc,$(TOP_MACRO_LIBS),$(SLICE)/views)
+	$(call flow_openroad,qsr_top,place.tcl,$(TOP)/3_1_global_place.odb,$(TOP)/3_place.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
+	$(call flow_openroad,qsr_top,check_mode.tcl,$(TOP)/3_place.odb,$(TOP)/3_check_shift,constraints/qsr_top.shift.sdc,$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
 
 # One global route of the top measures the north strip's congestion
 top-global-route: top-place
 	@$(call flow_staged,$(TOP)/4_global_route.odb,$(TOP)/3_place.odb $(TOP_SCRIPTS) flow/scripts/global_route.tcl,do-top-global-route)
 
 do-top-global-route:
-	$(call flow_openroad,qsr_top,global_route.tcl,$(TOP)/3_place.odb,$(TOP)/4_global_route.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+	$(call flow_openroad,qsr_top,global_route.tcl,$(TOP)/3_place.odb,$(TOP)/4_global_route.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
 
 top-floorplan-check: top-place
 	openroad -exit -no_init -python scripts/check_floorplan.py --pending signoff/pending --level qsr_top $(TOP)/3_place.odb
@@ -248,30 +271,30 @@ top-cts: top-place
 	@$(call flow_staged,$(TOP)/4_cts.odb,$(TOP)/3_place.odb $(TOP_SCRIPTS) flow/scripts/cts.tcl,do-top-cts)
 
 do-top-cts:
-	$(call flow_openroad,qsr_top,cts.tcl,$(TOP)/3_place.odb,$(TOP)/4_cts.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+	$(call flow_openroad,qsr_top,cts.tcl,$(TOP)/3_place.odb,$(TOP)/4_cts.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
 
 top-global-route-final: top-cts
 	@$(call flow_staged,$(TOP)/5_1_global_route.odb,$(TOP)/4_cts.odb $(TOP_SCRIPTS) flow/scripts/route_global.tcl,do-top-global-route-final)
 
 do-top-global-route-final:
-	$(call flow_openroad,qsr_top,route_global.tcl,$(TOP)/4_cts.odb,$(TOP)/5_1_global_route.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+	$(call flow_openroad,qsr_top,route_global.tcl,$(TOP)/4_cts.odb,$(TOP)/5_1_global_route.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
 
 top-route: top-global-route-final
 	@$(call flow_staged,$(TOP)/5_2_route.odb,$(TOP)/5_1_global_route.odb $(TOP_SCRIPTS) flow/scripts/route_detail.tcl,do-top-route)
 
 do-top-route:
-	$(call flow_openroad,qsr_top,route_detail.tcl,$(TOP)/5_1_global_route.odb,$(TOP)/5_2_route.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+	$(call flow_openroad,qsr_top,route_detail.tcl,$(TOP)/5_1_global_route.odb,$(TOP)/5_2_route.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
 
 top-eco: top-route
 	@$(call flow_staged,$(TOP)/5_3_eco.odb,$(TOP)/5_2_route.odb $(TOP_SCRIPTS) flow/scripts/eco.tcl,do-top-eco)
 
 do-top-eco:
-	$(call flow_openroad,qsr_top,eco.tcl,$(TOP)/5_2_route.odb,$(TOP)/5_3_eco.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
+	$(call flow_openroad,qsr_top,eco.tcl,$(TOP)/5_2_route.odb,$(TOP)/5_3_eco.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
 
 top-final: top-eco slice-final
 	@$(call flow_staged,$(TOP)/final/6_final.gds,$(TOP)/5_3_eco.odb $(SLICE)/final/6_final.gds $(TOP_SCRIPTS) flow/scripts/final.tcl,do-top-final)
 
 do-top-final:
 	mkdir -p $(TOP)/final
-	$(call flow_openroad,qsr_top,final.tcl,$(TOP)/5_3_eco.odb,$(TOP)/final/6_final.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE)/views)
-	$(call flow_gds,qsr_top,$(KIT_LEF_fakeregfile_64x64) $(KIT_LEF_fakeram_256x64) $(CURDIR)/$(SLICE)/views/qsr_slice.lef,$(SLICE)/final/6_final.gds)
+	$(call flow_openroad,qsr_top,final.tcl,$(TOP)/5_3_eco.odb,$(TOP)/final/6_final.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
+	$(call flow_gds,qsr_top,$(KIT_LEF_fakeregfile_64x64) $(KIT_LEF_fakeram_256x64) $(CURDIR)/$(SLICE_VIEWS)/qsr_slice.lef,$(SLICE)/final/6_final.gds)

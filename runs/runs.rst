@@ -604,6 +604,26 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 94,286 (slices included)
      - top-first-pass
+   * - 59
+     - ``qsr_slice``, commit 1503308 on a replaced machine with an empty ``/var/cache`` (eight threads)
+     - global route, equal to run 53 in every figure; its detailed route on five threads stood at 25,373 violations at 70% of the first iteration when the session ended, no database kept
+     - -34.7
+     - -0.03
+     - -59.9
+     - 34 (route, derated; M3 19, M5 15)
+     - \-
+     - 8,754 (placed)
+     - slice-route
+   * - 60
+     - ``qsr_slice``, as run 59, rebuilt on a replaced machine (eight threads)
+     - global route, equal to run 59; its report lists 38 pins over the 320 ps slew limit (up to 561.5 ps), which a ``repair_design`` on that route mends with 9 buffers in 6 nets; detailed route stopped after 15 minutes for the change of run 61
+     - -34.7
+     - -0.03
+     - -59.9
+     - 34 (route, derated; M3 19, M5 15)
+     - \-
+     - 8,754 (placed)
+     - slice-route
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

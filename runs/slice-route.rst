@@ -236,3 +236,48 @@ ideal clocks. Its global route, on the placed database without a tree and
 with the quarter taken off, sees 708,287 usable M3 tracks and 545,397 on M5,
 against run 39's 520,883 and 406,955. The route had not ended when the
 session closed, so its overflow is not known.
+
+Runs 60 and 61: slew after the global route's repair
+----------------------------------------------------
+
+Run 60 rebuilt run 59 on a replaced machine and came out equal to it in
+every figure. Its global-route report (``reports/global_route.txt``) lists
+38 pins over the 320 ps slew limit, up to 561.5 ps, although the repair
+after global route had found 48 slew violations and left none. The worst
+nets are placement buffers driving small clusters 80 um or more away, such
+as ``net4395`` (``place4395``, a BUFx3 at y 113.5 um, seven loads at y 31 to
+34 um, 49 fF of wire on global-route parasitics). The incremental route that
+follows the repair gave such nets new, longer routes. A ``repair_design`` on
+that route, in a probe session on run 60's database, found 6 nets and mended
+them with 9 buffers, after which no pin was over the limit. This is the
+lead for the slew misses of run 50's sign-off (332 pins at SS,
+``qsr_slice:electrical``), for which the ECO's ``repair_design`` on
+extracted parasitics had found nothing to do.
+
+Run 61 repairs in two rounds, each with its own incremental route
+(``flow/scripts/route_global.tcl``). The second round found the same 6 slew
+violations (10 buffers) and one setup endpoint (11 cells resized):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - run 60, one round
+     - run 61, two rounds
+   * - setup after the last repair, before its route (ps)
+     - +0.09
+     - +0.11
+   * - setup on the final route, WNS / TNS
+     - -34.7 ps / -34.7 ps
+     - -6.8 ps / -10.3 ps
+   * - hold on the final route (ps)
+     - -59.9
+     - -59.9
+   * - pins over the 320 ps slew limit
+     - 38, up to 561.5 ps
+     - none
+
+The hold misses are the scan inputs of the context port's registers
+(``u_ctx_bank.request_select[11]``/SI and others, -59.9 to -44.8 ps), which
+the tree's hold repair met on placement parasitics (+14.9 ps); they are left
+to the ECO stage's repair on extracted parasitics.

@@ -27,16 +27,25 @@ global_route -allow_congestion -verbose -congestion_iterations $route_congestion
 # parasitics the slice's hold repair printed nothing past its first line in
 # 32 minutes (run 50), where on extracted ones it mended 1,369 endpoints in
 # minutes (run 47's database).
+#
+# Two rounds: the incremental route after the first round gives some nets new
+# and longer routes, and run 60's first route left 38 pins over the 320 ps
+# slew limit (up to 561 ps, 84 um wires from placement buffers) after a
+# repair that had left none. A repair_design on that route found 6 of those
+# nets and mended them with 9 buffers, so a second round repairs what the
+# first round's route broke.
 if {$route_repair} {
-  estimate_parasitics -global_routing
-  repair_design
-  repair_timing -setup -repair_tns 100
-  global_route -start_incremental
-  detailed_placement -max_displacement $place_displacement
-  # The first route's overflow stays, and without -allow_congestion the
-  # incremental route stops on it (GRT-0116)
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_REPORTS)/congestion_repair.rpt
-  check_placement -verbose
+  foreach round {1 2} {
+    estimate_parasitics -global_routing
+    repair_design
+    repair_timing -setup -repair_tns 100
+    global_route -start_incremental
+    detailed_placement -max_displacement $place_displacement
+    # The first route's overflow stays, and without -allow_congestion the
+    # incremental route stops on it (GRT-0116)
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_REPORTS)/congestion_repair_$round.rpt
+    check_placement -verbose
+  }
 }
 global_connect
 check_supply_pins
