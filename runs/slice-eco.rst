@@ -74,3 +74,33 @@ the column. Run 53 took the committed flow from synthesis to global route in
 Its detailed route waits for memory: with probe B and the top's runs on the
 machine, a third router of 20 to 25 GB did not fit in 47 GB. Whether the gap
 clears the four markers is therefore not yet known.
+
+Run 61: the gap routed, and the ECO stage to its end
+----------------------------------------------------
+
+Run 61 is the committed flow at commit 9b08c3d (global-route repair in two
+rounds, ``runs/slice-route.rst``), on ten threads for detailed routing and
+the ECO stage.
+
+The detailed route from run 61's global route ended with no violation after
+nine iterations (43,457, 10,499, 8,796, 501, 60, 29, 24, 24, 0) in 40
+minutes, peak 23.6 GB; every net is routed and ``check_antennas`` found
+nothing. The 2.16 um gap between the stacked macros removed run 50's four M4
+spacing markers.
+
+The ECO stage then read the routed database with extracted parasitics:
+
+* ``repair_design``: nothing to do. It printed ``EST-0027`` (no estimated
+  parasitics, wire-load models used), so it did not judge the extracted
+  wires, and run 50's sign-off slew misses are not tested by it.
+* setup: no violation on extracted parasitics.
+* hold, scan controls free: 1,362 endpoints, worst -111.2 ps and total
+  -5.66 ns (``u_ctx_bank.request_valid``), to +15.0 ps, the stage's margin;
+  the area grew by 0.6%.
+* 793 cells changed and legalised with the others locked (at most 13.3 um
+  moved), 1,582 nets touched, and every signal net routed again.
+
+Its detailed route took 28 iterations and 51 minutes (peak 24.7 GB):
+47,064, 11,655, 9,922, 820, 234, 173, 119, 119, 86, 31, 31, 3, 3, then 1 in
+each of the last fifteen. The one left is an M3 metal spacing between
+``scan_enable_leaf_21`` and a VSS rail at (34.614, 165.763) um.
