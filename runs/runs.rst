@@ -624,6 +624,26 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 8,754 (placed)
      - slice-route
+   * - 61
+     - ``qsr_slice``, commit 9b08c3d: global-route repair in two rounds (eight threads to global route, ten for detailed route and ECO)
+     - global route (-6.8 ps, TNS -10.3 ps, hold -59.9 ps, no pin over the slew limit); detailed route with no violation in nine iterations (40 min); ECO stage: hold -111.2 to +15.0 ps on extracted parasitics, 793 cells, every signal net rerouted to 1 violation in 28 iterations (51 min); final stage, GDS, views; sign-off FAIL with slack, electrical, clocks and routing open (``runs/slice-eco.rst``)
+     - -121.8 (sign-off, SS)
+     - -15.5 (sign-off)
+     - -32.4 (sign-off, FF)
+     - 34 (route, derated; M3 19, M5 15)
+     - 1 (M3 spacing)
+     - 9,865 (final)
+     - slice-eco
+   * - 62
+     - ``qsr_top``, commit 9b08c3d on run 58's floorplan, with early slice views from run 61's global route (four threads, eight for detailed route)
+     - placement (-44.6 ps, hold -2.4 ps), clock tree (-127.0 ps, TNS -43.4 ns, hold +14.8 ps, 6,800 hold buffers), global route without repair, detailed route: first iteration 41,376 violations in 24 minutes
+     - -267.5 (global route)
+     - -224.2 (global route)
+     - -122.3 (global route)
+     - 10 (route, derated; M2 2, M3 4, M6 2, M7 2)
+     - \-
+     - 94,283 (placed, slices included)
+     - top-first-pass
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

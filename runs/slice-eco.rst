@@ -104,3 +104,45 @@ Its detailed route took 28 iterations and 51 minutes (peak 24.7 GB):
 47,064, 11,655, 9,922, 820, 234, 173, 119, 119, 86, 31, 31, 3, 3, then 1 in
 each of the last fifteen. The one left is an M3 metal spacing between
 ``scan_enable_leaf_21`` and a VSS rail at (34.614, 165.763) um.
+
+Run 61's sign-off
+-----------------
+
+``signoff run signoff/qsr_slice.toml`` on run 61's final database and GDS
+took 21 minutes. Excerpt of its summary:
+
+::
+
+   PASS  size, placement, structure, grid, design, crossings, coverage,
+         bench, equiv, macros, lvs, parasitics, corners, gatesim, drc,
+         exceptions, constrained, sdc, ir
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 313 pins over; worst _73436_/C 0.3937 ns (at most 0.32)
+         fail slew/func/TT: 98 pins over; worst _46694_/B 0.3657 ns
+         fail slew/func/FF: 121 pins over; worst _46694_/B 0.3638 ns
+   OPEN  slack        29 of 36 items passed
+         fail setup/func/SS: -0.12178 ns, ctx_req_queue[1] to
+              u_ctx_bank.request_select[101]$_SDFF_PP0_/D; 368 of 15373 endpoints miss, by 15.54 ns in all
+         fail hold/func/FF: -0.032397 ns, seq_quiesced$_SDFF_PP0_/QN to
+              u_quiesce.g_function[36].g_queue[1].run_state[0]$_SDFFE_PP0P_/SI; 74 of 15373 endpoints miss
+   OPEN  clocks       8 of 10 items passed
+         fail slew/func/TT: 158.75 ps (at most 60), u_ctx_bank.s1_op[2]$_DFF_P_/CLK; 5 of 7312 pins over
+   OPEN  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/M3: 1: VSS and scan_enable_leaf_21 at 34.614 165.780 um
+   ERROR record       runs/signoff.csv has no row for qsr_slice
+   figures: synth_cells=43301 die_area_um2=20155 core_area_um2=18924 cell_area_um2=7652.7
+            wire_length_um=7.2569e+05 power_mw=30.282 setup_slack_ns=-0.12178 hold_slack_ns=-0.032397
+
+Against run 50's run: drc and LVS still pass, the port-register skew now
+passes, and setup got worse. The worst setup path is a context-port input
+(500 ps budget after the reference register's clock at 418.8 ps) through
+two buffers that the ECO's hold repair added (``hold16265``, ``hold16266``,
+54 ps) into ``request_select[101]``, whose gated branch clocks it at
+366.8 ps. The ECO's repair judged the ports against the budget that the
+flow's SDC computes when it is read, before the parasitics are loaded, so
+the hold buffers it added cost setup that it did not see. The flow's own
+final report on the same database reads setup +59.9 ps and hold -53.7 ps;
+a separate session that read the written SPEF read +56.8 ps hold at
+``request_valid``, where the final report had -53.7 ps. The final report's
+figures are therefore not to be trusted until the stage reads its SPEF for
+each corner, as sign-off does.

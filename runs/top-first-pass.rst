@@ -358,3 +358,49 @@ Run 58's design area is 94,286 um2 with the slices. Its clock tree and
 final global route were started and were lost, with every database of these
 runs, when the machine was replaced with an empty ``/var/cache``; the top is
 built again from committed files in the next run.
+
+Run 62: the top to detailed routing on early slice views
+--------------------------------------------------------
+
+Run 62 builds the top from committed files on run 58's floorplan, with the
+slice's views written from run 61's global-routed database
+(``make top-route EARLY_VIEWS=1``: ``build/flow/qsr_slice/views.early``,
+one corner a session, placement parasitics), so that the top ran beside the
+slice's detailed route. Four threads up to global route, eight for the
+detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS, slow corner
+     - hold, fast corner
+     - other
+   * - placement
+     - -44.6 ps / -0.69 ns
+     - -2.4 ps
+     - 50% of the core's rows by ``report_design_area`` (94,283 um2 with the slices)
+   * - clock tree
+     - -127.0 ps / -43.4 ns
+     - +14.8 ps
+     - 6,800 hold buffers; ``core_clk`` insertion 387.1 to 855.9 ps (the latest a staging register file's read clock), 2,004 setup endpoints left by repair
+   * - global route, no repair (``route_repair`` 0)
+     - -267.5 ps / -224.2 ns
+     - -122.3 ps
+     - overflow 10 (M2 2, M3 4, M6 2, M7 2); 204 pins over the slew limit, the worst the inputs of the macros' own clock buffers (613.4 ps at the MSI-X table's, 440.1 ps at staging lanes 0 and 1)
+
+The worst path after the tree runs from the ``doorbell_queue[0]`` input,
+whose budget counts from the registers' mean arrival (715.5 ps), to the
+enable of a record-routing clock gate that the tree clocks at 540.9 ps,
+175 ps earlier. At global route the worst hold misses are the staging
+register files' write data and the MSI-X table's ``ce_in`` (-122 ps): the
+macros' clock buffers stand beside the macros, far from the tree leaf whose
+feed they share, and the long unbuffered wire to them makes their clocks
+late on global-route parasitics, which the tree's placement estimate did not
+show.
+
+The first detailed-route attempt on four threads reached 23.7 GB while the
+slice's ECO stage held 23.3 GB, with 1 GB left, and was stopped. The second,
+on eight threads beside the slice's final stage and sign-off, ended its
+first iteration with 41,376 violations in 24 minutes (run 52 at full
+capacity: 277,499), peak 29.0 GB.
