@@ -8,36 +8,34 @@ of 64 functions, or of the whole device, to host memory over a 512-bit AXI4
 master at one beat per cycle. It is implemented on ASAP7 at 1.0 GHz as four
 hardened copies of `qsr_slice` under the top `qsr_top`, with 30 SRAM macros.
 
-![qsr_top placed (run 52 of runs/runs.rst, interim slice views): the four slices along the south, the MSI-X halves at the west end of the north strip and the two staging groups mirrored about its centre, cells coloured by unit](doc/pictures/qsr_top_place.png)
+![qsr_top placed (run 62 of runs/runs.rst, early slice views): a 2 : 1 core of 613 x 307 um, the four slices in the middle of the south edge, the MSI-X halves at the west end of the north strip and the staging register files at both ends of its north edge, cells coloured by unit](doc/pictures/qsr_top_place.png)
 
-![qsr_slice placed at 45% with the 256-bit lanes (run 50, the committed flow): the context bank and the descriptor store in one column on the west edge, pins black, cells coloured by unit](doc/pictures/qsr_slice_place.png)
+![qsr_slice placed at 45% with the 256-bit lanes (run 61, the committed flow): the context bank and the descriptor store in one column on the west edge, the macros 2.16 um apart, pins black, cells coloured by unit](doc/pictures/qsr_slice_place.png)
 
 The design is **not signed off**. The slice is placed at 45% of its core,
 not the specified 54%, because it does not route at 54% with signals up to
 M6 (three attempts, `runs/slice-route-capacity.rst`). At 45% the committed
-flow routed it to 4 router violations, all where the stacked context-bank
-macros abutted (run 50); the macros now stand 2.16 um apart, which has been
-taken to global route (run 53) but not yet routed. Run 50's ECO stage
-crashed in its detailed route, so its final stage and GDS were made from the
-routed database itself; the ECO stage now routes every signal net again,
-and on run 50's database it had reached 1,227 violations after eight
-iterations when the machine was replaced (run 56). The slice's first full
-sign-off run, on run 50's GDS, passed size, design, grid, placement, LVS,
-equivalence, crossings, parasitics, corners and the bench, and failed
-slack (setup -72.3 ps at the slow corner, hold -49.6 ps at the fast one),
-electrical (slew over 320 ps at 332 pins), clocks and routing. The top did
-not route with a strip of about 80 um above the slices (run 52: 277,499
-violations in the first detailed-route iteration; run 54: 93,721 global-route
-overflow); its 2 : 1 core is now 613 um wide around a strip of 125 um, and
-its placed global route overflows by 2 (run 58). Neither level has a
-committed signed-off GDS, and the RTL is not frozen. The open items are
-listed below and in `signoff/pending`.
+flow now routes it with no violation (run 61; the stacked context-bank
+macros stand 2.16 um apart), and its ECO stage mends hold on extracted
+parasitics and routes every signal net again, which left one M3 spacing
+violation. The slice's sign-off run on run 61's GDS passes size, design,
+grid, placement, structure, LVS, DRC, equivalence, gate-level simulation,
+crossings, parasitics, corners, IR, SDC and the bench, and fails slack
+(setup -121.8 ps at the slow corner, hold -32.4 ps at the fast one),
+electrical (slew over 320 ps at 313 pins), clocks (clock slew at 5 pins) and
+routing (that one marker); its figures are not yet in `runs/signoff.csv`.
+The top routes for the first time on its 2 : 1 core of 613 um around a
+strip of 125 um: run 62, on early slice views, went through the clock tree
+(-127.0 ps) and global route (10 overflow, -267.5 ps without repair) into
+detailed routing, whose first iteration left 41,376 violations, against
+277,499 with the old strip. Neither level has a signed-off GDS, and the RTL
+is not frozen. The open items are listed below and in `signoff/pending`.
 
 ## Targets
 
-Figures come from the runs named in `runs/runs.rst`. Run 50 is the slice in
-the committed flow, and runs 51 and 52 are tops on interim slice views from
-run 50's placement and tree. Memory timing rests on the kit's typical-only
+Figures come from the runs named in `runs/runs.rst`. Run 61 is the slice in
+the committed flow, and run 62 the top on early slice views from run 61's
+global route; runs 50 to 52 are the earlier slice and tops. Memory timing rests on the kit's typical-only
 macro views, so every timing figure is an estimate.
 
 | target | limit | measured | run |
@@ -53,16 +51,16 @@ macro views, so every timing figure is an estimate.
 | top free-area utilisation | 52% | 12.7% placed, in a 2 : 1 core of 613.44 x 306.72 um set by the strip the buses need | run 58, `runs/top-first-pass.rst` |
 | channels between slices | at most 12 um | 11.232 um | `runs/top-global-route-strip.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
-| slice setup slack, slow corner, `func` | 0 | -72.3 ps by the sign-off command (295 endpoints), +82.5 ps by the flow's final report; hold -49.6 ps at the fast corner (the ECO stage, which repaired it, crashed in its detailed route) | run 50, `signoff run` and final report |
-| top setup slack, slow corner, `func` | 0 | -194.9 ps after the clock tree, hold +0.1 ps | run 52, `runs/top-first-pass.rst` |
-| slice clock insertion, slow corner | 250 ps | 197.0 to 463.2 ps | run 50, tree report |
-| SLVT share of cells | at most 35% | slice 11.1%, top 8.1%, placed | runs 50 and 52 |
+| slice setup slack, slow corner, `func` | 0 | -121.8 ps by the sign-off command (368 endpoints), a context-port input through two of the ECO's hold buffers; hold -32.4 ps at the fast corner (74 endpoints) | run 61, `signoff run`, `runs/slice-eco.rst` |
+| top setup slack, slow corner, `func` | 0 | -127.0 ps after the clock tree, -267.5 ps at global route without repair; hold +14.8 and -122.3 ps | run 62, `runs/top-first-pass.rst` |
+| slice clock insertion, slow corner | 250 ps | 193.2 to 466.2 ps, the latest a context-bank macro | run 61, tree report |
+| SLVT share of cells | at most 35% | slice 11.1%, top 8.4%, placed | runs 61 and 62 |
 | flops behind clock gates | at least 85% | slice 99.6% (synthesised), top 97.4% (placed) | `runs/slice-rtl-gates.rst`, `scripts/check_targets.py` |
 | standard-cell idle power | at most 15% of full-rate save | 4.42% on the synthesised netlists (16.02% before the new gates) | `runs/slice-rtl-gates.rst` |
 | scan chains | every chain shifts | 21 of 21 through the top's ports | `runs/scan-shift.rst`, placed netlists |
-| top global route | no overflow | 2 on the placed top, a quarter of the tracks free; not yet run after the tree on this floorplan | run 58 |
-| slice global route | no overflow | 37 with a quarter of the tracks kept free, at 45% | run 50 |
-| slice detailed route | no violation | 4 (M4 spacing where the stacked context-bank macros abutted), every net routed, antennas clean; the 2.16 um gap of commit 3573379 not yet routed | run 50 |
+| top global route | no overflow | 10 after the tree, a quarter of the tracks free (2 on the placed top in run 58) | run 62 |
+| slice global route | no overflow | 34 with a quarter of the tracks kept free, at 45% | run 61 |
+| slice detailed route | no violation | none after nine iterations, every net routed, antennas clean; 1 M3 spacing after the ECO stage's reroute of every net, which sign-off confirms | run 61 |
 | static IR drop per rail | 2.5% | not measured yet; the top's sign-off now feeds the mesh at 72 bumps on a 40 um grid (DR-12) | |
 
 ## Open items
@@ -115,19 +113,32 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   density of 0.50. The global placer packs cells to that density whatever the
   utilisation, which is why 45% at a density of 0.60 left the slice's south
   empty and 40% routed worse (runs 44, 45 and 49).
-- Run 50, the slice in the committed flow, ended its detailed route with 4
-  router violations, M4 spacing at the east edge of each of the four
-  context-bank macros, after 26 iterations.
-- The ECO stage repaired run 50's hold from -129.4 to -19.2 ps (849 cells)
-  and then crashed in the detailed route with only the changed nets
-  unrouted. It now routes every signal net again (commit 3573379); on run
-  50's database that route stood at 1,227 violations after eight iterations,
-  against run 50's own 30 after five, when the machine was replaced (run 56,
-  `runs/slice-eco.rst`). Run 50's final stage, GDS and views were made from
-  the routed database by hand, so they carry the hold miss of 129.4 ps.
+- The ECO stage mends hold on extracted parasitics and then routes every
+  signal net again, clock nets included (commit 3573379; with only the
+  changed nets unrouted the router crashed on run 50). On run 61 it took hold
+  from -111.2 to +15.0 ps, but the reroute moved the clocks, and sign-off
+  reads -32.4 ps at the fast corner and one M3 spacing violation
+  (`runs/slice-eco.rst`). Its hold buffers on the context-port inputs cost
+  setup that it did not see, since the flow's SDC computes the port budget's
+  reference before the parasitics are read: sign-off's worst setup path,
+  -121.8 ps, runs through two of them.
+- The flow's final report (`reports/final.txt`) reads hold -53.7 ps where a
+  session that read the written SPEF read +56.8 ps on the same path, and
+  setup +59.9 ps where sign-off reads -121.8 ps; only sign-off's figures are
+  quoted.
+- Slew: the global route's second repair round leaves no pin over 320 ps on
+  global-route parasitics (run 61, against 38 up to 561.5 ps in one round),
+  but the routed slice still has 313 at the slow corner, and the ECO's
+  `repair_design` runs without parasitics (EST-0027), so it mends none.
 - Hold is repaired after the tree and in the ECO stage only. On
   global-route parasitics hold repair at the slice, and setup repair at the
   top, printed no progress in 32 and 45 minutes (runs 50 and 52).
+- The macros' clock buffers stand beside the macros and share the feed of
+  the nearest tree leaf, so the wire to them is long and unbuffered: at the
+  top it gave 613.4 ps of slew at the MSI-X table's clock buffer and hold
+  misses of 122 ps at the staging register files' write data on
+  global-route parasitics (run 62), and at the slice a context-bank macro is
+  clocked at 466.2 ps, the latest sink.
 - In local builds at depths 32 and 48 all twelve bench runs pass, and the
   depth-48 image takes 499 cycles from the APB access (493 from the
   command's start in the core). Only depth 16 is built and run in CI.
@@ -148,11 +159,14 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   them had to grow to 125 um for the 3,914 nets that cross its middle
   (runs 54 and 55 overflowed by about 90,000 with a strip of about 80 um), so
   the 2 : 1 core is 613 um wide (run 58, `runs/top-first-pass.rst`).
-- The top has not been routed. On run 58's floorplan its placement misses
-  setup by 65.8 ps (TNS 1.45 ns) on interim slice views and its placed global
-  route overflows by 2; its clock tree and detailed route are still to run.
-  With the strip of about 80 um, the tree missed setup by 194.9 ps and the
-  late record-routing flops fed slice pins clocked early (run 52).
+- The top's clock tree inserts 387.1 to 855.9 ps on `core_clk` and missed
+  setup by 127.0 ps (TNS 43.4 ns) after 6,800 hold buffers; its worst path
+  is an input into a record-routing clock gate that the tree clocks 175 ps
+  before the registers that the input's budget counts from. Without repair
+  at global route the top reads -267.5 ps (run 62). Its detailed route, on
+  early slice views, is the first of this floorplan (41,376 violations after
+  the first iteration), and needs about 30 GB, so it cannot run beside
+  another router or a sign-off run on this machine's 47 GB.
 - In `func` the paths between the slice chains' top pins and the slices are
   false, since `scan_en` is held low and those pins join only scan pins
   (`constraints/qsr_top.func.sdc`, checked by `scripts/check_floorplan.py`);
