@@ -133,6 +133,12 @@ took 21 minutes. Excerpt of its summary:
    figures: synth_cells=43301 die_area_um2=20155 core_area_um2=18924 cell_area_um2=7652.7
             wire_length_um=7.2569e+05 power_mw=30.282 setup_slack_ns=-0.12178 hold_slack_ns=-0.032397
 
+A second run with ``--record`` (34 minutes, three jobs, beside the top's
+detailed route) gave the same items and wrote the 18 figures to
+``runs/signoff.csv``; with every failed check on ``signoff/pending`` its
+verdict is ``SIGNOFF OPEN qsr_slice (not signed off): 24 passed; open:
+routing, slack, clocks, electrical``.
+
 Against run 50's run: drc and LVS still pass, the port-register skew now
 passes, and setup got worse. The worst setup path is a context-port input
 (500 ps budget after the reference register's clock at 418.8 ps) through
