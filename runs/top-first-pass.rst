@@ -404,3 +404,13 @@ slice's ECO stage held 23.3 GB, with 1 GB left, and was stopped. The second,
 on eight threads beside the slice's final stage and sign-off, ended its
 first iteration with 41,376 violations in 24 minutes (run 52 at full
 capacity: 277,499), peak 29.0 GB.
+
+The detailed route ran all 30 iterations: 41,376, 11,113, 8,913, 718, 229,
+54, 38, 28, 22, 22, 13, 7, 7, then 1 in each of the last seventeen, in
+1 h 27 min on eight threads (peak 30.7 GB). Every net is routed and
+``check_antennas`` found nothing. The one violation left is an M3 metal
+spacing between ``_00905_`` and a VSS rail at (269.514, 305.083) um, near
+the core's north edge, the same kind as the slice's one marker after its
+ECO stage. The top's ECO stage passes the routed database on unchanged
+(``eco_repair`` 0), and its final stage placed 2,976,122 filler cells in
+the free area.
