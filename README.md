@@ -26,9 +26,10 @@ electrical (slew over 320 ps at 313 pins), clocks (clock slew at 5 pins) and
 routing (that one marker); its figures are not yet in `runs/signoff.csv`.
 The top routes for the first time on its 2 : 1 core of 613 um around a
 strip of 125 um: run 62, on early slice views, went through the clock tree
-(-127.0 ps) and global route (10 overflow, -267.5 ps without repair) into
-detailed routing, whose first iteration left 41,376 violations, against
-277,499 with the old strip. Neither level has a signed-off GDS, and the RTL
+(-127.0 ps) and global route (10 overflow, -267.5 ps without repair) and
+routed to one M3 spacing violation in 30 iterations (41,376 after the
+first, against 277,499 with the old strip), and its final stage wrote the
+top's first GDS with the slices' GDS merged in. Neither level has a signed-off GDS, and the RTL
 is not frozen. The open items are listed below and in `signoff/pending`.
 
 ## Targets
@@ -59,6 +60,7 @@ macro views, so every timing figure is an estimate.
 | standard-cell idle power | at most 15% of full-rate save | 4.42% on the synthesised netlists (16.02% before the new gates) | `runs/slice-rtl-gates.rst` |
 | scan chains | every chain shifts | 21 of 21 through the top's ports | `runs/scan-shift.rst`, placed netlists |
 | top global route | no overflow | 10 after the tree, a quarter of the tracks free (2 on the placed top in run 58) | run 62 |
+| top detailed route | no violation | 1 (M3 spacing to a VSS rail), every net routed, antennas clean | run 62 |
 | slice global route | no overflow | 34 with a quarter of the tracks kept free, at 45% | run 61 |
 | slice detailed route | no violation | none after nine iterations, every net routed, antennas clean; 1 M3 spacing after the ECO stage's reroute of every net, which sign-off confirms | run 61 |
 | static IR drop per rail | 2.5% | not measured yet; the top's sign-off now feeds the mesh at 72 bumps on a 40 um grid (DR-12) | |
@@ -164,9 +166,11 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   is an input into a record-routing clock gate that the tree clocks 175 ps
   before the registers that the input's budget counts from. Without repair
   at global route the top reads -267.5 ps (run 62). Its detailed route, on
-  early slice views, is the first of this floorplan (41,376 violations after
-  the first iteration), and needs about 30 GB, so it cannot run beside
-  another router or a sign-off run on this machine's 47 GB.
+  early slice views, is the first of this floorplan: one M3 spacing
+  violation after 30 iterations in 1 h 27 min, peak 30.7 GB, so it cannot
+  run beside another router or a sign-off run on this machine's 47 GB.
+  The top's ECO stage does not repair (`eco_repair` 0), so the routed top
+  keeps the tree's and the route's misses.
 - In `func` the paths between the slice chains' top pins and the slices are
   false, since `scan_en` is held low and those pins join only scan pins
   (`constraints/qsr_top.func.sdc`, checked by `scripts/check_floorplan.py`);
