@@ -161,5 +161,19 @@ Limits of the check
 * Capture (``scan_en`` low for one cycle) is not simulated.
 * ``test_mode`` reaches the slice ports but drives no logic in either level,
   so the run does not depend on it. The clock gates open for ``scan_en``.
-* This run used the placed databases. The final netlists, with clock trees and
-  hold buffers, have not been run yet.
+* The run above used the placed databases.
+
+Final netlists (runs 61 and 62)
+-------------------------------
+
+``make scan-shift EARLY_VIEWS=1`` on the final netlists of run 61 (slice,
+after its ECO stage) and run 62 (top), with their clock trees and hold
+buffers:
+
+::
+
+   scan_shift: chain 20 on apb_clk: 168 flops, inversion 0, 256 pattern bits back after exactly 168 cycles
+   SCAN SHIFT PASS: 21 chains, 3070 shift cycles at 100 MHz
+
+The top of run 62 was built on early slice views, and its netlist joins the
+slices' final netlist of run 61; the shift does not depend on the views.

@@ -58,7 +58,7 @@ macro views, so every timing figure is an estimate.
 | SLVT share of cells | at most 35% | slice 11.1%, top 8.4%, placed | runs 61 and 62 |
 | flops behind clock gates | at least 85% | slice 99.6% (synthesised), top 97.4% (placed) | `runs/slice-rtl-gates.rst`, `scripts/check_targets.py` |
 | standard-cell idle power | at most 15% of full-rate save | 4.42% on the synthesised netlists (16.02% before the new gates) | `runs/slice-rtl-gates.rst` |
-| scan chains | every chain shifts | 21 of 21 through the top's ports | `runs/scan-shift.rst`, placed netlists |
+| scan chains | every chain shifts | 21 of 21 through the top's ports, 3,070 shift cycles | `make scan-shift`, final netlists of runs 61 and 62, `runs/scan-shift.rst` |
 | top global route | no overflow | 10 after the tree, a quarter of the tracks free (2 on the placed top in run 58) | run 62 |
 | top detailed route | no violation | 1 (M3 spacing to a VSS rail), every net routed, antennas clean | run 62 |
 | slice global route | no overflow | 34 with a quarter of the tracks kept free, at 45% | run 61 |
