@@ -414,3 +414,31 @@ the core's north edge, the same kind as the slice's one marker after its
 ECO stage. The top's ECO stage passes the routed database on unchanged
 (``eco_repair`` 0), and its final stage placed 2,976,122 filler cells in
 the free area.
+
+Run 62's final stage and first sign-off run
+-------------------------------------------
+
+``make top-final EARLY_VIEWS=1`` wrote the top's first GDS (485 MB, the
+slices' GDS of run 61 merged in) in five minutes. The flow's own final report
+reads setup -45.4 ps (TNS -0.84 ns) and hold -71.7 ps; it reads the
+parasitics once for both corners (``runs/slice-eco.rst``), so these are not
+sign-off figures.
+
+``signoff run signoff/qsr_top.toml -j 6`` started on that GDS with the
+slices' final views of run 61. After 30 minutes it had reported:
+
+::
+
+   PASS  lock, size, design, equiv, bench (16 of 16), coverage, gatesim (24 of 24)
+   FAIL  structure    4 of 6 items passed
+         fail constant_output: 20 constant outputs not listed under [[allow]]:
+              m_axi_araddr[0], ... and 15 more
+         fail unread_input: 11 unread inputs not listed under [[allow]]:
+              apb_paddr[0], apb_paddr[1], m_axi_bid[0], m_axi_bid[1], m_axi_bid[2] and 6 more
+   N/A   antenna      the kit has no antenna rules
+
+The 20 constant outputs are, by the synthesised netlist, the low six bits of
+``m_axi_araddr`` and ``m_axi_awaddr`` and the four bits of ``m_axi_arid``
+and ``m_axi_awid``. Its timing, layout, DRC and LVS checks had not reported
+when the session had to land, so the top has no complete sign-off report
+yet (``signoff/pending``, ``full_signoff``).
