@@ -152,3 +152,20 @@ Not covered
   state, but it was not measured.
 - The macros' own figures (3 mW per 128x64 or 64x64 and 4 mW per 256x64) are
   estimates and are not part of the ratio.
+
+Final netlists (runs 61 and 62)
+-------------------------------
+
+``make idle-power EARLY_VIEWS=1`` on the final netlists of run 61 (slice)
+and run 62 (top), with their clock trees, hold buffers and scan, at the
+typical corner:
+
+::
+
+   FIGURE idle_power_mw 5.999
+   FIGURE save_power_mw 65.526
+   FIGURE idle_to_save_pct 9.15
+   IDLE POWER PASS: idle is 9.15% of full-rate save, within 15%
+
+The largest idle shares are the slices' clock trees (0.2365 mW each), the
+top's own cells (0.1126 mW) and each slice's cells (0.081 mW).

@@ -57,7 +57,7 @@ macro views, so every timing figure is an estimate.
 | slice clock insertion, slow corner | 250 ps | 193.2 to 466.2 ps, the latest a context-bank macro | run 61, tree report |
 | SLVT share of cells | at most 35% | slice 11.1%, top 8.4%, placed | runs 61 and 62 |
 | flops behind clock gates | at least 85% | slice 99.6% (synthesised), top 97.4% (placed) | `runs/slice-rtl-gates.rst`, `scripts/check_targets.py` |
-| standard-cell idle power | at most 15% of full-rate save | 4.42% on the synthesised netlists (16.02% before the new gates) | `runs/slice-rtl-gates.rst` |
+| standard-cell idle power | at most 15% of full-rate save | 9.15% on the final netlists with their clock trees (6.00 of 65.53 mW); 4.42% on the synthesised netlists | `make idle-power EARLY_VIEWS=1` on runs 61 and 62, `runs/idle-power.rst` |
 | scan chains | every chain shifts | 21 of 21 through the top's ports, 3,070 shift cycles | `make scan-shift`, final netlists of runs 61 and 62, `runs/scan-shift.rst` |
 | top global route | no overflow | 10 after the tree, a quarter of the tracks free (2 on the placed top in run 58) | run 62 |
 | top detailed route | no violation | 1 (M3 spacing to a VSS rail), every net routed, antennas clean | run 62 |
@@ -180,9 +180,10 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   memory that drops them cannot be checked on restore (review case R2-2).
 - The slice's `test_mode` pin reaches no logic, since the slice takes its
   reset from the top, where `test_mode` now bypasses the reset synchronisers.
-- The idle-power figure of 4.42% rests on synthesised netlists with ideal
-  clocks. The slice's tree raised the old figure by about three points, and
-  the routed figure is not measured.
+- Idle power is 9.15% of full-rate save power on the final netlists of
+  runs 61 and 62 with their clock trees (6.00 against 65.53 mW), against
+  4.42% on the synthesised netlists with ideal clocks; the top of run 62 was
+  built on early slice views.
 - The flow names each scan-enable leaf buffer after its net. The final stage
   renames such instances, since Verilog and SPEF keep both in one namespace.
 
