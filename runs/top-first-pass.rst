@@ -437,8 +437,24 @@ slices' final views of run 61. After 30 minutes it had reported:
               apb_paddr[0], apb_paddr[1], m_axi_bid[0], m_axi_bid[1], m_axi_bid[2] and 6 more
    N/A   antenna      the kit has no antenna rules
 
+By 58 minutes it had also reported:
+
+::
+
+   PASS  rtl (7 of 7), grid (7 of 7), mutants (2 of 2), placement (4 of 4), macros (15 of 15)
+   FAIL  crossings    2 of 3 items passed
+         fail unlisted/func: 5982 crossings with no [[crossing]] entry: core_reset_n (core_clk) to
+              u_apb_regs.u_core_reset_sync.stage1 (apb_clk), scan_in[15] (asynchronous) to
+              u_slice3.scan_in[3] (core_clk), u_apb_regs.acknowledge (core_clk) to
+              u_apb_regs.u_acknowledge_sync.stage1 (apb_clk) and 11 more
+
+Among its proposed entries are the APB synchronisers, the core reset, the
+scan inputs into the slices, and the slices' ``seq_record_count`` into
+``u_seq``, which the command could not place in a scheme. The top's
+``[[crossing]]`` list has not been written for the routed top yet.
+
 The 20 constant outputs are, by the synthesised netlist, the low six bits of
 ``m_axi_araddr`` and ``m_axi_awaddr`` and the four bits of ``m_axi_arid``
 and ``m_axi_awid``. Its timing, layout, DRC and LVS checks had not reported
-when the session had to land, so the top has no complete sign-off report
+when the session had to land (after 58 minutes), so the top has no complete sign-off report
 yet (``signoff/pending``, ``full_signoff``).
