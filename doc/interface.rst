@@ -399,7 +399,7 @@ with a zero count. Restored records are unsaved and keep their image order.
 Host bus
 --------
 
-The AXI4 master has 512-bit data and 4-bit ids (always 0). Every burst is
+The AXI4 master has 512-bit data and 4-bit ids (always 0). With one id in use every response is the master's own, and the master counts the beats of each read burst from the length it issued, so it reads neither ``m_axi_bid``, ``m_axi_rid`` nor ``m_axi_rlast``; the low six bits of ``m_axi_awaddr`` and ``m_axi_araddr`` are always 0. Every burst is
 INCR with 64-byte beats and does not cross a 4 KB boundary, so it has at most
 64 beats. Every write beat is full. ``m_axi_wuser[31:0]`` carries the CRC-32C
 of the beat's 64 bytes, and on restore ``m_axi_ruser[31:0]`` must carry the

@@ -14,7 +14,25 @@ if {!$eco_repair} {
 }
 
 # PARASITICS
+# Extracted once, written, and read back for each corner. With only
+# extract_parasitics the fast corner was timed on other parasitics, and the
+# hold repair mended -111.2 ps to +15.0 ps where sign-off then read -32.4 ps
+# (run 61).
+set spef [file rootname $::env(FLOW_OUT)].spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC measures when it is read: read it again on the extracted clock wires,
+# or the input ports keep the arrival of the database before routing (run
+# 61's port register was clocked 52 ps before that reference)
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance
 
 # REPAIR
 # Each cell's master and place are kept, so that the changed cells and their
@@ -29,6 +47,9 @@ repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $cts_hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance
 
 # LEGALISATION
 # Unchanged cells are locked, so only new and resized cells move
@@ -51,7 +72,9 @@ dict for {name record} $before {
 check_placement -verbose
 
 # ROUTING
-# Every signal net loses its wires and is routed again from the new guides.
+# Every signal net but the clock's loses its wires and is routed again from
+# the new guides. The clock nets keep theirs unless a cell on them changed or
+# moved: rerouted, run 61's tree moved hold at the fast corner by tens of ps.
 # With only the nets of new, resized or moved cells unrouted (1,696 of 55,459
 # after 849 hold buffers), the router's first iteration on run 50's database
 # passed 1.4 million violations at 30% of the die and 3.8 million at the end,
@@ -70,12 +93,16 @@ foreach inst [$block getInsts] {
   }
 }
 set touched [dict size $nets]
+set kept 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $nets [$net getName]]} {
+    incr kept
+    continue
   }
+  odb::dbWire_destroy [$net getWire]
 }
-puts "eco: [dict size $changed] cells changed, $touched nets touched, every signal net rerouted"
+puts "eco: [dict size $changed] cells changed, $touched nets touched, every signal net rerouted but $kept clock nets"
 # The first route's overflow stays, and without -allow_congestion the
 # incremental route stops on it (GRT-0116)
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_REPORTS)/congestion_eco.rpt
@@ -88,7 +115,7 @@ detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
 set report $::env(FLOW_REPORTS)/eco.txt
 set stream [open $report w]
 puts $stream "cells changed: [dict size $changed]"
-puts $stream "nets touched: $touched (every signal net rerouted)"
+puts $stream "nets touched: $touched (every signal net rerouted but $kept clock nets)"
 puts $stream "router violations: [detailed_route_num_drvs]"
 close $stream
 write_db $::env(FLOW_OUT)

@@ -36,6 +36,15 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $out/6_final.v
 write_sdc -no_timestamp $out/6_final.sdc
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/6_final.spef
+# Read back for each corner: with the extraction alone the fast corner is
+# timed on other parasitics, and the report's hold differed from sign-off's
+# by 110 ps on one path (run 61). The port budgets are measured again on the
+# extracted clock wires.
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/6_final.spef
+}
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # REPORTS
 set report $::env(FLOW_REPORTS)/final.txt
