@@ -72,9 +72,10 @@ dict for {name record} $before {
 check_placement -verbose
 
 # ROUTING
-# Every signal net but the clock's loses its wires and is routed again from
-# the new guides. The clock nets keep theirs unless a cell on them changed or
-# moved: rerouted, run 61's tree moved hold at the fast corner by tens of ps.
+# Every signal net loses its wires and is routed again from the new guides.
+# With the clock nets' wires kept, the incremental route gave them no guides,
+# and the router's first iteration ended with 187,072 violations and a
+# connectivity error on a kept clock net (run 63).
 # With only the nets of new, resized or moved cells unrouted (1,696 of 55,459
 # after 849 hold buffers), the router's first iteration on run 50's database
 # passed 1.4 million violations at 30% of the die and 3.8 million at the end,
@@ -93,16 +94,12 @@ foreach inst [$block getInsts] {
   }
 }
 set touched [dict size $nets]
-set kept 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $nets [$net getName]]} {
-    incr kept
-    continue
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  odb::dbWire_destroy [$net getWire]
 }
-puts "eco: [dict size $changed] cells changed, $touched nets touched, every signal net rerouted but $kept clock nets"
+puts "eco: [dict size $changed] cells changed, $touched nets touched, every signal net rerouted"
 # The first route's overflow stays, and without -allow_congestion the
 # incremental route stops on it (GRT-0116)
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_REPORTS)/congestion_eco.rpt
@@ -115,7 +112,7 @@ detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
 set report $::env(FLOW_REPORTS)/eco.txt
 set stream [open $report w]
 puts $stream "cells changed: [dict size $changed]"
-puts $stream "nets touched: $touched (every signal net rerouted but $kept clock nets)"
+puts $stream "nets touched: $touched (every signal net rerouted)"
 puts $stream "router violations: [detailed_route_num_drvs]"
 close $stream
 write_db $::env(FLOW_OUT)
