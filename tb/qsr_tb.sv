@@ -2961,6 +2961,18 @@ module qsr_tb;
     int queue;
     logic [31:0] value;
     longint accepted_before [4];
+    int spaced_function;
+    int partner;
+    int watched;
+    int control;
+    int partner_tags [$];
+    int watched_tags [$];
+    int control_tags [$];
+    longint control_stopped;
+    longint late_first;
+    int late_writes;
+    bit spaced;
+    longint start;
     step("context: full-rate WRITE_CONTEXT to every queue on all four ports, then READ_HANDLE of every queue");
     write_all_contexts();
     read_all(OP_READ_HANDLE);
@@ -3002,6 +3014,64 @@ module qsr_tb;
       void'(push_request(slice, OP_READ_CONTEXT, local_index + 4, '0));
     end
     wait_requests_done();
+
+    step("STOP under spaced writes: a queue written every fourth cycle goes STOPPED in its free cycles, whatever its even neighbour takes");
+    spaced_function = 61;
+    partner = spaced_function * 16;
+    watched = spaced_function * 16 + 4;
+    control = spaced_function * 16 + 8;
+    function_traffic[spaced_function] = 1'b0;
+    start = core_cycle;
+    while (queue_count[partner] + queue_count[watched] + queue_count[control] + pending_of_queue(partner)
+        + pending_of_queue(watched) + pending_of_queue(control) > 0 && core_cycle - start < 3000) begin
+      @(negedge core_clk);
+    end
+    if (core_cycle - start >= 3000) fail($sformatf("the open work of %s and its neighbours never drained", queue_name(watched)));
+    hold_complete[partner] = 1'b1;
+    issue_many(partner, 1);
+
+    // A write holds only its own queue in STOPPING until it commits. The partner keeps a DMA open, so its writes are
+    // taken throughout and fill the two cycles after each write of the watched queue. The control queue has the
+    // watched queue's spacing one cycle earlier, so the two must go STOPPED within a round of each other.
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 120; round++) begin
+      partner_tags.push_back(push_request(0, OP_WRITE_CONTEXT, partner / 4, random_128()));
+      control_tags.push_back(push_request(0, OP_WRITE_CONTEXT, control / 4, random_128()));
+      watched_tags.push_back(push_request(0, OP_WRITE_CONTEXT, watched / 4, random_128()));
+      partner_tags.push_back(push_request(0, OP_WRITE_CONTEXT, partner / 4, random_128()));
+    end
+    wait_cycles(20);
+    stop_function(spaced_function, 1'b0);
+    wait_requests_done();
+    release_completions(partner);
+    command_wait(CMD_STOP, spaced_function, ERROR_NONE);
+    finish_stop(spaced_function);
+
+    control_stopped = -1;
+    foreach (control_tags[index]) begin
+      if (control_stopped < 0 && tag_status[control_tags[index]] == STATUS_STOPPED) control_stopped = tag_accept[control_tags[index]];
+    end
+    spaced = 1'b1;
+    late_writes = 0;
+    late_first = -1;
+    foreach (watched_tags[index]) begin
+      if (index > 0 && tag_accept[watched_tags[index]] != tag_accept[watched_tags[index - 1]] + 4) spaced = 1'b0;
+      if (index > 0 && tag_accept[control_tags[index]] != tag_accept[control_tags[index - 1]] + 4) spaced = 1'b0;
+      if (control_stopped >= 0 && tag_accept[watched_tags[index]] > control_stopped + 8
+          && tag_status[watched_tags[index]] != STATUS_STOPPED) begin
+        late_writes++;
+        if (late_first < 0) late_first = tag_accept[watched_tags[index]];
+      end
+    end
+    note($sformatf("%s answered STOPPED from its write accepted at cycle %0d", queue_name(control), control_stopped));
+    if (!spaced) fail("the spaced writes were not taken in consecutive cycles");
+    if (control_stopped < 0) fail($sformatf("%s never answered STOPPED under writes every fourth cycle", queue_name(control)));
+    if (late_writes > 0) begin
+      fail($sformatf("%0d writes of %s from cycle %0d answered OK, though %s with the same spacing was STOPPED from cycle %0d",
+        late_writes, queue_name(watched), late_first, queue_name(control), control_stopped));
+    end
+    resume_function(spaced_function);
+    function_traffic[spaced_function] = 1'b1;
 
     step("errors: reserved operations, a retire with nothing delivered, completions with no DMA");
     function_traffic[60] = 1'b0;
