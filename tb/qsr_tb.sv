@@ -3309,6 +3309,7 @@ module qsr_tb;
     logic [127:0] data;
     logic [127:0] retire_data;
     logic [31:0] value;
+    int stalled_queue;
     target = 12;
     other = 13;
     sweep_function = 14;
@@ -3427,6 +3428,22 @@ module qsr_tb;
     set_image_address(64'h0000_0002_0000_2000);
     save_function(other);
     resume_function(other);
+
+    step("after its replay a function's new records go straight to the engine, and a stalled engine does not fill the shadow");
+    doorbell_percent = 0;
+    settle_records();
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 16; index++) wait_delivered(other * 16 + index);
+    stalled_queue = other * 16 + 3;
+    record_ready_percent[3] = 0;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 14; index++) send_doorbell_to(stalled_queue);
+    wait_cycles(150);
+    apb_read(ADDRESS_IRQ_STATUS, value);
+    if (value[7]) fail($sformatf("IRQ_STATUS %h: the shadow of slice 3 is almost full while every function runs", value));
+    record_ready_percent[3] = 100;
+    wait_delivered(stalled_queue);
+    background_traffic(50, 25);
 
     step("Murphi COUNT_ADDS_ALL_CHANGES: a WRITE_ISSUE and the completion of the last DMA of a STOPPING queue meet, swept over 12 offsets");
     /*verilator unroll_disable*/
