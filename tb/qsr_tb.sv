@@ -3898,9 +3898,15 @@ module qsr_tb;
     discard_function(first);
     save_function(second);
     discard_function(second);
+
+    step("DEVICE_SAVE with empty shadows, DEVICE_RESTORE of the image with records, then a SAVE of the restored records");
+    set_image_address(64'h0000_0003_0020_0000);
+    device_save();
     set_image_address(base);
     device_restore();
     read_all(OP_READ_CONTEXT);
+    set_image_address(64'h0000_0003_0003_0000);
+    save_function(first);
     resume_all();
     function_traffic[first] = 1'b1;
     function_traffic[second] = 1'b1;
