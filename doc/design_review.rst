@@ -124,7 +124,11 @@ Findings on the plan
        at about 181 ps, the views' tree latency is 324 to 494 ps, and the
        top's registers sit at about 420 to 840 ps; hold is met by 0.1 ps
        after the top's tree, and the slice's own insertion is 197.0 to
-       463.2 ps (run 50). Open until the first routed pass
+       463.2 ps (run 50). On the routed levels (run 61's slice, run 62's
+       top, sign-off): the slice's hold misses by 32.4 ps at FF inside the
+       slice, and the top's by 75.8 ps at FF from the merge into the staging
+       register files and by 39.5 ps at SS from ``doorbell_data`` into the
+       record router; flat timing has not run on final databases. Open
    * - DR-11
      - A context request cannot open the slice's root clock gate within its
        own cycle.
@@ -139,16 +143,22 @@ Findings on the plan
        corner on placement parasitics. The E0 registers now sit behind a gate
        of their own on the ungated branch, opened by ``ctx_req_valid``
        (``runs/slice-rtl-gates.rst``), whose enable path is not yet timed in
-       a layout. Open until routing
+       a layout. Run 61's slice sign-off: the worst setup path is a port
+       input into ``u_ctx_bank.request_select`` (-121.8 ps), not a gate
+       enable; its other 367 failing endpoints have not been read for gate
+       enables. Open
    * - DR-12
      - Macro power alone uses much of the top's IR-drop share.
      - medium
      - Bumps on a 40 um grid as sources, staging macros in two groups, the
        split confirmed from the slice's measured drop.
      - ``signoff run --only power,ir`` at each level. The top's
-       configuration feeds the mesh at 72 bumps on a 40 um grid with the
-       rails alternating, from ``scripts/bump_sources.py``. Not yet run on a
-       routed database. Open
+       configuration feeds the mesh at 105 bumps (15 x 7) on a 40 um grid with the
+       rails alternating, from ``scripts/bump_sources.py``. On run 62's
+       routed top, with one source point a bump, the drop was 5.86% on VDD
+       (at staging register file lane 1, north edge) and 5.16% on VSS,
+       against 2% (``runs/top-first-pass.rst``); the slice's own drop passed
+       (run 61). The sources are now points along a 16 um pad. Open
 
 Second review of the specification
 ----------------------------------

@@ -86,3 +86,74 @@ Top survivors
 The proofs of the first four did not finish within the check's time, so they
 count as survivors. The top's all draw therefore stays below its bar and is
 listed in ``signoff/pending``.
+
+Bench of commit 0b9955f
+-----------------------
+
+Three further tests were added for mutants that survived the draws of the
+RTL as it stands now:
+
+* ``test=context`` stops slice 0 under context writes spaced four cycles
+  apart; the odd queue beside a written even queue must reach STOPPED as
+  soon as a queue with the same spacing does. This catches top mutant 104,
+  a write that holds the wrong queue in STOPPING.
+* ``test=records``: after function 13 has replayed its records, doorbells to
+  a stalled slice 3 engine must not raise SHADOW_ALMOST_FULL. This catches
+  top mutant 103, a replay flag that never clears.
+* ``test=axi``: a DEVICE_SAVE with empty shadows ahead of the DEVICE_RESTORE
+  of an image with records, then a checked SAVE of the restored records.
+  This catches slice mutant 5, save beats sent outside a save.
+
+The bench then takes 35.3 s at the top and 36 s at the slice, against the
+sign-off bench's limit of 40 s, so little room is left for more tests in
+the sign-off bench.
+
+``signoff run --only mutants`` on commit 919e20e passes at both levels
+(top 455 s, slice 210 s) and names these survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant (draw)
+     - change
+     - why the ports do not show it, by reading the RTL
+   * - top 1 (all)
+     - ``qsr_seq.sv`` line 328: bit 1 of ``settle`` after STOP stuck at 1
+     - every state that reads ``settle`` sets it again on entry
+   * - top 11 (all)
+     - ``qsr_slice.sv`` line 108: slice 2's ``any_stopping`` stuck at 1 in
+       the root gate's enable
+     - the root clock gate stays open: power only
+   * - top 24 (all)
+     - ``qsr_shadow.sv`` line 331: ``act_state == RUN_STATE_RUN`` stuck at 1
+       in slice 3's replay append
+     - a function replays only while all its queues are RUN
+   * - top 27 (all)
+     - ``qsr_shadow.sv`` line 504: slice 3's ``resume_command`` inverted in
+       ``command_done``
+     - the sequencer also waits for the merge and the bus, so only the cycle
+       on which STATUS.DONE is set changes, and the interface specifies no
+       latency for it
+   * - top 92 (control)
+     - ``qsr_merge.sv`` line 191: ``device_mode`` stuck at 1 in the body
+       group count
+     - a function image never reaches the last body group
+   * - slice 17 (all)
+     - ``qsr_pack.sv`` line 326: ``input_low`` never set
+     - not found; the pack's input halves are reached only by ``make lanes``
+   * - slice 90 (control)
+     - ``qsr_pack.sv`` line 167: ``mode == MODE_SAVE`` stuck at 1 in the
+       record lanes of entry 0
+     - not found
+   * - slice 104 (control)
+     - ``qsr_pack.sv`` line 850: ``command_valid`` stuck at 0 in ``done``
+     - not found
+   * - slice 106 (control)
+     - ``qsr_shadow.sv`` line 108: a constant inverted in the reset branch of
+       ``input_ready``
+     - shows only at the slice's own ports during reset, which the
+       top-level bench cannot drive one at a time
+
+These are readings, not proofs, and stay listed as weaknesses of the bench;
+slices 17, 90 and 104 want a test that has not been written, and slice 106
+a slice-level bench beside the sign-off bench.

@@ -152,3 +152,28 @@ a separate session that read the written SPEF read +56.8 ps hold at
 ``request_valid``, where the final report had -53.7 ps. The final report's
 figures are therefore not to be trusted until the stage reads its SPEF for
 each corner, as sign-off does.
+
+Run 63: per-corner parasitics in the ECO
+----------------------------------------
+
+Run 63 took copies of run 61's databases up to its detailed route into a
+separate build folder and ran the ECO stage of commit 0d92a43, which reads
+the extraction for each corner (``read_spef -corner slow`` and ``fast``,
+from one ``write_spef``) and reads the SDC again on the extracted clock
+wires, so that the port budgets count from the registers' extracted mean
+arrival as sign-off's do. Before repair it read setup -62.2 ps and hold
+-46.5 ps on run 61's routed database. Its repair:
+
+* ``repair_design`` mended 70 slew nets; it still printed EST-0027, and the
+  worst pin left was 370.9 ps at ``_60238_/B``.
+* setup to +0.1 ps, hold to +2.4 ps: the hold repair stopped short of its
+  15 ps margin (RSZ-0064) after 77 hold buffers; 1,540 cells changed.
+
+That commit also kept the clock nets' wires through the reroute. Its
+incremental global route gave the kept clock nets no guides, and the first
+iteration of the detailed route ended with 187,072 violations and a
+connectivity error (DRT-0206) on a kept clock net, so commit 019c87d routes
+every signal net again, clock nets included, as run 61 did. The second
+detailed route was stopped twice when free memory fell under 2.5 GB beside
+the top's sign-off run (about 30 GB), and the machine was then replaced with
+an empty ``/var/cache``: run 63 wrote no ECO database and has no sign-off.

@@ -458,3 +458,53 @@ The 20 constant outputs are, by the synthesised netlist, the low six bits of
 and ``m_axi_awid``. Its timing, layout, DRC and LVS checks had not reported
 when the session had to land (after 58 minutes), so the top has no complete sign-off report
 yet (``signoff/pending``, ``full_signoff``).
+
+Run 62's second sign-off run
+----------------------------
+
+With the constant outputs and unread inputs allowed and the top's crossings
+listed (commits 1b11faf and d719269), ``signoff run signoff/qsr_top.toml -j 6
+--record`` ran again on run 62's GDS with the slices' final views of run 61.
+The machine was replaced while it routed its tiles for the last checks, so
+its report was lost and it recorded nothing; the items below were read from
+its log as they were printed. Checks that passed: lock, size, structure,
+design, equiv, bench, coverage, gatesim, rtl, placement, mutants, grid, lvs,
+crossings, power, parasitics, corners, macros, drc (397 of 1,984 windows
+judged; 320,046 markers in 16 rules of the kit's standard-cell blocks not
+judged), constrained, exceptions and sdc. Checks that failed:
+
+* slack: setup -296.2 ps at SS, ``doorbell_queue[0]`` to the enable of a
+  record-routing clock gate; 4,322 of 21,228 endpoints, -336.5 ns in all.
+  The larger groups: ``u_slice3`` to ``u_merge.restore_data`` (974
+  endpoints, -179.1 ps), ``u_slice3`` and ``u_slice0`` to
+  ``u_merge.broadcast_data`` (641 and 367, -151.8 and -173.6 ps),
+  ``m_axi_wready`` to ``u_axi_master.m_axi_wdata`` (512, -111.2 ps) and
+  ``stage_data`` (404, -61.2 ps), ``u_axi_master.read_valid`` to
+  ``u_merge.staging_write_data`` (350, -140.4 ps), the staging register
+  files to ``u_crc.partial`` (178, -221.9 ps), and the doorbell and
+  completion inputs to the record router (-99.8 to -296.2 ps); output
+  setup -82.5 ps at five endpoints (``completion_ready[0]``). TT setup
+  -175.9 ps, FF -109.5 ps. Hold -75.8 ps at FF from
+  ``u_merge.staging_write_data`` to the staging register files' ``wdata_in``
+  (591 endpoints, 12.54 ns in all), -39.5 ps at SS (33 endpoints,
+  ``doorbell_data`` into the record router), -37.8 ps at TT (113
+  endpoints). The reference register's ``core_clk`` arrival is 0.672 ns.
+* electrical: slew over the limit at 1,110 pins at SS (worst 546.4 ps at
+  ``_63435_/A1``), 38 at TT and 35 at FF (worst the staging register files'
+  clock buffer inputs, 371.6 and 374.8 ps); capacitance over the limit at 3
+  pins (worst ``_52445_/Y``, 26.24 fF against 23.04 fF).
+* clocks: port-register skew 89.6 ps at SS (201 of 2,892 port registers;
+  a record-router register clocked at 0.761 ns against the mean of
+  0.672 ns), 82.8 ps at TT, 80.1 ps at FF; clock-pin slew 278.1 ps at TT at
+  9 pins (``u_apb_regs.paddr_q[8]``).
+* ir: 5.86% on VDD (41 mV, at staging register file lane 1, 81.94 um,
+  294.72 um, the north edge) and 5.16% on VSS (36.1 mV) against 2%, with
+  one source point at each bump (53 VDD and 52 VSS bumps).
+
+The routing check had not reported (the detailed route had left one M3
+spacing violation). The top's ECO and route stages ran no repair
+(``route_repair`` and ``eco_repair`` 0), so the slew, capacitance and hold
+misses are what the clock-tree stage's placement estimate left; the setup
+misses are the slices' clock-to-output into the merge (about 0.68 ns), the
+tree's depth and the clock gates clocked ahead of the reference register.
+The bump sources have since been redrawn as 16 um pads (commit 919e20e).
