@@ -190,7 +190,9 @@ module qsr_lane_tb;
 
   // RESTORE LANE SENDER
   // Each half is offered until the slice takes it; the slice must keep ready high in the cycle after a low half.
+  // A pause entry is a cycle with valid low, so a half can follow the one before it after a gap.
   typedef struct {
+    bit pause;
     bit high;
     logic [255:0] data;
   } half_t;
@@ -200,6 +202,7 @@ module qsr_lane_tb;
   initial begin : restore_sender
     half_t half;
     bit low_taken;
+    bit pause;
     low_taken = 1'b0;
     forever begin
       next_cycle();
@@ -209,22 +212,29 @@ module qsr_lane_tb;
         low_taken = !restore_half;
         void'(restore_halves.pop_front());
       end
-      half = restore_halves.size() > 0 ? restore_halves[0] : '{high: 1'b0, data: '0};
+      pause = restore_halves.size() > 0 && restore_halves[0].pause;
+      if (pause) void'(restore_halves.pop_front());
+      half = (!pause && restore_halves.size() > 0) ? restore_halves[0] : '{pause: 1'b0, high: 1'b0, data: '0};
       @(posedge core_clk);
       #0.1;
-      restore_valid = restore_halves.size() > 0;
+      restore_valid = !pause && restore_halves.size() > 0;
       restore_half = half.high;
       restore_data = half.data;
     end
   end
 
-  function automatic void offer_beat(logic [511:0] beat);
-    restore_halves.push_back('{high: 1'b0, data: beat[255:0]});
-    restore_halves.push_back('{high: 1'b1, data: beat[511:256]});
+  function automatic void offer_half(bit high, logic [255:0] data);
+    restore_halves.push_back('{pause: 1'b0, high: high, data: data});
   endfunction
 
-  function automatic void offer_half(bit high, logic [255:0] data);
-    restore_halves.push_back('{high: high, data: data});
+  function automatic void offer_pause(int cycles);
+    repeat (cycles) restore_halves.push_back('{pause: 1'b1, high: 1'b0, data: '0});
+  endfunction
+
+  function automatic void offer_beat(logic [511:0] beat, int gap = 0);
+    offer_half(1'b0, beat[255:0]);
+    offer_pause(gap);
+    offer_half(1'b1, beat[511:256]);
   endfunction
 
   function automatic logic [255:0] random_256();
@@ -313,6 +323,8 @@ module qsr_lane_tb;
 
   // Pattern 0: a high half first, a low half replaced before the first beat, a high half after a complete beat, and
   // two low halves in front of the last beat. Pattern 1: two high halves after a complete beat, then a low half.
+  // Pattern 2: idle cycles between the two halves of every beat and between two low halves, which the top never
+  // sends but the half rules allow.
   function automatic void queue_halves(int pattern);
     case (pattern)
       0: begin
@@ -325,13 +337,21 @@ module qsr_lane_tb;
         offer_half(1'b0, random_256());
         offer_beat(handle_beat());
       end
-      default: begin
+      1: begin
         offer_beat(record_beat());
         offer_half(1'b1, random_256());
         offer_half(1'b1, random_256());
         offer_half(1'b0, random_256());
         offer_beat(context_beat());
         offer_beat(handle_beat());
+      end
+      default: begin
+        offer_pause(1);
+        offer_beat(record_beat(), 1);
+        offer_half(1'b0, random_256());
+        offer_pause(2);
+        offer_beat(context_beat(), 3);
+        offer_beat(handle_beat(), 2);
       end
     endcase
   endfunction
@@ -438,6 +458,7 @@ module qsr_lane_tb;
 
     restore_and_check("a high half first after reset and after a complete beat, a low half replaced twice", 0);
     restore_and_check("two high halves after a complete beat, then a low half replaced by the next beat", 1);
+    restore_and_check("idle cycles between the low and high half of each beat, and between two low halves", 2);
 
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", error_count);
