@@ -134,6 +134,24 @@ module qsr_lane_tb;
     $finish;
   end
 
+  // OUTPUTS IN RESET
+  // A reset at the slice's pin reaches its logic a cycle later and its registered outputs a cycle after that, so
+  // they are judged from the third cycle of a reset.
+  int reset_cycles = 0;
+
+  always @(posedge core_clk) reset_cycles <= core_rst_n ? 0 : reset_cycles + 1;
+
+  always @(negedge core_clk) begin
+    if (reset_cycles >= 3) begin
+      if (ctx_req_ready) fail("ctx_req_ready high in reset");
+      if (doorbell_ready) fail("doorbell_ready high in reset");
+      if (completion_ready) fail("completion_ready high in reset");
+      if (restore_ready) fail("restore_ready high in reset");
+      if (ctx_record_valid) fail("ctx_record_valid high in reset");
+      if (save_valid) fail("save_valid high in reset");
+    end
+  end
+
   // RECORD PORT
   // Restored records wait in the shadow of a STOPPED queue, so none may reach the queue engine.
   always @(negedge core_clk) begin
@@ -165,9 +183,10 @@ module qsr_lane_tb;
   endtask
 
   // CONTEXT PORT
-  task automatic ctx_request(int op, int local_index, logic [127:0] data, output int status, output logic [127:0] read_data);
+  task automatic ctx_request(int op, int local_index, logic [127:0] data, output int status, output logic [127:0] read_data,
+                             input bit offer_now = 1'b0);
     longint accepted;
-    drive_edge();
+    if (!offer_now) drive_edge();
     ctx_req_valid = 1'b1;
     ctx_req_op = 3'(op);
     ctx_req_queue = 8'(local_index);
@@ -445,7 +464,6 @@ module qsr_lane_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     repeat (20) next_cycle();
-    if (restore_ready || save_valid) fail("restore_ready or save_valid high in reset");
     drive_edge();
     core_rst_n = 1'b1;
     repeat (10) next_cycle();
@@ -459,6 +477,34 @@ module qsr_lane_tb;
     restore_and_check("a high half first after reset and after a complete beat, a low half replaced twice", 0);
     restore_and_check("two high halves after a complete beat, then a low half replaced by the next beat", 1);
     restore_and_check("idle cycles between the low and high half of each beat, and between two low halves", 2);
+
+    // Reset of the slice, with a read offered in the first cycle after it
+    step("reset after the restores: contexts and handles kept, queues back to RUN, shadow empty");
+    drive_edge();
+    core_rst_n = 1'b0;
+    repeat (16) next_cycle();
+    drive_edge();
+    core_rst_n = 1'b1;
+    for (int index = 0; index < 4; index++) begin
+      int status;
+      logic [127:0] data;
+      ctx_request(OP_READ_CONTEXT, 4 * FUNCTION_INDEX + index, '0, status, data, index == 0);
+      if (status != STATUS_OK || data != contexts[index]) begin
+        fail($sformatf("after reset: context of local %0d is %h (status %0d), expected %h", 4 * FUNCTION_INDEX + index, data,
+          status, contexts[index]));
+      end
+      ctx_request(OP_READ_HANDLE, 4 * FUNCTION_INDEX + index, '0, status, data);
+      if (status != STATUS_OK || data != {64'd0, handles[index]}) begin
+        fail($sformatf("after reset: handle of local %0d is %h (status %0d), expected %h", 4 * FUNCTION_INDEX + index, data,
+          status, handles[index]));
+      end
+      ctx_request(OP_WRITE_CONTEXT, 4 * FUNCTION_INDEX + index, ~contexts[index], status, data);
+      if (status != STATUS_OK) fail($sformatf("after reset: write to local %0d gave status %0d", 4 * FUNCTION_INDEX + index, status));
+      ctx_request(OP_READ_CONTEXT, 4 * FUNCTION_INDEX + index, '0, status, data);
+      if (data != ~contexts[index]) fail($sformatf("after reset: local %0d reads %h after its write", 4 * FUNCTION_INDEX + index, data));
+    end
+    if (!seq_shadow_empty) fail("shadow not empty after reset");
+    if (seq_quiesced) fail("function still quiesced after reset");
 
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", error_count);
