@@ -157,3 +157,58 @@ the sign-off bench.
 These are readings, not proofs, and stay listed as weaknesses of the bench;
 slices 17, 90 and 104 want a test that has not been written, and slice 106
 a slice-level bench beside the sign-off bench.
+
+Slice survivors at the slice's own ports
+----------------------------------------
+
+Two of the slice survivors above were answered in ``qsr_lane_tb``, which
+drives the slice alone and so can send what the top never sends:
+
+* A third function restore leaves idle cycles between the low and high half
+  of every beat, and between two low halves. The half rules place a half by
+  its flag alone, so each beat must still be complete. This catches mutant
+  17, whose ``input_low`` lasts one cycle: the high half after a gap is
+  dropped and the RESTORE never ends.
+* Every ready output, ``ctx_record_valid`` and ``save_valid`` must be low
+  from the third cycle of each reset, at power-up and in a second reset
+  after the restores. After that reset the contexts and handles must be
+  kept, the queues must be RUN and the shadow empty, and a read offered in
+  the first cycle after it must be answered. This catches mutant 106, which
+  holds ``completion_ready`` high in reset.
+
+Both checks were tried on copies of the RTL with each mutant applied by hand:
+the lane bench fails on both and passes on the RTL as it stands.
+
+Mutants 90 and 104 are left as survivors, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why the ports do not show it
+   * - slice 90 (control)
+     - ``mode == MODE_SAVE`` stuck at 1 in the record phase of the save
+       generator
+     - the record phase can outlast its SAVE only when a second command
+       reaches the slice before the SAVE's ``seq_done``. The slice boundary
+       holds ``seq_function`` from ``seq_valid`` until ``seq_done``, the top
+       never sends such a command, and the interface gives no outcome for
+       one. A bench outside the repository that sent a second SAVE before
+       the first had ended saw the restarted SAVE hang on the mutant.
+   * - slice 104 (control)
+     - ``command_valid`` stuck at 0 in the pack's ``done``
+     - it differs only when a new command arrives in the cycle in which a
+       SAVE or RESTORE ends, again before that command's ``seq_done``
+
+``signoff run signoff/qsr_slice.toml --only lock,design,bench,coverage,mutants``
+on the new bench passes: all 29 of 30 (bar 26), control 18 of 20 (bar 14),
+lines and branches 100%. The mutant check took 469 s, against 210 s for the
+run on commit 919e20e, because three cores were used beside layout runs.
+Mutant 10 (all), ``!pending_select[QUEUE]`` stuck at 1 in the run state of
+``u_quiesce``, is a survivor of this run only. The run on commit 919e20e set
+it aside by the tool's own rule, but here that proof was stopped at its CPU
+limit before it finished. The lock check had nothing to compare from this
+work tree. The twelve runs of ``qsr_tb`` took 18.5 s of RTL simulation at
+the slice and 19.4 s at the top (``signoff run signoff/qsr_top.toml --only
+bench``), against the 40 s limit. The lane bench adds about 0.01 s.
