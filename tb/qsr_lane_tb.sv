@@ -134,6 +134,24 @@ module qsr_lane_tb;
     $finish;
   end
 
+  // OUTPUTS IN RESET
+  // A reset at the slice's pin reaches its logic a cycle later and its registered outputs a cycle after that, so
+  // they are judged from the third cycle of a reset.
+  int reset_cycles = 0;
+
+  always @(posedge core_clk) reset_cycles <= core_rst_n ? 0 : reset_cycles + 1;
+
+  always @(negedge core_clk) begin
+    if (reset_cycles >= 3) begin
+      if (ctx_req_ready) fail("ctx_req_ready high in reset");
+      if (doorbell_ready) fail("doorbell_ready high in reset");
+      if (completion_ready) fail("completion_ready high in reset");
+      if (restore_ready) fail("restore_ready high in reset");
+      if (ctx_record_valid) fail("ctx_record_valid high in reset");
+      if (save_valid) fail("save_valid high in reset");
+    end
+  end
+
   // RECORD PORT
   // Restored records wait in the shadow of a STOPPED queue, so none may reach the queue engine.
   always @(negedge core_clk) begin
@@ -165,9 +183,10 @@ module qsr_lane_tb;
   endtask
 
   // CONTEXT PORT
-  task automatic ctx_request(int op, int local_index, logic [127:0] data, output int status, output logic [127:0] read_data);
+  task automatic ctx_request(int op, int local_index, logic [127:0] data, output int status, output logic [127:0] read_data,
+                             input bit offer_now = 1'b0);
     longint accepted;
-    drive_edge();
+    if (!offer_now) drive_edge();
     ctx_req_valid = 1'b1;
     ctx_req_op = 3'(op);
     ctx_req_queue = 8'(local_index);
@@ -190,7 +209,9 @@ module qsr_lane_tb;
 
   // RESTORE LANE SENDER
   // Each half is offered until the slice takes it; the slice must keep ready high in the cycle after a low half.
+  // A pause entry is a cycle with valid low, so a half can follow the one before it after a gap.
   typedef struct {
+    bit pause;
     bit high;
     logic [255:0] data;
   } half_t;
@@ -200,6 +221,7 @@ module qsr_lane_tb;
   initial begin : restore_sender
     half_t half;
     bit low_taken;
+    bit pause;
     low_taken = 1'b0;
     forever begin
       next_cycle();
@@ -209,22 +231,29 @@ module qsr_lane_tb;
         low_taken = !restore_half;
         void'(restore_halves.pop_front());
       end
-      half = restore_halves.size() > 0 ? restore_halves[0] : '{high: 1'b0, data: '0};
+      pause = restore_halves.size() > 0 && restore_halves[0].pause;
+      if (pause) void'(restore_halves.pop_front());
+      half = (!pause && restore_halves.size() > 0) ? restore_halves[0] : '{pause: 1'b0, high: 1'b0, data: '0};
       @(posedge core_clk);
       #0.1;
-      restore_valid = restore_halves.size() > 0;
+      restore_valid = !pause && restore_halves.size() > 0;
       restore_half = half.high;
       restore_data = half.data;
     end
   end
 
-  function automatic void offer_beat(logic [511:0] beat);
-    restore_halves.push_back('{high: 1'b0, data: beat[255:0]});
-    restore_halves.push_back('{high: 1'b1, data: beat[511:256]});
+  function automatic void offer_half(bit high, logic [255:0] data);
+    restore_halves.push_back('{pause: 1'b0, high: high, data: data});
   endfunction
 
-  function automatic void offer_half(bit high, logic [255:0] data);
-    restore_halves.push_back('{high: high, data: data});
+  function automatic void offer_pause(int cycles);
+    repeat (cycles) restore_halves.push_back('{pause: 1'b1, high: 1'b0, data: '0});
+  endfunction
+
+  function automatic void offer_beat(logic [511:0] beat, int gap = 0);
+    offer_half(1'b0, beat[255:0]);
+    offer_pause(gap);
+    offer_half(1'b1, beat[511:256]);
   endfunction
 
   function automatic logic [255:0] random_256();
@@ -313,6 +342,8 @@ module qsr_lane_tb;
 
   // Pattern 0: a high half first, a low half replaced before the first beat, a high half after a complete beat, and
   // two low halves in front of the last beat. Pattern 1: two high halves after a complete beat, then a low half.
+  // Pattern 2: idle cycles between the two halves of every beat and between two low halves, which the top never
+  // sends but the half rules allow.
   function automatic void queue_halves(int pattern);
     case (pattern)
       0: begin
@@ -325,13 +356,21 @@ module qsr_lane_tb;
         offer_half(1'b0, random_256());
         offer_beat(handle_beat());
       end
-      default: begin
+      1: begin
         offer_beat(record_beat());
         offer_half(1'b1, random_256());
         offer_half(1'b1, random_256());
         offer_half(1'b0, random_256());
         offer_beat(context_beat());
         offer_beat(handle_beat());
+      end
+      default: begin
+        offer_pause(1);
+        offer_beat(record_beat(), 1);
+        offer_half(1'b0, random_256());
+        offer_pause(2);
+        offer_beat(context_beat(), 3);
+        offer_beat(handle_beat(), 2);
       end
     endcase
   endfunction
@@ -425,7 +464,6 @@ module qsr_lane_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     repeat (20) next_cycle();
-    if (restore_ready || save_valid) fail("restore_ready or save_valid high in reset");
     drive_edge();
     core_rst_n = 1'b1;
     repeat (10) next_cycle();
@@ -438,6 +476,35 @@ module qsr_lane_tb;
 
     restore_and_check("a high half first after reset and after a complete beat, a low half replaced twice", 0);
     restore_and_check("two high halves after a complete beat, then a low half replaced by the next beat", 1);
+    restore_and_check("idle cycles between the low and high half of each beat, and between two low halves", 2);
+
+    // Reset of the slice, with a read offered in the first cycle after it
+    step("reset after the restores: contexts and handles kept, queues back to RUN, shadow empty");
+    drive_edge();
+    core_rst_n = 1'b0;
+    repeat (16) next_cycle();
+    drive_edge();
+    core_rst_n = 1'b1;
+    for (int index = 0; index < 4; index++) begin
+      int status;
+      logic [127:0] data;
+      ctx_request(OP_READ_CONTEXT, 4 * FUNCTION_INDEX + index, '0, status, data, index == 0);
+      if (status != STATUS_OK || data != contexts[index]) begin
+        fail($sformatf("after reset: context of local %0d is %h (status %0d), expected %h", 4 * FUNCTION_INDEX + index, data,
+          status, contexts[index]));
+      end
+      ctx_request(OP_READ_HANDLE, 4 * FUNCTION_INDEX + index, '0, status, data);
+      if (status != STATUS_OK || data != {64'd0, handles[index]}) begin
+        fail($sformatf("after reset: handle of local %0d is %h (status %0d), expected %h", 4 * FUNCTION_INDEX + index, data,
+          status, handles[index]));
+      end
+      ctx_request(OP_WRITE_CONTEXT, 4 * FUNCTION_INDEX + index, ~contexts[index], status, data);
+      if (status != STATUS_OK) fail($sformatf("after reset: write to local %0d gave status %0d", 4 * FUNCTION_INDEX + index, status));
+      ctx_request(OP_READ_CONTEXT, 4 * FUNCTION_INDEX + index, '0, status, data);
+      if (data != ~contexts[index]) fail($sformatf("after reset: local %0d reads %h after its write", 4 * FUNCTION_INDEX + index, data));
+    end
+    if (!seq_shadow_empty) fail("shadow not empty after reset");
+    if (seq_quiesced) fail("function still quiesced after reset");
 
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", error_count);
