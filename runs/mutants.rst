@@ -104,10 +104,6 @@ RTL as it stands now:
   of an image with records, then a checked SAVE of the restored records.
   This catches slice mutant 5, save beats sent outside a save.
 
-The bench then takes 35.3 s at the top and 36 s at the slice, against the
-sign-off bench's limit of 40 s, so little room is left for more tests in
-the sign-off bench.
-
 ``signoff run --only mutants`` on commit 919e20e passes at both levels
 (top 455 s, slice 210 s) and names these survivors:
 
@@ -138,25 +134,10 @@ the sign-off bench.
      - ``qsr_merge.sv`` line 191: ``device_mode`` stuck at 1 in the body
        group count
      - a function image never reaches the last body group
-   * - slice 17 (all)
-     - ``qsr_pack.sv`` line 326: ``input_low`` never set
-     - not found; the pack's input halves are reached only by ``make lanes``
-   * - slice 90 (control)
-     - ``qsr_pack.sv`` line 167: ``mode == MODE_SAVE`` stuck at 1 in the
-       record lanes of entry 0
-     - not found
-   * - slice 104 (control)
-     - ``qsr_pack.sv`` line 850: ``command_valid`` stuck at 0 in ``done``
-     - not found
-   * - slice 106 (control)
-     - ``qsr_shadow.sv`` line 108: a constant inverted in the reset branch of
-       ``input_ready``
-     - shows only at the slice's own ports during reset, which the
-       top-level bench cannot drive one at a time
 
-These are readings, not proofs, and stay listed as weaknesses of the bench;
-slices 17, 90 and 104 want a test that has not been written, and slice 106
-a slice-level bench beside the sign-off bench.
+These are readings, not proofs, and stay listed as weaknesses of the bench.
+The same draw left slice mutants 17, 90, 104 and 106, which the next
+section takes up.
 
 Slice survivors at the slice's own ports
 ----------------------------------------
