@@ -68,3 +68,54 @@ placement density), so the table shows the combined change at the top. The
 slice's context-bank macros still see the clock up to about 60 ps after most
 of its registers, since the net that feeds a leaf buffer can be far from the
 macro column. The slice's insertion target of 250 ps is still missed.
+
+Repeaters ahead of the macro buffers (run 65)
+---------------------------------------------
+
+On run 62's top the macros' own buffers stood 140 to 250 um from the driver
+of the net that feeds them, with an unbuffered wire in between. The tree
+stage's estimate (M5 resistance) did not show it, but at global route those
+inputs had 440 to 613 ps of slew, and the staging register files' write data
+and the MSI-X table's ``ce_in`` missed hold by up to 122 ps.
+
+The tree stage now puts repeaters on that wire, one every ``cts_macro_hop``
+(50 um at the top; 100 um at the slice, whose feeds are 25 to 90 um and so
+get none). Run 65 took run 64's placed top (equal to run 62's) through the
+tree and global route with this change, on four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, no repair
+     - run 64 (as run 62)
+     - run 65 (repeaters)
+   * - repeaters
+     - none
+     - 2 or 3 a macro, 24 in all
+   * - slew at the macro buffers' inputs
+     - 440 to 613 ps
+     - under the limit
+   * - hold, ``u_merge`` to the staging register files
+     - -122.3 ps, 490 endpoints, -21.2 ns
+     - -66.3 ps, 422 endpoints, -7.3 ns
+   * - hold, ``u_apb_regs`` to the MSI-X table
+     - -122.3 ps, 133 endpoints, -10.4 ns
+     - -15.3 ps, 63 endpoints, -0.4 ns
+   * - setup, ports to the record router
+     - -267.5 ps
+     - -125.3 ps
+   * - setup, slices to ``u_merge``
+     - 1,973 endpoints, -120.8 ns
+     - 1,987 endpoints, -190.4 ns
+   * - setup, worst and total
+     - -267.5 ps, -224.2 ns
+     - -256.9 ps, -295.4 ns
+
+The per-group figures come from every failing endpoint's worst path on
+global-route parasitics, grouped by the start and end units. The setup
+misses from the slices into the merge moved from slice 0 to slice 3 and grew
+by 70 ns in all. The tree and its hold repair differ between the runs, and
+the merge's registers also take the staging buffer's read data, so hold
+buffers on their inputs fall on the slice paths too; this has not been read
+path by path. The worst path is now the staging register files' read data
+into ``u_crc.partial``, as before (-256.9 ps against -253.1 ps).

@@ -40,6 +40,7 @@ set cts_gate_flavour SL
 set cts_macro_clock_pins {clk}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_macro_hop 100           ;# um, above the longest macro feed (90 um)
 set cts_hold_margin 15          ;# ps, for the flat top's extra hold
 
 # ROUTING STAGES

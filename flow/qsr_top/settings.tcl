@@ -74,6 +74,7 @@ set cts_gate_flavour SL
 set cts_macro_clock_pins {clk wclk rclk}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_macro_hop 50            ;# um, longest clock wire ahead of a macro's buffer
 set cts_hold_margin 15          ;# ps
 
 # ROUTING STAGES

@@ -126,15 +126,45 @@ dict for {macro pairs} $macro_nets {
     continue
   }
   set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $macro _]"
+  set core [$block getCoreArea]
+
+  # Repeaters from the feed's driver, so that no clock wire to the macro is
+  # longer than a hop. Unbuffered, the top's feeds ran 140 to 250 um and gave
+  # 440 to 613 ps of slew at the macros' buffers on global-route parasitics,
+  # which the tree's estimate did not show (run 62).
+  set source $feed
+  foreach terminal [$feed getITerms] {
+    if {[$terminal isOutputSignal]} {
+      lassign [[$terminal getInst] getLocation] feed_x feed_y
+      set span [expr {abs($pin_x - $feed_x) + abs($pin_y - $feed_y)}]
+      set hops [expr {int(ceil($span / ($cts_macro_hop * [$block getDbUnitsPerMicron]))) - 1}]
+      for {set hop 1} {$hop <= $hops} {incr hop} {
+        set fraction [expr {double($hop) / ($hops + 1)}]
+        set repeater [odb::dbInst_create $block $buffer_master ${name}_hop$hop]
+        set hop_net [odb::dbNet_create $block ${name}_hop${hop}_clk]
+        $hop_net setSigType CLOCK
+        [$repeater findITerm A] connect $source
+        [$repeater findITerm Y] connect $hop_net
+        set x [expr {int($feed_x + ($pin_x - $feed_x) * $fraction)}]
+        set y [expr {int($feed_y + ($pin_y - $feed_y) * $fraction)}]
+        set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], $x))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], $y))}]
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        set source $hop_net
+      }
+      puts "cts: $macro fed over [format %.1f [expr {$span / double([$block getDbUnitsPerMicron])}]] um with $hops repeaters"
+    }
+  }
+
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set branch [odb::dbNet_create $block ${name}_clk]
   $branch setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $branch
   foreach pair $pairs {
     [lindex $pair 0] connect $branch
   }
-  set core [$block getCoreArea]
   set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], int($pin_x)))}]
   set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], int($pin_y)))}]
   $buffer setLocation $x $y
