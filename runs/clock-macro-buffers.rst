@@ -119,3 +119,13 @@ the merge's registers also take the staging buffer's read data, so hold
 buffers on their inputs fall on the slice paths too; this has not been read
 path by path. The worst path is now the staging register files' read data
 into ``u_crc.partial``, as before (-256.9 ps against -253.1 ps).
+
+The worst path of both runs shows why the macros are still late. In run 65
+staging lane 0's read clock leaves the level-6 net that feeds it at
+678.8 ps, and its two repeaters and its own buffer add 77.2, 49.8 and
+73.4 ps, so ``rclk`` sees the clock at 903.9 ps (959.9 ps in run 64),
+against 612.2 ps at the ``u_crc.partial`` register it feeds. The read data
+then crosses the strip through one buffer that drives an unbuffered wire
+(``wire8332``, 418.3 ps), since the top has no repair after its tree. Each
+hop costs 50 to 77 ps on global-route parasitics, far more than the tree's
+M5 estimate, so the clock wires are not on the layers the tree assumed.
