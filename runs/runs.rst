@@ -644,6 +644,16 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 94,283 (placed, slices included)
      - top-first-pass
+   * - 65
+     - ``qsr_top``, run 64's placed top through the tree stage with repeaters ahead of the macros' clock buffers (commit c9634b7) and global route, four threads
+     - clock tree (-114.2 ps, TNS -32.0 ns, hold +14.8 ps, 6,632 hold buffers, 24 repeaters), global route without repair: hold into the staging register files -66.3 ps (run 64: -122.3 ps), no slew miss at the macro buffers, setup from the slices into the merge worse; judged at global route only (``runs/clock-macro-buffers.rst``)
+     - -256.9 (global route)
+     - -295.4 (global route)
+     - -66.3 (global route)
+     - \-
+     - \-
+     - \-
+     - clock-macro-buffers
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of
