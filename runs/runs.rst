@@ -644,6 +644,16 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 94,283 (placed, slices included)
      - top-first-pass
+   * - 63
+     - ``qsr_slice``, run 61's routed database through the ECO stage of commit 0d92a43 (extraction read for each corner, port budgets measured again on it, clock wires kept), ten threads
+     - ECO repair from setup -62.2 ps and hold -46.5 ps to +0.1 and +2.4 ps (77 hold buffers, 70 slew nets, 1,540 cells); the reroute with the clock wires kept ended its first iteration with 187,072 violations and a connectivity error, and the run with every net rerouted was stopped for memory beside the top's sign-off; no database
+     - +0.1 (ECO, extracted)
+     - \-
+     - +2.4 (ECO, extracted)
+     - \-
+     - \-
+     - \-
+     - slice-eco
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of
