@@ -508,3 +508,25 @@ misses are what the clock-tree stage's placement estimate left; the setup
 misses are the slices' clock-to-output into the merge (about 0.68 ns), the
 tree's depth and the clock gates clocked ahead of the reference register.
 The bump sources have since been redrawn as 16 um pads (commit 919e20e).
+
+Where the top's insertion comes from
+------------------------------------
+
+Run 64 repeats run 62 from the same commit and thread counts, and its
+placement, tree and global route give the same figures. Its clock paths at
+global route show where the top's insertion of 387 to 856 ps comes from. The
+slices' views carry their own insertion, so the tree builder clocks each
+slice pin early (``u_slice0/core_clk`` at 314.8 ps, ``u_slice3`` at
+270.6 ps) and delays the rest of the tree to match the slices' internal
+registers: the trunk to the top's own registers has 25 delay buffers in
+series (``delaybuf_169_core_clk`` to ``delaybuf_193_core_clk``, 12.7 to
+14.5 ps each, 330 ps in all at the slow corner) ahead of the stream clock
+gate. The top's registers therefore see the clock at about 600 ps, and every
+path pays the 5% derate on that much more clock path where it is not shared.
+
+The slices' insertion (193 to 466 ps against the 250 ps of the plan,
+``slice_clock_insertion``) sets the length of that chain. A slice path into
+the merge itself has room at global route: slice 0's ``save_data[84]``
+leaves the slice 590 ps after its clock pin, crosses about 300 um through
+three repeaters and three gates, and meets ``u_merge.restore_data[84]`` with
+284 ps to spare.
