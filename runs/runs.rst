@@ -654,6 +654,16 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - slice-eco
+   * - 64
+     - ``qsr_slice``, commit 919e20e on a replaced machine with an empty ``/var/cache`` (eight threads to global route, ten for detailed route and ECO)
+     - equal to run 61 up to detailed route and to run 63 in its ECO repair (+0.1 ps, hold +2.4 ps); every net rerouted to no violation; final stage, GDS, views; sign-off OPEN: setup -395.3 ps and slew misses on nets that the ECO's long-wire buffers lengthened, hold -14.5 ps at 2 endpoints, routing clean (``runs/slice-eco.rst``)
+     - -395.3 (sign-off, SS)
+     - -69.1 (sign-off)
+     - -14.5 (sign-off, FF)
+     - 34 (route, derated; M3 19, M5 15)
+     - 0
+     - 9,910 (final)
+     - slice-eco
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

@@ -177,3 +177,53 @@ every signal net again, clock nets included, as run 61 did. The second
 detailed route was stopped twice when free memory fell under 2.5 GB beside
 the top's sign-off run (about 30 GB), and the machine was then replaced with
 an empty ``/var/cache``: run 63 wrote no ECO database and has no sign-off.
+
+Run 64: the committed flow on a replaced machine
+------------------------------------------------
+
+Run 64 rebuilt the slice from commit 919e20e on an empty ``/var/cache``
+(eight threads to global route, ten for detailed route and ECO). Up to its
+detailed route it equals run 61 in every figure, and its ECO repair equals
+run 63's: setup -62.2 to +0.1 ps, hold -46.5 to +2.4 ps (77 hold buffers,
+RSZ-0064), and ``repair_design``, which now reads the extraction, inserted
+60 buffers in 70 nets and resized 3 cells. 1,540 cells changed and every
+signal net was routed again, to no violation after its iterations (48,725
+and 11,040 in the first two, 4 near the end, then none).
+
+``signoff run signoff/qsr_slice.toml -j 3 --record`` (40 minutes, beside the
+top's detailed route):
+
+::
+
+   PASS  lock, size, structure, grid, design, placement, lvs, equiv,
+         crossings, coverage, bench, macros, power, parasitics, corners, ir,
+         exceptions, constrained, sdc, drc, gatesim, rtl, mutants, goals
+   OPEN  slack        31 of 36 items passed
+         fail setup/func/SS: -0.39526 ns, u_ctx_bank.request_queue[6]$_DFF_P_/QN to
+              u_desc_store.write$_SDFF_PP0_/D; 431 of 15373 endpoints miss, by 69.07 ns in all
+         fail setup/func/TT: -0.13724 ns; 265 of 15373 endpoints miss
+         fail setup/func/FF: -0.023543 ns, ctx_req_queue[4] to u_ctx_bank.request_select[101]; 3 miss
+         fail hold/func/FF: -0.014494 ns, u_quiesce.g_function[12].g_queue[3].count[0] to
+              u_ctx_bank.request_select[233]$_SDFF_PN0_/SI; 2 of 15373 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 304 pins over; worst _74600_/B1 0.7406 ns (at most 0.32)
+   OPEN  clocks       5 of 10 items passed
+         fail port_skew/func/SS/core_clk: 0.065607 ns (at most 0.05),
+              u_ctx_bank.request_select[201]$_SDFF_PN0_/CLK at 0.4575, mean 0.3919
+         fail slew/func/TT: 156.6 ps (at most 60), u_ctx_bank.s1_op[2]$_DFF_P_/CLK
+   FAIL  routing      6 of 7 items passed
+         fail pending/*: nothing fails under the pending row qsr_slice:routing: remove the row
+
+Against run 61, hold is nearly met (-14.5 ps at two endpoints, against
+-32.4 ps at 74) and the route is clean, so its pending row is gone; the
+routing check's only failure was that stale row. Setup and slew are much
+worse. The slew misses sit on nets that the ECO's ``repair_design``
+buffered for length: ``_74600_/B1`` was on a 172.6 um net from
+``place4531`` before the ECO and is on a 298.8 um net from the new
+``wire16026`` after it, and another net whose driver and sinks did not
+change (``input8379``) grew from 128.1 to 260.4 um in the reroute. On the
+extraction before the reroute the repair had left no setup miss, so the
+buffers' placement after legalisation, with every other cell locked, and
+the reroute of every net are what lost the time. The ECO's repair_design is
+therefore to be taken out or limited to sizing in the next run, and the
+reroute compared against run 63's +0.1 ps.
