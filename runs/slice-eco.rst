@@ -221,9 +221,10 @@ worse. The slew misses sit on nets that the ECO's ``repair_design``
 buffered for length: ``_74600_/B1`` was on a 172.6 um net from
 ``place4531`` before the ECO and is on a 298.8 um net from the new
 ``wire16026`` after it, and another net whose driver and sinks did not
-change (``input8379``) grew from 128.1 to 260.4 um in the reroute. On the
-extraction before the reroute the repair had left no setup miss, so the
-buffers' placement after legalisation, with every other cell locked, and
-the reroute of every net are what lost the time. The ECO's repair_design is
-therefore to be taken out or limited to sizing in the next run, and the
-reroute compared against run 63's +0.1 ps.
+change (``input8379``) grew from 128.1 to 260.4 um in the reroute. The
+repair's +0.1 ps was read on the extraction from before it, in which the
+new buffers' nets have no extracted wires, so the time was lost between the
+repair and sign-off: in the legalisation of the new buffers with every
+other cell locked, or in the reroute of every net. Which of the two has not
+been measured. The next run should leave ``repair_design`` out of the ECO
+stage, or keep it to sizing, and compare its sign-off with this one.
