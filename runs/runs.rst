@@ -644,6 +644,26 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 94,283 (placed, slices included)
      - top-first-pass
+   * - 63
+     - ``qsr_slice``, run 61's routed database through the ECO stage of commit 0d92a43 (extraction read for each corner, port budgets measured again on it, clock wires kept), ten threads
+     - ECO repair from setup -62.2 ps and hold -46.5 ps to +0.1 and +2.4 ps (77 hold buffers, 70 slew nets, 1,540 cells); the reroute with the clock wires kept ended its first iteration with 187,072 violations and a connectivity error, and the run with every net rerouted was stopped for memory beside the top's sign-off; no database
+     - +0.1 (ECO, extracted)
+     - \-
+     - +2.4 (ECO, extracted)
+     - \-
+     - \-
+     - \-
+     - slice-eco
+   * - 64
+     - ``qsr_slice``, commit 919e20e on a replaced machine with an empty ``/var/cache`` (eight threads to global route, ten for detailed route and ECO)
+     - equal to run 61 up to detailed route and to run 63 in its ECO repair (+0.1 ps, hold +2.4 ps); every net rerouted to no violation; final stage, GDS, views; sign-off OPEN: setup -395.3 ps and slew misses on nets that the ECO's long-wire buffers lengthened, hold -14.5 ps at 2 endpoints, routing clean (``runs/slice-eco.rst``)
+     - -395.3 (sign-off, SS)
+     - -69.1 (sign-off)
+     - -14.5 (sign-off, FF)
+     - 34 (route, derated; M3 19, M5 15)
+     - 0
+     - 9,910 (final)
+     - slice-eco
    * - 65
      - ``qsr_top``, run 64's placed top through the tree stage with repeaters ahead of the macros' clock buffers (commit c9634b7) and global route, four threads
      - clock tree (-114.2 ps, TNS -32.0 ns, hold +14.8 ps, 6,632 hold buffers, 24 repeaters), global route without repair: hold into the staging register files -66.3 ps (run 64: -122.3 ps), no slew miss at the macro buffers, setup from the slices into the merge worse; judged at global route only (``runs/clock-macro-buffers.rst``)
