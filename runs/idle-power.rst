@@ -169,3 +169,7 @@ typical corner:
 
 The largest idle shares are the slices' clock trees (0.2365 mW each), the
 top's own cells (0.1126 mW) and each slice's cells (0.081 mW).
+
+On run 64's final netlists, with the recipe of ``make idle-power`` run
+directly on the built databases, the check read 6.010 mW idle against
+65.558 mW of full-rate save, 9.17%, and passed.

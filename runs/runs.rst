@@ -664,6 +664,16 @@ that far, and DRC is not run before detailed routing.
      - 0
      - 9,910 (final)
      - slice-eco
+   * - 64
+     - ``qsr_top``, commit 919e20e on a replaced machine, early slice views from run 64's slice global route (four threads, eight for detailed route and final)
+     - equal to run 62 up to detailed route (1 M3 spacing violation after 30 iterations); final stage on per-corner extraction within 0.5 ps of sign-off; sign-off FAIL with slack, electrical, clocks and IR (``runs/top-first-pass.rst``)
+     - -351.7 (sign-off, SS)
+     - -335.1 (sign-off)
+     - -75.8 (sign-off, FF)
+     - 10 (route, derated; M2 2, M3 4, M6 2, M7 2)
+     - 1 (M3 spacing)
+     - 95,198 (final, slices included)
+     - top-first-pass
    * - 65
      - ``qsr_top``, run 64's placed top through the tree stage with repeaters ahead of the macros' clock buffers (commit c9634b7) and global route, four threads
      - clock tree (-114.2 ps, TNS -32.0 ns, hold +14.8 ps, 6,632 hold buffers, 24 repeaters), global route without repair: hold into the staging register files -66.3 ps (run 64: -122.3 ps), no slew miss at the macro buffers, setup from the slices into the merge worse; judged at global route only (``runs/clock-macro-buffers.rst``)

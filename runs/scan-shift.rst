@@ -177,3 +177,7 @@ buffers:
 
 The top of run 62 was built on early slice views, and its netlist joins the
 slices' final netlist of run 61; the shift does not depend on the views.
+
+On run 64's final netlists, with the recipe of ``make scan-shift`` run
+directly on the built databases, all 21 chains shifted through in 3,070
+cycles and the check passed.

@@ -530,3 +530,52 @@ the merge itself has room at global route: slice 0's ``save_data[84]``
 leaves the slice 590 ps after its clock pin, crosses about 300 um through
 three repeaters and three gates, and meets ``u_merge.restore_data[84]`` with
 284 ps to spare.
+
+Run 64's sign-off
+-----------------
+
+Run 64 rebuilt the top on a replaced machine from the same commit and thread
+counts as run 62 (four threads, eight for the detailed route), on early
+views from run 64's slice global route, which equals run 61's. Every stage
+up to the detailed route gave run 62's figures, the route again ended with
+the one M3 spacing violation, and the final stage, which now reads the
+extraction for each corner, reads setup -296.7 ps and hold -75.8 ps, within
+0.5 ps of sign-off. ``signoff run signoff/qsr_top.toml -j 8 --record`` ran
+on its GDS with run 64's slice views and GDS (the slice's own sign-off is in
+``runs/slice-eco.rst``):
+
+::
+
+   PASS  lock, size, design, structure, equiv, bench, coverage, gatesim, grid,
+         mutants, rtl, placement, crossings, power, parasitics, corners,
+         constrained, exceptions, sdc, lvs, drc, macros
+   FAIL  electrical   1 of 13 items passed
+         fail slew/func/SS: 1113 pins over; worst _63435_/A1 0.5523 ns (at most 0.32)
+         fail capacitance/func/SS: 2 pins over; worst _52445_/Y 25.67 fF (at most 23.04)
+         fail slew/func/TT: 38 pins over; worst
+              clkbuf_macro_u_staging_g_lane__0___u_regfile_u_macro/A 0.3716 ns
+   FAIL  slack        26 of 36 items passed
+         fail setup/func/SS: -0.35165 ns, ctx1_req_queue[4] to u_slice1/ctx_req_queue[4];
+              4288 of 21228 endpoints miss, by 335.1 ns in all
+         fail output_setup/func/SS: -0.082482 ns, u_record_route...room to completion_ready[0]
+         fail hold/func/SS: -0.039524 ns, doorbell_data[15] to u_record_route...stored[15]
+         fail setup/func/TT: -0.17588 ns, doorbell_queue[0] to a record-router clock gate's ENA
+         fail hold/func/FF: -0.075777 ns, u_merge.staging_write_data[55] to
+              u_staging.g_lane[0].u_regfile.u_macro/wdata_in[55]; 586 of 21218 endpoints miss
+   FAIL  clocks       11 of 16 items passed
+         fail port_skew/func/SS/core_clk: 0.08963 ns (at most 0.05),
+              u_record_route.g_kind[0].g_slice[1].room at 0.7613, mean 0.6717
+         fail slew/func/TT: 278.09 ps (at most 60), u_apb_regs.paddr_q[8]$_DFF_P_/CLK
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 3.3351 % (at most 2), 23.3 mV at u_staging.g_lane[1].u_regfile.u_macro
+         fail drop/VSS: 3.2606 % (at most 2), 22.8 mV at u_staging.g_lane[2].u_regfile.u_macro
+
+DRC ran the deck on 397 of the die's 1,984 windows and judged none of the
+320,456 markers in the 16 rules that stock blocks break too. Against run
+62's sign-off with run 61's slice views, the top's own figures are the same
+(record router, merge, staging, slew, skew), and the worst setup path is now
+a context port into a slice: the slice's view asks 328 ps of setup at
+``ctx_req_queue``, since run 64's slice misses inside by 395.3 ps. The
+sources along each bump's pad took the drop from 5.86% to 3.34%; the worst
+drop is still at the staging register files on the north edge, beyond the
+last bump row.

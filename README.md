@@ -8,29 +8,39 @@ of 64 functions, or of the whole device, to host memory over a 512-bit AXI4
 master at one beat per cycle. It is implemented on ASAP7 at 1.0 GHz as four
 hardened copies of `qsr_slice` under the top `qsr_top`, with 30 SRAM macros.
 
-![qsr_top placed (run 62 of runs/runs.rst, early slice views): a 2 : 1 core of 613 x 307 um, the four slices in the middle of the south edge, the MSI-X halves at the west end of the north strip and the staging register files at both ends of its north edge, cells coloured by unit](doc/pictures/qsr_top_place.png)
+![qsr_top placed (runs 62 and 64 of runs/runs.rst, early slice views): a 2 : 1 core of 613 x 307 um, the four slices in the middle of the south edge, the MSI-X halves at the west end of the north strip and the staging register files at both ends of its north edge, cells coloured by unit](doc/pictures/qsr_top_place.png)
 
-![qsr_slice placed at 45% with the 256-bit lanes (run 61, the committed flow): the context bank and the descriptor store in one column on the west edge, the macros 2.16 um apart, pins black, cells coloured by unit](doc/pictures/qsr_slice_place.png)
+![qsr_slice placed at 45% with the 256-bit lanes (runs 61 and 64, the committed flow): the context bank and the descriptor store in one column on the west edge, the macros 2.16 um apart, pins black, cells coloured by unit](doc/pictures/qsr_slice_place.png)
 
-The design is **not signed off**. The slice is placed at 45% of its core,
-not the specified 54%, because it does not route at 54% with signals up to
-M6 (three attempts, `runs/slice-route-capacity.rst`). At 45% the committed
-flow now routes it with no violation (run 61; the stacked context-bank
-macros stand 2.16 um apart), and its ECO stage mends hold on extracted
-parasitics and routes every signal net again, which left one M3 spacing
-violation. The slice's sign-off run on run 61's GDS passes size, design,
-grid, placement, structure, LVS, DRC, equivalence, gate-level simulation,
-crossings, parasitics, corners, IR, SDC and the bench, and fails slack
-(setup -121.8 ps at the slow corner, hold -32.4 ps at the fast one),
-electrical (slew over 320 ps at 313 pins), clocks (clock slew at 5 pins) and
-routing (that one marker); its figures are not yet in `runs/signoff.csv`.
-The top routes for the first time on its 2 : 1 core of 613 um around a
-strip of 125 um: run 62, on early slice views, went through the clock tree
-(-127.0 ps) and global route (10 overflow, -267.5 ps without repair) and
-routed to one M3 spacing violation in 30 iterations (41,376 after the
-first, against 277,499 with the old strip), and its final stage wrote the
-top's first GDS with the slices' GDS merged in. Neither level has a signed-off GDS, and the RTL
-is not frozen. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. Both levels now go from a clean checkout
+to GDS with the committed flow, and both have a complete sign-off report
+(run 64, `runs/slice-eco.rst` and `runs/top-first-pass.rst`). The slice is
+placed at 45% of its core, not the specified 54%, because it does not route
+at 54% with signals up to M6 (three attempts,
+`runs/slice-route-capacity.rst`). At 45% it routes, and its ECO stage
+repairs on the extraction read for each corner and routes every signal net
+again, to no violation. Its sign-off passes 24 checks, DRC, LVS, IR,
+equivalence and routing among them, and is open on slack (setup -395.3 ps
+at the slow corner, hold -14.5 ps at two endpoints at the fast one),
+electrical (slew at 304 pins) and clocks (clock slew at 5 pins, port skew
+65.6 ps). The ECO's net repair, which now reads the extraction, lengthened
+the nets it buffered, so setup and slew are worse than in run 61 (-121.8 ps,
+313 pins), while hold is better (-32.4 ps at 74 endpoints then).
+
+The top runs on early slice views from the slice's global route and is
+signed off with the slice's final views. Its 2 : 1 core of 613 um around a
+strip of 125 um routes to one M3 spacing violation in 30 iterations, and its
+sign-off passes 22 checks, DRC, LVS, crossings and equivalence among them,
+and fails slack (setup -351.7 ps at the slow corner, hold -75.8 ps at the
+fast one), electrical (slew at 1,113 pins), clocks (port skew 89.6 ps, clock
+slew at 9 pins) and IR (3.34% against the top's 2%).
+The top's clock tree inserts 387 to 856 ps, 330 ps of it in a chain of delay
+buffers that matches the slices' internal insertion, and the top's route
+and ECO stages do not repair. The RTL is not frozen. A doorbell input runs
+straight into a record-router clock gate's enable, which only a change to
+the router's port capture can shorten, and the top's other setup misses have
+had no repair after its tree, so it is not yet known which of them need RTL
+changes. The open items are listed below and in `signoff/pending`.
 
 ## Targets
 
@@ -43,27 +53,28 @@ macro views, so every timing figure is an estimate.
 |---|---|---|---|
 | context read latency at full request rate | 5 cycles | 5 | bench, all runs (`signoff run --only bench`) |
 | device image, command to last beat | 499 cycles | 498 for the longest image at depth 16 (473 beats, every shadow full); 494 and 499 at depths 32 and 48 in local builds, 493 at depth 48 counted from the command's start in the core | bench `test=workload` |
-| bench run time, twelve runs | 40 s | 25 to 36 s | `signoff run signoff/qsr_top.toml --only bench` |
+| bench run time, twelve runs | 40 s | 18.5 s (slice) and 19.4 s (top) of RTL simulation | `signoff run --only bench` on commit fc22710, `runs/mutants.rst` |
 | line and branch coverage | 90% | top 98.05% and 98.4%, slice 100% and 100% | `signoff run --only coverage`, CI dry run of commit 7574ea9 |
-| mutants, all / control | 26 of 30, 14 of 20 | top 26, 17; slice 27, 17 | `signoff run --only mutants`, CI dry run of commit 7574ea9 |
+| mutants, all / control | 26 of 30, 14 of 20 | slice 30, 18 (lane bench of commit fc22710); top above both bars, five survivors argued in `runs/mutants.rst` | `signoff run` of run 64 |
 | slice cells at synthesis | about 26,000 (estimate) | 43,306 at `SHADOW_DEPTH` 16 | `make slice-synth` |
 | top cells at synthesis | about 17,000 (estimate) | 52,815 | `make top-netlist` |
 | slice utilisation | 54% | 45% committed, 46.4% placed; at 54% global route overflows by 25,450 | runs 50 and 43, `runs/slice-route-capacity.rst` |
 | top free-area utilisation | 52% | 12.7% placed, in a 2 : 1 core of 613.44 x 306.72 um set by the strip the buses need | run 58, `runs/top-first-pass.rst` |
 | channels between slices | at most 12 um | 11.232 um | `runs/top-global-route-strip.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
-| slice setup slack, slow corner, `func` | 0 | -121.8 ps by the sign-off command (368 endpoints), a context-port input through two of the ECO's hold buffers; hold -32.4 ps at the fast corner (74 endpoints) | run 61, `signoff run`, `runs/slice-eco.rst` |
-| top setup slack, slow corner, `func` | 0 | -127.0 ps after the clock tree, -267.5 ps at global route without repair; hold +14.8 and -122.3 ps | run 62, `runs/top-first-pass.rst` |
-| slice clock insertion, slow corner | 250 ps | 193.2 to 466.2 ps, the latest a context-bank macro | run 61, tree report |
+| slice setup slack, slow corner, `func` | 0 | -395.3 ps by the sign-off command (431 endpoints), on nets that the ECO's long-wire buffers lengthened; hold -14.5 ps at the fast corner (2 endpoints); run 61: -121.8 and -32.4 ps | run 64, `signoff run`, `runs/slice-eco.rst` |
+| top setup slack, slow corner, `func` | 0 | -351.7 ps by the sign-off command (4,288 endpoints, 335.1 ns), the context ports into the slices, then -296.2 ps into a record-router clock gate; hold -75.8 ps at the fast corner (586 endpoints, staging register files' write data) | run 64, `signoff run`, `runs/top-first-pass.rst` |
+| slice clock insertion, slow corner | 250 ps | 193.2 to 466.2 ps, the latest a context-bank macro | runs 61 and 64, tree report |
 | SLVT share of cells | at most 35% | slice 11.1%, top 8.4%, placed | runs 61 and 62 |
+| flat timing across the slices | 0 | slow setup -442.4 ps (a scan input path) and -395.3 ps inside the slices, hold -86.2 ps; fast setup -129.8 ps, hold -75.8 ps | `make flat-timing` on run 64 |
 | flops behind clock gates | at least 85% | slice 99.6% (synthesised), top 97.4% (placed) | `runs/slice-rtl-gates.rst`, `scripts/check_targets.py` |
-| standard-cell idle power | at most 15% of full-rate save | 9.15% on the final netlists with their clock trees (6.00 of 65.53 mW); 4.42% on the synthesised netlists | `make idle-power EARLY_VIEWS=1` on runs 61 and 62, `runs/idle-power.rst` |
-| scan chains | every chain shifts | 21 of 21 through the top's ports, 3,070 shift cycles | `make scan-shift`, final netlists of runs 61 and 62, `runs/scan-shift.rst` |
-| top global route | no overflow | 10 after the tree, a quarter of the tracks free (2 on the placed top in run 58) | run 62 |
-| top detailed route | no violation | 1 (M3 spacing to a VSS rail), every net routed, antennas clean | run 62 |
-| slice global route | no overflow | 34 with a quarter of the tracks kept free, at 45% | run 61 |
-| slice detailed route | no violation | none after nine iterations, every net routed, antennas clean; 1 M3 spacing after the ECO stage's reroute of every net, which sign-off confirms | run 61 |
-| static IR drop per rail | 2.5% | not measured yet; the top's sign-off now feeds the mesh at 72 bumps on a 40 um grid (DR-12) | |
+| standard-cell idle power | at most 15% of full-rate save | 9.17% on the final netlists with their clock trees (6.010 of 65.558 mW); 4.42% on the synthesised netlists | `scripts/idle_power.sh` (the `idle-power` recipe) on run 64, `runs/idle-power.rst` |
+| scan chains | every chain shifts | 21 of 21 through the top's ports, 3,070 shift cycles | `scripts/scan_shift.sh` (the `scan-shift` recipe) on run 64's final netlists, `runs/scan-shift.rst` |
+| top global route | no overflow | 10 after the tree, a quarter of the tracks free (2 on the placed top in run 58) | runs 62 and 64 |
+| top detailed route | no violation | 1 (M3 spacing to a VSS rail), every net routed, antennas clean | runs 62 and 64 |
+| slice global route | no overflow | 34 with a quarter of the tracks kept free, at 45% | runs 61 and 64 |
+| slice detailed route | no violation | none after the ECO stage's reroute of every net, which sign-off confirms (run 61 left one M3 spacing) | run 64 |
+| static IR drop per rail | 2.5% (top 2.0%, slice 0.5%) | top 3.34% on VDD and 3.26% on VSS at the north staging register files, with each bump fed along its 16 um pad; slice 0.27% | run 64, `signoff run` (DR-12) |
 
 ## Open items
 
@@ -115,32 +126,29 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   density of 0.50. The global placer packs cells to that density whatever the
   utilisation, which is why 45% at a density of 0.60 left the slice's south
   empty and 40% routed worse (runs 44, 45 and 49).
-- The ECO stage mends hold on extracted parasitics and then routes every
-  signal net again, clock nets included (commit 3573379; with only the
-  changed nets unrouted the router crashed on run 50). On run 61 it took hold
-  from -111.2 to +15.0 ps, but the reroute moved the clocks, and sign-off
-  reads -32.4 ps at the fast corner and one M3 spacing violation
-  (`runs/slice-eco.rst`). Its hold buffers on the context-port inputs cost
-  setup that it did not see, since the flow's SDC computes the port budget's
-  reference before the parasitics are read: sign-off's worst setup path,
-  -121.8 ps, runs through two of them.
-- The flow's final report (`reports/final.txt`) reads hold -53.7 ps where a
-  session that read the written SPEF read +56.8 ps on the same path, and
-  setup +59.9 ps where sign-off reads -121.8 ps; only sign-off's figures are
-  quoted.
-- Slew: the global route's second repair round leaves no pin over 320 ps on
-  global-route parasitics (run 61, against 38 up to 561.5 ps in one round),
-  but the routed slice still has 313 at the slow corner, and the ECO's
-  `repair_design` runs without parasitics (EST-0027), so it mends none.
+- The ECO stage repairs on the extraction read for each corner, with the
+  port budgets measured again on it, and then routes every signal net again,
+  clock nets included (with the clock wires kept, run 63's first iteration
+  left 187,072 violations). On run 64 its repair reached setup +0.1 ps and
+  hold +2.4 ps and the reroute ended clean, but its `repair_design`, which
+  now reads the extraction, added 60 long-wire buffers whose nets came out
+  longer, and sign-off reads setup -395.3 ps and slew misses up to 740.6 ps
+  (`runs/slice-eco.rst`). Whether the buffers' legalisation or the reroute
+  lost the time has not been measured.
+- The flow's final report now reads the extraction for each corner, and on
+  run 64's top it came within 0.5 ps of sign-off's setup and hold.
 - Hold is repaired after the tree and in the ECO stage only. On
   global-route parasitics hold repair at the slice, and setup repair at the
   top, printed no progress in 32 and 45 minutes (runs 50 and 52).
-- The macros' clock buffers stand beside the macros and share the feed of
-  the nearest tree leaf, so the wire to them is long and unbuffered: at the
-  top it gave 613.4 ps of slew at the MSI-X table's clock buffer and hold
-  misses of 122 ps at the staging register files' write data on
-  global-route parasitics (run 62), and at the slice a context-bank macro is
-  clocked at 466.2 ps, the latest sink.
+- The macros' clock buffers share the feed of the nearest tree leaf, which
+  at the top ran 140 to 250 um unbuffered to them: 613.4 ps of slew at the
+  MSI-X table's clock buffer and hold misses of 122 ps at the staging
+  register files' write data at global route (runs 62 and 64). The tree
+  stage now puts a repeater every 50 um on that wire (commit c9634b7), which
+  at global route cleared those slew misses and took that hold to -66.3 ps,
+  but the staging read clock still arrives at 903.9 ps against 612.2 ps at
+  the CRC registers it feeds (run 65, `runs/clock-macro-buffers.rst`). No
+  routed run has used the repeaters yet.
 - In local builds at depths 32 and 48 all twelve bench runs pass, and the
   depth-48 image takes 499 cycles from the APB access (493 from the
   command's start in the core). Only depth 16 is built and run in CI.
@@ -161,16 +169,23 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   them had to grow to 125 um for the 3,914 nets that cross its middle
   (runs 54 and 55 overflowed by about 90,000 with a strip of about 80 um), so
   the 2 : 1 core is 613 um wide (run 58, `runs/top-first-pass.rst`).
-- The top's clock tree inserts 387.1 to 855.9 ps on `core_clk` and missed
-  setup by 127.0 ps (TNS 43.4 ns) after 6,800 hold buffers; its worst path
-  is an input into a record-routing clock gate that the tree clocks 175 ps
-  before the registers that the input's budget counts from. Without repair
-  at global route the top reads -267.5 ps (run 62). Its detailed route, on
-  early slice views, is the first of this floorplan: one M3 spacing
-  violation after 30 iterations in 1 h 27 min, peak 30.7 GB, so it cannot
-  run beside another router or a sign-off run on this machine's 47 GB.
-  The top's ECO stage does not repair (`eco_repair` 0), so the routed top
-  keeps the tree's and the route's misses.
+- The top's clock tree inserts 387.1 to 855.9 ps on `core_clk`, 330 ps of
+  it in 25 delay buffers on the trunk that match the slices' internal
+  insertion, and missed setup by 127.0 ps (TNS 43.4 ns) after 6,800 hold
+  buffers; its worst own path is an input into a record-routing clock gate
+  that the tree clocks 175 ps before the registers that the input's budget
+  counts from. Without repair at global route the top reads -267.5 ps (runs
+  62 and 64). Its detailed route takes 1 h 27 to 1 h 33 min at a peak of
+  30.7 GB, so it cannot run beside another router or a sign-off run on this
+  machine's 47 GB. The top's ECO stage does not repair (`eco_repair` 0), so
+  the routed top keeps the tree's and the route's misses.
+- The top's IR drop is 3.34% against its 2% share, worst at the staging
+  register files on the north edge, beyond the last bump row (run 64,
+  DR-12).
+- Flat timing across the slices (run 64) reads slow setup -442.4 ps on a
+  scan-input path that the top's SDC excludes at the slice pins, which the
+  flat netlist does not have, and -395.3 ps inside each slice; hold
+  -86.2 ps at the slow corner and -75.8 ps at the fast one.
 - In `func` the paths between the slice chains' top pins and the slices are
   false, since `scan_en` is held low and those pins join only scan pins
   (`constraints/qsr_top.func.sdc`, checked by `scripts/check_floorplan.py`);
@@ -180,10 +195,10 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   memory that drops them cannot be checked on restore (review case R2-2).
 - The slice's `test_mode` pin reaches no logic, since the slice takes its
   reset from the top, where `test_mode` now bypasses the reset synchronisers.
-- Idle power is 9.15% of full-rate save power on the final netlists of
-  runs 61 and 62 with their clock trees (6.00 against 65.53 mW), against
-  4.42% on the synthesised netlists with ideal clocks; the top of run 62 was
-  built on early slice views.
+- Idle power is 9.17% of full-rate save power on the final netlists of
+  run 64 with their clock trees (6.010 against 65.558 mW), against 4.42% on
+  the synthesised netlists with ideal clocks; the top of run 64 was built
+  on early slice views.
 - The flow names each scan-enable leaf buffer after its net. The final stage
   renames such instances, since Verilog and SPEF keep both in one namespace.
 
