@@ -128,7 +128,11 @@ Findings on the plan
        top, sign-off): the slice's hold misses by 32.4 ps at FF inside the
        slice, and the top's by 75.8 ps at FF from the merge into the staging
        register files and by 39.5 ps at SS from ``doorbell_data`` into the
-       record router; flat timing has not run on final databases. Open
+       record router. Flat timing on run 64's final netlists and SPEF: the
+       slices' registers lead the top's by 18 to 92 ps on average at the
+       slow corner, and the worst hold across a slice boundary is -19.1 ps
+       (slow) and -34.2 ps (fast) (``flat_timing`` in ``signoff/pending``).
+       Open
    * - DR-11
      - A context request cannot open the slice's root clock gate within its
        own cycle.
@@ -158,7 +162,9 @@ Findings on the plan
        routed top, with one source point a bump, the drop was 5.86% on VDD
        (at staging register file lane 1, north edge) and 5.16% on VSS,
        against 2% (``runs/top-first-pass.rst``); the slice's own drop passed
-       (run 61). The sources are now points along a 16 um pad. Open
+       (run 61). With the sources as points along a 16 um pad, run 64 reads
+       3.34% on VDD and 3.26% on VSS, worst at the staging register files
+       beyond the last bump row; the slice reads 0.27% against 0.5%. Open
 
 Second review of the specification
 ----------------------------------

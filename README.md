@@ -80,6 +80,9 @@ macro views, so every timing figure is an estimate.
 
 Closed at this stage:
 
+- Both levels go from an empty build folder to GDS with the committed flow
+  and through the whole sign-off command, and scan shift and idle power pass
+  on the final netlists (run 64).
 - The specification (`doc/interface.rst`), the plan with its floorplan,
   budgets and flow (`doc/plan.rst`), and the review table
   (`doc/design_review.rst`).
@@ -214,9 +217,10 @@ lock,design,bench,coverage,mutants` on both levels, takes the slice through
 global placement and the top through synthesis, runs `signoff run --early` on
 both, holds the slice's database and the flow settings to the floorplan and
 scan targets, and runs the four-state check of the synthesised top. `.ci/run`
-installs what it needs and calls it. On 15 cores, with layout runs beside
-it, it took 33 to 49 minutes (37.6 on commit 7574ea9), against an aim of 20,
-mostly the two mutant checks and the slice's timing-driven global placement.
+installs what it needs and calls it. On 15 cores, beside layout runs, it
+took 21 and 24 minutes on commits 55ea459 and e9cbbcd, against an aim of
+20, mostly the two mutant checks and the slice's timing-driven global
+placement.
 
 `make signoff` rebuilds both levels to GDS and runs the sign-off command on
 each, then the scan shift simulation, the idle-power check, the target checks
