@@ -570,6 +570,14 @@ on its GDS with run 64's slice views and GDS (the slice's own sign-off is in
          fail drop/VDD: 3.3351 % (at most 2), 23.3 mV at u_staging.g_lane[1].u_regfile.u_macro
          fail drop/VSS: 3.2606 % (at most 2), 22.8 mV at u_staging.g_lane[2].u_regfile.u_macro
 
+The routing check, which checks the route again one tile at a time, had
+run for 80 minutes over three tiles when this work had to land, and had not
+reported; its tile reports list M3 minimum-width and end-of-line keep-out
+markers (for example on ``net10810`` at 220.68, 190.95 um), which the
+router's own count of one violation does not show. The routing check and
+the checks after it (levels, goals, faults, record) therefore have no
+result for run 64, and ``runs/signoff.csv`` has no top figures yet.
+
 DRC ran the deck on 397 of the die's 1,984 windows and judged none of the
 320,456 markers in the 16 rules that stock blocks break too. Against run
 62's sign-off with run 61's slice views, the top's own figures are the same

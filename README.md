@@ -33,7 +33,9 @@ strip of 125 um routes to one M3 spacing violation in 30 iterations, and its
 sign-off passes 22 checks, DRC, LVS, crossings and equivalence among them,
 and fails slack (setup -351.7 ps at the slow corner, hold -75.8 ps at the
 fast one), electrical (slew at 1,113 pins), clocks (port skew 89.6 ps, clock
-slew at 9 pins) and IR (3.34% against the top's 2%).
+slew at 9 pins) and IR (3.34% against the top's 2%). Its routing check,
+which checks the route again tile by tile, had not reported after 80 minutes
+when this work landed, so the top's report is complete but for that check.
 The top's clock tree inserts 387 to 856 ps, 330 ps of it in a chain of delay
 buffers that matches the slices' internal insertion, and the top's route
 and ECO stages do not repair. The RTL is not frozen. A doorbell input runs
