@@ -17,3 +17,22 @@ qsr_slice,setup_slack_ns,-0.395256
 qsr_slice,synth_cells,43301
 qsr_slice,timed_endpoints,31646
 qsr_slice,wire_length_um,733402
+qsr_top,bench_context_latency_cycles,5
+qsr_top,bench_device_image_cycles,498
+qsr_top,bench_idle_end_ns,6769
+qsr_top,bench_idle_start_ns,6169
+qsr_top,bench_save_end_ns,7275
+qsr_top,bench_save_start_ns,6778
+qsr_top,cell_area_um2,10862.1
+qsr_top,core_area_um2,188154
+qsr_top,die_area_um2,192148
+qsr_top,excepted_endpoints,2276
+qsr_top,exceptions,18
+qsr_top,hold_slack_ns,-0.075777
+qsr_top,max_delays_ns,1
+qsr_top,period_ns,1
+qsr_top,power_mw,173.278
+qsr_top,setup_slack_ns,-0.351652
+qsr_top,synth_cells,52801
+qsr_top,timed_endpoints,45337
+qsr_top,wire_length_um,1.33805e+06

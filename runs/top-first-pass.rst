@@ -570,13 +570,24 @@ on its GDS with run 64's slice views and GDS (the slice's own sign-off is in
          fail drop/VDD: 3.3351 % (at most 2), 23.3 mV at u_staging.g_lane[1].u_regfile.u_macro
          fail drop/VSS: 3.2606 % (at most 2), 22.8 mV at u_staging.g_lane[2].u_regfile.u_macro
 
-The routing check, which checks the route again one tile at a time, had
-run for 80 minutes over three tiles when this work had to land, and had not
-reported; its tile reports list M3 minimum-width and end-of-line keep-out
-markers (for example on ``net10810`` at 220.68, 190.95 um), which the
-router's own count of one violation does not show. The routing check and
-the checks after it (levels, goals, faults, record) therefore have no
-result for run 64, and ``runs/signoff.csv`` has no top figures yet.
+The run took 2 h 8 min. Its last checks:
+
+::
+
+   FAIL  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/M3: 1: VSS and _00905_ at 269.514 305.100 um
+   FAIL  levels       0 of 1 items passed
+         fail qsr_slice: build/signoff/qsr_slice/report.json says FAIL
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL qsr_top (not signed off): 23 passed; failed: routing, ir, slack,
+         clocks, electrical, levels
+
+The routing check re-checks the route one tile at a time and finds the
+router's one marker. The levels check reads the slice's report, whose
+verdict is FAIL only because of the stale ``qsr_slice:routing`` row that
+the slice's run reported and that has since been removed. The slice's
+sign-off has not been run again without the row, so what levels reads from
+an OPEN slice report has not been seen.
 
 DRC ran the deck on 397 of the die's 1,984 windows and judged none of the
 320,456 markers in the 16 rules that stock blocks break too. Against run

@@ -30,12 +30,11 @@ the nets it buffered, so setup and slew are worse than in run 61 (-121.8 ps,
 The top runs on early slice views from the slice's global route and is
 signed off with the slice's final views. Its 2 : 1 core of 613 um around a
 strip of 125 um routes to one M3 spacing violation in 30 iterations, and its
-sign-off passes 22 checks, DRC, LVS, crossings and equivalence among them,
+sign-off passes 23 checks, DRC, LVS, crossings and equivalence among them,
 and fails slack (setup -351.7 ps at the slow corner, hold -75.8 ps at the
 fast one), electrical (slew at 1,113 pins), clocks (port skew 89.6 ps, clock
-slew at 9 pins) and IR (3.34% against the top's 2%). Its routing check,
-which checks the route again tile by tile, had not reported after 80 minutes
-when this work landed, so the top's report is complete but for that check.
+slew at 9 pins), IR (3.34% against the top's 2%), routing (the router's
+one M3 spacing marker) and levels (the slice is not signed off).
 The top's clock tree inserts 387 to 856 ps, 330 ps of it in a chain of delay
 buffers that matches the slices' internal insertion, and the top's route
 and ECO stages do not repair. The RTL is not frozen. A doorbell input runs
