@@ -150,7 +150,8 @@ Findings on the plan
        a layout. Run 61's slice sign-off: the worst setup path is a port
        input into ``u_ctx_bank.request_select`` (-121.8 ps), not a gate
        enable; its other 367 failing endpoints have not been read for gate
-       enables. Open
+       enables. ``make check-targets`` on run 64: the worst gate enable in
+       the slice misses setup by 56.1 ps at the slow corner. Open
    * - DR-12
      - Macro power alone uses much of the top's IR-drop share.
      - medium

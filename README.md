@@ -65,10 +65,10 @@ macro views, so every timing figure is an estimate.
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
 | slice setup slack, slow corner, `func` | 0 | -395.3 ps by the sign-off command (431 endpoints), on nets that the ECO's long-wire buffers lengthened; hold -14.5 ps at the fast corner (2 endpoints); run 61: -121.8 and -32.4 ps | run 64, `signoff run`, `runs/slice-eco.rst` |
 | top setup slack, slow corner, `func` | 0 | -351.7 ps by the sign-off command (4,288 endpoints, 335.1 ns), the context ports into the slices, then -296.2 ps into a record-router clock gate; hold -75.8 ps at the fast corner (586 endpoints, staging register files' write data) | run 64, `signoff run`, `runs/top-first-pass.rst` |
-| slice clock insertion, slow corner | 250 ps | 193.2 to 466.2 ps, the latest a context-bank macro | runs 61 and 64, tree report |
-| SLVT share of cells | at most 35% | slice 11.1%, top 8.4%, placed | runs 61 and 62 |
+| slice clock insertion, slow corner | 250 ps | up to 506.4 ps on sign-off's SPEF (mean 420.9 ps, skew 112.9 ps); 193.2 to 466.2 ps in the tree report | `make check-targets` on run 64, tree reports of runs 61 and 64 |
+| SLVT share of cells | at most 35% | slice 14.3%, top 13.9%, final | `make check-targets` on run 64 |
 | flat timing across the slices | 0 | slow setup -442.4 ps (a scan input path) and -395.3 ps inside the slices, hold -86.2 ps; fast setup -129.8 ps, hold -75.8 ps | `make flat-timing` on run 64 |
-| flops behind clock gates | at least 85% | slice 99.6% (synthesised), top 97.4% (placed) | `runs/slice-rtl-gates.rst`, `scripts/check_targets.py` |
+| flops behind clock gates | at least 85% | slice 99.5%, top 97.4%, final | `make check-targets` on run 64 |
 | standard-cell idle power | at most 15% of full-rate save | 9.17% on the final netlists with their clock trees (6.010 of 65.558 mW); 4.42% on the synthesised netlists | `scripts/idle_power.sh` (the `idle-power` recipe) on run 64, `runs/idle-power.rst` |
 | scan chains | every chain shifts | 21 of 21 through the top's ports, 3,070 shift cycles | `scripts/scan_shift.sh` (the `scan-shift` recipe) on run 64's final netlists, `runs/scan-shift.rst` |
 | top global route | no overflow | 10 after the tree, a quarter of the tracks free (2 on the placed top in run 58) | runs 62 and 64 |
