@@ -20,7 +20,7 @@ Queue ``n`` lives in slice ``n mod 4`` at local index ``n div 4``, and function
 queues of every function, so a function's save draws on all four slices
 equally and the top merges four streams at a quarter rate each.
 
-.. list-table:: Slice units (``qsr_slice``, about 26,000 cells)
+.. list-table:: Slice units (``qsr_slice``, 43,300 cells planned)
    :header-rows: 1
 
    * - unit
@@ -38,7 +38,7 @@ equally and the top merges four streams at a quarter rate each.
    * - ``qsr_pack``
      - save and restore beats of the slice, in the image's slice order
 
-.. list-table:: Top units (``qsr_top``, about 17,000 cells)
+.. list-table:: Top units (``qsr_top``, 53,000 cells planned)
    :header-rows: 1
 
    * - unit
@@ -59,6 +59,15 @@ equally and the top merges four streams at a quarter rate each.
      - APB slave in ``apb_clk`` and the request/acknowledge crossing
    * - ``qsr_record_route``
      - doorbells and completions to their slice, a buffer for each slice and kind
+
+The specification estimated about 26,000 cells for a slice and 17,000 for
+the top. The first synthesis gave 43,306 cells a slice at ``SHADOW_DEPTH`` 16,
+the end of the range nearest the estimate, and 52,815 for the top with the
+256-bit lanes, so the planned sizes are corrected to 43,300 and 53,000. The
+excess is function, not padding: 256 run states and counts in flops, 512-bit
+beats in each direction, four stage registers of 1,024 bits, and a CRC of
+about 8,000 XOR2 before sharing. The locked ceilings are twice the corrected
+sizes, 87,000 and 106,000 cells.
 
 Memories sit behind the wrappers ``qsr_ram_128x64``, ``qsr_ram_256x64`` and
 ``qsr_regfile_64x64``. Clock gates sit behind ``qsr_clock_gate`` (an ICGx1

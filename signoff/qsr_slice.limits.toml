@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 87000
 
 [limits]
 ir_drop_pct = 0.5
@@ -28,3 +28,7 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_context_latency_cycles"
 max = 5
+
+[[goal]]
+figure = "die_area_um2"
+max = 16700

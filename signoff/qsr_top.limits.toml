@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 106000
 
 [limits]
 ir_drop_pct = 2.0
@@ -89,3 +89,7 @@ max = 5
 [[goal]]
 figure = "bench_device_image_cycles"
 max = 499
+
+[[goal]]
+figure = "die_area_um2"
+max = 93500
