@@ -31,86 +31,121 @@ module qsr_record_route (
   output logic         doorbell_waiting
 );
 
-  logic [1:0]             incoming_valid;
-  logic [1:0][9:0]        incoming_queue;
-  logic [1:0][31:0]       incoming_data;
+  logic [1:0]             port_valid;
+  logic [1:0][9:0]        port_queue;
+  logic [1:0][31:0]       port_data;
+  logic [1:0][3:0]        port_ready;
+  logic [1:0]             accepted;
   logic [1:0][3:0]        ready;
   logic [1:0][3:0]        outgoing_valid;
   logic [1:0][3:0]        outgoing_ready;
   logic [1:0][3:0][39:0]  outgoing_record;
   logic [1:0][3:0]        function_waiting;
+  logic                   port_waiting;
 
-  assign incoming_valid = {completion_valid, doorbell_valid};
-  assign incoming_queue = {completion_queue, doorbell_queue};
-  assign incoming_data = {completion_data, doorbell_data};
   assign outgoing_ready = {slice_completion_ready, slice_doorbell_ready};
 
-  // TWO-ENTRY BUFFER FOR EACH KIND AND SLICE
-  // Ready depends only on the buffer of its own slice, so one blocked slice never holds another
+  // PORT REGISTERS
+  // Valid, queue and data are captured in every cycle on the ungated clock, and the transfer is
+  // decided after the capture from the ready bits that were driven in that cycle.
+  always_ff @(posedge clk) begin
+    port_valid <= {completion_valid, doorbell_valid};
+    port_queue <= {completion_queue, doorbell_queue};
+    port_data <= {completion_data, doorbell_data};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_ready <= '0;
+    end else begin
+      port_ready <= ready;
+    end
+  end
+
+  for (genvar kind = 0; kind < 2; kind++) begin : g_accept
+    assign accepted[kind] = port_valid[kind] & port_ready[kind][port_queue[kind][1:0]];
+  end
+
+  // THREE-ENTRY BUFFER FOR EACH KIND AND SLICE
+  // Ready depends only on the buffer of its own slice, so one blocked slice never holds another.
+  // A record taken at the pins reaches the buffer one cycle after the ready that let it in, so
+  // ready counts a record that may still be in the port register: it is high only while the
+  // entries in use, plus one if ready is high now, leave an entry free. Two entries would halve
+  // the rate to one slice; the third keeps ready high under a record every cycle.
   for (genvar kind = 0; kind < 2; kind++) begin : g_kind
     for (genvar slice = 0; slice < 4; slice++) begin : g_slice
       logic             push;
       logic             pop;
       logic [1:0]       count;
       logic [1:0]       count_next;
-      logic             write_pointer;
-      logic             read_pointer;
-      logic             room;
-      logic [1:0]       entry_clock;
-      logic [1:0][39:0] entry;
+      logic [1:0]       write_pointer;
+      logic [1:0]       read_pointer;
+      logic [2:0]       occupied;
+      logic [2:0]       entry_clock;
+      logic [2:0][39:0] entry;
+      logic [2:0]       entry_match;
 
-      assign push = incoming_valid[kind] & room & (incoming_queue[kind][1:0] == 2'(slice));
+      assign push = accepted[kind] & (port_queue[kind][1:0] == 2'(slice));
       assign pop = (count != 2'd0) & outgoing_ready[kind][slice];
       assign count_next = count + {1'b0, push} - {1'b0, pop};
 
       always_ff @(posedge clk) begin
         if (reset) begin
           count <= '0;
-          write_pointer <= 1'b0;
-          read_pointer <= 1'b0;
-          room <= 1'b0;
+          write_pointer <= '0;
+          read_pointer <= '0;
+          occupied <= '0;
+          ready[kind][slice] <= 1'b0;
         end else begin
           count <= count_next;
-          room <= (count_next != 2'd2);
+          ready[kind][slice] <= (count_next != 2'd3) & ((count_next != 2'd2) | !ready[kind][slice]);
           if (push) begin
-            write_pointer <= !write_pointer;
+            write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
           end
           if (pop) begin
-            read_pointer <= !read_pointer;
+            read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+          end
+          for (int index = 0; index < 3; index++) begin
+            if (push & (write_pointer == 2'(index))) begin
+              occupied[index] <= 1'b1;
+            end else if (pop & (read_pointer == 2'(index))) begin
+              occupied[index] <= 1'b0;
+            end
           end
         end
       end
 
       // Each entry is clocked only when it is written
-      for (genvar index = 0; index < 2; index++) begin : g_entry
+      for (genvar index = 0; index < 3; index++) begin : g_entry
         logic [39:0] stored;
 
         qsr_clock_gate u_entry_gate (
           .clk         (clk),
-          .enable      ((push & (write_pointer == 1'(index))) | reset),
+          .enable      ((push & (write_pointer == 2'(index))) | reset),
           .test_enable (scan_en),
           .gated_clk   (entry_clock[index])
         );
 
         always_ff @(posedge entry_clock[index]) begin
-          stored <= {incoming_queue[kind][9:2], incoming_data[kind]};
+          stored <= {port_queue[kind][9:2], port_data[kind]};
         end
 
         assign entry[index] = stored;
+        assign entry_match[index] = occupied[index] & (stored[39:34] == check_function);
       end
 
-      // A waiting record of the checked function, in either occupied entry
-      assign function_waiting[kind][slice] =
-          ((count != 2'd0) & (entry[read_pointer][39:34] == check_function)) |
-          ((count == 2'd2) & (entry[!read_pointer][39:34] == check_function));
+      // A waiting record of the checked function, in any occupied entry
+      assign function_waiting[kind][slice] = |entry_match;
 
-      assign ready[kind][slice] = room;
       assign outgoing_valid[kind][slice] = (count != 2'd0);
       assign outgoing_record[kind][slice] = entry[read_pointer];
     end
   end
 
-  assign doorbell_waiting = |function_waiting[0];
+  // A doorbell taken at the pins and still in the port register waits as well
+  assign port_waiting = accepted[0] & (port_queue[0][9:4] == check_function);
+
+  assign doorbell_waiting = (|function_waiting[0]) | port_waiting;
 
   // SLICE OUTPUTS
   assign doorbell_ready = ready[0];
