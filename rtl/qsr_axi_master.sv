@@ -102,8 +102,18 @@ module qsr_axi_master (
   logic         drain_load;
   logic         write_transfer;
 
+  logic         skid_valid;
+  logic [511:0] skid_data;
+  logic [31:0]  skid_user;
+  logic         skid_last;
+  logic         move_last;
+
+  logic         response_seen;
+  logic         response_ready_seen;
   logic         response_valid;
   logic [1:0]   response_code;
+  logic         read_seen;
+  logic         read_ready_seen;
   logic         read_valid;
   logic [1:0]   read_code;
 
@@ -114,8 +124,10 @@ module qsr_axi_master (
   // A burst ends at the next 4 KB boundary or at the end of the image
   assign aw_room = 7'd64 - {1'b0, aw_next[11:6]};
   assign aw_length = (aw_left < {3'd0, aw_room}) ? aw_left[6:0] : aw_room;
-  // Bursts are granted at most two ahead of the data, which keeps the zero beats after a reset few
-  assign aw_load = (!m_axi_awvalid | m_axi_awready) & (aw_left != 10'd0) & !write_stopped & (granted_left < 10'd128);
+  // Bursts are granted at most two ahead of the data, which keeps the zero beats after a reset few.
+  // A burst is loaded only into an empty address register, so that awready steers awvalid alone;
+  // the idle cycle between two bursts of up to 64 beats costs no data rate.
+  assign aw_load = !m_axi_awvalid & (aw_left != 10'd0) & !write_stopped & (granted_left < 10'd128);
   assign aw_handshake = m_axi_awvalid & m_axi_awready;
 
   always_ff @(posedge clk) begin
@@ -153,7 +165,7 @@ module qsr_axi_master (
   // READ ADDRESS
   assign ar_room = 7'd64 - {1'b0, ar_next[11:6]};
   assign ar_length = (ar_left < {3'd0, ar_room}) ? ar_left[6:0] : ar_room;
-  assign ar_load = (!m_axi_arvalid | m_axi_arready) & (ar_left != 10'd0) & !read_drop;
+  assign ar_load = !m_axi_arvalid & (ar_left != 10'd0) & !read_drop;
   assign ar_handshake = m_axi_arvalid & m_axi_arready;
 
   always_ff @(posedge clk) begin
@@ -203,8 +215,8 @@ module qsr_axi_master (
       read_owed <= '0;
       transfer_position <= '0;
       transfer_left <= '0;
-      response_valid <= 1'b0;
-      read_valid <= 1'b0;
+      response_ready_seen <= 1'b0;
+      read_ready_seen <= 1'b0;
       pending <= 1'b0;
     end else begin
       write_owed <= write_owed + (aw_handshake ? 10'(m_axi_awlen) + 10'd1 : 10'd0) - {9'd0, write_transfer};
@@ -217,21 +229,27 @@ module qsr_axi_master (
         transfer_position <= transfer_position + 6'd1;
         transfer_left <= transfer_left - 10'd1;
       end
-      response_valid <= m_axi_bvalid & m_axi_bready;
-      read_valid <= m_axi_rvalid & m_axi_rready;
+      response_ready_seen <= m_axi_bready;
+      read_ready_seen <= m_axi_rready;
       pending <= ((aw_left != 10'd0) & !write_stopped) | m_axi_awvalid | (write_owed != 10'd0) | (response_owed != 5'd0) | m_axi_wvalid
                | ((ar_left != 10'd0) & !read_drop) | m_axi_arvalid | (read_owed != 10'd0) | read_valid | response_valid;
     end
   end
 
-  // RESPONSE AND READ DATA REGISTERS
+  // RESPONSE AND READ PORT REGISTERS
+  // bvalid, rvalid and their codes are captured in every cycle, and the transfer is decided after
+  // the capture from the ready that was driven in that cycle.
   always_ff @(posedge clk) begin
-    if (m_axi_bvalid & m_axi_bready) begin
-      response_code <= m_axi_bresp;
-    end
-    if (m_axi_rvalid & m_axi_rready) begin
-      read_code <= m_axi_rresp;
-    end
+    response_seen <= m_axi_bvalid;
+    response_code <= m_axi_bresp;
+    read_seen <= m_axi_rvalid;
+    read_code <= m_axi_rresp;
+  end
+
+  assign response_valid = response_seen & response_ready_seen;
+  assign read_valid = read_seen & read_ready_seen;
+
+  always_ff @(posedge clk) begin
     // The beat registers load whenever a beat could be passed on, so that
     // m_axi_rvalid drives no enable of 544 flops
     if (m_axi_rready & (!read_drop | read_start)) begin
@@ -243,9 +261,12 @@ module qsr_axi_master (
   assign beat_valid = read_valid & !read_drop;
 
   // WRITE DATA
-  // The stage register and the CRC partial sums hold together while the output waits for wready
+  // A skid register behind the W output takes every moved beat, so that wready steers only the
+  // output register, skid_valid and the transfer counts. A beat moves from the stage while the
+  // skid is empty, and waits in the skid when the output did not empty in the same cycle.
   assign output_free = !m_axi_wvalid | m_axi_wready;
-  assign move = !drain & stage_valid & output_free & (granted_left != 10'd0);
+  assign move = !drain & stage_valid & !skid_valid & (granted_left != 10'd0);
+  assign move_last = (load_position == 6'd63) | (load_left == 10'd1);
   assign source_accept = !drain & source_valid & (!stage_valid | move);
   assign crc_load = source_accept;
   assign drain_load = drain & !m_axi_wvalid & (write_owed != 10'd0);
@@ -254,7 +275,6 @@ module qsr_axi_master (
     if (reset) begin
       drain <= 1'b1;
       stage_valid <= 1'b0;
-      m_axi_wvalid <= 1'b0;
       granted_left <= '0;
     end else begin
       if (write_start) begin
@@ -280,11 +300,6 @@ module qsr_axi_master (
       end else if (move) begin
         stage_valid <= 1'b0;
       end
-      if (move | drain_load) begin
-        m_axi_wvalid <= 1'b1;
-      end else if (write_transfer) begin
-        m_axi_wvalid <= 1'b0;
-      end
     end
   end
 
@@ -292,22 +307,63 @@ module qsr_axi_master (
     if (source_accept) begin
       stage_data <= source_data;
     end
+  end
+
+  // SKID REGISTER
+  // A beat left in the skid at an abort is dropped, and the drain sends a zero beat in its place
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_valid <= 1'b0;
+    end else if (drain | output_free) begin
+      skid_valid <= 1'b0;
+    end else if (move) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (move) begin
-      m_axi_wdata <= stage_data;
-      m_axi_wuser <= crc_value;
-    end else if (drain_load) begin
-      m_axi_wdata <= '0;
-      m_axi_wuser <= ZERO_BEAT_CRC;
+      skid_data <= stage_data;
+      skid_user <= crc_value;
+      skid_last <= move_last;
+    end
+  end
+
+  // W OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      m_axi_wvalid <= 1'b0;
+    end else if (output_free) begin
+      m_axi_wvalid <= (skid_valid & !drain) | move | drain_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      if (skid_valid) begin
+        m_axi_wdata <= skid_data;
+        m_axi_wuser <= skid_user;
+      end else if (move) begin
+        m_axi_wdata <= stage_data;
+        m_axi_wuser <= crc_value;
+      end else if (drain_load) begin
+        m_axi_wdata <= '0;
+        m_axi_wuser <= ZERO_BEAT_CRC;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       m_axi_wlast <= 1'b0;
-    end else if (move) begin
-      m_axi_wlast <= (load_position == 6'd63) | (load_left == 10'd1);
-    end else if (drain_load) begin
-      m_axi_wlast <= (transfer_position == 6'd63) | (transfer_left == 10'd1);
+    end else if (output_free) begin
+      if (skid_valid) begin
+        m_axi_wlast <= skid_last;
+      end else if (move) begin
+        m_axi_wlast <= move_last;
+      end else if (drain_load) begin
+        m_axi_wlast <= (transfer_position == 6'd63) | (transfer_left == 10'd1);
+      end
     end
   end
 
