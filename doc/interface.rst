@@ -169,7 +169,13 @@ Records
 -------
 
 Doorbells and completions enter at the top and are routed to the slice of
-their queue. Each slice has a two-entry buffer for each kind.
+their queue. The top captures valid, queue and data of each kind in a port
+register in every cycle and decides the transfer from the captured values and
+the ready bit that it drove in that cycle. A record taken in cycle ``t`` is
+written in cycle ``t+1`` into a buffer of three entries for its slice and
+kind, and is offered to the slice from cycle ``t+2``. A record for a RUN queue
+of an otherwise idle slice appears on ``ctxN_record_valid`` in cycle ``t+5``
+at the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +188,7 @@ their queue. Each slice has a two-entry buffer for each kind.
      - doorbell offered
    * - ``doorbell_ready[3:0]``
      - out
-     - registered; bit ``s`` is high when slice ``s`` has room for a doorbell
+     - registered; bit ``s`` is high when slice ``s`` has room for a doorbell (rule below)
    * - ``doorbell_queue[9:0]``
      - in
      - global queue number
@@ -194,7 +200,7 @@ their queue. Each slice has a two-entry buffer for each kind.
      - completion offered
    * - ``completion_ready[3:0]``
      - out
-     - registered; bit ``s`` is high when slice ``s`` has room for a completion
+     - registered; bit ``s`` is high when slice ``s`` has room for a completion (rule below)
    * - ``completion_queue[9:0]``
      - in
      - global queue number
@@ -208,6 +214,17 @@ taken the sender may change it, so a doorbell for another slice can pass one
 that waits. A blocked slice therefore never stalls another. Completions work
 alike. A doorbell and a completion of one queue in one cycle are both taken
 (each on its own ready).
+
+A record taken in cycle ``t`` enters its buffer only at the end of cycle
+``t+1``, so each ready bit keeps an entry for a record that may still be in
+the port register. Bit ``s`` is high in cycle ``t+1`` when, at the end of
+cycle ``t``, the buffer of slice ``s`` holds no record or one, or holds two
+and the bit is low in cycle ``t``. With three records, and in reset, it is
+low. The buffer thus never overflows, and a record that was taken is never
+lost or delivered twice. While the slice takes each record as it is offered,
+the buffer holds at most one and records of that kind can be taken in every
+cycle. A slice that takes none takes at most three records of that kind
+before its bit stays low.
 
 Every queue has a run state (RUN, STOPPING or STOPPED) and a 6-bit count of
 open work. Arrival of a completion at its slice removes one DMA from the
@@ -299,7 +316,7 @@ queues STOPPED), SAVED (an image was written and its records marked saved).
      - function SAVED: drops its saved records. Refused with error
        RECORD_AFTER_SAVE and no change if a record of the function reached a
        shadow after the SAVE, or a doorbell of the function waits in a record
-       buffer. The function becomes STOPPED.
+       buffer or in the doorbell port register. The function becomes STOPPED.
    * - 4
      - RESUME
      - function STOPPED or SAVED: its queues become RUN and its records in
@@ -427,6 +444,20 @@ before then stays offered until it is taken, as AXI requires.
      - ``m_axi_arvalid``, ``m_axi_arready``, ``m_axi_arid[3:0]``, ``m_axi_araddr[63:0]``, ``m_axi_arlen[7:0]``
    * - read data
      - ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rid[3:0]``, ``m_axi_rdata[511:0]``, ``m_axi_rresp[1:0]``, ``m_axi_rlast``, ``m_axi_ruser[31:0]``
+
+Every output of the master leaves a register, and ``m_axi_bvalid``,
+``m_axi_bresp``, ``m_axi_rvalid``, ``m_axi_rresp``, ``m_axi_rdata`` and
+``m_axi_ruser`` are captured before use. A ready input steers only the
+output register of its channel:
+
+* An address is loaded only into an empty address register, so
+  ``m_axi_awvalid`` is low for at least one cycle after each write address
+  transfer before the next address is offered. Read addresses work alike.
+* Behind the W output register a skid register holds at most one more beat.
+  While ``m_axi_wready`` is high the master can send a beat in every cycle. A
+  beat offered while ``m_axi_wready`` is low stays on ``m_axi_wdata``,
+  ``m_axi_wuser`` and ``m_axi_wlast`` unchanged until it is taken, and the
+  next beat, if one is ready, follows in the cycle after.
 
 ``awsize`` is 6 and ``awburst`` is INCR for every burst, and the same for
 reads, so these are not ports. A device save issues the write address of each
