@@ -68,10 +68,9 @@ module qsr_record_route (
 
   // THREE-ENTRY BUFFER FOR EACH KIND AND SLICE
   // Ready depends only on the buffer of its own slice, so one blocked slice never holds another.
-  // A record taken at the pins reaches the buffer one cycle after the ready that let it in, so
-  // ready counts a record that may still be in the port register: it is high only while the
-  // entries in use, plus one if ready is high now, leave an entry free. Two entries would halve
-  // the rate to one slice; the third keeps ready high under a record every cycle.
+  // A taken record is still in the port register when ready is next decided, so ready keeps an
+  // entry for it whenever ready is high now. With two entries the rate to one slice would drop
+  // to two records in three cycles.
   for (genvar kind = 0; kind < 2; kind++) begin : g_kind
     for (genvar slice = 0; slice < 4; slice++) begin : g_slice
       logic             push;
