@@ -403,6 +403,9 @@ module qsr_tb;
   int         accepted_doorbells [4];
   int         accepted_completions [4];
   longint     last_record_accept = 0;
+  int         ready_low_waits [2][4];     // cycles in which records of a slice waited on its low ready bit
+  int         back_to_back_takes [2];     // transfers in the cycle after another of the same kind
+  bit         previous_take [2];
 
   function automatic int new_record(int queue, bit kind, logic [31:0] data, longint accept);
     int id;
@@ -610,6 +613,23 @@ module qsr_tb;
   bit auto_complete = 1'b1;
   bit error_ops_enable = 1'b1;
   int record_ready_percent [4] = '{100, 100, 100, 100};
+
+  // READY PATTERNS
+  // One pattern for every ready that the bench drives: awready, wready, arready (channels 0 to 2) and
+  // ctxN_record_ready (channel 3 + N). A channel at 0% stays low whatever the pattern.
+  int ready_pattern = READY_PERCENT;
+  int ready_hold [7];                   // cycles left at the present level, for READY_RUNS
+
+  function automatic bit next_ready(int channel, int percent, bit previous);
+    if (ready_pattern == READY_PERCENT || percent == 0) return $urandom % 100 < percent;
+    if (ready_pattern == READY_TOGGLE) return !previous;
+    if (ready_hold[channel] > 1) begin
+      ready_hold[channel]--;
+      return previous;
+    end
+    ready_hold[channel] = 1 + int'($urandom % 3);
+    return !previous;
+  endfunction
 
   function automatic string op_name(int op);
     case (op)
@@ -897,6 +917,7 @@ module qsr_tb;
   endfunction
 
   // RECORDS
+  int           record_port_waits [4];      // cycles with ctxN_record_valid high and ctxN_record_ready low
   bit           previous_record_valid [4];
   bit           previous_record_handshake [4];
   logic         previous_record_kind [4];
@@ -963,6 +984,7 @@ module qsr_tb;
       end
     end
     handshake = ctx_record_valid[slice] && ctx_record_ready[slice];
+    if (ctx_record_valid[slice] && !ctx_record_ready[slice]) record_port_waits[slice]++;
     if (handshake) begin
       deliver_record(slice, ctx_record_kind[slice], int'(ctx_record_queue[slice]), ctx_record_data[slice]);
     end
@@ -971,7 +993,7 @@ module qsr_tb;
     previous_record_kind[slice] = ctx_record_kind[slice];
     previous_record_queue[slice] = ctx_record_queue[slice];
     previous_record_data[slice] = ctx_record_data[slice];
-    drive_record_ready[slice] = $urandom % 100 < record_ready_percent[slice];
+    drive_record_ready[slice] = next_ready(3 + slice, record_ready_percent[slice], drive_record_ready[slice]);
   endfunction
 
   function automatic void send_doorbell_to(int queue);
@@ -1029,6 +1051,19 @@ module qsr_tb;
   function automatic void sender_step(longint cycle);
     offer_t offer;
     int slice;
+    bit take [2];
+
+    // back-pressure
+    for (int index = 0; index < 4; index++) begin
+      if (doorbell_fifo[index].size() > 0 && !doorbell_ready[index]) ready_low_waits[0][index]++;
+      if (completion_fifo[index].size() > 0 && !completion_ready[index]) ready_low_waits[1][index]++;
+    end
+    take[0] = doorbell_valid && doorbell_ready[doorbell_queue[1:0]];
+    take[1] = completion_valid && completion_ready[completion_queue[1:0]];
+    for (int kind = 0; kind < 2; kind++) begin
+      if (take[kind] && previous_take[kind]) back_to_back_takes[kind]++;
+      previous_take[kind] = take[kind];
+    end
 
     // transfers
     if (doorbell_valid && doorbell_ready[doorbell_queue[1:0]]) begin
@@ -1137,6 +1172,7 @@ module qsr_tb;
   longint aw_offer_cycle = 0;
   longint w_offer_cycle = 0;
   int aw_after_error = 0;
+  int axi_ready_low_waits [3];          // cycles with AW, W or AR valid and its ready low
   int aw_error_delay = 0;
   int zero_beats_after_error = 0;
 
@@ -1310,6 +1346,10 @@ module qsr_tb;
     if (m_axi_awvalid && (!previous_awvalid || previous_aw_handshake)) aw_offer_cycle = cycle;
     if (m_axi_wvalid && (!previous_wvalid || previous_w_handshake)) w_offer_cycle = cycle;
 
+    if (m_axi_awvalid && !m_axi_awready) axi_ready_low_waits[0]++;
+    if (m_axi_wvalid && !m_axi_wready) axi_ready_low_waits[1]++;
+    if (m_axi_arvalid && !m_axi_arready) axi_ready_low_waits[2]++;
+
     // transfers
     aw_handshake = m_axi_awvalid && m_axi_awready;
     w_handshake = m_axi_wvalid && m_axi_wready;
@@ -1347,9 +1387,9 @@ module qsr_tb;
     previous_arid = m_axi_arid;
 
     // next slave outputs
-    drive_awready = $urandom % 100 < aw_ready_percent;
-    drive_wready = cycle >= w_ready_hold_until && $urandom % 100 < w_ready_percent;
-    drive_arready = $urandom % 100 < ar_ready_percent;
+    drive_awready = next_ready(0, aw_ready_percent, drive_awready);
+    drive_wready = cycle >= w_ready_hold_until && next_ready(1, w_ready_percent, drive_wready);
+    drive_arready = next_ready(2, ar_ready_percent, drive_arready);
     if (!b_presented) begin
       drive_bvalid = 1'b0;
       if (write_responses.size() > 0 && write_responses[0].due <= cycle) begin
@@ -2818,10 +2858,18 @@ module qsr_tb;
     end
   endtask
 
-  task automatic wait_delivered(int queue, int timeout = 2000);
+  // With offers set, records still waiting to be offered count too, so a record that is never taken fails.
+  function automatic int offers_of_queue(int queue);
+    int total;
+    total = fifo_of_queue(queue);
+    foreach (completion_fifo[queue % 4][position]) total += completion_fifo[queue % 4][position].queue == queue;
+    return total;
+  endfunction
+
+  task automatic wait_delivered(int queue, int timeout = 2000, bit offers = 1'b0);
     longint start;
     start = core_cycle;
-    while (pending_of_queue(queue) > 0) begin
+    while (pending_of_queue(queue) > 0 || (offers && offers_of_queue(queue) > 0)) begin
       @(negedge core_clk);
       if (core_cycle - start > timeout) begin
         fail($sformatf("records for %s never delivered", queue_name(queue)));
@@ -3294,6 +3342,66 @@ module qsr_tb;
     irq_enable_model = enable_before;
   endtask
 
+  // FR-1: RECORDS AGAINST TOGGLING READIES
+  // Two DMAs on each queue of one function, then their completions and a few doorbells for each queue offered back
+  // to back, while every ctxN_record_ready follows the pattern. Slice 3's engine takes nothing at first, so its
+  // doorbell and completion ready bits must fall while the other slices keep taking and delivering.
+  task automatic record_ready_burst(int function_index, int pattern, int doorbells);
+    int queue;
+    int waits_before [2];
+    int back_to_back_before [2];
+    int delivered_before;
+    ready_pattern = pattern;
+    function_traffic[function_index] = 1'b0;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 16; index++) begin
+      queue = function_index * 16 + index;
+      hold_complete[queue] = 1'b1;
+      for (int dma = 0; dma < 2; dma++) begin
+        void'(push_request(queue % 4, OP_WRITE_ISSUE, queue / 4, {64'($urandom), $urandom, $urandom}, STATUS_OK));
+      end
+    end
+    wait_requests_done();
+
+    record_ready_percent[3] = 0;
+    wait_cycles(4);
+    for (int kind = 0; kind < 2; kind++) begin
+      waits_before[kind] = ready_low_waits[kind][3];
+      back_to_back_before[kind] = back_to_back_takes[kind];
+    end
+    delivered_before = delivered_total;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 16; index++) begin
+      queue = function_index * 16 + index;
+      send_completion_to(queue);
+      send_completion_to(queue);
+      for (int count = 0; count < doorbells; count++) send_doorbell_to(queue);
+    end
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 16; index++) begin
+      if (index % 4 != 3) wait_delivered(function_index * 16 + index, 2000, 1'b1);
+    end
+    if (ready_low_waits[0][3] == waits_before[0] || ready_low_waits[1][3] == waits_before[1]) begin
+      fail($sformatf("slice 3's engine stalled, yet its doorbell ready bit was low in %0d cycles and its completion ready bit in %0d",
+        ready_low_waits[0][3] - waits_before[0], ready_low_waits[1][3] - waits_before[1]));
+    end
+
+    record_ready_percent[3] = 100;
+    /*verilator unroll_disable*/
+    for (int index = 3; index < 16; index += 4) wait_delivered(function_index * 16 + index, 2000, 1'b1);
+    note($sformatf("%0d records delivered; %0d doorbells and %0d completions taken in the cycle after another; slice 3 ready bits low with records waiting in %0d and %0d cycles",
+      delivered_total - delivered_before, back_to_back_takes[0] - back_to_back_before[0],
+      back_to_back_takes[1] - back_to_back_before[1], ready_low_waits[0][3] - waits_before[0],
+      ready_low_waits[1][3] - waits_before[1]));
+    if (back_to_back_takes[0] == back_to_back_before[0] || back_to_back_takes[1] == back_to_back_before[1]) begin
+      fail("no doorbell or no completion was taken in the cycle after another");
+    end
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 16; index++) hold_complete[function_index * 16 + index] = 1'b0;
+    function_traffic[function_index] = 1'b1;
+    ready_pattern = READY_PERCENT;
+  endtask
+
   // RUN: RECORDS AND REPLAY ORDER
   task automatic run_records();
     int target;
@@ -3474,6 +3582,13 @@ module qsr_tb;
     function_traffic[other] = 1'b1;
     function_traffic[sweep_function] = 1'b1;
     wait_cycles(200);
+
+    step("FR-1: doorbells and completions back to back against the per-slice ready bits, every ctxN_record_ready toggling each cycle");
+    record_ready_burst(15, READY_TOGGLE, 3);
+
+    step("FR-1: the same with every ctxN_record_ready held for one to three cycles at random");
+    record_ready_burst(16, READY_RUNS, 3);
+    wait_cycles(100);
   endtask
 
   // RUN: FULL SHADOW
@@ -3812,6 +3927,57 @@ module qsr_tb;
     for (int index = 0; index < count; index++) send_doorbell_to(queue);
   endtask
 
+  // FR-1: AXI AND RECORDS AGAINST TOGGLING READIES
+  // A function with records in the shadow is saved, restored from a changed image and saved again while awready,
+  // wready, arready and every ctxN_record_ready follow the pattern and the other functions keep their records and
+  // DMAs going. The second image must equal, beat for beat, the image that was restored.
+  task automatic ready_round(int function_index, longint unsigned base, int pattern);
+    longint unsigned again;
+    int beats;
+    string where;
+    int waits_before [7];
+    ready_pattern = pattern;
+    for (int channel = 0; channel < 3; channel++) waits_before[channel] = axi_ready_low_waits[channel];
+    for (int slice = 0; slice < 4; slice++) waits_before[3 + slice] = record_port_waits[slice];
+    function_traffic[function_index] = 1'b0;
+    stop_function(function_index);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 13; index++) send_doorbell_to(function_index * 16 + (index * 7) % 16);
+    settle_records();
+    set_image_address(base);
+    save_function(function_index);
+    discard_function(function_index);
+    modify_function_image(function_index, base);
+    restore_function(function_index);
+    read_function(function_index);
+    msix_check(4 * function_index);
+
+    again = base + 64'h0001_0000;
+    set_image_address(again);
+    save_function(function_index);
+    beats = int'(host_beat(base) >> 96) & 16'hFFFF;
+    where = $sformatf("function %0d image saved at %h after the restore of %h", function_index, again, base);
+    if (function_image_beats() != beats) fail($sformatf("%s: %0d beats, the restored image has %0d", where, function_image_beats(), beats));
+    /*verilator unroll_disable*/
+    for (int index = 0; index < beats; index++) begin
+      if (host_beat(again + 64 * index) != host_beat(base + 64 * index)) fail($sformatf("%s: beat %0d differs", where, index));
+    end
+    resume_function(function_index);
+    wait_cycles(20);
+    note($sformatf("AW, W and AR offers waited on a low ready in %0d, %0d and %0d cycles, records on ports 0 to 3 in %0d, %0d, %0d and %0d",
+      axi_ready_low_waits[0] - waits_before[0], axi_ready_low_waits[1] - waits_before[1],
+      axi_ready_low_waits[2] - waits_before[2], record_port_waits[0] - waits_before[3],
+      record_port_waits[1] - waits_before[4], record_port_waits[2] - waits_before[5], record_port_waits[3] - waits_before[6]));
+    for (int channel = 0; channel < 3; channel++) begin
+      if (axi_ready_low_waits[channel] == waits_before[channel]) fail($sformatf("AXI channel %0d never waited on its ready", channel));
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      if (record_port_waits[slice] == waits_before[3 + slice]) fail($sformatf("record port %0d never waited on its ready", slice));
+    end
+    function_traffic[function_index] = 1'b1;
+    ready_pattern = READY_PERCENT;
+  endtask
+
   // RUN: AXI BACK-PRESSURE
   task automatic run_axi();
     int first;
@@ -3899,11 +4065,13 @@ module qsr_tb;
     save_function(second);
     discard_function(second);
 
-    step("DEVICE_SAVE with empty shadows, DEVICE_RESTORE of the image with records, then a SAVE of the restored records");
+    step("DEVICE_SAVE with empty shadows, DEVICE_RESTORE of the image with records, awready, wready, arready and every ctxN_record_ready toggling each cycle, then a SAVE of the restored records");
+    ready_pattern = READY_TOGGLE;
     set_image_address(64'h0000_0003_0020_0000);
     device_save();
     set_image_address(base);
     device_restore();
+    ready_pattern = READY_PERCENT;
     read_all(OP_READ_CONTEXT);
     set_image_address(64'h0000_0003_0003_0000);
     save_function(first);
@@ -3912,6 +4080,13 @@ module qsr_tb;
     function_traffic[second] = 1'b1;
     background_traffic(60, 20);
     wait_cycles(200);
+
+    step("FR-1: awready, wready, arready and every ctxN_record_ready toggle each cycle: SAVE, RESTORE of a changed image and SAVE again, under record and DMA traffic");
+    ready_round(35, 64'h0000_0003_0040_0FC0, READY_TOGGLE);
+
+    step("FR-1: the same with every ready held for one to three cycles at random");
+    ready_round(36, 64'h0000_0003_0050_0F80, READY_RUNS);
+    wait_cycles(100);
   endtask
 
   // RUN: CORE RESET ALONE

@@ -77,6 +77,11 @@ package qsr_tb_pkg;
   localparam int MSIX_BEATS = 64;
   localparam logic [31:0] ZERO_BEAT_CRC = 32'h03C8_EB67;
 
+  // READY PATTERNS OF THE BENCH'S OWN READY OUTPUTS
+  localparam int READY_PERCENT = 0;     // high in each cycle with the channel's percentage
+  localparam int READY_TOGGLE = 1;      // inverted every cycle
+  localparam int READY_RUNS = 2;        // each level held for one to three cycles at random
+
   // LIMITS
   localparam int LATENCY = 5;
   localparam int COUNT_LIMIT = 48;
