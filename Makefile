@@ -5,7 +5,7 @@ export THREADS
 
 LEVELS := qsr_slice qsr_top
 
-.PHONY: all ci ci-flow test lock bench lanes early checks model xcheck pictures signoff scan-shift idle-power check-targets flat-timing clean
+.PHONY: all ci ci-flow test lock bench lanes image-cycles early checks model xcheck pictures signoff scan-shift idle-power check-targets flat-timing clean
 
 all: ci
 
@@ -40,6 +40,14 @@ bench:
 # because the top's side can only be reached from inside the design
 lanes:
 	scripts/lane_benches.sh build/lanes
+
+# IMAGE CYCLES
+# The workload's timed device image at SHADOW_DEPTH 16, 32 and 48, which must stay within the
+# specification's 499 cycles after every change to the save path
+IMAGE_LIMIT ?= 499
+
+image-cycles:
+	scripts/image_cycles.sh build/image_cycles $(IMAGE_LIMIT)
 
 # The slice is judged on its globally placed database, with taps and chains,
 # and the top on its netlist, in which the slice is a black box
