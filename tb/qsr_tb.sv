@@ -1388,7 +1388,8 @@ module qsr_tb;
 
     // next slave outputs
     drive_awready = next_ready(0, aw_ready_percent, drive_awready);
-    drive_wready = cycle >= w_ready_hold_until && next_ready(1, w_ready_percent, drive_wready);
+    if (cycle >= w_ready_hold_until) drive_wready = next_ready(1, w_ready_percent, drive_wready);
+    else drive_wready = 1'b0;
     drive_arready = next_ready(2, ar_ready_percent, drive_arready);
     if (!b_presented) begin
       drive_bvalid = 1'b0;
