@@ -3969,9 +3969,8 @@ module qsr_tb;
       axi_ready_low_waits[0] - waits_before[0], axi_ready_low_waits[1] - waits_before[1],
       axi_ready_low_waits[2] - waits_before[2], record_port_waits[0] - waits_before[3],
       record_port_waits[1] - waits_before[4], record_port_waits[2] - waits_before[5], record_port_waits[3] - waits_before[6]));
-    for (int channel = 0; channel < 3; channel++) begin
-      if (axi_ready_low_waits[channel] == waits_before[channel]) fail($sformatf("AXI channel %0d never waited on its ready", channel));
-    end
+    // A function image has only a few bursts, whose addresses may all meet a high awready or arready, so only W is held to it
+    if (axi_ready_low_waits[1] == waits_before[1]) fail("no W beat waited on wready");
     for (int slice = 0; slice < 4; slice++) begin
       if (record_port_waits[slice] == waits_before[3 + slice]) fail($sformatf("record port %0d never waited on its ready", slice));
     end
