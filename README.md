@@ -53,7 +53,7 @@ macro views, so every timing figure is an estimate.
 | target | limit | measured | run |
 |---|---|---|---|
 | context read latency at full request rate | 5 cycles | 5 | bench, all runs (`signoff run --only bench`) |
-| device image, command to last beat | 499 cycles | 498 for the longest image at depth 16 (473 beats, every shadow full); 494 and 499 at depths 32 and 48 in local builds, 493 at depth 48 counted from the command's start in the core | bench `test=workload` |
+| device image, command to last beat | 499 cycles | 498 for the longest image at depth 16 (473 beats, every shadow full); 494 and 499 at depths 32 and 48 (`make image-cycles` on commit 4b9d450), 493 at depth 48 counted from the command's start in the core | bench `test=workload` |
 | bench run time, twelve runs | 40 s | 18.5 s (slice) and 19.4 s (top) of RTL simulation | `signoff run --only bench` on commit fc22710, `runs/mutants.rst` |
 | line and branch coverage | 90% | top 98.05% and 98.4%, slice 100% and 100% | `signoff run --only coverage`, CI dry run of commit 7574ea9 |
 | mutants, all / control | 26 of 30, 14 of 20 | slice 30, 18 (lane bench of commit fc22710); top above both bars, five survivors argued in `runs/mutants.rst` | `signoff run` of run 64 |
@@ -228,6 +228,9 @@ each, then the scan shift simulation, the idle-power check, the target checks
 and flat timing. `make model` runs the Murphi models and `make lanes` the
 two benches of stray halves on the lanes, both outside CI, and
 `make pictures` redraws the layout pictures in `doc/pictures`.
+`make image-cycles` runs the workload at `SHADOW_DEPTH` 16, 32 and 48 and
+fails if any device image takes more than 499 cycles; it is run after every
+change to the save path (`runs/bench-fr1-readies.rst`).
 
 ## Tools
 
