@@ -193,3 +193,16 @@ limit before it finished. The lock check had nothing to compare from this
 work tree. The twelve runs of ``qsr_tb`` took 18.5 s of RTL simulation at
 the slice and 19.4 s at the top (``signoff run signoff/qsr_top.toml --only
 bench``), against the 40 s limit. The lane bench adds about 0.01 s.
+
+Bench with the FR-1 steps
+-------------------------
+
+``signoff run signoff/qsr_top.toml --only mutants`` on commit e5b9086 (the
+RTL of fa45762 with the toggling-ready steps of
+``runs/bench-fr1-readies.rst``) passes in 581 s: all 26 of 30 (bar 26),
+control 19 of 20 (bar 14, one more proved equivalent). The survivors are
+the same five as on commit 919e20e (top 1, 11, 24, 27 and 92), with the
+readings above. The new steps neither catch nor lose any drawn mutant. A
+registered ``ctx_record_ready`` in the shadow, which no earlier step of
+``test=axi`` caught, is caught by the new toggle round, but the draw holds
+no mutant of that kind.
