@@ -197,7 +197,7 @@ bench``), against the 40 s limit. The lane bench adds about 0.01 s.
 Bench with the FR-1 steps
 -------------------------
 
-``signoff run signoff/qsr_top.toml --only mutants`` on commit e5b9086 (the
+``signoff run signoff/qsr_top.toml --only mutants`` on commit 496dbdf (the
 RTL of fa45762 with the toggling-ready steps of
 ``runs/bench-fr1-readies.rst``) passes in 581 s: all 26 of 30 (bar 26),
 control 19 of 20 (bar 14, one more proved equivalent). The survivors are
