@@ -2,6 +2,8 @@
 module qsr_crc (
   input  logic         clk,
   input  logic         reset,
+  input  logic         clock_enable,
+  input  logic         scan_en,
   input  logic         load,
   input  logic [511:0] data_in,
   output logic [31:0]  crc,
@@ -32,37 +34,57 @@ module qsr_crc (
 
   localparam logic [512*32-1:0] COLUMNS = crc_columns();
 
-  logic [7:0][31:0] chunk_sum;
-  logic [7:0][31:0] partial;
+  logic [7:0][31:0] column_partial;
+  logic             control_clock;
   logic             check_pending;
   logic [31:0]      expected_q;
 
-  // STAGE 1: EIGHT 64-BIT CHUNKS
-  always_comb begin
-    for (int chunk = 0; chunk < 8; chunk++) begin
-      chunk_sum[chunk] = '0;
+  // STAGE 1: ONE PARTIAL FOR EACH 64-BIT COLUMN
+  for (genvar column = 0; column < 8; column++) begin : g_column
+    logic        column_clock;
+    logic [31:0] column_sum;
+    logic [31:0] partial;
+
+    qsr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clock_enable | reset),
+      .test_enable (scan_en),
+      .gated_clk   (column_clock)
+    );
+
+    always_comb begin
+      column_sum = '0;
       for (int bit_index = 0; bit_index < 64; bit_index++) begin
-        chunk_sum[chunk] = chunk_sum[chunk] ^ (COLUMNS[(64*chunk+bit_index)*32 +: 32] & {32{data_in[64*chunk+bit_index]}});
+        column_sum = column_sum ^ (COLUMNS[(64*column+bit_index)*32 +: 32] & {32{data_in[64*column+bit_index]}});
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      partial <= chunk_sum;
+    always_ff @(posedge column_clock) begin
+      if (load) begin
+        partial <= column_sum;
+      end
     end
+
+    assign column_partial[column] = partial;
   end
 
   // STAGE 2: FOLD
   always_comb begin
     crc = ZERO_BEAT_CRC;
-    for (int chunk = 0; chunk < 8; chunk++) begin
-      crc = crc ^ partial[chunk];
+    for (int column = 0; column < 8; column++) begin
+      crc = crc ^ column_partial[column];
     end
   end
 
   // RESTORE CHECK
-  always_ff @(posedge clk) begin
+  qsr_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (clock_enable | reset),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
     if (reset) begin
       check_pending <= 1'b0;
       crc_error <= 1'b0;
@@ -76,7 +98,7 @@ module qsr_crc (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (check) begin
       expected_q <= expected;
     end

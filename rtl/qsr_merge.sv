@@ -4,6 +4,8 @@ module qsr_merge
 (
   input  logic          clk,
   input  logic          reset,
+  input  logic          clock_enable,
+  input  logic          scan_en,
 
   // CONTROL
   input  logic          start,
@@ -91,11 +93,6 @@ module qsr_merge
   logic         advance;
 
   logic [3:0]   held_valid;      // the read entry of the slice holds a whole beat
-  logic [2047:0] held_data;      // entry 0 of each slice
-  logic [2047:0] broadcast_data; // entry 1 of each slice, and its restore register
-  logic [2047:0] read_data;      // the read entry of each slice in its slot, else zero
-  logic [3:0]   broadcast_low_write;
-  logic [3:0]   broadcast_high_write;
   logic [2:0]   first_halves;    // halves held for slice 0, before any is taken
   logic         first_ready;
   logic         source_valid;
@@ -109,8 +106,19 @@ module qsr_merge
   logic [3:0]   restore_full;
 
   logic         merged_valid;
-  logic [511:0] merged_data;
-  logic [511:0] merged_next;
+
+  logic             control_clock;
+  logic [3:0][511:0] slice_read;       // the read entry of each slice in its slot, else zero
+  logic [1:0][511:0] pair_merged;      // the two slices of a pair, merged above their channel
+  logic [511:0]      column_broadcast; // the restore beat, gated for a zero fill in its column
+
+  // CONTROL CLOCK
+  qsr_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (clock_enable | reset),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
 
   // SLOT DECODE
   always_comb begin
@@ -147,7 +155,7 @@ module qsr_merge
   // A restore has no header slot, so its header phase passes in one idle cycle
   assign advance = restore_mode ? (active & (phase == PHASE_HEADER)) | accept : take;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (reset) begin
       active <= 1'b0;
       phase <= PHASE_DONE;
@@ -216,7 +224,7 @@ module qsr_merge
 
   // A save with no record beats waits for its second body beat, because a lone header
   // would leave a gap behind it while the staging buffer turns the first body beat around.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (reset) begin
       write_release <= 1'b0;
       beats_taken <= '0;
@@ -233,14 +241,7 @@ module qsr_merge
     end
   end
 
-  // SAVE ENTRIES ABOVE THE SLICES
-  // Each slice has two beat entries, so that its record beats can be taken back to back
-  // although a beat crosses its lane in two cycles. Entry 1 is the restore register, which
-  // a save leaves free. A half is placed by save_half, and a beat is whole only when its
-  // high half follows its low half, so a half left over from an aborted beat is never
-  // taken as part of another. With three or four record beats a slice has a third entry,
-  // because a freed entry holds a whole beat again only three cycles after its take, and
-  // two entries would leave a gap before the third record beat.
+  // SLOT TAKE
   assign source_valid = (slot_header & first_ready) | (|(slot_slice & held_valid)) | (slot_msix & msix_save_valid);
   assign take = !restore_mode & source_valid & (staging_write_room | discard);
   assign held_take = slot_slice & {4{take}};
@@ -251,119 +252,7 @@ module qsr_merge
   // beat back to back and W can start at once.
   assign first_ready = (first_halves >= {1'b0, beats_of_slice[2:0]});
 
-  for (genvar slice = 0; slice < 4; slice++) begin : g_save
-    logic                    low_write;
-    logic                    high_write;
-    logic                    low_written;
-    logic [ENTRY_BITS-1:0]   write_entry;
-    logic [ENTRY_BITS-1:0]   read_entry;
-    logic [ENTRY_BITS-1:0]   write_entry_next;
-    logic [SAVE_ENTRIES-1:0] entry_valid;
-    logic [SAVE_ENTRIES-1:0] entry_valid_next;
-    logic [SAVE_ENTRIES-1:0] read_select;
-
-    assign low_write = save_valid[slice] & save_ready[slice] & !save_half[slice];
-    assign high_write = save_valid[slice] & save_ready[slice] & save_half[slice];
-
-    always_comb begin
-      entry_valid_next = entry_valid;
-      write_entry_next = write_entry;
-      if (high_write & low_written) begin
-        entry_valid_next[write_entry] = 1'b1;
-        write_entry_next = (write_entry == LAST_ENTRY) ? '0 : write_entry + 1'b1;
-      end
-      if (held_take[slice]) begin
-        entry_valid_next[read_entry] = 1'b0;
-      end
-    end
-
-    // The ready is registered: the lane may send a half whenever its write entry is free.
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        entry_valid <= '0;
-        write_entry <= '0;
-        read_entry <= '0;
-        low_written <= 1'b0;
-        save_ready[slice] <= 1'b0;
-      end else begin
-        entry_valid <= entry_valid_next;
-        write_entry <= write_entry_next;
-        save_ready[slice] <= !entry_valid_next[write_entry_next];
-        if (held_take[slice]) begin
-          read_entry <= (read_entry == LAST_ENTRY) ? '0 : read_entry + 1'b1;
-        end
-        if (low_write) begin
-          low_written <= 1'b1;
-        end else if (high_write) begin
-          low_written <= 1'b0;
-        end
-      end
-    end
-
-    assign held_valid[slice] = entry_valid[read_entry];
-
-    for (genvar entry = 0; entry < SAVE_ENTRIES; entry++) begin : g_read
-      assign read_select[entry] = slot_slice[slice] & !restore_mode & (read_entry == ENTRY_BITS'(entry));
-    end
-
-    assign broadcast_low_write[slice] = low_write & (write_entry == ENTRY_BITS'(1));
-    assign broadcast_high_write[slice] = high_write & (write_entry == ENTRY_BITS'(1));
-
-    always_ff @(posedge clk) begin
-      if (low_write & (write_entry == '0)) begin
-        held_data[512*slice +: 256] <= save_data[256*slice +: 256];
-      end
-      if (high_write & (write_entry == '0)) begin
-        held_data[512*slice+256 +: 256] <= save_data[256*slice +: 256];
-      end
-    end
-
-    if (SAVE_ENTRIES > 2) begin : g_third
-      logic [511:0] third_data;
-
-      always_ff @(posedge clk) begin
-        if (low_write & (write_entry == LAST_ENTRY)) begin
-          third_data[255:0] <= save_data[256*slice +: 256];
-        end
-        if (high_write & (write_entry == LAST_ENTRY)) begin
-          third_data[511:256] <= save_data[256*slice +: 256];
-        end
-      end
-
-      assign read_data[512*slice +: 512] = ({512{read_select[0]}} & held_data[512*slice +: 512])
-                                         | ({512{read_select[1]}} & broadcast_data[512*slice +: 512])
-                                         | ({512{read_select[2]}} & third_data);
-    end else begin : g_pair
-      assign read_data[512*slice +: 512] = ({512{read_select[0]}} & held_data[512*slice +: 512])
-                                         | ({512{read_select[1]}} & broadcast_data[512*slice +: 512]);
-    end
-
-    // Until the header is taken no beat of slice 0 has left its entries
-    if (slice == 0) begin : g_first
-      always_comb begin
-        first_halves = {2'd0, low_written};
-        for (int entry = 0; entry < SAVE_ENTRIES; entry++) begin
-          first_halves = first_halves + {1'b0, entry_valid[entry], 1'b0};
-        end
-      end
-    end
-  end
-
-  // MERGE INTO THE STAGING WRITE REGISTER
-  always_comb begin
-    merged_next = read_beat_data & {512{read_beat_valid}};
-    if (slot_header) begin
-      merged_next = merged_next | header_data;
-    end
-    for (int slice = 0; slice < 4; slice++) begin
-      merged_next = merged_next | read_data[512*slice +: 512];
-    end
-    if (slot_msix & !restore_mode) begin
-      merged_next = merged_next | msix_save_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (reset) begin
       merged_valid <= 1'b0;
     end else begin
@@ -371,16 +260,9 @@ module qsr_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take | read_beat_valid) begin
-      merged_data <= merged_next;
-    end
-  end
-
   assign staging_write_valid = merged_valid;
-  assign staging_write_data = merged_data;
 
-  // RESTORE BROADCAST
+  // RESTORE ACCEPT
   // A restore beat leaves its register as two halves, low first. The high half moves down
   // when the low half is taken, so that the lane is driven from flops, and the register
   // takes the next beat in the cycle its high half is taken.
@@ -397,40 +279,218 @@ module qsr_merge
   assign msix_restore_valid = restore_mode & broadcast_run & !zero_fill & staging_read_valid & slot_msix;
   assign msix_restore_data = staging_read_data;
 
-  for (genvar slice = 0; slice < 4; slice++) begin : g_restore
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        restore_full[slice] <= 1'b0;
-        restore_half[slice] <= 1'b0;
-      end else if (restore_load[slice]) begin
-        restore_full[slice] <= 1'b1;
-        restore_half[slice] <= 1'b0;
-      end else if (restore_shift[slice]) begin
-        restore_half[slice] <= 1'b1;
-      end else if (restore_drain[slice]) begin
-        restore_full[slice] <= 1'b0;
-        restore_half[slice] <= 1'b0;
+  assign restore_valid = restore_full;
+
+  // COLUMNS
+  // Bits 64c to 64c+63 of a beat: the save select between the two pairs into the staging
+  // write register, and the restore beat from the staging read side towards the pairs
+  logic [1:0][511:0] pair_broadcast;
+
+  for (genvar column = 0; column < 8; column++) begin : g_column
+    logic        column_clock;
+    logic [63:0] merged_next;
+    logic [63:0] merged_data;
+    (* keep *) logic [63:0] broadcast;
+
+    qsr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clock_enable | reset),
+      .test_enable (scan_en),
+      .gated_clk   (column_clock)
+    );
+
+    always_comb begin
+      merged_next = read_beat_data[64*column +: 64] & {64{read_beat_valid}};
+      if (slot_header) begin
+        merged_next = merged_next | header_data[64*column +: 64];
+      end
+      merged_next = merged_next | pair_merged[0][64*column +: 64] | pair_merged[1][64*column +: 64];
+      if (slot_msix & !restore_mode) begin
+        merged_next = merged_next | msix_save_data[64*column +: 64];
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (restore_load[slice]) begin
-        broadcast_data[512*slice +: 256] <= staging_read_data[255:0] & {256{!zero_fill}};
-      end else if (restore_shift[slice]) begin
-        broadcast_data[512*slice +: 256] <= broadcast_data[512*slice+256 +: 256];
-      end else if (broadcast_low_write[slice]) begin
-        broadcast_data[512*slice +: 256] <= save_data[256*slice +: 256];
-      end
-      if (restore_load[slice]) begin
-        broadcast_data[512*slice+256 +: 256] <= staging_read_data[511:256] & {256{!zero_fill}};
-      end else if (broadcast_high_write[slice]) begin
-        broadcast_data[512*slice+256 +: 256] <= save_data[256*slice +: 256];
+    always_ff @(posedge column_clock) begin
+      if (take | read_beat_valid) begin
+        merged_data <= merged_next;
       end
     end
 
-    assign restore_data[256*slice +: 256] = broadcast_data[512*slice +: 256];
+    assign staging_write_data[64*column +: 64] = merged_data;
+    assign broadcast = staging_read_data[64*column +: 64] & {64{!zero_fill}};
+    assign column_broadcast[64*column +: 64] = broadcast;
   end
 
-  assign restore_valid = restore_full;
+  // PAIRS
+  // Slices 0 and 1, and 2 and 3, meet above the channel between them, so that only the
+  // pairs' beats run along the strip to the columns. The pair's merged beat is kept as a
+  // net, because synthesis would otherwise fold the two pairs and the column select into
+  // one tree per bit that mixes slices from both ends of the strip.
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    (* keep *) logic [511:0] merged;
+
+    assign merged = slice_read[2*pair] | slice_read[2*pair+1];
+    assign pair_merged[pair] = merged;
+    assign pair_broadcast[pair] = column_broadcast;
+  end
+
+  // STAGES ABOVE THE SLICES
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    logic                    slice_clock;
+    logic                    low_write;
+    logic                    high_write;
+    logic                    low_written;
+    logic [ENTRY_BITS-1:0]   write_entry;
+    logic [ENTRY_BITS-1:0]   read_entry;
+    logic [ENTRY_BITS-1:0]   write_entry_next;
+    logic [SAVE_ENTRIES-1:0] entry_valid;
+    logic [SAVE_ENTRIES-1:0] entry_valid_next;
+    logic [SAVE_ENTRIES-1:0] read_select;
+    logic                    broadcast_low_write;
+    logic                    broadcast_high_write;
+    logic                    lane_ready;
+    logic                    restore_held;
+    logic                    restore_high;
+    logic [511:0]            held_data;        // entry 0
+    logic [511:0]            broadcast_data;   // entry 1, and the restore register
+
+    qsr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clock_enable | reset),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clock)
+    );
+
+    // SAVE ENTRIES
+    // Each slice has two beat entries, so that its record beats can be taken back to back
+    // although a beat crosses its lane in two cycles. Entry 1 is the restore register, which
+    // a save leaves free. A half is placed by save_half, and a beat is whole only when its
+    // high half follows its low half, so a half left over from an aborted beat is never
+    // taken as part of another. With three or four record beats a slice has a third entry,
+    // because a freed entry holds a whole beat again only three cycles after its take, and
+    // two entries would leave a gap before the third record beat.
+    assign low_write = save_valid[slice] & save_ready[slice] & !save_half[slice];
+    assign high_write = save_valid[slice] & save_ready[slice] & save_half[slice];
+
+    always_comb begin
+      entry_valid_next = entry_valid;
+      write_entry_next = write_entry;
+      if (high_write & low_written) begin
+        entry_valid_next[write_entry] = 1'b1;
+        write_entry_next = (write_entry == LAST_ENTRY) ? '0 : write_entry + 1'b1;
+      end
+      if (held_take[slice]) begin
+        entry_valid_next[read_entry] = 1'b0;
+      end
+    end
+
+    // The ready is registered: the lane may send a half whenever its write entry is free.
+    always_ff @(posedge slice_clock) begin
+      if (reset) begin
+        entry_valid <= '0;
+        write_entry <= '0;
+        read_entry <= '0;
+        low_written <= 1'b0;
+        lane_ready <= 1'b0;
+      end else begin
+        entry_valid <= entry_valid_next;
+        write_entry <= write_entry_next;
+        lane_ready <= !entry_valid_next[write_entry_next];
+        if (held_take[slice]) begin
+          read_entry <= (read_entry == LAST_ENTRY) ? '0 : read_entry + 1'b1;
+        end
+        if (low_write) begin
+          low_written <= 1'b1;
+        end else if (high_write) begin
+          low_written <= 1'b0;
+        end
+      end
+    end
+
+    assign save_ready[slice] = lane_ready;
+    assign held_valid[slice] = entry_valid[read_entry];
+
+    for (genvar entry = 0; entry < SAVE_ENTRIES; entry++) begin : g_read
+      assign read_select[entry] = slot_slice[slice] & !restore_mode & (read_entry == ENTRY_BITS'(entry));
+    end
+
+    assign broadcast_low_write = low_write & (write_entry == ENTRY_BITS'(1));
+    assign broadcast_high_write = high_write & (write_entry == ENTRY_BITS'(1));
+
+    always_ff @(posedge slice_clock) begin
+      if (low_write & (write_entry == '0)) begin
+        held_data[255:0] <= save_data[256*slice +: 256];
+      end
+      if (high_write & (write_entry == '0)) begin
+        held_data[511:256] <= save_data[256*slice +: 256];
+      end
+    end
+
+    if (SAVE_ENTRIES > 2) begin : g_third
+      logic [511:0] third_data;
+
+      always_ff @(posedge slice_clock) begin
+        if (low_write & (write_entry == LAST_ENTRY)) begin
+          third_data[255:0] <= save_data[256*slice +: 256];
+        end
+        if (high_write & (write_entry == LAST_ENTRY)) begin
+          third_data[511:256] <= save_data[256*slice +: 256];
+        end
+      end
+
+      assign slice_read[slice] = ({512{read_select[0]}} & held_data)
+                               | ({512{read_select[1]}} & broadcast_data)
+                               | ({512{read_select[2]}} & third_data);
+    end else begin : g_two
+      assign slice_read[slice] = ({512{read_select[0]}} & held_data)
+                               | ({512{read_select[1]}} & broadcast_data);
+    end
+
+    // Until the header is taken no beat of slice 0 has left its entries
+    if (slice == 0) begin : g_first
+      always_comb begin
+        first_halves = {2'd0, low_written};
+        for (int entry = 0; entry < SAVE_ENTRIES; entry++) begin
+          first_halves = first_halves + {1'b0, entry_valid[entry], 1'b0};
+        end
+      end
+    end
+
+    // RESTORE REGISTER
+    always_ff @(posedge slice_clock) begin
+      if (reset) begin
+        restore_held <= 1'b0;
+        restore_high <= 1'b0;
+      end else if (restore_load[slice]) begin
+        restore_held <= 1'b1;
+        restore_high <= 1'b0;
+      end else if (restore_shift[slice]) begin
+        restore_high <= 1'b1;
+      end else if (restore_drain[slice]) begin
+        restore_held <= 1'b0;
+        restore_high <= 1'b0;
+      end
+    end
+
+    assign restore_full[slice] = restore_held;
+    assign restore_half[slice] = restore_high;
+
+    always_ff @(posedge slice_clock) begin
+      if (restore_load[slice]) begin
+        broadcast_data[255:0] <= pair_broadcast[slice/2][255:0];
+      end else if (restore_shift[slice]) begin
+        broadcast_data[255:0] <= broadcast_data[511:256];
+      end else if (broadcast_low_write) begin
+        broadcast_data[255:0] <= save_data[256*slice +: 256];
+      end
+      if (restore_load[slice]) begin
+        broadcast_data[511:256] <= pair_broadcast[slice/2][511:256];
+      end else if (broadcast_high_write) begin
+        broadcast_data[511:256] <= save_data[256*slice +: 256];
+      end
+    end
+
+    assign restore_data[256*slice +: 256] = broadcast_data[255:0];
+  end
 
 endmodule

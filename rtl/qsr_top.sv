@@ -304,6 +304,7 @@ module qsr_top
     .gated_clk   (seq_clock)
   );
 
+  // The merge and the CRC gate their own columns and slice stages on the same enable
   qsr_clock_gate u_stream_gate (
     .clk         (core_clk),
     .enable      (busy | core_reset),
@@ -448,8 +449,10 @@ module qsr_top
 
   // MERGE AND BROADCAST
   qsr_merge u_merge (
-    .clk                 (stream_clock),
+    .clk                 (core_clk),
     .reset               (core_reset),
+    .clock_enable        (busy),
+    .scan_en             (scan_en),
     .start               (merge_start),
     .restore             (merge_restore),
     .device              (merge_device),
@@ -503,15 +506,17 @@ module qsr_top
 
   // BEAT CRC
   qsr_crc u_crc (
-    .clk         (stream_clock),
-    .reset       (core_reset),
-    .load        (crc_load | beat_valid),
-    .data_in     (beat_valid ? beat_data : staging_read_data),
-    .crc         (crc_value),
-    .check       (beat_valid),
-    .expected    (beat_user),
-    .clear_error (clear_error),
-    .crc_error   (crc_error)
+    .clk          (core_clk),
+    .reset        (core_reset),
+    .clock_enable (busy),
+    .scan_en      (scan_en),
+    .load         (crc_load | beat_valid),
+    .data_in      (beat_valid ? beat_data : staging_read_data),
+    .crc          (crc_value),
+    .check        (beat_valid),
+    .expected     (beat_user),
+    .clear_error  (clear_error),
+    .crc_error    (crc_error)
   );
 
   // HOST BUS MASTER
