@@ -106,11 +106,12 @@ module qsr_merge
   logic [3:0]   restore_full;
 
   logic         merged_valid;
+  logic         control_clock;
 
-  logic             control_clock;
   logic [3:0][511:0] slice_read;       // the read entry of each slice in its slot, else zero
   logic [1:0][511:0] pair_merged;      // the two slices of a pair, merged above their channel
   logic [511:0]      column_broadcast; // the restore beat, gated for a zero fill in its column
+  logic [1:0][511:0] pair_broadcast;
 
   // CONTROL CLOCK
   qsr_clock_gate u_control_gate (
@@ -284,8 +285,6 @@ module qsr_merge
   // COLUMNS
   // Bits 64c to 64c+63 of a beat: the save select between the two pairs into the staging
   // write register, and the restore beat from the staging read side towards the pairs
-  logic [1:0][511:0] pair_broadcast;
-
   for (genvar column = 0; column < 8; column++) begin : g_column
     logic        column_clock;
     logic [63:0] merged_next;
@@ -317,6 +316,9 @@ module qsr_merge
     end
 
     assign staging_write_data[64*column +: 64] = merged_data;
+
+    // The zero fill is applied once in the column, on a kept net. Folded into each slice's
+    // load select it cost about 1,000 more cells at synthesis.
     assign broadcast = staging_read_data[64*column +: 64] & {64{!zero_fill}};
     assign column_broadcast[64*column +: 64] = broadcast;
   end
