@@ -684,6 +684,16 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - clock-macro-buffers
+   * - 66
+     - ``qsr_slice`` at 54% (``utilisation`` 0.54, the placer's density raised from 0.50 to 0.55 by the tool), commit fa45762, two threads
+     - global route without repair: overflow by unit and structure, none holding most (``runs/slice-54-congestion.rst``)
+     - -194.6 (global route)
+     - -20.8 (global route)
+     - -91.5 (global route)
+     - 18,270 (route, derated; M3 10,799, M5 7,404)
+     - \-
+     - 8,705 (placed)
+     - slice-54-congestion
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of
