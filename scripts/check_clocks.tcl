@@ -1,45 +1,57 @@
-# Run by scripts/check_targets.py, one corner a session: openroad -exit -no_init scripts/check_clocks.tcl
+# Run by scripts/check_targets.py, one level and corner a session:
+# openroad -exit -no_init -threads 2 scripts/check_clocks.tcl
+
+proc step {name} {
+  puts [format "STEP %s %d" $name [expr {[clock seconds] - $::started}]]
+}
+set started [clock seconds]
 
 # LIBRARIES
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+suppress_message STA 1212
 foreach lib $::env(CLOCKS_LIBS) {
   read_liberty $lib
 }
 read_db $::env(CLOCKS_ODB)
+step read_db
 
 # PARASITICS
 # The SPEF's divider is taken from the file, since a flat layout may have
 # written names with slashes in them
 set spef $::env(CLOCKS_SPEF)
-if {$spef eq "none"} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-  puts "PARASITICS estimated"
-} else {
-  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-  read_spef $spef
-  sta::set_path_divider /
+sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+read_spef $spef
+sta::set_path_divider /
+step read_spef
 
-  # An unread input has no wire to extract, so only drivers with loads count
-  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-  set loaded 0
-  set section ""
-  foreach line [split $annotation \n] {
-    if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} continue
-    if {$section ne "unannotated" || ![regexp {^ (\S+)$} $line -> name]} continue
-    if {[llength [get_ports -quiet $name]]} {
-      set net [get_nets -quiet $name]
-    } else {
-      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-    }
-    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
-      incr loaded
-    }
+# An unread input has no wire to extract, so only drivers with loads count.
+# Names are looked up exactly: as patterns, their brackets would make every
+# lookup a search of the whole design.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set loaded 0
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} continue
+  if {$section ne "unannotated" || ![regexp {^ (\S+)$} $line -> name]} continue
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    puts "PARASITICS unknown driver $name"
+    incr loaded
+    continue
   }
-  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-  puts "PARASITICS unannotated $loaded partially $partial"
+  if {[get_property $pin is_port]} {
+    set net [sta::find_net $name]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
+  }
+  if {$net eq "NULL" || ![llength $net]} continue
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+    incr loaded
+  }
 }
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+puts "PARASITICS unannotated $loaded partially $partial"
+step annotation
 
 # CONSTRAINTS
 # Port delays count from the mean arrival of the built tree only once this is set
@@ -47,6 +59,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCKS_SDC)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
+step read_sdc
 
 # INSERTION
 # Flops only: macros and hardened blocks have clock pins of their own, which
@@ -69,6 +82,7 @@ foreach clock [all_clocks] {
     puts "CLOCK [get_name $clock] flops 0"
   }
 }
+step insertion
 
 # GATE ENABLES
 set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
@@ -81,3 +95,4 @@ if {[llength $enables]} {
   }
 }
 puts "GATES [llength $gates] setup [expr {$worst eq "" ? "none" : $worst}]"
+step gates

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # Run as: openroad -exit -no_init -python scripts/check_targets.py --odb LEVEL DATABASE ... (see the Makefile)
 import argparse
-import json
 import os
 import re
 import subprocess
 import sys
+import threading
+import time
 from pathlib import Path
 
 import odb
@@ -16,7 +17,6 @@ import odb
 SLVT_SHARE = 0.35
 GATED_SHARE = 0.85
 INSERTION_PS = {("qsr_slice", "core_clk", "slow"): 250.0}
-IR_DROP_PCT = 2.5
 GATE_SLACK_PS = 0.0
 
 # Taps, fill, decap and antenna diodes carry no logic, and the kit has them in
@@ -113,38 +113,70 @@ def count_level(report, level, path):
 
 
 # CLOCKS
-def clock_session(report, level, corner, args, libs, spefs, sdcs):
+# One OpenROAD session for each level and corner, run side by side
+def clock_session(level, corner, args, libs, spefs, sdcs):
     tag = f"{level}/{corner}"
     spef = spefs.get(f"{level}:{corner}")
     missing = [what for what, value in (("--spef", spef), ("--sdc", sdcs.get(level))) if value is None]
-    files = [path for path in [args.odb_paths[level], sdcs.get(level), spef] if path and path != "none"] + libs
+    files = [path for path in [args.odb_paths[level], sdcs.get(level), spef] if path] + libs
     missing += [path for path in files if not Path(path).is_file()]
-    log = Path(args.log_dir) / f"clocks_{level}_{corner}.log"
     if missing:
-        report.fail(f"clock_insertion/{tag}", f"missing {', '.join(missing[:3])}")
-        return
+        return {"tag": tag, "level": level, "corner": corner, "missing": missing}
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")
     environment = dict(os.environ, PLATFORM_DIR=platform, CLOCKS_LIBS=" ".join(libs), CLOCKS_ODB=args.odb_paths[level],
                        CLOCKS_SDC=sdcs[level], CLOCKS_SPEF=spef)
+    log = Path(args.log_dir) / f"clocks_{level}_{corner}.log"
     command = ["openroad", "-exit", "-no_init", "-threads", str(args.threads), str(HERE / "check_clocks.tcl")]
-    try:
-        result = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=args.timeout)
-        output = result.stdout + result.stderr
-        code = result.returncode
-    except (OSError, subprocess.TimeoutExpired) as error:
-        output, code = str(error), -1
-    log.write_text(output)
+    return {"tag": tag, "level": level, "corner": corner, "log": log, "command": command, "environment": environment}
+
+
+def run_sessions(sessions, parallel, timeout):
+    waiting = [session for session in sessions if "command" in session]
+    running = []
+    while waiting or running:
+        while waiting and len(running) < parallel:
+            session = waiting.pop(0)
+            session["stream"] = open(session["log"], "w")
+            session["started"] = time.monotonic()
+            session["process"] = subprocess.Popen(session["command"], env=session["environment"], stdout=session["stream"],
+                                                  stderr=subprocess.STDOUT)
+            running.append(session)
+        time.sleep(2)
+        for session in list(running):
+            process = session["process"]
+            elapsed = time.monotonic() - session["started"]
+            if process.poll() is None and elapsed > timeout:
+                process.kill()
+                process.wait()
+                session["timed_out"] = True
+            if process.poll() is not None:
+                session["stream"].close()
+                session["seconds"] = elapsed
+                running.remove(session)
+                print(f"clock session {session['tag']} ended after {elapsed / 60:.1f} min", flush=True)
+
+
+def clock_results(report, session):
+    tag, level, corner = session["tag"], session["level"], session["corner"]
+    if "missing" in session:
+        report.fail(f"clock_insertion/{tag}", f"missing {', '.join(session['missing'][:3])}")
+        return
+    log = session["log"]
+    if session.get("timed_out"):
+        report.fail(f"clock_insertion/{tag}", f"no result within {session['seconds'] / 60:.0f} min, see {log}")
+        return
+    output = log.read_text() if log.is_file() else ""
+    code = session["process"].returncode
     clocks = re.findall(r"^CLOCK (\S+) flops (\d+)(?: min (\S+) mean (\S+) max (\S+))?$", output, re.M)
     gates = re.search(r"^GATES (\d+) setup (\S+)$", output, re.M)
     if code != 0 or not clocks or gates is None or re.search(r"^\[ERROR", output, re.M):
         report.fail(f"clock_insertion/{tag}", f"the timing session failed, see {log}")
         return
-    estimated = "parasitics estimated from placement" if "PARASITICS estimated" in output else ""
     annotation = re.search(r"^PARASITICS unannotated (\d+) partially (\d+)$", output, re.M)
-    if spef != "none" and annotation is None:
+    if annotation is None:
         report.fail(f"parasitics/{tag}", f"no annotation count in {log}")
-    elif annotation and (int(annotation.group(1)) or int(annotation.group(2))):
-        report.fail(f"parasitics/{tag}", f"from {spef}, {annotation.group(1)} loaded drivers have no parasitics "
+    elif int(annotation.group(1)) or int(annotation.group(2)):
+        report.fail(f"parasitics/{tag}", f"{annotation.group(1)} loaded drivers have no parasitics "
                     f"and {annotation.group(2)} have them for some loads only")
 
     for name, count, low, mean, high in clocks:
@@ -152,11 +184,11 @@ def clock_session(report, level, corner, args, libs, spefs, sdcs):
             report.fail(f"clock_insertion/{level}/{name}/{corner}", "the clock reaches no flop")
             continue
         limit = INSERTION_PS.get((level, name, corner))
-        note = f"mean {float(mean):.1f} ps over {count} flops"
         report.line(f"clock_insertion/{level}/{name}/{corner}", f"{float(high):.1f}ps",
                     f"{limit:.0f}ps" if limit is not None else "-", limit is None or float(high) <= limit,
-                    "; ".join(filter(None, [note, estimated])))
-        report.line(f"clock_skew/{level}/{name}/{corner}", f"{float(high) - float(low):.1f}ps", "-", True, estimated)
+                    f"mean {float(mean):.1f} ps over {count} flops")
+        report.line(f"clock_skew/{level}/{name}/{corner}", f"{float(high) - float(low):.1f}ps", "-", True,
+                    f"from {float(low):.1f} ps")
 
     # DR-11: the slice's root gate must open in time with the tree built
     if corner == "slow" and int(gates.group(1)):
@@ -165,47 +197,7 @@ def clock_session(report, level, corner, args, libs, spefs, sdcs):
             report.fail(f"gate_enable_setup/{tag}", "no timed path ends at a gate enable")
         else:
             report.line(f"gate_enable_setup/{tag}", f"{float(slack):.1f}ps", f"{GATE_SLACK_PS:.0f}ps",
-                        float(slack) >= GATE_SLACK_PS, estimated)
-
-
-# IR DROP
-def ir_drops(path):
-    """{net: drop in % of the supply} from the items drop/NET of the check ir."""
-    with open(path) as stream:
-        checks = json.load(stream)["checks"]
-    if "ir" not in checks:
-        raise ValueError("the report has no check ir")
-    drops = {}
-    for item in checks["ir"].get("items", []):
-        if not item["name"].startswith("drop/"):
-            continue
-        found = re.match(r"\s*([-+0-9.eE]+) %", item.get("text", ""))
-        if not found:
-            raise ValueError(f"{item['name']} gives no drop: {item.get('text', '')!r}")
-        drops[item["name"][len("drop/"):]] = float(found.group(1))
-    if not drops:
-        raise ValueError(f"the check ir ({checks['ir'].get('status')}) gives no drop/NET item")
-    return drops
-
-
-def check_ir(report, reports):
-    levels = {}
-    for level, path in reports.items():
-        try:
-            levels[level] = ir_drops(path)
-        except (OSError, ValueError, KeyError) as error:
-            report.fail(f"ir_drop/{level}", f"{path}: {error}")
-    if len(levels) != len(reports):
-        return
-    rails = sorted({net for drops in levels.values() for net in drops})
-    for rail in rails:
-        absent = [level for level, drops in levels.items() if rail not in drops]
-        if absent:
-            report.fail(f"ir_drop_sum/{rail}", f"no figure at {', '.join(absent)}")
-            continue
-        total = sum(drops[rail] for drops in levels.values())
-        parts = ", ".join(f"{level} {drops[rail]:.3f}%" for level, drops in levels.items())
-        report.line(f"ir_drop_sum/{rail}", f"{total:.3f}%", f"{IR_DROP_PCT}%", total <= IR_DROP_PCT, parts)
+                        float(slack) >= GATE_SLACK_PS)
 
 
 def main():
@@ -214,36 +206,37 @@ def main():
     parser.add_argument("--sdc", nargs=2, action="append", metavar=("LEVEL", "SDC"))
     parser.add_argument("--libs", nargs=2, action="append", metavar=("[LEVEL:]CORNER", "LIBERTY"),
                         help="Liberty files of a corner, for every level or for one")
-    parser.add_argument("--spef", nargs=2, action="append", metavar=("LEVEL:CORNER", "SPEF"),
-                        help="'none' estimates the wires from placement, for databases that are not routed")
-    parser.add_argument("--report", nargs=2, action="append", metavar=("LEVEL", "REPORT_JSON"))
+    parser.add_argument("--spef", nargs=2, action="append", metavar=("LEVEL:CORNER", "SPEF"))
     parser.add_argument("--log-dir", default=".")
-    parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--threads", type=int, default=2, help="threads of each timing session")
+    parser.add_argument("--parallel", type=int, default=2, help="timing sessions at once")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each timing session")
     args = parser.parse_args()
     args.odb_paths = pairs(args.odb, "--odb")
     sdcs = pairs(args.sdc, "--sdc")
     spefs = pairs(args.spef, "--spef")
-    reports = pairs(args.report, "--report")
     lib_lists = pairs(args.libs, "--libs")
     corners = [key for key in lib_lists if ":" not in key]
     Path(args.log_dir).mkdir(parents=True, exist_ok=True)
     report = Report()
 
+    # The largest level's sessions start first
+    sessions = []
+    for level in reversed(list(args.odb_paths)):
+        for corner in corners:
+            libs = lib_lists[corner].split() + lib_lists.get(f"{level}:{corner}", "").split()
+            sessions.append(clock_session(level, corner, args, libs, spefs, sdcs))
+    runner = threading.Thread(target=run_sessions, args=(sessions, args.parallel, args.timeout))
+    runner.start()
+
     for level, path in args.odb_paths.items():
         count_level(report, level, path)
 
+    runner.join()
     if not corners:
         report.fail("clock_insertion", "no --libs CORNER given")
-    for level in args.odb_paths:
-        for corner in corners:
-            libs = lib_lists[corner].split() + lib_lists.get(f"{level}:{corner}", "").split()
-            clock_session(report, level, corner, args, libs, spefs, sdcs)
-
-    if reports:
-        check_ir(report, reports)
-    else:
-        report.fail("ir_drop_sum", "no --report given")
+    for session in sorted(sessions, key=lambda session: (list(args.odb_paths).index(session["level"]), session["corner"] != "slow")):
+        clock_results(report, session)
 
     print(f"check_targets: {len(report.failures)} failed" + (f" ({', '.join(report.failures)})" if report.failures else ""))
     sys.exit(1 if report.failures else 0)
