@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: scripts/flat_timing.sh --corner NAME --libs "LIBERTY..." --top NETLIST --top-spef SPEF
-#          --block NETLIST --block-spef SPEF --instances "INSTANCE..." --sdc SDC --log LOG
+#          --block NETLIST --block-spef SPEF --instances "INSTANCE..." --sdc SDC --block-sdc SDC --log LOG
+# The SDCs as translated to the flat design are written beside the log (LOG less .log, .sdc).
 # A SPEF given as "none" leaves the wires untimed, for netlists that are not routed yet.
 set -uo pipefail
 
@@ -16,6 +17,7 @@ while [ $# -gt 0 ]; do
     --block-spef) block_spef=$2 ;;
     --instances) instances=$2 ;;
     --sdc) sdc=$2 ;;
+    --block-sdc) block_sdc=$2 ;;
     --design) design=$2 ;;
     --threads) threads=$2 ;;
     --log) log=$2 ;;
@@ -23,7 +25,7 @@ while [ $# -gt 0 ]; do
   esac
   shift 2 || { echo "flat_timing: $1 needs a value" >&2; exit 2; }
 done
-for name in corner libs top top_spef block block_spef instances sdc log; do
+for name in corner libs top top_spef block block_spef instances sdc block_sdc log; do
   if [ -z "${!name:-}" ]; then
     echo "flat_timing: --${name//_/-} is missing" >&2
     exit 2
@@ -32,7 +34,8 @@ done
 
 mkdir -p "$(dirname "$log")"
 FLAT_CORNER=$corner FLAT_LIBS=$libs FLAT_TOP=$top FLAT_TOP_SPEF=$top_spef FLAT_BLOCK=$block \
-FLAT_BLOCK_SPEF=$block_spef FLAT_INSTANCES=$instances FLAT_SDC=$sdc FLAT_DESIGN=$design \
+FLAT_BLOCK_SPEF=$block_spef FLAT_INSTANCES=$instances FLAT_SDC=$sdc FLAT_BLOCK_SDC=$block_sdc \
+FLAT_RECORD=${log%.log}.sdc FLAT_DESIGN=$design \
   sta -no_splash -threads "$threads" -exit "$(dirname "$0")/flat_timing.tcl" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 

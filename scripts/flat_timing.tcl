@@ -27,7 +27,7 @@ proc unannotated {} {
 }
 
 # Every input is looked for before the long reads start
-foreach path [concat $::env(FLAT_LIBS) $::env(FLAT_TOP) $::env(FLAT_BLOCK) $::env(FLAT_SDC) \
+foreach path [concat $::env(FLAT_LIBS) $::env(FLAT_TOP) $::env(FLAT_BLOCK) $::env(FLAT_SDC) $::env(FLAT_BLOCK_SDC) \
                 [lsearch -all -inline -not -exact [list $::env(FLAT_TOP_SPEF) $::env(FLAT_BLOCK_SPEF)] none]] {
   need $path
 }
@@ -137,14 +137,28 @@ if {$top_spef eq "none" && $block_spef eq "none"} {
 }
 
 # CONSTRAINTS
-# Port delays count from the mean arrival of the built tree only once this is set
+# The top's SDC and, for each slice instance, the slice's SDC are translated
+# to the flat hierarchy (scripts/flat_sdc.tcl). What was applied is written,
+# with each exception's reason, beside the log.
 set ::clock_tree_built 1
-read_sdc [need $::env(FLAT_SDC)]
-
-# The top's SDC names only the top's macros, so the slice's derate on its
-# typical-only context bank views is repeated here
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_128x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] flat_sdc.tcl]
+set flat::instances $instances
+set flat::record [open $::env(FLAT_RECORD) w]
+if {[catch {
+  flat::read_level [need $::env(FLAT_SDC)] ""
+  foreach instance $instances {
+    flat::read_level [need $::env(FLAT_BLOCK_SDC)] $instance
+  }
+} message]} {
+  close $flat::record
+  puts "flat timing $corner: FAIL ($message), nothing timed"
+  exit 1
+}
+close $flat::record
+dict for {kind count} $flat::counts {
+  puts [format "  %5d %s" $count $kind]
+}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
@@ -153,6 +167,12 @@ set sta_gated_clock_checks_enabled 1
 # SLACK
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
+set held [flat::check_held]
+result sdc_translation "[llength $flat::problems] problems" 0 [expr {![llength $flat::problems]}]
+foreach problem $flat::problems {
+  puts "  $problem"
+}
+puts "  $held slice pins held by the slice SDC, checked against the top"
 result setup_slack/$corner "[ps $setup]ps" 0ps [expr {$setup >= 0}]
 result hold_slack/$corner "[ps $hold]ps" 0ps [expr {$hold >= 0}]
 
