@@ -40,6 +40,7 @@ TARGETS = {
         "pins": [("ctx*", "south"), ("m_axi_*", "north"), ("doorbell_*", "north"), ("completion_*", "north"),
                  ("core_*", "north"), ("apb_*", "west"), ("scan_*", "west"), ("test_mode", "west")],
         "macros": [("fake*", "pins_face_centre"), ("qsr_slice", "R0")],
+        "channel_um": 12.0,
         "chains": {"core_clk": 4, "apb_clk": 1},
         "max_layer": "M7",
         "max_supply_layer": "M9",
@@ -207,6 +208,16 @@ def main():
             intruders = [cell.getName() for cell in cells if overlaps(rect(cell.getBBox()), zone)]
             report.item(not intruders, f"{name} keeps {target['keep_out_um']} um free of cells"
                         + (f", not {len(intruders)} such as {intruders[:3]}" if intruders else ""))
+
+    # CHANNELS
+    # The slices stand in one row, so each channel is the gap between the
+    # outlines of two neighbours
+    if "channel_um" in target:
+        row = sorted((rect(inst.getBBox()) for inst in slices), key=lambda box: box.xMin())
+        gaps = [(right.xMin() - left.xMax()) / dbu for left, right in zip(row, row[1:])]
+        report.item(len(row) > 1 and all(0 <= gap <= target["channel_um"] for gap in gaps),
+                    f"channels between {len(row)} slices " + ", ".join(f"{gap:.3f}" for gap in gaps)
+                    + f" um, at most {target['channel_um']:.0f} um")
 
     # PINS
     wrong = []
