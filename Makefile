@@ -5,7 +5,7 @@ export THREADS
 
 LEVELS := qsr_slice qsr_top
 
-.PHONY: all ci ci-flow test lock bench lanes early checks model xcheck pictures signoff scan-shift idle-power check-targets flat-timing clean
+.PHONY: all ci ci-flow test lock bench lanes early checks model xcheck pictures signoff own-checks scan-shift four-state idle-power check-targets floorplan-targets flat-timing clean
 
 all: ci
 
@@ -60,60 +60,100 @@ pictures:
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, the slice first, and judged by the sign-off
-# command. Both runs go ahead whatever the first one says, so that every miss
-# is known; the target fails if either fails.
+# command, which records its figures in runs/signoff.csv. The project's own
+# checks follow. Every run and check goes ahead whatever the others say, so
+# that every miss is known, and the target fails if any of them fails.
 signoff: slice-final slice-abstract top-final
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml --record --out $(CHECK_SIGNOFF)/$$level || status=1; \
 	done; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) idle-power || status=1; \
-	$(MAKE) check-targets || status=1; \
-	$(MAKE) flat-timing || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# TARGETS
-# SLVT share, gated flops, clock insertion and skew at each level, and the IR
-# drop of both levels together, on the final databases and sign-off's SPEF
-CHECKS := build/checks
-SIGNOFF_SPEF_slow := SS
-SIGNOFF_SPEF_fast := FF
+# OWN CHECKS
+# They read the final databases and the sign-off runs' outputs where these
+# stand, and need them to exist, so that a changed script never starts the
+# flow again. CHECK_FLOW and CHECK_SIGNOFF point them at another build's
+# results; their own outputs go to CHECKS.
+CHECK_FLOW ?= $(FLOW_BUILD)
+CHECK_SIGNOFF ?= build/signoff
+CHECKS ?= build/checks
+CHECK_SLICE = $(CHECK_FLOW)/qsr_slice
+CHECK_TOP = $(CHECK_FLOW)/qsr_top
+OWN_CHECKS := scan-shift four-state idle-power check-targets floorplan-targets flat-timing
 
-check-targets: kit
-	openroad -exit -no_init -python scripts/check_targets.py --log-dir $(CHECKS) --threads 2 \
-	  --odb qsr_slice $(SLICE)/final/6_final.odb --odb qsr_top $(TOP)/final/6_final.odb \
-	  --sdc qsr_slice $(SLICE_SDC) --sdc qsr_top $(TOP_SDC) \
-	  --libs slow '$(FLOW_SLOW_CELLS)' --libs fast '$(FLOW_FAST_CELLS)' \
-	  $(foreach corner,slow fast,--libs qsr_slice:$(corner) '$(SLICE_MACRO_LIBS)' \
-	    --libs qsr_top:$(corner) '$(TOP_MACRO_LIBS) $(SLICE)/views/qsr_slice_$(corner).lib' \
-	    $(foreach level,$(LEVELS),--spef $(level):$(corner) build/signoff/$(level)/parasitics/$(SIGNOFF_SPEF_$(corner)).spef)) \
-	  $(foreach level,$(LEVELS),--report $(level) build/signoff/$(level)/report.json)
-
-# FLAT TIMING
-# The top with the four slices as their routed netlists and parasitics, one
-# corner a session
-flat-timing: kit
-	status=0; \
-	$(foreach corner,slow fast,scripts/flat_timing.sh --corner $(corner) --threads 2 \
-	  --libs '$(FLOW_$(call flow_upper,$(corner))_CELLS) $(sort $(SLICE_MACRO_LIBS) $(TOP_MACRO_LIBS))' \
-	  --top build/signoff/qsr_top/layout/final.v --top-spef build/signoff/qsr_top/parasitics/$(SIGNOFF_SPEF_$(corner)).spef \
-	  --block build/signoff/qsr_slice/layout/final.v --block-spef build/signoff/qsr_slice/parasitics/$(SIGNOFF_SPEF_$(corner)).spef \
-	  --instances 'u_slice0 u_slice1 u_slice2 u_slice3' --sdc $(TOP_SDC) --log $(CHECKS)/flat_$(corner).log || status=1;) \
+own-checks:
+	@status=0; verdicts=""; \
+	for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  verdicts="$$verdicts$$(printf '%-20s %s after %d s' $$check $$verdict $$(($$(date +%s) - start)))\n"; \
+	done; \
+	printf "\nOWN CHECKS\n$$verdicts"; \
 	exit $$status
+
+# SCAN SHIFT
+# Every chain of the final netlists is traced and shifted through at the top's ports
+scan-shift: | $(CHECK_TOP)/final/6_final.v $(CHECK_SLICE)/final/6_final.v
+	scripts/scan_shift.sh --top-log $(CHECK_TOP)/logs/3_1_global_place.log --slice-log $(CHECK_SLICE)/logs/3_1_global_place.log \
+	  $(CHECKS)/scan_shift $(CHECK_TOP)/final/6_final.v $(CHECK_SLICE)/final/6_final.v
+
+# FOUR-STATE CHECK OF THE FINAL NETLISTS
+four-state: | $(CHECK_TOP)/final/6_final.v $(CHECK_SLICE)/final/6_final.v
+	scripts/xcheck.sh $(CHECKS)/xcheck $(CHECK_TOP)/final/6_final.v $(CHECK_SLICE)/final/6_final.v
 
 # IDLE POWER
 # Standard-cell power of the workload's idle window against its full-rate save
 POWER_LIBS = $(FLOW_TYPICAL_CELLS) $(sort $(SLICE_MACRO_LIBS) $(TOP_MACRO_LIBS))
 
-idle-power: top-final
-	POWER_LIBS='$(POWER_LIBS)' POWER_THREADS=3 scripts/idle_power.sh build/idle_power $(TOP)/final/6_final.v $(SLICE)/final/6_final.v
+idle-power: kit | $(CHECK_TOP)/final/6_final.v $(CHECK_SLICE)/final/6_final.v
+	POWER_LIBS='$(POWER_LIBS)' POWER_THREADS=2 scripts/idle_power.sh $(CHECKS)/idle_power $(CHECK_TOP)/final/6_final.v $(CHECK_SLICE)/final/6_final.v
 
-# SCAN SHIFT
-# Every chain of the final netlists is traced and shifted through at the top's ports
-scan-shift: top-final
-	scripts/scan_shift.sh --top-log $(TOP)/logs/3_1_global_place.log --slice-log $(SLICE)/logs/3_1_global_place.log \
-	  build/scan_shift $(TOP)/final/6_final.v $(SLICE)/final/6_final.v
+# TARGETS
+# SLVT share, gated flops, and clock insertion and skew at each level, on the
+# sign-off runs' layouts and SPEF, one timing session for each level and corner
+SIGNOFF_SPEF_slow := SS
+SIGNOFF_SPEF_fast := FF
+CHECK_LAYOUTS := $(foreach level,$(LEVELS),$(CHECK_SIGNOFF)/$(level)/layout/final.odb $(CHECK_SIGNOFF)/$(level)/layout/final.v \
+  $(foreach corner,slow fast,$(CHECK_SIGNOFF)/$(level)/parasitics/$(SIGNOFF_SPEF_$(corner)).spef))
+
+check-targets: kit | $(CHECK_LAYOUTS) $(CHECK_SLICE)/views/qsr_slice_slow.lib
+	openroad -exit -no_init -python scripts/check_targets.py --log-dir $(CHECKS) --threads 2 --parallel 2 \
+	  $(foreach level,$(LEVELS),--odb $(level) $(CHECK_SIGNOFF)/$(level)/layout/final.odb) \
+	  --sdc qsr_slice $(SLICE_SDC) --sdc qsr_top $(TOP_SDC) \
+	  --libs slow '$(FLOW_SLOW_CELLS)' --libs fast '$(FLOW_FAST_CELLS)' \
+	  $(foreach corner,slow fast,--libs qsr_slice:$(corner) '$(SLICE_MACRO_LIBS)' \
+	    --libs qsr_top:$(corner) '$(TOP_MACRO_LIBS) $(CHECK_SLICE)/views/qsr_slice_$(corner).lib' \
+	    $(foreach level,$(LEVELS),--spef $(level):$(corner) $(CHECK_SIGNOFF)/$(level)/parasitics/$(SIGNOFF_SPEF_$(corner)).spef))
+
+# FLOORPLAN TARGETS
+# Utilisation, the top's channels, pins, macros and chains of each placed
+# level. A miss fails here even where the pending file lists it.
+floorplan-targets: | $(CHECK_SLICE)/3_place.odb $(CHECK_TOP)/3_place.odb
+	status=0; \
+	for level in $(LEVELS); do \
+	  openroad -exit -no_init -python scripts/check_floorplan.py --level $$level $(CHECK_FLOW)/$$level/3_place.odb || status=1; \
+	done; \
+	exit $$status
+
+# FLAT TIMING
+# The top with the four slices as their routed netlists and parasitics, and
+# both levels' SDC translated to the flat design; one session a corner, both
+# corners at once
+flat-timing: kit | $(CHECK_LAYOUTS)
+	status=0; \
+	$(foreach corner,slow fast,scripts/flat_timing.sh --corner $(corner) --threads 2 \
+	  --libs '$(FLOW_$(call flow_upper,$(corner))_CELLS) $(sort $(SLICE_MACRO_LIBS) $(TOP_MACRO_LIBS))' \
+	  --top $(CHECK_SIGNOFF)/qsr_top/layout/final.v --top-spef $(CHECK_SIGNOFF)/qsr_top/parasitics/$(SIGNOFF_SPEF_$(corner)).spef \
+	  --block $(CHECK_SIGNOFF)/qsr_slice/layout/final.v --block-spef $(CHECK_SIGNOFF)/qsr_slice/parasitics/$(SIGNOFF_SPEF_$(corner)).spef \
+	  --instances 'u_slice0 u_slice1 u_slice2 u_slice3' --sdc $(TOP_SDC) --block-sdc $(SLICE_SDC) \
+	  --log $(CHECKS)/flat_$(corner).log > /dev/null & pid_$(corner)=$$!;) \
+	for corner in slow fast; do \
+	  pid=pid_$$corner; wait $${!pid} || status=1; \
+	  grep -E "^[a-z_/0-9]+ .*(PASS|FAIL)$$|^flat timing" $(CHECKS)/flat_$$corner.log || { echo "flat timing $$corner: FAIL (no log)"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff
