@@ -3,10 +3,11 @@ Target checks on good and broken inputs
 
 ``scripts/check_targets.py`` holds each level to the targets that the
 sign-off command does not measure: the SLVT share, the share of flops behind
-clock gates, the clock insertion and skew at the slow and fast corners, and the
-static IR drop of each rail summed over the two levels. It prints one line a
-target (name, measured, limit, verdict) and exits with 1 on any failure,
-including a file, report section or timing session that it cannot read.
+clock gates, and the clock insertion and skew at the slow and fast corners. It
+prints one line a target (name, measured, limit, verdict) and exits with 1 on
+any failure, including a file or timing session that it cannot read or that
+does not finish. Static IR drop is left to the sign-off command's ``ir``
+check, which holds each level to its own share.
 
 What is counted
 ---------------
@@ -21,26 +22,29 @@ What is counted
   output of an ICG through buffers and inverters only, traced net by net in
   the database. A flop below a fine gate that itself hangs below the root gate
   counts once. Clock gates and latches are not flops.
-* Insertion and skew: one OpenROAD session a corner and level
+* Insertion and skew: one OpenROAD session for each level and corner
   (``scripts/check_clocks.tcl``), with the level's Liberty, its func SDC, the
-  sign-off run's SPEF and propagated clocks. Every loaded driver must be fully
-  annotated from the SPEF, or the line ``parasitics/LEVEL/CORNER`` fails. Insertion is the latest rising
-  arrival at a flop's clock pin, skew the spread of those arrivals. Macro and
-  slice clock pins are left out, since the tree balances them apart. Only the
-  slice has an insertion limit (250 ps at the slow corner). Skew and the other
+  sign-off run's ``layout/final.odb`` and SPEF, and propagated clocks. The
+  sessions run two at a time, two threads each, beside the counts, and one
+  that has not ended after 30 minutes is stopped and fails. Every loaded
+  driver must be fully annotated from the SPEF, or the line
+  ``parasitics/LEVEL/CORNER`` fails. Insertion is the latest rising arrival
+  at a flop's clock pin, skew the spread of those arrivals. Macro and slice
+  clock pins are left out, since the tree balances them apart. Only the slice
+  has an insertion limit (250 ps at the slow corner). Skew and the other
   insertions have no target, so they are printed for the record and fail only
   when they cannot be measured. The same session gives the worst setup slack
   at the clock gate enables, which DR-11 asks for once the tree is built.
-* IR drop: the ``drop/NET`` items of the ``ir`` check in each level's
-  ``report.json``, summed by rail and held to 2.5%. A report without the
-  check, an item without a figure, or a rail that one level lacks fails.
 
-Runs
-----
+First runs, on placed databases
+-------------------------------
 
-Every run used ``--threads 2``. The databases are not routed yet, so the wires
-were estimated from placement (``--spef LEVEL:CORNER none``) and the IR figures
-came from hand-written reports, since no sign-off run with ``ir`` exists yet::
+These runs came before any routed database. The script then also summed the
+IR drop of both levels, read from the sign-off reports, and could estimate
+the wires from placement. Both parts were removed for run 64 (below). Every
+run used ``--threads 2``. The wires were estimated from placement
+(``--spef LEVEL:CORNER none``) and the IR figures came from hand-written
+reports, since no sign-off run with ``ir`` existed yet::
 
    openroad -exit -no_init -python scripts/check_targets.py --log-dir LOGS --threads 2 \
      --odb qsr_slice build/flow/qsr_slice/3_place.odb --odb qsr_top build/flow/qsr_top/3_place.odb \
@@ -108,18 +112,83 @@ Missing and unreadable inputs fail too::
      - every line that needs them
      - 1
 
+Run 64
+------
+
+Run 64's first pass ran the four timing sessions one after the other, on the
+flow's ``final/6_final.odb``. The top's slow session took about 10 minutes
+and its fast session had not ended after more than 20, nearly all of it in
+the annotation count. That count looked up each unannotated driver with
+``get_pins NAME``, which takes the name as a pattern, so the brackets of a
+name such as ``u_seq.read_address[23]$_DFFE_PP_/D`` made every lookup a
+search of the whole design. The script now looks names up exactly
+(``sta::find_pin``, and ``sta::find_net`` for ports), runs the sessions two
+at a time beside the counts, and reads the sign-off run's own
+``layout/final.odb``, whose names are those of its SPEF. The IR part is gone,
+since the sign-off command's ``ir`` check already holds each level to its
+share::
+
+   make check-targets CHECK_FLOW=RUN64/flow CHECK_SIGNOFF=RUN64/signoff
+
+   slvt_share/qsr_slice                            14.3%      35% PASS  7976 of 55588 standard cells; 303670 taps, fill and decap left out
+   gated_flops/qsr_slice                           99.5%      85% PASS  7278 of 7312 flops below 383 gates; 0 latches left out
+   slvt_share/qsr_top                              13.9%      35% PASS  10292 of 73891 standard cells; 2991118 taps, fill and decap left out
+   gated_flops/qsr_top                             97.4%      85% PASS  8973 of 9214 flops below 21 gates; 0 latches left out
+   clock session qsr_top/slow ended after 1.6 min
+   clock session qsr_top/fast ended after 1.6 min
+   clock session qsr_slice/fast ended after 1.1 min
+   clock session qsr_slice/slow ended after 1.1 min
+   clock_insertion/qsr_slice/core_clk/slow       506.4ps    250ps FAIL  mean 420.9 ps over 7312 flops
+   clock_skew/qsr_slice/core_clk/slow            112.9ps        - PASS  from 393.5 ps
+   gate_enable_setup/qsr_slice/slow              -56.1ps      0ps FAIL
+   clock_insertion/qsr_slice/core_clk/fast       356.7ps        - PASS  mean 281.2 ps over 7312 flops
+   clock_skew/qsr_slice/core_clk/fast             99.3ps        - PASS  from 257.4 ps
+   clock_insertion/qsr_top/core_clk/slow         809.6ps        - PASS  mean 719.1 ps over 9046 flops
+   clock_skew/qsr_top/core_clk/slow              112.5ps        - PASS  from 697.1 ps
+   clock_insertion/qsr_top/apb_clk/slow          247.3ps        - PASS  mean 175.4 ps over 168 flops
+   clock_skew/qsr_top/apb_clk/slow                86.7ps        - PASS  from 160.6 ps
+   gate_enable_setup/qsr_top/slow               -296.2ps      0ps FAIL
+   clock_insertion/qsr_top/core_clk/fast         552.7ps        - PASS  mean 470.4 ps over 9046 flops
+   clock_skew/qsr_top/core_clk/fast               97.7ps        - PASS  from 454.9 ps
+   clock_insertion/qsr_top/apb_clk/fast          194.6ps        - PASS  mean 123.4 ps over 168 flops
+   clock_skew/qsr_top/apb_clk/fast                86.6ps        - PASS  from 108.0 ps
+   check_targets: 3 failed (clock_insertion/qsr_slice/core_clk/slow, gate_enable_setup/qsr_slice/slow, gate_enable_setup/qsr_top/slow)
+
+Every loaded driver was annotated at both levels and corners, so no
+``parasitics`` line failed. The whole target took 2 min 46 s on a loaded
+machine (load average about 15), against more than 30 minutes before. The
+slow-corner figures equal those of the first pass.
+
+.. list-table:: Run 64, time of the top's timing sessions
+   :header-rows: 1
+
+   * - session
+     - before
+     - after
+   * - top, slow
+     - about 10 min
+     - 1.6 min
+   * - top, fast
+     - not ended after 20 min
+     - 1.6 min
+   * - whole check
+     - not ended at landing
+     - 2 min 46 s
+
+Two broken inputs exercised the new parts. Each exited with 1:
+
+* the slice's SPEF given as the top's: ``parasitics/qsr_top/slow FAIL 27265
+  loaded drivers have no parasitics and 49435 have them for some loads only``
+  (the insertion lines printed beside it come from wrong wires and do not
+  count);
+* the slice alone with ``--timeout 20``: ``clock_insertion/qsr_slice/slow
+  FAIL no result within 20 s``.
+
 Open points
 -----------
 
-* No sign-off run has extracted a SPEF yet. The SPEF branch of
-  ``check_clocks.tcl`` has read one written by ``estimate_parasitics
-  -placement -spef_file`` from the placed slice. It gave the same insertion as
-  the estimate in the session, and failed the line ``parasitics/qsr_slice/slow``
-  because 199 scan enable leaf nets were only partly annotated: each has the
-  name of its buffer, so the reader takes the net's inner nodes for pins of
-  that buffer (warning 1652). The flow has to name the two apart.
 * The insertion check has not been seen to pass, since no slice tree meets
   250 ps yet.
-* The locked shares (0.5% and 2.0%) add up to exactly 2.5%, so the sum can only
-  fail when a level already misses its own share, for example while its
-  ``ir`` item is listed as pending.
+* The top's flops are counted with their own tree only. Whether the top's
+  tree clocks each slice pin early by the slice's insertion is read by flat
+  timing (``runs/flat-timing.rst``).

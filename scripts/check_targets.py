@@ -163,7 +163,7 @@ def clock_results(report, session):
         return
     log = session["log"]
     if session.get("timed_out"):
-        report.fail(f"clock_insertion/{tag}", f"no result within {session['seconds'] / 60:.0f} min, see {log}")
+        report.fail(f"clock_insertion/{tag}", f"no result within {session['seconds']:.0f} s, see {log}")
         return
     output = log.read_text() if log.is_file() else ""
     code = session["process"].returncode
