@@ -151,7 +151,7 @@ flat-timing: kit | $(CHECK_LAYOUTS)
 	  --log $(CHECKS)/flat_$(corner).log > /dev/null & pid_$(corner)=$$!;) \
 	for corner in slow fast; do \
 	  pid=pid_$$corner; wait $${!pid} || status=1; \
-	  grep -E "^[a-z_/0-9]+ .*(PASS|FAIL)$$|^flat timing" $(CHECKS)/flat_$$corner.log || { echo "flat timing $$corner: FAIL (no log)"; status=1; }; \
+	  grep -E "^[a-z_/0-9.]+ .*(PASS|FAIL)$$|^flat timing" $(CHECKS)/flat_$$corner.log || { echo "flat timing $$corner: FAIL (no log)"; status=1; }; \
 	done; \
 	exit $$status
 
