@@ -648,8 +648,12 @@ Verification
   signoff`` runs them after it. ``scripts/scan_shift.sh`` traces every chain
   of the final netlists and shifts a pattern through it at the top's ports.
   ``scripts/idle_power.sh`` compares the standard cells' power in the
-  workload's idle window with a full-rate save. ``scripts/check_targets.py``
-  counts the SLVT share and the gated flops, measures clock insertion and skew
-  at each level, and adds up the IR drop of both levels.
-  ``scripts/flat_timing.sh`` times the top with the slices as their routed
-  netlists at the slow and fast corners.
+  workload's idle window with a full-rate save. ``scripts/xcheck.sh`` runs
+  the final netlists in four-state Icarus and fails on any control output
+  left unknown after reset. ``scripts/check_targets.py`` counts the SLVT
+  share and the gated flops and measures clock insertion and skew at each
+  level. ``scripts/check_floorplan.py`` holds each placed level to its
+  utilisation and the top to its channels. ``scripts/flat_timing.sh`` times
+  the top with the slices as their routed netlists at the slow and fast
+  corners, with both levels' exceptions. IR drop is the sign-off command's
+  check at each level.

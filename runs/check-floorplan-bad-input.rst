@@ -72,3 +72,31 @@ of one ``NAND2x1`` cell (rewired by a scratch odb script):
 
 Run 48's placed top passed the scan-port item with its 42 scan ports (0
 failed, 1 open: free-area utilisation 26.9% of 48,756 um2).
+
+Channels and run 64
+-------------------
+
+The top's item for the channels between slices was added for run 64. The
+slices stand in one row, so each channel is the gap between the outlines of
+two neighbouring slices, and every gap must lie between 0 and 12 um.
+``make floorplan-targets`` runs the script on each level's placed database
+without the pending file, so a utilisation miss fails there. On run 64 every
+item passes except utilisation, at both levels::
+
+   FAIL  utilisation 46.3% of 18924 um2, target 54% (52 to 60% once placed)
+   check_floorplan qsr_slice: 1 failed, 0 open
+
+   pass  channels between 4 slices 11.232, 11.232, 11.232 um, at most 12 um
+   FAIL  utilisation 12.7% of 107533 um2, target 52% (50 to 58% once placed)
+   check_floorplan qsr_top: 1 failed, 0 open
+
+On a copy of run 64's placed top with ``u_slice3`` moved 1 um east in a
+scratch odb script, the channel item failed, as did the slice's keep-out
+from the rows it now overlaps::
+
+   FAIL  u_slice3 keeps 2.16 um free of rows, not 656 such as ['ROW_16_5', 'ROW_17_5', 'ROW_18_5']
+   FAIL  u_slice3 keeps 2.16 um free of cells, not 656 such as ['PHY_EDGE_ROW_16_5_Left_6992', 'PHY_EDGE_ROW_17_5_Left_6993', 'PHY_EDGE_ROW_18_5_Left_6994']
+   FAIL  channels between 4 slices 11.232, 11.232, 12.232 um, at most 12 um
+   check_floorplan qsr_top: 4 failed, 0 open
+
+Each level takes 3 to 10 s.

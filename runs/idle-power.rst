@@ -172,4 +172,11 @@ top's own cells (0.1126 mW) and each slice's cells (0.081 mW).
 
 On run 64's final netlists, with the recipe of ``make idle-power`` run
 directly on the built databases, the check read 6.010 mW idle against
-65.558 mW of full-rate save, 9.17%, and passed.
+65.558 mW of full-rate save, 9.17%, and passed. A second run on the same
+netlists, now with two threads as ``make signoff`` runs it, gave the same
+figures in 18 min 56 s, most of it the build of the gate-level bench::
+
+   FIGURE idle_power_mw 6.010
+   FIGURE save_power_mw 65.558
+   FIGURE idle_to_save_pct 9.17
+   IDLE POWER PASS: idle is 9.17% of full-rate save, within 15%

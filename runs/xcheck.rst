@@ -30,3 +30,26 @@ passes. Each run takes under two minutes.
 The check covers the idle state after reset only. It does not drive traffic,
 and data outputs are not sampled, because their value is defined only while
 their valid is high.
+
+Run 64
+------
+
+``make signoff`` runs the check on the final netlists (``make four-state``),
+which carry the scan chains, clock trees and hold buffers, while CI runs it on
+the synthesised ones (``make xcheck``). On run 64 both passed::
+
+   make four-state CHECK_FLOW=RUN64/flow
+   XCHECK PASS: no control output unknown in 400 core cycles after reset
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlists of run 64
+     - result
+     - time
+   * - synthesised
+     - ``XCHECK PASS``
+     - 35 s
+   * - final
+     - ``XCHECK PASS``
+     - 66 s

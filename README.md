@@ -61,16 +61,17 @@ macro views, so every timing figure is an estimate.
 | top cells at synthesis | about 17,000 (estimate) | 52,815 | `make top-netlist` |
 | slice utilisation | 54% | 45% committed, 46.4% placed; at 54% global route overflows by 25,450 | runs 50 and 43, `runs/slice-route-capacity.rst` |
 | top free-area utilisation | 52% | 12.7% placed, in a 2 : 1 core of 613.44 x 306.72 um set by the strip the buses need | run 58, `runs/top-first-pass.rst` |
-| channels between slices | at most 12 um | 11.232 um | `runs/top-global-route-strip.rst` |
+| channels between slices | at most 12 um | 11.232 um | `make floorplan-targets` on run 64, `runs/top-global-route-strip.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
 | slice setup slack, slow corner, `func` | 0 | -395.3 ps by the sign-off command (431 endpoints), on nets that the ECO's long-wire buffers lengthened; hold -14.5 ps at the fast corner (2 endpoints); run 61: -121.8 and -32.4 ps | run 64, `signoff run`, `runs/slice-eco.rst` |
 | top setup slack, slow corner, `func` | 0 | -351.7 ps by the sign-off command (4,288 endpoints, 335.1 ns), the context ports into the slices, then -296.2 ps into a record-router clock gate; hold -75.8 ps at the fast corner (586 endpoints, staging register files' write data) | run 64, `signoff run`, `runs/top-first-pass.rst` |
-| slice clock insertion, slow corner | 250 ps | up to 506.4 ps on sign-off's SPEF (mean 420.9 ps, skew 112.9 ps); 193.2 to 466.2 ps in the tree report | `make check-targets` on run 64, tree reports of runs 61 and 64 |
+| slice clock insertion, slow corner | 250 ps | up to 506.4 ps on sign-off's SPEF (mean 420.9 ps, skew 112.9 ps), 356.7 ps at the fast corner; 193.2 to 466.2 ps in the tree report | `make check-targets` on run 64, tree reports of runs 61 and 64 |
 | SLVT share of cells | at most 35% | slice 14.3%, top 13.9%, final | `make check-targets` on run 64 |
-| flat timing across the slices | 0 | slow setup -442.4 ps (a scan input path) and -395.3 ps inside the slices, hold -86.2 ps; fast setup -129.8 ps, hold -75.8 ps | `make flat-timing` on run 64 |
+| flat timing across the slices | 0 | with both levels' SDC translated: slow setup -395.9 ps (a context port into slice 2) and -395.3 ps inside the slices, hold -38.6 ps; fast setup -109.5 ps, hold -75.8 ps | `make flat-timing` on run 64, `runs/flat-timing.rst` |
 | flops behind clock gates | at least 85% | slice 99.5%, top 97.4%, final | `make check-targets` on run 64 |
-| standard-cell idle power | at most 15% of full-rate save | 9.17% on the final netlists with their clock trees (6.010 of 65.558 mW); 4.42% on the synthesised netlists | `scripts/idle_power.sh` (the `idle-power` recipe) on run 64, `runs/idle-power.rst` |
-| scan chains | every chain shifts | 21 of 21 through the top's ports, 3,070 shift cycles | `scripts/scan_shift.sh` (the `scan-shift` recipe) on run 64's final netlists, `runs/scan-shift.rst` |
+| standard-cell idle power | at most 15% of full-rate save | 9.17% on the final netlists with their clock trees (6.010 of 65.558 mW); 4.42% on the synthesised netlists | `make idle-power` on run 64, `runs/idle-power.rst` |
+| scan chains | every chain shifts | 21 of 21 through the top's ports, 3,070 shift cycles | `make scan-shift` on run 64's final netlists, `runs/scan-shift.rst` |
+| control outputs after reset | none unknown | none unknown in 400 core cycles, final netlists | `make four-state` on run 64, `runs/xcheck.rst` |
 | top global route | no overflow | 10 after the tree, a quarter of the tracks free (2 on the placed top in run 58) | runs 62 and 64 |
 | top detailed route | no violation | 1 (M3 spacing to a VSS rail), every net routed, antennas clean | runs 62 and 64 |
 | slice global route | no overflow | 34 with a quarter of the tracks kept free, at 45% | runs 61 and 64 |
@@ -186,10 +187,11 @@ Open, each with its figure in `signoff/pending` where it misses a target:
 - The top's IR drop is 3.34% against its 2% share, worst at the staging
   register files on the north edge, beyond the last bump row (run 64,
   DR-12).
-- Flat timing across the slices (run 64) reads slow setup -442.4 ps on a
-  scan-input path that the top's SDC excludes at the slice pins, which the
-  flat netlist does not have, and -395.3 ps inside each slice; hold
-  -86.2 ps at the slow corner and -75.8 ps at the fast one.
+- Flat timing across the slices (run 64) now applies both levels'
+  exceptions, with those on slice pins moved to the boundary, and reads
+  slow setup -395.9 ps on a context port path into slice 2 and -395.3 ps
+  inside each slice, hold -38.6 ps at the slow corner and -75.8 ps at the
+  fast one (`runs/flat-timing.rst`).
 - In `func` the paths between the slice chains' top pins and the slices are
   false, since `scan_en` is held low and those pins join only scan pins
   (`constraints/qsr_top.func.sdc`, checked by `scripts/check_floorplan.py`);
@@ -223,9 +225,14 @@ took 21 and 24 minutes on commits 55ea459 and e9cbbcd, against an aim of
 20, mostly the two mutant checks and the slice's timing-driven global
 placement.
 
-`make signoff` rebuilds both levels to GDS and runs the sign-off command on
-each, then the scan shift simulation, the idle-power check, the target checks
-and flat timing. `make model` runs the Murphi models and `make lanes` the
+`make signoff` rebuilds both levels to GDS, runs the sign-off command on
+each with `--record`, and then the project's own checks: scan shift, the
+four-state check of the final netlists, idle power, the target checks, the
+floorplan targets and flat timing. Each prints its verdict, and the target
+fails if any of them fails. The checks only read the built results, so each
+can also run alone (for example `make flat-timing`), and `CHECK_FLOW` and
+`CHECK_SIGNOFF` point them at another build. On run 64 they took 7, 1, 19, 3,
+under 1 and 6 minutes. `make model` runs the Murphi models and `make lanes` the
 two benches of stray halves on the lanes, both outside CI, and
 `make pictures` redraws the layout pictures in `doc/pictures`.
 
