@@ -49,8 +49,8 @@ meaning and reason:
 * The slice SDC has no false or multicycle path and no delay bound. Any that
   it gains would be applied to each instance with the instance's prefix.
 
-Every exception applied is written, after the comment lines above it in its
-SDC, to ``build/checks/flat_CORNER.sdc``.
+Every exception applied is listed, after the comment lines above it in its
+SDC, in ``build/checks/flat_CORNER.constraints``.
 
 Run 64
 ------

@@ -1,7 +1,4 @@
-# Sourced by scripts/flat_timing.tcl. Each level's SDC is read command by
-# command in an interpreter of its own, whose SDC commands are translated to
-# the flat hierarchy and applied here. Every applied exception is written to
-# the translated SDC with the comment above it in the level's file.
+# Sourced by scripts/flat_timing.tcl
 
 namespace eval flat {
   variable record ""
@@ -265,8 +262,10 @@ proc flat::unknown {scope args} {
 }
 
 # READING
-# Commands are taken whole, and the comment lines just above a command are
-# its reason
+# Each level's SDC is read command by command in an interpreter of its own,
+# whose SDC commands are translated to the flat hierarchy and applied here.
+# The comment lines just above a command, or above the group it belongs to,
+# are its reason.
 proc flat::read_level {file scope} {
   variable reason
   variable source

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Usage: scripts/flat_timing.sh --corner NAME --libs "LIBERTY..." --top NETLIST --top-spef SPEF
 #          --block NETLIST --block-spef SPEF --instances "INSTANCE..." --sdc SDC --block-sdc SDC --log LOG
-# The SDCs as translated to the flat design are written beside the log (LOG less .log, .sdc).
+# The constraints applied to the flat design are listed beside the log (LOG less .log, .constraints).
 # A SPEF given as "none" leaves the wires untimed, for netlists that are not routed yet.
 set -uo pipefail
 
@@ -35,7 +35,7 @@ done
 mkdir -p "$(dirname "$log")"
 FLAT_CORNER=$corner FLAT_LIBS=$libs FLAT_TOP=$top FLAT_TOP_SPEF=$top_spef FLAT_BLOCK=$block \
 FLAT_BLOCK_SPEF=$block_spef FLAT_INSTANCES=$instances FLAT_SDC=$sdc FLAT_BLOCK_SDC=$block_sdc \
-FLAT_RECORD=${log%.log}.sdc FLAT_DESIGN=$design \
+FLAT_RECORD=${log%.log}.constraints FLAT_DESIGN=$design \
   sta -no_splash -threads "$threads" -exit "$(dirname "$0")/flat_timing.tcl" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 

@@ -138,7 +138,7 @@ if {$top_spef eq "none" && $block_spef eq "none"} {
 
 # CONSTRAINTS
 # The top's SDC and, for each slice instance, the slice's SDC are translated
-# to the flat hierarchy (scripts/flat_sdc.tcl). What was applied is written,
+# to the flat hierarchy (scripts/flat_sdc.tcl). What was applied is listed,
 # with each exception's reason, beside the log.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
