@@ -81,14 +81,22 @@ CHECK_SIGNOFF ?= build/signoff
 CHECKS ?= build/checks
 CHECK_SLICE = $(CHECK_FLOW)/qsr_slice
 CHECK_TOP = $(CHECK_FLOW)/qsr_top
-OWN_CHECKS := scan-shift four-state idle-power check-targets floorplan-targets flat-timing
+OWN_CHECKS ?= scan-shift four-state idle-power check-targets floorplan-targets flat-timing
+
+# A check that hangs is stopped after CHECK_TIMEOUT seconds and fails
+CHECK_TIMEOUT ?= 7200
 
 own-checks:
 	@status=0; verdicts=""; \
 	for check in $(OWN_CHECKS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$check; then verdict=PASS; else verdict=FAIL; status=1; fi; \
-	  verdicts="$$verdicts$$(printf '%-20s %s after %d s' $$check $$verdict $$(($$(date +%s) - start)))\n"; \
+	  timeout $(CHECK_TIMEOUT) $(MAKE) --no-print-directory $$check; code=$$?; \
+	  case $$code in \
+	    0) verdict=PASS ;; \
+	    124) verdict="FAIL (stopped)"; status=1 ;; \
+	    *) verdict=FAIL; status=1 ;; \
+	  esac; \
+	  verdicts="$$verdicts$$(printf '%-20s %s after %d s' $$check "$$verdict" $$(($$(date +%s) - start)))\n"; \
 	done; \
 	printf "\nOWN CHECKS\n$$verdicts"; \
 	exit $$status

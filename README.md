@@ -228,7 +228,8 @@ placement.
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each with `--record`, and then the project's own checks: scan shift, the
 four-state check of the final netlists, idle power, the target checks, the
-floorplan targets and flat timing. Each prints its verdict, and the target
+floorplan targets and flat timing. Each prints its verdict, one that runs
+longer than `CHECK_TIMEOUT` (two hours) is stopped and fails, and the target
 fails if any of them fails. The checks only read the built results, so each
 can also run alone (for example `make flat-timing`), and `CHECK_FLOW` and
 `CHECK_SIGNOFF` point them at another build. On run 64 they took 7, 1, 19, 3,
