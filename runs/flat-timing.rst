@@ -86,6 +86,12 @@ is left:
 * Fast setup, -109.5 ps into a record-router entry gate's enable, and fast
   hold, -75.8 ps at the staging register files' write data: both equal to
   the top's sign-off at the fast corner.
+* Across the boundary: the same context port path at the fast corner
+  (-53.9 ps, ``ctx2_req_queue[4]``), and hold from the slices' save lanes
+  into the top's merge registers (-19.1 ps at the slow corner,
+  ``u_slice1/u_pack.save_data[212]`` to ``u_merge.held_data[980]``) and from
+  ``u_slice1/u_shadow.doorbell_ready`` into the record router's ``room``
+  register (-34.2 ps at the fast corner).
 * The slices' flops lead the top's by 18.0, 92.4, 90.9 and 47.1 ps on
   average at the slow corner (slices 0 to 3), and lag by 29.6, -39.3, -45.7
   and 4.6 ps at the fast corner.
