@@ -180,4 +180,9 @@ slices' final netlist of run 61; the shift does not depend on the views.
 
 On run 64's final netlists, with the recipe of ``make scan-shift`` run
 directly on the built databases, all 21 chains shifted through in 3,070
-cycles and the check passed.
+cycles and the check passed. The recipe now needs only the final netlists to
+exist, so ``make scan-shift CHECK_FLOW=RUN64/flow`` ran it on the same
+netlists without starting the flow, and passed again in 9 min 18 s
+(7 min 25 s for the script alone on a less loaded machine)::
+
+   SCAN SHIFT PASS: 21 chains, 3070 shift cycles at 100 MHz
