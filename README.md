@@ -232,8 +232,12 @@ floorplan targets and flat timing. Each prints its verdict, one that runs
 longer than `CHECK_TIMEOUT` (two hours) is stopped and fails, and the target
 fails if any of them fails. The checks only read the built results, so each
 can also run alone (for example `make flat-timing`), and `CHECK_FLOW` and
-`CHECK_SIGNOFF` point them at another build. On run 64 they took 7, 1, 19, 3,
-under 1 and 6 minutes. `make model` runs the Murphi models and `make lanes` the
+`CHECK_SIGNOFF` point them at another build. On run 64's results
+`make own-checks` took 41 minutes on a loaded machine (scan shift 11, four-state
+2, idle power 20, target checks 2.5, floorplan under 1 and flat timing
+6 minutes): scan shift, four-state and idle power pass, and the target
+checks, floorplan targets and flat timing fail on the misses listed in
+`signoff/pending`. `make model` runs the Murphi models and `make lanes` the
 two benches of stray halves on the lanes, both outside CI, and
 `make pictures` redraws the layout pictures in `doc/pictures`.
 
