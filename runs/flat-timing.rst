@@ -34,7 +34,7 @@ meaning and reason:
   paths are the only such exceptions. The first read them as written and
   matched nothing in the flat design.
 * The top's port budgets count from the mean clock arrival at the top's own
-  registers, as in the top's sign-off. In the flat design the helper's
+  registers, as in the top's sign-off. In the flat design the sign-off command's
   ``at_mean_arrival`` also counted the slices' 29,248 flops, which are
   ordinary registers there. It chose a register in slice 1 (late arrival
   664.5 ps at the slow corner, against 719.3 ps at the register now chosen),
@@ -237,7 +237,7 @@ What is still open
 * A boundary net is annotated from the side of its driver. Whether OpenSTA
   joins the two levels' wires of such a net has not been checked.
 * The reference register for the top's port budgets is chosen by this script
-  as the helper would choose it, from the flat session's arrivals. The top's
+  as the sign-off command's procedure would choose it, from the flat session's arrivals. The top's
   flops arrive about 10 ps earlier there than in the top's own session with
   the slices' views (mean late arrival 709.1 against 719.1 ps at the slow
   corner), so the chosen register differs from the sign-off's

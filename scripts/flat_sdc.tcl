@@ -135,7 +135,7 @@ proc flat::at_mean_arrival {scope clock} {
   return [list -clock $clock -reference_pin $pin]
 }
 
-# The helper that defines at_mean_arrival is read once, before the levels
+# The sign-off command's file that defines at_mean_arrival is read once, before the levels
 proc flat::source {file} {
   if {$file ne "/opt/signoff/sdc.tcl"} {
     error "flat timing: an SDC sources $file, which cannot be translated"
