@@ -272,3 +272,84 @@ Review of the 256-bit stream lanes
        and ``test=limits`` failed its record count, from those assumptions
        alone. The 499 cycles at depth 48 count from the APB access, and 493
        from the cycle in which the command starts in the core.
+
+Review of the floorplan revision
+--------------------------------
+
+The first full pass (run 64) led to a revision: the top's datapath in bit
+columns over the row of slices, the slice's clock pin at the middle of its
+north edge, every input captured before any logic, and the outline goals.
+The revised plan was reviewed with the first pass's measured figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FR-1
+     - With ``m_axi_wready`` registered before use, the master learns of a
+       take one cycle late and offers the same beat again, so the host takes
+       it twice; dropping ``wvalid`` after each beat instead halves the rate
+       and the image takes about 970 cycles. ``awready``, ``arready`` and
+       ``ctxN_record_ready`` are alike, and a doubled record breaks the
+       open-work count.
+     - high
+     - Valid and data inputs are captured first. A ready input steers only
+       its channel's output register and small state: the AXI master keeps
+       a skid register behind the W output, and the shadow's record output
+       already had two places. ``doorbell_ready`` and ``completion_ready``
+       come from registers, and each slice and kind has three buffer
+       entries, one of them for the record still in the port register.
+     - ``test=axi`` and ``test=records``, ``FR-1:`` steps with every ready
+       toggling each cycle and at random (``runs/bench-fr1-readies.rst``).
+       A ready toggling every cycle cannot by itself show a doubled take on
+       one register stage; the random pattern covers that case.
+   * - FR-2
+     - A flat four-to-one select leaves about 2,000 wires at the strip's
+       centre with MSI-X, CRC partials, the record router and controls, 39
+       a micron of a 51 um strip, where the first pass routed 31 and failed
+       at 49.
+     - high
+     - The merge is neighbour-first (``u_merge.g_pair``: slices 0 and 1,
+       and 2 and 3), then each column selects between the two pairs
+       (``u_merge.g_column``). The CRC keeps one registered partial a column
+       (``u_crc.g_column``) and one fold. The nets across the centre and
+       across each register file are counted before the strip is routed.
+     - the top's global route with a quarter of the tracks kept free, and
+       the crossing counts, in ``runs/top-bit-columns.rst``
+   * - FR-3
+     - Over slice 0 the strip would hold two register files, both MSI-X
+       macros, APB, sequencer, AXI address logic and the CRC's final stage,
+       about 76% locally against 50% over the other slices.
+     - medium
+     - Only columns 0 and 1, MSI-X and APB at the west end; sequencer, AXI
+       address and response logic, the CRC fold and the record router
+       toward the centre.
+     - each quarter's local utilisation in the placed top's report
+       (``runs/top-bit-columns.rst``)
+   * - FR-4
+     - The device image has one cycle to spare (498, 494 and 499 cycles at
+       depths 16, 32 and 48), so one register added on the save path breaks
+       the limit at depth 48.
+     - high
+     - No register was added on the save path: the pair stage of the merge
+       is combinational into the column register, the W skid register only
+       holds a beat while ``wready`` is low, and the record ports are off
+       the save path. Every such change is measured at the three depths.
+     - ``make image-cycles``: 498, 494 and 499 cycles after the merge and
+       port changes (``runs/bench-fr1-readies.rst``)
+   * - FR-5
+     - A top insertion of 400 ps taken from the clock pin leaves
+       ``doorbell_ready`` at -90 ps.
+     - rejected
+     - The port budgets count from the mean clock arrival at the port
+       registers, in the SDC and in sign-off, so insertion does not consume
+       them. What binds is the spread of the port registers about that mean
+       (50 ps), which the clock tree keeps.
+     - sign-off's clocks check (port-register skew) at both levels; flat
+       timing counts the top's port budgets from the top's own registers
+       (``runs/flat-timing.rst``)

@@ -143,3 +143,13 @@ With ``IMAGE_LIMIT=400`` as the bad input::
 
 The three builds take about four minutes on two threads. The missing-figure
 branch was not tried.
+
+After the last RTL changes
+--------------------------
+
+With the record router's port capture, the AXI master's W skid register and
+the neighbour-first merge merged (commit 9db6745), ``make image-cycles
+THREADS=2`` gives 498, 494 and 499 cycles at ``SHADOW_DEPTH`` 16, 32 and 48,
+the same as before the changes. All twelve runs pass at both levels, and
+the top's mutants pass both bars (``signoff run --only
+lock,design,bench,coverage,mutants`` on the same commit).
