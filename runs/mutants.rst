@@ -206,3 +206,127 @@ readings above. The new steps neither catch nor lose any drawn mutant. A
 registered ``ctx_record_ready`` in the shadow, which no earlier step of
 ``test=axi`` caught, is caught by the new toggle round, but the draw holds
 no mutant of that kind.
+
+Neighbour-first merge, port capture and the W skid
+--------------------------------------------------
+
+Commit 9db6745 brings the neighbour-first merge, the port capture of the
+record router and the skid register behind the AXI W output. We ran
+``signoff run signoff/qsr_top.toml -j 3 --only bench,mutants`` on it without
+any bench change, and ``--only bench`` for ``signoff/qsr_slice.toml``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - top bench
+     - 12 of 12 runs pass, 15.5 s of simulation
+   * - slice bench (``qsr_tb`` with the slice as ``dut.u_slice0`` to ``u_slice3``)
+     - 12 of 12 runs pass, 15.4 s of simulation
+   * - top mutants, all
+     - 26 of 30 (bar 26)
+   * - top mutants, control
+     - 18 of 20 (bar 14), one more proved equivalent
+   * - mutant check time
+     - 1,045 s on three threads
+
+The draw and the survivors are the same as in the run that the merge change
+itself was judged by. Survivors 11, 24 and 27 sit in the slice, the shadow
+and the quiesce tracker, whose RTL has not changed since the readings above,
+so only the paths from the top into them had to be checked again. Survivors 2,
+93 and 96 are read here for the first time on this RTL (2 is the old top 1 on
+the same line):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant (draw)
+     - change
+     - reading
+   * - 2 (all)
+     - ``qsr_seq.sv`` line 328: bit 1 of ``settle`` held at 1 in
+       ``STATE_SLICE_WAIT`` once every slice has answered
+     - equivalent
+   * - 93 (control)
+     - ``qsr_merge.sv`` line 200: ``device_mode`` stuck at 1 in
+       ``device_mode & (body_group == LAST_GROUP)``
+     - equivalent
+   * - 96 (control)
+     - ``qsr_merge.sv`` line 470: slice 1's ``restore_high`` cleared in every
+       cycle with no load and no shift, instead of on a drain only
+     - equivalent while the slice keeps its ready rule
+   * - 11 (all)
+     - slice 2's root clock gate held open by ``any_stopping``
+     - power only, unchanged
+   * - 24 (all)
+     - slice 3's replay append without the RUN check
+     - equivalent, unchanged
+   * - 27 (all)
+     - slice 3's shadow reports ``command_done`` in every cycle but a RESUME
+     - latency of ``STATUS.DONE`` at most, unchanged
+
+Mutant 2. The select sits on ``settle`` in ``STATE_SLICE_WAIT`` when no
+slice is pending. The STOP branch writes 2, whose bit 1 is already set, so
+only RESUME, the CHECK and DISCARD steps of DISCARD and a refused DISCARD
+change, and they leave ``settle`` at 2 or 3 instead of counting it down. Those
+branches go to ``STATE_IDLE`` or stay in ``STATE_SLICE_WAIT``, and neither
+reads ``settle``. Every state that reads it is entered on an edge that writes
+it: 2 on the way to ``STATE_STOP_QUIESCE``, ``STATE_SAVE_COUNT``,
+``STATE_SAVE_STREAM``, ``STATE_READ_WAIT`` and ``STATE_RESTORE_STREAM``, 1 on
+the way to ``STATE_READ_CHECK``. The launch, its only other writer, acts in
+``STATE_IDLE`` and ``STATE_WAIT_BUS`` alone, and ``settle`` drives nothing
+else.
+
+Mutant 93. ``device_mode`` is 0 only for a function image. Its body phase is
+entered only from the header or record phase, which sets ``body_group`` to 0.
+Position 3 of group 0 moves to group 1, and position 3 of group 1 takes the
+branch before the mutated one (``!device_mode & (body_group == 7'd1)``) to the
+MSI-X slot, which ends the phase. The mutated branch is therefore reached with
+``body_group`` at 0 only, never at ``LAST_GROUP`` (99), and is not taken in
+either version. ``body_group`` has no reset, but a reset puts the phase in
+``PHASE_DONE`` and a start in ``PHASE_HEADER``, so a stale group never reaches
+the body.
+
+Mutant 96. The two versions differ only when slice 1's restore register holds
+its high half and slice 1 does not take it, that is with ``restore_ready`` low
+in the cycle after the low half was taken. The pack raises its registered
+``restore_ready`` only when its input register will be empty. A ready that was
+high for the low half in cycle t therefore stays high in t+1: the low half
+loads nothing, the input register was already empty, and the loaded-beat
+count is unchanged. Only a reset or an aborting command in cycle t lowers it.
+The slice's reset register and the top's sample the same synchroniser output,
+so a reset clears the merge's register in the same cycle, and the sequencer
+sends no slice command during a restore until all four slices have ended it.
+The high half is thus always taken in the cycle after the low half, as the
+slice boundary in the interface states, and the mutant is not visible at the
+top's ports. The merge's restore stage meets the general half rule (the sender
+holds valid, flag and data until the transfer) only because of that slice
+rule, and no bench of the top can hold a slice's ready low between two halves.
+
+Mutants 11, 24 and 27. The changed top RTL reaches them only through the
+record router's outputs to the slices and the merge's lanes, which neither
+reading depends on. Mutant 24 still rests on the quiesce tracker: ``replaying``
+is set only by RESUME, which sets the function's queues to RUN on the same
+edge, and cleared by STOP, which is the only way a queue leaves RUN, and
+``act_state`` and ``act_replaying`` are captured together. For mutant 27 the
+sequencer stops waiting for slice 3's ``seq_done``. STOP, RESUME, CHECK,
+DISCARD, RESERVE and RELEASE end in all four slices in the same cycle, so the
+wait still ends with slices 0 to 2. A SAVE or RESTORE also waits for the
+merge, MSI-X and the bus, and at most the cycle in which ``STATUS.DONE`` is set
+could move, for which the interface gives no latency.
+
+To test the readings, we applied each of the six mutants by hand to a copy of
+the RTL. The slice mutants went only into the drawn instance, through a
+renamed copy of the slice and the shadow. A copy of the bench printed every
+output of ``qsr_top`` whenever one changed (the sign-off bench may not write
+files, so the copy is not kept). In all twelve runs each mutant gave the same
+trace as the unchanged RTL, to the cycle and bit, and every run passed. To
+show that the comparison can fail, merge mutant 7 (``beats_of_slice[2]`` stuck
+at 1 in ``first_ready``, caught by ``test=records``) was applied the same way.
+It changed the traces of eight runs and failed six of them. For mutant 27
+this also shows that ``STATUS.DONE`` did not move in any of the bench's
+commands. These comparisons cover the bench's stimulus only, so the six
+remain readings, not proofs. The tool's own proofs were stopped at their
+CPU limit, and no bench step was added, because none of the six changes
+behaviour at the top's ports.
