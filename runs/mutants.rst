@@ -311,10 +311,14 @@ is set only by RESUME, which sets the function's queues to RUN on the same
 edge, and cleared by STOP, which is the only way a queue leaves RUN, and
 ``act_state`` and ``act_replaying`` are captured together. For mutant 27 the
 sequencer stops waiting for slice 3's ``seq_done``. STOP, RESUME, CHECK,
-DISCARD, RESERVE and RELEASE end in all four slices in the same cycle, so the
-wait still ends with slices 0 to 2. A SAVE or RESTORE also waits for the
-merge, MSI-X and the bus, and at most the cycle in which ``STATUS.DONE`` is set
-could move, for which the interface gives no latency.
+DISCARD, RESERVE and RELEASE end in the same cycle in every slice that gets
+them, so the wait still ends with the other slices. The exception is a
+RELEASE sent to slice 3 alone, after slices 0 to 2 refused a RESERVE, which
+ends a few cycles sooner while slice 3 frees its entries in those cycles. A
+SAVE or RESTORE also waits for the merge, MSI-X and the bus. In every case at
+most the cycle in which ``STATUS.DONE`` is set moves, which the interface does
+not fix, and a new command needs an APB write through the crossing, which
+takes longer than those few cycles.
 
 To test the readings, we applied each of the six mutants by hand to a copy of
 the RTL. The slice mutants went only into the drawn instance, through a
