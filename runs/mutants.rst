@@ -317,8 +317,10 @@ RELEASE sent to slice 3 alone, after slices 0 to 2 refused a RESERVE, which
 ends a few cycles sooner while slice 3 frees its entries in those cycles. A
 SAVE or RESTORE also waits for the merge, MSI-X and the bus. In every case at
 most the cycle in which ``STATUS.DONE`` is set moves, which the interface does
-not fix, and a new command needs an APB write through the crossing, which
-takes longer than those few cycles.
+not fix. A CMD write that reached the core in those few cycles would be
+accepted instead of refused with ``apb_pslverr``, and its slice command would
+meet slice 3 still at work. No bench step aims a CMD write at that window,
+which is a weakness of the bench.
 
 To test the readings, we applied each of the six mutants by hand to a copy of
 the RTL. The slice mutants went only into the drawn instance, through a
