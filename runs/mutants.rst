@@ -274,9 +274,9 @@ branches go to ``STATE_IDLE`` or stay in ``STATE_SLICE_WAIT``, and neither
 reads ``settle``. Every state that reads it is entered on an edge that writes
 it: 2 on the way to ``STATE_STOP_QUIESCE``, ``STATE_SAVE_COUNT``,
 ``STATE_SAVE_STREAM``, ``STATE_READ_WAIT`` and ``STATE_RESTORE_STREAM``, 1 on
-the way to ``STATE_READ_CHECK``. The launch, its only other writer, acts in
-``STATE_IDLE`` and ``STATE_WAIT_BUS`` alone, and ``settle`` drives nothing
-else.
+the way to ``STATE_READ_CHECK``. The launch writes it only in ``STATE_IDLE``
+and ``STATE_WAIT_BUS``, never in the cycle of the mutated select, and
+``settle`` drives nothing else.
 
 Mutant 93. ``device_mode`` is 0 only for a function image. Its body phase is
 entered only from the header or record phase, which sets ``body_group`` to 0.
