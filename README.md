@@ -37,11 +37,22 @@ slew at 9 pins), IR (3.34% against the top's 2%), routing (the router's
 one M3 spacing marker) and levels (the slice is not signed off).
 The top's clock tree inserts 387 to 856 ps, 330 ps of it in a chain of delay
 buffers that matches the slices' internal insertion, and the top's route
-and ECO stages do not repair. The RTL is not frozen. A doorbell input runs
-straight into a record-router clock gate's enable, which only a change to
-the router's port capture can shorten, and the top's other setup misses have
-had no repair after its tree, so it is not yet known which of them need RTL
-changes. The open items are listed below and in `signoff/pending`.
+and ECO stages do not repair.
+
+**RTL freeze** is declared at commit 207aaae. Its last changes capture the
+doorbell and completion inputs in port registers before any decode or gate
+enable, give the AXI master a skid register behind its W output, and build
+the merge neighbour-first in pairs and bit columns. All twelve bench runs
+pass at both levels and the device image still ends at 498, 494 and 499
+cycles at depths 16, 32 and 48. Later RTL changes need a reason from a
+report, a review or a failing test. The outlines at freeze are:
+
+| level | die (um) | area (um2) | note |
+|---|---|---|---|
+| `qsr_slice` | 116.64 x 172.80 | 20,155 | 45% of the core, goal 16,700 um2 at 54% |
+| `qsr_top` | 507.60 x 257.04 | 130,475 | bit columns, 11.232 um channels (run 73 floorplan, not yet routed), goal 93,500 um2 |
+
+The open items are listed below and in `signoff/pending`.
 
 ## Targets
 
