@@ -50,7 +50,7 @@ report, a review or a failing test. The outlines at freeze are:
 | level | die (um) | area (um2) | note |
 |---|---|---|---|
 | `qsr_slice` | 116.64 x 172.80 | 20,155 | 45% of the core, goal 16,700 um2 at 54% |
-| `qsr_top` | 507.60 x 257.04 | 130,475 | bit columns, 11.232 um channels (run 73 floorplan, not yet routed), goal 93,500 um2 |
+| `qsr_top` | 507.60 x 257.04 | 130,474 | bit columns, 11.232 um channels (run 73 floorplan, not yet routed), goal 93,500 um2 |
 
 The open items are listed below and in `signoff/pending`.
 
