@@ -21,6 +21,9 @@ set buffer_rows 3               ;# rows of port buffers under the slices
 # ROUTING
 set min_layer M2
 set max_layer M7
+# Clock nets route on M5 and above, which the tree's estimate assumes; on M2
+# to M7 the macros' feeds took 50 to 77 ps a hop at global route (run 65)
+set clock_min_layer M5
 
 # PLACEMENT
 # The global placer packs cells to this density whatever the utilisation: at
@@ -67,9 +70,19 @@ set msix_gap 6.48               ;# um between the MSI-X halves, for the first on
 set host_span 80.0              ;# um, centred on the core
 
 # CLOCK TREE
-# No root gate at the top. The slice pins take the insertion that the slice's
-# view states, so the tree builder clocks them early by that much (DR-10).
+# No root gate at the top. The slice pins are fed from the clock's root after
+# the tree is built and clocked early by the insertion that the slice's view
+# states, up to the slice's budget (DR-10).
 set cts_root_gates {}
+set cts_block_clock_pins {core_clk}
+set cts_block_insertion_limit 250 ;# ps at the slow corner
+# The stream gate drives 4,965 flops along the strip; it is copied for each
+# stretch of about a bit column's width
+set cts_gate_split_sinks 500
+set cts_gate_span 60.0          ;# um
+set cts_balance_levels 1
+set cts_leaf_reach 25.0         ;# um from a leaf buffer to the middle of its registers
+set cts_repair_design 1
 set cts_gate_flavour SL
 set cts_macro_clock_pins {clk wclk rclk}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
@@ -89,7 +102,8 @@ set route_congestion_iterations 8
 # (shorts and end-of-line spacing, the slice's pattern at full capacity in
 # run 38) and was not converging.
 set route_layer_adjustment 0.25
-set route_repair 0
+set route_repair 1
+set route_repair_hold 1
 set route_end_iteration 30
 # No repair on the routed top either: setup repair on the top's global-route
 # parasitics made no progress in 45 minutes (run 52), and the ECO stage now

@@ -1,6 +1,15 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_CONFIG)/settings.tcl
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+foreach {name value} {clock_min_layer {} cts_block_clock_pins {} cts_block_insertion_limit 0
+    cts_gate_split_sinks 0 cts_gate_span 0 cts_balance_levels 0 cts_repair_design 0 cts_leaf_reach 0} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+if {$clock_min_layer eq ""} {
+  set clock_min_layer $min_layer
+}
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # CLOCK GATES
 # The gates sit on the clock path, so they take the fast flavour, and each
@@ -48,11 +57,129 @@ foreach inst [$block getInsts] {
   }
 }
 
+# BLOCK CLOCK PINS
+# Hardened blocks come off the clock as well and are fed from its root after
+# the tree is built. On the tree builder's own macro tree their insertion is
+# matched in full by a delay chain ahead of every register (run 64: 25
+# buffers, 330 ps, for a slice view that states 380 ps).
+set block_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $cts_block_clock_pins || [$iterm getNet] eq "NULL"} continue
+    lappend block_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# GATED BRANCHES
+# A gate with many sinks is copied once for each stretch of the die that its
+# sinks span, and each copy drives the sinks of its stretch from among them.
+# As one gate, the stream gate drove 4,965 flops across the strip from one
+# place, below a trunk that the tree could not balance against the ungated
+# registers.
+set split_nets {}
+foreach inst [$block getInsts] {
+  if {$cts_gate_split_sinks == 0} break
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set sinks [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $sinks] <= $cts_gate_split_sinks} continue
+  set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+  set west [tcl::mathfunc::min {*}$xs]
+  set span [expr {round($cts_gate_span * $dbu)}]
+  set groups {}
+  foreach iterm $sinks x $xs {
+    dict lappend groups [expr {int(($x - $west) / $span)}] $iterm
+  }
+  set nets [list $gated]
+  set first 1
+  foreach column [lsort -integer [dict keys $groups]] {
+    set members [dict get $groups $column]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {int($sum_x / [llength $members])}]
+    set y [expr {int($sum_y / [llength $members])}]
+    if {$first} {
+      set gate $inst
+      set first 0
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_column$column"]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$gate findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_column$column"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend nets $net
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+  dict set split_nets [$gated getName] $nets
+  puts "cts: [$inst getName] split into [llength $nets] gates over [llength $sinks] sinks"
+}
+if {[dict size $split_nets]} {
+  detailed_placement -max_displacement $place_displacement
+}
+
 # CLOCK TREE
 # The platform estimates clock wires at 51 ohm/um, while M5 has 19
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+set cts_options {}
+if {$cts_balance_levels} {
+  lappend cts_options -balance_levels
+}
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$cts_options \
   -root_buf $cts_root_buffer -buf_list $cts_buffers
+
+# LEAF BUFFERS
+# A leaf buffer that stands far from the middle of its registers moves there,
+# so that the long wire is ahead of it rather than at the registers' clock
+# pins. The leaf of the APB address registers on the west edge stood 95 um
+# east of them, and their clock pins saw 233 ps of slew at global route (run
+# 64, against 60 ps at sign-off).
+foreach net [$block getNets] {
+  if {$cts_leaf_reach == 0} break
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $sinks]} continue
+  set registers 1
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      set registers 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {!$registers} continue
+  set x [expr {int($sum_x / [llength $sinks])}]
+  set y [expr {int($sum_y / [llength $sinks])}]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $cts_leaf_reach * $dbu} {
+    puts "cts: [[$driver getInst] getName] moved [format %.1f [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]] um to its [llength $sinks] registers"
+    [$driver getInst] setLocation $x $y
+  }
+}
 
 proc clock_leaves {net} {
   set leaves {}
@@ -98,7 +225,11 @@ dict for {macro pairs} $macro_nets {
   }
   set nearest $net
   set best {}
-  foreach leaf [clock_leaves $net] {
+  set leaves {}
+  foreach branch [expr {[dict exists $split_nets [$net getName]] ? [dict get $split_nets [$net getName]] : [list $net]}] {
+    lappend leaves {*}[clock_leaves $branch]
+  }
+  foreach leaf $leaves {
     # Another macro's own branch is no leaf of the tree
     if {[string match clkbuf_macro_* [$leaf getName]]} continue
     foreach driver [$leaf getITerms] {
@@ -128,16 +259,25 @@ dict for {macro pairs} $macro_nets {
   set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $macro _]"
   set core [$block getCoreArea]
 
-  # Repeaters from the feed's driver, so that no clock wire to the macro is
-  # longer than a hop. Unbuffered, the top's feeds ran 140 to 250 um and gave
-  # 440 to 613 ps of slew at the macros' buffers on global-route parasitics,
-  # which the tree's estimate did not show (run 62).
+  # Repeaters from the feed's nearest pin, so that no clock wire to the macro
+  # is longer than a hop. Unbuffered, the top's feeds ran 140 to 250 um and
+  # gave 440 to 613 ps of slew at the macros' buffers on global-route
+  # parasitics, which the tree's estimate did not show (run 62). Counted from
+  # the feed's driver, they added up to three repeaters where the feed's wire
+  # already passed beside the macro (run 65).
   set source $feed
+  set feed_x {}
+  foreach terminal [$feed getITerms] {
+    lassign [[$terminal getInst] getLocation] x y
+    if {$feed_x eq "" || abs($x - $pin_x) + abs($y - $pin_y) < abs($feed_x - $pin_x) + abs($feed_y - $pin_y)} {
+      set feed_x $x
+      set feed_y $y
+    }
+  }
   foreach terminal [$feed getITerms] {
     if {[$terminal isOutputSignal]} {
-      lassign [[$terminal getInst] getLocation] feed_x feed_y
       set span [expr {abs($pin_x - $feed_x) + abs($pin_y - $feed_y)}]
-      set hops [expr {int(ceil($span / ($cts_macro_hop * [$block getDbUnitsPerMicron]))) - 1}]
+      set hops [expr {max(0, int(ceil($span / ($cts_macro_hop * [$block getDbUnitsPerMicron]))) - 1)}]
       for {set hop 1} {$hop <= $hops} {incr hop} {
         set fraction [expr {double($hop) / ($hops + 1)}]
         set repeater [odb::dbInst_create $block $buffer_master ${name}_hop$hop]
@@ -175,6 +315,175 @@ foreach inst $root_insts {
   $inst setPlacementStatus PLACED
 }
 set_propagated_clock [all_clocks]
+
+# BLOCKS ON THE TREE
+# Each block's clock pin is fed from the clock's root through repeaters, so
+# that it sees the clock early. Its registers follow by the insertion that
+# its view states, and that is matched up to the block's budget: where the
+# blocks would still lag the registers' mean arrival, delay buffers go ahead
+# of the registers' tree, and where one would lead, ahead of its pin. A block
+# over its budget shows as a miss at its ports rather than as a longer chain.
+proc view_insertion {master pin} {
+  set quoted {\s*\(\s*"?}
+  set closed {"?\s*\)}
+  foreach lib $::env(FLOW_SLOW_LIBS) {
+    if {[file extension $lib] eq ".gz"} continue
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    if {![regexp -indices "cell$quoted$master$closed" $text cell]} continue
+    set scale [expr {[regexp {time_unit\s*:\s*"1ns"} $text] ? 1000.0 : 1.0}]
+    regexp -start [lindex $cell 0] -indices "pin$quoted$pin$closed" $text at
+    set paths {}
+    foreach side {min max} {
+      set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+      if {[regexp -start [lindex $at 0] $side$pattern $text -> value]} {
+        lappend paths [expr {$value * $scale}]
+      }
+    }
+    if {[llength $paths] == 2} {
+      return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+    }
+    return 0.0
+  }
+  return 0.0
+}
+
+proc slow_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  dict for {clock corners} $found {
+    return [expr {[dict get $corners slow] * 1e12}]
+  }
+  error "cts: no clock arrives at $pin"
+}
+
+# Delay buffers on a net, ahead of every load but the ones named in keep
+proc delay_chain {net count master prefix keep} {
+  set block [ord::get_db_block]
+  for {set index 0} {$index < $count} {incr index} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ni $keep ? $iterm : [continue]}}]
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    set suffix 0
+    while {[$block findInst ${prefix}_$suffix] ne "NULL"} {
+      incr suffix
+    }
+    set buffer [odb::dbInst_create $block $master ${prefix}_$suffix]
+    set delayed [odb::dbNet_create $block ${prefix}_${suffix}_clk]
+    $delayed setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+if {[llength $block_clock_pins]} {
+  set hop_master [$db findMaster $cts_root_buffer]
+  set delay_master [$db findMaster [lindex $cts_buffers 0]]
+  set core [$block getCoreArea]
+  set branches {}
+  set first_hops {}
+  foreach pair $block_clock_pins {
+    lassign $pair iterm net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {![llength [$net getBTerms]]} {
+      error "cts: [[$iterm getInst] getName] is not clocked from a port"
+    }
+    set port [lindex [$net getBTerms] 0]
+    set root [[lindex [$port getBPins] 0] getBBox]
+    set root_x [$root xCenter]
+    set root_y [$root yCenter]
+    set clock ""
+    foreach candidate [all_clocks] {
+      foreach source [get_property $candidate sources] {
+        if {[get_full_name $source] eq [$port getName]} {
+          set clock [get_name $candidate]
+        }
+      }
+    }
+    set inst [$iterm getInst]
+    set name "clkbuf_block_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]"
+    set span [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
+    set hops [expr {max(1, int(ceil($span / ($cts_macro_hop * $dbu))))}]
+    set source $net
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+      set fraction [expr {double($hop) / $hops}]
+      set repeater [odb::dbInst_create $block $hop_master ${name}_hop$hop]
+      set hop_net [odb::dbNet_create $block ${name}_hop${hop}_clk]
+      $hop_net setSigType CLOCK
+      [$repeater findITerm A] connect $source
+      [$repeater findITerm Y] connect $hop_net
+      set x [expr {int($root_x + ($pin_x - $root_x) * $fraction)}]
+      set y [expr {int($root_y + ($pin_y - $root_y) * $fraction)}]
+      set x [expr {max([$core xMin], min([$core xMax] - [$hop_master getWidth], $x))}]
+      set y [expr {max([$core yMin], min([$core yMax] - [$hop_master getHeight], $y))}]
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus PLACED
+      if {$hop == 1} {
+        dict lappend first_hops [$net getName] $repeater
+      }
+      set source $hop_net
+    }
+    $iterm connect $source
+    set insertion [view_insertion [[$inst getMaster] getName] [[$iterm getMTerm] getName]]
+    set matched [expr {min($insertion, $cts_block_insertion_limit)}]
+    dict set branches "[$inst getName]/[[$iterm getMTerm] getName]" [list $net $source $matched $clock]
+    puts "cts: [$inst getName] fed from [$net getName] over [format %.1f [expr {$span / double($dbu)}]] um with $hops repeaters; its view states [format %.1f $insertion] ps, matched [format %.1f $matched] ps"
+  }
+
+  # The registers' tree takes delay buffers until the blocks' mean lag is
+  # within half a buffer. The first buffer measures the step, so that the
+  # chain does not overshoot and leave each block its own chain to match.
+  set step 0
+  set added 0
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    set lags {}
+    dict for {pin branch} $branches {
+      lassign $branch net source matched clock
+      if {![dict exists $means $clock]} {
+        dict set means $clock [mean_clock_arrival $clock slow]
+      }
+      lappend lags [expr {[slow_arrival $pin] + $matched - [dict get $means $clock]}]
+    }
+    set lag [expr {[tcl::mathop::+ {*}$lags] / [llength $lags]}]
+    if {$round == 1} {
+      set step [expr {max(5.0, $previous - $lag)}]
+    }
+    puts "cts: blocks lag the registers by [format %.1f $lag] ps after $added delay buffers"
+    if {$step == 0 ? $lag < 5.0 : $lag < $step / 2} break
+    set count [expr {$step == 0 ? 1 : max(1, int(round($lag / $step)))}]
+    dict for {root_name repeaters} $first_hops {
+      delay_chain [$block findNet $root_name] $count $delay_master delaybuf_registers $repeaters
+    }
+    set previous $lag
+    incr added $count
+  }
+  if {$step == 0} {
+    set step 15.0
+  }
+
+  # A block that leads takes delay buffers ahead of its own pin
+  dict for {pin branch} $branches {
+    lassign $branch net source matched clock
+    set lead [expr {[dict get $means $clock] - [slow_arrival $pin] - $matched}]
+    set count [expr {int(round($lead / $step))}]
+    if {$count > 0} {
+      delay_chain $source $count $delay_master delaybuf_[regsub -all {[^A-Za-z0-9]} $pin _] {}
+    }
+  }
+  estimate_parasitics -placement
+  dict for {pin branch} $branches {
+    lassign $branch net source matched clock
+    set mean [mean_clock_arrival $clock slow]
+    puts "cts: $pin at [format %.1f [slow_arrival $pin]] ps, registers' mean [format %.1f $mean] ps, matched [format %.1f $matched] ps"
+  }
+}
 detailed_placement -max_displacement $place_displacement
 
 # CONSTRAINTS AFTER THE TREE
@@ -186,6 +495,9 @@ estimate_parasitics -placement
 # REPAIR
 # Hold is repaired with the scan controls free, so that the shift paths from
 # each flop to the next one's scan input are repaired too
+if {$cts_repair_design} {
+  repair_design
+}
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $cts_hold_margin
@@ -200,6 +512,12 @@ set report $::env(FLOW_REPORTS)/cts.txt
 estimate_parasitics -placement
 tee -file $report -quiet {report_clock_skew -digits 1}
 tee -file $report -append -quiet {report_clock_latency -digits 1}
+set stream [open $report a]
+foreach pair $block_clock_pins {
+  set pin "[[[lindex $pair 0] getInst] getName]/[[[lindex $pair 0] getMTerm] getName]"
+  puts $stream "block clock pin $pin at [format %.1f [slow_arrival $pin]] ps (slow)"
+}
+close $stream
 tee -file $report -append -quiet {report_worst_slack -max -digits 1}
 tee -file $report -append -quiet {report_tns -digits 1}
 tee -file $report -append -quiet {report_worst_slack -min -digits 1}
