@@ -88,13 +88,11 @@ set cts_macro_clock_pins {clk wclk rclk}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_macro_hop 50            ;# um, longest clock wire ahead of a macro's buffer
+set cts_macro_hop_delay 30      ;# ps for each repeater and the macro's own buffer
 set cts_hold_margin 15          ;# ps
 
 # ROUTING STAGES
-# Timing is repaired by the ECO stage on the routed database. After global
-# route the top's setup repair on its 3,340 failing endpoints printed no
-# progress in 45 minutes (run 52), so it is left out here. Each extra
-# global-route iteration costs minutes.
+# Each extra global-route iteration costs minutes
 set route_congestion_iterations 8
 # The global router leaves a quarter of each layer's tracks free, as in the
 # slice. At full capacity run 52's route ended with 5 overflow, and the
@@ -102,11 +100,11 @@ set route_congestion_iterations 8
 # (shorts and end-of-line spacing, the slice's pattern at full capacity in
 # run 38) and was not converging.
 set route_layer_adjustment 0.25
+# Repair on global-route parasitics. Its progress line shows the worst
+# endpoint, which stayed at a record router's gate enable that only the RTL
+# can mend, while the total fell: on run 65's route it took 9 minutes on one
+# thread from -295.4 to -96.0 ns (runs/top-clock-repair.rst).
 set route_repair 1
 set route_repair_hold 1
 set route_end_iteration 30
-# No repair on the routed top either: setup repair on the top's global-route
-# parasitics made no progress in 45 minutes (run 52), and the ECO stage now
-# routes every net again. The top's setup miss is its clock tree's depth,
-# not something a repair pass mends.
-set eco_repair 0
+set eco_repair 1

@@ -1,7 +1,8 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_CONFIG)/settings.tcl
 foreach {name value} {clock_min_layer {} cts_block_clock_pins {} cts_block_insertion_limit 0
-    cts_gate_split_sinks 0 cts_gate_span 0 cts_balance_levels 0 cts_repair_design 0 cts_leaf_reach 0} {
+    cts_gate_split_sinks 0 cts_gate_span 0 cts_balance_levels 0 cts_repair_design 0 cts_leaf_reach 0
+    cts_macro_hop_delay 0} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -203,6 +204,19 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+proc clock_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets {*}[clock_nets [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
 # Each macro gets a buffer of its own beside its clock pins, driven from the
 # net that feeds the nearest leaf buffer, so that it sees the clock with that
 # leaf's registers. Hung on the leaf net itself, a macro at the end of a long
@@ -214,6 +228,14 @@ foreach pair $macro_clock_pins {
   dict lappend macro_nets [[$iterm getInst] getName] $pair
 }
 set buffer_master [$db findMaster [lindex $cts_buffers 1]]
+set macro_means {}
+if {$cts_macro_hop_delay > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach clock [all_clocks] {
+    dict set macro_means [get_name $clock] [mean_clock_arrival [get_name $clock] slow]
+  }
+}
 dict for {macro pairs} $macro_nets {
   lassign [lindex $pairs 0] iterm net
   set pin_x 0
@@ -247,6 +269,50 @@ dict for {macro pairs} $macro_nets {
         }
       }
     }
+  }
+
+  # With a hop delay given, the feed is the net of the macro's branch from
+  # which the macro would see the clock nearest the registers' mean arrival,
+  # counting a hop delay for each repeater and for its own buffer. Beside the
+  # nearest leaf, the staging register files saw the clock up to 220 ps after
+  # the registers that write them and missed hold at their write data (run
+  # 64, -75.8 ps at sign-off).
+  if {$cts_macro_hop_delay > 0 && $best ne ""} {
+    sta::worst_slack_cmd max
+    set best_cost {}
+    foreach branch [expr {[dict exists $split_nets [$net getName]] ? [dict get $split_nets [$net getName]] : [list $net]}] {
+      foreach candidate [clock_nets $branch] {
+        if {[string match clkbuf_macro_* [$candidate getName]]} continue
+        # A gate's own output is no feed: the macro's wire there slowed every
+        # register of the gate (run 81)
+        set driver [$candidate getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        if {$pin eq ""} continue
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict size $found]} continue
+        set clock [lindex [dict keys $found] 0]
+        set distance {}
+        foreach terminal [$candidate getITerms] {
+          lassign [[$terminal getInst] getLocation] x y
+          set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+          if {$distance eq "" || $here < $distance} {
+            set distance $here
+          }
+        }
+        set hops [expr {max(0, int(ceil($distance / ($cts_macro_hop * $dbu))) - 1)}]
+        set estimate [expr {[dict get $found $clock slow] * 1e12 + ($hops + 1) * $cts_macro_hop_delay}]
+        set cost [expr {abs($estimate - [dict get $macro_means $clock])}]
+        if {$best_cost eq "" || $cost < $best_cost} {
+          set best_cost $cost
+          set feed $candidate
+          set nearest $candidate
+          set target [dict get $macro_means $clock]
+          set expected $estimate
+        }
+      }
+    }
+    puts "cts: $macro aimed at [format %.1f $expected] ps against the registers' [format %.1f $target] ps"
   }
   if {$best eq "" || $feed eq "NULL"} {
     # No leaf buffer on this branch: the pins join the branch's own net

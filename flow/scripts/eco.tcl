@@ -1,7 +1,11 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_CONFIG)/settings.tcl
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+# A level may keep its clock nets on the upper layers (clock_min_layer)
+if {![info exists clock_min_layer]} {
+  set clock_min_layer $min_layer
+}
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_layer_adjustment
 set_propagated_clock [all_clocks]
 
