@@ -587,6 +587,7 @@ close $stream
 tee -file $report -append -quiet {report_worst_slack -max -digits 1}
 tee -file $report -append -quiet {report_tns -digits 1}
 tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+tee -file $report -append -quiet [list puts "setup violations [sta::endpoint_violation_count max], hold violations [sta::endpoint_violation_count min], slew violations [sta::max_slew_violation_count]"]
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $report -append -quiet {report_checks -path_delay max -corner slow -group_path_count 10 -format end}
 tee -file $report -append -quiet {report_checks -path_delay min -corner fast -group_path_count 10 -format end}

@@ -43,6 +43,12 @@ global_route -allow_congestion -verbose -congestion_iterations $route_congestion
 # nets and mended them with 9 buffers, so a second round repairs what the
 # first round's route broke.
 if {$route_repair} {
+  set report $::env(FLOW_REPORTS)/global_route_unrepaired.txt
+  estimate_parasitics -global_routing
+  tee -file $report -quiet {report_worst_slack -max -digits 1}
+  tee -file $report -append -quiet {report_tns -digits 1}
+  tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+  tee -file $report -append -quiet [list puts "setup violations [sta::endpoint_violation_count max], hold violations [sta::endpoint_violation_count min], slew violations [sta::max_slew_violation_count]"]
   foreach round {1 2} {
     estimate_parasitics -global_routing
     repair_design
@@ -74,6 +80,7 @@ estimate_parasitics -global_routing
 tee -file $report -quiet {report_worst_slack -max -digits 1}
 tee -file $report -append -quiet {report_tns -digits 1}
 tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+tee -file $report -append -quiet [list puts "setup violations [sta::endpoint_violation_count max], hold violations [sta::endpoint_violation_count min], slew violations [sta::max_slew_violation_count]"]
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $report -append -quiet {report_checks -path_delay max -corner slow -group_path_count 10 -format end}
 tee -file $report -append -quiet {report_checks -path_delay min -corner fast -group_path_count 10 -format end}
