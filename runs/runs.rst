@@ -684,6 +684,46 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - clock-macro-buffers
+   * - 80
+     - ``qsr_top``, run 64's placed top through the new tree stage (slice pins fed from the root and matched up to 250 ps, gates split along the strip, clocks routed from M5) and global route with repair, two threads for the tree and three for the route
+     - clock tree (-107.3 ps, TNS -223.8 ns, hold -23.2 ps, 11,185 hold buffers; 9 delay buffers on the trunk where about 6 were needed); global route with 187 overflow (4 horizontal, 1 vertical at most a tile), setup repair -144.0 to -117.8 ps, TNS -269.5 to -236.3 ns; stopped during hold repair (``runs/top-clock-repair.rst``)
+     - -117.8 (global route, repaired)
+     - -236.3 (global route, repaired)
+     - \-
+     - 187 (route, derated)
+     - \-
+     - \-
+     - top-clock-repair
+   * - 81
+     - ``qsr_top``, as run 80 with the macros fed by latency, a gate's output allowed as the feed, and the trunk's step measured
+     - clock tree: -261.4 ps, TNS -480.2 ns, hold -26.2 ps; a register file's feed on an ``ICGx1`` output slowed the gate's registers (lane 6 read clock at 763.9 ps); rejected
+     - -261.4 (clock tree)
+     - -480.2 (clock tree)
+     - -26.2 (clock tree)
+     - \-
+     - \-
+     - \-
+     - top-clock-repair
+   * - 82
+     - ``qsr_top``, as run 83 with 100 um hops to the slice pins
+     - tree only: slice pins at 188.4 to 241.9 ps against 164.0 to 220.1 ps with 50 um hops; stopped during repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-clock-repair
+   * - 83
+     - ``qsr_top``, run 64's placed top through the tree stage of commit 11c5b4e (gate outputs excluded as macro feeds, leaf buffers moved to their registers) and global route with repair, two and three threads
+     - clock tree (-160.9 ps, TNS -330.6 ns, hold -26.8 ps, 11,332 hold buffers, 4 delay buffers on the trunk, registers 403.0 to 463.0 ps); global route -198.6 ps, TNS -412.6 ns, hold -34.6 ps at 78 endpoints, 133 slew violations before repair, and -172.6 ps, -331.7 ns, hold -11.9 ps at 3, 24 slew violations after it; top's own paths -39.6 ns, from the slices -291.9 ns (their view states 379.6 ps, matched 250 ps); port registers within 41.1 ps of the mean (``runs/top-clock-repair.rst``)
+     - -172.6 (global route, repaired)
+     - -331.7 (global route, repaired)
+     - -11.9 (global route, repaired)
+     - 173 (route, derated; M6 168)
+     - \-
+     - \-
+     - top-clock-repair
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of
