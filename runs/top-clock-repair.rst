@@ -61,6 +61,8 @@ its default, so the slice's tree is built as before.
   that its sinks span, and each copy is placed among its own sinks. On this
   floorplan the stream gate became 3 gates (4,989 sinks), the AXI gate 2,
   the MSI-X gate 3 and the sequencer's gate 2.
+* The tree builder balances the number of levels across the gates
+  (``-balance_levels``).
 * A leaf buffer that stands more than 25 um from the middle of its registers
   moves there. Five moved, the APB address leaf by 133.3 um.
 * A macro is fed from the net of its own branch from which it would see the
