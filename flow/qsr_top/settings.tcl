@@ -21,6 +21,9 @@ set buffer_rows 3               ;# rows of port buffers under the slices
 # ROUTING
 set min_layer M2
 set max_layer M7
+# Clock nets route on M5 and above, which the tree's estimate assumes; on M2
+# to M7 the macros' feeds took 50 to 77 ps a hop at global route (run 65)
+set clock_min_layer M5
 
 # PLACEMENT
 # The global placer packs cells to this density whatever the utilisation: at
@@ -67,21 +70,29 @@ set msix_gap 6.48               ;# um between the MSI-X halves, for the first on
 set host_span 80.0              ;# um, centred on the core
 
 # CLOCK TREE
-# No root gate at the top. The slice pins take the insertion that the slice's
-# view states, so the tree builder clocks them early by that much (DR-10).
+# No root gate at the top. The slice pins are fed from the clock's root after
+# the tree is built and clocked early by the insertion that the slice's view
+# states, up to the slice's budget (DR-10).
 set cts_root_gates {}
+set cts_block_clock_pins {core_clk}
+set cts_block_insertion_limit 250 ;# ps at the slow corner
+# The stream gate drives 4,965 flops along the strip; it is copied for each
+# stretch of about a bit column's width
+set cts_gate_split_sinks 500
+set cts_gate_span 60.0          ;# um
+set cts_balance_levels 1
+set cts_leaf_reach 25.0         ;# um from a leaf buffer to the middle of its registers
+set cts_repair_design 1
 set cts_gate_flavour SL
 set cts_macro_clock_pins {clk wclk rclk}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_macro_hop 50            ;# um, longest clock wire ahead of a macro's buffer
+set cts_macro_hop_delay 30      ;# ps for each repeater and the macro's own buffer
 set cts_hold_margin 15          ;# ps
 
 # ROUTING STAGES
-# Timing is repaired by the ECO stage on the routed database. After global
-# route the top's setup repair on its 3,340 failing endpoints printed no
-# progress in 45 minutes (run 52), so it is left out here. Each extra
-# global-route iteration costs minutes.
+# Each extra global-route iteration costs minutes
 set route_congestion_iterations 8
 # The global router leaves a quarter of each layer's tracks free, as in the
 # slice. At full capacity run 52's route ended with 5 overflow, and the
@@ -89,10 +100,11 @@ set route_congestion_iterations 8
 # (shorts and end-of-line spacing, the slice's pattern at full capacity in
 # run 38) and was not converging.
 set route_layer_adjustment 0.25
-set route_repair 0
+# Repair on global-route parasitics. Its progress line shows the worst
+# endpoint, which stayed at a record router's gate enable that only the RTL
+# can mend, while the total fell: on run 65's route it took 9 minutes on one
+# thread from -295.4 to -96.0 ns (runs/top-clock-repair.rst).
+set route_repair 1
+set route_repair_hold 1
 set route_end_iteration 30
-# No repair on the routed top either: setup repair on the top's global-route
-# parasitics made no progress in 45 minutes (run 52), and the ECO stage now
-# routes every net again. The top's setup miss is its clock tree's depth,
-# not something a repair pass mends.
-set eco_repair 0
+set eco_repair 1
