@@ -2,6 +2,7 @@
 # Once the top is placed against the slice's view, the pins keep their places
 if {[file exists $::env(FLOW_CONFIG)/pin_positions.tcl]} {
   source $::env(FLOW_CONFIG)/pin_positions.tcl
+  source $::env(FLOW_CONFIG)/root_gate.tcl
   return
 }
 
@@ -34,12 +35,21 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -region bottom:* -pin_names $south
 set_io_pin_constraint -region top:$logic_west-$logic_east -pin_names $north
+
+# CLOCK PIN
+# core_clk takes the middle of the north edge, so that the trunk to the
+# slice's centre is half the height. At the north-east corner the trunk
+# ran about 130 um and the insertion reached 506 ps (run 64). The slot is
+# kept free of other pins and the clock pin is moved into it afterwards.
+set die [$block getDieArea]
+set clock_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set clock_slot [format "top:%.2f-%.2f" [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]]
 # Three tracks apart, the 1,154 north pins of the 512-bit streams filled
 # about nine in ten of the slots over the logic, so they spread over its
 # whole width. At two tracks apart they gathered over its west half, and
 # their nets' descent overflowed the vertical layers there (run 33). The
 # 256-bit lanes leave 644 north pins, about half the slots.
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 3 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 3 -min_distance_in_tracks -exclude $clock_slot
 
 # CONTEXT PORT ORDER
 # The context pins are then spread in name order over the south edge of the
@@ -59,3 +69,8 @@ foreach name $south {
   set x [expr {$x + $pitch}]
   set layer [expr {$layer eq "M3" ? "M5" : "M3"}]
 }
+# Clock pin into its slot
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {[$die yMax] / double($dbu)}]] \
+  -pin_size {0.024 0.2} -force_to_die_boundary
+
+source $::env(FLOW_CONFIG)/root_gate.tcl
