@@ -8,29 +8,26 @@ foreach lib $::env(FLOW_VIEW_LIBS) {
 read_db $::env(FLOW_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The routed slice is timed on its extracted parasitics
+# PARASITICS
+# The routed slice is timed on its extracted parasitics, read before the SDC
+# because the port budgets count from the registers' mean clock arrival
 if {[info exists ::env(FLOW_SPEF)]} {
   read_spef $::env(FLOW_SPEF)
+} else {
+  estimate_parasitics -placement
 }
 
 # CONSTRAINTS
-# write_timing_model counts a clock pin's driving cell into every arc, so the
-# views are written with the clock pins undriven
-rename set_driving_cell set_driving_cell_of_sdc
-proc set_driving_cell {args} {
-  set ports [lindex $args end]
-  set clock_pins [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-  set driven [lmap port $ports {expr {[get_full_name $port] in $clock_pins ? [continue] : $port}}]
-  set_driving_cell_of_sdc {*}[lrange $args 0 end-1] $driven
-}
+# The views are written without driving cells. write_timing_model counts a
+# port's driving cell into every arc from or through that port, and at the
+# top the slice's pins are driven by the top's own cells and wires, which the
+# top times.
+proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # VIEWS
 set_propagated_clock [all_clocks]
-if {![info exists ::env(FLOW_SPEF)]} {
-  estimate_parasitics -placement
-}
 set name [[ord::get_db_block] getName]
 write_timing_model -library_name ${name}_$::env(FLOW_VIEW) -cell_name $name $::env(FLOW_OUT)
 if {$::env(FLOW_VIEW) eq "slow"} {
