@@ -17,21 +17,42 @@ if {!$eco_repair} {
 # Extracted once, written, and read back for each corner. With only
 # extract_parasitics the fast corner was timed on other parasitics, and the
 # hold repair mended -111.2 ps to +15.0 ps where sign-off then read -32.4 ps
-# (run 61).
-set spef [file rootname $::env(FLOW_OUT)].spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+# (run 61). The port budgets count from the registers' mean clock arrival,
+# which the SDC measures when it is read, so it is read again on the
+# extracted clock wires (run 61's port register was clocked 52 ps before the
+# reference of the database before routing).
+proc read_extraction {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
 }
-# The port budgets count from the registers' mean clock arrival, which the
-# SDC measures when it is read: read it again on the extracted clock wires,
-# or the input ports keep the arrival of the database before routing (run
-# 61's port register was clocked 52 ps before that reference)
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+
+# Setup and hold slack and total negative slack in ps, and the pins over
+# their slew limit
+proc measure {} {
+  set figures {}
+  foreach {key command} {setup {report_worst_slack -max -digits 2} tns {report_tns -digits 2}
+    hold {report_worst_slack -min -digits 2} slews {report_check_types -max_slew -violators}} {
+    with_output_to_variable text $command
+    if {$key eq "slews"} {
+      dict set figures $key [regexp -all -line {VIOLATED} $text]
+    } elseif {[regexp {(-?[0-9.]+)\s*$} [string trim $text] -> value]} {
+      dict set figures $key $value
+    } else {
+      error "eco: no figure in '$text'"
+    }
+  }
+  return $figures
+}
+
+set spef [file rootname $::env(FLOW_OUT)].spef
+read_extraction [file rootname $::env(FLOW_OUT)].routed.spef
+set routed [measure]
+puts "eco: routed database $routed"
 report_check_types -max_slew -max_capacitance
 
 # REPAIR
@@ -41,9 +62,12 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
+# Setup is repaired by sizing only, and net repair is left out. Run 64's
+# repair_design buffered 70 long nets, whose wires came out longer after
+# legalisation and the reroute (one from 172.6 to 298.8 um), and sign-off
+# then read setup -395.3 ps where the repair had reached +0.1 ps.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $cts_hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -108,11 +132,36 @@ check_supply_pins
 detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
   -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1
 
+set violations [detailed_route_num_drvs]
+
+# JUDGEMENT
+# The repaired database is kept only if its extraction is no worse than the
+# routed one's in setup, total negative slack, hold and slew, since the
+# reroute can lose more than the repair gained (run 64). Otherwise the routed
+# database goes on unchanged.
+read_extraction $spef
+set repaired [measure]
+puts "eco: repaired database $repaired"
+set keep [expr {$violations == 0
+  && [dict get $repaired setup] >= [dict get $routed setup]
+  && [dict get $repaired tns] >= [dict get $routed tns]
+  && [dict get $repaired hold] >= [dict get $routed hold]
+  && [dict get $repaired slews] <= [dict get $routed slews]}]
+
 # REPORTS
 set report $::env(FLOW_REPORTS)/eco.txt
 set stream [open $report w]
 puts $stream "cells changed: [dict size $changed]"
 puts $stream "nets touched: $touched (every signal net rerouted)"
-puts $stream "router violations: [detailed_route_num_drvs]"
+puts $stream "router violations: $violations"
+foreach {label figures} [list routed $routed repaired $repaired] {
+  puts $stream [format "%s: setup %.1f ps, tns %.1f ps, hold %.1f ps, %d slew violations" $label \
+    [dict get $figures setup] [dict get $figures tns] [dict get $figures hold] [dict get $figures slews]]
+}
+puts $stream [expr {$keep ? "kept: the repaired database" : "kept: the routed database, unchanged"}]
 close $stream
-write_db $::env(FLOW_OUT)
+if {$keep} {
+  write_db $::env(FLOW_OUT)
+} else {
+  file copy -force $::env(FLOW_IN) $::env(FLOW_OUT)
+}
