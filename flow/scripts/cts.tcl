@@ -51,8 +51,12 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 # The platform estimates clock wires at 51 ohm/um, while M5 has 19
 set_wire_rc -clock -layer M5
+# A level may add options of its own (cts_options)
+if {![info exists cts_options]} {
+  set cts_options {}
+}
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -root_buf $cts_root_buffer -buf_list $cts_buffers
+  -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_options
 
 proc clock_leaves {net} {
   set leaves {}
