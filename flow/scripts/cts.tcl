@@ -20,6 +20,8 @@ foreach {gate pin} $cts_root_gates {
   if {$inst eq "NULL"} {
     error "cts: no root gate $gate"
   }
+  # A level's floorplan may already hold the gate in place
+  $inst setPlacementStatus PLACED
   $inst swapMaster [$db findMaster $cts_root_gate_master]
   set pin_box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
   set core [$block getCoreArea]
