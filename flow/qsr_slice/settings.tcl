@@ -42,6 +42,10 @@ set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_macro_hop 100           ;# um, above the longest macro feed (90 um)
 set cts_hold_margin 15          ;# ps, for the flat top's extra hold
+# The 377 clock gates under the root gate are clustered ten to a buffer
+# within 40 um, which took the latest flop from 447 to 432 ps on placement
+# parasitics against the builder's four within 84 um
+set cts_options {-macro_clustering_size 10 -macro_clustering_max_diameter 40}
 
 # ROUTING STAGES
 # Run 49's global route without repair read -336.1 ps and slews up to 654 ps
