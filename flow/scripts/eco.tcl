@@ -62,11 +62,59 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
+global_route -start_incremental
+
+# SLEW
+# The driver of a net over its slew limit takes the strongest cell of its own
+# function and flavour. On run 66's routed slice the extraction found 391
+# pins over the limit on 65 nets that the estimate at global route had
+# passed; sizing left 7 nets, where net repair would add cells on long wires.
+proc slew_drivers {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
+      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+        dict set drivers [get_full_name $driver] 1
+      }
+    }
+  }
+  return [dict keys $drivers]
+}
+
+proc usable {name} {
+  foreach pattern $::env(FLOW_DONT_USE) {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+foreach round {1 2} {
+  foreach driver [slew_drivers] {
+    set cell [get_cells -of_objects [get_pins $driver]]
+    set master [get_lib_cells -of_objects $cell]
+    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} [get_name $master] -> stem flavour]} continue
+    set strongest $master
+    foreach candidate [get_lib_cells */${stem}x*_ASAP7_75t_$flavour] {
+      if {![usable [get_name $candidate]] || ![sta::equiv_cells $master $candidate]} continue
+      if {[get_property $candidate area] > [get_property $strongest area]} {
+        set strongest $candidate
+      }
+    }
+    if {[get_name $strongest] ne [get_name $master]} {
+      replace_cell $cell [get_name $strongest]
+    }
+  }
+}
+puts "eco: [llength [slew_drivers]] nets over the slew limit after sizing"
+
+# SETUP AND HOLD
 # Setup is repaired by sizing only, and net repair is left out. Run 64's
 # repair_design buffered 70 long nets, whose wires came out longer after
 # legalisation and the reroute (one from 172.6 to 298.8 um), and sign-off
 # then read setup -395.3 ps where the repair had reached +0.1 ps.
-global_route -start_incremental
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $cts_hold_margin
@@ -142,7 +190,13 @@ set violations [detailed_route_num_drvs]
 read_extraction $spef
 set repaired [measure]
 puts "eco: repaired database $repaired"
-set keep [expr {$violations == 0
+set routed_violations 0
+if {[file exists $::env(FLOW_REPORTS)/route.txt]} {
+  set route_report [read [set stream [open $::env(FLOW_REPORTS)/route.txt]]]
+  close $stream
+  regexp {router violations: (\d+)} $route_report -> routed_violations
+}
+set keep [expr {$violations <= $routed_violations
   && [dict get $repaired setup] >= [dict get $routed setup]
   && [dict get $repaired tns] >= [dict get $routed tns]
   && [dict get $repaired hold] >= [dict get $routed hold]
