@@ -1,0 +1,213 @@
+Slice clock pin in the middle of the north edge
+===============================================
+
+Run 66 takes the slice from its floorplan to sign-off with ``core_clk`` in
+the middle of the north edge, the root clock gate beside it, a tree whose
+clock gates are clustered more tightly, an ECO stage that no longer repairs
+nets, and views written without driving cells. Synthesis was reused from
+run 64 (same RTL and inputs). Eight threads were used up to global route and
+ten for detailed route and the ECO stage.
+
+Clock pin and root gate
+-----------------------
+
+``flow/qsr_slice/pins.tcl`` keeps a 2 um slot free in the middle of the
+north edge while the other pins are placed and then moves ``core_clk``
+into it (58.33 um of the 116.64 um edge, on M5).
+``flow/qsr_slice/root_gate.tcl`` finds the root gate as the clock gate on
+the clock pin's net whose gated clock has the most loads, gives it the root
+gate's master and holds it in the top row under the pin from global
+placement on, so that its enable logic is placed towards the pin:
+
+::
+
+   root_gate: u_root_gate.u_cell at 57.726 170.370 um, 952 loads
+
+The tree stage releases it, moves it to the pin and holds it there while the
+tree is built, as before.
+
+Every flop is behind at most two clock gates. Walking the clock network of
+the built tree from the pin through buffers and gates gives 34 flops with no
+gate (the ungated branch), 1,136 behind one gate and 6,157 behind two (the
+root gate and the unit's gate), and none behind three.
+
+What sets the insertion
+-----------------------
+
+Moving the pin did not shorten the insertion much. On placement parasitics
+with the clock wires on M5 the latest flop moved from 451 ps (run 64) to
+425 ps and the mean from 377 to 371 ps. The trunk from the pin to the middle
+of the slice was never the main part. A gated flop's clock passes twelve
+stages, and the gate tree alone takes five buffer levels:
+
+::
+
+     2   14.4   52.8   31.0  531.0 v core_clk (in)
+     2    9.4   16.5   27.7  558.7 v clkbuf_0_core_clk/Y (BUFx12f_ASAP7_75t_SL)
+     3   10.6   14.6   24.3  583.0 v clkbuf_1_0__f_core_clk/Y (BUFx12f_ASAP7_75t_SL)
+     2   21.2   41.8   35.4  618.5 v u_root_gate.u_cell/GCLK (ICGx5_ASAP7_75t_SL)
+     2   15.6   21.8   50.3  668.7 v clkbuf_0_slice_clk/Y (BUFx12f_ASAP7_75t_SL)
+     3   19.1   21.7   30.1  698.8 v clkbuf_1_0_0_slice_clk/Y (BUFx12f_ASAP7_75t_SL)
+     2    7.5   12.8   27.4  726.2 v clkbuf_3_2_0_slice_clk/Y (BUFx12f_ASAP7_75t_SL)
+     2    5.7   16.2   29.0  755.3 v clkbuf_leaf_74_slice_clk/Y (BUFx8_ASAP7_75t_SL)
+     1    2.6   22.7   22.7  778.0 v u_ctx_bank.u_response_gate.u_cell/GCLK (ICGx1_ASAP7_75t_SL)
+     8   25.2   25.6   26.1  804.1 v clkbuf_0_u_ctx_bank.response_clk/Y (BUFx12f_ASAP7_75t_SL)
+     2    5.4   11.3   24.9  829.0 v clkbuf_3_7_0_u_ctx_bank.response_clk/Y (BUFx12f_ASAP7_75t_SL)
+     9    5.3   10.0   18.2  847.3 v clkbuf_4_15__f_u_ctx_bank.response_clk/Y (BUFx12f_ASAP7_75t_SL)
+                10.0    0.2  847.4 v u_ctx_bank.ctx_rsp_data[21]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+
+That is the earliest flop of the tree (falling edge, slow corner), and it
+passes no balancing buffer: about 340 ps is what two gate levels cost with
+this builder. The 377 clock gates under the root gate stand all over the
+slice, next to their flops, so their tree spans the whole core (191 um of
+average wire from the root, ``CTS-0101``). The builder then pads the other
+branches up to the latest one with chains of delay buffers (eight under the
+root gate in front of its own flops, more on the ungated branch), so the
+flops gather at 350 to 400 ps. Without that balancing
+(``-no_insertion_delay``) the ungated flops come at 91 ps and the latest
+gated ones still at 411 ps, so balancing is not what makes the insertion.
+
+Tree options tried on the placed database (placement parasitics, clock
+wires on M5, slow corner; the first two rows after the stage's repair, the
+others straight after the builder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - options
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+     - clock-pin slew (ps)
+   * - as committed
+     - 338.2
+     - 375.5
+     - 446.7
+     - 37.6
+   * - BUFx16f root and trunk, leaves of 16 within 30 um
+     - 344.2
+     - 380.3
+     - 435.0
+     - 78.4
+   * - gates clustered ten to a buffer within 40 um
+     - 334.8
+     - 370.8
+     - 432.2
+     - 37.6
+   * - as above, leaves of 30 within 40 um, BUFx16f
+     - 347.3
+     - 380.1
+     - 436.2
+     - 52.8
+   * - as above with ``-balance_levels``
+     - 334.8
+     - 370.8
+     - 432.2
+     - 37.6
+   * - no balancing (``-no_insertion_delay``)
+     - 91.2
+     - 350.7
+     - 410.6
+     - 48.5
+
+The gates are now clustered ten to a buffer within 40 um
+(``cts_options`` in ``flow/qsr_slice/settings.tcl``).
+
+On global-route parasitics the same tree reads 41 to 59 ps more than the
+estimate on M5: 386.0 to 504.0 ps, mean 425.7 ps. The router puts much of
+the clock on M2 and M3, at 36 to 46 ohm/um against M5's 19.
+A global route of the built tree with the clock nets held to M4 to M6
+(``set_routing_layers -clock M4-M6``, no repair) read 373.0 to 480.0 ps,
+mean 415.4 ps: 10 to 24 ps better than on M2 to M6. That is too little to
+reach 250 ps, and the flow's routes keep the clock on M2 to M6.
+
+Stages
+------
+
+.. list-table:: Slow-corner setup, TNS, worst hold at either corner and slew
+   :header-rows: 1
+
+   * - stage
+     - run 64
+     - run 66
+   * - placement (placement parasitics)
+     - +8.1 ps, hold -7.7 ps
+     - +0.4 ps, hold -8.4 ps
+   * - clock tree, after repair
+     - +0.3 ps, TNS 0, hold +14.9 ps
+     - -8.3 ps (one endpoint), TNS -8.3 ps, hold +13.2 ps, no slew miss
+   * - global route, after two repair rounds
+     - -6.8 ps, TNS -10.3 ps, hold -59.9 ps, overflow 34
+     - 0.0 ps (+0.05), TNS 0, hold -51.4 ps, no slew miss, overflow 3
+   * - detailed route, extracted for each corner
+     - -62.2 ps, hold -46.5 ps
+     - -44.9 ps, TNS -2.37 ns, hold -41.1 ps, 391 slew misses; 1 M3 spacing
+       violation after 25 iterations (54 min)
+   * - sign-off of the routed database (no ECO)
+     - not run
+     - setup -44.9 ps (170 endpoints), hold -41.1 ps FF (99), slew 368 pins
+       at SS, port skew 61.3 ps, clock-pin slew within 60 ps, one M3 spacing
+   * - sign-off after the ECO stage
+     - setup -395.3 ps, hold -14.5 ps, slew 304 pins, port skew 65.6 ps,
+       clock-pin slew 156.6 ps
+     - see below
+
+The global route repair reached +0.05 ps, so it left no margin for the
+route, which lost 45 ps on the extraction. A setup margin at global route
+was not tried in this run.
+
+The routed slice timed by sign-off's own extraction (``check_clocks.tcl``
+on its slow SPEF) puts the flops at 390.9 to 493.6 ps, mean 430.0 ps,
+against 506.4 ps and a mean of 420.9 ps in run 64. The worst path into a
+clock gate's enable is -33.0 ps (run 64: -56.1 ps).
+
+ECO stage
+---------
+
+The stage no longer calls ``repair_design``, and its setup repair only
+sizes cells (``-skip_buffering -skip_gate_cloning -skip_buffer_removal``).
+Its slew misses are mended by sizing too: the driver of each net over the
+limit takes the strongest cell of its function and flavour, twice. On the
+routed slice that left 12 of 65 nets over the limit. Setup repair then
+sized 95 cells and hold repair added 15 buffers, before the reroute:
+
+::
+
+   eco: routed database setup -44.93 tns -2370.81 hold -41.07 slews 391
+   eco: 12 nets over the slew limit after sizing
+   [INFO RSZ-0051] Resized 95 instances: 29 up, 0 up match, 0 down, 66 VT
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 15 hold buffers.
+   worst slack max -2.1
+   worst slack min -6.4
+   eco: 1079 cells changed, 2238 nets touched, every signal net rerouted
+
+After the reroute the stage extracts again and keeps the repaired database
+only if its setup, TNS, hold, slew count and router violations are no worse
+than the routed one's. Otherwise it passes the routed database on
+unchanged, so the stage can no longer make a figure worse than the route
+left it, as it did in run 64.
+
+Views
+-----
+
+``flow/scripts/abstract.tcl`` already wrote one corner a session. It now
+reads the parasitics before the SDC, so that the port budgets count from
+the extracted mean arrival, and it drops every ``set_driving_cell``, since
+``write_timing_model`` counts a port's driving cell into its arcs.
+
+Not done or not checked
+-----------------------
+
+* Insertion is still far over 250 ps. The two gate levels and the builder's
+  tree over gates spread across the whole slice cost about 340 ps on their
+  own. Meeting the budget needs a shallower gate tree (the unit gates placed
+  close to the root gate, or fewer of them), not a different pin.
+* Port skew misses by 11 ps: ``u_ctx_bank.request_queue[6]`` at 461.5 ps
+  against a mean of 400.3 ps, on the request gate's subtree of 443 flops on
+  the ungated branch.
+* The gate depth was counted by a session of its own on the built tree, not
+  by a committed check.
+* Synthesis came from run 64, and the stage hashes of floorplan to placement
+  were recorded again after ``cts_options`` was added to the settings,
+  which only the tree stage reads.
