@@ -686,12 +686,12 @@ that far, and DRC is not run before detailed routing.
      - clock-macro-buffers
    * - 66
      - ``qsr_slice``, branch slicepd: ``core_clk`` in the middle of the north edge, root gate held beside it, gates clustered ten to a buffer, ECO stage without net repair (eight threads to global route, ten for detailed route and ECO)
-     - clock tree (-8.3 ps, hold +13.2 ps), global route (0.0 ps, hold -51.4 ps, no slew miss), detailed route to 1 M3 spacing in 54 min; sign-off of the routed database: setup -44.9 ps, hold -41.1 ps, slew at 368 pins, port skew 61.3 ps, flops clocked at 390.9 to 493.6 ps; ECO stage sized 95 cells for setup and the drivers of 53 slew nets and added 15 hold buffers, its reroute running at the record (``runs/slice-clock-pin.rst``)
+     - clock tree (-8.3 ps, hold +13.2 ps), global route (0.0 ps, hold -51.4 ps, no slew miss), detailed route to 1 M3 spacing in 54 min; sign-off of the routed database: setup -44.9 ps, hold -41.1 ps, slew at 368 pins, port skew 61.3 ps, flops clocked at 390.9 to 493.6 ps; ECO stage sized 95 cells for setup and the drivers of 53 slew nets and added 15 hold buffers; its reroute ended with no violation and its extraction read setup -39.8 ps, TNS -1.99 ns, hold -10.8 ps and 76 slew misses, so the stage kept it; its sign-off was not finished at the record (``runs/slice-clock-pin.rst``)
      - -44.9 (sign-off of the route, SS)
      - -2.41 (sign-off)
      - -41.1 (sign-off, FF)
      - 3 (route, derated)
-     - 1 (M3 spacing)
+     - 0 (after the ECO stage)
      - 9,807 (routed)
      - slice-clock-pin
 

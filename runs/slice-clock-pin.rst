@@ -147,10 +147,12 @@ Stages
      - not run
      - setup -44.9 ps (170 endpoints), hold -41.1 ps FF (99), slew 368 pins
        at SS, port skew 61.3 ps, clock-pin slew within 60 ps, one M3 spacing
-   * - sign-off after the ECO stage
-     - setup -395.3 ps, hold -14.5 ps, slew 304 pins, port skew 65.6 ps,
-       clock-pin slew 156.6 ps
-     - see below
+   * - ECO stage, extracted for each corner
+     - +0.1 ps, hold +2.4 ps before its reroute; sign-off after it: setup
+       -395.3 ps, hold -14.5 ps, slew 304 pins, port skew 65.6 ps, clock-pin
+       slew 156.6 ps
+     - -39.8 ps, TNS -1.99 ns, hold -10.8 ps, 76 slew misses after its
+       reroute, no router violation; sign-off not finished at this record
 
 The global route repair reached +0.05 ps, so it left no margin for the
 route, which lost 45 ps on the extraction. A setup margin at global route
@@ -182,7 +184,18 @@ sized 95 cells and hold repair added 15 buffers, before the reroute:
    worst slack min -6.4
    eco: 1079 cells changed, 2238 nets touched, every signal net rerouted
 
-After the reroute the stage extracts again and keeps the repaired database
+The reroute of every net ended with no violation after 13 iterations
+(43,659 and 10,906 in the first two, 6 before the last). The extraction
+after it:
+
+::
+
+   routed: setup -44.9 ps, tns -2370.8 ps, hold -41.1 ps, 391 slew violations
+   repaired: setup -39.8 ps, tns -1986.0 ps, hold -10.8 ps, 76 slew violations
+   kept: the repaired database
+
+Every figure improved, and the route's M3 spacing marker is gone. The stage
+extracts again after the reroute and keeps the repaired database
 only if its setup, TNS, hold, slew count and router violations are no worse
 than the routed one's. Otherwise it passes the routed database on
 unchanged, so the stage can no longer make a figure worse than the route
@@ -199,6 +212,9 @@ the extracted mean arrival, and it drops every ``set_driving_cell``, since
 Not done or not checked
 -----------------------
 
+* Sign-off of the ECO's database (``signoff run signoff/qsr_slice.toml -j 3
+  --record``) was started after this record was written, so its figures
+  are not in it.
 * Insertion is still far over 250 ps. The two gate levels and the builder's
   tree over gates spread across the whole slice cost about 340 ps on their
   own. Meeting the budget needs a shallower gate tree (the unit gates placed
