@@ -4,7 +4,7 @@ Slice congestion at 54% by unit
 The slice is placed at 45% because at 54% its global route overflows on
 the vertical layers M3 and M5 (``runs/slice-route-capacity.rst``). Before
 the top is rebuilt we asked whether one unit's structure holds most of that
-overflow, in which case a change to it would be a fourth attempt. Run 66
+overflow, in which case a change to it would be a fourth attempt. Run 67
 answers it: no unit and no structure does. The overflow is a band across
 the whole width of the slice, and its wires come from every unit in about
 the proportion in which each unit uses M3 and M5 over the whole slice.
@@ -12,7 +12,7 @@ the proportion in which each unit uses M3 and M5 over the whole slice.
 Run
 ---
 
-Run 66 is the committed flow of commit fa45762 with ``utilisation`` set to
+Run 67 is the committed flow of commit fa45762 with ``utilisation`` set to
 0.54 in ``flow/qsr_slice/settings.tcl`` and nothing else changed, on two
 threads, from the committed synthesis. The floorplan came out as planned
 (core 101.52 x 153.36 um, die 105.84 x 157.68 um, 54.4% of the core). The
@@ -88,7 +88,7 @@ register, macro or port that it feeds and the nearest one that feeds it.
 By unit
 -------
 
-.. list-table:: Share of the M3 and M5 overflow, and of all M3 and M5 use, by unit (run 66)
+.. list-table:: Share of the M3 and M5 overflow, and of all M3 and M5 use, by unit (run 67)
    :header-rows: 1
 
    * - unit
@@ -165,7 +165,7 @@ The script lists the overflow by the register or port that a net comes
 from and the one it goes to, 169 pairs in all. The table sums them into
 the structures of the RTL.
 
-.. list-table:: M3 and M5 overflow by structure (run 66, 18,203 in all)
+.. list-table:: M3 and M5 overflow by structure (run 67, 18,203 in all)
    :header-rows: 1
 
    * - structure
@@ -218,7 +218,7 @@ Where it is
 .. image:: ../doc/pictures/qsr_slice_54_congestion.png
 
 The picture (``doc/pictures/qsr_slice_54_congestion.png``, made by the
-script) shows the cells of run 66 pale in their unit's colour
+script) shows the cells of run 67 pale in their unit's colour
 (``u_quiesce`` orange, ``u_pack`` pink, ``u_shadow`` purple, ``u_ctx_bank``
 green, ``u_desc_store`` blue), the macros grey and the overflowing gcells in
 red. The overflow lies in a band 36 to 90 um up the slice, over the whole
@@ -269,7 +269,7 @@ Not run or not checked
 
 - The route stage's two repair rounds and incremental routes did not run,
   so the timing after global route is without repair.
-- No detailed route ran on run 66.
+- No detailed route ran on run 67.
 - The unit of unnamed cells is inferred from their neighbours, not read
   from the netlist, and the sharing of a gcell's overflow among its nets
   is equal, not weighted by the router's choice of which net to detour.

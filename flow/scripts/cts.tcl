@@ -30,6 +30,8 @@ foreach {gate pin} $cts_root_gates {
   if {$inst eq "NULL"} {
     error "cts: no root gate $gate"
   }
+  # A level's floorplan may already hold the gate in place
+  $inst setPlacementStatus PLACED
   $inst swapMaster [$db findMaster $cts_root_gate_master]
   set pin_box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
   set core [$block getCoreArea]
@@ -139,12 +141,15 @@ if {[dict size $split_nets]} {
 # CLOCK TREE
 # The platform estimates clock wires at 51 ohm/um, while M5 has 19
 set_wire_rc -clock -layer M5
-set cts_options {}
+# A level may add options of its own (cts_options)
+if {![info exists cts_options]} {
+  set cts_options {}
+}
 if {$cts_balance_levels} {
   lappend cts_options -balance_levels
 }
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$cts_options \
-  -root_buf $cts_root_buffer -buf_list $cts_buffers
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_options
 
 # LEAF BUFFERS
 # A leaf buffer that stands far from the middle of its registers moves there,
