@@ -39,7 +39,15 @@ TARGETS = {
         "keep_out_um": 2.16,
         "pins": [("ctx*", "south"), ("m_axi_*", "north"), ("doorbell_*", "north"), ("completion_*", "north"),
                  ("core_*", "north"), ("apb_*", "west"), ("scan_*", "west"), ("test_mode", "west")],
+        "ordered": ["m_axi_wdata*", "m_axi_rdata*"],
         "macros": [("fake*", "pins_face_centre"), ("qsr_slice", "R0")],
+        # Eight bit columns of 64 bits, two over each slice: the beat pins and
+        # each staging lane's register file stand over their column
+        "columns": {"bits": 64, "pins": ["m_axi_wdata*", "m_axi_rdata*"], "lanes": "fakeregfile_64x64"},
+        "centre_pins": {"names": ["m_axi_*", "doorbell_*", "completion_*", "core_rst_n"],
+                        "except": ["m_axi_wdata*", "m_axi_rdata*"], "span_um": 44.0},
+        "clock_pin": "core_clk",
+        "row": {"master": "qsr_slice", "count": 4, "max_channel_um": 12.0, "max_margin_um": 3.888, "max_south_um": 6.48},
         "chains": {"core_clk": 4, "apb_clk": 1},
         "max_layer": "M7",
         "max_supply_layer": "M9",
@@ -234,6 +242,88 @@ def main():
         swapped = [placed[i][2] for i in range(1, len(placed)) if placed[i][1] <= placed[i - 1][1]]
         report.item(placed and not swapped, f"{len(placed)} {pattern} pins in order along their edge"
                     + (f", not {len(swapped)} such as {swapped[:3]}" if swapped else ""))
+
+    # ROW OF SLICES
+    # West to east in name order along the south edge, channels within the
+    # specification's limit, and the core no wider than the row by more than
+    # one 2.16 um core step and one 1.728 um origin period
+    row = target.get("row")
+    if row:
+        members = sorted((inst for inst in macros if inst.getMaster().getName() == row["master"]),
+                         key=lambda inst: natural_key(inst.getName()))
+        boxes = [inst.getBBox() for inst in members]
+        in_order = all(boxes[i].xMin() < boxes[i + 1].xMin() for i in range(len(boxes) - 1))
+        report.item(len(members) == row["count"] and in_order,
+                    f"{len(members)} of {row['count']} {row['master']} in name order from west to east")
+        if len(members) == row["count"] and in_order:
+            channels = [(boxes[i + 1].xMin() - boxes[i].xMax()) / dbu for i in range(len(boxes) - 1)]
+            report.item(all(0 <= channel <= row["max_channel_um"] for channel in channels),
+                        "channels " + ", ".join(f"{channel:.3f}" for channel in channels)
+                        + f" um, at most {row['max_channel_um']:g}")
+            margin = (core.dx() - (boxes[-1].xMax() - boxes[0].xMin())) / dbu
+            report.item(margin <= row["max_margin_um"],
+                        f"core {core.dx() / dbu:.2f} um wide, {margin:.3f} um wider than the row of slices "
+                        f"(at most {row['max_margin_um']:g})")
+            south = max(box.yMin() for box in boxes) - core.yMin()
+            report.item(south <= row["max_south_um"] * dbu,
+                        f"row of slices {south / dbu:.2f} um above the core's south edge (at most {row['max_south_um']:g})")
+
+    # BIT COLUMNS
+    # Column c is the west half (c even) or east half (c odd) of slice c / 2
+    columns = target.get("columns")
+    if columns and row and len(members) == row["count"]:
+        spans = []
+        for box in boxes:
+            middle = (box.xMin() + box.xMax()) // 2
+            spans += [(box.xMin(), middle), (middle, box.xMax())]
+        stray = []
+        for bterm in block.getBTerms():
+            name = bterm.getName()
+            if not any(fnmatch.fnmatch(name, pattern) for pattern in columns["pins"]):
+                continue
+            bit = int(re.search(r"\[(\d+)\]", name).group(1))
+            west, east = spans[bit // columns["bits"]]
+            pin_boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+            if not pin_boxes or not all(west <= (box.xMin() + box.xMax()) // 2 <= east for box in pin_boxes):
+                stray.append(name)
+        report.item(not stray, f"beat pins over their bit columns" + (f", not {len(stray)} such as {stray[:3]}" if stray else ""))
+        for inst in macros:
+            if inst.getMaster().getName() != columns["lanes"]:
+                continue
+            lane = re.search(r"\\?\[(\d+)\\?\]", inst.getName())
+            box = inst.getBBox()
+            if lane is None or int(lane.group(1)) >= len(spans):
+                report.item(False, f"{inst.getName()} has no lane of a bit column")
+                continue
+            west, east = spans[int(lane.group(1))]
+            middle = (box.xMin() + box.xMax()) // 2
+            report.item(west <= middle <= east and box.yMax() >= core.yMax() - keep_out,
+                        f"{inst.getName()} stands at the north edge of column {lane.group(1)} "
+                        f"({west / dbu:.2f} to {east / dbu:.2f} um)")
+
+    centre_pins = target.get("centre_pins")
+    if centre_pins:
+        half = centre_pins["span_um"] * dbu / 2
+        outside = []
+        for bterm in block.getBTerms():
+            name = bterm.getName()
+            if not any(fnmatch.fnmatch(name, pattern) for pattern in centre_pins["names"]):
+                continue
+            if any(fnmatch.fnmatch(name, pattern) for pattern in centre_pins["except"]):
+                continue
+            for pin in bterm.getBPins():
+                for box in pin.getBoxes():
+                    if abs((box.xMin() + box.xMax()) / 2 - centre_x) > half:
+                        outside.append(name)
+        report.item(not outside, f"AXI control, doorbell and completion pins within {centre_pins['span_um']:g} um "
+                    "of the north edge's centre" + (f", not {len(outside)} such as {outside[:3]}" if outside else ""))
+    clock_pin = target.get("clock_pin")
+    if clock_pin:
+        bterm = block.findBTerm(clock_pin)
+        pin_boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()] if bterm else []
+        off = [abs((box.xMin() + box.xMax()) / 2 - centre_x) / dbu for box in pin_boxes]
+        report.item(bool(off) and max(off) <= 2.16, f"{clock_pin} within 2.16 um of the north edge's centre"
+                    + (f", not {max(off):.2f} um from it" if off and max(off) > 2.16 else ""))
 
     # ROUTING LAYERS
     top = layer_number(tech, target["max_layer"])

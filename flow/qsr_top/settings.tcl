@@ -1,21 +1,12 @@
 # FLOORPLAN
 set utilisation 0.52            ;# over the core less the slices
 set aspect 0.5                  ;# core height over width
-# The strip above the slices carries the buses between the slices, the merge,
-# the staging buffer, the CRC and the AXI master along its length: 3,914 nets
-# crossed its middle on horizontal layers (run 55), more than the roughly
-# 3,700 tracks that M2, M4 and M6 offer across a strip of 80 um with a quarter
-# of them kept free. With a strip of 80 um the route overflowed by 93,721
-# (run 54) and 90,138 (run 55), with one of 125 um by 41 (run 57). The core
-# keeps its 2 : 1 outline around the taller strip, so it is wider than the
-# row of slices, and the row stands in the middle of the south edge.
-set strip_height 125.28         ;# um, at least, from the slices' top edge to the core's
+# The row of slices sets the core's width and the 2 : 1 outline its height.
+# The datapath stands in eight bit columns over the slices, so only the
+# crossbar's share of the buses runs along the strip above them.
 set core_margin 2.16            ;# um
 set macro_halo 2.16             ;# um of free rows beside the macros
-# The widest channel under 12 um on the 1.728 um origin grid. Global route
-# overflowed by 96,491 at 4.32 um and by 9,222 here, nearly all of it at the
-# staging groups.
-set channel 11.232              ;# um between slices, before the origins round up to the 1.728 um track period
+set channel 0.0                 ;# um between slices, before the origins round up to the 1.728 um track period
 set buffer_rows 3               ;# rows of port buffers under the slices
 
 # ROUTING
@@ -54,17 +45,14 @@ set scan_enable_tile 8.64       ;# um, a square that holds about 30 SE pins
 set asynchronous_inputs {core_rst_n apb_rst_n}
 
 # MACROS
-# Narrower than two halos, so that no row segment is left between the files
-# for a tap whose rails no strap reaches
-set staging_channel 3.456       ;# um of routing on the pin side of each register file
-# Room east of the MSI-X table for its own logic, ahead of the west staging group
-set staging_msix_gap 21.6       ;# um
 set msix_gap 6.48               ;# um between the MSI-X halves, for the first one's pins
+# Room east of the MSI-X table for its own logic, ahead of staging lane 0
+set staging_msix_gap 10.8       ;# um
 
 # PINS
-# The 1,270 host pins over the AXI master, at every second M5 and M7 track,
-# need 70 um of the north edge
-set host_span 80.0              ;# um, centred on the core
+# Centre window of the north edge for the AXI address, response and control
+# pins, wuser and ruser, and the doorbell and completion pins
+set centre_pin_span 40.0        ;# um
 
 # CLOCK TREE
 # No root gate at the top. The slice pins take the insertion that the slice's

@@ -29,17 +29,25 @@ foreach inst [$block getInsts] {
 }
 set step 2.16
 if {$level eq "qsr_top"} {
-  # The row of slices sets the width, and the height follows the aspect
+  # The row of slices sets the width, and the height follows the aspect.
+  # Slice origins sit on the 1.728 um track period (macros.tcl), so the row
+  # starts at the first period inside the core and each slice takes whole
+  # periods.
   set slice [[lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "qsr_slice" ? $inst : [continue]}}] 0] getMaster]
   set slice_width [expr {[$slice getWidth] / double($dbu)}]
   set slice_height [expr {[$slice getHeight] / double($dbu)}]
-  set core_width [expr {ceil((4 * ($slice_width + 1.728) + 3 * $channel) / $step) * $step}]
-  # The row of slices stands on the port buffer rows and the halo, at most
-  # one 4.32 um origin step higher
-  set row_lift [expr {$buffer_rows * 0.27 + $macro_halo + 4.32}]
-  set strip_core_height [expr {ceil(($slice_height + $row_lift + $strip_height) / $step) * $step}]
-  set core_width [expr {max($core_width, ceil($strip_core_height / $aspect / $step) * $step)}]
+  set period 1.728
+  set row_start [expr {ceil($core_margin / $period - 1e-9) * $period}]
+  set slice_pitch [expr {ceil(($slice_width + $channel) / $period - 1e-9) * $period}]
+  set row_end [expr {$row_start + 3 * $slice_pitch + $slice_width}]
+  set core_width [expr {ceil(($row_end - $core_margin) / $step - 1e-9) * $step}]
   set core_height [expr {round($core_width * $aspect / $step) * $step}]
+  # The row stands on the port buffer rows and the halo, rounded up to the
+  # 4.32 um origin period
+  set row_bottom [expr {ceil(($core_margin + $buffer_rows * 0.27 + $macro_halo) / 4.32 - 1e-9) * 4.32}]
+  set strip [expr {$core_margin + $core_height - $row_bottom - $slice_height}]
+  puts $report [format "slices %.3f um apart, row %.3f to %.3f um, strip %.2f um" \
+    [expr {$slice_pitch - $slice_width}] $row_start $row_end $strip]
   set slice_area [expr {4 * $slice_width * $slice_height}]
   set macro_area [expr {$macro_area - $slice_area}]
   set free_area [expr {$core_width * $core_height - $slice_area}]

@@ -98,4 +98,9 @@ tee -file $report -append -quiet {report_worst_slack -min -digits 1}
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $report -append -quiet {report_checks -path_delay max -corner slow -group_path_count 10 -format end}
 tee -file $report -append -quiet {report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1}
+
+# Level's own figures on the placed floorplan
+if {[file exists $::env(FLOW_CONFIG)/strip_report.tcl]} {
+  source $::env(FLOW_CONFIG)/strip_report.tcl
+}
 write_db $::env(FLOW_OUT)
