@@ -10,8 +10,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+# The mesh carries each bump's share of the current to the staging register
+# files, 3 mW each (4.8 mA at 0.63 V) on 234 um2, about nine times the top's
+# mean density. Bumps now stand within 20 um of every file, where run 64's
+# 3.34% came from files up to 43 um beyond the last bump row. The kit allows
+# straps of at most 2 um on M8 and M9, so the pitch halves instead: 2 um
+# straps every 10 um hold two and a half times the metal of run 64's 1.6 um
+# every 20 um, and cost no signal tracks, since signals stop at M7.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

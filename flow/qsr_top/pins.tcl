@@ -106,3 +106,8 @@ foreach index {0 1 2 3} {
       -pin_size {0.024 0.2} -force_to_die_boundary
   }
 }
+
+# REGISTER ANCHORS
+if {$guide_registers} {
+  source $::env(FLOW_CONFIG)/guide.tcl
+}

@@ -49,6 +49,10 @@ set msix_gap 6.48               ;# um between the MSI-X halves, for the first on
 # Room east of the MSI-X table for its own logic, ahead of staging lane 0
 set staging_msix_gap 10.8       ;# um
 
+# The datapath's registers are placed by name in their slice's stage or
+# their bit column before global placement (guide.tcl)
+set guide_registers 1
+
 # PINS
 # Centre window of the north edge for the AXI address, response and control
 # pins, wuser and ruser, and the doorbell and completion pins
