@@ -6,7 +6,12 @@ set aspect 0.5                  ;# core height over width
 # crossbar's share of the buses runs along the strip above them.
 set core_margin 2.16            ;# um
 set macro_halo 2.16             ;# um of free rows beside the macros
-set channel 0.0                 ;# um between slices, before the origins round up to the 1.728 um track period
+# Today's merge is a flat four-to-one select, so about 3,200 nets cross the
+# strip's middle. With 0.864 um between slices (a 56.16 um strip) the placed
+# top's global route overflowed by 345,891 (run 70). The widest channel
+# under the specification's 12 um that keeps the slice origins on the
+# 1.728 um period gives a strip of 73.44 um.
+set channel 11.232              ;# um between slices, before the origins round up to the 1.728 um track period
 set buffer_rows 3               ;# rows of port buffers under the slices
 
 # ROUTING
@@ -49,9 +54,13 @@ set msix_gap 6.48               ;# um between the MSI-X halves, for the first on
 # Room east of the MSI-X table for its own logic, ahead of staging lane 0
 set staging_msix_gap 10.8       ;# um
 
-# The datapath's registers are placed by name in their slice's stage or
-# their bit column before global placement (guide.tcl)
-set guide_registers 1
+# The datapath's registers can be placed by name in their slice's stage or
+# their bit column before global placement (guide.tcl). With today's flat
+# select this doubled the placed wire length and raised the nets across the
+# strip's middle from 3,159 to 3,816 (run 71), since each slice's 512 stage
+# registers then send their outputs to all eight columns, so it stays off
+# until the merge is built in pairs and columns.
+set guide_registers 0
 
 # PINS
 # Centre window of the north edge for the AXI address, response and control

@@ -1,0 +1,176 @@
+Top floorplan in bit columns
+============================
+
+The first pass put the CRC, the AXI master and its host pins at the middle
+of the north edge and the staging register files at the two ends, so every
+beat crossed the strip twice. Runs 70 to 72 build the top in eight bit
+columns instead, on the netlist of today's RTL (52,815 cells, the flat
+four-to-one merge) and on the slice's early views of 116.64 x 172.80 um.
+
+Floorplan
+---------
+
+The core is as wide as the row of four slices and the 2 : 1 outline sets its
+height. The slices stand along the south edge, west to east in slice order,
+all R0, over three rows of port buffers. Slice origins stay on the 1.728 um
+track period, so a slice of 116.64 um leaves 0.864 um between neighbours at a
+channel setting of 0.
+
+Column c holds bits 64c to 64c+63 and is the west (c even) or east (c odd)
+half of slice c/2, 58.32 um wide. Over each column the scripts place, by
+query:
+
+* the ``m_axi_wdata`` and ``m_axi_rdata`` pins of its bits on the north edge,
+  in bit order, ``wdata`` and ``rdata`` of one bit side by side on M5
+  (``flow/qsr_top/pins.tcl``);
+* staging lane c's register file at the north edge in the middle of the
+  column, mirrored west of the centre so that every file's pins face the
+  centre (``flow/qsr_top/macros.tcl``). Lane 0 moves east of the MSI-X table
+  and 10.8 um of room for its logic, and still stands in column 0.
+
+The MSI-X halves stand at the far west of the strip. The AXI address,
+response and control pins, ``wuser`` and ``ruser``, ``core_rst_n`` and the
+doorbell and completion pins share a 40 um window at the centre of the north
+edge, ``core_clk`` is in its middle, APB and scan are on the west edge above
+the slices, and each context pin stands under its slice pin. The place stage
+now writes ``reports/strip.txt`` (``flow/qsr_top/strip_report.tcl``): the
+nets that cross the strip's middle and each register file's centre line, the
+worst line on a 4.32 um sweep, and the utilisation of each quarter of the
+core and of the whole free area. A strip net has a pin at or above the
+slices' north edge, and it crosses a line when its pins lie on both sides.
+
+Every run used two threads, the do-stage targets from floorplan to the
+placed top's global route (``flow/scripts/global_route.tcl``, a quarter of
+the tracks kept free), and the slice views copied from the shared build's
+``views.early``.
+
+Run 70: channel 0, no guidance
+------------------------------
+
+::
+
+   slices 0.864 um apart, row 3.456 to 472.608 um, strip 56.16 um
+   core 470.88 x 235.44 um, die 475.20 x 239.76 um
+   nets across the centre (x = 237.60 um): 3159
+   most nets across one line: 3305 at x = 218.16 um
+   quarter 0 (over slice 0): 44.8% of 7598 um2
+   quarter 1 (over slice 1): 49.6% of 7523 um2
+   quarter 2 (over slice 2): 50.5% of 7561 um2
+   quarter 3 (over slice 3): 29.7% of 7561 um2
+   free area: 43.6% of 30242 um2
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              799288        630363           78.87%            16 /  1 / 163056
+   M3              993111        562610           56.65%             2 /  7 / 40988
+   M4              780491        569650           72.99%            11 /  1 / 102697
+   M5              747602        260352           34.82%             1 /  5 / 14869
+   M6              548855        350646           63.89%             7 /  0 / 23198
+   M7              543551         25176            4.63%             1 /  6 / 1083
+   Total          4412898       2398797           54.36%            38 / 20 / 345891
+
+The free area is used at 43.6% once placed, against 12.7% in run 58, and
+the quarters range from 29.7% (east) to 50.5%. The strip did not route. About
+3,200 nets cross its middle, as many as in the first pass, and a 56 um strip
+offers about 2,600 horizontal tracks on M2, M4 and M6 with a quarter kept
+free, and about 1,600 where a register file blocks M2 and M4. The overflow
+lies between x = 120 and 360 um, and more than half of it in tiles over the
+slices, where the router pushed the strip's nets out onto M7. Of the nets
+across the centre after global placement, 1,783 are driven by unnamed logic
+(the merge select and CRC trees), 512 by the slices' save lanes, 254 by the
+R beat register and 176 by the register files' read data.
+
+The count is set by the flat four-to-one select of today's merge: each
+slice's 256-bit lane reaches all eight columns, and each column's read data
+reaches all four slices' restore registers.
+
+Run 71: register anchors
+------------------------
+
+Run 71 placed the datapath's registers, found by name, before global
+placement (``flow/qsr_top/guide.tcl``): each slice's stage registers
+(``u_merge.held_data``, ``broadcast_data``, ``restore_data``, 1,024 a slice)
+over the slice's lane pins, and each column's ``m_axi_wdata``,
+``stage_data``, ``beat_data``, ``staging_write_data``, CRC partial and MSI-X
+save registers (352 a column) at its north edge, fixed at every second
+register width. Everything else was as in run 70, except the power grid
+(M8 and M9 straps of 2 um every 10 um, which no signal uses).
+
+::
+
+   nets across the centre (x = 237.60 um): 3816
+   most nets across one line: 5319 at x = 287.28 um
+   quarter 0 (over slice 0): 55.2% of 7598 um2
+   quarter 1 (over slice 1): 47.0% of 7523 um2
+   quarter 2 (over slice 2): 47.6% of 7561 um2
+   quarter 3 (over slice 3): 47.4% of 7561 um2
+   free area: 49.3% of 30242 um2
+
+RUN71_ROUTE
+
+The anchors made it worse. The placed wire length doubled (2.03 against
+1.09 million um), and the worst line carries 5,319 nets against 3,305. With
+the flat select, each slice's 512 held registers feed all eight columns, so
+fixing them over the slice sends 512 outputs along the strip, where the
+placer had put them beside the selects and sent the 256 lane inputs instead.
+The guidance stays in the scripts, off (``guide_registers`` 0), with its name
+patterns listed at its top, so that it can be tried again once the merge is
+built in pairs and columns.
+
+Run 72: the widest channel
+--------------------------
+
+RUN72
+
+Figures against the first pass
+------------------------------
+
+TABLE
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` now holds the top to its columns: the slices
+in name order with channels of at most 12 um, the core no more than 3.888 um
+wider than the row (one 2.16 um core step and one 1.728 um origin period),
+the row at most 6.48 um above the core's south edge, the beat pins in bit
+order over their columns, each register file at the north edge of its lane's
+column, the AXI control and record pins within 44 um of the north edge's
+centre and ``core_clk`` within 2.16 um of it. On run 70's placed database it
+passes every item but the free-area utilisation, which is open in the
+pending list. Run 64's placed database, with the first pass's floorplan,
+is a bad input for it, and it fails with exit 1::
+
+   FAIL  512 m_axi_wdata* pins in order along their edge, not 257 such as ['m_axi_wdata[1]', 'm_axi_wdata[4]', 'm_axi_wdata[7]']
+   FAIL  512 m_axi_rdata* pins in order along their edge, not 277 such as ['m_axi_rdata[1]', 'm_axi_rdata[2]', 'm_axi_rdata[3]']
+   FAIL  core 613.44 um wide, 113.184 um wider than the row of slices (at most 3.888)
+   FAIL  beat pins over their bit columns, not 863 such as ['m_axi_rdata[0]', 'm_axi_rdata[100]', 'm_axi_rdata[101]']
+   FAIL  u_staging.g_lane\[1\].u_regfile.u_macro stands at the north edge of column 1 (117.07 to 175.39 um)
+   FAIL  AXI control, doorbell and completion pins within 44 um of the north edge's centre, not 225 such as ['completion_data[0]', 'completion_data[10]', 'completion_data[11]']
+   check_floorplan qsr_top: 11 failed, 1 open
+
+(five more lines of the same kind for lanes 2 to 6).
+
+Power grid
+----------
+
+The bumps now stand on a 40 um grid centred on the core, with as many rows
+and columns as bring the outer ones within half a pitch of every core edge
+(``scripts/bump_sources.py``, which stops if they do not). The M8 and M9
+straps are 2 um every 10 um, two and a half times the metal of run 64, for
+the register files' 4.8 mA each at the north edge. The kit allows at most
+2 um on these layers (PDN-0107 at 3.2 um). The ``[power]`` sources of
+``signoff/qsr_top.toml`` were regenerated from RUN_BUMPS. IR drop was not
+measured: the sign-off command judges it only on the final database, and
+``--early`` runs no IR check.
+
+Not run or still open
+---------------------
+
+* No clock tree, detailed route or sign-off was run on these floorplans.
+* Placement timing got worse with the narrower strip (run 70: -210.8 ps,
+  TNS -209.1 ns with ideal clocks, against -65.8 ps and -1.45 ns in run 58),
+  and was not studied.
+* The slice stages in this build folder were not rebuilt, so the top's
+  stages ran through the do-stage targets rather than the stage hashes.
+* The plan's description of the top floorplan in ``doc/plan.rst`` still
+  describes the first pass.
