@@ -72,3 +72,29 @@ of one ``NAND2x1`` cell (rewired by a scratch odb script):
 
 Run 48's placed top passed the scan-port item with its 42 scan ports (0
 failed, 1 open: free-area utilisation 26.9% of 48,756 um2).
+
+Bit columns
+-----------
+
+The top's items for the bit-column floorplan (slice row and channels, core
+width against the row, beat pins over their columns and in bit order, each
+register file in its lane's column, the centre pins and ``core_clk``) were
+checked on two placed databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - failed items
+     - exit
+   * - run 70 (bit columns)
+     - 0 (free-area utilisation open)
+     - 0
+   * - run 64 (first pass, a bad input for the new items)
+     - 11
+     - 1
+
+The failures on run 64 are the beat pins out of bit order and off their
+columns, the core 113.184 um wider than the row of slices, six register files
+outside their lanes' columns and 225 record and AXI control pins outside the
+centre window (``runs/top-bit-columns.rst``).

@@ -684,6 +684,36 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - clock-macro-buffers
+   * - 70
+     - ``qsr_top``, commit 363c409, bit columns with 0.864 um between slices (core 470.88 x 235.44 um, strip 56.16 um), early slice views of 116.64 x 172.80 um, two threads
+     - global route of the placed top, ideal clocks, a quarter of the tracks free; 3,159 nets across the strip's middle, free area 43.6% (quarters 44.8, 49.6, 50.5, 29.7%)
+     - -623.7 (global route)
+     - -1,074.9 (global route)
+     - -2.4 (placement)
+     - 345,891 (route, derated; M2 163,056, M4 102,697, M3 40,988)
+     - \-
+     - 93,813 (placement, slices included)
+     - top-bit-columns
+   * - 71
+     - ``qsr_top``, commit 8ff2d85, run 70 with the datapath registers anchored by name over their slices and columns, M8 and M9 straps of 2 um every 10 um, two threads
+     - global route of the placed top, ideal clocks; 3,816 nets across the middle, 5,319 at the worst line, free area 49.3%; anchors left off
+     - -1,657.5 (global route)
+     - -3,507.7 (global route)
+     - -2.4 (placement)
+     - 1,698,656 (route, derated; M2 657,239, M4 484,265)
+     - \-
+     - 95,533 (placement, slices included)
+     - top-bit-columns
+   * - 72
+     - ``qsr_top``, commit b76cc56, run 70 with 11.232 um between slices (core 503.28 x 252.72 um, strip 73.44 um), two threads
+     - global route of the placed top, ideal clocks; 3,387 nets across the strip's middle, free area 28.4% (quarters 25.1, 39.8, 40.2, 8.6%); placement -76.3 ps, TNS -4.1 ns; best of runs 70 to 72, kept
+     - -340.5 (global route)
+     - -303.7 (global route)
+     - -2.4 (placement)
+     - 111,152 (route, derated; M2 46,358, M4 39,472, M6 13,525)
+     - \-
+     - 93,847 (placement, slices included)
+     - top-bit-columns
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

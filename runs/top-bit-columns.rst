@@ -105,7 +105,13 @@ register width. Everything else was as in run 70, except the power grid
    quarter 3 (over slice 3): 47.4% of 7561 um2
    free area: 49.3% of 30242 um2
 
-RUN71_ROUTE
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              798721       1268370          158.80%            35 /  2 / 657239
+   M4              780491       1077807          138.09%            23 /  1 / 484265
+   M6              548855        577396          105.20%            14 /  1 / 169605
+   Total          4412331       4546886          103.05%            79 / 36 / 1698656
 
 The anchors made it worse. The placed wire length doubled (2.03 against
 1.09 million um), and the worst line carries 5,319 nets against 3,305. With
@@ -119,12 +125,119 @@ built in pairs and columns.
 Run 72: the widest channel
 --------------------------
 
-RUN72
+Run 72 went back to run 70's placement (no anchors) and set the channel to
+11.232 um, the widest under the specification's 12 um that keeps the slice
+origins on the 1.728 um period. Each micron of channel adds 1.5 um of strip.
+
+::
+
+   slices 11.232 um apart, row 3.456 to 503.712 um, strip 73.44 um
+   core 503.28 x 252.72 um, die 507.60 x 257.04 um
+   nets across the centre (x = 253.80 um): 3387
+   nets across u_staging.g_lane\[3\].u_regfile.u_macro (x = 220.18 um): 3038
+   nets across u_staging.g_lane\[4\].u_regfile.u_macro (x = 289.30 um): 3164
+   most nets across one line: 3460 at x = 270.00 um
+   quarter 0 (over slice 0): 25.1% of 11642 um2
+   quarter 1 (over slice 1): 39.8% of 11642 um2
+   quarter 2 (over slice 2): 40.2% of 11642 um2
+   quarter 3 (over slice 3): 8.6% of 11642 um2
+   free area: 28.4% of 46567 um2
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1262715        584619           46.30%             9 /  1 / 46358
+   M3             1539527        528998           34.36%             1 /  6 / 10450
+   M4             1211229        568607           46.94%            10 /  1 / 39472
+   M5             1135234        276759           24.38%             1 /  5 / 1191
+   M6              819175        366465           44.74%             7 /  1 / 13525
+   M7              810707         39928            4.93%             1 /  6 / 156
+   Total          6778587       2365376           34.89%            29 / 20 / 111152
+
+The overflow fell to a third of run 70's, but the strip still does not
+route. About 3,400 nets cross the middle of a strip that offers about 3,400
+horizontal tracks with a quarter kept free, and about 2,400 at the register
+files of lanes 3 and 4, which carry 3,038 and 3,164. All the reported
+overflow lies between x = 120 and 360 um, half of it at the strip's height
+and half below it, in the channels and over the slices. The placement's
+setup improved with the room (-76.3 ps, TNS -4.1 ns with ideal clocks,
+against -210.8 ps and -209.1 ns in run 70).
+
+Run 72 is the best of the three and its floorplan stays in the scripts,
+although it misses both the "no overflow" judgement and the free-area
+target (28.4%). The flat select's nets at the centre exceed what a strip
+within the 12 um channel limit can carry, so the floorplan alone cannot make
+the top route. The merge built in pairs and columns (neighbour-first) is
+expected to leave about 1,000 data wires at the centre. The next
+measurement is the same count and route on that netlist, at 0.864 um first.
 
 Figures against the first pass
 ------------------------------
 
-TABLE
+Run 64's placed database has run 58's floorplan, and the strip report was
+run on it as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 58 / 64 (first pass)
+     - run 70
+     - run 71
+     - run 72
+   * - core (um)
+     - 613.44 x 306.72
+     - 470.88 x 235.44
+     - 470.88 x 235.44
+     - 503.28 x 252.72
+   * - die (um)
+     - 617.76 x 311.04
+     - 475.20 x 239.76
+     - 475.20 x 239.76
+     - 507.60 x 257.04
+   * - space between slices (um)
+     - 11.232
+     - 0.864
+     - 0.864
+     - 11.232
+   * - strip (um)
+     - 127.44
+     - 56.16
+     - 56.16
+     - 73.44
+   * - free-area utilisation, placed
+     - 12.7% of 107,533 um2
+     - 43.6% of 30,242 um2
+     - 49.3%
+     - 28.4% of 46,567 um2
+   * - quarters, west to east
+     - 9.1, 27.2, 14.3, 3.9%
+     - 44.8, 49.6, 50.5, 29.7%
+     - 55.2, 47.0, 47.6, 47.4%
+     - 25.1, 39.8, 40.2, 8.6%
+   * - nets across the middle
+     - 3,914 (run 55, x = 300 um); 3,362 (run 64)
+     - 3,159
+     - 3,816
+     - 3,387
+   * - most across one line
+     - 3,672 (run 64)
+     - 3,305
+     - 5,319
+     - 3,460
+   * - global-route overflow, placed, a quarter of the tracks free
+     - 2 (run 58)
+     - 345,891
+     - 1,698,656
+     - 111,152
+   * - placement setup, ideal clocks
+     - -65.8 ps, TNS -1.45 ns (run 58)
+     - -210.8 ps, -209.1 ns
+     - -682.4 ps, -1,560.7 ns
+     - -76.3 ps, -4.1 ns
+   * - static IR drop, top
+     - 3.34% VDD, 3.26% VSS (run 64)
+     - not measured
+     - not measured
+     - not measured
 
 Floorplan check
 ---------------
@@ -135,9 +248,9 @@ wider than the row (one 2.16 um core step and one 1.728 um origin period),
 the row at most 6.48 um above the core's south edge, the beat pins in bit
 order over their columns, each register file at the north edge of its lane's
 column, the AXI control and record pins within 44 um of the north edge's
-centre and ``core_clk`` within 2.16 um of it. On run 70's placed database it
-passes every item but the free-area utilisation, which is open in the
-pending list. Run 64's placed database, with the first pass's floorplan,
+centre and ``core_clk`` within 2.16 um of it. On the placed databases of
+runs 70 and 72 it passes every item but the free-area utilisation, which is
+open in the pending list. Run 64's placed database, with the first pass's floorplan,
 is a bad input for it, and it fails with exit 1::
 
    FAIL  512 m_axi_wdata* pins in order along their edge, not 257 such as ['m_axi_wdata[1]', 'm_axi_wdata[4]', 'm_axi_wdata[7]']
@@ -159,17 +272,20 @@ and columns as bring the outer ones within half a pitch of every core edge
 straps are 2 um every 10 um, two and a half times the metal of run 64, for
 the register files' 4.8 mA each at the north edge. The kit allows at most
 2 um on these layers (PDN-0107 at 3.2 um). The ``[power]`` sources of
-``signoff/qsr_top.toml`` were regenerated from RUN_BUMPS. IR drop was not
-measured: the sign-off command judges it only on the final database, and
-``--early`` runs no IR check.
+``signoff/qsr_top.toml`` were regenerated from run 72's power grid (13 x 7
+bumps, the outer ones at most 11.64 um inside the core edge). IR drop was
+not measured, because the sign-off command judges it only on the final
+database and ``--early`` runs no IR check.
 
 Not run or still open
 ---------------------
 
 * No clock tree, detailed route or sign-off was run on these floorplans.
-* Placement timing got worse with the narrower strip (run 70: -210.8 ps,
-  TNS -209.1 ns with ideal clocks, against -65.8 ps and -1.45 ns in run 58),
-  and was not studied.
+* Placement timing in run 70's narrow strip (-210.8 ps, TNS -209.1 ns)
+  was not studied.
+* The register files at the centre (lanes 3 and 4) stand where the most
+  nets cross. Moving them toward the outer edge of their columns was not
+  tried.
 * The slice stages in this build folder were not rebuilt, so the top's
   stages ran through the do-stage targets rather than the stage hashes.
 * The plan's description of the top floorplan in ``doc/plan.rst`` still
