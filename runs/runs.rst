@@ -684,6 +684,16 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - clock-macro-buffers
+   * - 66
+     - ``qsr_slice`` at 54% (``utilisation`` 0.54, the placer's density raised from 0.50 to 0.55 by the tool), commit fa45762, two threads
+     - global route without repair: overflow by unit and structure, none holding most (``runs/slice-54-congestion.rst``)
+     - -194.6 (global route)
+     - -20.8 (global route)
+     - -91.5 (global route)
+     - 18,270 (route, derated; M3 10,799, M5 7,404)
+     - \-
+     - 8,705 (placed)
+     - slice-54-congestion
    * - 70
      - ``qsr_top``, commit 363c409, bit columns with 0.864 um between slices (core 470.88 x 235.44 um, strip 56.16 um), early slice views of 116.64 x 172.80 um, two threads
      - global route of the placed top, ideal clocks, a quarter of the tracks free; 3,159 nets across the strip's middle, free area 43.6% (quarters 44.8, 49.6, 50.5, 29.7%)

@@ -48,6 +48,7 @@ TARGETS = {
                         "except": ["m_axi_wdata*", "m_axi_rdata*"], "span_um": 44.0},
         "clock_pin": "core_clk",
         "row": {"master": "qsr_slice", "count": 4, "max_channel_um": 12.0, "max_margin_um": 3.888, "max_south_um": 6.48},
+        "channel_um": 12.0,
         "chains": {"core_clk": 4, "apb_clk": 1},
         "max_layer": "M7",
         "max_supply_layer": "M9",
@@ -215,6 +216,16 @@ def main():
             intruders = [cell.getName() for cell in cells if overlaps(rect(cell.getBBox()), zone)]
             report.item(not intruders, f"{name} keeps {target['keep_out_um']} um free of cells"
                         + (f", not {len(intruders)} such as {intruders[:3]}" if intruders else ""))
+
+    # CHANNELS
+    # The slices stand in one row, so each channel is the gap between the
+    # outlines of two neighbours
+    if "channel_um" in target:
+        row = sorted((rect(inst.getBBox()) for inst in slices), key=lambda box: box.xMin())
+        gaps = [(right.xMin() - left.xMax()) / dbu for left, right in zip(row, row[1:])]
+        report.item(len(row) > 1 and all(0 <= gap <= target["channel_um"] for gap in gaps),
+                    f"channels between {len(row)} slices " + ", ".join(f"{gap:.3f}" for gap in gaps)
+                    + f" um, at most {target['channel_um']:.0f} um")
 
     # PINS
     wrong = []
