@@ -4,18 +4,18 @@
 # bit column's beat, staging-write, CRC and MSI-X save registers at the north
 # edge of the column. The global placer then puts the logic between them, so
 # that a beat's bits stay in their column. Each entry gives a name pattern
-# whose first index is a bit, and the bits that one slice or column holds.
+# whose first index is a bit, or a slice or column where that index is the
+# generate loop's, and the indices that one slice or column holds.
 set slice_registers {
-  {u_merge\.held_data 512}
-  {u_merge\.broadcast_data 512}
-  {u_merge\.restore_data 256}
+  {u_merge\.g_slice 1}
 }
 set column_registers {
   {u_axi_master\.m_axi_wdata 64}
+  {u_axi_master\.skid_data 64}
   {u_axi_master\.stage_data 64}
   {u_axi_master\.beat_data 64}
-  {u_merge\.staging_write_data 64}
-  {u_crc\.partial 32}
+  {u_merge\.g_column 1}
+  {u_crc\.g_column 1}
   {u_msix\.save_data 64}
 }
 set anchor_spacing 2.0          ;# row length per register, in register widths

@@ -58,8 +58,8 @@ set staging_msix_gap 10.8       ;# um
 # their bit column before global placement (guide.tcl). With today's flat
 # select this doubled the placed wire length and raised the nets across the
 # strip's middle from 3,159 to 3,816 (run 71), since each slice's 512 stage
-# registers then send their outputs to all eight columns, so it stays off
-# until the merge is built in pairs and columns.
+# registers then sent their outputs to all eight columns. Its name patterns
+# now follow the merge built in pairs and columns, where it is untried.
 set guide_registers 0
 
 # PINS
