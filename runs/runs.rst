@@ -724,6 +724,16 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 93,847 (placement, slices included)
      - top-bit-columns
+   * - 73
+     - ``qsr_top``, commit 4abb474 (the merge built in pairs and columns, 59,564 cells), run 72's floorplan, two threads
+     - global route of the placed top, ideal clocks; 2,847 nets across the strip's middle, free area 29.5% (quarters 26.9, 39.3, 39.9, 11.9%); placement -31.3 ps, TNS -0.37 ns; overflow gathered at the register files of lanes 3 and 4
+     - -340.5 (global route)
+     - -524.9 (global route)
+     - -2.4 (placement)
+     - 60,705 (route, derated; M4 25,567, M2 24,006, M6 7,278)
+     - \-
+     - 94,364 (placement, slices included)
+     - top-bit-columns
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

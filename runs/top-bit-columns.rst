@@ -4,8 +4,9 @@ Top floorplan in bit columns
 The first pass put the CRC, the AXI master and its host pins at the middle
 of the north edge and the staging register files at the two ends, so every
 beat crossed the strip twice. Runs 70 to 72 build the top in eight bit
-columns instead, on the netlist of today's RTL (52,815 cells, the flat
-four-to-one merge) and on the slice's early views of 116.64 x 172.80 um.
+columns instead, on the netlist of the flat four-to-one merge (52,815
+cells), and run 73 on that of the merge built in pairs and columns, all on
+the slice's early views of 116.64 x 172.80 um.
 
 Floorplan
 ---------
@@ -41,8 +42,8 @@ slices' north edge, and it crosses a line when its pins lie on both sides.
 
 Every run used two threads, the do-stage targets from floorplan to the
 placed top's global route (``flow/scripts/global_route.tcl``, a quarter of
-the tracks kept free), and the slice views copied from the shared build's
-``views.early``.
+the tracks kept free), and the slice's early views of run 64's slice global
+route (``build/flow/qsr_slice/views.early``).
 
 Run 70: channel 0, no guidance
 ------------------------------
@@ -166,8 +167,46 @@ although it misses both the "no overflow" judgement and the free-area
 target (28.4%). The flat select's nets at the centre exceed what a strip
 within the 12 um channel limit can carry, so the floorplan alone cannot make
 the top route. The merge built in pairs and columns (neighbour-first) is
-expected to leave about 1,000 data wires at the centre. The next
-measurement is the same count and route on that netlist, at 0.864 um first.
+expected to leave about 1,000 data wires at the centre, and run 73 measures
+it on this floorplan.
+
+Run 73: the merge in pairs and columns
+--------------------------------------
+
+The merge built in pairs and columns (slices 0 and 1, and 2 and 3, merged
+above their channel, then a select and staging write register per column)
+landed in main during this work. Run 73 took that RTL (commit 4abb474,
+59,564 cells) through synthesis and run 72's floorplan to the placed top's
+global route, with no other change.
+
+::
+
+   nets across the centre (x = 253.80 um): 2847
+   nets across u_staging.g_lane\[3\].u_regfile.u_macro (x = 220.18 um): 2910
+   nets across u_staging.g_lane\[4\].u_regfile.u_macro (x = 289.30 um): 2767
+   most nets across one line: 3112 at x = 235.44 um
+   quarter 0 (over slice 0): 26.9% of 11642 um2
+   quarter 1 (over slice 1): 39.3% of 11642 um2
+   quarter 2 (over slice 2): 39.9% of 11642 um2
+   quarter 3 (over slice 3): 11.9% of 11642 um2
+   free area: 29.5% of 46567 um2
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1256777        565749           45.02%             8 /  1 / 24006
+   M4             1211229        577313           47.66%             9 /  1 / 25567
+   M6              819175        371830           44.74%             6 /  1 / 7278
+   Total          6772649       2383610           35.19%            27 / 18 / 60705
+
+The overflow fell to 60,705 and placement setup to -31.3 ps (TNS -0.37 ns,
+ideal clocks), but the strip still does not route. The nets across the
+middle fell by 540, not by the 1,000 that the plan expects. What is left
+sits at the register files of lanes 3 and 4, not at the centre line
+between them: of the overflow in the router's report, 9,689 lies between
+x = 200 and 240 um and 6,636 between 280 and 320 um, against 1,799 between
+them. Lanes 3 and 4 stand where about 2,800 to 2,900 nets pass and only
+M6 crosses a file, so the next attempt should move these two files toward
+the outer edge of their columns, and only then narrow the channel again.
+Register anchors with the new name patterns were not tried.
 
 Figures against the first pass
 ------------------------------
@@ -183,58 +222,70 @@ run on it as it stands.
      - run 70
      - run 71
      - run 72
+     - run 73 (merge in columns)
    * - core (um)
      - 613.44 x 306.72
      - 470.88 x 235.44
      - 470.88 x 235.44
+     - 503.28 x 252.72
      - 503.28 x 252.72
    * - die (um)
      - 617.76 x 311.04
      - 475.20 x 239.76
      - 475.20 x 239.76
      - 507.60 x 257.04
+     - 507.60 x 257.04
    * - space between slices (um)
      - 11.232
      - 0.864
      - 0.864
+     - 11.232
      - 11.232
    * - strip (um)
      - 127.44
      - 56.16
      - 56.16
      - 73.44
+     - 73.44
    * - free-area utilisation, placed
      - 12.7% of 107,533 um2
      - 43.6% of 30,242 um2
      - 49.3%
      - 28.4% of 46,567 um2
+     - 29.5% of 46,567 um2
    * - quarters, west to east
      - 9.1, 27.2, 14.3, 3.9%
      - 44.8, 49.6, 50.5, 29.7%
      - 55.2, 47.0, 47.6, 47.4%
      - 25.1, 39.8, 40.2, 8.6%
+     - 26.9, 39.3, 39.9, 11.9%
    * - nets across the middle
      - 3,914 (run 55, x = 300 um); 3,362 (run 64)
      - 3,159
      - 3,816
      - 3,387
+     - 2,847
    * - most across one line
      - 3,672 (run 64)
      - 3,305
      - 5,319
      - 3,460
+     - 3,112
    * - global-route overflow, placed, a quarter of the tracks free
      - 2 (run 58)
      - 345,891
      - 1,698,656
      - 111,152
+     - 60,705
    * - placement setup, ideal clocks
      - -65.8 ps, TNS -1.45 ns (run 58)
      - -210.8 ps, -209.1 ns
      - -682.4 ps, -1,560.7 ns
      - -76.3 ps, -4.1 ns
+     - -31.3 ps, -0.37 ns
    * - static IR drop, top
      - 3.34% VDD, 3.26% VSS (run 64)
+     - not measured
      - not measured
      - not measured
      - not measured
@@ -283,9 +334,10 @@ Not run or still open
 * No clock tree, detailed route or sign-off was run on these floorplans.
 * Placement timing in run 70's narrow strip (-210.8 ps, TNS -209.1 ns)
   was not studied.
-* The register files at the centre (lanes 3 and 4) stand where the most
-  nets cross. Moving them toward the outer edge of their columns was not
-  tried.
+* No floorplan routes yet. The best is run 73's, 60,705 of overflow with
+  the merge in pairs and columns, at the widest channel. Moving the
+  register files of lanes 3 and 4 toward the outer edge of their columns,
+  and then narrower channels, were not tried.
 * The slice stages in this build folder were not rebuilt, so the top's
   stages ran through the do-stage targets rather than the stage hashes.
 * The plan's description of the top floorplan in ``doc/plan.rst`` still
