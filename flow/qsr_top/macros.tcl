@@ -71,7 +71,9 @@ foreach inst $msix {
 # Lane c's register file stands at the north edge in column c, under the
 # column's data pins. Files west of the centre are mirrored, so that every
 # file's pins, which the kit puts on the left edge, face the centre. Lane 0
-# moves east of the MSI-X table and the room its logic needs.
+# moves east of the MSI-X table and the room its logic needs. The files of
+# the lanes in staging_outer_lanes stand at the outer edge of their column
+# instead, so that no file takes M2 to M4 where most nets cross the strip.
 set staging {}
 foreach inst [insts_of $block fakeregfile_64x64] {
   if {![regexp {g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
@@ -87,10 +89,18 @@ set height [[[dict get $staging 0] getMaster] getHeight]
 set y [expr {(([$core yMax] - $height) / $grid) * $grid}]
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set west_limit [expr {$msix_east + round($staging_msix_gap * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
 dict for {lane inst} $staging {
   lassign [lindex $columns $lane] left right
   set x [expr {max(($left + $right - $width) / 2, $west_limit)}]
   set x [expr {(($x + $track_x - 1) / $track_x) * $track_x}]
+  if {$lane in $staging_outer_lanes} {
+    if {$x + $width / 2 < $centre} {
+      set x [expr {(($left + $halo + $track_x - 1) / $track_x) * $track_x}]
+    } else {
+      set x [expr {(($right - $halo - $width) / $track_x) * $track_x}]
+    }
+  }
   $inst setOrient [expr {$x + $width / 2 < $centre ? "MY" : "R0"}]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM

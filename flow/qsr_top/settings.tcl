@@ -27,6 +27,13 @@ set max_layer M7
 # its overflow comes from the buses that run along the strip (aspect above).
 set place_density 0.50
 set place_timing_driven 0
+# Synthesis built the trees of the wide selects and enables without places,
+# so a buffer fed registers in columns at both ends of the strip, and 537
+# nets across the strip's middle were such trees in run 73. The place stage
+# removes them and buffers the nets again from the cells' places. Removed
+# before global placement, with the anchors, the global placer diverged
+# (run 74).
+set remove_synthesis_buffers 1
 set place_repair 1
 # Flops keep their size in net repair. With ideal clocks one clock gate drives
 # the 4,979 stream flops across the strip, and every flop that repair_design
@@ -53,19 +60,21 @@ set asynchronous_inputs {core_rst_n apb_rst_n}
 set msix_gap 6.48               ;# um between the MSI-X halves, for the first one's pins
 # Room east of the MSI-X table for its own logic, ahead of staging lane 0
 set staging_msix_gap 10.8       ;# um
+# A file blocks M1 to M4, and lanes 3 and 4 stood where 2,910 and 2,767 nets
+# cross the strip (run 73)
+set staging_outer_lanes {3 4}
 
-# The datapath's registers can be placed by name in their slice's stage or
-# their bit column before global placement (guide.tcl). With today's flat
-# select this doubled the placed wire length and raised the nets across the
-# strip's middle from 3,159 to 3,816 (run 71), since each slice's 512 stage
-# registers then sent their outputs to all eight columns. Its name patterns
-# now follow the merge built in pairs and columns, where it is untried.
+# The datapath's registers are placed by name in their slice's stage or
+# their bit column before global placement (guide.tcl). With the flat select
+# of run 71 this doubled the placed wire length. With the merge in pairs and
+# columns, run 73's placer put stage registers of slices 1 and 2, CRC
+# partials, MSI-X beat bits and R beat bits on the far side of the centre.
 set guide_registers 0
 
 # PINS
 # Centre window of the north edge for the AXI address, response and control
 # pins, wuser and ruser, and the doorbell and completion pins
-set centre_pin_span 40.0        ;# um
+set centre_pin_span 26.0        ;# um
 
 # CLOCK TREE
 # No root gate at the top. The slice pins take the insertion that the slice's

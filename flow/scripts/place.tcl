@@ -2,6 +2,13 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_CONFIG)/settings.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
+# SYNTHESIS BUFFERS
+# A level may remove them once its cells have places (remove_synthesis_buffers),
+# so that net repair below builds its trees from those places
+if {[info exists remove_synthesis_buffers] && $remove_synthesis_buffers} {
+  remove_buffers
+}
+
 # SCAN ENABLE LEAVES
 set scan_step enable
 source $::env(FLOW_SCRIPTS)/scan.tcl
