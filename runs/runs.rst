@@ -734,7 +734,46 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 94,364 (placement, slices included)
      - top-bit-columns
-
+   * - 74
+     - ``qsr_top``, commit 4fe1239's scripts with the synthesis buffers removed at the floorplan and anchors at two register widths, run 73's netlist (main's frozen RTL), four threads
+     - global placement, stopped: diverged in both passes (HPWL 1.55e7 um at iteration 4,700)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-bit-columns
+   * - 75
+     - ``qsr_top``, run 74 with the synthesis buffers kept until the place stage, four threads
+     - global placement, failed (GPL-0305, divergence after 90% routability inflation)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-bit-columns
+   * - 76
+     - ``qsr_top``, commit 4fe1239 with the anchors on at four register widths, lanes 3 and 4 at the outer column edges, 26 um centre window, trees rebuilt at the place stage, four threads
+     - global route of the placed top, ideal clocks; 2,428 nets across the middle (2,847 before), 3,065 at the worst line (x = 213.84 um), free area 31.4% (quarters 37.1, 33.7, 33.3, 21.6%); placement -244.6 ps, TNS -206.0 ns
+     - -723.1 (global route)
+     - -1,157.4 (global route)
+     - -2.4 (placement)
+     - 123,474 (route, derated; M2 53,667, M4 40,774, M6 13,563)
+     - \-
+     - 95,252 (placement, slices included)
+     - top-bit-columns
+   * - 77
+     - ``qsr_top``, run 76 without the anchors (commit 4fe1239 as committed: lanes 3 and 4 at the outer column edges, 26 um centre window, trees rebuilt at the place stage), four threads
+     - global route of the placed top, ideal clocks; 2,465 nets across the middle, 2,773 at the worst line (x = 218.16 um), free area 29.7% (quarters 26.4, 40.5, 39.5, 12.5%); placement -26.5 ps, TNS -2.1 ns; overflow at the files of lanes 2 to 4; best so far, kept
+     - -269.0 (global route)
+     - -283.8 (global route)
+     - -2.4 (placement)
+     - 15,545 (route, derated; M4 8,193, M2 4,971, M6 2,181)
+     - \-
+     - 94,448 (placement, slices included)
+     - top-bit-columns
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of
 run 7 asked for.

@@ -208,6 +208,241 @@ M6 crosses a file, so the next attempt should move these two files toward
 the outer edge of their columns, and only then narrow the channel again.
 Register anchors with the new name patterns were not tried.
 
+Runs 74 to 77: the frozen RTL, by net group
+-------------------------------------------
+
+Main's frozen RTL (neighbour-first merge, record-router port capture, the AXI
+W skid) synthesises to the netlist of run 73 (59,564 cells, the same file),
+so runs 74 to 77 reuse it and run 72's floorplan at 11.232 um. They used four
+threads and the same do-stage targets and early slice views.
+
+We first broke run 73's 2,847 nets across the middle down by what drives
+them and what they reach (``scripts/strip_nets_by_group.py``, on the placed
+database). A net counts as a control when it reaches 24 or more registers
+through its buffers, and the others go by the named registers, nets and
+pins at both ends.
+
+.. list-table:: Nets across the centre line (x = 253.80 um)
+   :header-rows: 1
+
+   * - group
+     - plan
+     - run 73
+     - run 76 (anchors)
+     - run 77 (no anchors)
+   * - save: slice stage or pair to column register, with the slot select
+     - 512
+     - 590
+     - 577
+     - 540
+   * - save: lane pins to a stage register on the far side
+     - 0
+     - 116
+     - 2
+     - 148
+   * - restore broadcast: staging read data to the slices' restore registers
+     - 512
+     - 481
+     - 520
+     - 468
+   * - controls of 24 or more registers (selects, enables, zero fill)
+     - 60 to 90
+     - 537
+     - 134
+     - 124
+   * - MSI-X: beat register, RAM read and write data
+     - 128 to 256
+     - 517
+     - 399
+     - 431
+   * - CRC: partial inputs, and partials to the fold
+     - 128
+     - 231
+     - 140
+     - 305
+   * - AXI R beat register to the column registers
+     - 0
+     - 80
+     - 91
+     - 16
+   * - sequencer, AXI address and APB
+     - (in controls)
+     - 76
+     - 319
+     - 164
+   * - records
+     - up to 168
+     - 105
+     - 115
+     - 96
+   * - scan, AXI W, staging write, the rest
+     - \-
+     - 114
+     - 131
+     - 173
+   * - total
+     - about 2,000
+     - 2,847
+     - 2,428
+     - 2,465
+
+In run 73 the groups over the plan had three causes:
+
+* The trees that synthesis built for the wide selects and enables
+  (``read_seen`` and ``read_ready_seen`` for the beat valid into the merge
+  and the CRC input select, 168 nets; ``read_drop`` and ``header_phase`` for
+  the R beat load, 76; the merge's slot selects, 87; the slices' write
+  entries, 47) have no places, so one buffer fed registers at both ends of
+  the strip.
+* The placer put registers on the far side of the centre: slice 1's stage
+  registers (116 lane nets), the CRC partials of columns 0 to 2, whose inputs
+  came 77, 20 and 14 nets at a time from their files, bits of the MSI-X beat
+  register and the R beat register of columns 1 to 3.
+* The MSI-X beat register took both the RAM's 128-bit read data to every slot
+  and the 128-bit write select back from every slot (128 nets each way), and
+  some beat bits also sat away from their column.
+
+Changes
+~~~~~~~
+
+* Register anchors (``flow/qsr_top/guide.tcl``) now lay each group in
+  columns of a few rows, in pin or bit order: each slice's ``held_data`` and
+  ``broadcast_data`` over the slice, in the order of the ``save_data`` and
+  ``restore_data`` pins they serve, and each bit column's ``m_axi_wdata``,
+  ``skid_data``, ``stage_data``, ``beat_data``, MSI-X beat, merge column and
+  CRC partial registers (418 a column) in the column under its register file.
+* The register files of lanes 3 and 4 stand at the outer edge of their
+  columns (x = 191.81 and 305.86 um, centres 195.99 and 310.04 um), so that
+  108 um at the centre carry no file (``staging_outer_lanes``).
+* The centre pin window is 26 um instead of 40 um (335 pins).
+* The place stage removes the synthesis buffers before net repair
+  (``remove_synthesis_buffers``), so that repair_design builds every tree from
+  its sinks' places.
+
+Run 74 removed the buffers at the floorplan and anchored at two register
+widths. Its routability pass found 57% of the routing tiles overflowed, and
+the global placer then diverged (HPWL 1.55e7 um at iteration 4,700 against
+1.25e6 um before), so the run was stopped. Run 75 kept the buffers through
+global placement and ended with an error after the routability pass had
+inflated the cells by 90% (55% of the tiles overflowed)::
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The anchors had filled their bins to the 0.50 placement density. Run 76
+anchored at four widths over the whole slice and completed, after going
+back once to its best snapshot in the routability pass. Note that the first
+pass (without pins) diverges near iteration 400 and goes back to its best
+snapshot in every run here, run 77 without anchors included.
+
+Run 76: anchors and rebuilt trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   nets across the centre (x = 253.80 um): 2428
+   nets across u_staging.g_lane\[2\].u_regfile.u_macro (x = 161.43 um): 2893
+   nets across u_staging.g_lane\[3\].u_regfile.u_macro (x = 195.99 um): 2887
+   nets across u_staging.g_lane\[4\].u_regfile.u_macro (x = 310.04 um): 2867
+   nets across u_staging.g_lane\[5\].u_regfile.u_macro (x = 348.05 um): 2694
+   most nets across one line: 3065 at x = 213.84 um
+   quarter 0 (over slice 0): 37.1% of 11642 um2
+   quarter 1 (over slice 1): 33.7% of 11642 um2
+   quarter 2 (over slice 2): 33.3% of 11642 um2
+   quarter 3 (over slice 3): 21.6% of 11642 um2
+   free area: 31.4% of 46567 um2
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1254804        744164           59.31%            10 /  2 / 53667
+   M4             1210767        756480           62.48%            10 /  1 / 40774
+   M6              819175        515036           62.87%             9 /  2 / 13563
+   Total          6769700       3578349           52.86%            35 / 24 / 123474
+
+The centre now carries what the RTL asks for: save 577 and restore 520
+against 512 each, controls 134 against 537, CRC 140, lane nets 2. But the
+overflow doubled (123,474 against 60,705) and the routed demand rose by half
+(3.58 against 2.38 million). Of the overflow in the router's report, 9,496
+lies between x = 160 and 200 um and 14,000 between 280 and 360 um, and only
+1,002 between 240 and 280 um. Every line off the centre carries more than in
+run 73 (2,893 at lane 2 against 2,298, 2,694 at lane 5 against 2,188). A
+slice's lane pin j feeds bits j and 256 + j, which belong to columns four
+apart, so stage registers laid in lane-pin order send half of each slice's
+beat along the slice's own width before it joins the pair, on top of the
+pair's 512 nets along the strip. Run 73's placer had put them nearer their
+columns. The sequencer and AXI address logic also straddles the narrower
+window (319 nets at the centre against 76). Setup at placement fell to
+-244.6 ps (TNS -206.0 ns), and to -723.1 ps at global route. Timing repair
+started at -1.31 ns on 5,761 endpoints and took about 12 minutes.
+
+Run 77: rebuilt trees without the anchors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 77 kept everything of run 76 but the anchors (``guide_registers`` 0):
+the files of lanes 3 and 4 at the outer edges, the 26 um window and the
+trees rebuilt at the place stage.
+
+::
+
+   nets across the centre (x = 253.80 um): 2465
+   nets across u_staging.g_lane\[2\].u_regfile.u_macro (x = 161.43 um): 2201
+   nets across u_staging.g_lane\[3\].u_regfile.u_macro (x = 195.99 um): 2517
+   nets across u_staging.g_lane\[4\].u_regfile.u_macro (x = 310.04 um): 2245
+   nets across u_staging.g_lane\[5\].u_regfile.u_macro (x = 348.05 um): 1788
+   most nets across one line: 2773 at x = 218.16 um
+   quarter 0 (over slice 0): 26.4% of 11642 um2
+   quarter 1 (over slice 1): 40.5% of 11642 um2
+   quarter 2 (over slice 2): 39.5% of 11642 um2
+   quarter 3 (over slice 3): 12.5% of 11642 um2
+   free area: 29.7% of 46567 um2
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1256481        498390           39.67%             5 /  0 / 4971
+   M3             1539356        493432           32.05%             1 /  4 / 93
+   M4             1210767        517450           42.74%             8 /  0 / 8193
+   M5             1134891        256915           22.64%             1 /  4 / 54
+   M6              819175        355670           43.42%             5 /  0 / 2181
+   M7              810707         41859            5.16%             1 /  5 / 53
+   Total          6771377       2163716           31.95%            21 / 13 / 15545
+
+The overflow fell to a quarter of run 73's (15,545 against 60,705), the
+routed demand by a tenth (2.16 against 2.38 million), and the worst line
+carries 2,773 nets against 3,112. The rebuilt trees took the controls at
+the centre from 537 to 124 nets. Without the anchors the CRC partial inputs
+(303) and the lane nets of slice 1 (148) are again on the far side of the
+centre, so the centre still carries 2,465 nets. What overflow is left lies
+at the files: of the router's report, 8,932 between x = 160 and 200 um
+(lanes 2 and 3, files at 157.25 and 191.81 um) and 4,145 between 280 and
+320 um (lane 4 at 305.86 um), against 72 between 240 and 280 um. Only 242
+of it lies below the strip. Setup was -26.5 ps at placement (TNS -2.1 ns)
+and -269.0 ps at global route (TNS -283.8 ns). Timing repair at the place
+stage started from -1.31 ns after the trees were rebuilt, and took about
+12 minutes, against a few for run 73.
+
+Run 77 is the best figure so far and its scripts stay. It does not route,
+so the narrower channel (4.32 um) was not tried.
+
+Where the top stands
+~~~~~~~~~~~~~~~~~~~~
+
+No floorplan routes yet at 11.232 um. The best is run 77, 15,545 of
+overflow, and the core cannot grow beyond the row of slices, so the strip
+stays at 73.44 um. Two things limit it:
+
+* The register files of lanes 2 to 4 block M1 to M4 where 2,200 to 2,500
+  nets cross, and 13,000 of the 15,545 lie at them. The next floorplan step
+  is to move lanes 2 and 5 to the outer edge of their columns as well.
+* At the centre the RTL itself needs about 1,500 nets: the save and the
+  restore broadcast each send 512 (run 77: 540 and 468), MSI-X at least 256
+  (128 read data east, 128 write data west), the CRC partials 128, and the
+  records about 100. Placement adds the rest (MSI-X 431, CRC 305, slice 1's
+  lane nets 148). The anchors of run 76 removed these extras at the centre
+  but cost more along the slices than they saved.
+
+Save and restore never run at the same time, and each uses one 256-bit
+eastbound and one 256-bit westbound path across the centre (pair 0's high
+columns and pair 1's low columns). Sharing those two paths between save and
+restore, with a select at each end, is the RTL change that would take the
+data nets at the centre from about 1,000 to about 500.
+
 Figures against the first pass
 ------------------------------
 
@@ -223,10 +458,14 @@ run on it as it stands.
      - run 71
      - run 72
      - run 73 (merge in columns)
+     - run 76 (anchors, frozen RTL)
+     - run 77 (no anchors, frozen RTL)
    * - core (um)
      - 613.44 x 306.72
      - 470.88 x 235.44
      - 470.88 x 235.44
+     - 503.28 x 252.72
+     - 503.28 x 252.72
      - 503.28 x 252.72
      - 503.28 x 252.72
    * - die (um)
@@ -235,10 +474,14 @@ run on it as it stands.
      - 475.20 x 239.76
      - 507.60 x 257.04
      - 507.60 x 257.04
+     - 507.60 x 257.04
+     - 507.60 x 257.04
    * - space between slices (um)
      - 11.232
      - 0.864
      - 0.864
+     - 11.232
+     - 11.232
      - 11.232
      - 11.232
    * - strip (um)
@@ -247,44 +490,60 @@ run on it as it stands.
      - 56.16
      - 73.44
      - 73.44
+     - 73.44
+     - 73.44
    * - free-area utilisation, placed
      - 12.7% of 107,533 um2
      - 43.6% of 30,242 um2
      - 49.3%
      - 28.4% of 46,567 um2
      - 29.5% of 46,567 um2
+     - 31.4%
+     - 29.7%
    * - quarters, west to east
      - 9.1, 27.2, 14.3, 3.9%
      - 44.8, 49.6, 50.5, 29.7%
      - 55.2, 47.0, 47.6, 47.4%
      - 25.1, 39.8, 40.2, 8.6%
      - 26.9, 39.3, 39.9, 11.9%
+     - 37.1, 33.7, 33.3, 21.6%
+     - 26.4, 40.5, 39.5, 12.5%
    * - nets across the middle
      - 3,914 (run 55, x = 300 um); 3,362 (run 64)
      - 3,159
      - 3,816
      - 3,387
      - 2,847
+     - 2,428
+     - 2,465
    * - most across one line
      - 3,672 (run 64)
      - 3,305
      - 5,319
      - 3,460
      - 3,112
+     - 3,065
+     - 2,773
    * - global-route overflow, placed, a quarter of the tracks free
      - 2 (run 58)
      - 345,891
      - 1,698,656
      - 111,152
      - 60,705
+     - 123,474
+     - 15,545
    * - placement setup, ideal clocks
      - -65.8 ps, TNS -1.45 ns (run 58)
      - -210.8 ps, -209.1 ns
      - -682.4 ps, -1,560.7 ns
      - -76.3 ps, -4.1 ns
      - -31.3 ps, -0.37 ns
+     - -244.6 ps, -206.0 ns
+     - -26.5 ps, -2.1 ns
    * - static IR drop, top
      - 3.34% VDD, 3.26% VSS (run 64)
+     - not measured
+     - not measured
      - not measured
      - not measured
      - not measured
@@ -334,10 +593,14 @@ Not run or still open
 * No clock tree, detailed route or sign-off was run on these floorplans.
 * Placement timing in run 70's narrow strip (-210.8 ps, TNS -209.1 ns)
   was not studied.
-* No floorplan routes yet. The best is run 73's, 60,705 of overflow with
-  the merge in pairs and columns, at the widest channel. Moving the
-  register files of lanes 3 and 4 toward the outer edge of their columns,
-  and then narrower channels, were not tried.
+* No floorplan routes yet. The best is run 77's, 15,545 of overflow on the
+  frozen RTL at the widest channel, gathered at the files of lanes 2 to 4,
+  so no narrower channel was tried on it.
+* Anchors were tried only as fixed registers. Anchoring only the CRC
+  partials and the MSI-X beat register, which run 76 kept in their columns,
+  was not tried.
+* The shift-mode timing check at placement of runs 76 and 77 was not
+  read.
 * The slice stages in this build folder were not rebuilt, so the top's
   stages ran through the do-stage targets rather than the stage hashes.
 * The plan's description of the top floorplan in ``doc/plan.rst`` still

@@ -113,6 +113,7 @@ CATEGORIES = [
     ("AXI R beat register to the merge columns", r"u_axi_master\.beat_data|m_axi_rdata"),
     ("restore broadcast (staging read to slice stage)", r"(g_column\[\d\]\.broadcast|read_data).*->.*broadcast_data|->.*restore_data"),
     ("save: slice stage or pair to column register", r"(held_data|broadcast_data|g_pair).*->.*merged_data"),
+    ("save: slot select to column register", r"u_merge\.(record_slice|body_position|phase|read_entry|beats_of_slice).*->.*merged_data"),
     ("save: lane pins to slice stage", r"save_data.*->.*(held_data|broadcast_data)"),
     ("staging write (column register to file)", r"merged_data.*->.*(regfile|wd_in|write_data)|staging_write"),
     ("sequencer and AXI address", r"u_seq\.|u_axi_master\.(aw|ar|m_axi_a)"),

@@ -64,11 +64,14 @@ set staging_msix_gap 10.8       ;# um
 # cross the strip (run 73)
 set staging_outer_lanes {3 4}
 
-# The datapath's registers are placed by name in their slice's stage or
+# The datapath's registers can be placed by name in their slice's stage or
 # their bit column before global placement (guide.tcl). With the flat select
-# of run 71 this doubled the placed wire length. With the merge in pairs and
-# columns, run 73's placer put stage registers of slices 1 and 2, CRC
-# partials, MSI-X beat bits and R beat bits on the far side of the centre.
+# this doubled the placed wire length (run 71). With the merge in pairs and
+# columns it brought the save, restore, CRC and control nets across the
+# strip's middle near what the RTL needs (2,428 in all), but laid in
+# lane-pin order the stage registers sent half
+# of each slice's beat along its own width, and the overflow doubled to
+# 123,474 (run 76).
 set guide_registers 0
 
 # PINS
