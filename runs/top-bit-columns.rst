@@ -417,7 +417,10 @@ and -269.0 ps at global route (TNS -283.8 ns). Timing repair at the place
 stage started from -1.31 ns after the trees were rebuilt, and took about
 12 minutes, against a few for run 73.
 
-Run 77 is the best figure so far and its scripts stay. It does not route,
+The floorplan check passes every item on run 77's placed database, the
+register files of lanes 3 and 4 included, with the free-area utilisation
+(29.7% against 52%) open as before. Run 77 is the best figure so far and its
+scripts stay. It does not route,
 so the narrower channel (4.32 um) was not tried.
 
 Where the top stands
