@@ -774,6 +774,7 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 94,448 (placement, slices included)
      - top-bit-columns
+
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of
 run 7 asked for.
