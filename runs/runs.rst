@@ -774,6 +774,16 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 94,448 (placement, slices included)
      - top-bit-columns
+   * - 78
+     - ``qsr_top``, run 77 with the files of lanes 2 to 5 at the outer column edges, four threads
+     - global route of the placed top, ideal clocks; 2,448 nets across the middle, 2,761 at the worst line, free area 29.7%; placement -58.9 ps, TNS -7.3 ns; overflow at the files of lanes 3 and 4; best so far, kept
+     - -287.1 (global route)
+     - -203.1 (global route)
+     - -2.4 (placement)
+     - 14,141 (route, derated; M4 6,911, M2 5,217, M6 1,726)
+     - \-
+     - 94,471 (placement, slices included)
+     - top-bit-columns
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

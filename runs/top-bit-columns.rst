@@ -423,16 +423,43 @@ register files of lanes 3 and 4 included, with the free-area utilisation
 scripts stay. It does not route,
 so the narrower channel (4.32 um) was not tried.
 
+Run 78: lanes 2 and 5 at the outer edges too
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 78 is run 77 with the files of lanes 2 and 5 also at the outer edge of
+their columns (``staging_outer_lanes`` 2 to 5, files at 134.78 and
+364.61 um)::
+
+   nets across the centre (x = 253.80 um): 2448
+   nets across u_staging.g_lane\[2\].u_regfile.u_macro (x = 138.96 um): 1763
+   nets across u_staging.g_lane\[3\].u_regfile.u_macro (x = 195.99 um): 2590
+   nets across u_staging.g_lane\[4\].u_regfile.u_macro (x = 310.04 um): 2240
+   nets across u_staging.g_lane\[5\].u_regfile.u_macro (x = 368.79 um): 1453
+   most nets across one line: 2761 at x = 218.16 um
+   free area: 29.7% of 46567 um2 (quarters 26.8, 40.4, 39.8, 12.0%)
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1255998        503666           40.10%             6 /  1 / 5217
+   M4             1210227        508108           41.98%             8 /  1 / 6911
+   M6              819175        361690           44.15%             5 /  0 / 1726
+   Total          6770002       2157495           31.87%            22 / 16 / 14141
+
+The overflow fell a little, to 14,141. It still lies at the files of lanes
+3 and 4 (8,116 between x = 160 and 200 um, 4,122 between 280 and 320 um),
+which stand where 2,590 and 2,240 nets cross. Setup was -58.9 ps at
+placement (TNS -7.3 ns) and -287.1 ps at global route (TNS -203.1 ns).
+Run 78 is the best figure, and its setting stays.
+
 Where the top stands
 ~~~~~~~~~~~~~~~~~~~~
 
-No floorplan routes yet at 11.232 um. The best is run 77, 15,545 of
+No floorplan routes yet at 11.232 um. The best is run 78, 14,141 of
 overflow, and the core cannot grow beyond the row of slices, so the strip
 stays at 73.44 um. Two things limit it:
 
-* The register files of lanes 2 to 4 block M1 to M4 where 2,200 to 2,500
-  nets cross, and 13,000 of the 15,545 lie at them. The next floorplan step
-  is to move lanes 2 and 5 to the outer edge of their columns as well.
+* The register files of lanes 3 and 4 block M1 to M4 where 2,590 and 2,240
+  nets cross, and 12,200 of the 14,141 lie at them (run 78). They cannot
+  leave their columns, so the crossings there must fall.
 * At the centre the RTL itself needs about 1,500 nets: the save and the
   restore broadcast each send 512 (run 77: 540 and 468), MSI-X at least 256
   (128 read data east, 128 write data west), the CRC partials 128, and the
@@ -596,8 +623,8 @@ Not run or still open
 * No clock tree, detailed route or sign-off was run on these floorplans.
 * Placement timing in run 70's narrow strip (-210.8 ps, TNS -209.1 ns)
   was not studied.
-* No floorplan routes yet. The best is run 77's, 15,545 of overflow on the
-  frozen RTL at the widest channel, gathered at the files of lanes 2 to 4,
+* No floorplan routes yet. The best is run 78's, 14,141 of overflow on the
+  frozen RTL at the widest channel, gathered at the files of lanes 3 and 4,
   so no narrower channel was tried on it.
 * Anchors were tried only as fixed registers. Anchoring only the CRC
   partials and the MSI-X beat register, which run 76 kept in their columns,
