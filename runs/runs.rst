@@ -704,6 +704,96 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 8,705 (placed)
      - slice-54-congestion
+   * - 70
+     - ``qsr_top``, commit 363c409, bit columns with 0.864 um between slices (core 470.88 x 235.44 um, strip 56.16 um), early slice views of 116.64 x 172.80 um, two threads
+     - global route of the placed top, ideal clocks, a quarter of the tracks free; 3,159 nets across the strip's middle, free area 43.6% (quarters 44.8, 49.6, 50.5, 29.7%)
+     - -623.7 (global route)
+     - -1,074.9 (global route)
+     - -2.4 (placement)
+     - 345,891 (route, derated; M2 163,056, M4 102,697, M3 40,988)
+     - \-
+     - 93,813 (placement, slices included)
+     - top-bit-columns
+   * - 71
+     - ``qsr_top``, commit 8ff2d85, run 70 with the datapath registers anchored by name over their slices and columns, M8 and M9 straps of 2 um every 10 um, two threads
+     - global route of the placed top, ideal clocks; 3,816 nets across the middle, 5,319 at the worst line, free area 49.3%; anchors left off
+     - -1,657.5 (global route)
+     - -3,507.7 (global route)
+     - -2.4 (placement)
+     - 1,698,656 (route, derated; M2 657,239, M4 484,265)
+     - \-
+     - 95,533 (placement, slices included)
+     - top-bit-columns
+   * - 72
+     - ``qsr_top``, commit b76cc56, run 70 with 11.232 um between slices (core 503.28 x 252.72 um, strip 73.44 um), two threads
+     - global route of the placed top, ideal clocks; 3,387 nets across the strip's middle, free area 28.4% (quarters 25.1, 39.8, 40.2, 8.6%); placement -76.3 ps, TNS -4.1 ns; best of runs 70 to 72, kept
+     - -340.5 (global route)
+     - -303.7 (global route)
+     - -2.4 (placement)
+     - 111,152 (route, derated; M2 46,358, M4 39,472, M6 13,525)
+     - \-
+     - 93,847 (placement, slices included)
+     - top-bit-columns
+   * - 73
+     - ``qsr_top``, commit 4abb474 (the merge built in pairs and columns, 59,564 cells), run 72's floorplan, two threads
+     - global route of the placed top, ideal clocks; 2,847 nets across the strip's middle, free area 29.5% (quarters 26.9, 39.3, 39.9, 11.9%); placement -31.3 ps, TNS -0.37 ns; overflow gathered at the register files of lanes 3 and 4
+     - -340.5 (global route)
+     - -524.9 (global route)
+     - -2.4 (placement)
+     - 60,705 (route, derated; M4 25,567, M2 24,006, M6 7,278)
+     - \-
+     - 94,364 (placement, slices included)
+     - top-bit-columns
+   * - 74
+     - ``qsr_top``, commit 4fe1239's scripts with the synthesis buffers removed at the floorplan and anchors at two register widths, run 73's netlist (main's frozen RTL), four threads
+     - global placement, stopped: diverged in both passes (HPWL 1.55e7 um at iteration 4,700)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-bit-columns
+   * - 75
+     - ``qsr_top``, run 74 with the synthesis buffers kept until the place stage, four threads
+     - global placement, failed (GPL-0305, divergence after 90% routability inflation)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-bit-columns
+   * - 76
+     - ``qsr_top``, commit 4fe1239 with the anchors on at four register widths, lanes 3 and 4 at the outer column edges, 26 um centre window, trees rebuilt at the place stage, four threads
+     - global route of the placed top, ideal clocks; 2,428 nets across the middle (2,847 before), 3,065 at the worst line (x = 213.84 um), free area 31.4% (quarters 37.1, 33.7, 33.3, 21.6%); placement -244.6 ps, TNS -206.0 ns
+     - -723.1 (global route)
+     - -1,157.4 (global route)
+     - -2.4 (placement)
+     - 123,474 (route, derated; M2 53,667, M4 40,774, M6 13,563)
+     - \-
+     - 95,252 (placement, slices included)
+     - top-bit-columns
+   * - 77
+     - ``qsr_top``, run 76 without the anchors (commit 4fe1239 as committed: lanes 3 and 4 at the outer column edges, 26 um centre window, trees rebuilt at the place stage), four threads
+     - global route of the placed top, ideal clocks; 2,465 nets across the middle, 2,773 at the worst line (x = 218.16 um), free area 29.7% (quarters 26.4, 40.5, 39.5, 12.5%); placement -26.5 ps, TNS -2.1 ns; overflow at the files of lanes 2 to 4; best so far, kept
+     - -269.0 (global route)
+     - -283.8 (global route)
+     - -2.4 (placement)
+     - 15,545 (route, derated; M4 8,193, M2 4,971, M6 2,181)
+     - \-
+     - 94,448 (placement, slices included)
+     - top-bit-columns
+   * - 78
+     - ``qsr_top``, run 77 with the files of lanes 2 to 5 at the outer column edges, four threads
+     - global route of the placed top, ideal clocks; 2,448 nets across the middle, 2,761 at the worst line, free area 29.7%; placement -58.9 ps, TNS -7.3 ns; overflow at the files of lanes 3 and 4; best so far, kept
+     - -287.1 (global route)
+     - -203.1 (global route)
+     - -2.4 (placement)
+     - 14,141 (route, derated; M4 6,911, M2 5,217, M6 1,726)
+     - \-
+     - 94,471 (placement, slices included)
+     - top-bit-columns
    * - 80
      - ``qsr_top``, run 64's placed top through the new tree stage (slice pins fed from the root and matched up to 250 ps, gates split along the strip, clocks routed from M5) and global route with repair, two threads for the tree and three for the route
      - clock tree (-107.3 ps, TNS -223.8 ns, hold -23.2 ps, 11,185 hold buffers; 9 delay buffers on the trunk where about 6 were needed); global route with 187 overflow (4 horizontal, 1 vertical at most a tile), setup repair -144.0 to -117.8 ps, TNS -269.5 to -236.3 ns; stopped during hold repair (``runs/top-clock-repair.rst``)

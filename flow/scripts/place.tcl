@@ -2,6 +2,13 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_CONFIG)/settings.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
+# SYNTHESIS BUFFERS
+# A level may remove them once its cells have places (remove_synthesis_buffers),
+# so that net repair below builds its trees from those places
+if {[info exists remove_synthesis_buffers] && $remove_synthesis_buffers} {
+  remove_buffers
+}
+
 # SCAN ENABLE LEAVES
 set scan_step enable
 source $::env(FLOW_SCRIPTS)/scan.tcl
@@ -98,4 +105,9 @@ tee -file $report -append -quiet {report_worst_slack -min -digits 1}
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $report -append -quiet {report_checks -path_delay max -corner slow -group_path_count 10 -format end}
 tee -file $report -append -quiet {report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1}
+
+# Level's own figures on the placed floorplan
+if {[file exists $::env(FLOW_CONFIG)/strip_report.tcl]} {
+  source $::env(FLOW_CONFIG)/strip_report.tcl
+}
 write_db $::env(FLOW_OUT)
