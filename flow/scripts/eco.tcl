@@ -186,6 +186,13 @@ detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
 
 set violations [detailed_route_num_drvs]
 
+# The database is written before extraction, because extract_parasitics
+# drops the router's patches. Run 66's repaired database was written after
+# it, and sign-off found 17,138 M2 minimum-area and 11,467 corner-spacing
+# markers and 7 M2 wires missing from the GDS where the router reported none.
+set repaired_db [file rootname $::env(FLOW_OUT)].repaired.odb
+write_db $repaired_db
+
 # JUDGEMENT
 # The repaired database is kept only if its extraction is no worse than the
 # routed one's in setup, total negative slack, hold and slew, since the
@@ -219,7 +226,7 @@ foreach {label figures} [list routed $routed repaired $repaired] {
 puts $stream [expr {$keep ? "kept: the repaired database" : "kept: the routed database, unchanged"}]
 close $stream
 if {$keep} {
-  write_db $::env(FLOW_OUT)
+  file rename -force $repaired_db $::env(FLOW_OUT)
 } else {
   file copy -force $::env(FLOW_IN) $::env(FLOW_OUT)
 }
