@@ -358,30 +358,35 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a 1 : 1.5 portrait rectangle at 54% utilisation of its core
-(cells and macros). The floorplan script derives the size from the
-synthesised netlist after the scan swap, and rounds both edges to 2.16 um,
-a multiple of the row and of the M4 pitch. The planned 26,000 cells would
-have given a core of about 87 x 131 um. The netlist at ``SHADOW_DEPTH`` 16
-has 44,093 cells, and with scan flops they take 6,299 um2 beside 2,147 um2 of
-macros.
+The slice is a 1 : 1.5 portrait rectangle. The floorplan script derives the
+size from the synthesised netlist after the scan swap and the utilisation
+setting, and rounds both edges to 2.16 um, a multiple of the row and of the
+M4 pitch. The netlist at ``SHADOW_DEPTH`` 16 has 43,306 cells, which with
+scan flops take 6,321 um2 beside 2,147 um2 of macros. At the specified 54%
+that gives a core of 101.52 x 153.36 um (die 105.84 x 157.68 um,
+16,689 um2), and there the global route overflows on the vertical layers M3
+and M5 in three attempts (runs 33 to 35, 39 and 43,
+``runs/slice-route-capacity.rst``). Run 67 shared that overflow out by unit
+and found it in a thin band across the whole slice, with no unit holding
+most of it (``runs/slice-54-congestion.rst``), so the slice is placed at 45%
+as a listed miss.
 
-.. list-table:: Slice floorplan as built
+.. list-table:: Slice floorplan as built (run 66)
    :header-rows: 1
 
    * - item
      - value
    * - core
-     - 101.52 x 153.36 um, 15,569 um2
+     - 112.32 x 168.48 um, 18,924 um2
    * - die (2.16 um margin)
-     - 105.84 x 157.68 um
+     - 116.64 x 172.80 um, 20,155 um2
    * - utilisation at the floorplan
-     - 54.2%
-   * - utilisation once placed and repaired
-     - 58.7%
+     - 44.7%
    * - pins
-     - 1,154 on the north edge, 315 on the south edge (644 and 315 with the
-       256-bit stream lanes, not yet placed)
+     - 644 on the north edge (5.5 a micron), 315 on the south edge
+   * - ``core_clk``
+     - middle of the north edge (x = 58.33 um) on M5, the root clock gate
+       held in the top row beside it
 
 The five macros form one column on the west edge, 128.4 um tall in all,
 mirrored so that their pins face the logic. The four context bank macros are
