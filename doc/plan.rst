@@ -327,20 +327,28 @@ Every gate in front of registers with a reset has the synchronised reset in
 its enable, and a reset lasts at least 16 cycles, so a slice whose gate was
 closed still sees the reset (DR-06).
 
-The slice's insertion delay is budgeted at 250 ps at the slow corner. The
-top's tree clocks each slice pin early by the latency that the slice's timing
-view gives, so that top and slice port registers are balanced (DR-10). The
-view states it as the clock pin's ``max_clock_tree_path``, which the tree
-builder takes as the pin's insertion delay.
+The slice's insertion delay is budgeted at 250 ps at the slow corner. Its
+``core_clk`` pin is at the middle of its north edge with the root gate
+beside it, and no flop is behind more than two gates (root and unit). The
+trees are built by ``flow/scripts/cts.tcl`` with SLVT buffers, every clock
+gate takes its SLVT twin, and the slice's root gate is upsized to ``ICGx5``.
+The SRAM clock pins are left out of the tree and hung afterwards on the
+branch that gives them the clock nearest their registers' arrival. As built
+(run 66), the slice's flops see the clock at 390.9 to 493.6 ps on sign-off's
+extraction, so the budget is missed: a gated flop's clock passes about 12
+stages (``runs/slice-clock-pin.rst``).
 
-The trees are built by ``flow/scripts/cts.tcl`` with SLVT buffers, and every
-clock gate takes its SLVT twin. The slice's root gate is upsized to
-``ICGx5`` and held at the clock pin while the tree is built. The SRAM clock
-pins are left out of the tree and hung on the nearest register leaf of their
-branch afterwards, so that they are balanced with the flops and not on a
-tree of their own. As built, the slice's gated flops see the clock at about
-300 to 395 ps at the slow corner, so the 250 ps budget is missed
-(``runs/slice-clock-tree.rst``).
+The top's tree takes the slice pins off the tree builder's macro tree and
+feeds each from the clock port through a repeater every 50 um. It balances
+them against the latency that the slice's timing view states, but only up
+to the slice's 250 ps budget, so that no delay chain on the top's trunk
+matches an insertion above the budget (DR-10). A clock gate with more than
+500 sinks is copied for each 60 um stretch of its sinks, leaf buffers far
+from their registers move to them, and clock nets route from M5 up. On the
+first-pass floorplan this took the trunk's delay chain from 25 buffers
+(330 ps) to 4, and the port registers' spread about their mean from 103 ps
+to 41 ps (run 83, ``runs/top-clock-repair.rst``). While the slices exceed
+their budget, the paths from the slices into the top lose the excess.
 
 Scan is full, with chains per clock domain: four in each slice, four core and
 one APB chain in the top, 21 in all at top ports. ``scan_en`` and
@@ -420,50 +428,67 @@ the nets are repaired.
 Top
 ~~~
 
-The top is a 2 : 1 rectangle with the four slices in a row along the south,
-west to east in slice order, all R0, and 16 rows of port buffers under them,
-below the 2.16 um halo that the tap step keeps around every macro. The north
-strip holds, from west to east, MSI-X at the far west edge, the APB registers
-and sequencer, then each slice's merge stage above it, with the CRC and the
-AXI master at the centre under the ``m_axi_`` pins between two groups of four
-staging macros. AXI, doorbell, completion and ``core_clk``
-pins are on the north edge, the context ports on the south in slice order, and
-APB and scan on the west. Signals route up to M7; M8 and M9 carry the power
-mesh, fed from bumps on a 40 um grid.
+The top is a 2 : 1 rectangle as wide as the row of four slices along its
+south edge, west to east in slice order, all R0, over three rows of port
+buffers. The strip above the slices holds the 512-bit datapath in eight bit
+columns of 64 bits, two over each slice, so that a beat's bits stay in their
+column from the AXI pins to the merge. Over column c (bits 64c to 64c+63)
+the scripts place, by query, the ``m_axi_wdata`` and ``m_axi_rdata`` pins of
+those bits in bit order on the north edge and staging lane c's register file
+at the north edge (``flow/qsr_top/pins.tcl``, ``flow/qsr_top/macros.tcl``).
+The MSI-X halves stand at the far west of the strip, and APB and scan pins
+on the west edge. The AXI address, response and control pins, ``wuser``,
+``ruser``, the reset and the doorbell and completion pins share a 26 um
+window at the centre of the north edge, with ``core_clk`` in its middle.
+Each context pin stands under its slice pin. Signals route up to M7, and M8
+and M9 carry the power mesh, fed from bumps on a 40 um grid whose rows and
+columns reach within half a pitch of every core edge.
 
-A row of four slices sets the width of the 2 : 1 outline, and the height
-follows. With the slices as built (108.00 x 159.84 um) and 11.232 um
-channels, the core is 473.04 x 237.60 um and the strip above the slices is
-71.3 um high. The free area (core less the slice footprints) is about
-43,300 um2, and each micron of channel adds about 1,330 um2 of it. The top's
-netlist has 47,470 cells, which with scan flops, port buffers and repair take
-12,220 um2 with the macros once placed, so the top fills 28.2% of its free
-area. The outline grew with the slices, and the top cannot reach 52% without
-breaking the 2 : 1 outline or the row of slices (DR-08).
+The merge is built neighbour-first. Slices 0 and 1, and 2 and 3, are merged
+as pairs (``u_merge.g_pair``), and each column then selects between the two
+pairs into its own register (``u_merge.g_column``), so that only the half of
+each pair's beat that belongs to the far columns crosses the strip's centre.
+The CRC keeps a registered 32-bit partial in each column (``u_crc.g_column``)
+and one fold. The place stage reports the nets that cross the strip's middle
+and each register file, and the utilisation of each quarter
+(``flow/qsr_top/strip_report.tcl``).
 
-The channel width is set at global route. At 4.32 um up to 3,339 nets cross
-one vertical line of the strip against about 2,350 horizontal tracks, and the
-route overflows by 96,491. At 11.232 um, the widest channel under 12 um that
-keeps the slice origins on the 1.728 um grid, the strip routes at
-placement. After the clock tree 3,355 of overflow was left in the strip's
-centre (run 37), and the slice itself did not route, so the stream buses now
-cross the slice edges as 256-bit lanes (see Stream lanes).
+.. list-table:: Top floorplan as built (run 78)
+   :header-rows: 1
 
-The staging macros stand in two groups of four at the north edge, each group
-facing the centre, with a 3.7 um routing channel on the pin side of each
-macro. A file blocks M1 to M4, so over a group only M6 is left for
-horizontal wires, and where about 2,700 to 3,170 nets cross the strip that
-was too little: with the groups at the centre, 7,692 of the 10,845 overflow
-lay over the files. The west group now starts 21.6 um east of the MSI-X
-logic and the east group is its mirror image about the centre, so the
-groups stand where about 1,350 to 1,650 nets cross, and the overflow fell to
-568, none of it at the files (``runs/top-global-route-congestion.rst``).
-The CRC and the AXI master sit between the groups, and the 1,270 host pins
-take the middle 80 um of the north edge. Each group, channels included, is a
-placement blockage, because the channels have no rows and the placer would
-otherwise fill them. The MSI-X halves stand at the west end of the strip,
-mirrored so that their pins face east. The M9 straps are the top's supply
-pins, where the bumps land.
+   * - item
+     - value
+   * - core
+     - 503.28 x 252.72 um
+   * - die
+     - 507.60 x 257.04 um, 130,474 um2
+   * - channel between slices
+     - 11.232 um
+   * - strip above the slices
+     - 73.44 um
+   * - free-area utilisation once placed
+     - 29.7% (quarters west to east 26.8, 40.4, 39.8 and 12.0%)
+   * - nets across the strip's middle
+     - 2,448 (3,914 in the first pass, run 55)
+   * - global-route overflow, a quarter of the tracks kept free
+     - 14,141, at the register files of lanes 3 and 4
+
+The bit-column floorplan does not route yet. The register files block M1 to
+M4, and where lanes 3 and 4 stand 2,590 and 2,240 nets cross the strip. The
+RTL itself needs about 1,500 nets at the centre: the save path and the
+restore broadcast each send 512, MSI-X at least 256, the CRC partials 128 and
+the records about 100. Save and restore never run at the same time, so
+sharing one eastbound and one westbound 256-bit path between them would halve
+the data nets at the centre. A channel of 0.864 um (a 56 um strip) overflowed
+by 345,891 (run 70), and register anchors by name made every attempt worse
+(runs 71, 74 to 76). The record of each attempt is in
+``runs/top-bit-columns.rst``.
+
+The first pass put the CRC, the AXI master and its host pins at the middle of
+the north edge and the register files at the two ends, so every beat crossed
+the strip twice. It needed a strip of 125 um and a core of 613 um, wider than
+the row of slices, and routed to one violation at 12.7% of its free area
+(runs 58 and 64, ``runs/top-first-pass.rst``).
 
 Budgets
 -------
