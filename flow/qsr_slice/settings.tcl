@@ -45,7 +45,16 @@ set cts_hold_margin 15          ;# ps, for the flat top's extra hold
 # The 377 clock gates under the root gate are clustered ten to a buffer
 # within 40 um, which took the latest flop from 447 to 432 ps on placement
 # parasitics against the builder's four within 84 um
-set cts_options {-macro_clustering_size 10 -macro_clustering_max_diameter 40}
+set cts_options {-macro_clustering_size 10 -macro_clustering_max_diameter 40 -delay_buffer_derate 0 -dont_use_dummy_load}
+set cts_trunk_pitch 20          ;# um, the side of a leaf buffer's square
+set cts_trunk_driver BUFx24_ASAP7_75t_SL
+set cts_trunk_tap BUFx12f_ASAP7_75t_SL
+set cts_trunk_leaf BUFx8_ASAP7_75t_SL
+set cts_register_delay 2        ;# buffers, about a unit gate and its first buffer
+set cts_balance_buffer BUFx4_ASAP7_75t_R
+# Clock nets route on M5 and M6 from global route on, as the tree's estimate
+# assumes (set_wire_rc -clock -layer M5)
+set clock_min_layer M5
 
 # ROUTING STAGES
 # Run 49's global route without repair read -336.1 ps and slews up to 654 ps

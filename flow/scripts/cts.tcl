@@ -177,11 +177,248 @@ dict for {macro pairs} $macro_nets {
   $buffer setPlacementStatus PLACED
   puts "cts: $macro on $name, fed from [$feed getName] beside [$nearest getName]"
 }
+# TRUNK
+# A level that sets cts_trunk_pitch replaces the builder's tree under each
+# root gate. A strong driver beside the root gate feeds one straight net down
+# the middle of the core, with a tap buffer at the height of each band of
+# sinks. Each tap feeds one leaf buffer for every square of the band that
+# holds clock gates or macros, and for every square that holds flops, the
+# latter behind cts_register_delay more buffers, so that these flops are
+# clocked near the gated flops below their unit gates. The builder's tree
+# from the root gate to its clock gates had five buffer levels and chains of
+# delay buffers (run 66).
+proc clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+proc place_buffer {block master name input x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], int($x)))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], int($y)))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+if {[info exists cts_trunk_pitch]} {
+  set um [$block getDbUnitsPerMicron]
+  set pitch [expr {$cts_trunk_pitch * $um}]
+  set driver_master [$db findMaster $cts_trunk_driver]
+  set tap_master [$db findMaster $cts_trunk_tap]
+  set leaf_master [$db findMaster $cts_trunk_leaf]
+  foreach root $root_insts {
+    set gated [[$root findITerm GCLK] getNet]
+    set upper {}
+    set loads {}
+    set nets [list $gated]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[clock_buffer $load]} {
+          lappend upper $load
+          if {[[$load findITerm Y] getNet] ne "NULL"} {
+            lappend nets [[$load findITerm Y] getNet]
+          }
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    foreach buffer $upper {
+      set net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {$net ne "NULL" && $net ne $gated} {
+        odb::dbNet_destroy $net
+      }
+    }
+
+    # Squares of one pitch, in bands across the core
+    set name [regsub -all {[^A-Za-z0-9]} [$root getName] _]
+    lassign [$root getLocation] root_x root_y
+    set trunk_x [expr {$root_x + [[$root getMaster] getWidth] / 2}]
+    set y_min {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if {$y_min eq "" || $y < $y_min} {set y_min $y}
+    }
+    set squares {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set master [[$iterm getInst] getMaster]
+      set kind [expr {[$master isSequential] && ![string match ICG* [$master getName]] ? "flop" : "gate"}]
+      set band [expr {int(($y - $y_min) / $pitch)}]
+      set column [expr {int($x / $pitch)}]
+      dict lappend squares "$band ${column}_$kind" $iterm
+    }
+    set bands {}
+    dict for {key iterms} $squares {
+      lassign $key band square
+      dict set bands $band $square $iterms
+    }
+    set trunk [place_buffer $block $driver_master clkbuf_trunk_${name} $gated $root_x [expr {$root_y - [$driver_master getHeight]}]]
+    dict for {band members} $bands {
+      set tap [place_buffer $block $tap_master clkbuf_trunk_${name}_tap$band $trunk $trunk_x [expr {$y_min + ($band + 0.5) * $pitch}]]
+      dict for {square iterms} $members {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+          lassign [$iterm getAvgXY] found x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $iterms]}]
+        set y [expr {$sum_y / [llength $iterms]}]
+        set input $tap
+        if {[string match *flop $square]} {
+          for {set stage 0} {$stage < $cts_register_delay} {incr stage} {
+            set input [place_buffer $block $leaf_master clkbuf_trunk_${name}_tap${band}_${square}_delay$stage $input $x $y]
+          }
+        }
+        set leaf [place_buffer $block $leaf_master clkbuf_trunk_${name}_tap${band}_$square $input $x $y]
+        foreach iterm $iterms {
+          $iterm connect $leaf
+        }
+      }
+    }
+    puts "cts: [$root getName] drives [dict size $bands] taps and [dict size $squares] leaf buffers for [llength $loads] loads, [llength $upper] buffers of the builder removed"
+  }
+}
+
+# ROOT GATE AT THE PIN
+# The builder counts the root gate as one sink of the ungated tree and fed it
+# from that tree's root buffer 55 um south of the pin (85 ps at the gate's
+# clock pin in run 64), so a level with a trunk joins the gate to the pin's
+# own net and drops the buffers left without loads
+if {[info exists cts_trunk_pitch]} {
+  foreach {gate pin} $cts_root_gates {
+    set clock_iterm [[$block findInst $gate] findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect [[$block findBTerm $pin] getNet]
+  }
+  # The builder's delay buffers go too, each a buffer that feeds one other
+  # clock buffer, since the ungated branch is balanced by measurement below
+  foreach inst [$block getInsts] {
+    if {![clock_buffer $inst] || [string match clkbuf_trunk_* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] ne "CLOCK" || [$output getSigType] ne "CLOCK" || [llength [$output getBTerms]]} continue
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![clock_buffer [[lindex $loads 0] getInst]]} continue
+    set load [lindex $loads 0]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    $load connect $input
+  }
+  set idle 1
+  while {$idle} {
+    set idle 0
+    foreach inst [$block getInsts] {
+      if {![clock_buffer $inst]} continue
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] < 2 && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        set idle 1
+      }
+    }
+  }
+}
+
 foreach inst $root_insts {
   $inst setPlacementStatus PLACED
 }
 set_propagated_clock [all_clocks]
 detailed_placement -max_displacement $place_displacement
+
+# UNGATED BRANCH
+# The port registers are judged against the mean arrival of every register,
+# and the builder's delay buffers are gone, so a chain of buffers at the pin
+# delays the ungated branch until its registers' mean arrival at the slow
+# corner meets that of every register
+proc under_root {iterm roots} {
+  while 1 {
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {set driver $other}
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {$inst in $roots} {
+      return 1
+    }
+    set iterm NULL
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {A CLK}} {
+        set iterm $input
+      }
+    }
+    if {$iterm eq "NULL"} {
+      return 0
+    }
+  }
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+if {[info exists cts_trunk_pitch]} {
+  write_db $::env(FLOW_OUT).debug.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+  set all {}
+  set ungated {}
+  foreach pin [all_registers -clock_pins] {
+    lappend all $pin
+    if {![under_root [sta::sta_to_db_pin $pin] $root_insts]} {
+      lappend ungated $pin
+    }
+  }
+  set target [mean_arrival $all]
+  set chain_master [$db findMaster $cts_balance_buffer]
+  set port_net [[$block findBTerm [lindex $cts_root_gates 1]] getNet]
+  lassign [[lindex $root_insts 0] getLocation] chain_x chain_y
+  set stage 0
+  set step 0
+  while 1 {
+    set arrival [mean_arrival $ungated]
+    puts [format "cts: %d registers on the ungated branch at %.1f ps, all %d at %.1f ps, %d delay buffers" [llength $ungated] $arrival [llength $all] $target $stage]
+    if {$stage >= 40 || $arrival > $target || $step > 0 && $arrival + $step / 2 > $target} break
+    set buffer [odb::dbInst_create $block $chain_master clkbuf_ungated_delay_$stage]
+    set net [odb::dbNet_create $block clkbuf_ungated_delay_${stage}_clk]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ni $root_insts} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $chain_x [expr {$chain_y - ($stage + 1) * [$chain_master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    incr stage
+    estimate_parasitics -placement
+    set step [expr {[mean_arrival $ungated] - $arrival}]
+  }
+}
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the registers' mean arrival once the tree is built

@@ -1,7 +1,15 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_CONFIG)/settings.tcl
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+foreach {name value} {clock_min_layer {} route_repair_hold 0 route_repair_tns 100} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+if {$clock_min_layer eq ""} {
+  set clock_min_layer $min_layer
+}
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_layer_adjustment
 set_propagated_clock [all_clocks]
 
@@ -35,10 +43,21 @@ global_route -allow_congestion -verbose -congestion_iterations $route_congestion
 # nets and mended them with 9 buffers, so a second round repairs what the
 # first round's route broke.
 if {$route_repair} {
+  set report $::env(FLOW_REPORTS)/global_route_unrepaired.txt
+  estimate_parasitics -global_routing
+  tee -file $report -quiet {report_worst_slack -max -digits 1}
+  tee -file $report -append -quiet {report_tns -digits 1}
+  tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+  tee -file $report -append -quiet [list puts "setup violations [sta::endpoint_violation_count max], hold violations [sta::endpoint_violation_count min], slew violations [sta::max_slew_violation_count]"]
   foreach round {1 2} {
     estimate_parasitics -global_routing
     repair_design
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -repair_tns $route_repair_tns
+    if {$route_repair_hold} {
+      unset_case_analysis [get_ports {scan_en test_mode}]
+      repair_timing -hold -hold_margin $cts_hold_margin
+      set_case_analysis 0 [get_ports {scan_en test_mode}]
+    }
     global_route -start_incremental
     detailed_placement -max_displacement $place_displacement
     # The first route's overflow stays, and without -allow_congestion the
@@ -61,6 +80,7 @@ estimate_parasitics -global_routing
 tee -file $report -quiet {report_worst_slack -max -digits 1}
 tee -file $report -append -quiet {report_tns -digits 1}
 tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+tee -file $report -append -quiet [list puts "setup violations [sta::endpoint_violation_count max], hold violations [sta::endpoint_violation_count min], slew violations [sta::max_slew_violation_count]"]
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $report -append -quiet {report_checks -path_delay max -corner slow -group_path_count 10 -format end}
 tee -file $report -append -quiet {report_checks -path_delay min -corner fast -group_path_count 10 -format end}
