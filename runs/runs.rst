@@ -694,6 +694,36 @@ that far, and DRC is not run before detailed routing.
      - 0 (after the ECO stage)
      - 9,807 (routed)
      - slice-clock-pin
+   * - 90
+     - ``qsr_slice``, run 66's placed database through the tree stage with a trunk from the root gate (one tap a side per band, driven by the root gate, the builder's leaves kept), the root gate on the pin's net and the ungated branch delayed by measurement, four threads
+     - clock tree (-4.7 ps, hold +14.9 ps, 6,095 hold buffers); sinks at 142 to 325 ps on placement parasitics, the trunk's far tap at 281.7 ps of slew; not routed (``runs/slice-clock-trunk.rst``)
+     - -4.7 (clock tree)
+     - \-
+     - +14.9 (clock tree)
+     - \-
+     - \-
+     - \-
+     - slice-clock-trunk
+   * - 91
+     - ``qsr_slice``, run 66's placed database, trunk of commit 851c939: a BUFx24 beside the root gate, a tap per 20 um band and a leaf per 20 um square, the builder's tree under the root gate removed, clock nets from M5 at global route, four threads
+     - clock tree (-1.2 ps, hold +14.4 ps, 4,329 hold buffers, sinks at 144 to 322 ps); global route with repair: sinks at 155 to 380 ps (run 66: 386 to 504 ps), 194 setup misses into the context request selects, 3 slew misses at the trunk's taps, overflow 140, 118 of it on M6 (``runs/slice-clock-trunk.rst``)
+     - -53.3 (global route)
+     - -4.00 (global route)
+     - -15.8 (global route)
+     - 140 (route, derated; M3 6, M5 16, M6 118)
+     - \-
+     - \-
+     - slice-clock-trunk
+   * - 92
+     - ``qsr_slice``, as run 91 with each trunk split in a northern and a southern net, leaves capped at 30 sinks and the ungated branch on a trunk of its own (the committed ``cts.tcl``), four threads
+     - clock tree (-1.9 ps, hold +13.7 ps, 4,109 hold buffers, sinks at 122 to 312 ps, worst flop clock slew 38.7 ps); global route not finished at the record (``runs/slice-clock-trunk.rst``)
+     - -1.9 (clock tree)
+     - \-
+     - +13.7 (clock tree)
+     - \-
+     - \-
+     - \-
+     - slice-clock-trunk
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

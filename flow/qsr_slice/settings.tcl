@@ -50,6 +50,7 @@ set cts_trunk_pitch 20          ;# um, the side of a leaf buffer's square
 set cts_trunk_driver BUFx24_ASAP7_75t_SL
 set cts_trunk_tap BUFx12f_ASAP7_75t_SL
 set cts_trunk_leaf BUFx8_ASAP7_75t_SL
+set cts_trunk_leaf_loads 30     ;# sinks, for 60 ps of slew at a BUFx8
 set cts_register_delay 2        ;# buffers, about a unit gate and its first buffer
 set cts_balance_buffer BUFx4_ASAP7_75t_R
 # Clock nets route on M5 and M6 from global route on, as the tree's estimate

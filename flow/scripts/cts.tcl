@@ -177,19 +177,38 @@ dict for {macro pairs} $macro_nets {
   $buffer setPlacementStatus PLACED
   puts "cts: $macro on $name, fed from [$feed getName] beside [$nearest getName]"
 }
-# TRUNK
-# A level that sets cts_trunk_pitch replaces the builder's tree under each
-# root gate. A strong driver beside the root gate feeds one straight net down
-# the middle of the core, with a tap buffer at the height of each band of
-# sinks. Each tap feeds one leaf buffer for every square of the band that
-# holds clock gates or macros, and for every square that holds flops, the
-# latter behind cts_register_delay more buffers, so that these flops are
-# clocked near the gated flops below their unit gates. The builder's tree
-# from the root gate to its clock gates had five buffer levels and chains of
-# delay buffers (run 66).
+# ROOT GATE AT THE PIN
+# The builder counts the root gate as one sink of the ungated tree and fed it
+# from that tree's root buffer 55 um south of the pin (85 ps at the gate's
+# clock pin in run 66), so a level with a trunk joins the gate to the pin's
+# own net
 proc clock_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
+if {[info exists cts_trunk_pitch]} {
+  set trunk_roots {}
+  foreach {gate pin} $cts_root_gates {
+    set root [$block findInst $gate]
+    set clock_iterm [$root findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect [[$block findBTerm $pin] getNet]
+    lappend trunk_roots [list $root [[$root findITerm GCLK] getNet] 0]
+  }
+  lappend trunk_roots [list $root [[$block findBTerm $pin] getNet] 1]
+}
+
+# TRUNK
+# A level that sets cts_trunk_pitch replaces the builder's tree under each
+# root gate, and on the ungated branch from the pin. Strong drivers beside
+# the root gate each feed one straight net down the middle of the core, one
+# for the northern bands and one for the southern, with a tap buffer at the
+# height of each band of sinks. Each tap feeds a leaf buffer for every square
+# of its band that holds clock gates or macros, and for every square that
+# holds flops, at most cts_trunk_leaf_loads sinks a leaf. Flop leaves under
+# the root gate sit behind cts_register_delay more buffers, so that these
+# flops are clocked near the gated flops below their unit gates. The
+# builder's tree from the root gate to its clock gates had five buffer levels
+# and chains of delay buffers (run 66).
 proc place_buffer {block master name input x y} {
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_clk]
@@ -209,15 +228,16 @@ if {[info exists cts_trunk_pitch]} {
   set driver_master [$db findMaster $cts_trunk_driver]
   set tap_master [$db findMaster $cts_trunk_tap]
   set leaf_master [$db findMaster $cts_trunk_leaf]
-  foreach root $root_insts {
-    set gated [[$root findITerm GCLK] getNet]
+  set root_gates [lmap {gate pin} $cts_root_gates {$block findInst $gate}]
+  foreach entry $trunk_roots {
+    lassign $entry root source_net ungated
     set upper {}
     set loads {}
-    set nets [list $gated]
+    set nets [list $source_net]
     while {[llength $nets]} {
       set nets [lassign $nets net]
       foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
+        if {![$iterm isInputSignal] || [$iterm getInst] in $root_gates} continue
         set load [$iterm getInst]
         if {[clock_buffer $load]} {
           lappend upper $load
@@ -235,19 +255,21 @@ if {[info exists cts_trunk_pitch]} {
     foreach buffer $upper {
       set net [[$buffer findITerm Y] getNet]
       odb::dbInst_destroy $buffer
-      if {$net ne "NULL" && $net ne $gated} {
+      if {$net ne "NULL" && $net ne $source_net && ![llength [$net getBTerms]]} {
         odb::dbNet_destroy $net
       }
     }
 
     # Squares of one pitch, in bands across the core
-    set name [regsub -all {[^A-Za-z0-9]} [$root getName] _]
+    set name [expr {$ungated ? "ungated" : [regsub -all {[^A-Za-z0-9]} [$root getName] _]}]
     lassign [$root getLocation] root_x root_y
     set trunk_x [expr {$root_x + [[$root getMaster] getWidth] / 2}]
     set y_min {}
+    set y_max {}
     foreach iterm $loads {
       lassign [$iterm getAvgXY] found x y
       if {$y_min eq "" || $y < $y_min} {set y_min $y}
+      if {$y_max eq "" || $y > $y_max} {set y_max $y}
     }
     set squares {}
     foreach iterm $loads {
@@ -263,46 +285,47 @@ if {[info exists cts_trunk_pitch]} {
       lassign $key band square
       dict set bands $band $square $iterms
     }
-    set trunk [place_buffer $block $driver_master clkbuf_trunk_${name} $gated $root_x [expr {$root_y - [$driver_master getHeight]}]]
+    set middle [expr {int(($y_max - $y_min) / $pitch / 2)}]
+    set row [expr {$ungated ? 3 : 1}]
+    set south [place_buffer $block $driver_master clkbuf_trunk_${name}_south $source_net $root_x [expr {$root_y - $row * [$driver_master getHeight]}]]
+    set north [place_buffer $block $driver_master clkbuf_trunk_${name}_north $source_net $root_x [expr {$root_y - ($row + 1) * [$driver_master getHeight]}]]
+    set leaves 0
     dict for {band members} $bands {
+      set trunk [expr {$band <= $middle ? $south : $north}]
       set tap [place_buffer $block $tap_master clkbuf_trunk_${name}_tap$band $trunk $trunk_x [expr {$y_min + ($band + 0.5) * $pitch}]]
       dict for {square iterms} $members {
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $iterms {
-          lassign [$iterm getAvgXY] found x y
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-        }
-        set x [expr {$sum_x / [llength $iterms]}]
-        set y [expr {$sum_y / [llength $iterms]}]
-        set input $tap
-        if {[string match *flop $square]} {
-          for {set stage 0} {$stage < $cts_register_delay} {incr stage} {
-            set input [place_buffer $block $leaf_master clkbuf_trunk_${name}_tap${band}_${square}_delay$stage $input $x $y]
+        set iterms [lsort -command {apply {{a b} {
+          expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
+        }}} $iterms]
+        for {set first 0} {$first < [llength $iterms]} {incr first $cts_trunk_leaf_loads} {
+          set group [lrange $iterms $first [expr {$first + $cts_trunk_leaf_loads - 1}]]
+          set sum_x 0
+          set sum_y 0
+          foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
           }
-        }
-        set leaf [place_buffer $block $leaf_master clkbuf_trunk_${name}_tap${band}_$square $input $x $y]
-        foreach iterm $iterms {
-          $iterm connect $leaf
+          set x [expr {$sum_x / [llength $group]}]
+          set y [expr {$sum_y / [llength $group]}]
+          set leaf_name clkbuf_trunk_${name}_tap${band}_${square}_$first
+          set input $tap
+          if {!$ungated && [string match *flop $square]} {
+            for {set stage 0} {$stage < $cts_register_delay} {incr stage} {
+              set input [place_buffer $block $leaf_master ${leaf_name}_delay$stage $input $x $y]
+            }
+          }
+          set leaf [place_buffer $block $leaf_master $leaf_name $input $x $y]
+          foreach iterm $group {
+            $iterm connect $leaf
+          }
+          incr leaves
         }
       }
     }
-    puts "cts: [$root getName] drives [dict size $bands] taps and [dict size $squares] leaf buffers for [llength $loads] loads, [llength $upper] buffers of the builder removed"
+    puts "cts: trunk $name drives [dict size $bands] taps and $leaves leaf buffers for [llength $loads] loads, [llength $upper] buffers of the builder removed"
   }
-}
 
-# ROOT GATE AT THE PIN
-# The builder counts the root gate as one sink of the ungated tree and fed it
-# from that tree's root buffer 55 um south of the pin (85 ps at the gate's
-# clock pin in run 64), so a level with a trunk joins the gate to the pin's
-# own net and drops the buffers left without loads
-if {[info exists cts_trunk_pitch]} {
-  foreach {gate pin} $cts_root_gates {
-    set clock_iterm [[$block findInst $gate] findITerm CLK]
-    $clock_iterm disconnect
-    $clock_iterm connect [[$block findBTerm $pin] getNet]
-  }
   # The builder's delay buffers go too, each a buffer that feeds one other
   # clock buffer, since the ungated branch is balanced by measurement below
   foreach inst [$block getInsts] {
@@ -317,30 +340,7 @@ if {[info exists cts_trunk_pitch]} {
     odb::dbNet_destroy $output
     $load connect $input
   }
-  set idle 1
-  while {$idle} {
-    set idle 0
-    foreach inst [$block getInsts] {
-      if {![clock_buffer $inst]} continue
-      set input [[$inst findITerm A] getNet]
-      if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
-      set net [[$inst findITerm Y] getNet]
-      if {$net eq "NULL" || [llength [$net getITerms]] < 2 && ![llength [$net getBTerms]]} {
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-          odb::dbNet_destroy $net
-        }
-        set idle 1
-      }
-    }
-  }
 }
-
-foreach inst $root_insts {
-  $inst setPlacementStatus PLACED
-}
-set_propagated_clock [all_clocks]
-detailed_placement -max_displacement $place_displacement
 
 # UNGATED BRANCH
 # The port registers are judged against the mean arrival of every register,
@@ -379,7 +379,6 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 if {[info exists cts_trunk_pitch]} {
-  write_db $::env(FLOW_OUT).debug.odb
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   estimate_parasitics -placement
