@@ -41,15 +41,15 @@ Three things cost most of the time:
 
 Sinks by the number of gates above them, run 66, slow corner:
 
-======================  =====  ========  ========  ========
-sinks                   count  min (ps)  mean (ps)  max (ps)
-======================  =====  ========  ========  ========
-flops, no gate             34     397.2     400.3     404.4
-flops, one gate         1,124     363.5     383.7     424.9
-flops, two gates        6,154     334.8     368.3     393.2
-macros                      5     382.7     402.9     432.2
-unit gates (clock pin)    377     244.7     310.1     325.4
-======================  =====  ========  ========  ========
+======================  =====  =========  =========  =========
+sinks                   count  min (ps)   mean (ps)  max (ps)
+======================  =====  =========  =========  =========
+flops, no gate             34  397.2      400.3      404.4
+flops, one gate         1,124  363.5      383.7      424.9
+flops, two gates        6,154  334.8      368.3      393.2
+macros                      5  382.7      402.9      432.2
+unit gates (clock pin)    377  244.7      310.1      325.4
+======================  =====  =========  =========  =========
 
 Trunk
 -----
@@ -129,7 +129,7 @@ unit gate clock pins (ps)    245 - 325  156 - 250  108 - 257  110 - 235
 worst flop clock slew (ps)   37.6       36.6       150.5      38.7
 worst gate clock slew (ps)   50.9       52.3       167.6      119.9
 setup WNS (ps)               -8.3       -4.7       -1.2       -1.9
-hold WNS (ps)                +13.2      +14.9      +14.4      \-
+hold WNS (ps)                +13.2      +14.9      +14.4      +13.7
 hold buffers added           6,817      6,095      4,329      4,109
 at global route
 all sinks (ps)               386 - 504  \-         155 - 380  running
