@@ -33,7 +33,9 @@ set macro_stack_gap 2.16        ;# um, one step of the macros' origin grid
 set min_core_height 137.04
 
 # CLOCK TREE
-# SLVT buffers keep the insertion under the plan's 250 ps at the slow corner
+# The gates and buffers are SLVT against the plan's RVT, because the slice
+# misses its 250 ps insertion at the slow corner even with them (runs 91, 92).
+# Only the ungated branch's delay chain, where delay is wanted, is RVT.
 set cts_root_gates {u_root_gate.u_cell core_clk}
 set cts_root_gate_master ICGx5_ASAP7_75t_SL
 set cts_gate_flavour SL
@@ -42,9 +44,10 @@ set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_macro_hop 100           ;# um, above the longest macro feed (90 um)
 set cts_hold_margin 15          ;# ps, for the flat top's extra hold
-# The 377 clock gates under the root gate are clustered ten to a buffer
-# within 40 um, which took the latest flop from 447 to 432 ps on placement
-# parasitics against the builder's four within 84 um
+# The builder's tree under the root gate and on the ungated branch is
+# replaced by the trunk, so its clustering of the 377 gates under the root
+# gate (ten to a buffer within 40 um, run 66) no longer reaches the
+# database. It still builds the tree below each unit gate.
 set cts_options {-macro_clustering_size 10 -macro_clustering_max_diameter 40 -delay_buffer_derate 0 -dont_use_dummy_load}
 set cts_trunk_pitch 20          ;# um, the side of a leaf buffer's square
 set cts_trunk_driver BUFx24_ASAP7_75t_SL
