@@ -716,7 +716,7 @@ that far, and DRC is not run before detailed routing.
      - slice-clock-trunk
    * - 92
      - ``qsr_slice``, as run 91 with each trunk split in a northern and a southern net, leaves capped at 30 sinks and the ungated branch on a trunk of its own (the committed ``cts.tcl``), four threads
-     - clock tree (-1.9 ps, hold +13.7 ps, 4,109 hold buffers, sinks at 122 to 312 ps, worst flop clock slew 38.7 ps); global route not finished at the record (``runs/slice-clock-trunk.rst``)
+     - clock tree (-1.9 ps, hold +13.7 ps, 4,109 hold buffers, sinks at 122 to 312 ps, worst flop clock slew 38.7 ps); global route with repair: setup met, hold -86.0 ps at 912 endpoints, no slew miss, overflow 162 (115 on M6); clock arrivals at global route not read (``runs/slice-clock-trunk.rst``)
      - -1.9 (clock tree)
      - \-
      - +13.7 (clock tree)

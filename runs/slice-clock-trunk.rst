@@ -132,13 +132,13 @@ setup WNS (ps)               -8.3       -4.7       -1.2       -1.9
 hold WNS (ps)                +13.2      +14.9      +14.4      +13.7
 hold buffers added           6,817      6,095      4,329      4,109
 at global route
-all sinks (ps)               386 - 504  \-         155 - 380  running
+all sinks (ps)               386 - 504  \-         155 - 380  not read
 mean, flops two gates (ps)   426.1      \-         303.8      \-
-setup WNS, TNS               0.0, 0.0   \-         -53.3 ps,  \-
+setup WNS, TNS               0.0, 0.0   \-         -53.3 ps,  0.0, 0.0
                                                    -4.00 ns
-hold WNS (ps)                -51.4      \-         -15.8      \-
-slew misses                  0          \-         3          \-
-overflow                     3          \-         140        \-
+hold WNS (ps)                -51.4      \-         -15.8      -86.0
+slew misses                  0          \-         3          0
+overflow                     3          \-         140        162
 ===========================  =========  =========  =========  =========
 
 At global route run 91 misses setup at 194 endpoints, the worst into
@@ -184,9 +184,10 @@ Weaknesses and what was not checked
 - Leaf buffers drive every flop of a square, up to 165 pins on one BUFx8,
   and clock-pin slew reached 150.5 ps at flops and 167.6 ps at gate clock
   pins, above the 60 ps limit. The squares need a limit on their loads.
-- Run 92 was judged after the tree stage only. Its global route was
-  started and had not finished at the record. Its script is the committed
-  ``cts.tcl`` (commit after run 91).
+- Run 92's global route ended with setup met, no slew miss, hold -86.0 ps
+  at 912 endpoints and overflow 162 (115 on M6). Its clock arrivals at
+  global route were not read before the record, so its insertion there is
+  not known. Its script is the committed ``cts.tcl``.
 - Port-register skew was not measured (no sign-off run). The ungated
   branch's registers were balanced to the mean of every register, not to
   the port registers under the gates.
