@@ -382,8 +382,246 @@ dict for {macro pairs} $macro_nets {
   $buffer setPlacementStatus PLACED
   puts "cts: $macro on $name, fed from [$feed getName] beside [$nearest getName]"
 }
-foreach inst $root_insts {
-  $inst setPlacementStatus PLACED
+# ROOT GATE AT THE PIN
+# The builder counts the root gate as one sink of the ungated tree and fed it
+# from that tree's root buffer 55 um south of the pin (85 ps at the gate's
+# clock pin in run 66), so a level with a trunk joins the gate to the pin's
+# own net
+proc clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+if {[info exists cts_trunk_pitch]} {
+  set trunk_roots {}
+  foreach {gate pin} $cts_root_gates {
+    set root [$block findInst $gate]
+    set clock_iterm [$root findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect [[$block findBTerm $pin] getNet]
+    lappend trunk_roots [list $root [[$root findITerm GCLK] getNet] 0]
+  }
+  lappend trunk_roots [list $root [[$block findBTerm $pin] getNet] 1]
+}
+
+# TRUNK
+# A level that sets cts_trunk_pitch replaces the builder's tree under each
+# root gate, and on the ungated branch from the pin. Strong drivers beside
+# the root gate each feed one straight net down the middle of the core, one
+# for the northern bands and one for the southern, with a tap buffer at the
+# height of each band of sinks. Each tap feeds a leaf buffer for every square
+# of its band that holds clock gates or macros, and for every square that
+# holds flops, at most cts_trunk_leaf_loads sinks a leaf. Flop leaves under
+# the root gate sit behind cts_register_delay more buffers, so that these
+# flops are clocked near the gated flops below their unit gates. The
+# builder's tree from the root gate to its clock gates had five buffer levels
+# and chains of delay buffers (run 66).
+proc place_buffer {block master name input x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], int($x)))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], int($y)))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+if {[info exists cts_trunk_pitch]} {
+  set um [$block getDbUnitsPerMicron]
+  set pitch [expr {$cts_trunk_pitch * $um}]
+  set driver_master [$db findMaster $cts_trunk_driver]
+  set tap_master [$db findMaster $cts_trunk_tap]
+  set leaf_master [$db findMaster $cts_trunk_leaf]
+  set root_gates [lmap {gate pin} $cts_root_gates {$block findInst $gate}]
+  foreach entry $trunk_roots {
+    lassign $entry root source_net ungated
+    set upper {}
+    set loads {}
+    set nets [list $source_net]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] in $root_gates} continue
+        set load [$iterm getInst]
+        if {[clock_buffer $load]} {
+          lappend upper $load
+          if {[[$load findITerm Y] getNet] ne "NULL"} {
+            lappend nets [[$load findITerm Y] getNet]
+          }
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    foreach buffer $upper {
+      set net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {$net ne "NULL" && $net ne $source_net && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+
+    # Squares of one pitch, in bands across the core
+    set name [expr {$ungated ? "ungated" : [regsub -all {[^A-Za-z0-9]} [$root getName] _]}]
+    lassign [$root getLocation] root_x root_y
+    set trunk_x [expr {$root_x + [[$root getMaster] getWidth] / 2}]
+    set y_min {}
+    set y_max {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if {$y_min eq "" || $y < $y_min} {set y_min $y}
+      if {$y_max eq "" || $y > $y_max} {set y_max $y}
+    }
+    set squares {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set master [[$iterm getInst] getMaster]
+      set kind [expr {[$master isSequential] && ![string match ICG* [$master getName]] ? "flop" : "gate"}]
+      set band [expr {int(($y - $y_min) / $pitch)}]
+      set column [expr {int($x / $pitch)}]
+      dict lappend squares "$band ${column}_$kind" $iterm
+    }
+    set bands {}
+    dict for {key iterms} $squares {
+      lassign $key band square
+      dict set bands $band $square $iterms
+    }
+    set middle [expr {int(($y_max - $y_min) / $pitch / 2)}]
+    set row [expr {$ungated ? 3 : 1}]
+    set south [place_buffer $block $driver_master clkbuf_trunk_${name}_south $source_net $root_x [expr {$root_y - $row * [$driver_master getHeight]}]]
+    set north [place_buffer $block $driver_master clkbuf_trunk_${name}_north $source_net $root_x [expr {$root_y - ($row + 1) * [$driver_master getHeight]}]]
+    set leaves 0
+    dict for {band members} $bands {
+      set trunk [expr {$band <= $middle ? $south : $north}]
+      set tap [place_buffer $block $tap_master clkbuf_trunk_${name}_tap$band $trunk $trunk_x [expr {$y_min + ($band + 0.5) * $pitch}]]
+      dict for {square iterms} $members {
+        set iterms [lsort -command {apply {{a b} {
+          expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
+        }}} $iterms]
+        for {set first 0} {$first < [llength $iterms]} {incr first $cts_trunk_leaf_loads} {
+          set group [lrange $iterms $first [expr {$first + $cts_trunk_leaf_loads - 1}]]
+          set sum_x 0
+          set sum_y 0
+          foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+          }
+          set x [expr {$sum_x / [llength $group]}]
+          set y [expr {$sum_y / [llength $group]}]
+          set leaf_name clkbuf_trunk_${name}_tap${band}_${square}_$first
+          set input $tap
+          if {!$ungated && [string match *flop $square]} {
+            for {set stage 0} {$stage < $cts_register_delay} {incr stage} {
+              set input [place_buffer $block $leaf_master ${leaf_name}_delay$stage $input $x $y]
+            }
+          }
+          set leaf [place_buffer $block $leaf_master $leaf_name $input $x $y]
+          foreach iterm $group {
+            $iterm connect $leaf
+          }
+          incr leaves
+        }
+      }
+    }
+    puts "cts: trunk $name drives [dict size $bands] taps and $leaves leaf buffers for [llength $loads] loads, [llength $upper] buffers of the builder removed"
+  }
+
+  # The builder's delay buffers go too, each a buffer that feeds one other
+  # clock buffer, since the ungated branch is balanced by measurement below
+  foreach inst [$block getInsts] {
+    if {![clock_buffer $inst] || [string match clkbuf_trunk_* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] ne "CLOCK" || [$output getSigType] ne "CLOCK" || [llength [$output getBTerms]]} continue
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![clock_buffer [[lindex $loads 0] getInst]]} continue
+    set load [lindex $loads 0]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    $load connect $input
+  }
+}
+
+# UNGATED BRANCH
+# The port registers are judged against the mean arrival of every register,
+# and the builder's delay buffers are gone, so a chain of buffers at the pin
+# delays the ungated branch until its registers' mean arrival at the slow
+# corner meets that of every register
+proc under_root {iterm roots} {
+  while 1 {
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {set driver $other}
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {$inst in $roots} {
+      return 1
+    }
+    set iterm NULL
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {A CLK}} {
+        set iterm $input
+      }
+    }
+    if {$iterm eq "NULL"} {
+      return 0
+    }
+  }
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+if {[info exists cts_trunk_pitch]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+  set all {}
+  set ungated {}
+  foreach pin [all_registers -clock_pins] {
+    lappend all $pin
+    if {![under_root [sta::sta_to_db_pin $pin] $root_insts]} {
+      lappend ungated $pin
+    }
+  }
+  set target [mean_arrival $all]
+  set chain_master [$db findMaster $cts_balance_buffer]
+  set port_net [[$block findBTerm [lindex $cts_root_gates 1]] getNet]
+  lassign [[lindex $root_insts 0] getLocation] chain_x chain_y
+  set stage 0
+  set step 0
+  while 1 {
+    set arrival [mean_arrival $ungated]
+    puts [format "cts: %d registers on the ungated branch at %.1f ps, all %d at %.1f ps, %d delay buffers" [llength $ungated] $arrival [llength $all] $target $stage]
+    if {$stage >= 40 || $arrival > $target || $step > 0 && $arrival + $step / 2 > $target} break
+    set buffer [odb::dbInst_create $block $chain_master clkbuf_ungated_delay_$stage]
+    set net [odb::dbNet_create $block clkbuf_ungated_delay_${stage}_clk]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ni $root_insts} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $chain_x [expr {$chain_y - ($stage + 1) * [$chain_master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    incr stage
+    estimate_parasitics -placement
+    set step [expr {[mean_arrival $ungated] - $arrival}]
+  }
 }
 set_propagated_clock [all_clocks]
 
