@@ -8,36 +8,38 @@ of 64 functions, or of the whole device, to host memory over a 512-bit AXI4
 master at one beat per cycle. It is implemented on ASAP7 at 1.0 GHz as four
 hardened copies of `qsr_slice` under the top `qsr_top`, with 30 SRAM macros.
 
-![qsr_top placed (runs 62 and 64 of runs/runs.rst, early slice views): a 2 : 1 core of 613 x 307 um, the four slices in the middle of the south edge, the MSI-X halves at the west end of the north strip and the staging register files at both ends of its north edge, cells coloured by unit](doc/pictures/qsr_top_place.png)
+![qsr_top placed in bit columns (run 78 of runs/runs.rst, early slice views): a 2 : 1 core of 503 x 253 um as wide as the row of slices, the eight staging register files at the north edge over their columns, the MSI-X halves at the far west; the merge's cells (brown) still gather over the middle two slices, cells coloured by unit](doc/pictures/qsr_top_place.png)
 
-![qsr_slice placed at 45% with the 256-bit lanes (runs 61 and 64, the committed flow): the context bank and the descriptor store in one column on the west edge, the macros 2.16 um apart, pins black, cells coloured by unit](doc/pictures/qsr_slice_place.png)
+![qsr_slice placed at 45% with the 256-bit lanes (runs 61 and 64): the context bank and the descriptor store in one column on the west edge, the macros 2.16 um apart, pins black, cells coloured by unit](doc/pictures/qsr_slice_place.png)
 
-The design is **not signed off**. Both levels now go from a clean checkout
-to GDS with the committed flow, and both have a complete sign-off report
-(run 64, `runs/slice-eco.rst` and `runs/top-first-pass.rst`). The slice is
-placed at 45% of its core, not the specified 54%, because it does not route
-at 54% with signals up to M6 (three attempts,
-`runs/slice-route-capacity.rst`). At 45% it routes, and its ECO stage
-repairs on the extraction read for each corner and routes every signal net
-again, to no violation. Its sign-off passes 24 checks, DRC, LVS, IR,
-equivalence and routing among them, and is open on slack (setup -395.3 ps
-at the slow corner, hold -14.5 ps at two endpoints at the fast one),
-electrical (slew at 304 pins) and clocks (clock slew at 5 pins, port skew
-65.6 ps). The ECO's net repair, which now reads the extraction, lengthened
-the nets it buffered, so setup and slew are worse than in run 61 (-121.8 ps,
-313 pins), while hold is better (-32.4 ps at 74 endpoints then).
+The design is **not signed off**. The RTL is frozen, and both levels have
+been rebuilt in parts since the last complete pass (run 64):
 
-The top runs on early slice views from the slice's global route and is
-signed off with the slice's final views. Its 2 : 1 core of 613 um around a
-strip of 125 um routes to one M3 spacing violation in 30 iterations, and its
-sign-off passes 23 checks, DRC, LVS, crossings and equivalence among them,
-and fails slack (setup -351.7 ps at the slow corner, hold -75.8 ps at the
-fast one), electrical (slew at 1,113 pins), clocks (port skew 89.6 ps, clock
-slew at 9 pins), IR (3.34% against the top's 2%), routing (the router's
-one M3 spacing marker) and levels (the slice is not signed off).
-The top's clock tree inserts 387 to 856 ps, 330 ps of it in a chain of delay
-buffers that matches the slices' internal insertion, and the top's route
-and ECO stages do not repair.
+- The slice has its clock pin at the middle of its north edge and an ECO
+  stage that repairs by sizing only and keeps its result only when its own
+  extraction is no worse (run 66). Sign-off of run 66 reads setup -39.4 ps at
+  the slow corner (117 endpoints; run 64: -395.3 ps), hold -10.8 ps at one
+  endpoint, slew over the limit at 32 pins (run 64: 304) and port skew
+  70.6 ps. It also fails routing, DRC and LVS, because the ECO wrote its
+  database after extraction, which drops the router's patches. The ECO now
+  writes before extracting; its rerun (run 68) had not finished when this
+  was written. The slice's insertion is 390.9 to 493.6 ps against 250 ps, and
+  a clock trunk of its own (runs 90 to 92) takes it to 62 to 312 ps after the
+  tree, not yet routed.
+- The top is rebuilt in eight bit columns over the row of slices, with the
+  merge neighbour-first. Its core is 503 x 253 um (run 64: 613 x 307 um), but
+  no bit-column floorplan routes yet: the best global route overflows by
+  14,141 at the register files of lanes 3 and 4 (run 78), and the next step
+  is an RTL change that shares the save and restore paths across the strip's
+  centre (`runs/top-bit-columns.rst`). Its clock tree no longer matches the
+  slices' insertion with a delay chain, and it repairs after the tree and
+  after global route (run 83 on the first-pass floorplan: port skew 41 ps,
+  hold -11.9 ps, setup -172.6 ps, most of it on paths from the slices, which
+  are clocked later than their budget).
+
+The last complete sign-off of each level is run 64's
+(`runs/slice-eco.rst`, `runs/top-first-pass.rst`). The open items are listed
+below and in `signoff/pending`.
 
 **RTL freeze** is declared at commit 207aaae. Its last changes capture the
 doorbell and completion inputs in port registers before any decode or gate
@@ -50,49 +52,65 @@ report, a review or a failing test. The outlines at freeze are:
 | level | die (um) | area (um2) | note |
 |---|---|---|---|
 | `qsr_slice` | 116.64 x 172.80 | 20,155 | 45% of the core, goal 16,700 um2 at 54% |
-| `qsr_top` | 507.60 x 257.04 | 130,474 | bit columns, 11.232 um channels (run 73 floorplan, not yet routed), goal 93,500 um2 |
-
-The open items are listed below and in `signoff/pending`.
+| `qsr_top` | 507.60 x 257.04 | 130,474 | bit columns, 11.232 um channels (run 78 floorplan, not yet routed), goal 93,500 um2 |
 
 ## Targets
 
-Figures come from the runs named in `runs/runs.rst`. Run 61 is the slice in
-the committed flow, and run 62 the top on early slice views from run 61's
-global route; runs 50 to 52 are the earlier slice and tops. Memory timing rests on the kit's typical-only
+Figures come from the runs named in `runs/runs.rst`. Run 64 is the last
+complete pass of both levels, run 66 the slice with its clock pin in the
+middle, runs 70 to 78 the top in bit columns and runs 80 to 83 the top's new
+tree on the first-pass floorplan. Memory timing rests on the kit's typical-only
 macro views, so every timing figure is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | context read latency at full request rate | 5 cycles | 5 | bench, all runs (`signoff run --only bench`) |
-| device image, command to last beat | 499 cycles | 498 for the longest image at depth 16 (473 beats, every shadow full); 494 and 499 at depths 32 and 48 (`make image-cycles` on commit 4b9d450), 493 at depth 48 counted from the command's start in the core | bench `test=workload` |
-| bench run time, twelve runs | 40 s | 18.5 s (slice) and 19.4 s (top) of RTL simulation | `signoff run --only bench` on commit fc22710, `runs/mutants.rst` |
-| line and branch coverage | 90% | top 98.05% and 98.4%, slice 100% and 100% | `signoff run --only coverage`, CI dry run of commit 7574ea9 |
-| mutants, all / control | 26 of 30, 14 of 20 | slice 30, 18 (lane bench of commit fc22710); top above both bars, five survivors argued in `runs/mutants.rst` | `signoff run` of run 64 |
-| slice cells at synthesis | about 26,000 (estimate) | 43,306 at `SHADOW_DEPTH` 16 | `make slice-synth` |
-| top cells at synthesis | about 17,000 (estimate) | 52,815 | `make top-netlist` |
+| device image, command to last beat | 499 cycles | 498 for the longest image at depth 16 (473 beats, every shadow full), 494 and 499 at depths 32 and 48, on the frozen RTL | `make image-cycles` on commit 9db6745, `runs/bench-fr1-readies.rst` |
+| bench run time, twelve runs | 40 s | 15.5 s (top) and 15.4 s (slice) of RTL simulation, with the FR-1 steps | `signoff run --only bench` on the frozen RTL, `runs/mutants.rst` |
+| line and branch coverage | 90% | top 98.09% and 98.44%, slice 100% and 100% | `signoff run --only coverage` on commit 9db6745 (top), sign-off of run 66 (slice) |
+| mutants, all / control | 26 of 30, 14 of 20 | top 26 and 18 on the frozen RTL, six survivors argued; slice 30 and 18 (commit fc22710) | `signoff run --only mutants`, `runs/mutants.rst` |
+| slice cells at synthesis | 43,300 planned (about 26,000 estimated), at most 87,000 | 43,306 at `SHADOW_DEPTH` 16 | `make slice-synth` |
+| top cells at synthesis | 53,000 planned (about 17,000 estimated), at most 106,000 | 59,564 on the frozen RTL | `make top-netlist` on commit 207aaae |
 | slice utilisation | 54% | 45% committed, 46.4% placed; at 54% global route overflows by 25,450 | runs 50 and 43, `runs/slice-route-capacity.rst` |
-| top free-area utilisation | 52% | 12.7% placed, in a 2 : 1 core of 613.44 x 306.72 um set by the strip the buses need | run 58, `runs/top-first-pass.rst` |
-| channels between slices | at most 12 um | 11.232 um | `make floorplan-targets` on run 64, `runs/top-global-route-strip.rst` |
+| top free-area utilisation | 52% | 29.7% placed in bit columns, core 503.28 x 252.72 um (12.7% in the first pass) | run 78, `runs/top-bit-columns.rst` |
+| channels between slices | at most 12 um | 11.232 um; 0.864 um overflowed by 345,891 (run 70) | run 78, `runs/top-bit-columns.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
-| slice setup slack, slow corner, `func` | 0 | -395.3 ps by the sign-off command (431 endpoints), on nets that the ECO's long-wire buffers lengthened; hold -14.5 ps at the fast corner (2 endpoints); run 61: -121.8 and -32.4 ps | run 64, `signoff run`, `runs/slice-eco.rst` |
-| top setup slack, slow corner, `func` | 0 | -351.7 ps by the sign-off command (4,288 endpoints, 335.1 ns), the context ports into the slices, then -296.2 ps into a record-router clock gate; hold -75.8 ps at the fast corner (586 endpoints, staging register files' write data) | run 64, `signoff run`, `runs/top-first-pass.rst` |
-| slice clock insertion, slow corner | 250 ps | up to 506.4 ps on sign-off's SPEF (mean 420.9 ps, skew 112.9 ps), 356.7 ps at the fast corner; 193.2 to 466.2 ps in the tree report | `make check-targets` on run 64, tree reports of runs 61 and 64 |
+| slice setup slack, slow corner, `func` | 0 | -39.4 ps by the sign-off command (117 endpoints, 1.95 ns); hold -10.8 ps at the fast corner (1 endpoint); run 64: -395.3 and -14.5 ps | run 66, `signoff run`, `runs/slice-clock-pin.rst` |
+| top setup slack, slow corner, `func` | 0 | -351.7 ps by the sign-off command on run 64; -172.6 ps at global route with the new tree and repair (run 83), 3,312 of 4,577 failing endpoints on paths from the slices; hold -11.9 ps there | runs 64 and 83, `runs/top-clock-repair.rst` |
+| slice clock insertion, slow corner | 250 ps | 390.9 to 493.6 ps on sign-off's extraction (run 66); 62 to 312 ps after the tree with the slice's own trunk (run 92, not routed) | runs 66 and 92, `runs/slice-clock-pin.rst`, `runs/slice-clock-trunk.rst` |
 | SLVT share of cells | at most 35% | slice 14.3%, top 13.9%, final | `make check-targets` on run 64 |
 | flat timing across the slices | 0 | with both levels' SDC translated: slow setup -395.9 ps (a context port into slice 2) and -395.3 ps inside the slices, hold -38.6 ps; fast setup -109.5 ps, hold -75.8 ps | `make flat-timing` on run 64, `runs/flat-timing.rst` |
 | flops behind clock gates | at least 85% | slice 99.5%, top 97.4%, final | `make check-targets` on run 64 |
 | standard-cell idle power | at most 15% of full-rate save | 9.17% on the final netlists with their clock trees (6.010 of 65.558 mW); 4.42% on the synthesised netlists | `make idle-power` on run 64, `runs/idle-power.rst` |
 | scan chains | every chain shifts | 21 of 21 through the top's ports, 3,070 shift cycles | `make scan-shift` on run 64's final netlists, `runs/scan-shift.rst` |
 | control outputs after reset | none unknown | none unknown in 400 core cycles, final netlists | `make four-state` on run 64, `runs/xcheck.rst` |
-| top global route | no overflow | 10 after the tree, a quarter of the tracks free (2 on the placed top in run 58) | runs 62 and 64 |
-| top detailed route | no violation | 1 (M3 spacing to a VSS rail), every net routed, antennas clean | runs 62 and 64 |
-| slice global route | no overflow | 34 with a quarter of the tracks kept free, at 45% | runs 61 and 64 |
-| slice detailed route | no violation | none after the ECO stage's reroute of every net, which sign-off confirms (run 61 left one M3 spacing) | run 64 |
+| top global route | no overflow | 14,141 in bit columns with a quarter of the tracks free (run 78); 10 on the first-pass floorplan (run 64) | runs 64 and 78 |
+| top detailed route | no violation | 1 (M3 spacing to a VSS rail) on the first-pass floorplan; the bit-column floorplan has not been routed | runs 62 and 64 |
+| slice global route | no overflow | 3 with a quarter of the tracks kept free, at 45% (162 with the slice's own trunk, run 92) | run 66 |
+| slice detailed route | no violation | none by the router after the ECO stage, but sign-off reads 11,467 corner-spacing markers and 7 wires missing from the GDS, since the ECO wrote its database after extraction (fixed, run 68 pending) | run 66, `signoff run` |
 | static IR drop per rail | 2.5% (top 2.0%, slice 0.5%) | top 3.34% on VDD and 3.26% on VSS at the north staging register files, with each bump fed along its 16 um pad; slice 0.27% | run 64, `signoff run` (DR-12) |
 
 ## Open items
 
 Closed at this stage:
 
+- RTL freeze (commit 207aaae): the record router captures its inputs before
+  any decode or gate enable and drives its readies from registers, the AXI
+  master's W output has a skid register so that `m_axi_wready` steers only
+  that output, and the merge is built neighbour-first in pairs and bit
+  columns with a clock gate a column. Bench steps with every ready toggling
+  each cycle and at random find no lost or doubled beat or record
+  (`runs/bench-fr1-readies.rst`), and the design review has rows FR-1 to
+  FR-5.
+- `make signoff` runs both levels' sign-off with `--record` and then every
+  own check (`make own-checks`), each with a time limit, and fails if any
+  fails. Flat timing applies both levels' exceptions, and the target check
+  finishes both corners in minutes (`runs/flat-timing.rst`,
+  `runs/check-targets-bad-input.rst`).
+- The top's clock tree no longer pads the trunk to the slices' insertion,
+  splits its large clock gates by stretch of the strip, and feeds each macro
+  from the branch nearest its registers' arrival; the top repairs after
+  global route again, which did not stall (`runs/top-clock-repair.rst`).
 - Both levels go from an empty build folder to GDS with the committed flow
   and through the whole sign-off command, and scan shift and idle power pass
   on the final netlists (run 64).
@@ -138,86 +156,67 @@ Closed at this stage:
 Open, each with its figure in `signoff/pending` where it misses a target:
 
 - The slice does not route at 54% with signals up to M6
-  (`runs/slice-route-capacity.rst`), so it is placed at 45% with a placement
-  density of 0.50. The global placer packs cells to that density whatever the
-  utilisation, which is why 45% at a density of 0.60 left the slice's south
-  empty and 40% routed worse (runs 44, 45 and 49).
-- The ECO stage repairs on the extraction read for each corner, with the
-  port budgets measured again on it, and then routes every signal net again,
-  clock nets included (with the clock wires kept, run 63's first iteration
-  left 187,072 violations). On run 64 its repair reached setup +0.1 ps and
-  hold +2.4 ps and the reroute ended clean, but its `repair_design`, which
-  now reads the extraction, added 60 long-wire buffers whose nets came out
-  longer, and sign-off reads setup -395.3 ps and slew misses up to 740.6 ps
-  (`runs/slice-eco.rst`). Whether the buffers' legalisation or the reroute
-  lost the time has not been measured.
-- The flow's final report now reads the extraction for each corner, and on
-  run 64's top it came within 0.5 ps of sign-off's setup and hold.
-- Hold is repaired after the tree and in the ECO stage only. On
-  global-route parasitics hold repair at the slice, and setup repair at the
-  top, printed no progress in 32 and 45 minutes (runs 50 and 52).
-- The macros' clock buffers share the feed of the nearest tree leaf, which
-  at the top ran 140 to 250 um unbuffered to them: 613.4 ps of slew at the
-  MSI-X table's clock buffer and hold misses of 122 ps at the staging
-  register files' write data at global route (runs 62 and 64). The tree
-  stage now puts a repeater every 50 um on that wire (commit c9634b7), which
-  at global route cleared those slew misses and took that hold to -66.3 ps,
-  but the staging read clock still arrives at 903.9 ps against 612.2 ps at
-  the CRC registers it feeds (run 65, `runs/clock-macro-buffers.rst`). No
-  routed run has used the repeaters yet.
-- In local builds at depths 32 and 48 all twelve bench runs pass, and the
-  depth-48 image takes 499 cycles from the APB access (493 from the
-  command's start in the core). Only depth 16 is built and run in CI.
+  (`runs/slice-route-capacity.rst`), so it is placed at 45%. Run 67 shared
+  the 54% overflow out by unit and found a thin band across the whole slice,
+  with no unit's structure holding most of it (`runs/slice-54-congestion.rst`),
+  so no fourth attempt was made. The die-area goals of both levels (16,700
+  and 93,500 um2) are missed with it.
+- The slice's ECO (run 66) repairs by sizing and keeps its result only when
+  its own extraction is no worse. Its router reported no violation, but the
+  database was written after extraction, which drops the router's patches,
+  and sign-off read 17,138 M2 minimum-area and 11,467 corner-spacing markers
+  and 7 wires missing from the GDS. The stage now writes before extracting
+  (commit 0f61cac); run 68 repeats the ECO on run 66's route with that fix
+  and had not finished when this was written.
+- The slice's insertion is 390.9 to 493.6 ps against 250 ps (run 66), and
+  its port-register skew 70.6 ps against 50 ps, worst on the context request
+  registers under the request gate. The slice's own trunk (runs 90 to 92,
+  `runs/slice-clock-trunk.rst`) takes the insertion after the tree to 62 to
+  312 ps, but it has not been routed, run 92's global route overflows by 162
+  (clock nets on M6) and misses hold by 86 ps before the ECO, and the trunk
+  net itself costs 83 ps. One stage fewer below the unit gates is the next
+  step.
+- The top in bit columns does not route globally (run 78: 14,141 overflow
+  at the register files of lanes 3 and 4, where 2,590 and 2,240 nets cross).
+  The RTL needs about 1,500 nets at the strip's centre, and the placer adds
+  about 1,000 more (the merge's selects gather over the middle slices). Five
+  floorplans and the register anchors have missed
+  (`runs/top-bit-columns.rst`). Sharing the save and restore paths across
+  the centre, which never run together, would halve the data nets there;
+  that is an RTL change after freeze, with this report as its reason.
+- The top's new tree (run 83) balances the slices only up to their 250 ps
+  budget, so while the slices insert about 430 ps, 3,312 endpoints on paths
+  from the slices miss setup (-291.9 ns of the -331.7 ns at global route).
+  The top's own paths are at -39.6 ns, worst from staging read data into a
+  CRC partial (-131.9 ps). The top's ECO repair is on (`eco_repair` 1) but
+  has not run, and the new tree has not been routed in detail.
+- The top's IR drop is 3.34% against its 2% share (run 64). The bit-column
+  floorplan's bumps reach within half a pitch of every core edge, with M8
+  and M9 straps of 2 um every 10 um, but its drop has not been measured,
+  since sign-off judges it on a routed database.
+- The top's detailed route took 1 h 27 to 1 h 33 min at a peak of 30.7 GB
+  on the first-pass floorplan, so it cannot run beside another router or a
+  sign-off run on this machine's 47 GB.
+- Flat timing applies both levels' exceptions, with those on slice pins
+  moved to the boundary. On run 64 it reads slow setup -395.9 ps on a context
+  port path into slice 2 and -395.3 ps inside each slice, hold -38.6 ps at
+  the slow corner and -75.8 ps at the fast one (`runs/flat-timing.rst`).
+  Only `func` is timed flat.
+- The slice's doorbell and completion inputs enable the shadow's input slot
+  gates directly. The record router drives them from registers, and both
+  levels time the path, but the plan's rule of a register before any gate
+  enable holds at the top's pins only.
+- In local builds at depths 32 and 48 all twelve bench runs pass; CI builds
+  and runs depth 16 only. `make image-cycles` runs all three.
 - The sign-off bench leaves no half of a beat behind. The receivers' rules
   for a lone high half and a replaced low half are exercised only by
-  `make lanes`: at the slice's restore port by a bench of the slice alone
-  (also run by the slice's coverage and mutant checks), and on slice 0's save
-  and restore lanes inside the top by halves forced during `test=function`.
-  Slices 1 to 3 are not covered, and the pack's assumption that a beat's
-  source holds still between its two halves is argued, not tested.
-- The slice's clock insertion is 197.0 to 463.2 ps against 250 ps (run 50).
-  The clock pin sits at a corner, every flop is behind two gate levels, and
-  the tree builder balances the registers on the ungated branch against the
-  clock gates' subtrees. Each macro now has a clock buffer of its own
-  (`runs/clock-macro-buffers.rst`).
-- The top reaches 12.7% of its free area against 52% (DR-08). The slices
-  are larger than planned (43,000 cells against 26,000), and the strip above
-  them had to grow to 125 um for the 3,914 nets that cross its middle
-  (runs 54 and 55 overflowed by about 90,000 with a strip of about 80 um), so
-  the 2 : 1 core is 613 um wide (run 58, `runs/top-first-pass.rst`).
-- The top's clock tree inserts 387.1 to 855.9 ps on `core_clk`, 330 ps of
-  it in 25 delay buffers on the trunk that match the slices' internal
-  insertion, and missed setup by 127.0 ps (TNS 43.4 ns) after 6,800 hold
-  buffers; its worst own path is an input into a record-routing clock gate
-  that the tree clocks 175 ps before the registers that the input's budget
-  counts from. Without repair at global route the top reads -267.5 ps (runs
-  62 and 64). Its detailed route takes 1 h 27 to 1 h 33 min at a peak of
-  30.7 GB, so it cannot run beside another router or a sign-off run on this
-  machine's 47 GB. The top's ECO stage does not repair (`eco_repair` 0), so
-  the routed top keeps the tree's and the route's misses.
-- The top's IR drop is 3.34% against its 2% share, worst at the staging
-  register files on the north edge, beyond the last bump row (run 64,
-  DR-12).
-- Flat timing across the slices (run 64) now applies both levels'
-  exceptions, with those on slice pins moved to the boundary, and reads
-  slow setup -395.9 ps on a context port path into slice 2 and -395.3 ps
-  inside each slice, hold -38.6 ps at the slow corner and -75.8 ps at the
-  fast one (`runs/flat-timing.rst`).
-- In `func` the paths between the slice chains' top pins and the slices are
-  false, since `scan_en` is held low and those pins join only scan pins
-  (`constraints/qsr_top.func.sdc`, checked by `scripts/check_floorplan.py`);
-  the top's own chains' ports keep their 500 ps.
-- The top's synthesised netlist has 52,815 cells against a ceiling of 34,000.
+  `make lanes`, on slice 0's lanes; slices 1 to 3 are not covered.
 - The beat CRC travels only on the AXI user signals, so an image stored in
   memory that drops them cannot be checked on restore (review case R2-2).
 - The slice's `test_mode` pin reaches no logic, since the slice takes its
-  reset from the top, where `test_mode` now bypasses the reset synchronisers.
-- Idle power is 9.17% of full-rate save power on the final netlists of
-  run 64 with their clock trees (6.010 against 65.558 mW), against 4.42% on
-  the synthesised netlists with ideal clocks; the top of run 64 was built
-  on early slice views.
-- The flow names each scan-enable leaf buffer after its net. The final stage
-  renames such instances, since Verilog and SPEF keep both in one namespace.
+  reset from the top, where `test_mode` bypasses the reset synchronisers.
+- Idle power is 9.17% of full-rate save power on run 64's final netlists
+  with their clock trees (6.010 against 65.558 mW).
 
 ## Test command
 
