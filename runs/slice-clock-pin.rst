@@ -227,3 +227,56 @@ Not done or not checked
 * Synthesis came from run 64, and the stage hashes of floorplan to placement
   were recorded again after ``cts_options`` was added to the settings,
   which only the tree stage reads.
+
+Sign-off of the ECO's database
+------------------------------
+
+We ran ``signoff run signoff/qsr_slice.toml -j 4 --record`` on run 66's
+final database (a checkout of commit 8fc88a9 with the build of run 66). The
+verdict is FAIL on routing, DRC and LVS, and OPEN on slack, clocks,
+electrical and the die-area goal::
+
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 7 wires, vias or pins of the database are missing from the GDS: on M2 at 56.994 20.097 um, ...
+   OPEN  slack        33 of 36 items passed
+           fail setup/func/SS: -0.039355 ns (at least 0), ctx_req_queue[1] to u_ctx_bank.request_select[81]$_SDFF_PP0_/D; 117 of 15373 endpoints miss
+           fail hold/func/FF: -0.010842 ns (at least 0), u_ctx_bank.request_op[2]$_DFF_P_/QN to u_ctx_bank.s1_op[2]$_DFF_P_/D; 1 of 15373 endpoints miss
+   OPEN  clocks       7 of 10 items passed
+           fail port_skew/func/SS/core_clk: 0.07056 ns (at most 0.05), u_ctx_bank.request_queue[4]$_DFF_P_/CLK at 0.4643, mean 0.3938; 15 of 1576 port registers over
+   FAIL  routing      5 of 20 items passed
+           fail rules/Corner_Spacing/M3: 6440 in .../routing/violations.txt
+           fail rules/Min_Area/M2: 17138 in .../routing/violations.txt
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The router had reported no violation, and the routed database before the
+ECO had one M3 spacing. The ECO stage extracted the rerouted database to
+judge it and wrote it afterwards, and extraction drops the router's
+patches, so the written wires broke minimum area and corner spacing on M2
+to M6 and seven M2 wires went missing from the GDS. The stage now writes
+the repaired database before it extracts (commit 0f61cac). Run 68 repeats
+the ECO stage on run 66's route with that change.
+
+.. list-table:: Run 66 by sign-off against run 64
+   :header-rows: 1
+
+   * - figure
+     - run 64
+     - run 66
+   * - setup, SS, ``func``
+     - -395.3 ps, 431 endpoints
+     - -39.4 ps, 117 endpoints
+   * - hold, FF
+     - -14.5 ps, 2 endpoints
+     - -10.8 ps, 1 endpoint
+   * - slew over 320 ps, SS / TT / FF
+     - 304 / 202 / 206 pins
+     - 32 / 23 / 60 pins
+   * - port-register skew, SS
+     - 65.6 ps
+     - 70.6 ps
+   * - clock-pin slew over 60 ps
+     - 5 pins
+     - none
+   * - routing, DRC, LVS
+     - pass
+     - fail (patches lost)
