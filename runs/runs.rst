@@ -691,7 +691,7 @@ that far, and DRC is not run before detailed routing.
      - -2.41 (sign-off)
      - -41.1 (sign-off, FF)
      - 3 (route, derated)
-     - 0 (after the ECO stage)
+     - 0 by the router after the ECO stage; sign-off: 11,467 corner-spacing and 17,138 M2 minimum-area markers, the patches dropped by the ECO's extraction
      - 9,807 (routed)
      - slice-clock-pin
    * - 67
