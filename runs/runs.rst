@@ -794,6 +794,16 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 94,471 (placement, slices included)
      - top-bit-columns
+   * - 79
+     - ``qsr_top``, main's top (run 78's floorplan, the tree and repair stages of runs 80 to 83) from main's netlist and run 64's early slice views, four threads; placement identical to run 78's
+     - global route, stopped in the repair after it at 50 minutes; tree: -181.8 ps, TNS -169.2 ns at 2,958 endpoints (2,206 from the slices), hold -16.9 ps, 15,417 hold buffers, registers 373.6 / 411.6 / 473.6 ps, slice pins 151.9 to 195.8 ps, port registers within 45.5 ps, 16 clock pins over 60 ps, 9 slew violations; global route before repair: -361.1 ps, hold -136.2 ps at 1,068, 2,015 slew violations (``runs/top-bit-columns.rst``)
+     - -361.1 (global route, unrepaired)
+     - -546.1 (global route, unrepaired)
+     - -136.2 (global route, unrepaired)
+     - 17,005 (route, derated; M4 7,774, M2 6,167, M6 2,874)
+     - \-
+     - \-
+     - top-bit-columns
    * - 80
      - ``qsr_top``, run 64's placed top through the new tree stage (slice pins fed from the root and matched up to 250 ps, gates split along the strip, clocks routed from M5) and global route with repair, two threads for the tree and three for the route
      - clock tree (-107.3 ps, TNS -223.8 ns, hold -23.2 ps, 11,185 hold buffers; 9 delay buffers on the trunk where about 6 were needed); global route with 187 overflow (4 horizontal, 1 vertical at most a tile), setup repair -144.0 to -117.8 ps, TNS -269.5 to -236.3 ns; stopped during hold repair (``runs/top-clock-repair.rst``)

@@ -473,6 +473,156 @@ columns and pair 1's low columns). Sharing those two paths between save and
 restore, with a select at each end, is the RTL change that would take the
 data nets at the centre from about 1,000 to about 500.
 
+Run 79: the new tree on the bit columns
+---------------------------------------
+
+Run 79 takes main's top as committed, run 78's floorplan with the tree and
+repair stages of runs 80 to 83 (``runs/top-clock-repair.rst``), which had
+only been tried on the first pass's floorplan. It links main's netlist
+(the file of runs 73 to 78) with run 64's early slice views and runs
+``make do-top-synth do-top-floorplan do-top-pdn do-top-global-place
+do-top-place do-top-cts do-top-global-route-final EARLY_VIEWS=1 THREADS=4``.
+The placed top is run 78's: ``reports/strip.txt`` and ``reports/place.txt``
+match run 78's line for line (2,448 nets across the centre, -58.9 ps and
+TNS -7.3 ns at placement). The clock figures were read in an OpenROAD
+session on the tree's database, at the slow corner on placement
+parasitics with clock wires on M5, each register's latency taken midway
+between early and late as the port budgets take it.
+
+The tree stage split the AXI gate into 8 copies, each slice's merge gate
+into 3, the MSI-X gate into 5 and the sequencer's gate into 3, matched the
+slices' view (379.6 ps) up to 250 ps, and put three delay buffers ahead of
+the registers::
+
+   cts: u_slice0 fed from core_clk over 254.7 um with 5 repeaters; its view states 379.6 ps, matched 250.0 ps
+   cts: u_slice1 fed from core_clk over 126.8 um with 2 repeaters; its view states 379.6 ps, matched 250.0 ps
+   cts: blocks lag the registers by 0.7 ps after 3 delay buffers
+   cts: u_staging.g_lane\[0\].u_regfile.u_macro aimed at 409.3 ps against the registers' 295.4 ps
+   cts: u_staging.g_lane\[0\].u_regfile.u_macro fed over 218.5 um with 3 repeaters
+
+   Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -285.748 |   -15516.6 |  -350565.9 |   3618 | u_merge.g_slice\[3\].broadcast_data\[213\]$_DFFE_PP_/D
+    final |      30 |    1157 |      105 |     32 |    47 |    +0.0% | -181.389 |   -15009.7 |  -157304.8 |   2870 | u_seq.beats\[2\]$_DFFE_PP_/D
+
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -148.048 | -101584.367 | u_staging.g_lane[0].u_regfile.u_macro/wdata_in[7]
+       final |       0 |   15417 |            0 |    +1.2% | -17.416 | -61.481 | u_slice3/ctx_req_queue[2]
+
+.. list-table:: Clock and timing at the slow corner
+   :header-rows: 1
+
+   * - figure
+     - run 83 (first pass floorplan)
+     - run 79, after the tree
+     - run 79, global route
+   * - delay buffers ahead of the registers
+     - 4 (111 ps)
+     - 3
+     - \-
+   * - ``core_clk`` top registers, min / mean / max
+     - 417.6 / 438.7 / 481.1 ps (GR)
+     - 373.6 / 411.6 / 473.6 ps (10,036 registers)
+     - not read
+   * - slice clock pins
+     - 166.1 to 218.4 ps (GR)
+     - 151.9 to 195.8 ps
+     - not read
+   * - port registers off the mean (limit 50 ps)
+     - 41.1 ps, none over (GR)
+     - 45.5 ps, none of 1,380 over; APB 4.6 ps
+     - not read
+   * - register clock pins over 60 ps of slew
+     - 8 (GR)
+     - 16 (worst 100.2 ps)
+     - not read
+   * - setup, TNS, endpoints
+     - -198.6 ps, -412.6 ns, 4,588 (GR)
+     - -181.8 ps, -169.2 ns, 2,958
+     - -361.1 ps, -546.1 ns, 4,766 (before repair)
+   * - of which the top's own
+     - -176.5 ps, -44.5 ns, 1,272 (GR)
+     - -159.9 ps, -42.7 ns, 765
+     - not read
+   * - of which from the slices
+     - -198.6 ps, -368.0 ns, 3,298 (GR)
+     - -181.8 ps, -129.0 ns, 2,206
+     - not read
+   * - hold, endpoints
+     - -34.6 ps, 78 (GR)
+     - -16.9 ps, 9 (15,417 hold buffers)
+     - -136.2 ps, 1,068 (before repair)
+   * - slew violations
+     - 133 (GR)
+     - 9
+     - 2,015 (before repair)
+   * - overflow (a quarter of the tracks free)
+     - 173 (M6 168)
+     - \-
+     - 17,005 (M4 7,774, M2 6,167, M6 2,874)
+
+The split by origin and the clock figures come from the OpenROAD session on
+the tree's database, which reads 2,970 failing setup endpoints and
+-171.7 ns against the stage report's 2,958 and -169.2 ns. Of the 2,970, 2
+end at slice pins. Run 83's figures are at global route without repair.
+
+On the bit columns the tree does what it did on the first pass. The
+registers sit 100 ps apart at most, every port register is within 45.5 ps
+of the mean, and the APB registers within 4.6 ps. The slices again lose:
+their registers are clocked at the pin plus 379.6 ps, 531 to 575 ps, which
+is 120 to 164 ps after the top's mean, and 2,206 of the 2,970 failing
+endpoints after the tree start in a slice. The top's own paths fail at 765
+endpoints (-42.7 ns, worst -159.9 ps).
+
+Three faults are new on this floorplan:
+
+* Staging lane 0's register file stands at the west end, and the tree fed
+  it from the root of the stream clock over 218.5 um with three repeaters.
+  Its clock comes at 652.7 ps against the registers' mean of 411.6 ps, and
+  its write data missed hold by 148.0 ps before repair. The hold repair
+  added 15,417 buffers (11,332 in run 83). How many of them went to lane 0
+  and how many to the slices' context ports was not counted.
+* The gate copies' scan-enable pins carry 356 to 844 ps of slew
+  (``u_axi_gate.u_cell_column7/SE`` 844.2 ps against 320 ps). These are
+  the 9 slew violations after the tree, on the copies of the AXI and MSI-X
+  gates. Why the stage's net repair left them was not looked into.
+* 16 register clock pins exceed 60 ps of slew, against 8 in run 83.
+
+The global route finished its eight extra iterations 18 minutes after the
+tree and wrote its report before repair. The run was stopped in the net
+repair that follows, 50 minutes after it started, so no global-route
+database was written, the clock figures at global route were not read and
+the repair after it did not run::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1255965        534713           42.57%             7 /  1 / 6167
+   M3             1539201        537421           34.92%             1 /  7 / 105
+   M4             1210227        519804           42.95%             9 /  1 / 7774
+   M5             1134694        274464           24.19%             2 /  3 / 62
+   M6              819175        352213           43.00%             5 /  0 / 2874
+   M7              810707         36430            4.49%             1 /  3 / 23
+   Total          6769969       2255045           33.31%            25 / 15 / 17005
+
+   worst slack max -361.1
+   tns max -546079.1
+   worst slack min -136.2
+   setup violations 4766, hold violations 1068, slew violations 2015
+
+The overflow rose from run 78's 14,141 to 17,005, most of it on M2 and M4
+as before, with the clocks now held to M5 and above and 15,417 hold buffers
+added. Setup fell from -169.2 ns after the tree to -546.1 ns, with 2,015
+slew violations. Which share of that is the overflowed strip and which the
+tree was not separated, so the tree on the bit columns can only be judged
+at global route once the strip routes.
+
+Not run or not checked in run 79:
+
+* The repair after global route, the global-route database and the clock
+  figures at global route, as above.
+* The fast corner, except for hold in the stage reports.
+* Whether the lane 0 feed and the gate copies' scan-enable slew also occur
+  with a lighter strip.
+
+
 Figures against the first pass
 ------------------------------
 
@@ -620,7 +770,8 @@ database and ``--early`` runs no IR check.
 Not run or still open
 ---------------------
 
-* No clock tree, detailed route or sign-off was run on these floorplans.
+* Only run 79 built a clock tree on these floorplans, and it was stopped
+  during repair after global route. No detailed route or sign-off was run.
 * Placement timing in run 70's narrow strip (-210.8 ps, TNS -209.1 ns)
   was not studied.
 * No floorplan routes yet. The best is run 78's, 14,141 of overflow on the
