@@ -694,6 +694,16 @@ that far, and DRC is not run before detailed routing.
      - 0 by the router after the ECO stage; sign-off: 11,467 corner-spacing and 17,138 M2 minimum-area markers, the patches dropped by the ECO's extraction
      - 9,807 (routed)
      - slice-clock-pin
+   * - 68
+     - ``qsr_slice``, run 66's route through the ECO stage of commit 0f61cac (database written before extraction), final and abstract
+     - sign-off: routing, DRC and LVS clean (each failed only on its stale pending row); setup -39.4 ps, hold -10.8 ps, 32 slew pins, port skew 70.6 ps
+     - -39.4 (sign-off, SS)
+     - -1.95 (sign-off)
+     - -10.8 (sign-off, FF)
+     - 3 (route, derated)
+     - 0 (sign-off)
+     - 9,807 (routed)
+     - slice-clock-pin
    * - 67
      - ``qsr_slice`` at 54% (``utilisation`` 0.54, the placer's density raised from 0.50 to 0.55 by the tool), commit fa45762, two threads
      - global route without repair: overflow by unit and structure, none holding most (``runs/slice-54-congestion.rst``)

@@ -280,3 +280,28 @@ the ECO stage on run 66's route with that change.
    * - routing, DRC, LVS
      - pass
      - fail (patches lost)
+
+Run 68: the ECO with the database written before extraction
+-------------------------------------------------------------
+
+Run 68 repeats run 66's ECO stage on run 66's routed database with the
+stage of commit 0f61cac, then the final and abstract stages, and sign-off
+(``signoff run signoff/qsr_slice.toml -j 4 --record``, a checkout of commit
+eaad398 with run 66's build). The ECO's own figures equal run 66's (1,079
+cells changed, router violations 0, setup -39.8 ps, hold -10.8 ps, 76 slew
+misses on its extraction). Sign-off now passes routing, DRC (44 of the 216
+windows) and LVS, and each fails only on its stale pending row, which has
+since been removed::
+
+   FAIL  lvs          7 of 8 items passed
+           fail pending/*: nothing fails under the pending row qsr_slice:lvs: remove the row
+   FAIL  routing      6 of 7 items passed
+           fail pending/*: nothing fails under the pending row qsr_slice:routing: remove the row
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row qsr_slice:drc: remove the row
+   PASS  ir           2 of 2 items passed
+
+Slack, clocks and electrical read as in run 66 (setup -39.4 ps, hold
+-10.8 ps, port skew 70.6 ps, 32 slew pins at SS). With the stale rows gone
+the slice's verdict would be OPEN on slack, clocks, electrical and the
+die-area goal; sign-off has not been run again to show it.
