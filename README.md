@@ -20,10 +20,10 @@ been rebuilt in parts since the last complete pass (run 64):
   extraction is no worse (run 66). Sign-off of run 66 reads setup -39.4 ps at
   the slow corner (117 endpoints; run 64: -395.3 ps), hold -10.8 ps at one
   endpoint, slew over the limit at 32 pins (run 64: 304) and port skew
-  70.6 ps. It also fails routing, DRC and LVS, because the ECO wrote its
-  database after extraction, which drops the router's patches. The ECO now
-  writes before extracting; its rerun (run 68) had not finished when this
-  was written. The slice's insertion is 390.9 to 493.6 ps against 250 ps, and
+  70.6 ps. Run 66's ECO wrote its database after extraction, which drops the
+  router's patches, so its sign-off failed routing, DRC and LVS. The ECO now
+  writes before extracting, and its rerun (run 68) passes routing, DRC and
+  LVS. The slice's insertion is 390.9 to 493.6 ps against 250 ps, and
   a clock trunk of its own (runs 90 to 92) takes it to 62 to 312 ps after the
   tree, not yet routed.
 - The top is rebuilt in eight bit columns over the row of slices, with the
@@ -87,7 +87,7 @@ macro views, so every timing figure is an estimate.
 | top global route | no overflow | 14,141 in bit columns with a quarter of the tracks free (run 78); 10 on the first-pass floorplan (run 64) | runs 64 and 78 |
 | top detailed route | no violation | 1 (M3 spacing to a VSS rail) on the first-pass floorplan; the bit-column floorplan has not been routed | runs 62 and 64 |
 | slice global route | no overflow | 3 with a quarter of the tracks kept free, at 45% (162 with the slice's own trunk, run 92) | run 66 |
-| slice detailed route | no violation | none by the router after the ECO stage, but sign-off reads 11,467 corner-spacing markers and 7 wires missing from the GDS, since the ECO wrote its database after extraction (fixed, run 68 pending) | run 66, `signoff run` |
+| slice detailed route | no violation | none after the ECO stage, confirmed by sign-off (run 66 had 11,467 corner-spacing markers, since its ECO wrote the database after extraction) | run 68, `signoff run` |
 | static IR drop per rail | 2.5% (top 2.0%, slice 0.5%) | top 3.34% on VDD and 3.26% on VSS at the north staging register files, with each bump fed along its 16 um pad; slice 0.27% | run 64, `signoff run` (DR-12) |
 
 ## Open items
@@ -166,8 +166,8 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   database was written after extraction, which drops the router's patches,
   and sign-off read 17,138 M2 minimum-area and 11,467 corner-spacing markers
   and 7 wires missing from the GDS. The stage now writes before extracting
-  (commit 0f61cac); run 68 repeats the ECO on run 66's route with that fix
-  and had not finished when this was written.
+  (commit 0f61cac), and run 68, the same ECO on run 66's route, passes
+  routing, DRC and LVS at sign-off.
 - The slice's insertion is 390.9 to 493.6 ps against 250 ps (run 66), and
   its port-register skew 70.6 ps against 50 ps, worst on the context request
   registers under the request gate. The slice's own trunk (runs 90 to 92,
