@@ -15,6 +15,7 @@ module qsr_merge
   input  logic          broadcast_run,
   input  logic          zero_fill,
   input  logic          discard,
+  input  logic          save_run,         // read by the assertions only
   output logic          done,
   output logic          write_release,    // the write channel may start on the staged beats
 
@@ -112,6 +113,7 @@ module qsr_merge
   logic [1:0][511:0] pair_merged;      // the two slices of a pair, merged above their channel
   logic [511:0]      column_broadcast; // the restore beat, gated for a zero fill in its column
   logic [1:0][511:0] pair_broadcast;
+  logic [511:0]      column_save;      // both pairs' save beat as each column receives it
 
   // CONTROL CLOCK
   qsr_clock_gate u_control_gate (
@@ -303,7 +305,7 @@ module qsr_merge
       if (slot_header) begin
         merged_next = merged_next | header_data[64*column +: 64];
       end
-      merged_next = merged_next | pair_merged[0][64*column +: 64] | pair_merged[1][64*column +: 64];
+      merged_next = merged_next | column_save[64*column +: 64];
       if (slot_msix & !restore_mode) begin
         merged_next = merged_next | msix_save_data[64*column +: 64];
       end
@@ -323,6 +325,24 @@ module qsr_merge
     assign column_broadcast[64*column +: 64] = broadcast;
   end
 
+  // CROSSING THE CENTRE
+  // Save and restore never run together, so each direction across the middle of the strip
+  // carries one 256-bit bus, which the sending end loads with the far pair's save beat or the
+  // near columns' restore beat by restore_mode. The columns drop the bus during a restore,
+  // because read beats are merged while the broadcast runs. The buses are kept, since
+  // synthesis would otherwise fold each select into its receivers and split it again.
+  (* keep *) logic [255:0] eastbound;  // from over slices 0 and 1 to columns 4 to 7 and slices 2 and 3
+  (* keep *) logic [255:0] westbound;  // from over slices 2 and 3 to columns 0 to 3 and slices 0 and 1
+
+  assign eastbound = restore_mode ? column_broadcast[255:0] : pair_merged[0][511:256];
+  assign westbound = restore_mode ? column_broadcast[511:256] : pair_merged[1][255:0];
+
+  assign column_save[255:0] = pair_merged[0][255:0] | (westbound & {256{!restore_mode}});
+  assign column_save[511:256] = pair_merged[1][511:256] | (eastbound & {256{!restore_mode}});
+
+  assign pair_broadcast[0] = {westbound, column_broadcast[255:0]};
+  assign pair_broadcast[1] = {column_broadcast[511:256], eastbound};
+
   // PAIRS
   // Slices 0 and 1, and 2 and 3, meet above the channel between them, so that only the
   // pairs' beats run along the strip to the columns. The pair's merged beat is kept as a
@@ -333,7 +353,6 @@ module qsr_merge
 
     assign merged = slice_read[2*pair] | slice_read[2*pair+1];
     assign pair_merged[pair] = merged;
-    assign pair_broadcast[pair] = column_broadcast;
   end
 
   // STAGES ABOVE THE SLICES
@@ -494,5 +513,10 @@ module qsr_merge
 
     assign restore_data[256*slice +: 256] = broadcast_data[255:0];
   end
+
+  // ASSERTIONS
+  // A beat on the shared buses belongs to the one operation that runs
+  assert property (@(posedge clk) disable iff (reset) take |-> !broadcast_run);
+  assert property (@(posedge clk) disable iff (reset) accept |-> !save_run);
 
 endmodule

@@ -460,6 +460,7 @@ module qsr_top
     .broadcast_run       (broadcast_run),
     .zero_fill           (zero_fill),
     .discard             (save_discard),
+    .save_run            (save_run),
     .done                (merge_done),
     .write_release       (write_release),
     .header_data         (header_data),
