@@ -280,7 +280,7 @@ module qsr_merge
   assign staging_read_accept = accept & !zero_fill;
   assign restore_load = slot_slice & {4{accept}};
   assign msix_restore_valid = restore_mode & broadcast_run & !zero_fill & staging_read_valid & slot_msix;
-  assign msix_restore_data = staging_read_data;
+  assign msix_restore_data = pair_broadcast[0];
 
   assign restore_valid = restore_full;
 
@@ -306,9 +306,6 @@ module qsr_merge
         merged_next = merged_next | header_data[64*column +: 64];
       end
       merged_next = merged_next | column_save[64*column +: 64];
-      if (slot_msix & !restore_mode) begin
-        merged_next = merged_next | msix_save_data[64*column +: 64];
-      end
     end
 
     always_ff @(posedge column_clock) begin
@@ -331,13 +328,18 @@ module qsr_merge
   // near columns' restore beat by restore_mode. The columns drop the bus during a restore,
   // because read beats are merged while the broadcast runs. The buses are kept, since
   // synthesis would otherwise fold each select into its receivers and split it again.
+  // MSI-X stands at the west end, so the high half of its beat rides the same buses.
   (* keep *) logic [255:0] eastbound;  // from over slices 0 and 1 to columns 4 to 7 and slices 2 and 3
-  (* keep *) logic [255:0] westbound;  // from over slices 2 and 3 to columns 0 to 3 and slices 0 and 1
+  (* keep *) logic [255:0] westbound;  // from over slices 2 and 3 to columns 0 to 3, slices 0 and 1 and MSI-X
+  logic [255:0] save_east;
+  logic [255:0] msix_low;
 
-  assign eastbound = restore_mode ? column_broadcast[255:0] : pair_merged[0][511:256];
+  assign save_east = pair_merged[0][511:256] | (msix_save_data[511:256] & {256{slot_msix}});
+  assign eastbound = restore_mode ? column_broadcast[255:0] : save_east;
   assign westbound = restore_mode ? column_broadcast[511:256] : pair_merged[1][255:0];
 
-  assign column_save[255:0] = pair_merged[0][255:0] | (westbound & {256{!restore_mode}});
+  assign msix_low = msix_save_data[255:0] & {256{slot_msix}};
+  assign column_save[255:0] = (pair_merged[0][255:0] | msix_low | westbound) & {256{!restore_mode}};
   assign column_save[511:256] = pair_merged[1][511:256] | (eastbound & {256{!restore_mode}});
 
   assign pair_broadcast[0] = {westbound, column_broadcast[255:0]};
