@@ -69,11 +69,11 @@ foreach inst $msix {
 
 # STAGING BUFFER
 # Lane c's register file stands at the north edge in column c, under the
-# column's data pins. Files west of the centre are mirrored, so that every
-# file's pins, which the kit puts on the left edge, face the centre. Lane 0
-# moves east of the MSI-X table and the room its logic needs. The files of
-# the lanes in staging_outer_lanes stand at the outer edge of their column
-# instead, so that no file takes M2 to M4 where most nets cross the strip.
+# column's data pins. Each file lies on its side (MXR90), 28 um wide and
+# 8.36 um high, with its pins along its south edge toward the logic and on
+# the M5 tracks, in bit order from west to east. Upright, a file blocked M1
+# to M4 over 28 um of the strip's height where most nets cross it (run 98).
+# Lane 0 moves east of the MSI-X table and the room its logic needs.
 set staging {}
 foreach inst [insts_of $block fakeregfile_64x64] {
   if {![regexp {g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
@@ -84,24 +84,15 @@ foreach inst [insts_of $block fakeregfile_64x64] {
 if {[dict size $staging] != 8} {
   error "floorplan: expected eight fakeregfile_64x64, found [dict size $staging]"
 }
-set width [[[dict get $staging 0] getMaster] getWidth]
-set height [[[dict get $staging 0] getMaster] getHeight]
+set width [[[dict get $staging 0] getMaster] getHeight]
+set height [[[dict get $staging 0] getMaster] getWidth]
 set y [expr {(([$core yMax] - $height) / $grid) * $grid}]
-set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set west_limit [expr {$msix_east + round($staging_msix_gap * $dbu)}]
-set halo [expr {round($macro_halo * $dbu)}]
 dict for {lane inst} $staging {
   lassign [lindex $columns $lane] left right
   set x [expr {max(($left + $right - $width) / 2, $west_limit)}]
   set x [expr {(($x + $track_x - 1) / $track_x) * $track_x}]
-  if {$lane in $staging_outer_lanes} {
-    if {$x + $width / 2 < $centre} {
-      set x [expr {(($left + $halo + $track_x - 1) / $track_x) * $track_x}]
-    } else {
-      set x [expr {(($right - $halo - $width) / $track_x) * $track_x}]
-    }
-  }
-  $inst setOrient [expr {$x + $width / 2 < $centre ? "MY" : "R0"}]
+  $inst setOrient MXR90
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
 }

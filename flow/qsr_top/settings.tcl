@@ -63,10 +63,6 @@ set asynchronous_inputs {core_rst_n apb_rst_n}
 set msix_gap 6.48               ;# um between the MSI-X halves, for the first one's pins
 # Room east of the MSI-X table for its own logic, ahead of staging lane 0
 set staging_msix_gap 10.8       ;# um
-# A file blocks M1 to M4, and lanes 3 and 4 stood where 2,910 and 2,767 nets
-# cross the strip (run 73). With lanes 2 and 5 moved too the overflow fell
-# from 15,545 to 14,141 (runs 77, 78).
-set staging_outer_lanes {2 3 4 5}
 
 # The datapath's registers can be placed by name in their slice's stage or
 # their bit column before global placement (guide.tcl). With the flat select
