@@ -88,11 +88,13 @@ set width [[[dict get $staging 0] getMaster] getHeight]
 set height [[[dict get $staging 0] getMaster] getWidth]
 set y [expr {(([$core yMax] - $height) / $grid) * $grid}]
 set west_limit [expr {$msix_east + round($staging_msix_gap * $dbu)}]
-dict for {lane inst} $staging {
+foreach lane [lsort -integer [dict keys $staging]] {
+  set inst [dict get $staging $lane]
   lassign [lindex $columns $lane] left right
   set x [expr {max(($left + $right - $width) / 2, $west_limit)}]
   set x [expr {(($x + $track_x - 1) / $track_x) * $track_x}]
   $inst setOrient MXR90
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
+  set west_limit [expr {$x + $width + 2 * round($macro_halo * $dbu)}]
 }
