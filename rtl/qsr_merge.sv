@@ -114,6 +114,7 @@ module qsr_merge
   logic [511:0]      column_broadcast; // the restore beat, gated for a zero fill in its column
   logic [1:0][511:0] pair_broadcast;
   logic [511:0]      column_save;      // both pairs' save beat as each column receives it
+  logic [7:0]        column_restore;   // each column's copy of restore_mode
 
   // CONTROL CLOCK
   qsr_clock_gate u_control_gate (
@@ -316,6 +317,19 @@ module qsr_merge
 
     assign staging_write_data[64*column +: 64] = merged_data;
 
+    // A copy of restore_mode beside the column drives its share of the crossing selects. One
+    // register could not reach them along the whole strip within a cycle. The copies are kept,
+    // because synthesis merges equal registers.
+    logic restore_copy;
+    (* keep *) always_ff @(posedge control_clock) begin
+      if (reset) begin
+        restore_copy <= 1'b0;
+      end else if (start) begin
+        restore_copy <= restore;
+      end
+    end
+    assign column_restore[column] = restore_copy;
+
     // The zero fill is applied once in the column, on a kept net. Folded into each slice's
     // load select it cost about 1,000 more cells at synthesis.
     assign broadcast = staging_read_data[64*column +: 64] & {64{!zero_fill}};
@@ -335,12 +349,20 @@ module qsr_merge
   logic [255:0] msix_low;
 
   assign save_east = pair_merged[0][511:256] | (msix_save_data[511:256] & {256{slot_msix}});
-  assign eastbound = restore_mode ? column_broadcast[255:0] : save_east;
-  assign westbound = restore_mode ? column_broadcast[511:256] : pair_merged[1][255:0];
-
   assign msix_low = msix_save_data[255:0] & {256{slot_msix}};
-  assign column_save[255:0] = (pair_merged[0][255:0] | msix_low | westbound) & {256{!restore_mode}};
-  assign column_save[511:256] = pair_merged[1][511:256] | (eastbound & {256{!restore_mode}});
+
+  // The sending end of a bus quarter takes the copy of its restore column
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_crossing
+    localparam int WEST = 64*quarter;
+    localparam int EAST = 256 + 64*quarter;
+
+    assign eastbound[WEST +: 64] = column_restore[quarter] ? column_broadcast[WEST +: 64] : save_east[WEST +: 64];
+    assign westbound[WEST +: 64] = column_restore[quarter+4] ? column_broadcast[EAST +: 64] : pair_merged[1][WEST +: 64];
+
+    assign column_save[WEST +: 64] = (pair_merged[0][WEST +: 64] | msix_low[WEST +: 64] | westbound[WEST +: 64])
+                                     & {64{!column_restore[quarter]}};
+    assign column_save[EAST +: 64] = pair_merged[1][EAST +: 64] | (eastbound[WEST +: 64] & {64{!column_restore[quarter+4]}});
+  end
 
   assign pair_broadcast[0] = {westbound, column_broadcast[255:0]};
   assign pair_broadcast[1] = {column_broadcast[511:256], eastbound};
@@ -520,5 +542,6 @@ module qsr_merge
   // A beat on the shared buses belongs to the one operation that runs
   assert property (@(posedge clk) disable iff (reset) take |-> !broadcast_run);
   assert property (@(posedge clk) disable iff (reset) accept |-> !save_run);
+  assert property (@(posedge clk) disable iff (reset) column_restore == {8{restore_mode}});
 
 endmodule
