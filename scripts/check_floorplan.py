@@ -40,8 +40,9 @@ TARGETS = {
         "pins": [("ctx*", "south"), ("m_axi_*", "north"), ("doorbell_*", "north"), ("completion_*", "north"),
                  ("core_*", "north"), ("apb_*", "west"), ("scan_*", "west"), ("test_mode", "west")],
         "ordered": ["m_axi_wdata*", "m_axi_rdata*"],
-        # The register files lie on their side at the north edge, pins down
-        "macros": [("fakeregfile*", "pins_face_south"), ("fake*", "pins_face_centre"), ("qsr_slice", "R0")],
+        # The register files lie on their side at the north edge, pins down,
+        # or stand upright with their pins toward the centre
+        "macros": [("fakeregfile*", "pins_face_south_or_centre"), ("fake*", "pins_face_centre"), ("qsr_slice", "R0")],
         # Eight bit columns of 64 bits, two over each slice: the beat pins and
         # each staging lane's register file stand over their column
         "columns": {"bits": 64, "pins": ["m_axi_wdata*", "m_axi_rdata*"], "lanes": "fakeregfile_64x64"},
@@ -200,18 +201,18 @@ def main():
         box = rect(inst.getBBox())
         report.item(inside(box, core), f"{name} lies inside the core")
         rule = next((rule for pattern, rule in target["macros"] if fnmatch.fnmatch(master, pattern)), None)
-        if rule == "pins_face_centre":
+        if rule in ("pins_face_centre", "pins_face_south_or_centre"):
             pins = [iterm.getBBox() for iterm in inst.getITerms()
                     if iterm.getMTerm().getSigType() not in ("POWER", "GROUND") and iterm.getMTerm().getMPins()]
             pin_x = sum((pin.xMin() + pin.xMax()) / 2 for pin in pins) / len(pins)
             macro_x = (box.xMin() + box.xMax()) / 2
             toward = (pin_x - macro_x) * (centre_x - macro_x) > 0
-            report.item(toward, f"{name} ({master}, {inst.getOrient()}) has its pins toward the logic")
-        elif rule == "pins_face_south":
-            pins = [iterm.getBBox() for iterm in inst.getITerms()
-                    if iterm.getMTerm().getSigType() not in ("POWER", "GROUND") and iterm.getMTerm().getMPins()]
             south = all(pin.yMin() <= box.yMin() + 1 for pin in pins)
-            report.item(south, f"{name} ({master}, {inst.getOrient()}) has its pins on its south edge, toward the logic")
+            if rule == "pins_face_centre":
+                report.item(toward, f"{name} ({master}, {inst.getOrient()}) has its pins toward the logic")
+            else:
+                report.item(south or toward, f"{name} ({master}, {inst.getOrient()}) has its pins "
+                            + ("on its south edge" if south else "toward the centre") + ", toward the logic")
         elif rule is not None:
             report.item(inst.getOrient() == rule, f"{name} ({master}) is {inst.getOrient()}, planned {rule}")
         zone = odb.Rect(box.xMin() - keep_out + 1, box.yMin() - keep_out + 1, box.xMax() + keep_out - 1, box.yMax() + keep_out - 1)

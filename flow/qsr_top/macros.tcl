@@ -69,11 +69,13 @@ foreach inst $msix {
 
 # STAGING BUFFER
 # Lane c's register file stands at the north edge in column c, under the
-# column's data pins. Each file lies on its side (MXR90), 28 um wide and
-# 8.36 um high, with its pins along its south edge toward the logic and on
-# the M5 tracks, in bit order from west to east. Upright, a file blocked M1
-# to M4 over 28 um of the strip's height where most nets cross it (run 98).
-# Lane 0 moves east of the MSI-X table and the room its logic needs.
+# column's data pins. A file lies on its side (MXR90), 28 um wide and 8.36 um
+# high, with its pins along its south edge toward the logic and on the M5
+# tracks, in bit order from west to east. Upright, a file blocked M1 to M4
+# over 28 um of the strip's height where most nets cross it (run 98). Lane 0
+# stays upright and mirrored, pins east, since beside the MSI-X table and the
+# room its logic needs there is no width for it on its side, and few nets
+# cross it at the west end.
 set staging {}
 foreach inst [insts_of $block fakeregfile_64x64] {
   if {![regexp {g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
@@ -84,16 +86,24 @@ foreach inst [insts_of $block fakeregfile_64x64] {
 if {[dict size $staging] != 8} {
   error "floorplan: expected eight fakeregfile_64x64, found [dict size $staging]"
 }
-set width [[[dict get $staging 0] getMaster] getHeight]
-set height [[[dict get $staging 0] getMaster] getWidth]
-set y [expr {(([$core yMax] - $height) / $grid) * $grid}]
 set west_limit [expr {$msix_east + round($staging_msix_gap * $dbu)}]
 foreach lane [lsort -integer [dict keys $staging]] {
   set inst [dict get $staging $lane]
+  set master [$inst getMaster]
+  if {$lane in $staging_upright_lanes} {
+    set orient MY
+    set width [$master getWidth]
+    set height [$master getHeight]
+  } else {
+    set orient MXR90
+    set width [$master getHeight]
+    set height [$master getWidth]
+  }
   lassign [lindex $columns $lane] left right
   set x [expr {max(($left + $right - $width) / 2, $west_limit)}]
   set x [expr {(($x + $track_x - 1) / $track_x) * $track_x}]
-  $inst setOrient MXR90
+  set y [expr {(([$core yMax] - $height) / $grid) * $grid}]
+  $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   set west_limit [expr {$x + $width + 2 * round($macro_halo * $dbu)}]

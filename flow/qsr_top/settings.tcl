@@ -63,6 +63,7 @@ set asynchronous_inputs {core_rst_n apb_rst_n}
 set msix_gap 6.48               ;# um between the MSI-X halves, for the first one's pins
 # Room east of the MSI-X table for its own logic, ahead of staging lane 0
 set staging_msix_gap 10.8       ;# um
+set staging_upright_lanes {0}
 
 # The datapath's registers can be placed by name in their slice's stage or
 # their bit column before global placement (guide.tcl). With the flat select
