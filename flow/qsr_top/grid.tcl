@@ -30,9 +30,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram_256x64 -halo {2.16 2.16 2.16 2.16}
 add_pdn_connect -grid memories -layers {M4 M5}
 
-# The register files lie on their side, so their M4 supply bars run
-# upright beside the M5 straps. They take the M6 straps through a via stack.
+# A register file on its side has its M4 supply bars upright beside the M5
+# straps, so it takes the M6 straps through a via stack. The upright file
+# takes M5 as before.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M4 M6}
 
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells qsr_slice
