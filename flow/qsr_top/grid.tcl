@@ -31,11 +31,28 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram_256x6
 add_pdn_connect -grid memories -layers {M4 M5}
 
 # A register file on its side has its M4 supply bars upright beside the M5
-# straps, so it takes the M6 straps through a via stack. The upright file
-# takes M5 as before.
-define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2.16 2.16 2.16 2.16}
-add_pdn_connect -grid register_files -layers {M4 M5}
-add_pdn_connect -grid register_files -layers {M4 M6}
+# straps, so it takes the M6 straps through a via stack. An upright file
+# takes M5 as the MSI-X table does.
+set side_files {}
+set upright_files {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  if {[$inst getOrient] in {R90 MXR90 R270 MYR90}} {
+    lappend side_files [$inst getName]
+  } else {
+    lappend upright_files [$inst getName]
+  }
+}
+if {$upright_files ne {}} {
+  define_pdn_grid -name upright_files -voltage_domains CORE -macro -instances $upright_files -halo {2.16 2.16 2.16 2.16}
+  add_pdn_connect -grid upright_files -layers {M4 M5}
+}
+if {$side_files ne {}} {
+  define_pdn_grid -name side_files -voltage_domains CORE -macro -instances $side_files -halo {2.16 2.16 2.16 2.16}
+  add_pdn_connect -grid side_files -layers {M4 M6}
+}
 
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells qsr_slice
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
