@@ -39,9 +39,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
     continue
   }
-  # The grid takes glob patterns, in which the names' escaped brackets
-  # would not match, so each of those characters becomes a ?
-  set pattern [string map {\\ ? \[ ? \] ?} [$inst getName]]
+  # The grid matches instance names as regular expressions
+  set pattern [string map {\\ \\\\ \[ \\\[ \] \\\]} [$inst getName]]
   if {[$inst getOrient] in {R90 MXR90 R270 MYR90}} {
     lappend side_files $pattern
   } else {
