@@ -115,8 +115,9 @@ Closed at this stage:
   and through the whole sign-off command, and scan shift and idle power pass
   on the final netlists (run 64).
 - The specification (`doc/interface.rst`), the plan with its floorplan,
-  budgets and flow (`doc/plan.rst`), and the review table
-  (`doc/design_review.rst`).
+  budgets and flow (`doc/plan.rst`), the review table
+  (`doc/design_review.rst`), and the integration notes for the chip
+  (`doc/integration.rst`).
 - Murphi models of the record protocol and the context pipeline pass, and each
   of their 13 broken variants fails (`runs/model_check.rst`).
 - The RTL passes all twelve bench runs at both levels, with every accepted
