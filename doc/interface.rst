@@ -46,7 +46,7 @@ every shadow and every record buffer, returns every function to IDLE, aborts a
 command in flight (no further AXI request is issued), and clears the core
 registers and the state of an MSI-X transfer in flight. The contents of the
 context banks, descriptor stores, MSI-X table and staging buffer are not
-cleared. While the core is in reset every ready output
+cleared. While the core is in reset every valid and ready output
 of the core domain (``ctx*_req_ready``, ``ctx*_record_valid``,
 ``doorbell_ready``, ``completion_ready``, ``m_axi_*valid`` and ``m_axi_*ready``)
 is low, and an APB access to a core register completes with ``apb_pslverr``.
@@ -481,6 +481,34 @@ of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
 .. list-table::
    :header-rows: 1
 
+   * - port
+     - direction
+     - description
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - APB3 select, enable and direction
+   * - ``apb_paddr[15:0]``
+     - in
+     - byte address
+   * - ``apb_pwdata[31:0]``
+     - in
+     - write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - read data
+   * - ``apb_pready``
+     - out
+     - ends the access; low while the APB domain is in reset
+   * - ``apb_pslverr``
+     - out
+     - error response, with ``apb_pready``
+   * - ``apb_irq``
+     - out
+     - interrupt, in the ``apb_clk`` domain
+
+.. list-table::
+   :header-rows: 1
+
    * - address
      - name
      - access
@@ -560,6 +588,29 @@ of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
 An access to MSI-X while a command is in flight waits until the command ends.
 A command that reaches the core while an MSI-X access is in the core waits
 for the access to end.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``scan_en``
+     - in
+     - held at 1 while shifting, when every flop takes its scan input and
+       every clock gate is open, and at 0 in functional operation
+   * - ``test_mode``
+     - in
+     - held at 1 in test, when the reset pins bypass their synchronisers
+       (above), and at 0 in functional operation
+   * - ``scan_in[20:0]``, ``scan_out[20:0]``
+     - in, out
+     - chain ends. Bits ``4s`` to ``4s+3`` are the four chains of slice
+       ``s``, bits 16 to 19 the top's ``core_clk`` chains and bit 20 its
+       ``apb_clk`` chain
 
 Slice boundary
 --------------
