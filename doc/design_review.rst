@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, again
-after the first pass of the specification, and once more when the stream
-buses became 256-bit lanes. Each row gives the failing case, its
+after the first pass of the specification, when the stream buses became
+256-bit lanes, and after the first full pass, when the floorplan was
+revised. Each row gives the failing case, its
 severity, what the plan now does, and the test or run that covers it. Bench
 runs are named by their plusargs (``test=...``), and each prints a ``note:``
 line that names the finding it checks (for example ``DR-03: CRC error on
@@ -88,7 +89,9 @@ Findings on the plan
        ``runs/top-global-route-strip.rst`` (28.2% placed at 11.232 um).
        The strip grew to 125 um for its buses, and the 2 : 1 core to 613 um
        around it (DR-09, run 58), which takes the figure to 12.7% of
-       107,533 um2. Missed and listed in ``signoff/pending``
+       107,533 um2. In bit columns at 11.232 um channels the placed top
+       reads 29.7% (run 78, ``runs/top-bit-columns.rst``). Missed and
+       listed in ``signoff/pending``
    * - DR-09
      - The north strip above the slices needs about 1,320 horizontal wires
        against about 1,150 tracks.
@@ -109,7 +112,9 @@ Findings on the plan
        by 90,138 with its cells spread (run 55); 3,914 nets cross its middle.
        With a strip of 125 um the placed top's route overflows by 41 at 0.6
        of the width (run 57) and by 2 in a 2 : 1 core of 613 um, wider than
-       the row of slices (run 58). Open until the top routes
+       the row of slices (run 58). In bit columns the strip is 73.44 um and
+       overflows by 14,141 (run 78, ``runs/top-bit-columns.rst``). Open
+       until the top routes
    * - DR-10
      - Slice flops lag the top's by their insertion delay, so about 2,260
        top-to-slice paths need hold buffers.
@@ -119,8 +124,10 @@ Findings on the plan
      - ``scripts/flat_timing.sh`` (``runs/flat-timing.rst``), seen to fail on
        bad inputs and run only on placed netlists so far. In the top's first
        tree a slice pin sees the clock at 170.5 ps and the top's flops from
-       350.6 ps (``runs/top-first-pass.rst``). The slice's insertion is about 300 to 395 ps, over the 250 ps
-       (``runs/slice-clock-tree.rst``). In run 52 the slice pins see the clock
+       350.6 ps (``runs/top-first-pass.rst``). The slice's insertion was
+       about 300 to 395 ps, over the 250 ps (``runs/slice-clock-tree.rst``),
+       and is 390.9 to 493.6 ps with the clock pin at the middle of the
+       north edge (run 66, ``runs/slice-clock-pin.rst``). In run 52 the slice pins see the clock
        at about 181 ps, the views' tree latency is 324 to 494 ps, and the
        top's registers sit at about 420 to 840 ps; hold is met by 0.1 ps
        after the top's tree, and the slice's own insertion is 197.0 to
@@ -132,7 +139,10 @@ Findings on the plan
        slices' registers lead the top's by 18 to 92 ps on average at the
        slow corner, and the worst hold across a slice boundary is -19.1 ps
        (slow) and -34.2 ps (fast) (``flat_timing`` in ``signoff/pending``).
-       Open
+       The top's new tree matches the slices' view only up to 250 ps, so
+       the paths from the slices lose the excess (run 83,
+       ``runs/top-clock-repair.rst``; run 79 on the bit columns,
+       ``runs/top-bit-columns.rst``). Open
    * - DR-11
      - A context request cannot open the slice's root clock gate within its
        own cycle.
@@ -151,15 +161,18 @@ Findings on the plan
        input into ``u_ctx_bank.request_select`` (-121.8 ps), not a gate
        enable; its other 367 failing endpoints have not been read for gate
        enables. ``make check-targets`` on run 64: the worst gate enable in
-       the slice misses setup by 56.1 ps at the slow corner. Open
+       the slice misses setup by 56.1 ps at the slow corner, and by 33.0 ps
+       in run 66 (``runs/slice-clock-pin.rst``). Open
    * - DR-12
      - Macro power alone uses much of the top's IR-drop share.
      - medium
      - Bumps on a 40 um grid as sources, staging macros in two groups, the
        split confirmed from the slice's measured drop.
      - ``signoff run --only power,ir`` at each level. The top's
-       configuration feeds the mesh at 105 bumps (15 x 7) on a 40 um grid with the
-       rails alternating, from ``scripts/bump_sources.py``. On run 62's
+       configuration fed the first-pass mesh at 105 bumps (15 x 7) on a
+       40 um grid with the rails alternating, from
+       ``scripts/bump_sources.py``, and feeds the bit-column mesh at 91
+       (13 x 7), whose drop has not been measured. On run 62's
        routed top, with one source point a bump, the drop was 5.86% on VDD
        (at staging register file lane 1, north edge) and 5.16% on VSS,
        against 2% (``runs/top-first-pass.rst``); the slice's own drop passed
@@ -193,8 +206,8 @@ Second review of the specification
      - high
      - Not fixed. At depth 16, dropping the state beats and carrying 16
        CRCs a beat gives 457 data beats and 29 CRC beats, 486 in all. The
-       measured fill and drain of a device save is 24 cycles (497 cycles for
-       473 beats), so the image would end near 510 cycles against 499. The
+       measured fill and drain of a device save is 25 cycles (498 cycles for
+       473 beats), so the image would end near 511 cycles against 499. The
        fix needs the fill and drain cut to 13 cycles first.
      - open, listed in ``signoff/pending`` (``image_crc_in_memory``)
    * - R2-3
@@ -320,7 +333,9 @@ The revised plan was reviewed with the first pass's measured figures.
        (``u_crc.g_column``) and one fold. The nets across the centre and
        across each register file are counted before the strip is routed.
      - the top's global route with a quarter of the tracks kept free, and
-       the crossing counts, in ``runs/top-bit-columns.rst``
+       the crossing counts, in ``runs/top-bit-columns.rst``. Run 78 has
+       2,448 nets across the centre and 14,141 of overflow at the register
+       files of lanes 3 and 4. Open
    * - FR-3
      - Over slice 0 the strip would hold two register files, both MSI-X
        macros, APB, sequencer, AXI address logic and the CRC's final stage,
@@ -330,7 +345,8 @@ The revised plan was reviewed with the first pass's measured figures.
        address and response logic, the CRC fold and the record router
        toward the centre.
      - each quarter's local utilisation in the placed top's report
-       (``runs/top-bit-columns.rst``)
+       (``runs/top-bit-columns.rst``), 26.8, 40.4, 39.8 and 12.0% from west
+       to east in run 78
    * - FR-4
      - The device image has one cycle to spare (498, 494 and 499 cycles at
        depths 16, 32 and 48), so one register added on the save path breaks
