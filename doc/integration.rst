@@ -278,10 +278,8 @@ register does. The match is capped at the slice's budget of 250 ps
 (``cts_block_insertion_limit``), because a delay chain on the top's trunk
 that matched a larger insertion would add the excess to every top path.
 While the slice inserts more than 250 ps, its registers are clocked after
-the top's by the excess, and paths from the slices into the top lose it. In
-run 79 the slice registers were clocked at 531 to 575 ps against the top's
-mean of 411.6 ps, and 2,206 of the 2,970 failing setup endpoints after the
-tree started in a slice.
+the top's by the excess, and paths from the slices into the top lose it
+(``top_setup`` under the open misses).
 
 The chip's tree treats the top's ``core_clk`` and ``apb_clk`` pins as sinks
 with the insertion below.
@@ -325,6 +323,12 @@ with the insertion below.
      - 151.9 / \- / 195.8
      - 79
      - as above
+   * - slice flops in the top, bit columns
+     - 531 / \- / 575
+     - 79
+     - the pin plus the slow view's mean, 120 to 164 ps after the top's
+       mean; 2,206 of the 2,970 failing setup endpoints after the tree start
+       in a slice
    * - ``qsr_top`` flops, ``apb_clk``
      - \- / 175.4 / 247.3
      - 64
@@ -420,8 +424,8 @@ Reset and test
      - use
    * - ``core_rst_n``
      - north
-     - core reset, active low, asserted asynchronously and held for at least
-       16 ``core_clk`` cycles
+     - core reset, active low, which may be asserted asynchronously and is
+       held for at least 16 ``core_clk`` cycles
    * - ``apb_rst_n``
      - west
      - APB reset, active low, held for at least 16 ``apb_clk`` cycles
@@ -479,11 +483,14 @@ scan-shift`` holds the final netlists to it.
      - 168
      - 168
      - no
+   * - all 21, ``make scan-shift`` at the top's ports
+     - both
+     - pass, 3,070 shift cycles on the final netlists
+     - not run, since the top in bit columns has no final netlist
+     - \-
 
-On run 64's final netlists every one of the 21 chains shifted through at the
-top's ports in 3,070 shift cycles (``runs/scan-shift.rst``). The top in bit
-columns has no final netlist, so its chains have not been shifted. Capture
-is not simulated, and the project writes no test patterns.
+The shift check is recorded in ``runs/scan-shift.rst``. Capture is not
+simulated, and the project writes no test patterns.
 
 Power
 -----
@@ -616,19 +623,39 @@ image's CRC cannot be checked:
   pass, but a fault in storage then goes undetected.
 
 This is review case R2-2, a listed miss (``image_crc_in_memory`` in
-``signoff/pending``). Carrying the CRCs inside the image would make a device
-image of 486 beats at depth 16 and take about 511 cycles, against the
-specification's 499.
+``signoff/pending``). Carrying the CRCs inside the image would break the
+specification's 499 cycles (table below).
 
 The other rules of the bus are in ``interface.rst`` (Host bus). The bridge
 must accept INCR bursts of up to 64 beats of 64 bytes that never cross a
 4 KB boundary, with id 0 and every beat full. ``awsize``, ``arsize``,
 ``awburst``, ``arburst`` and ``wstrb`` are not ports, so the chip ties them
 at the bridge to 6, INCR and all ones. A device image takes 473 beats
-(30,272 bytes) at ``SHADOW_DEPTH`` 16. Its 499-cycle limit holds with
-``m_axi_awready`` and ``m_axi_wready`` high, and back-pressure from the
-bridge lengthens the save. The device image measured 498, 494 and 499 cycles at depths 16, 32 and 48
-(``make image-cycles``, ``runs/bench-fr1-readies.rst``).
+(30,272 bytes) at ``SHADOW_DEPTH`` 16, and a function image at most 26
+beats at depth 48. The
+499-cycle limit holds with ``m_axi_awready`` and ``m_axi_wready`` high, and
+back-pressure from the bridge lengthens the save.
+
+.. list-table:: Device image as built, from the command to the last W beat
+   :header-rows: 1
+
+   * - image
+     - beats
+     - cycles
+     - source
+   * - ``SHADOW_DEPTH`` 16, every shadow full
+     - 473
+     - 498
+     - ``make image-cycles`` (``runs/bench-fr1-readies.rst``)
+   * - ``SHADOW_DEPTH`` 32 and 48
+     - 477, 481
+     - 494, 499
+     - as above
+   * - CRCs carried in the image, depth 16
+     - 486
+     - about 511
+     - derived in review case R2-2 from the measured fill and drain of 25
+       cycles
 
 Open misses
 -----------
