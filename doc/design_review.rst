@@ -72,7 +72,8 @@ Findings on the plan
        the slot's write alone.
      - ``test=core_reset`` (first request taken exactly four cycles after
        ``core_rst_n`` rises); ``make xcheck``, the four-state Icarus run of
-       the synthesised top (``runs/xcheck.rst``)
+       the synthesised top, and ``make four-state`` on run 64's final
+       netlists (``runs/xcheck.rst``)
    * - DR-07
      - Sixteen issues wrap a 4-bit count to zero and STOP marks a busy queue
        STOPPED.
@@ -122,7 +123,7 @@ Findings on the plan
      - Slice insertion at most 250 ps; the top's tree clocks each slice pin
        early by the latency of its timing view; flat timing checks both levels.
      - ``scripts/flat_timing.sh`` (``runs/flat-timing.rst``), seen to fail on
-       bad inputs and run only on placed netlists so far. In the top's first
+       bad inputs. In the top's first
        tree a slice pin sees the clock at 170.5 ps and the top's flops from
        350.6 ps (``runs/top-first-pass.rst``). The slice's insertion was
        about 300 to 395 ps, over the 250 ps (``runs/slice-clock-tree.rst``),
