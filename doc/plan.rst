@@ -67,7 +67,8 @@ the end of the range nearest the estimate, and 52,815 for the top with the
 excess is function, not padding: 256 run states and counts in flops, 512-bit
 beats in each direction, four stage registers of 1,024 bits, and a CRC of
 about 8,000 XOR2 before sharing. The locked ceilings are twice the corrected
-sizes, 87,000 and 106,000 cells.
+sizes, 87,000 and 106,000 cells. The frozen RTL (commit 207aaae) gives
+59,564 cells for the top (``make top-netlist``).
 
 Memories sit behind the wrappers ``qsr_ram_128x64``, ``qsr_ram_256x64`` and
 ``qsr_regfile_64x64``. Clock gates sit behind ``qsr_clock_gate`` (an ICGx1
@@ -143,11 +144,11 @@ The S3 budget is the one that the memory change moved. At the slow corner:
    * - macro clock to output, 218 ps with the 10% derate
      - 240
    * - deep-bank 2:1 select and its wire from four macros in one column
-     - about 150
+     - about 150 (derived)
    * - read register setup and clock uncertainty
      - 30 + 30
    * - left for clock skew and wire
-     - about 550
+     - about 550 (derived)
 
 Every write commits at the edge where a later read samples, so a read in the
 next cycle sees it and the bank needs no write-forward select. The save and
@@ -293,9 +294,10 @@ A restore beat is loaded whole into the restore register and leaves it as two
 halves. The high half moves down to the lane's flops when the low half is
 taken, so the lane is driven from flops on both sides. A restoring slice
 takes the next beat only once its input register is empty, so the second half
-adds a cycle to every beat. The broadcast of a device restore takes 943
-cycles instead of 841, and that of a function restore 16 instead of 15. No
-limit applies to either.
+adds a cycle to every beat. By count of beats, the broadcast of a device
+restore then takes 943 cycles instead of 841, and that of a function restore
+16 instead of 15 (derived, not measured by a bench run). No limit applies to
+either.
 
 Clocks, reset and test
 ----------------------
@@ -338,6 +340,13 @@ branch that gives them the clock nearest their registers' arrival. As built
 extraction, so the budget is missed: a gated flop's clock passes about 12
 stages (``runs/slice-clock-pin.rst``).
 
+The committed flow replaces the builder's tree under the slice's root gate
+with a trunk of its own down the middle of the core (``cts_trunk_*`` in
+``flow/qsr_slice/settings.tcl``): a tap for every 20 um band of sinks and a
+leaf buffer for every 20 um square. Run 92 read 122 to 312 ps after the
+tree stage, but its global route overflowed by 162 on the clock nets of M6,
+so it was not routed (``runs/slice-clock-trunk.rst``).
+
 The top's tree takes the slice pins off the tree builder's macro tree and
 feeds each from the clock port through a repeater every 50 um. It balances
 them against the latency that the slice's timing view states, but only up
@@ -348,7 +357,11 @@ from their registers move to them, and clock nets route from M5 up. On the
 first-pass floorplan this took the trunk's delay chain from 25 buffers
 (330 ps) to 4, and the port registers' spread about their mean from 103 ps
 to 41 ps (run 83, ``runs/top-clock-repair.rst``). While the slices exceed
-their budget, the paths from the slices into the top lose the excess.
+their budget, the paths from the slices into the top lose the excess. On the
+bit columns (run 79, ``runs/top-bit-columns.rst``) the slice pins see the
+clock at 151.9 to 195.8 ps and the port registers lie within 45.5 ps of
+their mean, and the slices' registers are clocked 120 to 164 ps later than
+the top's.
 
 Scan is full, with chains per clock domain: four in each slice, four core and
 one APB chain in the top, 21 in all at top ports. ``scan_en`` and
@@ -413,9 +426,10 @@ after a first placement, at least three tracks apart, so that they spread
 over the whole width of the logic. Their places from run 35 were kept in
 ``flow/qsr_slice/pin_positions.tcl``, written by ``make slice-pins``, because
 the top is placed against them. The 256-bit lanes changed the stream ports,
-so that file was removed. The next slice placement places the pins afresh,
-and ``make slice-pins`` freezes them again before the top is placed against
-them. Signals route up to M6. M5 and M6 straps carry power,
+so that file was removed. The slice's placement now places the pins afresh
+at every run. The bit-column top (runs 70 to 79) was placed against run 64's
+early slice views, whose clock pin stood at the north-east corner, so the
+top's floorplan must be placed again against the slice as built. Signals route up to M6. M5 and M6 straps carry power,
 and the M6 straps are the block's supply pins. Taps stand every 25 um, within
 the kit's 30 um.
 
@@ -591,6 +605,11 @@ it in the SDC:
 * Paths between ``apb_clk`` and ``core_clk`` cross through the four-phase
   handshake with the data held stable. They are bounded to one core cycle
   with clock latency ignored, and have no hold check.
+* In ``func`` the slices' scan chains are false paths: with ``scan_en`` held
+  low, bits 0 to 15 of ``scan_in`` reach only the chains' scan inputs and
+  bits 0 to 15 of ``scan_out`` come only from the chains' last flops, which
+  ``scripts/check_floorplan.py`` confirms in each placed level. The
+  ``shift`` mode times them.
 
 The slice has no exception beyond the case analysis of its scan controls.
 
@@ -637,10 +656,10 @@ content of its inputs changes.
      - ``final/6_final.*``
      - fill, netlist, DEF, SDC, SPEF, GDS with the kit's cells merged in
 
-The first pass (runs 35 to 38) stops the detailed route early
-(``route_end_iteration 1``, which runs the router's iterations 0 and 1) and
-passes the database on unrepaired, at both levels, because neither route came near to clean within a session. Its
-GDS and sign-off report show every miss of that state.
+The first pass (runs 35 to 38) stopped the detailed route early
+(``route_end_iteration 1``) and passed the database on unrepaired. Both
+levels now run the router's 30 iterations and repair in the ECO stage
+(``route_end_iteration 30``, ``eco_repair 1``).
 
 The slice's hand-off views (``views/``) are written from ``6_final.odb`` and
 its SPEF, one corner a session, so that the fast view does not take the slow
