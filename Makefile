@@ -5,7 +5,7 @@ export THREADS
 
 LEVELS := qsr_slice qsr_top
 
-.PHONY: all ci ci-flow test lock bench lanes image-cycles early checks model xcheck pictures signoff own-checks scan-shift four-state idle-power check-targets floorplan-targets flat-timing clean
+.PHONY: all ci ci-flow test lock bench lanes image-cycles early checks model xcheck pictures views signoff own-checks scan-shift four-state idle-power check-targets floorplan-targets flat-timing clean
 
 all: ci
 
@@ -66,12 +66,19 @@ pictures:
 	openroad -exit -no_init -python flow/scripts/picture.py build/flow/qsr_slice/3_place.odb doc/pictures/qsr_slice_place.png 4
 	openroad -exit -no_init -python flow/scripts/picture.py build/flow/qsr_top/3_place.odb doc/pictures/qsr_top_place.png 2
 
+# HAND-OFF VIEWS
+# GDS, abstract, timing views, netlist, SPEF and SDC of both levels under
+# build/views, the top's timed with the slice's own
+views: slice-views top-views
+
 # SIGN-OFF
-# Every level is rebuilt to GDS, the slice first, and judged by the sign-off
-# command, which records its figures in runs/signoff.csv. The project's own
-# checks follow. Every run and check goes ahead whatever the others say, so
-# that every miss is known, and the target fails if any of them fails.
-signoff: slice-final slice-abstract top-final
+# Every level is rebuilt to GDS, the slice first, its views are written, and
+# each is judged by the sign-off command, which records its figures in
+# runs/signoff.csv. The top's sign-off reads the slice's hand-off views. The
+# project's own checks follow. Every run and check goes ahead whatever the
+# others say, so that every miss is known, and the target fails if any of
+# them fails.
+signoff: views
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --record --out $(CHECK_SIGNOFF)/$$level || status=1; \

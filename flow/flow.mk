@@ -24,6 +24,7 @@ endef
 .PHONY: do-slice-cts do-slice-global-route do-slice-route do-slice-eco do-slice-final do-top-cts do-top-route do-top-eco do-top-final
 .PHONY: top-netlist top-synth top-floorplan top-pdn top-global-place top-place top-global-route
 .PHONY: slice-early-abstract do-slice-early-abstract
+.PHONY: slice-views do-slice-views top-abstract do-top-abstract top-views do-top-views
 .PHONY: do-slice-synth do-slice-floorplan do-slice-pdn do-slice-global-place do-slice-place do-slice-abstract
 .PHONY: do-top-netlist do-top-synth do-top-floorplan do-top-pdn do-top-global-place do-top-place do-top-global-route
 
@@ -74,6 +75,45 @@ define flow_openroad
 	  FLOW_FAST_LIBS='$(FLOW_FAST_CELLS) $(6) $(if $(7),$(7)/qsr_slice_fast.lib)' \
 	  FLOW_DONT_USE='$(PLACE_DONT_USE)' FLOW_SCRIPTS=flow/scripts FLOW_CONFIG=flow/$(1) PLATFORM_DIR=$(ASAP7) \
 	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/$(1)/logs/$(basename $(notdir $(4))).log flow/scripts/$(2)
+endef
+
+# Timing views, one corner a session, on extracted parasitics where $(3) names
+# them and on placement parasitics otherwise
+# $(1) level, $(2) database, $(3) SPEF, $(4) output folder, $(5) log name, $(6) SDC, $(7) macro libraries, % for the corner
+define flow_abstract
+	mkdir -p $(4) $(FLOW_BUILD)/$(1)/logs
+	$(foreach view,fast typical slow,FLOW_VIEW=$(view) FLOW_IN=$(2) $(if $(3),FLOW_SPEF=$(3)) FLOW_OUT=$(4)/$(1)_$(view).lib \
+	  FLOW_SDC=$(6) FLOW_VIEW_LIBS='$(FLOW_$(call flow_upper,$(view))_CELLS) $(subst %,$(view),$(7))' PLATFORM_DIR=$(ASAP7) \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/$(1)/logs/$(5)_$(view).log flow/scripts/abstract.tcl &&) true
+endef
+
+# HAND-OFF VIEWS
+# Each level's final results, its timing views and abstract, and the SDC of
+# each mode written back on the final database
+HANDOFF ?= build/views
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc))
+handoff_inputs = $(addprefix $(2)/final/6_final.,odb gds v spef) $(2)/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/$(1)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) flow/scripts/view_sdc.tcl
+
+# The old views are removed first, so that a failed run leaves none of them
+# beside new ones. The kit has one set of extraction rules, so the SPEF of
+# every corner is the final stage's single extraction.
+# $(1) level, $(2) flow folder, $(3) macro libraries, % for the corner
+define flow_handoff
+	mkdir -p $(HANDOFF)/$(1) $(2)/logs
+	rm -f $(call handoff_files,$(1))
+	cp $(2)/final/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/final/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/views/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(2)/views/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).lib && \
+	  cp $(2)/final/6_final.spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
+	$(foreach mode,$(HANDOFF_MODES),FLOW_IN=$(2)/final/6_final.odb FLOW_SPEF=$(2)/final/6_final.spef FLOW_SDC=constraints/$(1).$(mode).sdc \
+	  FLOW_OUT=$(HANDOFF)/$(1)/$(1).$(mode).sdc PLATFORM_DIR=$(ASAP7) \
+	  FLOW_SLOW_LIBS='$(FLOW_SLOW_CELLS) $(subst %,slow,$(3))' FLOW_FAST_LIBS='$(FLOW_FAST_CELLS) $(subst %,fast,$(3))' \
+	  $(OPENROAD_RUN) -log $(2)/logs/8_sdc_$(mode).log flow/scripts/view_sdc.tcl &&) true
 endef
 
 # QSR_SLICE
@@ -172,11 +212,14 @@ slice-abstract: slice-final
 	@$(call flow_staged,$(SLICE)/views/qsr_slice_slow.lib,$(SLICE)/final/6_final.odb flow/scripts/abstract.tcl $(SLICE_SDC),do-slice-abstract)
 
 do-slice-abstract:
-	mkdir -p $(SLICE)/views $(SLICE)/logs
-	$(foreach view,fast typical slow,FLOW_VIEW=$(view) FLOW_IN=$(SLICE)/final/6_final.odb FLOW_SPEF=$(SLICE)/final/6_final.spef \
-	  FLOW_OUT=$(SLICE)/views/qsr_slice_$(view).lib \
-	  FLOW_SDC=$(SLICE_SDC) FLOW_VIEW_LIBS='$(FLOW_$(call flow_upper,$(view))_CELLS) $(SLICE_MACRO_LIBS)' PLATFORM_DIR=$(ASAP7) \
-	  $(OPENROAD_RUN) -log $(SLICE)/logs/7_abstract_$(view).log flow/scripts/abstract.tcl &&) true
+	$(call flow_abstract,qsr_slice,$(SLICE)/final/6_final.odb,$(SLICE)/final/6_final.spef,$(SLICE)/views,7_abstract,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
+
+# The slice's hand-off views, which the top's views and sign-off read too
+slice-views: slice-abstract
+	@$(call flow_staged,$(HANDOFF)/qsr_slice/qsr_slice.shift.sdc,$(call handoff_inputs,qsr_slice,$(SLICE)),do-slice-views)
+
+do-slice-views:
+	$(call flow_handoff,qsr_slice,$(SLICE),$(SLICE_MACRO_LIBS))
 
 # Early views of the slice, from its global route with placement
 # parasitics, let the top run to routing while the slice routes:
@@ -187,11 +230,7 @@ slice-early-abstract: slice-global-route
 	@$(call flow_staged,$(SLICE)/views.early/qsr_slice_slow.lib,$(SLICE)/5_1_global_route.odb flow/scripts/abstract.tcl $(SLICE_SDC),do-slice-early-abstract)
 
 do-slice-early-abstract:
-	mkdir -p $(SLICE)/views.early $(SLICE)/logs
-	$(foreach view,fast typical slow,FLOW_VIEW=$(view) FLOW_IN=$(SLICE)/5_1_global_route.odb \
-	  FLOW_OUT=$(SLICE)/views.early/qsr_slice_$(view).lib \
-	  FLOW_SDC=$(SLICE_SDC) FLOW_VIEW_LIBS='$(FLOW_$(call flow_upper,$(view))_CELLS) $(SLICE_MACRO_LIBS)' PLATFORM_DIR=$(ASAP7) \
-	  $(OPENROAD_RUN) -log $(SLICE)/logs/7_early_abstract_$(view).log flow/scripts/abstract.tcl &&) true
+	$(call flow_abstract,qsr_slice,$(SLICE)/5_1_global_route.odb,,$(SLICE)/views.early,7_early_abstract,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
 
 # QSR_TOP
 TOP := $(FLOW_BUILD)/qsr_top
@@ -298,3 +337,19 @@ do-top-final:
 	mkdir -p $(TOP)/final
 	$(call flow_openroad,qsr_top,final.tcl,$(TOP)/5_3_eco.odb,$(TOP)/final/6_final.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
 	$(call flow_gds,qsr_top,$(KIT_LEF_fakeregfile_64x64) $(KIT_LEF_fakeram_256x64) $(CURDIR)/$(SLICE_VIEWS)/qsr_slice.lef,$(SLICE)/final/6_final.gds)
+
+# The top's views are timed with the slice's hand-off views, as its sign-off is
+TOP_HANDOFF_LIBS = $(TOP_MACRO_LIBS) $(HANDOFF)/qsr_slice/qsr_slice_%.lib
+TOP_HANDOFF_SLICE := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/qsr_slice/qsr_slice_$(corner).lib)
+
+top-abstract: top-final slice-views
+	@$(call flow_staged,$(TOP)/views/qsr_top_slow.lib,$(TOP)/final/6_final.odb $(TOP)/final/6_final.spef flow/scripts/abstract.tcl $(TOP_SDC) $(TOP_HANDOFF_SLICE),do-top-abstract)
+
+do-top-abstract:
+	$(call flow_abstract,qsr_top,$(TOP)/final/6_final.odb,$(TOP)/final/6_final.spef,$(TOP)/views,7_abstract,$(TOP_SDC),$(TOP_HANDOFF_LIBS))
+
+top-views: top-abstract
+	@$(call flow_staged,$(HANDOFF)/qsr_top/qsr_top.shift.sdc,$(call handoff_inputs,qsr_top,$(TOP)) $(TOP_HANDOFF_SLICE),do-top-views)
+
+do-top-views:
+	$(call flow_handoff,qsr_top,$(TOP),$(TOP_HANDOFF_LIBS))
