@@ -7,9 +7,9 @@ four hardened copies of ``qsr_slice``. The chip sees only ``qsr_top``.
 Hand-off views
 --------------
 
-The routing, GDS and view stages are not in the flow yet, so none of the
-views below exists at this stage. When they are, make builds them from a clean
-checkout into the files listed, and none of them is committed.
+``make views`` builds the views from the final databases into
+``build/views/qsr_top/`` (and the slice's, which the top's views and sign-off
+read, into ``build/views/qsr_slice/``). None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -17,17 +17,22 @@ checkout into the files listed, and none of them is committed.
    * - view
      - file
    * - layout
-     - ``build/flow/qsr_top/final/6_final.gds``
+     - ``build/views/qsr_top/qsr_top.gds``
    * - abstract
-     - ``build/flow/qsr_top/views/qsr_top.lef``
+     - ``build/views/qsr_top/qsr_top.lef``
    * - timing, slow, typical and fast
-     - ``build/flow/qsr_top/views/qsr_top_{slow,typical,fast}.lib``
+     - ``build/views/qsr_top/qsr_top_{slow,typical,fast}.lib``
    * - netlist
-     - ``build/flow/qsr_top/final/6_final.v``
-   * - parasitics
-     - ``build/flow/qsr_top/final/6_final.spef``
+     - ``build/views/qsr_top/qsr_top.v``
+   * - parasitics, slow, typical and fast
+     - ``build/views/qsr_top/qsr_top_{slow,typical,fast}.spef``
    * - constraints
-     - ``constraints/qsr_top.func.sdc``, ``constraints/qsr_top.shift.sdc``
+     - ``build/views/qsr_top/qsr_top.{func,shift}.sdc``
+
+The kit has one set of extraction rules, so the three SPEF files are the
+same. The SDC files are the committed ones in ``constraints/``, read on the
+final database and written back with each port delay's reference register
+resolved.
 
 Memory figures in these views come from the kit's abstract, typical-only
 macro models and are estimates.

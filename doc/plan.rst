@@ -642,9 +642,11 @@ The first pass (runs 35 to 38) stops the detailed route early
 passes the database on unrepaired, at both levels, because neither route came near to clean within a session. Its
 GDS and sign-off report show every miss of that state.
 
-The slice's hand-off views (``views/``) are written from ``6_final.odb`` and
+The slice's timing views (``views/``) are written from ``6_final.odb`` and
 its SPEF, one corner a session, so that the fast view does not take the slow
-corner's clock-to-output. The top links them with its netlist.
+corner's clock-to-output. The top links them with its netlist. ``make views``
+gathers both levels' hand-off views under ``build/views``, the top's timed
+with the slice's.
 
 Verification
 ------------

@@ -235,8 +235,9 @@ took 21 and 24 minutes on commits 55ea459 and e9cbbcd, against an aim of
 20, mostly the two mutant checks and the slice's timing-driven global
 placement.
 
-`make signoff` rebuilds both levels to GDS, runs the sign-off command on
-each with `--record`, and then the project's own checks: scan shift, the
+`make signoff` rebuilds both levels to GDS, writes their hand-off views,
+runs the sign-off command on each with `--record`, and then the project's
+own checks: scan shift, the
 four-state check of the final netlists, idle power, the target checks, the
 floorplan targets and flat timing. Each prints its verdict, one that runs
 longer than `CHECK_TIMEOUT` (two hours) is stopped and fails, and the target
@@ -253,6 +254,38 @@ two benches of stray halves on the lanes, both outside CI, and
 `make image-cycles` runs the workload at `SHADOW_DEPTH` 16, 32 and 48 and
 fails if any device image takes more than 499 cycles; it is run after every
 change to the save path (`runs/bench-fr1-readies.rst`).
+
+## Hand-off views
+
+`make views` writes the views of both levels from their final databases into
+`build/views/qsr_slice/` and `build/views/qsr_top/`, and `make signoff`
+builds them before it runs the sign-off command. The top's timing views and
+SDC are written with the slice's views from `build/views/qsr_slice/`, and the
+top's sign-off reads the slice's LEF, Liberty and GDS from there too, so the
+top is signed off with the slice as it is handed over. Each level's views are
+one stage, which runs again when the content of its inputs changes. None of
+them is committed.
+
+| view | file in `build/views/LEVEL/` | made by |
+|---|---|---|
+| layout, the kit's cells merged in | `LEVEL.gds` | the final stage; the fakeram and fakeregfile macros are empty cells, since the kit has no layout for them |
+| abstract | `LEVEL.lef` | `write_abstract_lef`, in the slow corner's view session |
+| timing at the slow, typical and fast corners | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | `flow/scripts/abstract.tcl`, one openroad session a corner on the final SPEF, from the `func` SDC without its driving cells |
+| netlist | `LEVEL.v` | the final stage, without fill and tap cells |
+| parasitics at the slow, typical and fast corners | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | the final stage's extraction; ASAP7 has one set of extraction rules (a single RC corner), so the three files are the same |
+| constraints of the `func` and `shift` modes | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | `flow/scripts/view_sdc.tcl`, which reads the mode's SDC from `constraints/` on the final database and its SPEF at the slow and fast corners and writes it back with OpenSTA |
+
+Notes for the integrator:
+
+- Memory timing rests on the kit's typical-only macro views, so every
+  figure in the Liberty views is an estimate.
+- The written SDC names the register that sets each port's reference, as
+  picked on the extracted clock wires, in place of the sign-off command's
+  helper. It carries no comments, and the reasons for its exceptions stand in
+  `constraints/`.
+- The timing views are written in `func` only, so the top's `shift` mode
+  times the slices with the same views. They keep the slices' `scan_in`
+  setup arcs whatever `scan_en` holds.
 
 ## Tools
 
