@@ -179,4 +179,4 @@ flat-timing: kit | $(CHECK_LAYOUTS)
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff $(HANDOFF)
