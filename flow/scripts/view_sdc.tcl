@@ -18,7 +18,7 @@ foreach corner {slow fast} {
 
 # CONSTRAINTS
 # The mode's SDC is written back with its reference pins resolved, so that it
-# can be read without the sign-off command's helper
+# can be read without the sign-off command's at_mean_arrival
 set ::clock_tree_built 1
 tee -variable sdc_log [list read_sdc $::env(FLOW_SDC)]
 if {[regexp {WARNING STA-[0-9]+[^\n]*} $sdc_log warning]} {

@@ -280,9 +280,9 @@ Notes for the integrator:
 - Memory timing rests on the kit's typical-only macro views, so every
   figure in the Liberty views is an estimate.
 - The written SDC names the register that sets each port's reference, as
-  picked on the extracted clock wires, in place of the sign-off command's
-  helper. It carries no comments, and the reasons for its exceptions stand in
-  `constraints/`.
+  picked on the extracted clock wires, where the committed SDC calls the
+  sign-off command's `at_mean_arrival`. It carries no comments, and the
+  reasons for its exceptions stand in `constraints/`.
 - The timing views are written in `func` only, so the top's `shift` mode
   times the slices with the same views. They keep the slices' `scan_in`
   setup arcs whatever `scan_en` holds.
