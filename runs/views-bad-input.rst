@@ -30,7 +30,9 @@ Good input
 
 Every file was written, and each stage recorded its hash. The top's three
 view sessions took 1.5 to 2 minutes each, and each SDC session about 2
-minutes. A second ``make views`` found both stages unchanged in 2 s.
+minutes. A second ``make views`` found both stages unchanged in 2 s. After
+a change to a comment in ``flow/scripts/view_sdc.tcl`` both stages ran again
+(6 min 43 s for the two levels) and wrote byte-identical SDC files.
 
 .. list-table::
    :header-rows: 1
