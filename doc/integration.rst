@@ -67,43 +67,37 @@ in ``runs/runs.rst``.
 Hand-off views
 --------------
 
-``make signoff`` builds every view from a clean checkout, the slice first,
-and none of them is committed.
+``make views`` (and ``make signoff``, which needs it) writes each level's
+views from its final database into ``build/views/LEVEL/``. The top's views
+and its sign-off read the slice's from there, so that the slice handed over
+is the one the top was timed with. None of them is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``qsr_top``
-     - ``qsr_slice``
-   * - layout
-     - ``build/flow/qsr_top/final/6_final.gds``, with the slice's GDS merged in
-     - ``build/flow/qsr_slice/final/6_final.gds``
-   * - netlist
-     - ``build/flow/qsr_top/final/6_final.v``
-     - ``build/flow/qsr_slice/final/6_final.v``
-   * - placement and routing
-     - ``build/flow/qsr_top/final/6_final.def``
-     - ``build/flow/qsr_slice/final/6_final.def``
-   * - parasitics
-     - ``build/flow/qsr_top/final/6_final.spef``
-     - ``build/flow/qsr_slice/final/6_final.spef``
-   * - constraints
-     - ``constraints/qsr_top.func.sdc``, ``constraints/qsr_top.shift.sdc``
-     - ``constraints/qsr_slice.func.sdc``, ``constraints/qsr_slice.shift.sdc``
+     - file under ``build/views/LEVEL/``
+   * - layout, the kit's cells merged in
+     - ``LEVEL.gds``
    * - abstract
-     - none
-     - ``build/flow/qsr_slice/views/qsr_slice.lef``
-   * - timing
-     - none
-     - ``build/flow/qsr_slice/views/qsr_slice_{slow,typical,fast}.lib``
+     - ``LEVEL.lef``
+   * - timing, slow, typical and fast
+     - ``LEVEL_{slow,typical,fast}.lib``
+   * - netlist
+     - ``LEVEL.v``
+   * - parasitics, slow, typical and fast
+     - ``LEVEL_{slow,typical,fast}.spef``
+   * - constraints, one file a mode
+     - ``LEVEL.{func,shift}.sdc``
 
-The flow has no abstract stage for the top, so no LEF or Liberty view of
-``qsr_top`` is built yet. Until it has one, the chip must time the block
-from its netlist and SPEF joined with the slice's, as ``make flat-timing``
-does. The slice's views are written one corner a session and without
-driving cells, because ``write_timing_model`` would otherwise count the
-port driver into every arc.
+The kit has one set of extraction rules, so the three SPEF files are the
+same. The SDC files are the committed ones in ``constraints/``, read on the
+final database and written back with each port delay's reference register
+resolved. The SRAM macros have no layout in the kit, so they are empty cells
+in the GDS. The timing views are written from ``func``, so a chip that times
+``shift`` with them gets the slices' functional arcs. The timing views are
+written one corner a session and without driving cells, because
+``write_timing_model`` would otherwise count the port driver into every arc.
 
 Outline and pins
 ----------------

@@ -661,9 +661,11 @@ The first pass (runs 35 to 38) stopped the detailed route early
 levels now run the router's 30 iterations and repair in the ECO stage
 (``route_end_iteration 30``, ``eco_repair 1``).
 
-The slice's hand-off views (``views/``) are written from ``6_final.odb`` and
+The slice's timing views (``views/``) are written from ``6_final.odb`` and
 its SPEF, one corner a session, so that the fast view does not take the slow
-corner's clock-to-output. The top links them with its netlist.
+corner's clock-to-output. The top links them with its netlist. ``make views``
+gathers both levels' hand-off views under ``build/views``, the top's timed
+with the slice's.
 
 Verification
 ------------
