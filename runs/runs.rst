@@ -854,6 +854,26 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - top-clock-repair
+   * - 84
+     - ``qsr_top``, IR estimate (not the sign-off's check) on run 79's tree database: ``analyze_power_grid`` fed at the 793 points of ``signoff/qsr_top.toml``, 0.7 V, the sign-off's resistances, run 64's workload activity by pin name, slices at 29.99 mW, 172 mW in all (``scripts/ir_estimate.sh``), two threads
+     - IR estimate: VDD 1.78% at staging lane 0's file, VSS 1.48% at lane 1's, against the top's 2.0%; grid left as it is (``runs/top-ir-bit-columns.rst``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-ir-bit-columns
+   * - 85
+     - ``qsr_top``, the estimate of run 84 on run 64's final database with its 945 feed points
+     - IR estimate: VDD 4.19% and VSS 4.09% at the files of lanes 1 and 2, where run 64's sign-off read 3.34% and 3.26%; the estimate reads about 25% high (``runs/top-ir-bit-columns.rst``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-ir-bit-columns
    * - 90
      - ``qsr_slice``, run 66's placed database through the tree stage with a trunk from the root gate (one tap a side per band, driven by the root gate, the builder's leaves kept), the root gate on the pin's net and the ungated branch delayed by measurement, four threads
      - clock tree (-4.7 ps, hold +14.9 ps, 6,095 hold buffers); sinks at 142 to 325 ps on placement parasitics, the trunk's far tap at 281.7 ps of slew; not routed (``runs/slice-clock-trunk.rst``)
