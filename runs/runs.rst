@@ -884,6 +884,26 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - slice-clock-trunk
+   * - 97
+     - ``qsr_top``, commit fb90b4e (save and restore share one 256-bit bus each way across the centre, 60,435 cells) on run 78's floorplan, run 64's routed slice views, four threads
+     - global route of the placed top: 2,173 nets across the centre, 2,436 and 2,054 at the files of lanes 3 and 4, free area 29.5%; placement -153.2 ps, TNS -18.4 ns (slice pins); tree: -168.5 ps, TNS -301.6 ns, 14,159 hold buffers; global route after the tree before repair: -508.0 ps, TNS -819.3 ns, hold -57.8 ps, overflow 11,968 (``runs/top-bit-columns.rst``)
+     - -380.3 (global route of the placed top)
+     - -425.9 (global route of the placed top)
+     - -12.7 (placement)
+     - 9,054 (route, derated; M4 4,800, M2 2,649, M6 1,505)
+     - \-
+     - 94,350 (placement, slices included)
+     - top-bit-columns
+   * - 98
+     - ``qsr_top``, commit 2607854 (run 97 with the high half of the MSI-X beat on the shared buses, 62,466 cells), as run 97
+     - global route of the placed top: 2,013 nets across the centre, 2,037 and 1,724 at the files of lanes 3 and 4, free area 29.7%; placement -418.0 ps, TNS -498.1 ns from the MSI-X slot select's 22-buffer chain (``runs/top-bit-columns.rst``)
+     - -574.6 (global route of the placed top)
+     - -888.4 (global route of the placed top)
+     - -9.1 (placement)
+     - 1,738 (route, derated; M4 1,051, M6 558, M2 107)
+     - \-
+     - 94,438 (placement, slices included)
+     - top-bit-columns
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

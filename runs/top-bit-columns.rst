@@ -623,6 +623,288 @@ Not run or not checked in run 79:
   with a lighter strip.
 
 
+Runs 97 and 98: save and restore share the centre
+-------------------------------------------------
+
+Run 78 left 12,200 of its 14,141 overflow at the register files of lanes 3
+and 4, where 2,590 and 2,240 nets cross the strip. Of what the RTL needs at
+the centre, the save beat and the restore broadcast each took 512 wires:
+pair 0's high columns eastward and pair 1's low columns westward on save, and
+the staging read data of columns 0 to 3 eastward and of columns 4 to 7
+westward on restore. The sequencer never runs a save and a restore at the
+same time, so both directions can carry either operation on one bus.
+
+RTL change
+~~~~~~~~~~
+
+This is a change after the RTL freeze (commit 207aaae), with run 78's
+report as its reason. It is in ``rtl/qsr_merge.sv``, and ``qsr_top`` only
+passes ``save_run`` to the merge.
+
+* Run 97 (commit fb90b4e): each direction across the middle of the strip is
+  one kept 256-bit bus, ``u_merge.eastbound`` and ``u_merge.westbound``. At
+  the sending end ``restore_mode`` selects the far pair's save bits or the
+  near columns' restore beat. ``restore_mode`` is a register that the merge
+  loads at its start and holds for the whole operation. The columns drop
+  the bus during a restore, because read beats are merged into the staging
+  write registers while the broadcast runs, and the slices' restore
+  registers load from it only on an accepted restore slot.
+* Run 98 (commit 2607854): the high half of the MSI-X beat rides the same
+  buses, eastward in the MSI-X save slot and westward on restore, since the
+  MSI-X table stands at the west end of the strip.
+
+The kept names that the scripts and the strip report use
+(``u_merge.g_pair[p].merged``, ``u_merge.g_column[c].merged_data`` and
+``broadcast``, ``u_crc.g_column[c].partial``) are unchanged, so no flow
+script changed. Note that the place stage removes the buffers behind the
+kept buses, so only 135 of the 256 ``eastbound`` nets keep their name in
+run 97's placed database.
+
+Two assertions at the end of ``qsr_merge`` check that a save beat is never
+taken while ``broadcast_run`` is high and that a restore beat is never
+accepted while ``save_run`` is high. The RTL had no assertion before, so
+these set the convention: concurrent assertions under an ``ASSERTIONS``
+label at the end of the module, on its ``clk`` and disabled in reset.
+Synthesis reads the RTL with slang's ``--ignore-assertions``, the sign-off's
+mutants are drawn without assertions, and Verilator checks them in every
+bench run. Each was seen to fail once, on copies of ``qsr_seq`` that raise
+``broadcast_run`` with ``save_run`` at a save's start, and ``save_run`` with
+``broadcast_run`` at a restore's start (``test=workload``)::
+
+   [6789000] %Error: qsr_merge.sv:519: Assertion failed in qsr_tb.dut.u_merge: 'assert' failed.
+   [8261000] %Error: qsr_merge.sv:520: Assertion failed in qsr_tb.dut.u_merge: 'assert' failed.
+
+Verification
+~~~~~~~~~~~~
+
+The bench is unchanged. Both commits were run with ``make image-cycles``,
+``make bench`` (``signoff run --only lock,design,bench,coverage,mutants`` at
+both levels), and the first also with ``make ci``, which passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - frozen RTL
+     - commit fb90b4e (run 97)
+     - commit 2607854 (run 98)
+   * - device image cycles at depths 16, 32, 48
+     - 498, 494, 499
+     - 498, 494, 499
+     - 498, 494, 499
+   * - bench runs passed, top and slice
+     - 12 and 12
+     - 12 and 12
+     - 12 and 12
+   * - RTL simulation, top and slice (s)
+     - 15.5 and 15.4
+     - 22.7 and 19.4
+     - 21.6 and 23.1
+   * - top lines and branches
+     - 98.09% and 98.44%
+     - 98.09% and 98.44%
+     - 98.09% and 98.44%
+   * - top mutants, all and control (bars 26 and 14)
+     - 26 and 18
+     - 26 and 18
+     - 26 and 18
+   * - slice mutants, all and control
+     - 28 and 18 (commit 47a4575, run with these)
+     - 28 and 18
+     - 28 and 18
+   * - top cells at synthesis
+     - 59,564
+     - 60,435
+     - 62,466
+
+The top's survivors are those of the frozen RTL (2, 11, 24, 27, 93 and 96,
+with the readings in ``runs/mutants.rst``). Mutant 96's line moved from 470
+to 489 and 491. The slice's draw leaves 10, 15, 90 and 104. Mutant 15
+(``act_source == source`` stuck at 1 in the shadow's ``act_skip``) was caught
+by ``test=axi`` in run 64's sign-off, and it survives on main's commit
+47a4575 as well, so it is not due to this change. It has not been read yet.
+The simulation times were taken beside two layout runs.
+
+Run 97: shared buses
+~~~~~~~~~~~~~~~~~~~~
+
+Run 97 builds the top netlist of commit fb90b4e and takes it through the
+do-stage targets from floorplan to the placed top's global route, and from
+the same placed database through the tree to global route
+(``do-top-cts do-top-global-route-final``), with four threads and run 78's
+floorplan as committed. Run 64's early slice views are no longer in the main
+build folder, so run 97 links run 64's routed slice views
+(``build/flow/qsr_slice/views``, without ``EARLY_VIEWS``). Their LEF is the
+same file, so placement and net counts compare with run 78, but paths into
+the slices do not: the view states 385.2 ps of insertion against 379.6 ps,
+and the worst placement path ends at a slice's ``ctx_req_queue`` pin::
+
+   nets across the centre (x = 253.80 um): 2173
+   nets across u_staging.g_lane\[2\].u_regfile.u_macro (x = 138.96 um): 1867
+   nets across u_staging.g_lane\[3\].u_regfile.u_macro (x = 195.99 um): 2436
+   nets across u_staging.g_lane\[4\].u_regfile.u_macro (x = 310.04 um): 2054
+   nets across u_staging.g_lane\[5\].u_regfile.u_macro (x = 368.79 um): 1432
+   most nets across one line: 2613 at x = 213.84 um
+   free area: 29.5% of 46567 um2 (quarters 26.2, 41.2, 38.5, 12.1%)
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1256012        480197           38.23%             4 /  1 / 2649
+   M3             1539201        485769           31.56%             1 /  5 / 40
+   M4             1210227        494680           40.87%             7 /  0 / 4800
+   M5             1134694        252224           22.23%             2 /  3 / 40
+   M6              819175        356178           43.48%             5 /  0 / 1505
+   M7              810707         26912            3.32%             1 /  2 / 20
+   Total          6770016       2095960           30.96%            20 / 11 / 9054
+
+The nets across the centre fell by 275, not by 512. Of the 135 eastbound
+selects that keep their name, 120 stand east of the centre, 10 to 25 um
+past it, so for those bits both the pair's save bit and the column's restore
+bit cross the middle. All but one westbound select stand east of the
+centre, as intended. The overflow fell to 9,054, still at the files: 5,688
+of the router's report between x = 160 and 200 um and 2,353 between 280 and
+320 um, with none below the strip. Across lane 3's file the largest groups
+were the restore broadcast (472), MSI-X (387), lane pins to a stage register
+(271) and the save beat (265). MSI-X was the second group at lane 3 and 266
+nets at the centre, which run 98 takes up.
+
+After the tree the stage's repair went from -367.5 to -168.5 ps (TNS
+-301.6 ns, 4,088 endpoints) with 14,159 hold buffers (run 79: -181.4 ps,
+-157.3 ns, 15,417). The slice pins were fed over 126.8 to 280.0 um and
+matched 250 ps of the view's 385.2 ps. The global route after the tree
+reads, before repair::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1256000        502441           40.00%             5 /  1 / 3493
+   M4             1210227        506030           41.81%             7 /  0 / 6116
+   M6              819175        356162           43.48%             5 /  0 / 2237
+   Total          6770004       2187723           32.31%            20 / 11 / 11968
+
+   worst slack max -508.0
+   tns max -819339.0
+   worst slack min -57.8
+   setup violations 5465, hold violations 900, slew violations 1617
+
+The worst setup path at the placed top's global route (-380.3 ps) is the
+merge's take enable into the staging write registers of column 7, which
+met by 17.3 ps on placement parasitics. It crosses the strip through nine
+buffers, so its loss at global route is detour around the overflowed files.
+The repair after global route started at -468.5 ps on 5,567 endpoints and
+had not finished when this record was written.
+
+Run 98: the MSI-X beat on the shared buses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 98 is run 97 on the netlist of commit 2607854, in its own build folder
+(``build/flow98``), with the same views and targets::
+
+   nets across the centre (x = 253.80 um): 2013
+   nets across u_staging.g_lane\[2\].u_regfile.u_macro (x = 138.96 um): 1912
+   nets across u_staging.g_lane\[3\].u_regfile.u_macro (x = 195.99 um): 2037
+   nets across u_staging.g_lane\[4\].u_regfile.u_macro (x = 310.04 um): 1724
+   nets across u_staging.g_lane\[5\].u_regfile.u_macro (x = 368.79 um): 1440
+   most nets across one line: 2311 at x = 222.48 um
+   free area: 29.7% of 46567 um2 (quarters 28.2, 40.8, 40.3, 9.5%)
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1255987        443718           35.33%             3 /  0 / 107
+   M3             1539201        444250           28.86%             0 /  3 / 10
+   M4             1210227        451008           37.27%             4 /  0 / 1051
+   M5             1134694        196571           17.32%             1 /  3 / 6
+   M6              819175        345281           42.15%             4 /  0 / 558
+   M7              810707         14816            1.83%             0 /  1 / 6
+   Total          6769991       1895644           28.00%            12 /  7 / 1738
+
+The crossings at lanes 3 and 4 fell by 399 and 330, and the overflow to
+1,738, of which 1,293 lies between x = 160 and 200 um (lane 3) and 427
+between 120 and 160 um (lane 2). The routed demand fell by a tenth (1.90
+against 2.10 million). The strip still does not route, but it is the first
+bit-column top within a few thousand of it.
+
+Timing got worse. Placement reads -418.0 ps (TNS -498.1 ns) against
+-153.2 ps (TNS -18.4 ns) in run 97. The worst paths start at the merge's
+slot decode (``body_position``), whose MSI-X slot now gates the 256 high
+bits of the MSI-X beat at the sending end of the eastbound bus. Those gates
+stand along the strip, so the select runs through 22 buffers (about
+780 ps) before it reaches them, and then on across the centre into column 6
+and into slices 2 and 3. The paths into the slices' restore registers pass
+the save side of the eastbound select, which a restore never uses since
+``restore_mode`` then selects the column broadcast, but no exception covers
+them, and none should be written before the select's own delay is mended.
+Run 98's tree and global route after it had not finished when this record
+was written.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 78 (frozen RTL)
+     - run 97 (shared buses)
+     - run 98 (and the MSI-X beat)
+   * - netlist cells
+     - 59,564
+     - 60,435
+     - 62,466
+   * - nets across the centre
+     - 2,448
+     - 2,173
+     - 2,013
+   * - across the files of lanes 2, 3, 4, 5
+     - 1,763, 2,590, 2,240, 1,453
+     - 1,867, 2,436, 2,054, 1,432
+     - 1,912, 2,037, 1,724, 1,440
+   * - most across one line
+     - 2,761
+     - 2,613
+     - 2,311
+   * - free-area utilisation, placed
+     - 29.7%
+     - 29.5%
+     - 29.7%
+   * - placement setup, ideal clocks
+     - -58.9 ps, TNS -7.3 ns
+     - -153.2 ps, -18.4 ns (slice pins, routed views)
+     - -418.0 ps, -498.1 ns
+   * - overflow, placed top's global route
+     - 14,141 (M2 5,217, M4 6,911, M6 1,726)
+     - 9,054 (M2 2,649, M4 4,800, M6 1,505)
+     - 1,738 (M2 107, M4 1,051, M6 558)
+   * - overflow at x = 160 to 200 um and 280 to 320 um
+     - 8,116 and 4,122
+     - 5,688 and 2,353
+     - 1,293 and 6
+   * - setup at the placed top's global route, ideal clocks
+     - -287.1 ps, -203.1 ns
+     - -380.3 ps, -425.9 ns
+     - -574.6 ps, -888.4 ns
+   * - overflow after the tree (run 79 for the frozen RTL)
+     - 17,005
+     - 11,968
+     - not finished
+   * - setup and hold after the tree, global route before repair
+     - -361.1 ps, -546.1 ns, hold -136.2 ps (run 79)
+     - -508.0 ps, -819.3 ns, hold -57.8 ps
+     - not finished
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Neither run routes globally, so no detailed route was started, and the
+  4.32 um channel was not tried.
+* The early slice views of runs 78 and 79 were not available, so the paths
+  into the slices of runs 97 and 98 are timed on the routed views and do
+  not compare with those runs.
+* The MSI-X slot select of run 98 needs a fix before its timing can be
+  judged: a register for the slot a cycle ahead, placed with the gates, or
+  the gating moved into the MSI-X table, either of which must keep the
+  device image within 499 cycles.
+* Slice mutant 15 survives on main as well, and has not been read.
+* The fast corner was read only for hold in the stage reports.
+* The plan's description of the merge in ``doc/plan.rst`` does not yet
+  mention the shared buses.
+
 Figures against the first pass
 ------------------------------
 
@@ -774,9 +1056,10 @@ Not run or still open
   during repair after global route. No detailed route or sign-off was run.
 * Placement timing in run 70's narrow strip (-210.8 ps, TNS -209.1 ns)
   was not studied.
-* No floorplan routes yet. The best is run 78's, 14,141 of overflow on the
-  frozen RTL at the widest channel, gathered at the files of lanes 3 and 4,
-  so no narrower channel was tried on it.
+* No floorplan routes yet. The best on the frozen RTL is run 78's, 14,141
+  of overflow at the widest channel, gathered at the files of lanes 3 and 4,
+  and with the shared buses and the MSI-X beat on them run 98's, 1,738, so
+  no narrower channel was tried.
 * Anchors were tried only as fixed registers. Anchoring only the CRC
   partials and the MSI-X beat register, which run 76 kept in their columns,
   was not tried.

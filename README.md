@@ -47,7 +47,12 @@ enable, give the AXI master a skid register behind its W output, and build
 the merge neighbour-first in pairs and bit columns. All twelve bench runs
 pass at both levels and the device image still ends at 498, 494 and 499
 cycles at depths 16, 32 and 48. Later RTL changes need a reason from a
-report, a review or a failing test. The outlines at freeze are:
+report, a review or a failing test. The first such change (commits fb90b4e
+and 2607854) lets save and restore share one 256-bit bus in each direction
+across the strip's centre, with the high half of the MSI-X beat on the same
+buses, because run 78's global route overflowed at the register files next to
+the centre (`runs/top-bit-columns.rst`, runs 97 and 98). The outlines at
+freeze are:
 
 | level | die (um) | area (um2) | note |
 |---|---|---|---|
