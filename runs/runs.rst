@@ -896,7 +896,7 @@ that far, and DRC is not run before detailed routing.
      - top-bit-columns
    * - 98
      - ``qsr_top``, commit 2607854 (run 97 with the high half of the MSI-X beat on the shared buses, 62,466 cells), as run 97
-     - global route of the placed top: 2,013 nets across the centre, 2,037 and 1,724 at the files of lanes 3 and 4, free area 29.7%; placement -418.0 ps, TNS -498.1 ns from the MSI-X slot select's 22-buffer chain (``runs/top-bit-columns.rst``)
+     - global route of the placed top: 2,013 nets across the centre, 2,037 and 1,724 at the files of lanes 3 and 4, free area 29.7%; placement -418.0 ps, TNS -498.1 ns from the MSI-X slot select's 22-buffer chain; tree: -332.2 ps, TNS -603.0 ns, 13,181 hold buffers; global route after the tree before repair: -579.5 ps, TNS -1,303.4 ns, hold -41.5 ps, overflow 3,316 (``runs/top-bit-columns.rst``)
      - -574.6 (global route of the placed top)
      - -888.4 (global route of the placed top)
      - -9.1 (placement)
