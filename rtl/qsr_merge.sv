@@ -113,7 +113,7 @@ module qsr_merge
   logic [1:0][511:0] pair_merged;      // the two slices of a pair, merged above their channel
   logic [511:0]      column_broadcast; // the restore beat, gated for a zero fill in its column
   logic [1:0][511:0] pair_broadcast;
-  logic [511:0]      column_save;      // both pairs' save beat as each column receives it
+  logic [511:0]      column_save;      // the pairs' and MSI-X's save beat as the columns receive it
 
   // CONTROL CLOCK
   qsr_clock_gate u_control_gate (
