@@ -854,6 +854,26 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - top-clock-repair
+   * - 84
+     - ``qsr_top``, IR estimate (not the sign-off's check) on run 79's tree database: ``analyze_power_grid`` fed at the 793 points of ``signoff/qsr_top.toml``, 0.7 V, the sign-off's resistances, run 64's workload activity by pin name, slices at 29.99 mW, 172 mW in all (``scripts/ir_estimate.sh``), two threads
+     - IR estimate: VDD 1.78% at staging lane 0's file, VSS 1.48% at lane 1's, against the top's 2.0%; grid left as it is (``runs/top-ir-bit-columns.rst``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-ir-bit-columns
+   * - 85
+     - ``qsr_top``, the estimate of run 84 on run 64's final database with its 945 feed points
+     - IR estimate: VDD 4.19% and VSS 4.09% at the files of lanes 1 and 2, where run 64's sign-off read 3.34% and 3.26%; the estimate reads about 25% high (``runs/top-ir-bit-columns.rst``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-ir-bit-columns
    * - 90
      - ``qsr_slice``, run 66's placed database through the tree stage with a trunk from the root gate (one tap a side per band, driven by the root gate, the builder's leaves kept), the root gate on the pin's net and the ungated branch delayed by measurement, four threads
      - clock tree (-4.7 ps, hold +14.9 ps, 6,095 hold buffers); sinks at 142 to 325 ps on placement parasitics, the trunk's far tap at 281.7 ps of slew; not routed (``runs/slice-clock-trunk.rst``)
@@ -884,6 +904,26 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - slice-clock-trunk
+   * - 97
+     - ``qsr_top``, commit fb90b4e (save and restore share one 256-bit bus each way across the centre, 60,435 cells) on run 78's floorplan, run 64's routed slice views, four threads
+     - global route of the placed top: 2,173 nets across the centre, 2,436 and 2,054 at the files of lanes 3 and 4, free area 29.5%; placement -153.2 ps, TNS -18.4 ns (slice pins); tree: -168.5 ps, TNS -301.6 ns, 14,159 hold buffers; global route after the tree before repair: -508.0 ps, TNS -819.3 ns, hold -57.8 ps, overflow 11,968 (``runs/top-bit-columns.rst``)
+     - -380.3 (global route of the placed top)
+     - -425.9 (global route of the placed top)
+     - -12.7 (placement)
+     - 9,054 (route, derated; M4 4,800, M2 2,649, M6 1,505)
+     - \-
+     - 94,350 (placement, slices included)
+     - top-bit-columns
+   * - 98
+     - ``qsr_top``, commit 2607854 (run 97 with the high half of the MSI-X beat on the shared buses, 62,466 cells), as run 97
+     - global route of the placed top: 2,013 nets across the centre, 2,037 and 1,724 at the files of lanes 3 and 4, free area 29.7%; placement -418.0 ps, TNS -498.1 ns from the MSI-X slot select's 22-buffer chain; tree: -332.2 ps, TNS -603.0 ns, 13,181 hold buffers; global route after the tree before repair: -579.5 ps, TNS -1,303.4 ns, hold -41.5 ps, overflow 3,316 (``runs/top-bit-columns.rst``)
+     - -574.6 (global route of the placed top)
+     - -888.4 (global route of the placed top)
+     - -9.1 (placement)
+     - 1,738 (route, derated; M4 1,051, M6 558, M2 107)
+     - \-
+     - 94,438 (placement, slices included)
+     - top-bit-columns
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of
