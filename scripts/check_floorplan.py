@@ -40,8 +40,8 @@ TARGETS = {
         "pins": [("ctx*", "south"), ("m_axi_*", "north"), ("doorbell_*", "north"), ("completion_*", "north"),
                  ("core_*", "north"), ("apb_*", "west"), ("scan_*", "west"), ("test_mode", "west")],
         "ordered": ["m_axi_wdata*", "m_axi_rdata*"],
-        # The register files lie on their side at the north edge, pins down,
-        # or stand upright with their pins toward the centre
+        # A register file on its side has its pins on its south edge, an
+        # upright one toward the centre
         "macros": [("fakeregfile*", "pins_face_south_or_centre"), ("fake*", "pins_face_centre"), ("qsr_slice", "R0")],
         # Eight bit columns of 64 bits, two over each slice: the beat pins and
         # each staging lane's register file stand over their column
@@ -211,8 +211,9 @@ def main():
             if rule == "pins_face_centre":
                 report.item(toward, f"{name} ({master}, {inst.getOrient()}) has its pins toward the logic")
             else:
-                report.item(south or toward, f"{name} ({master}, {inst.getOrient()}) has its pins "
-                            + ("on its south edge" if south else "toward the centre") + ", toward the logic")
+                lying = box.dx() > box.dy()
+                report.item(south if lying else toward, f"{name} ({master}, {inst.getOrient()}) has its pins "
+                            + ("on its south edge" if lying else "toward the centre") + ", toward the logic")
         elif rule is not None:
             report.item(inst.getOrient() == rule, f"{name} ({master}) is {inst.getOrient()}, planned {rule}")
         zone = odb.Rect(box.xMin() - keep_out + 1, box.yMin() - keep_out + 1, box.xMax() + keep_out - 1, box.yMax() + keep_out - 1)
