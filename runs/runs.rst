@@ -924,6 +924,36 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 94,438 (placement, slices included)
      - top-bit-columns
+   * - 99
+     - ``qsr_top``, run 98's netlist, register files on their side (``MXR90``) at the north edge, run 64's slice views, four threads
+     - global route of the placed top: 1,930 nets across the centre, free area 29.7%; placement -347.0 ps, TNS -515.6 ns from the single ``restore_mode`` register's 470 ps buffer chain (``runs/top-bit-columns.rst``)
+     - -347.0 (placement)
+     - -515.6 (placement)
+     - -12.3 (placement)
+     - 41 (route, derated; M4 26, M2 10, M6 5)
+     - \-
+     - \-
+     - top-bit-columns
+   * - 100
+     - ``qsr_top``, run 99 with a copy of ``restore_mode`` in each column (62,715 cells), as run 99
+     - global route of the placed top: 1,373 nets across the centre, free area 29.3%; placement -196.9 ps, TNS -172.4 ns; tree: -195.8 ps, TNS -448.3 ns; global route after the tree: no overflow, -358.5 ps, TNS -747.7 ns, hold -12.9 ps before repair, repair stopped after 45 minutes (``runs/top-bit-columns.rst``)
+     - -358.5 (global route after the tree, before repair)
+     - -747.7 (global route after the tree, before repair)
+     - -12.9 (global route after the tree, before repair)
+     - 0 (route after the tree, derated)
+     - \-
+     - \-
+     - top-bit-columns
+   * - 101
+     - ``qsr_top``, run 100 with lane 0's register file upright, run 68's routed slice views, four threads
+     - global route of the placed top: 1,399 nets across the centre, overflow 4, free area 29.4%; placement -249.5 ps, TNS -204.6 ns; tree: -156.2 ps, TNS -272.1 ns, 13,253 hold buffers; global route after the tree: no overflow, -317.2 ps, TNS -537.8 ns, hold -53.9 ps, 546 slew pins before repair (``runs/top-bit-columns.rst``)
+     - -317.2 (global route after the tree, before repair)
+     - -537.8 (global route after the tree, before repair)
+     - -53.9 (global route after the tree, before repair)
+     - 0 (route after the tree, derated)
+     - \-
+     - \-
+     - top-bit-columns
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of
