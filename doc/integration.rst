@@ -709,19 +709,21 @@ are estimates.
        ``doorbell_queue[0]`` (estimate)
      - 66, 64
    * - ``qsr_top:ir``
-     - 3.34% on VDD and 3.26% on VSS against 2.0% (estimate)
-     - 64
-   * - ``top_global_route``
-     - the top in bit columns overflows by 14,141 with a quarter of the
-       tracks kept free, and by 17,005 with the new tree
-     - 78, 79
+     - 3.34% on VDD and 3.26% on VSS against 2.0% on the first pass (estimate);
+       the bit-column grid reads 1.78% and 1.48% by the estimate before
+       routing
+     - 64, 84
+   * - ``top_setup``
+     - -317.2 ps, TNS -537.8 ns at global route after the tree, before a
+       repair that has not finished
+     - 101
    * - ``top_route``, ``qsr_top:routing``
      - the bit columns have not been routed in detail; the first pass left
        1 M3 spacing violation
      - 64
    * - ``top_free_area_utilisation``
-     - 29.7% of the free area against 52%
-     - 78
+     - 29.4% of the free area against 52%
+     - 101
    * - ``slice_utilisation``, ``slice_route``
      - 45% of the core against 54%; at 54% the global route overflows by
        25,450

@@ -450,6 +450,10 @@ column from the AXI pins to the merge. Over column c (bits 64c to 64c+63)
 the scripts place, by query, the ``m_axi_wdata`` and ``m_axi_rdata`` pins of
 those bits in bit order on the north edge and staging lane c's register file
 at the north edge (``flow/qsr_top/pins.tcl``, ``flow/qsr_top/macros.tcl``).
+The files of lanes 1 to 7 lie on their side (``MXR90``, 28 x 8.36 um) with
+their pins along their south edge, so that each blocks M1 to M4 over only
+8.36 um of the strip's height. Lane 0 stands upright beside the MSI-X table,
+where there is no width for it on its side.
 The MSI-X halves stand at the far west of the strip, and APB and scan pins
 on the west edge. The AXI address, response and control pins, ``wuser``,
 ``ruser``, the reset and the doorbell and completion pins share a 26 um
@@ -462,12 +466,16 @@ The merge is built neighbour-first. Slices 0 and 1, and 2 and 3, are merged
 as pairs (``u_merge.g_pair``), and each column then selects between the two
 pairs into its own register (``u_merge.g_column``), so that only the half of
 each pair's beat that belongs to the far columns crosses the strip's centre.
+Save and restore never run together, so they share one 256-bit bus in each
+direction across the centre (``u_merge.eastbound``, ``u_merge.westbound``),
+and the high half of the MSI-X beat rides them too. Each column keeps its own
+copy of ``restore_mode`` for its share of the buses' selects.
 The CRC keeps a registered 32-bit partial in each column (``u_crc.g_column``)
 and one fold. The place stage reports the nets that cross the strip's middle
 and each register file, and the utilisation of each quarter
 (``flow/qsr_top/strip_report.tcl``).
 
-.. list-table:: Top floorplan as built (run 78)
+.. list-table:: Top floorplan as built (run 101)
    :header-rows: 1
 
    * - item
@@ -481,22 +489,20 @@ and each register file, and the utilisation of each quarter
    * - strip above the slices
      - 73.44 um
    * - free-area utilisation once placed
-     - 29.7% (quarters west to east 26.8, 40.4, 39.8 and 12.0%)
+     - 29.4% (quarters west to east 30.0, 39.2, 35.2 and 13.0%)
    * - nets across the strip's middle
-     - 2,448 (3,914 in the first pass, run 55)
+     - 1,399 (2,448 in run 78, 3,914 in the first pass, run 55)
    * - global-route overflow, a quarter of the tracks kept free
-     - 14,141, at the register files of lanes 3 and 4
+     - none after the clock tree (4 on the placed top)
 
-The bit-column floorplan does not route yet. The register files block M1 to
-M4, and where lanes 3 and 4 stand 2,590 and 2,240 nets cross the strip. The
-RTL itself needs about 1,500 nets at the centre: the save path and the
-restore broadcast each send 512, MSI-X at least 256, the CRC partials 128 and
-the records about 100. Save and restore never run at the same time, so
-sharing one eastbound and one westbound 256-bit path between them would halve
-the data nets at the centre. A channel of 0.864 um (a 56 um strip) overflowed
-by 345,891 (run 70), and register anchors by name made every attempt worse
-(runs 71, 74 to 76). The record of each attempt is in
-``runs/top-bit-columns.rst``.
+With the files upright the strip overflowed by 14,141 (run 78), and with the
+shared buses by 1,738 (run 98). Timing does not close yet: wide register
+enables and selects driven from a slice's output or a single register reach
+their flops through long buffer chains (-317.2 ps before repair at global
+route in run 101), and the repair after global route has not finished on the
+top. A channel of 0.864 um (a 56 um strip) overflowed by 345,891 (run 70),
+and register anchors by name made every attempt worse (runs 71, 74 to 76).
+The record of each attempt is in ``runs/top-bit-columns.rst``.
 
 The first pass put the CRC, the AXI master and its host pins at the middle of
 the north edge and the register files at the two ends, so every beat crossed
