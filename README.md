@@ -8,7 +8,7 @@ of 64 functions, or of the whole device, to host memory over a 512-bit AXI4
 master at one beat per cycle. It is implemented on ASAP7 at 1.0 GHz as four
 hardened copies of `qsr_slice` under the top `qsr_top`, with 30 SRAM macros.
 
-![qsr_top placed in bit columns (run 78 of runs/runs.rst, early slice views): a 2 : 1 core of 503 x 253 um as wide as the row of slices, the eight staging register files at the north edge over their columns, the MSI-X halves at the far west; the merge's cells (brown) still gather over the middle two slices, cells coloured by unit](doc/pictures/qsr_top_place.png)
+![qsr_top placed in bit columns (run 101 of runs/runs.rst, run 68's slice views): a 2 : 1 core of 503 x 253 um as wide as the row of slices, seven staging register files on their side along the north edge over their columns and lane 0's upright beside the MSI-X halves at the far west; the merge's cells still gather over the western half of the strip, cells coloured by unit](doc/pictures/qsr_top_place.png)
 
 ![qsr_slice placed at 45% with the 256-bit lanes (runs 61 and 64): the context bank and the descriptor store in one column on the west edge, the macros 2.16 um apart, pins black, cells coloured by unit](doc/pictures/qsr_slice_place.png)
 
@@ -27,15 +27,16 @@ been rebuilt in parts since the last complete pass (run 64):
   a clock trunk of its own (runs 90 to 92) takes it to 62 to 312 ps after the
   tree, not yet routed.
 - The top is rebuilt in eight bit columns over the row of slices, with the
-  merge neighbour-first. Its core is 503 x 253 um (run 64: 613 x 307 um), but
-  no bit-column floorplan routes yet: the best global route overflows by
-  14,141 at the register files of lanes 3 and 4 (run 78), and the next step
-  is an RTL change that shares the save and restore paths across the strip's
-  centre (`runs/top-bit-columns.rst`). Its clock tree no longer matches the
-  slices' insertion with a delay chain, and it repairs after the tree and
-  after global route (run 83 on the first-pass floorplan: port skew 41 ps,
-  hold -11.9 ps, setup -172.6 ps, most of it on paths from the slices, which
-  are clocked later than their budget).
+  merge neighbour-first. Its core is 503 x 253 um (run 64: 613 x 307 um).
+  Save and restore now share one 256-bit bus each way across the strip's
+  centre, with a copy of their select in each column, and the staging
+  register files lie on their side along the north edge, so that the strip
+  routes globally with a quarter of the tracks kept free, after the clock
+  tree too (run 101: no overflow; run 78: 14,141). Timing does not close
+  yet: at global route after the tree it reads -317.2 ps before repair,
+  from wide enables and selects driven through long buffer chains, and the
+  repair after global route has not finished on the top
+  (`runs/top-bit-columns.rst`). No bit-column top has been routed in detail.
 
 The last complete sign-off of each level is run 64's
 (`runs/slice-eco.rst`, `runs/top-first-pass.rst`). The open items are listed
@@ -51,13 +52,15 @@ report, a review or a failing test. The first such change (commits fb90b4e
 and 2607854) lets save and restore share one 256-bit bus in each direction
 across the strip's centre, with the high half of the MSI-X beat on the same
 buses, because run 78's global route overflowed at the register files next to
-the centre (`runs/top-bit-columns.rst`, runs 97 and 98). The outlines at
+the centre (`runs/top-bit-columns.rst`, runs 97 and 98). The second gives
+each column its own copy of the buses' select, because one register fanned
+out along the strip cost 470 ps at placement (run 99). The outlines at
 freeze are:
 
 | level | die (um) | area (um2) | note |
 |---|---|---|---|
 | `qsr_slice` | 116.64 x 172.80 | 20,155 | 45% of the core, goal 16,700 um2 at 54% |
-| `qsr_top` | 507.60 x 257.04 | 130,474 | bit columns, 11.232 um channels (run 78 floorplan, not yet routed), goal 93,500 um2 |
+| `qsr_top` | 507.60 x 257.04 | 130,474 | bit columns, 11.232 um channels (run 101 floorplan, routed globally only), goal 93,500 um2 |
 
 ## Targets
 
@@ -77,11 +80,11 @@ macro views, so every timing figure is an estimate.
 | slice cells at synthesis | 43,300 planned (about 26,000 estimated), at most 87,000 | 43,306 at `SHADOW_DEPTH` 16 | `make slice-synth` |
 | top cells at synthesis | 53,000 planned (about 17,000 estimated), at most 106,000 | 59,564 on the frozen RTL | `make top-netlist` on commit 207aaae |
 | slice utilisation | 54% | 45% committed, 46.4% placed; at 54% global route overflows by 25,450 | runs 50 and 43, `runs/slice-route-capacity.rst` |
-| top free-area utilisation | 52% | 29.7% placed in bit columns, core 503.28 x 252.72 um (12.7% in the first pass) | run 78, `runs/top-bit-columns.rst` |
+| top free-area utilisation | 52% | 29.4% placed in bit columns, core 503.28 x 252.72 um (12.7% in the first pass) | run 101, `runs/top-bit-columns.rst` |
 | channels between slices | at most 12 um | 11.232 um; 0.864 um overflowed by 345,891 (run 70) | run 78, `runs/top-bit-columns.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
 | slice setup slack, slow corner, `func` | 0 | -39.4 ps by the sign-off command (117 endpoints, 1.95 ns); hold -10.8 ps at the fast corner (1 endpoint); run 64: -395.3 and -14.5 ps | run 66, `signoff run`, `runs/slice-clock-pin.rst` |
-| top setup slack, slow corner, `func` | 0 | -351.7 ps by the sign-off command on run 64; -172.6 ps at global route with the new tree and repair (run 83), 3,312 of 4,577 failing endpoints on paths from the slices; hold -11.9 ps there | runs 64 and 83, `runs/top-clock-repair.rst` |
+| top setup slack, slow corner, `func` | 0 | -351.7 ps by the sign-off command on run 64; in bit columns -317.2 ps, TNS -537.8 ns, hold -53.9 ps at global route after the tree before repair (run 101); -172.6 ps after repair on the first-pass floorplan (run 83) | runs 64, 83 and 101, `runs/top-bit-columns.rst` |
 | slice clock insertion, slow corner | 250 ps | 390.9 to 493.6 ps on sign-off's extraction (run 66); 62 to 312 ps after the tree with the slice's own trunk (run 92, not routed) | runs 66 and 92, `runs/slice-clock-pin.rst`, `runs/slice-clock-trunk.rst` |
 | SLVT share of cells | at most 35% | slice 14.3%, top 13.9%, final | `make check-targets` on run 64 |
 | flat timing across the slices | 0 | with both levels' SDC translated: slow setup -395.9 ps (a context port into slice 2) and -395.3 ps inside the slices, hold -38.6 ps; fast setup -109.5 ps, hold -75.8 ps | `make flat-timing` on run 64, `runs/flat-timing.rst` |
@@ -89,7 +92,7 @@ macro views, so every timing figure is an estimate.
 | standard-cell idle power | at most 15% of full-rate save | 9.17% on the final netlists with their clock trees (6.010 of 65.558 mW); 4.42% on the synthesised netlists | `make idle-power` on run 64, `runs/idle-power.rst` |
 | scan chains | every chain shifts | 21 of 21 through the top's ports, 3,070 shift cycles | `make scan-shift` on run 64's final netlists, `runs/scan-shift.rst` |
 | control outputs after reset | none unknown | none unknown in 400 core cycles, final netlists | `make four-state` on run 64, `runs/xcheck.rst` |
-| top global route | no overflow | 14,141 in bit columns with a quarter of the tracks free (run 78); 10 on the first-pass floorplan (run 64) | runs 64 and 78 |
+| top global route | no overflow | none in bit columns after the tree with a quarter of the tracks free (runs 100 and 101; 14,141 in run 78 with upright register files) | runs 78, 100 and 101 |
 | top detailed route | no violation | 1 (M3 spacing to a VSS rail) on the first-pass floorplan; the bit-column floorplan has not been routed | runs 62 and 64 |
 | slice global route | no overflow | 3 with a quarter of the tracks kept free, at 45% (162 with the slice's own trunk, run 92) | run 66 |
 | slice detailed route | no violation | none after the ECO stage, confirmed by sign-off (run 66 had 11,467 corner-spacing markers, since its ECO wrote the database after extraction) | run 68, `signoff run` |
