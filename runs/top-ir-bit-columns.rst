@@ -192,6 +192,38 @@ M8: straps of the memories' grid on M5 over each file, across its pin
 stripes. Moving the bump grid helps one rail at a file and hurts the other,
 since every file stands in a hole of one of them.
 
+Run 86: the files on their side
+-------------------------------
+
+Run 101 laid seven of the eight register files on their side (``MXR90``),
+where their M4 supply bars run upright and reach the grid only through via
+stacks to the M6 straps that cross them (``side_files`` in
+``flow/qsr_top/grid.tcl``), 18 VDD and 19 VSS stacks a file. We ran the same
+estimate on run 101's tree database, with run 64's activity as before::
+
+   IR_LIBS=... IR_ACTIVITY=<run 64 sign-off>/activity/activity.tcl \
+   scripts/ir_estimate.sh build/ir/run86 <run 101>/4_cts.odb
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 84, files upright (run 79)
+     - run 86, files on their side (run 101)
+   * - VDD drop
+     - 1.78%, lane 0's file
+     - 2.489%, lane 4's file (288.67, 250.42 um)
+   * - VSS drop
+     - 1.48%, lane 1's file
+     - 1.958%, lane 1's file
+
+The VDD estimate is over the top's 2.0% share. Run 85 read 25% above the
+sign-off on the same database, so the sign-off may read near 2.0%, but we do
+not count on that. The drop now sits at the files, whose current enters
+through few stacks. More crossing straps over each file on its side (M6 in
+the ``side_files`` grid, at a finer pitch than the core's 5.4 um) would add
+stacks in proportion. That change was not made or measured.
+
 Bad input
 ---------
 

@@ -38,6 +38,11 @@ set place_timing_driven 0
 # (run 74).
 set remove_synthesis_buffers 1
 set place_repair 1
+# Nets of more than place_fanout_limit loads get a tree of buffers ahead of
+# net repair, which buffers them as chains (flow/scripts/place.tcl)
+set place_fanout_limit 24
+set place_fanout_group 16
+set place_fanout_buffer BUFx4f_ASAP7_75t_R
 # Flops keep their size in net repair. With ideal clocks one clock gate drives
 # the 4,979 stream flops across the strip, and every flop that repair_design
 # resized made the estimator and the timer redo that whole clock net, about

@@ -23,6 +23,95 @@ estimate_parasitics -placement
 buffer_ports
 estimate_parasitics -placement
 
+# FANOUT TREES
+# Net repair buffers a long net of many loads as a chain along its route. In
+# run 111 u_apb_regs.cross_word[1] reached its word select through 21 buffers
+# (-279.9 ps at placement). A level may give such nets a tree here instead
+# (place_fanout_limit): the loads are halved across the longer side of their
+# box until a group holds at most place_fanout_group of them, and each group
+# gets a buffer at its centre, level by level up to the driver.
+proc load_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc split_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set points {}
+  foreach iterm $loads {
+    lassign [load_location $iterm] x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_loads [lrange $sorted $half end] $size]]
+}
+
+proc build_fanout_tree {net master size} {
+  global block
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  while {[llength $loads] > $size} {
+    set inputs {}
+    foreach group [split_loads $loads $size] {
+      set name fanout_tree_[incr ::fanout_tree_count]
+      set buffer [odb::dbInst_create $block $master $name]
+      set leaf [odb::dbNet_create $block $name]
+      set x_sum 0
+      set y_sum 0
+      foreach iterm $group {
+        lassign [load_location $iterm] x y
+        incr x_sum $x
+        incr y_sum $y
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      $buffer setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend inputs [$buffer findITerm A]
+    }
+    set loads $inputs
+  }
+}
+
+if {[info exists place_fanout_limit]} {
+  set ::fanout_tree_count 0
+  set master [[ord::get_db] findMaster $place_fanout_buffer]
+  set skipped [list [[$block findBTerm scan_en] getNet] [[$block findBTerm test_mode] getNet]]
+  set trees 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || $net in $skipped || [$net getITermCount] <= $place_fanout_limit} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk wclk rclk}} {
+        set clocked 1
+        break
+      }
+    }
+    if {$clocked} {
+      continue
+    }
+    incr trees
+    build_fanout_tree $net $master $place_fanout_group
+  }
+  puts "place: $trees nets over $place_fanout_limit loads get trees of $::fanout_tree_count buffers"
+  estimate_parasitics -placement
+}
+
 # REPAIR
 # The scan controls are held by case analysis, and the resizer leaves a
 # constant net alone, so they are freed while the nets are repaired. Timing
