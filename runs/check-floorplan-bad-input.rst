@@ -126,3 +126,25 @@ The failures on run 64 are the beat pins out of bit order and off their
 columns, the core 113.184 um wider than the row of slices, six register files
 outside their lanes' columns and 225 record and AXI control pins outside the
 centre window (``runs/top-bit-columns.rst``).
+
+Register files on their side
+----------------------------
+
+A register file on its side must have its pins on its south edge, toward
+the logic, and an upright one must face the centre. We checked the rule on
+run 112's placed top as built, and on a copy in which lane 3's file was
+turned from ``MXR90`` to ``R270`` in place (same box, pins on the north
+edge), by a short odb script outside the repository::
+
+   run 112, as placed
+   open  utilisation 29.2% of 46567 um2, target 52% (50 to 58% once placed) (listed in the pending file as top_free_area_utilisation)
+   check_floorplan qsr_top: 0 failed, 1 open
+
+   run 112, lane 3's file turned to R270
+   FAIL  u_staging.g_lane\[3\].u_regfile.u_macro (fakeregfile_64x64, R270) has its pins on its south edge, toward the logic
+   check_floorplan qsr_top: 1 failed, 1 open
+
+The check exits 0 on the first and 1 on the second. A first try turned the
+file to ``R90`` and let odb move its origin, and the check then failed on the
+file's keep-out (40 rows and 1,014 cells inside it) but passed its pins,
+which ``R90`` also puts on the south edge.
