@@ -251,3 +251,214 @@ Not checked
   and the early views of run 64's slice.
 * Current density was not looked at.
 * The cause of the estimate's 25% over the sign-off on run 64 was not found.
+
+Runs 112 and 113: more feed into the files on their side
+--------------------------------------------------------
+
+Since run 101, seven of the eight staging register files lie on their side
+(``MXR90``). Their M4 supply bars then run upright beside the M5 straps and
+reach the grid only through M4 to M6 via stacks where an M6 strap crosses
+them (``side_files`` in ``flow/qsr_top/grid.tcl``). At the core's 5.4 um M6
+pitch exactly one strap of each net crosses a file of 8.36 um height, in
+its northern half, so each file's 5.9 mA entered through 18 VDD and 19 VSS
+stacks, and over two or three M7 straps.
+
+We estimated the drop on run 111's tree database (``4_cts.odb``) as it is
+(run 112), then on a copy whose grid was ripped up and rebuilt by pdngen
+with the changed ``grid.tcl`` (run 113). The same rebuild with the unchanged
+``grid.tcl`` gave the same shapes and exactly the figures of run 112.
+
+Activity
+~~~~~~~~
+
+The sign-off's power check needs the final netlist, its extracted parasitics
+and a workload simulated on it, so it cannot run on a tree database, and
+run 64's activity file is no longer available. These runs therefore use an
+activity file of our own. Every pin is set to a fixed share of OpenSTA's
+default propagated activity, 0.080 for standard cells and 0.212 for macro
+pins, chosen so that the power matches run 84's workload figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - power
+     - run 84, workload activity
+     - runs 112 and 113, scaled activity
+   * - top cells
+     - 10.3 mW
+     - 10.55 mW
+   * - register file, with its 3 mW
+     - 4.11 mW
+     - 4.112 mW
+   * - MSI-X half, with its 4 mW
+     - 4.64 mW
+     - 4.668 mW
+   * - total, slices at 29.99 mW
+     - 172 mW
+     - 173 mW
+
+The totals agree, but the spatial spread of the cells' power is OpenSTA's
+default one and not the workload's, and no pin takes its activity by name
+(``activity: 0 of 272780 pins by name``). The absolute figures of runs 112
+and 113 are therefore not comparable with runs 84 and 85. Only run 113
+against run 112 is a fair comparison, since both use the same activity.
+
+Run 112: where the drop is
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   Percentage drop  : 2.53 %
+   VDD: worst drop 2.529% (17.70 mV) at u_staging.g_lane\[4\].u_regfile.u_macro (288.67, 250.42) on M1
+   Percentage drop  : 1.96 %
+   VSS: worst drop 1.956% (13.69 mV) at u_staging.g_lane\[1\].u_regfile.u_macro (91.68, 250.42) on M1
+
+VDD is over the top's 2.0% share at lanes 1 to 7 except 5, and the upright
+file of lane 0 reads 1.778% as in run 84. The drop is local to each file. At
+lane 4 the cells within 6 um south of the file read 4.4 mV on average, while
+the file itself reads 17.7 mV. So about 13 mV of the drop lies between the
+mesh and the file's pins.
+
+To split it we lowered the resistance of some layers a hundredfold on the
+same database (VDD, variants of run 112). Note that PSM takes the platform's
+``set_layer_rc`` values for M1 to M7 and V1 to V8 where they are set, so a
+change in the technology layer alone changes nothing, and both were scaled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers lowered
+     - worst VDD drop
+   * - none (run 112)
+     - 17.70 mV, lane 4
+   * - M4, V4, M5, V5 (bars and stacks)
+     - 10.58 mV, lane 4
+   * - M6, V6
+     - 9.10 mV, lane 3
+   * - M7, V7
+     - 8.70 mV, lane 4
+   * - M8, V8, M9 (mesh)
+     - 12.28 mV, lane 2
+
+The file's own feed (M4 to M7) holds most of the drop, and the mesh less.
+With one M6 strap over a file, the current has few stacks and runs along the
+bars, and along M6 and M7 to the two or three points where they cross.
+
+Run 113: three M6 straps and M7 at half pitch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``side_files`` grid now has M6 straps of its own every 2.7 um (three of
+each net across a file) and M7 straps every 5.4 um over the file, joined to
+M4, to each other and to M8. A file on its side now takes 54 VDD and 57 VSS
+stacks, and 15 VDD and 18 VSS M6 to M7 vias at lane 4 (2 and 2 before).
+
+::
+
+   Percentage drop  : 1.73 %
+   VDD: worst drop 1.733% (12.13 mV) at u_staging.g_lane\[0\].u_regfile.u_macro (57.75, 240.72) on M1
+   VDD:   u_staging.g_lane\[3\].u_regfile.u_macro        1.472% at (219.55, 250.42)
+   Percentage drop  : 1.55 %
+   VSS: worst drop 1.550% (10.85 mV) at u_staging.g_lane\[1\].u_regfile.u_macro (91.68, 250.42) on M1
+
+We tried other grids over the files as variants of run 113 on the same
+database and activity. The M6 and M7 tracks are counted over a file of lane
+1 to 7 (131 M6 and 437 M7 tracks at 0.064 um), where supply metal or its
+spacing covers the track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid over a file on its side
+     - M6 straps a net
+     - M6 tracks taken
+     - M7 tracks taken
+     - worst VDD on a side file
+     - worst VSS on a side file
+   * - core pitches (run 112)
+     - 1
+     - 13
+     - 40 to 60
+     - 2.529%, lane 4
+     - 1.956%, lane 1
+   * - M6 every 2.7 um
+     - 3
+     - 36
+     - 40 to 60
+     - 1.946%, lane 4
+     - 1.696%, lane 2
+   * - M6 every 1.8 um
+     - 5
+     - 61
+     - 40 to 60
+     - 1.856%, lane 4
+     - 1.474%, lane 2
+   * - M7 every 5.4 um
+     - 1
+     - 13
+     - 107
+     - 2.080%, lane 3
+     - 1.745%, lane 1
+   * - M6 every 4.05 um, M7 every 5.4 um
+     - 2
+     - 24
+     - 107
+     - 1.706%, lane 3
+     - 1.740%, lane 1
+   * - M6 every 2.7 um, M7 every 5.4 um (run 113)
+     - 3
+     - 36
+     - 107
+     - 1.472%, lane 3
+     - 1.550%, lane 1
+
+M6 straps alone stop paying after three a net, because the current still
+meets M7 at only two or three straps. Run 113's grid is the only one that
+brings every side file well under 2.0% on both rails. The worst VDD drop is
+now lane 0's upright file, whose grid did not change (1.778% in run 112).
+VSS at lanes 1 and 6 reads a little more than with M6 straps alone (1.550%
+against 1.509%, and 1.419% against 1.371%). The file's own M7 straps
+replace the core's over it, but we did not trace why VSS loses there.
+
+pdngen gives the same warnings as on run 111's grid and no new one (18
+PDN-0110 at lane 0's upright file and 55 PDN-0195 at the MSI-X high half),
+and both nets pass ``check_power_grid``. The new supply metal ends at
+y = 255.16 um, as before, 1.68 um short of the north pins, and no M7 pin
+lies over a file. On run 111's placement the pins of at most 54 nets lie
+north and south of one file (lane 1) and at most 93 east and west of it
+(lane 6). After the change 95 of the 131 M6 tracks and 330 of the 437 M7
+tracks over a file are still free, as well as the tracks south of the file.
+
+.. list-table:: Runs 112 and 113
+   :header-rows: 1
+
+   * - figure
+     - run 112, grid of run 111
+     - run 113, ``side_files`` with its own M6 and M7 straps
+   * - stacks into a file on its side, VDD and VSS
+     - 18, 19
+     - 54, 57
+   * - M6 and M7 tracks taken over a file
+     - 13 of 131, 40 to 60 of 437
+     - 36 of 131, 107 of 437
+   * - VDD drop
+     - 2.529%, lane 4's file (288.67, 250.42 um)
+     - 1.733%, lane 0's upright file (57.75, 240.72 um); 1.472% at lane 3, the worst side file
+   * - VSS drop
+     - 1.956%, lane 1's file (91.68, 250.42 um)
+     - 1.550%, lane 1's file
+
+Not checked in runs 112 and 113
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The sign-off's power and ir checks were not run. No workload was simulated
+  on run 111's netlist, and the activity is the scaled default above.
+* The top was not routed again with the new grid, not even globally. The
+  track counts above are of the grid over the files, and the net counts come
+  from pin boxes on the placement, not from a route.
+* The grid was rebuilt on a placed database. The flow builds it at
+  floorplan, where the same ``grid.tcl`` gave the same shapes and warnings,
+  but no run has yet placed cells around the new straps.
+* DRC of the new supply metal was not checked. pdngen builds its vias with
+  the same settings as the core grid's.
+* Current density and the 25% by which the method read high on run 64
+  (run 85) were not looked at again.
