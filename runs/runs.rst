@@ -954,7 +954,7 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - top-bit-columns
-   * - 112
+   * - 120
      - ``qsr_top``, IR estimate (not the sign-off's check) on run 111's tree database as it is: ``scripts/ir_estimate.sh`` with an activity of our own (every pin at 0.080 of OpenSTA's default activity, macro pins at 0.212), 10.55 mW in the top's cells, 4.11 mW a register file, 173 mW in all; one thread a rail
      - IR estimate: VDD 2.53% at lane 4's file on its side, VSS 1.96% at lane 1's, against the top's 2.0%; one M6 strap of each net crosses a file on its side; not comparable with runs 84 and 85, whose activity was the workload's (``runs/top-ir-bit-columns.rst``)
      - \-
@@ -964,8 +964,8 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - top-ir-bit-columns
-   * - 113
-     - ``qsr_top``, run 112 on a copy of the database whose grid pdngen rebuilt with the ``side_files`` grid's own M6 straps every 2.7 um and M7 straps every 5.4 um
+   * - 121
+     - ``qsr_top``, run 120 on a copy of the database whose grid pdngen rebuilt with the ``side_files`` grid's own M6 straps every 2.7 um and M7 straps every 5.4 um
      - IR estimate: VDD 1.73% at lane 0's upright file, 1.47% at the worst file on its side (lane 3), VSS 1.55% at lane 1's; 54 VDD stacks into a file on its side (18 before); no new PDN warning; not routed (``runs/top-ir-bit-columns.rst``)
      - \-
      - \-

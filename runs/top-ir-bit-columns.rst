@@ -72,7 +72,7 @@ the sign-off sets its own resistances whatever ``set_layer_rc`` gives, and
 for M8 and M9 these are M7's 0.401 ohm a square.
 
 A first try with OpenSTA's default activity (a variant of run 84) put
-112 mW into the top's cells and read 4.63% and 3.90% on the same database. The script therefore needs the
+120 mW into the top's cells and read 4.63% and 3.90% on the same database. The script therefore needs the
 workload's activity and stops without it.
 
 The method on run 64
@@ -252,7 +252,7 @@ Not checked
 * Current density was not looked at.
 * The cause of the estimate's 25% over the sign-off on run 64 was not found.
 
-Runs 112 and 113: more feed into the files on their side
+Runs 120 and 121: more feed into the files on their side
 --------------------------------------------------------
 
 Since run 101, seven of the eight staging register files lie on their side
@@ -264,9 +264,9 @@ its northern half, so each file's 5.9 mA entered through 18 VDD and 19 VSS
 stacks, and over two or three M7 straps.
 
 We estimated the drop on run 111's tree database (``4_cts.odb``) as it is
-(run 112), then on a copy whose grid was ripped up and rebuilt by pdngen
-with the changed ``grid.tcl`` (run 113). The same rebuild with the unchanged
-``grid.tcl`` gave the same shapes and exactly the figures of run 112.
+(run 120), then on a copy whose grid was ripped up and rebuilt by pdngen
+with the changed ``grid.tcl`` (run 121). The same rebuild with the unchanged
+``grid.tcl`` gave the same shapes and exactly the figures of run 120.
 
 Activity
 ~~~~~~~~
@@ -283,13 +283,13 @@ pins, chosen so that the power matches run 84's workload figures:
 
    * - power
      - run 84, workload activity
-     - runs 112 and 113, scaled activity
+     - runs 120 and 121, scaled activity
    * - top cells
      - 10.3 mW
      - 10.55 mW
    * - register file, with its 3 mW
      - 4.11 mW
-     - 4.112 mW
+     - 4.120 mW
    * - MSI-X half, with its 4 mW
      - 4.64 mW
      - 4.668 mW
@@ -299,11 +299,11 @@ pins, chosen so that the power matches run 84's workload figures:
 
 The totals agree, but the spatial spread of the cells' power is OpenSTA's
 default one and not the workload's, and no pin takes its activity by name
-(``activity: 0 of 272780 pins by name``). The absolute figures of runs 112
-and 113 are therefore not comparable with runs 84 and 85. Only run 113
-against run 112 is a fair comparison, since both use the same activity.
+(``activity: 0 of 272780 pins by name``). The absolute figures of runs 120
+and 121 are therefore not comparable with runs 84 and 85. Only run 121
+against run 120 is a fair comparison, since both use the same activity.
 
-Run 112: where the drop is
+Run 120: where the drop is
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
@@ -320,7 +320,7 @@ the file itself reads 17.7 mV. So about 13 mV of the drop lies between the
 mesh and the file's pins.
 
 To split it we lowered the resistance of some layers a hundredfold on the
-same database (VDD, variants of run 112). Note that PSM takes the platform's
+same database (VDD, variants of run 120). Note that PSM takes the platform's
 ``set_layer_rc`` values for M1 to M7 and V1 to V8 where they are set, so a
 change in the technology layer alone changes nothing, and both were scaled.
 
@@ -329,7 +329,7 @@ change in the technology layer alone changes nothing, and both were scaled.
 
    * - layers lowered
      - worst VDD drop
-   * - none (run 112)
+   * - none (run 120)
      - 17.70 mV, lane 4
    * - M4, V4, M5, V5 (bars and stacks)
      - 10.58 mV, lane 4
@@ -344,7 +344,7 @@ The file's own feed (M4 to M7) holds most of the drop, and the mesh less.
 With one M6 strap over a file, the current has few stacks and runs along the
 bars, and along M6 and M7 to the two or three points where they cross.
 
-Run 113: three M6 straps and M7 at half pitch
+Run 121: three M6 straps and M7 at half pitch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``side_files`` grid now has M6 straps of its own every 2.7 um (three of
@@ -360,7 +360,7 @@ stacks, and 15 VDD and 18 VSS M6 to M7 vias at lane 4 (2 and 2 before).
    Percentage drop  : 1.55 %
    VSS: worst drop 1.550% (10.85 mV) at u_staging.g_lane\[1\].u_regfile.u_macro (91.68, 250.42) on M1
 
-We tried other grids over the files as variants of run 113 on the same
+We tried other grids over the files as variants of run 121 on the same
 database and activity. The M6 and M7 tracks are counted over a file of lane
 1 to 7 (131 M6 and 437 M7 tracks at 0.064 um), where supply metal or its
 spacing covers the track.
@@ -374,7 +374,7 @@ spacing covers the track.
      - M7 tracks taken
      - worst VDD on a side file
      - worst VSS on a side file
-   * - core pitches (run 112)
+   * - core pitches (run 120)
      - 1
      - 13
      - 40 to 60
@@ -404,7 +404,7 @@ spacing covers the track.
      - 107
      - 1.706%, lane 3
      - 1.740%, lane 1
-   * - M6 every 2.7 um, M7 every 5.4 um (run 113)
+   * - M6 every 2.7 um, M7 every 5.4 um (run 121)
      - 3
      - 36
      - 107
@@ -412,9 +412,9 @@ spacing covers the track.
      - 1.550%, lane 1
 
 M6 straps alone stop paying after three a net, because the current still
-meets M7 at only two or three straps. Run 113's grid is the only one that
+meets M7 at only two or three straps. Run 121's grid is the only one that
 brings every side file well under 2.0% on both rails. The worst VDD drop is
-now lane 0's upright file, whose grid did not change (1.778% in run 112).
+now lane 0's upright file, whose grid did not change (1.778% in run 120).
 VSS at lanes 1 and 6 reads a little more than with M6 straps alone (1.550%
 against 1.509%, and 1.419% against 1.371%). The file's own M7 straps
 replace the core's over it, but we did not trace why VSS loses there.
@@ -428,12 +428,12 @@ north and south of one file (lane 1) and at most 93 east and west of it
 (lane 6). After the change 95 of the 131 M6 tracks and 330 of the 437 M7
 tracks over a file are still free, as well as the tracks south of the file.
 
-.. list-table:: Runs 112 and 113
+.. list-table:: Runs 120 and 121
    :header-rows: 1
 
    * - figure
-     - run 112, grid of run 111
-     - run 113, ``side_files`` with its own M6 and M7 straps
+     - run 120, grid of run 111
+     - run 121, ``side_files`` with its own M6 and M7 straps
    * - stacks into a file on its side, VDD and VSS
      - 18, 19
      - 54, 57
@@ -447,7 +447,7 @@ tracks over a file are still free, as well as the tracks south of the file.
      - 1.956%, lane 1's file (91.68, 250.42 um)
      - 1.550%, lane 1's file
 
-Not checked in runs 112 and 113
+Not checked in runs 120 and 121
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The sign-off's power and ir checks were not run. No workload was simulated

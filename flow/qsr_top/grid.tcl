@@ -55,9 +55,9 @@ if {$side_files ne {}} {
   define_pdn_grid -name side_files -voltage_domains CORE -macro -instances $side_files -halo {2.16 2.16 2.16 2.16}
   # At the core's pitches one M6 strap of each net and two or three M7 straps
   # cross a file on its side, so its 5.9 mA came through 18 stacks and VDD
-  # read 2.53% at lane 4 (run 112). With three M6 straps a net and M7 at half
+  # read 2.53% at lane 4 (run 120). With three M6 straps a net and M7 at half
   # the core's pitch over each file, no file on its side reads over 1.47%
-  # (run 113). They take about a quarter of the M6 and M7 tracks over a file.
+  # (run 121). They take about a quarter of the M6 and M7 tracks over a file.
   add_pdn_stripe -grid side_files -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
   add_pdn_stripe -grid side_files -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 1.0
   add_pdn_connect -grid side_files -layers {M4 M6}
