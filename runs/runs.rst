@@ -874,6 +874,16 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - top-ir-bit-columns
+   * - 86
+     - ``qsr_top``, the estimate of run 84 on run 101's tree database, with seven register files on their side
+     - IR estimate: VDD 2.489% at lane 4's file (288.67, 250.42 um), VSS 1.958% at lane 1's, against the top's 2.0%; the files on their side reach the grid through 18 VDD and 19 VSS via stacks each (``runs/top-ir-bit-columns.rst``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-ir-bit-columns
    * - 90
      - ``qsr_slice``, run 66's placed database through the tree stage with a trunk from the root gate (one tap a side per band, driven by the root gate, the builder's leaves kept), the root gate on the pin's net and the ungated branch delayed by measurement, four threads
      - clock tree (-4.7 ps, hold +14.9 ps, 6,095 hold buffers); sinks at 142 to 325 ps on placement parasitics, the trunk's far tap at 281.7 ps of slew; not routed (``runs/slice-clock-trunk.rst``)
@@ -954,6 +964,36 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - top-bit-columns
+   * - 110
+     - ``qsr_slice``, commit c3bf252 rebuilt on a new machine from an empty build folder, eight threads, through the ECO stage, final, abstract and views
+     - global route -> 0.3 ps, hold -49.4 ps before the ECO's hold repair; route 0 violations, -80.5 ps, TNS -11.17 ns, hold -30.1 ps, 374 slew pins on its extraction; ECO kept: -26.2 ps, TNS -0.58 ns, hold +12.8 ps, 58 slew pins; sign-off in ``runs/signoff.csv``
+     - -26.2 (ECO's extraction)
+     - -0.58 (ECO's extraction)
+     - +12.8 (ECO's extraction)
+     - 0 (route, derated)
+     - 0 (router)
+     - 9,649 (final)
+     - top-fanout-trees
+   * - 111
+     - ``qsr_top``, commit c3bf252 with run 110's early slice views, four threads
+     - placement -249.5 ps, TNS -214.1 ns, 2,427 endpoints after repair; 1,397 nets across the centre; tree: -69.8 ps, TNS -13.2 ns, hold -25.8 ps, 8,965 hold buffers; no global route after the tree (``runs/top-fanout-trees.rst``)
+     - -69.8 (tree)
+     - -13.2 (tree)
+     - -25.8 (tree)
+     - \-
+     - \-
+     - 94,274 (placed)
+     - top-fanout-trees
+   * - 112
+     - ``qsr_top``, run 111 with a buffer tree on every net of more than 24 loads ahead of the place stage's net repair
+     - placement -18.1 ps, TNS -0.23 ns; 421 trees of 4,242 buffers; tree: 0.0 ps, hold -25.7 ps, 9,418 hold buffers; global route after the tree: no overflow, -237.3 ps, TNS -66.6 ns before repair, -12.3 ps, TNS -0.03 ns, hold -36.4 ps, 75 slew pins after two rounds of repair (``runs/top-fanout-trees.rst``)
+     - -12.3 (global route after the tree)
+     - -0.03 (global route after the tree)
+     - -36.4 (global route after the tree)
+     - 0 (route after the tree, derated)
+     - \-
+     - 94,216 (placed)
+     - top-fanout-trees
    * - 120
      - ``qsr_top``, IR estimate (not the sign-off's check) on run 111's tree database as it is: ``scripts/ir_estimate.sh`` with an activity of our own (every pin at 0.080 of OpenSTA's default activity, macro pins at 0.212), 10.55 mW in the top's cells, 4.11 mW a register file, 173 mW in all; one thread a rail
      - IR estimate: VDD 2.53% at lane 4's file on its side, VSS 1.96% at lane 1's, against the top's 2.0%; one M6 strap of each net crosses a file on its side; not comparable with runs 84 and 85, whose activity was the workload's (``runs/top-ir-bit-columns.rst``)

@@ -222,7 +222,7 @@ sign-off on the same database, so the sign-off may read near 2.0%, but we do
 not count on that. The drop now sits at the files, whose current enters
 through few stacks. More crossing straps over each file on its side (M6 in
 the ``side_files`` grid, at a finer pitch than the core's 5.4 um) would add
-stacks in proportion. That change was not made or measured.
+stacks in proportion. Runs 120 and 121 below measure such a grid.
 
 Bad input
 ---------

@@ -1,0 +1,102 @@
+Top fanout trees: the repair after global route finishes
+========================================================
+
+The bit-column top routed globally after its clock tree from run 100 on, but
+its repair after global route never finished (runs 97, 98, 100 and 101), and
+the place stage left -249.5 ps with 2,427 failing endpoints. Runs 111 and 112
+rebuilt the top on a new machine from commit c3bf252, with the slice of run
+110 (the same commit) as its early views from global route. Both used four
+threads and the do-stage targets, run 111 with the committed flow and run 112
+with the change below.
+
+Cause
+-----
+
+We traced the worst paths of run 111's placed top stage by stage. The
+APB crossing's word select shows the pattern::
+
+   u_apb_regs.cross_word[1]$_DFFE_PP_/QN    SDFHx1_ASAP7_75t_R   fo=2   arr=696
+   wire9837/Y                               BUFx4f_ASAP7_75t_L  (119,220) fo=8  arr=742
+   load_slew9836/Y                          BUFx4f_ASAP7_75t_L  (137,220) fo=9  arr=779
+   load_slew9834/Y                          BUFx3_ASAP7_75t_SL  (141,220) fo=8  arr=808
+   ...                                      17 more buffers, x = 142 to 228 um
+   load_slew9805/Y                          BUFx3_ASAP7_75t_SL  (230,212) fo=6  arr=1379
+   PATH slack=-279.9 bufs=21 u_apb_regs.cross_word[1] -> u_apb_regs.acknowledge_data[16]
+
+The place stage removes the synthesis buffers and lets ``repair_design``
+buffer the nets again from the cells' places. On a net with hundreds of
+loads spread along the strip, its slew repair inserts a buffer near each
+cluster of loads in turn, so the net becomes a chain that follows its route,
+here 21 buffers over 110 um. The stage register enables behind the slices'
+``save_valid``, the MSI-X slot select and the ``restore_mode`` selects have
+the same shape. Timing repair then works on thousands of endpoints behind
+those chains, and after global route, where every change is routed again,
+it did not finish.
+
+Fix
+---
+
+The place stage now builds a tree for every net of more than 24 loads
+before net repair (``place_fanout_limit`` in ``flow/qsr_top/settings.tcl``,
+the ``FANOUT TREES`` step in ``flow/scripts/place.tcl``). The loads are
+halved across the longer side of their box until a group holds at most 16,
+and each group gets a ``BUFx4f`` at its centre, level by level up to the
+driver. Clock nets and the scan controls are left out. On run 111's globally
+placed top, 421 nets got trees of 4,242 buffers, and net repair then added
+4,315 buffers where it had added 6,873.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 111 (committed flow)
+     - run 112 (fanout trees)
+   * - place stage's timing repair, end
+     - -249.5 ps, 2,427 endpoints
+     - -1.3 ps, 1 endpoint
+   * - placed top, report (ps / ns)
+     - -249.5 / -214.1
+     - -18.1 / -0.2
+   * - nets across the centre
+     - 1,397
+     - 1,452
+   * - clock tree stage (ps / ns), hold (ps)
+     - -69.8 / -13.2, -25.8
+     - 0.0 / 0.0, -25.7
+   * - hold buffers in the tree stage
+     - 8,965
+     - 9,418
+   * - global route after the tree, overflow
+     - not run
+     - 0
+   * - global route before repair (ps / ns), hold (ps), slew pins
+     - not run
+     - -237.3 / -66.6, -46.4, 431
+   * - global route after two rounds of repair (ps / ns), hold (ps), slew pins
+     - not run
+     - -12.3 / -0.03, -36.4, 75
+
+Run 112's repair after global route took about 30 minutes for its two
+rounds. The first round's timing repair took the worst slack from -145.5 to
+-8.5 ps (1,701 endpoints to 3), the second from -78.9 to -12.3 ps after the
+incremental route. Before repair the worst path ran from the MSI-X write slot
+select to the MSI-X table's high half at the west edge (-237.3 ps), since the
+table's write data is selected near x = 170 um, where the shared buses
+arrive, and then crosses 150 um of the strip through four wire buffers.
+
+The hold misses left after global route are at slice 0's context request
+pins (``u_slice0/ctx_req_queue[7]``, -36.4 ps), where the repair reports
+that it could not reach the margin (RSZ-0064).
+
+Not run or still open
+---------------------
+
+* The shift-mode check of the place stage was not run on run 112, whose
+  place stage ran as a scratch session from run 111's globally placed
+  database with the committed ``place.tcl``; the later stages ran through
+  the do-stage targets.
+* The slice's early views (run 110 at global route) were linked, not its
+  final views.
