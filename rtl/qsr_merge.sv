@@ -539,9 +539,24 @@ module qsr_merge
   end
 
   // ASSERTIONS
+  // Registers start at any value and the reset arrives through its synchroniser,
+  // so the checks wait for a reset to write this signature. Only the assertions
+  // read it, and synthesis removes it.
+  localparam logic [31:0] CHECKS_ARMED = 32'hA5C3_5A3C;
+  logic [31:0] checks_armed;
+  logic        checks_off;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= CHECKS_ARMED;
+    end
+  end
+
+  assign checks_off = reset | (checks_armed != CHECKS_ARMED);
+
   // A beat on the shared buses belongs to the one operation that runs
-  assert property (@(posedge clk) disable iff (reset) take |-> !broadcast_run);
-  assert property (@(posedge clk) disable iff (reset) accept |-> !save_run);
-  assert property (@(posedge clk) disable iff (reset) column_restore == {8{restore_mode}});
+  assert property (@(posedge clk) disable iff (checks_off) take |-> !broadcast_run);
+  assert property (@(posedge clk) disable iff (checks_off) accept |-> !save_run);
+  assert property (@(posedge clk) disable iff (checks_off) column_restore == {8{restore_mode}});
 
 endmodule
