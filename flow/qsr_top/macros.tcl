@@ -69,13 +69,12 @@ foreach inst $msix {
 
 # STAGING BUFFER
 # Lane c's register file stands at the north edge in column c, under the
-# column's data pins. A file lies on its side (MXR90), 28 um wide and 8.36 um
-# high, with its pins along its south edge toward the logic and on the M5
-# tracks, in bit order from west to east. Upright, a file blocked M1 to M4
-# over 28 um of the strip's height where most nets cross it (run 98). Lane 0
-# stays upright and mirrored, pins east, since beside the MSI-X table and the
-# room its logic needs there is no width for it on its side, and few nets
-# cross it at the west end.
+# column's data pins, upright with its pins toward the centre. A file on its
+# side (MXR90) blocks only 8.36 um of the strip's height, but its pins then
+# lie 96 nm apart along its south edge, and the detailed route left 1,295
+# end-of-line and spacing faults on M4 at those pins (run 112). The files of
+# staging_outer_lanes stand at the outer edge of their column, away from the
+# most crossing nets.
 set staging {}
 foreach inst [insts_of $block fakeregfile_64x64] {
   if {![regexp {g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
@@ -91,7 +90,7 @@ foreach lane [lsort -integer [dict keys $staging]] {
   set inst [dict get $staging $lane]
   set master [$inst getMaster]
   if {$lane in $staging_upright_lanes} {
-    set orient MY
+    set orient [expr {$lane < 4 ? "MY" : "R0"}]
     set width [$master getWidth]
     set height [$master getHeight]
   } else {
@@ -101,6 +100,13 @@ foreach lane [lsort -integer [dict keys $staging]] {
   }
   lassign [lindex $columns $lane] left right
   set x [expr {max(($left + $right - $width) / 2, $west_limit)}]
+  if {$lane in $staging_outer_lanes} {
+    if {$lane < 4} {
+      set x [expr {max($left + round($macro_halo * $dbu), $west_limit)}]
+    } else {
+      set x [expr {$right - round($macro_halo * $dbu) - $width}]
+    }
+  }
   set x [expr {(($x + $track_x - 1) / $track_x) * $track_x}]
   set y [expr {(([$core yMax] - $height) / $grid) * $grid}]
   $inst setOrient $orient

@@ -68,7 +68,10 @@ set asynchronous_inputs {core_rst_n apb_rst_n}
 set msix_gap 6.48               ;# um between the MSI-X halves, for the first one's pins
 # Room east of the MSI-X table for its own logic, ahead of staging lane 0
 set staging_msix_gap 10.8       ;# um
-set staging_upright_lanes {0}
+set staging_upright_lanes {0 1 2 3 4 5 6 7}
+# Lane 2's file stood where the most nets cross the strip, 2,005 of them,
+# and held nearly all of run 115's 1,228 overflow
+set staging_outer_lanes {2}
 
 # The datapath's registers can be placed by name in their slice's stage or
 # their bit column before global placement (guide.tcl). With the flat select
