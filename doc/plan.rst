@@ -450,10 +450,12 @@ column from the AXI pins to the merge. Over column c (bits 64c to 64c+63)
 the scripts place, by query, the ``m_axi_wdata`` and ``m_axi_rdata`` pins of
 those bits in bit order on the north edge and staging lane c's register file
 at the north edge (``flow/qsr_top/pins.tcl``, ``flow/qsr_top/macros.tcl``).
-The files of lanes 1 to 7 lie on their side (``MXR90``, 28 x 8.36 um) with
-their pins along their south edge, so that each blocks M1 to M4 over only
-8.36 um of the strip's height. Lane 0 stands upright beside the MSI-X table,
-where there is no width for it on its side.
+The files stand upright (8.36 x 28 um) with their pins toward the centre,
+lanes 0 to 3 mirrored. Lane 2's file stands at the west edge of its column,
+where the fewest nets of that column cross the strip. On its side a file
+would block M1 to M4 over only 8.36 um of the strip's height, but its pins,
+96 nm apart, then lie along a horizontal edge, and the detailed route could
+not reach them without breaking M4's end-of-line and spacing rules (run 112).
 The MSI-X halves stand at the far west of the strip, and APB and scan pins
 on the west edge. The AXI address, response and control pins, ``wuser``,
 ``ruser``, the reset and the doorbell and completion pins share a 26 um
@@ -469,7 +471,10 @@ each pair's beat that belongs to the far columns crosses the strip's centre.
 Save and restore never run together, so they share one 256-bit bus in each
 direction across the centre (``u_merge.eastbound``, ``u_merge.westbound``),
 and the high half of the MSI-X beat rides them too. Each column keeps its own
-copy of ``restore_mode`` for its share of the buses' selects.
+copy of ``restore_mode`` for its share of the buses' selects. Before net
+repair the place stage gives every net of more than 24 loads a tree of
+buffers, 16 loads to a buffer at their centre, since net repair otherwise
+buffers such a select or enable as a chain along its route.
 The CRC keeps a registered 32-bit partial in each column (``u_crc.g_column``)
 and one fold. The place stage reports the nets that cross the strip's middle
 and each register file, and the utilisation of each quarter

@@ -91,6 +91,67 @@ The hold misses left after global route are at slice 0's context request
 pins (``u_slice0/ctx_req_queue[7]``, -36.4 ps), where the repair reports
 that it could not reach the margin (RSZ-0064).
 
+Detailed route of run 112
+-------------------------
+
+Run 112 was the first bit-column top routed in detail (ten threads, from
+its global route after the tree). The router's violations fell from 49,139
+after the first iteration to 16,220 and 7,067, and then stayed between
+6,459 and 6,761 from the fifth iteration on, at about a minute an iteration.
+We stopped it in its 21st iteration. The report of the 20th iteration places
+them::
+
+   Lef58EolKeepOut M4  3,978
+   Metal Spacing   M4  1,325
+   Lef58SpacingEndOfLine M4  1,325
+   Min Area        M4     47
+   Metal Spacing   M3      1
+   6,673 of 6,676 at y = 246.24 um, the files' south edge
+
+   violation type: Metal Spacing
+     srcs: net:net8401 net:net8949
+     bbox = (160.2970, 246.2400) - (160.3200, 246.2640) on Layer M4
+
+Every one but three lies on the row of pins along the south edge of the
+seven register files on their side. The kit's file has its 207 signal pins
+as 24 nm squares on M4, 96 nm apart along its west edge, where upright they
+take M4 wires in M4's own direction. On its side the same pins lie 96 nm
+apart along a horizontal edge, each is reached by a via from M5, and the
+via's M4 landings of two neighbouring pins break M4's end-of-line and
+spacing rules. No setting of the router mends that, so the files stand
+upright again, with their pins toward the centre (``flow/qsr_top/macros.tcl``).
+
+Runs 115 and 116: the files upright again
+-----------------------------------------
+
+Runs 115 and 116 rebuilt the top from run 111's netlist with the fanout
+trees and every file upright (six threads). The placed top's global route
+with a quarter of the tracks kept free overflowed by 1,228 in run 115, 1,200
+of it in the 40 um around lane 2's file (x = 157 to 166 um), where 2,005
+nets cross the strip. Lane 2's column is where the most nets cross (up to
+2,184 at x = 173 um), and its west edge has the fewest in the column, so run
+116 stands that file at the column's west edge (``staging_outer_lanes``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 112 (files on their side)
+     - run 115 (upright)
+     - run 116 (upright, lane 2 west)
+   * - nets across lane 2's file
+     - 2,021
+     - 2,005
+     - 1,971
+   * - placed top, setup (ps / ns)
+     - -18.1 / -0.23
+     - -1.0 / -0.001
+     - -12.3 / -0.26
+   * - placed global route overflow
+     - not run (run 101: 4)
+     - 1,228 (M4 801, M6 306, M2 93)
+     - 664 (M4 373, M6 240, M2 42)
+
 Not run or still open
 ---------------------
 
