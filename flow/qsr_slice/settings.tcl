@@ -35,37 +35,40 @@ set min_core_height 137.04
 # CLOCK TREE
 # The gates and buffers are SLVT against the plan's RVT, because the slice
 # misses its 250 ps insertion at the slow corner even with them (runs 91, 92).
-# Only the ungated branch's delay chain, where delay is wanted, is RVT.
+# Only the delay buffers that balance the leaves, where delay is wanted, are
+# RVT.
 set cts_root_gates {u_root_gate.u_cell core_clk}
 set cts_root_gate_master ICGx5_ASAP7_75t_SL
 set cts_gate_flavour SL
-set cts_macro_clock_pins {clk}
-set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_gate_copy_sinks 20      ;# flops on one gate copy, for 60 ps of slew
+# A copy's flops lie within this width and height together. By count alone a
+# copy of the request gate drove 20 select flops over 34 fF of wire, with
+# 172 ps of slew (run 102).
+set cts_gate_copy_span 30       ;# um
+set cts_gate_copy_master ICGx4_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set cts_macro_hop 100           ;# um, above the longest macro feed (90 um)
 set cts_hold_margin 15          ;# ps, for the flat top's extra hold
-# The builder's tree under the root gate and on the ungated branch is
-# replaced by the trunk, so its clustering of the 377 gates under the root
-# gate (ten to a buffer within 40 um, run 66) no longer reaches the
-# database. It still builds the tree below each unit gate.
-set cts_options {-macro_clustering_size 10 -macro_clustering_max_diameter 40 -delay_buffer_derate 0 -dont_use_dummy_load}
+# The enable of a copied gate runs to every copy, and unbuffered the enables
+# of the input lane gates reached 393 ps of slew at their 13 copies (run 102)
+set cts_repair_design 1
 set cts_trunk_pitch 20          ;# um, the side of a leaf buffer's square
+set cts_trunk_repeat 60         ;# um, the longest segment of a spine
 set cts_trunk_driver BUFx24_ASAP7_75t_SL
-set cts_trunk_tap BUFx12f_ASAP7_75t_SL
-set cts_trunk_leaf BUFx8_ASAP7_75t_SL
-set cts_trunk_leaf_loads 30     ;# sinks, for 60 ps of slew at a BUFx8
-set cts_register_delay 2        ;# buffers, about a unit gate and its first buffer
-set cts_balance_buffer BUFx4_ASAP7_75t_R
-# Clock nets route on M5 and M6 from global route on, as the tree's estimate
-# assumes (set_wire_rc -clock -layer M5)
-set clock_min_layer M5
+set cts_trunk_tap BUFx24_ASAP7_75t_SL
+set cts_trunk_leaf BUFx12f_ASAP7_75t_SL
+set cts_trunk_leaf_loads 30     ;# flops
+set cts_trunk_leaf_gates 8      ;# gate copies, whose clock pins take 2.2 fF each
+set cts_balance_buffers {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL} ;# slow, then fast
+# Clock nets route from M4 up at global route. On M5 and M6 alone the taps'
+# and leaves' horizontal wires took M6, which overflowed by 115 (run 92).
+set clock_min_layer M4
 
 # ROUTING STAGES
 # Run 49's global route without repair read -336.1 ps and slews up to 654 ps
 # on the routed parasitics, so this level repairs after global route; its 63
 # overflow leaves the incremental route little to do. Run 47 routed a 45%
 # slice to 4 violations in 30 iterations, most of them short.
-set route_congestion_iterations 15
+set route_congestion_iterations 30
 # The global router leaves a quarter of each layer's tracks free, the
 # platform's own figure. At full capacity run 35's route ended without
 # overflow and its detailed route still left 237,013 violations (run 38).

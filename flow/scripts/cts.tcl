@@ -1,8 +1,8 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_CONFIG)/settings.tcl
 foreach {name value} {clock_min_layer {} cts_block_clock_pins {} cts_block_insertion_limit 0
-    cts_gate_split_sinks 0 cts_gate_span 0 cts_balance_levels 0 cts_repair_design 0 cts_leaf_reach 0
-    cts_macro_hop_delay 0} {
+    cts_gate_split_sinks 0 cts_gate_span 0 cts_gate_copy_sinks 0 cts_gate_copy_span 0 cts_gate_copy_master {} cts_balance_levels 0
+    cts_repair_design 0 cts_leaf_reach 0 cts_macro_hop_delay 0 cts_trunk_repeat 0} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -45,13 +45,16 @@ detailed_placement -max_displacement $place_displacement
 foreach inst $root_insts {
   $inst setPlacementStatus FIRM
 }
+set trunk [info exists cts_trunk_pitch]
 
 # MACRO CLOCK PINS
 # Macros are taken off the clock before the tree is built, so that the tree
 # builder does not balance them on a tree of their own, and are hung on the
-# nearest leaf of their branch afterwards
+# nearest leaf of their branch afterwards. A level with a trunk hangs them
+# on leaves of the trunk instead, so their pins stay on the clock.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
+  if {$trunk} break
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni $cts_macro_clock_pins || [$iterm getNet] eq "NULL"} continue
@@ -81,25 +84,108 @@ foreach inst [$block getInsts] {
 # As one gate, the stream gate drove 4,965 flops across the strip from one
 # place, below a trunk that the tree could not balance against the ungated
 # registers.
+#
+# A level that sets cts_gate_copy_sinks copies every gate but its root gates
+# instead, once for each group of at most that many sinks within
+# cts_gate_copy_span um (width and height), and the copies drive their flops
+# with no buffer between. Below one unit gate the builder put two or three
+# levels of buffers (run 91). Every copy takes its clock, enable and test
+# enable from the nets of its original.
+proc sink_groups {iterms limit {span 0}} {
+  set points [lmap iterm $iterms {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $limit && ($span == 0 || $width + $height <= $span) || [llength $iterms] == 1} {
+    return [list $iterms]
+  }
+  set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points] {lindex $point 0}]
+  set count [expr {max(2, ([llength $iterms] + $limit - 1) / $limit)}]
+  set half [expr {int(round([llength $iterms] * double($count / 2) / $count))}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] [sink_groups [lrange $sorted $half end] $limit $span]]
+}
+
+# The test enable of a moved gate or a copy joins the nearest leaf of the
+# scan enable's buffer tree. The resizer leaves these nets alone, since they
+# are constant in the functional mode, and on the original's leaf the copies
+# of the request gate saw 471 ps of slew (run 102).
+proc buffer_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set ends 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        set ends 1
+      }
+    }
+    if {$ends && $net ne $root} {
+      lappend leaves [[$net getFirstOutput] getInst]
+    }
+  }
+  return $leaves
+}
+proc nearest_leaf_net {net x y} {
+  global enable_leaves
+  set root [unbuffered_net $net]
+  if {![dict exists $enable_leaves $root]} {
+    dict set enable_leaves $root [buffer_leaves $root]
+  }
+  set best $net
+  set best_distance {}
+  foreach leaf [dict get $enable_leaves $root] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set best [[$leaf findITerm Y] getNet]
+    }
+  }
+  return $best
+}
+set enable_leaves {}
+
 set split_nets {}
+set gate_copies {}
 foreach inst [$block getInsts] {
-  if {$cts_gate_split_sinks == 0} break
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {$cts_gate_split_sinks == 0 && $cts_gate_copy_sinks == 0} break
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $root_insts} continue
+  if {$cts_gate_copy_master ne ""} {
+    $inst swapMaster [$db findMaster $cts_gate_copy_master]
+  }
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
   set sinks [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $sinks] <= $cts_gate_split_sinks} continue
-  set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
-  set west [tcl::mathfunc::min {*}$xs]
-  set span [expr {round($cts_gate_span * $dbu)}]
   set groups {}
-  foreach iterm $sinks x $xs {
-    dict lappend groups [expr {int(($x - $west) / $span)}] $iterm
+  if {$cts_gate_copy_sinks > 0} {
+    $gated setSigType CLOCK
+    set index 0
+    foreach group [sink_groups $sinks $cts_gate_copy_sinks [expr {round($cts_gate_copy_span * $dbu)}]] {
+      dict set groups copy$index $group
+      incr index
+    }
+  } elseif {[llength $sinks] > $cts_gate_split_sinks} {
+    set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+    set west [tcl::mathfunc::min {*}$xs]
+    set span [expr {round($cts_gate_span * $dbu)}]
+    set columns {}
+    foreach iterm $sinks x $xs {
+      dict lappend columns [expr {int(($x - $west) / $span)}] $iterm
+    }
+    foreach column [lsort -integer [dict keys $columns]] {
+      dict set groups column$column [dict get $columns $column]
+    }
   }
+  if {![dict size $groups]} continue
   set nets [list $gated]
   set first 1
-  foreach column [lsort -integer [dict keys $groups]] {
-    set members [dict get $groups $column]
+  dict for {suffix members} $groups {
     set sum_x 0
     set sum_y 0
     foreach iterm $members {
@@ -113,13 +199,13 @@ foreach inst [$block getInsts] {
       set gate $inst
       set first 0
     } else {
-      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_column$column"]
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$suffix"]
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
           [$gate findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
         }
       }
-      set net [odb::dbNet_create $block "[$gated getName]_column$column"]
+      set net [odb::dbNet_create $block "[$gated getName]_$suffix"]
       $net setSigType CLOCK
       [$gate findITerm GCLK] connect $net
       foreach iterm $members {
@@ -127,15 +213,27 @@ foreach inst [$block getInsts] {
         $iterm connect $net
       }
       lappend nets $net
+      dict lappend gate_copies [$inst getName] $gate
     }
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+    set test_enable [$gate findITerm SE]
+    if {$cts_gate_copy_sinks > 0 && [$test_enable getNet] ne "NULL"} {
+      set net [nearest_leaf_net [$test_enable getNet] $x $y]
+      $test_enable disconnect
+      $test_enable connect $net
+    }
   }
   dict set split_nets [$gated getName] $nets
-  puts "cts: [$inst getName] split into [llength $nets] gates over [llength $sinks] sinks"
+  if {[llength $nets] > 1} {
+    puts "cts: [$inst getName] split into [llength $nets] gates over [llength $sinks] sinks"
+  }
 }
 if {[dict size $split_nets]} {
   detailed_placement -max_displacement $place_displacement
+}
+if {$cts_gate_copy_sinks > 0} {
+  puts "cts: [dict size $gate_copies] gates copied, [llength [concat {*}[dict values $gate_copies]]] copies"
 }
 
 # CLOCK TREE
@@ -148,8 +246,12 @@ if {![info exists cts_options]} {
 if {$cts_balance_levels} {
   lappend cts_options -balance_levels
 }
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_options
+# A level with a trunk and gate copies needs no tree of the builder, since
+# every part of it would be replaced
+if {!$trunk || $cts_gate_copy_sinks == 0} {
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_options
+}
 
 # LEAF BUFFERS
 # A leaf buffer that stands far from the middle of its registers moves there,
@@ -404,16 +506,14 @@ if {[info exists cts_trunk_pitch]} {
 
 # TRUNK
 # A level that sets cts_trunk_pitch replaces the builder's tree under each
-# root gate, and on the ungated branch from the pin. Strong drivers beside
-# the root gate each feed one straight net down the middle of the core, one
-# for the northern bands and one for the southern, with a tap buffer at the
-# height of each band of sinks. Each tap feeds a leaf buffer for every square
-# of its band that holds clock gates or macros, and for every square that
-# holds flops, at most cts_trunk_leaf_loads sinks a leaf. Flop leaves under
-# the root gate sit behind cts_register_delay more buffers, so that these
-# flops are clocked near the gated flops below their unit gates. The
-# builder's tree from the root gate to its clock gates had five buffer levels
-# and chains of delay buffers (run 66).
+# root gate, and on the ungated branch from the pin. Two strong drivers beside
+# the root gate each feed a spine straight down the middle of the core, one
+# for the northern bands of sinks and one for the southern, with a repeater
+# every cts_trunk_repeat um. A tap on the spine at the height of each band
+# feeds the leaves of its band. A leaf drives the flops, or the gate copies,
+# of one square of the band, and each macro has a leaf of its own beside its
+# clock pin. Run 91's spine was one net of 156.9 um with nine taps, which took
+# 83 ps and reached 337 ps of slew at global route.
 proc place_buffer {block master name input x y} {
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_clk]
@@ -427,15 +527,17 @@ proc place_buffer {block master name input x y} {
   $buffer setPlacementStatus PLACED
   return $net
 }
-if {[info exists cts_trunk_pitch]} {
-  set um [$block getDbUnitsPerMicron]
-  set pitch [expr {$cts_trunk_pitch * $um}]
+set trunk_leaves {}
+if {$trunk} {
+  set pitch [expr {$cts_trunk_pitch * $dbu}]
+  set repeat [expr {$cts_trunk_repeat * $dbu}]
   set driver_master [$db findMaster $cts_trunk_driver]
   set tap_master [$db findMaster $cts_trunk_tap]
   set leaf_master [$db findMaster $cts_trunk_leaf]
   set root_gates [lmap {gate pin} $cts_root_gates {$block findInst $gate}]
   foreach entry $trunk_roots {
     lassign $entry root source_net ungated
+    $source_net setSigType CLOCK
     set upper {}
     set loads {}
     set nets [list $source_net]
@@ -479,8 +581,15 @@ if {[info exists cts_trunk_pitch]} {
     set squares {}
     foreach iterm $loads {
       lassign [$iterm getAvgXY] found x y
-      set master [[$iterm getInst] getMaster]
-      set kind [expr {[$master isSequential] && ![string match ICG* [$master getName]] ? "flop" : "gate"}]
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        set kind "macro_[$inst getId]"
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set kind flop
+      } else {
+        set kind gate
+      }
       set band [expr {int(($y - $y_min) / $pitch)}]
       set column [expr {int($x / $pitch)}]
       dict lappend squares "$band ${column}_$kind" $iterm
@@ -490,20 +599,64 @@ if {[info exists cts_trunk_pitch]} {
       lassign $key band square
       dict set bands $band $square $iterms
     }
+
+    # Spines
+    # Each spine is cut into equal segments of at most cts_trunk_repeat um
+    # down to its furthest tap, and a tap hangs on the segment beside it
     set middle [expr {int(($y_max - $y_min) / $pitch / 2)}]
     set row [expr {$ungated ? 3 : 1}]
-    set south [place_buffer $block $driver_master clkbuf_trunk_${name}_south $source_net $root_x [expr {$root_y - $row * [$driver_master getHeight]}]]
-    set north [place_buffer $block $driver_master clkbuf_trunk_${name}_north $source_net $root_x [expr {$root_y - ($row + 1) * [$driver_master getHeight]}]]
+    set spines {}
+    foreach side {south north} offset [list $row [expr {$row + 1}]] {
+      set spine_y [expr {$root_y - $offset * [$driver_master getHeight]}]
+      set furthest [expr {$side eq "south" ? 0 : $middle + 1}]
+      set length [expr {max(0, $spine_y - ($y_min + ($furthest + 0.5) * $pitch))}]
+      set count [expr {$repeat > 0 ? max(1, int(ceil($length / double($repeat)))) : 1}]
+      set chain [list [place_buffer $block $driver_master clkbuf_trunk_${name}_$side $source_net $root_x $spine_y]]
+      for {set index 1} {$index < $count} {incr index} {
+        lappend chain [place_buffer $block $driver_master clkbuf_trunk_${name}_${side}_repeat$index [lindex $chain end] \
+          $root_x [expr {$spine_y - $index * $length / $count}]]
+      }
+      dict set spines $side [list $spine_y [expr {$length / $count}] $chain]
+
+      # The southern spine's first segment carries no tap, so below a root
+      # gate its driver goes and the gate drives that segment itself, one
+      # stage fewer on the longest path
+      if {$side eq "south" && !$ungated && $count > 1 && $spine_y - ($y_min + ($middle + 0.5) * $pitch) >= $length / $count} {
+        set driver [[lindex $chain 0] getFirstOutput]
+        set first [[$block findInst clkbuf_trunk_${name}_south_repeat1] findITerm A]
+        $first disconnect
+        $first connect $source_net
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy [lindex $chain 0]
+        lset chain 0 NULL
+        dict set spines $side [list $spine_y [expr {$length / $count}] $chain]
+      }
+    }
+
+    # Taps, one for each side of the spine in each band, so that each drives
+    # half the band's leaves
     set leaves 0
+    set tap_count 0
     dict for {band members} $bands {
-      set trunk [expr {$band <= $middle ? $south : $north}]
-      set tap [place_buffer $block $tap_master clkbuf_trunk_${name}_tap$band $trunk $trunk_x [expr {$y_min + ($band + 0.5) * $pitch}]]
+      lassign [dict get $spines [expr {$band <= $middle ? "south" : "north"}]] spine_y segment_length chain
+      set tap_y [expr {$y_min + ($band + 0.5) * $pitch}]
+      set segment [expr {$segment_length > 0 ? min([llength $chain] - 1, int(($spine_y - $tap_y) / $segment_length)) : 0}]
+      set taps {}
+      foreach square [dict keys $members] {
+        set half [expr {([lindex [split $square _] 0] + 0.5) * $pitch < $trunk_x ? "west" : "east"}]
+        if {![dict exists $taps $half]} {
+          dict set taps $half [place_buffer $block $tap_master clkbuf_trunk_${name}_tap${band}_$half [lindex $chain $segment] $trunk_x $tap_y]
+          incr tap_count
+        }
+      }
+
+      # Leaves
       dict for {square iterms} $members {
-        set iterms [lsort -command {apply {{a b} {
-          expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
-        }}} $iterms]
-        for {set first 0} {$first < [llength $iterms]} {incr first $cts_trunk_leaf_loads} {
-          set group [lrange $iterms $first [expr {$first + $cts_trunk_leaf_loads - 1}]]
+        set column [lindex [split $square _] 0]
+        set tap [dict get $taps [expr {($column + 0.5) * $pitch < $trunk_x ? "west" : "east"}]]
+        set limit [expr {[string match *flop $square] ? $cts_trunk_leaf_loads : $cts_trunk_leaf_gates}]
+        set index 0
+        foreach group [sink_groups $iterms $limit] {
           set sum_x 0
           set sum_y 0
           foreach iterm $group {
@@ -511,116 +664,81 @@ if {[info exists cts_trunk_pitch]} {
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
           }
-          set x [expr {$sum_x / [llength $group]}]
-          set y [expr {$sum_y / [llength $group]}]
-          set leaf_name clkbuf_trunk_${name}_tap${band}_${square}_$first
-          set input $tap
-          if {!$ungated && [string match *flop $square]} {
-            for {set stage 0} {$stage < $cts_register_delay} {incr stage} {
-              set input [place_buffer $block $leaf_master ${leaf_name}_delay$stage $input $x $y]
-            }
-          }
-          set leaf [place_buffer $block $leaf_master $leaf_name $input $x $y]
+          set leaf_name clkbuf_trunk_${name}_tap${band}_${square}_$index
+          set leaf [place_buffer $block $leaf_master $leaf_name $tap [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
           foreach iterm $group {
             $iterm connect $leaf
           }
+          lappend trunk_leaves [$block findInst $leaf_name]
+          incr index
           incr leaves
         }
       }
     }
-    puts "cts: trunk $name drives [dict size $bands] taps and $leaves leaf buffers for [llength $loads] loads, [llength $upper] buffers of the builder removed"
-  }
-
-  # The builder's delay buffers go too, each a buffer that feeds one other
-  # clock buffer, since the ungated branch is balanced by measurement below
-  foreach inst [$block getInsts] {
-    if {![clock_buffer $inst] || [string match clkbuf_trunk_* [$inst getName]]} continue
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] ne "CLOCK" || [$output getSigType] ne "CLOCK" || [llength [$output getBTerms]]} continue
-    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1 || ![clock_buffer [[lindex $loads 0] getInst]]} continue
-    set load [lindex $loads 0]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    $load connect $input
+    set repeaters [expr {[llength [lindex [dict get $spines south] 2]] + [llength [lindex [dict get $spines north] 2]] - 2}]
+    puts "cts: trunk $name drives $repeaters repeaters, $tap_count taps and $leaves leaf buffers for [llength $loads] loads, [llength $upper] buffers of the builder removed"
   }
 }
 
-# UNGATED BRANCH
+# BALANCE
 # The port registers are judged against the mean arrival of every register,
-# and the builder's delay buffers are gone, so a chain of buffers at the pin
-# delays the ungated branch until its registers' mean arrival at the slow
-# corner meets that of every register
-proc under_root {iterm roots} {
-  while 1 {
-    set driver NULL
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {set driver $other}
+# and the leaves differ by their distance from the pin, by the gate copy that
+# stands under most of them and by the root gate that the ungated branch
+# lacks. Each leaf whose registers' mean arrival at the slow corner lies
+# before the latest leaf's gets delay buffers ahead of it: first as many
+# slow buffers as fit below the latest leaf, then fast ones, which may pass
+# it by a quarter of their step. The step of each kind is measured on the
+# earliest leaf. Delay buffers go in right ahead of the leaf, so that its
+# chain runs from the tap in the order the buffers were added.
+proc delay_leaf {leaf master count} {
+  set block [ord::get_db_block]
+  for {set index 0} {$index < $count} {incr index} {
+    set input [$leaf findITerm A]
+    set suffix 0
+    while {[$block findInst [$leaf getName]_delay$suffix] ne "NULL"} {
+      incr suffix
     }
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {$inst in $roots} {
-      return 1
-    }
-    set iterm NULL
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {A CLK}} {
-        set iterm $input
-      }
-    }
-    if {$iterm eq "NULL"} {
-      return 0
-    }
+    lassign [$leaf getLocation] x y
+    set net [place_buffer $block $master [$leaf getName]_delay$suffix [$input getNet] $x $y]
+    $input disconnect
+    $input connect $net
   }
 }
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-if {[info exists cts_trunk_pitch]} {
+if {[llength $trunk_leaves]} {
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  set leaves [dict create {*}[concat {*}[lmap leaf $trunk_leaves {list $leaf 1}]]]
   estimate_parasitics -placement
-  set all {}
-  set ungated {}
-  foreach pin [all_registers -clock_pins] {
-    lappend all $pin
-    if {![under_root [sta::sta_to_db_pin $pin] $root_insts]} {
-      lappend ungated $pin
-    }
-  }
-  set target [mean_arrival $all]
-  set chain_master [$db findMaster $cts_balance_buffer]
-  set port_net [[$block findBTerm [lindex $cts_root_gates 1]] getNet]
-  lassign [[lindex $root_insts 0] getLocation] chain_x chain_y
-  set stage 0
-  set step 0
-  while 1 {
-    set arrival [mean_arrival $ungated]
-    puts [format "cts: %d registers on the ungated branch at %.1f ps, all %d at %.1f ps, %d delay buffers" [llength $ungated] $arrival [llength $all] $target $stage]
-    if {$stage >= 40 || $arrival > $target || $step > 0 && $arrival + $step / 2 > $target} break
-    set buffer [odb::dbInst_create $block $chain_master clkbuf_ungated_delay_$stage]
-    set net [odb::dbNet_create $block clkbuf_ungated_delay_${stage}_clk]
-    $net setSigType CLOCK
-    foreach iterm [$port_net getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ni $root_insts} {
-        $iterm disconnect
-        $iterm connect $net
+  set means [leaf_arrivals $leaves]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  puts [format "cts: %d leaves at %.1f to %.1f ps" [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $target]
+  set added 0
+  foreach master $cts_balance_buffers rounding {0.0 0.25} {
+    set master [$db findMaster $master]
+    set earliest {}
+    dict for {leaf mean} $means {
+      if {$earliest eq "" || $mean < [dict get $means $earliest]} {
+        set earliest $leaf
       }
     }
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $chain_x [expr {$chain_y - ($stage + 1) * [$chain_master getHeight]}]
-    $buffer setPlacementStatus PLACED
-    incr stage
+    set before [dict get $means $earliest]
+    delay_leaf $earliest $master 1
+    incr added
     estimate_parasitics -placement
-    set step [expr {[mean_arrival $ungated] - $arrival}]
+    set means [leaf_arrivals $leaves]
+    set step [expr {max(1.0, [dict get $means $earliest] - $before)}]
+    dict for {leaf mean} $means {
+      set count [expr {int(floor(($target - $mean) / $step + $rounding))}]
+      if {$count > 0} {
+        delay_leaf $leaf $master $count
+        incr added $count
+      }
+    }
+    estimate_parasitics -placement
+    set means [leaf_arrivals $leaves]
+    puts [format "cts: delay buffers of %.1f ps (%s), %d in all, leaves at %.1f to %.1f ps" $step [$master getName] $added \
+      [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
   }
 }
 set_propagated_clock [all_clocks]
@@ -827,6 +945,8 @@ foreach pair $block_clock_pins {
   puts $stream "block clock pin $pin at [format %.1f [slow_arrival $pin]] ps (slow)"
 }
 close $stream
+tee -file $report -append -quiet {report_clock_arrivals}
+tee -file $report -append -quiet {report_gate_copies}
 tee -file $report -append -quiet {report_worst_slack -max -digits 1}
 tee -file $report -append -quiet {report_tns -digits 1}
 tee -file $report -append -quiet {report_worst_slack -min -digits 1}
