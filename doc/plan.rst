@@ -334,18 +334,28 @@ The slice's insertion delay is budgeted at 250 ps at the slow corner. Its
 beside it, and no flop is behind more than two gates (root and unit). The
 trees are built by ``flow/scripts/cts.tcl`` with SLVT buffers, every clock
 gate takes its SLVT twin, and the slice's root gate is upsized to ``ICGx5``.
-The SRAM clock pins are left out of the tree and hung afterwards on the
+The SRAM clock pins were left out of the tree and hung afterwards on the
 branch that gives them the clock nearest their registers' arrival. As built
 (run 66), the slice's flops see the clock at 390.9 to 493.6 ps on sign-off's
 extraction, so the budget is missed: a gated flop's clock passes about 12
 stages (``runs/slice-clock-pin.rst``).
 
-The committed flow replaces the builder's tree under the slice's root gate
-with a trunk of its own down the middle of the core (``cts_trunk_*`` in
-``flow/qsr_slice/settings.tcl``): a tap for every 20 um band of sinks and a
-leaf buffer for every 20 um square. Run 92 read 122 to 312 ps after the
-tree stage, but its global route overflowed by 162 on the clock nets of M6,
-so it was not routed (``runs/slice-clock-trunk.rst``).
+The committed flow builds the slice's tree itself, without the tree
+builder (``cts_trunk_*`` and ``cts_gate_copy_*`` in
+``flow/qsr_slice/settings.tcl``). Every unit gate is copied so that each
+copy drives at most 20 flops within 30 um directly. The root gate feeds a
+spine down the middle of the core with a repeater at most every 60 um, a
+tap on each side of the spine in every 20 um band feeds the leaves of its
+half band, and a leaf drives the flops or gate copies of one 20 um square,
+or the clock pin of one SRAM. The leaves are balanced by measured arrival
+after the tree and again after the first global route. A gated flop's
+clock then passes the root gate, at most two repeaters, a tap, a leaf and
+its gate copy, with delay buffers ahead of the nearer leaves. At global
+route the flops see the clock at 280.9 to 323.7 ps (run 106, not
+extracted), so the budget is still missed, because the leaves of the far
+half of the slice alone arrive at about 314 ps. The port registers lie
+within -31.0 and +34.5 ps of the mean latency at the fast corner
+(``runs/slice-clock-copies.rst``).
 
 The top's tree takes the slice pins off the tree builder's macro tree and
 feeds each from the clock port through a repeater every 50 um. It balances

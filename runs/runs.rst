@@ -954,6 +954,56 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - top-bit-columns
+   * - 102
+     - ``qsr_slice``, the committed placed database (RTL and floorplan of run 66), tree without the builder: 213 copies of 62 unit gates at 20 flops each, spines with a repeater every 60 um, a tap on each side of the spine per 20 um band, leaves balanced by measured arrival, clock nets from M4, 30 congestion iterations, four threads
+     - clock tree (+1.9 ps, hold +14.8 ps, 3,589 hold buffers, flops at 237.4 to 275.8 ps, 70 slew misses at the copies' enables); global route with repair: flops at 243.4 to 324.9 ps (mean 278.9 ps), port registers -38.9 to +51.6 ps about the mean at FF, setup misses from the context request inputs into ``u_ctx_bank.request_select``, 162 slew misses at the copies' test enables, no overflow (``runs/slice-clock-copies.rst``)
+     - -109.3 (global route)
+     - -15.90 (global route)
+     - -31.5 (global route)
+     - 0 (route, derated)
+     - \-
+     - \-
+     - slice-clock-copies
+   * - 103
+     - ``qsr_slice``, as run 102 with the copies' flops within 30 um (377 copies of 63 gates), their test enables on the nearest leaf of their original's scan-enable buffer, enables repaired after the tree, and the leaves balanced again at global route by direct database edits, four threads
+     - clock tree (+1.9 ps, hold +12.8 ps, 3,689 hold buffers, flops at 227.0 to 267.7 ps, worst register clock slew 51.5 ps, port registers -18.7 to +24.0 ps at FF, 16 slew misses at the request gate copies' test enables); global route: leaves 246.2 to 301.3 ps balanced towards 296.7 ps with 116 delay buffers, -164.6 ps, TNS -28.81 ns and hold -9.1 ps before repair; the stage stopped in the first repair (EST-0104) (``runs/slice-clock-copies.rst``)
+     - -164.6 (global route, before repair)
+     - -28.81 (global route, before repair)
+     - -9.1 (global route, before repair)
+     - 0 (route, derated)
+     - \-
+     - \-
+     - slice-clock-copies
+   * - 104
+     - ``qsr_slice``, as run 103 with each copy's test enable on the nearest leaf of the whole scan-enable tree, and one parasitic estimate after each route, four threads
+     - clock tree as run 103 but without slew misses; global route: leaves 246.8 to 318.7 ps balanced towards 313.6 ps with 191 delay buffers, flops at 280.9 to 323.7 ps, -126.4 ps, TNS -11.52 ns and hold -9.1 ps before repair; stopped again in the first repair (EST-0104) (``runs/slice-clock-copies.rst``)
+     - -126.4 (global route, before repair)
+     - -11.52 (global route, before repair)
+     - -9.1 (global route, before repair)
+     - 0 (route, derated)
+     - \-
+     - \-
+     - slice-clock-copies
+   * - 105
+     - ``qsr_slice``, as run 104 with the route stage's balance made through the resizer ahead of the incremental route, four threads
+     - clock tree as run 104; global route stopped on a floating-point exception in the resizer's legalisation of the first delay buffer, before the detailed placer had run in the session (``runs/slice-clock-copies.rst``)
+     - +1.9 (clock tree)
+     - 0.0 (clock tree)
+     - +12.8 (clock tree)
+     - \-
+     - \-
+     - \-
+     - slice-clock-copies
+   * - 106
+     - ``qsr_slice``, run 105's tree stage through global route with one legalisation pass ahead of the balance, four threads
+     - global route with repair: 191 delay buffers added at the leaves, flops at 280.9 to 323.7 ps (mean 303.4 ps), port registers -16.7 to +14.4 ps at SS and -31.0 to +34.5 ps at FF about the mean, worst register clock slew 60.7 ps at SS, every gate copy on its original's drivers, no slew miss, no overflow; 250 ps insertion still missed (``runs/slice-clock-copies.rst``)
+     - +0.7 (global route)
+     - 0.0 (global route)
+     - -9.1 (global route)
+     - 0 (route, derated)
+     - \-
+     - \-
+     - slice-clock-copies
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of
