@@ -351,7 +351,7 @@ or the clock pin of one SRAM. The leaves are balanced by measured arrival
 after the tree and again after the first global route. A gated flop's
 clock then passes the root gate, at most two repeaters, a tap, a leaf and
 its gate copy, with delay buffers ahead of the nearer leaves. At global
-route the flops see the clock at 280.9 to 323.7 ps (run 106, not
+route the flops see the clock at 280.9 to 323.7 ps (run 107, not
 extracted), so the budget is still missed, because the leaves of the far
 half of the slice alone arrive at about 314 ps. The port registers lie
 within -31.0 and +34.5 ps of the mean latency at the fast corner

@@ -1004,6 +1004,16 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - slice-clock-copies
+   * - 107
+     - ``qsr_slice``, the committed ``cts.tcl`` and ``route_global.tcl`` of commit 841de10 from the same placed database through the tree and global route, four threads
+     - clock tree and global route as runs 105 and 106 to the last figure: flops at 227.0 to 267.7 ps after the tree and 280.9 to 323.7 ps (mean 303.4 ps) at global route, port registers -31.0 to +34.5 ps at FF, no overflow, no slew miss (``runs/slice-clock-copies.rst``)
+     - +0.7 (global route)
+     - 0.0 (global route)
+     - -9.1 (global route)
+     - 0 (route, derated)
+     - \-
+     - \-
+     - slice-clock-copies
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

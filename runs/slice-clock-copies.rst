@@ -1,12 +1,13 @@
 Slice clock tree with gate copies
 =================================
 
-Runs 102 to 106 rebuild the slice's clock tree from one placed database
+Runs 102 to 107 rebuild the slice's clock tree from one placed database
 (``3_place.odb`` of the committed flow, same RTL and floorplan as run 66)
 and take it through global route. All used four threads. Run 106 is the
-global route of run 105's tree stage. No detailed route, extraction or
-sign-off was run, so every figure here is on placement or global-route
-parasitics, not on sign-off's extraction.
+global route of run 105's tree stage, and run 107 repeats both stages with
+the committed scripts and reads the same figures. No detailed route,
+extraction or sign-off was run, so every figure here is on placement or
+global-route parasitics, not on sign-off's extraction.
 
 Where the stages were
 ---------------------
@@ -116,7 +117,7 @@ run 92's trunk are in ``runs/slice-clock-pin.rst`` and
 ``runs/slice-clock-trunk.rst``.
 
 ================================  ===========  ===========  ===============  ==============
-figure                            run 66       run 92       run 102          runs 105, 106
+figure                            run 66       run 92       run 102          runs 105 to 107
 ================================  ===========  ===========  ===============  ==============
 gates (copies)                    383          383          596 (213)        760 (377)
 flops after the tree (ps)         335 to 425   122 to 312   237 to 276       227 to 268

@@ -25,7 +25,7 @@ been rebuilt in parts since the last complete pass (run 64):
   writes before extracting, and its rerun (run 68) passes routing, DRC and
   LVS. The slice's insertion is 390.9 to 493.6 ps against 250 ps. A tree of
   its own, with every unit gate copied to drive at most 20 flops directly,
-  takes it to 280.9 to 323.7 ps at global route (run 106), not yet routed
+  takes it to 280.9 to 323.7 ps at global route (run 107), not yet routed
   in detail.
 - The top is rebuilt in eight bit columns over the row of slices, with the
   merge neighbour-first. Its core is 503 x 253 um (run 64: 613 x 307 um).
@@ -86,7 +86,7 @@ macro views, so every timing figure is an estimate.
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
 | slice setup slack, slow corner, `func` | 0 | -39.4 ps by the sign-off command (117 endpoints, 1.95 ns); hold -10.8 ps at the fast corner (1 endpoint); run 64: -395.3 and -14.5 ps | run 66, `signoff run`, `runs/slice-clock-pin.rst` |
 | top setup slack, slow corner, `func` | 0 | -351.7 ps by the sign-off command on run 64; in bit columns -317.2 ps, TNS -537.8 ns, hold -53.9 ps at global route after the tree before repair (run 101); -172.6 ps after repair on the first-pass floorplan (run 83) | runs 64, 83 and 101, `runs/top-bit-columns.rst` |
-| slice clock insertion, slow corner | 250 ps | 390.9 to 493.6 ps on sign-off's extraction (run 66); 280.9 to 323.7 ps at global route with gate copies and the leaves balanced (run 106, not extracted) | runs 66 and 106, `runs/slice-clock-pin.rst`, `runs/slice-clock-copies.rst` |
+| slice clock insertion, slow corner | 250 ps | 390.9 to 493.6 ps on sign-off's extraction (run 66); 280.9 to 323.7 ps at global route with gate copies and the leaves balanced (run 107, not extracted) | runs 66 and 107, `runs/slice-clock-pin.rst`, `runs/slice-clock-copies.rst` |
 | SLVT share of cells | at most 35% | slice 14.3%, top 13.9%, final | `make check-targets` on run 64 |
 | flat timing across the slices | 0 | with both levels' SDC translated: slow setup -395.9 ps (a context port into slice 2) and -395.3 ps inside the slices, hold -38.6 ps; fast setup -109.5 ps, hold -75.8 ps | `make flat-timing` on run 64, `runs/flat-timing.rst` |
 | flops behind clock gates | at least 85% | slice 99.5%, top 97.4%, final | `make check-targets` on run 64 |
@@ -95,7 +95,7 @@ macro views, so every timing figure is an estimate.
 | control outputs after reset | none unknown | none unknown in 400 core cycles, final netlists | `make four-state` on run 64, `runs/xcheck.rst` |
 | top global route | no overflow | none in bit columns after the tree with a quarter of the tracks free (runs 100 and 101; 14,141 in run 78 with upright register files) | runs 78, 100 and 101 |
 | top detailed route | no violation | 1 (M3 spacing to a VSS rail) on the first-pass floorplan; the bit-column floorplan has not been routed | runs 62 and 64 |
-| slice global route | no overflow | 3 with a quarter of the tracks kept free, at 45% (162 with the slice's own trunk, run 92; none with clock nets from M4, run 106) | runs 66 and 106 |
+| slice global route | no overflow | 3 with a quarter of the tracks kept free, at 45% (162 with the slice's own trunk, run 92; none with clock nets from M4, run 107) | runs 66 and 107 |
 | slice detailed route | no violation | none after the ECO stage, confirmed by sign-off (run 66 had 11,467 corner-spacing markers, since its ECO wrote the database after extraction) | run 68, `signoff run` |
 | static IR drop per rail | 2.5% (top 2.0%, slice 0.5%) | top 3.34% on VDD and 3.26% on VSS at the north staging register files, with each bump fed along its 16 um pad; slice 0.27% | run 64, `signoff run` (DR-12) |
 
@@ -184,7 +184,7 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   the tree builder: every unit gate is copied to drive at most 20 flops
   within 30 um directly, the spine has a repeater at most every 60 um, and
   the leaves are balanced by measured arrival after the tree and again at
-  global route (`runs/slice-clock-copies.rst`). At global route (run 106)
+  global route (`runs/slice-clock-copies.rst`). At global route (run 107)
   the flops see 280.9 to 323.7 ps and the port registers lie within -31.0
   and +34.5 ps of their mean at the fast corner, with no overflow, setup met
   and hold -9.1 ps before the ECO. The far half of the slice alone needs
