@@ -35,8 +35,8 @@ set min_core_height 137.04
 # CLOCK TREE
 # The gates and buffers are SLVT against the plan's RVT, because the slice
 # misses its 250 ps insertion at the slow corner even with them (runs 91, 92).
-# Only the delay buffers that balance the leaves, where delay is wanted, are
-# RVT.
+# Only the slow delay buffers that balance the leaves, where delay is
+# wanted, are RVT.
 set cts_root_gates {u_root_gate.u_cell core_clk}
 set cts_root_gate_master ICGx5_ASAP7_75t_SL
 set cts_gate_flavour SL
