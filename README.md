@@ -8,40 +8,44 @@ of 64 functions, or of the whole device, to host memory over a 512-bit AXI4
 master at one beat per cycle. It is implemented on ASAP7 at 1.0 GHz as four
 hardened copies of `qsr_slice` under the top `qsr_top`, with 30 SRAM macros.
 
-![qsr_top placed in bit columns (run 101 of runs/runs.rst, run 68's slice views): a 2 : 1 core of 503 x 253 um as wide as the row of slices, seven staging register files on their side along the north edge over their columns and lane 0's upright beside the MSI-X halves at the far west; the merge's cells still gather over the western half of the strip, cells coloured by unit](doc/pictures/qsr_top_place.png)
+![qsr_top placed in bit columns (run 116 of runs/runs.rst, run 110's early slice views): a 2 : 1 core of 503 x 253 um as wide as the row of slices, the eight staging register files upright along the north edge over their columns, lane 2's at the west edge of its column, the MSI-X halves at the far west; the merge's cells gather over the western three slices, cells coloured by unit](doc/pictures/qsr_top_place.png)
 
 ![qsr_slice placed at 45% with the 256-bit lanes (runs 61 and 64): the context bank and the descriptor store in one column on the west edge, the macros 2.16 um apart, pins black, cells coloured by unit](doc/pictures/qsr_slice_place.png)
 
-The design is **not signed off**. The RTL is frozen, and both levels have
-been rebuilt in parts since the last complete pass (run 64):
+The design is **not signed off**. The RTL is frozen, and the last complete
+pass of both levels is run 64. Since then:
 
-- The slice has its clock pin at the middle of its north edge and an ECO
-  stage that repairs by sizing only and keeps its result only when its own
-  extraction is no worse (run 66). Sign-off of run 66 reads setup -39.4 ps at
-  the slow corner (117 endpoints; run 64: -395.3 ps), hold -10.8 ps at one
-  endpoint, slew over the limit at 32 pins (run 64: 304) and port skew
-  70.6 ps. Run 66's ECO wrote its database after extraction, which drops the
-  router's patches, so its sign-off failed routing, DRC and LVS. The ECO now
-  writes before extracting, and its rerun (run 68) passes routing, DRC and
-  LVS. The slice's insertion is 390.9 to 493.6 ps against 250 ps. A tree of
-  its own, with every unit gate copied to drive at most 20 flops directly,
-  takes it to 280.9 to 323.7 ps at global route (run 107), not yet routed
-  in detail.
-- The top is rebuilt in eight bit columns over the row of slices, with the
-  merge neighbour-first. Its core is 503 x 253 um (run 64: 613 x 307 um).
-  Save and restore now share one 256-bit bus each way across the strip's
-  centre, with a copy of their select in each column, and the staging
-  register files lie on their side along the north edge, so that the strip
-  routes globally with a quarter of the tracks kept free, after the clock
-  tree too (run 101: no overflow; run 78: 14,141). Timing does not close
-  yet: at global route after the tree it reads -317.2 ps before repair,
-  from wide enables and selects driven through long buffer chains, and the
-  repair after global route has not finished on the top
-  (`runs/top-bit-columns.rst`). No bit-column top has been routed in detail.
+- The slice was rebuilt from an empty build folder on a new machine (run
+  110, commit c3bf252, with its own clock trunk). Its sign-off passes
+  routing, DRC, LVS, IR, hold (+12.0 ps) and equivalence, and is open on
+  setup (-25.2 ps at 28 endpoints; run 66: -39.4 ps), slew at 57 pins, port
+  skew (141.9 ps against 50 ps) and die area. Its gate-level check failed on
+  three merge assertions that fired before the first reset; they now wait
+  for a reset, and the check passes 24 of 24 on run 110's netlists
+  (`runs/gatesim-assertions.rst`). The slice's tree has since been rebuilt
+  with every unit gate copied to drive at most 20 flops directly, which
+  takes the insertion to 280.9 to 323.7 ps and the port registers to within
+  -31.0 and +34.5 ps of their mean at global route (run 107), not yet routed
+  in detail (`runs/slice-clock-copies.rst`).
+- The top is built in eight bit columns over the row of slices, with the
+  merge neighbour-first, one shared 256-bit bus each way across the centre
+  and a copy of the buses' select in each column. Its core is 503 x 253 um
+  (run 64: 613 x 307 um). Net repair had buffered its wide selects and
+  enables as chains of up to 21 buffers, so its repair after global route
+  never finished. The place stage now gives every net of more than 24 loads
+  a tree of buffers first: placement went from -249.5 to -18.1 ps and the
+  repair after global route finishes at -12.3 ps, TNS -28 ps (runs 111 and
+  112, `runs/top-fanout-trees.rst`).
+- Run 112, with seven register files on their side, was the first
+  bit-column top routed in detail. Its router kept 6,676 violations after
+  20 iterations, all but three on M4 at the files' pins, which lie 96 nm
+  apart along a file's south edge on its side. The files stand upright
+  again, and the placed top's global route then overflows by 664 with lane
+  2's file at the west edge of its column (run 116), nearly all at that
+  file, where about 1,970 nets cross the strip. No bit-column top has yet
+  routed clean or been signed off.
 
-The last complete sign-off of each level is run 64's
-(`runs/slice-eco.rst`, `runs/top-first-pass.rst`). The open items are listed
-below and in `signoff/pending`.
+The open items are listed below and in `signoff/pending`.
 
 **RTL freeze** is declared at commit 207aaae. Its last changes capture the
 doorbell and completion inputs in port registers before any decode or gate
@@ -55,20 +59,22 @@ across the strip's centre, with the high half of the MSI-X beat on the same
 buses, because run 78's global route overflowed at the register files next to
 the centre (`runs/top-bit-columns.rst`, runs 97 and 98). The second gives
 each column its own copy of the buses' select, because one register fanned
-out along the strip cost 470 ps at placement (run 99). The outlines at
-freeze are:
+out along the strip cost 470 ps at placement (run 99). The third (commit
+6170bb6) lets the merge's assertions wait for a reset, because they fired
+before the first reset in the sign-off's gate-level runs from all ones
+(run 110). The outlines at freeze are:
 
 | level | die (um) | area (um2) | note |
 |---|---|---|---|
 | `qsr_slice` | 116.64 x 172.80 | 20,155 | 45% of the core, goal 16,700 um2 at 54% |
-| `qsr_top` | 507.60 x 257.04 | 130,474 | bit columns, 11.232 um channels (run 101 floorplan, routed globally only), goal 93,500 um2 |
+| `qsr_top` | 507.60 x 257.04 | 130,474 | bit columns, 11.232 um channels (run 116 floorplan, not routed clean), goal 93,500 um2 |
 
 ## Targets
 
 Figures come from the runs named in `runs/runs.rst`. Run 64 is the last
-complete pass of both levels, run 66 the slice with its clock pin in the
-middle, runs 70 to 78 the top in bit columns and runs 80 to 83 the top's new
-tree on the first-pass floorplan. Memory timing rests on the kit's typical-only
+complete pass of both levels, run 110 the slice's last sign-off, runs 111 to
+116 the top in bit columns with fanout trees, and run 107 the slice's tree
+with gate copies at global route. Memory timing rests on the kit's typical-only
 macro views, so every timing figure is an estimate.
 
 | target | limit | measured | run |
@@ -81,11 +87,11 @@ macro views, so every timing figure is an estimate.
 | slice cells at synthesis | 43,300 planned (about 26,000 estimated), at most 87,000 | 43,306 at `SHADOW_DEPTH` 16 | `make slice-synth` |
 | top cells at synthesis | 53,000 planned (about 17,000 estimated), at most 106,000 | 59,564 on the frozen RTL | `make top-netlist` on commit 207aaae |
 | slice utilisation | 54% | 45% committed, 46.4% placed; at 54% global route overflows by 25,450 | runs 50 and 43, `runs/slice-route-capacity.rst` |
-| top free-area utilisation | 52% | 29.4% placed in bit columns, core 503.28 x 252.72 um (12.7% in the first pass) | run 101, `runs/top-bit-columns.rst` |
+| top free-area utilisation | 52% | 29.2% placed in bit columns, core 503.28 x 252.72 um (12.7% in the first pass) | run 116, `runs/top-fanout-trees.rst` |
 | channels between slices | at most 12 um | 11.232 um; 0.864 um overflowed by 345,891 (run 70) | run 78, `runs/top-bit-columns.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
-| slice setup slack, slow corner, `func` | 0 | -39.4 ps by the sign-off command (117 endpoints, 1.95 ns); hold -10.8 ps at the fast corner (1 endpoint); run 64: -395.3 and -14.5 ps | run 66, `signoff run`, `runs/slice-clock-pin.rst` |
-| top setup slack, slow corner, `func` | 0 | -351.7 ps by the sign-off command on run 64; in bit columns -317.2 ps, TNS -537.8 ns, hold -53.9 ps at global route after the tree before repair (run 101); -172.6 ps after repair on the first-pass floorplan (run 83) | runs 64, 83 and 101, `runs/top-bit-columns.rst` |
+| slice setup slack, slow corner, `func` | 0 | -25.2 ps by the sign-off command (28 endpoints, 0.16 ns); hold met (+12.0 ps); run 66: -39.4 and -10.8 ps; run 64: -395.3 and -14.5 ps | run 110, `signoff run`, `runs/signoff.csv` |
+| top setup slack, slow corner, `func` | 0 | -351.7 ps by the sign-off command on run 64 (first pass); in bit columns -12.3 ps, TNS -28 ps, hold -36.4 ps at global route after the tree and its repair (run 112, files on their side), not extracted | runs 64 and 112, `runs/top-fanout-trees.rst` |
 | slice clock insertion, slow corner | 250 ps | 390.9 to 493.6 ps on sign-off's extraction (run 66); 280.9 to 323.7 ps at global route with gate copies and the leaves balanced (run 107, not extracted) | runs 66 and 107, `runs/slice-clock-pin.rst`, `runs/slice-clock-copies.rst` |
 | SLVT share of cells | at most 35% | slice 14.3%, top 13.9%, final | `make check-targets` on run 64 |
 | flat timing across the slices | 0 | with both levels' SDC translated: slow setup -395.9 ps (a context port into slice 2) and -395.3 ps inside the slices, hold -38.6 ps; fast setup -109.5 ps, hold -75.8 ps | `make flat-timing` on run 64, `runs/flat-timing.rst` |
@@ -93,10 +99,10 @@ macro views, so every timing figure is an estimate.
 | standard-cell idle power | at most 15% of full-rate save | 9.17% on the final netlists with their clock trees (6.010 of 65.558 mW); 4.42% on the synthesised netlists | `make idle-power` on run 64, `runs/idle-power.rst` |
 | scan chains | every chain shifts | 21 of 21 through the top's ports, 3,070 shift cycles | `make scan-shift` on run 64's final netlists, `runs/scan-shift.rst` |
 | control outputs after reset | none unknown | none unknown in 400 core cycles, final netlists | `make four-state` on run 64, `runs/xcheck.rst` |
-| top global route | no overflow | none in bit columns after the tree with a quarter of the tracks free (runs 100 and 101; 14,141 in run 78 with upright register files) | runs 78, 100 and 101 |
-| top detailed route | no violation | 1 (M3 spacing to a VSS rail) on the first-pass floorplan; the bit-column floorplan has not been routed | runs 62 and 64 |
+| top global route | no overflow | none after the tree with the files on their side (runs 101 and 112); with the files upright 664 on the placed top (run 116), nearly all at lane 2's file | runs 112 and 116, `runs/top-fanout-trees.rst` |
+| top detailed route | no violation | 6,676 after 20 iterations with the files on their side, all but three at the files' pins on M4 (run 112); 1 on the first-pass floorplan (run 64) | runs 64 and 112, `runs/top-fanout-trees.rst` |
 | slice global route | no overflow | 3 with a quarter of the tracks kept free, at 45% (162 with the slice's own trunk, run 92; none with clock nets from M4, run 107) | runs 66 and 107 |
-| slice detailed route | no violation | none after the ECO stage, confirmed by sign-off (run 66 had 11,467 corner-spacing markers, since its ECO wrote the database after extraction) | run 68, `signoff run` |
+| slice detailed route | no violation | none after the ECO stage, confirmed by sign-off | runs 68 and 110, `signoff run` |
 | static IR drop per rail | 2.5% (top 2.0%, slice 0.5%) | top 3.34% on VDD and 3.26% on VSS at the north staging register files, with each bump fed along its 16 um pad; slice 0.27% | run 64, `signoff run` (DR-12) |
 
 ## Open items
@@ -190,24 +196,23 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   and hold -9.1 ps before the ECO. The far half of the slice alone needs
   about 314 ps there, so the budget is still missed. None of this has been
   routed in detail or extracted.
-- The top in bit columns does not route globally (run 78: 14,141 overflow
-  at the register files of lanes 3 and 4, where 2,590 and 2,240 nets cross).
-  The RTL needs about 1,500 nets at the strip's centre, and the placer adds
-  about 1,000 more (the merge's selects gather over the middle slices). Five
-  floorplans and the register anchors have missed
-  (`runs/top-bit-columns.rst`). Sharing the save and restore paths across
-  the centre, which never run together, would halve the data nets there;
-  that is an RTL change after freeze, with this report as its reason.
-- The top's new tree (run 83) balances the slices only up to their 250 ps
-  budget, so while the slices insert about 430 ps, 3,312 endpoints on paths
-  from the slices miss setup (-291.9 ns of the -331.7 ns at global route).
-  The top's own paths are at -39.6 ns, worst from staging read data into a
-  CRC partial (-131.9 ps). The top's ECO repair is on (`eco_repair` 1) but
-  has not run, and the new tree has not been routed in detail.
-- The top's IR drop is 3.34% against its 2% share (run 64). The bit-column
-  floorplan's bumps reach within half a pitch of every core edge, with M8
-  and M9 straps of 2 um every 10 um, but its drop has not been measured,
-  since sign-off judges it on a routed database.
+- The bit-column top does not yet route clean. On their side the register
+  files' pins cannot be reached on M4 without breaking its rules (run 112),
+  and upright they block M1 to M4 over 28 um of the strip where about 2,000
+  nets cross at lane 2 (run 116: 664 overflow on the placed top). The crossings
+  at lane 2 come largely from the slices' save data into the stage registers,
+  the restore data back to them and the MSI-X table's write data, which
+  crosses the strip from the centre to the table at the west end.
+- The top's tree clocks its flops at 360.8 to 471.8 ps at the slow corner on
+  placement parasitics, with the clock slew at one record-router register
+  at 161.1 ps against 60 ps (run 117), and its port registers lie within
+  -28.2 and +51.2 ps of their mean. The tree stage inserts about 9,400 hold
+  buffers, most of them ahead of the register files' write data.
+- The top's IR drop is 3.34% against its 2% share on run 64's sign-off.
+  Estimated on the bit-column grid, upright files read 1.78% (run 84), files
+  on their side 2.49% (run 86), and with straps of their own over the side
+  files 1.73% (run 121, on an activity of our own). The sign-off has not
+  judged a bit-column top.
 - The top's detailed route took 1 h 27 to 1 h 33 min at a peak of 30.7 GB
   on the first-pass floorplan, so it cannot run beside another router or a
   sign-off run on this machine's 47 GB.
