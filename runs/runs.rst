@@ -1054,6 +1054,36 @@ that far, and DRC is not run before detailed routing.
      - \-
      - 94,216 (placed)
      - top-fanout-trees
+   * - 115
+     - ``qsr_top``, run 112 with every register file upright, pins toward the centre, six threads
+     - placed top: -1.0 ps; global route with a quarter of the tracks kept free overflows by 1,228 (M4 801, M6 306, M2 93), 1,200 of it around lane 2's file, where 2,005 nets cross (``runs/top-fanout-trees.rst``)
+     - -1.0 (placed)
+     - -0.001 (placed)
+     - -6.4 (placed)
+     - 1,228 (placed, derated)
+     - \-
+     - 94,226 (placed)
+     - top-fanout-trees
+   * - 116
+     - ``qsr_top``, run 115 with lane 2's file at the west edge of its column, six threads
+     - placed top: -12.3 ps, overflow 664; tree: -2.4 ps, hold -29.9 ps, 9,371 hold buffers; global route after the tree: overflow 1,826, -230.5 ps, TNS -168.0 ns, hold -67.9 ps, 898 slew pins before repair (``runs/top-fanout-trees.rst``)
+     - -2.4 (tree)
+     - -0.003 (tree)
+     - -29.9 (tree)
+     - 1,826 (route after the tree, derated)
+     - \-
+     - 94,205 (placed)
+     - top-fanout-trees
+   * - 117
+     - ``qsr_top``, run 116's tree stage again with the tree scripts of runs 102 to 107 merged
+     - the same tree as run 116 (-2.4 ps, 9,371 hold buffers); core_clk reaches 10,043 flops at 360.8 to 471.8 ps at the slow corner, clock slew up to 161.1 ps at a register, port registers -28.2 to +51.2 ps about their mean (placement parasitics)
+     - -2.4 (tree)
+     - -0.003 (tree)
+     - -29.9 (tree)
+     - \-
+     - \-
+     - \-
+     - top-fanout-trees
    * - 120
      - ``qsr_top``, IR estimate (not the sign-off's check) on run 111's tree database as it is: ``scripts/ir_estimate.sh`` with an activity of our own (every pin at 0.080 of OpenSTA's default activity, macro pins at 0.212), 10.55 mW in the top's cells, 4.11 mW a register file, 173 mW in all; one thread a rail
      - IR estimate: VDD 2.53% at lane 4's file on its side, VSS 1.96% at lane 1's, against the top's 2.0%; one M6 strap of each net crosses a file on its side; not comparable with runs 84 and 85, whose activity was the workload's (``runs/top-ir-bit-columns.rst``)
