@@ -490,7 +490,7 @@ and one fold. The place stage reports the nets that cross the strip's middle
 and each register file, and the utilisation of each quarter
 (``flow/qsr_top/strip_report.tcl``).
 
-.. list-table:: Top floorplan as built (run 101)
+.. list-table:: Top floorplan as built (run 116)
    :header-rows: 1
 
    * - item
@@ -504,20 +504,22 @@ and each register file, and the utilisation of each quarter
    * - strip above the slices
      - 73.44 um
    * - free-area utilisation once placed
-     - 29.4% (quarters west to east 30.0, 39.2, 35.2 and 13.0%)
+     - 29.2% (quarters west to east 29.6, 38.9, 34.6 and 13.4%)
    * - nets across the strip's middle
-     - 1,399 (2,448 in run 78, 3,914 in the first pass, run 55)
+     - 1,392 (2,448 in run 78, 3,914 in the first pass, run 55)
+   * - nets across lane 2's file, the most at a file
+     - 1,971
    * - global-route overflow, a quarter of the tracks kept free
-     - none after the clock tree (4 on the placed top)
+     - 664 on the placed top, 1,826 after the tree, nearly all at lane 2's file
 
-With the files upright the strip overflowed by 14,141 (run 78), and with the
-shared buses by 1,738 (run 98). Timing does not close yet: wide register
-enables and selects driven from a slice's output or a single register reach
-their flops through long buffer chains (-317.2 ps before repair at global
-route in run 101), and the repair after global route has not finished on the
-top. A channel of 0.864 um (a 56 um strip) overflowed by 345,891 (run 70),
-and register anchors by name made every attempt worse (runs 71, 74 to 76).
-The record of each attempt is in ``runs/top-bit-columns.rst``.
+With the fanout trees the place stage reads -12.3 ps and the repair after
+global route finishes (run 116: -53.6 ps, TNS -19.7 ns, where runs 97 to 101
+did not finish). The upright files route in detail (run 118: 56 violations
+after 13 iterations, without repair), where the files on their side left
+6,673 faults at their pins (run 112). A channel of 0.864 um (a 56 um strip)
+overflowed by 345,891 (run 70), and register anchors by name made every
+attempt worse (runs 71, 74 to 76). The records are in
+``runs/top-fanout-trees.rst`` and ``runs/top-bit-columns.rst``.
 
 The first pass put the CRC, the AXI master and its host pins at the middle of
 the north edge and the register files at the two ends, so every beat crossed

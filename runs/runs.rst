@@ -1066,7 +1066,7 @@ that far, and DRC is not run before detailed routing.
      - top-fanout-trees
    * - 116
      - ``qsr_top``, run 115 with lane 2's file at the west edge of its column, six threads
-     - placed top: -12.3 ps, overflow 664; tree: -2.4 ps, hold -29.9 ps, 9,371 hold buffers; global route after the tree: overflow 1,826, -230.5 ps, TNS -168.0 ns, hold -67.9 ps, 898 slew pins before repair (``runs/top-fanout-trees.rst``)
+     - placed top: -12.3 ps, overflow 664; tree: -2.4 ps, hold -29.9 ps, 9,371 hold buffers; global route after the tree: overflow 1,826, -230.5 ps, TNS -168.0 ns, hold -67.9 ps, 898 slew pins before repair, -53.6 ps, TNS -19.7 ns, hold -26.5 ps, 106 slew pins after two rounds of repair (``runs/top-fanout-trees.rst``)
      - -2.4 (tree)
      - -0.003 (tree)
      - -29.9 (tree)
@@ -1082,6 +1082,16 @@ that far, and DRC is not run before detailed routing.
      - -29.9 (tree)
      - \-
      - \-
+     - \-
+     - top-fanout-trees
+   * - 118
+     - ``qsr_top``, run 116's tree database routed globally without repair and then in detail, twelve threads
+     - detailed route of the upright files: 42,263, 9,081, 7,316, 437, 158 and 132 violations after iterations 0 to 5, 56 after the 13th (31 M6 shorts, none at the files' pins); stopped with the session in its later iterations; no repair, so its timing is not a closure figure (``runs/top-fanout-trees.rst``)
+     - \-
+     - \-
+     - \-
+     - 1,826 (route after the tree, derated)
+     - 56 (router, 13th iteration)
      - \-
      - top-fanout-trees
    * - 120

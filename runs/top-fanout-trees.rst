@@ -152,6 +152,44 @@ nets cross the strip. Lane 2's column is where the most nets cross (up to
      - 1,228 (M4 801, M6 306, M2 93)
      - 664 (M4 373, M6 240, M2 42)
 
+Run 116 after the tree, and run 118 routed in detail
+----------------------------------------------------
+
+Run 116 built its tree at -2.4 ps and hold -29.9 ps with 9,371 hold
+buffers. Its global route after the tree overflowed by 1,826 with a quarter
+of the tracks kept free, and the repair took about an hour, from -230.5 ps,
+TNS -168.0 ns to -53.6 ps, TNS -19.7 ns, hold -26.5 ps and 106 slew pins.
+The first round's timing repair stopped at -115.1 ps, worst at
+``u_merge.g_column[2].merged_data[25]``, where run 112 without the overflow
+reached -8.5 ps.
+
+Run 117 rebuilt run 116's tree stage with the slice's new tree scripts
+merged (``runs/slice-clock-copies.rst``), to see that the top's tree does
+not change with them. It gave the same tree, -2.4 ps and 9,371 hold buffers,
+and the new clock report: ``core_clk`` reaches the top's 10,043 flops at
+360.8 to 471.8 ps at the slow corner, the port registers lie within -28.2
+and +51.2 ps of their mean, and one record-router register sees a clock slew
+of 161.1 ps, on placement parasitics.
+
+Run 118 took run 116's tree database through global route without repair
+and then the detailed route (twelve threads), to learn whether the upright
+files route at all::
+
+   iteration     0       1      2      3     4     5     6     7    8    9    10   11   12
+   violations    42,263  9,081  7,316  437   158   132   100   89   88   88   83   62   56
+
+   [INFO DRT-0199]   Number of violations = 56.
+   Viol/Layer          M3     M4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      3      0      3      0
+   Metal Spacing        1      4      5      0      0      0      0
+   Short                0      2      0      0     31      0      1
+
+The upright files route. The violations fell below 500 by the fourth
+iteration and to 56 after the thirteenth, spread over M4 to M7 with no row
+of them at the files, and the router was still working through its later
+iterations (three to five minutes each) when this record was written. The
+run was stopped there, with the session, so its last count is not known.
+
 Not run or still open
 ---------------------
 
@@ -161,3 +199,7 @@ Not run or still open
   the do-stage targets.
 * The slice's early views (run 110 at global route) were linked, not its
   final views.
+* Run 112's route was stopped in its 21st iteration, and no ECO, final
+  stage or sign-off was run on any of these tops.
+* Run 118 has no repair after global route, so its timing says nothing
+  about closure. It shows only that the upright files route.

@@ -42,8 +42,11 @@ pass of both levels is run 64. Since then:
   apart along a file's south edge on its side. The files stand upright
   again, and the placed top's global route then overflows by 664 with lane
   2's file at the west edge of its column (run 116), nearly all at that
-  file, where about 1,970 nets cross the strip. No bit-column top has yet
-  routed clean or been signed off.
+  file, where about 1,970 nets cross the strip. Routed in detail (run 118,
+  without the repair after global route), the upright files' top went from
+  42,263 violations to 56 after 13 iterations, none at the files' pins. No
+  bit-column top has yet routed clean through the whole flow or been signed
+  off.
 
 The open items are listed below and in `signoff/pending`.
 
@@ -100,7 +103,7 @@ macro views, so every timing figure is an estimate.
 | scan chains | every chain shifts | 21 of 21 through the top's ports, 3,070 shift cycles | `make scan-shift` on run 64's final netlists, `runs/scan-shift.rst` |
 | control outputs after reset | none unknown | none unknown in 400 core cycles, final netlists | `make four-state` on run 64, `runs/xcheck.rst` |
 | top global route | no overflow | none after the tree with the files on their side (runs 101 and 112); with the files upright 664 on the placed top (run 116), nearly all at lane 2's file | runs 112 and 116, `runs/top-fanout-trees.rst` |
-| top detailed route | no violation | 6,676 after 20 iterations with the files on their side, all but three at the files' pins on M4 (run 112); 1 on the first-pass floorplan (run 64) | runs 64 and 112, `runs/top-fanout-trees.rst` |
+| top detailed route | no violation | 56 after 13 iterations with the files upright, no repair, stopped (run 118); 6,676 after 20 iterations with the files on their side, all but three at the files' pins on M4 (run 112); 1 on the first-pass floorplan (run 64) | runs 64, 112 and 118, `runs/top-fanout-trees.rst` |
 | slice global route | no overflow | 3 with a quarter of the tracks kept free, at 45% (162 with the slice's own trunk, run 92; none with clock nets from M4, run 107) | runs 66 and 107 |
 | slice detailed route | no violation | none after the ECO stage, confirmed by sign-off | runs 68 and 110, `signoff run` |
 | static IR drop per rail | 2.5% (top 2.0%, slice 0.5%) | top 3.34% on VDD and 3.26% on VSS at the north staging register files, with each bump fed along its 16 um pad; slice 0.27% | run 64, `signoff run` (DR-12) |
