@@ -504,7 +504,7 @@ and each register file, and the utilisation of each quarter
    * - strip above the slices
      - 73.44 um
    * - free-area utilisation once placed
-     - 29.2% (quarters west to east 29.6, 38.9, 34.6 and 13.4%)
+     - 29.2% (quarters west to east 29.6, 39.2, 34.4 and 13.4%)
    * - nets across the strip's middle
      - 1,392 (2,448 in run 78, 3,914 in the first pass, run 55)
    * - nets across lane 2's file, the most at a file
