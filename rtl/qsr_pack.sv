@@ -310,6 +310,11 @@ module qsr_pack
         restore_record = input_data[41*position +: 41];
       end
     end
+
+    // A function restore moves each record to the command's function
+    if (!device) begin
+      restore_record[39:34] = function_index;
+    end
   end
 
   always_ff @(posedge clk) begin
