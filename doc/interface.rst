@@ -326,8 +326,11 @@ queues STOPPED), SAVED (an image was written and its records marked saved).
      - RESTORE
      - function STOPPED: reads the function image from ``IMAGE_ADDR``, checks
        every beat's CRC, the header and the free shadow entries of each slice,
-       and only then writes contexts, handles, records and MSI-X vectors. A
-       refused restore has no side effect. Queues stay STOPPED. Records of
+       and only then writes contexts, handles, records and MSI-X vectors into
+       the command's function. The function field of the header is not
+       checked, and each record moves to the queue of the command's function
+       with the same place in the function. A refused restore has no side
+       effect. Queues stay STOPPED. Records of
        the function must not reach the device until RESUME: a record that
        arrives during a restore is kept, takes its place in the shadow
        before the restored records, and may take room that a retry needs.

@@ -109,7 +109,6 @@ module qsr_seq
   logic [31:0]  header_magic;
   logic [3:0]   header_kind;
   logic [11:0]  header_reserved;
-  logic [7:0]   header_function;
   logic [31:0]  header_counts;
   logic [15:0]  header_beats;
 
@@ -181,7 +180,6 @@ module qsr_seq
     header_good = (header_magic == IMAGE_MAGIC)
                 & (header_reserved == 12'd0)
                 & (header_kind == (device ? IMAGE_KIND_DEVICE : IMAGE_KIND_FUNCTION))
-                & (header_function == (device ? 8'd0 : {2'd0, function_index}))
                 & header_counts_fit
                 & (header_beats == {6'd0, header_expected_beats});
   end
@@ -545,7 +543,6 @@ module qsr_seq
       header_magic <= header_beat[31:0];
       header_kind <= header_beat[35:32];
       header_reserved <= {header_beat[63:56], header_beat[39:36]};
-      header_function <= header_beat[47:40];
       header_counts <= header_beat[95:64];
       header_beats <= header_beat[111:96];
     end
