@@ -336,7 +336,8 @@ queues STOPPED), SAVED (an image was written and its records marked saved).
        before the restored records, and may take room that a retry needs.
    * - 9
      - DEVICE_SAVE
-     - every function STOPPED or SAVED: writes the device image.
+     - every function STOPPED or SAVED: writes the device image, marks every
+       record saved, and makes every function SAVED.
    * - 12
      - DEVICE_RESTORE
      - every function STOPPED and every shadow empty: reads the device image

@@ -392,9 +392,9 @@ module qsr_seq
             save_discard <= 1'b1;
           end
           if ((settle == 2'd0) & (slice_pending == 4'd0) & merge_done & !write_busy & !msix_busy) begin
-            if (!device & !save_discard & !axi_error) begin
+            if (!save_discard & !axi_error) begin
               for (int index = 0; index < FUNCTIONS; index++) begin
-                if (6'(index) == function_index) begin
+                if (device | (6'(index) == function_index)) begin
                   states[2*index +: 2] <= FUNCTION_SAVED;
                 end
               end
