@@ -309,8 +309,11 @@ queues STOPPED), SAVED (an image was written and its records marked saved).
    * - 2
      - SAVE
      - function STOPPED or SAVED: writes the function image to ``IMAGE_ADDR``.
-       Every record of the function in the shadow is in the image and is
-       marked saved. The function becomes SAVED.
+       Every record of the function in the shadow when the SAVE starts is in
+       the image and is marked saved. The function becomes SAVED. A SAVE that
+       ends with an error leaves the function STOPPED, so DISCARD is refused
+       with BAD_STATE until a later SAVE ends without error and marks the
+       records again.
    * - 3
      - DISCARD
      - function SAVED: drops its saved records. Refused with error
@@ -337,7 +340,8 @@ queues STOPPED), SAVED (an image was written and its records marked saved).
    * - 9
      - DEVICE_SAVE
      - every function STOPPED or SAVED: writes the device image, marks every
-       record saved, and makes every function SAVED.
+       record saved, and makes every function SAVED. A DEVICE_SAVE that ends
+       with an error leaves every function STOPPED.
    * - 12
      - DEVICE_RESTORE
      - every function STOPPED and every shadow empty: reads the device image

@@ -392,11 +392,11 @@ module qsr_seq
             save_discard <= 1'b1;
           end
           if ((settle == 2'd0) & (slice_pending == 4'd0) & merge_done & !write_busy & !msix_busy) begin
-            if (!save_discard & !axi_error) begin
-              for (int index = 0; index < FUNCTIONS; index++) begin
-                if (device | (6'(index) == function_index)) begin
-                  states[2*index +: 2] <= FUNCTION_SAVED;
-                end
+            // A save that ends with an error leaves its functions STOPPED, so that DISCARD waits
+            // for a save whose image holds every record that the shadow has marked saved.
+            for (int index = 0; index < FUNCTIONS; index++) begin
+              if (device | (6'(index) == function_index)) begin
+                states[2*index +: 2] <= (save_discard | axi_error) ? FUNCTION_STOPPED : FUNCTION_SAVED;
               end
             end
             if (!save_discard & !axi_error) begin
