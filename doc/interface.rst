@@ -332,8 +332,11 @@ queues STOPPED), SAVED (an image was written and its records marked saved).
        and only then writes contexts, handles, records and MSI-X vectors into
        the command's function. The function field of the header is not
        checked, and each record moves to the queue of the command's function
-       with the same place in the function. A refused restore has no side
-       effect. Queues stay STOPPED. Records of
+       with the same place in the function. A header with a wrong magic or
+       kind, a set bit outside the defined fields, a record count above 48 or
+       a beat count that does not match the layout ends the restore with
+       HEADER. A slice with more records than free entries ends it with
+       NO_ROOM. A refused restore has no side effect. Queues stay STOPPED. Records of
        the function must not reach the device until RESUME: a record that
        arrives during a restore is kept, takes its place in the shadow
        before the restored records, and may take room that a retry needs.

@@ -46,7 +46,7 @@ module qsr_seq
   input  logic         axi_pending,
   input  logic         crc_error,
   input  logic         beat_valid,
-  input  logic [111:0] header_beat,
+  input  logic [511:0] header_beat,
   output logic         header_phase,
 
   // MERGE AND STAGING
@@ -109,6 +109,7 @@ module qsr_seq
   logic [31:0]  header_magic;
   logic [3:0]   header_kind;
   logic [11:0]  header_reserved;
+  logic         header_upper;   // any of bits 511:112
   logic [31:0]  header_counts;
   logic [15:0]  header_beats;
 
@@ -124,6 +125,8 @@ module qsr_seq
   logic [9:0]   header_expected_beats;
   logic         header_counts_fit;
   logic         header_good;
+
+  localparam logic [7:0] RECORDS_MAX = 8'd48;  // largest SHADOW_DEPTH that an image may come from
 
   function automatic logic [2:0] record_beats_of(input logic [5:0] records);
     logic [2:0] record_beats;
@@ -175,10 +178,11 @@ module qsr_seq
     for (int slice = 0; slice < 4; slice++) begin
       header_record_beats[3*slice +: 3] = record_beats_of(header_counts[8*slice +: 6]);
       header_expected_beats = header_expected_beats + 10'(header_record_beats[3*slice +: 3]);
-      header_counts_fit = header_counts_fit & (header_counts[8*slice+6 +: 2] == 2'd0);
+      header_counts_fit = header_counts_fit & (header_counts[8*slice +: 8] <= RECORDS_MAX);
     end
     header_good = (header_magic == IMAGE_MAGIC)
                 & (header_reserved == 12'd0)
+                & !header_upper
                 & (header_kind == (device ? IMAGE_KIND_DEVICE : IMAGE_KIND_FUNCTION))
                 & header_counts_fit
                 & (header_beats == {6'd0, header_expected_beats});
@@ -542,6 +546,7 @@ module qsr_seq
     if (header_phase & beat_valid) begin
       header_magic <= header_beat[31:0];
       header_kind <= header_beat[35:32];
+      header_upper <= |header_beat[511:112];
       header_reserved <= {header_beat[63:56], header_beat[39:36]};
       header_counts <= header_beat[95:64];
       header_beats <= header_beat[111:96];

@@ -402,7 +402,7 @@ module qsr_top
     .axi_pending        (axi_pending),
     .crc_error          (crc_error),
     .beat_valid         (beat_valid),
-    .header_beat        (beat_data[111:0]),
+    .header_beat        (beat_data),
     .header_phase       (header_phase),
     .merge_start        (merge_start),
     .merge_restore      (merge_restore),
