@@ -140,7 +140,7 @@ cycle, so a full-rate stream of requests gives a full-rate stream of responses.
      - writes the context; STOPPED (and dropped) if the queue is STOPPED
    * - 2
      - WRITE_RETIRE
-     - writes the context and retires one delivered record (count minus one); STOPPED if the queue is STOPPED; ERROR (and dropped) if the count is zero
+     - writes the context and retires one delivered record (count minus one); STOPPED if the queue is STOPPED; otherwise ERROR (and dropped) if the count is zero
    * - 3
      - WRITE_ISSUE
      - writes the handle in ``req_data[63:0]`` and issues one DMA (count plus one); STOPPED if the queue is STOPPED; BUSY (and dropped) if the count is 48 or more
@@ -223,8 +223,12 @@ and the bit is low in cycle ``t``. With three records, and in reset, it is
 low. The buffer thus never overflows, and a record that was taken is never
 lost or delivered twice. While the slice takes each record as it is offered,
 the buffer holds at most one and records of that kind can be taken in every
-cycle. A slice that takes none takes at most three records of that kind
-before its bit stays low.
+cycle. The slice holds up to two more records of each kind in its own input
+buffer, so a slice whose shadow takes none lets five records of that kind
+through before its bit stays low.
+
+A slice handles at most one record a cycle, and at most one record of each
+kind and one record of each function in any two cycles.
 
 Every queue has a run state (RUN, STOPPING or STOPPED) and a 6-bit count of
 open work. Arrival of a completion at its slice removes one DMA from the
@@ -248,14 +252,14 @@ A record that reaches its slice is handled by the run state of its queue:
   shadow is full and holds a record of the same queue, the oldest such record
   is delivered to the queue engine and the new one takes its entry. If the
   shadow is full and holds no record of that queue, the record is delivered.
-* STOPPED: a doorbell goes to the shadow, and waits in its slice buffer while
-  the shadow has no free entry. A completion finds a zero count, which is a
+* STOPPED: a doorbell goes to the shadow, and waits in the slice's input
+  buffer while the shadow has no free entry. A completion finds a zero count, which is a
   protocol error: it is dropped and counted in ``PROTOCOL_ERRORS``.
 
 A completion for a queue whose count is zero is a protocol error in every run
 state. A doorbell and every record replayed from the shadow is delivered only
 while the count of its queue is below 32. A record that must wait for this
-waits in its slice buffer (or at the head of the replay). Issues keep their
+waits in the slice's input buffer (or at the head of the replay). Issues keep their
 limit of 48, so the count never exceeds 48 and never wraps.
 
 Records of one queue and kind reach the queue engine in the order in which
@@ -304,7 +308,7 @@ queues STOPPED), SAVED (an image was written and its records marked saved).
      - effect
    * - 1
      - STOP
-     - sets every RUN queue of the function to STOPPING; ends when all 16
+     - function IDLE: sets every RUN queue of the function to STOPPING; ends when all 16
        queues are STOPPED. The function becomes STOPPED.
    * - 2
      - SAVE
@@ -323,8 +327,8 @@ queues STOPPED), SAVED (an image was written and its records marked saved).
    * - 4
      - RESUME
      - function STOPPED or SAVED: its queues become RUN and its records in
-       the shadow, saved or not, are replayed in arrival order before any new
-       record of those queues. The function becomes IDLE.
+       the shadow, saved or not, are replayed in arrival order within each
+       kind, before any new record of the same queue and kind. The function becomes IDLE.
    * - 5
      - RESTORE
      - function STOPPED: reads the function image from ``IMAGE_ADDR``, checks
@@ -348,13 +352,17 @@ queues STOPPED), SAVED (an image was written and its records marked saved).
    * - 12
      - DEVICE_RESTORE
      - every function STOPPED and every shadow empty: reads the device image
-       and writes it as it arrives. If a beat fails its CRC or the AXI bus
+       and writes it as it arrives. The header is checked as for RESTORE, and
+       an image with more records for a slice than ``SHADOW_DEPTH`` is refused
+       with NO_ROOM and no side effect. If a beat fails its CRC or the AXI bus
        answers with an error, the restore stops, every record written from
        the image is removed, every function stays STOPPED and ``STATUS.ERROR``
        is set. Records that arrived during the restore are kept.
 
 A command that is not allowed in the present state ends at once with error
-BAD_STATE and changes nothing. Error codes are 1 BAD_STATE, 2 CRC, 3 AXI,
+BAD_STATE and changes nothing. A save cut by a core reset can leave an image
+whose every beat passes its CRC, so software must restore only an image whose
+SAVE or DEVICE_SAVE ended without error. Error codes are 1 BAD_STATE, 2 CRC, 3 AXI,
 4 HEADER, 5 NO_ROOM, 6 RECORD_AFTER_SAVE.
 
 Image layout
@@ -473,9 +481,9 @@ output register of its channel:
 ``awsize`` is 6 and ``awburst`` is INCR for every burst, and the same for
 reads, so these are not ports. A device save issues the write address of each
 burst before its data and streams W beats back to back while ``m_axi_wready``
-is high. It takes under 500 ``core_clk`` cycles from the cycle the command
-starts in the core to the last W transfer, with ``m_axi_wready`` and
-``m_axi_awready`` held high.
+is high. It takes under 500 ``core_clk`` cycles from the first ``core_clk``
+cycle of the ``CMD`` write's access phase (``apb_penable`` high) to the last W
+transfer, with ``m_axi_wready`` and ``m_axi_awready`` held high.
 
 APB registers
 -------------
@@ -487,7 +495,9 @@ address returns zero with ``apb_pslverr``, and a write to one is ignored with
 and a read of ``CMD`` returns zero. Registers marked core live in the core domain: an access to
 them takes several ``apb_clk`` cycles through the crossing and completes with
 ``apb_pslverr`` while the core is in reset. ``apb_irq`` is high while any bit
-of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
+of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set. Bits that a
+register does not define read as zero and ignore writes (``IRQ_ENABLE`` bits
+3:2 and 31:8, ``MSIX_INDEX`` bits 31:8).
 
 .. list-table::
    :header-rows: 1
@@ -549,17 +559,17 @@ of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
      - STATUS
      - RO
      - core
-     - bit 0 BUSY, bit 1 DONE, bit 2 ERROR, bits 7:4 error code, bits 15:8 last command's code; cleared at the next command
+     - bit 0 BUSY, bit 1 DONE, bit 2 ERROR, bits 7:4 error code, bits 15:8 the code of the running or last command; DONE, ERROR and the error code are cleared when the next command starts
    * - 0x018
      - IMAGE_ADDR_LO
      - RW
      - core
-     - image address bits 31:6 (bits 5:0 read as zero)
+     - image address bits 31:6 (bits 5:0 read as zero); a command takes ``IMAGE_ADDR`` when it starts its transfer, and a later write affects the next command
    * - 0x01C
      - IMAGE_ADDR_HI
      - RW
      - core
-     - image address bits 63:32
+     - image address bits 63:32; taken as for ``IMAGE_ADDR_LO``
    * - 0x020
      - IRQ_STATUS
      - RW1C
@@ -579,7 +589,7 @@ of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
      - IMAGE_BEATS
      - RO
      - core
-     - beats of the last image written or read
+     - beats of the last image written or read by a command that ended without error
    * - 0x040 to 0x07C
      - FUNCTION_STATE
      - RO
