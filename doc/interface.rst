@@ -62,7 +62,8 @@ A reset of the APB domain alone clears the APB registers, ends the APB side of
 the crossing, and raises no error in the core. A core-register access in
 flight when ``apb_rst_n`` falls is completed or dropped inside the core (a
 write may or may not take effect) and its response is discarded. While the APB
-domain is in reset ``apb_pready`` is low.
+domain is in reset ``apb_pready`` is low, and an access offered then is
+answered once the reset ends.
 
 The first cycle after a reset ends is an ordinary cycle: a context request or
 APB access in it is accepted if the ready rule below allows it.

@@ -77,6 +77,7 @@ module qsr_apb_regs
   // APB DOMAIN
   logic        psel_q;
   logic        penable_q;
+  logic        pready_q;
   logic        pwrite_q;
   logic [15:2] paddr_q;
   logic [31:0] pwdata_q;
@@ -90,6 +91,8 @@ module qsr_apb_regs
   logic        core_in_reset;
   logic        irq_sync;
   logic        setup_seen;
+  logic        access_waiting;
+  logic        access_start;
   logic [5:0]  word;
   logic        local_word;
   logic        core_word;
@@ -136,8 +139,15 @@ module qsr_apb_regs
     pwdata_q <= apb_pwdata;
   end
 
-  // ADDRESS DECODE
+  // ACCESS START
+  // A setup phase in the APB reset, or in the cycles before the reset reaches the port registers,
+  // is never seen, so an access phase that has had no pready in this or the previous cycle also
+  // starts an access. The previous cycle's pready keeps a just-answered access from a second answer.
   assign setup_seen = psel_q & !penable_q;
+  assign access_waiting = psel_q & penable_q & !apb_pready & !pready_q;
+  assign access_start = (apb_state == APB_IDLE) & (setup_seen | access_waiting);
+
+  // ADDRESS DECODE
   assign word = paddr_q[7:2];
 
   always_comb begin
@@ -156,28 +166,30 @@ module qsr_apb_regs
     if (apb_reset) begin
       apb_state <= APB_IDLE;
       apb_pready <= 1'b0;
+      pready_q <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
       request <= 1'b0;
       scratch <= '0;
     end else begin
       apb_pready <= 1'b0;
+      pready_q <= apb_pready;
       case (apb_state)
         APB_IDLE: begin
-          if (setup_seen & local_word) begin
+          if (access_start & local_word) begin
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b0;
             apb_prdata <= pwrite_q ? 32'd0 : local_value;
             if (pwrite_q & (word == WORD_SCRATCH)) begin
               scratch <= pwdata_q;
             end
-          end else if (setup_seen & (!core_word | core_in_reset)) begin
+          end else if (access_start & (!core_word | core_in_reset)) begin
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata <= '0;
-          end else if (setup_seen & (request | acknowledge_sync)) begin
+          end else if (access_start & (request | acknowledge_sync)) begin
             apb_state <= APB_WAIT_CROSSING;
-          end else if (setup_seen) begin
+          end else if (access_start) begin
             request <= 1'b1;
             apb_state <= APB_WAIT_ACKNOWLEDGE;
           end
@@ -217,7 +229,7 @@ module qsr_apb_regs
 
   // Held stable from before the request rises until the request falls
   always_ff @(posedge apb_clk) begin
-    if (setup_seen) begin
+    if (access_start) begin
       cross_word <= word;
       cross_write <= pwrite_q;
       cross_data <= pwdata_q;
