@@ -367,8 +367,6 @@ module qsr_apb_regs
       image_address_q <= '0;
       irq_enable <= '0;
       msix_index_q <= '0;
-      acknowledge_error <= 1'b0;
-      acknowledge_data <= '0;
     end else begin
       if (new_request & cross_write) begin
         case (cross_word)
@@ -383,13 +381,19 @@ module qsr_apb_regs
           end
         endcase
       end
-      if (new_request) begin
-        acknowledge_error <= command_write & busy;
-        acknowledge_data <= cross_write ? 32'd0 : read_value;
-      end
-      if ((core_state == CORE_WAIT_MSIX) & msix_done) begin
-        acknowledge_data <= cross_write ? 32'd0 : msix_read_word;
-      end
+    end
+  end
+
+  // ACKNOWLEDGE WORD
+  // No reset, because the APB side can still take the word and the error on an acknowledgement
+  // that a core reset has just cleared. They change only while a request is open and unanswered.
+  always_ff @(posedge regs_clock) begin
+    if (new_request) begin
+      acknowledge_error <= command_write & busy;
+      acknowledge_data <= cross_write ? 32'd0 : read_value;
+    end
+    if ((core_state == CORE_WAIT_MSIX) & msix_done) begin
+      acknowledge_data <= cross_write ? 32'd0 : msix_read_word;
     end
   end
 
