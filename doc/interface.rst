@@ -39,24 +39,29 @@ distribution register) and is released three cycles after ``core_rst_n`` rises.
 With ``test_mode`` high the two synchroniser stages are bypassed in both
 domains, so each reset reaches its logic one cycle after its pin and is
 released one cycle after it rises. In test mode ``core_rst_n`` alone also
-clears the AXI master's counts of owed transfers (below).
+clears the AXI master's counts of owed transfers and its offers (below).
 
 A reset of the core alone returns every queue to RUN with a zero count, empties
 every shadow and every record buffer, returns every function to IDLE, aborts a
 command in flight (no further AXI request is issued), and clears the core
 registers and the state of an MSI-X transfer in flight. The contents of the
 context banks, descriptor stores, MSI-X table and staging buffer are not
-cleared. While the core is in reset every valid and ready output
-of the core domain (``ctx*_req_ready``, ``ctx*_record_valid``,
-``doorbell_ready``, ``completion_ready``, ``m_axi_*valid`` and ``m_axi_*ready``)
-is low, and an APB access to a core register completes with ``apb_pslverr``.
+cleared. While the core is in reset ``ctx*_req_ready``, ``ctx*_record_valid``,
+``doorbell_ready``, ``completion_ready``, ``m_axi_bready`` and ``m_axi_rready``
+are low, the AXI master makes no new offer, and an APB access to a core
+register completes with ``apb_pslverr``. A write address, read address or W
+beat offered before a reset of the core alone stays offered, unchanged, until
+it is taken.
 
 The AXI master keeps its count of owed write beats, read beats and write
 responses through a reset of the core alone, so that the bus is never left
-hanging. After the reset ends it completes every burst granted before it, with
-zero data on W (``m_axi_wuser`` 0x03C8EB67, the CRC-32C of 64 zero bytes), and
-accepts and drops the read beats still owed. These counts are cleared only
-while both resets are asserted, as at power-up.
+hanging. A burst whose address is taken during the reset or after it is owed
+like the bursts granted before it. After the reset ends the master sends each
+owed W beat other than the one still offered as a zero beat (``m_axi_wuser``
+0x03C8EB67, the CRC-32C of 64 zero bytes), with ``m_axi_wlast`` on the last
+beat of each burst, and accepts and drops the read beats still owed. These
+counts and the offers are cleared only while both resets are asserted, as at
+power-up.
 
 A reset of the APB domain alone clears the APB registers, ends the APB side of
 the crossing, and raises no error in the core. A core-register access in

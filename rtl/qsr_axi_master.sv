@@ -127,14 +127,13 @@ module qsr_axi_master (
   // Bursts are granted at most two ahead of the data, which keeps the zero beats after a reset few.
   // A burst is loaded only into an empty address register, so that awready steers awvalid alone;
   // the idle cycle between two bursts of up to 64 beats costs no data rate.
-  assign aw_load = !m_axi_awvalid & (aw_left != 10'd0) & !write_stopped & (granted_left < 10'd128);
+  assign aw_load = !reset & !m_axi_awvalid & (aw_left != 10'd0) & !write_stopped & (granted_left < 10'd128);
   assign aw_handshake = m_axi_awvalid & m_axi_awready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       aw_left <= '0;
       write_stopped <= 1'b0;
-      m_axi_awvalid <= 1'b0;
     end else begin
       if (write_start) begin
         aw_next <= write_address[63:6];
@@ -147,11 +146,17 @@ module qsr_axi_master (
       if (write_abort) begin
         write_stopped <= 1'b1;
       end
-      if (aw_load) begin
-        m_axi_awvalid <= 1'b1;
-      end else if (aw_handshake) begin
-        m_axi_awvalid <= 1'b0;
-      end
+    end
+  end
+
+  // An offer stays through a reset of the core alone until it is taken, as AXI requires
+  always_ff @(posedge clk) begin
+    if (bus_reset) begin
+      m_axi_awvalid <= 1'b0;
+    end else if (aw_load) begin
+      m_axi_awvalid <= 1'b1;
+    end else if (aw_handshake) begin
+      m_axi_awvalid <= 1'b0;
     end
   end
 
@@ -165,14 +170,13 @@ module qsr_axi_master (
   // READ ADDRESS
   assign ar_room = 7'd64 - {1'b0, ar_next[11:6]};
   assign ar_length = (ar_left < {3'd0, ar_room}) ? ar_left[6:0] : ar_room;
-  assign ar_load = !m_axi_arvalid & (ar_left != 10'd0) & !read_drop;
+  assign ar_load = !reset & !m_axi_arvalid & (ar_left != 10'd0) & !read_drop;
   assign ar_handshake = m_axi_arvalid & m_axi_arready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ar_left <= '0;
       read_drop <= 1'b1;
-      m_axi_arvalid <= 1'b0;
       m_axi_rready <= 1'b0;
       m_axi_bready <= 1'b0;
     end else begin
@@ -187,13 +191,18 @@ module qsr_axi_master (
       if (read_discard) begin
         read_drop <= 1'b1;
       end
-      if (ar_load) begin
-        m_axi_arvalid <= 1'b1;
-      end else if (ar_handshake) begin
-        m_axi_arvalid <= 1'b0;
-      end
       m_axi_rready <= read_drop | read_room;
       m_axi_bready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bus_reset) begin
+      m_axi_arvalid <= 1'b0;
+    end else if (ar_load) begin
+      m_axi_arvalid <= 1'b1;
+    end else if (ar_handshake) begin
+      m_axi_arvalid <= 1'b0;
     end
   end
 
@@ -330,11 +339,13 @@ module qsr_axi_master (
   end
 
   // W OUTPUT REGISTER
+  // A beat offered before a reset of the core alone stays until it is taken, and no beat is
+  // offered in the reset. The owed beats after it are zero beats from the drain.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (bus_reset) begin
       m_axi_wvalid <= 1'b0;
     end else if (output_free) begin
-      m_axi_wvalid <= (skid_valid & !drain) | move | drain_load;
+      m_axi_wvalid <= !reset & ((skid_valid & !drain) | move | drain_load);
     end
   end
 
@@ -354,7 +365,7 @@ module qsr_axi_master (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (bus_reset) begin
       m_axi_wlast <= 1'b0;
     end else if (output_free) begin
       if (skid_valid) begin
