@@ -931,8 +931,11 @@ module qsr_tb;
     int found;
     queue = local_index * 4 + slice;
     key = queue * 2 + kind;
+    // The engine retires whatever it is given, so that a wrong record leaves no open work behind
     if (pending_ids[key].size() == 0) begin
       fail($sformatf("port %0d: record %h kind %0d for %s was not expected", slice, data, kind, queue_name(queue)));
+      queue_count[queue]++;
+      to_retire[slice].push_back(queue);
       return;
     end
     id = pending_ids[key][0];
@@ -944,6 +947,8 @@ module qsr_tb;
       if (found < 0) begin
         fail($sformatf("port %0d: record %h kind %0d for %s is unknown (next expected %h)", slice, data, kind,
           queue_name(queue), record_data[id]));
+        queue_count[queue]++;
+        to_retire[slice].push_back(queue);
         return;
       end
       fail($sformatf("port %0d: record %h kind %0d for %s overtook %0d older records (next expected %h)", slice, data,
@@ -1768,17 +1773,42 @@ module qsr_tb;
     apb_check(ADDRESS_IMAGE_ADDR_HI, address[63:32]);
   endtask
 
+  // One failure line for all functions, so that a wrong state everywhere does not end the run.
   task automatic check_function_states_work();
     logic [31:0] value;
+    int wrong;
+    string listed;
+    wrong = 0;
+    listed = "";
     /*verilator unroll_disable*/
     for (int word = 0; word < 8; word++) begin
       apb_read(ADDRESS_FUNCTION_STATE + 16'(4 * word), value);
       /*verilator unroll_disable*/
       for (int index = 0; index < 8; index++) begin
         if (!function_uncertain[8 * word + index] && int'(value[4 * index +: 4]) != function_state[8 * word + index]) begin
-          fail($sformatf("FUNCTION_STATE of function %0d is %0d, expected %0d", 8 * word + index, value[4 * index +: 4],
-            function_state[8 * word + index]));
+          if (wrong < 4) listed = {listed, $sformatf("; function %0d is %0d, expected %0d", 8 * word + index,
+            value[4 * index +: 4], function_state[8 * word + index])};
+          wrong++;
         end
+      end
+    end
+    if (wrong > 0) fail($sformatf("FUNCTION_STATE of %0d functions differs%0s", wrong, listed));
+  endtask
+
+  // After a failed DEVICE_SAVE each function may be STOPPED or SAVED; the model takes what the registers give.
+  task automatic take_function_states();
+    logic [31:0] value;
+    int state;
+    /*verilator unroll_disable*/
+    for (int word = 0; word < 8; word++) begin
+      apb_read(ADDRESS_FUNCTION_STATE + 16'(4 * word), value);
+      /*verilator unroll_disable*/
+      for (int index = 0; index < 8; index++) begin
+        state = int'(value[4 * index +: 4]);
+        if (state != FUNCTION_STOPPED && state != FUNCTION_SAVED) begin
+          fail($sformatf("function %0d in state %0d after a failed DEVICE_SAVE", 8 * word + index, state));
+        end
+        function_state[8 * word + index] = state;
       end
     end
   endtask
@@ -2063,7 +2093,8 @@ module qsr_tb;
     end
   endfunction
 
-  // Take over what a successful restore wrote.
+  // Take over what a successful restore wrote. Each record moves to the queue of the command's function with the same
+  // place in the function, whichever function wrote the image.
   function automatic void apply_function_image(int function_index, longint unsigned base);
     logic [511:0] header;
     logic [511:0] beat;
@@ -2079,7 +2110,8 @@ module qsr_tb;
       for (int position = 0; position < count; position++) begin
         beat = host_beat(base + 64 * (index + position / RECORDS_PER_BEAT));
         field = beat[41 * (position % RECORDS_PER_BEAT) +: 41];
-        void'(new_record(int'(field[39:32]) * 4 + slice, field[40], field[31:0], core_cycle));
+        queue = (4 * function_index + int'(field[33:32])) * 4 + slice;
+        void'(new_record(queue, field[40], field[31:0], core_cycle));
       end
       index += record_beats(count);
     end
@@ -2341,13 +2373,11 @@ module qsr_tb;
     wait_axi_idle();
     axi_write_allowed = 1'b0;
     clear_injections();
+    // A failed SAVE wrote no image, so it marks no record saved, whatever state it leaves
     if (command_failed()) begin
       if (int'(last_status[7:4]) == ERROR_AXI) begin
         read_function_state(function_index, state);
         if (state != FUNCTION_STOPPED && state != FUNCTION_SAVED) fail($sformatf("function %0d in state %0d after a failed SAVE", function_index, state));
-        if (state == FUNCTION_SAVED) begin
-          for (int slice = 0; slice < 4; slice++) foreach (expected_records[slice][index]) record_saved[expected_records[slice][index]] = 1'b1;
-        end
         function_state[function_index] = state;
       end
       return;
@@ -2462,8 +2492,16 @@ module qsr_tb;
     wait_axi_idle();
     axi_write_allowed = 1'b0;
     clear_injections();
-    if (command_failed()) return;
+    if (command_failed()) begin
+      if (int'(last_status[7:4]) == ERROR_AXI) take_function_states();
+      return;
+    end
     check_device_image(image_address);
+
+    // Every record is saved and every function SAVED, so that DISCARD works per function
+    for (int slice = 0; slice < 4; slice++) foreach (expected_records[slice][index]) record_saved[expected_records[slice][index]] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int function_index = 0; function_index < 64; function_index++) function_state[function_index] = FUNCTION_SAVED;
     apb_check(ADDRESS_IMAGE_BEATS, 32'(beats));
     device_image_cycles = int'(last_w_edge - measure_start + 1);
     save_start_ns = longint'(real'(measure_start) * core_period_ns);
@@ -2510,7 +2548,7 @@ module qsr_tb;
     end
   endtask
 
-  // Stop or resume many functions back to back; a CMD write refused while the previous command runs is repeated.
+  // Stop, resume or discard many functions back to back; a CMD write refused while the previous command runs is repeated.
   // With release_at_stop, the held completions of a function are sent once its STOP has been taken, so the
   // queues that wait for them are STOPPING while the rest of their function is already STOPPED.
   bit release_at_stop = 1'b0;
@@ -2532,7 +2570,7 @@ module qsr_tb;
         function_state[function_index] = FUNCTION_STOPPING;
         /*verilator unroll_disable*/
         for (int index = 0; index < 16; index++) queue_state[function_index * 16 + index] = STOPPING;
-      end else begin
+      end else if (code == CMD_RESUME) begin
         mark_replay(function_index);
         mark_function_uncertain(function_index);
       end
@@ -2557,12 +2595,20 @@ module qsr_tb;
       end
       last_function = function_index;
     end
-    if (last_function >= 0) command_wait_work(code, last_function, ERROR_NONE);
+    // Only the last status can be read. A refused DISCARD leaves its function SAVED, which the state check shows.
+    if (last_function >= 0) command_wait_work(code, last_function, code == CMD_DISCARD ? ERROR_ANY : ERROR_NONE);
     /*verilator unroll_disable*/
     for (int function_index = 0; function_index < 64; function_index++) begin
       if (!functions[function_index]) continue;
-      if (code == CMD_STOP) finish_stop(function_index);
-      else finish_resume(function_index);
+      if (code == CMD_STOP) begin
+        finish_stop(function_index);
+      end else if (code == CMD_RESUME) begin
+        finish_resume(function_index);
+      end else begin
+        snapshot_records(function_index);
+        for (int slice = 0; slice < 4; slice++) foreach (expected_records[slice][index]) remove_pending(expected_records[slice][index]);
+        function_state[function_index] = FUNCTION_STOPPED;
+      end
     end
     check_function_states_work();
   endtask
@@ -2583,6 +2629,20 @@ module qsr_tb;
     command_many(CMD_RESUME, functions);
   endtask
 
+  // DISCARD of every SAVED function whose records are all saved, as a DEVICE_RESTORE needs after a DEVICE_SAVE
+  task automatic discard_all_work();
+    bit functions [64];
+    int unsaved;
+    /*verilator unroll_disable*/
+    for (int function_index = 0; function_index < 64; function_index++) begin
+      snapshot_records(function_index);
+      unsaved = outside_of_function(function_index);
+      for (int slice = 0; slice < 4; slice++) foreach (expected_records[slice][index]) unsaved += !record_saved[expected_records[slice][index]];
+      functions[function_index] = function_state[function_index] == FUNCTION_SAVED && unsaved == 0;
+    end
+    command_many(CMD_DISCARD, functions);
+  endtask
+
   // OPERATION SERVER
   // Commands and image checks run in one process, so that each is compiled once however often a run calls it.
   localparam int DO_STOP = 0;
@@ -2600,6 +2660,7 @@ module qsr_tb;
   localparam int DO_MSIX_WRITE = 12;
   localparam int DO_MSIX_CHECK = 13;
   localparam int DO_IMAGE_ADDRESS = 14;
+  localparam int DO_DISCARD_ALL = 15;
 
   typedef struct {
     int operation;
@@ -2653,6 +2714,7 @@ module qsr_tb;
           DO_MSIX_WRITE: msix_write_work(item.function_index, item.data);
           DO_MSIX_CHECK: msix_check_work(item.function_index);
           DO_IMAGE_ADDRESS: set_image_address_work(item.address);
+          DO_DISCARD_ALL: discard_all_work();
           default: fail($sformatf("bench: operation %0d", item.operation));
         endcase
         operation_done[item.id] = 1'b1;
@@ -2694,6 +2756,10 @@ module qsr_tb;
 
   task automatic resume_all();
     run_operation(DO_RESUME_ALL, 0, 0, 1'b0);
+  endtask
+
+  task automatic discard_all();
+    run_operation(DO_DISCARD_ALL, 0, 0, 1'b0);
   endtask
 
   task automatic command_run(int code, int function_index, int expected_error);
@@ -2990,6 +3056,7 @@ module qsr_tb;
       save_function(shadow_functions[index]);
       discard_function(shadow_functions[index]);
     end
+    discard_all();
     set_image_address(device_base);
     device_restore();
     read_all(OP_READ_CONTEXT);
@@ -3260,7 +3327,65 @@ module qsr_tb;
     function_traffic[second] = 1'b1;
     wait_cycles(200);
 
+    restore_into_other(3, 40, 5);
     quiesce_sweep();
+  endtask
+
+  // Records that a faulty design lost leave the model, so that the run goes on.
+  function automatic void forget_records(int queue);
+    for (int kind = 0; kind < 2; kind++) begin
+      foreach (pending_ids[queue * 2 + kind][position]) barrier_count[queue] -= record_barrier[pending_ids[queue * 2 + kind][position]];
+      pending_ids[queue * 2 + kind].delete();
+    end
+  endfunction
+
+  // The image of one function restored into another: contexts, handles and vectors land in the command's function,
+  // and a record of the image on its queue with the same place (queue 53 of function 3 is queue 645 of function 40).
+  task automatic restore_into_other(int source, int destination, int place);
+    logic [511:0] header;
+    int source_queue;
+    int destination_queue;
+    source_queue = source * 16 + place;
+    destination_queue = destination * 16 + place;
+    function_traffic[source] = 1'b0;
+    function_traffic[destination] = 1'b0;
+    for (int vector = 0; vector < 4; vector++) msix_write(4 * source + vector, random_128());
+
+    step($sformatf("RESTORE into another function: the image of function %0d with a doorbell of queue %0d, restored into function %0d",
+      source, source_queue, destination));
+    stop_function(source);
+    stop_function(destination);
+    send_doorbell_to(source_queue);
+    settle_records();
+    set_image_address(64'h0000_0001_0000_3000);
+    save_function(source);
+    discard_function(source);
+    restore_function(destination);
+    read_function(destination);
+    for (int vector = 0; vector < 4; vector++) msix_check(4 * destination + vector);
+    resume_function(destination);
+    wait_delivered(destination_queue);
+
+    step($sformatf("RESTORE into another function: the image's header names function %0d (CRC updated), the record still goes to queue %0d",
+      destination, destination_queue));
+    stop_function(destination);
+    send_doorbell_to(source_queue);
+    settle_records();
+    set_image_address(64'h0000_0001_0000_3800);
+    save_function(source);
+    discard_function(source);
+    header = host_beat(image_address);
+    header[47:40] = 8'(destination);
+    host_store(image_address, header);
+    restore_function(destination);
+    read_function(destination);
+    resume_function(destination);
+    wait_delivered(destination_queue);
+    forget_records(destination_queue);
+    resume_function(source);
+    wait_cycles(100);
+    function_traffic[source] = 1'b1;
+    function_traffic[destination] = 1'b1;
   endtask
 
   // Each round gives one local queue of every function in every slice the last open DMA of its slice, and sends
@@ -3732,7 +3857,10 @@ module qsr_tb;
     longint unsigned image_c;
     longint unsigned image_device;
     longint unsigned image_spare;
+    longint unsigned image_d;
+    longint unsigned image_e;
     logic [511:0] header;
+    int header_bits [6] = '{38, 60, 112, 255, 256, 511};
     target = 7;
     filler = 8;
     image_a = 64'h0000_0002_0000_0000;
@@ -3740,6 +3868,8 @@ module qsr_tb;
     image_c = 64'h0000_0002_0002_0000;
     image_device = 64'h0000_0002_0010_0000;
     image_spare = 64'h0000_0002_0020_0000;
+    image_d = 64'h0000_0002_0003_0000;
+    image_e = 64'h0000_0002_0004_0000;
     write_all_contexts();
     read_all(OP_READ_HANDLE);
     function_traffic[target] = 1'b0;
@@ -3794,6 +3924,31 @@ module qsr_tb;
     set_image_address(image_a);
     restore_function(target, ERROR_HEADER);
     host_store(image_a, header);
+
+    step("RESTORE of an image with a set header bit outside the defined fields (CRC updated) is refused with HEADER");
+    set_image_address(image_d);
+    save_function(target);
+    discard_function(target);
+    header = host_beat(image_d);
+    foreach (header_bits[index]) begin
+      host_store(image_d, header | (512'h1 << header_bits[index]));
+      restore_function(target, ERROR_HEADER);
+    end
+    host_store(image_d, header);
+
+    step("RESTORE of an image with more than 48 records in one slice is refused with HEADER, one with more than the free entries with NO_ROOM");
+    set_image_address(image_e);
+    record_image(target, image_e, 2, 49);
+    restore_function(target, ERROR_HEADER);
+    record_image(target, image_e, 1, 63);
+    restore_function(target, ERROR_HEADER);
+    if (shadow_depth < COUNT_LIMIT) begin
+      record_image(target, image_e, 2, shadow_depth + 1);
+      restore_function(target, ERROR_NO_ROOM);
+      record_image(target, image_e, 3, COUNT_LIMIT);
+      restore_function(target, ERROR_NO_ROOM);
+    end
+    set_image_address(image_a);
 
     step("AXI error on RESTORE (rresp SLVERR on beat 4), nothing changes");
     inject_r_error_beat = 4;
@@ -3857,6 +4012,20 @@ module qsr_tb;
     resume_function(target);
     quiesce();
 
+    step("DISCARD after a SAVE that ended with AXI: SAVE, a doorbell, a SAVE with bresp SLVERR; DISCARD is refused and the doorbell is delivered after RESUME");
+    stop_function(target);
+    set_image_address(image_b);
+    save_function(target);
+    send_doorbell_to(target * 16 + 6);
+    settle_records();
+    set_image_address(image_c);
+    inject_b_error_burst = 0;
+    save_function(target, ERROR_AXI);
+    discard_refused(target);
+    resume_function(target);
+    wait_delivered(target * 16 + 6);
+    quiesce();
+
     step("DR-03: a device image with records");
     background_traffic(50, 0, 1'b0);
     stop_all();
@@ -3869,11 +4038,22 @@ module qsr_tb;
     modify_device_image(image_device, 30);
 
     step("AXI error on DEVICE_SAVE (bresp SLVERR on the first burst): no write address after it, granted bursts end with zero beats");
+    set_image_address(image_c);
+    save_function(30);
+    send_doorbell_to(30 * 16 + 5);
+    settle_records();
     set_image_address(image_spare);
     inject_b_error_burst = 0;
     device_save(ERROR_AXI);
     note($sformatf("%0d write addresses offered after the error response (the last %0d cycles after it), %0d zero beats",
       aw_after_error, aw_error_delay, zero_beats_after_error));
+
+    step("DISCARD after a DEVICE_SAVE that ended with AXI is refused, and the doorbell that followed the SAVE of function 30 is delivered after RESUME");
+    discard_refused(30);
+    resume_function(30);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 16; index++) wait_delivered(30 * 16 + index);
+    stop_function(30);
     set_image_address(image_c);
     save_function(30);
     discard_function(30);
@@ -3916,6 +4096,62 @@ module qsr_tb;
     background_traffic(50, 20);
     wait_cycles(200);
   endtask
+
+  // A SAVE or DEVICE_SAVE that ended with an error leaves records that no image holds, so DISCARD must be refused.
+  task automatic discard_refused(int function_index);
+    int unsaved;
+    snapshot_records(function_index);
+    unsaved = 0;
+    for (int slice = 0; slice < 4; slice++) foreach (expected_records[slice][index]) unsaved += !record_saved[expected_records[slice][index]];
+    command_run(CMD_DISCARD, function_index, ERROR_ANY);
+    if (!command_failed()) begin
+      fail($sformatf("DISCARD of function %0d after a save that ended with an error succeeded and dropped %0d records that no image holds",
+        function_index, unsaved));
+      for (int slice = 0; slice < 4; slice++) foreach (expected_records[slice][index]) remove_pending(expected_records[slice][index]);
+      function_state[function_index] = FUNCTION_STOPPED;
+    end else if (int'(last_status[7:4]) != ERROR_BAD_STATE && int'(last_status[7:4]) != ERROR_RECORD_AFTER_SAVE) begin
+      fail($sformatf("DISCARD of function %0d after a save that ended with an error: error %0d, expected %0d or %0d", function_index,
+        last_status[7:4], ERROR_BAD_STATE, ERROR_RECORD_AFTER_SAVE));
+    end
+  endtask
+
+  // A function image written by the bench, with count doorbells for the function's queues in one slice, and random
+  // contexts, handles and vectors. Header, beat count, length and every beat CRC agree with the count.
+  function automatic void record_image(int function_index, longint unsigned base, int slice, int count);
+    logic [511:0] header;
+    logic [511:0] beat;
+    int beats;
+    int index;
+    beats = FUNCTION_FIXED_BEATS + record_beats(count);
+    header = '0;
+    header[31:0] = IMAGE_MAGIC;
+    header[35:32] = 4'(IMAGE_KIND_FUNCTION);
+    header[47:40] = 8'(function_index);
+    header[55:48] = 8'(shadow_depth);
+    header[64 + 8 * slice +: 8] = 8'(count);
+    header[111:96] = 16'(beats);
+    host_store(base, header);
+    index = 1;
+    beat = '0;
+    /*verilator unroll_disable*/
+    for (int position = 0; position < count; position++) begin
+      beat[41 * (position % RECORDS_PER_BEAT) +: 41] = {1'b0, 8'(4 * function_index + position % 4), new_record_data()};
+      if (position % RECORDS_PER_BEAT == RECORDS_PER_BEAT - 1 || position == count - 1) begin
+        host_store(base + 64 * index, beat);
+        index++;
+        beat = '0;
+      end
+    end
+    for (int beat_index = 0; beat_index < 4; beat_index++) begin
+      host_store(base + 64 * index, {random_128(), random_128(), random_128(), random_128()});
+      index++;
+    end
+    for (int beat_index = 0; beat_index < 4; beat_index++) begin
+      host_store(base + 64 * index, {224'd0, {4{8'h80}}, random_128(), random_128()});
+      index++;
+    end
+    host_store(base + 64 * index, {random_128(), random_128(), random_128(), random_128()});
+  endfunction
 
   // Send doorbells once a restore has read some of its image.
   task automatic doorbells_after_read(int queue, int count, int beats, int delay = 0);
@@ -4069,6 +4305,7 @@ module qsr_tb;
     ready_pattern = READY_TOGGLE;
     set_image_address(64'h0000_0003_0020_0000);
     device_save();
+    discard_all();
     set_image_address(base);
     device_restore();
     ready_pattern = READY_PERCENT;
@@ -4667,16 +4904,23 @@ module qsr_tb;
     save_function(target);
     resume_function(target);
 
-    step("DR-02: DEVICE_SAVE under full-rate port load");
+    step("DR-02: DEVICE_SAVE under full-rate port load, with function 9 SAVED and the others STOPPED before it");
     quiesce();
     background_traffic(100, 0, 1'b0);
     stop_all();
+    set_image_address(64'h0000_0007_0000_3000);
+    save_function(9);
     set_image_address(64'h0000_0007_0010_0000);
     accepted_before = accepted_requests[0] + accepted_requests[1] + accepted_requests[2] + accepted_requests[3];
     device_save();
     if (accepted_requests[0] + accepted_requests[1] + accepted_requests[2] + accepted_requests[3] - accepted_before < 200) begin
       fail("context port starved during the device save");
     end
+
+    step("DEVICE_SAVE leaves every function SAVED, so that DISCARD of function 7 succeeds");
+    check_function_states();
+    discard_function(7);
+    expect_function_state(7, FUNCTION_STOPPED);
     resume_all();
     function_traffic[target] = 1'b1;
     background_traffic(100, 30);
