@@ -1176,6 +1176,8 @@ module qsr_tb;
   longint write_error_cycle = -1;
   longint aw_offer_cycle = 0;
   longint w_offer_cycle = 0;
+  longint ar_offer_cycle = 0;
+  int held_offers [3];                  // cycles of core reset with an AW, W or AR offer still up
   int aw_after_error = 0;
   int axi_ready_low_waits [3];          // cycles with AW, W or AR valid and its ready low
   int aw_error_delay = 0;
@@ -1228,10 +1230,17 @@ module qsr_tb;
     end
   endfunction
 
+  // An address offered before a reset of the core alone stays offered until it is taken, and its burst is owed.
+  function automatic bit offered_before_reset(longint offer_cycle);
+    return axi_requests_blocked && offer_cycle < core_reset_fall + core_reset_lag;
+  endfunction
+
   function automatic void accept_aw(longint cycle);
     burst_t burst;
-    if (axi_requests_blocked) fail($sformatf("AW at %h issued after a reset aborted the command", m_axi_awaddr));
-    else if (!axi_write_allowed) fail($sformatf("AW at %h with no save in flight", m_axi_awaddr));
+    bit held;
+    held = offered_before_reset(aw_offer_cycle);
+    if (axi_requests_blocked && !held) fail($sformatf("AW at %h issued after a reset aborted the command", m_axi_awaddr));
+    else if (!axi_write_allowed && !held) fail($sformatf("AW at %h with no save in flight", m_axi_awaddr));
     check_burst("AW", m_axi_awid, m_axi_awaddr, int'(m_axi_awlen));
     if (write_error_cycle >= 0 && aw_offer_cycle > write_error_cycle) begin
       aw_after_error++;
@@ -1244,7 +1253,7 @@ module qsr_tb;
     burst.address = m_axi_awaddr;
     burst.length = int'(m_axi_awlen);
     burst.beat = 0;
-    burst.aborted = 1'b0;
+    burst.aborted = held;
     write_bursts.push_back(burst);
   endfunction
 
@@ -1261,8 +1270,12 @@ module qsr_tb;
     if (m_axi_wlast != (burst.beat == burst.length)) begin
       fail($sformatf("W beat %0d of %0d at %h: wlast %0d", burst.beat + 1, burst.length + 1, address, m_axi_wlast));
     end
+    // A beat offered before the reset acted keeps its data until it is taken, and every later beat is zero
     if (burst.aborted) begin
-      if (cycle + 1 > core_reset_fall + core_reset_lag && m_axi_wdata != '0) fail($sformatf("W beat at %h after the reset is not zero", address));
+      if (w_offer_cycle >= core_reset_fall + core_reset_lag && (m_axi_wdata != '0 || m_axi_wuser != ZERO_BEAT_CRC)) begin
+        fail($sformatf("W beat at %h offered after the reset: data %0s zero, wuser %h, expected %h", address,
+          m_axi_wdata == '0 ? "is" : "not", m_axi_wuser, ZERO_BEAT_CRC));
+      end
     end else if (write_error_cycle >= 0 && w_offer_cycle > write_error_cycle + ABORT_CYCLES) begin
       if (m_axi_wdata != '0 || m_axi_wuser != ZERO_BEAT_CRC) begin
         fail($sformatf("W beat at %h offered %0d cycles after an error response: data %0s zero, wuser %h, expected %h",
@@ -1293,8 +1306,10 @@ module qsr_tb;
 
   function automatic void accept_ar(longint cycle);
     burst_t burst;
-    if (axi_requests_blocked) fail($sformatf("AR at %h issued after a reset aborted the command", m_axi_araddr));
-    else if (!axi_read_allowed) fail($sformatf("AR at %h with no restore in flight", m_axi_araddr));
+    bit held;
+    held = offered_before_reset(ar_offer_cycle);
+    if (axi_requests_blocked && !held) fail($sformatf("AR at %h issued after a reset aborted the command", m_axi_araddr));
+    else if (!axi_read_allowed && !held) fail($sformatf("AR at %h with no restore in flight", m_axi_araddr));
     check_burst("AR", m_axi_arid, m_axi_araddr, int'(m_axi_arlen));
     burst.address = m_axi_araddr;
     burst.length = int'(m_axi_arlen);
@@ -1325,8 +1340,9 @@ module qsr_tb;
     bit ar_handshake;
     burst_t burst;
 
-    // output stability
-    if (!core_unsettled(cycle)) begin
+    // AMBA AXI4 A3.2.1: an offer stays, unchanged, until its handshake. A reset of the core alone is not the bus
+    // reset, so this holds across it. In test mode core_rst_n also clears the master's owed counts, as at power-up.
+    if (!(test_mode && core_unsettled(cycle))) begin
       if (previous_awvalid && !previous_aw_handshake) begin
         if (!m_axi_awvalid) fail("awvalid dropped before awready");
         else if (m_axi_awaddr != previous_awaddr || m_axi_awlen != previous_awlen || m_axi_awid != previous_awid) begin
@@ -1350,6 +1366,7 @@ module qsr_tb;
     // offers of a new address or beat
     if (m_axi_awvalid && (!previous_awvalid || previous_aw_handshake)) aw_offer_cycle = cycle;
     if (m_axi_wvalid && (!previous_wvalid || previous_w_handshake)) w_offer_cycle = cycle;
+    if (m_axi_arvalid && (!previous_arvalid || previous_ar_handshake)) ar_offer_cycle = cycle;
 
     if (m_axi_awvalid && !m_axi_awready) axi_ready_low_waits[0]++;
     if (m_axi_wvalid && !m_axi_wready) axi_ready_low_waits[1]++;
@@ -1464,7 +1481,13 @@ module qsr_tb;
     if (ctx_record_valid != '0) fail($sformatf("ctx_record_valid %b during core reset", ctx_record_valid));
     if (doorbell_ready != '0) fail($sformatf("doorbell_ready %b during core reset", doorbell_ready));
     if (completion_ready != '0) fail($sformatf("completion_ready %b during core reset", completion_ready));
-    if (m_axi_awvalid || m_axi_wvalid || m_axi_arvalid) fail("AXI valid during core reset");
+    // Only an offer made before the reset may still be up
+    if (m_axi_awvalid && (!previous_awvalid || previous_aw_handshake)) fail("new write address offered during core reset");
+    if (m_axi_wvalid && (!previous_wvalid || previous_w_handshake)) fail("new write beat offered during core reset");
+    if (m_axi_arvalid && (!previous_arvalid || previous_ar_handshake)) fail("new read address offered during core reset");
+    held_offers[0] += m_axi_awvalid;
+    held_offers[1] += m_axi_wvalid;
+    held_offers[2] += m_axi_arvalid;
     if (m_axi_bready || m_axi_rready) fail("AXI ready during core reset");
   endfunction
 
@@ -3931,6 +3954,7 @@ module qsr_tb;
     discard_function(target);
     header = host_beat(image_d);
     foreach (header_bits[index]) begin
+      note($sformatf("header bit %0d set", header_bits[index]));
       host_store(image_d, header | (512'h1 << header_bits[index]));
       restore_function(target, ERROR_HEADER);
     end
@@ -4122,6 +4146,8 @@ module qsr_tb;
     logic [511:0] beat;
     int beats;
     int index;
+    note($sformatf("function %0d image of %0d beats with %0d records in slice %0d", function_index,
+      FUNCTION_FIXED_BEATS + record_beats(count), count, slice));
     beats = FUNCTION_FIXED_BEATS + record_beats(count);
     header = '0;
     header[31:0] = IMAGE_MAGIC;
@@ -4369,6 +4395,129 @@ module qsr_tb;
     msix_check(vector);
   endtask
 
+  // Each read is set up on the pins, and core_rst_n falls offset core cycles after the setup phase, so that some
+  // offsets cut the answer on its way back through the crossing.
+  longint cut_reset_cycle = 0;
+  bit cut_reset_done = 1'b0;
+
+  task automatic read_cut_by_reset(int first_offset, int last_offset);
+    logic [31:0] data;
+    bit error;
+    bit ended;
+    int wrong;
+    int errors;
+    string listed;
+    wrong = 0;
+    errors = 0;
+    listed = "";
+    /*verilator unroll_disable*/
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0033);
+      irq_enable_model = 32'h0000_0033;
+      while (apb_requests.size() > 0 || apb_psel) @(negedge apb_clk);
+      @(posedge apb_clk);
+      #0.1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = ADDRESS_IRQ_ENABLE;
+      cut_reset_cycle = core_cycle + offset - 1;
+      cut_reset_done = 1'b0;
+      fork
+        begin
+          while (core_cycle < cut_reset_cycle) @(negedge core_clk);
+          core_reset_assert();
+          cut_reset_done = 1'b1;
+        end
+      join_none
+      @(posedge apb_clk);
+      #0.1;
+      apb_penable = 1'b1;
+      ended = 1'b0;
+      data = '0;
+      error = 1'b0;
+      /*verilator unroll_disable*/
+      for (int waited = 0; waited < 100; waited++) begin
+        @(negedge apb_clk);
+        if (apb_pready) begin
+          ended = 1'b1;
+          data = apb_prdata;
+          error = apb_pslverr;
+          break;
+        end
+      end
+      @(posedge apb_clk);
+      #0.1;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      while (!cut_reset_done) @(negedge core_clk);
+      while (core_cycle < core_reset_fall + 20) @(negedge core_clk);
+      core_reset_release();
+      while (core_cycle < core_reset_rise + core_reset_lag + 4) @(negedge core_clk);
+      errors += ended && error;
+      if (!ended || (!error && data != 32'h0000_0033)) begin
+        if (wrong < 4) listed = {listed, ended ? $sformatf("; offset %0d: pslverr 0, data %h", offset, data)
+          : $sformatf("; offset %0d: no pready in 100 cycles", offset)};
+        wrong++;
+      end
+    end
+    note($sformatf("IRQ_ENABLE reads cut by core_rst_n at offsets %0d to %0d: %0d ended with pslverr", first_offset, last_offset, errors));
+    if (wrong > 0) fail($sformatf("%0d IRQ_ENABLE reads cut by core_rst_n ended without pslverr and without 00000033%0s", wrong, listed));
+  endtask
+
+  // The ready of one channel (0 AW, 1 W, 2 AR) is low when core_rst_n falls. The AW and AR readies rise in the reset,
+  // so the address is taken there and its burst is owed. The W ready rises after the reset.
+  task automatic offer_across_reset(int channel);
+    int held_before;
+    held_before = held_offers[channel];
+    background_traffic(60, 0, 1'b0);
+    stop_function(9);
+    spaced_doorbells(9 * 16 + 4, 2, 2);
+    settle_records();
+    set_image_address(64'h0000_0004_0000_C000);
+    if (channel == 2) begin
+      save_function(9);
+      discard_function(9);
+    end
+    wait_axi_idle();
+    if (channel == 0) aw_ready_percent = 0;
+    if (channel == 1) w_ready_hold_until = core_cycle + 1000000;
+    if (channel == 2) ar_ready_percent = 0;
+    if (channel == 2) begin
+      prepare_axi(1'b0, image_address, FUNCTION_FIXED_BEATS + 4 * record_beats(shadow_depth));
+      command_issue(CMD_RESTORE, 9);
+    end else begin
+      snapshot_records(9);
+      prepare_axi(1'b1, image_address, FUNCTION_FIXED_BEATS + 4 * record_beats(shadow_depth));
+      command_issue(CMD_SAVE, 9);
+    end
+    /*verilator unroll_disable*/
+    for (int waited = 0; waited < 3000; waited++) begin
+      @(negedge core_clk);
+      if (channel == 0 ? m_axi_awvalid : channel == 1 ? m_axi_wvalid : m_axi_arvalid) break;
+    end
+    wait_cycles(2);
+    fork
+      begin
+        wait (!core_rst_n);
+        if (channel == 1) begin
+          wait (core_rst_n);
+          wait_cycles(core_reset_lag + 6);
+          w_ready_hold_until = 0;
+        end else begin
+          wait_cycles(core_reset_lag + 8);
+          aw_ready_percent = 100;
+          ar_ready_percent = 100;
+        end
+      end
+    join_none
+    core_reset_pulse(11, 1'b0);
+    wait_axi_idle();
+    note($sformatf("AW, W and AR offers held in %0d, %0d and %0d cycles of core reset so far", held_offers[0], held_offers[1],
+      held_offers[2]));
+    if (held_offers[channel] == held_before) fail($sformatf("no %0s offer was up during the core reset", channel == 0 ? "AW" : channel == 1 ? "W" : "AR"));
+  endtask
+
   task automatic run_core_reset();
     int target;
     int status;
@@ -4435,6 +4584,21 @@ module qsr_tb;
     save_function(9);
     bus_owed_at_save = 1'b0;
     resume_function(9);
+    background_traffic(100, 40);
+    wait_cycles(200);
+
+    step("a read of IRQ_ENABLE cut by core_rst_n 4 to 20 core cycles after its setup phase ends with pslverr or with the register's value");
+    traffic_on = 1'b0;
+    quiesce();
+    wait_axi_idle();
+    read_cut_by_reset(4, 20);
+
+    step("AMBA AXI4 A3.2.1: a write address waiting on a low awready stays offered through core_rst_n, is taken in the reset, and its burst ends after it");
+    offer_across_reset(0);
+    step("AMBA AXI4 A3.2.1: a write beat waiting on a low wready stays offered, unchanged, through core_rst_n, and the burst ends after it");
+    offer_across_reset(1);
+    step("AMBA AXI4 A3.2.1: a RESTORE's read address waiting on a low arready stays offered through core_rst_n, and its beats are taken after it");
+    offer_across_reset(2);
     background_traffic(100, 40);
     wait_cycles(200);
 
@@ -4566,6 +4730,63 @@ module qsr_tb;
     apb_check(ADDRESS_SCRATCH, 32'h0);
   endtask
 
+  // An ID read driven on the pins with its setup phase inside the APB reset: from the middle of the reset (setup_cycle
+  // below zero), or in cycle 1 or 2 after apb_rst_n rises. It is held in its access phase until apb_pready.
+  task automatic apb_read_across_reset(int setup_cycle);
+    bit ended;
+    bit error;
+    logic [31:0] data;
+    while (apb_requests.size() > 0 || apb_psel) @(negedge apb_clk);
+    apb_reset_assert();
+    if (setup_cycle < 0) begin
+      repeat (6) @(negedge apb_clk);
+    end else begin
+      repeat (20) @(negedge apb_clk);
+      apb_reset_release();
+      repeat (setup_cycle - 1) @(posedge apb_clk);
+    end
+    @(posedge apb_clk);
+    #0.1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDRESS_ID;
+    apb_last_setup = apb_cycle;
+    @(posedge apb_clk);
+    #0.1;
+    apb_penable = 1'b1;
+    if (setup_cycle < 0) begin
+      while (apb_cycle < apb_reset_fall + 20) @(negedge apb_clk);
+      apb_reset_release();
+    end
+    ended = 1'b0;
+    error = 1'b0;
+    data = '0;
+    /*verilator unroll_disable*/
+    for (int waited = 0; waited < 60; waited++) begin
+      @(negedge apb_clk);
+      if (apb_pready) begin
+        ended = 1'b1;
+        error = apb_pslverr;
+        data = apb_prdata;
+        break;
+      end
+    end
+    @(posedge apb_clk);
+    #0.1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (!ended) begin
+      fail($sformatf("an ID read set up in cycle %0d from the rise of apb_rst_n got no apb_pready within 60 cycles", apb_last_setup - apb_reset_rise));
+    end else if (error || data != ID_VALUE) begin
+      fail($sformatf("an ID read set up in cycle %0d from the rise of apb_rst_n ended with pslverr %0d and data %h", apb_last_setup - apb_reset_rise,
+        error, data));
+    end else begin
+      note($sformatf("an ID read set up in cycle %0d from the rise of apb_rst_n ended in cycle %0d", apb_last_setup - apb_reset_rise,
+        apb_cycle - apb_reset_rise));
+    end
+  endtask
+
   task automatic run_apb_reset();
     logic [31:0] value;
     int target;
@@ -4610,6 +4831,12 @@ module qsr_tb;
     resume_function(target);
     function_traffic[target] = 1'b1;
     wait_cycles(200);
+
+    step("apb_rst_n: an ID read set up and held in its access phase inside the reset ends with the ID once the APB logic is out of reset");
+    apb_read_across_reset(-1);
+    step("apb_rst_n: ID reads set up in the first and in the second cycle after apb_rst_n rises end with the ID");
+    apb_read_across_reset(1);
+    apb_read_across_reset(2);
 
     step("test mode: apb_rst_n with test_mode high acts one cycle after the pin, in both directions, and the core keeps its registers");
     apb_write(ADDRESS_SCRATCH, 32'hA5A5_0002);
