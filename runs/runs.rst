@@ -1114,6 +1114,16 @@ that far, and DRC is not run before detailed routing.
      - \-
      - \-
      - top-ir-bit-columns
+   * - 122
+     - ``qsr_slice``, commit 8cac193 (the post-freeze fixes) from an empty build folder, gate-copy clock tree, eight threads, through the ECO stage, final, abstract and views (2 h 40 min)
+     - global route 4 overflow, setup repair -173.0 -> +0.1 ps; route 39,899 -> 0 violations in 9 iterations, -64.6 ps, TNS -5.55 ns, hold -25.1 ps, 271 slew pins on its extraction; ECO kept: -53.3 ps, TNS -0.45 ns, hold +9.2 ps, 22 slew pins; sign-off OPEN on slack, electrical and die area, port skew 45.9 ps passes (``runs/signoff.csv``)
+     - -53.3 (sign-off)
+     - -0.47 (sign-off)
+     - +9.2 (sign-off)
+     - 4 (route, derated)
+     - 0 (router and sign-off)
+     - 9,381 (final)
+     - restore-and-reset-fixes
 
 Run 7 gave the timing and abstract views that the top of run 14 uses. Run 16
 is the first slice to meet the target, after the RTL changes that the paths of

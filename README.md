@@ -65,7 +65,15 @@ each column its own copy of the buses' select, because one register fanned
 out along the strip cost 470 ps at placement (run 99). The third (commit
 6170bb6) lets the merge's assertions wait for a reset, because they fired
 before the first reset in the sign-off's gate-level runs from all ones
-(run 110). The outlines at freeze are:
+(run 110). The fourth (commits f11c62d to 206fceb) mends seven faults seen
+at the top's ports: a RESTORE into another function than the image's, a
+DISCARD after a save that ended with an error, the function states after
+DEVICE_SAVE, the restore header's unused bits and counts above 48, an APB
+access set up during the APB reset, a core-register read cut by a core
+reset, and AXI offers withdrawn by a reset of the core alone. Each has a
+bench case that failed before its mend, and all twelve runs pass at depths
+16, 32 and 48 (`runs/restore-and-reset-fixes.rst`). The outlines at freeze
+are:
 
 | level | die (um) | area (um2) | note |
 |---|---|---|---|
