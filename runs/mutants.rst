@@ -336,3 +336,30 @@ commands. These comparisons cover the bench's stimulus only, so the six
 remain readings, not proofs. The tool's own proofs were stopped at their
 CPU limit, and no bench step was added, because none of the six changes
 behaviour at the top's ports.
+
+Post-freeze fixes
+-----------------
+
+On the mended RTL (commit 6cdac90, with the new bench cases),
+``signoff run signoff/qsr_top.toml --only lock,design,bench,coverage,mutants``
+passes: all 26 of 30 and control 18 of 20, with the survivors 2, 11, 24, 27,
+93 and 96 read above. The slice's sign-off of run 122 gives all 28 of 30 (27
+by ``qsr_tb`` alone) and control 18 of 20 (17 by ``qsr_tb`` alone, two more
+proved equivalent). Its survivors are 10, 90 and 104, read above, and one new
+to this draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant (draw)
+     - change
+     - why the ports do not show it, by reading the RTL
+   * - slice 15 (all)
+     - ``qsr_shadow.sv`` line 265: ``act_source == source`` stuck at 1 in
+       ``act_skip``
+     - every record that follows one in the act stage waits one more cycle,
+       so the slice handles one record every two cycles. Order and content
+       stay the same, and the interface gives the slice's record rate only as
+       a maximum, so no bench step can fail it on the specification.
+
+This is a reading, not a proof, and stays listed as a weakness of the bench.

@@ -15,6 +15,14 @@ hardened copies of `qsr_slice` under the top `qsr_top`, with 30 SRAM macros.
 The design is **not signed off**. The RTL is frozen, and the last complete
 pass of both levels is run 64. Since then:
 
+- Seven faults found at the top's ports after freeze are mended (the fourth
+  post-freeze change below), and both levels were laid out again from
+  synthesis on the mended RTL. The slice (run 122, commit 8cac193, with the
+  gate-copy clock tree) passes routing, DRC, LVS, IR, hold (+9.2 ps),
+  equivalence, gate-level simulation, bench, coverage, mutants and, for the
+  first time, port skew (45.9 ps against 50 ps). It is OPEN on setup
+  (-53.3 ps at 39 endpoints), slew at 22 pins and die area. The top (run
+  123, on run 122's early views) TOPSTATUS
 - The slice was rebuilt from an empty build folder on a new machine (run
   110, commit c3bf252, with its own clock trunk). Its sign-off passes
   routing, DRC, LVS, IR, hold (+12.0 ps) and equivalence, and is open on
@@ -91,19 +99,19 @@ macro views, so every timing figure is an estimate.
 | target | limit | measured | run |
 |---|---|---|---|
 | context read latency at full request rate | 5 cycles | 5 | bench, all runs (`signoff run --only bench`) |
-| device image, command to last beat | 499 cycles | 498 for the longest image at depth 16 (473 beats, every shadow full), 494 and 499 at depths 32 and 48, on the frozen RTL | `make image-cycles` on commit 9db6745, `runs/bench-fr1-readies.rst` |
-| bench run time, twelve runs | 40 s | 15.5 s (top) and 15.4 s (slice) of RTL simulation, with the FR-1 steps | `signoff run --only bench` on the frozen RTL, `runs/mutants.rst` |
+| device image, command to last beat | 499 cycles | 498 for the longest image at depth 16 (473 beats, every shadow full), 494 and 499 at depths 32 and 48, on the mended RTL | `make image-cycles` on commit 6cdac90, `runs/restore-and-reset-fixes.rst` |
+| bench run time, twelve runs | 40 s | 35.0 s of RTL simulation at depth 16 with the post-freeze cases, run one after another (15.5 s before them) | the twelve runs of `make image-cycles`' depth-16 build on commit 6cdac90 |
 | line and branch coverage | 90% | top 98.09% and 98.44%, slice 100% and 100% | `signoff run --only coverage` on commit 9db6745 (top), sign-off of run 66 (slice) |
-| mutants, all / control | 26 of 30, 14 of 20 | top 26 and 18 on the frozen RTL, six survivors argued; slice 30 and 18 (commit fc22710) | `signoff run --only mutants`, `runs/mutants.rst` |
-| slice cells at synthesis | 43,300 planned (about 26,000 estimated), at most 87,000 | 43,306 at `SHADOW_DEPTH` 16 | `make slice-synth` |
-| top cells at synthesis | 53,000 planned (about 17,000 estimated), at most 106,000 | 59,564 on the frozen RTL | `make top-netlist` on commit 207aaae |
+| mutants, all / control | 26 of 30, 14 of 20 | top 26 and 18 on the mended RTL, six survivors argued; slice 28 and 18, survivors argued | `signoff run --only mutants` on commit 6cdac90 and run 122's sign-off, `runs/mutants.rst` |
+| slice cells at synthesis | 43,300 planned (about 26,000 estimated), at most 87,000 | 42,968 at `SHADOW_DEPTH` 16 | `make slice-synth`, run 122 |
+| top cells at synthesis | 53,000 planned (about 17,000 estimated), at most 106,000 | 63,270 on the mended RTL | `make top-netlist`, run 123 |
 | slice utilisation | 54% | 45% committed, 46.4% placed; at 54% global route overflows by 25,450 | runs 50 and 43, `runs/slice-route-capacity.rst` |
 | top free-area utilisation | 52% | 29.2% placed in bit columns, core 503.28 x 252.72 um (12.7% in the first pass) | run 116, `runs/top-fanout-trees.rst` |
 | channels between slices | at most 12 um | 11.232 um; 0.864 um overflowed by 345,891 (run 70) | run 78, `runs/top-bit-columns.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
-| slice setup slack, slow corner, `func` | 0 | -25.2 ps by the sign-off command (28 endpoints, 0.16 ns); hold met (+12.0 ps); run 66: -39.4 and -10.8 ps; run 64: -395.3 and -14.5 ps | run 110, `signoff run`, `runs/signoff.csv` |
+| slice setup slack, slow corner, `func` | 0 | -53.3 ps by the sign-off command (39 endpoints, 0.47 ns); hold met (+9.2 ps); run 110 (own trunk): -25.2 and +12.0 ps; run 64: -395.3 and -14.5 ps | run 122, `signoff run`, `runs/signoff.csv` |
 | top setup slack, slow corner, `func` | 0 | -351.7 ps by the sign-off command on run 64 (first pass); in bit columns -12.3 ps, TNS -28 ps, hold -36.4 ps at global route after the tree and its repair (run 112, files on their side), not extracted | runs 64 and 112, `runs/top-fanout-trees.rst` |
-| slice clock insertion, slow corner | 250 ps | 390.9 to 493.6 ps on sign-off's extraction (run 66); 280.9 to 323.7 ps at global route with gate copies and the leaves balanced (run 107, not extracted) | runs 66 and 107, `runs/slice-clock-pin.rst`, `runs/slice-clock-copies.rst` |
+| slice clock insertion, slow corner | 250 ps | 390.9 to 493.6 ps on sign-off's extraction (run 66); 280.9 to 323.7 ps at global route with gate copies and the leaves balanced (run 107, not extracted); 251.8 to 348.7 ps at the leaves at global route of run 122, whose sign-off meets port skew (45.9 ps) with a clock skew of 74.3 ps, insertion not measured on its extraction | runs 66, 107 and 122, `runs/slice-clock-pin.rst`, `runs/slice-clock-copies.rst` |
 | SLVT share of cells | at most 35% | slice 14.3%, top 13.9%, final | `make check-targets` on run 64 |
 | flat timing across the slices | 0 | with both levels' SDC translated: slow setup -395.9 ps (a context port into slice 2) and -395.3 ps inside the slices, hold -38.6 ps; fast setup -109.5 ps, hold -75.8 ps | `make flat-timing` on run 64, `runs/flat-timing.rst` |
 | flops behind clock gates | at least 85% | slice 99.5%, top 97.4%, final | `make check-targets` on run 64 |
