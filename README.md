@@ -8,9 +8,9 @@ of 64 functions, or of the whole device, to host memory over a 512-bit AXI4
 master at one beat per cycle. It is implemented on ASAP7 at 1.0 GHz as four
 hardened copies of `qsr_slice` under the top `qsr_top`, with 30 SRAM macros.
 
-![qsr_top placed in bit columns (run 116 of runs/runs.rst, run 110's early slice views): a 2 : 1 core of 503 x 253 um as wide as the row of slices, the eight staging register files upright along the north edge over their columns, lane 2's at the west edge of its column, the MSI-X halves at the far west; the merge's cells gather over the western three slices, cells coloured by unit](doc/pictures/qsr_top_place.png)
+![qsr_top placed in bit columns (run 123 of runs/runs.rst, run 122's early slice views): a 2 : 1 core of 503 x 253 um as wide as the row of slices, the eight staging register files upright along the north edge over their columns, lane 2's at the west edge of its column, the MSI-X halves at the far west; the merge's cells gather over the western three slices, cells coloured by unit](doc/pictures/qsr_top_place.png)
 
-![qsr_slice placed at 45% with the 256-bit lanes (runs 61 and 64): the context bank and the descriptor store in one column on the west edge, the macros 2.16 um apart, pins black, cells coloured by unit](doc/pictures/qsr_slice_place.png)
+![qsr_slice placed at 45% with the 256-bit lanes (run 122): the context bank and the descriptor store in one column on the west edge, the macros 2.16 um apart, pins black, cells coloured by unit](doc/pictures/qsr_slice_place.png)
 
 The design is **not signed off**. The RTL is frozen, and the last complete
 pass of both levels is run 64. Since then:
