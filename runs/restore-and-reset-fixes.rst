@@ -131,5 +131,8 @@ Weaknesses left
   APB reset is answered after the reset as a new access, so it can take
   effect twice. The interface allows this ("a write may or may not take
   effect"), and no case checks it.
-- The acknowledged word and error now have no reset. The four-state check
-  runs on the netlists of the layout below, not on the RTL.
+- The acknowledged word and error now have no reset, and the AXI valids
+  reset only with the bus. The four-state check of the synthesised top
+  (``make xcheck``, in CI on commit 526a212) finds no control output unknown
+  in 400 core cycles after reset. It has not been run on the final netlists
+  of this layout pass.
