@@ -136,3 +136,50 @@ Weaknesses left
   (``make xcheck``, in CI on commit 526a212) finds no control output unknown
   in 400 core cycles after reset. It has not been run on the final netlists
   of this layout pass.
+
+Layout pass
+-----------
+
+Both levels were built from an empty build folder on commit 8cac193. The
+slice ran on eight threads (run 122), and the top on seven threads up to its
+global route with run 122's early views (run 123).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice, run 122
+     - top, run 123
+   * - cells at synthesis
+     - 42,968 (run 110: 43,301)
+     - 63,270
+   * - global route overflow
+     - 4
+     - 1,115 (run 116: 1,826)
+   * - setup after the repair at global route
+     - +0.1 ps
+     - -94.0 ps, TNS -77.3 ns (run 116: -53.6 ps, -19.7 ns)
+   * - detailed route
+     - 39,899 to 0 violations in 9 iterations
+     - 45,609 to 0 violations in 7 iterations
+   * - after the ECO stage
+     - -53.3 ps, TNS -0.45 ns, hold +9.2 ps, 22 slew pins
+     - still running when the pass was landed
+   * - sign-off
+     - OPEN: setup, slew, die area; port skew 45.9 ps now met
+     - not run
+
+The top's global route with its repair took 2 h 4 min, against about an
+hour in run 116. The log shows the first round's setup repair ending within
+35 minutes. The hold repair on global-route parasitics and the second round
+took the rest, and the hold repair added only 2 and 13 buffers. Run 124
+repeated the stage from run 123's tree with one round and no hold repair, in
+40 minutes, with hold left at -67.5 ps for the ECO stage, which repairs hold
+on extracted parasitics. The committed flow still runs both rounds with hold
+repair, since run 124 was not routed in detail.
+
+The top's setup after global route is 40 ps and 57 ns of TNS worse than run
+116's, from the same floorplan. The worst endpoints after repair are the AXI
+master's owed-beat counter (fed by ``m_axi_awready``), the merge's column
+data and the CRC's partial sums. The paths were not traced further in this
+pass.

@@ -22,7 +22,13 @@ pass of both levels is run 64. Since then:
   equivalence, gate-level simulation, bench, coverage, mutants and, for the
   first time, port skew (45.9 ps against 50 ps). It is OPEN on setup
   (-53.3 ps at 39 endpoints), slew at 22 pins and die area. The top (run
-  123, on run 122's early views) TOPSTATUS
+  123, on run 122's early views) places at -18.0 ps and routes globally
+  with 1,115 overflow, and after two rounds of repair reads -94.0 ps, TNS
+  -77.3 ns and hold +7.6 ps. Its detailed route went from 45,609 violations to none in seven
+  iterations (twelve threads, about an hour), the first bit-column top to route
+  clean. Its ECO stage was still running when this pass was landed, so
+  the top's final stage and sign-off were not run on the mended RTL
+  (`runs/restore-and-reset-fixes.rst`).
 - The slice was rebuilt from an empty build folder on a new machine (run
   110, commit c3bf252, with its own clock trunk). Its sign-off passes
   routing, DRC, LVS, IR, hold (+12.0 ps) and equivalence, and is open on
@@ -91,9 +97,9 @@ are:
 ## Targets
 
 Figures come from the runs named in `runs/runs.rst`. Run 64 is the last
-complete pass of both levels, run 110 the slice's last sign-off, runs 111 to
-116 the top in bit columns with fanout trees, and run 107 the slice's tree
-with gate copies at global route. Memory timing rests on the kit's typical-only
+complete pass of both levels, run 122 the slice's last sign-off (on the
+mended RTL), runs 111 to 116 the top in bit columns with fanout trees, and
+run 123 the top on the mended RTL up to its detailed route. Memory timing rests on the kit's typical-only
 macro views, so every timing figure is an estimate.
 
 | target | limit | measured | run |
@@ -110,7 +116,7 @@ macro views, so every timing figure is an estimate.
 | channels between slices | at most 12 um | 11.232 um; 0.864 um overflowed by 345,891 (run 70) | run 78, `runs/top-bit-columns.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
 | slice setup slack, slow corner, `func` | 0 | -53.3 ps by the sign-off command (39 endpoints, 0.47 ns); hold met (+9.2 ps); run 110 (own trunk): -25.2 and +12.0 ps; run 64: -395.3 and -14.5 ps | run 122, `signoff run`, `runs/signoff.csv` |
-| top setup slack, slow corner, `func` | 0 | -351.7 ps by the sign-off command on run 64 (first pass); in bit columns -12.3 ps, TNS -28 ps, hold -36.4 ps at global route after the tree and its repair (run 112, files on their side), not extracted | runs 64 and 112, `runs/top-fanout-trees.rst` |
+| top setup slack, slow corner, `func` | 0 | -351.7 ps by the sign-off command on run 64 (first pass); on the mended RTL -94.0 ps, TNS -77.3 ns, hold +7.6 ps at global route after repair (run 123); in bit columns -12.3 ps, TNS -28 ps, hold -36.4 ps at global route after the tree and its repair (run 112, files on their side), not extracted | runs 64, 112 and 123, `runs/top-fanout-trees.rst` |
 | slice clock insertion, slow corner | 250 ps | 390.9 to 493.6 ps on sign-off's extraction (run 66); 280.9 to 323.7 ps at global route with gate copies and the leaves balanced (run 107, not extracted); 251.8 to 348.7 ps at the leaves at global route of run 122, whose sign-off meets port skew (45.9 ps) with a clock skew of 74.3 ps, insertion not measured on its extraction | runs 66, 107 and 122, `runs/slice-clock-pin.rst`, `runs/slice-clock-copies.rst` |
 | SLVT share of cells | at most 35% | slice 14.3%, top 13.9%, final | `make check-targets` on run 64 |
 | flat timing across the slices | 0 | with both levels' SDC translated: slow setup -395.9 ps (a context port into slice 2) and -395.3 ps inside the slices, hold -38.6 ps; fast setup -109.5 ps, hold -75.8 ps | `make flat-timing` on run 64, `runs/flat-timing.rst` |
@@ -118,8 +124,8 @@ macro views, so every timing figure is an estimate.
 | standard-cell idle power | at most 15% of full-rate save | 9.17% on the final netlists with their clock trees (6.010 of 65.558 mW); 4.42% on the synthesised netlists | `make idle-power` on run 64, `runs/idle-power.rst` |
 | scan chains | every chain shifts | 21 of 21 through the top's ports, 3,070 shift cycles | `make scan-shift` on run 64's final netlists, `runs/scan-shift.rst` |
 | control outputs after reset | none unknown | none unknown in 400 core cycles, final netlists | `make four-state` on run 64, `runs/xcheck.rst` |
-| top global route | no overflow | none after the tree with the files on their side (runs 101 and 112); with the files upright 664 on the placed top (run 116), nearly all at lane 2's file | runs 112 and 116, `runs/top-fanout-trees.rst` |
-| top detailed route | no violation | 56 after 13 iterations with the files upright, no repair, stopped (run 118); 6,676 after 20 iterations with the files on their side, all but three at the files' pins on M4 (run 112); 1 on the first-pass floorplan (run 64) | runs 64, 112 and 118, `runs/top-fanout-trees.rst` |
+| top global route | no overflow | 1,115 after the tree on the mended RTL (run 123); none after the tree with the files on their side (runs 101 and 112); with the files upright 664 on the placed top (run 116), nearly all at lane 2's file | runs 112, 116 and 123, `runs/top-fanout-trees.rst` |
+| top detailed route | no violation | none after 7 iterations on the mended RTL (run 123); 56 after 13 iterations with the files upright, no repair, stopped (run 118); 6,676 after 20 iterations with the files on their side, all but three at the files' pins on M4 (run 112); 1 on the first-pass floorplan (run 64) | runs 64, 112, 118 and 123, `runs/top-fanout-trees.rst` |
 | slice global route | no overflow | 3 with a quarter of the tracks kept free, at 45% (162 with the slice's own trunk, run 92; none with clock nets from M4, run 107) | runs 66 and 107 |
 | slice detailed route | no violation | none after the ECO stage, confirmed by sign-off | runs 68 and 110, `signoff run` |
 | static IR drop per rail | 2.5% (top 2.0%, slice 0.5%) | top 3.34% on VDD and 3.26% on VSS at the north staging register files, with each bump fed along its 16 um pad; slice 0.27% | run 64, `signoff run` (DR-12) |
@@ -213,8 +219,9 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   the flops see 280.9 to 323.7 ps and the port registers lie within -31.0
   and +34.5 ps of their mean at the fast corner, with no overflow, setup met
   and hold -9.1 ps before the ECO. The far half of the slice alone needs
-  about 314 ps there, so the budget is still missed. None of this has been
-  routed in detail or extracted.
+  about 314 ps there, so the budget is still missed. Routed and signed off
+  in run 122, the tree meets port skew (45.9 ps) and leaves a clock skew of
+  74.3 ps; its insertion on the extraction has not been measured.
 - The bit-column top does not yet route clean. On their side the register
   files' pins cannot be reached on M4 without breaking its rules (run 112),
   and upright they block M1 to M4 over 28 um of the strip where about 2,000
