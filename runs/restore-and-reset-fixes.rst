@@ -162,6 +162,9 @@ global route with run 122's early views (run 123).
    * - detailed route
      - 39,899 to 0 violations in 9 iterations
      - 45,609 to 0 violations in 7 iterations
+   * - routed, on the ECO stage's extraction
+     - -64.6 ps, TNS -5.55 ns, hold -25.1 ps, 271 slew pins
+     - -127.5 ps, TNS -141.0 ns, hold -3.3 ps, 569 slew pins
    * - after the ECO stage
      - -53.3 ps, TNS -0.45 ns, hold +9.2 ps, 22 slew pins
      - still running when the pass was landed

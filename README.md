@@ -26,9 +26,10 @@ pass of both levels is run 64. Since then:
   with 1,115 overflow, and after two rounds of repair reads -94.0 ps, TNS
   -77.3 ns and hold +7.6 ps. Its detailed route went from 45,609 violations to none in seven
   iterations (twelve threads, about an hour), the first bit-column top to route
-  clean. Its ECO stage was still running when this pass was landed, so
-  the top's final stage and sign-off were not run on the mended RTL
-  (`runs/restore-and-reset-fixes.rst`).
+  clean. Its extraction reads -127.5 ps, TNS -141.0 ns, hold -3.3 ps and 569
+  slew pins before the ECO stage, which was still running when this pass
+  was landed, so the top's final stage and sign-off were not run on the
+  mended RTL (`runs/restore-and-reset-fixes.rst`).
 - The slice was rebuilt from an empty build folder on a new machine (run
   110, commit c3bf252, with its own clock trunk). Its sign-off passes
   routing, DRC, LVS, IR, hold (+12.0 ps) and equivalence, and is open on
