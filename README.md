@@ -24,9 +24,9 @@ pass of both levels is run 64. Since then:
   (-53.3 ps at 39 endpoints), slew at 22 pins and die area. The top (run
   123, on run 122's early views) places at -18.0 ps and routes globally
   with 1,115 overflow, and after two rounds of repair reads -94.0 ps, TNS
-  -77.3 ns and hold +7.6 ps. Its detailed route went from 45,609 violations to none in seven
-  iterations (twelve threads, about an hour), the first bit-column top to route
-  clean. Its extraction reads -127.5 ps, TNS -141.0 ns, hold -3.3 ps and 569
+  -77.3 ns and hold +7.6 ps. Its detailed route went from 45,609
+  violations to none in seven iterations (twelve threads, about an hour),
+  the first bit-column top to route clean. Its extraction reads -127.5 ps, TNS -141.0 ns, hold -3.3 ps and 569
   slew pins before the ECO stage, which was still running when this pass
   was landed, so the top's final stage and sign-off were not run on the
   mended RTL (`runs/restore-and-reset-fixes.rst`).
