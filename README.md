@@ -240,9 +240,10 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   on their side 2.49% (run 86), and with straps of their own over the side
   files 1.73% (run 121, on an activity of our own). The sign-off has not
   judged a bit-column top.
-- The top's detailed route took 1 h 27 to 1 h 33 min at a peak of 30.7 GB
-  on the first-pass floorplan, so it cannot run beside another router or a
-  sign-off run on this machine's 47 GB.
+- The top's detailed route took about an hour on twelve threads with about
+  23 GB in use on the machine (run 123; 1 h 27 to 1 h 33 min at a peak of
+  30.7 GB on the first-pass floorplan), so it cannot run beside another
+  router on this machine's 47 GB.
 - Flat timing applies both levels' exceptions, with those on slice pins
   moved to the boundary. On run 64 it reads slow setup -395.9 ps on a context
   port path into slice 2 and -395.3 ps inside each slice, hold -38.6 ps at
