@@ -20,8 +20,8 @@ define flow_gds
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/$(1)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/6_gds.log; exit 1; }
 endef
 
-.PHONY: slice-cts slice-global-route slice-route slice-eco slice-final top-cts top-route top-eco top-final
-.PHONY: do-slice-cts do-slice-global-route do-slice-route do-slice-eco do-slice-final do-top-cts do-top-route do-top-eco do-top-final
+.PHONY: slice-cts slice-global-route slice-route slice-eco slice-swap slice-final top-cts top-route top-eco top-swap top-final
+.PHONY: do-slice-cts do-slice-global-route do-slice-route do-slice-eco do-slice-swap do-slice-final do-top-cts do-top-route do-top-eco do-top-swap do-top-final
 .PHONY: top-netlist top-synth top-floorplan top-pdn top-global-place top-place top-global-route
 .PHONY: slice-early-abstract do-slice-early-abstract
 .PHONY: slice-views do-slice-views top-abstract do-top-abstract top-views do-top-views
@@ -196,14 +196,24 @@ slice-eco: slice-route
 do-slice-eco:
 	$(call flow_openroad,qsr_slice,eco.tcl,$(SLICE)/5_2_route.odb,$(SLICE)/5_3_eco.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
 
+# The swap stage moves cells on failing paths to a faster threshold flavour
+# on the ECO stage's extraction, keeping every wire
+slice-swap: slice-eco
+	@$(call flow_staged,$(SLICE)/5_4_swap.odb,$(SLICE)/5_3_eco.odb $(SLICE_SCRIPTS) flow/qsr_slice/settings.tcl flow/scripts/extract.tcl flow/scripts/swap.tcl,do-slice-swap)
+
+do-slice-swap: export FLOW_SPEF = $(SLICE)/5_4_swap.input.spef
+do-slice-swap:
+	$(call flow_openroad,qsr_slice,extract.tcl,$(SLICE)/5_3_eco.odb,$(SLICE)/5_4_swap.input.spef,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
+	$(call flow_openroad,qsr_slice,swap.tcl,$(SLICE)/5_3_eco.odb,$(SLICE)/5_4_swap.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
+
 # The final stage fills, writes the hand-off netlist, DEF and SPEF, and
 # streams the GDS with the kit's cells merged in. The fakerams ship no GDS.
-slice-final: slice-eco
-	@$(call flow_staged,$(SLICE)/final/6_final.gds,$(SLICE)/5_3_eco.odb $(SLICE_SCRIPTS) flow/qsr_slice/settings.tcl flow/scripts/final.tcl,do-slice-final)
+slice-final: slice-swap
+	@$(call flow_staged,$(SLICE)/final/6_final.gds,$(SLICE)/5_4_swap.odb $(SLICE_SCRIPTS) flow/qsr_slice/settings.tcl flow/scripts/final.tcl,do-slice-final)
 
 do-slice-final:
 	mkdir -p $(SLICE)/final
-	$(call flow_openroad,qsr_slice,final.tcl,$(SLICE)/5_3_eco.odb,$(SLICE)/final/6_final.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
+	$(call flow_openroad,qsr_slice,final.tcl,$(SLICE)/5_4_swap.odb,$(SLICE)/final/6_final.odb,$(SLICE_SDC),$(SLICE_MACRO_LIBS))
 	$(call flow_gds,qsr_slice,$(KIT_LEF_fakeram7_128x64) $(KIT_LEF_fakeram_256x64))
 
 # Timing views of the routed slice, one corner a session with its extracted
@@ -330,12 +340,20 @@ top-eco: top-route
 do-top-eco:
 	$(call flow_openroad,qsr_top,eco.tcl,$(TOP)/5_2_route.odb,$(TOP)/5_3_eco.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
 
-top-final: top-eco slice-final
-	@$(call flow_staged,$(TOP)/final/6_final.gds,$(TOP)/5_3_eco.odb $(SLICE)/final/6_final.gds $(TOP_SCRIPTS) flow/scripts/final.tcl,do-top-final)
+top-swap: top-eco
+	@$(call flow_staged,$(TOP)/5_4_swap.odb,$(TOP)/5_3_eco.odb $(TOP_SCRIPTS) flow/scripts/extract.tcl flow/scripts/swap.tcl,do-top-swap)
+
+do-top-swap: export FLOW_SPEF = $(TOP)/5_4_swap.input.spef
+do-top-swap:
+	$(call flow_openroad,qsr_top,extract.tcl,$(TOP)/5_3_eco.odb,$(TOP)/5_4_swap.input.spef,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
+	$(call flow_openroad,qsr_top,swap.tcl,$(TOP)/5_3_eco.odb,$(TOP)/5_4_swap.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
+
+top-final: top-swap slice-final
+	@$(call flow_staged,$(TOP)/final/6_final.gds,$(TOP)/5_4_swap.odb $(SLICE)/final/6_final.gds $(TOP_SCRIPTS) flow/scripts/final.tcl,do-top-final)
 
 do-top-final:
 	mkdir -p $(TOP)/final
-	$(call flow_openroad,qsr_top,final.tcl,$(TOP)/5_3_eco.odb,$(TOP)/final/6_final.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
+	$(call flow_openroad,qsr_top,final.tcl,$(TOP)/5_4_swap.odb,$(TOP)/final/6_final.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
 	$(call flow_gds,qsr_top,$(KIT_LEF_fakeregfile_64x64) $(KIT_LEF_fakeram_256x64) $(CURDIR)/$(SLICE_VIEWS)/qsr_slice.lef,$(SLICE)/final/6_final.gds)
 
 # The top's views are timed with the slice's hand-off views, as its sign-off is
