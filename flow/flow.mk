@@ -199,7 +199,7 @@ do-slice-eco:
 # The swap stage moves cells on failing paths to a faster threshold flavour
 # on the ECO stage's extraction, keeping every wire
 slice-swap: slice-eco
-	@$(call flow_staged,$(SLICE)/5_4_swap.odb,$(SLICE)/5_3_eco.odb $(SLICE_SCRIPTS) flow/qsr_slice/settings.tcl flow/scripts/extract.tcl flow/scripts/swap.tcl,do-slice-swap)
+	@$(call flow_staged,$(SLICE)/5_4_swap.odb,$(SLICE)/5_3_eco.odb $(SLICE_SCRIPTS) flow/qsr_slice/settings.tcl flow/scripts/names.tcl flow/scripts/extract.tcl flow/scripts/swap.tcl,do-slice-swap)
 
 do-slice-swap: export FLOW_SPEF = $(SLICE)/5_4_swap.input.spef
 do-slice-swap:
@@ -209,7 +209,7 @@ do-slice-swap:
 # The final stage fills, writes the hand-off netlist, DEF and SPEF, and
 # streams the GDS with the kit's cells merged in. The fakerams ship no GDS.
 slice-final: slice-swap
-	@$(call flow_staged,$(SLICE)/final/6_final.gds,$(SLICE)/5_4_swap.odb $(SLICE_SCRIPTS) flow/qsr_slice/settings.tcl flow/scripts/final.tcl,do-slice-final)
+	@$(call flow_staged,$(SLICE)/final/6_final.gds,$(SLICE)/5_4_swap.odb $(SLICE_SCRIPTS) flow/qsr_slice/settings.tcl flow/scripts/names.tcl flow/scripts/final.tcl,do-slice-final)
 
 do-slice-final:
 	mkdir -p $(SLICE)/final
@@ -341,7 +341,7 @@ do-top-eco:
 	$(call flow_openroad,qsr_top,eco.tcl,$(TOP)/5_2_route.odb,$(TOP)/5_3_eco.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
 
 top-swap: top-eco
-	@$(call flow_staged,$(TOP)/5_4_swap.odb,$(TOP)/5_3_eco.odb $(TOP_SCRIPTS) flow/scripts/extract.tcl flow/scripts/swap.tcl,do-top-swap)
+	@$(call flow_staged,$(TOP)/5_4_swap.odb,$(TOP)/5_3_eco.odb $(TOP_SCRIPTS) flow/scripts/names.tcl flow/scripts/extract.tcl flow/scripts/swap.tcl,do-top-swap)
 
 do-top-swap: export FLOW_SPEF = $(TOP)/5_4_swap.input.spef
 do-top-swap:
@@ -349,7 +349,7 @@ do-top-swap:
 	$(call flow_openroad,qsr_top,swap.tcl,$(TOP)/5_3_eco.odb,$(TOP)/5_4_swap.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
 
 top-final: top-swap slice-final
-	@$(call flow_staged,$(TOP)/final/6_final.gds,$(TOP)/5_4_swap.odb $(SLICE)/final/6_final.gds $(TOP_SCRIPTS) flow/scripts/final.tcl,do-top-final)
+	@$(call flow_staged,$(TOP)/final/6_final.gds,$(TOP)/5_4_swap.odb $(SLICE)/final/6_final.gds $(TOP_SCRIPTS) flow/scripts/names.tcl flow/scripts/final.tcl,do-top-final)
 
 do-top-final:
 	mkdir -p $(TOP)/final

@@ -1,5 +1,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/names.tcl
+puts "extract: [rename_net_namesakes] instances renamed"
 
 # PARASITICS
 # Written to a file only, since extraction drops the router's patches from

@@ -13,17 +13,8 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
-# NAMES
-# Verilog keeps instances and nets in one namespace, and the scan enable
-# leaves name a buffer after its net, so such instances are renamed
-set renamed 0
-foreach inst [$block getInsts] {
-  if {[$block findNet [$inst getName]] ne "NULL"} {
-    $inst rename [$inst getName]_buffer
-    incr renamed
-  }
-}
-puts "final: $renamed instances renamed"
+source $::env(FLOW_SCRIPTS)/names.tcl
+puts "final: [rename_net_namesakes] instances renamed"
 
 # RESULTS
 # The database and DEF are written before extraction, which drops the

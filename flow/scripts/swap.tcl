@@ -6,7 +6,10 @@ set_propagated_clock [all_clocks]
 # PARASITICS
 # The extraction comes from a session of its own, since extract_parasitics
 # drops the router's patches from the database that this stage writes. The
-# swaps below keep every wire, so it stays true to the end.
+# swaps below keep every wire, so it stays true to the end. Its session
+# renamed the same instances first.
+source $::env(FLOW_SCRIPTS)/names.tcl
+puts "swap: [rename_net_namesakes] instances renamed"
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_SPEF)
 }
