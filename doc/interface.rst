@@ -234,7 +234,10 @@ buffer, so a slice whose shadow takes none lets five records of that kind
 through before its bit stays low.
 
 A slice handles at most one record a cycle, and at most one record of each
-kind and one record of each function in any two cycles.
+kind and one record of each function in any two cycles. It reaches that
+rate whenever it can: with no command under way and no context request in
+the slice, while records of both kinds wait for queues of different
+functions, it handles one record every cycle, taking the two kinds in turn.
 
 Every queue has a run state (RUN, STOPPING or STOPPED) and a 6-bit count of
 open work. Arrival of a completion at its slice removes one DMA from the
