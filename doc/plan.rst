@@ -675,6 +675,11 @@ content of its inputs changes.
      - ``5_3_eco.odb``
      - repair on extracted parasitics, changed nets routed again, or the
        routed database passed on where the level sets ``eco_repair 0``
+   * - swap
+     - ``5_4_swap.odb``
+     - cells on failing paths and drivers of nets over the slew limit one
+       threshold flavour faster on the ECO stage's extraction, every wire
+       and place kept
    * - final
      - ``final/6_final.*``
      - fill, netlist, DEF, SDC, SPEF, GDS with the kit's cells merged in
@@ -683,6 +688,19 @@ The first pass (runs 35 to 38) stopped the detailed route early
 (``route_end_iteration 1``) and passed the database on unrepaired. Both
 levels now run the router's 30 iterations and repair in the ECO stage
 (``route_end_iteration 30``, ``eco_repair 1``).
+
+The ECO stage sizes on the routed database's extraction and then routes
+every signal net again, so its result is judged on a new extraction that
+differs from the one it repaired on. On run 122's slice its repair reached
++0.1 ps and the rerouted database read -53.3 ps. The swap stage closes that
+gap without touching a wire. The R, L and SL flavours of an ASAP7 cell share
+their outline, pins and blockages and differ only in the implant layer, so a
+cell can take a faster flavour in place and the extraction stays exact. Each
+round moves every cell on a failing path, and every driver of a net over its
+slew limit, one flavour faster. A swapped cell goes back a flavour where its
+outputs fall below the level's hold margin (or the routed worst, if lower)
+with the scan ports free, and the result is kept only if no figure is worse
+than the ECO stage's (``runs/swap-stage.rst``).
 
 The slice's timing views (``views/``) are written from ``6_final.odb`` and
 its SPEF, one corner a session, so that the fast view does not take the slow

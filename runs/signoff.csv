@@ -12,8 +12,8 @@ qsr_slice,excepted_endpoints,0
 qsr_slice,exceptions,4
 qsr_slice,hold_slack_ns,0.009178
 qsr_slice,period_ns,1
-qsr_slice,power_mw,29.2749
-qsr_slice,setup_slack_ns,-0.053268
+qsr_slice,power_mw,29.2781
+qsr_slice,setup_slack_ns,0.000306
 qsr_slice,synth_cells,42968
 qsr_slice,timed_endpoints,32398
 qsr_slice,wire_length_um,693538
