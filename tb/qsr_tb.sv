@@ -3551,6 +3551,83 @@ module qsr_tb;
     ready_pattern = READY_PERCENT;
   endtask
 
+  // RECORD RATE
+  // The window opens RATE_FILL cycles after the first offers, when the first records have passed the top's record
+  // buffers and the slice's input buffers.
+  localparam int RATE_FILL = 20;
+  localparam int RATE_WINDOW = 300;
+  localparam int RATE_ALLOWANCE = 2;    // records the window may miss, at its two ends
+  localparam int RATE_RECORDS = 200;    // of each kind, more than the fill and the window take
+
+  task automatic record_rate(int slice);
+    int doorbell_queues [$];
+    int completion_queues [$];
+    int handled [2];
+    int taken;
+    longint accepted_before;
+    int queue;
+
+    // queues
+    for (int local_index = 0; local_index < 4; local_index++) begin
+      for (int function_index = 24; function_index < 28; function_index++) begin
+        doorbell_queues.push_back(function_index * 16 + 4 * local_index + slice);
+      end
+      for (int function_index = 28; function_index < 30; function_index++) begin
+        completion_queues.push_back(function_index * 16 + 4 * local_index + slice);
+      end
+    end
+
+    // open DMAs
+    foreach (completion_queues[position]) begin
+      queue = completion_queues[position];
+      hold_complete[queue] = 1'b1;
+      /*verilator unroll_disable*/
+      for (int dma = 0; dma < RATE_RECORDS / completion_queues.size(); dma++) begin
+        void'(push_request(slice, OP_WRITE_ISSUE, queue / 4, {64'($urandom), $urandom, $urandom}, STATUS_OK));
+      end
+    end
+    wait_requests_done();
+    wait_cycles(10);
+
+    // The engine keeps every record it takes until the window has closed, so that the port stays idle.
+    retire_enable = 1'b0;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < RATE_RECORDS; index++) begin
+      send_doorbell_to(doorbell_queues[index % doorbell_queues.size()]);
+      send_completion_to(completion_queues[index % completion_queues.size()]);
+    end
+    wait_cycles(RATE_FILL);
+
+    // window
+    handled = '{0, 0};
+    taken = 0;
+    accepted_before = accepted_requests[slice];
+    repeat (RATE_WINDOW) begin
+      @(negedge core_clk);
+      if (ctx_record_valid[slice] && ctx_record_ready[slice]) handled[ctx_record_kind[slice]]++;
+      taken += int'(doorbell_valid && doorbell_queue[1:0] == 2'(slice) && doorbell_ready[slice]);
+      taken += int'(completion_valid && completion_queue[1:0] == 2'(slice) && completion_ready[slice]);
+    end
+    if (doorbell_fifo[slice].size() == 0 || completion_fifo[slice].size() == 0) fail("bench: the record rate window ran dry");
+    if (accepted_requests[slice] != accepted_before) fail("bench: a context request was taken in the record rate window");
+    note($sformatf("slice %0d: %0d doorbells and %0d completions delivered and %0d records taken in %0d cycles",
+      slice, handled[0], handled[1], taken, RATE_WINDOW));
+    if (handled[0] + handled[1] < RATE_WINDOW - RATE_ALLOWANCE || handled[0] < RATE_WINDOW / 2 - RATE_ALLOWANCE
+        || handled[1] < RATE_WINDOW / 2 - RATE_ALLOWANCE) begin
+      fail($sformatf("slice %0d handled %0d doorbells and %0d completions in %0d cycles with both kinds waiting for different functions, not one record a cycle in turn (at least %0d, %0d of each kind)",
+        slice, handled[0], handled[1], RATE_WINDOW, RATE_WINDOW - RATE_ALLOWANCE, RATE_WINDOW / 2 - RATE_ALLOWANCE));
+    end
+
+    // drain
+    retire_enable = 1'b1;
+    foreach (doorbell_queues[position]) wait_delivered(doorbell_queues[position], 2000, 1'b1);
+    foreach (completion_queues[position]) begin
+      wait_delivered(completion_queues[position], 2000, 1'b1);
+      hold_complete[completion_queues[position]] = 1'b0;
+    end
+    quiesce();
+  endtask
+
   // RUN: RECORDS AND REPLAY ORDER
   task automatic run_records();
     int target;
@@ -3738,6 +3815,11 @@ module qsr_tb;
     step("FR-1: the same with every ctxN_record_ready held for one to three cycles at random");
     record_ready_burst(16, READY_RUNS, 3);
     wait_cycles(100);
+
+    step("records: each slice in turn handles one record a cycle, doorbells and completions of different functions in turn");
+    traffic_on = 1'b0;
+    quiesce();
+    for (int slice = 0; slice < 4; slice++) record_rate(slice);
   endtask
 
   // RUN: FULL SHADOW
