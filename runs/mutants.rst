@@ -362,4 +362,18 @@ to this draw:
        stay the same, and the interface gives the slice's record rate only as
        a maximum, so no bench step can fail it on the specification.
 
-This is a reading, not a proof, and stays listed as a weakness of the bench.
+The interface now states the rate that the slice reaches, one record every
+cycle with the two kinds in turn, while records of both kinds wait for queues
+of different functions and no command or context request is under way. The
+last step of ``test=records`` holds each slice to it at the top's ports. It
+offers 200 doorbells for functions 24 to 27 and 200 completions for functions
+28 and 29 back to back, and a 300-cycle window from the 20th cycle after the
+first offers must see at least 298 records delivered, 148 of each kind. The
+unchanged RTL delivers 150 and 150 in every slice at depths 16, 32 and 48.
+With mutant 15 applied by hand to a copy of the RTL every slice delivers 75
+and 75 at all three depths, and the run fails::
+
+  BENCH FAIL cycle 5079: slice 0 handled 75 doorbells and 75 completions in 300 cycles with both kinds waiting for different functions, not one record a cycle in turn (at least 298, 148 of each kind)
+
+Slice mutant 15 is therefore caught by ``test=records``. The sign-off's
+mutant run has not been repeated since the step was added.
