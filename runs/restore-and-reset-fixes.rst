@@ -140,9 +140,12 @@ Weaknesses left
 Layout pass
 -----------
 
-Both levels were built from an empty build folder on commit 8cac193. The
-slice ran on eight threads (run 122), and the top on seven threads up to its
-global route with run 122's early views (run 123).
+Both levels were built from an empty build folder on the mended RTL. Every
+input of their stages is the same at commit 6cdac90 as in the build, which
+each stage checks by content. Earlier notes named commit 8cac193, which
+holds the same slice but lacks the APB and AXI master mends that the top's
+synthesis read. The slice ran on eight threads (run 122), and the top on
+seven threads up to its global route with run 122's early views (run 123).
 
 .. list-table::
    :header-rows: 1

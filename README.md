@@ -12,24 +12,37 @@ hardened copies of `qsr_slice` under the top `qsr_top`, with 30 SRAM macros.
 
 ![qsr_slice placed at 45% with the 256-bit lanes (run 122): the context bank and the descriptor store in one column on the west edge, the macros 2.16 um apart, pins black, cells coloured by unit](doc/pictures/qsr_slice_place.png)
 
-The design is **not signed off**. The RTL is frozen, and the last complete
-pass of both levels is run 64. Since then:
+The design is **not signed off**. The RTL is frozen. Runs 125 and 126 are
+the last complete pass of both levels, on the mended RTL:
 
+- The slice (run 125: run 122's route, commit 6cdac90, through the ECO stage
+  and the new swap stage) meets setup (+0.3 ps) and hold (+9.2 ps) at
+  sign-off for the first time, and passes routing, DRC, LVS, IR (0.26%),
+  port skew (39.9 ps), equivalence, gate-level simulation, bench, coverage
+  and mutants. It is OPEN on slew at 7 pins of one net (worst 322.3 ps
+  against 320 ps) and on die area.
+- The top (run 126: run 123's route, commit 6cdac90, on run 122's early slice views, timed at
+  sign-off with run 125's final views) is the first bit-column top through
+  the whole flow and sign-off. It passes routing, DRC, LVS, IR (1.45% on VDD,
+  1.20% on VSS, against 2%), hold (+2.5 ps), equivalence, gate-level
+  simulation, bench, coverage, mutants and power. It is open on setup
+  (-128.0 ps at 2,181 of 23,258 endpoints), port-register skew (70.3 ps),
+  clock-pin slew at 22 pins, slew at 22 pins on the clock gates' scan
+  enable, the slice's OPEN verdict and die area.
+- The swap stage after the ECO moves cells on failing paths to a faster
+  threshold flavour in place, which keeps every wire, since the flavours of
+  an ASAP7 cell share outline and pins. It took the slice from -53.3 to
+  +0.3 ps and the top from -149.7 to -113.8 ps. It also found that the ECO
+  and swap sessions read their extractions back with instances named like
+  nets, whose nets were left part-annotated. The swap stage now renames
+  them as the final stage does, and the ECO stage still has the fault
+  (`runs/swap-stage.rst`).
 - Seven faults found at the top's ports after freeze are mended (the fourth
   post-freeze change below), and both levels were laid out again from
-  synthesis on the mended RTL. The slice (run 122, commit 8cac193, with the
-  gate-copy clock tree) passes routing, DRC, LVS, IR, hold (+9.2 ps),
-  equivalence, gate-level simulation, bench, coverage, mutants and, for the
-  first time, port skew (45.9 ps against 50 ps). It is OPEN on setup
-  (-53.3 ps at 39 endpoints), slew at 22 pins and die area. The top (run
-  123, on run 122's early views) places at -18.0 ps and routes globally
-  with 1,115 overflow, and after two rounds of repair reads -94.0 ps, TNS
-  -77.3 ns and hold +7.6 ps. Its detailed route went from 45,609
-  violations to none in seven iterations (twelve threads, about an hour),
-  the first bit-column top to route clean. Its extraction reads -127.5 ps, TNS -141.0 ns, hold -3.3 ps and 569
-  slew pins before the ECO stage, which was still running when this pass
-  was landed, so the top's final stage and sign-off were not run on the
-  mended RTL (`runs/restore-and-reset-fixes.rst`).
+  synthesis on the mended RTL (runs 122 and 123,
+  `runs/restore-and-reset-fixes.rst`). The top's detailed route went from
+  45,609 violations to none in seven iterations (twelve threads, about an
+  hour).
 - The slice was rebuilt from an empty build folder on a new machine (run
   110, commit c3bf252, with its own clock trunk). Its sign-off passes
   routing, DRC, LVS, IR, hold (+12.0 ps) and equivalence, and is open on
