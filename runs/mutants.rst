@@ -375,5 +375,7 @@ and 75 at all three depths, and the run fails::
 
   BENCH FAIL cycle 5079: slice 0 handled 75 doorbells and 75 completions in 300 cycles with both kinds waiting for different functions, not one record a cycle in turn (at least 298, 148 of each kind)
 
-Slice mutant 15 is therefore caught by ``test=records``. The sign-off's
-mutant run has not been repeated since the step was added.
+Slice mutant 15 is therefore caught by ``test=records``. The slice's
+sign-off run on the commit that adds the step (run 125, second sign-off)
+catches 29 of 30 mutants in the all draw, with survivor 10 alone, and 18 of
+20 in the control draw, with two more proved equivalent.

@@ -106,14 +106,13 @@ are:
 | level | die (um) | area (um2) | note |
 |---|---|---|---|
 | `qsr_slice` | 116.64 x 172.80 | 20,155 | 45% of the core, goal 16,700 um2 at 54% |
-| `qsr_top` | 507.60 x 257.04 | 130,474 | bit columns, 11.232 um channels (run 116 floorplan, not routed clean), goal 93,500 um2 |
+| `qsr_top` | 507.60 x 257.04 | 130,474 | bit columns, 11.232 um channels (run 116 floorplan, routed clean in run 123), goal 93,500 um2 |
 
 ## Targets
 
-Figures come from the runs named in `runs/runs.rst`. Run 64 is the last
-complete pass of both levels, run 122 the slice's last sign-off (on the
-mended RTL), runs 111 to 116 the top in bit columns with fanout trees, and
-run 123 the top on the mended RTL up to its detailed route. Memory timing rests on the kit's typical-only
+Figures come from the runs named in `runs/runs.rst`. Runs 125 and 126 are
+the last complete pass of both levels, through sign-off and the project's own
+checks, and run 64 the one before it. Memory timing rests on the kit's typical-only
 macro views, so every timing figure is an estimate.
 
 | target | limit | measured | run |
@@ -122,32 +121,37 @@ macro views, so every timing figure is an estimate.
 | device image, command to last beat | 499 cycles | 498 for the longest image at depth 16 (473 beats, every shadow full), 494 and 499 at depths 32 and 48, on the mended RTL | `make image-cycles` on commit 6cdac90, `runs/restore-and-reset-fixes.rst` |
 | bench run time, twelve runs | 40 s | 35.0 s of RTL simulation at depth 16 with the post-freeze cases, run one after another (15.5 s before them) | the twelve runs of `make image-cycles`' depth-16 build on commit 6cdac90 |
 | line and branch coverage | 90% | top 98.09% and 98.44%, slice 100% and 100% | `signoff run --only coverage` on commit 9db6745 (top), sign-off of run 66 (slice) |
-| mutants, all / control | 26 of 30, 14 of 20 | top 26 and 18 on the mended RTL, six survivors argued; slice 28 and 18, survivors argued | `signoff run --only mutants` on commit 6cdac90 and run 122's sign-off, `runs/mutants.rst` |
+| mutants, all / control | 26 of 30, 14 of 20 | top 26 and 18 on the mended RTL, six survivors argued; slice 29 and 18, survivor 10 argued, now that the rate step of `test=records` catches mutant 15 | `signoff run --only mutants` on commit 6cdac90, run 125's sign-off on commit 5327120, `runs/mutants.rst` |
 | slice cells at synthesis | 43,300 planned (about 26,000 estimated), at most 87,000 | 42,968 at `SHADOW_DEPTH` 16 | `make slice-synth`, run 122 |
 | top cells at synthesis | 53,000 planned (about 17,000 estimated), at most 106,000 | 63,270 on the mended RTL | `make top-netlist`, run 123 |
 | slice utilisation | 54% | 45% committed, 46.4% placed; at 54% global route overflows by 25,450 | runs 50 and 43, `runs/slice-route-capacity.rst` |
 | top free-area utilisation | 52% | 29.2% placed in bit columns, core 503.28 x 252.72 um (12.7% in the first pass) | run 116, `runs/top-fanout-trees.rst` |
 | channels between slices | at most 12 um | 11.232 um; 0.864 um overflowed by 345,891 (run 70) | run 78, `runs/top-bit-columns.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
-| slice setup slack, slow corner, `func` | 0 | -53.3 ps by the sign-off command (39 endpoints, 0.47 ns); hold met (+9.2 ps); run 110 (own trunk): -25.2 and +12.0 ps; run 64: -395.3 and -14.5 ps | run 122, `signoff run`, `runs/signoff.csv` |
-| top setup slack, slow corner, `func` | 0 | -351.7 ps by the sign-off command on run 64 (first pass); on the mended RTL -94.0 ps, TNS -77.3 ns, hold +7.6 ps at global route after repair (run 123); in bit columns -12.3 ps, TNS -28 ps, hold -36.4 ps at global route after the tree and its repair (run 112, files on their side), not extracted | runs 64, 112 and 123, `runs/top-fanout-trees.rst` |
-| slice clock insertion, slow corner | 250 ps | 390.9 to 493.6 ps on sign-off's extraction (run 66); 280.9 to 323.7 ps at global route with gate copies and the leaves balanced (run 107, not extracted); 251.8 to 348.7 ps at the leaves at global route of run 122, whose sign-off meets port skew (45.9 ps) with a clock skew of 74.3 ps, insertion not measured on its extraction | runs 66, 107 and 122, `runs/slice-clock-pin.rst`, `runs/slice-clock-copies.rst` |
-| SLVT share of cells | at most 35% | slice 14.3%, top 13.9%, final | `make check-targets` on run 64 |
-| flat timing across the slices | 0 | with both levels' SDC translated: slow setup -395.9 ps (a context port into slice 2) and -395.3 ps inside the slices, hold -38.6 ps; fast setup -109.5 ps, hold -75.8 ps | `make flat-timing` on run 64, `runs/flat-timing.rst` |
-| flops behind clock gates | at least 85% | slice 99.5%, top 97.4%, final | `make check-targets` on run 64 |
-| standard-cell idle power | at most 15% of full-rate save | 9.17% on the final netlists with their clock trees (6.010 of 65.558 mW); 4.42% on the synthesised netlists | `make idle-power` on run 64, `runs/idle-power.rst` |
-| scan chains | every chain shifts | 21 of 21 through the top's ports, 3,070 shift cycles | `make scan-shift` on run 64's final netlists, `runs/scan-shift.rst` |
-| control outputs after reset | none unknown | none unknown in 400 core cycles, final netlists | `make four-state` on run 64, `runs/xcheck.rst` |
+| slice setup slack, slow corner, `func` | 0 | +0.3 ps by the sign-off command, hold +9.2 ps (run 125, after the swap stage); -53.3 ps after the ECO stage (run 122); run 64: -395.3 ps | run 125, `signoff run`, `runs/swap-stage.rst` |
+| top setup slack, slow corner, `func` | 0 | -128.0 ps by the sign-off command at 2,181 of 23,258 endpoints (126.5 ns), hold +2.5 ps, on run 125's slice views; -113.8 ps in the flow on the early views; run 64: -351.7 ps | run 126, `signoff run`, `runs/swap-stage.rst` |
+| slice clock insertion, slow corner | 250 ps | 334.8 ps at the latest flop, mean 293.9 ps, on sign-off's extraction of the gate-copy tree (run 125); port skew met at sign-off (39.9 ps); run 66: 390.9 to 493.6 ps | `make check-targets` on run 125, `runs/slice-clock-copies.rst` |
+| SLVT share of cells | at most 35% | slice 12.9%, top 18.8%, final, after the swap stage | `make check-targets` on runs 125 and 126 |
+| flat timing across the slices | 0 | slow setup -102.9 ps (a slice's restore lane into the merge), slow hold +21.4 ps; fast setup +150.7 ps, fast hold -12.9 ps (the context port's data into slice 0) | `make flat-timing` on runs 125 and 126 |
+| flops behind clock gates | at least 85% | slice 99.5%, top 96.4%, final | `make check-targets` on runs 125 and 126 |
+| standard-cell idle power | at most 15% of full-rate save | 7.64% on the final netlists with their clock trees; run 64: 9.17% | `make idle-power` on runs 125 and 126, `runs/idle-power.rst` |
+| scan chains | every chain shifts | 21 of 21 through the top's ports, 3,318 shift cycles | `make scan-shift` on the final netlists of runs 125 and 126, `runs/scan-shift.rst` |
+| control outputs after reset | none unknown | none unknown in 400 core cycles, final netlists | `make four-state` on runs 125 and 126, `runs/xcheck.rst` |
 | top global route | no overflow | 1,115 after the tree on the mended RTL (run 123); none after the tree with the files on their side (runs 101 and 112); with the files upright 664 on the placed top (run 116), nearly all at lane 2's file | runs 112, 116 and 123, `runs/top-fanout-trees.rst` |
-| top detailed route | no violation | none after 7 iterations on the mended RTL (run 123); 56 after 13 iterations with the files upright, no repair, stopped (run 118); 6,676 after 20 iterations with the files on their side, all but three at the files' pins on M4 (run 112); 1 on the first-pass floorplan (run 64) | runs 64, 112, 118 and 123, `runs/top-fanout-trees.rst` |
+| top detailed route | no violation | none after 7 iterations on the mended RTL (run 123) and after the ECO stage's reroute, confirmed by sign-off (routing, DRC and LVS pass, run 126); 56 after 13 iterations with the files upright and no repair (run 118); 6,676 with the files on their side (run 112) | runs 112, 118, 123 and 126, `signoff run` |
 | slice global route | no overflow | 3 with a quarter of the tracks kept free, at 45% (162 with the slice's own trunk, run 92; none with clock nets from M4, run 107) | runs 66 and 107 |
-| slice detailed route | no violation | none after the ECO stage, confirmed by sign-off | runs 68 and 110, `signoff run` |
-| static IR drop per rail | 2.5% (top 2.0%, slice 0.5%) | top 3.34% on VDD and 3.26% on VSS at the north staging register files, with each bump fed along its 16 um pad; slice 0.27% | run 64, `signoff run` (DR-12) |
+| slice detailed route | no violation | none after the ECO stage, confirmed by sign-off | runs 110 and 125, `signoff run` |
+| static IR drop per rail | 2.5% (top 2.0%, slice 0.5%) | top 1.45% on VDD and 1.20% on VSS, at the west staging register files; slice 0.26%; run 64 (first pass): 3.34% | runs 125 and 126, `signoff run` (DR-12) |
 
 ## Open items
 
 Closed at this stage:
 
+- The slice meets setup (+0.3 ps) and hold (+9.2 ps) at sign-off after the
+  swap stage (run 125), and the top routes clean through the whole flow
+  and passes routing, DRC, LVS, hold and IR at sign-off (run 126: 1.45% on
+  VDD and 1.20% on VSS against its 2% share; run 64's first pass read
+  3.34%). The slice's clock-gate enables meet setup (+2.0 ps, `make check-targets`).
 - RTL freeze (commit 207aaae): the record router captures its inputs before
   any decode or gate enable and drives its readies from registers, the AXI
   master's W output has a skid register so that `m_axi_wready` steers only
@@ -223,45 +227,40 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   and 7 wires missing from the GDS. The stage now writes before extracting
   (commit 0f61cac), and run 68, the same ECO on run 66's route, passes
   routing, DRC and LVS at sign-off.
-- The slice's insertion is 390.9 to 493.6 ps against 250 ps (run 66), and
-  its port-register skew 70.6 ps against 50 ps, worst on the context request
-  registers under the request gate. The slice's tree is now built without
-  the tree builder: every unit gate is copied to drive at most 20 flops
-  within 30 um directly, the spine has a repeater at most every 60 um, and
-  the leaves are balanced by measured arrival after the tree and again at
-  global route (`runs/slice-clock-copies.rst`). At global route (run 107)
-  the flops see 280.9 to 323.7 ps and the port registers lie within -31.0
-  and +34.5 ps of their mean at the fast corner, with no overflow, setup met
-  and hold -9.1 ps before the ECO. The far half of the slice alone needs
-  about 314 ps there, so the budget is still missed. Routed and signed off
-  in run 122, the tree meets port skew (45.9 ps) and leaves a clock skew of
-  74.3 ps; its insertion on the extraction has not been measured.
-- The bit-column top does not yet route clean. On their side the register
-  files' pins cannot be reached on M4 without breaking its rules (run 112),
-  and upright they block M1 to M4 over 28 um of the strip where about 2,000
-  nets cross at lane 2 (run 116: 664 overflow on the placed top). The crossings
-  at lane 2 come largely from the slices' save data into the stage registers,
-  the restore data back to them and the MSI-X table's write data, which
-  crosses the strip from the centre to the table at the west end.
+- The slice's insertion is 334.8 ps at its latest flop against 250 ps (mean
+  293.9 ps, run 125, on sign-off's extraction). Its tree is built without the
+  tree builder: every unit gate is copied to drive at most 20 flops within
+  30 um directly, the spine has a repeater at most every 60 um, and the
+  leaves are balanced by measured arrival after the tree and again at
+  global route (`runs/slice-clock-copies.rst`). The far half of the slice
+  alone needs about 314 ps at global route, so the budget is missed. The
+  tree meets port skew (39.9 ps) at sign-off.
+- The top misses setup by 128.0 ps at sign-off (run 126), worst from the
+  slices' restore lanes into the merge's broadcast registers and through
+  the merge's lane select, and the worst clock-gate enable by 100.0 ps.
+  Its global route kept 1,115 overflow after the tree (run 123), and the
+  ECO stage's own figures rest on part-annotated nets: it timed the nets
+  of 4,589 renamed buffers on an incomplete read of its extraction, so its
+  repair was judged at -109.3 ps where the whole extraction gives
+  -149.7 ps (`runs/swap-stage.rst`). The ECO stage has not been mended.
+- The top's clock-gate SE pins on the scan enable miss the slew limit at
+  22 pins (683.2 ps at the worst), since the flow's slew repair runs with
+  `scan_en` held at 0, and its port registers are skewed by 70.3 ps
+  against 50 ps with clock-pin slew of 166.4 ps at 22 pins.
 - The top's tree clocks its flops at 360.8 to 471.8 ps at the slow corner on
   placement parasitics, with the clock slew at one record-router register
   at 161.1 ps against 60 ps (run 117), and its port registers lie within
   -28.2 and +51.2 ps of their mean. The tree stage inserts about 9,400 hold
   buffers, most of them ahead of the register files' write data.
-- The top's IR drop is 3.34% against its 2% share on run 64's sign-off.
-  Estimated on the bit-column grid, upright files read 1.78% (run 84), files
-  on their side 2.49% (run 86), and with straps of their own over the side
-  files 1.73% (run 121, on an activity of our own). The sign-off has not
-  judged a bit-column top.
 - The top's detailed route took about an hour on twelve threads with about
   23 GB in use on the machine (run 123; 1 h 27 to 1 h 33 min at a peak of
   30.7 GB on the first-pass floorplan), so it cannot run beside another
   router on this machine's 47 GB.
 - Flat timing applies both levels' exceptions, with those on slice pins
-  moved to the boundary. On run 64 it reads slow setup -395.9 ps on a context
-  port path into slice 2 and -395.3 ps inside each slice, hold -38.6 ps at
-  the slow corner and -75.8 ps at the fast one (`runs/flat-timing.rst`).
-  Only `func` is timed flat.
+  moved to the boundary. On runs 125 and 126 it reads slow setup -102.9 ps
+  from slice 0's restore lane into the merge, as the top's sign-off does,
+  and fast hold -12.9 ps at the context port's request data into slice 0
+  and -12.4 ps at a merge broadcast register. Only `func` is timed flat.
 - The slice's doorbell and completion inputs enable the shadow's input slot
   gates directly. The record router drives them from registers, and both
   levels time the path, but the plan's rule of a register before any gate
@@ -275,8 +274,11 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   memory that drops them cannot be checked on restore (review case R2-2).
 - The slice's `test_mode` pin reaches no logic, since the slice takes its
   reset from the top, where `test_mode` bypasses the reset synchronisers.
-- Idle power is 9.17% of full-rate save power on run 64's final netlists
-  with their clock trees (6.010 against 65.558 mW).
+- Idle power is 7.64% of full-rate save power on the final netlists of
+  runs 125 and 126 with their clock trees.
+- The slice keeps 7 pins over the slew limit (322.3 ps against 320 ps), the
+  loads of one net whose driver stands 95 um away, which the swap stage
+  cannot mend without a reroute.
 
 ## Test command
 
