@@ -153,3 +153,69 @@ violations in its detailed route. It kept its repair on its own figures,
 Taking back 485 steps for hold cost 13.8 ps of setup. The top's worst paths
 are long wires, which a faster flavour shortens little, so the top stays
 open on setup.
+
+Sign-off and own checks
+-----------------------
+
+Both levels went through the whole sign-off command with ``--record``, the
+slice on run 125's views and the top on run 126's with the slice's final
+views. The slice's run was repeated on commit 5327120, which adds the rate
+step to ``test=records``, with the same verdict.
+
+.. code-block:: text
+
+   SIGNOFF OPEN qsr_slice (not signed off): 26 passed; open: electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL qsr_top (not signed off): 22 passed; failed: routing, ir; open: slack, clocks, electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's two failures were pending rows under which nothing failed any more
+(``nothing fails under the pending row qsr_top:routing: remove the row``, and
+the same for IR), so both rows were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice (run 125)
+     - top (run 126)
+   * - setup, SS, ``func``
+     - +0.3 ps
+     - -128.0 ps, 2,181 of 23,258 endpoints
+   * - hold
+     - +9.2 ps
+     - +2.5 ps
+   * - slew
+     - 7 pins (322.3 ps)
+     - 22 pins at SS, the clock gates' SE pins (683.2 ps)
+   * - port-register skew
+     - 39.9 ps
+     - 70.3 ps against 50 ps
+   * - routing, DRC, LVS
+     - pass
+     - pass
+   * - IR drop, VDD and VSS
+     - 0.26%, 0.26%
+     - 1.45%, 1.20%
+   * - gate-level simulation
+     - 24 of 24
+     - 24 of 24
+
+The project's own checks ran on these results (``make own-checks``). Scan
+shift passes (21 chains, 3,318 shift cycles), the four-state check of the
+final netlists passes, and idle power is 7.64% of full-rate save. The target
+checks pass on SLVT share (slice 12.9%, top 18.8%), gated flops (99.5% and
+96.4%) and the slice's gate enables (+2.0 ps), and fail on the slice's
+insertion (334.8 ps against 250 ps) and the top's gate enables (-100.0 ps).
+The floorplan targets fail on both utilisations (46.4% and 29.3%). Flat
+timing fails on slow setup (-102.9 ps, slice 0's restore lane into the
+merge) and fast hold (-12.9 ps at the context port's data into slice 0).
+
+Still open
+----------
+
+* The ECO stage reads its extractions back without renaming the instances
+  named like nets, so its repair and its judgement rest on part-annotated
+  nets. Mending it reruns the ECO at both levels.
+* The top misses setup by 128.0 ps, and the swap stage cannot go further on
+  its long wires. Its slew misses sit on the scan enable to the clock gates,
+  which the flow's slew repair does not see with ``scan_en`` held at 0.
+* The slice's seven slew pins need a reroute of one net.
