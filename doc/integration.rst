@@ -8,14 +8,18 @@ only to rebuild or time the top. These notes give what the chip must provide
 at each edge of the block and what it can expect from it. The behaviour at
 the ports and registers is specified in ``interface.rst``.
 
-The block is not signed off. We describe the design as it stands: the slice
-of run 68, the top's floorplan in bit columns of runs 78 and 79, and run 64,
-the last top that went through the whole sign-off, on the earlier floorplan.
-Every measured figure names its run and stands in one table, whose title
-says "as built", so that the release run can replace it in one place.
-Memory timing rests on the kit's typical-only SRAM views and memory power on
-the specification's assumed macro figures, so every figure that depends on
-either is marked as an estimate.
+The block is not signed off. We describe the design as it stands after runs
+125 and 126, the last pass of both levels through the whole flow, the
+sign-off command and the project's own checks, on the RTL of commit 6cdac90.
+Run 125 takes the slice of run 122, already through the ECO stage, through
+the swap stage, and run 126 takes the top of run 123, in bit columns,
+through the ECO and swap stages. Where a figure was not measured again on
+these runs, the older run that gave it is named. Every measured figure names
+its run and stands in one table, whose title says "as built", so that the
+release run can replace it in one place. Memory timing rests on the kit's
+typical-only SRAM views and memory power on the specification's assumed
+macro figures, so every figure that depends on either is marked as an
+estimate.
 
 .. list-table:: Runs cited
    :header-rows: 1
@@ -24,45 +28,44 @@ either is marked as an estimate.
      - level
      - what it is
      - record
-   * - 64
-     - both
-     - last complete build and sign-off of both levels; the top on its
-       first-pass floorplan
-     - ``runs/slice-eco.rst``, ``runs/top-first-pass.rst``
-   * - 66
+   * - 43
      - ``qsr_slice``
-     - the slice with its clock pin at the middle of the north edge, routed
-     - ``runs/slice-clock-pin.rst``
-   * - 68
+     - the slice at 54% with the 256-bit lanes, globally routed with a
+       quarter of the tracks kept free
+     - ``runs/slice-route-capacity.rst``
+   * - 122
      - ``qsr_slice``
-     - run 66's route (clock pin at the middle of the north edge) through
-       the ECO stage, final views and sign-off
-     - ``runs/slice-clock-pin.rst``
-   * - 78
+     - the slice on the mended RTL from an empty build folder, with the
+       gate-copy clock tree, through the ECO stage; its early views are the
+       ones the top of run 123 was laid out with
+     - ``runs/restore-and-reset-fixes.rst``
+   * - 123
      - ``qsr_top``
-     - the floorplan in bit columns, placed and globally routed with ideal
-       clocks
-     - ``runs/top-bit-columns.rst``
-   * - 79
-     - ``qsr_top``
-     - run 78's placement through the new clock tree and global route,
-       stopped in the repair after it
-     - ``runs/top-bit-columns.rst``
-   * - 83
-     - ``qsr_top``
-     - the new clock tree on run 64's placement, global route with repair
-     - ``runs/top-clock-repair.rst``
-   * - 92
+     - the top on the mended RTL from an empty build folder, in bit columns,
+       placed, clocked and routed in detail to no violation
+     - ``runs/restore-and-reset-fixes.rst``
+   * - 125
      - ``qsr_slice``
-     - the slice's own clock trunk, built and globally routed, not routed in
-       detail
-     - ``runs/slice-clock-trunk.rst``
+     - run 122's routed database through the swap stage, final views and
+       sign-off
+     - ``runs/swap-stage.rst``
+   * - 126
+     - ``qsr_top``
+     - run 123's routed database through the ECO and swap stages, final
+       views and sign-off with run 125's slice views
+     - ``runs/swap-stage.rst``
 
-Note that runs 78 and 79 linked the early slice views of run 64, not the
-views of run 68, and that the committed flow builds the slice with the clock
-trunk of run 92, which run 68 does not have. The release run therefore
-rebuilds both levels, and every figure below can move. Every run is listed
-in ``runs/runs.rst``.
+Note that the top of runs 123 and 126 was placed, clocked and routed on run
+122's early slice views and signed off with run 125's final ones. Run 125
+keeps run 122's placement and wires and changes only cell flavours, so the
+slice's outline and pins are the same in both, and the top's sign-off finds
+no difference between the slice abstract that the top was laid out with and
+run 125's. The slice's timing view did change. The project's own checks
+(scan shift, the four-state check, idle power, the target checks and flat
+timing) ran on the final results of both runs, and the floorplan targets on
+the placed databases of runs 122 and 123.
+The release run rebuilds both levels, and every figure below can move. Every
+run is listed in ``runs/runs.rst``.
 
 Hand-off views
 --------------
@@ -70,7 +73,8 @@ Hand-off views
 ``make views`` (and ``make signoff``, which needs it) writes each level's
 views from its final database into ``build/views/LEVEL/``. The top's views
 and its sign-off read the slice's from there, so that the slice handed over
-is the one the top was timed with. None of them is committed.
+is the one the top was timed with. None of them is committed. The views
+described here are those of runs 125 and 126.
 
 .. list-table::
    :header-rows: 1
@@ -121,25 +125,20 @@ with the 512-bit datapath in a strip above them.
      - 112.32 x 168.48, 18,924 um2
      - M2 to M6
      - VDD and VSS on M6
-     - 68
-   * - ``qsr_top`` in bit columns
+     - 125
+   * - ``qsr_top``
      - 507.60 x 257.04, 130,474 um2
-     - 503.28 x 252.72
+     - 503.28 x 252.72, 127,189 um2
      - M2 to M7
      - VDD and VSS on M9
-     - 78, placed only
-   * - ``qsr_top``, first pass
-     - 617.76 x 311.04, 192,148 um2
-     - 613.44 x 306.72
-     - M2 to M7
-     - VDD and VSS on M9
-     - 64, replaced by the bit columns
+     - 126
 
 The slices stand in instance order from west to east, all R0, over three
 rows of port buffers. Their origins stay on the 1.728 um track period, and
-the strip above them is 73.44 um high.
+the strip above them is 73.44 um high. Run 126 keeps the floorplan of run
+123.
 
-.. list-table:: Slices in the top as built (run 78)
+.. list-table:: Slices in the top as built (run 123)
    :header-rows: 1
 
    * - instance
@@ -232,10 +231,11 @@ controller to the west.
      - the core grid's M6 straps across the slice, extended to the die edge
 
 The slice's north pins are placed afresh by every slice build and are not
-frozen, and the top's context pins follow the slice's south pins. Since the
-top of runs 78 and 79 stands on run 64's slice views, whose clock pin is at
-the north-east corner, the top must be placed again against the release
-slice before its pin positions are final.
+frozen, and the top's context pins follow the slice's south pins. The pins in
+both tables are those of the abstracts of runs 125 and 126. The top of run
+126 stands on run 122's slice pins, which run 125 keeps, but a slice built
+again places its north pins again, so the top must then be placed again
+against it before its pin positions are final.
 
 Clocks
 ------
@@ -275,6 +275,13 @@ While the slice inserts more than 250 ps, its registers are clocked after
 the top's by the excess, and paths from the slices into the top lose it
 (``top_setup`` under the open misses).
 
+The top of run 123 was clocked with run 122's early slice view, which stated
+242.6 ps, so the match was not capped. Run 125's final view states more
+(table below), and the pin arrival differs with the distance from the clock
+port, since slices 0 and 3 are fed over five repeaters and slices 1 and 2
+over two. Flat timing on runs 125 and 126 finds slices 0 and 3 clocked
+after the top's flops and slices 1 and 2 before them.
+
 The chip's tree treats the top's ``core_clk`` and ``apb_clk`` pins as sinks
 with the insertion below.
 
@@ -286,47 +293,53 @@ with the insertion below.
      - run
      - note
    * - ``qsr_slice`` flops
-     - 390.9 / 430.0 / 493.6
-     - 66
-     - on sign-off's extraction of the route that run 68's ECO starts from,
-       against 250 ps
+     - 273.9 / 293.9 / 334.8
+     - 125
+     - on sign-off's extraction (``make check-targets``), against 250 ps;
+       fast corner 160.7 / 193.2 / 240.9 ps
+   * - ``qsr_slice`` port registers
+     - \- / 271.3 / \-
+     - 125
+     - the sign-off's reference for the slice's pin budgets; every port
+       register within 39.9 ps of it, against 50 ps
    * - ``qsr_slice`` slow view, clock tree path
-     - 318.2 / \- / 442.4
-     - 68
-     - what the top matches, up to 250 ps; typical view 256.5 to 361.9 ps,
-       fast view 224.2 to 322.2 ps
-   * - ``qsr_slice`` flops with the trunk
-     - 122 / \- / 312
-     - 92
-     - after the tree on placement parasitics, not routed
+     - 226.8 / \- / 327.9
+     - 125
+     - what the top matches, up to 250 ps; typical view 172.7 to 269.5 ps,
+       fast view 139.4 to 238.4 ps; run 122's early view stated 242.6 ps
    * - ``qsr_top`` flops, ``core_clk``
-     - \- / 719.1 / 809.6
-     - 64
-     - first-pass tree with 25 delay buffers on its trunk; fast corner
-       470.4 ps mean, 552.7 ps latest
+     - 401.3 / 475.5 / 554.6
+     - 126
+     - on sign-off's extraction (``make check-targets``); fast corner
+       235.2 / 293.4 / 354.7 ps
    * - ``qsr_top`` port registers, ``core_clk``
-     - \- / 671.7 / \-
-     - 64
-     - the reference from which the port budgets count
-   * - ``qsr_top`` flops, ``core_clk``, bit columns
-     - 373.6 / 411.6 / 473.6
-     - 79
-     - after the tree on placement parasitics, not routed; port registers
-       within 45.5 ps of their mean
-   * - slice clock pins in the top, bit columns
-     - 151.9 / \- / 195.8
-     - 79
-     - as above
-   * - slice flops in the top, bit columns
-     - 531 / \- / 575
-     - 79
-     - the pin plus the slow view's mean, 120 to 164 ps after the top's
-       mean; 2,206 of the 2,970 failing setup endpoints after the tree start
-       in a slice
+     - \- / 444.7 / \-
+     - 126
+     - the reference from which the port budgets count; 524 of 1,378 port
+       registers more than 50 ps from it, the worst by 70.3 ps; typical
+       corner 333.4 ps, fast corner 275.3 ps
+   * - slice clock pins in the top
+     - 129.2 / \- / 200.4
+     - 123
+     - after the tree on placement parasitics, slices 1 and 2 at 129.6 and
+       129.2 ps, slices 0 and 3 at 200.4 and 198.6 ps; not read on the
+       routed top
+   * - slice flops in the top
+     - 397.7 / \- / 578.8
+     - 125, 126
+     - ``make flat-timing``; means of 538.9, 417.5, 421.3 and 493.6 ps for
+       slices 0 to 3, which lag the top's flops by +69.1, -52.4, -48.6 and
+       +23.8 ps on average; fast corner 232.1 to 404.2 ps
    * - ``qsr_top`` flops, ``apb_clk``
-     - \- / 175.4 / 247.3
-     - 64
-     - fast corner 123.4 ps mean, 194.6 ps latest
+     - 132.2 / 137.5 / 148.7
+     - 126
+     - fast corner 81.4 / 86.5 / 98.3 ps; port registers' mean 128.5 ps,
+       all within 10.4 ps of it
+   * - ``qsr_top`` slow view, clock tree path
+     - 291.0 / \- / 598.1 on ``core_clk``, 85.9 / \- / 112.2 on ``apb_clk``
+     - 126
+     - written without the ports' driving cells, as every arc of the views;
+       fast view 190.3 to 441.0 ps and 62.6 to 86.9 ps
 
 Port budgets
 ------------
@@ -449,38 +462,28 @@ its pattern inverted. Both clocks shift at 100 MHz with ``scan_en`` and
 every chain (``scan: chain N on CLOCK has M flops``), and ``make
 scan-shift`` holds the final netlists to it.
 
-.. list-table:: Scan chains as built
+.. list-table:: Scan chains as built (runs 125 and 126)
    :header-rows: 1
 
    * - chains (``scan_in`` and ``scan_out`` bits)
      - clock
-     - flops, run 64
-     - flops, runs 68 and 78
+     - flops
      - inverted
    * - 4s to 4s+3, slice s's chains 0 to 3
      - ``core_clk``
      - 1,828 each
-     - 1,828 each
      - no
-   * - 16, 18
+   * - 16 to 19
      - ``core_clk``
-     - 2,261 each
      - 2,509 each
      - yes
-   * - 17, 19
-     - ``core_clk``
-     - 2,262 each
-     - 2,509 each
-     - no in run 64, yes in run 78
    * - 20
      - ``apb_clk``
-     - 168
-     - 168
-     - no
+     - 169
+     - yes
    * - all 21, ``make scan-shift`` at the top's ports
      - both
-     - pass, 3,070 shift cycles on the final netlists
-     - not run, since the top in bit columns has no final netlist
+     - pass, 3,318 shift cycles on the final netlists
      - \-
 
 The shift check is recorded in ``runs/scan-shift.rst``. Capture is not
@@ -498,7 +501,7 @@ command's IR analysis takes each bump pad as an ideal source, so drop in the
 bumps and the package is not in the figures below and must be budgeted by
 the chip.
 
-.. list-table:: Bump plan as built (``signoff/qsr_top.toml``)
+.. list-table:: Bump plan as built (``signoff/qsr_top.toml``, run 126)
    :header-rows: 1
 
    * - item
@@ -506,8 +509,7 @@ the chip.
    * - grid
      - 40 um, centred on the core, VDD and VSS alternating as a chequer board
    * - bumps
-     - 13 columns by 7 rows, 46 VDD and 45 VSS, from run 72's grid, which
-       runs 78 and 79 keep
+     - 13 columns by 7 rows, 46 VDD and 45 VSS
    * - bump centres, die coordinates
      - x = 13.80 + 40i um (i = 0 to 12), y = 8.52 + 40j um (j = 0 to 6), VDD
        where i + j is even
@@ -516,8 +518,6 @@ the chip.
        source point every 2 um along the strap (400 VDD and 393 VSS points)
    * - outer bumps
      - at most 11.64 um inside the core edge
-   * - first pass, run 64
-     - 15 by 7 bumps, 53 VDD and 52 VSS, 945 points, on the 613.44 um core
 
 ``scripts/bump_sources.py`` writes the sources from the top's power grid and
 stops if the outer bumps stand more than half a pitch inside a core edge.
@@ -536,18 +536,16 @@ the top, each held by that level's sign-off.
      - run
    * - ``qsr_slice``
      - 0.5%
-     - 0.27% (estimate); run 68 passes its share
-     - 64
-   * - ``qsr_top``, first pass
+     - 0.26% / 0.26% (estimate), at the context bank's south-west macro
+     - 125
+   * - ``qsr_top``
      - 2.0%
-     - 3.34% / 3.26% (estimate), at the staging register files on the north
-       edge beyond the last bump row
-     - 64
-   * - ``qsr_top`` in bit columns
-     - 2.0%
-     - not measured, since the sign-off command judges it only on a routed
-       database and none exists
-     - 78
+     - 1.45% / 1.20% (estimate), at the staging register files of lanes 0
+       and 1 at the west end of the north edge
+     - 126
+
+Added up, the two levels stay within the specification's 2.5% on both
+rails.
 
 The memory power is the specification's assumption. It is set as
 ``macro_mw`` in each level's locked limits and added to every instance's
@@ -590,14 +588,18 @@ That is 16 mW in each slice and 32 mW in the top's own macros, 96 mW in all.
      - value
      - run
    * - ``qsr_slice``
-     - 29.99 mW (estimate)
-     - 66, whose route run 68 keeps (``runs/signoff.csv``)
+     - 29.28 mW (estimate)
+     - 125 (``runs/signoff.csv``)
    * - ``qsr_top``, with each slice at its own sign-off's power
-     - 173.28 mW (estimate)
-     - 64 (``runs/signoff.csv``)
+     - 169.40 mW (estimate)
+     - 126 (``runs/signoff.csv``)
    * - standard-cell idle power against a full-rate save
-     - 9.17% (6.010 against 65.558 mW)
-     - 64, ``make idle-power`` (``runs/idle-power.rst``)
+     - 7.64% (5.330 against 69.740 mW)
+     - 125 and 126, ``make idle-power`` on the final netlists with their
+       clock trees (``runs/idle-power.rst``)
+
+The sign-off takes its activity from a simulation without cell delays, so
+glitch power is left out of both totals.
 
 Host DMA bridge
 ---------------
@@ -640,11 +642,13 @@ back-pressure from the bridge lengthens the save.
    * - ``SHADOW_DEPTH`` 16, every shadow full
      - 473
      - 498
-     - ``make image-cycles`` (``runs/bench-fr1-readies.rst``)
+     - ``make image-cycles`` on commit 6cdac90, the RTL of runs 122 to 126
+       (``runs/restore-and-reset-fixes.rst``); the sign-off benches of runs
+       125 and 126 read the same
    * - ``SHADOW_DEPTH`` 32 and 48
      - 477, 481
      - 494, 499
-     - as above
+     - ``make image-cycles`` on commit 6cdac90
    * - CRCs carried in the image, depth 16
      - 486
      - about 511
@@ -665,88 +669,91 @@ are estimates.
      - figure against the target
      - run
    * - ``full_signoff``
-     - the top's sign-off FAILs on slack, electrical, clocks, IR, routing
-       and levels; the slice's would be OPEN on slack, clocks, electrical
-       and the die-area goal, but has not been run again to show it
-     - 64, 68
-   * - ``qsr_slice:slack``
-     - setup -39.4 ps at SS, 117 endpoints (estimate); hold -10.8 ps at FF,
-       1 endpoint (estimate)
-     - 68
+     - the slice's sign-off is OPEN on electrical and the die-area goal; the
+       top's said FAIL only because two stale rows (routing and IR) matched
+       no failure, and without them it is OPEN on slack, clocks, electrical,
+       levels and the die-area goal
+     - 125, 126
    * - ``qsr_top:slack``
-     - setup -351.7 ps at SS, 4,288 endpoints, worst from ``ctx1_req_queue[4]``
-       into slice 1 (estimate); output setup -82.5 ps at
-       ``completion_ready[0]`` (estimate); hold -75.8 ps at FF into the
-       staging register files (estimate)
-     - 64
+     - setup -128.0 ps at SS, 2,181 of 23,258 endpoints, 126.5 ns in all,
+       worst from ``u_slice0/restore_ready`` into a merge broadcast register
+       (estimate); +72.5 ps at TT and +150.7 ps at FF; hold +2.5 ps at FF
+     - 126
    * - ``top_setup``
-     - with the new tree, -172.6 ps at global route after repair, 3,312
-       endpoints on paths from the slices (estimate)
-     - 83 (first-pass floorplan)
+     - -113.8 ps, TNS -96.5 ns in the flow after the swap stage, on the
+       early slice views (estimate); -94.0 ps after the repair at global
+       route
+     - 126, 123
+   * - ``slice_eco``
+     - the ECO stage's reroute moves the wires that its repair was judged on
+       (+0.1 ps judged, -53.3 ps rerouted); the swap stage then meets setup
+       (+0.3 ps, estimate) and hold (+9.2 ps)
+     - 122, 125
    * - ``flat_timing``
-     - slow setup -395.9 ps, a context port into slice 2; hold -38.6 ps at
-       SS and -75.8 ps at FF (estimate)
-     - 64
+     - slow setup -102.9 ps from slice 0's restore lane into the merge, slow
+       hold +21.4 ps; fast setup +150.7 ps, fast hold -12.9 ps at the
+       context port's request data into slice 0 (estimate)
+     - 125, 126
    * - ``slice_clock_insertion``
-     - 390.9 to 493.6 ps against 250 ps
-     - 66
-   * - ``qsr_slice:clocks``
-     - port-register skew 70.6 ps at SS against 50 ps
-     - 68
+     - 273.9 to 334.8 ps, mean 293.9 ps, against 250 ps
+     - 125
    * - ``qsr_top:clocks``
-     - port-register skew 89.6 ps at SS against 50 ps; clock-pin slew
-       278.1 ps at TT against 60 ps
-     - 64
+     - port-register skew 70.3 ps at SS, 60.2 ps at TT and 55.1 ps at FF
+       against 50 ps; clock-pin slew 166.4 ps at TT against 60 ps at 22 of
+       10,205 pins
+     - 126
    * - ``qsr_slice:electrical``
-     - slew over 320 ps at 32 pins at SS
-     - 68
+     - slew over 320 ps at 7 pins at SS, worst 322.3 ps, all loads of one
+       net
+     - 125
    * - ``qsr_top:electrical``
-     - slew over 320 ps at 1,113 pins at SS; capacitance over 23.04 fF at
-       2 pins
-     - 64
-   * - ``slice_gate_enable_setup``, ``top_gate_enable_setup``
-     - -33.0 ps in the slice (estimate), -296.2 ps at the top from
-       ``doorbell_queue[0]`` (estimate)
-     - 66, 64
-   * - ``qsr_top:ir``
-     - 3.34% on VDD and 3.26% on VSS against 2.0% on the first pass (estimate);
-       the bit-column grid reads 1.78% and 1.48% by the estimate before
-       routing
-     - 64, 84
-   * - ``top_setup``
-     - -317.2 ps, TNS -537.8 ns at global route after the tree, before a
-       repair that has not finished
-     - 101
-   * - ``top_route``, ``qsr_top:routing``
-     - the bit columns have not been routed in detail; the first pass left
-       1 M3 spacing violation
-     - 64
+     - slew over 320 ps at 22 pins at SS, 11 at TT and 10 at FF, worst
+       683.2 ps at the scan-enable pins of the merge's and the AXI master's
+       clock gates; no capacitance miss
+     - 126
+   * - ``top_gate_enable_setup``
+     - -100.0 ps at the slow corner into a merge clock gate's enable
+       (estimate); the slice's gate enables meet (+2.0 ps)
+     - 126, 125
+   * - ``qsr_top:levels``
+     - the slice's sign-off says OPEN
+     - 126
    * - ``top_free_area_utilisation``
-     - 29.4% of the free area against 52%
-     - 101
+     - 29.3% of the free area against 52%
+     - 123
    * - ``slice_utilisation``, ``slice_route``
-     - 45% of the core against 54%; at 54% the global route overflows by
-       25,450
-     - 68, 43
+     - 45% of the core against 54%, 46.4% placed; at 54% the global route
+       overflows by 25,450
+     - 122, 43
    * - ``qsr_slice:goals:die_area_um2``
      - 20,155 um2 against 16,700 um2
-     - 68
+     - 125
    * - ``qsr_top:goals:die_area_um2``
-     - 130,474 um2 in bit columns, 192,148 um2 in the first pass, against
-       93,500 um2
-     - 78, 64
+     - 130,474 um2 against 93,500 um2
+     - 126
    * - ``image_crc_in_memory``
      - the image in host memory carries no CRC (R2-2)
      - \-
 
+The top's routing, DRC, LVS, IR and hold meet their limits at sign-off (run
+126), and so do the slice's setup, hold, port skew, routing, DRC, LVS and IR
+(run 125).
+
 Not measured
 ------------
 
-* The top in bit columns has no routed database, so it has no extracted
-  timing, IR drop, DRC, LVS, final netlist or scan shift. Its timing above
-  comes from placement and global route.
-* The slice with its own clock trunk (run 92) has not been routed in detail,
-  and its insertion after routing is not known.
-* The slice's insertion at the fast corner was not read for runs 66 and 68.
-* No LEF or Liberty view of the top exists.
-* Flat timing covers ``func`` only, and only on run 64.
+* The top was placed, clocked and repaired on run 122's early slice views,
+  and only its sign-off and the project's own checks read run 125's final
+  views. The flow's own figures for the top (``top_setup``) therefore rest
+  on the early views.
+* The slice clock pins' arrival in the top was not read on the routed top.
+  The last figures are from run 123's tree on placement parasitics.
+* The sign-off's DRC deck ran on a sample of windows, 44 of the slice's 216
+  and 266 of the top's 1,326 (runs 125 and 126). ASAP7 has no LVS deck, so
+  the wires were traced to the cells' pins and no device was extracted, and
+  inside the top the slices were traced to their pins only.
+* Flat timing covers ``func`` only.
+* The netlists are built at ``SHADOW_DEPTH`` 16, so the device image at
+  depths 32 and 48 comes from RTL simulation alone.
+* No slice at 54% has been built on the mended RTL or with the gate-copy
+  clock tree.
