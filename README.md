@@ -298,19 +298,20 @@ took 21 and 24 minutes on commits 55ea459 and e9cbbcd, against an aim of
 placement.
 
 `make signoff` rebuilds both levels to GDS, writes their hand-off views,
-runs the sign-off command on each with `--record`, and then the project's
+runs the sign-off command on each with `--record` (about 15 minutes for the
+slice and 87 for the top on runs 125 and 126), and then the project's
 own checks: scan shift, the
 four-state check of the final netlists, idle power, the target checks, the
 floorplan targets and flat timing. Each prints its verdict, one that runs
 longer than `CHECK_TIMEOUT` (two hours) is stopped and fails, and the target
 fails if any of them fails. The checks only read the built results, so each
 can also run alone (for example `make flat-timing`), and `CHECK_FLOW` and
-`CHECK_SIGNOFF` point them at another build. On run 64's results
-`make own-checks` took 41 minutes on a loaded machine (scan shift 11, four-state
-2, idle power 20, target checks 2.5, floorplan under 1 and flat timing
-6 minutes): scan shift, four-state and idle power pass, and the target
-checks, floorplan targets and flat timing fail on the misses listed in
-`signoff/pending`. `make model` runs the Murphi models and `make lanes` the
+`CHECK_SIGNOFF` point them at another build. On the results of runs 125 and
+126 the checks took 46 minutes in two groups beside the top's sign-off
+(scan shift 11, four-state 1.5, idle power 25, target checks 2.5, floorplan
+under 1 and flat timing 6 minutes): scan shift, four-state and idle power
+pass, and the target checks, floorplan targets and flat timing fail on the
+misses listed in `signoff/pending`. `make model` runs the Murphi models and `make lanes` the
 two benches of stray halves on the lanes, both outside CI, and
 `make pictures` redraws the layout pictures in `doc/pictures`.
 `make image-cycles` runs the workload at `SHADOW_DEPTH` 16, 32 and 48 and
