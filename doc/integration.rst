@@ -670,9 +670,9 @@ are estimates.
      - run
    * - ``full_signoff``
      - the slice's sign-off is OPEN on electrical and the die-area goal; the
-       top's said FAIL only because two stale rows (routing and IR) matched
-       no failure, and without them it is OPEN on slack, clocks, electrical,
-       levels and the die-area goal
+       top's first run said FAIL only because two stale rows (routing and IR)
+       matched no failure, and the second, without them, says OPEN on slack,
+       clocks, electrical, levels and the die-area goal
      - 125, 126
    * - ``qsr_top:slack``
      - setup -128.0 ps at SS, 2,181 of 23,258 endpoints, 126.5 ns in all,

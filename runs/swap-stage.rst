@@ -169,7 +169,10 @@ step to ``test=records``, with the same verdict.
 
 The top's two failures were pending rows under which nothing failed any more
 (``nothing fails under the pending row qsr_top:routing: remove the row``, and
-the same for IR), so both rows were removed.
+the same for IR), so both rows were removed. The second whole run, on commit
+82e6308 with the rate step in the bench, gives the same figures and::
+
+   SIGNOFF OPEN qsr_top (not signed off): 24 passed; open: slack, clocks, electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1

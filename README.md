@@ -25,7 +25,8 @@ the last complete pass of both levels, on the mended RTL:
   sign-off with run 125's final views) is the first bit-column top through
   the whole flow and sign-off. It passes routing, DRC, LVS, IR (1.45% on VDD,
   1.20% on VSS, against 2%), hold (+2.5 ps), equivalence, gate-level
-  simulation, bench, coverage, mutants and power. It is open on setup
+  simulation, bench, coverage, mutants and power, and its sign-off says
+  OPEN. It is open on setup
   (-128.0 ps at 2,181 of 23,258 endpoints), port-register skew (70.3 ps),
   clock-pin slew at 22 pins, slew at 22 pins on the clock gates' scan
   enable, the slice's OPEN verdict and die area.
