@@ -21,15 +21,15 @@ the last complete pass of both levels, on the mended RTL:
   port skew (39.9 ps), equivalence, gate-level simulation, bench, coverage
   and mutants. It is OPEN on slew at 7 pins of one net (worst 322.3 ps
   against 320 ps) and on die area.
-- The top (run 126: run 123's route, commit 6cdac90, on run 122's early slice views, timed at
-  sign-off with run 125's final views) is the first bit-column top through
-  the whole flow and sign-off. It passes routing, DRC, LVS, IR (1.45% on VDD,
-  1.20% on VSS, against 2%), hold (+2.5 ps), equivalence, gate-level
-  simulation, bench, coverage, mutants and power, and its sign-off says
-  OPEN. It is open on setup
-  (-128.0 ps at 2,181 of 23,258 endpoints), port-register skew (70.3 ps),
-  clock-pin slew at 22 pins, slew at 22 pins on the clock gates' scan
-  enable, the slice's OPEN verdict and die area.
+- The top (run 126: run 123's route, commit 6cdac90, on run 122's early
+  slice views, timed at sign-off with run 125's final views) is the first
+  bit-column top through the whole flow and sign-off. It passes routing,
+  DRC, LVS, IR (1.45% on VDD, 1.20% on VSS, against 2%), hold (+2.5 ps),
+  equivalence, gate-level simulation, bench, coverage, mutants and power,
+  and its sign-off says OPEN. It is open on setup (-128.0 ps at 2,181 of
+  23,258 endpoints), port-register skew (70.3 ps), clock-pin slew at 22
+  pins, slew at 22 pins on the clock gates' scan enable, the slice's OPEN
+  verdict and die area.
 - The swap stage after the ECO moves cells on failing paths to a faster
   threshold flavour in place, which keeps every wire, since the flavours of
   an ASAP7 cell share outline and pins. It took the slice from -53.3 to
