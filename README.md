@@ -293,10 +293,10 @@ lock,design,bench,coverage,mutants` on both levels, takes the slice through
 global placement and the top through synthesis, runs `signoff run --early` on
 both, holds the slice's database and the flow settings to the floorplan and
 scan targets, and runs the four-state check of the synthesised top. `.ci/run`
-installs what it needs and calls it. On 15 cores, beside layout runs, it
-took 21 and 24 minutes on commits 55ea459 and e9cbbcd, against an aim of
-20, mostly the two mutant checks and the slice's timing-driven global
-placement.
+installs what it needs and calls it. On 15 cores it took 16 minutes on
+commit 4e9ce6f with nothing beside it and 26 minutes on commit ecc1119
+beside the top's sign-off, against an aim of 20, mostly the two mutant
+checks and the slice's timing-driven global placement.
 
 `make signoff` rebuilds both levels to GDS, writes their hand-off views,
 runs the sign-off command on each with `--record` (about 15 minutes for the
