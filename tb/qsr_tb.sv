@@ -1159,6 +1159,8 @@ module qsr_tb;
   int command_write_beats = 0;
   int command_read_beats = 0;
   int command_read_bursts = 0;
+  longint unsigned header_watch = '1;   // read bursts starting here are counted in header_reads
+  int header_reads = 0;
   bit axi_write_allowed = 1'b0;
   bit axi_read_allowed = 1'b0;
   bit axi_requests_blocked = 1'b0;
@@ -1317,6 +1319,7 @@ module qsr_tb;
     burst.aborted = 1'b0;
     read_bursts.push_back(burst);
     command_read_bursts++;
+    if (burst.address == header_watch) header_reads++;
   endfunction
 
   function automatic void present_read(longint cycle);
@@ -4869,9 +4872,180 @@ module qsr_tb;
     end
   endtask
 
+  // HELD WRITES
+  // A master that is not reset with the block keeps its transfer in the access phase until apb_pready (AMBA APB3),
+  // so a write held through apb_rst_n is one transfer and may take effect once or not at all.
+  localparam int HELD_ANSWER_LIMIT = 24;   // apb_clk cycles from the rise of apb_rst_n to apb_pready
+  bit held_pulse_started = 1'b0;
+  bit held_pulse_done = 1'b0;
+
+  task automatic apb_reset_pulse(int fall);
+    repeat (fall + 1) @(negedge core_clk);
+    apb_rst_n = 1'b0;
+    apb_reset_fall = apb_cycle;
+    apb_reset_held = 1'b1;
+    apb_reset_lag = reset_lag();
+    held_pulse_started = 1'b1;
+    repeat (20) @(negedge apb_clk);
+    apb_reset_release();
+    held_pulse_done = 1'b1;
+  endtask
+
+  // apb_rst_n falls in core_clk cycle fall of the access phase, 0 being the first. answer counts apb_clk cycles from
+  // the rise of apb_rst_n to apb_pready (-1 before it), and early is set if the access ended before the pin fell.
+  task automatic apb_write_held(logic [15:0] address, logic [31:0] value, int fall, output bit ended, output bit error,
+      output int answer, output bit early);
+    while (apb_requests.size() > 0 || apb_psel) @(negedge apb_clk);
+    held_pulse_started = 1'b0;
+    held_pulse_done = 1'b0;
+    @(posedge apb_clk);
+    #0.1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = address;
+    apb_pwdata = value;
+    apb_last_setup = apb_cycle;
+    @(posedge apb_clk);
+    #0.1;
+    apb_penable = 1'b1;
+    fork
+      apb_reset_pulse(fall);
+    join_none
+    ended = 1'b0;
+    error = 1'b0;
+    answer = -1;
+    early = 1'b0;
+    forever begin
+      @(negedge apb_clk);
+      if (apb_pready) begin
+        ended = 1'b1;
+        error = apb_pslverr;
+        early = !held_pulse_started;
+        if (held_pulse_done) answer = int'(apb_cycle - apb_reset_rise);
+        break;
+      end
+      if (held_pulse_done && apb_cycle > apb_reset_rise + HELD_ANSWER_LIMIT) break;
+    end
+    @(posedge apb_clk);
+    #0.1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    wait (held_pulse_done);
+    if (!ended) begin
+      fail($sformatf("a write of %h to %h held through apb_rst_n (fell in core_clk cycle %0d of the access phase) got no apb_pready within %0d cycles after the reset",
+        value, address, fall, HELD_ANSWER_LIMIT));
+    end
+  endtask
+
+  // A plain core register ends with its old value or the written one, and with the written one after an OKAY answer.
+  task automatic image_address_held(int fall, output bit early, output bit error, output bit kept);
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] value;
+    bit ended;
+    int answer;
+    previous = {image_address[31:6], 6'd0};
+    written = 32'h00A0_0000 + 32'(64 * (fall + 1));
+    apb_write_held(ADDRESS_IMAGE_ADDR_LO, written, fall, ended, error, answer, early);
+    apb_read(ADDRESS_IMAGE_ADDR_LO, value);
+    if (value != previous && value != written) begin
+      fail($sformatf("IMAGE_ADDR_LO reads %h after a write of %h held through apb_rst_n (fell in core_clk cycle %0d of the access phase), was %h",
+        value, written, fall, previous));
+    end else if (ended && !error && value != written) begin
+      fail($sformatf("IMAGE_ADDR_LO reads %h after a write of %h held through apb_rst_n (fell in core_clk cycle %0d) ended without pslverr",
+        value, written, fall));
+    end
+    kept = value == previous;
+    image_address[31:0] = value;
+  endtask
+
+  // The image at IMAGE_ADDR has one record in each of slices 0 to 2, and the function is STOPPED with no record in
+  // a shadow. A RESTORE that ran is checked by a SAVE to copy, which differs from the image in its low word, then
+  // RESUME replays each record once and STOP returns the function to where it started.
+  task automatic restore_held(int function_index, int fall, longint unsigned copy, output bit early);
+    logic [31:0] status;
+    bit ended;
+    bit error;
+    int answer;
+    bit restored;
+    longint start;
+    longint unsigned image;
+    wait_axi_idle();
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 16; index++) begin
+      context_loose[function_index * 16 + index] = 1'b1;
+      handle_loose[function_index * 16 + index] = 1'b1;
+    end
+    prepare_axi(1'b0, image_address, FUNCTION_FIXED_BEATS + 4 * record_beats(shadow_depth));
+    header_watch = image_address;
+    header_reads = 0;
+    apb_write_held(ADDRESS_CMD, 32'((function_index << 8) | CMD_RESTORE), fall, ended, error, answer, early);
+
+    // command end
+    start = core_cycle;
+    forever begin
+      apb_read(ADDRESS_STATUS, status);
+      if (!status[0]) break;
+      if (core_cycle - start > 8000) begin
+        fail($sformatf("a RESTORE of function %0d held through apb_rst_n is still BUSY after 8000 cycles", function_index));
+        break;
+      end
+    end
+    wait_axi_idle();
+    axi_read_allowed = 1'b0;
+    header_watch = '1;
+    restored = int'(status[15:8]) == CMD_RESTORE;
+    if (restored) apply_function_image(function_index, image_address);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 16; index++) begin
+      context_loose[function_index * 16 + index] = 1'b0;
+      handle_loose[function_index * 16 + index] = 1'b0;
+    end
+    note($sformatf("CMD RESTORE held, apb_rst_n fell in core_clk cycle %0d of the access phase: %0s, pslverr %0d, header read %0d times",
+      fall, early ? "ended before the pin fell" : answer < 0 ? "ended before apb_rst_n rose" : $sformatf("ended %0d cycles after the reset", answer),
+      error, header_reads));
+
+    // at most once
+    if (header_reads > 1) begin
+      fail($sformatf("one RESTORE written to CMD and held through apb_rst_n (fell in core_clk cycle %0d of the access phase) read the image header %0d times",
+        fall, header_reads));
+    end
+    if (restored != (header_reads > 0)) begin
+      fail($sformatf("STATUS shows command %0d after a held RESTORE that read the image header %0d times", status[15:8], header_reads));
+    end
+    if (ended && !error && header_reads == 0) begin
+      fail($sformatf("a RESTORE held through apb_rst_n (fell in core_clk cycle %0d) ended without pslverr and never ran", fall));
+    end
+    if (restored && (!status[1] || status[2])) begin
+      fail($sformatf("a RESTORE held through apb_rst_n ended with STATUS %h", status));
+    end
+    expect_function_state(function_index, FUNCTION_STOPPED);
+    if (!restored) return;
+
+    // records once in the shadow and once at the engine
+    image = image_address;
+    apb_write(ADDRESS_IMAGE_ADDR_LO, copy[31:0]);
+    image_address = copy;
+    save_function(function_index);
+    apb_write(ADDRESS_IMAGE_ADDR_LO, image[31:0]);
+    image_address = image;
+    resume_function(function_index);
+    for (int slice = 0; slice < 3; slice++) wait_delivered(function_index * 16 + slice);
+    stop_function(function_index);
+  endtask
+
   task automatic run_apb_reset();
     logic [31:0] value;
     int target;
+    int held;
+    bit early;
+    bit error;
+    bit unchanged;
+    int phases;
+    int errors;
+    int kept;
     target = 44;
     write_all_contexts();
     function_traffic[target] = 1'b0;
@@ -4946,6 +5120,38 @@ module qsr_tb;
     save_function(target);
     resume_function(target);
     function_traffic[target] = 1'b1;
+    wait_cycles(200);
+
+    step("apb_rst_n: an IMAGE_ADDR_LO write held through the reset, which falls in each core_clk cycle of its access phase, ends with the old or the written value");
+    errors = 0;
+    kept = 0;
+    /*verilator unroll_disable*/
+    for (int fall = 0; fall < 64; fall++) begin
+      image_address_held(fall, early, error, unchanged);
+      errors += error;
+      kept += unchanged;
+      phases = fall + 1;
+      if (early) break;
+    end
+    note($sformatf("IMAGE_ADDR_LO held through apb_rst_n in %0d phases: %0d ended with pslverr, %0d kept the old value", phases,
+      errors, kept));
+
+    step("apb_rst_n: a RESTORE written to CMD and held through the reset, which falls in each core_clk cycle of its access phase, runs at most once");
+    held = 21;
+    function_traffic[held] = 1'b0;
+    set_image_address(64'h0000_0005_0000_8000);
+    stop_function(held);
+    for (int slice = 0; slice < 3; slice++) send_doorbell_to(held * 16 + slice);
+    settle_records();
+    save_function(held);
+    discard_function(held);
+    /*verilator unroll_disable*/
+    for (int fall = 0; fall < 64; fall++) begin
+      restore_held(held, fall, 64'h0000_0005_0000_9000, early);
+      if (early) break;
+    end
+    resume_function(held);
+    function_traffic[held] = 1'b1;
     wait_cycles(200);
   endtask
 
