@@ -93,6 +93,7 @@ module qsr_apb_regs
   logic        setup_seen;
   logic        access_waiting;
   logic        access_start;
+  logic        write_unseen;
   logic [5:0]  word;
   logic        local_word;
   logic        core_word;
@@ -143,9 +144,12 @@ module qsr_apb_regs
   // A setup phase in the APB reset, or in the cycles before the reset reaches the port registers,
   // is never seen, so an access phase that has had no pready in this or the previous cycle also
   // starts an access. The previous cycle's pready keeps a just-answered access from a second answer.
+  // Such a write may be one that the core took before the reset acted, so it is answered with an
+  // error and not performed, and a write held through the reset takes effect at most once.
   assign setup_seen = psel_q & !penable_q;
   assign access_waiting = psel_q & penable_q & !apb_pready & !pready_q;
   assign access_start = (apb_state == APB_IDLE) & (setup_seen | access_waiting);
+  assign write_unseen = access_waiting & pwrite_q;
 
   // ADDRESS DECODE
   assign word = paddr_q[7:2];
@@ -176,7 +180,11 @@ module qsr_apb_regs
       pready_q <= apb_pready;
       case (apb_state)
         APB_IDLE: begin
-          if (access_start & local_word) begin
+          if (access_start & write_unseen) begin
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b1;
+            apb_prdata <= '0;
+          end else if (access_start & local_word) begin
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b0;
             apb_prdata <= pwrite_q ? 32'd0 : local_value;
