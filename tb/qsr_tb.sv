@@ -4876,7 +4876,6 @@ module qsr_tb;
   // A master that is not reset with the block keeps its transfer in the access phase until apb_pready (AMBA APB3),
   // so a write held through apb_rst_n is one transfer and may take effect once or not at all.
   localparam int HELD_ANSWER_LIMIT = 24;   // apb_clk cycles from the rise of apb_rst_n to apb_pready
-  bit held_pulse_started = 1'b0;
   bit held_pulse_done = 1'b0;
 
   task automatic apb_reset_pulse(int fall);
@@ -4885,18 +4884,17 @@ module qsr_tb;
     apb_reset_fall = apb_cycle;
     apb_reset_held = 1'b1;
     apb_reset_lag = reset_lag();
-    held_pulse_started = 1'b1;
     repeat (20) @(negedge apb_clk);
     apb_reset_release();
     held_pulse_done = 1'b1;
   endtask
 
   // apb_rst_n falls in core_clk cycle fall of the access phase, 0 being the first. answer counts apb_clk cycles from
-  // the rise of apb_rst_n to apb_pready (-1 before it), and early is set if the access ended before the pin fell.
+  // the rise of apb_rst_n to apb_pready. It is -1 for an access answered before the rise, which apb_pready low in the
+  // reset makes an access that ended before the reset acted.
   task automatic apb_write_held(logic [15:0] address, logic [31:0] value, int fall, output bit ended, output bit error,
-      output int answer, output bit early);
+      output int answer);
     while (apb_requests.size() > 0 || apb_psel) @(negedge apb_clk);
-    held_pulse_started = 1'b0;
     held_pulse_done = 1'b0;
     @(posedge apb_clk);
     #0.1;
@@ -4914,15 +4912,13 @@ module qsr_tb;
     join_none
     ended = 1'b0;
     error = 1'b0;
-    answer = -1;
-    early = 1'b0;
+    answer = HELD_ANSWER_LIMIT + 1;
     forever begin
       @(negedge apb_clk);
       if (apb_pready) begin
         ended = 1'b1;
         error = apb_pslverr;
-        early = !held_pulse_started;
-        if (held_pulse_done) answer = int'(apb_cycle - apb_reset_rise);
+        answer = held_pulse_done ? int'(apb_cycle - apb_reset_rise) : -1;
         break;
       end
       if (held_pulse_done && apb_cycle > apb_reset_rise + HELD_ANSWER_LIMIT) break;
@@ -4940,15 +4936,14 @@ module qsr_tb;
   endtask
 
   // A plain core register ends with its old value or the written one, and with the written one after an OKAY answer.
-  task automatic image_address_held(int fall, output bit early, output bit error, output bit kept);
+  task automatic image_address_held(int fall, output int answer, output bit error, output bit kept);
     logic [31:0] previous;
     logic [31:0] written;
     logic [31:0] value;
     bit ended;
-    int answer;
     previous = {image_address[31:6], 6'd0};
     written = 32'h00A0_0000 + 32'(64 * (fall + 1));
-    apb_write_held(ADDRESS_IMAGE_ADDR_LO, written, fall, ended, error, answer, early);
+    apb_write_held(ADDRESS_IMAGE_ADDR_LO, written, fall, ended, error, answer);
     apb_read(ADDRESS_IMAGE_ADDR_LO, value);
     if (value != previous && value != written) begin
       fail($sformatf("IMAGE_ADDR_LO reads %h after a write of %h held through apb_rst_n (fell in core_clk cycle %0d of the access phase), was %h",
@@ -4964,11 +4959,10 @@ module qsr_tb;
   // The image at IMAGE_ADDR has one record in each of slices 0 to 2, and the function is STOPPED with no record in
   // a shadow. A RESTORE that ran is checked by a SAVE to copy, which differs from the image in its low word, then
   // RESUME replays each record once and STOP returns the function to where it started.
-  task automatic restore_held(int function_index, int fall, longint unsigned copy, output bit early);
+  task automatic restore_held(int function_index, int fall, longint unsigned copy, output int answer);
     logic [31:0] status;
     bit ended;
     bit error;
-    int answer;
     bit restored;
     longint start;
     longint unsigned image;
@@ -4981,7 +4975,7 @@ module qsr_tb;
     prepare_axi(1'b0, image_address, FUNCTION_FIXED_BEATS + 4 * record_beats(shadow_depth));
     header_watch = image_address;
     header_reads = 0;
-    apb_write_held(ADDRESS_CMD, 32'((function_index << 8) | CMD_RESTORE), fall, ended, error, answer, early);
+    apb_write_held(ADDRESS_CMD, 32'((function_index << 8) | CMD_RESTORE), fall, ended, error, answer);
 
     // command end
     start = core_cycle;
@@ -5004,8 +4998,8 @@ module qsr_tb;
       handle_loose[function_index * 16 + index] = 1'b0;
     end
     note($sformatf("CMD RESTORE held, apb_rst_n fell in core_clk cycle %0d of the access phase: %0s, pslverr %0d, header read %0d times",
-      fall, early ? "ended before the pin fell" : answer < 0 ? "ended before apb_rst_n rose" : $sformatf("ended %0d cycles after the reset", answer),
-      error, header_reads));
+      fall, answer < 0 ? "answered before the reset acted" : $sformatf("answered %0d cycles after apb_rst_n rose", answer), error,
+      header_reads));
 
     // at most once
     if (header_reads > 1) begin
@@ -5040,7 +5034,8 @@ module qsr_tb;
     logic [31:0] value;
     int target;
     int held;
-    bit early;
+    int answer;
+    int clear;
     bit error;
     bit unchanged;
     int phases;
@@ -5122,16 +5117,19 @@ module qsr_tb;
     function_traffic[target] = 1'b1;
     wait_cycles(200);
 
+    // Each sweep ends after one apb_clk cycle of phases in which the access ended before the reset acted
     step("apb_rst_n: an IMAGE_ADDR_LO write held through the reset, which falls in each core_clk cycle of its access phase, ends with the old or the written value");
     errors = 0;
     kept = 0;
+    clear = 0;
+    phases = 0;
     /*verilator unroll_disable*/
-    for (int fall = 0; fall < 64; fall++) begin
-      image_address_held(fall, early, error, unchanged);
+    while (clear < 4 && phases < 64) begin
+      image_address_held(phases, answer, error, unchanged);
       errors += error;
       kept += unchanged;
-      phases = fall + 1;
-      if (early) break;
+      clear = answer < 0 ? clear + 1 : 0;
+      phases++;
     end
     note($sformatf("IMAGE_ADDR_LO held through apb_rst_n in %0d phases: %0d ended with pslverr, %0d kept the old value", phases,
       errors, kept));
@@ -5145,10 +5143,13 @@ module qsr_tb;
     settle_records();
     save_function(held);
     discard_function(held);
+    clear = 0;
+    phases = 0;
     /*verilator unroll_disable*/
-    for (int fall = 0; fall < 64; fall++) begin
-      restore_held(held, fall, 64'h0000_0005_0000_9000, early);
-      if (early) break;
+    while (clear < 4 && phases < 64) begin
+      restore_held(held, phases, 64'h0000_0005_0000_9000, answer);
+      clear = answer < 0 ? clear + 1 : 0;
+      phases++;
     end
     resume_function(held);
     function_traffic[held] = 1'b1;
