@@ -68,7 +68,13 @@ the crossing, and raises no error in the core. A core-register access in
 flight when ``apb_rst_n`` falls is completed or dropped inside the core (a
 write may or may not take effect) and its response is discarded. While the APB
 domain is in reset ``apb_pready`` is low, and an access offered then is
-answered once the reset ends.
+answered once the reset ends. The APB logic answers an access whose setup
+phase it did not see (one offered during the reset, one set up in the first
+two ``apb_clk`` cycles after ``apb_rst_n`` rises with ``test_mode`` low, or
+one held in its access phase through the reset) as follows. A read returns its register as usual. A
+write ends with ``apb_pslverr`` and has no effect, because the core may
+already have taken it before the reset, so a write held through a reset
+takes effect at most once.
 
 The first cycle after a reset ends is an ordinary cycle: a context request or
 APB access in it is accepted if the ready rule below allows it.
