@@ -18,9 +18,8 @@ write-unseen: write-unseen-netlist write-unseen-final
 write-unseen-route:
 	$(call flow_openroad,qsr_top,../eco/write_unseen.tcl,$(TOP)/5_3_eco.odb,$(TOP)/5_3_write_unseen.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
 
-# The swap stage runs after the patch, because the router loses the pin
-# access of cells swapped after it (DRT-1231 on a swapped flop's SE pin when
-# run 126's swapped database was patched)
+# The patch routes every wire again, so the swap stage runs again on the new
+# route's extraction
 write-unseen-swap: export FLOW_SPEF = $(TOP)/5_4_write_unseen.input.spef
 write-unseen-swap: write-unseen-route
 	$(call flow_openroad,qsr_top,extract.tcl,$(TOP)/5_3_write_unseen.odb,$(TOP)/5_4_write_unseen.input.spef,$(TOP_SDC),$(TOP_MACRO_LIBS),$(SLICE_VIEWS))
