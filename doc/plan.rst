@@ -702,6 +702,16 @@ outputs fall below the level's hold margin (or the routed worst, if lower)
 with the scan ports free, and the result is kept only if no figure is worse
 than the ECO stage's (``runs/swap-stage.rst``).
 
+A functional change after layout can be made as an ECO on the routed top
+instead of a new layout. The RTL is synthesised again, that netlist becomes
+the one that sign-off's equivalence check compares with, and a script under
+``flow/eco`` adds the changed logic to the ECO stage's database, reroutes,
+and runs the swap and final stages and the views on the result. Such a
+script belongs to the layout it patches and is not part of ``make``. The
+top of run 127 is run 126's layout patched by
+``flow/eco/write_unseen.mk`` (``runs/apb-write-unseen.rst``), and ``make``
+builds a new layout from the current RTL, which needs no patch.
+
 The slice's timing views (``views/``) are written from ``6_final.odb`` and
 its SPEF, one corner a session, so that the fast view does not take the slow
 corner's clock-to-output. The top links them with its netlist. ``make views``

@@ -12,8 +12,28 @@ hardened copies of `qsr_slice` under the top `qsr_top`, with 30 SRAM macros.
 
 ![qsr_slice placed at 45% with the 256-bit lanes (run 122): the context bank and the descriptor store in one column on the west edge, the macros 2.16 um apart, pins black, cells coloured by unit](doc/pictures/qsr_slice_place.png)
 
-The design is **not signed off**. The RTL is frozen. Runs 125 and 126 are
-the last complete pass of both levels, on the mended RTL:
+The design is **not signed off**. The RTL is frozen. Runs 125 (slice) and
+127 (top) are the last complete pass of both levels:
+
+- A write held in its APB access phase through `apb_rst_n` could take
+  effect twice, so a held RESTORE put its records in the shadow twice. An
+  access whose setup phase the APB logic did not see is now answered, a
+  read as usual and a write with `apb_pslverr` and no effect (commit
+  e75382e, the fifth change after freeze). `test=apb_reset` holds a RESTORE
+  and a register write through the reset at each `core_clk` cycle of the
+  access phase; it failed before the mend and passes after it
+  (`runs/apb-write-unseen.rst`).
+- The top of run 127 is run 126's layout with a functional ECO for that
+  mend: three cells beside the APB registers, every signal net routed again
+  (45,462 to 0 violations), then the swap and final stages and the views.
+  No cell of run 126 moved, by the sign-off's frozen check. Its sign-off
+  says OPEN with 24 checks passing, among them equivalence with its own
+  netlist patched alike, the comparison with the mended RTL, gate-level
+  simulation, routing, DRC, LVS, IR (1.45% on VDD, 1.20% on VSS, against
+  2%) and hold (+2.4 ps). It is open on setup (-111.1 ps at 2,172 of
+  23,258 endpoints; run 126: -128.0 ps), port-register skew (70.2 ps),
+  clock-pin slew at 22 pins, slew at 20 pins on the clock gates' scan
+  enable, the slice's OPEN verdict and die area.
 
 - The slice (run 125: run 122's route, commit 6cdac90, through the ECO stage
   and the new swap stage) meets setup (+0.3 ps) and hold (+9.2 ps) at
@@ -21,15 +41,11 @@ the last complete pass of both levels, on the mended RTL:
   port skew (39.9 ps), equivalence, gate-level simulation, bench, coverage
   and mutants. It is OPEN on slew at 7 pins of one net (worst 322.3 ps
   against 320 ps) and on die area.
-- The top (run 126: run 123's route, commit 6cdac90, on run 122's early
-  slice views, timed at sign-off with run 125's final views) is the first
-  bit-column top through the whole flow and sign-off. It passes routing,
-  DRC, LVS, IR (1.45% on VDD, 1.20% on VSS, against 2%), hold (+2.5 ps),
-  equivalence, gate-level simulation, bench, coverage, mutants and power,
-  and its sign-off says OPEN. It is open on setup (-128.0 ps at 2,181 of
-  23,258 endpoints), port-register skew (70.3 ps), clock-pin slew at 22
-  pins, slew at 22 pins on the clock gates' scan enable, the slice's OPEN
-  verdict and die area.
+- Run 126 (run 123's route, commit 6cdac90, on run 122's early slice
+  views, timed at sign-off with run 125's final views) was the first
+  bit-column top through the whole flow and sign-off, which said OPEN on
+  setup (-128.0 ps), port-register skew (70.3 ps), clock-pin slew, slew on
+  the clock gates' scan enable, the slice's verdict and die area.
 - The swap stage after the ECO moves cells on failing paths to a faster
   threshold flavour in place, which keeps every wire, since the flavours of
   an ASAP7 cell share outline and pins. It took the slice from -53.3 to
@@ -101,8 +117,11 @@ DEVICE_SAVE, the restore header's unused bits and counts above 48, an APB
 access set up during the APB reset, a core-register read cut by a core
 reset, and AXI offers withdrawn by a reset of the core alone. Each has a
 bench case that failed before its mend, and all twelve runs pass at depths
-16, 32 and 48 (`runs/restore-and-reset-fixes.rst`). The outlines at freeze
-are:
+16, 32 and 48 (`runs/restore-and-reset-fixes.rst`). The fifth (commit
+e75382e) answers a write whose setup phase the APB logic did not see with
+`apb_pslverr`, so that a write held through an APB reset takes effect at
+most once; the top took it by a functional ECO (run 127). The outlines at
+freeze are:
 
 | level | die (um) | area (um2) | note |
 |---|---|---|---|
@@ -111,38 +130,39 @@ are:
 
 ## Targets
 
-Figures come from the runs named in `runs/runs.rst`. Runs 125 and 126 are
+Figures come from the runs named in `runs/runs.rst`. Runs 125 and 127 are
 the last complete pass of both levels, through sign-off and the project's own
-checks, and run 64 the one before it. Memory timing rests on the kit's typical-only
+checks (run 127 is run 126's top with a functional ECO), and run 64 the
+one before them. Memory timing rests on the kit's typical-only
 macro views, so every timing figure is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | context read latency at full request rate | 5 cycles | 5 | bench, all runs (`signoff run --only bench`) |
-| device image, command to last beat | 499 cycles | 498 for the longest image at depth 16 (473 beats, every shadow full), 494 and 499 at depths 32 and 48, on the mended RTL | `make image-cycles` on commit 6cdac90, `runs/restore-and-reset-fixes.rst` |
-| bench run time, twelve runs | 40 s | 35.0 s of RTL simulation at depth 16 with the post-freeze cases, run one after another (15.5 s before them) | the twelve runs of `make image-cycles`' depth-16 build on commit 6cdac90 |
+| device image, command to last beat | 499 cycles | 498 for the longest image at depth 16 (473 beats, every shadow full), 494 and 499 at depths 32 and 48, with the APB mend | `scripts/image_cycles.sh` (as `make image-cycles`) on commit 3f08564, `runs/apb-write-unseen.rst` |
+| bench run time, twelve runs | 40 s | 21.7 s for the twelve runs in the sign-off command's bench check with the held-write steps; run one after another on a loaded machine 38.4 s at depth 16 and 52.2 s at depth 48 (35.0 s at depth 16 before those steps, 15.5 s before the post-freeze cases) | `signoff run --only lock,design,bench` and local builds on commit 3f08564 |
 | line and branch coverage | 90% | top 98.09% and 98.44%, slice 100% and 100% | `signoff run --only coverage` on commit 9db6745 (top), sign-off of run 66 (slice) |
-| mutants, all / control | 26 of 30, 14 of 20 | top 26 and 18 on the mended RTL, six survivors argued; slice 29 and 18, survivor 10 argued, now that the rate step of `test=records` catches mutant 15 | `signoff run --only mutants` on commit 6cdac90, run 125's sign-off on commit 5327120, `runs/mutants.rst` |
+| mutants, all / control | 26 of 30, 14 of 20 | top 26 and 18 with the APB mend, the same six survivors argued; slice 29 and 18, survivor 10 argued, now that the rate step of `test=records` catches mutant 15 | sign-off of run 127, run 125's sign-off on commit 5327120, `runs/mutants.rst` |
 | slice cells at synthesis | 43,300 planned (about 26,000 estimated), at most 87,000 | 42,968 at `SHADOW_DEPTH` 16 | `make slice-synth`, run 122 |
-| top cells at synthesis | 53,000 planned (about 17,000 estimated), at most 106,000 | 63,270 on the mended RTL | `make top-netlist`, run 123 |
+| top cells at synthesis | 53,000 planned (about 17,000 estimated), at most 106,000 | 63,270 on the post-freeze RTL, the netlist that runs 123 to 127 are built from (run 127 adds 3 cells); a fresh synthesis with the APB mend gives 63,524 | `make top-netlist`, runs 123 and 127 |
 | slice utilisation | 54% | 45% committed, 46.4% placed; at 54% global route overflows by 25,450 | runs 50 and 43, `runs/slice-route-capacity.rst` |
 | top free-area utilisation | 52% | 29.2% placed in bit columns, core 503.28 x 252.72 um (12.7% in the first pass) | run 116, `runs/top-fanout-trees.rst` |
 | channels between slices | at most 12 um | 11.232 um; 0.864 um overflowed by 345,891 (run 70) | run 78, `runs/top-bit-columns.rst` |
 | setup uncertainty, hold uncertainty | 30 ps, 10 ps | as specified in every SDC | `constraints/` |
 | slice setup slack, slow corner, `func` | 0 | +0.3 ps by the sign-off command, hold +9.2 ps (run 125, after the swap stage); -53.3 ps after the ECO stage (run 122); run 64: -395.3 ps | run 125, `signoff run`, `runs/swap-stage.rst` |
-| top setup slack, slow corner, `func` | 0 | -128.0 ps by the sign-off command at 2,181 of 23,258 endpoints (126.5 ns), hold +2.5 ps, on run 125's slice views; -113.8 ps in the flow on the early views; run 64: -351.7 ps | run 126, `signoff run`, `runs/swap-stage.rst` |
+| top setup slack, slow corner, `func` | 0 | -111.1 ps by the sign-off command at 2,172 of 23,258 endpoints (113 ns), hold +2.4 ps, on run 125's slice views; -108.2 ps in the flow on the early views; run 126: -128.0 ps; run 64: -351.7 ps | run 127, `signoff run`, `runs/apb-write-unseen.rst` |
 | slice clock insertion, slow corner | 250 ps | 334.8 ps at the latest flop, mean 293.9 ps, on sign-off's extraction of the gate-copy tree (run 125); port skew met at sign-off (39.9 ps); run 66: 390.9 to 493.6 ps | `make check-targets` on run 125, `runs/slice-clock-copies.rst` |
-| SLVT share of cells | at most 35% | slice 12.9%, top 18.8%, final, after the swap stage | `make check-targets` on runs 125 and 126 |
-| flat timing across the slices | 0 | slow setup -102.9 ps (a slice's restore lane into the merge), slow hold +21.4 ps; fast setup +150.7 ps, fast hold -12.9 ps (the context port's data into slice 0) | `make flat-timing` on runs 125 and 126 |
-| flops behind clock gates | at least 85% | slice 99.5%, top 96.4%, final | `make check-targets` on runs 125 and 126 |
-| standard-cell idle power | at most 15% of full-rate save | 7.64% on the final netlists with their clock trees; run 64: 9.17% | `make idle-power` on runs 125 and 126, `runs/idle-power.rst` |
-| scan chains | every chain shifts | 21 of 21 through the top's ports, 3,318 shift cycles | `make scan-shift` on the final netlists of runs 125 and 126, `runs/scan-shift.rst` |
-| control outputs after reset | none unknown | none unknown in 400 core cycles, final netlists | `make four-state` on runs 125 and 126, `runs/xcheck.rst` |
+| SLVT share of cells | at most 35% | slice 12.9%, top 18.8%, final, after the swap stage | `make check-targets` on runs 125 and 127 |
+| flat timing across the slices | 0 | slow setup -108.2 ps (a merge clock gate's enable), slow hold +21.5 ps; fast setup +152.5 ps, fast hold -12.9 ps (the context port's data into slice 0); runs 125 and 126: slow setup -102.9 ps | `make flat-timing` on runs 125 and 127 |
+| flops behind clock gates | at least 85% | slice 99.5%, top 96.4%, final | `make check-targets` on runs 125 and 127 |
+| standard-cell idle power | at most 15% of full-rate save | 7.64% on the final netlists with their clock trees (runs 125 and 127, as on 125 and 126); run 64: 9.17% | `make idle-power` on runs 125 and 127, `runs/idle-power.rst` |
+| scan chains | every chain shifts | 21 of 21 through the top's ports, 3,318 shift cycles | `make scan-shift` on the final netlists of runs 125 and 127, `runs/scan-shift.rst` |
+| control outputs after reset | none unknown | none unknown in 400 core cycles, final netlists | `make four-state` on runs 125 and 127, `runs/xcheck.rst` |
 | top global route | no overflow | 1,115 after the tree on the mended RTL (run 123); none after the tree with the files on their side (runs 101 and 112); with the files upright 664 on the placed top (run 116), nearly all at lane 2's file | runs 112, 116 and 123, `runs/top-fanout-trees.rst` |
-| top detailed route | no violation | none after 7 iterations on the mended RTL (run 123) and after the ECO stage's reroute, confirmed by sign-off (routing, DRC and LVS pass, run 126); 56 after 13 iterations with the files upright and no repair (run 118); 6,676 with the files on their side (run 112) | runs 112, 118, 123 and 126, `signoff run` |
+| top detailed route | no violation | none after 7 iterations on the mended RTL (run 123) and after the ECO stage's reroute, confirmed by sign-off (routing, DRC and LVS pass, run 126), and after the ECO of run 127 (45,462 to none in 8 iterations, confirmed by sign-off); 56 after 13 iterations with the files upright and no repair (run 118); 6,676 with the files on their side (run 112) | runs 112, 118, 123, 126 and 127, `signoff run` |
 | slice global route | no overflow | 3 with a quarter of the tracks kept free, at 45% (162 with the slice's own trunk, run 92; none with clock nets from M4, run 107) | runs 66 and 107 |
 | slice detailed route | no violation | none after the ECO stage, confirmed by sign-off | runs 110 and 125, `signoff run` |
-| static IR drop per rail | 2.5% (top 2.0%, slice 0.5%) | top 1.45% on VDD and 1.20% on VSS, at the west staging register files; slice 0.26%; run 64 (first pass): 3.34% | runs 125 and 126, `signoff run` (DR-12) |
+| static IR drop per rail | 2.5% (top 2.0%, slice 0.5%) | top 1.45% on VDD and 1.20% on VSS, at the west staging register files; slice 0.26%; run 64 (first pass): 3.34% | runs 125 and 127, `signoff run` (DR-12) |
 
 ## Open items
 
@@ -150,9 +170,9 @@ Closed at this stage:
 
 - The slice meets setup (+0.3 ps) and hold (+9.2 ps) at sign-off after the
   swap stage (run 125), and the top routes clean through the whole flow
-  and passes routing, DRC, LVS, hold and IR at sign-off (run 126: 1.45% on
-  VDD and 1.20% on VSS against its 2% share; run 64's first pass read
-  3.34%). The slice's clock-gate enables meet setup (+2.0 ps, `make check-targets`).
+  and passes routing, DRC, LVS, hold and IR at sign-off (runs 126 and
+  127: 1.45% on VDD and 1.20% on VSS against its 2% share; run 64's first
+  pass read 3.34%). The slice's clock-gate enables meet setup (+2.0 ps, `make check-targets`).
 - RTL freeze (commit 207aaae): the record router captures its inputs before
   any decode or gate enable and drives its readies from registers, the AXI
   master's W output has a skid register so that `m_axi_wready` steers only
@@ -236,18 +256,19 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   global route (`runs/slice-clock-copies.rst`). The far half of the slice
   alone needs about 314 ps at global route, so the budget is missed. The
   tree meets port skew (39.9 ps) at sign-off.
-- The top misses setup by 128.0 ps at sign-off (run 126), worst from the
-  slices' restore lanes into the merge's broadcast registers and through
-  the merge's lane select, and the worst clock-gate enable by 100.0 ps.
+- The top misses setup by 111.1 ps at sign-off (run 127; run 126:
+  128.0 ps), worst from the slices' restore lanes into the merge's
+  broadcast registers and through the merge's lane select, and the worst
+  clock-gate enable by 108.2 ps (run 126: 100.0 ps).
   Its global route kept 1,115 overflow after the tree (run 123), and the
   ECO stage's own figures rest on part-annotated nets: it timed the nets
   of 4,589 renamed buffers on an incomplete read of its extraction, so its
   repair was judged at -109.3 ps where the whole extraction gives
   -149.7 ps (`runs/swap-stage.rst`). The ECO stage has not been mended.
 - The top's clock-gate SE pins on the scan enable miss the slew limit at
-  22 pins (683.2 ps at the worst), since the flow's slew repair runs with
-  `scan_en` held at 0, and its port registers are skewed by 70.3 ps
-  against 50 ps with clock-pin slew of 166.4 ps at 22 pins.
+  20 pins (683.3 ps at the worst, run 127), since the flow's slew repair
+  runs with `scan_en` held at 0, and its port registers are skewed by
+  70.2 ps against 50 ps with clock-pin slew of 164.0 ps at 22 pins.
 - The top's tree clocks its flops at 360.8 to 471.8 ps at the slow corner on
   placement parasitics, with the clock slew at one record-router register
   at 161.1 ps against 60 ps (run 117), and its port registers lie within
@@ -258,9 +279,10 @@ Open, each with its figure in `signoff/pending` where it misses a target:
   30.7 GB on the first-pass floorplan), so it cannot run beside another
   router on this machine's 47 GB.
 - Flat timing applies both levels' exceptions, with those on slice pins
-  moved to the boundary. On runs 125 and 126 it reads slow setup -102.9 ps
-  from slice 0's restore lane into the merge, as the top's sign-off does,
-  and fast hold -12.9 ps at the context port's request data into slice 0
+  moved to the boundary. On runs 125 and 127 it reads slow setup -108.2 ps
+  at a merge clock gate's enable (-102.9 ps from slice 0's restore lane on
+  runs 125 and 126), and fast hold -12.9 ps at the context port's request
+  data into slice 0
   and -12.4 ps at a merge broadcast register. Only `func` is timed flat.
 - The slice's doorbell and completion inputs enable the shadow's input slot
   gates directly. The record router drives them from registers, and both
@@ -276,10 +298,25 @@ Open, each with its figure in `signoff/pending` where it misses a target:
 - The slice's `test_mode` pin reaches no logic, since the slice takes its
   reset from the top, where `test_mode` bypasses the reset synchronisers.
 - Idle power is 7.64% of full-rate save power on the final netlists of
-  runs 125 and 126 with their clock trees.
+  runs 125 and 127 with their clock trees.
 - The slice keeps 7 pins over the slew limit (322.3 ps against 320 ps), the
   loads of one net whose driver stands 95 um away, which the swap stage
   cannot mend without a reroute.
+- The top of run 127 is run 126's layout with a functional ECO. Its scripts
+  (`flow/eco/write_unseen.mk`, with its Tcl and the frozen check's
+  configuration) run at commit ce8413d on run 126's build folder, and
+  are kept outside `make` and CI. `make` on this commit builds a new top
+  from the mended RTL, which needs no patch; that layout has not been run.
+  A fresh synthesis of the mended RTL merges `restore_mode` into another of
+  the merge's equal column copies than run 123's netlist did, and the
+  sign-off's equivalence check then fails on 3,157 registers, so run 127 is
+  compared with its own netlist patched alike
+  (`runs/apb-write-unseen.rst`).
+- The held-write steps of `test=apb_reset` never saw two outcomes that
+  they allow, an answer with `apb_pslverr` because the first RESTORE was
+  still busy and a write dropped with no RESTORE at all. The bench's
+  `apb_clk` always rises 0.1 ns after a `core_clk` edge, so the steps move
+  the reset against the access phase and not against the other clock.
 
 ## Test command
 
@@ -300,7 +337,7 @@ checks and the slice's timing-driven global placement.
 
 `make signoff` rebuilds both levels to GDS, writes their hand-off views,
 runs the sign-off command on each with `--record` (about 15 minutes for the
-slice and 87 for the top on runs 125 and 126), and then the project's
+slice on run 125 and 86 for the top on run 127), and then the project's
 own checks: scan shift, the
 four-state check of the final netlists, idle power, the target checks, the
 floorplan targets and flat timing. Each prints its verdict, one that runs
@@ -308,8 +345,8 @@ longer than `CHECK_TIMEOUT` (two hours) is stopped and fails, and the target
 fails if any of them fails. The checks only read the built results, so each
 can also run alone (for example `make flat-timing`), and `CHECK_FLOW` and
 `CHECK_SIGNOFF` point them at another build. On the results of runs 125 and
-126 the checks took 46 minutes in two groups beside the top's sign-off
-(scan shift 11, four-state 1.5, idle power 25, target checks 2.5, floorplan
+127 the checks took 45 minutes in two groups beside the top's sign-off
+(scan shift 12, four-state 1.5, idle power 25, target checks 2, floorplan
 under 1 and flat timing 6 minutes): scan shift, four-state and idle power
 pass, and the target checks, floorplan targets and flat timing fail on the
 misses listed in `signoff/pending`. `make model` runs the Murphi models and `make lanes` the
@@ -366,7 +403,7 @@ ASAP7 platform, Verilator, Icarus Verilog, KLayout, rumur (Debian) and pytest
 | `tb/` | the self-checking top-level testbench and the scan-shift and four-state benches |
 | `model/` | Python reference model and Murphi models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | synthesis settings and every stage from floorplan to GDS |
+| `flow/` | synthesis settings and every stage from floorplan to GDS; `flow/eco/` functional ECOs of a laid-out level, outside `make` |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | plan, interface, integration notes and design review |
