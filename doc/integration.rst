@@ -9,17 +9,20 @@ at each edge of the block and what it can expect from it. The behaviour at
 the ports and registers is specified in ``interface.rst``.
 
 The block is not signed off. We describe the design as it stands after runs
-125 and 126, the last pass of both levels through the whole flow, the
-sign-off command and the project's own checks, on the RTL of commit 6cdac90.
-Run 125 takes the slice of run 122, already through the ECO stage, through
-the swap stage, and run 126 takes the top of run 123, in bit columns,
-through the ECO and swap stages. Where a figure was not measured again on
-these runs, the older run that gave it is named. Every measured figure names
-its run and stands in one table, whose title says "as built", so that the
-release run can replace it in one place. Memory timing rests on the kit's
-typical-only SRAM views and memory power on the specification's assumed
-macro figures, so every figure that depends on either is marked as an
-estimate.
+125 and 127, the last pass of both levels through the whole flow, the
+sign-off command and the project's own checks. Run 125 takes the slice of
+run 122 (RTL of commit 6cdac90), already through the ECO stage, through the
+swap stage. Run 127 is the top of run 126 (run 123's route after the ECO and
+swap stages) with a functional ECO for the APB mend of commit e75382e. Three
+cells are added beside the APB registers, every signal net is routed again,
+and the swap and final stages and the views run again. No cell of run 126
+moved, so its floorplan, pin, bump and scan-chain figures hold for run 127.
+Where a figure was not measured again on these runs, the older run that gave
+it is named. Every measured figure names its run and stands in one table,
+whose title says "as built", so that the release run can replace it in one
+place. Memory timing rests on the kit's typical-only SRAM views and memory
+power on the specification's assumed macro figures, so every figure that
+depends on either is marked as an estimate.
 
 .. list-table:: Runs cited
    :header-rows: 1
@@ -54,16 +57,31 @@ estimate.
      - run 123's routed database through the ECO and swap stages, final
        views and sign-off with run 125's slice views
      - ``runs/swap-stage.rst``
+   * - 127
+     - ``qsr_top``
+     - run 126's ECO-stage database with the APB mend of commit e75382e
+       added as three cells, every signal net routed again, then the swap
+       stage, final views and sign-off with run 125's slice views
+     - ``runs/apb-write-unseen.rst``
 
-Note that the top of runs 123 and 126 was placed, clocked and routed on run
-122's early slice views and signed off with run 125's final ones. Run 125
+Note that the top of runs 123, 126 and 127 was placed, clocked and routed on
+run 122's early slice views and signed off with run 125's final ones. Run 125
 keeps run 122's placement and wires and changes only cell flavours, so the
 slice's outline and pins are the same in both, and the top's sign-off finds
 no difference between the slice abstract that the top was laid out with and
 run 125's. The slice's timing view did change. The project's own checks
 (scan shift, the four-state check, idle power, the target checks and flat
-timing) ran on the final results of both runs, and the floorplan targets on
-the placed databases of runs 122 and 123.
+timing) ran on the final results of runs 125 and 127, and the floorplan
+targets on the placed databases of runs 122 and 123.
+
+The sign-off's frozen check holds run 127 against run 126's swap-stage
+database. No cell moved or was removed, three were added, and the ports,
+pins, pin order, outline and clock tree are the same. The sign-off compares
+run 127 for equivalence with its own netlist, run 123's synthesis with the
+same three cells, and its rtl check with the mended RTL. A fresh synthesis
+of the mended RTL keeps another of the merge's equal column copies and
+cannot be compared register by register (``runs/apb-write-unseen.rst``).
+
 The release run rebuilds both levels, and every figure below can move. Every
 run is listed in ``runs/runs.rst``.
 
@@ -74,7 +92,7 @@ Hand-off views
 views from its final database into ``build/views/LEVEL/``. The top's views
 and its sign-off read the slice's from there, so that the slice handed over
 is the one the top was timed with. None of them is committed. The views
-described here are those of runs 125 and 126.
+described here are those of runs 125 and 127.
 
 .. list-table::
    :header-rows: 1
@@ -131,12 +149,12 @@ with the 512-bit datapath in a strip above them.
      - 503.28 x 252.72, 127,189 um2
      - M2 to M7
      - VDD and VSS on M9
-     - 126
+     - 127
 
 The slices stand in instance order from west to east, all R0, over three
 rows of port buffers. Their origins stay on the 1.728 um track period, and
-the strip above them is 73.44 um high. Run 126 keeps the floorplan of run
-123.
+the strip above them is 73.44 um high. Runs 126 and 127 keep the floorplan
+of run 123.
 
 .. list-table:: Slices in the top as built (run 123)
    :header-rows: 1
@@ -232,10 +250,11 @@ controller to the west.
 
 The slice's north pins are placed afresh by every slice build and are not
 frozen, and the top's context pins follow the slice's south pins. The pins in
-both tables are those of the abstracts of runs 125 and 126. The top of run
-126 stands on run 122's slice pins, which run 125 keeps, but a slice built
-again places its north pins again, so the top must then be placed again
-against it before its pin positions are final.
+both tables are those of the abstracts of runs 125 and 127, and run 127's
+abstract is the same file as run 126's. The top of runs 126 and 127 stands
+on run 122's slice pins, which run 125 keeps, but a slice built again places
+its north pins again, so the top must then be placed again against it before
+its pin positions are final.
 
 Clocks
 ------
@@ -279,7 +298,7 @@ The top of run 123 was clocked with run 122's early slice view, which stated
 242.6 ps, so the match was not capped. Run 125's final view states more
 (table below), and the pin arrival differs with the distance from the clock
 port, since slices 0 and 3 are fed over five repeaters and slices 1 and 2
-over two. Flat timing on runs 125 and 126 finds slices 0 and 3 clocked
+over two. Flat timing on runs 125 and 127 finds slices 0 and 3 clocked
 after the top's flops and slices 1 and 2 before them.
 
 The chip's tree treats the top's ``core_clk`` and ``apb_clk`` pins as sinks
@@ -308,16 +327,16 @@ with the insertion below.
      - what the top matches, up to 250 ps; typical view 172.7 to 269.5 ps,
        fast view 139.4 to 238.4 ps; run 122's early view stated 242.6 ps
    * - ``qsr_top`` flops, ``core_clk``
-     - 401.3 / 475.5 / 554.6
-     - 126
+     - 400.8 / 474.9 / 555.2
+     - 127
      - on sign-off's extraction (``make check-targets``); fast corner
-       235.2 / 293.4 / 354.7 ps
+       235.0 / 293.1 / 354.6 ps
    * - ``qsr_top`` port registers, ``core_clk``
-     - \- / 444.7 / \-
-     - 126
+     - \- / 444.1 / \-
+     - 127
      - the reference from which the port budgets count; 524 of 1,378 port
-       registers more than 50 ps from it, the worst by 70.3 ps; typical
-       corner 333.4 ps, fast corner 275.3 ps
+       registers more than 50 ps from it, the worst by 70.2 ps; typical
+       corner 333.0 ps, fast corner 274.9 ps
    * - slice clock pins in the top
      - 129.2 / \- / 200.4
      - 123
@@ -325,21 +344,21 @@ with the insertion below.
        129.2 ps, slices 0 and 3 at 200.4 and 198.6 ps; not read on the
        routed top
    * - slice flops in the top
-     - 397.7 / \- / 578.8
-     - 125, 126
-     - ``make flat-timing``; means of 538.9, 417.5, 421.3 and 493.6 ps for
-       slices 0 to 3, which lag the top's flops by +69.1, -52.4, -48.6 and
-       +23.8 ps on average; fast corner 232.1 to 404.2 ps
+     - 397.1 / \- / 578.1
+     - 125, 127
+     - ``make flat-timing``; means of 538.2, 417.0, 420.8 and 492.9 ps for
+       slices 0 to 3, which lag the top's flops by +68.9, -52.3, -48.5 and
+       +23.6 ps on average; fast corner 231.8 to 403.9 ps
    * - ``qsr_top`` flops, ``apb_clk``
-     - 132.2 / 137.5 / 148.7
-     - 126
-     - fast corner 81.4 / 86.5 / 98.3 ps; port registers' mean 128.5 ps,
-       all within 10.4 ps of it
+     - 131.8 / 137.2 / 149.0
+     - 127
+     - fast corner 81.2 / 86.3 / 98.7 ps; port registers' mean 128.2 ps,
+       all within 10.9 ps of it
    * - ``qsr_top`` slow view, clock tree path
-     - 291.0 / \- / 598.1 on ``core_clk``, 85.9 / \- / 112.2 on ``apb_clk``
-     - 126
+     - 291.0 / \- / 598.7 on ``core_clk``, 85.6 / \- / 112.5 on ``apb_clk``
+     - 127
      - written without the ports' driving cells, as every arc of the views;
-       fast view 190.3 to 441.0 ps and 62.6 to 86.9 ps
+       fast view 190.3 to 441.2 ps and 62.3 to 87.3 ps
 
 Port budgets
 ------------
@@ -462,7 +481,7 @@ its pattern inverted. Both clocks shift at 100 MHz with ``scan_en`` and
 every chain (``scan: chain N on CLOCK has M flops``), and ``make
 scan-shift`` holds the final netlists to it.
 
-.. list-table:: Scan chains as built (runs 125 and 126)
+.. list-table:: Scan chains as built (runs 125 and 127)
    :header-rows: 1
 
    * - chains (``scan_in`` and ``scan_out`` bits)
@@ -501,7 +520,7 @@ command's IR analysis takes each bump pad as an ideal source, so drop in the
 bumps and the package is not in the figures below and must be budgeted by
 the chip.
 
-.. list-table:: Bump plan as built (``signoff/qsr_top.toml``, run 126)
+.. list-table:: Bump plan as built (``signoff/qsr_top.toml``, runs 126 and 127)
    :header-rows: 1
 
    * - item
@@ -542,7 +561,7 @@ the top, each held by that level's sign-off.
      - 2.0%
      - 1.45% / 1.20% (estimate), at the staging register files of lanes 0
        and 1 at the west end of the north edge
-     - 126
+     - 127
 
 Added up, the two levels stay within the specification's 2.5% on both
 rails.
@@ -592,10 +611,10 @@ That is 16 mW in each slice and 32 mW in the top's own macros, 96 mW in all.
      - 125 (``runs/signoff.csv``)
    * - ``qsr_top``, with each slice at its own sign-off's power
      - 169.40 mW (estimate)
-     - 126 (``runs/signoff.csv``)
+     - 127 (``runs/signoff.csv``)
    * - standard-cell idle power against a full-rate save
-     - 7.64% (5.330 against 69.740 mW)
-     - 125 and 126, ``make idle-power`` on the final netlists with their
+     - 7.64% (5.329 against 69.733 mW)
+     - 125 and 127, ``make idle-power`` on the final netlists with their
        clock trees (``runs/idle-power.rst``)
 
 The sign-off takes its activity from a simulation without cell delays, so
@@ -643,12 +662,13 @@ back-pressure from the bridge lengthens the save.
      - 473
      - 498
      - ``make image-cycles`` on commit 6cdac90, the RTL of runs 122 to 126
-       (``runs/restore-and-reset-fixes.rst``); the sign-off benches of runs
-       125 and 126 read the same
+       (``runs/restore-and-reset-fixes.rst``), and again with the APB mend
+       of run 127 (``runs/apb-write-unseen.rst``); the sign-off benches of
+       runs 125 and 127 read the same
    * - ``SHADOW_DEPTH`` 32 and 48
      - 477, 481
      - 494, 499
-     - ``make image-cycles`` on commit 6cdac90
+     - ``make image-cycles`` on commit 6cdac90 and with the APB mend
    * - CRCs carried in the image, depth 16
      - 486
      - about 511
@@ -670,54 +690,55 @@ are estimates.
      - run
    * - ``full_signoff``
      - the slice's sign-off is OPEN on electrical and the die-area goal; the
-       top's first run said FAIL only because two stale rows (routing and IR)
-       matched no failure, and the second, without them, says OPEN on slack,
+       top's, compared with its own patched netlist, says OPEN on slack,
        clocks, electrical, levels and the die-area goal
-     - 125, 126
+     - 125, 127
    * - ``qsr_top:slack``
-     - setup -128.0 ps at SS, 2,181 of 23,258 endpoints, 126.5 ns in all,
+     - setup -111.1 ps at SS, 2,172 of 23,258 endpoints, 113 ns in all,
        worst from ``u_slice0/restore_ready`` into a merge broadcast register
-       (estimate); +72.5 ps at TT and +150.7 ps at FF; hold +2.5 ps at FF
-     - 126
+       (estimate); +76.3 ps at TT and +152.5 ps at FF; hold +2.4 ps at FF
+     - 127
    * - ``top_setup``
-     - -113.8 ps, TNS -96.5 ns in the flow after the swap stage, on the
+     - -108.2 ps, TNS -83.8 ns in the flow after the swap stage, on the
        early slice views (estimate); -94.0 ps after the repair at global
        route
-     - 126, 123
+     - 127, 123
    * - ``slice_eco``
      - the ECO stage's reroute moves the wires that its repair was judged on
        (+0.1 ps judged, -53.3 ps rerouted); the swap stage then meets setup
        (+0.3 ps, estimate) and hold (+9.2 ps)
      - 122, 125
    * - ``flat_timing``
-     - slow setup -102.9 ps from slice 0's restore lane into the merge, slow
-       hold +21.4 ps; fast setup +150.7 ps, fast hold -12.9 ps at the
-       context port's request data into slice 0 (estimate)
-     - 125, 126
+     - slow setup -108.2 ps into a merge clock gate's enable and -86.0 ps
+       from slice 0's restore lane into the merge, slow hold +21.5 ps; fast
+       setup +152.5 ps, fast hold -12.9 ps at the context port's request
+       data into slice 0 (estimate)
+     - 125, 127
    * - ``slice_clock_insertion``
      - 273.9 to 334.8 ps, mean 293.9 ps, against 250 ps
      - 125
    * - ``qsr_top:clocks``
-     - port-register skew 70.3 ps at SS, 60.2 ps at TT and 55.1 ps at FF
-       against 50 ps; clock-pin slew 166.4 ps at TT against 60 ps at 22 of
+     - port-register skew 70.2 ps at SS, 60.1 ps at TT and 54.9 ps at FF
+       against 50 ps; clock-pin slew 164.0 ps at TT against 60 ps at 22 of
        10,205 pins
-     - 126
+     - 127
    * - ``qsr_slice:electrical``
      - slew over 320 ps at 7 pins at SS, worst 322.3 ps, all loads of one
        net
      - 125
    * - ``qsr_top:electrical``
-     - slew over 320 ps at 22 pins at SS, 11 at TT and 10 at FF, worst
-       683.2 ps at the scan-enable pins of the merge's and the AXI master's
+     - slew over 320 ps at 20 pins at SS, 8 at TT and 11 at FF, worst
+       683.3 ps at the scan-enable pins of the merge's and the AXI master's
        clock gates; no capacitance miss
-     - 126
+     - 127
    * - ``top_gate_enable_setup``
-     - -100.0 ps at the slow corner into a merge clock gate's enable
+     - -108.2 ps at the slow corner into a merge clock gate's enable
        (estimate); the slice's gate enables meet (+2.0 ps)
-     - 126, 125
+     - 127, 125
    * - ``qsr_top:levels``
-     - the slice's sign-off says OPEN
-     - 126
+     - the slice's sign-off says OPEN, and the check notes that
+       ``rtl/qsr_apb_regs.sv``, which is not in the slice, changed after it
+     - 127
    * - ``top_free_area_utilisation``
      - 29.3% of the free area against 52%
      - 123
@@ -730,13 +751,13 @@ are estimates.
      - 125
    * - ``qsr_top:goals:die_area_um2``
      - 130,474 um2 against 93,500 um2
-     - 126
+     - 127
    * - ``image_crc_in_memory``
      - the image in host memory carries no CRC (R2-2)
      - \-
 
-The top's routing, DRC, LVS, IR and hold meet their limits at sign-off (run
-126), and so do the slice's setup, hold, port skew, routing, DRC, LVS and IR
+The top's routing, DRC, LVS, IR, hold and equivalence pass at sign-off (run
+127), and so do the slice's setup, hold, port skew, routing, DRC, LVS and IR
 (run 125).
 
 Not measured
@@ -749,7 +770,7 @@ Not measured
 * The slice clock pins' arrival in the top was not read on the routed top.
   The last figures are from run 123's tree on placement parasitics.
 * The sign-off's DRC deck ran on a sample of windows, 44 of the slice's 216
-  and 266 of the top's 1,326 (runs 125 and 126). ASAP7 has no LVS deck, so
+  and 266 of the top's 1,326 (runs 125 and 127). ASAP7 has no LVS deck, so
   the wires were traced to the cells' pins and no device was extracted, and
   inside the top the slices were traced to their pins only.
 * Flat timing covers ``func`` only.
