@@ -227,3 +227,9 @@ and idle power (7.64%) pass. The target checks fail on the slice's insertion
 setup (-108.2 ps at a merge clock gate's enable, run 126: -102.9 ps) and
 fast hold (-12.9 ps). The slice's figures were read from the repeat of its
 sign-off on commit 5327120, whose parasitics the target checks need.
+
+The slice's sign-off reads the top's RTL and testbench for its bench, so it
+was repeated on commit 757f58a (``signoff run signoff/qsr_slice.toml
+--record``, 20 minutes): OPEN with 26 checks passing, on the same slew miss
+(7 pins, 322.3 ps) and die area, and the same figures in
+``runs/signoff.csv``.

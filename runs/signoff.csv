@@ -23,16 +23,16 @@ qsr_top,bench_idle_end_ns,6769
 qsr_top,bench_idle_start_ns,6169
 qsr_top,bench_save_end_ns,7275
 qsr_top,bench_save_start_ns,6778
-qsr_top,cell_area_um2,11689.8
+qsr_top,cell_area_um2,11690.2
 qsr_top,core_area_um2,127189
 qsr_top,die_area_um2,130474
 qsr_top,excepted_endpoints,2280
 qsr_top,exceptions,18
-qsr_top,hold_slack_ns,0.002461
+qsr_top,hold_slack_ns,0.002442
 qsr_top,max_delays_ns,1
 qsr_top,period_ns,1
-qsr_top,power_mw,169.403
-qsr_top,setup_slack_ns,-0.128015
-qsr_top,synth_cells,63256
+qsr_top,power_mw,169.404
+qsr_top,setup_slack_ns,-0.111133
+qsr_top,synth_cells,63259
 qsr_top,timed_endpoints,49397
-qsr_top,wire_length_um,1.08571e+06
+qsr_top,wire_length_um,1.08616e+06

@@ -34,13 +34,13 @@ The design is **not signed off**. The RTL is frozen. Runs 125 (slice) and
   23,258 endpoints; run 126: -128.0 ps), port-register skew (70.2 ps),
   clock-pin slew at 22 pins, slew at 20 pins on the clock gates' scan
   enable, the slice's OPEN verdict and die area.
-
 - The slice (run 125: run 122's route, commit 6cdac90, through the ECO stage
   and the new swap stage) meets setup (+0.3 ps) and hold (+9.2 ps) at
   sign-off for the first time, and passes routing, DRC, LVS, IR (0.26%),
   port skew (39.9 ps), equivalence, gate-level simulation, bench, coverage
   and mutants. It is OPEN on slew at 7 pins of one net (worst 322.3 ps
-  against 320 ps) and on die area.
+  against 320 ps) and on die area, also when repeated on commit 757f58a
+  with the APB mend and its bench steps.
 - Run 126 (run 123's route, commit 6cdac90, on run 122's early slice
   views, timed at sign-off with run 125's final views) was the first
   bit-column top through the whole flow and sign-off, which said OPEN on
@@ -305,8 +305,8 @@ Open, each with its figure in `signoff/pending` where it misses a target:
 - The top of run 127 is run 126's layout with a functional ECO. Its scripts
   (`flow/eco/write_unseen.mk`, with its Tcl and the frozen check's
   configuration) run at commit ce8413d on run 126's build folder, and
-  are kept outside `make` and CI. `make` on this commit builds a new top
-  from the mended RTL, which needs no patch; that layout has not been run.
+  are kept outside `make` and CI. `make` builds a new top from the mended
+  RTL, which needs no patch; that layout has not been run.
   A fresh synthesis of the mended RTL merges `restore_mode` into another of
   the merge's equal column copies than run 123's netlist did, and the
   sign-off's equivalence check then fails on 3,157 registers, so run 127 is
