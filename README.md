@@ -331,8 +331,9 @@ global placement and the top through synthesis, runs `signoff run --early` on
 both, holds the slice's database and the flow settings to the floorplan and
 scan targets, and runs the four-state check of the synthesised top. `.ci/run`
 installs what it needs and calls it. On 15 cores it took 16 minutes on
-commit 4e9ce6f with nothing beside it and 26 minutes on commit ecc1119
-beside the top's sign-off, against an aim of 20, mostly the two mutant
+commit 4e9ce6f with nothing beside it, 26 minutes on commit ecc1119
+beside the top's sign-off and 19 minutes on commit 757f58a beside the
+slice's, against an aim of 20, mostly the two mutant
 checks and the slice's timing-driven global placement.
 
 `make signoff` rebuilds both levels to GDS, writes their hand-off views,
